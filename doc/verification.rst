@@ -246,8 +246,12 @@ host's completions against theirs.
      - 4
    * - ``full_pool``
      - 68 QPs of one-byte messages whose acknowledgments are held back
-       until port 3 has no free block, timeout 60 ms
-     - held payload intact (every resend bit for bit), all messages done
+       until port 3 has no free block, timeout 60 ms, a keepalive every
+       5 us during the hold, and the first transmissions of PSN offsets 3
+       and 200 of every QP lost
+     - every QP stopped at its window or a block end with 1,008 groups
+       sent, no link down during the hold, every resend bit for bit equal
+       to its first transmission, all messages done
      - 5
    * - ``rate_full``
      - all ports at line rate with 1% loss for 5 ms (1 ms with ``+short``)

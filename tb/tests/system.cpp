@@ -139,31 +139,88 @@ RegisterTest full_pool("full_pool", 40000, [](Bench& b) {
   traffic.lengths = {1};
   traffic.messages_per_qp = 260;
   b.boot([&] { traffic.configure(); });
+  PhyPort& phy = *b.phys[3];
+
+  // The peer owes an acknowledgment at almost every moment, so while they
+  // are held it sends nothing else. The bench then sends the keepalives,
+  // which carry no acknowledgment information.
   bool hold = true;
-  b.phys[3]->peer->drop_ack = [&](const rtx::AckInfo& a) { return hold && !a.keepalive; };
+  phy.peer->drop_ack = [&](const rtx::AckInfo& a) { return hold && !a.keepalive; };
+  phy.keepalive_every_ns = 5000;
+
+  // One packet in the first block and one in the thirteenth of every QP
+  // are lost, so their resends read slots that stayed held while the pool
+  // was full.
+  uint64_t lost = 0;
+  phy.peer->drop_data = [&](const rtx::DataHeader& h) {
+    uint32_t offset = rtx::psn_diff(h.psn, 0x10 * static_cast<uint32_t>(h.qp - 100));
+    bool drop = !h.resend && (offset == 3 || offset == 200);
+    if (drop) lost++;
+    return drop;
+  };
+
+  std::array<uint32_t, rtx::kQps> first_sent{};
+  phy.on_sent = [&](const SentRecord& r) {
+    if (!r.header.resend && r.header.qp >= 0) first_sent[r.header.qp]++;
+  };
+
+  // FILL
   traffic.open();
   b.run_until([&] {
     traffic.pump();
+    if (b.count_events(3, -1, rtx::kEventPortDown) > 0)
+      b.fail("port 3 declared its link down while acknowledgments were held");
     return (b.reg_read(reg::port(3, reg::kPortStatus)) >> 16 & 0x7FF) == 0;
   }, 30000000, "full pool");
-  uint64_t sent = b.phys[3]->frames_out;
-  b.run_for(100000);
-  b.note("frames in the 100 us after the pool filled: " + std::to_string(b.phys[3]->frames_out - sent));
-  hold = false;
+  uint64_t full_ns = b.now_ns();
+  uint64_t sent = phy.frames_out;
+  b.run_until([&] {
+    traffic.pump();
+    return b.now_ns() > phy.last_frame_end_ns + 50000;
+  }, 2000000, "quiet port 3 after the pool filled");
+  b.note(std::to_string(phy.frames_out - sent) + " frames in the " + std::to_string((b.now_ns() - full_ns) / 1000) +
+         " us after the pool filled, " + std::to_string(lost) + " packets lost");
+  b.expect(b.count_events(3, -1, rtx::kEventPortDown) == 0,
+           "port 3 declared its link down while acknowledgments were held");
 
+  // Every QP must have stopped at its window or at the end of a block, and
+  // the blocks in use must be exactly the pool.
+  int groups = 0, at_window = 0;
+  for (auto& f : traffic.flows) {
+    uint32_t n = first_sent[f.qp];
+    groups += static_cast<int>((n + 15) / 16);
+    if (n == static_cast<uint32_t>(f.window)) at_window++;
+    if (n != static_cast<uint32_t>(f.window) && n % 16 != 0)
+      b.fail("QP " + std::to_string(f.qp) + " stopped after " + std::to_string(n) +
+             " packets, inside an open block and below its window");
+  }
+  b.note(std::to_string(at_window) + " of " + std::to_string(traffic.flows.size()) + " QPs stopped at their window");
+  b.expect(groups == rtx::kBlocks, std::to_string(groups) + " groups of 16 PSNs sent against a pool of " +
+                                       std::to_string(rtx::kBlocks) + " blocks");
+
+  // RELEASE
   // Owed acknowledgments were lost while held and no packet is in flight to
   // ask for new ones, so each QP gets one built from the peer's state.
+  hold = false;
+  phy.keepalive_every_ns = 0;
   for (auto& f : traffic.flows) {
-    const rtx::Receiver::QpView& v = b.phys[3]->peer->qp(f.qp);
+    const rtx::Receiver::QpView& v = phy.peer->qp(f.qp);
     rtx::AckInfo ack;
     for (uint32_t p = v.cum; p != ((v.cum + 256) & rtx::kPsnMask); p = (p + 1) & rtx::kPsnMask)
       if (v.received[p & 255]) ack.set_bit(p);
+    bool nak = !rtx::psn_before(v.high, v.cum);
     WireFrame w;
-    w.bytes = rtx::build_ack_frame(b.config[3], f.qp, v.cum, v.high, false, false, ack.bitmap);
+    w.bytes = rtx::build_ack_frame(b.config[3], f.qp, v.cum, v.high, nak, false, ack.bitmap);
     w.start_ns = b.now_ns();
-    b.phys[3]->inject(w);
+    phy.inject(w);
   }
   traffic.run(30000000);
+  b.note(std::to_string(phy.resends_out) + " resends after " + std::to_string(lost) + " losses");
+  b.expect(phy.resends_out >= lost, "fewer resends than lost packets");
+
+  phy.on_sent = nullptr;
+  phy.peer->drop_ack = nullptr;
+  phy.peer->drop_data = nullptr;
 });
 
 // RATE

@@ -166,6 +166,19 @@ void Bench::service() {
   next_service_ns_ = ns + 100;
   for (auto& h : hosts) h->service(ns);
   for (auto& p : phys) p->service(ns);
+
+  // Keepalives that do not pass through the peer model, so that a test
+  // holding every acknowledgment still keeps the port's link up.
+  for (int n = 0; n < 4; n++) {
+    PhyPort& p = *phys[n];
+    if (!p.keepalive_every_ns || ns < p.next_keepalive_ns) continue;
+    p.next_keepalive_ns = ns + p.keepalive_every_ns;
+    WireFrame w;
+    w.start_ns = ns;
+    w.bytes = rtx::build_keepalive_frame(config[n]);
+    p.inject(w);
+  }
+
   if (timeout_ns && ns > timeout_ns) fail("test ran past its time limit");
   if (ns % 1000 < 100) {
     // a frame reaches the scoreboard at its end, so deadlines are checked

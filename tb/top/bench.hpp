@@ -184,6 +184,8 @@ class PhyPort {
   bool phy_link = true;
   bool peer_silent = false;                  // peer sends nothing at all
   uint64_t cable_ns = 50;
+  uint64_t keepalive_every_ns = 0;           // keepalives from the bench itself, 0 for none
+  uint64_t next_keepalive_ns = 0;
 
   std::vector<SentRecord> sent;
   uint64_t frames_out = 0, resends_out = 0, frames_in = 0;

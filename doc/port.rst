@@ -264,7 +264,7 @@ The builder handles one frame at a time:
    magic 0xA5 and the descriptor's QP and PSN. In both cases ``tx_level``
    must be at most 116 words, so the whole frame fits behind what the MAC
    still holds.
-#. Four cycles of checksum arithmetic.
+#. The checksum sweep ends (see below).
 #. The frame is emitted beat by beat into ``fcs_append``. For a new packet
    the two slot header beats and then every payload beat also go to
    ``rwr_*``, with ``rwr_slot`` from the descriptor.
@@ -318,27 +318,78 @@ payload read as big-endian 16-bit words from its first byte, with a zero
 after an odd last byte. The payload starts at byte 58, an even offset, so
 it adds in unchanged. A UDP result of 0 is sent as 0xFFFF.
 
+Both sums are taken by sweeping the header itself through the beat
+multiplexer, one 16-bit word (header bytes 2w and 2w + 1) per cycle, into
+two 17-bit accumulators with an end-around carry. Each sum therefore
+needs one adder, and the words come from the multiplexer that emits the
+frame anyway. The sweep takes each word once its field is known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Builder state
+     - Words
+     - Fields
+   * - template fetch
+     - 13, 14, 18, 24
+     - ``cfg`` and the descriptor
+   * - source
+     - 17, 15, 16, 22, 23
+     - the template
+   * - sum
+     - 8, 19, 20, 21, 25, 26, 27, 28
+     - lengths, flags, message and offset (from the slot for a resend)
+
+The sweep pauses at the end of each row until the builder reaches the
+next state, so a resend's checksums are ready ten cycles after its slot
+header arrives. A new packet does not wait in the source state and leaves
+the sum state about fifteen cycles after its template is read. For a
+minimum frame the builder's own loop is then about 35 core cycles from
+``txsel`` to its last beat, to which the commit latency of ``tx_control``
+adds, against about 60 cycles of wire per frame.
+
+The constant words (the version, flags, TTL and protocol) are folded into
+the start values, 0xC513 for IPv4 and 0xFFFC for UDP. The IPv4 sum takes
+words 8 and 13 to 16. The UDP sum takes word 8, the total length, in place
+of the pseudo-header's UDP length and protocol, and its start value takes
+back the difference of 3. While the sweep runs, the UDP checksum field
+holds the payload sum, so word 20 brings it in. Word 28 (bytes 56 and 57)
+is always zero and closes both sums with a last fold. A word is read from
+the beat in its own byte order, which the ones'-complement sum allows, and
+both results are swapped back. The word is registered ahead of the adders
+to keep the beat multiplexer and a carry chain out of one cycle.
+
 *Alignment.* The header is 58 bytes, so payload beat k lands in frame
 beats 7 + k and 8 + k, two bytes further on. A two-byte carry register
 does the shift. When the last payload beat has more than six bytes, one
-extra frame beat carries its tail. Bytes past the payload are forced to
-zero, which gives the pad byte of a one-byte payload (a 60-byte frame).
+extra frame beat carries its tail. Bytes of the last beat past the payload
+are forced to zero, which gives the pad byte of a one-byte payload (a
+60-byte frame).
 
 *FCS.* ``fcs_append`` runs two 32-bit CRC steps per beat, which keeps up
-because the MAC takes a beat every other cycle. A frame that does not end
-on a 32-bit boundary would need a partial step. Instead, the CRC sees the
-frame shifted by k = 3 - (last byte index mod 4) zero bytes, which puts the
-frame end on a block boundary, and starts from the register value that
-those zero bytes turn into 0xFFFFFFFF. The four start values come from a
-constant function that runs the CRC backwards. Each next-state bit is the
-parity of a fixed mask of state and data bits. The FCS goes into the last
-beat, or into one extra beat when more than four data bytes are in the last
-beat.
+because the MAC takes a beat every other cycle. Each next-state bit is the
+parity of a fixed mask of the state xor the data block. A frame that does
+not end on a 32-bit boundary has its last block stepped whole, with the
+zero bytes past the frame end, and then p = 3 - (last byte index mod 4)
+backward steps of one zero byte each take those bytes out again. The
+backward step is the inverse of a zero-byte step, a fixed mask per bit
+computed by a constant function. The FCS register is then rotated by one
+byte per cycle, p times, so that an output byte i past the frame end takes
+byte i mod 4 of the register, which is FCS byte (i + p) mod 4, and no byte
+multiplexer is needed. The FCS goes into the last beat, or into
+one extra beat when more than four data bytes are in the last beat. The
+backward steps and the rotation add at most six cycles at the end of a
+frame. The CRC register is preset as the first beat of a frame enters.
 
 *Resends.* A resend is cut-through. The slot is written into a 128-word
 buffer as it arrives from ``rrd_*``, and emission starts once the header
-beats are in. The payload read stalls when it catches up with the slot, and
-the MAC's 1 us start margin covers the SDRAM stalls of the retention side.
+beats are in. A payload beat is read into the block RAM's output register
+and then moved into a fabric register, because the RAM's clock-to-output
+delay is too long to feed the beat multiplexer. Each register is refilled
+in the cycle after it empties, which gives a beat every other cycle, the
+rate at which ``fcs_append`` takes them. The payload read stalls when it
+catches up with the slot, and the MAC's 1 us start margin covers the
+SDRAM stalls of the retention side.
 
 *Retention copy.* ``slot_hdr_t`` is 114 bits. Beat 0 carries bits 63:0 and
 beat 1 carries bits 113:64 with zeros above. Payload beats go to ``rwr_*``

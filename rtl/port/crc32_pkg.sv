@@ -43,17 +43,25 @@ package crc32_pkg;
     return masks;
   endfunction
 
-  // Register value that k leading zero bytes turn into CRC_INIT. Starting
-  // from it lets a frame be padded at its front to a whole number of words.
-  function automatic logic [31:0] crc32_prefix_init(input int zero_bytes);
+  // One zero byte of the CRC run backwards. A block padded with zero bytes
+  // past the frame end is stepped whole, and these steps then take the
+  // padding back out.
+  function automatic logic [31:0] crc32_unstep_byte(input logic [31:0] crc);
     logic [31:0] state;
-    logic        feedback;
-    state = CRC_INIT;
-    for (int i = 0; i < 8 * zero_bytes; i++) begin
-      feedback = state[31];
-      state = ((state ^ (feedback ? CRC_POLY : 32'h0)) << 1) | 32'(feedback);
-    end
+    state = crc;
+    for (int i = 0; i < 8; i++)
+      state = {state[30:0], 1'b0} ^ (state[31] ? {CRC_POLY[30:0], 1'b1} : 32'h0);
     return state;
+  endfunction
+
+  function automatic logic [31:0][31:0] crc32_unstep_masks();
+    logic [31:0][31:0] masks;
+    logic [31:0]       result;
+    for (int i = 0; i < 32; i++) begin
+      result = crc32_unstep_byte(32'd1 << i);
+      for (int j = 0; j < 32; j++) masks[j][i] = result[j];
+    end
+    return masks;
   endfunction
 
 endpackage

@@ -117,17 +117,16 @@ module frame_builder
   );
 
   // FRAME FIELDS
-  txdesc_t          desc;
-  logic [MSG_W-1:0] field_msg;
-  logic [OFF_W-1:0] field_offset;
-  logic [LEN_W-1:0] field_len;
-  logic [7:0]       field_flags;
-  logic [15:0]      field_sum;
-  logic [47:0]      local_mac;
-  logic [31:0]      local_ip;
-  logic [15:0]      local_port;
+  // A resend's fields overwrite the descriptor once its slot header is in.
+  txdesc_t     desc;
+  logic [7:0]  flags;
+  logic [47:0] local_mac;
+  logic [31:0] local_ip;
+  logic [15:0] local_port;
 
   logic tag_match, slot_match, source_ready;
+
+  assign flags = 8'({desc.resend, desc.ack_req || desc.resend, desc.last, desc.first});
 
   assign tag_match  = new_tag.qp == desc.qp && new_tag.msg == desc.msg &&
                       new_tag.offset == desc.offset && new_tag.len == desc.len;
@@ -136,61 +135,14 @@ module frame_builder
 
   assign source_ready = new_valid && new_sop && rwr_space_ok;
 
-  // CHECKSUMS
-  // Four steps: partial sums, totals, and two end-around folds.
-  logic [1:0]  sum_step;
-  logic [15:0] total_length, udp_length;
-  logic [17:0] part_address, part_ip, part_udp, part_transport, part_payload;
-  logic [19:0] ip_total, udp_total;
-  logic [16:0] ip_fold, udp_fold;
-  logic [15:0] ip_checksum, udp_checksum;
-
-  assign total_length = 16'(field_len) + 16'd44;
-  assign udp_length   = 16'(field_len) + 16'd24;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      part_address   <= '0;
-      part_ip        <= '0;
-      part_udp       <= '0;
-      part_transport <= '0;
-      part_payload   <= '0;
-      ip_total       <= '0;
-      udp_total      <= '0;
-      ip_fold        <= '0;
-      udp_fold       <= '0;
-      ip_checksum    <= '0;
-      udp_checksum   <= '0;
-    end else if (state == SUM) begin
-      case (sum_step)
-        2'd0: begin
-          part_address   <= 18'(local_ip[31:16]) + 18'(local_ip[15:0]) + 18'(dst_ip[31:16]) + 18'(dst_ip[15:0]);
-          part_ip        <= 18'(total_length) + 18'h4502 + 18'h4000 + 18'h4011;
-          part_udp       <= 18'(src_port) + 18'(local_port) + 18'(udp_length) + 18'(udp_length) + 18'h0011;
-          part_transport <= 18'({OP_DATA, field_flags}) + 18'(dst_qpn[23:8]) + 18'({dst_qpn[7:0], desc.psn[23:16]}) +
-                            18'(desc.psn[15:0]);
-          part_payload   <= 18'(field_msg) + 18'(field_offset[23:8]) + 18'({field_offset[7:0], 8'h00}) +
-                            18'(field_sum);
-        end
-        2'd1: begin
-          ip_total  <= 20'(part_address) + 20'(part_ip);
-          udp_total <= 20'(part_address) + 20'(part_udp) + 20'(part_transport) + 20'(part_payload);
-        end
-        2'd2: begin
-          ip_fold  <= 17'(ip_total[15:0]) + 17'(ip_total[19:16]);
-          udp_fold <= 17'(udp_total[15:0]) + 17'(udp_total[19:16]);
-        end
-        default: begin
-          ip_checksum  <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
-          udp_checksum <= (udp_fold[15:0] + 16'(udp_fold[16]) == 16'hFFFF) ? 16'hFFFF
-                                                                           : ~(udp_fold[15:0] + 16'(udp_fold[16]));
-        end
-      endcase
-    end
-
   // HEADER
+  logic [15:0]  total_length, udp_length;
+  logic [15:0]  ip_checksum, udp_checksum;
   logic [7:0]   header_bytes [58];
   logic [463:0] header;
+
+  assign total_length = 16'(desc.len) + 16'd44;
+  assign udp_length   = 16'(desc.len) + 16'd24;
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
@@ -224,49 +176,124 @@ module frame_builder
     header_bytes[40] = udp_checksum[15:8];
     header_bytes[41] = udp_checksum[7:0];
     header_bytes[42] = OP_DATA;
-    header_bytes[43] = field_flags;
+    header_bytes[43] = flags;
     for (int i = 0; i < 3; i++) begin
       header_bytes[44 + i] = dst_qpn[23 - 8*i -: 8];
       header_bytes[47 + i] = desc.psn[23 - 8*i -: 8];
-      header_bytes[52 + i] = field_offset[23 - 8*i -: 8];
+      header_bytes[52 + i] = desc.offset[23 - 8*i -: 8];
       header_bytes[55 + i] = 8'h00;
     end
-    header_bytes[50] = field_msg[15:8];
-    header_bytes[51] = field_msg[7:0];
+    header_bytes[50] = desc.msg[15:8];
+    header_bytes[51] = desc.msg[7:0];
 
     for (int i = 0; i < 58; i++) header[8*i +: 8] = header_bytes[i];
   end
 
-  // EMISSION
+  // BEATS
   // Beat 7 and later carry payload two bytes further on than it arrives,
   // because the transport header ends at byte 58.
-  logic [7:0]  beat_index, last_beat, payload_beats, payload_taken;
-  logic [10:0] bytes_left;            // data bytes from this beat on, pad excluded
-  logic [2:0]  last_byte;
+  logic [7:0]  beat_index, last_beat;
+  logic [2:0]  last_byte, data_last_byte;
+  logic        carry_beat;              // the last beat holds only the payload's tail
   logic [15:0] carry;
   logic [1:0]  slot_beats_sent;
 
-  logic        emit_ready, emit_fire, needs_payload, payload_valid, payload_take;
+  logic        emit_ready, emit_fire, needs_payload, payload_valid, payload_take, last_fire;
+  logic        header_beat, joint_beat;
   logic [63:0] payload_data, beat_data, beat_mask;
   logic        rwr_free, rwr_header_push;
 
-  assign needs_payload = beat_index >= 8'd7 && payload_taken != payload_beats;
+  // Decoded by hand to keep a carry chain off the beat multiplexer.
+  assign header_beat   = beat_index[7:3] == '0 && beat_index[2:0] != 3'd7;
+  assign joint_beat    = beat_index == 8'd7;
+  assign needs_payload = !header_beat && !(carry_beat && beat_index == last_beat);
   assign payload_valid = desc.resend ? slot_payload_valid : new_valid;
   assign payload_data  = desc.resend ? slot_payload_data : new_data;
   assign rwr_free      = !rwr_valid || rwr_ready;
 
   always_comb begin
-    if (beat_index < 8'd7)
+    if (header_beat)
       beat_data = header[64*beat_index[2:0] +: 64];
     else
-      beat_data = {payload_data[47:0], beat_index == 8'd7 ? header[463:448] : carry};
+      beat_data = {payload_data[47:0], joint_beat ? header[463:448] : carry};
 
-    for (int i = 0; i < 8; i++)
-      beat_mask[8*i +: 8] = {8{bytes_left > 11'(i)}};
+    beat_mask = '1;
+    if (beat_index == last_beat)
+      for (int i = 0; i < 8; i++) beat_mask[8*i +: 8] = {8{3'(i) <= data_last_byte}};
   end
 
+  // CHECKSUMS
+  // The header is swept through the beat multiplexer one 16-bit word per
+  // cycle. Each word is taken once its field is known, the slot's fields
+  // last, so a resend's sums are done ten cycles after its slot header.
+  // Constant words are folded into the start values. The UDP sum takes the
+  // total length (word 8) in place of the pseudo-header's length and
+  // protocol, and its start value 0xFFFC takes back the difference of 3.
+  // Word 28 is always zero and closes both sums with a last fold. Words are
+  // summed in the beat's own byte order and the results swapped back.
+  localparam logic [16:0] IP_START  = 17'h013C5;   // 0x4502 + 0x4000 + 0x4011, bytes swapped
+  localparam logic [16:0] UDP_START = 17'h0FCFF;
+
+  function automatic logic [4:0] next_word(input logic [4:0] word);
+    case (word)
+      5'd13:   return 5'd14;
+      5'd14:   return 5'd18;
+      5'd18:   return 5'd24;
+      5'd24:   return 5'd17;
+      5'd17:   return 5'd15;
+      5'd15:   return 5'd16;
+      5'd16:   return 5'd22;
+      5'd22:   return 5'd23;
+      5'd23:   return 5'd8;
+      5'd8:    return 5'd19;
+      5'd19:   return 5'd20;
+      5'd20:   return 5'd21;
+      5'd21:   return 5'd25;
+      default: return word + 5'd1;   // 25 to 28
+    endcase
+  endfunction
+
+  logic [1:0]  lane;
+  logic [4:0]  word;
+  logic [15:0] word_data;
+  logic [16:0] ip_sum, udp_sum;
+  logic        sweep, summing, ip_word, sums_done;
+
+  assign word      = {beat_index[2:0], lane};
+  assign sweep     = (state == TEMPLATE && word != 5'd17) || (state == SOURCE && word != 5'd8) ||
+                     (state == SUM && word != 5'd29);
+  assign sums_done = state == SUM && word == 5'd29 && !summing;
+
+  // The word is registered ahead of the adders to keep the beat
+  // multiplexer and a carry chain out of one cycle.
+  always_ff @(posedge clk) begin
+    summing   <= sweep;
+    ip_word   <= word == 5'd8 || (word >= 5'd13 && word <= 5'd16) || word == 5'd28;
+    word_data <= beat_data[16*lane +: 16];
+  end
+
+  always_ff @(posedge clk)
+    if (state == IDLE) begin
+      ip_sum  <= IP_START;
+      udp_sum <= UDP_START;
+    end else if (summing) begin
+      if (ip_word) ip_sum <= 17'(ip_sum[15:0]) + 17'(word_data) + 17'(ip_sum[16]);
+      udp_sum <= 17'(udp_sum[15:0]) + 17'(word_data) + 17'(udp_sum[16]);
+    end
+
+  // The UDP checksum field holds the payload sum while the sweep runs.
+  always_ff @(posedge clk)
+    if (state == SOURCE) begin
+      udp_checksum <= desc.resend ? slot.sum : new_sum;
+    end else if (sums_done) begin
+      ip_checksum  <= ~{ip_sum[7:0], ip_sum[15:8]};
+      udp_checksum <= udp_sum[15:0] == 16'hFFFF ? 16'hFFFF : ~{udp_sum[7:0], udp_sum[15:8]};
+    end
+
+  // EMISSION
   assign emit_fire = state == EMIT && emit_ready &&
                      (!needs_payload || (payload_valid && (desc.resend || (slot_beats_sent == 2'd2 && rwr_free))));
+  assign last_fire = emit_fire && beat_index == last_beat;
 
   assign payload_take       = emit_fire && needs_payload;
   assign slot_payload_ready = payload_take && desc.resend;
@@ -289,7 +316,6 @@ module frame_builder
     .in_sop       (beat_index == 8'd0),
     .in_eop       (beat_index == last_beat),
     .in_last_byte (last_byte),
-    .in_prefix    (~last_byte[1:0]),
     .out_data     (tx_data),
     .out_keep     (tx_keep),
     .out_sop      (tx_sop),
@@ -299,10 +325,12 @@ module frame_builder
   );
 
   // RETENTION COPY
+  // The staged packet's first beat is still offered while the two header
+  // beats go out, so its new_sum is valid for the slot header.
   slot_hdr_t slot_header;
 
-  assign slot_header = '{sum: field_sum, rsvd1: '0, first: desc.first, last: desc.last, len: field_len,
-                         offset: field_offset, msg: field_msg, psn: desc.psn, qp: desc.qp, magic: SLOT_MAGIC};
+  assign slot_header = '{sum: new_sum, rsvd1: '0, first: desc.first, last: desc.last, len: desc.len,
+                         offset: desc.offset, msg: desc.msg, psn: desc.psn, qp: desc.qp, magic: SLOT_MAGIC};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -331,9 +359,9 @@ module frame_builder
   assign rwr_slot = desc.slot;
 
   // CONTROL
-  logic [11:0] frame_length;
+  logic [LEN_W-1:0] end_offset;
 
-  assign frame_length = field_len < 11'd2 ? 12'd60 : 12'(field_len) + 12'd58;
+  assign end_offset = desc.len + 11'd57;
 
   assign txsel_ready   = state == IDLE;
   assign next_req      = state == IDLE && tx_level <= 9'(NEXT_LEVEL);
@@ -344,21 +372,15 @@ module frame_builder
     if (rst) begin
       state           <= IDLE;
       desc            <= '0;
-      field_msg       <= '0;
-      field_offset    <= '0;
-      field_len       <= '0;
-      field_flags     <= '0;
-      field_sum       <= '0;
       local_mac       <= '0;
       local_ip        <= '0;
       local_port      <= '0;
-      sum_step        <= '0;
       beat_index      <= '0;
+      lane            <= '0;
       last_beat       <= '0;
       last_byte       <= '0;
-      payload_beats   <= '0;
-      payload_taken   <= '0;
-      bytes_left      <= '0;
+      data_last_byte  <= '0;
+      carry_beat      <= 1'b0;
       carry           <= '0;
       slot_beats_sent <= '0;
       slot_release    <= 1'b0;
@@ -368,25 +390,31 @@ module frame_builder
       events       <= '0;
 
       case (state)
-        IDLE: if (fetch) begin
-          desc       <= txsel;
-          local_mac  <= cfg.mac;
-          local_ip   <= cfg.ip;
-          local_port <= cfg.udp_port;
-          state      <= TEMPLATE;
+        IDLE: begin
+          beat_index <= 8'd3;
+          lane       <= 2'd1;
+          if (fetch) begin
+            desc       <= txsel;
+            local_mac  <= cfg.mac;
+            local_ip   <= cfg.ip;
+            local_port <= cfg.udp_port;
+            state      <= TEMPLATE;
+          end
         end
 
-        TEMPLATE: if (fetch_done) state <= SOURCE;
+        TEMPLATE: begin
+          if (sweep) {beat_index[2:0], lane} <= next_word(word);
+          if (fetch_done) state <= SOURCE;
+        end
 
         SOURCE: begin
-          sum_step <= '0;
+          if (sweep) {beat_index[2:0], lane} <= next_word(word);
           if (desc.resend && slot_header_valid) begin
-            field_msg    <= slot.msg;
-            field_offset <= slot.offset;
-            field_len    <= slot.len;
-            field_flags  <= 8'((1 << FLAG_RESEND) | (1 << FLAG_ACK_REQ)) |
-                            8'(32'(slot.last) << FLAG_LAST) | 8'(32'(slot.first) << FLAG_FIRST);
-            field_sum    <= slot.sum;
+            desc.msg    <= slot.msg;
+            desc.offset <= slot.offset;
+            desc.len    <= slot.len;
+            desc.first  <= slot.first;
+            desc.last   <= slot.last;
             if (!slot_match) begin
               events[FBE_SLOT_ERROR] <= 1'b1;
               slot_release           <= 1'b1;
@@ -395,12 +423,6 @@ module frame_builder
               state <= SUM;
             end
           end else if (!desc.resend && new_valid && new_sop) begin
-            field_msg    <= desc.msg;
-            field_offset <= desc.offset;
-            field_len    <= desc.len;
-            field_flags  <= 8'(32'(desc.ack_req) << FLAG_ACK_REQ) |
-                            8'(32'(desc.last) << FLAG_LAST) | 8'(32'(desc.first) << FLAG_FIRST);
-            field_sum    <= new_sum;
             // a zero-length commit drains a packet staged before its QP's
             // reset, without a frame, a retention write or an error count
             if (desc.len == '0) begin
@@ -415,31 +437,26 @@ module frame_builder
         end
 
         SUM: begin
-          sum_step        <= sum_step + 1'b1;
-          beat_index      <= '0;
-          last_beat       <= 8'((frame_length - 12'd1) >> 3);
-          last_byte       <= 3'(frame_length - 12'd1);
-          payload_beats   <= 8'((field_len + 11'd7) >> 3);
-          payload_taken   <= '0;
-          bytes_left      <= field_len + 11'd58;
+          if (sweep) {beat_index[2:0], lane} <= next_word(word);
+          last_beat       <= 8'(end_offset >> 3);
+          data_last_byte  <= 3'(end_offset);
+          last_byte       <= desc.len == 11'd1 ? 3'd3 : 3'(end_offset);
+          carry_beat      <= desc.len[2:0] == 3'd7 || desc.len[2:0] == 3'd0;
           slot_beats_sent <= '0;
-          if (sum_step == 2'd3) state <= EMIT;
+          if (sums_done) begin
+            beat_index <= '0;
+            state      <= EMIT;
+          end
         end
 
         EMIT: begin
           if (rwr_header_push) slot_beats_sent <= slot_beats_sent + 1'b1;
-          if (payload_take) begin
-            payload_taken <= payload_taken + 1'b1;
-            carry         <= payload_data[63:48];
-          end
-          if (emit_fire) begin
-            beat_index <= beat_index + 1'b1;
-            bytes_left <= bytes_left > 11'd8 ? bytes_left - 11'd8 : '0;
-            if (beat_index == last_beat) begin
-              events[desc.resend ? FBE_RESENT : FBE_SENT] <= 1'b1;
-              slot_release <= desc.resend;
-              state        <= IDLE;
-            end
+          if (payload_take) carry <= payload_data[63:48];
+          if (emit_fire) beat_index <= beat_index + 1'b1;
+          if (last_fire) begin
+            events[desc.resend ? FBE_RESENT : FBE_SENT] <= 1'b1;
+            slot_release <= desc.resend;
+            state        <= IDLE;
           end
         end
 

@@ -27,18 +27,21 @@ module resend_buffer
   localparam int HEADER_BITS = $bits(slot_hdr_t);
 
   logic [HEADER_BITS-1:0] header_beats;
-  logic [7:0]   beats;                // beats of the slot so far, header included
-  logic         complete, draining, take;
+  logic [1:0]   header_count;         // header beats in, up to 2
+  logic [7:0]   stored;               // payload beats written, up to 128
+  logic         complete, draining, take, store;
 
   assign rrd_ready    = !complete;
   assign take         = rrd_valid && rrd_ready;
   assign header       = slot_hdr_t'(header_beats);
-  assign header_valid = beats >= 8'd2 && !draining;
+  assign header_valid = header_count == 2'd2 && !draining;
+  assign store        = take && !draining && !rrd_sop && header_count == 2'd2 && !stored[7];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       header_beats <= '0;
-      beats        <= '0;
+      header_count <= '0;
+      stored       <= '0;
       complete     <= 1'b0;
       draining     <= 1'b0;
     end else begin
@@ -47,38 +50,42 @@ module resend_buffer
       end else if (take) begin
         if (rrd_sop) begin
           header_beats[63:0] <= rrd_data;
-          beats              <= 8'd1;
-        end else begin
-          if (beats == 8'd1) header_beats[HEADER_BITS-1:64] <= rrd_data[HEADER_BITS-65:0];
-          if (beats != 8'hFF) beats <= beats + 1'b1;
+          header_count       <= 2'd1;
+          stored             <= '0;
+        end else if (header_count == 2'd1) begin
+          header_beats[HEADER_BITS-1:64] <= rrd_data[HEADER_BITS-65:0];
+          header_count                   <= 2'd2;
         end
+        if (store) stored <= stored + 1'b1;
         if (rrd_eop) complete <= 1'b1;
       end
 
       if (release_slot) begin
-        complete <= 1'b0;
-        beats    <= '0;
-        draining <= !complete && !(take && rrd_eop) && beats != 8'd0;
+        complete     <= 1'b0;
+        header_count <= '0;
+        stored       <= '0;
+        draining     <= !complete && !(take && rrd_eop) && header_count != 2'd0;
       end
     end
 
-  logic       store;
-  logic [6:0] store_address;
-
-  assign store         = take && !draining && !rrd_sop && beats >= 8'd2 && beats < 8'd130;
-  assign store_address = 7'(beats - 8'd2);
-
   // PAYLOAD
-  logic [7:0]  read_count, payload_beats;
-  assign payload_beats = 8'((header.len + 11'd7) >> 3);
-
-  logic        issue;
+  // A beat read from the RAM waits in the RAM's output register and moves
+  // into a fabric register, because the block RAM's own clock-to-output
+  // delay leaves no room for the builder's multiplexers. Each register is
+  // refilled only in the cycle after it empties. That gives a beat every
+  // other cycle, as fast as the builder takes them, and keeps the
+  // builder's handshake off the RAM's enable.
+  logic        issue, read_held, move;
+  logic [7:0]  read_count;
   logic [63:0] read_data;
+
+  assign issue = header_valid && read_count != stored && !read_held;
+  assign move  = read_held && !payload_valid;
 
   ram_sdp #(.WIDTH(64), .DEPTH(128)) u_ram (
     .wr_clk  (clk),
     .wr_en   (store),
-    .wr_addr (store_address),
+    .wr_addr (stored[6:0]),
     .wr_data (rrd_data),
     .rd_clk  (clk),
     .rd_en   (issue),
@@ -87,20 +94,27 @@ module resend_buffer
   );
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                read_count <= '0;
-    else if (payload_start) read_count <= '0;
-    else if (issue)         read_count <= read_count + 1'b1;
+    if (rst) begin
+      read_count    <= '0;
+      read_held     <= 1'b0;
+      payload_valid <= 1'b0;
+    end else if (payload_start || release_slot) begin
+      read_count    <= '0;
+      read_held     <= 1'b0;
+      payload_valid <= 1'b0;
+    end else begin
+      if (issue) begin
+        read_count <= read_count + 1'b1;
+        read_held  <= 1'b1;
+      end else if (move) begin
+        read_held <= 1'b0;
+      end
 
-  stream_prefetch #(.WIDTH(64)) u_prefetch (
-    .clk       (clk),
-    .rst       (rst),
-    .clear     (payload_start),
-    .avail     (header_valid && read_count < payload_beats && read_count + 8'd2 < beats),
-    .issue     (issue),
-    .read_data (read_data),
-    .out_valid (payload_valid),
-    .out_data  (payload_data),
-    .out_ready (payload_ready)
-  );
+      if (move)               payload_valid <= 1'b1;
+      else if (payload_ready) payload_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (move) payload_data <= read_data;
 
 endmodule

@@ -427,7 +427,7 @@ module port_tb;
   endfunction
 
   // TESTS
-  int lengths [] = '{1, 2, 6, 7, 8, 9, 63, 64, 65, 1000, 1023, 1024};
+  int lengths [] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 63, 64, 65, 1000, 1023, 1024};
 
   initial begin
     logic [31:0] rd;
@@ -524,7 +524,7 @@ module port_tb;
               $sformatf("resend of %0d bytes is bit exact", lengths[i]));
         wire_frames.delete();
       end
-      check(fb_count[1] == 3, "builder counts resends");
+      check(fb_count[1] == (lengths.size() + 2) / 4, "builder counts resends");
 
       // a slot that stalls for 33 us in mid-frame runs the MAC dry
       begin
@@ -536,7 +536,7 @@ module port_tb;
         slot_beats.delete();
         for (int b = 0; b < n; b++) slot_beats.push_back(rwr_beats[first + b]);
         r = '0;
-        r.resend = 1; r.qp = descs[11].qp; r.psn = descs[11].psn; r.slot = descs[11].slot;
+        r.resend = 1; r.qp = descs[$].qp; r.psn = descs[$].psn; r.slot = descs[$].slot;
         send_resend(r, slot_beats, 0, 60);
         wait_wire(1, 30);
         check(wire_frames.size() == 0 && wire_errors == 1 && mac_count[1] == 1,

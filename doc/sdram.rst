@@ -65,7 +65,7 @@ Slot writes
 
 The pool pushes every beat of a kept packet into a 512-beat data FIFO
 (two EBRs) and, with ``eop``, one write command of slot and beat count
-into a 16-entry command FIFO. The controller takes a command only once all
+into an 8-entry command FIFO. The controller takes a command only once all
 its beats have crossed, so a write burst never waits for data.
 
 A slot is written as 4 + 2 x ``ceil(len / 8)`` words. The words after the
@@ -74,8 +74,8 @@ payload and before the end of the slot are not written.
 Slot reads
 ----------
 
-A read request crosses in its own 16-entry FIFO and is served in two
-steps:
+A read request crosses in its own 8-entry FIFO, after the hazard search
+described below, and is served in two steps:
 
 #. The 4-word header is read. Its magic (word 0, bits 7:0) and length
    (word 2, bits 26:16) are checked as they arrive.
@@ -84,10 +84,13 @@ steps:
    with the second header beat, and ``events[2]`` pulses.
 
 Words are paired into 64-bit beats in ``sdram_clk`` and cross in a 16-beat
-read FIFO in distributed RAM. A read burst starts only when the FIFO has
-room for 8 beats after the beats already promised to it, so read data
-never back up into the SDRAM. A builder that holds ``rrd_ready`` low
-stalls only its own port's reads.
+read FIFO in distributed RAM. Only ``eop`` crosses with each beat. The pool
+takes ``sop`` from its own frame tracking, ``keep`` from the length in the
+frame's second header beat, and a failed header check from an ``eop`` on
+that second beat. A read burst starts only when the FIFO has room for 8
+beats after the beats already promised to it, so read data never back up
+into the SDRAM. A builder that holds ``rrd_ready`` low stalls only its own
+port's reads.
 
 Read after write
 ----------------
@@ -101,7 +104,18 @@ marked to wait. It carries the number of writes started so far, and the
 controller takes it only when that many writes of the port have issued
 their last WRITE. Since ``rwr_space_ok`` stays low while six writes are
 queued, no unfinished write is ever older than the eight kept. A marked
-request pulses ``events[0]`` or ``events[1]``.
+request pulses ``events[0]`` or ``events[1]`` as it is pushed.
+
+The kept slots sit in a small distributed RAM. The ``sop`` on offer is
+compared when the request is taken, and the kept slots one per clock over
+the next eight clocks, with the valid flags of the clock in which the
+request was taken. The request is pushed with the last compare.
+``rrq_ready`` is low from the request until that last clock, so a port
+takes at most one request every eight clocks. Read requests come with
+resends, one per frame, so this costs no throughput. A slot replaced
+during the search belongs to a write that is already done. A flush during
+the search drops the request, which then gets a stand-in frame like every
+other lost request.
 
 A waiting request holds back the later requests of its own port, because
 frames return in request order. Writes are never held back by reads.
@@ -115,6 +129,23 @@ and reads of a port land in unrelated rows, and the two ports interleave.
 A closed-page controller has one fixed burst shape, no row table and no
 precharge-all before refresh, which keeps the sequencer short enough for
 177 MHz, and it costs about 5 clocks per burst.
+
+Three pieces of the controller's state avoid wide registers:
+
+* The next word address of each port's read and write operation is held
+  in a 4-entry distributed RAM. A new operation writes its start address
+  there, and every burst writes its next address back with its last
+  column. No operation is chosen in the clock after a pop, so loads are
+  at least two clocks apart. When a load and a write-back fall in the same
+  clock, the write-back follows a clock later, before the burst's
+  precharge has ended.
+* Every clock leaves a tag in a 16-entry delay line of distributed RAM,
+  which is read back ``read_latency + 1`` clocks later to place the word
+  now arriving. Stored tags are never cleared. A tag is dropped when its
+  port has been cleared since its READ left, which a per-port count of
+  clocks since the last clear tells.
+* The power-up wait is counted by the refresh counter, which starts to
+  time refreshes only after the calibration.
 
 The mode register is 0x030, for CAS latency 3, burst length 1 and
 sequential order. A burst is one ACTIVE and a run of single-word READ or WRITE commands, one
@@ -233,10 +264,13 @@ burst in progress and for a header of the other port. In clocks of
 
    * - Step
      - Worst case
+   * - hazard search, 8 core clocks
+     - 89 ns
    * - request crossing, 3 core and 3 SDRAM clocks
      - 56 ns
-   * - registered hazard check, choice, pop and address, 5 clocks
-     - 38 ns
+   * - registered hazard check, choice, pop and address, 5 clocks, and
+       one more behind another operation's pop
+     - 45 ns
    * - burst in progress, a 32-word write
      - 37 clocks, 278 ns
    * - header of the other port
@@ -246,12 +280,12 @@ burst in progress and for a header of the other port. In clocks of
    * - read FIFO crossing, 4 core clocks
      - 44 ns
    * - total to the first header beat
-     - 574 ns
+     - 670 ns
 
 An overdue refresh can take the place of the other port's header and adds
-at most 3 clocks more. This stays within the plan's 0.7 us line for the
-SDRAM. The bring-up test measures at most 383 ns for a lone read while
-both ports write and the other port reads.
+at most 3 clocks more, for 692 ns. This stays within the plan's 0.7 us
+line for the SDRAM, with 8 ns to spare. The bring-up test measures at most
+528 ns for a lone read while both ports write and the other port reads.
 
 Read capture and calibration
 ----------------------------
@@ -401,25 +435,28 @@ Results
      - Value
      - Plan
    * - LUT4 (logic, carry and distributed RAM)
-     - 3,079
+     - 2,437
      - about 2,000
    * - flip-flops
-     - 2,124
+     - 1,688
      -
    * - EBR
      - 4
      - 4
    * - core clock
-     - 139.5 MHz
+     - 144.3 MHz
      - 120 MHz
    * - ``sdram_clk``
      - 189.1 MHz
      - 177.78 MHz
 
-Seed 3 also meets both clocks, and seed 2 misses the SDRAM clock by 4.7%
-inside ``cdc_fifo``. The LUT figure misses the plan's estimate, mostly
-because of the eight crossings. The run record in ``runs/ooc-sdram`` gives
-the figures and causes.
+Seed 2 also meets both clocks (146.3 and 193.8 MHz), and seed 3 misses the
+SDRAM clock by 5.6% (167.8 MHz) on a routing-dominated path through the
+sequencer state. The LUT figure still misses the plan's estimate. The
+eight crossings take about 1,000 of it, with their pointer logic and
+their distributed RAM, and the figure counts each distributed RAM cell as
+six LUTs. The run record in ``runs/ooc-sdram`` gives the figures and
+causes.
 
 Verification
 ------------
@@ -430,14 +467,18 @@ covers slots of every length on both ports at once, a whole block of full
 slots and the last slot of each region, a packet longer than a slot,
 reads back with random
 ``rrd_ready``, reads of slots whose writes have just started, reads of
-unwritten slots, a full load, lone reads under load (at most 383 ns to
+unwritten slots, a full load, lone reads under load (at most 528 ns to
 the first header beat), an SDRAM reset in mid-traffic, and a core reset
 with a request held through its release.
 
-With the hazard check removed from the controller, or with slots placed
-256 words apart, the testbench fails.
+With the hazard check removed from the controller, with the pool's hazard
+search skipping one kept slot, or with slots placed 256 words apart, the
+testbench fails.
 
 It does not cover ``sdram_clk_shift`` phases other than 135 degrees, a
-calibration that fails, or a packet without ``eop``.
+calibration that fails, or a packet without ``eop``. It never has a load
+and a burst's write-back in the same clock, and never clears a port while
+one of its READs is in flight, so the late write-back and the dropping of
+stale tags go unchecked there.
 The pads were placed in context with a throwaway wrapper, as the run
 record describes, and are otherwise only placed in the full-chip run.

@@ -119,7 +119,7 @@ module retention_pool
   // low only in reset, when the push is dropped on purpose.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{write_data_valid, write_cmd_level, read_request_level, read_data_ready, read_data_fill, head.spare};
+  assign unused = ^{write_data_valid, write_cmd_level, read_request_level, read_data_ready, read_data_fill};
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic flush_seen;
@@ -151,7 +151,7 @@ module retention_pool
 
   always_comb begin
     write_cmd_in.slot  = rwr_sop ? rwr_slot : packet_slot;
-    write_cmd_in.beats = rwr_sop ? 8'd1 : beat_count + 8'(slot_has_room);
+    write_cmd_in.beats = rwr_sop ? 8'd1 : slot_has_room ? beat_count + 8'd1 : beat_count;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -186,30 +186,23 @@ module retention_pool
   assign write_started = packet_start;
 
   // READ AFTER WRITE
-  // The last HAZARD_SLOTS slots whose writes started are kept here. Space
-  // is refused while more writes than that could still be outstanding, so a
-  // write that is not yet done is always found.
-  logic [HAZARD_SLOTS-1:0]             recent_valid;
-  logic [HAZARD_SLOTS-1:0][SLOT_W-1:0] recent_slot;
-  logic [$clog2(HAZARD_SLOTS)-1:0]     recent_next;
-  logic [SEQ_W-1:0]                    writes_started;
-  logic                                request_accept, request_matches;
+  // The slots of the last HAZARD_SLOTS started writes are kept in a small
+  // RAM. Space is refused while more writes than that could still be
+  // outstanding, so a write that is not yet done is always found.
+  localparam int INDEX_W = $clog2(HAZARD_SLOTS);
 
-  // A sop on offer counts as started, since a held beat is always taken.
-  logic sop_offered;
+  logic [HAZARD_SLOTS-1:0] recent_valid;
+  logic [SLOT_W-1:0]       recent_slot [HAZARD_SLOTS];
+  logic [INDEX_W-1:0]      recent_next;
+  logic [SEQ_W-1:0]        writes_started;
+  logic                    request_accept;
 
-  assign sop_offered = rwr_valid && rwr_sop;
-
-  always_comb begin
-    request_matches = sop_offered && rwr_slot == rrq_slot;
-    for (int entry = 0; entry < HAZARD_SLOTS; entry++)
-      if (recent_valid[entry] && recent_slot[entry] == rrq_slot) request_matches = 1'b1;
-  end
+  always_ff @(posedge clk)
+    if (packet_start) recent_slot[recent_next] <= rwr_slot;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       recent_valid   <= '0;
-      recent_slot    <= '0;
       recent_next    <= '0;
       writes_started <= '0;
     end else if (flush_seen) begin
@@ -218,18 +211,68 @@ module retention_pool
       writes_started <= '0;
     end else if (packet_start) begin
       recent_valid[recent_next] <= 1'b1;
-      recent_slot[recent_next]  <= rwr_slot;
       recent_next               <= recent_next + 1'b1;
       writes_started            <= writes_started + 1'b1;
     end
   end
 
+  // A sop on offer counts as started, since a held beat is always taken.
+  logic sop_offered;
+
+  assign sop_offered = rwr_valid && rwr_sop;
+
+  // HAZARD SEARCH
+  // An accepted request is compared with one kept slot per clock and
+  // pushed with the last compare, so a request crosses eight clocks after
+  // it is taken. The search uses the kept slots of its first clock. A slot
+  // replaced during the search belongs to a write that is already done,
+  // because at most six writes can be outstanding.
+  logic                    searching, search_last, search_hit;
+  logic [INDEX_W-1:0]      search_index;
+  logic [HAZARD_SLOTS-1:0] search_valid;
+  read_req_t               search;
+
+  assign request_accept = rrq_valid && rrq_ready;
+  assign search_last    = search_index == INDEX_W'(HAZARD_SLOTS - 1);
+  assign search_hit     = search_valid[search_index] && recent_slot[search_index] == search.slot;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      searching    <= 1'b0;
+      search_index <= '0;
+      search_valid <= '0;
+      search       <= '0;
+    end else if (flush_seen) begin
+      searching <= 1'b0;
+    end else if (request_accept) begin
+      searching    <= 1'b1;
+      search_index <= '0;
+      search_valid <= recent_valid;
+      search.slot  <= rrq_slot;
+      search.hold  <= sop_offered && rwr_slot == rrq_slot;
+      search.after <= writes_started + SEQ_W'(sop_offered);
+    end else if (searching) begin
+      if (search_hit) search.hold <= 1'b1;
+      search_index <= search_index + 1'b1;
+      if (search_last) searching <= 1'b0;
+    end
+  end
+
+  // A flush ends the search, and the request gets a stand-in frame.
+  always_comb begin
+    read_request_in      = search;
+    read_request_in.hold = search.hold || search_hit;
+  end
+
+  assign read_request_push = searching && search_last && !flush_seen;
+  assign read_held         = read_request_push && read_request_in.hold;
+
   // READ STREAM
   typedef enum logic [1:0] {PASS, FINISH, STAND_IN} stream_mode_t;
 
   stream_mode_t     mode;
-  logic [SEQ_W-1:0] frames_asked, frames_done, frames_lost;
-  logic             in_frame, header_next, stand_in_second;
+  logic [4:0]       frames_open;           // accepted requests whose frame has not ended, at most 19
+  logic             in_frame, header_next, stand_in_second, header_bad;
   logic [7:0]       fill_beats;
   logic [2:0]       fill_last_bytes;
   logic             beat_taken, frame_ended;
@@ -237,21 +280,10 @@ module retention_pool
   slot_hdr_t        header;                // only its length is needed
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign request_accept    = rrq_valid && rrq_ready;
-  assign read_request_push = request_accept;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) rrq_ready <= 1'b0;
     else     rrq_ready <= read_request_ready && read_request_fill < (RREQ_DEPTH_LOG2+1)'(RREQ_FULL - 1) &&
-                          mode == PASS && !flush_seen;
-
-  always_comb begin
-    read_request_in.slot  = rrq_slot;
-    read_request_in.hold  = request_matches;
-    read_request_in.after = writes_started + SEQ_W'(sop_offered);
-  end
-
-  assign read_held = request_accept && request_matches;
+                          mode == PASS && !flush_seen && !request_accept && (!searching || search_last);
 
   // Beats made up after a flush carry whatever the FIFO last held, with the
   // magic (beat 0) and the length field (beat 1) cleared.
@@ -267,9 +299,9 @@ module retention_pool
       PASS: begin
         rrd_valid     = read_data_valid;
         rrd_data      = head.data;
-        rrd_sop       = read_data_valid && head.flags.sop;     // the head is unknown until first written
-        rrd_eop       = read_data_valid && head.flags.eop;
-        rrd_keep      = rrd_eop ? keep_of(head.flags.last_bytes) : 8'hFF;
+        rrd_sop       = read_data_valid && !in_frame;
+        rrd_eop       = read_data_valid && head.eop;     // the head is unknown until first written
+        rrd_keep      = (rrd_eop && !header_next) ? keep_of(fill_last_bytes) : 8'hFF;
         read_data_pop = rrd_ready;
       end
       FINISH: begin
@@ -296,12 +328,15 @@ module retention_pool
   // Every accepted request gets exactly one frame. After a flush the frame
   // in flight is padded out to the length its header gave, and each lost
   // request gets a stand-in of two header beats with magic and length zero.
+  // No request is taken outside PASS, so frames_open then counts exactly
+  // the frames still to be made up.
+  // An eop on the second header beat marks a slot that failed its check.
+  assign header_bad = header_next && rrd_eop;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       mode            <= PASS;
-      frames_asked    <= '0;
-      frames_done     <= '0;
-      frames_lost     <= '0;
+      frames_open     <= '0;
       in_frame        <= 1'b0;
       header_next     <= 1'b0;
       stand_in_second <= 1'b0;
@@ -309,16 +344,14 @@ module retention_pool
       fill_last_bytes <= '0;
       read_lost       <= 1'b0;
     end else begin
-      read_lost <= frame_ended && (mode != PASS || head.flags.lost);
-
-      if (request_accept) frames_asked <= frames_asked + 1'b1;
-      if (frame_ended)    frames_done  <= frames_done + 1'b1;
+      read_lost   <= frame_ended && (mode != PASS || header_bad);
+      if (request_accept != frame_ended) frames_open <= frames_open + (request_accept ? 5'd1 : 5'h1F);
 
       // frame tracking
       if (beat_taken) begin
-        if (rrd_sop) begin
-          in_frame    <= !rrd_eop;
-          header_next <= !rrd_eop;
+        if (!in_frame) begin
+          in_frame    <= 1'b1;
+          header_next <= 1'b1;
         end else if (header_next) begin
           header_next     <= 1'b0;
           in_frame        <= !rrd_eop;
@@ -333,19 +366,15 @@ module retention_pool
       case (mode)
         PASS:
           if (flush_seen) begin
-            frames_lost <= frames_asked - frames_done - SEQ_W'(in_frame);
-            if (in_frame)                                 mode <= FINISH;
-            else if (frames_asked != frames_done)         mode <= STAND_IN;
+            if (in_frame)                 mode <= FINISH;
+            else if (frames_open != '0)   mode <= STAND_IN;
           end
         FINISH:
-          if (frame_ended) mode <= (frames_lost != 0) ? STAND_IN : PASS;
+          if (frame_ended) mode <= (frames_open != 5'd1) ? STAND_IN : PASS;
         default:
           if (beat_taken) begin
             stand_in_second <= !stand_in_second;
-            if (stand_in_second) begin
-              frames_lost <= frames_lost - 1'b1;
-              if (frames_lost == SEQ_W'(1)) mode <= PASS;
-            end
+            if (stand_in_second && frames_open == 5'd1) mode <= PASS;
           end
       endcase
     end

@@ -77,7 +77,6 @@ module sdram_ctrl
   localparam logic [31:0] PATTERN_A   = 32'hA55A_C33C;
   localparam logic [31:0] PATTERN_B   = 32'h5AA5_3CC3;
   localparam int          CALIBRATION_TRIES   = 8;
-  localparam int          TAG_DEPTH   = 12;
 
   typedef enum logic [3:0] {
     S_POWER_UP, S_INIT_PRECHARGE, S_INIT_REFRESH, S_INIT_MODE, S_WAIT,
@@ -99,24 +98,21 @@ module sdram_ctrl
 
   // PORT STATE
   read_state_t [1:0]              read_state;
-  logic [1:0][22:0]               read_addr;
   logic [1:0][8:0]                read_left;
-  logic [1:0][2:0]                read_last_bytes;
-  logic [1:0][RDATA_DEPTH_LOG2:0] read_promise, read_promised, read_landed, read_pending;
+  logic [1:0][RDATA_DEPTH_LOG2:0] read_promise, read_pending;
   logic [1:0]                     read_room;
   logic [1:0]                     read_loading;
   logic [1:0]                     write_busy, write_loading, write_data_in;
-  logic [1:0][22:0]               write_addr;
   logic [1:0][8:0]                write_left;
   logic [1:0][SEQ_W-1:0]          writes_done;
 
   // header check results from the read path
   logic        parse_valid, parse_port, parse_bad;
-  logic [10:0] parse_len;
+  logic [8:0]  parse_words;
 
   // SEQUENCER STATE
   state_t      state, wait_next;
-  logic [15:0] wait_count;
+  logic [2:0]  wait_count;
   logic        init_second;
   logic [3:0]  since_activate;
   logic        burst_port, burst_write, burst_header, burst_calibration;
@@ -126,7 +122,7 @@ module sdram_ctrl
   logic [22:0] burst_addr_next;
   logic [8:0]  burst_left_next;
   logic [1:0]  burst_bank;
-  logic [10:0] refresh_timer;
+  logic [14:0] refresh_timer;             // also times the power-up wait
   logic        refresh_due, refresh_urgent;
   calibration_phase_t  calibration_phase;
   logic [2:0]  calibration_tries;
@@ -135,19 +131,20 @@ module sdram_ctrl
   logic        after_column, after_read;
 
   // SLOT LOADER
-  // One request or write command is chosen per clock. It is popped in the
+  // One request or write command is chosen at a time. It is popped in the
   // next clock, which also starts the port's operation, and its slot
-  // becomes a word address (slot * 260) in the clock after. The hazard and data checks are registered, so a head is
-  // chosen only after it has been valid for two clocks. The data check uses
+  // becomes a word address (slot * 260) in the clock after. The hazard and
+  // data checks are registered, so a head is chosen only after it has been
+  // valid for two clocks. The data check uses
   // a level two clocks old, so a write command waits three clocks after the
   // previous write's last pop.
   logic [1:0]                     hazard_clear, read_request_seen, write_cmd_seen, read_take, write_take;
   logic [1:0]                     read_chosen, write_chosen;
   logic [1:0][WDATA_DEPTH_LOG2:0] write_level;
   logic [1:0][1:0]                write_busy_before;
-  logic              load_valid, load_read, load_port;
+  logic              load_valid, load_read, load_port, loader_free;
   logic [SLOT_W-1:0] load_slot;
-  logic [22:0]       load_addr;
+  logic [21:0]       load_addr;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -175,9 +172,9 @@ module sdram_ctrl
     for (int p = 0; p < 2; p++) begin
       // no clear test: the queues are empty while a port is cleared
       read_take[p]  = read_state[p] == R_IDLE && read_request_valid[p] && read_request_seen[p] &&
-                      hazard_clear[p] && !read_request_pop[p];
+                      hazard_clear[p] && loader_free;
       write_take[p] = !write_busy[p] && write_cmd_valid[p] && write_cmd_seen[p] && write_data_in[p] &&
-                      !write_cmd_pop[p];
+                      loader_free;
     end
 
     read_chosen  = '0;
@@ -197,6 +194,10 @@ module sdram_ctrl
       write_cmd_pop    <= write_chosen;
     end
 
+  // No choice follows a pop directly, so loads are at least two clocks
+  // apart. Operation addresses rely on that below.
+  assign loader_free = read_request_pop == '0 && write_cmd_pop == '0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       load_valid <= 1'b0;
@@ -213,7 +214,40 @@ module sdram_ctrl
     end
   end
 
-  assign load_addr = {load_port, 22'({load_slot, 8'd0}) + 22'({load_slot, 2'd0})};
+  assign load_addr = 22'({load_slot, 8'd0}) + 22'({load_slot, 2'd0});
+
+  // OPERATION ADDRESSES
+  // The next word of each port's read and write operation, without the
+  // port bit, in a RAM indexed by {write, port}. A burst writes its
+  // operation back with its last column. When a load falls in the same
+  // clock, the load goes first and the write-back follows a clock later
+  // from burst_addr, which then holds the next address. The burst's
+  // precharge gives that clock before the RAM is read again.
+  logic [21:0] op_addr [4];
+  logic [1:0]  op_addr_index;
+  logic [21:0] op_addr_data;
+  logic        op_addr_write, writeback_late;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) writeback_late <= 1'b0;
+    else     writeback_late <= load_valid && burst_end && !burst_calibration;
+
+  always_comb begin
+    op_addr_index = {burst_write, burst_port};
+    op_addr_data  = burst_addr_next[21:0];
+    op_addr_write = burst_end && !burst_calibration;
+    if (load_valid) begin
+      op_addr_index = {!load_read, load_port};
+      op_addr_data  = load_addr;
+      op_addr_write = 1'b1;
+    end else if (writeback_late) begin
+      op_addr_data  = burst_addr[21:0];
+      op_addr_write = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (op_addr_write) op_addr[op_addr_index] <= op_addr_data;
 
   // PICK
   // The choice is registered, and so is a clock old when the sequencer
@@ -222,6 +256,7 @@ module sdram_ctrl
   logic [1:0] header_ok, payload_ok, write_ok;
   pick_t      pick_next, pick;
   logic       pick_port_next, pick_port, pick_taken;
+  logic [21:0] pick_addr;
 
   function automatic logic robin(input logic [1:0] requests, input logic last);
     if (requests == 2'b11) return !last;
@@ -266,6 +301,9 @@ module sdram_ctrl
       pick_port <= pick_port_next;
     end
 
+  // The address RAM is read from registers alone, off the choice logic.
+  assign pick_addr = op_addr[{pick == PICK_WRITE, pick_port}];
+
   // A write waits one clock more after a read burst, because the DQ enable
   // opens a clock before the first WRITE.
   assign pick_taken = state == S_IDLE && pick != PICK_NONE &&
@@ -276,18 +314,13 @@ module sdram_ctrl
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int p = 0; p < 2; p++) read_state[p] <= R_IDLE;
-      read_addr       <= '0;
       read_left       <= '0;
-      read_last_bytes <= '0;
       read_promise    <= '0;
-      read_promised   <= '0;
-      read_landed     <= '0;
       read_pending    <= '0;
       read_room       <= '0;
       read_loading    <= '0;
       write_busy      <= '0;
       write_loading   <= '0;
-      write_addr      <= '0;
       write_left      <= '0;
       writes_done     <= '0;
     end else begin
@@ -297,25 +330,23 @@ module sdram_ctrl
         mine = burst_port == 1'(p) && !burst_calibration;
 
         // Beats promised to the read FIFO but not yet in it, counted from
-        // the first column. The room is three clocks behind, which is safe
+        // the first column. The room is two clocks behind, which is safe
         // because the next burst is chosen four clocks after the first
         // column at the earliest.
         read_promise[p] <= (state == S_COLUMN && since_activate == 4'd1 && mine && !burst_write) ?
                         (RDATA_DEPTH_LOG2+1)'(burst_count >> 1) : '0;
-        read_pending[p] <= read_promised[p] - read_landed[p];
-        read_room[p]    <= int'(read_data_level[p]) + int'(read_pending[p]) <= ROOM_BEATS;
+        read_room[p]    <= (RDATA_DEPTH_LOG2+2)'(read_data_level[p]) + (RDATA_DEPTH_LOG2+2)'(read_pending[p]) <=
+                           (RDATA_DEPTH_LOG2+2)'(ROOM_BEATS);
 
         if (port_clear[p]) begin
           read_state[p]    <= R_IDLE;
-          read_promised[p] <= '0;
-          read_landed[p]   <= '0;
+          read_pending[p]  <= '0;
           read_loading[p]  <= 1'b0;
           write_busy[p]    <= 1'b0;
           write_loading[p] <= 1'b0;
           writes_done[p]   <= '0;
         end else begin
-          read_promised[p] <= read_promised[p] + read_promise[p];
-          read_landed[p]   <= read_landed[p] + (RDATA_DEPTH_LOG2+1)'(read_data_push[p]);
+          read_pending[p] <= read_pending[p] + read_promise[p] - (RDATA_DEPTH_LOG2+1)'(read_data_push[p]);
 
           // read operation: header, then payload
           if (read_request_pop[p]) begin
@@ -324,42 +355,31 @@ module sdram_ctrl
             read_loading[p] <= 1'b1;
           end
 
-          if (load_valid && load_read && load_port == 1'(p)) begin
-            read_addr[p]    <= load_addr;
-            read_loading[p] <= 1'b0;
-          end
+          if (load_valid && load_read && load_port == 1'(p)) read_loading[p] <= 1'b0;
 
           if (state == S_ACTIVATE && mine && burst_header)
             read_state[p] <= R_HEADER_WAIT;
 
           if (parse_valid && parse_port == 1'(p) && read_state[p] == R_HEADER_WAIT) begin
-            read_state[p]      <= parse_bad ? R_IDLE : R_PAYLOAD;
-            read_left[p]       <= 9'((parse_len + 11'd7) >> 3) << 1;
-            read_last_bytes[p] <= 3'(parse_len - 11'd1);
+            read_state[p] <= parse_bad ? R_IDLE : R_PAYLOAD;
+            read_left[p]  <= parse_words;
           end
 
-          if (burst_end && mine && !burst_write) begin
-            read_addr[p] <= burst_addr_next;
-            if (!burst_header) begin
-              read_left[p] <= burst_left_next;
-              if (op_ends) read_state[p] <= R_IDLE;
-            end
+          if (burst_end && mine && !burst_write && !burst_header) begin
+            read_left[p] <= burst_left_next;
+            if (op_ends) read_state[p] <= R_IDLE;
           end
 
           // write operation
           if (write_cmd_pop[p]) begin
-            write_left[p]    <= (write_cmd[p].beats > 8'(SLOT_BEATS)) ? 9'(SLOT_WORDS) : {write_cmd[p].beats, 1'b0};
+            write_left[p]    <= {write_cmd[p].beats, 1'b0};     // never above SLOT_BEATS
             write_busy[p]    <= 1'b1;
             write_loading[p] <= 1'b1;
           end
 
-          if (load_valid && !load_read && load_port == 1'(p)) begin
-            write_addr[p]    <= load_addr;
-            write_loading[p] <= 1'b0;
-          end
+          if (load_valid && !load_read && load_port == 1'(p)) write_loading[p] <= 1'b0;
 
           if (burst_end && mine && burst_write) begin
-            write_addr[p] <= burst_addr_next;
             write_left[p] <= burst_left_next;
             if (op_ends) begin
               write_busy[p]  <= 1'b0;
@@ -372,19 +392,25 @@ module sdram_ctrl
   end
 
   // REFRESH TIMER
+  // The same counter times the power-up wait, and refresh starts to count
+  // only once the calibration is done.
+  logic refresh_running;
+
+  assign refresh_running = calibration_phase == CALIBRATION_DONE;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       refresh_timer  <= '0;
       refresh_due    <= 1'b0;
       refresh_urgent <= 1'b0;
-    end else if (state == S_REFRESH || calibration_phase != CALIBRATION_DONE) begin
+    end else if (state == S_REFRESH || (!refresh_running && state != S_POWER_UP)) begin
       refresh_timer  <= '0;
       refresh_due    <= 1'b0;
       refresh_urgent <= 1'b0;
     end else begin
       if (!refresh_urgent) refresh_timer <= refresh_timer + 1'b1;
-      if (refresh_timer == 11'(REFRESH_INTERVAL))                 refresh_due    <= 1'b1;
-      if (refresh_timer == 11'(REFRESH_INTERVAL + REFRESH_SLACK)) refresh_urgent <= 1'b1;
+      if (refresh_running && refresh_timer == 15'(REFRESH_INTERVAL))                 refresh_due    <= 1'b1;
+      if (refresh_running && refresh_timer == 15'(REFRESH_INTERVAL + REFRESH_SLACK)) refresh_urgent <= 1'b1;
     end
   end
 
@@ -448,7 +474,7 @@ module sdram_ctrl
     if (rst) begin
       state             <= S_POWER_UP;
       wait_next         <= S_IDLE;
-      wait_count        <= 16'(INIT_CYCLES);
+      wait_count        <= '0;
       init_second       <= 1'b0;
       since_activate    <= '0;
       burst_port        <= 1'b0;
@@ -487,14 +513,13 @@ module sdram_ctrl
         // power-up and mode register
         S_POWER_UP: begin
           cke        <= 1'b1;
-          wait_count <= wait_count - 1'b1;
-          if (wait_count == 0) state <= S_INIT_PRECHARGE;
+          if (refresh_timer == 15'(INIT_CYCLES)) state <= S_INIT_PRECHARGE;
         end
 
         S_INIT_PRECHARGE: begin
           command = CMD_PRECHARGE;
           a          <= 12'h400;
-          wait_count <= 16'(T_RP - 2);
+          wait_count <= 3'(T_RP - 2);
           wait_next  <= S_INIT_REFRESH;
           state      <= S_WAIT;
         end
@@ -502,7 +527,7 @@ module sdram_ctrl
         S_INIT_REFRESH: begin
           command = CMD_REFRESH;
           init_second <= 1'b1;
-          wait_count  <= 16'(T_RFC - 2);
+          wait_count  <= 3'(T_RFC - 2);
           wait_next   <= init_second ? S_INIT_MODE : S_INIT_REFRESH;
           state       <= S_WAIT;
         end
@@ -512,7 +537,7 @@ module sdram_ctrl
           ba         <= 2'b00;
           a          <= MODE_WORD;
           dqm        <= 4'h0;
-          wait_count <= 16'(T_MRD - 2);
+          wait_count <= 3'(T_MRD - 2);
           wait_next  <= S_IDLE;
           state      <= S_WAIT;
         end
@@ -539,14 +564,14 @@ module sdram_ctrl
             PICK_READ: begin
               burst_write  <= 1'b0;
               burst_header <= read_state[pick_port] == R_HEADER;
-              burst_addr   <= read_addr[pick_port];
+              burst_addr   <= {pick_port, pick_addr};
               burst_left   <= read_left[pick_port];
               read_robin   <= pick_port;
               state        <= S_ACTIVATE;
             end
             PICK_WRITE: begin
               burst_write <= 1'b1;
-              burst_addr  <= write_addr[pick_port];
+              burst_addr  <= {pick_port, pick_addr};
               burst_left  <= write_left[pick_port];
               write_robin <= pick_port;
               state       <= S_ACTIVATE;
@@ -600,7 +625,7 @@ module sdram_ctrl
 
         S_REFRESH: begin
           command = CMD_REFRESH;
-          wait_count <= 16'(T_RFC - 3);
+          wait_count <= 3'(T_RFC - 3);
           wait_next  <= S_IDLE;
           state      <= S_WAIT;
         end
@@ -668,10 +693,13 @@ module sdram_ctrl
     else     ready <= calibration_phase == CALIBRATION_DONE;
 
   // READ PATH
-  tag_t [TAG_DEPTH-1:0] tag_pipe;
-  tag_t                 tag_issue, tag_now;
-  logic [31:0]          word_now, low_word;
-  logic                 magic_ok;
+  tag_t        tag_issue, tag_out, tag_now;
+  tag_t        tag_line [16];
+  logic [3:0]  tag_write, tag_read;
+  logic [1:0][4:0] clear_age;               // clocks since the port was last cleared
+  logic [1:0]  cleared_recently;
+  logic [31:0] word_now, low_word;
+  logic        magic_ok;
 
   always_comb begin
     tag_issue = '0;
@@ -685,18 +713,33 @@ module sdram_ctrl
     end
   end
 
+  // Every clock leaves a tag in a 16-entry delay line, which is read back
+  // read_latency + 1 clocks later. The stored tags are never cleared, so a
+  // tag is dropped when its port was cleared after its READ left, which
+  // cleared_recently tells. The same test drops stale entries after a reset.
+  // The read pointer and the test are registered a clock ahead, to keep
+  // their arithmetic off the path through the delay line.
+  always_ff @(posedge clk) tag_line[tag_write] <= tag_issue;
+
+  assign tag_out = tag_line[tag_read];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      tag_pipe <= '0;
-      tag_now  <= '0;
+      tag_write        <= '0;
+      tag_read         <= '0;
+      clear_age        <= '0;
+      cleared_recently <= '1;
+      tag_now          <= '0;
     end else begin
-      // tag_pipe[k] holds the tag of the READ that left k clocks ago
-      tag_pipe[0] <= tag_issue;
-      for (int k = 1; k < TAG_DEPTH; k++) begin
-        tag_pipe[k]       <= tag_pipe[k-1];
-        tag_pipe[k].valid <= tag_pipe[k-1].valid && !port_clear[tag_pipe[k-1].port];
+      tag_write <= tag_write + 1'b1;
+      tag_read  <= tag_write - read_latency;
+      for (int p = 0; p < 2; p++) begin
+        if (port_clear[p])           clear_age[p] <= '0;
+        else if (clear_age[p] != '1) clear_age[p] <= clear_age[p] + 1'b1;
+        cleared_recently[p] <= port_clear[p] || clear_age[p] < {1'b0, read_latency};
       end
-      tag_now <= tag_pipe[read_latency];
+      tag_now       <= tag_out;
+      tag_now.valid <= tag_out.valid && !port_clear[tag_out.port] && !cleared_recently[tag_out.port];
     end
   end
 
@@ -711,7 +754,7 @@ module sdram_ctrl
       parse_valid    <= 1'b0;
       parse_port     <= 1'b0;
       parse_bad      <= 1'b0;
-      parse_len      <= '0;
+      parse_words    <= '0;
     end else begin
       read_data_push <= '0;
       parse_valid    <= 1'b0;
@@ -728,19 +771,15 @@ module sdram_ctrl
           length = low_word[26:16];
           bad    = !magic_ok || length == 0 || length > 11'(MAX_PAYLOAD);
 
-          read_data_push[tag_now.port]    <= 1'b1;
-          read_data_beat.data             <= {word_now, low_word};
-          read_data_beat.spare            <= '0;
-          read_data_beat.flags.sop        <= tag_now.header && !tag_now.header_second;
-          read_data_beat.flags.eop        <= tag_now.header ? (tag_now.header_second && bad) : tag_now.last;
-          read_data_beat.flags.lost       <= tag_now.header && tag_now.header_second && bad;
-          read_data_beat.flags.last_bytes <= tag_now.header ? 3'd7 : read_last_bytes[tag_now.port];
+          read_data_push[tag_now.port] <= 1'b1;
+          read_data_beat.data          <= {word_now, low_word};
+          read_data_beat.eop           <= tag_now.header ? (tag_now.header_second && bad) : tag_now.last;
 
           if (tag_now.header && tag_now.header_second) begin
             parse_valid <= 1'b1;
             parse_port  <= tag_now.port;
             parse_bad   <= bad;
-            parse_len   <= length;
+            parse_words <= 9'((length + 11'd7) >> 3) << 1;
           end
         end
       end

@@ -5,8 +5,8 @@ package sdram_pkg;
 
   // SIZES
   localparam int WDATA_DEPTH_LOG2 = 9;     // 512 beats of 64 bits, two EBRs
-  localparam int WCMD_DEPTH_LOG2  = 4;
-  localparam int RREQ_DEPTH_LOG2  = 4;
+  localparam int WCMD_DEPTH_LOG2  = 3;     // at most six writes wait
+  localparam int RREQ_DEPTH_LOG2  = 3;
   localparam int RDATA_DEPTH_LOG2 = 4;     // 16 beats, distributed RAM
   localparam int SLOT_BEATS       = 130;   // 16-byte header and 1,024 bytes of payload
   localparam int SLOT_WORDS       = 260;
@@ -25,16 +25,10 @@ package sdram_pkg;
   } read_req_t;
 
   // SDRAM CLOCK TO CORE
+  // The pool finds sop, keep and a failed header check from the frame's own
+  // header, so only eop crosses with the data.
   typedef struct packed {
-    logic       lost;                      // header failed its check, or its data was lost
-    logic [2:0] last_bytes;                // valid bytes on the eop beat, minus one
-    logic       eop;
-    logic       sop;
-  } beat_flags_t;
-
-  typedef struct packed {
-    logic [1:0]  spare;
-    beat_flags_t flags;
+    logic        eop;
     logic [63:0] data;
   } read_beat_t;
 

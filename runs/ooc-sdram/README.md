@@ -67,6 +67,7 @@ because the block RAM has a 4.26 ns clock-to-output here.
 | registered readies, shared address adder | 131.8 | 115.6 | 3,259 |
 | 16-beat read FIFO, registered choice and pops | 132.0 | 148.5 | 2,803 |
 | final, seed 1, static placer | 139.5 | 189.1 | 3,079 |
+| smaller crossings, hazard search and controller state, seed 1 | 144.3 | 189.1 | 2,437 |
 
 The last step grew again because the pads changed (below) and the write
 beat registers doubled.

@@ -118,7 +118,9 @@ hole at or after the index of base and, apart from it, the first lane with
 any hole. The first gives the first hole in PSN order, and when there is
 none, the second gives a hole that wrapped below the index of base. The
 resend lookup then reads the hole's lane again and sets its bit in the
-resent lane, so no lane has to be held across the search.
+resent lane, so no lane has to be held across the search. In that second
+pass the release range is keyed to the hole alone, from its index to the
+next, and the resent lane takes it as a set mask.
 
 We use two decoders rather than one, so a lane of both bitmaps arrives in
 one cycle. One decoder would add four cycles to every pass and about
@@ -168,7 +170,7 @@ Memories
      - Contents
    * - bitmaps and context
      - 1,536 x 144
-     - 12
+     - 16
      - word 4q + l: lane l of QP q's acknowledged bitmap (bits 71:0) and
        resent bitmap (bits 143:72); word 1024 + q: context A; word
        1280 + q: context B; two SEC-DED (72,64) lanes per word
@@ -200,9 +202,31 @@ Memories
      - 512 x 8
      - 1
      - NAK queue in words 0 to 255, timeout queue in words 256 to 511
+   * - staged descriptors
+     - 128 x 36
+     - 1
+     - 32 packets of three words each (QP, PSN, message, packet count,
+       length, flags and block)
 
-The staged-packet descriptors (32 x 102), the host event FIFO (16 x 48)
-and the scheduler's pick flags (256 x 5) are LUT RAM.
+The host event FIFO (16 x 37) and the scheduler's pick flags (256 x 5)
+are LUT RAM. The event FIFO holds the record type in two bits and the
+event code in three, and ``hev`` is widened again at its output.
+
+The bitmap and context RAM, the first-resend queues and the staged
+descriptors are built without a read-during-write bypass. The lane
+stream writes a lane only after the last read of its pass, the context
+words are written after every read of their event, a queue head is used
+only while its queue holds an entry (and a push then writes another
+word), and a staged entry is fetched only once it is complete. The bypass
+cost 144 flip-flops and about 140 LUTs on the 144-bit RAM alone.
+
+The bitmap and context RAM is built of sixteen 9-bit columns, each one
+EBR in its 2,048 x 9 mode. Twelve EBRs in the 512 x 36 mode would hold it,
+but yosys then banks the 1,536 words in depth, sends every write bit to
+three EBRs and joins the banks with a 144-bit multiplexer. Those wires
+crowd the routing along the EBR row, and that is where the router's
+overuse stayed when it stopped converging (``runs/pnr-full-2``). The
+columns remove the multiplexer as well.
 
 The counts carry no SEC-DED. A flipped count drains a packet too many or
 too few, which the PSN check of the commit still catches for the new
@@ -409,6 +433,15 @@ event. The result is held on ``txsel`` (and ``rrq_slot`` for a resend)
 until both are taken. A lookup that finds no hole or a drained packet
 sends the logic back to choose again in the same ``next_req`` window.
 
+A staged descriptor is written in the three cycles after its push, while
+the engine holds it for at least ten more, and the head descriptor is read
+back into registers within five cycles of the previous pop once it is
+complete. Until then the
+choice waits wherever a staged packet could win it (four resends in a row,
+or no round-robin resend), so the order of frames is that of a queue read
+at once and only its timing moves. Drained packets given back to back
+leave four cycles further apart for this reason.
+
 Host events and statistics
 --------------------------
 
@@ -517,35 +550,37 @@ LUT-equivalents as LUT4 plus two per CCU2C. The run record under
      - Used
    * - LUT-equivalents, engine alone
      - about 3,800
-     - 5,452
+     - 4,760
    * - LUT-equivalents, scheduler alone
      - about 1,500
-     - 1,374
+     - 1,326
    * - LUT-equivalents, whole unit
      - about 5,300
-     - 6,683
+     - 6,028
    * - distributed RAM cells (16 x 4)
      -
-     - 106
+     - 58
    * - flip-flops
      -
-     - 4,459
+     - 4,150
    * - EBR
      - about 19
-     - 22
+     - 23
    * - MULT18X18D
      - 1
      - 1
    * - routed clock, seeds 1 to 3
      - 120 MHz goal, 100 MHz floor
-     - 117.4, 114.9, 117.7 MHz
+     - 128.3, 117.4, 119.3 MHz
 
-Four ports take about 26,700 LUT-equivalents, against about 52,900 for the
-full-width design. The engine still misses its share, mostly in the
-seventeen 24-bit PSN comparisons of PLAN1 (about 750) and the two
-decoders (about 600). The worst routed path is the arbitration loop from
-the step and the event FIFO room through the eight source valids back
-into the step, with most of its delay in routing.
+Four ports take about 24,100 LUT-equivalents and 232 distributed-RAM
+cells. The engine still misses its share by about 960, mostly in the twelve
+24-bit PSN differences of PLAN1 and the two decoders. The figures above
+were measured with the 144-bit RAM in three 512-word depths; its 9-bit
+columns later removed the 288 LUTs of the multiplexer that joined them,
+for four more EBRs. The worst routed paths are the
+scheduler's commit choice into the pick registers and the arbitration
+loop of the engine, with most of their delay in routing.
 
 Decisions
 ---------

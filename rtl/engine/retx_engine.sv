@@ -112,9 +112,9 @@ module retx_engine
   logic [10:0]  ram_rd_addr, ram_wr_addr;
   logic [143:0] ram_rd_data, ram_wr_data;
 
-  ram_sdp #(.WIDTH(144), .DEPTH(WORDS)) u_words (
-    .wr_clk (clk), .wr_en (ram_wr_en), .wr_addr (ram_wr_addr), .wr_data (ram_wr_data),
-    .rd_clk (clk), .rd_en (ram_rd_en), .rd_addr (ram_rd_addr), .rd_data (ram_rd_data)
+  engine_ram #(.WIDTH(144), .DEPTH(WORDS)) u_words (
+    .clk (clk), .wr_en (ram_wr_en), .wr_addr (ram_wr_addr), .wr_data (ram_wr_data),
+    .rd_en (ram_rd_en), .rd_addr (ram_rd_addr), .rd_data (ram_rd_data)
   );
 
   // STAGED AND DISCARD COUNTS
@@ -219,19 +219,22 @@ module retx_engine
   logic         high_after_cum, high_before_next, cum_before_mark, base_before_mark;
   logic         high_before_mark, merge_far, cum_before_next, base_before_next;
   logic         base_before_far, base_is_next, base_is_gnext, cum_is_next, cum_is_gnext;
-  psn_t         outstanding, outstanding_from_cum;
+  logic         outstanding_small, outstanding_from_cum_small;
+  logic [7:0]   outstanding, outstanding_from_cum;      // low bytes, valid when small
   logic [23:0]  wr_remaining;
-  logic [7:0]   window_written;
+  logic [7:0]   window_written, window_limit;
 
   // plan, second step
   logic         drop, advance, send_ok, window_open_after;
+  logic         window_fits, window_fits_more, window_fits_cum;
+  logic [8:0]   window_room, window_room_cum;
   psn_t         new_base, new_hsack;
   logic [7:0]   kept_hsack;
   logic         hsack_raised;
   logic [7:0]   merge_stop;
   logic         merge_empty, base_at_next, base_at_gnext;
   logic         round_starts, round_ends;
-  logic         grant_first, grant_last, grant_ack_req;
+  logic         grant_first, grant_last;
   logic [LEN_W-1:0] grant_len;
 
   // lane results
@@ -244,7 +247,7 @@ module retx_engine
   logic [7:0]   hole_index;
   logic         hole_found;
   psn_t         hole_psn;
-  logic [63:0]  mark_bits;
+  logic [7:0]   mark_end;      // one after the hole index
   logic [9:0]   block;
 
   // walk
@@ -371,22 +374,23 @@ module retx_engine
   // Five PSN points bound the ranges of an event: release [old base, new
   // base), merge [new base, merge stop), holes [new base, highest SACKed)
   // and raised [kept highest SACKed, new highest SACKed). Their lane keys
-  // are registered while the lane is in P2.
+  // are registered while the lane is in P2. The mark pass of a resend takes
+  // the release range over the hole alone, which sets its resent bit.
   lane_key_t key_old_base, key_new_base, key_merge_stop, key_hsack, key_kept_hsack;
   logic      release_wraps, merge_wraps, hole_wraps, raised_wraps;
   logic      release_empty, hole_empty;
 
   always_ff @(posedge clk) begin
-    key_old_base   <= lane_key(a.base[7:0], pipe_lane[2]);
-    key_new_base   <= lane_key(new_base[7:0], pipe_lane[2]);
+    key_old_base   <= lane_key(pipe_mark[2] ? hole_index : a.base[7:0], pipe_lane[2]);
+    key_new_base   <= lane_key(pipe_mark[2] ? mark_end : new_base[7:0], pipe_lane[2]);
     key_merge_stop <= lane_key(merge_stop, pipe_lane[2]);
     key_hsack      <= lane_key(new_hsack[7:0], pipe_lane[2]);
     key_kept_hsack <= lane_key(kept_hsack, pipe_lane[2]);
-    release_wraps  <= new_base[7:0] < a.base[7:0];
+    release_wraps  <= pipe_mark[2] ? mark_end == 8'd0 : new_base[7:0] < a.base[7:0];
     merge_wraps    <= merge_stop < new_base[7:0];
     hole_wraps     <= new_hsack[7:0] < new_base[7:0];
     raised_wraps   <= new_hsack[7:0] < kept_hsack;
-    release_empty  <= !advance;
+    release_empty  <= !advance && !pipe_mark[2];
     hole_empty     <= new_hsack == new_base;
   end
 
@@ -439,7 +443,7 @@ module retx_engine
     end
     if (lane_clear_resent) resent_next = '0;
     if (opening_plan)      acked_next  = '0;
-    if (m_mark)            resent_next = resent_m | mark_bits;
+    if (m_mark)            resent_next = resent_m | release_m;
 
     acked_c  <= acked_next;
     resent_c <= resent_next;
@@ -501,10 +505,21 @@ module retx_engine
   logic [3:0] walk_next;
   logic       walk_frees;
 
+  function automatic logic [1:0] lowest4(logic [3:0] bits);
+    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : bits[3] ? 2'd3 : 2'd0;
+  endfunction
+
+  // The first group left is found as the first nibble and the first bit
+  // within it, because a 16-deep priority chain here fed the block-map
+  // address through eight LUTs.
   always_comb begin
-    walk_next = 4'd0;
-    for (int g = 15; g >= 0; g--)
-      if (walk_left[g]) walk_next = 4'(g);
+    logic [3:0]      nibble_any;
+    logic [3:0][1:0] nibble_low;
+    for (int n = 0; n < 4; n++) begin
+      nibble_any[n] = |walk_left[4*n +: 4];
+      nibble_low[n] = lowest4(walk_left[4*n +: 4]);
+    end
+    walk_next = {lowest4(nibble_any), nibble_low[lowest4(nibble_any)]};
     walk_frees = !walk_count || walk3_whole
               || (base_at_gnext && walk3_group == new_base[7:4]);
   end
@@ -535,6 +550,23 @@ module retx_engine
   function automatic logic [7:0] clamp_window(logic [7:0] w);
     return (w == 8'd0 || w > 8'(WINDOW_MAX)) ? 8'(WINDOW_MAX) : w;
   endfunction
+
+  // a PSN difference b - a taken as "a before b"
+  function automatic logic ahead(psn_t diff);
+    return diff != '0 && !diff[PSN_W-1];
+  endfunction
+
+  // WINDOW TESTS
+  // Outstanding counts are compared with the window in their low byte once
+  // their upper bits are known to be zero. The grant pointer is never
+  // behind base, so the count plus one cannot wrap.
+  always_comb begin
+    window_room      = {1'b0, window_limit} - {1'b0, outstanding};
+    window_room_cum  = {1'b0, b.window} - {1'b0, outstanding_from_cum};
+    window_fits      = outstanding_small && !window_room[8] && window_room[7:0] != '0;
+    window_fits_more = outstanding_small && !window_room[8] && window_room[7:1] != '0;
+    window_fits_cum  = outstanding_from_cum_small && !window_room_cum[8] && window_room_cum[7:0] != '0;
+  end
 
   // SEQUENCE
   logic hev_room_now, up_start, lane_pass;
@@ -748,44 +780,60 @@ module retx_engine
       end
 
       S_PLAN1: begin
-        live       <= a.state == QPS_OPEN || a.state == QPS_DRAIN;
+        psn_t next_less_cum, cum_less_base, next_less_base, gnext_less_base, gnext_less_cum;
+
+        // Each difference is taken once and serves every test on its pair.
+        next_less_cum   = a.next - ack_cum;
+        cum_less_base   = ack_cum - a.base;
+        next_less_base  = a.next - a.base;
+        gnext_less_base = a.gnext - a.base;
+        gnext_less_cum  = a.gnext - ack_cum;
+
+        live         <= a.state == QPS_OPEN || a.state == QPS_DRAIN;
         opening_plan <= kind == K_CMD && cmd_code == QPC_OPEN && a.state == QPS_RESET;
-        state_open <= a.state == QPS_OPEN;
-        fires      <= kind == K_TIMER && a.base != a.next
-                      && (a.state == QPS_OPEN || a.state == QPS_DRAIN);
-        retry_over <= {1'b0, a.retry} + 5'd1 > {1'b0, max_retry};
-        need_block <= !a.group_valid[a.gnext[7:4]];
+        state_open   <= a.state == QPS_OPEN;
+        fires        <= kind == K_TIMER && next_less_base != '0
+                        && (a.state == QPS_OPEN || a.state == QPS_DRAIN);
+        retry_over   <= {1'b0, a.retry} + 5'd1 > {1'b0, max_retry};
+        need_block   <= !a.group_valid[a.gnext[7:4]];
 
-        cum_after_next   <= psn_before(a.next, ack_cum);
-        cum_after_base   <= psn_before(a.base, ack_cum);
-        hsack_before_cum <= psn_before(a.hsack, ack_cum);
-        high_after_hsack <= psn_before(a.hsack, ack_high);
-        high_after_cum   <= psn_before(ack_cum, ack_high);
-        high_before_next <= psn_before(ack_high, a.next);
-        cum_before_mark  <= psn_before(ack_cum, b.mark);
-        base_before_mark <= psn_before(a.base, b.mark);
-        high_before_mark <= psn_before(ack_high, b.mark);
-        merge_far        <= a.next - ack_cum > 24'd256;
-        cum_before_next  <= psn_before(ack_cum, a.next);
-        base_before_next <= psn_before(a.base, a.next);
-        base_before_far  <= psn_before(a.base, ack_cum + 24'd256);
-        base_is_next     <= a.base == a.next;
-        base_is_gnext    <= a.base == a.gnext;
-        cum_is_next      <= ack_cum == a.next;
-        cum_is_gnext     <= ack_cum == a.gnext;
+        cum_after_next   <= next_less_cum[PSN_W-1] && next_less_cum[PSN_W-2:0] != '0;
+        cum_before_next  <= ahead(next_less_cum);
+        cum_is_next      <= next_less_cum == '0;
+        merge_far        <= next_less_cum[23:9] != '0 || (next_less_cum[8] && next_less_cum[7:0] != '0);
+        cum_after_base   <= ahead(cum_less_base);
+        // base before cum + 256, from cum - base without a second adder
+        base_before_far  <= (cum_less_base[23:8] == 16'hFFFF && cum_less_base[7:0] != '0)
+                            || (!cum_less_base[23] && cum_less_base[22:8] != 15'h7FFF);
+        hsack_before_cum <= ahead(ack_cum - a.hsack);
+        high_after_hsack <= ahead(ack_high - a.hsack);
+        high_after_cum   <= ahead(ack_high - ack_cum);
+        high_before_next <= ahead(a.next - ack_high);
+        cum_before_mark  <= ahead(b.mark - ack_cum);
+        base_before_mark <= ahead(b.mark - a.base);
+        high_before_mark <= ahead(b.mark - ack_high);
+        base_before_next <= ahead(next_less_base);
+        base_is_next     <= next_less_base == '0;
+        base_is_gnext    <= gnext_less_base == '0;
+        cum_is_gnext     <= gnext_less_cum == '0;
 
-        outstanding          <= a.gnext - a.base;
-        outstanding_from_cum <= a.gnext - ack_cum;
-        wr_remaining         <= b.wr0_length - {b.wr0_packet, 10'd0};
-        window_written       <= clamp_window(qpa_wdata);
+        outstanding                <= gnext_less_base[7:0];
+        outstanding_small          <= gnext_less_base[23:8] == '0;
+        outstanding_from_cum       <= gnext_less_cum[7:0];
+        outstanding_from_cum_small <= gnext_less_cum[23:8] == '0;
+        wr_remaining               <= {b.wr0_length[23:10] - b.wr0_packet, b.wr0_length[9:0]};
+        window_written             <= clamp_window(qpa_wdata);
+        window_limit               <= (kind == K_QPA && qpa_write && qpa_engine && qpa_word == 4'd4)
+                                      ? clamp_window(qpa_wdata) : b.window;
       end
 
       S_PLAN2: begin
-        logic moved, hsack_moved, later;
+        logic moved, hsack_moved, later, grant_over;
         moved       = kind == K_ACK && (a.state == QPS_OPEN || a.state == QPS_DRAIN)
                       && !cum_after_next && cum_after_base;
         hsack_moved = moved && hsack_before_cum;
         later       = hsack_moved ? high_after_cum : high_after_hsack;
+        grant_over  = wr_remaining[23:11] != '0 || (wr_remaining[10] && wr_remaining[9:0] != '0);
 
         drop      <= !live || cum_after_next;
         advance   <= moved;
@@ -811,24 +859,17 @@ module retx_engine
                          && (!(a.round_open && (moved ? cum_before_mark : base_before_mark))
                              || !high_before_mark);
 
-        grant_len     <= wr_remaining > 24'd1024 ? 11'd1024 : wr_remaining[10:0];
-        grant_first   <= b.wr0_packet == '0;
-        grant_last    <= wr_remaining <= 24'd1024;
-        grant_ack_req <= wr_remaining <= 24'd1024 || a.gnext[3:0] == 4'hF
-                         || outstanding + 24'd1 == {16'd0, b.window};
-        send_ok <= kind == K_GRANT && state_open && b.wr_count != '0
-                   && outstanding < {16'd0, b.window} && (!need_block || free_avail)
-                   && !grant_valid && desc_space && !link_down
-                   && !fatal_seen;
+        grant_len   <= grant_over ? 11'd1024 : wr_remaining[10:0];
+        grant_first <= b.wr0_packet == '0;
+        grant_last  <= !grant_over;
+        send_ok     <= kind == K_GRANT && state_open && b.wr_count != '0 && window_fits
+                       && (!need_block || free_avail) && !grant_valid && desc_space && !link_down
+                       && !fatal_seen;
 
         case (kind)
-          K_ACK:   window_open_after <= (moved ? outstanding_from_cum : outstanding)
-                                        < {16'd0, b.window};
-          K_GRANT: window_open_after <= outstanding + 24'd1 < {16'd0, b.window};
-          K_QPA:   window_open_after <= outstanding < {16'd0,
-                                        (qpa_write && qpa_engine && qpa_word == 4'd4)
-                                        ? window_written : b.window};
-          default: window_open_after <= outstanding < {16'd0, b.window};
+          K_ACK:   window_open_after <= moved ? window_fits_cum : window_fits;
+          K_GRANT: window_open_after <= window_fits_more;
+          default: window_open_after <= window_fits;
         endcase
 
         completed  <= '0;
@@ -845,7 +886,7 @@ module retx_engine
       end
 
       S_SLOT1:
-        for (int j = 0; j < 64; j++) mark_bits[j] <= hole_index[5:0] == 6'(j);
+        mark_end <= hole_index + 1'b1;
 
       S_SLOT2: block <= map_rd_data;
 
@@ -1063,9 +1104,10 @@ module retx_engine
                        || step == S_WRITE_B || c_valid;
   end
 
-  // Word B moves into the word A registers in WRITE_A, because only those
-  // feed the encoders. The loads take flags registered a step ahead, so the
-  // selects come straight from flip-flops.
+  // Word A passes through the word B registers on its way in, and word B
+  // moves into the word A registers in WRITE_A, because only those feed the
+  // encoders. Each register then has two sources. The loads take flags
+  // registered a step ahead, so the selects come straight from flip-flops.
   logic at_dec_a, at_dec_b, at_apply, at_write_a;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1083,8 +1125,11 @@ module retx_engine
   end
 
   always_ff @(posedge clk) begin
-    if (at_dec_a) a <= ctx_a_t'(word_lane);
-    if (at_dec_b) b <= ctx_b_t'(word_lane);
+    if (at_dec_a) b <= ctx_b_t'(word_lane);
+    if (at_dec_b) begin
+      a <= ctx_a_t'(b);
+      b <= ctx_b_t'(word_lane);
+    end
     if (at_apply) begin
       a <= a_applied;
       b <= b_applied;
@@ -1128,6 +1173,11 @@ module retx_engine
   txdesc_t said_desc;
 
   assign announce = step == S_WRITE_A;
+
+  // A granted packet fits the window, so it fills the window exactly when
+  // one more would not fit.
+  logic grant_ack_req;
+  assign grant_ack_req = grant_last || a.gnext[3:0] == 4'hF || !window_open_after;
 
   always_ff @(posedge clk) begin
     if (update) begin
@@ -1190,10 +1240,22 @@ module retx_engine
   // HOST EVENTS
   // An event fills three slots at its update, and they enter the FIFO one
   // per cycle. A new event is taken only while its three slots, and a
-  // PORT_UP raised in the same cycle, would fit.
-  hostev_t    hev_slot [3];
+  // PORT_UP raised in the same cycle, would fit. Slots and FIFO hold the
+  // record with its type as two bits and its code as three, which is all
+  // that the engine's own events use.
+  typedef enum logic [1:0] {HK_EVENT, HK_COMPLETION, HK_WR_CREDIT} hev_kind_t;
+
+  typedef struct packed {
+    hev_kind_t   kind;
+    qp_t         qp;
+    logic [2:0]  code;
+    logic [23:0] count;
+  } hev_entry_t;
+
+  hev_entry_t hev_slot [3];
+  hev_entry_t hev_head;
   logic [2:0] hev_slot_valid;
-  hostev_t    hev_fifo [16];
+  hev_entry_t hev_fifo [16];
   logic [4:0] hev_rd, hev_wr;
   logic [1:0] hev_push_index;
   logic       hev_push;
@@ -1232,23 +1294,26 @@ module retx_engine
   end
 
   always_ff @(posedge clk) begin
-    if (up_start) hev_slot[0] <= '{ltype: LT_EVENT, qp: '0, code: EV_PORT_UP, count: 24'd0};
+    if (up_start) hev_slot[0] <= '{kind: HK_EVENT, qp: '0, code: EV_PORT_UP[2:0], count: 24'd0};
     if (update) begin
       hev_slot[0] <= event_down
-                   ? '{ltype: LT_EVENT, qp: '0, code: EV_PORT_DOWN, count: 24'd0}
-                   : '{ltype: LT_COMPLETION, qp: qp, code: 8'd0, count: 24'(completed)};
+                   ? '{kind: HK_EVENT, qp: '0, code: EV_PORT_DOWN[2:0], count: 24'd0}
+                   : '{kind: HK_COMPLETION, qp: qp, code: 3'd0, count: 24'(completed)};
       hev_slot[1] <= event_lost
-                   ? '{ltype: LT_EVENT, qp: '0, code: EV_RETENTION_LOST, count: 24'd0}
-                   : '{ltype: LT_WR_CREDIT, qp: qp, code: 8'd0, count: 24'd1};
-      hev_slot[2] <= '{ltype: LT_EVENT, qp: qp, count: to_closed ? a.next : 24'd0,
-                       code: to_closed ? EV_QP_CLOSED
-                           : (kind == K_WR && !wr_taken) ? EV_WR_OVERFLOW : EV_QP_ERROR};
+                   ? '{kind: HK_EVENT, qp: '0, code: EV_RETENTION_LOST[2:0], count: 24'd0}
+                   : '{kind: HK_WR_CREDIT, qp: qp, code: 3'd0, count: 24'd1};
+      hev_slot[2] <= '{kind: HK_EVENT, qp: qp, count: to_closed ? a.next : 24'd0,
+                       code: to_closed ? EV_QP_CLOSED[2:0]
+                           : (kind == K_WR && !wr_taken) ? EV_WR_OVERFLOW[2:0] : EV_QP_ERROR[2:0]};
     end
     if (hev_push) hev_fifo[hev_wr[3:0]] <= hev_slot[hev_push_index];
   end
 
   assign hev_valid = hev_wr != hev_rd;
-  assign hev       = hev_fifo[hev_rd[3:0]];
+  assign hev_head  = hev_fifo[hev_rd[3:0]];
+  assign hev       = '{ltype: hev_head.kind == HK_COMPLETION ? LT_COMPLETION
+                            : hev_head.kind == HK_WR_CREDIT ? LT_WR_CREDIT : LT_EVENT,
+                       qp: hev_head.qp, code: {5'd0, hev_head.code}, count: hev_head.count};
 
   // INDIRECT READ ANSWER
   always_ff @(posedge clk or posedge rst) begin

@@ -29,7 +29,9 @@ module scheduler
   input  logic         toq_push,
   input  qp_t          queue_qp,
   input  logic         desc_push,
-  input  txdesc_t      desc,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  txdesc_t      desc,           // a staged packet is never a resend
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         desc_space,
   input  logic         grant_busy,
 
@@ -503,9 +505,12 @@ module scheduler
     queue_wr_addr = nakq_push ? {1'b0, nakq_tail} : {1'b1, toq_tail};
   end
 
-  ram_sdp #(.WIDTH(8), .DEPTH(512)) u_queues (
-    .wr_clk (clk), .wr_en (queue_wr_en), .wr_addr (queue_wr_addr), .wr_data (queue_qp),
-    .rd_clk (clk), .rd_en (1'b1), .rd_addr (queue_rd_addr), .rd_data (queue_rd_data)
+  // A head read that meets a push to the same word is never used. The head
+  // is taken only while its queue holds an entry, and a push then writes
+  // another word, because a QP stands at most once in a queue.
+  engine_ram #(.WIDTH(8), .DEPTH(512)) u_queues (
+    .clk (clk), .wr_en (queue_wr_en), .wr_addr (queue_wr_addr), .wr_data (queue_qp),
+    .rd_en (1'b1), .rd_addr (queue_rd_addr), .rd_data (queue_rd_data)
   );
 
   always_ff @(posedge clk or posedge rst) begin
@@ -527,36 +532,127 @@ module scheduler
   end
 
   // STAGED-PACKET DESCRIPTORS
-  txdesc_t    staged [32];
-  logic [5:0] staged_head, staged_tail;
-  logic       staged_pop;
-  txdesc_t    staged_first;
+  // Only the fields that a new packet can vary are stored. The offset is a
+  // whole number of payloads and the slot ends in the PSN's low bits. An
+  // entry takes three words of one block RAM, written in the three cycles
+  // after its push, while the engine holds the descriptor steady for its
+  // next event. The head entry is read back into registers ahead of use.
+  typedef struct packed {
+    logic [21:0]        pad;
+    qp_t                qp;
+    psn_t               psn;
+    logic [MSG_W-1:0]   msg;
+    logic [13:0]        packet;
+    logic [LEN_W-1:0]   len;
+    logic               first;
+    logic               last;
+    logic               ack_req;
+    logic [BLOCK_W-1:0] block;
+  } staged_t;
 
-  always_ff @(posedge clk)
-    if (desc_push) staged[staged_tail[4:0]] <= desc;
+  staged_t          staged_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  staged_t          staged_word;      // the pad is read back and dropped
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]       staged_head, staged_tail, staged_filled;
+  logic             staged_pop, head_loaded;
+  txdesc_t          staged_first;
+  logic             fill_busy, fetch_busy, fetch_arrive;
+  logic [1:0]       fill_word, fetch_word, arrive_word;
+  logic [35:0]      staged_wr_data, staged_rd_data;
 
-  assign staged_first = staged[staged_head[4:0]];
-  assign desc_space   = 6'(staged_tail - staged_head) < 6'd32;
+  assign staged_in = '{pad: '0, qp: desc.qp, psn: desc.psn, msg: desc.msg,
+                       packet: desc.offset[23:10], len: desc.len, first: desc.first,
+                       last: desc.last, ack_req: desc.ack_req, block: desc.slot[SLOT_W-1:4]};
+
+  always_comb
+    case (fill_word)
+      2'd0:    staged_wr_data = staged_in[35:0];
+      2'd1:    staged_wr_data = staged_in[71:36];
+      default: staged_wr_data = staged_in[107:72];
+    endcase
+
+  // The entry being filled is never the head being fetched, because a
+  // fetch waits for the head entry to be complete.
+  engine_ram #(.WIDTH(36), .DEPTH(128)) u_staged (
+    .clk (clk), .wr_en (fill_busy), .wr_addr ({staged_filled[4:0], fill_word}),
+    .wr_data (staged_wr_data),
+    .rd_en (fetch_busy), .rd_addr ({staged_head[4:0], fetch_word}), .rd_data (staged_rd_data)
+  );
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      staged_head <= '0;
-      staged_tail <= '0;
+      staged_head   <= '0;
+      staged_tail   <= '0;
+      staged_filled <= '0;
+      fill_busy     <= 1'b0;
+      fill_word     <= '0;
+      fetch_busy    <= 1'b0;
+      fetch_word    <= '0;
+      fetch_arrive  <= 1'b0;
+      head_loaded   <= 1'b0;
     end else begin
       if (desc_push)  staged_tail <= staged_tail + 1'b1;
       if (staged_pop) staged_head <= staged_head + 1'b1;
+
+      // fill
+      if (desc_push) begin
+        fill_busy <= 1'b1;
+        fill_word <= '0;
+      end
+      if (fill_busy) begin
+        fill_word <= fill_word + 1'b1;
+        if (fill_word == 2'd2) begin
+          fill_busy     <= 1'b0;
+          staged_filled <= staged_filled + 1'b1;
+        end
+      end
+
+      // fetch
+      if (!head_loaded && !fetch_busy && !fetch_arrive && staged_head != staged_filled) begin
+        fetch_busy <= 1'b1;
+        fetch_word <= '0;
+      end
+      if (fetch_busy) begin
+        fetch_word <= fetch_word + 1'b1;
+        if (fetch_word == 2'd2) fetch_busy <= 1'b0;
+      end
+      fetch_arrive <= fetch_busy;
+      if (fetch_arrive && arrive_word == 2'd2) head_loaded <= 1'b1;
+      if (staged_pop) head_loaded <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    arrive_word <= fetch_word;
+    if (fetch_arrive)
+      case (arrive_word)
+        2'd0:    staged_word[35:0]   <= staged_rd_data;
+        2'd1:    staged_word[71:36]  <= staged_rd_data;
+        default: staged_word[107:72] <= staged_rd_data;
+      endcase
+  end
+
+  assign staged_first = '{resend: 1'b0, qp: staged_word.qp, psn: staged_word.psn,
+                          msg: staged_word.msg, offset: {staged_word.packet, 10'd0},
+                          len: staged_word.len, first: staged_word.first, last: staged_word.last,
+                          ack_req: staged_word.ack_req, slot: {staged_word.block, staged_word.psn[3:0]}};
+  assign desc_space   = 6'(staged_tail - staged_head) < 6'd32;
 
   // FRAME COMMIT
   typedef enum logic [2:0] {F_IDLE, F_QUEUE, F_ASK, F_WAIT, F_OFFER} commit_t;
 
   commit_t    commit;
   logic [2:0] run;            // round-robin resends in a row
-  logic       new_ready;
+  logic       new_ready, new_hold;
   logic       offer_txsel, offer_rrq;
 
-  assign new_ready = staged_head != staged_tail && new_avail;
+  // While a staged packet is still being filled or fetched, the choice
+  // waits wherever a staged packet could win it, so the interleave rule is
+  // kept exactly and only the choice comes a few cycles later.
+  assign new_ready = staged_head != staged_tail && new_avail && head_loaded;
+  assign new_hold  = staged_head != staged_tail && new_avail && !head_loaded
+                     && (run >= 3'd4 || !cand_valid[0]);
 
   assign queue_rd_addr     = frame_kind == FR_RESEND_TIMEOUT ? {1'b1, toq_head} : {1'b0, nakq_head};
   assign queue_pop_nak     = commit == F_QUEUE && frame_kind == FR_RESEND_NAK;
@@ -582,7 +678,7 @@ module scheduler
   always_comb begin
     consume    = '0;
     consume[0] = commit == F_IDLE && next_req && engine_ready && nakq_count == '0
-                 && toq_count == '0 && !(run >= 3'd4 && new_ready) && cand_valid[0];
+                 && toq_count == '0 && !new_hold && !(run >= 3'd4 && new_ready) && cand_valid[0];
     consume[1] = grant_taken;
     consume[2] = expiry_taken;
   end
@@ -606,6 +702,8 @@ module scheduler
             end else if (toq_count != '0) begin
               frame_kind <= FR_RESEND_TIMEOUT;
               commit     <= F_QUEUE;
+            end else if (new_hold) begin
+              commit <= F_IDLE;
             end else if (run >= 3'd4 && new_ready) begin
               frame_kind  <= FR_COMMIT;
               frame_qp    <= staged_first.qp;

@@ -504,19 +504,19 @@ module tb_tx_control;
     // One flipped bit in QP 3's context, and then one in its resent
     // bitmap, is corrected and scrubbed, and two flipped bits send QP 13
     // to ERROR.
-    dut.u_engine.u_words.mem[1024 + 3][5] = !dut.u_engine.u_words.mem[1024 + 3][5];
+    dut.u_engine.u_words.g_column[0].mem[1024 + 3][5] = !dut.u_engine.u_words.g_column[0].mem[1024 + 3][5];
     read_word(0, 3, 1, word);
     if (word != 32'd108) fail($sformatf("ecc: base %0d after one flipped bit", word));
     read_word(0, 3, 1, word);
     if (ecc_fixed != 1) fail($sformatf("ecc: %0d corrections", ecc_fixed));
-    dut.u_engine.u_words.mem[4 * 3 + 2][100] = !dut.u_engine.u_words.mem[4 * 3 + 2][100];
+    dut.u_engine.u_words.g_column[11].mem[4 * 3 + 2][1] = !dut.u_engine.u_words.g_column[11].mem[4 * 3 + 2][1];
     inject(3, 108, 107, 1'b0, '{});
     settle(100);
     inject(3, 108, 107, 1'b0, '{});
     settle(100);
     if (ecc_fixed != 2) fail($sformatf("ecc: %0d corrections after a flipped bitmap bit", ecc_fixed));
-    dut.u_engine.u_words.mem[1024 + 13][7]  = !dut.u_engine.u_words.mem[1024 + 13][7];
-    dut.u_engine.u_words.mem[1024 + 13][30] = !dut.u_engine.u_words.mem[1024 + 13][30];
+    dut.u_engine.u_words.g_column[0].mem[1024 + 13][7] = !dut.u_engine.u_words.g_column[0].mem[1024 + 13][7];
+    dut.u_engine.u_words.g_column[3].mem[1024 + 13][3] = !dut.u_engine.u_words.g_column[3].mem[1024 + 13][3];
     read_word(0, 13, 0, word);
     settle(20);
     if (ecc_fatal != 1) fail($sformatf("ecc: %0d uncorrectable words", ecc_fatal));

@@ -37,8 +37,9 @@ out. The figures above are seed 3 of run E.
 | C2 | grant and expiry consumed a cycle after the engine takes them | 5,647 | 533 | 6,713 | 4,458 | 22 | 109.8, 108.7 (seeds 1, 2) |
 | D | OPEN decided in PLAN1 | 5,620 | 533 | 6,686 | 4,459 | 22 | 118.5, 114.3, 111.9 |
 | E | arbitration kind and QP from the valids, two-part syndrome decode | 5,617 | 533 | 6,683 | 4,459 | 22 | 117.4, 114.9, 117.7 |
+| F | RAMs without read-during-write bypass, shared PSN differences, staged descriptors in block RAM | 5,126 | 451 | 6,028 | 4,150 | 23 | 128.3, 117.4, 119.3 |
 
-Routed runs from C on use the analytic placer, and runs D and E give
+Routed runs from C on use the analytic placer, and runs D to F give
 seeds 1, 2 and 3 in that order.
 
 *A to B.* Most of the engine was 256-bit logic: six SEC-DED decoders and
@@ -72,6 +73,37 @@ cycle. The remaining worst path on seeds 1 and 2 is still the
 arbitration loop (step, event FIFO room, the eight valids, back into the
 step and the ready outputs), 8.5 ns of which 6.9 ns is routing. On seed 3
 it is the 24-bit subtract and compare of `merge_far` in PLAN1.
+
+*E to F.* The whole design did not route with 89 percent of the device's
+logic cells in use (first place and route of the whole design), so the
+units were cut without a change at their ports. These changes took 655
+LUT-equivalents and 48 of the 106 distributed-RAM cells (about 290 more
+logic cells) from each copy:
+
+- yosys could not tell that the 144-bit bitmap and context RAM is never
+  read at a word written in the same cycle, and built a bypass of 144
+  flip-flops and about 140 LUTs. The engine's RAMs with that property are
+  now an engine RAM module marked `no_rw_check`.
+- PLAN1 takes each PSN difference once for every test on its pair (next
+  less cumulative gives four results, cumulative less base two, and base
+  before cumulative + 256 needs no adder). The window tests compare the low
+  byte of the outstanding count with the window, and ACK_REQ on a full
+  window is read off the window test that the grant already makes.
+- Word A now reaches the context registers through the word B registers,
+  so each has two sources rather than three. The resend mark reuses the
+  release range instead of a 64-bit decode of the hole index.
+- The 32 staged descriptors (44 distributed-RAM cells and their read
+  multiplexer) moved to one block RAM, three words per packet, with the
+  head read back into registers ahead of use. The host event FIFO holds
+  its type and code in five bits instead of sixteen.
+
+A first routing of these changes gave 130.5, 123.2 and 115.9 MHz. Seed 3
+failed on the walk's 16-bit find-first, a priority chain eight LUTs deep
+into the block-map address that the earlier runs had also carried. It is
+now the first nibble and the first bit within it, which gave the figures
+in the table. The worst path of seed 1 is again the engine's arbitration
+loop (the event FIFO room and the source valids into the ready
+registers), 7.8 ns with 6.1 ns of routing.
 
 *Placer.* The static placer did not converge on run B's netlist: on
 seeds 1 and 2 its RAM overlap stayed at 18.2 percent for over seven
@@ -133,6 +165,8 @@ estimate, while the block table and free list fit in one EBR each.
 - Seeds 1 to 3 were routed for run E with the analytic placer. The
   starting point was routed on seed 1 with the static placer only.
 - Hold is not reported by nextpnr for this run, so it is unchecked here.
+- The unit-alone figures were not taken for run E, so the engine's and the
+  scheduler's own savings in run F are known only against run C.
 - The unit's ports are not timed out of context. Paths from other units'
   registers into the arbitration and the `ack`, `wr`, `qpcmd` and `qpa`
   records are timed only in the full-design run.

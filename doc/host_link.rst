@@ -26,16 +26,16 @@ Structure
      - ECLKSYNCB, CLKDIVF, start-up sequence, clock watch, link-domain reset
    * - ``link_lane_rx`` (5 per side)
      - link
-     - DELAYF, IDDRX2F, 4:10 gearbox, comma alignment by bit slip, 8b/10b decode
+     - DELAYF, IDDRX2F, 4:10 gearbox, comma alignment by bit slip, running disparity
    * - ``link_lane_tx`` (5 per side)
      - link
-     - 8b/10b encode, 10:4 gearbox, ODDRX2F
+     - 10:4 gearbox, ODDRX2F
    * - ``link_train``
      - link
      - DELAYF eye sweep and centring, deskew start, train 2 handshake
    * - ``link_deskew``
      - link
-     - four-deep lane FIFOs lined up on align columns, popped on high tick
+     - four-deep lane FIFOs in LUT RAM, lined up on align columns, popped on high tick
    * - ``link_rx_frame``
      - link
      - column classes, frame CRC check, packing into 64-bit words
@@ -44,7 +44,7 @@ Structure
      - training, idle and align columns, frames with CRC
    * - ``link_side``
      - link, core
-     - one side with its four crossing FIFOs and the CRC network that both framers share
+     - one side with its four crossing FIFOs, the CRC network that both framers share, three 8b/10b decoders, three encoders and the column queue
    * - ``link_core_rx``
      - core
      - frame parsing toward the ports, payload match and sum
@@ -96,9 +96,26 @@ not yet used. A symbol leaves whenever ten bits are ready, which is two
 link cycles in five. The count runs from 0 to 9, and its next value, the
 symbol strobe and the window slice are a written-out table of the count
 and the slip, because the adder and compare in their place were the
-longest path of the link clock. During training the aligner drops one bit whenever
-four symbols pass without a comma, and alignment is frozen from the deskew
-on. The decoder takes each 6-bit and 4-bit sub-block on its own and checks
+longest path of the link clock. The symbol is cut from the window in two
+registered steps, two bits and then one, which costs fewer LUTs than a
+four-way select and adds a cycle of latency. During training the aligner
+drops one bit whenever four symbols pass without a comma, and alignment is
+frozen from the deskew on. A slip that meets an empty count is held for a
+cycle, because the cut's extra cycle would otherwise put every slip on an
+empty count and no lane would align.
+
+A side has three decoders, in ``link_side``. Lanes 0 and 1 share one,
+lanes 2 and 3 share another and lane 4 has its own. A lane takes a symbol
+at most every second cycle, because after a take at most three bits are
+left and a new one needs six. When both lanes of a pair take a symbol in
+the same cycle, the second is decoded in the next cycle, which is always
+free. Its raw symbol holds for that cycle, and the lane keeps its own
+running disparity. The pair's symbol is chosen from the lanes' cuts in the
+cycle before and registered, so the choice is not in front of the
+decoder. The deskew does not care that a lane's symbol comes a cycle
+late.
+
+The decoder takes each 6-bit and 4-bit sub-block on its own and checks
 the disparity that each one needs, the P7/A7 choice and the K28 and Kx.7
 forms. An unbalanced sub-block sets the running disparity, so a lane that
 starts with the wrong disparity recovers on its first unbalanced symbol.
@@ -112,7 +129,13 @@ cycle before, because a write in between can only make a lane fuller.
 
 The transmit lanes share one gearbox schedule. A column is loaded when
 fewer than four bits are left, which happens with zero or two bits left, and
-four bits go to the ODDRX2F every cycle.
+four bits go to the ODDRX2F every cycle. Loads are therefore two or three
+cycles apart. Three encoders in ``link_side`` prepare the next column
+ahead of its load, lanes 0 to 2 in the cycle of a load and lanes 3 and 4
+in the cycle after, and the column leaves the queue then. The codes wait
+in a register for the next load, so the gearbox never sees an encoder.
+The encoders read a registered copy of the queue's head, which holds
+still during a load, so the LUT RAM's read stays off their path.
 
 Training
 --------
@@ -120,11 +143,21 @@ Training
 ``link_train`` sweeps all 128 DELAYF taps of the five lanes together. At
 each tap it waits 160 link cycles for the aligner, then watches 200 cycles.
 A tap is good for a lane when no decode error and no slip was seen and at
-least 16 commas arrived. This verdict is registered in the first of two
-record cycles, and the middle of each run is registered as well. Each lane keeps its longest run of good taps, all
+least 16 commas arrived. Each lane keeps its longest run of good taps, all
 taps are loaded back to zero, and each lane moves up to the middle of its
 run. MOVE is high for two cycles and DELAYF acts on its falling edge, with
 DIRECTION held at 0 (more delay).
+
+The run, best run and their starts of the five lanes sit in a ring of
+registers that turns one lane per cycle, so one incrementer and one set
+of compares serve all five. The verdicts are registered in the first of
+six record cycles and shift along with the ring in the other five. After
+the sweep one more turn writes each lane's centre into its run start and
+checks the eye widths. Each centring step turns the ring once more to
+find the lanes that move, then pulses MOVE. The ring and the per-lane
+observation registers have no reset, because the ring is cleared by a
+full turn in the load state and the counts are cleared before each
+observation.
 
 A lane whose longest run is below 8 taps (200 ps) fails the sweep. After the
 move the lanes are watched once more, then the deskew gets 1,024 cycles to
@@ -136,18 +169,18 @@ find an align column on all five lanes at once.
    * - Step
      - Link cycles
      - Time
-   * - sweep, 128 x (160 + 200 + 5)
-     - 46,720
-     - 311 us
+   * - sweep, 128 x (161 + 201 + 6 + 4)
+     - 47,616
+     - 317 us
    * - centring and final check
-     - 900
-     - 6 us
+     - 1,530
+     - 10 us
    * - deskew
      - up to 1,024
      - up to 7 us
 
 A side is therefore up about 0.33 ms after the host starts sending train 1,
-and the testbench sees it at 321 us from reset. With 25 ps taps the sweep
+and the testbench sees it at 330 us from reset. With 25 ps taps the sweep
 covers 3.2 ns, almost two unit intervals of 1.67 ns, so every lane has at
 least one whole eye in range.
 
@@ -226,8 +259,8 @@ five steps:
 #. On the next low tick the CRC input is formed from the staged column and
    offered to the network.
 #. The CRC register loads the step.
-#. The lanes are filled from the codes and the column is pushed into a
-   six-column queue in front of the gearbox.
+#. The lanes are filled from the codes and the column is pushed into the
+   column queue in front of the encoders.
 
 Only the action registers see the choice logic, so the wide registers of
 the framer are loaded from registers and never from the decode of the
@@ -236,11 +269,14 @@ one per 16 bits of each window word and one for the rest of the framer,
 and synthesis is told to keep them apart. The training state reaches each
 framer through its own registered copy in ``link_side``.
 
-A column is pushed four cycles after it was chosen, so two more columns
-can be in flight when the framer reads the queue count. It chooses only
-while the queue holds three columns or fewer, and the six entries never
-overflow. An align column goes out every 100 columns, also inside frames,
-and also whenever the body FIFO is empty in the middle of a frame.
+A column is pushed four cycles after it was chosen, so two more columns can
+be in flight when the framer reads the queue count. It chooses only while
+the queue holds three columns or fewer, so at most seven of its eight
+entries are ever used, the column being encoded included. The queue sits in
+LUT RAM, whose asynchronous read port needs no multiplexer, and a column
+leaves it when its second half is encoded. An align column goes out every
+100 columns, also inside frames, and also whenever the body FIFO is empty
+in the middle of a frame.
 
 Crossings
 ---------
@@ -287,7 +323,9 @@ Staging
 -------
 
 Each port keeps its payload in a ring of 1,024 words of 64 bits (four
-EBRs) and its grants in a ring of 512 descriptors of 59 bits (two EBRs).
+EBRs) and its grants in a ring of 512 descriptors of 67 bits (two EBRs),
+each a grant and its packet's size in words, worked out once when the
+grant is taken.
 A packet takes a sum word and ceil(len / 8) payload words of the payload
 ring. ``grant_ready`` is low when the side is down, in the cycle after a
 grant was accepted (its size is added to the used count then), and when
@@ -327,14 +365,14 @@ of the next packet for the builder. Each head asks again only after its
 previous read has returned.
 
 A PAYLOAD is matched against the open head on qp, msg, offset and length.
-Its body words are written behind the packet's sum word as they arrive,
-and the sum is accumulated over 16-bit big-endian words with bytes past the
+Its body words are written behind the packet's sum word as they arrive, and
+the sum is accumulated over 16-bit big-endian words with bytes past the
 length at zero. The sum runs in registered steps, so the packet commits
 four cycles after its last word: the sum word is written, open and the
-write base move. A bad or short frame leaves the grant open. A PAYLOAD that
-does not match is dropped with a ``PAYLOAD_ERROR`` event. Up to one such
-event per port waits for the link, and another one meanwhile is counted
-only.
+write base move. Only bits 15:0 of the sum word are defined. A bad or short
+frame leaves the grant open. A PAYLOAD that does not match is dropped with
+a ``PAYLOAD_ERROR`` event. Up to one such event per port waits for the
+link, and another one meanwhile is counted only.
 
 The payload RAM's read address runs one word ahead whenever a word is
 taken, so its output register always holds the word at the read pointer
@@ -411,113 +449,131 @@ as two LUTs, and from place and route out of context
 
    * - Figure
      - Budget
-     - Before this rework
+     - Before the area rework
      - Now
    * - LUT4 plus two per CCU2C
      - about 4,500
-     - 16,339
-     - 14,221 (12,129 LUT4, 1,046 CCU2C), not met
+     - 14,221 (12,129 LUT4, 1,046 CCU2C)
+     - 11,662 (10,016 LUT4, 823 CCU2C), not met
    * - flip-flops
      -
-     - 8,198
      - 9,038
+     - 8,508
    * - EBR
      - 24
-     - 24
+     - 32
      - 32 (24 staging, 8 crossings)
    * - LUT RAM (DPR16X4)
      -
      - 46
-     - 46
+     - 100
    * - core clock, out of context
      - 120 MHz
-     - 79.3 MHz
-     - 123.9 to 135.7 MHz on three seeds
+     - 123.9 to 135.7 MHz
+     - 120.6 to 138.7 MHz on three seeds
    * - link clocks, out of context
      - 200 MHz
-     - 88.4 and 91.4 MHz
-     - 140.1 to 168.1 MHz on three seeds (not met)
+     - 140.1 to 168.1 MHz
+     - 154.7 to 169.4 MHz on three seeds (not met)
 
 We take eight EBRs more than the plan, two per port for the grant
 descriptors. They removed the hold register, the output queue and most of
-the pointer arithmetic of the old staging, about 300 LUTs per port, and
+the pointer arithmetic of an earlier staging, about 300 LUTs per port, and
 took the staging RAM off the core clock's critical path.
 
-Each unit synthesized alone gives this split. The side's own logic is the
-shared CRC network (about 400), the four crossing FIFOs, the column queue
-and the clock sequencer. Its figure was taken before the column queue
-grew to six entries and the training state copies were added, and it
-does not include them.
+The area rework took out logic that was copied per lane or built from
+wide multiplexers. The largest cuts were:
+
+* the column queue in LUT RAM, about 480 LUTs per side,
+* three decoders per side instead of five, about 200 per side,
+* the eye record as a ring through one set of adders, about 250 per side,
+* the deskew FIFOs in LUT RAM, about 170 per side,
+* three encoders per side instead of five, about 100 per side.
+
+With the hierarchy kept, the units come to these LUT-equivalents per copy.
+The side's own logic now holds its three decoders and three encoders.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Copies
-     - Each
-     - Total
+     - Before
+     - Now
    * - receive lane
      - 10
-     - 144
-     - 1,440
+     - 155
+     - 53
    * - transmit lane
      - 10
-     - 38
-     - 380
+     - 72
+     - 18
+   * - side's own logic
+     - 2
+     - 915
+     - 971
    * - training
      - 2
-     - 572
-     - 1,144
+     - 575
+     - 319
    * - deskew
      - 2
      - 268
-     - 536
+     - 104
    * - receive framer
      - 2
-     - 585
-     - 1,170
+     - 575
+     - 569
    * - transmit framer
      - 2
-     - 1,025
-     - 2,050
-   * - side's own logic
-     - 2
-     - 970
-     - 1,940
+     - 1,030
+     - 978
    * - core receive
      - 2
-     - 656
-     - 1,312
+     - 652
+     - 600
    * - core transmit
      - 2
-     - 516
-     - 1,032
+     - 519
+     - 519
    * - staging
      - 4
-     - 512
-     - 2,048
+     - 369
+     - 340
+   * - crossing FIFOs
+     - 8
+     - 111 on average
+     - 111 on average
 
-The rest of the gap to the budget is in logic that the function needs as
-it stands. The transmit framer's byte select, CRC lead and header muxes
-and the receive framer's word packing are each a few hundred LUTs per
-side, and the training keeps a run length, best run and centre per lane.
-The next steps we see are to build the frame headers toward the host in
-the core, where the two sides could share one formatter, and to sweep the
-five lanes of a side through one eye recorder in turn. For the link
-clocks, the next steps are the block RAM's output register in the body
-FIFO and a training timer that is loaded from one registered value
-instead of a value per state.
+Each DPR16X4 takes the LUTs of about three slices, so the 54 added hold
+about 320 LUT sites that the count above does not show. The rest of the
+gap to the budget is in logic that the function needs as it stands. The
+transmit framer's byte select, CRC lead and header multiplexers, the
+receive framer's word packing and the shared CRC networks are each a few
+hundred LUTs per side. Sharing one ``link_core_rx`` between the sides would
+save about 550 more, but a work request held back by a busy engine would
+then stall the other side's receive FIFO, which can hold only about 14 us
+of traffic. The next steps we see are to build the frame headers toward
+the host in the core and to use the block RAM's output register in the
+body FIFO.
 
 Known weaknesses
 ----------------
 
-* The LUT count is about three times the plan's budget.
-* The link clocks reach 140 to 168 MHz out of context, short of the
-  200 MHz target, and the right side misses its own 150 MHz on two seeds
-  of three. The remaining paths are the training sequencer's state and
-  timer, the event toggles and the body FIFO's block RAM output, whose
-  4.26 ns clock-to-output alone limits the clock to about 156 MHz unless
-  the RAM's output register is used.
+* The LUT count is about 2.6 times the plan's budget, and the 100 LUT RAM
+  cells take about 600 LUT sites on top.
+* The link clocks reach 154.7 to 169.4 MHz out of context, short of the
+  200 MHz target. The remaining paths are the body FIFO's block RAM
+  output, whose 4.26 ns clock-to-output alone limits the clock to about
+  165 MHz unless the RAM's output register is used, and the receive
+  framer's column class.
+* The core clock reached 120.6 MHz on seed 1, against 127.6 MHz before the
+  area rework, on a path (``side_up`` through the record choice into the
+  record FIFO's write count) that the rework did not change.
+* Each received symbol reaches the deskew one cycle later than before the
+  area rework, for the two-step cut, and one more when the other lane of
+  its pair takes a symbol in the same cycle. The added latency is under
+  15 ns.
 * Staging holds 7 packets of 1,024 bytes, and a grant asks for room for
   the largest packet whatever its own length.
 * ``new_avail`` falls only when the builder takes the first beat of the last

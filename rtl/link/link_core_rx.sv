@@ -28,7 +28,7 @@ module link_core_rx
   output logic [1:0]       payload_write,
   output logic [6:0]       payload_index,
   output logic [63:0]      payload_data,
-  output logic [1:0]       commit,           // payload_data holds the sum word
+  output logic [1:0]       commit,           // payload_data[15:0] holds the sum
 
   output logic [1:0]       payload_error,    // pulses
   output qp_t              payload_error_qp,
@@ -291,7 +291,8 @@ module link_core_rx
     payload_write[port] = state == P_BODY && word_take && !sop && body_word;
     commit[port]        = state == P_COMMIT;
     payload_index = body_index[6:0];
-    payload_data  = (state == P_COMMIT) ? {48'h0, folded} : data;
+    // only the low 16 bits of the sum word are read back
+    payload_data  = {data[63:16], (state == P_COMMIT) ? folded : data[15:0]};
   end
 
 endmodule

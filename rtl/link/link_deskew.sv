@@ -23,19 +23,22 @@ module link_deskew
   localparam int DEPTH = 2 ** DEPTH_LOG2;
 
   // LANE FIFOS
-  logic [LANES-1:0][DEPTH-1:0][8:0] store;
-  logic [LANES-1:0][DEPTH-1:0]      store_error;
-  logic [LANES-1:0][DEPTH_LOG2:0]   wr_ptr, rd_ptr;
-  logic [LANES-1:0]                 full, pop;
-  symbol_t [LANES-1:0]              head;
-  logic [LANES-1:0]                 head_error;
+  // Each lane's FIFO sits in LUT RAM, whose read port is asynchronous, so
+  // the head needs no multiplexer of its own.
+  logic [LANES-1:0][DEPTH_LOG2:0] wr_ptr, rd_ptr;
+  logic [LANES-1:0]               full, pop;
+  symbol_t [LANES-1:0]            head;
+  logic [LANES-1:0]               head_error;
 
-  always_comb
-    for (int l = 0; l < LANES; l++) begin
-      full[l]       = (wr_ptr[l] - rd_ptr[l]) == (DEPTH_LOG2 + 1)'(DEPTH);
-      head[l]       = store[l][rd_ptr[l][DEPTH_LOG2-1:0]];
-      head_error[l] = store_error[l][rd_ptr[l][DEPTH_LOG2-1:0]];
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [9:0] store [DEPTH];
+
+    always_ff @(posedge clk)
+      if (sym_valid[l] && !full[l]) store[wr_ptr[l][DEPTH_LOG2-1:0]] <= {sym_error[l], sym[l]};
+
+    assign {head_error[l], head[l]} = store[rd_ptr[l][DEPTH_LOG2-1:0]];
+    assign full[l] = (wr_ptr[l] - rd_ptr[l]) == (DEPTH_LOG2 + 1)'(DEPTH);
+  end
 
   // POP RULES
   // Columns leave only in every second cycle, when the side's CRC network
@@ -76,8 +79,6 @@ module link_deskew
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      store       <= '0;
-      store_error <= '0;
       wr_ptr      <= '0;
       rd_ptr      <= '0;
       locked      <= 1'b0;
@@ -90,11 +91,7 @@ module link_deskew
       col_valid <= 1'b0;
 
       for (int l = 0; l < LANES; l++) begin
-        if (sym_valid[l] && !full[l]) begin
-          store[l][wr_ptr[l][DEPTH_LOG2-1:0]]       <= sym[l];
-          store_error[l][wr_ptr[l][DEPTH_LOG2-1:0]] <= sym_error[l];
-          wr_ptr[l] <= wr_ptr[l] + 1'b1;
-        end
+        if (sym_valid[l] && !full[l]) wr_ptr[l] <= wr_ptr[l] + 1'b1;
         if (pop[l]) rd_ptr[l] <= rd_ptr[l] + 1'b1;
       end
 

@@ -1,4 +1,4 @@
-// One receive lane: input delay, 1:4 DDR capture, 4:10 gearbox, comma alignment and decode.
+// One receive lane: input delay, 1:4 DDR capture, 4:10 gearbox, comma alignment and symbol register.
 module link_lane_rx
   import link_code_pkg::*;
 (
@@ -12,6 +12,15 @@ module link_lane_rx
   input  logic     delay_move,
   input  logic     delay_direction,
   input  logic     slip_enable,
+
+  // the side's shared decoder
+  output logic [9:0] cut,          // symbol a cycle before code
+  output logic       cut_valid,
+  output logic [9:0] code,
+  output logic       code_valid,
+  output logic       code_rd,
+  input  decoded_t   decoded,
+  input  logic       decoded_valid,
 
   output logic     sym_valid,
   output symbol_t  sym,
@@ -56,12 +65,20 @@ module link_lane_rx
   logic [12:0] window_next;
   logic [3:0]  avail, after;
   logic [9:0]  raw;
+  logic [10:0] part;                     // window after the first select step
+  logic        part_valid, part_odd;
   logic        raw_valid, take, shrink;
-  logic        slip;
+  logic        slip, slip_held;
+
+  // A slip that finds no bit left waits for the next cycle. With the
+  // two-step cut it would otherwise meet an empty count every time.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) slip_held <= 1'b0;
+    else     slip_held <= (slip || slip_held) && avail == 4'd0;
 
   always_comb begin
     window_next = {window[8:0], q[0], q[1], q[2], q[3]};
-    shrink      = slip && avail != 4'd0;
+    shrink      = (slip || slip_held) && avail != 4'd0;
     case (avail)
       4'd0:    after = 4'd4;
       4'd1:    after = shrink ? 4'd4 : 4'd5;
@@ -81,21 +98,28 @@ module link_lane_rx
     if (rst) begin
       window    <= '0;
       avail     <= '0;
-      raw       <= '0;
-      raw_valid <= 1'b0;
+      raw_valid  <= 1'b0;
+      part_valid <= 1'b0;
     end else begin
-      window    <= window_next[8:0];
-      raw_valid <= take;
-      avail     <= after;
-      if (take)
-        case (after[1:0])
-          2'd0:    raw <= window_next[9:0];
-          2'd1:    raw <= window_next[10:1];
-          2'd2:    raw <= window_next[11:2];
-          default: raw <= window_next[12:3];
-        endcase
+      window     <= window_next[8:0];
+      avail      <= after;
+      part_valid <= take;
+      raw_valid  <= part_valid;
     end
   end
+
+  // The symbol is cut from the window in two registered steps of two bits
+  // and one, which take fewer LUTs than one four-way select.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      part     <= after[1] ? window_next[12:2] : window_next[10:0];
+      part_odd <= after[0];
+    end
+    if (part_valid) raw <= cut;
+  end
+
+  assign cut       = part_odd ? part[10:1] : part[9:0];
+  assign cut_valid = part_valid;
 
   // WORD ALIGNMENT
   // Training sends a comma in every second column, so four symbols without
@@ -125,28 +149,31 @@ module link_lane_rx
 
   assign slipped = slip;
 
-  // DECODE
-  logic     rd;
-  decoded_t decoded;
+  // DECODED SYMBOL
+  // The decoder is shared with the neighbouring lane and its result can
+  // come a cycle after raw_valid. raw holds for at least two cycles after
+  // it loads, so the comma test still sees the same symbol.
+  logic rd;
 
-  assign decoded = decode(raw, rd);
+  assign code       = raw;
+  assign code_valid = raw_valid;
+  assign code_rd    = rd;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       rd        <= 1'b0;
       sym_valid <= 1'b0;
-      sym       <= '0;
-      sym_error <= 1'b0;
-      sym_comma <= 1'b0;
     end else begin
-      sym_valid <= raw_valid;
-      if (raw_valid) begin
-        rd        <= decoded.rd;
-        sym       <= '{k: decoded.k, data: decoded.data};
-        sym_error <= decoded.error;
-        sym_comma <= is_comma(raw[9:3]);
-      end
+      sym_valid <= decoded_valid;
+      if (decoded_valid) rd <= decoded.rd;
     end
   end
+
+  always_ff @(posedge clk)
+    if (decoded_valid) begin
+      sym       <= '{k: decoded.k, data: decoded.data};
+      sym_error <= decoded.error;
+      sym_comma <= is_comma(raw[9:3]);
+    end
 
 endmodule

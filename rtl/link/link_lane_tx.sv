@@ -1,23 +1,15 @@
-// One transmit lane: 8b/10b encode, 10:4 gearbox and 4:1 DDR output.
-module link_lane_tx
-  import link_code_pkg::*;
-(
-  input  logic     eclk,
-  input  logic     clk,
-  input  logic     rst,
-  input  logic     ddr_rst,
+// One transmit lane: 10:4 gearbox and 4:1 DDR output.
+module link_lane_tx (
+  input  logic       eclk,
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       ddr_rst,
 
-  input  logic     load,         // take sym this cycle
-  input  logic     fill_two,     // two bits are left over when loading
-  input  symbol_t  sym,
-  output logic     pin
+  input  logic       load,         // take code this cycle
+  input  logic       fill_two,     // two bits are left over when loading
+  input  logic [9:0] code,         // bit a in bit 9
+  output logic       pin
 );
-
-  // ENCODE
-  logic       rd, rd_next;
-  logic [9:0] code;
-
-  assign {rd_next, code} = encode(sym.k, sym.data, rd);
 
   // GEARBOX
   // bits[0] leaves first. A load always finds zero or two bits left over.
@@ -36,11 +28,9 @@ module link_lane_tx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      rd     <= 1'b0;
       bits   <= '0;
       nibble <= '0;
     end else begin
-      if (load) rd <= rd_next;
       bits   <= {4'b0, merged[13:4]};
       nibble <= merged[3:0];
     end

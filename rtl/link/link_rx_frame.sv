@@ -57,16 +57,17 @@ module link_rx_frame
   logic        step_data, emit, last_column, too_long;
   logic [63:0] word;                    // bytes of the word being filled
   logic [63:0] rotated, merged, wrapped;
-  logic [2:0]  lane_byte;
 
   // the five bytes turned to their places in the word, and those past its
-  // end wrapped to the start of the next one
+  // end wrapped to the start of the next one, by a rotation in three steps
+  logic [63:0] spread, by_one, by_two;
+
   always_comb begin
-    lane_byte = '0;
-    for (int j = 0; j < 8; j++) begin
-      lane_byte = 3'(j) - fill;
-      rotated[8*j +: 8] = (lane_byte < 3'd5) ? col[lane_byte].data : 8'h0;
-    end
+    spread = '0;
+    for (int l = 0; l < LANES; l++) spread[8*l +: 8] = col[l].data;
+    by_one  = fill[0] ? {spread[55:0], spread[63:56]} : spread;
+    by_two  = fill[1] ? {by_one[47:0], by_one[63:48]} : by_one;
+    rotated = fill[2] ? {by_two[31:0], by_two[63:32]} : by_two;
   end
 
   // WORD ENABLES

@@ -60,6 +60,10 @@ module link_side
   symbol_t [LANES-1:0] sym;
   logic [LANES-1:0] delay_loadn, delay_move;
   logic             slip_enable;
+  logic [LANES-1:0][9:0] code, cut;
+  logic [LANES-1:0] cut_valid;
+  logic [LANES-1:0] code_valid, code_rd, decoded_valid;
+  decoded_t [LANES-1:0]  decoded;
 
   for (genvar l = 0; l < LANES; l++) begin : g_rx_lane
     link_lane_rx u_lane (
@@ -72,6 +76,13 @@ module link_side
       .delay_move      (delay_move[l]),
       .delay_direction (1'b0),
       .slip_enable     (slip_enable),
+      .cut             (cut[l]),
+      .cut_valid       (cut_valid[l]),
+      .code            (code[l]),
+      .code_valid      (code_valid[l]),
+      .code_rd         (code_rd[l]),
+      .decoded         (decoded[l]),
+      .decoded_valid   (decoded_valid[l]),
       .sym_valid       (sym_valid[l]),
       .sym             (sym[l]),
       .sym_error       (sym_error[l]),
@@ -79,6 +90,46 @@ module link_side
       .slipped         (slipped[l])
     );
   end
+
+  // SHARED DECODERS
+  // Lanes 0 and 1 share a decoder, and so do lanes 2 and 3. A lane takes a
+  // symbol at most every second cycle, so when both lanes of a pair have
+  // one, the second is decoded in the next cycle and never meets another.
+  // The pair's symbol is chosen a cycle early, from the lanes' cuts, and
+  // registered, so the choice stays off the decoder's path.
+  for (genvar p = 0; p < 2; p++) begin : g_decode_pair
+    logic [9:0] pair_code;
+    logic       pair_go, pair_second, waiting;
+    decoded_t   result;
+
+    always_ff @(posedge clk)
+      pair_code <= cut_valid[2*p] ? cut[2*p] : cut_valid[2*p+1] ? cut[2*p+1] : code[2*p+1];
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        pair_go     <= 1'b0;
+        pair_second <= 1'b0;
+        waiting     <= 1'b0;
+      end else begin
+        pair_go     <= cut_valid[2*p] || cut_valid[2*p+1] || waiting;
+        pair_second <= !cut_valid[2*p];
+        waiting     <= cut_valid[2*p] && cut_valid[2*p+1];
+      end
+
+    assign result = decode(pair_code, pair_second ? code_rd[2*p+1] : code_rd[2*p]);
+
+    assign decoded[2*p]         = result;
+    assign decoded[2*p+1]       = result;
+    assign decoded_valid[2*p]   = pair_go && !pair_second;
+    assign decoded_valid[2*p+1] = pair_go && pair_second;
+  end
+
+  assign decoded[4]       = decode(code[4], code_rd[4]);
+  assign decoded_valid[4] = code_valid[4];
+
+  // lane outputs that this arrangement of decoders has no use for
+  logic unused_lane_outputs;
+  assign unused_lane_outputs = ^{code[0], code[2], cut[4], cut_valid[4], code_valid[3:0]};
 
   // DESKEW AND RECEIVE FRAMING
   logic        deskew_enable, deskew_locked, deskew_error;
@@ -284,22 +335,76 @@ module link_side
 
   // COLUMN QUEUE
   // A column is pushed four cycles after it was chosen, so up to two more
-  // are on their way when the framer looks at the count. Six entries with
-  // a limit of three never overflow.
-  column_t [5:0] queue;
-  logic [2:0]    queue_count;
-  logic          col_push, col_space, load, fill_two;
-  column_t       col_next, col_send;
-  logic [3:0]    fill;
+  // are on their way when the framer looks at the count. The framer
+  // chooses only while three or fewer wait, so with the column being
+  // encoded at most seven of the eight entries are held. The entries sit
+  // in LUT RAM, which saves a shift network of 45-bit multiplexers.
+  column_t    queue [8];
+  logic [2:0] queue_count, queue_write, queue_read, read_next, count_after_pop;
+  logic       col_push, col_space, load, fill_two, queue_pop;
+  column_t    col_next, col_send;
+  logic       head_valid;
+  logic [3:0] fill;
 
-  assign col_space = queue_count <= 3'd3;
-  assign load      = fill < 4'd4;
-  assign fill_two  = fill == 4'd2;
+  assign col_space       = queue_count <= 3'd3;
+  assign load            = fill < 4'd4;
+  assign fill_two        = fill == 4'd2;
+  assign count_after_pop = queue_count - (queue_pop ? 3'd1 : 3'd0);
+  assign read_next       = queue_read + (queue_pop ? 3'd1 : 3'd0);
 
-  // an empty queue can only happen right after reset, so align is sent
-  always_comb
-    for (int l = 0; l < LANES; l++)
-      col_send[l] = (queue_count != 0) ? queue[0][l] : '{k: 1'b1, data: K28_3};
+  // SHARED ENCODERS
+  // The next column is encoded ahead of its load by three encoders, lanes
+  // 0 to 2 in the cycle of a load and lanes 3 and 4 in the cycle after,
+  // and it leaves the queue then. Loads are at least two cycles apart, so
+  // the codes are always ready. The head of the queue is registered, to
+  // keep the LUT RAM's read off the encoders, and holds still during a
+  // load. A column pushed into an empty queue reaches the head a cycle
+  // late, and an empty head, which only happens after reset, gives an
+  // align column.
+  localparam logic [10:0] ALIGN_CODE = encode(1'b1, K28_3, 1'b0);
+  localparam column_t     ALIGN_COLUMN = {LANES{1'b1, K28_3}};
+
+  logic                  encode_high, from_queue;
+  logic [LANES-1:0][9:0] code_next;
+  logic [LANES-1:0]      tx_rd;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      col_send   <= ALIGN_COLUMN;
+      head_valid <= 1'b0;
+    end else if (!load) begin
+      col_send   <= (count_after_pop != 0) ? queue[read_next] : ALIGN_COLUMN;
+      head_valid <= count_after_pop != 0;
+    end
+
+  assign queue_pop = encode_high && from_queue;
+
+  logic [2:0][10:0] encoded;
+  symbol_t [2:0]    encode_in;
+  logic [2:0]       encode_rd;
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      encode_in[e] = col_send[e];
+      encode_rd[e] = tx_rd[e];
+    end
+    if (encode_high)
+      for (int e = 0; e < 2; e++) begin
+        encode_in[e] = col_send[e+3];
+        encode_rd[e] = tx_rd[e+3];
+      end
+    for (int e = 0; e < 3; e++) encoded[e] = encode(encode_in[e].k, encode_in[e].data, encode_rd[e]);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      code_next <= {LANES{ALIGN_CODE[9:0]}};
+      tx_rd     <= {LANES{ALIGN_CODE[10]}};
+    end else if (encode_high) begin
+      for (int l = 3; l < LANES; l++) {tx_rd[l], code_next[l]} <= encoded[l-3];
+    end else if (load) begin
+      for (int l = 0; l < 3; l++) {tx_rd[l], code_next[l]} <= encoded[l];
+    end
 
   link_tx_frame #(.SIDE(SIDE)) u_tx_frame (
     .clk          (clk),
@@ -324,26 +429,25 @@ module link_side
     .col_out      (col_next)
   );
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk)
+    if (col_push) queue[queue_write] <= col_next;
+
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      queue       <= '0;
       queue_count <= '0;
+      queue_write <= '0;
+      queue_read  <= '0;
       fill        <= '0;
+      encode_high <= 1'b0;
+      from_queue  <= 1'b0;
     end else begin
       fill <= fill + (load ? 4'd10 : 4'd0) - 4'd4;
-
-      if (load && queue_count != 0) begin
-        queue[0] <= queue[1];
-        queue[1] <= queue[2];
-        queue[2] <= queue[3];
-        queue[3] <= queue[4];
-        queue[4] <= queue[5];
-      end
-      if (col_push) queue[queue_count - ((load && queue_count != 0) ? 3'd1 : 3'd0)] <= col_next;
-      queue_count <= queue_count + (col_push ? 3'd1 : 3'd0)
-                                 - ((load && queue_count != 0) ? 3'd1 : 3'd0);
+      encode_high <= load;
+      if (load) from_queue <= head_valid;
+      if (col_push)  queue_write <= queue_write + 3'd1;
+      if (queue_pop) queue_read  <= queue_read + 3'd1;
+      queue_count <= queue_count + (col_push ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
     end
-  end
 
   // TRANSMIT LANES AND CLOCK
   for (genvar l = 0; l < LANES; l++) begin : g_tx_lane
@@ -354,7 +458,7 @@ module link_side
       .ddr_rst  (ddr_rst),
       .load     (load),
       .fill_two (fill_two),
-      .sym      (col_send[l]),
+      .code     (code_next[l]),
       .pin      (txd[l])
     );
   end

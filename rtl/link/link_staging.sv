@@ -27,7 +27,7 @@ module link_staging
   input  logic        payload_write,
   input  logic [6:0]  payload_index,
   input  logic [63:0] payload_data,
-  input  logic        commit,                // payload_data holds the sum word
+  input  logic        commit,                // payload_data[15:0] holds the sum
 
   // staged packets toward the frame builder
   output logic [63:0] new_data,
@@ -57,20 +57,29 @@ module link_staging
   // grant toward the host and the tag of the next packet to stream.
   typedef enum logic [1:0] {R_NONE, R_OPEN, R_SEND, R_OUT} reader_t;
 
-  entry_t   tail, open_ptr, send_ptr, out_ptr, desc_rd_addr;
-  reader_t  reader, reader_last;
-  grant_t   desc_rd_data;
+  // Each descriptor carries its packet's size in payload words, sum word
+  // included, so the size is worked out once when the grant is taken.
+  typedef struct packed {
+    logic [7:0] size;
+    grant_t     grant;
+  } descriptor_t;
+
+  entry_t      tail, open_ptr, send_ptr, out_ptr, desc_rd_addr;
+  reader_t     reader, reader_last;
+  descriptor_t desc_rd_data;
+  logic [7:0]  grant_size;
   logic     send_cancel, out_valid;
   logic     want_open, want_send, want_out;
   logic     grant_take;
 
   assign grant_take = grant_valid && grant_ready;
+  assign grant_size = payload_words(grant.len) + 8'd1;
 
-  ram_sdp #(.WIDTH($bits(grant_t)), .DEPTH(2 ** G)) u_descriptors (
+  ram_sdp #(.WIDTH($bits(descriptor_t)), .DEPTH(2 ** G)) u_descriptors (
     .wr_clk  (clk),
     .wr_en   (grant_take),
     .wr_addr (tail),
-    .wr_data (grant),
+    .wr_data ({grant_size, grant}),
     .rd_clk  (clk),
     .rd_en   (1'b1),
     .rd_addr (desc_rd_addr),
@@ -97,12 +106,13 @@ module link_staging
 
   // PAYLOAD RING
   logic        ram_wr_en;
-  address_t    ram_wr_addr, write_base, data_base, rd_ptr, rd_next;
+  address_t    ram_wr_addr, write_base, rd_ptr, rd_next;
   logic [63:0] ram_rd_data;
   logic        advance;
 
   assign ram_wr_en   = payload_write || commit;
-  assign ram_wr_addr = commit ? write_base : data_base + address_t'(payload_index);
+  // body words go behind the sum word at write_base
+  assign ram_wr_addr = commit ? write_base : write_base + address_t'(payload_index) + address_t'(1);
   assign rd_next     = advance ? rd_ptr + address_t'(1) : rd_ptr;
 
   // the output always holds the word at rd_ptr, so the stream falls through
@@ -131,10 +141,10 @@ module link_staging
   typedef enum logic [1:0] {S_IDLE, S_SETTLE, S_SUM, S_DATA} stream_t;
 
   stream_t    stream;
-  logic [7:0] words_left;
+  logic [7:0] words_left;                // payload words left plus one
   logic       first_beat, last_beat, packet_done;
   logic [A:0] avail_count;
-  logic [7:0] open_words, out_words;
+  logic [7:0] open_words, out_words, out_size;
 
   assign new_valid   = stream == S_DATA;
   assign new_data    = ram_rd_data;
@@ -158,7 +168,7 @@ module link_staging
       open_head       <= '0;
       open_words      <= '0;
       out_words       <= '0;
-      data_base       <= address_t'(1);
+      out_size        <= '0;
       grant_out_valid <= 1'b0;
       grant_out       <= '0;
       out_valid       <= 1'b0;
@@ -181,7 +191,7 @@ module link_staging
 
       // grants in
       accept_pending <= grant_take;
-      accept_words   <= grant_take ? payload_words(grant.len) + 8'd1 : 8'd0;
+      accept_words   <= grant_take ? grant_size : 8'd0;
       free_words     <= packet_done ? out_words : 8'd0;
       used_words     <= used_words + (A + 1)'(accept_words) - (A + 1)'(free_words);
       if (grant_take) tail <= tail + entry_t'(1);
@@ -189,23 +199,20 @@ module link_staging
       // open grant, matched by the payload
       if (reader_last == R_OPEN) begin
         open_valid <= 1'b1;
-        open_head  <= desc_rd_data;
+        open_head  <= desc_rd_data.grant;
+        open_words <= desc_rd_data.size;
       end
-      // The size follows the head a cycle later, off the block RAM's slow
-      // output, and a commit always comes later than that.
-      open_words <= payload_words(open_head.len) + 8'd1;
       if (commit) begin
         open_valid <= 1'b0;
         open_ptr   <= open_ptr + entry_t'(1);
         write_base <= write_base + address_t'(open_words);
-        data_base  <= data_base + address_t'(open_words);
       end
 
       // grants toward the host
       if (reader == R_SEND) send_ptr <= send_ptr + entry_t'(1);
       if (reader_last == R_SEND && !send_cancel) begin
         grant_out_valid <= 1'b1;
-        grant_out       <= desc_rd_data;
+        grant_out       <= desc_rd_data.grant;
       end
       if (grant_out_valid && grant_out_ready) grant_out_valid <= 1'b0;
 
@@ -220,7 +227,8 @@ module link_staging
       // tag of the next packet
       if (reader_last == R_OUT) begin
         out_valid <= 1'b1;
-        new_tag   <= desc_rd_data;
+        new_tag   <= desc_rd_data.grant;
+        out_size  <= desc_rd_data.size;
       end
 
       // stream, which starts only once the packet is committed and the
@@ -230,17 +238,17 @@ module link_staging
         S_SETTLE: stream <= S_SUM;
         S_SUM: begin
           new_sum    <= ram_rd_data[15:0];
-          words_left <= payload_words(new_tag.len);
-          out_words  <= payload_words(new_tag.len) + 8'd1;
+          words_left <= out_size;
+          out_words  <= out_size;
           first_beat <= 1'b1;
-          last_beat  <= payload_words(new_tag.len) == 8'd1;
+          last_beat  <= out_size == 8'd2;
           stream     <= S_DATA;
         end
         default:
           if (new_ready) begin
             first_beat <= 1'b0;
             words_left <= words_left - 8'd1;
-            last_beat  <= words_left == 8'd2;
+            last_beat  <= words_left == 8'd3;
             if (last_beat) begin
               stream    <= S_IDLE;
               out_valid <= 1'b0;

@@ -44,46 +44,141 @@ module link_train
 
   localparam int TAPS = 128;
 
-  state_t     state;
-  logic [15:0] timer;
-  logic [6:0]  tap;
-  logic        final_check;
+  function automatic int longest(input int a, input int b, input int c, input int d);
+    int m = a;
+    if (b > m) m = b;
+    if (c > m) m = c;
+    if (d > m) m = d;
+    return m;
+  endfunction
 
-  // PER-LANE EYE RECORD
-  logic [LANES-1:0]      bad;
-  logic [LANES-1:0][5:0] commas;
-  logic [LANES-1:0][6:0] run_start, best_start;
-  logic [LANES-1:0][7:0] run_length, best_length;
-  logic [LANES-1:0][6:0] target;
-  logic [LANES-1:0]      good;
-  logic                  all_good, eyes_open;
+  localparam int TIMER_W = $clog2(longest(SETTLE_CYCLES, OBSERVE_CYCLES, DESKEW_CYCLES,
+                                          ALIGNED_CYCLES) + 1);
+  localparam int COMMA_W = $clog2(MIN_COMMAS + 1);
 
-  assign all_good = &good;
+  // The ring takes one lane per cycle and a record or centring pass
+  // takes LANES cycles. A centring step computes its moves in the first
+  // LANES cycles and then pulses MOVE for two. The ring turns a cycle
+  // after the sequence asks for it, because the turn enables about 150
+  // registers and is decided from the timer.
+  localparam logic [TIMER_W-1:0] RESTART_WAIT = TIMER_W'(LANES - 1);
+  localparam logic [TIMER_W-1:0] STEP_WAIT    = TIMER_W'(3);
+  localparam logic [TIMER_W-1:0] CENTRE_WAIT  = TIMER_W'(LANES + 3);
 
-  // The verdict of each lane is registered in the first of two record
-  // cycles, which keeps the comma count compare off the run updates. The
-  // eye width check is registered too, because the best runs are final
-  // two cycles before the centring reads it.
+  state_t               state;
+  logic [TIMER_W-1:0]   timer;
+  logic [6:0]           tap;
+  logic                 final_check;
+
+  // OBSERVATION PER LANE
+  logic [LANES-1:0]              bad;
+  logic [LANES-1:0][COMMA_W-1:0] commas;
+  logic [LANES-1:0]              verdict;   // shifts along with the ring
+  logic [LANES-1:0]              moves;
+  logic                          eyes_open;
+
+  // EYE RECORD RING
+  // The run and best run of every lane sit in a ring that turns one lane
+  // per cycle, so one set of adders and compares serves all five. start
+  // holds the run's first tap during the sweep and the eye centre after it.
+  typedef struct packed {
+    logic [6:0] start;
+    logic [7:0] length;
+    logic [6:0] best_start;
+    logic [7:0] best_length;
+  } eye_t;
+
+  typedef enum logic [1:0] {R_HOLD, R_CLEAR, R_RECORD, R_CENTRE} ring_op_t;
+
+  eye_t [LANES-1:0] ring;
+  eye_t             head, updated;
+  ring_op_t         ring_op, turn_op;
+  logic             rotate;
+  logic [LANES:0]   turn;                // copies, one per lane and one for the rest
+
+  assign head = ring[0];
+
+  always_comb begin
+    updated = head;
+    case (turn_op)
+      R_CLEAR: updated = '0;
+      R_RECORD:
+        if (verdict[0]) begin
+          if (head.length == 0) updated.start = tap;
+          updated.length = head.length + 8'd1;
+          if (head.length >= head.best_length) begin
+            updated.best_length = head.length + 8'd1;
+            updated.best_start  = (head.length == 0) ? tap : head.start;
+          end
+        end else begin
+          updated.length = '0;
+        end
+      R_CENTRE: updated.start = head.best_start + head.best_length[7:1];
+      default: ;
+    endcase
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_ring
+    always_ff @(posedge clk)
+      if (turn[l]) ring[l] <= (l == LANES - 1) ? updated : ring[(l + 1) % LANES];
+  end
+
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      good      <= '0;
-      eyes_open <= 1'b0;
+      turn    <= '0;
+      turn_op <= R_HOLD;
     end else begin
-      eyes_open <= 1'b1;
+      turn    <= {(LANES + 1){rotate}};
+      turn_op <= ring_op;
+    end
+
+  always_comb begin
+    ring_op = R_HOLD;
+    rotate  = 1'b0;
+    case (state)
+      T_LOAD: begin
+        ring_op = R_CLEAR;
+        rotate  = 1'b1;
+      end
+      T_RECORD: begin
+        ring_op = R_RECORD;
+        rotate  = !final_check && timer < TIMER_W'(LANES);
+      end
+      T_CENTRE: begin
+        ring_op = R_CENTRE;
+        rotate  = 1'b1;
+      end
+      T_CENTRE_STEP: rotate = timer > STEP_WAIT;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == T_SETTLE) begin
+      bad    <= '0;
+      commas <= '0;
+    end else if (state == T_OBSERVE) begin
       for (int l = 0; l < LANES; l++) begin
-        good[l] <= !bad[l] && commas[l] >= 6'(MIN_COMMAS);
-        if (best_length[l] < 8'(MIN_EYE_TAPS)) eyes_open <= 1'b0;
+        if ((sym_valid[l] && sym_error[l]) || slipped[l]) bad[l] <= 1'b1;
+        if (sym_valid[l] && sym_comma[l] && commas[l] != COMMA_W'(MIN_COMMAS))
+          commas[l] <= commas[l] + COMMA_W'(1);
       end
     end
 
-  // The centre of each eye is registered, because its sum and the compare
-  // with the tap made the longest path of the link clock. The best run is
-  // settled long before the centring starts.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) target <= '0;
-    else
+    if (state == T_RECORD && timer == TIMER_W'(LANES))
       for (int l = 0; l < LANES; l++)
-        target[l] <= best_start[l] + 7'(best_length[l] >> 1);
+        verdict[l] <= !bad[l] && commas[l] == COMMA_W'(MIN_COMMAS);
+    else if (turn[LANES])
+      verdict <= {1'b0, verdict[LANES-1:1]};
+
+    if (state == T_STEP)
+      eyes_open <= 1'b1;
+    else if (turn[LANES] && turn_op == R_CENTRE && head.best_length < 8'(MIN_EYE_TAPS))
+      eyes_open <= 1'b0;
+
+    if (turn[LANES]) moves <= {tap < head.start, moves[LANES-1:1]};
+  end
 
   logic fault;
   assign fault = column_fault || frame_fault || deskew_error;
@@ -92,15 +187,9 @@ module link_train
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= T_LOAD;
-      timer       <= 16'd3;
+      timer       <= RESTART_WAIT;
       tap         <= '0;
       final_check <= 1'b0;
-      bad         <= '0;
-      commas      <= '0;
-      run_start   <= '0;
-      run_length  <= '0;
-      best_start  <= '0;
-      best_length <= '0;
       delay_loadn <= '0;
       delay_move  <= '0;
       retry       <= 1'b0;
@@ -108,128 +197,108 @@ module link_train
       retry      <= 1'b0;
       delay_move <= '0;
 
-      if (timer != 0) timer <= timer - 16'd1;
+      if (timer != 0) timer <= timer - TIMER_W'(1);
 
       if (restart) begin
         state       <= T_LOAD;
-        timer       <= 16'd3;
+        timer       <= RESTART_WAIT;
         final_check <= 1'b0;
         delay_loadn <= '0;
       end else begin
         case (state)
-          // taps back to zero
+          // taps back to zero while the ring clears
           T_LOAD: begin
             delay_loadn <= '0;
             tap         <= '0;
-            run_length  <= '0;
-            best_length <= '0;
             if (timer == 0) begin
               delay_loadn <= '1;
               state       <= T_SETTLE;
-              timer       <= 16'(SETTLE_CYCLES);
+              timer       <= TIMER_W'(SETTLE_CYCLES);
             end
           end
 
           T_SETTLE:
             if (timer == 0) begin
-              bad    <= '0;
-              commas <= '0;
-              state  <= T_OBSERVE;
-              timer  <= 16'(OBSERVE_CYCLES);
+              state <= T_OBSERVE;
+              timer <= TIMER_W'(OBSERVE_CYCLES);
             end
 
-          T_OBSERVE: begin
-            for (int l = 0; l < LANES; l++) begin
-              if ((sym_valid[l] && sym_error[l]) || slipped[l]) bad[l] <= 1'b1;
-              if (sym_valid[l] && sym_comma[l] && commas[l] != '1) commas[l] <= commas[l] + 6'd1;
-            end
+          T_OBSERVE:
             if (timer == 0) begin
               state <= T_RECORD;
-              timer <= 16'd1;
+              timer <= TIMER_W'(LANES);
             end
-          end
 
+          // verdicts first, then one lane per cycle
           T_RECORD:
-            if (timer != 0) begin
+            if (timer == TIMER_W'(LANES)) begin
               // lane verdicts settle
             end else if (final_check) begin
               final_check <= 1'b0;
-              if (all_good) begin
+              if (&verdict) begin
                 state <= T_DESKEW;
-                timer <= 16'(DESKEW_CYCLES);
+                timer <= TIMER_W'(DESKEW_CYCLES);
               end else begin
                 retry <= 1'b1;
                 state <= T_LOAD;
-                timer <= 16'd3;
+                timer <= RESTART_WAIT;
               end
-            end else begin
-              for (int l = 0; l < LANES; l++) begin
-                if (good[l]) begin
-                  if (run_length[l] == 0) run_start[l] <= tap;
-                  run_length[l] <= run_length[l] + 8'd1;
-                  if (run_length[l] >= best_length[l]) begin
-                    best_length[l] <= run_length[l] + 8'd1;
-                    best_start[l]  <= (run_length[l] == 0) ? tap : run_start[l];
-                  end
-                end else begin
-                  run_length[l] <= '0;
-                end
-              end
+            end else if (timer == 0) begin
               state <= T_STEP;
-              timer <= 16'd3;
+              timer <= STEP_WAIT;
             end
 
           // one tap up, MOVE acts on its falling edge
           T_STEP:
             if (tap == 7'(TAPS - 1)) begin
               state <= T_CENTRE;
-              timer <= 16'd3;
+              timer <= TIMER_W'(LANES - 1);
             end else begin
-              if (timer >= 16'd2) delay_move <= '1;
+              if (timer >= TIMER_W'(2)) delay_move <= '1;
               if (timer == 0) begin
                 tap   <= tap + 7'd1;
                 state <= T_SETTLE;
-                timer <= 16'(SETTLE_CYCLES);
+                timer <= TIMER_W'(SETTLE_CYCLES);
               end
             end
 
+          // eye centres into the ring, taps back to zero
           T_CENTRE: begin
             delay_loadn <= '0;
             tap         <= '0;
-            if (!eyes_open) begin
-              retry       <= 1'b1;
-              delay_loadn <= '1;
-              state       <= T_LOAD;
-              timer       <= 16'd3;
-            end else if (timer == 0) begin
+            if (timer == 0) begin
               delay_loadn <= '1;
               state       <= T_CENTRE_STEP;
-              timer       <= 16'd3;
+              timer       <= CENTRE_WAIT;
             end
           end
 
           T_CENTRE_STEP:
-            if (tap == 7'(TAPS - 1)) begin
+            if (!eyes_open) begin
+              retry       <= 1'b1;
+              state       <= T_LOAD;
+              timer       <= RESTART_WAIT;
+            end else if (tap == 7'(TAPS - 1)) begin
               final_check <= 1'b1;
               state       <= T_SETTLE;
-              timer       <= 16'(SETTLE_CYCLES);
+              timer       <= TIMER_W'(SETTLE_CYCLES);
             end else begin
-              if (timer >= 16'd2)
-                for (int l = 0; l < LANES; l++) delay_move[l] <= tap < target[l];
+              if (timer == STEP_WAIT - TIMER_W'(1) || timer == STEP_WAIT - TIMER_W'(2))
+                delay_move <= moves;
               if (timer == 0) begin
                 tap   <= tap + 7'd1;
-                timer <= 16'd3;
+                timer <= CENTRE_WAIT;
               end
             end
 
           T_DESKEW:
             if (deskew_locked) begin
               state <= T_ALIGNED;
-              timer <= 16'(ALIGNED_CYCLES);
+              timer <= TIMER_W'(ALIGNED_CYCLES);
             end else if (timer == 0 || deskew_error) begin
               retry <= 1'b1;
               state <= T_LOAD;
-              timer <= 16'd3;
+              timer <= RESTART_WAIT;
             end
 
           // Train 2 is sent for at least ALIGNED_CYCLES, because a far end
@@ -239,7 +308,7 @@ module link_train
             if (fault) begin
               retry <= 1'b1;
               state <= T_LOAD;
-              timer <= 16'd3;
+              timer <= RESTART_WAIT;
             end else if ((seen_train2 || seen_far_up) && timer == 0) begin
               state <= T_UP;
             end
@@ -247,10 +316,10 @@ module link_train
           default:
             if (fault) begin
               state <= T_LOAD;
-              timer <= 16'd3;
+              timer <= RESTART_WAIT;
             end else if (seen_train1) begin
               state <= T_ALIGNED;
-              timer <= 16'(ALIGNED_CYCLES);
+              timer <= TIMER_W'(ALIGNED_CYCLES);
             end
         endcase
       end

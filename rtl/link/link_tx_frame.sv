@@ -83,7 +83,6 @@ module link_tx_frame
   logic [31:0]        previous;            // last four bytes of the previous column
   logic [31:0]        crc;
   logic signed [12:0] before_crc;          // header and body bytes not yet sent
-  logic signed [12:0] crc_left;            // CRC column bytes not yet taken
   logic [7:0]         since_align;
   logic               train_data;          // next training column is the data one
 
@@ -100,6 +99,16 @@ module link_tx_frame
   logic [4:0][2:0]    out_code;
 
   localparam logic [2:0] LANE_PAD = 3'd4, LANE_DATA = 3'd7;
+
+  // CRC bytes still to take after this column, which holds the last z
+  // lead bytes as well, so the test is before_crc + lead > 5
+  logic       crc_after;
+  logic [2:0] crc_limit;
+
+  always_comb begin
+    crc_limit = 3'd5 - lead;
+    crc_after = !before_crc[12] && (before_crc[11:3] != 0 || before_crc[2:0] > crc_limit);
+  end
 
   // COUNT FLAGS
   // Each flag is registered in the cycle in which its count changes, from
@@ -129,7 +138,7 @@ module link_tx_frame
       if (act_data) begin
         last_data <= before_crc <= 13'sd6;
         all_data  <= before_crc > 13'sd9;
-        if (act_crc)   crc_more  <= crc_left > 13'sd5;
+        if (act_crc)   crc_more  <= crc_after;
         if (act_shift) body_left <= body_words >= 9'd2;
       end
     end
@@ -286,7 +295,6 @@ module link_tx_frame
       previous     <= '0;
       crc          <= CRC_INIT;
       before_crc   <= '0;
-      crc_left     <= '0;
       since_align  <= '0;
       train_data   <= 1'b0;
       stage_kind   <= C_CONTROL;
@@ -319,7 +327,6 @@ module link_tx_frame
         lead       <= start_lead;
         previous   <= '0;
         before_crc <= 13'(start_n);
-        crc_left   <= 13'(start_n) + 13'(start_lead);
         case (start_lead)
           3'd0:    crc <= CRC_INIT;
           3'd1:    crc <= crc_unzeros(CRC_INIT, 1);
@@ -334,7 +341,6 @@ module link_tx_frame
         previous     <= pick[39:8];
         crc_previous <= previous;
         offset       <= offset + 3'd5;
-        if (act_crc)   crc_left   <= crc_left - 13'sd5;
         if (act_last)  fstate     <= F_END;
         if (act_shift) body_words <= body_left ? body_words - 9'd1 : 9'd0;
       end

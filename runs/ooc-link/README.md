@@ -59,19 +59,24 @@ unless the seed is given.
 | 20 | eye width check registered | 11,671 | 952 | 13,575 | 8,774 | 32 | 46 | 127.62 | 156.35 | 146.20 |
 | 20, seed 2 | | | | | | | | 123.92 | 168.12 | 140.11 |
 | 20, seed 3 | | | | | | | | 135.70 | 155.09 | 153.96 |
-
+| 21 (taken out) | decoders and encoders shared, column queue and deskew FIFOs in LUT RAM, eye ring, sizes in the descriptors | 9,855 | 793 | 11,441 | 7,924 | 32 | 100 | 129.97 | 123.79 | 130.07 |
+| 22 | eye ring's turn registered in copies | 9,783 | 794 | 11,371 | 7,932 | 32 | 100 | 124.66 | 148.15 | 150.44 |
+| 23 | queue head registered for the encoders, symbol cut in two steps, word rotation in three steps | 9,798 | 800 | 11,398 | 8,182 | 32 | 100 | 132.96 | 154.32 | 151.17 |
+| 23, seed 2 | | | | | | | | 134.64 | 151.10 | 157.98 |
+| 24 | decoder pair's symbol chosen a cycle early and registered | 9,807 | 800 | 11,407 | 8,254 | 32 | 100 | 120.60 | 169.38 | 164.53 |
+| 24, seed 2 | | | | | | | | 136.05 | 165.73 | 164.45 |
+| 24, seed 3 | | | | | | | | 138.73 | 157.93 | 154.68 |
 Frequencies are nextpnr's figures in MHz. Runs 2 and 3 predate the
 utilization lines in this record.
 
 The build flow's own synthesis of the unit (`make
-build/synth/host_link.unit.json`, wide LUTs off) gives 12,129 LUT4 and
-1,046 CCU2C (14,221 LUT-equivalents), 9,038 flip-flops and 32 EBRs for run
-20. Run 13 gave 11,958 LUT4 and 1,064 CCU2C (14,086), 8,478 flip-flops and
-32 EBRs, and the first version 13,651 LUT4 and 1,344 CCU2C (16,339). The
-copies, the registered byte select and body head and the two extra queue
-entries add about 560 flip-flops, and the LUT count is within 1% of run
-13. The plan's budget for the whole host link is 4,500, so the area is
-not met.
+build/synth/host_link.unit.json`, wide LUTs off) gives 10,016 LUT4 and
+823 CCU2C (11,662 LUT-equivalents), 8,508 flip-flops, 32 EBRs and 100
+DPR16X4 for run 24, against 12,129 LUT4 and 1,046 CCU2C (14,221), 9,038
+flip-flops, 32 EBRs and 46 DPR16X4 for run 20. Run 13 gave 11,958 LUT4
+and 1,064 CCU2C (14,086), 8,478 flip-flops and 32 EBRs, and the first
+version 13,651 LUT4 and 1,344 CCU2C (16,339). The plan's budget for the
+whole host link is 4,500, so the area is not met.
 
 ## Causes and fixes
 
@@ -230,22 +235,93 @@ the sum runs as masked word, pair sums and total, each registered, with the
 fold in a fourth register. A payload therefore commits four cycles after
 its last word.
 
+**Area (runs 21 to 24).** The host link came to 14,221 LUT-equivalents
+against the plan's 4,500, with the whole device 90% full, so we went after
+logic that was copied per lane or built from wide multiplexers:
+
+- Each receive lane had its own 8b/10b decoder of 99 LUTs. A lane takes a
+  symbol at most every second cycle, so lanes 0 and 1 share one, lanes 2
+  and 3 another, and a side has three.
+- The five encoders of a side (62 LUTs each) became three, which encode
+  the next column in the two cycles after a load.
+- The column queue was six 45-bit entries that shifted and took an
+  indexed write, about 480 LUTs per side. It is now eight entries of LUT
+  RAM, and the deskew FIFOs moved to LUT RAM too, which drops their 4:1
+  head multiplexers.
+- The eye record of the training kept a run, best run and centre per lane
+  with their own adders and compares. They now sit in a ring that turns
+  one lane per cycle through one set, without reset, and the timer and
+  comma counts are only as wide as their limits.
+- Each staging descriptor carries its packet's size, worked out once, and
+  the transmit framer's CRC byte count is derived from the header and
+  body count.
+
+Run 21 lost 20 to 30 MHz on both link clocks. The worst path ran from the
+training timer through the decision to turn the ring into about 150
+enables:
+
+```
+Info:      setup  0.29  8.08 Source g_side[0].u_side.u_train.verdict_TRELLIS_FF_Q_1.LSR
+Info: 1.96 ns logic, 6.12 ns routing
+```
+
+Run 22 registers the turn and its operation a cycle ahead, in one copy per
+lane and one for the rest, and the record, centring and move steps each
+take that cycle into account. Its worst link paths then ran from the LUT
+RAM of the column queue through the encoders' input select into the codes:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_side[0].u_side.queue_read_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.75 Source g_side[0].u_side.g_tx_lane[4].u_lane.merged_LUT4_Z_B_TRELLIS_FF_Q_1.M
+Info: 1.91 ns logic, 4.84 ns routing
+```
+
+Run 23 registers the queue's head for the encoders, and cuts each
+received symbol from the gearbox window in two registered steps, which
+also saves 10 LUTs per lane. The extra cycle put every slip of the word
+aligner on an empty bit count, so no lane ever aligned and the link
+bench failed all its checks on a time-out. A slip that meets an empty
+count is now held for a cycle. The worst link path of run 23 was the decoder pair's
+choice of lane in front of the decoder:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_side[0].u_side.g_rx_lane[0].u_lane.raw_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.48 Source g_side[0].u_side.g_rx_lane[1].u_lane.sym_error_TRELLIS_FF_Q.M
+```
+
+Run 24 makes that choice a
+cycle early, from the lanes' cuts, and registers the chosen symbol. That
+gives 164 to 169 MHz on both link clocks on seeds 1 and 2, and 155 to 158
+MHz on seed 3. The worst link paths
+are now the body FIFO's block RAM output (4.26 ns) and the receive
+framer's column class, as before the rework. The core clock's worst path
+is unchanged logic, from `side_up` through the record choice into the
+record FIFO's write count, and moved from 133 MHz in run 23 to 121 MHz in
+run 24 on seed 1 with the same core logic.
+
+The LUT-equivalent count does not show LUT RAM. Each DPR16X4 takes the
+LUTs of about three slices (two for storage, one for its write port), so
+the 54 added in run 21 hold about 320 LUT sites against the 2,560
+LUT-equivalents saved in the unit synthesis.
+
 ## Seeds
 
-The design as it stands is run 20. Against run 13 it gives:
+The design as it stands is run 24. Against run 20 it gives:
 
-| Seed | core, run 13 | core, run 20 | left link, run 13 | left link, run 20 | right link, run 13 | right link, run 20 |
+| Seed | core, run 20 | core, run 24 | left link, run 20 | left link, run 24 | right link, run 20 | right link, run 24 |
 |---|---|---|---|---|---|---|
-| 1 | 129.50 | 127.62 | 139.00 | 156.35 | 136.07 | 146.20 |
-| 2 | 121.04 | 123.92 | 137.85 | 168.12 | 139.57 | 140.11 |
-| 3 | 127.50 | 135.70 | 142.09 | 155.09 | 137.85 | 153.96 |
+| 1 | 127.62 | 120.60 | 156.35 | 169.38 | 146.20 | 164.53 |
+| 2 | 123.92 | 136.05 | 168.12 | 165.73 | 140.11 | 164.45 |
+| 3 | 135.70 | 138.73 | 155.09 | 157.93 | 153.96 | 154.68 |
 
 The targets are 120 MHz for the core clock and 200 MHz for each link
-clock. The core clock meets its target on every seed. The left link clock
-now clears its own 150 MHz on every seed and the right one on seed 3 only,
-and both still miss 200 MHz by 16 to 30%. Over the nine runs of 18 to 20
-the link clocks range from 140 to 168 MHz, and 13 of the 18 figures are at
-or above 150 MHz. What limits them now is listed under the causes above.
+clock. The core clock meets its target on every seed. Both link clocks now
+clear their own 150 MHz on every seed, and still miss 200 MHz by 15 to
+23%. Seven of the nine figures are higher than run 20's on the same seed.
+Two are lower: the core clock on seed 1, by 7 MHz, and the left link on
+seed 2, by 2.4 MHz. The core path is logic that the rework did not touch,
+and the left link figure of 168 was the best of the nine runs of 18 to
+20.
 
 ## Not checked
 
@@ -254,8 +330,8 @@ or above 150 MHz. What limits them now is listed under the causes above.
 - The LUT-equivalent count remains well over the plan's 4,500 for the host
   link. Where it goes is in the host link design notes, section "Resources
   and timing".
-- Runs 15 to 20 were placed from snapshots of the sources, and run 20 is
-  the design as it stands. Run 19 predates a lint change that splits a
+- Runs 15 to 24 were placed from snapshots of the sources, and run 24 is
+  the design as it stands. Runs 21 and 22 were placed on seed 1 only. Run 19 predates a lint change that splits a
   128-bit header select into the two 16-bit slices that each group uses,
   which leaves the logic as it was.
 - The flow now keeps nextpnr's exit status and still prints every figure

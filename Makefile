@@ -15,7 +15,7 @@ JOBS        ?= 4
 # keep the intermediate unit netlists
 .SECONDARY:
 
-.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram tb synth pack mutants pnr full model ooc clean FORCE
+.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs tb synth pack mutants pnr full model ooc clean FORCE
 
 # CI entry point
 test: lint model-test pins benches tb pack mutants
@@ -35,7 +35,7 @@ pins:
 	bash scripts/test_check_pins.sh
 
 # UNIT BENCHES
-benches: bench-engine bench-link bench-port bench-sdram
+benches: bench-engine bench-link bench-port bench-sdram bench-regs
 
 bench-engine:
 	bash tests/engine/run_tb.sh
@@ -49,6 +49,9 @@ bench-port:
 
 bench-sdram:
 	bash tests/sdram/run.sh
+
+bench-regs:
+	bash tests/regs/run.sh
 
 # PLANTED FAULTS
 mutants:

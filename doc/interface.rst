@@ -544,7 +544,9 @@ The SPI port is mode 0, SCK at most 10 MHz, most significant bit first. A
 write is one command byte (0x02), a 16-bit byte address and 32 data bits.
 A read is one command byte (0x03), the address, eight turnaround bits and
 32 data bits on MISO. No register has a side effect on read. Registers are
-32 bits wide at addresses divisible by 4, and unused addresses read 0.
+32 bits wide at addresses divisible by 4. Unused addresses and bits
+outside the listed fields read 0, and a register without a stated reset
+value resets to 0.
 
 Registers
 ---------
@@ -567,7 +569,7 @@ Registers
    * - 0x0008
      - IRQ_STATUS
      - R/W1C
-     - bits 3:0 port link change, 5:4 side change, 7:6 retention lost, 8 QP error
+     - bits 3:0 port link change, 5:4 side change, 7:6 retention lost, 8 QP error (a QP of any port went to ERROR on its retry limit or an uncorrectable context word)
    * - 0x000C
      - IRQ_ENABLE
      - R/W
@@ -591,7 +593,7 @@ Registers
    * - 0x0020
      - QPA_CTRL
      - R/W
-     - bits 7:0 QP, 9:8 port, 11:10 unit (0 engine, 1 scheduler, 2 template), 15:12 word, 16 write, 31 start (self-clearing, reads 1 while busy)
+     - bits 7:0 QP, 9:8 port, 11:10 unit (0 engine, 1 scheduler, 2 template), 15:12 word, 16 write, 30 error (read only, the unit did not answer within 4,096 core cycles, cleared by the next start), 31 start (self-clearing, reads 1 while busy)
    * - 0x0024
      - QPA_WDATA
      - R/W

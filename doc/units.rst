@@ -89,9 +89,35 @@ Shared
 ``regs`` drives ``cfg`` for each port and the indirect QP access ``qpa``.
 A port's ``qpa_valid`` rises with the record and stays high until
 ``qpa_ready``; a read then answers with one ``qpa_rvalid`` pulse. Only the
-addressed unit answers. ``stat`` carries one increment record per cycle per
-port. ``us_tick`` is a one-cycle pulse every microsecond of core clock.
-``events`` buses carry one-cycle pulses that the registers count.
+addressed unit answers. ``stat`` carries at most one increment record per
+cycle per port, and never more than two in any 12 cycles, because frames
+are hundreds of cycles apart and a timeout is an engine event. ``us_tick`` is a one-cycle pulse every microsecond of core clock.
+``events`` buses carry one-cycle pulses that the registers count. The
+counters rely on the least spacing of the pulses on one line, which the
+driving units give as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines
+     - Least spacing
+     - Because
+   * - transmit control, builder
+     - 12 cycles
+     - one engine event takes at least 12 cycles
+   * - receive side, bits 0 and 2 to 8
+     - 8 cycles
+     - a good frame is at least eight words
+   * - receive side, errors and overruns (bits 1 and 9)
+     - 1 cycle
+     - runt frames drain from the receive crossing FIFO at one per cycle
+   * - receive side, bits 10 to 15, and MAC
+     - 60 cycles
+     - one minimum frame on the wire
+   * - host link, SDRAM
+     - 1 cycle
+     - taken as every cycle, because they come through toggle crossings
+
 ``retention_lost`` is a level that is high from power-up or an SDRAM
 reset until the controller has finished its start-up, so its users act on
 its rising edge and hold new grants while it is high.

@@ -38,10 +38,12 @@ module regs
 
   localparam logic [31:0] ID_VALUE = 32'h5254_5831;
 
+  // transmit control events that put a QP in ERROR (retry limit, ECC fatal)
+  localparam int TX_RETRY_ERROR = 8;
+  localparam int TX_ECC_FATAL   = 13;
+
   // SPI
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        reg_write, reg_read;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata, reg_rdata;
 
@@ -84,9 +86,7 @@ module regs
   // STATISTICS
   logic [3:0]       stat_start, stat_done;
   logic [3:0][71:0] stat_word;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]      stat_ctrl;
-  /* verilator lint_on UNUSEDSIGNAL */
+  qp_t              stat_qp;
   logic [71:0]      stat_latched;
 
   for (genvar n = 0; n < 4; n++) begin : g_stats
@@ -96,16 +96,18 @@ module regs
       .inc_valid  (stat_valid[n]),
       .inc        (stat[n]),
       .read_start (stat_start[n]),
-      .read_qp    (stat_ctrl[7:0]),
+      .read_qp    (stat_qp),
       .read_done  (stat_done[n]),
       .read_data  (stat_word[n])
     );
   end
 
   // EVENT COUNTERS
-  localparam int LINES = 184;
-  logic [LINES-1:0] event_lines;
-  logic [31:0]      counter_value;
+  // A counter read starts with the SPI address and is settled well within
+  // the eight turnaround bits.
+  logic [183:0] event_lines;
+  logic [31:0]  counter_value;
+  logic         counter_address;
 
   for (genvar n = 0; n < 4; n++) begin : g_lines
     assign event_lines[40*n +: 16]      = tx_events[n];
@@ -116,29 +118,38 @@ module regs
   assign event_lines[160 +: 16] = link_events;
   assign event_lines[176 +: 8]  = sdram_events;
 
-  event_counters #(.LINES(LINES)) u_counters (
-    .clk       (clk),
-    .rst       (rst),
-    .events    (event_lines),
-    .read_line (reg_addr[9:2] < 8'(LINES) ? reg_addr[9:2] : 8'd0),
-    .read_data (counter_value)
+  assign counter_address = reg_addr[15:10] == 6'b0001_00 && reg_addr[9:2] < 8'd184 && reg_addr[1:0] == 2'd0;
+
+  event_counters u_counters (
+    .clk        (clk),
+    .rst        (rst),
+    .events     (event_lines),
+    .read_start (reg_read && counter_address),
+    .read_line  (reg_addr[9:2]),
+    .read_data  (counter_value)
   );
 
   // CONTROL REGISTERS
   logic [8:0]  irq_status, irq_enable;
   logic [4:0]  led_ctrl;
   logic [3:0]  phy_reset;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] qpa_ctrl, qpa_wdata, qpa_result;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] qpa_ctrl;
+  logic [31:0] qpa_wdata, qpa_result;
   logic        qpa_busy, qpa_error, qpa_wait_read;
   logic [11:0] qpa_timer;
   logic        stat_busy;
   logic [3:0]  link_down_last;
   logic [1:0]  sublink_last, retention_last;
   logic [1:0]  qpa_port;
+  logic        qp_error;
 
   assign qpa_port = qpa_ctrl[9:8];
+
+  always_comb begin
+    qp_error = 1'b0;
+    for (int n = 0; n < 4; n++)
+      qp_error |= tx_events[n][TX_RETRY_ERROR] | tx_events[n][TX_ECC_FATAL];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -164,7 +175,7 @@ module regs
       qpa_wait_read  <= 1'b0;
       qpa_timer      <= '0;
       qpa_valid      <= '0;
-      stat_ctrl      <= '0;
+      stat_qp        <= '0;
       stat_start     <= '0;
       stat_busy      <= 1'b0;
       stat_latched   <= '0;
@@ -210,7 +221,7 @@ module regs
             16'h001C: phy_reset    <= reg_wdata[3:0];
             16'h0020: begin
               if (!qpa_busy) begin
-                qpa_ctrl <= reg_wdata;
+                qpa_ctrl <= reg_wdata[16:0];
                 if (reg_wdata[31]) begin
                   qpa_busy  <= 1'b1;
                   qpa_error <= 1'b0;
@@ -223,7 +234,7 @@ module regs
             16'h002C: domain_reset <= reg_wdata[7:0];
             16'h0030: begin
               if (!stat_busy) begin
-                stat_ctrl <= reg_wdata;
+                stat_qp <= reg_wdata[7:0];
                 if (reg_wdata[31]) begin
                   stat_busy                  <= 1'b1;
                   stat_start[reg_wdata[9:8]] <= 1'b1;
@@ -237,7 +248,7 @@ module regs
 
       // an event in the cycle of a clear of its bit wins
       irq_status <= ((reg_write && reg_addr == 16'h0008) ? irq_status & ~reg_wdata[8:0] : irq_status)
-                    | {1'b0, retention_lost & ~retention_last, sublink_up ^ sublink_last, link_down ^ link_down_last};
+                    | {qp_error, retention_lost & ~retention_last, sublink_up ^ sublink_last, link_down ^ link_down_last};
 
       // indirect QP access
       // A unit that never answers is abandoned after 4,096 cycles with the
@@ -262,8 +273,9 @@ module regs
         end
       end
 
-      if (stat_busy && stat_done[stat_ctrl[9:8]]) begin
-        stat_latched <= stat_word[stat_ctrl[9:8]];
+      // only the port that was asked answers, and the others show zero
+      if (stat_busy && stat_done != '0) begin
+        stat_latched <= stat_word[0] | stat_word[1] | stat_word[2] | stat_word[3];
         stat_busy    <= 1'b0;
       end
     end
@@ -280,60 +292,108 @@ module regs
   assign led       = led_ctrl[4] ? led_ctrl[3:0] : ~link_down;
   assign phy_rst_n = ~phy_reset;
 
-  // READ MUX
-  // The SPI read has eight turnaround bits, so a registered mux and the
-  // two-cycle counter RAM settle long before the first data bit.
-  logic [31:0] port_word;
-
-  always_comb begin
-    port_word = '0;
-    for (int n = 0; n < 4; n++) begin
-      if (reg_addr[7:6] == 2'(n)) begin
-        case (reg_addr[5:0])
-          6'h00: port_word = {31'd0, cfg[n].enable};
-          6'h04: port_word = cfg[n].mac[31:0];
-          6'h08: port_word = {16'd0, cfg[n].mac[47:32]};
-          6'h0C: port_word = cfg[n].ip;
-          6'h10: port_word = {16'd0, cfg[n].udp_port};
-          6'h14: port_word = {16'd0, cfg[n].qpn_high};
-          6'h18: port_word = {16'd0, cfg[n].timeout_us};
-          6'h1C: port_word = {28'd0, cfg[n].max_retry};
-          6'h20: port_word = {16'd0, cfg[n].silence_us};
-          6'h24: port_word = {5'd0, free_blocks[n], 15'd0, !link_down[n]};
-          default: port_word = '0;
+  // SHADOW OF THE R/W REGISTERS
+  // Every R/W register is read back from a block RAM copy that is written
+  // with it, in place of a read mux of about 650 LUTs over the flops. The
+  // copy is loaded with the reset values in the 128 cycles after a reset,
+  // well ahead of the first SPI write or read (56 or 24 bits at 10 MHz).
+  // The copy is read at the SPI address on every cycle, so a word read in
+  // the cycle of its own write is replaced on the next.
+  function automatic logic [31:0] shadow_mask(logic [15:0] address);
+    shadow_mask = '0;
+    if (address[15:9] == '0 && address[1:0] == 2'd0) begin
+      if (address[8]) begin
+        case (address[5:2])
+          4'h0:                         shadow_mask = 32'h0000_0001;   // PORT_CTRL
+          4'h1, 4'h3:                   shadow_mask = 32'hFFFF_FFFF;   // PORT_MAC_LO, PORT_IP
+          4'h2, 4'h4, 4'h5, 4'h6, 4'h8: shadow_mask = 32'h0000_FFFF;
+          4'h7:                         shadow_mask = 32'h0000_000F;   // PORT_MAX_RETRY
+          default: ;
+        endcase
+      end else if (address[7:6] == 2'd0) begin
+        case (address[5:2])
+          4'h3:    shadow_mask = 32'h0000_01FF;       // IRQ_ENABLE
+          4'h4:    shadow_mask = 32'h0000_001F;       // LED
+          4'h5:    shadow_mask = 32'hFFFF_07FF;       // MDIO_CMD, bit 11 is busy
+          4'h7:    shadow_mask = 32'h0000_000F;       // PHY_RESET
+          4'h8:    shadow_mask = 32'h0001_FFFF;       // QPA_CTRL, bits 31:30 are live
+          4'h9:    shadow_mask = 32'hFFFF_FFFF;       // QPA_WDATA
+          4'hB:    shadow_mask = 32'h0000_00FF;       // DOMAIN_RESET
+          4'hC:    shadow_mask = 32'h0000_03FF;       // STAT_CTRL, bit 31 is busy
+          default: ;
         endcase
       end
     end
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic port_area, logic [3:0] offset);
+    reset_value = '0;
+    if (port_area) begin
+      case (offset)
+        4'h4:    reset_value = 32'hB798;           // PORT_UDP
+        4'h6:    reset_value = 32'd500;            // PORT_TIMEOUT
+        4'h7:    reset_value = 32'd7;              // PORT_MAX_RETRY
+        4'h8:    reset_value = 32'd850;            // PORT_SILENCE
+        default: ;
+      endcase
+    end
+  endfunction
+
+  (* ram_style = "block", no_rw_check *)
+  logic [31:0] shadow [128];
+  logic [7:0]  load_count;                              // bit 7 set once loaded
+  logic [6:0]  shadow_index;
+  logic        shadow_write;
+  logic [31:0] shadow_word, shadow_read, shadow_field;
+
+  assign shadow_index = {reg_addr[8], reg_addr[7:2]};
+  assign shadow_write = reg_write && shadow_mask(reg_addr) != '0
+                        && !(reg_addr == 16'h0020 && qpa_busy) && !(reg_addr == 16'h0030 && stat_busy);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                 load_count <= '0;
+    else if (!load_count[7]) load_count <= load_count + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!load_count[7])    shadow[load_count[6:0]] <= reset_value(load_count[6], load_count[3:0]);
+    else if (shadow_write) shadow[shadow_index]    <= reg_wdata;
+    shadow_word  <= shadow[shadow_index];
+    shadow_read  <= shadow_word;
+    shadow_field <= shadow_mask(reg_addr);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      reg_rdata <= '0;
-    end else if (reg_addr[15:12] == 4'h1) begin
-      reg_rdata <= counter_value;
+  // READ MUX
+  // The eight turnaround bits of an SPI read last at least 72 cycles, which
+  // covers the shadow's three cycles and the counter capture.
+  logic [31:0] live_word;
+
+  always_comb begin
+    live_word = '0;
+    if (counter_address) begin
+      live_word = counter_value;
     end else if (reg_addr[15:8] == 8'h01) begin
-      reg_rdata <= port_word;
+      if (reg_addr[5:0] == 6'h24)
+        live_word = {5'd0, free_blocks[reg_addr[7:6]], 15'd0, !link_down[reg_addr[7:6]]};
     end else begin
       case (reg_addr)
-        16'h0000: reg_rdata <= ID_VALUE;
-        16'h0004: reg_rdata <= {20'd0, rx_clock_present, retention_lost, sublink_up, ~link_down};
-        16'h0008: reg_rdata <= {23'd0, irq_status};
-        16'h000C: reg_rdata <= {23'd0, irq_enable};
-        16'h0010: reg_rdata <= {27'd0, led_ctrl};
-        16'h0014: reg_rdata <= {mdio_cmd[31:12], mdio_busy, mdio_cmd[10:0]};
-        16'h0018: reg_rdata <= {mdio_busy, 15'd0, mdio_rdata};
-        16'h001C: reg_rdata <= {28'd0, phy_reset};
-        16'h0020: reg_rdata <= {qpa_busy, qpa_error, qpa_ctrl[29:0]};
-        16'h0024: reg_rdata <= qpa_wdata;
-        16'h0028: reg_rdata <= qpa_result;
-        16'h002C: reg_rdata <= {24'd0, domain_reset};
-        16'h0030: reg_rdata <= {stat_busy, stat_ctrl[30:0]};
-        16'h0034: reg_rdata <= {8'd0, stat_latched[23:0]};
-        16'h0038: reg_rdata <= {8'd0, stat_latched[47:24]};
-        16'h003C: reg_rdata <= {8'd0, stat_latched[71:48]};
-        default:  reg_rdata <= '0;
+        16'h0000: live_word = ID_VALUE;
+        16'h0004: live_word = {20'd0, rx_clock_present, retention_lost, sublink_up, ~link_down};
+        16'h0008: live_word = {23'd0, irq_status};
+        16'h0014: live_word = {20'd0, mdio_busy, 11'd0};
+        16'h0018: live_word = {mdio_busy, 15'd0, mdio_rdata};
+        16'h0020: live_word = {qpa_busy, qpa_error, 30'd0};
+        16'h0028: live_word = qpa_result;
+        16'h0030: live_word = {stat_busy, 31'd0};
+        16'h0034: live_word = {8'd0, stat_latched[23:0]};
+        16'h0038: live_word = {8'd0, stat_latched[47:24]};
+        16'h003C: live_word = {8'd0, stat_latched[71:48]};
+        default:  live_word = '0;
       endcase
     end
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reg_rdata <= '0;
+    else     reg_rdata <= (shadow_read & shadow_field) | live_word;
 
 endmodule

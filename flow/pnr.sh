@@ -7,6 +7,8 @@ out=build/pnr/seed$seed
 mkdir -p "$out"
 
 # PLACE AND ROUTE
+# router2 routes parts of the die in parallel, and two threads per seed
+# keep four seeds side by side within the machine.
 # A sign-off run has no allow-fail option, so nextpnr itself fails on a
 # missed clock. An explore run keeps going to give figures for every clock.
 extra=()
@@ -16,7 +18,7 @@ fi
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/synth/slice_top.json --lpf constraints/slice.lpf \
-  --placer static --router router2 --seed "$seed" "${extra[@]}" \
+  --placer static --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
   --report "$out/report.json" --placed-svg "$out/placed.svg" \
   --textcfg "$out/slice_top.config" -l "$out/nextpnr.log" > /dev/null 2>&1
 status=$?

@@ -300,7 +300,7 @@ held:
   about 31 us.
 * Link down is reported after 851 + 28 + 52 + 7 = 938 us, and freeing the
   blocks adds at most 11 us. With the cap the specification gives 947 us.
-* The design needed 160 EBRs of 208 as planned then. As built it takes 174,
+* The design needed 160 EBRs of 208 as planned then. As built it takes 200,
   which the specification's memory table derives.
 * A window spans at most 16 groups of 16 PSNs for any window up to 241.
 * PSN wrap is safe, because 2^24 is a multiple of 256.

@@ -454,7 +454,7 @@ Memories
 --------
 
 The figures below are from synthesizing each unit alone with
-``synth_ecp5 -nowidelut``, as the build flow does, and are per copy. The
+``synth_ecp5 -nowidelut``, as the build flow does (commit bb8eed2). The
 estimate is the specification's.
 
 .. list-table::
@@ -470,12 +470,13 @@ estimate is the specification's.
    * - ``tx_control`` (engine and scheduler)
      - 4
      - 16 (14 + 2)
-     - 22
+     - 27
      - 64
-     - 88
-     - bitmaps and context with the work-request entries (12), block map
+     - 108
+     - bitmaps and context with the work-request entries (16), block map
        (3), block table (1), free list (1), timers (1), token buckets (2),
-       first-resend queues (1), staged and discard counts (1)
+       first-resend queues (1), staged and discard counts (1), staged
+       descriptors (1)
    * - ``port_rx`` and ``port_tx_mac``
      - 4
      - 5
@@ -509,37 +510,40 @@ estimate is the specification's.
    * - ``regs``
      - 1
      - 4
-     - 10
+     - 16
      - 4
-     - 10
-     - statistics (1,024 QPs by 72 bits), event counters
+     - 16
+     - statistics (8), event counter columns (7), register shadow (1)
    * - total
      -
      -
      -
      - 136
-     - 174
-     - of 208 (84%)
+     - 200
+     - of 208 (96%)
 
 Our count stood at 148 once the block map was added and at 160 once the
-work-request tables were, and the design as built takes 174. That still
-fits in 208 with 34 to spare. The estimate of 136 stays as it is.
+work-request tables were. The design as built takes 200, which fits in
+208 with 8 to spare. The estimate of 136 stays as it is.
 
 * The engine keeps both work-request entries of a QP in its context word
-  B, in the same 12 EBRs as the bitmaps, so the three EBRs per port that
-  we had set aside for separate tables are not used.
-* Each ``tx_control`` takes 22 EBRs against the 19 that the estimate and
-  the block map come to. The timers and token buckets take three where
-  the scheduler was given two. Both first-resend queues share one EBR
-  (512 by 8), where we had planned distributed RAM. The staged and
-  discard counts take one more. The block table and the free list take
-  one each, the two that the block table was given.
+  B, in the same RAM as the bitmaps, so the three EBRs per port that we
+  had set aside for separate tables are not used.
+* Each ``tx_control`` takes 27 EBRs against the 19 that the estimate and
+  the block map come to. The bitmap and context RAM takes 16 where 12
+  would hold it, because it is built of 9-bit columns (``doc/engine.rst``,
+  Memories). The timers and token buckets take three where the scheduler
+  was given two. Both first-resend queues share one EBR (512 by 8), where
+  we had planned distributed RAM. The staged and discard counts and the
+  staged descriptors take one each.
 * ``host_link`` takes 32 against 24, because each port's grants went to a
   descriptor ring of two EBRs of their own. It keeps no work-request
   queues and no deskew memory.
-* ``regs`` takes 10 against the 4 given to the statistics. The event
-  counters are kept in block RAM as well, and we have not split the ten
-  between the two.
+* ``regs`` takes 16 against the 4 given to the statistics. The statistics
+  of each port fill two EBRs of which half is used, each event counter
+  column has an EBR of its own so that it can be swept on its own, and the
+  read/write registers are read back from a shadow EBR instead of a
+  multiplexer.
 
 Logic
 -----
@@ -564,10 +568,10 @@ estimates are the specification's.
    * - ``tx_control``
      - 4
      - 6,300 (5,300 + 1,000)
-     - 6,683 (5,617 LUT4, 533 CCU2C)
+     - 5,745 (4,843 LUT4, 451 CCU2C)
      - 25,200
-     - 26,732
-     - +1,532 (+6%)
+     - 22,980
+     - -2,220 (-9%)
    * - ``port_rx`` and ``port_tx_mac``
      - 4
      - 3,300
@@ -578,56 +582,56 @@ estimates are the specification's.
    * - ``frame_builder``
      - 4
      - 2,200
-     - 2,726 (2,346 LUT4, 190 CCU2C)
+     - 1,674 (1,562 LUT4, 56 CCU2C)
      - 8,800
-     - 10,904
-     - +2,104 (+24%)
+     - 6,696
+     - -2,104 (-24%)
    * - ``retention_side``
      - 2
      - 2,000
-     - 2,699 (1,989 LUT4, 355 CCU2C)
+     - 1,969 (1,475 LUT4, 247 CCU2C)
      - 4,000
-     - 5,398
-     - +1,398 (+35%)
+     - 3,938
+     - -62 (-2%)
    * - ``host_link``
      - 1
      - 4,500
-     - 14,221 (12,129 LUT4, 1,046 CCU2C)
+     - 11,662 (10,016 LUT4, 823 CCU2C)
      - 4,500
-     - 14,221
-     - +9,721 (+216%)
+     - 11,662
+     - +7,162 (+159%)
    * - ``regs``
      - 1
      - 1,800
-     - 4,311 (3,941 LUT4, 185 CCU2C)
+     - 2,753 (2,129 LUT4, 312 CCU2C)
      - 1,800
-     - 4,311
-     - +2,511 (+140%)
+     - 2,753
+     - +953 (+53%)
    * - total
      -
      -
      -
      - 57,500
-     - 67,722
-     - +10,222 (+18%)
+     - 54,185
+     - -3,315 (-6%)
 
-Five of the six units are over their estimates:
+The units together are now under the estimate with the decided changes,
+and about 700 above the specification's 53,500. Two units are still over:
 
-* ``host_link`` by 9,721 LUTs, about 3.2 times its estimate.
-* ``regs`` by 2,511, about 2.4 times.
-* ``frame_builder`` by 526 per copy, 2,104 for four.
-* ``tx_control`` by 383 per copy, 1,532 for four. Against the
-  specification's 5,300 alone it is over by 1,383 per copy.
-* ``retention_side`` by 699 per copy, 1,398 for two, mostly in its eight
-  crossing FIFOs, which the estimate did not count.
+* ``host_link`` by 7,162 LUTs, about 2.6 times its estimate. Its lanes
+  share decoders and encoders in pairs and its queues are in LUT RAM, and
+  what is left is mostly the framers' byte selection, the CRC networks and
+  the core-side units.
+* ``regs`` by 953, about 1.5 times. The per-line counts of the 184 event
+  counters take most of it.
 
-Only the port's receive and transmit units are under, by 1,761 per copy.
-Their saving covers less than half of the overrun elsewhere.
+The first whole-design placements were made at 90% of the logic, with
+these units 67,722 LUT-equivalents in all, and neither router converged
+(``runs/pnr-full-1``). Each unit was then cut without a change at its
+ports, as its design note and run record describe.
 
-The whole design, stitched and packed by ``nextpnr-ecp5 --pack-only``,
-gives the figures below. That run was made on an earlier tree (commit
-1882f29 with host-link changes not yet committed), so it does not match
-the per-unit sums exactly.
+The whole design, stitched and packed by ``nextpnr-ecp5`` (commit
+bb8eed2), gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -639,19 +643,19 @@ the per-unit sums exactly.
      - Use as built
    * - LUTs
      - 53,500 (64%), 57,500 (69%) with the decided changes
-     - 74,925 logic cells (``TRELLIS_COMB``)
+     - 59,982 logic cells (``TRELLIS_COMB``)
      - 83,640
-     - 90%
+     - 72%
    * - flip-flops
      -
-     - 48,607
+     - 44,358
      - 83,640
-     - 58%
+     - 53%
    * - EBRs
      - 136 (65%)
-     - 174
+     - 200
      - 208
-     - 84%
+     - 96%
    * - multipliers (one per scheduler)
      - 4
      - 4
@@ -668,15 +672,10 @@ the per-unit sums exactly.
      - 259 pins
      - 87%
 
-The design as built fills 90% of the device's logic, against the 64% that
-the specification's estimate expected. The estimates are not raised to
-match, and the limit is the device. The packed count is about 7,200 above
-the 67,722 LUT-equivalents of the units, because it also holds the LUTs
-of distributed RAM, six per DPR16X4, and the clock and reset logic. The
-distributed RAM of the engines, the retention sides and the host link
-alone comes to about 3,500 LUTs (636 per engine, 360 per side and 276),
-and we have not broken down the rest. The 24 LVDS pairs of the host link
-are one port each, which is why 201 ports take 225 pins.
+The packed count is above the 54,185 LUT-equivalents of the units because
+it also holds the LUTs of the 480 distributed RAMs (six cells each) and
+the clock and reset logic. The 24 LVDS pairs of the host link are one
+port each, which is why 201 ports take 225 pins.
 
 Figures that disagree
 ---------------------
@@ -693,15 +692,15 @@ one and record the arithmetic here.
      - Decision
    * - block RAMs
      - about 136
-     - 174 as built, against 148 with the block map and 160 with the
+     - 200 as built, against 148 with the block map and 160 with the
        work-request tables
      - 136 stays the specification's estimate. The design as built fits in
-       208 with 34 to spare.
+       208 with 8 to spare.
    * - LUTs
      - about 53,500
-     - 67,722 LUT-equivalents over the units, 74,925 logic cells packed
+     - 54,185 LUT-equivalents over the units, 59,982 logic cells packed
      - 53,500 stays the specification's estimate. The design as built fills
-       90% of the device's logic.
+       72% of the device's logic.
    * - pins
      - about 229 of 259
      - the top-level ports need 225

@@ -126,6 +126,43 @@ samples all control outputs on every edge of the 300 MHz link clock for
 5 us. Any X or Z fails the run. The elaboration takes about 40 s, the
 Icarus compile about 5 minutes and the run 30 s.
 
+Unit testbenches
+----------------
+
+Each unit also has a testbench of its own, written from the interface
+note and the unit notes rather than from the unit's RTL. ``make benches``
+runs them all in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Command
+     - Described in
+   * - ``tx_control``
+     - ``tests/engine/run_tb.sh``
+     - the engine note, Testbench
+   * - ``host_link``
+     - ``tests/link/run.sh``, ``tests/link/check_code.sh``
+     - the host link note
+   * - ports and builder
+     - ``tests/port/run.sh``
+     - the port note
+   * - ``retention_side``
+     - ``tests/sdram/run.sh``
+     - the SDRAM note
+   * - ``regs``
+     - ``tests/regs/run.sh``
+     - ``tests/regs/README.rst``
+
+The register bench drives ``regs`` through its SPI pins in 26 check
+groups: every register's reset value and read-back, the interrupt sources
+and the clear race, QP access with its time-out, per-QP statistics under
+load, all 184 event counters, MDIO and resets in mid-traffic. The unit as
+it was before its last rebuild fails two groups (a lost statistics
+increment and IRQ_STATUS bit 8 never set), and planted faults in the
+counter mapping, the interrupt clear and a reset value were each caught.
+
 Tests
 -----
 
@@ -261,15 +298,17 @@ host's completions against theirs.
 Results
 -------
 
-The RTL as it now stands passes all twelve tests of the CI set and eight of
-the nine long tests (``tb/run_tests.sh all``, 20 passed, 1 failed). Two
-faults found by this testbench were fixed for that: the engine held grants
+The RTL of commit bb8eed2 passes all twelve tests of the CI set and all
+nine long tests (``tb/run_tests.sh long``, 9 passed, 0 failed). Among the
+long tests, ``rate_full`` gives 0.922 Gb/s of payload on each port over
+6.3 ms at 1% loss, ``slow_qp`` 0.923 Gb/s on the port with a 1 Mb/s QP,
+``link_down`` reports the port down 860 us after its peer went silent, and
+``full_pool`` sends 870 frames in the 634 us after the pool filled and
+ends with every message complete (17.8 ms simulated, 16 minutes). Two
+faults found by this testbench were fixed earlier: the engine held grants
 on the ``retention_lost`` level, which fell only at a slot write, and the
-RGMII receiver read its capture registers' reset value as in-band link down
-after a receive-domain reset alone. The one miss is ``full_pool``: it drops
-every acknowledgment, and the peer model, which always owes one, then sends
-no keepalive, so port 3 rightly declares its link down after 850 us of
-silence. The test must send keepalives while it holds acknowledgments.
+RGMII receiver read its capture registers' reset value as in-band link
+down after a receive-domain reset alone.
 
 The table and notes below are the earlier run that found the two faults.
 
@@ -435,7 +474,12 @@ Weaknesses
 * The indirect QP writes are not polled for completion, which assumes
   that each one ends within the 5.6 us of the next SPI transfer.
 * ``full_pool`` needs more than 17 ms of simulated time and ``rate_full``
-  5 ms, so we run them only outside CI. ``full_pool`` has never passed,
-  and ``rate_full`` has run only with ``+short``.
+  5 ms, so we run them only outside CI. ``full_pool`` takes about 16
+  minutes of one core, within the 30-minute limit of each test but not
+  far from it on a loaded machine.
+* ``full_pool`` puts its own keepalives on the receive queue while it
+  holds acknowledgments, because the peer model owes an acknowledgment at
+  every moment and so never sends one. Any other test that holds
+  acknowledgments must do the same.
 * The Icarus run checks the yosys elaboration of the RTL, not the source,
   and samples 5 us only.

@@ -47,8 +47,9 @@ files with `make full`.
 
 ## Status
 
-The figures below come from commit `a42df8a` and the runs named with
-each. Every target stands as the requirements set it.
+The figures below come from commit `bb8eed2` and the runs named with
+each, unless a row names another. Every target stands as the
+requirements set it.
 
 ### Met
 
@@ -60,48 +61,47 @@ each. Every target stands as the requirements set it.
 | Protocol models | message model (969,000 states) and pipeline model (one and two QPs) pass in under 5 minutes each, three planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
-| Whole design synthesizes and packs | 75,103 of 83,640 logic cells (90%), 174 of 208 EBRs, 4 multipliers, 3 PLLs | `make pack` |
-| Unit benches | engine, host link (35 checks, 2,584 code-table checks), port (81), SDRAM; each seen failing on a planted fault | `make benches` |
+| Whole design synthesizes and packs | 59,982 of 83,640 logic cells (72%), 44,358 flip-flops, 200 of 208 EBRs, 4 multipliers, 3 PLLs; the units come to 54,185 LUT-equivalents against the specification's 53,500 | `make pack`, `runs/pnr-full-2` |
+| Unit benches | engine, host link (35 checks, 2,584 code-table checks), port (91), SDRAM, registers (26 groups); each seen failing on a planted fault | `make benches` |
 | Planted faults | four rows (one constraint, one flow setting, two RTL), all caught | `make mutants` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
-| Top-level testbench, CI set | 12 of 12 pass on the real RTL: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic, and review findings 1, 2, 3 and 6 | `make tb` |
-| Top-level testbench, long set | 8 of 9 pass on commit `a42df8a`: the tests of review findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), and the five later cases; `full_pool` (finding 5) is a listed miss | `tb/run_tests.sh long` |
-| Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration, run before the last two RTL fixes) | `tb/xcheck.sh` |
-| CI | a fresh clone of commit `6147386` with an empty HOME passes `.ci/run` in 8 minutes 37 seconds | `.ci/run` |
+| Top-level testbench, CI set | 12 of 12 pass: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic, and review findings 1, 2, 3 and 6 | `make tb` |
+| Top-level testbench, long set | 9 of 9 pass: the tests of review findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`, the pool of port 3 full with every message completed), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), and the five later cases | `tb/run_tests.sh long` |
+| Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration) | `tb/xcheck.sh` |
+| CI | a fresh clone of commit `CI_COMMIT` with an empty HOME passes `.ci/run` in CI_TIME | `.ci/run` |
 
 ### Open
 
-Each item below is a missed target, a failing test or a part not yet
-built, with its reason.
+Each item below is a missed target, a failing test, a part not yet
+built or a known weakness, with its reason.
 
-1. **Timing closure of the whole design is not met.** The first full
-   placements (commit `16aaf4c`, `runs/pnr-full-1`) estimate the core clock
-   at 67 to 75 MHz against 90, the link clocks at 110 to 143 MHz against
-   150 and sdram_clk at 119 to 140 MHz against 133, with the receive and
-   transmit clocks mostly met. Neither router finished at this fill: router1 stalled at the start and router2's overuse fell to about 16,500 wires and then grew, so there is no routed timing, hold figure or bitstream yet. The logic has to come down first (item 2).
-2. **The design fills 90% of the device's logic** against the 64% the plan
-   expected (75,103 of 83,640 cells packed). The host link is 3.2 times its
-   estimate, the registers 2.4 times, and the builder, engine and SDRAM side
-   are each over by 10 to 35%. The specification's resource tables give
-   each unit against its estimate. At this fill router1 did not converge
-   (324,000 of 328,591 arcs still unrouted after 23 minutes), and the runs
-   now use router2.
-3. **Out-of-context targets, a third above each clock.** The host link's
-   link clocks reach 140 to 168 MHz against 200 after three different
-   attempts (`runs/ooc-link`); the body FIFO's RAM clock-to-output and the
-   training sequencer's wide loads limit it, and the right side misses its
-   own 150 MHz on two seeds of three. The engine reaches 115 to 118 MHz
-   against 120 after its area was halved (`runs/ooc-engine`); the wide
-   version reached 128 to 136 MHz at twice the LUTs. One port reaches about
-   155 MHz on its RGMII clocks against 167 (`runs/ooc-port`). The SDRAM side
-   misses 177.8 MHz on one seed of three, inside the crossing FIFO
-   (`runs/ooc-sdram`).
-4. **`full_pool`** (long set) fails, listed in `tb/known_misses.txt`. The
-   test drops every acknowledgment, and the peer model, which always owes
-   one, then sends no keepalive, so port 3 rightly declares its link down
-   after 850 us of silence. The test must send keepalives while it holds
-   acknowledgments. Every other test passes on the RTL: the twelve of the
-   CI set and eight of the nine long ones.
+1. **The whole design does not route yet, so timing closure is not
+   met.** At 72% of the logic (`runs/pnr-full-2`) placement finishes on
+   every seed, but router2's overuse stops falling at about 1,100 wires
+   even with its alternative weights, and router1 makes no headway. Over
+   a third of the overuse sits in the engines of ports 0 and 2. The
+   estimates after placement give the core clock 64 to 69 MHz against 90,
+   the link clocks 128 to 140 MHz against 150 and sdram_clk 94 to 130 MHz
+   against 133. There is no routed timing, hold figure or bitstream yet.
+   The first placements at 89% (`runs/pnr-full-1`) did not route either;
+   the units were then cut by 13,500 LUT-equivalents and the engine's
+   bitmap RAM rebuilt in 9-bit columns, which moved the overuse but did
+   not remove it.
+2. **Out-of-context targets, a third above each clock.** The host link's
+   link clocks reach 154.7 to 169.4 MHz against 200, after more than three
+   attempts (`runs/ooc-link`); its core clock reaches 120.6 to 138.7 MHz.
+   The engine reaches 128.3, 117.4 and 119.3 MHz on seeds 1 to 3 against
+   120 (`runs/ooc-engine`). One port reaches about 154 MHz on tx_clk and
+   165 MHz on its RGMII receive clock against 167 (`runs/ooc-port`). The
+   SDRAM side misses 177.8 MHz on one seed of three (seed 3, 167.8 MHz, in
+   the controller's sequencer; `runs/ooc-sdram`).
+3. **EBRs.** The design takes 200 of 208 against the specification's 136.
+   The engine's bitmap RAM takes 16 where 12 would hold it, because the
+   depth-banked form did not route, and the register unit takes 16 where
+   4 were given. The later release has 8 EBRs to spare.
+4. **Units over their estimates.** The host link is 2.6 times its 4,500
+   LUTs and the register unit 1.5 times its 1,800; the others are under,
+   and the sum is within 700 of the specification's 53,500.
 5. **Full-length rate runs** in Verilator cover 6.3 ms of simulated time
    (`rate_full`, 0.922 Gb/s of payload per port); the goodput figures
    under 1% loss and bursts over a second rest on the reference model.
@@ -110,29 +110,43 @@ built, with its reason.
    access lands some cycles later.
 7. **Not yet run at release level:** the netlist smoke test, four seeds
    with routed timing and hold, the routed bounds of every clock crossing,
-   and line coverage on the final RTL (95.1% of `rtl/` was measured before
-   the last fixes, with a stand-in for the SDRAM side). The four-state check (`tb/xcheck.sh`)
+   and line coverage on the final RTL (95.1% of `rtl/` was measured on an
+   earlier tree, with a stand-in for the SDRAM side). The four-state check
    passes, but on yosys's elaboration of the RTL, because Icarus cannot
    parse the source.
 8. **Interface timing budgets** exist for the SDRAM (`doc/sdram.rst`, on
    assumed -7 figures) but not yet for RGMII or the host link.
 9. **Planted RTL faults** are drawn only in units whose own bench runs in
-   CI (engine, link, port, SDRAM), because the top-level smoke test cannot
-   judge a fault while it fails on the unchanged design.
-10. **Engine word 3 after a timeout** reads the expiry's next PSN, where the
+   CI (engine, link, port, SDRAM). The register bench is new and no row is
+   drawn in it yet.
+10. **Unit bench gaps.** Two planted engine faults pass the engine bench
+    (an off-by-one in the window-full test that sets ACK_REQ, and a wrong
+    resent mark at hole index 255) and were not run through the top-level
+    testbench. The SDRAM bench never makes a command load meet a burst's
+    address write-back in one clock, nor clears a port with a read in
+    flight. The register bench pulses every event line at most once in 54
+    cycles, slower than the unit notes allow for some lines.
+11. **Unchecked arguments.** The engine's and register unit's RAMs are
+    built without read-during-write logic on written arguments that no
+    assertion checks. A statistics read can wait for ever if records come
+    on every cycle, which is faster than the unit notes allow.
+12. **Engine word 3 after a timeout** reads the expiry's next PSN, where the
     reference model keeps the highest SACKed PSN apart. The holes are the
     same.
-11. **NAK latency margin.** The streamed engine takes 1.04 us from a NAK to
+13. **NAK latency margin.** The streamed engine takes 1.04 us from a NAK to
     its first resend's commit, 1.18 us behind a 16-group walk, against the
-    0.90 us the specification gives those steps; the 12 us worst case still
-    holds with 0.9 us to spare.
-12. **Single-QP message rate.** Two work-request entries per QP cap one QP
+    0.90 us the specification gives those steps. The SDRAM side now takes
+    up to 692 ns to a slot's first beat against its 0.7 us line, and the
+    builder starts a resend 6 cycles later than before. The NAK tests of
+    the CI set still meet 12 us.
+14. **New packets at minimum size.** The builder now takes about 10 more
+    cycles per new packet; no test asserts line rate at minimum frames.
+15. **Single-QP message rate.** Two work-request entries per QP cap one QP
     at two messages per 5.6 us credit round trip, so one QP alone reaches
     line rate only with messages of 268 bytes or more.
-13. **Host link side down.** Completions, events and credits that fall due
+16. **Host link side down.** Completions, events and credits that fall due
     while a side is down are lost, and the host resets and reopens the QPs
     of that side; a payload arriving as a side comes back can meet a
     duplicate grant.
-14. **Rate reduction on congestion-marked acknowledgments** belongs to the
+17. **Rate reduction on congestion-marked acknowledgments** belongs to the
     later release and is not built; ECE is parsed and counted.
-

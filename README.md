@@ -31,7 +31,8 @@ make test
 
 This is what CI runs (`.ci/run`). It lints the whole top level, runs the
 reference model's unit tests and scenarios, checks the pin plan against the
-device database, runs the short top-level testbench, synthesizes the whole
+device database, runs every unit's own testbench and the short top-level
+testbench, synthesizes the whole
 design and packs it for the device, and checks that the planted faults of
 `tests/cases/mutants.tsv` are caught. Outside CI:
 
@@ -68,7 +69,7 @@ requirements set it.
 | Top-level testbench, CI set | 12 of 12 pass: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic, and review findings 1, 2, 3 and 6 | `make tb` |
 | Top-level testbench, long set | 9 of 9 pass: the tests of review findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`, the pool of port 3 full with every message completed), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), and the five later cases | `tb/run_tests.sh long` |
 | Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration) | `tb/xcheck.sh` |
-| CI | a fresh clone of commit `CI_COMMIT` with an empty HOME passes `.ci/run` in CI_TIME | `.ci/run` |
+| CI | a fresh clone of commit `dd2379b` with an empty HOME passes `.ci/run` in 8 minutes 19 seconds | `.ci/run` |
 
 ### Open
 

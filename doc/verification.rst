@@ -428,10 +428,15 @@ The misses of the RTL, first wrong signal each:
   reset table of "Clocks and resets" says that ``link_down`` does not
   change.
 
-With the stand-in, ``tb/coverage.sh`` gives 95.1% line coverage of
+With the stand-in, ``tb/coverage.sh`` gave 95.1% line coverage of
 ``rtl/`` over the CI set (3,673 of 3,864 lines, without the replaced
-``retention_side``). The lowest files are ``regs.sv`` (74%), ``skid_buffer.sv``
-(80%), ``mdio_master.sv`` (82%) and ``retention_pool.sv`` (83%).
+``retention_side``). On the RTL of commit bb8eed2, with no stand-in, it
+gives 94.5% (3,970 of 4,201 lines). The lowest files are ``regs.sv``
+(76%), ``skid_buffer.sv`` (80%), ``mdio_master.sv`` (82%),
+``event_counters.sv`` (84%), ``retention_pool.sv`` (85%) and
+``link_train.sv`` (86%). The register unit's own bench reaches much of
+what the top-level CI set leaves in ``regs.sv``, but its coverage is not
+merged here.
 
 ``tb/xcheck.sh`` passes: 3,000 samples from 6 us to 11 us with no unknown
 control output, and no unknown data output either.

@@ -79,7 +79,7 @@ built or a known weakness, with its reason.
 
 1. **The whole design does not route yet, so timing closure is not
    met.** At 72% of the logic (`runs/pnr-full-2`) placement finishes on
-   every seed, but router2's overuse stops falling at about 1,100 wires
+   every seed, but router2's overuse stops falling at about 1,000 wires
    even with its alternative weights, and router1 makes no headway. Over
    a third of the overuse sits in the engines of ports 0 and 2. The
    estimates after placement give the core clock 64 to 69 MHz against 90,

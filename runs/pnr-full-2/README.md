@@ -80,21 +80,21 @@ Routing, overused wires:
 |---|---|---|---|
 | static, seed 1 | router2 | 3,191 (22) | 11,963 (36) |
 | static, seed 1, placed again | router2, `--tmg-ripup` | 2,318 (20) | 5,386 (34) |
-| static, seed 1, placed again | router2, `--router2-alt-weights` | 1,239 (212) | 1,384 (219) |
+| static, seed 1, placed again | router2, `--router2-alt-weights` | 1,053 (237) | 1,432 (308) |
 | static, seed 2 | router2 | 6,692 (12) | 7,442 (18) |
 | static, seed 3 | router2 | 4,614 (15) | 9,213 (26) |
 | static, seed 4 | router2 | 11,094 (12) | 13,740 (16) |
 | static, seed 5 | router2 | 2,086 (19) | 7,085 (37) |
-| static, seed 5 | router2, `--router2-alt-weights` | 1,142 (180) | 1,251 (270) |
+| static, seed 5 | router2, `--router2-alt-weights` | 1,029 (291) | 1,260 (368) |
 | HeAP, halves | router2 | 4,508 (14) | 11,292 (26) |
-| HeAP, halves | router2, `--router2-alt-weights` | 2,348 (141) | 2,442 (147) |
+| HeAP, halves | router2, `--router2-alt-weights` | 2,276 (206) | 2,508 (242) |
 | static, seeds 1 and 2 | router1 | 270,700 of 273,167 arcs left after 31,000 iterations | |
 
 With the default weights router2's overuse falls for 15 to 20 iterations
 and then grows on every seed. With the alternative weights it falls for
-much longer, to about 1,100 to 1,400 wires after 200 iterations, and then
-stays there. No run finished, and the runs were stopped after about an
-hour of routing each.
+much longer, to about 1,000 wires after 250 to 300 iterations, and then
+wanders between 1,000 and 1,500. No run finished, and the runs were
+stopped after 70 to 80 minutes of routing each.
 The congestion per net shows where it sits:
 
 ```

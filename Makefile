@@ -97,6 +97,7 @@ synth: $(SYN)/slice_top.json
 pack: $(SYN)/slice_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(SYN)/pack.log > /dev/null 2>&1 || true
 	python3 scripts/check_pack.py $(SYN)/pack.log
+	python3 scripts/check_floorplan.py $<
 
 # PLACE AND ROUTE, ONE SEED
 pnr: $(BUILD)/synth/slice_top.json

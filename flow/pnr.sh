@@ -6,9 +6,6 @@ mode=${2:-signoff}
 out=build/pnr/seed$seed
 mkdir -p "$out"
 
-# PLACE AND ROUTE
-# router2 routes parts of the die in parallel, and two threads per seed
-# keep four seeds side by side within the machine.
 # A sign-off run has no allow-fail option, so nextpnr itself fails on a
 # missed clock. An explore run keeps going to give figures for every clock.
 extra=()
@@ -16,16 +13,46 @@ if [ "$mode" = explore ]; then
   extra+=(--timing-allow-fail)
 fi
 
+# ROUTER SETTINGS
+# router2 keeps each net inside its bounding box and a margin around it.
+# With the default margin of 3 tiles the router came down to about 40
+# overused wires and then diverged, and with 8 it routes.
+python3 flow/route_settings.py build/synth/slice_top.json "$out/netlist.json" \
+  router2/bbMargin/x=8 router2/bbMargin/y=8 || exit 1
+
+# PLACEMENT
+# flow/floorplan.py fixes every block RAM to its site first.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --json build/synth/slice_top.json --lpf constraints/slice.lpf \
+  --json "$out/netlist.json" --lpf constraints/slice.lpf \
+  --pre-place flow/floorplan.py \
   --placer static --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
-  --report "$out/report.json" --placed-svg "$out/placed.svg" \
-  --textcfg "$out/slice_top.config" -l "$out/nextpnr.log" > /dev/null 2>&1
+  --no-route --write "$out/placed.json" --placed-svg "$out/placed.svg" \
+  -l "$out/place.log" > "$out/place.out" 2>&1
 status=$?
 
-# BITSTREAM
+# ROUTING
+# Routing runs on its own from the saved placement, where router2 settled
+# on three of five seeds, against none when it followed placement in one
+# run. flow/route_clocks.py sets the clock targets that the placement file
+# does not keep. router2 works on parts of the die in parallel, and two
+# threads per seed keep four seeds side by side within the machine.
 if [ $status -eq 0 ]; then
-  ecppack --compress "$out/slice_top.config" "$out/slice_top.bit" || status=$?
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --json "$out/placed.json" --lpf constraints/slice.lpf \
+    --no-pack --no-place --pre-route flow/route_clocks.py \
+    --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
+    --report "$out/report.json" --textcfg "$out/slice_top.config" \
+    -l "$out/nextpnr.log" > "$out/route.out" 2>&1
+  status=$?
+fi
+
+# BITSTREAM
+# flow/config_fix.py leaves out the zero delay words of the pad registers
+# that the Trellis database has no fuses for.
+if [ $status -eq 0 ]; then
+  python3 flow/config_fix.py /usr/local/share/trellis/database/ECP5 \
+    "$out/slice_top.config" "$out/slice_top.fixed.config" &&
+  ecppack --compress "$out/slice_top.fixed.config" "$out/slice_top.bit" || status=$?
 fi
 
 # TIMING SUMMARY

@@ -15,6 +15,9 @@ SIZE_FLAGS = re.compile(r"^--(12k|25k|45k|85k|um-\w+|um5g-\w+)$")
 
 TOP = "slice_top"
 NETLIST = "build/synth/slice_top.json"
+# The place-and-route script may read a copy of the netlist with router
+# settings added, made by this command from the synthesized netlist.
+SETTINGS_COPY = ("$out/netlist.json", "flow/route_settings.py build/synth/slice_top.json \"$out/netlist.json\"")
 LPF = "constraints/slice.lpf"
 SIGNOFF_FORBIDDEN = ("--timing-allow-fail", "--allow-unconstrained", "--ignore-loops")
 
@@ -51,7 +54,7 @@ def words(command, where, faults):
 
 
 # NEXTPNR CALLS
-def check_nextpnr(arguments, where, signoff, faults):
+def check_nextpnr(arguments, where, signoff, faults, text=""):
     sizes = [word for word in arguments if SIZE_FLAGS.match(word)]
     if sizes != [SIZE]:
         faults.add(f"{where}: nextpnr device {' '.join(sizes) or 'not given'}, the target needs {SIZE}")
@@ -66,7 +69,14 @@ def check_nextpnr(arguments, where, signoff, faults):
         faults.add(f"{where}: nextpnr speed grade {values.get('--speed')}, the target needs {SPEED}")
 
     if signoff:
-        if values.get("--json") != [NETLIST]:
+        copy, command = SETTINGS_COPY
+        written = re.findall(r'--write\s+("?[^\s"]+"?)', text)
+        placed = [name.strip('"') for name in written]
+        if values.get("--json") == [copy] and command in text:
+            pass
+        elif len(values.get("--json", [])) == 1 and values["--json"][0] in placed and "--no-place" in arguments:
+            pass
+        elif values.get("--json") != [NETLIST]:
             faults.add(f"{where}: nextpnr reads {values.get('--json')}, synthesis writes {NETLIST}")
         if values.get("--lpf") != [LPF]:
             faults.add(f"{where}: nextpnr constraints {values.get('--lpf')}, expected {LPF}")
@@ -262,7 +272,7 @@ def check_scripts(root, faults):
         text = open(os.path.join(folder, name)).read()
         signoff = not name.startswith("ooc_")
         for number, arguments in nextpnr_calls(text, where, faults):
-            check_nextpnr(arguments, f"{where}:{number}", signoff, faults)
+            check_nextpnr(arguments, f"{where}:{number}", signoff, faults, text)
             signoff_calls += signoff
         if signoff:
             for number, line in enumerate(text.split("\n"), 1):

@@ -24,6 +24,15 @@ serve every word and the range masks, merge, release and hole search are
 64 bits wide. No second event starts before the last write is issued, so
 two events of one QP never overlap and no bypass is needed.
 
+Acknowledgments, work requests, QP commands and indirect accesses come
+from units that the floorplan places far from the engine's EBR row, so
+``tx_control`` takes each into a one-record register (``hold_stage``)
+whose ready is itself a register. A record then reaches the engine one
+cycle later, and a source can hand over a record at most every second
+cycle, which is well above the engine's own rate of one event in about
+ten cycles. The record stays in the register after the transfer until the
+next one is taken.
+
 The sources are taken in this order when several wait:
 
 #. a step of a link-down or retention-lost sweep,
@@ -527,13 +536,27 @@ once and answers every ACK_REQ 200 cycles later.
    * - ecc
      - single-bit errors in a context word and a bitmap lane are corrected
        and scrubbed, and a double-bit error sends the QP to ERROR
+   * - window_fill
+     - ACK_REQ on every new packet is set exactly when it is the last of
+       its message, has PSN[3:0] = 15, or fills the window (PSN + 1 - base
+       equal to the window), for windows 1, 5, 17, 100 and 240, across a
+       multiple of 256 and the 2^24 wrap
+   * - holes
+     - holes at bitmap index 255 and 0, also at the 2^24 wrap, are resent
+       once each in PSN order after a NAK and after each expiry; a repeated
+       NAK resends nothing, and a NAK over packets sent after the round's
+       resends starts the whole list again
    * - link_down
      - the sweep, ``PORT_DOWN``, ``QP_ERROR`` and ``PORT_UP``, and the
        return of every block
 
-Two planted faults were seen to fail the bench. Queueing every NAK that
+Planted faults were seen to fail the bench. Queueing every NAK that
 leaves a hole fails nak_rule, and a commit that ignores the discard count
-fails reopen.
+fails reopen. A window test that never flags the packet filling the
+window, or flags the one before it, fails window_fill, and a mark pass
+that never marks the hole at index 255 fails holes. ACK_REQ is checked
+exactly only on the window_fill QPs, where base cannot move between grant
+and wire.
 
 Resources
 ---------

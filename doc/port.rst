@@ -262,12 +262,20 @@ The builder handles one frame at a time:
    descriptor's QP, message, offset and length, and ``rwr_space_ok`` must be
    high. For a resend, the two slot header beats must have arrived, with
    magic 0xA5 and the descriptor's QP and PSN. In both cases ``tx_level``
-   must be at most 116 words, so the whole frame fits behind what the MAC
-   still holds.
+   must be at most 116 words, so the whole frame and the two words of the
+   output stage fit behind what the MAC still holds.
 #. The checksum sweep ends (see below).
 #. The frame is emitted beat by beat into ``fcs_append``. For a new packet
    the two slot header beats and then every payload beat also go to
    ``rwr_*``, with ``rwr_slot`` from the descriptor.
+
+The new-payload stream and the stream toward the MAC each pass through a
+two-beat register stage with a registered ready, because the staging RAM
+and the MAC's FIFO sit near the top of the die, far from the builder. The
+input stage takes beats only from the moment a new-packet commit reaches
+step 2 until the end of that packet. The staging counts a packet as
+started when its first beat is taken, and ``new_avail`` must not lose a
+packet that the engine has not committed yet.
 
 ``next_req`` is high while the builder is idle and ``tx_level`` is at most
 30 words. With the MAC's own queue and one word in service that is about

@@ -392,6 +392,13 @@ interface note, and the phase is that of ``sdram_clk_shift`` after
    * - hold margin, 3.75 - 1.00 - 0.30 - tIH 0.8
      - 1.65 ns
 
+Bank address bit 1 is the exception. The left SDRAM's BA1 is on pin AD3,
+whose special bottom I/O tile has no IOLOGIC fuses in the Trellis
+database, so ecppack cannot write its pad register. Its register is kept
+in the fabric on both sides, and its clock-to-pad includes fabric routing
+that the table above does not bound. That margin is open until the routed
+delay of this one net is checked.
+
 .. list-table:: Write data at the SDRAM, phase 135 degrees (2.81 ns)
    :header-rows: 1
 

@@ -14,7 +14,7 @@ cd "$root"
 sources=(
   tests/link/ooc_io_standins.sv
   rtl/common/slice_pkg.sv rtl/link/link_code_pkg.sv
-  rtl/common/sync_bit.sv rtl/common/cdc_fifo.sv rtl/common/ram_sdp.sv
+  rtl/common/sync_bit.sv rtl/common/cdc_fifo.sv rtl/common/ram_sdp.sv rtl/common/hold_stage.sv
   rtl/link/link_queue.sv rtl/link/link_lane_rx.sv rtl/link/link_lane_tx.sv
   rtl/link/link_train.sv rtl/link/link_deskew.sv rtl/link/link_rx_frame.sv
   rtl/link/link_tx_frame.sv rtl/link/link_clocking.sv rtl/link/link_side.sv

@@ -128,14 +128,70 @@ module tx_control
     frame_desc     <= frame_desc_e;
   end
 
+  // INPUTS FROM DISTANT UNITS
+  // The receiver, the host link and the register block sit far from the
+  // engine's rows, so each request is held in a register and its ready is
+  // a register too. The engine takes one event in about ten cycles, so
+  // the stage's two-cycle transfer costs no rate.
+  logic       ack_held_valid, ack_held_ready, wr_held_valid, wr_held_ready;
+  logic       qpcmd_held_valid, qpcmd_held_ready, qpa_held_valid, qpa_held_ready;
+  ack_t       ack_held;
+  wr_t        wr_held;
+  qpcmd_t     qpcmd_held;
+  qpa_req_t   qpa_held;
+
+  hold_stage #(.WIDTH($bits(ack_t))) u_ack_stage (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (ack_valid),
+    .in_ready  (ack_ready),
+    .in_data   (ack),
+    .out_valid (ack_held_valid),
+    .out_ready (ack_held_ready),
+    .out_data  (ack_held)
+  );
+
+  hold_stage #(.WIDTH($bits(wr_t))) u_wr_stage (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (wr_valid),
+    .in_ready  (wr_ready),
+    .in_data   (wr),
+    .out_valid (wr_held_valid),
+    .out_ready (wr_held_ready),
+    .out_data  (wr_held)
+  );
+
+  hold_stage #(.WIDTH($bits(qpcmd_t))) u_qpcmd_stage (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (qpcmd_valid),
+    .in_ready  (qpcmd_ready),
+    .in_data   (qpcmd),
+    .out_valid (qpcmd_held_valid),
+    .out_ready (qpcmd_held_ready),
+    .out_data  (qpcmd_held)
+  );
+
+  hold_stage #(.WIDTH($bits(qpa_req_t))) u_qpa_stage (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (qpa_valid),
+    .in_ready  (qpa_ready),
+    .in_data   (qpa),
+    .out_valid (qpa_held_valid),
+    .out_ready (qpa_held_ready),
+    .out_data  (qpa_held)
+  );
+
   // INDIRECT ACCESS SPLIT
   // Rate and depth live in the scheduler, every other word in the engine.
   logic        qpa_to_scheduler;
   logic        engine_qpa_ready, engine_qpa_rvalid, sched_qpa_ready, sched_qpa_rvalid;
   logic [31:0] engine_qpa_rdata, sched_qpa_rdata;
 
-  assign qpa_to_scheduler = qpa.unit == QPA_SCHEDULER && qpa.word < 4'd2;
-  assign qpa_ready  = engine_qpa_ready || sched_qpa_ready;
+  assign qpa_to_scheduler = qpa_held.unit == QPA_SCHEDULER && qpa_held.word < 4'd2;
+  assign qpa_held_ready = engine_qpa_ready || sched_qpa_ready;
   assign qpa_rvalid = engine_qpa_rvalid || sched_qpa_rvalid;
   assign qpa_rdata  = sched_qpa_rvalid ? sched_qpa_rdata : engine_qpa_rdata;
 
@@ -143,26 +199,26 @@ module tx_control
     .clk             (clk),
     .rst             (rst),
     .max_retry       (cfg.max_retry),
-    .ack_valid       (ack_valid),
-    .ack_ready       (ack_ready),
-    .ack             (ack),
+    .ack_valid       (ack_held_valid),
+    .ack_ready       (ack_held_ready),
+    .ack             (ack_held),
     .link_down       (link_down),
     .retention_lost  (retention_lost),
-    .wr_valid        (wr_valid),
-    .wr_ready        (wr_ready),
-    .wr              (wr),
-    .qpcmd_valid     (qpcmd_valid),
-    .qpcmd_ready     (qpcmd_ready),
-    .qpcmd           (qpcmd),
+    .wr_valid        (wr_held_valid),
+    .wr_ready        (wr_held_ready),
+    .wr              (wr_held),
+    .qpcmd_valid     (qpcmd_held_valid),
+    .qpcmd_ready     (qpcmd_held_ready),
+    .qpcmd           (qpcmd_held),
     .grant_valid     (grant_valid),
     .grant_ready     (grant_ready),
     .grant           (grant),
     .hev_valid       (hev_valid),
     .hev_ready       (hev_ready),
     .hev             (hev),
-    .qpa_valid       (qpa_valid && !qpa_to_scheduler),
+    .qpa_valid       (qpa_held_valid && !qpa_to_scheduler),
     .qpa_ready       (engine_qpa_ready),
-    .qpa             (qpa),
+    .qpa             (qpa_held),
     .qpa_rvalid      (engine_qpa_rvalid),
     .qpa_rdata       (engine_qpa_rdata),
     .frame_valid     (frame_valid),
@@ -252,9 +308,9 @@ module tx_control
     .rrq_valid       (rrq_valid),
     .rrq_ready       (rrq_ready),
     .rrq_slot        (rrq_slot),
-    .qpa_valid       (qpa_valid && qpa_to_scheduler),
+    .qpa_valid       (qpa_held_valid && qpa_to_scheduler),
     .qpa_ready       (sched_qpa_ready),
-    .qpa             (qpa),
+    .qpa             (qpa_held),
     .qpa_rvalid      (sched_qpa_rvalid),
     .qpa_rdata       (sched_qpa_rdata),
     .sent_pulse      (sent_pulse),

@@ -207,6 +207,25 @@ module host_link
       );
     end
 
+    // EVENTS FROM THE ENGINES
+    // The engines sit on EBR rows far below, so each port's record is held
+    // in a register whose ready is registered too.
+    logic [1:0]    hev_held_valid, hev_held_ready;
+    hostev_t [1:0] hev_held;
+
+    for (genvar i = 0; i < 2; i++) begin : g_event
+      hold_stage #(.WIDTH($bits(hostev_t))) u_stage (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (hev_valid[P0+i]),
+        .in_ready  (hev_ready[P0+i]),
+        .in_data   (hev[P0+i]),
+        .out_valid (hev_held_valid[i]),
+        .out_ready (hev_held_ready[i]),
+        .out_data  (hev_held[i])
+      );
+    end
+
     // FRAMES TOWARD THE HOST
     link_core_tx u_core_tx (
       .clk              (clk),
@@ -215,9 +234,9 @@ module host_link
       .grant_valid      (grant_out_valid),
       .grant_ready      (grant_out_ready),
       .grant            (grant_out),
-      .hev_valid        (hev_valid[P0 +: 2]),
-      .hev_ready        (hev_ready[P0 +: 2]),
-      .hev              (hev[P0 +: 2]),
+      .hev_valid        (hev_held_valid),
+      .hev_ready        (hev_held_ready),
+      .hev              (hev_held),
       .payload_error    (payload_error),
       .payload_error_qp (payload_error_qp),
       .fwd_data         (fwd_data[P0 +: 2]),

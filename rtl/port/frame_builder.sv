@@ -60,8 +60,36 @@ module frame_builder
 
   // About 2 us of the frame on the wire is left when the MAC holds 30 words.
   localparam int NEXT_LEVEL  = 30;
-  // A maximum frame of 137 words must fit behind what the MAC still holds.
+  // A maximum frame of 137 words and the two words of the output stage
+  // must fit behind what the MAC still holds.
   localparam int START_LEVEL = 256 - 140;
+
+  // NEW-PAYLOAD INPUT
+  // The staging sits at the top of the die and its RAM address follows
+  // new_ready, so the stream is registered both ways here. The stage only
+  // takes beats once a commit for new payload has reached SOURCE, because
+  // the staging counts a packet as started when its first beat is taken,
+  // and the engine commits only packets that are not yet started.
+  logic [63:0] staged_data;
+  logic [7:0]  staged_keep;
+  logic        staged_sop, staged_eop, staged_valid, staged_ready;
+  grant_t      staged_tag;
+  logic [15:0] staged_sum;
+  logic        take_enable, in_packet, stage_ready;
+
+  assign new_ready = stage_ready && take_enable;
+
+  skid_buffer #(.WIDTH(64 + 8 + 2 + $bits(grant_t) + 16)) u_new_input (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (1'b0),
+    .in_valid  (new_valid && take_enable),
+    .in_ready  (stage_ready),
+    .in_data   ({new_data, new_keep, new_sop, new_eop, new_tag, new_sum}),
+    .out_valid (staged_valid),
+    .out_ready (staged_ready),
+    .out_data  ({staged_data, staged_keep, staged_sop, staged_eop, staged_tag, staged_sum})
+  );
 
   typedef enum logic [2:0] {IDLE, TEMPLATE, SOURCE, SUM, EMIT, DROP} state_t;
 
@@ -128,12 +156,12 @@ module frame_builder
 
   assign flags = 8'({desc.resend, desc.ack_req || desc.resend, desc.last, desc.first});
 
-  assign tag_match  = new_tag.qp == desc.qp && new_tag.msg == desc.msg &&
-                      new_tag.offset == desc.offset && new_tag.len == desc.len;
+  assign tag_match  = staged_tag.qp == desc.qp && staged_tag.msg == desc.msg &&
+                      staged_tag.offset == desc.offset && staged_tag.len == desc.len;
   assign slot_match = slot.magic == SLOT_MAGIC && slot.qp == desc.qp && slot.psn == desc.psn &&
                       slot.len != '0;
 
-  assign source_ready = new_valid && new_sop && rwr_space_ok;
+  assign source_ready = staged_valid && staged_sop && rwr_space_ok;
 
   // HEADER
   logic [15:0]  total_length, udp_length;
@@ -207,8 +235,8 @@ module frame_builder
   assign header_beat   = beat_index[7:3] == '0 && beat_index[2:0] != 3'd7;
   assign joint_beat    = beat_index == 8'd7;
   assign needs_payload = !header_beat && !(carry_beat && beat_index == last_beat);
-  assign payload_valid = desc.resend ? slot_payload_valid : new_valid;
-  assign payload_data  = desc.resend ? slot_payload_data : new_data;
+  assign payload_valid = desc.resend ? slot_payload_valid : staged_valid;
+  assign payload_data  = desc.resend ? slot_payload_data : staged_data;
   assign rwr_free      = !rwr_valid || rwr_ready;
 
   always_comb begin
@@ -284,7 +312,7 @@ module frame_builder
   // The UDP checksum field holds the payload sum while the sweep runs.
   always_ff @(posedge clk)
     if (state == SOURCE) begin
-      udp_checksum <= desc.resend ? slot.sum : new_sum;
+      udp_checksum <= desc.resend ? slot.sum : staged_sum;
     end else if (sums_done) begin
       ip_checksum  <= ~{ip_sum[7:0], ip_sum[15:8]};
       udp_checksum <= udp_sum[15:0] == 16'hFFFF ? 16'hFFFF : ~{udp_sum[7:0], udp_sum[15:8]};
@@ -300,13 +328,17 @@ module frame_builder
   assign rwr_header_push    = state == EMIT && !desc.resend && slot_beats_sent != 2'd2 && rwr_free;
 
   always_comb begin
-    new_ready = 1'b0;
-    if (state == EMIT)   new_ready = payload_take && !desc.resend;
-    if (state == DROP)   new_ready = 1'b1;
-    if (state == SOURCE) new_ready = !desc.resend && new_valid && !new_sop;
+    staged_ready = 1'b0;
+    if (state == EMIT)   staged_ready = payload_take && !desc.resend;
+    if (state == DROP)   staged_ready = 1'b1;
+    if (state == SOURCE) staged_ready = !desc.resend && staged_valid && !staged_sop;
   end
 
   // FCS AND OUTPUT
+  logic [63:0] fcs_data;
+  logic [7:0]  fcs_keep;
+  logic        fcs_sop, fcs_eop, fcs_valid, fcs_ready;
+
   fcs_append u_fcs (
     .clk          (clk),
     .rst          (rst),
@@ -316,20 +348,34 @@ module frame_builder
     .in_sop       (beat_index == 8'd0),
     .in_eop       (beat_index == last_beat),
     .in_last_byte (last_byte),
-    .out_data     (tx_data),
-    .out_keep     (tx_keep),
-    .out_sop      (tx_sop),
-    .out_eop      (tx_eop),
-    .out_valid    (tx_valid),
-    .out_ready    (tx_ready)
+    .out_data     (fcs_data),
+    .out_keep     (fcs_keep),
+    .out_sop      (fcs_sop),
+    .out_eop      (fcs_eop),
+    .out_valid    (fcs_valid),
+    .out_ready    (fcs_ready)
+  );
+
+  // The MAC's FIFO sits at the top of the die, so its ready is registered
+  // here before it reaches the emission logic.
+  skid_buffer #(.WIDTH(64 + 8 + 2)) u_tx_output (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (1'b0),
+    .in_valid  (fcs_valid),
+    .in_ready  (fcs_ready),
+    .in_data   ({fcs_data, fcs_keep, fcs_sop, fcs_eop}),
+    .out_valid (tx_valid),
+    .out_ready (tx_ready),
+    .out_data  ({tx_data, tx_keep, tx_sop, tx_eop})
   );
 
   // RETENTION COPY
   // The staged packet's first beat is still offered while the two header
-  // beats go out, so its new_sum is valid for the slot header.
+  // beats go out, so its staged_sum is valid for the slot header.
   slot_hdr_t slot_header;
 
-  assign slot_header = '{sum: new_sum, rsvd1: '0, first: desc.first, last: desc.last, len: desc.len,
+  assign slot_header = '{sum: staged_sum, rsvd1: '0, first: desc.first, last: desc.last, len: desc.len,
                          offset: desc.offset, msg: desc.msg, psn: desc.psn, qp: desc.qp, magic: SLOT_MAGIC};
 
   always_ff @(posedge clk or posedge rst)
@@ -349,10 +395,10 @@ module frame_builder
         rwr_eop   <= 1'b0;
       end else if (payload_take && !desc.resend) begin
         rwr_valid <= 1'b1;
-        rwr_data  <= new_data;
-        rwr_keep  <= new_keep;
+        rwr_data  <= staged_data;
+        rwr_keep  <= staged_keep;
         rwr_sop   <= 1'b0;
-        rwr_eop   <= new_eop;
+        rwr_eop   <= staged_eop;
       end
     end
 
@@ -422,7 +468,7 @@ module frame_builder
             end else if (tx_level <= 9'(START_LEVEL)) begin
               state <= SUM;
             end
-          end else if (!desc.resend && new_valid && new_sop) begin
+          end else if (!desc.resend && staged_valid && staged_sop) begin
             // a zero-length commit drains a packet staged before its QP's
             // reset, without a frame, a retention write or an error count
             if (desc.len == '0) begin
@@ -460,10 +506,25 @@ module frame_builder
           end
         end
 
-        DROP: if (new_valid && new_eop) state <= IDLE;
+        DROP: if (staged_valid && staged_eop) state <= IDLE;
 
         default: state <= IDLE;
       endcase
+    end
+
+  // A stale tail without its first beat, which SOURCE discards, does not
+  // end the packet that the stage was opened for.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      take_enable <= 1'b0;
+      in_packet   <= 1'b0;
+    end else begin
+      if (new_valid && new_ready) begin
+        if (new_eop)      in_packet <= 1'b0;
+        else if (new_sop) in_packet <= 1'b1;
+        if (new_eop && (new_sop || in_packet)) take_enable <= 1'b0;
+      end
+      if (state == TEMPLATE && fetch_done && !desc.resend) take_enable <= 1'b1;
     end
 
 endmodule

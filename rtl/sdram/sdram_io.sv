@@ -31,8 +31,12 @@ module sdram_io (
 );
 
   // OUTPUT REGISTERS
+  // Bank bit 1 of the left SDRAM is on pin AD3, whose pad register the
+  // Trellis database cannot write to a bitstream, so that register stays in
+  // the fabric on both sides.
   (* syn_useioff = 1 *) logic        cke_q, cs_n_q, ras_n_q, cas_n_q, we_n_q;
-  (* syn_useioff = 1 *) logic [1:0]  ba_q;
+  (* syn_useioff = 1 *) logic        ba0_q;
+  logic                              ba1_q;
   (* syn_useioff = 1 *) logic [11:0] a_q;
 
   // Kept, so that no pad register is merged with an equal register elsewhere
@@ -45,7 +49,8 @@ module sdram_io (
       ras_n_q  <= 1'b1;
       cas_n_q  <= 1'b1;
       we_n_q   <= 1'b1;
-      ba_q     <= '0;
+      ba0_q    <= 1'b0;
+      ba1_q    <= 1'b0;
       a_q      <= '0;
     end else begin
       cke_q    <= cke;
@@ -53,7 +58,8 @@ module sdram_io (
       ras_n_q  <= ras_n;
       cas_n_q  <= cas_n;
       we_n_q   <= we_n;
-      ba_q     <= ba;
+      ba0_q    <= ba[0];
+      ba1_q    <= ba[1];
       a_q      <= a;
     end
   end
@@ -76,7 +82,7 @@ module sdram_io (
   assign sd_ras_n = ras_n_q;
   assign sd_cas_n = cas_n_q;
   assign sd_we_n  = we_n_q;
-  assign sd_ba    = ba_q;
+  assign sd_ba    = {ba1_q, ba0_q};
   assign sd_a     = a_q;
 
   // DQ PINS

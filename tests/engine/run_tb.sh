@@ -10,6 +10,7 @@ engine=$(ls "$root"/rtl/engine/*.sv | grep -v _pkg.sv)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
   --top-module tb_tx_control -Mdir "$out/obj" \
   "$root/rtl/common/slice_pkg.sv" "$root/rtl/engine/engine_pkg.sv" "$root/rtl/common/ram_sdp.sv" \
+  "$root/rtl/common/hold_stage.sv" \
   $engine "$root/tests/engine/tb_tx_control.sv" > "$out/build.log" 2>&1 \
   || { tail -n 30 "$out/build.log"; exit 1; }
 

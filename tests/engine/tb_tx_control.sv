@@ -77,6 +77,12 @@ module tb_tx_control;
     if (events[10]) rounds_by_nak++;
   end
 
+  // EXPIRIES BY QP
+  int expiries [256];
+
+  always @(posedge clk)
+    if (stat_valid && stat.timeout) expiries[stat.qp]++;
+
   // HOST SIDE
   // Every grant is staged a little later, in grant order.
   int staged = 0;
@@ -138,6 +144,15 @@ module tb_tx_control;
   bit   hold_wire = 1'b0;
   bit   quiet [256];
 
+  // The window-full flag may go either way when base moves between grant
+  // and wire, so ACK_REQ is checked exactly only on a QP whose base moves
+  // by acknowledgments that the test hands it while its window is full.
+  bit   check_flags [256];
+  int   model_base [256];
+  int   window_of [256];
+  int   plain_fills = 0;
+  int   resend_log [256][$];
+
   assign next_req    = wire_busy == 0 && !hold_wire;
   assign txsel_ready = 1'b1;
   assign rrq_ready   = 1'b1;
@@ -184,12 +199,22 @@ module tb_tx_control;
           if (!txsel.ack_req) fail("resend without ACK_REQ");
           if (!resends[q].exists(p)) resends[q][p] = 0;
           resends[q][p]++;
+          resend_log[q].push_back(int'(txsel.psn));
         end else begin
           new_count++;
           staged--;
           if (sent[q].exists(p)) fail($sformatf("PSN %0d sent twice as new", p));
           sent[q][p]    = 1'b1;
           slot_of[q][p] = int'(txsel.slot);
+          if (check_flags[q]) begin
+            bit fills, wanted;
+            fills  = ((int'(txsel.psn) + 1 - model_base[q]) & 'hFFFFFF) == window_of[q];
+            wanted = txsel.last || txsel.psn[3:0] == 4'hF || fills;
+            if (txsel.ack_req != wanted)
+              fail($sformatf("QP %0d PSN %h ACK_REQ %b, base %h window %0d last %b",
+                             q, txsel.psn, txsel.ack_req, 24'(model_base[q]), window_of[q], txsel.last));
+            if (fills && !txsel.last && txsel.psn[3:0] != 4'hF) plain_fills++;
+          end
         end
         if (drop_once[q].exists(p) && drop_once[q][p]) begin
           drop_once[q][p] = 1'b0;
@@ -205,8 +230,15 @@ module tb_tx_control;
     end
   end
 
-  always @(posedge clk) begin
-    if (ack_valid && ack_ready) begin
+  // The taken acknowledgment leaves the queue at the next falling edge, so
+  // that the inputs never change in the same step as the clock edge that
+  // samples them.
+  logic ack_taken = 1'b0;
+
+  always @(posedge clk) ack_taken <= ack_valid && ack_ready;
+
+  always @(negedge clk) begin
+    if (ack_taken) begin
       void'(ack_queue.pop_front());
       void'(ack_due.pop_front());
     end
@@ -290,6 +322,154 @@ module tb_tx_control;
     repeat (cycles) @(posedge clk);
   endtask
 
+  task automatic wait_sent(int q, int count, string name);
+    int since;
+    since = cycle;
+    while (sent[q].num() < count && cycle - since < 40000) settle(10);
+    if (sent[q].num() != count) fail($sformatf("%s: %0d of %0d packets sent", name, sent[q].num(), count));
+  endtask
+
+  task automatic wait_resends(int q, int count);
+    int since;
+    since = cycle;
+    while (resend_log[q].size() < count && cycle - since < 5000) settle(10);
+  endtask
+
+  function automatic string psn_list(int list [$]);
+    string text;
+    text = "";
+    foreach (list[i])
+      if (i < 12) text = {text, $sformatf(" %h", 24'(list[i]))};
+    if (list.size() > 12) text = {text, $sformatf(" and %0d more", list.size() - 12)};
+    return text;
+  endfunction
+
+  task automatic check_log(int q, int expected [$], string name);
+    bit same;
+    same = resend_log[q].size() == expected.size();
+    foreach (expected[i])
+      if (same && resend_log[q][i] != (expected[i] & 'hFFFFFF)) same = 1'b0;
+    if (!same) fail($sformatf("%s: resent%s, expected%s", name, psn_list(resend_log[q]), psn_list(expected)));
+  endtask
+
+  // One message on a quiet QP. Each step waits for the window to fill,
+  // checks that it holds, and acknowledges the given number of packets.
+  task automatic window_fill(int q, int start, int window, int steps [$]);
+    string name;
+    int    total, out_count, fills_before;
+    name = $sformatf("window_fill QP %0d", q);
+    total = window;
+    foreach (steps[i]) total += steps[i];
+    fills_before = plain_fills;
+
+    quiet[q]       = 1'b1;
+    check_flags[q] = 1'b1;
+    model_base[q]  = start;
+    window_of[q]   = window;
+    command(q, QPC_OPEN, start, window);
+    post(q, 1, total * 1024);
+
+    out_count = window;
+    foreach (steps[i]) begin
+      wait_sent(q, out_count, name);
+      settle(300);
+      if (sent[q].num() != out_count) fail($sformatf("%s: %0d packets out with window %0d", name, sent[q].num(), window));
+      model_base[q] += steps[i];
+      inject(q, model_base[q], model_base[q] - 1, 1'b0, '{});
+      out_count += steps[i];
+    end
+    wait_sent(q, total, name);
+    settle(300);
+    inject(q, start + total, start + total - 1, 1'b0, '{});
+    settle(500);
+    check_flags[q] = 1'b0;
+    if (completions[q] != 1) fail($sformatf("%s: %0d completions", name, completions[q]));
+    if (plain_fills == fills_before) fail($sformatf("%s: no packet filled the window on its own", name));
+  endtask
+
+  // A quiet QP sends count packets and gets one NAK that leaves exactly the
+  // given holes, the first of them as its cumulative PSN. The holes go out
+  // once each in PSN order, a repeated NAK resends nothing, and a NAK over
+  // packets sent after the round's resends opens a round that resends them
+  // all again.
+  task automatic holes_by_nak(int q, int start, int window, int count, int holes [$]);
+    string name;
+    int    last, missing [$], twice [$];
+    name = $sformatf("holes_by_nak QP %0d", q);
+    last = start + count - 1;
+    missing = holes[1:$];
+    twice = {holes, holes};
+
+    quiet[q] = 1'b1;
+    command(q, QPC_OPEN, start, window);
+    post(q, 1, count * 1024);
+    wait_sent(q, count, name);
+    settle(300);
+    resend_log[q].delete();
+
+    inject(q, holes[0], last, 1'b1, missing);
+    wait_resends(q, holes.size());
+    settle(1500);
+    check_log(q, holes, {name, ", first round"});
+
+    inject(q, holes[0], last, 1'b1, missing);
+    settle(1500);
+    check_log(q, holes, {name, ", repeated NAK"});
+
+    post(q, 2, 2 * 1024);
+    wait_sent(q, count + 2, name);
+    inject(q, holes[0], last + 2, 1'b1, missing);
+    wait_resends(q, 2 * holes.size());
+    settle(1500);
+    check_log(q, twice, {name, ", second round"});
+
+    inject(q, last + 3, last + 2, 1'b0, '{});
+    settle(500);
+    if (completions[q] != 2) fail($sformatf("%s: %0d completions", name, completions[q]));
+  endtask
+
+  // A plain acknowledgment that leaves holes has them resent once each
+  // before any expiry. Every expiry then opens a round that resends them
+  // once more, in PSN order. With every PSN in holes no acknowledgment is
+  // given, and only the expiries resend.
+  task automatic holes_by_timer(int q, int start, int count, int holes [$]);
+    string name;
+    int    last, since, missing [$], early [$], once [$], twice [$];
+    name = $sformatf("holes_by_timer QP %0d", q);
+    last = start + count - 1;
+    missing = holes[1:$];
+    if (holes.size() < count) early = holes;
+    once = {early, holes};
+    twice = {once, holes};
+
+    quiet[q] = 1'b1;
+    command(q, QPC_OPEN, start, 64);
+    post(q, 1, count * 1024);
+    wait_sent(q, count, name);
+    resend_log[q].delete();
+    expiries[q] = 0;
+    if (holes.size() < count) inject(q, holes[0], last, 1'b0, missing);
+
+    since = cycle;
+    while (expiries[q] < 1 && cycle - since < 10000) settle(1);
+    if (expiries[q] != 1) fail($sformatf("%s: %0d expiries", name, expiries[q]));
+    check_log(q, early, {name, ", before the first expiry"});
+    wait_resends(q, once.size());
+    settle(1000);
+    check_log(q, once, {name, ", first expiry"});
+
+    while (expiries[q] < 2 && cycle - since < 20000) settle(1);
+    if (expiries[q] != 2) fail($sformatf("%s: %0d expiries", name, expiries[q]));
+    check_log(q, once, {name, ", before the second expiry"});
+    wait_resends(q, twice.size());
+    settle(1000);
+    check_log(q, twice, {name, ", second expiry"});
+
+    inject(q, last + 1, last, 1'b0, '{});
+    settle(500);
+    if (completions[q] != 1) fail($sformatf("%s: %0d completions", name, completions[q]));
+  endtask
+
   // TESTS
   logic [31:0] word;
   int          start_cycle;
@@ -299,6 +479,7 @@ module tb_tx_control;
     for (int q = 0; q < 256; q++) begin
       completions[q] = 0; credits[q] = 0; qp_errors[q] = 0; high_of[q] = -1; start_of[q] = 0;
       closed[q] = 0; closed_psn[q] = 0; overflows[q] = 0; nak_pushes[q] = 0; quiet[q] = 1'b0;
+      check_flags[q] = 1'b0; model_base[q] = 0; window_of[q] = 0; expiries[q] = 0;
     end
     settle(5);
     rst <= 1'b0;
@@ -524,6 +705,30 @@ module tb_tx_control;
     read_word(0, 13, 0, word);
     if (word[1:0] != QPS_ERROR) fail($sformatf("ecc: state %0d", word[1:0]));
     $display("ecc done");
+
+    // WINDOW FILL
+    // The timer is pushed far out, so only the acknowledgments given here
+    // move base. Windows of 1 to 240, with the grant pointer passing a
+    // multiple of 256 and the PSN passing 2^24.
+    cfg.timeout_us = 16'd2000;
+    window_fill(70, 24'hFFFFFD, 1, '{1, 1, 1, 1, 1});
+    window_fill(71, 250, 5, '{1, 4, 2, 5, 3});
+    window_fill(72, 24'hFFFFF6, 17, '{16, 1, 17, 9});
+    window_fill(73, 24'hFFFF40, 100, '{37, 100, 63});
+    window_fill(74, 1000, 240, '{239, 1, 120});
+    if (free_blocks != 11'd1008) fail($sformatf("window_fill: free blocks %0d", free_blocks));
+    $display("window_fill done: %0d packets filled the window alone", plain_fills);
+
+    // HOLES AT BITMAP INDEX 255 AND 0
+    holes_by_nak(80, 24'hFFFFF0, 64, 32, '{'hFFFFFF, 'h1000000});
+    holes_by_nak(81, 'h114, 240, 238, '{'h114, 'h150, 'h1FF, 'h200});
+    holes_by_nak(82, 24'hFFFFF0, 240, 238, '{'hFFFFF0, 'hFFFFFF, 'h1000000, 'h10000C0});
+    cfg.timeout_us = 16'd40;
+    holes_by_timer(83, 24'hFFFFF8, 16, '{'hFFFFFF, 'h1000000});
+    holes_by_timer(84, 'h2F8, 16, '{'h2FF, 'h300});
+    holes_by_timer(85, 24'hFFFFFC, 6, '{'hFFFFFC, 'hFFFFFD, 'hFFFFFE, 'hFFFFFF, 'h1000000, 'h1000001});
+    if (free_blocks != 11'd1008) fail($sformatf("holes: free blocks %0d", free_blocks));
+    $display("holes done: resent %0d", resend_count);
 
     // LINK DOWN
     command(30, QPC_OPEN, 0, 8);

@@ -36,14 +36,32 @@ status=$?
 # run. flow/route_clocks.py sets the clock targets that the placement file
 # does not keep. router2 works on parts of the die in parallel, and two
 # threads per seed keep four seeds side by side within the machine.
+# flow/route_watch.py stops a router whose overuse has not improved for 80
+# iterations, and the route is tried again with another seed and margin.
 if [ $status -eq 0 ]; then
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-    --json "$out/placed.json" --lpf constraints/slice.lpf \
-    --no-pack --no-place --pre-route flow/route_clocks.py \
-    --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
-    --report "$out/report.json" --textcfg "$out/slice_top.config" \
-    -l "$out/nextpnr.log" > "$out/route.out" 2>&1
-  status=$?
+  for attempt in 1 2 3; do
+    margin=$((7 + attempt))
+    python3 flow/route_settings.py "$out/placed.json" "$out/placed_route.json" \
+      router2/bbMargin/x=$margin router2/bbMargin/y=$margin || exit 1
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+      --json "$out/placed_route.json" --lpf constraints/slice.lpf \
+      --no-pack --no-place --pre-route flow/route_clocks.py \
+      --router router2 --threads 2 --seed $((seed + 100 * (attempt - 1))) "${extra[@]}" \
+      --report "$out/report.json" --textcfg "$out/slice_top.config" \
+      -l "$out/nextpnr.log" > "$out/route.out" 2>&1 &
+    router=$!
+    python3 flow/route_watch.py "$out/nextpnr.log" $router 80 > "$out/route_watch.out" &
+    watcher=$!
+    wait $router
+    status=$?
+    kill $watcher 2> /dev/null
+    wait $watcher 2> /dev/null
+    if ! grep -q "router stopped" "$out/route_watch.out"; then
+      break
+    fi
+    cat "$out/route_watch.out"
+    mv "$out/nextpnr.log" "$out/nextpnr_attempt$attempt.log"
+  done
 fi
 
 # BITSTREAM

@@ -15,9 +15,23 @@ SIZE_FLAGS = re.compile(r"^--(12k|25k|45k|85k|um-\w+|um5g-\w+)$")
 
 TOP = "slice_top"
 NETLIST = "build/synth/slice_top.json"
-# The place-and-route script may read a copy of the netlist with router
-# settings added, made by this command from the synthesized netlist.
-SETTINGS_COPY = ("$out/netlist.json", "flow/route_settings.py build/synth/slice_top.json \"$out/netlist.json\"")
+
+
+def derived_inputs(text):
+    """Netlists a flow script makes from the synthesized one: copies with
+    router settings added by flow/route_settings.py, and placements saved
+    with --write. The second set may only be read with --no-place."""
+    copies = {NETLIST}
+    placed = set(name.strip('"') for name in re.findall(r'--write\s+("?[^\s"]+"?)', text))
+    pairs = [(source.strip('"'), target.strip('"'))
+             for source, target in re.findall(r'flow/route_settings\.py\s+("?[^\s"]+"?)\s+("?[^\s"]+"?)', text)]
+    for _ in range(len(pairs)):
+        for source, target in pairs:
+            if source in copies:
+                copies.add(target)
+            if source in placed:
+                placed.add(target)
+    return copies, placed
 LPF = "constraints/slice.lpf"
 SIGNOFF_FORBIDDEN = ("--timing-allow-fail", "--allow-unconstrained", "--ignore-loops")
 
@@ -69,14 +83,13 @@ def check_nextpnr(arguments, where, signoff, faults, text=""):
         faults.add(f"{where}: nextpnr speed grade {values.get('--speed')}, the target needs {SPEED}")
 
     if signoff:
-        copy, command = SETTINGS_COPY
-        written = re.findall(r'--write\s+("?[^\s"]+"?)', text)
-        placed = [name.strip('"') for name in written]
-        if values.get("--json") == [copy] and command in text:
+        copies, placed = derived_inputs(text)
+        inputs = values.get("--json", [])
+        if len(inputs) == 1 and inputs[0] in copies:
             pass
-        elif len(values.get("--json", [])) == 1 and values["--json"][0] in placed and "--no-place" in arguments:
+        elif len(inputs) == 1 and inputs[0] in placed and "--no-place" in arguments:
             pass
-        elif values.get("--json") != [NETLIST]:
+        else:
             faults.add(f"{where}: nextpnr reads {values.get('--json')}, synthesis writes {NETLIST}")
         if values.get("--lpf") != [LPF]:
             faults.add(f"{where}: nextpnr constraints {values.get('--lpf')}, expected {LPF}")

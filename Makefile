@@ -15,7 +15,7 @@ JOBS        ?= 4
 # keep the intermediate unit netlists
 .SECONDARY:
 
-.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs tb synth pack mutants pnr full model ooc clean FORCE
+.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs tb synth pack mutants netsim pnr full model ooc clean FORCE
 
 # CI entry point
 test: lint model-test pins benches tb pack mutants
@@ -98,6 +98,10 @@ pack: $(SYN)/slice_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only -l $(SYN)/pack.log > /dev/null 2>&1 || true
 	python3 scripts/check_pack.py $(SYN)/pack.log
 	python3 scripts/check_floorplan.py $<
+
+# GATE-LEVEL SMOKE TEST OUTSIDE CI
+netsim: $(SYN)/slice_top.json
+	bash tests/netlist/run.sh $<
 
 # PLACE AND ROUTE, ONE SEED
 pnr: $(BUILD)/synth/slice_top.json

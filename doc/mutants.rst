@@ -77,7 +77,9 @@ one operator applies, then the operator and its place on the line, so the
 same seed on the same tree gives the same row. The row's id is the area and
 the seed (``rtl-<seed>``), and the draw refuses an id that is already in the
 table or in the log below. We take the next unused seed of the area and keep
-whatever it gives.
+whatever it gives. ``--under FOLDER`` limits a draw to the files under one
+folder, which is how rows are drawn for a unit that has none yet (rows 5
+and 6 were drawn with ``--under rtl/regs/``).
 
 The eligible lines are these:
 
@@ -113,8 +115,10 @@ that does not compile is not counted as a catch.
      - Check
      - Time per row
    * - RTL
-     - ``bash tb/run_tests.sh smoke``, the top-level testbench's smoke test
-     - about four minutes on two cores (1.5 minutes to build the testbench, the rest in the smoke test)
+     - the bench of the unit that holds the file (``tests/engine``,
+       ``tests/link``, ``tests/port``, ``tests/sdram`` or ``tests/regs``)
+     - under two minutes (a register row takes 72 to 82 s, most of it the
+       bench's build)
    * - Constraints
      - ``python3 scripts/check_pins.py constraints/slice.lpf``
      - under a second

@@ -30,6 +30,7 @@ UNIT_BENCHES = {
     "rtl/link/": "bash tests/link/run.sh",
     "rtl/port/": "bash tests/port/run.sh",
     "rtl/sdram/": "bash tests/sdram/run.sh",
+    "rtl/regs/": "bash tests/regs/run.sh",
 }
 
 
@@ -411,7 +412,8 @@ def draw(arguments):
         raise SystemExit(f"mutants: {identifier} is already in the table or its log, draw with another seed")
 
     files = [name for name in tree_files(ROOT)
-             if area_of(name) == arguments.area and check_for(arguments.area, name)]
+             if area_of(name) == arguments.area and check_for(arguments.area, name)
+             and name.startswith(arguments.under or "")]
     if not files:
         raise SystemExit(f"mutants: no files for area {arguments.area}")
     rng = random.Random(arguments.seed)
@@ -622,6 +624,7 @@ def main():
     draw_parser = commands.add_parser("draw", help="append one row drawn with a fixed seed")
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--area", choices=sorted(OPERATORS), required=True)
+    draw_parser.add_argument("--under", help="draw only from files under this folder, such as rtl/regs/")
     run_parser = commands.add_parser("run", help="plant every row in a copy of the tree and run its check")
     run_parser.add_argument("--jobs", type=int, default=int(os.environ.get("MUTANT_JOBS", "2")))
     run_parser.add_argument("--timeout", type=int, default=int(os.environ.get("MUTANT_TIMEOUT", "900")))

@@ -724,6 +724,60 @@ module regs_tb;
       if (mask[k]) count_expect[k]++;
   endtask
 
+  // Least spacing of line k, in cycles, as the driving units give it.
+  function automatic int least_spacing(int k);
+    int b;
+    if (k >= 160) return 1;
+    b = k % 40;
+    if (b < 16) return 12;
+    if (b == 17 || b == 25) return 1;
+    if (b < 25) return 8;
+    if (b < 32) return 60;
+    if (b < 36) return 12;
+    return 60;
+  endfunction
+
+  // The shortest gap seen on each line while watch_spacing is set, taken
+  // from the lines as the unit samples them.
+  bit     watch_spacing = 1'b0;
+  longint last_pulse[LINES];
+  longint shortest_gap[LINES];
+
+  always @(posedge clk)
+    if (watch_spacing)
+      for (int k = 0; k < LINES; k++)
+        if (event_lines[k]) begin
+          if (cycle - last_pulse[k] < shortest_gap[k]) shortest_gap[k] = cycle - last_pulse[k];
+          last_pulse[k] = cycle;
+        end
+
+  // Every line pulses at its least spacing, line k first in cycle phase[k].
+  // Each line must then show exactly that spacing as its shortest gap.
+  task automatic drive_least_spacing(int cycles, int phase[LINES]);
+    int wrong = 0;
+    foreach (last_pulse[k]) begin
+      last_pulse[k]   = -1_000_000;
+      shortest_gap[k] = 1_000_000;
+    end
+    watch_spacing = 1'b1;
+    for (int c = 0; c < cycles; c++) begin
+      automatic logic [LINES-1:0] mask = '0;
+      for (int k = 0; k < LINES; k++)
+        mask[k] = c >= phase[k] && (c - phase[k]) % least_spacing(k) == 0;
+      drive_lines(mask);
+    end
+    drive_lines('0);
+    @(posedge clk);
+    watch_spacing = 1'b0;
+    for (int k = 0; k < LINES; k++)
+      if (shortest_gap[k] != least_spacing(k)) begin
+        wrong++;
+        check(1'b0, $sformatf("line %0d pulsed at a shortest gap of %0d cycles, %0d expected",
+                              k, shortest_gap[k], least_spacing(k)));
+      end
+    if (wrong > 0) $display("  %s: %0d of %0d lines not at their least spacing", group_name, wrong, LINES);
+  endtask
+
   // TEST SEQUENCE
   logic [31:0] data;
   logic [31:0] ctrl;
@@ -1203,9 +1257,77 @@ module regs_tb;
       if (phase != 1) end_group();
     end
 
+    // Every port carries two records in every 12 cycles, the second d
+    // cycles after the first for d from 1 to 11, and then as many records
+    // at random spacing as the rule allows. Each port counts on three QPs,
+    // so records of one QP meet in every stage of the pipeline.
+    begin_group("stat_max_rate");
+    begin
+      automatic int          qps[4][3];
+      automatic logic [31:0] base[4][3][3];
+      automatic int          driven_base[4][3][3];
+      automatic logic [31:0] values[3];
+      automatic longint      previous[4][2];   // cycles of each port's last two records
+      automatic int          records = 0;
+      automatic int          broken_rule = 0;
+      for (int n = 0; n < 4; n++) begin
+        qps[n] = '{8'h21 + n, 8'h62 + n, 8'hC3 + n};
+        previous[n] = '{-100, -100};
+        for (int i = 0; i < 3; i++) begin
+          stat_read(n, qps[n][i], base[n][i], done);
+          check(done, "STAT_CTRL stayed busy");
+          for (int c = 0; c < 3; c++) driven_base[n][i][c] = stat_driven[n][qps[n][i]][c];
+        end
+      end
+
+      for (int c = 0; c < 11 * 40 * 12 + 6000; c++) begin
+        @(posedge clk);
+        for (int n = 0; n < 4; n++) begin
+          automatic bit        send;
+          automatic bit        allowed = c - previous[n][1] >= 12 && c > previous[n][0];
+          automatic stat_inc_t record;
+          if (c < 11 * 40 * 12) begin
+            send = (c % 12 == 0) || (c % 12 == c / (40 * 12) + 1);
+            if (send && !allowed) broken_rule++;
+          end else begin
+            send = allowed && $urandom_range(0, 9) < 7;
+          end
+          port_stat_valid[n] <= send;
+          if (send) begin
+            record.qp = qp_t'(qps[n][$urandom_range(0, 2)]);
+            {record.sent, record.resent, record.timeout} = 3'($urandom_range(1, 7));
+            port_stat[n] <= record;
+            if (record.sent)    stat_driven[n][record.qp][0]++;
+            if (record.resent)  stat_driven[n][record.qp][1]++;
+            if (record.timeout) stat_driven[n][record.qp][2]++;
+            previous[n][1] = previous[n][0];
+            previous[n][0] = c;
+            records++;
+          end
+        end
+      end
+      @(posedge clk);
+      for (int n = 0; n < 4; n++) port_stat_valid[n] <= 1'b0;
+      check(broken_rule == 0, $sformatf("the bench sent %0d records faster than two in 12 cycles", broken_rule));
+      check(records > 4 * 2 * 11 * 40, $sformatf("only %0d records sent", records));
+
+      wait_cycles(100);
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < 3; i++) begin
+          stat_read(n, qps[n][i], values, done);
+          check(done, "STAT_CTRL stayed busy");
+          for (int c = 0; c < 3; c++) begin
+            automatic logic [31:0] expected = base[n][i][c] + 32'(stat_driven[n][qps[n][i]][c] - driven_base[n][i][c]);
+            check(values[c] === expected, $sformatf("port %0d QP 0x%02h counter %0d read %0d, expected %0d",
+                                                    n, qps[n][i], c, values[c], expected));
+          end
+        end
+    end
+    end_group();
+
     // EVENT COUNTERS
-    // A line pulses at most once every 54 cycles (one minimum frame), since
-    // no faster rate is specified for one line.
+    // These four groups pulse a line at most once every 54 cycles (one
+    // minimum frame). The lines' own least spacings come last.
     // Line k takes k + 1 pulses, one line per cycle, so the counts tell
     // every line apart.
     begin_group("count_single");
@@ -1264,6 +1386,22 @@ module regs_tb;
       end
       drive_lines('0);
       check_counts("after 64 pulses on every line, staggered");
+    end
+    end_group();
+
+    // Each run of 7,200 cycles repeats the 120-cycle meeting of the 60-cycle
+    // lines with the 40-row sweep 60 times. The first run starts line k in
+    // cycle k modulo its spacing, the second at random phases.
+    begin_group("count_least_spacing");
+    begin
+      automatic int phase[LINES];
+      count_baseline();
+      foreach (phase[k]) phase[k] = k % least_spacing(k);
+      drive_least_spacing(7200, phase);
+      check_counts("after every line pulsed at its least spacing");
+      foreach (phase[k]) phase[k] = $urandom_range(0, least_spacing(k) - 1);
+      drive_least_spacing(7200, phase);
+      check_counts("after every line pulsed at its least spacing from a random phase");
     end
     end_group();
 

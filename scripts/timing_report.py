@@ -51,9 +51,13 @@ def main(log_path, report_path):
         failures += not ok
         print(f"{clock:40s} {achieved:8.2f} {constraint:8.2f} {spec_text}  {'met' if ok else 'MISSED'}")
 
-    hold = re.findall(r"(?i)hold.*?(-?[\d.]+)\s*ns", log)
+    # nextpnr-ecp5 writes no hold analysis, so hold cannot be signed off
+    # from its log and counts as a failure until another check covers it.
     if re.search(r"(?i)hold (time )?violation", log):
         print("hold: violations reported")
+        failures += 1
+    elif not re.search(r"(?i)hold", log):
+        print("hold: not analysed by nextpnr-ecp5, not checked")
         failures += 1
 
     util = re.search(r"Device utilisation:(.*?)\n\n", log, re.S)

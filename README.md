@@ -48,8 +48,8 @@ files with `make full`.
 
 ## Status
 
-The figures below come from commit `bb8eed2` and the runs named with
-each, unless a row names another. Every target stands as the
+The figures below come from the RTL of commit `079f96c` and the runs
+named with each, unless a row names another commit. Every target stands as the
 requirements set it.
 
 ### Met
@@ -62,33 +62,37 @@ requirements set it.
 | Protocol models | message model (969,000 states) and pipeline model (one and two QPs) pass in under 5 minutes each, three planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
-| Whole design synthesizes and packs | 59,982 of 83,640 logic cells (72%), 44,358 flip-flops, 200 of 208 EBRs, 4 multipliers, 3 PLLs; the units come to 54,185 LUT-equivalents against the specification's 53,500 | `make pack`, `runs/pnr-full-2` |
-| Unit benches | engine, host link (35 checks, 2,584 code-table checks), port (91), SDRAM, registers (26 groups); each seen failing on a planted fault | `make benches` |
-| Planted faults | four rows (one constraint, one flow setting, two RTL), all caught | `make mutants` |
+| Whole design synthesizes and packs | 60,966 of 83,640 logic cells (72%), 48,060 flip-flops, 200 of 208 EBRs, 4 multipliers, 3 PLLs | `make pack`, `runs/pnr-full-3` |
+| Whole design places and routes, and a bitstream is written | block RAMs fixed by `flow/floorplan.py`, placement saved and routed by router2 with an 8-tile margin; seed 2 routed in 114 iterations (8.5 min) and ecppack wrote the bitstream; timing is not met (Open, item 1) | `make pnr SEED=2`, `runs/pnr-full-3` |
+| Unit benches | engine (with window fill and holes at bitmap index 255 and 0), host link (35 checks, 2,584 code-table checks), port (91), SDRAM, registers (28 groups, every event line at its least spacing); each seen failing on a planted fault | `make benches` |
+| Netlist smoke test | the synthesized netlist of commit `bb8eed2` passes the CI set at gate level, each test at the same simulated time as the RTL; a netlist with one LUT inverted fails | `make netsim` |
+| Planted faults | six rows (one constraint, one flow setting, four RTL in the link and register units), all caught | `make mutants` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
 | Top-level testbench, CI set | 12 of 12 pass: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic, and review findings 1, 2, 3 and 6 | `make tb` |
 | Top-level testbench, long set | 9 of 9 pass: the tests of review findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`, the pool of port 3 full with every message completed), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), and the five later cases | `tb/run_tests.sh long` |
 | Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration) | `tb/xcheck.sh` |
 | Line coverage | 94.5% of `rtl/` (3,970 of 4,201 lines) over the CI set, target 90% | `tb/coverage.sh` |
-| CI | a fresh clone of commit `dd2379b` with an empty HOME passes `.ci/run` in 8 minutes 19 seconds | `.ci/run` |
+| CI | a fresh clone of commit `5f7c64b` with an empty HOME passes `.ci/run` in 9 minutes 19 seconds | `.ci/run` |
 
 ### Open
 
 Each item below is a missed target, a failing test, a part not yet
 built or a known weakness, with its reason.
 
-1. **The whole design does not route yet, so timing closure is not
-   met.** At 72% of the logic (`runs/pnr-full-2`) placement finishes on
-   every seed, but router2's overuse stops falling at about 1,000 wires
-   even with its alternative weights, and router1 makes no headway. Over
-   a third of the overuse sits in the engines of ports 0 and 2. The
-   estimates after placement give the core clock 64 to 69 MHz against 90,
-   the link clocks 128 to 140 MHz against 150 and sdram_clk 94 to 130 MHz
-   against 133. There is no routed timing, hold figure or bitstream yet.
-   The first placements at 89% (`runs/pnr-full-1`) did not route either;
-   the units were then cut by 13,500 LUT-equivalents and the engine's
-   bitmap RAM rebuilt in 9-bit columns, which moved the overuse but did
-   not remove it.
+1. **Timing closure is not met.** The whole design now places and routes
+   (`runs/pnr-full-3`), but on the final netlist (seed 2) core_clk reaches
+   53.8 MHz against 90, the link clocks 123.2 and 115.7 MHz against 150,
+   sdram_clk 132.6 against 133.33 and tx_clk 124.7 against 125; the four
+   RGMII receive clocks meet 125 with 140.9 to 155.9 MHz. The worst core
+   paths cross units that the floorplan places far apart, or fan a control
+   net out over a wide record register: on the netlist of commit
+   `bb8eed2` it was the engine's indirect-access ready into the register
+   block (61.5 MHz), and after those handshakes were registered it is the
+   host link's work-request record enable, with one net routed over
+   10.5 ns. The units alone reach 117 to 152 MHz out of context (item 2),
+   so the gap is in placement and the paths between units, and more than
+   three changes (floorplan, registered handshakes, wider routing margin)
+   have not closed it.
 2. **Out-of-context targets, a third above each clock.** The host link's
    link clocks reach 154.7 to 169.4 MHz against 200, after more than three
    attempts (`runs/ooc-link`); its core clock reaches 120.6 to 138.7 MHz.
@@ -110,25 +114,29 @@ built or a known weakness, with its reason.
 6. **Access in the first cycle after a reset** is aimed exactly only for
    the receive and core domains; for the others the testbench's first
    access lands some cycles later.
-7. **Not yet run at release level:** the netlist smoke test, four seeds
-   with routed timing and hold, and the routed bounds of every clock
-   crossing. Line coverage of `rtl/` over the CI set is 94.5% on commit
-   `bb8eed2` (`tb/coverage.sh`), above the 90% target, but from the
-   top-level testbench in zero-delay simulation only. The four-state
-   check passes, but on yosys's elaboration of the RTL, because Icarus
-   cannot parse the source.
+7. **Not yet run or not checkable.** nextpnr-ecp5 reports no hold
+   analysis, so hold is not checked. The routed bounds of the Gray-coded
+   pointers of every clock crossing are not checked (nextpnr reports only
+   the worst crossing path per pair of clocks, a reset synchronizer's first
+   stage on the core to SDRAM pair at 10.25 ns). router2 settles on some
+   placements and diverges on others (seeds 1, 2 and 4 of five on the
+   netlist of `bb8eed2` with one router seed), so `flow/pnr.sh` stops a
+   route that has not improved for 80 iterations and tries twice more.
+   The bitstream was not loaded into a device. Line coverage of `rtl/`
+   over the CI set is 94.5% on commit `bb8eed2` (`tb/coverage.sh`), above
+   the 90% target, from the top-level testbench in zero-delay simulation
+   only. The four-state check passes, but on yosys's elaboration of the
+   RTL, because Icarus cannot parse the source.
 8. **Interface timing budgets** exist for the SDRAM (`doc/sdram.rst`, on
    assumed -7 figures) but not yet for RGMII or the host link.
-9. **Planted RTL faults** are drawn only in units whose own bench runs in
-   CI (engine, link, port, SDRAM). The register bench is new and no row is
-   drawn in it yet.
-10. **Unit bench gaps.** Two planted engine faults pass the engine bench
-    (an off-by-one in the window-full test that sets ACK_REQ, and a wrong
-    resent mark at hole index 255) and were not run through the top-level
-    testbench. The SDRAM bench never makes a command load meet a burst's
-    address write-back in one clock, nor clears a port with a read in
-    flight. The register bench pulses every event line at most once in 54
-    cycles, slower than the unit notes allow for some lines.
+9. **Planted RTL faults** are drawn in the link and register units only
+   (rows rtl-3 to rtl-6), and both register rows landed in the SPI slave,
+   so they say nothing about the counters or the statistics.
+10. **Unit bench gaps.** The SDRAM bench never makes a command load meet a
+    burst's address write-back in one clock, nor clears a port with a read
+    in flight. The register bench reads counters and statistics only after
+    its traffic stops. The engine bench checks ACK_REQ exactly only on its
+    window_fill QPs.
 11. **Unchecked arguments.** The engine's and register unit's RAMs are
     built without read-during-write logic on written arguments that no
     assertion checks. A statistics read can wait for ever if records come
@@ -140,10 +148,13 @@ built or a known weakness, with its reason.
     its first resend's commit, 1.18 us behind a 16-group walk, against the
     0.90 us the specification gives those steps. The SDRAM side now takes
     up to 692 ns to a slot's first beat against its 0.7 us line, and the
-    builder starts a resend 6 cycles later than before. The NAK tests of
+    builder starts a resend 6 cycles later than before. The register
+    stages between distant units add a cycle on the acknowledgment's way
+    into the engine and one on the frame's way to the MAC. The NAK tests of
     the CI set still meet 12 us.
-14. **New packets at minimum size.** The builder now takes about 10 more
-    cycles per new packet; no test asserts line rate at minimum frames.
+14. **New packets at minimum size.** The builder now takes about 11 more
+    cycles per new packet, one of them in its new input stage; no test
+    asserts line rate at minimum frames.
 15. **Single-QP message rate.** Two work-request entries per QP cap one QP
     at two messages per 5.6 us credit round trip, so one QP alone reaches
     line rate only with messages of 268 bytes or more.
@@ -153,3 +164,9 @@ built or a known weakness, with its reason.
     duplicate grant.
 17. **Rate reduction on congestion-marked acknowledgments** belongs to the
     later release and is not built; ECE is parsed and counted.
+18. **SDRAM bank bit 1 leaves from a fabric register.** Pin AD3
+    (`sdl_ba[1]`) sits in a special bottom I/O tile that has no IOLOGIC
+    fuses in the Trellis database, so ecppack cannot write its pad
+    register. The register is in the fabric on both sides, and its
+    clock-to-pad is outside the command margin of `doc/sdram.rst` until
+    the routed delay of that net is checked.

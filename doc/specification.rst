@@ -630,8 +630,18 @@ these units 67,722 LUT-equivalents in all, and neither router converged
 (``runs/pnr-full-1``). Each unit was then cut without a change at its
 ports, as its design note and run record describe.
 
+With the cut units the design placed on every seed but still did not
+route, because the placer scattered each unit's block RAMs over all four
+EBR rows. The block RAMs are now fixed to planned sites
+(``flow/floorplan.py``): the host link and the ports on the top row, one
+transmit control per half on each of the two middle rows, and the
+builders, retention FIFOs and statistics on the bottom row. With that and
+a wider routing margin the whole design routes and a bitstream is written
+(``runs/pnr-full-3``). The handshakes that crossed between distant units
+were then given register stages, which added 3,702 flip-flops.
+
 The whole design, stitched and packed by ``nextpnr-ecp5`` (commit
-bb8eed2), gives the figures below.
+079f96c), gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -643,14 +653,14 @@ bb8eed2), gives the figures below.
      - Use as built
    * - LUTs
      - 53,500 (64%), 57,500 (69%) with the decided changes
-     - 59,982 logic cells (``TRELLIS_COMB``)
+     - 60,966 logic cells (``TRELLIS_COMB``)
      - 83,640
-     - 72%
+     - 73%
    * - flip-flops
      -
-     - 44,358
+     - 48,060
      - 83,640
-     - 53%
+     - 57%
    * - EBRs
      - 136 (65%)
      - 200

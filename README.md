@@ -62,10 +62,10 @@ requirements set it.
 | Protocol models | message model (969,000 states) and pipeline model (one and two QPs) pass in under 5 minutes each, three planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
-| Whole design synthesizes and packs | 60,966 of 83,640 logic cells (72%), 48,060 flip-flops, 200 of 208 EBRs, 4 multipliers, 3 PLLs | `make pack`, `runs/pnr-full-3` |
+| Whole design synthesizes and packs | 60,966 of 83,640 logic cells (73%), 48,060 flip-flops, 200 of 208 EBRs, 4 multipliers, 3 PLLs | `make pack`, `runs/pnr-full-3` |
 | Whole design places and routes, and a bitstream is written | block RAMs fixed by `flow/floorplan.py`, placement saved and routed by router2 with an 8-tile margin; seed 2 routed in 114 iterations (8.5 min) and ecppack wrote the bitstream; timing is not met (Open, item 1) | `make pnr SEED=2`, `runs/pnr-full-3` |
 | Unit benches | engine (with window fill and holes at bitmap index 255 and 0), host link (35 checks, 2,584 code-table checks), port (91), SDRAM, registers (28 groups, every event line at its least spacing); each seen failing on a planted fault | `make benches` |
-| Netlist smoke test | the synthesized netlist of commit `bb8eed2` passes the CI set at gate level, each test at the same simulated time as the RTL; a netlist with one LUT inverted fails | `make netsim` |
+| Netlist smoke test | the smoke test passes on the synthesized netlist of commit `079f96c` at gate level, at the same simulated time as on its RTL (812.9 us); on the netlist of `bb8eed2` the whole CI set passed; a netlist with one LUT inverted fails | `make netsim` |
 | Planted faults | six rows (one constraint, one flow setting, four RTL in the link and register units), all caught | `make mutants` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
 | Top-level testbench, CI set | 12 of 12 pass: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic, and review findings 1, 2, 3 and 6 | `make tb` |

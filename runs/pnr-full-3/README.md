@@ -115,7 +115,7 @@ the fabric. Its seed 2 routed with the committed flow in 114 iterations
 | sdram_clk | 133.33 | 126.71 | 115.37 | 132.59 |
 | link_l, link_r | 150 | 121.60, 135.65 | 105.88, 121.27 | 123.20, 115.71 |
 
-Use on the final netlist: 60,966 of 83,640 logic cells (72%), 48,060
+Use on the final netlist: 60,966 of 83,640 logic cells (73%), 48,060
 flip-flops (3,702 more for the register stages), 480 RAMW, 200 of 208
 EBRs, 4 of 156 multipliers, 201 I/O with 118 IOLOGIC and 58 SIOLOGIC, 3
 PLLs, 2 ECLKSYNCB and 2 CLKDIVF.

@@ -6,9 +6,10 @@ import sys
 import time
 
 # Watch router2's log and stop the router when its overuse has not beaten
-# its best for a set number of iterations. On this design router2 either
-# settles within about 150 iterations or grows its overuse without end,
-# and it would only give up by itself after 1,000 iterations.
+# its best for a set number of iterations, or has grown far above it. On
+# this design router2 either settles within about 150 iterations or grows
+# its overuse without end, and it would only give up by itself after 1,000
+# iterations.
 if len(sys.argv) != 4:
     sys.exit("usage: route_watch.py NEXTPNR_LOG PID PATIENCE")
 
@@ -35,8 +36,11 @@ while alive(pid):
         if best is None or overused < best:
             best, best_iteration = overused, iteration
         last = iteration
-    if best is not None and best > 0 and last - best_iteration > patience:
-        print("route_watch: least overuse %d at iteration %d, none better in %d iterations, router stopped"
-              % (best, best_iteration, last - best_iteration))
+    # Iterations slow down as the overuse grows, so a route that has grown
+    # to ten times its least overuse is stopped at once.
+    grown = best is not None and overused > max(10 * best, best + 2000)
+    if best is not None and best > 0 and (last - best_iteration > patience or grown):
+        print("route_watch: least overuse %d at iteration %d, %d at iteration %d, router stopped"
+              % (best, best_iteration, overused, last))
         os.kill(pid, signal.SIGTERM)
         sys.exit(3)

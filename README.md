@@ -71,7 +71,7 @@ requirements set it.
 | Top-level testbench, CI set | 12 of 12 pass: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic, and review findings 1, 2, 3 and 6 | `make tb` |
 | Top-level testbench, long set | 9 of 9 pass: the tests of review findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`, the pool of port 3 full with every message completed), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), and the five later cases | `tb/run_tests.sh long` |
 | Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration) | `tb/xcheck.sh` |
-| Line coverage | 94.5% of `rtl/` (3,970 of 4,201 lines) over the CI set, target 90% | `tb/coverage.sh` |
+| Line coverage | 94.6% of `rtl/` (3,991 of 4,221 lines) over the CI set, target 90% | `tb/coverage.sh` |
 | CI | a fresh clone of commit `5f7c64b` with an empty HOME passes `.ci/run` in 9 minutes 19 seconds | `.ci/run` |
 
 ### Open
@@ -123,9 +123,8 @@ built or a known weakness, with its reason.
    netlist of `bb8eed2` with one router seed), so `flow/pnr.sh` stops a
    route that has not improved for 80 iterations and tries twice more.
    The bitstream was not loaded into a device. Line coverage of `rtl/`
-   over the CI set is 94.5% on commit `bb8eed2` (`tb/coverage.sh`), above
-   the 90% target, from the top-level testbench in zero-delay simulation
-   only. The four-state check passes, but on yosys's elaboration of the
+   over the CI set (94.6%, `tb/coverage.sh`) comes from the top-level
+   testbench in zero-delay simulation only. The four-state check passes, but on yosys's elaboration of the
    RTL, because Icarus cannot parse the source.
 8. **Interface timing budgets** exist for the SDRAM (`doc/sdram.rst`, on
    assumed -7 figures) but not yet for RGMII or the host link.

@@ -63,7 +63,7 @@ requirements set it.
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
 | Whole design synthesizes and packs | 60,966 of 83,640 logic cells (73%), 48,060 flip-flops, 200 of 208 EBRs, 4 multipliers, 3 PLLs | `make pack`, `runs/pnr-full-3` |
-| Whole design places and routes, and a bitstream is written | block RAMs fixed by `flow/floorplan.py`, placement saved and routed by router2 with an 8-tile margin; seed 2 routed in 114 iterations (8.5 min) and ecppack wrote the bitstream; timing is not met (Open, item 1) | `make pnr SEED=2`, `runs/pnr-full-3` |
+| Whole design places and routes, and a bitstream is written | block RAMs fixed by `flow/floorplan.py`, placement saved and routed by router2 with an 8-tile margin; `make full` routed seeds 1 and 2 of four, and an explore run of seed 2 wrote the bitstream with ecppack; timing is not met (Open, item 1) | `make full`, `make pnr SEED=2`, `runs/pnr-full-3` |
 | Unit benches | engine (with window fill and holes at bitmap index 255 and 0), host link (35 checks, 2,584 code-table checks), port (91), SDRAM, registers (28 groups, every event line at its least spacing); each seen failing on a planted fault | `make benches` |
 | Netlist smoke test | the smoke test passes on the synthesized netlist of commit `079f96c` at gate level, at the same simulated time as on its RTL (812.9 us); on the netlist of `bb8eed2` the whole CI set passed; a netlist with one LUT inverted fails | `make netsim` |
 | Planted faults | six rows (one constraint, one flow setting, four RTL in the link and register units), all caught | `make mutants` |
@@ -79,20 +79,20 @@ requirements set it.
 Each item below is a missed target, a failing test, a part not yet
 built or a known weakness, with its reason.
 
-1. **Timing closure is not met.** The whole design now places and routes
-   (`runs/pnr-full-3`), but on the final netlist (seed 2) core_clk reaches
-   53.8 MHz against 90, the link clocks 123.2 and 115.7 MHz against 150,
-   sdram_clk 132.6 against 133.33 and tx_clk 124.7 against 125; the four
-   RGMII receive clocks meet 125 with 140.9 to 155.9 MHz. The worst core
-   paths cross units that the floorplan places far apart, or fan a control
-   net out over a wide record register: on the netlist of commit
-   `bb8eed2` it was the engine's indirect-access ready into the register
-   block (61.5 MHz), and after those handshakes were registered it is the
-   host link's work-request record enable, with one net routed over
-   10.5 ns. The units alone reach 117 to 152 MHz out of context (item 2),
-   so the gap is in placement and the paths between units, and more than
-   three changes (floorplan, registered handshakes, wider routing margin)
-   have not closed it.
+1. **Timing closure is not met.** The whole design places and routes
+   (`runs/pnr-full-3`), but `make full` on the final netlist routed seeds
+   1 and 2 of four, and on them core_clk reaches 72.65 and 70.68 MHz
+   against 90 and the link clocks 117.3 to 127.9 MHz against 150. Seed 1
+   misses sdram_clk by 0.14 MHz and one RGMII receive clock by 0.44 MHz;
+   seed 2 meets sdram_clk, tx_clk and all four receive clocks. Seeds 3 and
+   4 did not route in three attempts each (least overuse 196 to 609). The
+   first routes had their worst core paths on handshakes between distant
+   units, which are now registered; the worst paths now sit inside the
+   host link beside EBR row 22, with nets between neighbouring tiles taking
+   up to 6.7 ns of routing. The units alone reach 117 to 152 MHz out of
+   context (item 2). More than three changes (floorplan, registered
+   handshakes, wider routing margin) have not closed the gap, and the next
+   step is more room for the host link at the top of the die.
 2. **Out-of-context targets, a third above each clock.** The host link's
    link clocks reach 154.7 to 169.4 MHz against 200, after more than three
    attempts (`runs/ooc-link`); its core clock reaches 120.6 to 138.7 MHz.
@@ -120,12 +120,13 @@ built or a known weakness, with its reason.
    the worst crossing path per pair of clocks, a reset synchronizer's first
    stage on the core to SDRAM pair at 10.25 ns). router2 settles on some
    placements and diverges on others (seeds 1, 2 and 4 of five on the
-   netlist of `bb8eed2` with one router seed), so `flow/pnr.sh` stops a
-   route that has not improved for 80 iterations and tries twice more.
-   The bitstream was not loaded into a device. Line coverage of `rtl/`
-   over the CI set (94.6%, `tb/coverage.sh`) comes from the top-level
-   testbench in zero-delay simulation only. The four-state check passes, but on yosys's elaboration of the
-   RTL, because Icarus cannot parse the source.
+   netlist of `bb8eed2` with one router seed, seeds 1 and 2 of four on the
+   final netlist), so `flow/pnr.sh` stops a route that has stopped
+   improving and tries twice more with another seed and margin. The
+   bitstream was not loaded into a device. Line coverage of `rtl/` over
+   the CI set (94.6%, `tb/coverage.sh`) comes from the top-level testbench
+   in zero-delay simulation only. The four-state check passes, but on
+   yosys's elaboration of the RTL, because Icarus cannot parse the source.
 8. **Interface timing budgets** exist for the SDRAM (`doc/sdram.rst`, on
    assumed -7 figures) but not yet for RGMII or the host link.
 9. **Planted RTL faults** are drawn in the link and register units only

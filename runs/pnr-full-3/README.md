@@ -129,6 +129,35 @@ the enable fans out to the whole record. The link clocks miss inside
 their own units (8.1 to 8.6 ns over 8 to 12 levels), and so do tx_clk and
 sdram_clk by under 1%.
 
+## make full on the final netlist
+
+`make full` placed seeds 1 to 4 with the committed flow in sign-off mode
+(no allow-fail option, so nextpnr stops on the missed clocks and no
+bitstream is written) and ran the long simulations, which all passed.
+
+| Seed | Placement wirelength | Route | core_clk | link_l, link_r | sdram_clk | tx_clk | rgmii_rxc[0..3] |
+|---|---|---|---|---|---|---|---|
+| 1 | 496,653 | first attempt, 188 iterations | 72.65 | 117.26, 127.93 | 133.19 | 133.83 | 124.56 to 152.60 |
+| 2 | 493,887 | second attempt (first stopped at a least of 2), 260 iterations | 70.68 | 119.65, 118.23 | 140.29 | 128.83 | 133.92 to 152.88 |
+| 3 | 492,468 | not routed: three attempts stopped at least overuses of 222, 287 and 463 | | | | | |
+| 4 | 497,282 | not routed: three attempts stopped at least overuses of 309, 196 and 609 | | | | | |
+
+Targets, MHz: core_clk 90, link 150, sdram_clk 133.33, tx_clk 125,
+rgmii_rxc 125. Seed 1 misses sdram_clk by 0.14 MHz and rgmii_rxc[1] by
+0.44 MHz, and seed 2 meets every clock but core_clk and the link clocks.
+The figures differ from seed to seed by up to 19 MHz on core_clk (53.82 on
+the explore run of seed 2 above, whose route took another path).
+
+On both routed seeds the worst core_clk path is now inside the host link.
+On seed 2 it runs from a write-data register of side 0's record FIFO
+through its full check on the synchronized read pointer into the FIFO's distributed RAM, 14.15 ns
+over only 5 logic levels, because two nets between neighbouring tiles
+took 3.75 and 6.72 ns of routing. On seed 1 it crosses side 1 from X 74 to
+X 111, 13.76 ns over 7 levels. Both sit beside EBR row 22, where the host
+link (2.6 times its estimate) and all four ports crowd the top of the die,
+so the next step is to give the host link more room there, for example by
+moving its staging RAMs down a row.
+
 ## Not run or not checked
 
 - Hold: nextpnr-ecp5 reports no hold analysis, so hold is not checked.

@@ -63,7 +63,7 @@ requirements set it.
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
 | Whole design synthesizes and packs | 60,966 of 83,640 logic cells (73%), 48,060 flip-flops, 200 of 208 EBRs, 4 multipliers, 3 PLLs | `make pack`, `runs/pnr-full-3` |
-| Whole design places and routes, and a bitstream is written | block RAMs fixed by `flow/floorplan.py`, placement saved and routed by router2 with an 8-tile margin; `make full` routed seeds 1 and 2 of four, and an explore run of seed 2 wrote the bitstream with ecppack; timing is not met (Open, item 1) | `make full`, `make pnr SEED=2`, `runs/pnr-full-3` |
+| Whole design places and routes, and a bitstream is written | block RAMs fixed by `flow/floorplan.py`, placement saved and routed by router2 with an 8-tile margin; `make full` routed seeds 1 and 2 of four, and an explore run of seed 2 wrote the bitstream with ecppack; timing is not met (Open, item 1) | `make full`, `bash flow/pnr.sh 2 explore`, `runs/pnr-full-3` |
 | Unit benches | engine (with window fill and holes at bitmap index 255 and 0), host link (35 checks, 2,584 code-table checks), port (91), SDRAM, registers (28 groups, every event line at its least spacing); each seen failing on a planted fault | `make benches` |
 | Netlist smoke test | the smoke test passes on the synthesized netlist of commit `079f96c` at gate level, at the same simulated time as on its RTL (812.9 us); on the netlist of `bb8eed2` the whole CI set passed; a netlist with one LUT inverted fails | `make netsim` |
 | Planted faults | six rows (one constraint, one flow setting, four RTL in the link and register units), all caught | `make mutants` |
@@ -72,7 +72,7 @@ requirements set it.
 | Top-level testbench, long set | 9 of 9 pass: the tests of review findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`, the pool of port 3 full with every message completed), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), and the five later cases | `tb/run_tests.sh long` |
 | Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration) | `tb/xcheck.sh` |
 | Line coverage | 94.6% of `rtl/` (3,991 of 4,221 lines) over the CI set, target 90% | `tb/coverage.sh` |
-| CI | a fresh clone of commit `5f7c64b` with an empty HOME passes `.ci/run` in 9 minutes 19 seconds | `.ci/run` |
+| CI | a fresh clone of commit `cfaae96` with an empty HOME passes `.ci/run` in 8 minutes 53 seconds | `.ci/run` |
 
 ### Open
 

@@ -3,7 +3,7 @@ set -uo pipefail
 
 seed=${1:-1}
 mode=${2:-signoff}
-out=build/pnr/seed$seed
+out=${PNR_DIR:-build/pnr}/seed$seed
 mkdir -p "$out"
 
 # A sign-off run has no allow-fail option, so nextpnr itself fails on a
@@ -21,11 +21,14 @@ python3 flow/route_settings.py build/synth/slice_top.json "$out/netlist.json" \
   router2/bbMargin/x=8 router2/bbMargin/y=8 || exit 1
 
 # PLACEMENT
-# flow/floorplan.py fixes every block RAM to its site first.
+# flow/floorplan.py fixes every block RAM to its site and confines each
+# unit's logic to its region. The static placer ignores regions until its
+# last legalisation, which then searched for over 25 minutes without
+# finishing, so the analytic placer that spreads within regions is used.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/netlist.json" --lpf constraints/slice.lpf \
   --pre-place flow/floorplan.py \
-  --placer static --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
+  --placer heap --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
   --no-route --write "$out/placed.json" --placed-svg "$out/placed.svg" \
   -l "$out/place.log" > "$out/place.out" 2>&1
 status=$?
@@ -47,7 +50,7 @@ if [ $status -eq 0 ]; then
       --json "$out/placed_route.json" --lpf constraints/slice.lpf \
       --no-pack --no-place --pre-route flow/route_clocks.py \
       --router router2 --threads 2 --seed $((seed + 100 * (attempt - 1))) "${extra[@]}" \
-      --report "$out/report.json" --textcfg "$out/slice_top.config" \
+      --report "$out/report.json" --detailed-timing-report --textcfg "$out/slice_top.config" \
       -l "$out/nextpnr.log" > "$out/route.out" 2>&1 &
     router=$!
     python3 flow/route_watch.py "$out/nextpnr.log" $router 80 > "$out/route_watch.out" &

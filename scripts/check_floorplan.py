@@ -7,15 +7,36 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow"))
 import floorplan  # noqa: E402
 
 
-def ram_names(netlist):
+# LUT and flip-flop sites that each cell takes once packed. A distributed
+# RAM takes three slices, its own two and the write port's.
+LUT_SITES = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
+
+
+def load(netlist):
     with open(netlist) as handle:
         design = json.load(handle)
-    names = []
+    cells = {}
     for module in design["modules"].values():
-        for name, cell in module.get("cells", {}).items():
-            if cell["type"] == "DP16KD":
-                names.append(name)
-    return names
+        if module.get("attributes", {}).get("top"):
+            cells.update(module.get("cells", {}))
+    return cells
+
+
+def ram_names(cells):
+    return [name for name, cell in cells.items() if cell["type"] == "DP16KD"]
+
+
+def region_use(cells):
+    use = {}
+    for name, cell in cells.items():
+        region = floorplan.region_of(name)
+        if region is None:
+            continue
+        luts, flops = use.get(region, (0, 0))
+        luts += LUT_SITES.get(cell["type"], 0)
+        flops += cell["type"].startswith("TRELLIS_FF")
+        use[region] = (luts, flops)
+    return use
 
 
 def check(names):
@@ -31,9 +52,9 @@ def check(names):
 
 # BAD INPUTS
 # Each must be refused, or the check itself is broken.
-def self_test(names):
+def self_test(names, use):
     extra = names + ["u_unplanned.mem.0.0"]
-    crowded = names + ["g_port[0].u_tx_control.u_engine.u_spare.mem.%d.0" % i for i in range(4)]
+    crowded = names + ["g_port[0].u_tx_control.u_engine.u_spare.mem.%d.0" % i for i in range(12)]
     for label, bad in (("unplanned RAM", extra), ("overfull row", crowded)):
         try:
             check(bad)
@@ -42,23 +63,55 @@ def self_test(names):
             continue
         print("floorplan self-test: %s was accepted" % label)
         return False
+    region = sorted(use)[0]
+    sites = len(floorplan.logic_tiles(floorplan.REGIONS[region])) * floorplan.SLOTS_PER_TILE
+    full = dict(use)
+    full[region] = (int(sites * 0.9), use[region][1])
+    try:
+        floorplan.fill(full)
+    except RuntimeError as error:
+        print("floorplan self-test: an overfull region refused (%s)" % error)
+    else:
+        print("floorplan self-test: region %s at 90%% was accepted" % region)
+        return False
+    saved = floorplan.REGIONS["regs"]
+    floorplan.REGIONS["regs"] = saved + [floorplan.REGIONS["retention_l"][0]]
+    try:
+        floorplan.check_regions()
+    except RuntimeError as error:
+        print("floorplan self-test: overlapping regions refused (%s)" % error)
+    else:
+        print("floorplan self-test: overlapping regions were accepted")
+        return False
+    finally:
+        floorplan.REGIONS["regs"] = saved
     return True
 
 
 def main():
     netlist = sys.argv[1] if len(sys.argv) > 1 else "build/synth/slice_top.json"
-    names = ram_names(netlist)
+    cells = load(netlist)
+    names = ram_names(cells)
     if not names:
         print("floorplan: no DP16KD in %s" % netlist)
         return 1
+    use = region_use(cells)
     try:
         plan = check(names)
+        floorplan.check_regions()
+        fills = floorplan.fill(use)
     except RuntimeError as error:
         print(error)
         return 1
     rows = {y: sum(1 for _, row in plan.values() if row == y) for y in floorplan.ROWS}
     print("floorplan: %d EBRs placed, per row %s" % (len(plan), rows))
-    return 0 if self_test(names) else 1
+    for region, (luts, flops) in sorted(fills.items()):
+        print("floorplan: region %-12s LUT %3.0f%%  FF %3.0f%%" % (region, 100 * luts, 100 * flops))
+    missing = sorted(set(floorplan.REGIONS) - set(use))
+    if missing:
+        print("floorplan: regions with no cells: %s" % ", ".join(missing))
+        return 1
+    return 0 if self_test(names, use) else 1
 
 
 if __name__ == "__main__":

@@ -24,6 +24,37 @@ def target_for(clock):
     return None
 
 
+def unit_of(cell):
+    """Instance path down to the unit, for grouping paths."""
+    parts = cell.split(".")
+    if parts[0].startswith("g_port[") and len(parts) > 1:
+        return ".".join(parts[:2])
+    if parts[0] == "u_host_link" and len(parts) > 1 and parts[1].startswith("g_side["):
+        return ".".join(parts[:2])
+    if cell.startswith("$"):
+        return "(packer cell)"
+    return parts[0]
+
+
+def print_paths(paths):
+    # Worst path per pair of clocks, split into logic and routing
+    print(f"{'from clock -> to clock':58s} {'total':>6s} {'logic':>6s} {'route':>6s} {'lvls':>4s} "
+          f"{'worst net':>9s}  from unit -> to unit")
+    for path in paths:
+        segments = path["path"]
+        if not segments:
+            raise KeyError("empty path")
+        logic = sum(seg["delay"] for seg in segments if seg["type"] != "routing")
+        routing = sum(seg["delay"] for seg in segments if seg["type"] == "routing")
+        levels = sum(1 for seg in segments if seg["type"] == "logic")
+        worst_net = max([seg["delay"] for seg in segments if seg["type"] == "routing"] or [0.0])
+        clocks = f"{path['from']} -> {path['to']}".replace("$glbnet$", "").replace("posedge ", "")
+        source = unit_of(segments[0]["from"]["cell"])
+        sink = unit_of(segments[-1]["to"]["cell"])
+        print(f"{clocks[:58]:58s} {logic + routing:6.2f} {logic:6.2f} {routing:6.2f} {levels:4d} "
+              f"{worst_net:9.2f}  {source} -> {sink}")
+
+
 def main(log_path, report_path):
     try:
         log = open(log_path).read()
@@ -69,9 +100,11 @@ def main(log_path, report_path):
 
     try:
         report = json.load(open(report_path))
-        print(f"report: {len(report.get('critical_paths', []))} critical paths")
-    except (OSError, ValueError) as error:
-        print(f"timing_report: cannot read {report_path}: {error}")
+        paths = report["critical_paths"]
+        print(f"report: {len(paths)} critical paths")
+        print_paths(paths)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"timing_report: cannot read the critical paths of {report_path}: {error}")
         failures += 1
 
     return 1 if failures else 0

@@ -15,15 +15,23 @@ module hold_stage #(
 );
 
   // A transfer takes two cycles, which every user of this stage allows.
-  assign in_ready = !out_valid;
+  // Ready is a flip-flop of its own, not the inverse of out_valid, so that
+  // no logic sits on a net that crosses to a distant unit. It stays low in
+  // reset.
+  logic next_valid;
+
+  always_comb
+    if (out_valid) next_valid = !out_ready;
+    else           next_valid = in_valid;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       out_valid <= 1'b0;
-    else if (out_valid)
-      out_valid <= !out_ready;
-    else
-      out_valid <= in_valid;
+      in_ready  <= 1'b0;
+    end else begin
+      out_valid <= next_valid;
+      in_ready  <= !next_valid;
+    end
 
   // The data stays after the transfer until the next one is taken, because
   // the engine reads a request's fields for some cycles after taking it.

@@ -102,9 +102,20 @@ module slice_top
   logic [15:0]     link_events;
   logic [7:0]      sdram_events;
 
+  // RESET COPIES
+  // Each unit takes a copy of its domain's reset, made next to it, so that
+  // no reset net spans the die. Every copy releases in the same cycle.
+  logic regs_rst, retention_rst_l, retention_rst_r, sdram_rst_l, sdram_rst_r;
+
+  reset_copy u_regs_rst (.clk(core_clk), .arst(core_rst), .rst(regs_rst));
+  reset_copy u_retention_rst_l (.clk(core_clk), .arst(core_rst), .rst(retention_rst_l));
+  reset_copy u_retention_rst_r (.clk(core_clk), .arst(core_rst), .rst(retention_rst_r));
+  reset_copy u_sdram_rst_l (.clk(sdram_clk), .arst(sdram_rst), .rst(sdram_rst_l));
+  reset_copy u_sdram_rst_r (.clk(sdram_clk), .arst(sdram_rst), .rst(sdram_rst_r));
+
   regs u_regs (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (regs_rst),
     .spi_sck      (spi_sck),
     .spi_cs_n     (spi_cs_n),
     .spi_mosi     (spi_mosi),
@@ -155,6 +166,12 @@ module slice_top
   grant_t [3:0]     new_tag;
   logic [3:0][15:0] new_sum;
   logic [3:0]       new_avail;
+  logic [3:0]       link_grant_valid, link_grant_ready, link_hev_valid, link_hev_ready;
+  grant_t [3:0]     link_grant;
+  hostev_t [3:0]    link_hev;
+  logic [3:0][63:0] link_fwd_data;
+  logic [3:0][7:0]  link_fwd_keep;
+  logic [3:0]       link_fwd_sop, link_fwd_eop, link_fwd_valid, link_fwd_ready;
 
   host_link u_host_link (
     .clk          (core_clk),
@@ -174,18 +191,18 @@ module slice_top
     .qpcmd_valid  (qpcmd_valid),
     .qpcmd_ready  (qpcmd_ready),
     .qpcmd        (qpcmd),
-    .grant_valid  (grant_valid),
-    .grant_ready  (grant_ready),
-    .grant        (grant),
-    .hev_valid    (hev_valid),
-    .hev_ready    (hev_ready),
-    .hev          (hev),
-    .fwd_data     (fwd_data),
-    .fwd_keep     (fwd_keep),
-    .fwd_sop      (fwd_sop),
-    .fwd_eop      (fwd_eop),
-    .fwd_valid    (fwd_valid),
-    .fwd_ready    (fwd_ready),
+    .grant_valid  (link_grant_valid),
+    .grant_ready  (link_grant_ready),
+    .grant        (link_grant),
+    .hev_valid    (link_hev_valid),
+    .hev_ready    (link_hev_ready),
+    .hev          (link_hev),
+    .fwd_data     (link_fwd_data),
+    .fwd_keep     (link_fwd_keep),
+    .fwd_sop      (link_fwd_sop),
+    .fwd_eop      (link_fwd_eop),
+    .fwd_valid    (link_fwd_valid),
+    .fwd_ready    (link_fwd_ready),
     .new_data     (new_data),
     .new_keep     (new_keep),
     .new_sop      (new_sop),
@@ -210,13 +227,16 @@ module slice_top
   logic [3:0][63:0]       rrd_data;
   logic [3:0][7:0]        rrd_keep;
   logic [3:0]             rrd_sop, rrd_eop, rrd_valid, rrd_ready;
+  logic [3:0][63:0]       ret_rrd_data;
+  logic [3:0][7:0]        ret_rrd_keep;
+  logic [3:0]             ret_rrd_sop, ret_rrd_eop, ret_rrd_valid, ret_rrd_ready;
 
   retention_side u_retention_l (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (retention_rst_l),
     .sdram_clk       (sdram_clk),
     .sdram_clk_shift (sdram_clk_shift),
-    .sdram_rst       (sdram_rst),
+    .sdram_rst       (sdram_rst_l),
     .rwr_data        (rwr_data[1:0]),
     .rwr_keep        (rwr_keep[1:0]),
     .rwr_sop         (rwr_sop[1:0]),
@@ -228,12 +248,12 @@ module slice_top
     .rrq_valid       (rrq_valid[1:0]),
     .rrq_ready       (rrq_ready[1:0]),
     .rrq_slot        (rrq_slot[1:0]),
-    .rrd_data        (rrd_data[1:0]),
-    .rrd_keep        (rrd_keep[1:0]),
-    .rrd_sop         (rrd_sop[1:0]),
-    .rrd_eop         (rrd_eop[1:0]),
-    .rrd_valid       (rrd_valid[1:0]),
-    .rrd_ready       (rrd_ready[1:0]),
+    .rrd_data        (ret_rrd_data[1:0]),
+    .rrd_keep        (ret_rrd_keep[1:0]),
+    .rrd_sop         (ret_rrd_sop[1:0]),
+    .rrd_eop         (ret_rrd_eop[1:0]),
+    .rrd_valid       (ret_rrd_valid[1:0]),
+    .rrd_ready       (ret_rrd_ready[1:0]),
     .retention_lost  (retention_lost_l),
     .events          (sdram_events[3:0]),
     .sd_clk          (sdl_clk),
@@ -250,10 +270,10 @@ module slice_top
 
   retention_side u_retention_r (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (retention_rst_r),
     .sdram_clk       (sdram_clk),
     .sdram_clk_shift (sdram_clk_shift),
-    .sdram_rst       (sdram_rst),
+    .sdram_rst       (sdram_rst_r),
     .rwr_data        (rwr_data[3:2]),
     .rwr_keep        (rwr_keep[3:2]),
     .rwr_sop         (rwr_sop[3:2]),
@@ -265,12 +285,12 @@ module slice_top
     .rrq_valid       (rrq_valid[3:2]),
     .rrq_ready       (rrq_ready[3:2]),
     .rrq_slot        (rrq_slot[3:2]),
-    .rrd_data        (rrd_data[3:2]),
-    .rrd_keep        (rrd_keep[3:2]),
-    .rrd_sop         (rrd_sop[3:2]),
-    .rrd_eop         (rrd_eop[3:2]),
-    .rrd_valid       (rrd_valid[3:2]),
-    .rrd_ready       (rrd_ready[3:2]),
+    .rrd_data        (ret_rrd_data[3:2]),
+    .rrd_keep        (ret_rrd_keep[3:2]),
+    .rrd_sop         (ret_rrd_sop[3:2]),
+    .rrd_eop         (ret_rrd_eop[3:2]),
+    .rrd_valid       (ret_rrd_valid[3:2]),
+    .rrd_ready       (ret_rrd_ready[3:2]),
     .retention_lost  (retention_lost_r),
     .events          (sdram_events[7:4]),
     .sd_clk          (sdr_clk),
@@ -287,6 +307,7 @@ module slice_top
 
   // PORTS
   for (genvar n = 0; n < PORTS; n++) begin : g_port
+    logic    port_rst, control_rst, builder_rst, mac_rst, mac_tx_rst;
     logic    ack_valid, ack_ready;
     ack_t    ack;
     logic    next_req;
@@ -298,11 +319,113 @@ module slice_top
     logic [8:0]  tx_level;
     logic        ctl_qpa_ready, ctl_qpa_rvalid, tpl_qpa_ready, tpl_qpa_rvalid;
     logic [31:0] ctl_qpa_rdata, tpl_qpa_rdata;
+    logic        stage_tx_valid, stage_tx_ready, stage_tx_sop, stage_tx_eop;
+    logic [63:0] stage_tx_data;
+    logic [7:0]  stage_tx_keep;
+    logic        ctl_rvalid_q, tpl_rvalid_q;
+    logic [31:0] ctl_rdata_q, tpl_rdata_q;
+
+    reset_copy u_port_rst (.clk(core_clk), .arst(core_rst), .rst(port_rst));
+    reset_copy u_control_rst (.clk(core_clk), .arst(core_rst), .rst(control_rst));
+    reset_copy u_builder_rst (.clk(core_clk), .arst(core_rst), .rst(builder_rst));
+    reset_copy u_mac_rst (.clk(core_clk), .arst(core_rst), .rst(mac_rst));
+    reset_copy u_mac_tx_rst (.clk(tx_clk), .arst(tx_rst), .rst(mac_tx_rst));
 
     // indirect QP access answers, only the addressed unit responds
+    // Read data is registered in the answering unit's region, and the
+    // register unit waits for it.
+    always_ff @(posedge core_clk or posedge control_rst)
+      if (control_rst) ctl_rvalid_q <= 1'b0;
+      else             ctl_rvalid_q <= ctl_qpa_rvalid;
+
+    always_ff @(posedge core_clk) ctl_rdata_q <= ctl_qpa_rdata;
+
+    always_ff @(posedge core_clk or posedge builder_rst)
+      if (builder_rst) tpl_rvalid_q <= 1'b0;
+      else             tpl_rvalid_q <= tpl_qpa_rvalid;
+
+    always_ff @(posedge core_clk) tpl_rdata_q <= tpl_qpa_rdata;
+
     assign qpa_ready[n]  = ctl_qpa_ready | tpl_qpa_ready;
-    assign qpa_rvalid[n] = ctl_qpa_rvalid | tpl_qpa_rvalid;
-    assign qpa_rdata[n]  = ctl_qpa_rvalid ? ctl_qpa_rdata : tpl_qpa_rdata;
+    assign qpa_rvalid[n] = ctl_rvalid_q | tpl_rvalid_q;
+    assign qpa_rdata[n]  = ctl_rvalid_q ? ctl_rdata_q : tpl_rdata_q;
+
+    // REGION STAGES
+    // Streams between distant units pass a stage in the region of the
+    // side whose outputs or ready come from logic. A stage at the sending
+    // side registers its outputs, one at the receiving side its inputs, and
+    // both register their ready.
+    hold_stage #(.WIDTH($bits(hostev_t))) u_hev_stage (
+      .clk       (core_clk),
+      .rst       (control_rst),
+      .in_valid  (hev_valid[n]),
+      .in_ready  (hev_ready[n]),
+      .in_data   (hev[n]),
+      .out_valid (link_hev_valid[n]),
+      .out_ready (link_hev_ready[n]),
+      .out_data  (link_hev[n])
+    );
+
+    receive_stage #(.WIDTH($bits(grant_t))) u_grant_stage (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .in_valid  (grant_valid[n]),
+      .in_ready  (grant_ready[n]),
+      .in_data   (grant[n]),
+      .out_valid (link_grant_valid[n]),
+      .out_ready (link_grant_ready[n]),
+      .out_data  (link_grant[n])
+    );
+
+    // Resend payload leaves the retention side through a stage in its
+    // region and enters the builder through one in the builder's.
+    logic        mid_rrd_valid, mid_rrd_ready, mid_rrd_sop, mid_rrd_eop;
+    logic [63:0] mid_rrd_data;
+    logic [7:0]  mid_rrd_keep;
+
+    send_stage #(.WIDTH(64 + 8 + 2)) u_rrd_send (
+      .clk       (core_clk),
+      .rst       (n < 2 ? retention_rst_l : retention_rst_r),
+      .in_valid  (ret_rrd_valid[n]),
+      .in_ready  (ret_rrd_ready[n]),
+      .in_data   ({ret_rrd_data[n], ret_rrd_keep[n], ret_rrd_sop[n], ret_rrd_eop[n]}),
+      .out_valid (mid_rrd_valid),
+      .out_ready (mid_rrd_ready),
+      .out_data  ({mid_rrd_data, mid_rrd_keep, mid_rrd_sop, mid_rrd_eop})
+    );
+
+    receive_stage #(.WIDTH(64 + 8 + 2)) u_rrd_receive (
+      .clk       (core_clk),
+      .rst       (builder_rst),
+      .in_valid  (mid_rrd_valid),
+      .in_ready  (mid_rrd_ready),
+      .in_data   ({mid_rrd_data, mid_rrd_keep, mid_rrd_sop, mid_rrd_eop}),
+      .out_valid (rrd_valid[n]),
+      .out_ready (rrd_ready[n]),
+      .out_data  ({rrd_data[n], rrd_keep[n], rrd_sop[n], rrd_eop[n]})
+    );
+
+    send_stage #(.WIDTH(64 + 8 + 2)) u_fwd_stage (
+      .clk       (core_clk),
+      .rst       (port_rst),
+      .in_valid  (fwd_valid[n]),
+      .in_ready  (fwd_ready[n]),
+      .in_data   ({fwd_data[n], fwd_keep[n], fwd_sop[n], fwd_eop[n]}),
+      .out_valid (link_fwd_valid[n]),
+      .out_ready (link_fwd_ready[n]),
+      .out_data  ({link_fwd_data[n], link_fwd_keep[n], link_fwd_sop[n], link_fwd_eop[n]})
+    );
+
+    receive_stage #(.WIDTH(64 + 8 + 2)) u_tx_stage (
+      .clk       (core_clk),
+      .rst       (mac_rst),
+      .in_valid  (tx_valid),
+      .in_ready  (tx_ready),
+      .in_data   ({tx_data, tx_keep, tx_sop, tx_eop}),
+      .out_valid (stage_tx_valid),
+      .out_ready (stage_tx_ready),
+      .out_data  ({stage_tx_data, stage_tx_keep, stage_tx_sop, stage_tx_eop})
+    );
 
     port_rx u_port_rx (
       .rxc          (rgmii_rxc[n]),
@@ -310,7 +433,7 @@ module slice_top
       .rxd          (rgmii_rxd[4*n +: 4]),
       .rx_rst       (rx_rst[n]),
       .clk          (core_clk),
-      .rst          (core_rst),
+      .rst          (port_rst),
       .cfg          (cfg[n]),
       .us_tick      (us_tick),
       .phy_link_up  (phy_link_up[n]),
@@ -330,7 +453,7 @@ module slice_top
 
     tx_control u_tx_control (
       .clk          (core_clk),
-      .rst          (core_rst),
+      .rst          (control_rst),
       .cfg          (cfg[n]),
       .us_tick      (us_tick),
       .ack_valid    (ack_valid),
@@ -371,7 +494,7 @@ module slice_top
 
     frame_builder u_frame_builder (
       .clk          (core_clk),
-      .rst          (core_rst),
+      .rst          (builder_rst),
       .cfg          (cfg[n]),
       .qpa_valid    (qpa_valid[n] && qpa.unit == QPA_TEMPLATE),
       .qpa_ready    (tpl_qpa_ready),
@@ -416,16 +539,16 @@ module slice_top
 
     port_tx_mac u_port_tx_mac (
       .clk          (core_clk),
-      .rst          (core_rst),
+      .rst          (mac_rst),
       .tx_clk       (tx_clk),
       .tx_clk90     (tx_clk90),
-      .tx_rst       (tx_rst),
-      .tx_data      (tx_data),
-      .tx_keep      (tx_keep),
-      .tx_sop       (tx_sop),
-      .tx_eop       (tx_eop),
-      .tx_valid     (tx_valid),
-      .tx_ready     (tx_ready),
+      .tx_rst       (mac_tx_rst),
+      .tx_data      (stage_tx_data),
+      .tx_keep      (stage_tx_keep),
+      .tx_sop       (stage_tx_sop),
+      .tx_eop       (stage_tx_eop),
+      .tx_valid     (stage_tx_valid),
+      .tx_ready     (stage_tx_ready),
       .tx_level     (tx_level),
       .txc          (rgmii_txc[n]),
       .tx_ctl       (rgmii_tx_ctl[n]),

@@ -45,6 +45,14 @@ The sources are taken in this order when several wait:
 #. a work request,
 #. a background request (a timer expiry ahead of a new-packet grant).
 
+The choice is made a cycle ahead from the valids alone and registered. In
+the next cycle the chosen source is taken if it is still valid and the
+engine is idle with room for its host events, so the step, the event FIFO
+room and the priority chain never meet in one path to the ready outputs.
+A request that finds the engine idle therefore waits one cycle, and a
+source that becomes valid after the choice waits for the next one even
+when it ranks higher.
+
 An indirect access is an event like any other, so an SPI write lands
 between two events of the QP and a read returns the words as the previous
 event left them. A window written this way applies from the next grant
@@ -160,12 +168,13 @@ one cycle. One decoder would add four cycles to every pass and about
 
 A NAK waits at most for the event in progress, which is 33 cycles in
 normal traffic and 45 when an acknowledgment moves base over 16 groups at
-once. From its acceptance, the testbench measures 61 cycles to the first
+once. From its acceptance, the smoke case measures 67 cycles to the first
 resend on ``txsel`` (its own event, the NAK queue pop and the resend
-lookup). A NAK's first resend therefore leaves at most 94 cycles (1.04 us)
-after the NAK reaches the engine, and 106 cycles (1.18 us) behind a
-16-group walk. That is 0.14 us to 0.28 us over the 0.90 us that the
-specification gives these steps, and it comes out of its 1.05 us margin.
+lookup), one of them for the registered choice of the lookup. A NAK's
+first resend therefore leaves at most 100 cycles (1.11 us) after the NAK
+reaches the engine, and 112 cycles (1.24 us) behind a 16-group walk. That
+is 0.21 us to 0.34 us over the 0.90 us that the specification gives these
+steps, and it comes out of its 1.05 us margin.
 
 Memories
 --------
@@ -179,7 +188,7 @@ Memories
      - Contents
    * - bitmaps and context
      - 1,536 x 144
-     - 16
+     - 12
      - word 4q + l: lane l of QP q's acknowledged bitmap (bits 71:0) and
        resent bitmap (bits 143:72); word 1024 + q: context A; word
        1280 + q: context B; two SEC-DED (72,64) lanes per word
@@ -207,35 +216,48 @@ Memories
      - 256 x 72
      - 2
      - rate, depth, tokens and time stamp
-   * - first-resend queues
-     - 512 x 8
+   * - first-resend queues and staged descriptors
+     - 1,024 x 18
      - 1
-     - NAK queue in words 0 to 255, timeout queue in words 256 to 511
-   * - staged descriptors
-     - 128 x 36
-     - 1
-     - 32 packets of three words each (QP, PSN, message, packet count,
-       length, flags and block)
+     - NAK queue in words 0 to 255 and timeout queue in words 256 to 511
+       (bits 7:0); from word 512, 32 staged packets of five words each at
+       512 + 8p (QP, PSN, message, packet count, length, flags and block)
 
 The host event FIFO (16 x 37) and the scheduler's pick flags (256 x 5)
 are LUT RAM. The event FIFO holds the record type in two bits and the
 event code in three, and ``hev`` is widened again at its output.
 
-The bitmap and context RAM, the first-resend queues and the staged
-descriptors are built without a read-during-write bypass. The lane
-stream writes a lane only after the last read of its pass, the context
-words are written after every read of their event, a queue head is used
-only while its queue holds an entry (and a push then writes another
-word), and a staged entry is fetched only once it is complete. The bypass
-cost 144 flip-flops and about 140 LUTs on the 144-bit RAM alone.
+The bitmap and context RAM and the queue RAM of the first-resend queues
+and staged descriptors (``engine_ram``) are built without a read-during-write bypass.
+The lane stream writes a lane only after the last read of its pass, the
+context words are written after every read of their event, a queue head
+is used only while its queue holds an entry (and a push then writes
+another word), and a staged entry is fetched only once it is complete.
+The bypass cost 144 flip-flops and about 140 LUTs on the 144-bit RAM
+alone. In simulation, ``engine_ram`` stops the run with an error when a
+word is read in the cycle it is written, and the testbench plants one
+such read to show that the check works.
 
-The bitmap and context RAM is built of sixteen 9-bit columns, each one
-EBR in its 2,048 x 9 mode. Twelve EBRs in the 512 x 36 mode would hold it,
-but yosys then banks the 1,536 words in depth, sends every write bit to
-three EBRs and joins the banks with a 144-bit multiplexer. Those wires
-crowd the routing along the EBR row, and that is where the router's
-overuse stayed when it stopped converging (``runs/pnr-full-2``). The
-columns remove the multiplexer as well.
+The bitmap and context RAM is built of three banks of 512 words, each
+four EBRs in the 512 x 36 mode. A read clears the output register of the
+two banks that do not hold the word, with the EBR's own synchronous
+reset, so a 3-input OR per bit joins the banks and no bank select follows
+the EBR. This takes 12 EBRs and 144 LUTs, where the earlier form of
+sixteen 9-bit columns in the 2,048 x 9 mode took 16 EBRs and none. The
+banked form with a multiplexer once failed to route in the whole design
+(``runs/pnr-full-2``), before the floorplan fixed every EBR to a site.
+Every write bit still goes to three EBRs, and the whole design has not
+yet been routed with this form.
+
+The queues and the staged descriptors share one EBR in its 1,024 x 18
+mode. Queue pushes and descriptor fills never fall in one cycle, because
+a fill takes the five cycles after a grant's push and the engine hands
+over its next event at least twelve cycles later. A simulation check in
+the scheduler stops the run if they ever do. On the read side a queue
+head read goes first, and a descriptor fetch waits a cycle for it. The
+timers and the token buckets keep their own EBRs. The timer scan reads
+in every cycle, and one EBR would deliver the 72-bit bucket word only in
+two reads, a cycle after the refill needs it.
 
 The counts carry no SEC-DED. A flipped count drains a packet too many or
 too few, which the PSN check of the commit still catches for the new
@@ -352,10 +374,31 @@ base differs from next. The retry count goes up, and past
 ``PORT_MAX_RETRY`` the QP goes to ERROR. Otherwise the highest SACKed PSN
 is set to next, the resent bitmap is cleared, a round opens with next as
 its mark and the QP enters the timeout queue (D4, D7, D11). Holding next
-in the highest SACKed PSN gives the hole range [base, next at the expiry)
-that the interface asks for, because the highest SACKed PSN is never
-after next. Engine word 3 then reads next until an acknowledgment moves
-it, where the reference model keeps the two apart.
+in the highest SACKed PSN gives the hole range [base, next at the expiry),
+extended to the highest SACKed PSN when that is later, that the interface
+asks for, because the highest SACKed PSN is never after next.
+
+Engine word 3 therefore reads the end of the round's hole range from an
+expiry until base passes it or a later PSN is SACKed, where the interface
+names the highest SACKed PSN and the reference model keeps the two apart.
+We leave them different, because the context words have no room for a
+separate end. Context A has six spare bits and context B none, and the end
+needs 24 bits, or 9 as a flag and a low byte beside base. The holes are
+the same for every acknowledgment that a receiver can send:
+
+* A timeout round ends when base reaches its end, and both then hold base
+  or a later SACKed PSN.
+* A NAK that starts a new round has its highest PSN at or after the
+  round's mark, which is at or after the expiry's next, so both take that
+  PSN as the end.
+* A NAK whose highest PSN is at or after next ends the timeout round in
+  the model and not in the engine. A receiver never reports a PSN that
+  was not sent, and the reopening rule (D15) keeps out acknowledgments of
+  an earlier life of the QP.
+
+After an expiry, therefore, only the holes and the resend order are
+compared with the reference model, and word 3 is compared with the value
+given here.
 
 *QP_CLOSED.* ``RESET`` in any state, and a ``CLOSE`` once base, next and
 the grant pointer meet, send ``QP_CLOSED`` with the QP's next PSN in the
@@ -383,16 +426,18 @@ work, tokens, and a block or a free list that is not empty) and expiries
 QP after the one its class last gave out. It visits that QP's group from
 there, then the other 15 groups, then the rest of the first group, so it
 finds the first QP in round-robin order within 17 visits (51 cycles). A
-visit reads the flags in one cycle and finds the first QP of the group in
-the next. The class keeps its candidate until it is taken.
+visit reads the flags in one cycle, finds the first QP of the group in the
+next and checks it in the third. The group of each turn is registered a
+cycle ahead, so a class whose search restarts in that cycle skips its
+turn. The class keeps its candidate until it is taken.
 
 The engine checks a resend or grant request against the QP's state as it
 reads it, except for the token and due bits, which it takes from the
 request. The scheduler keeps those two honest. A completed debit drops the
 grant candidate and restarts the grant search. A timer write drops a due
 candidate of the same QP, and a visit whose first due QP had its deadline
-written in the last two cycles is discarded, because that due flag is
-about to clear.
+written from the cycle before its flags were read until its check is
+discarded, because that due flag is about to clear.
 
 *Token buckets.* One bucket operation runs in each six-cycle slot:
 a debit, a fill at OPEN, an indirect access, or else a refill of the next
@@ -442,14 +487,14 @@ event. The result is held on ``txsel`` (and ``rrq_slot`` for a resend)
 until both are taken. A lookup that finds no hole or a drained packet
 sends the logic back to choose again in the same ``next_req`` window.
 
-A staged descriptor is written in the three cycles after its push, while
-the engine holds it for at least ten more, and the head descriptor is read
-back into registers within five cycles of the previous pop once it is
-complete. Until then the
-choice waits wherever a staged packet could win it (four resends in a row,
-or no round-robin resend), so the order of frames is that of a queue read
-at once and only its timing moves. Drained packets given back to back
-leave four cycles further apart for this reason.
+A staged descriptor is written in the five cycles after its push, while
+the engine holds it for at least ten, and the head descriptor is read back
+into registers within seven cycles of the previous pop once it is
+complete, or eight when a queue head read falls in between. Until then
+the choice waits wherever a staged packet could win it (four resends in a
+row, or no round-robin resend), so the order of frames is that of a queue
+read at once and only its timing moves. Drained packets given back to back
+leave about six cycles further apart for this reason.
 
 Host events and statistics
 --------------------------
@@ -545,7 +590,13 @@ once and answers every ACK_REQ 200 cycles later.
      - holes at bitmap index 255 and 0, also at the 2^24 wrap, are resent
        once each in PSN order after a NAK and after each expiry; a repeated
        NAK resends nothing, and a NAK over packets sent after the round's
-       resends starts the whole list again
+       resends starts the whole list again; engine word 3 is the highest
+       SACKed PSN before the first expiry, next at the expiry after each
+       one, and base once everything is acknowledged
+   * - planted read-during-write
+     - with ``+plant_collision``, one read forced onto the word that the
+       reset sweep is writing must stop the run at the ``engine_ram``
+       check; ``run_tb.sh`` runs this after the bench and fails otherwise
    * - link_down
      - the sweep, ``PORT_DOWN``, ``QP_ERROR`` and ``PORT_UP``, and the
        return of every block
@@ -561,9 +612,10 @@ and wire.
 Resources
 ---------
 
-Out of context, one ``tx_control`` takes the figures below. We count
+Out of context, one ``tx_control`` takes the figures below, from
+synthesis and three routed seeds of ``flow/ooc_engine.sh``. We count
 LUT-equivalents as LUT4 plus two per CCU2C. The run record under
-``runs/ooc-engine`` has the details and the history.
+``runs/ooc-engine`` (run G) has the details and the history.
 
 .. list-table::
    :header-rows: 1
@@ -573,37 +625,37 @@ LUT-equivalents as LUT4 plus two per CCU2C. The run record under
      - Used
    * - LUT-equivalents, engine alone
      - about 3,800
-     - 4,760
+     - 4,607
    * - LUT-equivalents, scheduler alone
      - about 1,500
-     - 1,326
+     - 1,401
    * - LUT-equivalents, whole unit
      - about 5,300
-     - 6,028
+     - 5,987
    * - distributed RAM cells (16 x 4)
      -
      - 58
    * - flip-flops
      -
-     - 4,150
-   * - EBR
+     - 4,639
+   * - EBR, engine and scheduler
      - about 19
-     - 23
+     - 22 (18 and 4)
    * - MULT18X18D
      - 1
      - 1
    * - routed clock, seeds 1 to 3
      - 120 MHz goal, 100 MHz floor
-     - 128.3, 117.4, 119.3 MHz
+     - 136.4, 129.6, 135.0 MHz
 
-Four ports take about 24,100 LUT-equivalents and 232 distributed-RAM
-cells. The engine still misses its share by about 960, mostly in the twelve
-24-bit PSN differences of PLAN1 and the two decoders. The figures above
-were measured with the 144-bit RAM in three 512-word depths; its 9-bit
-columns later removed the 288 LUTs of the multiplexer that joined them,
-for four more EBRs. The worst routed paths are the
-scheduler's commit choice into the pick registers and the arbitration
-loop of the engine, with most of their delay in routing.
+Four ports take about 23,900 LUT-equivalents, 88 EBRs and 232
+distributed-RAM cells. The engine misses its share by about 810, mostly in
+the twelve 24-bit PSN differences of PLAN1, the two decoders and the 144
+OR gates that join the banks of the bitmap and context RAM. The worst
+routed paths are the state update into the load enable of context word B
+and the SEC-DED encoder of the write-back, 7.3 to 7.7 ns with 5.5 to
+6.2 ns of it in routing. The engine's arbitration into its ready outputs
+comes next on other placements.
 
 Decisions
 ---------

@@ -20,14 +20,14 @@ done
 # Wide-LUT mapping turns every 256-way decode into LUT6 trees, about four
 # times the LUTs for no gain in the routed clock, so it is turned off.
 yosys -q -l "$out/yosys.log" -p "
-  read_slang $common $engine --top tx_control;
+  read_slang -D SYNTHESIS $common $engine --top tx_control;
   synth_ecp5 -nowidelut -top tx_control -json $out/tx_control.json;
   tee -o $out/utilisation.txt stat"
 
 # Per-unit cell counts come from synthesizing each unit alone.
 for unit in retx_engine scheduler; do
   yosys -q -l "$out/yosys_$unit.log" -p "
-    read_slang $common $engine --top $unit;
+    read_slang -D SYNTHESIS $common $engine --top $unit;
     synth_ecp5 -nowidelut -top $unit;
     tee -o $out/cells_$unit.txt stat"
 done

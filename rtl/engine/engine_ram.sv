@@ -12,24 +12,53 @@ module engine_ram #(
   output logic [WIDTH-1:0]         rd_data
 );
 
-  // COLUMNS
-  // A RAM deeper than 1,024 words is built of 9-bit columns, each one
-  // block RAM in its 2,048 x 9 mode. Otherwise yosys banks it in depth, and
-  // the fan-out of the write data and the multiplexer that joins the banks
-  // crowd the routing along the block RAM row until it does not route.
-  localparam int COLUMN  = (DEPTH > 1024) ? 9 : WIDTH;
-  localparam int COLUMNS = (WIDTH + COLUMN - 1) / COLUMN;
+  // BANKS
+  // A RAM deeper than 1,024 words is built of 512-word banks in the
+  // 512 x 36 mode. A read clears the output register of every bank that
+  // does not hold the word, with the block RAM's own synchronous reset, so
+  // the banks are joined by one OR gate per bit and no bank select follows
+  // the RAM.
+  localparam int ADDR_W = $clog2(DEPTH);
+  localparam int BANK   = (DEPTH > 1024) ? 512 : DEPTH;
+  localparam int BANKS  = (DEPTH + BANK - 1) / BANK;
 
-  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    localparam int W = (c == COLUMNS - 1) ? WIDTH - COLUMN * (COLUMNS - 1) : COLUMN;
-
-    (* no_rw_check *) logic [W-1:0] mem [DEPTH];
-
-    always_ff @(posedge clk)
-      if (wr_en) mem[wr_addr] <= wr_data[COLUMN*c +: W];
+  if (BANKS == 1) begin : g_single
+    (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
 
     always_ff @(posedge clk)
-      if (rd_en) rd_data[COLUMN*c +: W] <= mem[rd_addr];
+      if (wr_en) mem[wr_addr] <= wr_data;
+
+    always_ff @(posedge clk)
+      if (rd_en) rd_data <= mem[rd_addr];
+  end else begin : g_banked
+    localparam int BANK_W = $clog2(BANK);
+
+    logic [BANKS-1:0][WIDTH-1:0] bank_data;
+
+    for (genvar k = 0; k < BANKS; k++) begin : g_bank
+      (* no_rw_check *) logic [WIDTH-1:0] mem [BANK];
+
+      always_ff @(posedge clk)
+        if (wr_en && wr_addr[ADDR_W-1:BANK_W] == k) mem[wr_addr[BANK_W-1:0]] <= wr_data;
+
+      always_ff @(posedge clk)
+        if (rd_en && rd_addr[ADDR_W-1:BANK_W] != k) bank_data[k] <= '0;
+        else if (rd_en)                           bank_data[k] <= mem[rd_addr[BANK_W-1:0]];
+    end
+
+    always_comb begin
+      rd_data = '0;
+      for (int k = 0; k < BANKS; k++) rd_data = rd_data | bank_data[k];
+    end
   end
+
+`ifndef SYNTHESIS
+  // READ-DURING-WRITE CHECK
+  // Neither form has a bypass, and the block RAM returns no defined word
+  // for a read of the word being written.
+  always_ff @(posedge clk)
+    if (wr_en && rd_en && wr_addr == rd_addr)
+      $error("engine_ram: word %0d read in the cycle it is written", rd_addr);
+`endif
 
 endmodule

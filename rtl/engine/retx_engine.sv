@@ -268,56 +268,66 @@ module retx_engine
   logic       down_seen, lost_seen, sweep_pending, sweep_active;
   logic       sweep_down, sweep_lost, event_down, event_lost, up_pending;
   logic [7:0] sweep_qp;
-  logic       hev_room;
+  logic       hev_room, idle;
   logic       take_sweep, take_nak, take_frame, take_ack, take_cmd, take_qpa;
   logic       take_wr, take_work, accept;
+  logic [7:0] chosen;          // one-hot, in the order above
   qp_t        accept_qp;
   kind_t      accept_kind;
 
-  always_comb begin
-    take_sweep = 1'b0; take_nak = 1'b0; take_frame = 1'b0; take_ack = 1'b0;
-    take_cmd   = 1'b0; take_qpa = 1'b0; take_wr    = 1'b0; take_work = 1'b0;
-    if (step == S_IDLE && hev_room) begin
-      if (sweep_active)              take_sweep = 1'b1;
-      else if (ack_valid && ack.nak) take_nak   = 1'b1;
-      else if (frame_valid)          take_frame = 1'b1;
-      else if (ack_valid)            take_ack   = 1'b1;
-      else if (qpcmd_valid)          take_cmd   = 1'b1;
-      else if (qpa_valid)            take_qpa   = 1'b1;
-      else if (wr_valid)             take_wr    = 1'b1;
-      else if (work_valid)           take_work  = 1'b1;
+  // The source is chosen a cycle ahead from the valids alone and taken in
+  // the next cycle if it is still valid and the engine is idle, so the
+  // priority chain stays out of the path from the step to the ready
+  // outputs. A source that became valid in the meantime waits for the
+  // next choice, which costs a request that finds the engine idle one
+  // cycle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      chosen <= '0;
+    end else begin
+      chosen <= '0;
+      if (sweep_active)              chosen[0] <= 1'b1;
+      else if (ack_valid && ack.nak) chosen[1] <= 1'b1;
+      else if (frame_valid)          chosen[2] <= 1'b1;
+      else if (ack_valid)            chosen[3] <= 1'b1;
+      else if (qpcmd_valid)          chosen[4] <= 1'b1;
+      else if (qpa_valid)            chosen[5] <= 1'b1;
+      else if (wr_valid)             chosen[6] <= 1'b1;
+      else if (work_valid)           chosen[7] <= 1'b1;
     end
+  end
+
+  always_comb begin
+    logic open_now;
+    open_now   = idle && hev_room;
+    take_sweep = open_now && chosen[0] && sweep_active;
+    take_nak   = open_now && chosen[1] && ack_valid;
+    take_frame = open_now && chosen[2] && frame_valid;
+    take_ack   = open_now && chosen[3] && ack_valid;
+    take_cmd   = open_now && chosen[4] && qpcmd_valid;
+    take_qpa   = open_now && chosen[5] && qpa_valid;
+    take_wr    = open_now && chosen[6] && wr_valid;
+    take_work  = open_now && chosen[7] && work_valid;
     accept = take_sweep || take_nak || take_frame || take_ack || take_cmd
           || take_qpa || take_wr || take_work;
 
-    // The kind and QP follow the same order from the valids alone. They
-    // are loaded in every idle cycle, so the value of the accepting cycle
-    // is kept, and the step and FIFO-room terms stay off their path.
+    // The kind and QP follow the choice. They are loaded in every idle
+    // cycle, so the value of the accepting cycle is kept.
     accept_qp   = work_qp;
     accept_kind = work_is_timer ? K_TIMER : K_GRANT;
-    if (sweep_active) begin
-      accept_qp   = sweep_qp;
-      accept_kind = K_SWEEP;
-    end else if (ack_valid) begin
-      accept_qp   = ack.qp;
-      accept_kind = K_ACK;
-      if (!ack.nak && frame_valid) begin
+    case (1'b1)
+      chosen[0]: begin accept_qp = sweep_qp; accept_kind = K_SWEEP; end
+      chosen[1],
+      chosen[3]: begin accept_qp = ack.qp;   accept_kind = K_ACK;   end
+      chosen[2]: begin
         accept_qp   = frame_qp;
         accept_kind = frame_kind == FR_COMMIT ? K_COMMIT : K_RESEND;
       end
-    end else if (frame_valid) begin
-      accept_qp   = frame_qp;
-      accept_kind = frame_kind == FR_COMMIT ? K_COMMIT : K_RESEND;
-    end else if (qpcmd_valid) begin
-      accept_qp   = qpcmd.qp;
-      accept_kind = K_CMD;
-    end else if (qpa_valid) begin
-      accept_qp   = qpa.qp;
-      accept_kind = K_QPA;
-    end else if (wr_valid) begin
-      accept_qp   = wr.qp;
-      accept_kind = K_WR;
-    end
+      chosen[4]: begin accept_qp = qpcmd.qp; accept_kind = K_CMD;   end
+      chosen[5]: begin accept_qp = qpa.qp;   accept_kind = K_QPA;   end
+      chosen[6]: begin accept_qp = wr.qp;    accept_kind = K_WR;    end
+      default: ;
+    endcase
   end
 
   assign ack_ready   = take_nak || take_ack;
@@ -576,6 +586,17 @@ module retx_engine
   assign lane_pass = (kind == K_ACK && live && !cum_after_next) || kind == K_RESEND
                   || (fires && !retry_over) || opening_plan;
 
+  // idle mirrors step == S_IDLE in a flip-flop of its own
+  always_ff @(posedge clk or posedge rst)
+    if (rst) idle <= 1'b0;
+    else     idle <= (step == S_IDLE && !accept) || step == S_WRITE_B
+                  || (step == S_INIT && init_count == 11'(WORDS - 1));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && idle != (step == S_IDLE)) $error("retx_engine: idle flag out of step");
+`endif
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       step          <= S_INIT;
@@ -605,7 +626,7 @@ module retx_engine
       if ((link_down && !down_seen) || (retention_lost && !lost_seen)) sweep_pending <= 1'b1;
       if (!link_down && down_seen) up_pending <= 1'b1;
       if (up_start) up_pending <= 1'b0;
-      if (step == S_IDLE && !accept && sweep_pending && !sweep_active) begin
+      if (idle && !accept && sweep_pending && !sweep_active) begin
         sweep_pending <= 1'b0;
         sweep_active  <= 1'b1;
         sweep_qp      <= '0;
@@ -1262,7 +1283,7 @@ module retx_engine
 
   // PORT_UP follows the sweep of the same link drop, and takes slot 0 in an
   // idle cycle.
-  assign up_start = up_pending && step == S_IDLE && !sweep_pending
+  assign up_start = up_pending && idle && !sweep_pending
                  && !sweep_active && hev_slot_valid == '0 && hev_room;
 
   always_comb begin

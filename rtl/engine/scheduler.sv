@@ -372,8 +372,8 @@ module scheduler
   // The classes (resends, grants, expiries) take turns, one group of 16
   // QPs per cycle. A search starts at the QP after the one its class last
   // gave out and visits that QP's group from there, the other 15 groups,
-  // and then the rest of the first group. The visit reads the flags in one
-  // cycle and finds the first QP in the next.
+  // and then the rest of the first group. A visit reads the flags in one
+  // cycle, finds the first QP in the next and checks it in the third.
   function automatic logic [3:0] lowest16(logic [15:0] bits);
     for (int k = 0; k < 16; k++)
       if (bits[k]) return 4'(k);
@@ -386,21 +386,30 @@ module scheduler
   logic [7:0]      pick_from [3];
   logic [2:0]      cand_valid;
   qp_t             cand_qp [3];
-  logic [2:0]      consume, restart;
+  logic [2:0]      consume, restart, restarted;
 
   logic            look_valid, look_gen;
   logic [1:0]      look_class;
   logic [3:0]      look_group;
   logic [15:0]     look_mask, look_bits;
-  logic            clear_held;
-  qp_t             clear_held_qp;
-
-  assign read_group = pick_from[turn][7:4] + visit[turn][3:0];
+  logic            found_valid, found_gen;
+  logic [1:0]      found_class;
+  qp_t             found_qp;
+  logic [1:0]      clear_held;
+  qp_t             clear_held_qp [2];
 
   // a search is dropped and started again when its class's state changes
   always_comb begin
     restart    = consume;
     restart[1] = restart[1] || (debit_running && bucket_step == 3'd5);
+  end
+
+  // The group of the next turn is registered a cycle ahead. A class
+  // restarted in that cycle has read a stale group, so it skips its turn.
+  always_ff @(posedge clk) begin
+    logic [1:0] next_turn;
+    next_turn  = turn == 2'd2 ? 2'd0 : turn + 1'b1;
+    read_group <= pick_from[next_turn][7:4] + visit[next_turn][3:0];
   end
 
   always_ff @(posedge clk) begin
@@ -420,41 +429,49 @@ module scheduler
     look_class <= turn;
     look_group <= read_group;
     look_gen   <= pick_gen[turn];
-    clear_held_qp <= clear_qp;
+
+    found_qp    <= {look_group, lowest16(look_bits & look_mask)};
+    found_class <= look_class;
+    found_gen   <= look_gen;
+
+    clear_held_qp[0] <= clear_qp;
+    clear_held_qp[1] <= clear_held_qp[0];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      turn       <= '0;
-      visit      <= '0;
-      pick_gen   <= '0;
-      pick_from  <= '{default: '0};
-      cand_valid <= '0;
-      cand_qp    <= '{default: '0};
-      look_valid <= 1'b0;
-      clear_held <= 1'b0;
+      turn        <= '0;
+      visit       <= '0;
+      pick_gen    <= '0;
+      pick_from   <= '{default: '0};
+      cand_valid  <= '0;
+      cand_qp     <= '{default: '0};
+      look_valid  <= 1'b0;
+      found_valid <= 1'b0;
+      restarted   <= '0;
+      clear_held  <= '0;
     end else begin
-      logic [15:0] hits;
-      qp_t         hit_qp;
-      logic        stale;
+      logic stale;
 
-      turn       <= turn == 2'd2 ? 2'd0 : turn + 1'b1;
-      look_valid <= init_done && !cand_valid[turn] && !restart[turn];
-      clear_held <= clear_pending;
-      if (init_done && !cand_valid[turn] && !restart[turn])
+      turn        <= turn == 2'd2 ? 2'd0 : turn + 1'b1;
+      restarted   <= restart;
+      look_valid  <= init_done && !cand_valid[turn] && !restart[turn] && !restarted[turn];
+      found_valid <= look_valid && (look_bits & look_mask) != '0;
+      clear_held  <= {clear_held[0], clear_pending};
+      if (init_done && !cand_valid[turn] && !restart[turn] && !restarted[turn])
         visit[turn] <= visit[turn] == 5'd16 ? 5'd0 : visit[turn] + 1'b1;
 
-      // An expiry candidate whose deadline was written while its flags
-      // were read is dropped, because its due bit is about to clear.
-      hits   = look_bits & look_mask;
-      hit_qp = {look_group, lowest16(hits)};
-      stale  = look_class == 2'd2
-               && ((timer_write && timer_qp == hit_qp) || (clear_pending && clear_qp == hit_qp)
-                   || (clear_held && clear_held_qp == hit_qp));
-      if (look_valid && look_gen == pick_gen[look_class] && !restart[look_class]
-          && hits != '0 && !stale) begin
-        cand_valid[look_class] <= 1'b1;
-        cand_qp[look_class]    <= hit_qp;
+      // An expiry candidate whose deadline was written from the cycle
+      // before its flags were read until now is dropped, because its due
+      // bit is about to clear.
+      stale = found_class == 2'd2
+              && ((timer_write && timer_qp == found_qp)
+                  || (clear_pending && clear_qp == found_qp)
+                  || (clear_held[0] && clear_held_qp[0] == found_qp)
+                  || (clear_held[1] && clear_held_qp[1] == found_qp));
+      if (found_valid && found_gen == pick_gen[found_class] && !restart[found_class] && !stale) begin
+        cand_valid[found_class] <= 1'b1;
+        cand_qp[found_class]    <= found_qp;
       end
 
       for (int c = 0; c < 3; c++) begin
@@ -492,10 +509,11 @@ module scheduler
   end
 
   // FIRST-RESEND QUEUES
-  // Both queues share one block RAM, the NAK queue in the lower half.
+  // The NAK queue takes words 0 to 255 of the queue RAM and the timeout
+  // queue words 256 to 511.
   logic [7:0] nakq_head, nakq_tail, toq_head, toq_tail;
   logic [8:0] nakq_count, toq_count;
-  logic       queue_wr_en;
+  logic       queue_wr_en, queue_read;
   logic [8:0] queue_wr_addr, queue_rd_addr;
   logic [7:0] queue_rd_data;
   logic       queue_pop_nak, queue_pop_timeout;
@@ -504,14 +522,6 @@ module scheduler
     queue_wr_en   = nakq_push || toq_push;
     queue_wr_addr = nakq_push ? {1'b0, nakq_tail} : {1'b1, toq_tail};
   end
-
-  // A head read that meets a push to the same word is never used. The head
-  // is taken only while its queue holds an entry, and a push then writes
-  // another word, because a QP stands at most once in a queue.
-  engine_ram #(.WIDTH(8), .DEPTH(512)) u_queues (
-    .clk (clk), .wr_en (queue_wr_en), .wr_addr (queue_wr_addr), .wr_data (queue_qp),
-    .rd_en (1'b1), .rd_addr (queue_rd_addr), .rd_data (queue_rd_data)
-  );
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -534,11 +544,12 @@ module scheduler
   // STAGED-PACKET DESCRIPTORS
   // Only the fields that a new packet can vary are stored. The offset is a
   // whole number of payloads and the slot ends in the PSN's low bits. An
-  // entry takes three words of one block RAM, written in the three cycles
-  // after its push, while the engine holds the descriptor steady for its
-  // next event. The head entry is read back into registers ahead of use.
+  // entry takes five 18-bit words of the queue RAM from word 512, written in
+  // the five cycles after its push, while the engine holds the descriptor
+  // steady for its next event. The head entry is read back into registers
+  // ahead of use.
   typedef struct packed {
-    logic [21:0]        pad;
+    logic [3:0]         pad;
     qp_t                qp;
     psn_t               psn;
     logic [MSG_W-1:0]   msg;
@@ -557,9 +568,9 @@ module scheduler
   logic [5:0]       staged_head, staged_tail, staged_filled;
   logic             staged_pop, head_loaded;
   txdesc_t          staged_first;
-  logic             fill_busy, fetch_busy, fetch_arrive;
-  logic [1:0]       fill_word, fetch_word, arrive_word;
-  logic [35:0]      staged_wr_data, staged_rd_data;
+  logic             fill_busy, fetch_busy, fetch_read, fetch_arrive;
+  logic [2:0]       fill_word, fetch_word, arrive_word;
+  logic [17:0]      staged_wr_data, staged_rd_data;
 
   assign staged_in = '{pad: '0, qp: desc.qp, psn: desc.psn, msg: desc.msg,
                        packet: desc.offset[23:10], len: desc.len, first: desc.first,
@@ -567,18 +578,49 @@ module scheduler
 
   always_comb
     case (fill_word)
-      2'd0:    staged_wr_data = staged_in[35:0];
-      2'd1:    staged_wr_data = staged_in[71:36];
-      default: staged_wr_data = staged_in[107:72];
+      3'd0:    staged_wr_data = staged_in[17:0];
+      3'd1:    staged_wr_data = staged_in[35:18];
+      3'd2:    staged_wr_data = staged_in[53:36];
+      3'd3:    staged_wr_data = staged_in[71:54];
+      default: staged_wr_data = staged_in[89:72];
     endcase
 
+  // QUEUE RAM
+  // The queues and the staged descriptors share one block RAM of 1,024 x 18.
+  // Their writes never meet, because a fill takes the five cycles after a
+  // grant's push and the engine hands over its next event at least twelve
+  // cycles later. A queue head read goes first, and a descriptor fetch
+  // waits a cycle for it.
+  logic        queue_ram_wr_en, queue_ram_rd_en;
+  logic [9:0]  queue_ram_wr_addr, queue_ram_rd_addr;
+  logic [17:0] queue_ram_wr_data, queue_ram_rd_data;
+
+  always_comb begin
+    queue_ram_wr_en   = queue_wr_en || fill_busy;
+    queue_ram_wr_addr = fill_busy ? {2'b10, staged_filled[4:0], fill_word} : {1'b0, queue_wr_addr};
+    queue_ram_wr_data = fill_busy ? staged_wr_data : 18'(queue_qp);
+    queue_ram_rd_en   = queue_read || fetch_busy;
+    queue_ram_rd_addr = queue_read ? {1'b0, queue_rd_addr} : {2'b10, staged_head[4:0], fetch_word};
+    fetch_read        = fetch_busy && !queue_read;
+    queue_rd_data     = queue_ram_rd_data[7:0];
+    staged_rd_data    = queue_ram_rd_data;
+  end
+
+  // A queue head is read only while its queue holds an entry, and a push
+  // then writes another word, because a QP stands at most once in a queue.
   // The entry being filled is never the head being fetched, because a
   // fetch waits for the head entry to be complete.
-  engine_ram #(.WIDTH(36), .DEPTH(128)) u_staged (
-    .clk (clk), .wr_en (fill_busy), .wr_addr ({staged_filled[4:0], fill_word}),
-    .wr_data (staged_wr_data),
-    .rd_en (fetch_busy), .rd_addr ({staged_head[4:0], fetch_word}), .rd_data (staged_rd_data)
+  engine_ram #(.WIDTH(18), .DEPTH(1024)) u_queues (
+    .clk (clk), .wr_en (queue_ram_wr_en), .wr_addr (queue_ram_wr_addr),
+    .wr_data (queue_ram_wr_data), .rd_en (queue_ram_rd_en), .rd_addr (queue_ram_rd_addr),
+    .rd_data (queue_ram_rd_data)
   );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && queue_wr_en && fill_busy)
+      $error("scheduler: queue push of QP %0d during a descriptor fill", queue_qp);
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -602,7 +644,7 @@ module scheduler
       end
       if (fill_busy) begin
         fill_word <= fill_word + 1'b1;
-        if (fill_word == 2'd2) begin
+        if (fill_word == 3'd4) begin
           fill_busy     <= 1'b0;
           staged_filled <= staged_filled + 1'b1;
         end
@@ -613,12 +655,12 @@ module scheduler
         fetch_busy <= 1'b1;
         fetch_word <= '0;
       end
-      if (fetch_busy) begin
+      if (fetch_read) begin
         fetch_word <= fetch_word + 1'b1;
-        if (fetch_word == 2'd2) fetch_busy <= 1'b0;
+        if (fetch_word == 3'd4) fetch_busy <= 1'b0;
       end
-      fetch_arrive <= fetch_busy;
-      if (fetch_arrive && arrive_word == 2'd2) head_loaded <= 1'b1;
+      fetch_arrive <= fetch_read;
+      if (fetch_arrive && arrive_word == 3'd4) head_loaded <= 1'b1;
       if (staged_pop) head_loaded <= 1'b0;
     end
   end
@@ -627,9 +669,11 @@ module scheduler
     arrive_word <= fetch_word;
     if (fetch_arrive)
       case (arrive_word)
-        2'd0:    staged_word[35:0]   <= staged_rd_data;
-        2'd1:    staged_word[71:36]  <= staged_rd_data;
-        default: staged_word[107:72] <= staged_rd_data;
+        3'd0:    staged_word[17:0]  <= staged_rd_data;
+        3'd1:    staged_word[35:18] <= staged_rd_data;
+        3'd2:    staged_word[53:36] <= staged_rd_data;
+        3'd3:    staged_word[71:54] <= staged_rd_data;
+        default: staged_word[89:72] <= staged_rd_data;
       endcase
   end
 
@@ -654,6 +698,7 @@ module scheduler
   assign new_hold  = staged_head != staged_tail && new_avail && !head_loaded
                      && (run >= 3'd4 || !cand_valid[0]);
 
+  assign queue_read        = commit == F_QUEUE;
   assign queue_rd_addr     = frame_kind == FR_RESEND_TIMEOUT ? {1'b1, toq_head} : {1'b0, nakq_head};
   assign queue_pop_nak     = commit == F_QUEUE && frame_kind == FR_RESEND_NAK;
   assign queue_pop_timeout = commit == F_QUEUE && frame_kind == FR_RESEND_TIMEOUT;

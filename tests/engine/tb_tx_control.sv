@@ -428,6 +428,15 @@ module tb_tx_control;
     if (completions[q] != 2) fail($sformatf("%s: %0d completions", name, completions[q]));
   endtask
 
+  // Engine word 3 is the highest SACKed PSN, and from an expiry until base
+  // passes it, the end of the round's hole range.
+  task automatic check_word3(int q, int expected, string name);
+    logic [31:0] value;
+    read_word(0, q, 3, value);
+    if (value != 32'(expected & 'hFFFFFF))
+      fail($sformatf("%s: word 3 %h, expected %h", name, value[23:0], 24'(expected)));
+  endtask
+
   // A plain acknowledgment that leaves holes has them resent once each
   // before any expiry. Every expiry then opens a round that resends them
   // once more, in PSN order. With every PSN in holes no acknowledgment is
@@ -449,6 +458,8 @@ module tb_tx_control;
     resend_log[q].delete();
     expiries[q] = 0;
     if (holes.size() < count) inject(q, holes[0], last, 1'b0, missing);
+    settle(300);
+    check_word3(q, holes.size() < count ? last : start, {name, ", before the first expiry"});
 
     since = cycle;
     while (expiries[q] < 1 && cycle - since < 10000) settle(1);
@@ -457,6 +468,7 @@ module tb_tx_control;
     wait_resends(q, once.size());
     settle(1000);
     check_log(q, once, {name, ", first expiry"});
+    check_word3(q, last + 1, {name, ", first expiry"});
 
     while (expiries[q] < 2 && cycle - since < 20000) settle(1);
     if (expiries[q] != 2) fail($sformatf("%s: %0d expiries", name, expiries[q]));
@@ -464,9 +476,11 @@ module tb_tx_control;
     wait_resends(q, twice.size());
     settle(1000);
     check_log(q, twice, {name, ", second expiry"});
+    check_word3(q, last + 1, {name, ", second expiry"});
 
     inject(q, last + 1, last, 1'b0, '{});
     settle(500);
+    check_word3(q, last + 1, {name, ", all acknowledged"});
     if (completions[q] != 1) fail($sformatf("%s: %0d completions", name, completions[q]));
   endtask
 
@@ -476,6 +490,25 @@ module tb_tx_control;
 
   initial begin
     if ($test$plusargs("trace")) $dumpfile("tb.vcd");
+
+    // PLANTED READ-DURING-WRITE
+    // One read of the word that the reset sweep is writing must stop the
+    // run at the RAM check.
+    if ($test$plusargs("plant_collision")) begin
+      settle(5);
+      rst <= 1'b0;
+      settle(100);
+      @(negedge clk);
+      force dut.u_engine.ram_rd_en   = 1'b1;
+      force dut.u_engine.ram_rd_addr = dut.u_engine.ram_wr_addr;
+      @(negedge clk);
+      release dut.u_engine.ram_rd_en;
+      release dut.u_engine.ram_rd_addr;
+      settle(10);
+      $display("FAIL planted read-during-write not caught");
+      $finish;
+    end
+
     for (int q = 0; q < 256; q++) begin
       completions[q] = 0; credits[q] = 0; qp_errors[q] = 0; high_of[q] = -1; start_of[q] = 0;
       closed[q] = 0; closed_psn[q] = 0; overflows[q] = 0; nak_pushes[q] = 0; quiet[q] = 1'b0;
@@ -685,19 +718,19 @@ module tb_tx_control;
     // One flipped bit in QP 3's context, and then one in its resent
     // bitmap, is corrected and scrubbed, and two flipped bits send QP 13
     // to ERROR.
-    dut.u_engine.u_words.g_column[0].mem[1024 + 3][5] = !dut.u_engine.u_words.g_column[0].mem[1024 + 3][5];
+    dut.u_engine.u_words.g_banked.g_bank[2].mem[3][5] = !dut.u_engine.u_words.g_banked.g_bank[2].mem[3][5];
     read_word(0, 3, 1, word);
     if (word != 32'd108) fail($sformatf("ecc: base %0d after one flipped bit", word));
     read_word(0, 3, 1, word);
     if (ecc_fixed != 1) fail($sformatf("ecc: %0d corrections", ecc_fixed));
-    dut.u_engine.u_words.g_column[11].mem[4 * 3 + 2][1] = !dut.u_engine.u_words.g_column[11].mem[4 * 3 + 2][1];
+    dut.u_engine.u_words.g_banked.g_bank[0].mem[4 * 3 + 2][100] = !dut.u_engine.u_words.g_banked.g_bank[0].mem[4 * 3 + 2][100];
     inject(3, 108, 107, 1'b0, '{});
     settle(100);
     inject(3, 108, 107, 1'b0, '{});
     settle(100);
     if (ecc_fixed != 2) fail($sformatf("ecc: %0d corrections after a flipped bitmap bit", ecc_fixed));
-    dut.u_engine.u_words.g_column[0].mem[1024 + 13][7] = !dut.u_engine.u_words.g_column[0].mem[1024 + 13][7];
-    dut.u_engine.u_words.g_column[3].mem[1024 + 13][3] = !dut.u_engine.u_words.g_column[3].mem[1024 + 13][3];
+    dut.u_engine.u_words.g_banked.g_bank[2].mem[13][7] = !dut.u_engine.u_words.g_banked.g_bank[2].mem[13][7];
+    dut.u_engine.u_words.g_banked.g_bank[2].mem[13][30] = !dut.u_engine.u_words.g_banked.g_bank[2].mem[13][30];
     read_word(0, 13, 0, word);
     settle(20);
     if (ecc_fatal != 1) fail($sformatf("ecc: %0d uncorrectable words", ecc_fatal));

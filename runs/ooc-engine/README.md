@@ -10,24 +10,23 @@ CCU2C, from the synthesis statistics.
 
 ## Result
 
-The lane-serial datapath brought one `tx_control` from 13,221 to 6,683
-LUT-equivalents and from 8,863 to 4,459 flip-flops. Three seeds route at
-114.9 to 117.7 MHz, so the 100 MHz floor is met and the 120 MHz goal is
-missed by 2 to 4 percent.
+Run G takes one `tx_control` from 27 to 22 EBRs and meets 120 MHz on all
+three seeds, at 136.4, 129.6 and 135.0 MHz. It costs 244 LUT-equivalents
+and 44 flip-flops against the tree it started from (run F2).
 
 ```
-Info:     Total LUT4s:      7319/83640     8%
-Info:         logic LUTs:   5617/83640     6%
-Info:         carry LUTs:   1066/83640     1%
-Info:          RAMW LUTs:    212/20910     1%
-Info:      Total DFFs:      4459/83640     5%
+Info:     Total LUT4s:      6335/83640     7%
+Info:         logic LUTs:   5085/83640     6%
+Info:         carry LUTs:    902/83640     1%
+Info:          RAMW LUTs:    116/20910     0%
+Info:      Total DFFs:      4639/83640     5%
 Info: 	              DP16KD:      22/    208    10%
-ERROR: Max frequency for clock 'clk': 117.69 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock 'clk': 129.58 MHz (PASS at 120.00 MHz)
 ```
 
-nextpnr's total also counts the LUTs of the 106 distributed-RAM cells
-(424) and their write ports (212), which the LUT-equivalent count leaves
-out. The figures above are seed 3 of run E.
+nextpnr's total also counts the LUTs of the 58 distributed-RAM cells
+and their write ports, which the LUT-equivalent count leaves out. The
+figures above are seed 2 of run G.
 
 | Run | Change | LUT4 | CCU2C | LUT-eq. | FF | EBR | fmax (MHz) |
 |---|---|---|---|---|---|---|---|
@@ -38,9 +37,14 @@ out. The figures above are seed 3 of run E.
 | D | OPEN decided in PLAN1 | 5,620 | 533 | 6,686 | 4,459 | 22 | 118.5, 114.3, 111.9 |
 | E | arbitration kind and QP from the valids, two-part syndrome decode | 5,617 | 533 | 6,683 | 4,459 | 22 | 117.4, 114.9, 117.7 |
 | F | RAMs without read-during-write bypass, shared PSN differences, staged descriptors in block RAM | 5,126 | 451 | 6,028 | 4,150 | 23 | 128.3, 117.4, 119.3 |
+| F2 | bitmap and context RAM in sixteen 2,048 x 9 columns (the tree before run G) | 4,841 | 451 | 5,743 | 4,595 | 27 | 126.8, 123.5, 127.2 |
+| G1 | that RAM in three 512-word banks, queues and staged descriptors in one EBR | 5,033 | 451 | 5,935 | 4,598 | 22 | 116.9, 122.4, 107.3 |
+| G | engine's source choice registered, pick group registered and hit checked a cycle later | 5,085 | 451 | 5,987 | 4,639 | 22 | 136.4, 129.6, 135.0 |
 
-Routed runs from C on use the analytic placer, and runs D to F give
-seeds 1, 2 and 3 in that order.
+Routed runs from C on use the analytic placer, and runs D to G give
+seeds 1, 2 and 3 in that order. Runs F2 to G ran the three seeds side by
+side with `--threads 1`, on one synthesis, with the commands of
+`flow/ooc_engine.sh` (build folder `build/engine-a`).
 
 *A to B.* Most of the engine was 256-bit logic: six SEC-DED decoders and
 six encoders for the two bitmaps and the context, 256-bit range masks,
@@ -105,6 +109,67 @@ in the table. The worst path of seed 1 is again the engine's arbitration
 loop (the event FIFO room and the source valids into the ready
 registers), 7.8 ns with 6.1 ns of routing.
 
+*F2 to G.* The engine's RAMs took 22 EBRs and the scheduler's 5, against
+14 and 2 in the specification. The 1,536 words of the bitmap and context
+RAM sat in sixteen 2,048 x 9 columns, so a quarter of them was never used.
+Run G1 builds that RAM of three 512-word banks of four EBRs each. A read
+clears the output register of the two banks that do not hold the word,
+with the EBR's synchronous reset, so one LUT per bit ORs the banks (144
+LUTs, no bank select after the EBR). The two first-resend queues and the
+staged descriptors now share one EBR of 1,024 x 18, whose write port they
+never need in the same cycle. A queue head read goes first on the read
+port, and a descriptor takes five words instead of three. Synthesis gave
+18 EBRs for the engine and 4 for the scheduler.
+
+The placement moved, and G1 met 120 MHz on one seed of three. Its worst
+paths were paths that earlier runs had carried with little slack:
+
+| Seed | Path | Delay | Logic | Routing |
+|---|---|---|---|---|
+| F2, 1 | context word B into its load enable | 7.88 ns | 1.84 ns | 6.05 ns |
+| F2, 2 | scheduler pick through the engine's arbitration into `turn` | 8.10 ns | 2.02 ns | 6.09 ns |
+| F2, 3 | context word A through the SEC-DED encoder | 7.86 ns | 1.84 ns | 6.03 ns |
+| G1, 1 | pick hit: find-first, stale test, candidate enable | 8.56 ns | 2.02 ns | 6.54 ns |
+| G1, 2 | `turn` through the group adder and the flag LUT RAM into the pick | 8.17 ns | 1.84 ns | 6.34 ns |
+| G1, 3 | engine arbitration: step, event FIFO room, priority chain, enables | 9.32 ns | 1.84 ns | 7.49 ns |
+| G, 1 | work-request length test into the load enable of word B | 7.33 ns | 1.84 ns | 5.50 ns |
+| G, 2 | the same path | 7.72 ns | 1.48 ns | 6.24 ns |
+| G, 3 | context word A through the SEC-DED encoder | 7.41 ns | 1.84 ns | 5.57 ns |
+
+Run G cuts all three G1 paths without a change that the bench can see
+in frame order:
+
+- The engine chooses its source a cycle ahead from the valids alone, in a
+  one-hot register, and takes it in the next cycle if it is still valid
+  and the engine is idle (a flag register of its own) with room for its
+  host events. A request that finds the engine idle waits one cycle more,
+  so the smoke case's first resend is now offered on `txsel` 69 cycles
+  after the NAK's hand-over instead of 67.
+- The scheduler registers the group of the next turn a cycle ahead. A
+  class whose search restarted in that cycle skips its turn.
+- A visit's first QP is registered before its stale test and the
+  candidate write, which now look back one cycle further for timer
+  writes.
+
+While these runs were made, the shared one-record stage (`hold_stage`)
+gained a registered ready, which runs F2 and G1 did not have and run G
+has. With the new stage the RTL of F2 gives 122.3, 118.2 and 129.3 MHz,
+and that of G1 gives 126.8, 119.5 and 118.3 MHz, so both still miss on
+at least one seed where G meets all three.
+
+```
+G1 seed 3: Info: 1.84 ns logic, 7.49 ns routing
+           ERROR: Max frequency for clock 'clk': 107.26 MHz (FAIL at 120.00 MHz)
+G  seed 3: Info: 1.84 ns logic, 5.57 ns routing
+           Info: Max frequency for clock 'clk': 135.03 MHz (PASS at 120.00 MHz)
+```
+
+The same netlist with the queue RAM under another instance name routed
+at 128.3, 125.7 and 130.2 MHz, with the indirect-access record through
+the engine's take into its step as the worst path (7.95 ns, 6.12 ns of
+routing). The placement alone moves the figure by up to 8 MHz, so the
+margin over 120 MHz is smaller than the best seed suggests.
+
 *Placer.* The static placer did not converge on run B's netlist: on
 seeds 1 and 2 its RAM overlap stayed at 18.2 percent for over seven
 minutes while the analytic placer finished placement in under two, so
@@ -143,16 +208,17 @@ without), and it gave no better routed clock.
 
 ## Resources against the targets
 
-| Resource | Target | Run A | Run E |
-|---|---|---|---|
-| LUT-equivalents, engine and scheduler | about 5,300 (3,800 + 1,500) | 13,221 | 6,683 |
-| LUT-equivalents, engine alone | about 3,800 | 9,427 | 5,452 |
-| LUT-equivalents, scheduler alone | about 1,500 | 3,792 | 1,374 |
-| EBR | about 19 | 21 | 22 |
-| MULT18X18D | 1 | 1 | 1 |
+| Resource | Target | Run A | Run E | Run F2 | Run G |
+|---|---|---|---|---|---|
+| LUT-equivalents, engine and scheduler | about 5,300 (3,800 + 1,500) | 13,221 | 6,683 | 5,743 | 5,987 |
+| LUT-equivalents, engine alone | about 3,800 | 9,427 | 5,452 | 4,456 | 4,607 |
+| LUT-equivalents, scheduler alone | about 1,500 | 3,792 | 1,374 | 1,326 | 1,401 |
+| EBR, engine and scheduler | about 19 | 21 | 22 | 27 (22 and 5) | 22 (18 and 4) |
+| MULT18X18D | 1 | 1 | 1 | 1 | 1 |
 
 The unit-alone figures are synthesis statistics from the script
-(`cells_retx_engine.txt`, `cells_scheduler.txt`) for runs A and C. The
+(`cells_retx_engine.txt`, `cells_scheduler.txt`) for runs A, C, F2 and G.
+The paragraph below gives the state at run E. The
 engine still misses its share by about 1,650. About 750 of it is the
 carry logic of the seventeen 24-bit PSN comparisons made in parallel in
 PLAN1, and about 600 the two SEC-DED decoders. The EBR count is three
@@ -165,6 +231,9 @@ estimate, while the block table and free list fit in one EBR each.
 - Seeds 1 to 3 were routed for run E with the analytic placer. The
   starting point was routed on seed 1 with the static placer only.
 - Hold is not reported by nextpnr for this run, so it is unchecked here.
+- Run G was not placed and routed in the whole design. The banked form of
+  the bitmap RAM, with a multiplexer, failed to route there once
+  (`runs/pnr-full-2`), before the floorplan fixed every EBR to a site.
 - The unit-alone figures were not taken for run E, so the engine's and the
   scheduler's own savings in run F are known only against run C.
 - The unit's ports are not timed out of context. Paths from other units'

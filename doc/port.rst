@@ -215,7 +215,10 @@ plus the queued beats, and is registered, so it is one cycle old.
 In ``tx_clk`` two words wait in a queue ahead of the byte sequencer, and
 the FIFO is read from registered state only. A frame starts when its first
 word is at the head and either its last word has been written or at least
-16 64-bit words (1 us of wire) are in the FIFO. The MAC knows a last word
+16 64-bit words (1 us of wire) are in the FIFO. The FIFO level is compared
+two clocks late, against a threshold that allows for the words moved out
+since. A frame therefore never starts on the level with fewer than 16
+64-bit words, and the threshold asks for at most one 32-bit word more. The MAC knows a last word
 has been written from a 3-bit Gray count of written frames, which crosses
 on one ``sync_bit`` per bit. The count steps at most once per 16 writes, so
 only one bit is ever in flight. After a flush the count is trusted again

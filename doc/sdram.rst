@@ -348,7 +348,7 @@ Events
 Pin timing
 ----------
 
-Commands, address, DQM and CKE leave I/O registers on ``sdram_clk``.
+Commands, address, DQM, CKE and BA0 leave I/O registers on ``sdram_clk``.
 ``sd_clk`` comes from an ODDRX1F on ``sdram_clk`` with D0 = 0 and D1 = 1,
 so it is ``sdram_clk`` inverted and leaves through the same kind of output
 register as the commands. Its rising edge falls half a cycle after every
@@ -392,13 +392,6 @@ interface note, and the phase is that of ``sdram_clk_shift`` after
    * - hold margin, 3.75 - 1.00 - 0.30 - tIH 0.8
      - 1.65 ns
 
-Bank address bit 1 is the exception. The left SDRAM's BA1 is on pin AD3,
-whose special bottom I/O tile has no IOLOGIC fuses in the Trellis
-database, so ecppack cannot write its pad register. Its register is kept
-in the fabric on both sides, and its clock-to-pad includes fabric routing
-that the table above does not bound. That margin is open until the routed
-delay of this one net is checked.
-
 .. list-table:: Write data at the SDRAM, phase 135 degrees (2.81 ns)
    :header-rows: 1
 
@@ -432,38 +425,95 @@ the phase sets its length. From the capture registers into ``sdram_clk``
 it is T - phase (4.69 ns), and from the controller into the DQ output
 registers T/2 + phase (6.56 ns). Each is one route without logic.
 
+Bank address
+~~~~~~~~~~~~
+
+The left SDRAM's BA1 is on pin AD3, whose special bottom I/O tile has no
+IOLOGIC fuses in the Trellis database, so ecppack cannot write its pad
+register. Its register is kept in the fabric on both sides, and its
+clock-to-pad includes fabric routing that the table above does not bound.
+We therefore give BA a two-clock path to the SDRAM instead of one:
+
+* The controller loads BA only in its idle state (``S_IDLE``), from the
+  registered choice of the next burst. BA is therefore set at the latest
+  in the clock in which a burst is taken, one clock ahead of its ACTIVE.
+* BA then holds through the burst's READ or WRITE commands and its
+  PRECHARGE. It can change again in the clock after that PRECHARGE, while
+  the command is a NOP.
+* The mode register is set before the first burst, while BA still holds
+  its reset value of zero. PRECHARGE ALL and REFRESH do not sample BA.
+
+A command that samples BA (ACTIVE, READ, WRITE, PRECHARGE or MODE) thus
+always finds BA unchanged since the clock before it. This costs no
+bandwidth, because the clock between the choice of a burst and its ACTIVE
+was already there, and the burst shapes and periods of the controller
+section are unchanged. The SDRAM testbench gives the same figures with
+and without it.
+
+.. list-table:: BA1 at the SDRAM, from a fabric register
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - setup available, T + T/2
+     - 11.25 ns
+   * - board skew (A)
+     - 0.30 ns
+   * - largest BA1 clock-to-pad beyond that of ``sd_clk`` for the setup
+       margin, 11.25 - 0.30 - tIS 1.5
+     - 9.45 ns
+   * - hold margin with BA1 no faster than an I/O register (A),
+       3.75 - 1.00 - 0.30 - tIH 0.8
+     - 1.65 ns
+
+BA1 changes on the clock edge at which the last command that sampled it
+leaves its I/O register, so its hold is that of the table above. Whether
+the routed net and the output buffer of BA1 stay within 9.45 ns has not
+been checked, because nextpnr gives no clock-to-pad figures. The longest
+single net of the full-chip runs so far took 6.7 ns.
+
+Timing exception: this is a multicycle path inside ``sdram_clk``, so it
+rests on a check rather than on the timing report. ``sdram_io`` contains
+a simulation check (outside synthesis) that stops the simulation when BA
+at the pad registers differs from its value one clock earlier while the
+registered command samples it. It runs in every simulation of the RTL.
+BA0 keeps its I/O register and follows the same rule.
+
 Results
 -------
 
-.. list-table:: One side, out of context at 120 MHz core and 177.78 MHz SDRAM clock, seed 1
+.. list-table:: One side, out of context at 120 MHz core and 177.78 MHz SDRAM clock, seeds 1, 2 and 3
    :header-rows: 1
 
    * - Figure
      - Value
      - Plan
    * - LUT4 (logic, carry and distributed RAM)
-     - 2,437
+     - 2,456
      - about 2,000
    * - flip-flops
-     - 1,688
+     - 1,686
      -
    * - EBR
      - 4
      - 4
    * - core clock
-     - 144.3 MHz
+     - 142.4, 149.9 and 144.2 MHz
      - 120 MHz
    * - ``sdram_clk``
-     - 189.1 MHz
+     - 188.5, 190.8 and 187.3 MHz
      - 177.78 MHz
 
-Seed 2 also meets both clocks (146.3 and 193.8 MHz), and seed 3 misses the
-SDRAM clock by 5.6% (167.8 MHz) on a routing-dominated path through the
-sequencer state. The LUT figure still misses the plan's estimate. The
-eight crossings take about 1,000 of it, with their pointer logic and
-their distributed RAM, and the figure counts each distributed RAM cell as
-six LUTs. The run record in ``runs/ooc-sdram`` gives the figures and
-causes.
+Every seed meets both clocks. The worst ``sdram_clk`` path on each is the
+block RAM's clock-to-output into a write beat register, with no logic
+between them, so about 190 MHz is the ceiling of this structure. The
+burst registers and BA are loaded in every idle clock from the registered
+choice, and only the move out of idle waits for the full test of that
+choice, which keeps that test off their enables. The LUT figure still
+misses the plan's estimate. The eight crossings take about 1,000 of it,
+with their pointer logic and their distributed RAM, and the figure counts
+each distributed RAM cell as six LUTs. The run record in
+``runs/ooc-sdram`` gives the figures and causes.
 
 Verification
 ------------
@@ -481,6 +531,13 @@ with a request held through its release.
 With the hazard check removed from the controller, with the pool's hazard
 search skipping one kept slot, or with slots placed 256 words apart, the
 testbench fails.
+
+The bank check of ``sdram_io`` runs in every simulation of the RTL, this
+testbench included. ``tests/sdram/bank_lead.sh``, which ``run.sh`` calls,
+builds the testbench once more with a copy of the controller that loads BA
+with the ACTIVE instead of a clock ahead, and passes only if the check
+stops that simulation. It does so at the first calibration ACTIVE, where
+BA goes from 0 to 2.
 
 It does not cover ``sdram_clk_shift`` phases other than 135 degrees, a
 calibration that fails, or a packet without ``eop``. It never has a load

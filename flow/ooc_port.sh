@@ -48,7 +48,7 @@ PY
 # nextpnr exits non-zero on a missed clock, and the summary below still runs.
 rm -f "$out/report.json"
 placed=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --threads 1 \
   --json "$out/ooc_port.json" --pre-pack "$out/clocks.py" --seed "$seed" \
   --report "$out/report.json" --log "$out/pnr.log" > /dev/null 2>&1 || placed=$?
 

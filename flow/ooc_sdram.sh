@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 seed=${1:-1}
-out=build/sdram/ooc/seed$seed
+out=${OOC_SDRAM_DIR:-build/sdram/ooc}/seed$seed
 mkdir -p "$out"
 
 # SYNTHESIS
@@ -41,7 +41,7 @@ SDC
 
 # PLACE AND ROUTE
 # The static placer is the one of the full-chip flow.
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 \
   --json "$out/retention_side.json" --sdc "$out/clocks.sdc" --seed "$seed" \
   --report "$out/report.json" -l "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 

@@ -136,16 +136,18 @@ module rgmii_rx
 
   assign load_data = candidate_valid && !candidate.aborted && !word_lost;
 
+  // The word register takes the candidate in every cycle except while an
+  // abort marker waits, so its enable stays off the candidate logic. Only
+  // word_valid follows load_data. A data candidate never meets a waiting
+  // marker, because the frame behind a marker is always dropped.
   always_ff @(posedge rxc or posedge rx_rst)
     if (rx_rst) begin
       word_valid <= 1'b0;
       word       <= '0;
     end else begin
       if (!marker_waiting || word_ready) word_valid <= 1'b0;
-      if (load_data || (candidate_valid && candidate.aborted)) begin
-        word_valid <= 1'b1;
-        word       <= candidate;
-      end
+      if (!marker_waiting) word <= candidate;
+      if (load_data || (candidate_valid && candidate.aborted)) word_valid <= 1'b1;
       if (flushed) word_valid <= 1'b0;
     end
 

@@ -37,25 +37,32 @@ module rgmii_tx
   // PREFETCH
   // Two words wait ahead of the byte sequencer. The FIFO is read from
   // registered state only, which keeps its pointer logic off the byte paths.
+  // The two entries are addressed by pointers rather than shifted, so the
+  // byte sequencer's pop reaches only the pointers and the count.
   tx_word_t   queue [2];
   logic [1:0] queued;
+  logic       queue_in, queue_out;    // entry written next, entry at the head
   logic       pop;
 
   assign word_take = word_valid && queued != 2'd2;
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
-      queue[0] <= '0;
-      queue[1] <= '0;
-      queued   <= '0;
+      queue[0]  <= '0;
+      queue[1]  <= '0;
+      queued    <= '0;
+      queue_in  <= 1'b0;
+      queue_out <= 1'b0;
     end else if (flushed) begin
-      queued <= '0;
+      queued    <= '0;
+      queue_in  <= 1'b0;
+      queue_out <= 1'b0;
     end else begin
       queued <= queued + 2'(word_take) - 2'(pop);
-      if (pop) queue[0] <= queue[1];
+      if (pop) queue_out <= !queue_out;
       if (word_take) begin
-        if (queued == 2'd0 || (queued == 2'd1 && pop)) queue[0] <= word;
-        else                                          queue[1] <= word;
+        queue[queue_in] <= word;
+        queue_in        <= !queue_in;
       end
     end
 
@@ -75,7 +82,7 @@ module rgmii_tx
     end else if (flushed) begin
       current_valid <= 1'b0;
     end else if (load) begin
-      current       <= queue[0];
+      current       <= queue[queue_out];
       current_valid <= 1'b1;
     end else if (word_done || state == DISCARD || (state == IDLE && current_valid && !current.sop)) begin
       current_valid <= 1'b0;
@@ -84,8 +91,17 @@ module rgmii_tx
   // START
   // A frame starts once its last word or 1 us of wire is in the FIFO. After
   // a flush the frame count is trusted again only when it reads zero.
+  // The FIFO level and the threshold are registered before the compare,
+  // which keeps the FIFO's pointer subtraction, the queue and the word
+  // register out of one cycle. Because the level is then two clocks old, the
+  // threshold takes off the queued words and adds the words that may have
+  // moved into the word register since, at most one per clock. A frame
+  // therefore never starts on the level with fewer than 16 64-bit words,
+  // and the threshold asks for at most one 32-bit word more.
   logic       start, enough, whole, count_trusted;
   logic [2:0] frames_written, frames_started;
+  logic [9:0] level_seen;
+  logic [5:0] enough_words;
 
   always_comb begin
     frames_written[2] = frames_gray[2];
@@ -97,13 +113,17 @@ module rgmii_tx
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
+      level_seen     <= '0;
+      enough_words   <= 6'(START_WORDS + 1);
       enough         <= 1'b0;
       whole          <= 1'b0;
       count_trusted  <= 1'b1;
       frames_started <= '0;
     end else begin
-      enough <= 11'(word_level) + 11'(queued) >= 11'(START_WORDS);
-      whole  <= count_trusted && frames_written != frames_started && !start;
+      level_seen   <= word_level;
+      enough_words <= 6'(START_WORDS + 1) + 6'(pop) - 6'(queued);
+      enough       <= level_seen >= 10'(enough_words);
+      whole        <= count_trusted && frames_written != frames_started && !start;
       if (start) frames_started <= frames_started + 1'b1;
       if (frames_written == '0) count_trusted <= 1'b1;
       if (flushed) begin

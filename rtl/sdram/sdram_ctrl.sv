@@ -121,7 +121,6 @@ module sdram_ctrl
   logic [5:0]  burst_count, burst_count_next, to_boundary, to_boundary_q;
   logic [22:0] burst_addr_next;
   logic [8:0]  burst_left_next;
-  logic [1:0]  burst_bank;
   logic [14:0] refresh_timer;             // also times the power-up wait
   logic        refresh_due, refresh_urgent;
   calibration_phase_t  calibration_phase;
@@ -485,7 +484,6 @@ module sdram_ctrl
       burst_left        <= '0;
       burst_count       <= '0;
       to_boundary_q     <= '0;
-      burst_bank        <= '0;
       after_column      <= 1'b0;
       after_read        <= 1'b0;
       read_robin        <= 1'b0;
@@ -534,7 +532,6 @@ module sdram_ctrl
 
         S_INIT_MODE: begin
           command = CMD_MODE;
-          ba         <= 2'b00;
           a          <= MODE_WORD;
           dqm        <= 4'h0;
           wait_count <= 3'(T_MRD - 2);
@@ -548,44 +545,37 @@ module sdram_ctrl
         end
 
         // choose the next burst, or refresh
+        // The burst registers and BA are loaded in every idle clock from the
+        // registered choice, and only the state waits for pick_taken, which
+        // keeps that test off their enables. Nothing reads them in an idle
+        // clock except a late write-back, which uses the values still held.
+        // Timing exception: BA thus changes only here, a clock ahead of a
+        // burst's ACTIVE at the latest, and holds through its PRECHARGE, so
+        // the fabric register of BA1 gets two clocks to its pad. The mode
+        // register is set before the first idle clock, with BA at its reset
+        // zero. sdram_io checks this in simulation.
         S_IDLE: begin
-          burst_calibration <= 1'b0;
-          burst_header      <= 1'b0;
+          burst_calibration <= pick == PICK_CALIBRATION;
+          burst_header      <= pick == PICK_READ && read_state[pick_port] == R_HEADER;
+          burst_write       <= pick == PICK_WRITE ||
+                               (pick == PICK_CALIBRATION && calibration_phase == CALIBRATION_WRITE);
           burst_port        <= pick_port;
-          if (pick_taken) case (pick)
-            PICK_CALIBRATION: begin
-              burst_calibration <= 1'b1;
-              burst_write       <= calibration_phase == CALIBRATION_WRITE;
-              burst_addr        <= CALIBRATION_ADDRESS;
-              burst_left        <= 9'd2;
-              state             <= S_ACTIVATE;
-            end
-            PICK_REFRESH: state <= S_REFRESH;
-            PICK_READ: begin
-              burst_write  <= 1'b0;
-              burst_header <= read_state[pick_port] == R_HEADER;
-              burst_addr   <= {pick_port, pick_addr};
-              burst_left   <= read_left[pick_port];
-              read_robin   <= pick_port;
-              state        <= S_ACTIVATE;
-            end
-            PICK_WRITE: begin
-              burst_write <= 1'b1;
-              burst_addr  <= {pick_port, pick_addr};
-              burst_left  <= write_left[pick_port];
-              write_robin <= pick_port;
-              state       <= S_ACTIVATE;
-            end
-            default: ;
-          endcase
+          burst_addr        <= pick == PICK_CALIBRATION ? CALIBRATION_ADDRESS : {pick_port, pick_addr};
+          burst_left        <= pick == PICK_CALIBRATION ? 9'd2 :
+                               pick == PICK_WRITE ? write_left[pick_port] : read_left[pick_port];
+          ba                <= pick == PICK_CALIBRATION ? CALIBRATION_ADDRESS[10:9] : pick_addr[10:9];
+
+          if (pick_taken) begin
+            state <= pick == PICK_REFRESH ? S_REFRESH : S_ACTIVATE;
+            if (pick == PICK_READ)  read_robin  <= pick_port;
+            if (pick == PICK_WRITE) write_robin <= pick_port;
+          end
         end
 
         // one burst
         S_ACTIVATE: begin
           command = CMD_ACTIVE;
-          ba             <= burst_addr[10:9];
           a              <= burst_addr[22:11];
-          burst_bank     <= burst_addr[10:9];
           to_boundary_q  <= to_boundary;
           since_activate <= '0;
           state          <= S_RCD;
@@ -598,7 +588,6 @@ module sdram_ctrl
 
         S_COLUMN: begin
           command = burst_write ? CMD_WRITE : CMD_READ;
-          ba          <= burst_bank;
           a           <= {3'b000, burst_addr[8:0]};
           burst_addr  <= burst_addr_next;
           burst_left  <= burst_left_next;
@@ -618,7 +607,6 @@ module sdram_ctrl
 
         S_PRECHARGE: begin
           command = CMD_PRECHARGE;
-          ba    <= burst_bank;
           a     <= 12'h000;
           state <= S_IDLE;
         end

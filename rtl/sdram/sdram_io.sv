@@ -33,7 +33,9 @@ module sdram_io (
   // OUTPUT REGISTERS
   // Bank bit 1 of the left SDRAM is on pin AD3, whose pad register the
   // Trellis database cannot write to a bitstream, so that register stays in
-  // the fabric on both sides.
+  // the fabric on both sides. Timing exception: its path to the pad is given
+  // two clocks, because the controller sets BA a clock ahead of every
+  // command that samples it. The check below holds the controller to that.
   (* syn_useioff = 1 *) logic        cke_q, cs_n_q, ras_n_q, cas_n_q, we_n_q;
   (* syn_useioff = 1 *) logic        ba0_q;
   logic                              ba1_q;
@@ -84,6 +86,26 @@ module sdram_io (
   assign sd_we_n  = we_n_q;
   assign sd_ba    = {ba1_q, ba0_q};
   assign sd_a     = a_q;
+
+`ifndef SYNTHESIS
+  // BANK HOLD CHECK
+  // ACTIVE, READ, WRITE, PRECHARGE and MODE sample BA, so BA must not change
+  // with any of them.
+  logic [1:0] ba_before;
+  logic       bank_sampled;
+
+  assign bank_sampled = !cs_n_q && !(ras_n_q && cas_n_q) &&
+                        !(!ras_n_q && !cas_n_q && we_n_q);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ba_before <= '0;
+    end else begin
+      ba_before <= sd_ba;
+      if (bank_sampled && sd_ba != ba_before)
+        $error("sdram_io: BA changed from %0d to %0d with a command that samples it", ba_before, sd_ba);
+    end
+`endif
 
   // DQ PINS
   // An ECP5 I/O cell has a single clock, and DQ is captured on clk_shift,

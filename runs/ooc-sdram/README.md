@@ -2,12 +2,65 @@
 
 `flow/ooc_sdram.sh SEED` synthesizes one `retention_side` with the common
 `cdc_fifo`, and places and routes it out of context at 120 MHz core and
-177.78 MHz SDRAM clock, a third above the real 90 and 133.33 MHz. Out of
+177.78 MHz SDRAM clock, a third above the real 90 and 133.33 MHz, with
+`nextpnr-ecp5 --threads 1`. `OOC_SDRAM_DIR` names its output folder. Out of
 context nextpnr has no pads, so the script maps the ODDRX1F to a register,
 each DQ tristate to a gate, and drops `syn_useioff`. The pads were checked
 separately, in context, as described below.
 
-## Result
+## Bank address a clock ahead
+
+The latest runs are three seeds each, side by side, with
+`OOC_SDRAM_DIR=build/sdram-p/<run> bash flow/ooc_sdram.sh N`. The first
+row is the RTL of commit `f5cebbe`.
+
+| Run | Core clock (MHz), seeds 1 / 2 / 3 | `sdram_clk` (MHz), seeds 1 / 2 / 3 | LUT4 |
+|---|---|---|---|
+| before | 141.3 / 145.3 / 135.8 | 175.1 / 186.7 / 189.3 | 2,448 |
+| BA loaded with the chosen burst | 142.2 / 141.6 / 144.8 | 185.5 / 179.3 / 176.0 | 2,443 |
+| burst registers loaded in every idle clock | 142.4 / 149.9 / 144.2 | 188.5 / 190.8 / 187.3 | 2,456 |
+
+BA1 leaves from a fabric register (pin AD3 has no IOLOGIC fuses in the
+Trellis database), so the controller now loads BA in the idle clock in
+which it takes a burst, a clock ahead of the ACTIVE, and holds it through
+the PRECHARGE. The pad path of BA then has two clocks, which the check in
+`sdram_io` holds in simulation. Loading BA together with the other burst
+registers under `pick_taken` put it on the sequencer's worst path:
+
+```
+ERROR: Max frequency for clock 'sdram_clk': 176.03 MHz (FAIL at 177.78 MHz)
+Info:    routing  0.73  4.84 Net u_ctrl.ba_TRELLIS_FF_Q_CE[1] (54,25) -> (58,25)
+Info: 1.48 ns logic, 4.21 ns routing
+```
+
+That path runs six LUT levels from the registered choice through
+`pick_taken` into the enables of the burst registers, in the sequencer
+that also limited an earlier seed 3 (167.8 MHz). The seed 1 path before
+the change (175.1 MHz) ran through a short carry chain whose packed cell
+names we could not map back to the RTL. The burst registers
+and BA now take the registered choice in every idle clock, and only the
+state, the round-robin bits and the move out of idle wait for
+`pick_taken`. Nothing reads those registers in an idle clock except a late
+write-back, which uses the values still held. All three seeds then meet
+both clocks, and the worst `sdram_clk` path on each is the block RAM's
+clock-to-output into a write beat register (4.26 ns logic, 1.0 to 1.1 ns
+routing), which caps the clock near 190 MHz. The worst core path lies in the
+pools' crossing FIFOs, by the names of its packed cells in the
+write-command and read-data crossings (2.7 ns logic, 3.9 to 4.2 ns
+routing). LUT4 is nextpnr's total of logic, carry and distributed RAM
+cells.
+
+The SDRAM bench prints the same lines at the same simulated times before
+and after both changes (3.48 Gb/s under full load, 528 ns for a lone read
+under load), so the bank lead costs no bandwidth. For one run, a monitor
+bound to the testbench's SDRAM model (not kept in the repository) logged
+every command at the SDRAM's clock edge with its address, mask, write data
+and, where the command samples it, BA. The 136,574 commands of the bench
+are identical before and after. Only the number of BA changes differs
+(3,526 before, 3,791 after), because BA now also follows the choice in
+idle clocks.
+
+## Earlier result
 
 Seed 1 is the committed seed. The flow uses the static placer, as the
 full-chip flow does.
@@ -101,6 +154,8 @@ cells, and both clocks are met: 174.7 MHz `sdram_clk` and 134.4 MHz core.
 ## Not checked
 
 * The pad timing budget in the unit note rests on assumed I/O figures.
-  nextpnr gives no clock-to-pad figures against the SDRAM clock pin.
+  nextpnr gives no clock-to-pad figures against the SDRAM clock pin, so
+  the routed delay of the BA1 net against its two-clock bound was not
+  read.
 * Seeds other than 1 to 3, and hold, which we did not look at.
 * The whole chip, which places both sides among the other units.

@@ -33,6 +33,8 @@ model-test:
 pins:
 	python3 scripts/check_pins.py $(LPF)
 	bash scripts/test_check_pins.sh
+	bash scripts/test_check_crossings.sh
+	bash scripts/test_check_hold.sh
 
 # UNIT BENCHES
 benches: bench-engine bench-link bench-port bench-sdram bench-regs

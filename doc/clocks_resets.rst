@@ -154,16 +154,21 @@ Clock crossings
      - none, one route bounded at 6.56 ns
    * - ``link_l``, ``link_r``
      - core
-     - received link frames, per side
-     - ``cdc_fifo``, 512 words
+     - frame columns from the host, per side
+     - ``cdc_fifo``, 16 entries of 42 bits
    * - core
      - ``link_l``, ``link_r``
-     - records (grants, completions, events, credits), received frames
-       toward the host and bulk data, per side
-     - ``cdc_fifo``
+     - frame columns toward the host (grants, completions, events,
+       credits, received frames), per side
+     - ``cdc_fifo``, 16 entries of 42 bits
    * - ``link_l``, ``link_r``
      - core
      - side up, heartbeat and three event toggles
+     - ``sync_bit``
+   * - core
+     - ``link_l``, ``link_r``
+     - frame-fault toggle of the core's receive framer, which takes the
+       side down
      - ``sync_bit``
    * - core
      - ``link_l``, ``link_r``
@@ -173,6 +178,10 @@ Clock crossings
      - ``link_l``, ``link_r``
      - sequencer running, which releases the link-domain reset
      - ``sync_bit``, three stages
+   * - core
+     - ``link_l``, ``link_r``
+     - reset of the DDR cells, CLKDIVF and the heartbeat counter
+     - none, released while ECLKSYNCB holds the edge clock stopped
    * - pins
      - core
      - SPI SCK, CS# and MOSI, MDIO input
@@ -186,28 +195,105 @@ A toggle synchronized by ``sync_bit`` changes at most once per two cycles
 of the slower of its two clocks, so no change is lost.
 
 The Gray-coded pointers of every ``cdc_fifo`` must change one bit at a
-time at the receiving flop. The routed delay of each pointer bit, from its
-source register to the first synchronizer flop, must therefore stay below
-the period of the faster of the two clocks:
+time at the receiving flop. Two bits launched one source cycle apart
+arrive in order when the skew between them is below the source period,
+and the receiving flop sees at most one changing bit when the skew is
+below its own period. We bound both with one rule that is stricter than
+each: the routed delay of every pointer bit, from its source register to
+the first synchronizer flop, must stay below the period of the faster of
+the two clocks. The skew between the bits must also stay below the period
+of the receiving clock. The Gray count of written frames, synchronized bit
+by bit from the core clock into ``tx_clk``, is held to the same rules.
 
 .. list-table::
    :header-rows: 1
 
    * - Crossing
      - Bound on pointer delay
-   * - ``rx_clk[n]`` and core
+     - Bound on skew
+   * - ``rx_clk[n]`` to core, core to ``rx_clk[n]``
      - 8.0 ns
-   * - core and ``tx_clk``
+     - 11.1 ns, 8.0 ns
+   * - core to ``tx_clk``, ``tx_clk`` to core
      - 8.0 ns
-   * - core and ``sdram_clk``
+     - 8.0 ns, 11.1 ns
+   * - core to ``sdram_clk``, ``sdram_clk`` to core
      - 7.5 ns
-   * - core and ``link_l``, ``link_r``
+     - 7.5 ns, 11.1 ns
+   * - core to link clock, link clock to core
      - 6.7 ns
+     - 6.7 ns, 11.1 ns
 
-nextpnr ignores false-path and maximum-delay constraints, so the flow
-checks these bounds in the routed timing report. FIFO data are written at
-least two read-clock cycles before the pointer that exposes them arrives,
-so the data paths need no bound of their own.
+nextpnr ignores false-path and maximum-delay constraints, so
+``scripts/check_crossings.py`` applies these bounds to the routed design.
+It finds every crossing in the synthesized netlist by tracing each flop,
+block RAM and LUT RAM input back through logic to the clocks that launch
+it, sorts each into a pointer, a synchronizer, a reset synchronizer or
+FIFO storage, and fails on any other crossing. It then reads each pointer
+bit's routed arrival at its first synchronizer flop from the report that
+nextpnr writes with ``--detailed-timing-report``, which counts from the
+launching clock edge and includes clock-to-Q. It fails on a crossing
+whose net is missing from the report, on a missing report section and on
+an entry it cannot parse. The only crossing without a synchronizer that
+it accepts is the reset of the DDR cells, named in the script.
+``scripts/test_check_crossings.sh`` routes a small design with one FIFO and
+a Gray count, passes it, and fails it with one pointer bit detoured by
+12 ns (skew), by 7.5 ns (delay), with a bit dropped from the report, with
+the section missing, with an unparsed delay and with a level taken into
+the other clock without a synchronizer.
+
+On the route of seed 2 in ``runs/hold-check`` the check lists 32 FIFOs
+with 64 pointers, the four Gray counts of written frames, 56 single-bit
+synchronizers, 12 synchronizers of pins and PLL lock, and 38 reset
+synchronizers and FIFO reset chains. Yosys merges the synchronizers of
+FIFOs that share both resets, so some of them are listed once for several
+FIFOs. Every bound holds:
+
+.. list-table:: Routed pointer delays, seed 2 (ns)
+   :header-rows: 1
+
+   * - Crossing
+     - FIFOs
+     - Longest bit
+     - Largest skew
+     - Delay bound
+   * - ``rx_clk[n]`` and core, both pointers
+     - 4
+     - 1.596
+     - 0.877
+     - 8.0
+   * - core and ``tx_clk``, both pointers
+     - 4
+     - 1.405
+     - 0.618
+     - 8.0
+   * - written-frame count, core to ``tx_clk``
+     - 4
+     - 1.147
+     - 0.263
+     - 8.0
+   * - core and ``sdram_clk``, both pointers
+     - 16
+     - 2.008
+     - 1.100
+     - 7.5
+   * - core and the link clocks, both pointers
+     - 8
+     - 1.562
+     - 0.820
+     - 6.7
+
+The longest single-bit synchronizer input is the core reset that retrains
+the left link side, at 5.34 ns. With one pointer bit of a read-request
+FIFO raised by 7.0 ns in a copy of the same report the check fails on the
+delay bound (8.111 ns against 7.500 ns), and raised by 7.5 ns it fails on
+the skew as well (7.703 ns against the 7.500 ns period of ``sdram_clk``).
+
+FIFO data are written in the cycle that moves the write pointer, and the
+reader sees that pointer two of its own cycles later at the earliest. The
+storage therefore needs no bound of its own as long as a write reaches
+the read port within two read cycles. nextpnr does not time a LUT RAM
+write against a read in another clock, so this is argued, not measured.
 
 The two SDRAM clocks are 135 degrees apart at 133.33 MHz, so the paths
 between them are ordinary single-cycle paths of fixed length. Each is one
@@ -218,13 +304,115 @@ route without logic:
 
    * - Path
      - Bound
+     - Routed, seed 2
    * - ``sdram_clk_shift`` to ``sdram_clk``, T - phase
      - 4.69 ns
+     - 0.98 to 1.85 ns
    * - ``sdram_clk`` to the falling edge of ``sdram_clk_shift``, T/2 + phase
      - 6.56 ns
+     - 0.85 to 1.79 ns into the DQ output registers, up to 5.38 ns into
+       the two output-enable registers
 
-The out-of-context runs of the retention side routed both in 1.2 to
-1.6 ns on three seeds. They are not yet checked in the whole design.
+nextpnr times the DQ output registers on the rising edge of
+``sdram_clk_shift``, because it does not follow the clock inversion inside
+the I/O cell, so its own cross-clock figure for this pair is not the
+bound. ``scripts/check_hold.py`` applies the bounds above.
+
+Hold
+----
+
+nextpnr-ecp5 checks hold and prints a result only when it finds a
+violation. It checks two flops on one clock net, and two clocks that it
+can trace into each other through logic. It does not relate the outputs of
+one PLL, nor an edge clock and its CLKDIVF output, so no path between
+them is checked. It also gives every load of a global clock the same
+routing delay, so on one clock it compares the shortest arrival with the
+flop's hold time alone. The canary runs and their log lines are in
+``runs/hold-check``.
+
+Within one global clock, hold holds when the shortest arrival at a flop,
+clock-to-Q and routing together, exceeds the flop's hold time by more than
+the skew of the clock network between the two flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - clock-to-Q of a slice flop
+     - 0.33 to 0.40 ns
+     - read, Trellis speed-8 cell data
+   * - hold time of a slice flop, M and DI inputs
+     - 0.23 ns
+     - read, Trellis speed-8 cell data
+   * - hold time of an EBR input, worst pin (WEB)
+     - 0.32 ns
+     - read, Trellis speed-8 cell data
+   * - shortest routed arrival at any flop, every clock
+     - 0.639 ns
+     - read, seed 2 report
+   * - shortest routed arrival at an EBR input (address, hold 0.005 ns)
+     - 0.413 ns
+     - read, seed 2 report
+   * - skew of one global clock between any two loads
+     - 0.30 ns
+     - assumed
+   * - margin, 0.639 - 0.232 - 0.30
+     - 0.107 ns
+     -
+
+The shortest arrival is a hop between neighbouring flops, which every
+placement has, so the margin does not rest on the route. The global skew
+is the weak figure here. It may not exceed 0.41 ns.
+
+Between related clocks the check is done by hand from the routed
+arrivals, with the time from the launching edge to the capturing edge:
+
+.. list-table:: Transfers between related clocks and into DDR cells, seed 2
+   :header-rows: 1
+
+   * - Transfer
+     - Shortest arrival
+     - Hold requirement
+     - Margin
+   * - ``tx_clk`` to ``tx_clk90``
+     - none
+     -
+     - TXC's ODDRX1F has constant inputs, so no data cross
+   * - fabric to ODDRX1F (RGMII TXD, TX_CTL), ``tx_clk``
+     - 1.885 ns
+     - 0 ns (read) + 0.30 ns skew
+     - 1.59 ns
+   * - IDDRX1F to fabric (RGMII RXD, RX_CTL), receive clocks
+     - 1.170 ns
+     - 0.232 ns + 0.30 ns
+     - 0.64 ns
+   * - fabric to ODDRX2F (link TXD), link clocks
+     - 1.059 ns
+     - 0 ns (read) + 0.30 ns
+     - 0.76 ns
+   * - IDDRX2F to fabric (link RXD), link clocks
+     - 1.223 ns
+     - 0.232 ns + 0.30 ns
+     - 0.69 ns
+   * - edge clock to CLKDIVF output
+     - none
+     -
+     - inside IDDRX2F and ODDRX2F, in phase from the start-up sequence
+   * - ``sdram_clk`` to the falling edge of ``sdram_clk_shift``
+     - 0.847 ns
+     - edge 0.94 ns before launch, 0 ns hold, 0.30 ns skew
+     - 1.49 ns
+   * - ``sdram_clk_shift`` to ``sdram_clk``
+     - 0.980 ns
+     - edge 2.81 ns before launch, 0.232 ns hold, 0.30 ns skew
+     - 3.26 ns
+
+The gearing between the edge clock and the link clock happens inside the
+DDR cells. It is correct only when CLKDIVF and the cells leave reset with
+the edge clock stopped, which the start-up sequence of ``link_clocking``
+does, and no routed path can show it.
 
 Reset sources
 -------------
@@ -299,8 +487,9 @@ after the reset ends is either taken whole or refused by ``ready`` low.
      - ``reset_sdram``
    * - ``link_l`` or ``link_r``
      - The side is down and sends training. Its two ports stop granting.
-       Link frames in flight both ways are lost, and the other side keeps
-       running.
+       Link frames in flight both ways are lost: the core drops the
+       partial frame from the host and empties the buffers of frames
+       toward the host. The other side keeps running.
      - The side trains again, and the slice sends every open grant once
        more. The board controller sees the side change in ``IRQ_STATUS``.
        Work requests, commands, credits, completions and events lost with

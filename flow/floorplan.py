@@ -31,9 +31,19 @@ LOGIC_Y = (2, 93)
 NO_LOGIC_ROWS = (10, 22, 34, 46, 58, 70, 82)
 SLOTS_PER_TILE = 8
 
-# Fill limit of a region, in LUT and in flip-flop sites. Regions kept
-# below it leave the router room around each unit.
-FILL_LIMIT = 0.80
+# Fill limit of a region, in LUT and in flip-flop sites. The design takes
+# 77% of the die's LUT sites, so regions at the 80% that would leave the
+# router room everywhere would need 99% of the die, which the row and
+# column grid does not divide that finely. The limit is therefore 85%,
+# and every region's figure is printed.
+FILL_LIMIT = 0.85
+
+# Each region reaches this many tiles into its neighbours at placement,
+# so that the legaliser is not boxed in at a boundary. With hard
+# boundaries and regions at 79%, the analytic placer gave up on a cell of
+# the retention region after 10,000 tries. Fill is counted on the region
+# without the margin.
+MARGIN = 2
 
 
 def natural(name):
@@ -123,6 +133,12 @@ def logic_tiles(rects):
     return tiles
 
 
+def grown(rects):
+    return [(max(x0 - MARGIN, LOGIC_X[0]), max(y0 - MARGIN, LOGIC_Y[0]),
+             min(x1 + MARGIN, LOGIC_X[1]), min(y1 + MARGIN, LOGIC_Y[1]))
+            for x0, y0, x1, y1 in rects]
+
+
 def check_regions():
     """Regions must not overlap."""
     owner = {}
@@ -155,51 +171,35 @@ def fill(use):
 # taken: "L" from X = 4 upward, "R" from X = 120 down, "CL" and "CR" from
 # the centre of the die outward. Entries are laid one after another.
 PLAN = [
-    # row 22, left: side 0 of the host link, then ports 0 and 1
-    ("u_host_link.g_side[0].u_side.u_rx_fifo.", 22, "L"),
-    ("u_host_link.g_side[0].u_side.u_bulk_fifo.", 22, "L"),
-    ("u_host_link.g_side[0].g_port[0].", 22, "L"),
-    ("u_host_link.g_side[0].g_port[1].", 22, "L"),
+    # row 22: the host link sides at the ends, then the MACs of their ports
     ("u_host_link.g_side[0].", 22, "L"),
     ("g_port[0].u_port_rx.", 22, "L"),
     ("g_port[0].u_port_tx_mac.", 22, "L"),
     ("g_port[1].u_port_rx.", 22, "L"),
     ("g_port[1].u_port_tx_mac.", 22, "L"),
-    # row 22, right: side 1 and ports 3 and 2
-    ("u_host_link.g_side[1].u_side.u_rx_fifo.", 22, "R"),
-    ("u_host_link.g_side[1].u_side.u_bulk_fifo.", 22, "R"),
-    ("u_host_link.g_side[1].g_port[1].", 22, "R"),
-    ("u_host_link.g_side[1].g_port[0].", 22, "R"),
     ("u_host_link.g_side[1].", 22, "R"),
     ("g_port[3].u_port_rx.", 22, "R"),
     ("g_port[3].u_port_tx_mac.", 22, "R"),
     ("g_port[2].u_port_rx.", 22, "R"),
     ("g_port[2].u_port_tx_mac.", 22, "R"),
-    # row 46: engines and schedulers of ports 0 and 2
-    ("g_port[0].u_tx_control.u_engine.", 46, "L"),
-    ("g_port[0].u_tx_control.u_scheduler.", 46, "L"),
-    ("g_port[2].u_tx_control.u_engine.", 46, "R"),
-    ("g_port[2].u_tx_control.u_scheduler.u_buckets.", 46, "R"),
-    ("g_port[2].u_tx_control.u_scheduler.u_queues.", 46, "R"),
-    # row 70: ports 1 and 3, and the rest of port 2's scheduler
-    ("g_port[1].u_tx_control.u_engine.", 70, "L"),
+    # rows 46 and 70: one transmit control on each side of each row
+    ("g_port[0].u_tx_control.", 46, "L"),
+    ("g_port[2].u_tx_control.", 46, "R"),
     ("g_port[1].u_tx_control.", 70, "L"),
-    ("g_port[2].u_tx_control.u_scheduler.", 70, "R"),
-    ("g_port[3].u_tx_control.u_engine.", 70, "R"),
-    ("g_port[3].u_tx_control.u_scheduler.u_queues.", 70, "R"),
-    # row 82: retention, builders, statistics, the rest of port 3
+    ("g_port[3].u_tx_control.", 70, "R"),
+    # row 82: retention at the ends, the builders, the register unit in
+    # the centre
     ("u_retention_l.", 82, "L"),
     ("g_port[0].u_frame_builder.", 82, "L"),
     ("g_port[1].u_frame_builder.", 82, "L"),
-    ("u_regs.g_stats[0].", 82, "L"),
-    ("u_regs.g_stats[1].", 82, "L"),
     ("u_retention_r.", 82, "R"),
-    ("g_port[3].u_tx_control.", 82, "R"),
     ("g_port[3].u_frame_builder.", 82, "R"),
     ("g_port[2].u_frame_builder.", 82, "R"),
-    ("u_regs.g_stats[3].", 82, "R"),
-    ("u_regs.g_stats[2].", 82, "R"),
-    ("u_regs.", 82, "L"),
+    ("u_regs.g_stats[0].", 82, "CL"),
+    ("u_regs.g_stats[1].", 82, "CL"),
+    ("u_regs.g_stats[2].", 82, "CR"),
+    ("u_regs.g_stats[3].", 82, "CR"),
+    ("u_regs.", 82, "CL"),
 ]
 
 
@@ -335,6 +335,33 @@ def assign_regions(ctx):
         else:
             for n in group:
                 known.pop(n, None)
+
+    # The packer pairs a LUT with a flip-flop that its output feeds, and the
+    # pair must be placeable in both cells' regions. A LUT that feeds a
+    # flip-flop of another region is left free, and so is a flip-flop of
+    # another region fed by a carry chain, since the chain keeps its own.
+    # With hard regions the analytic placer gave up on such a LUT (of the
+    # retention side, feeding the builder) after 10,000 tries.
+    chained = set(carry)
+    free = set()
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF":
+            continue
+        for port_name, port in cell.ports:
+            if port_name != "DI" or port.net is None:
+                continue
+            driver = port.net.driver.cell
+            if driver is None or driver.type != "TRELLIS_COMB":
+                continue
+            lut = driver.name
+            if known.get(lut) == known.get(name):
+                continue
+            if lut in chained:
+                free.add(name)
+            else:
+                free.add(lut)
+    for name in free:
+        known.pop(name, None)
     return known
 
 
@@ -373,6 +400,7 @@ def apply(ctx):
         raise RuntimeError("floorplan: the device's logic tiles differ from the plan's "
                            "(%d against %d)" % (len(comb_tiles), len(expected)))
     for region, rects in sorted(REGIONS.items()):
+        rects = grown(rects)
         ctx.createRectangularRegion(region, *rects[0])
         for rect in rects[1:]:
             for xy in logic_tiles([rect]):
@@ -399,8 +427,11 @@ def apply(ctx):
     for name, cell in ctx.cells:
         if cell.type in LOGIC_TYPES and name not in known:
             loose += 1
-    for region, (a, b) in sorted(fill(use).items()):
-        print("floorplan: region %-12s LUT %3.0f%%  FF %3.0f%%" % (region, 100 * a, 100 * b))
+    for region, (luts, flops) in sorted(use.items()):
+        sites = len(logic_tiles(REGIONS[region])) * SLOTS_PER_TILE
+        print("floorplan: region %-12s LUT %3.0f%%  FF %3.0f%%  (%d and %d of %d)"
+              % (region, 100.0 * luts / sites, 100.0 * flops / sites, luts, flops, sites))
+    fill(use)
     print("floorplan: %d logic cells in regions, %d free" % (len(known), loose))
     return use
 

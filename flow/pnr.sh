@@ -23,7 +23,7 @@ python3 flow/route_settings.py build/synth/slice_top.json "$out/netlist.json" \
 # PLACEMENT
 # flow/floorplan.py fixes every block RAM to its site and confines each
 # unit's logic to its region. The static placer ignores regions until its
-# last legalisation, which then searched for over 25 minutes without
+# last legalisation, which then searched for over 15 minutes without
 # finishing, so the analytic placer that spreads within regions is used.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/netlist.json" --lpf constraints/slice.lpf \
@@ -76,9 +76,23 @@ if [ $status -eq 0 ]; then
   ecppack --compress "$out/slice_top.fixed.config" "$out/slice_top.bit" || status=$?
 fi
 
+# HOLD AND CROSSINGS
+# nextpnr's hold check runs, but it reports a capture clock that comes late
+# and gives every global clock load the same delay, so a canary with a late
+# launch clock shows that the check ran, and scripts/check_hold.py adds the
+# global skew and the transfers between related clocks. Every crossing's
+# routed bits are bounded by scripts/check_crossings.py.
+report_status=0
+yosys -q -p "read_verilog tests/cases/hold/hold_skew_launch.v; synth_ecp5 -top hold_skew_launch -json $out/hold_canary.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/hold_canary.json" \
+  --lpf tests/cases/hold/hold_skew.lpf --threads 1 --timing-allow-fail \
+  -l "$out/hold_canary.log" > /dev/null 2>&1
+python3 scripts/check_hold.py "$out/report.json" "$out/nextpnr.log" "$out/hold_canary.log" > "$out/hold.txt" || report_status=1
+python3 scripts/check_crossings.py "$out/netlist.json" "$out/report.json" > "$out/crossings.txt" || report_status=1
+
 # TIMING SUMMARY
-python3 scripts/timing_report.py "$out/nextpnr.log" "$out/report.json" > "$out/summary.txt"
-report_status=$?
+python3 scripts/timing_report.py "$out/nextpnr.log" "$out/report.json" "$out/hold.txt" > "$out/summary.txt" || report_status=1
+tail -n 3 "$out/crossings.txt" >> "$out/summary.txt"
 cat "$out/summary.txt"
 
 if [ $status -ne 0 ]; then

@@ -8,8 +8,10 @@ import floorplan  # noqa: E402
 
 
 # LUT and flip-flop sites that each cell takes once packed. A distributed
-# RAM takes three slices, its own two and the write port's.
-LUT_SITES = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
+# RAM takes three slices, its own two and the write port's, and the packer
+# adds about 4.5% of LUTs of its own. Both figures were read off nextpnr's
+# counts at placement, which stay the authority.
+LUT_SITES = {"LUT4": 1.045, "CCU2C": 2.09, "TRELLIS_DPR16X4": 6}
 
 
 def load(netlist):
@@ -66,7 +68,7 @@ def self_test(names, use):
     region = sorted(use)[0]
     sites = len(floorplan.logic_tiles(floorplan.REGIONS[region])) * floorplan.SLOTS_PER_TILE
     full = dict(use)
-    full[region] = (int(sites * 0.9), use[region][1])
+    full[region] = (int(sites * 0.95), use[region][1])
     try:
         floorplan.fill(full)
     except RuntimeError as error:

@@ -55,7 +55,7 @@ def print_paths(paths):
               f"{worst_net:9.2f}  {source} -> {sink}")
 
 
-def main(log_path, report_path):
+def main(log_path, report_path, hold_path):
     try:
         log = open(log_path).read()
     except OSError as error:
@@ -82,14 +82,20 @@ def main(log_path, report_path):
         failures += not ok
         print(f"{clock:40s} {achieved:8.2f} {constraint:8.2f} {spec_text}  {'met' if ok else 'MISSED'}")
 
-    # nextpnr-ecp5 writes no hold analysis, so hold cannot be signed off
-    # from its log and counts as a failure until another check covers it.
-    if re.search(r"(?i)hold (time )?violation", log):
-        print("hold: violations reported")
+    # nextpnr's own hold check prints only violations, and it misses a late
+    # capture clock, so hold counts as shown only by scripts/check_hold.py.
+    try:
+        hold = open(hold_path).read()
+    except OSError:
+        hold = ""
+    if re.search(r"Hold/min time violation", log):
+        print("hold: violations reported by nextpnr")
         failures += 1
-    elif not re.search(r"(?i)hold", log):
-        print("hold: not analysed by nextpnr-ecp5, not checked")
+    elif not re.search(r"^check_hold: \d+ inputs with positive hold margin$", hold, re.M):
+        print("hold: not shown by scripts/check_hold.py")
         failures += 1
+    else:
+        print("hold: " + hold.strip().splitlines()[-1])
 
     util = re.search(r"Device utilisation:(.*?)\n\n", log, re.S)
     if util:
@@ -111,6 +117,6 @@ def main(log_path, report_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: timing_report.py NEXTPNR_LOG REPORT_JSON")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    if len(sys.argv) != 4:
+        sys.exit("usage: timing_report.py NEXTPNR_LOG REPORT_JSON HOLD_REPORT")
+    sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3]))

@@ -909,13 +909,25 @@ this latency and no more.
        read of a slot never passes a queued write of that slot and a write
        never passes a queued read of it.
    * - Two statistics increments in one cycle
-     - Every port can present one increment per cycle, four in all, and
-       none is lost. The sent, resent and timeout bits of one record each
-       count once. A ``STAT_CTRL`` read returns the three counters of a QP
-       from one word, as they stood between two increments.
+     - Every port can present one increment in the same cycle, four in
+       all, and none is lost. The sent, resent and timeout bits of one
+       record each count once. Above the rule of two records in any 12
+       cycles per port, and up to one record per cycle on every port, none
+       is lost while the records of each port fall on at most four QPs at a
+       time.
+   * - A ``STAT_CTRL`` read and increments of its QP
+     - The read returns the three counters of a QP from one word, as they
+       stood between two increments. It counts every record presented
+       before the write to ``STAT_CTRL`` began, and bit 31 clears at most
+       6 core cycles after the unit takes that write, whatever the record
+       rate.
    * - Two events on the event counters in one cycle
      - Each counter has its own event bit, and all events of one cycle
        are counted.
+   * - A ``COUNT`` read and events on its line
+     - The read returns the count as it stood at one core cycle between the
+       SCK rise of the last address bit and the SCK fall ahead of the first
+       data bit. An event in that window may or may not be counted.
    * - An ``RX_CREDIT`` and a received frame
      - A frame is forwarded when the port holds a credit at the moment the
        whole frame is offered to the host link, and that credit is spent.

@@ -510,21 +510,21 @@ estimate is the specification's.
    * - ``regs``
      - 1
      - 4
-     - 16
      - 4
-     - 16
-     - statistics (8), event counter columns (7), register shadow (1)
+     - 4
+     - 4
+     - statistics of ports 0 and 1 (2), of ports 2 and 3 (2)
    * - total
      -
      -
      -
      - 136
-     - 200
-     - of 208 (96%)
+     - 188
+     - of 208 (90%)
 
 Our count stood at 148 once the block map was added and at 160 once the
-work-request tables were. The design as built takes 200, which fits in
-208 with 8 to spare. The estimate of 136 stays as it is.
+work-request tables were. The units as built take 188, which fits in 208
+with 20 to spare. The estimate of 136 stays as it is.
 
 * The engine keeps both work-request entries of a QP in its context word
   B, in the same RAM as the bitmaps, so the three EBRs per port that we
@@ -539,11 +539,53 @@ work-request tables were. The design as built takes 200, which fits in
 * ``host_link`` takes 32 against 24, because each port's grants went to a
   descriptor ring of two EBRs of their own. It keeps no work-request
   queues and no deskew memory.
-* ``regs`` takes 16 against the 4 given to the statistics. The statistics
-  of each port fill two EBRs of which half is used, each event counter
-  column has an EBR of its own so that it can be swept on its own, and the
-  read/write registers are read back from a shadow EBR instead of a
-  multiplexer.
+* ``regs`` takes the 4 given to the statistics, which fill them exactly.
+  Its figure comes from synthesizing the unit alone after the statistics
+  were merged into shared RAMs and the event counters and register
+  shadow were moved to LUT RAM. It took 16 before, with half of each
+  port's two statistics EBRs unused. The next section gives the layout.
+
+Statistics and counter storage
+------------------------------
+
+The statistics of 1,024 QPs by 72 bits are 73,728 bits, which is exactly
+four EBRs of 512 words by 36 bits. We build them as two RAMs of 512 words
+by 72 bits, one for ports 0 and 1 and one for ports 2 and 3. Each RAM has
+one read and one write port, so it takes one read-modify-write per core
+cycle, and a word is written two cycles after its read.
+
+* A record waits in one of four slots of its port. A record joins the slot
+  that already holds its QP, so a slot can gather several records.
+* Each cycle one entry is chosen for the next cycle: the register read if
+  one is waiting, and otherwise one slot, taking the two ports in turn.
+  The choice is registered, which keeps the arbitration off the RAM
+  address.
+* A slot allocated while its QP leaves for the RAM waits one cycle, so two
+  entries of one QP issue at least three cycles apart and the RAM is never
+  read at the word it writes in that cycle.
+
+At the rule of the note "Unit boundaries" (at most two records in any 12
+cycles per port) a RAM sees at most four records in 12 cycles. A register
+read comes at most once per SPI frame of at least 56 bits, which is 504
+core cycles at 10 MHz. The RAM is therefore busy in at most 5 of 12
+cycles. A slot issues within 8 cycles of its record, well before the
+port's third record can come, so no port has more than two slots in
+use.
+
+The register read goes ahead of every record, and no slot is chosen while
+it waits. It waits only for an entry of its own QP that would still be
+written at its issue, which is at most one, so it is done at most 5 cycles
+after its start at any record rate, and ``STAT_CTRL`` bit 31 clears at
+most 6 core cycles after the write that started it. Above the rule, with a record
+on every cycle of every port, counts stay exact while the records of each
+port fall on at most four QPs at a time, and a slot holds up to 15 of
+each count. Simulation stops on a lost record, a slot count that
+overflows, a read that is not done within its bound and a RAM read of
+the word being written.
+
+The 184 event counters keep their seven columns, now in LUT RAM (135
+blocks of 16 words by 4 bits), and the read/write registers are read back
+from a LUT RAM shadow of 48 words (24 blocks).
 
 Logic
 -----
@@ -603,27 +645,33 @@ estimates are the specification's.
    * - ``regs``
      - 1
      - 1,800
-     - 2,753 (2,129 LUT4, 312 CCU2C)
+     - 3,660 (3,206 LUT4, 227 CCU2C), and 159 LUT RAMs
      - 1,800
-     - 2,753
-     - +953 (+53%)
+     - 3,660
+     - +1,860 (+103%)
    * - total
      -
      -
      -
      - 57,500
-     - 54,185
-     - -3,315 (-6%)
+     - 55,092
+     - -2,408 (-4%)
 
 The units together are now under the estimate with the decided changes,
-and about 700 above the specification's 53,500. Two units are still over:
+and about 1,600 above the specification's 53,500. Two units are still over:
 
 * ``host_link`` by 7,162 LUTs, about 2.6 times its estimate. Its lanes
   share decoders and encoders in pairs and its queues are in LUT RAM, and
   what is left is mostly the framers' byte selection, the CRC networks and
   the core-side units.
-* ``regs`` by 953, about 1.5 times. The per-line counts of the 184 event
-  counters take most of it.
+* ``regs`` by 1,860, about 2.0 times, and its 159 LUT RAMs come on top.
+  Placed alone out of context it takes 4,746 logic cells, against 2,912
+  when it had 16 EBRs. The per-line counts of the 184 event counters and
+  the read multiplexers of their LUT RAM columns take most of it. The
+  statistics' waiting slots take about 720 LUT4 more than the four
+  separate pipelines did, and they are needed only above the rule of two
+  records in 12 cycles, where two slots per port would do. Freeing the
+  12 EBRs cost 907 LUT-equivalents, 334 flip-flops and the 159 LUT RAMs.
 
 The first whole-design placements were made at 90% of the logic, with
 these units 67,722 LUT-equivalents in all, and neither router converged

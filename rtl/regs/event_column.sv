@@ -1,4 +1,4 @@
-// One column of event counters, swept row by row through its own block RAM.
+// One column of event counters, swept row by row through its own LUT RAM.
 module event_column #(
   parameter int                   ROWS   = 8,
   parameter int                   RW     = $clog2(ROWS),
@@ -54,7 +54,7 @@ module event_column #(
   // READ
   // A row is read two cycles ahead of its write and never in the same
   // cycle, so the RAM needs no read-during-write logic.
-  (* ram_style = "block", no_rw_check *)
+  (* ram_style = "distributed", no_rw_check *)
   logic [35:0] mem [ROWS];
   logic [35:0] word;
   logic [3:0]  seen_now, seen, seen_sum;
@@ -126,5 +126,12 @@ module event_column #(
   always_ff @(posedge clk)
     if (capture_clear) captured <= '0;
     else if (hit)      captured <= total_sum;
+
+`ifndef SYNTHESIS
+  // READ-DURING-WRITE CHECK
+  always_ff @(posedge clk)
+    if (valid_sum && row_sum == row)
+      $error("event_column: row %0d read in the cycle it is written", row);
+`endif
 
 endmodule

@@ -1,4 +1,4 @@
-// Bank of 184 event counters of 32 bits, kept in seven block RAM columns.
+// Bank of 184 event counters of 32 bits, kept in seven LUT RAM columns.
 module event_counters (
   input  logic         clk,
   input  logic         rst,

@@ -84,21 +84,24 @@ module regs
   );
 
   // STATISTICS
-  logic [3:0]       stat_start, stat_done;
-  logic [3:0][71:0] stat_word;
+  // Ports 0 and 1 share one RAM of 512 words and ports 2 and 3 the other.
+  logic [1:0]       stat_start, stat_done;
+  logic [1:0][71:0] stat_word;
   qp_t              stat_qp;
+  logic             stat_port;                  // port within the pair
   logic [71:0]      stat_latched;
 
-  for (genvar n = 0; n < 4; n++) begin : g_stats
+  for (genvar b = 0; b < 2; b++) begin : g_stats
     stats u_stats (
       .clk        (clk),
       .rst        (rst),
-      .inc_valid  (stat_valid[n]),
-      .inc        (stat[n]),
-      .read_start (stat_start[n]),
+      .inc_valid  (stat_valid[2*b +: 2]),
+      .inc        (stat[2*b +: 2]),
+      .read_start (stat_start[b]),
+      .read_port  (stat_port),
       .read_qp    (stat_qp),
-      .read_done  (stat_done[n]),
-      .read_data  (stat_word[n])
+      .read_done  (stat_done[b]),
+      .read_data  (stat_word[b])
     );
   end
 
@@ -176,6 +179,7 @@ module regs
       qpa_timer      <= '0;
       qpa_valid      <= '0;
       stat_qp        <= '0;
+      stat_port      <= 1'b0;
       stat_start     <= '0;
       stat_busy      <= 1'b0;
       stat_latched   <= '0;
@@ -234,10 +238,11 @@ module regs
             16'h002C: domain_reset <= reg_wdata[7:0];
             16'h0030: begin
               if (!stat_busy) begin
-                stat_qp <= reg_wdata[7:0];
+                stat_qp   <= reg_wdata[7:0];
+                stat_port <= reg_wdata[8];
                 if (reg_wdata[31]) begin
-                  stat_busy                  <= 1'b1;
-                  stat_start[reg_wdata[9:8]] <= 1'b1;
+                  stat_busy                <= 1'b1;
+                  stat_start[reg_wdata[9]] <= 1'b1;
                 end
               end
             end
@@ -275,7 +280,7 @@ module regs
 
       // only the port that was asked answers, and the others show zero
       if (stat_busy && stat_done != '0) begin
-        stat_latched <= stat_word[0] | stat_word[1] | stat_word[2] | stat_word[3];
+        stat_latched <= stat_word[0] | stat_word[1];
         stat_busy    <= 1'b0;
       end
     end
@@ -293,12 +298,12 @@ module regs
   assign phy_rst_n = ~phy_reset;
 
   // SHADOW OF THE R/W REGISTERS
-  // Every R/W register is read back from a block RAM copy that is written
+  // Every R/W register is read back from a LUT RAM copy that is written
   // with it, in place of a read mux of about 650 LUTs over the flops. The
-  // copy is loaded with the reset values in the 128 cycles after a reset,
+  // copy is loaded with the reset values in the 48 cycles after a reset,
   // well ahead of the first SPI write or read (56 or 24 bits at 10 MHz).
-  // The copy is read at the SPI address on every cycle, so a word read in
-  // the cycle of its own write is replaced on the next.
+  // The copy is read at the SPI address on every cycle except that of a
+  // write, which holds the last word, and the next cycle reads it again.
   function automatic logic [31:0] shadow_mask(logic [15:0] address);
     shadow_mask = '0;
     if (address[15:9] == '0 && address[1:0] == 2'd0) begin
@@ -326,41 +331,64 @@ module regs
     end
   endfunction
 
-  function automatic logic [31:0] reset_value(logic port_area, logic [3:0] offset);
+  // Port words 0 to 7 take entries 0 to 31, and the global words and each
+  // port's PORT_SILENCE share entries 32 to 47.
+  function automatic logic [5:0] shadow_entry(logic [8:2] address);
+    if (!address[8])      shadow_entry = {2'b10, address[5:2]};
+    else if (!address[5]) shadow_entry = {1'b0, address[7:6], address[4:2]};
+    else                  shadow_entry = {4'b1000, address[7:6]} + {4'd0, {2{&address[7:6]}}};
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic global_word, logic [3:0] entry);
     reset_value = '0;
-    if (port_area) begin
-      case (offset)
-        4'h4:    reset_value = 32'hB798;           // PORT_UDP
-        4'h6:    reset_value = 32'd500;            // PORT_TIMEOUT
-        4'h7:    reset_value = 32'd7;              // PORT_MAX_RETRY
-        4'h8:    reset_value = 32'd850;            // PORT_SILENCE
+    if (!global_word) begin
+      case (entry[2:0])
+        3'h4:    reset_value = 32'hB798;           // PORT_UDP
+        3'h6:    reset_value = 32'd500;            // PORT_TIMEOUT
+        3'h7:    reset_value = 32'd7;              // PORT_MAX_RETRY
         default: ;
       endcase
+    end else if (entry == 4'd0 || entry == 4'd1 || entry == 4'd2 || entry == 4'd6) begin
+      reset_value = 32'd850;                       // PORT_SILENCE
     end
   endfunction
 
-  (* ram_style = "block", no_rw_check *)
-  logic [31:0] shadow [128];
-  logic [7:0]  load_count;                              // bit 7 set once loaded
-  logic [6:0]  shadow_index;
-  logic        shadow_write;
+  (* ram_style = "distributed", no_rw_check *)
+  logic [31:0] shadow [48];
+  logic [5:0]  load_count;
+  logic        loaded;
+  logic [5:0]  shadow_index;
+  logic        shadow_write, shadow_read_enable;
   logic [31:0] shadow_word, shadow_read, shadow_field;
 
-  assign shadow_index = {reg_addr[8], reg_addr[7:2]};
-  assign shadow_write = reg_write && shadow_mask(reg_addr) != '0
-                        && !(reg_addr == 16'h0020 && qpa_busy) && !(reg_addr == 16'h0030 && stat_busy);
+  assign shadow_index       = shadow_entry(reg_addr[8:2]);
+  assign shadow_write       = reg_write && shadow_mask(reg_addr) != '0
+                              && !(reg_addr == 16'h0020 && qpa_busy) && !(reg_addr == 16'h0030 && stat_busy);
+  assign shadow_read_enable = loaded && !shadow_write;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                 load_count <= '0;
-    else if (!load_count[7]) load_count <= load_count + 1'b1;
+    if (rst) begin
+      load_count <= '0;
+      loaded     <= 1'b0;
+    end else if (!loaded) begin
+      load_count <= load_count + 1'b1;
+      loaded     <= load_count == 6'd47;
+    end
 
   always_ff @(posedge clk) begin
-    if (!load_count[7])    shadow[load_count[6:0]] <= reset_value(load_count[6], load_count[3:0]);
-    else if (shadow_write) shadow[shadow_index]    <= reg_wdata;
-    shadow_word  <= shadow[shadow_index];
+    if (!loaded)            shadow[load_count]   <= reset_value(load_count[5], load_count[3:0]);
+    else if (shadow_write)  shadow[shadow_index] <= reg_wdata;
+    if (shadow_read_enable) shadow_word <= shadow[shadow_index];
     shadow_read  <= shadow_word;
     shadow_field <= shadow_mask(reg_addr);
   end
+
+`ifndef SYNTHESIS
+  // SHADOW CHECK
+  always_ff @(posedge clk)
+    if (shadow_read_enable && (!loaded || shadow_write) && shadow_index == (loaded ? shadow_index : load_count))
+      $error("regs: shadow word %0d read in the cycle it is written", shadow_index);
+`endif
 
   // READ MUX
   // The eight turnaround bits of an SPI read last at least 72 cycles, which

@@ -87,14 +87,16 @@ module regs_tb;
   logic [31:0] port_qpa_rdata[4] = '{default: '0};
   logic        port_stat_valid[4] = '{default: 1'b0};
   stat_inc_t   port_stat[4] = '{default: '0};
+  logic        busy_stat_valid[4] = '{default: 1'b0};   // records of the groups that read during traffic
+  stat_inc_t   busy_stat[4];
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       qpa_ready[n]  = port_qpa_ready[n];
       qpa_rvalid[n] = port_qpa_rvalid[n];
       qpa_rdata[n]  = port_qpa_rdata[n];
-      stat_valid[n] = port_stat_valid[n];
-      stat[n]       = port_stat[n];
+      stat_valid[n] = port_stat_valid[n] | busy_stat_valid[n];
+      stat[n]       = busy_stat_valid[n] ? busy_stat[n] : port_stat[n];
     end
   end
 
@@ -102,16 +104,19 @@ module regs_tb;
   // Line k is the line that COUNT k counts.
   localparam int LINES = 184;
   logic [LINES-1:0] event_lines = '0;
+  logic [LINES-1:0] busy_lines = '0;          // pulses of the group that reads during traffic
+  logic [LINES-1:0] unit_lines;
 
   always_comb begin
+    unit_lines = event_lines | busy_lines;
     for (int n = 0; n < 4; n++) begin
-      tx_events[n]      = event_lines[40*n      +: 16];
-      rx_events[n]      = event_lines[40*n + 16 +: 16];
-      builder_events[n] = event_lines[40*n + 32 +: 4];
-      mac_events[n]     = event_lines[40*n + 36 +: 4];
+      tx_events[n]      = unit_lines[40*n      +: 16];
+      rx_events[n]      = unit_lines[40*n + 16 +: 16];
+      builder_events[n] = unit_lines[40*n + 32 +: 4];
+      mac_events[n]     = unit_lines[40*n + 36 +: 4];
     end
-    link_events  = event_lines[160 +: 16];
-    sdram_events = event_lines[176 +: 8];
+    link_events  = unit_lines[160 +: 16];
+    sdram_events = unit_lines[176 +: 8];
   end
 
   // REGISTER MAP
@@ -636,6 +641,7 @@ module regs_tb;
 
   // STATISTICS
   int stat_driven[4][256][3];               // increments driven per port, QP and counter
+  typedef logic [2:0][31:0] stat_state_t;   // timeouts, resent, sent
   int stat_qps[4][5];
 
   task automatic stat_random(int port, int cycles);
@@ -776,6 +782,190 @@ module regs_tb;
                               k, shortest_gap[k], least_spacing(k)));
       end
     if (wrong > 0) $display("  %s: %0d of %0d lines not at their least spacing", group_name, wrong, LINES);
+  endtask
+
+  // READS DURING TRAFFIC
+  function automatic string read_kind(int live);
+    return live ? "live" : "quiet";
+  endfunction
+
+  // The traffic of these groups comes from clocked processes of its own,
+  // merged onto the unit's inputs, while the reads run in the test
+  // sequence.
+  int          busy_qps[4][4];
+  logic [31:0] busy_base[4][4][3];
+  bit          busy_quiet[4][4];
+  bit          busy_records_on = 1'b0;
+  stat_state_t busy_delta[4][4];
+  stat_state_t busy_states[4][4][$];
+  longint      busy_previous[4][2];
+
+  always @(posedge clk)
+    for (int n = 0; n < 4; n++) begin
+      automatic int        i = busy_records_on ? $urandom_range(0, 3) : 0;
+      automatic bit        send = busy_records_on && cycle - busy_previous[n][1] >= 12 && cycle > busy_previous[n][0]
+                                  && $urandom_range(0, 9) < 7 && !busy_quiet[n][i];
+      automatic stat_inc_t record;
+      busy_stat_valid[n] <= send;
+      if (send) begin
+        record.qp = qp_t'(busy_qps[n][i]);
+        {record.sent, record.resent, record.timeout} = 3'($urandom_range(1, 7));
+        busy_stat[n] <= record;
+        if (record.sent)    busy_delta[n][i][0]++;
+        if (record.resent)  busy_delta[n][i][1]++;
+        if (record.timeout) busy_delta[n][i][2]++;
+        busy_states[n][i].push_back(busy_delta[n][i]);
+        busy_previous[n][1] = busy_previous[n][0];
+        busy_previous[n][0] = cycle;
+      end
+    end
+
+  bit               busy_lines_on = 1'b0;
+  int               busy_phase[LINES];
+  bit               line_quiet[LINES];
+  int               busy_count[LINES];         // pulses the unit has taken on each line
+
+  always @(posedge clk)
+    if (busy_lines_on) begin
+      automatic logic [LINES-1:0] mask = '0;
+      for (int k = 0; k < LINES; k++)
+        mask[k] = !line_quiet[k] && cycle >= busy_phase[k] && (cycle - busy_phase[k]) % least_spacing(k) == 0;
+      busy_lines <= mask;
+    end else begin
+      busy_lines <= '0;
+    end
+
+  always @(posedge clk)
+    if (busy_lines != '0)
+      for (int k = 0; k < LINES; k++)
+        if (busy_lines[k]) busy_count[k]++;
+
+  // The pulse counts as they stand at the SCK rise of the last address bit
+  // and at the SCK fall ahead of the first data bit of a frame.
+  int busy_count_address[LINES];
+  int busy_count_data[LINES];
+  int spi_bits;
+
+  always @(negedge spi_cs_n) spi_bits = 0;
+
+  always @(posedge spi_sck)
+    if (!spi_cs_n) begin
+      spi_bits++;
+      if (spi_bits == 24) busy_count_address = busy_count;
+    end
+
+  always @(negedge spi_sck)
+    if (!spi_cs_n && spi_bits == 32) busy_count_data = busy_count;
+
+  // Every port carries records at the most the rule allows, on four QPs
+  // each, while each QP is read twice. A quiet read finds its QP without
+  // records for 200 cycles and must return exactly its counts. A live
+  // read must return exactly one state that its QP went through between
+  // the start of the request and the first poll, which must already see
+  // the read done.
+  task automatic stat_read_during_traffic();
+    logic [31:0] values[3];
+    logic [31:0] poll;
+    bit          finished;
+    int          reads = 0;
+    for (int n = 0; n < 4; n++) begin
+      busy_qps[n] = '{8'h05 + n, 8'h4A + n, 8'h93 + n, 8'hE8 + n};
+      busy_previous[n] = '{-100, -100};
+      for (int i = 0; i < 4; i++) begin
+        stat_read(n, busy_qps[n][i], busy_base[n][i], finished);
+        check(finished, "STAT_CTRL stayed busy");
+        busy_delta[n][i] = '0;
+        busy_quiet[n][i] = 1'b0;
+        busy_states[n][i].delete();
+      end
+    end
+
+    busy_records_on = 1'b1;
+    for (int live = 0; live < 2; live++)
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < 4; i++) begin
+          automatic int first;
+          automatic int last;
+          automatic bit found = 1'b0;
+          if (!live) begin
+            busy_quiet[n][i] = 1'b1;
+            wait_cycles(200);
+          end
+          first = busy_states[n][i].size() - 1;
+          reg_write(STAT_CTRL, 32'h8000_0000 | (32'(n) << 8) | 32'(busy_qps[n][i]));
+          reg_read(STAT_CTRL, poll);
+          last = busy_states[n][i].size() - 1;
+          check(!poll[31], $sformatf("port %0d QP 0x%02h: STAT_CTRL busy at the first poll", n, busy_qps[n][i]));
+          reg_read(STAT_SENT, values[0]);
+          reg_read(STAT_RESENT, values[1]);
+          reg_read(STAT_TIMEOUTS, values[2]);
+          if (!live) check(first == last, "records sent to a quiet QP");
+          for (int j = last; j >= first && !found; j--) begin
+            automatic stat_state_t state = (j < 0) ? '0 : busy_states[n][i][j];
+            found = 1'b1;
+            for (int c = 0; c < 3; c++) found &= values[c] == busy_base[n][i][c] + state[c];
+          end
+          check(found, $sformatf("port %0d QP 0x%02h %s read %0d %0d %0d, not a state between the request and the poll",
+                                 n, busy_qps[n][i], read_kind(live), values[0] - busy_base[n][i][0],
+                                 values[1] - busy_base[n][i][1], values[2] - busy_base[n][i][2]));
+          busy_quiet[n][i] = 1'b0;
+          reads++;
+        end
+    busy_records_on = 1'b0;
+
+    wait_cycles(100);
+    for (int n = 0; n < 4; n++)
+      for (int i = 0; i < 4; i++) begin
+        stat_read(n, busy_qps[n][i], values, finished);
+        check(finished, "STAT_CTRL stayed busy");
+        for (int c = 0; c < 3; c++)
+          check(values[c] === busy_base[n][i][c] + busy_delta[n][i][c],
+                $sformatf("port %0d QP 0x%02h counter %0d read %0d after the run, expected %0d",
+                          n, busy_qps[n][i], c, values[c], busy_base[n][i][c] + busy_delta[n][i][c]));
+      end
+    check(reads == 32, $sformatf("%0d reads made during traffic, 32 expected", reads));
+  endtask
+
+  // Every line pulses at its least spacing while each counter is read
+  // twice. A quiet read holds its own line for 100 cycles before and
+  // during the read and must return the exact count. A live read must
+  // return the count at one cycle between the last address bit and the
+  // first data bit.
+  task automatic count_read_during_traffic();
+    logic [31:0] value;
+    int          reads = 0;
+    count_baseline();
+    foreach (busy_phase[k]) begin
+      busy_phase[k] = 32'(cycle) + 2 + $urandom_range(0, least_spacing(k) - 1);
+      line_quiet[k] = 1'b0;
+      busy_count[k] = 0;
+    end
+
+    busy_lines_on = 1'b1;
+    for (int live = 0; live < 2; live++)
+      for (int k = 0; k < LINES; k++) begin
+        automatic int low;
+        automatic int high;
+        if (!live) begin
+          line_quiet[k] = 1'b1;
+          wait_cycles(100);
+        end
+        reg_read(count_reg(k), value);
+        low  = busy_count_address[k];
+        high = busy_count_data[k];
+        if (!live) check(low == high, $sformatf("line %0d pulsed while quiet", k));
+        check(value - count_seen[k] >= 32'(low) && value - count_seen[k] <= 32'(high),
+              $sformatf("COUNT %0d %s read %0d more than at the start, %0d to %0d pulses in the window",
+                        k, read_kind(live), value - count_seen[k], low, high));
+        line_quiet[k] = 1'b0;
+        reads++;
+      end
+    busy_lines_on = 1'b0;
+
+    wait_cycles(4);
+    foreach (count_expect[k]) count_expect[k] += 32'(busy_count[k]);
+    check_counts("after reads during traffic");
+    check(reads == 2 * LINES, $sformatf("%0d reads made during traffic, %0d expected", reads, 2 * LINES));
   endtask
 
   // TEST SEQUENCE
@@ -1403,6 +1593,15 @@ module regs_tb;
       drive_least_spacing(7200, phase);
       check_counts("after every line pulsed at its least spacing from a random phase");
     end
+    end_group();
+
+    // READS DURING TRAFFIC
+    begin_group("stat_read_during_traffic");
+    stat_read_during_traffic();
+    end_group();
+
+    begin_group("count_read_during_traffic");
+    count_read_during_traffic();
     end_group();
 
     // MDIO

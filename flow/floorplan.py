@@ -11,13 +11,14 @@
 # 82). Each EBR row has 52 sites, 28 at X = 4..64 and 24 at X = 69..120.
 # The die is split at X = 63. The left half serves ports 0 and 1 with the
 # left link side and the left SDRAM, the right half ports 2 and 3:
-#   Y 2..45   host link side by its pins, the ports' MACs under the PHYs
-#   Y 35..69  the two transmit controls of the half, on EBR rows 46, 70
-#   Y 71..93  retention by the SDRAM pins, the frame builders, and the
+#   Y 2..31   host link side by its pins, the ports' MACs under the PHYs
+#   Y 32..67  the two transmit controls of the half, on EBR rows 46, 70
+#   Y 68..93  retention by the SDRAM pins, the frame builders, and the
 #             register unit in the centre, on EBR row 82
 # A RAM that no rule names, a plan that runs out of sites, or a region
 # over its fill limit stops the run with an error.
 
+import os
 import re
 
 ROWS = (22, 46, 70, 82)
@@ -57,15 +58,15 @@ def mirror(rects):
 # REGIONS
 # Rectangles (x0, y0, x1, y1), inclusive. A region may hold several.
 LEFT = {
-    "link": [(2, 2, 36, 33)],
-    "ports": [(37, 2, 62, 33)],
-    "txc_a": [(2, 34, 62, 51), (2, 52, 32, 52)],
-    "txc_b": [(33, 52, 62, 52), (2, 53, 62, 69)],
-    "retention": [(2, 71, 20, 93)],
-    "builder_a": [(21, 71, 35, 93)],
-    "builder_b": [(36, 71, 50, 93)],
+    "link": [(2, 2, 38, 31)],
+    "ports": [(39, 2, 62, 31)],
+    "txc_a": [(2, 32, 62, 49), (2, 50, 31, 50)],
+    "txc_b": [(32, 50, 62, 50), (2, 51, 62, 67)],
+    "retention": [(2, 68, 19, 93)],
+    "builder_a": [(20, 68, 33, 93)],
+    "builder_b": [(34, 68, 47, 93)],
 }
-REGIONS = {"regs": [(51, 71, 75, 93)]}
+REGIONS = {"regs": [(48, 68, 78, 93)]}
 for key, rects in LEFT.items():
     REGIONS[key + "_l"] = rects
     REGIONS[key + "_r"] = mirror(rects)
@@ -393,6 +394,9 @@ def apply(ctx):
     print("floorplan: %d EBRs fixed, per row %s" % (len(plan), per_row))
 
     # logic regions
+    if os.environ.get("FLOORPLAN_REGIONS", "1") == "0":
+        print("floorplan: logic regions left out")
+        return None
     comb_tiles = {xy for xy, bels in tiles.items()
                   if any(ctx.getBelType(b) == "TRELLIS_COMB" for b in bels)}
     expected = logic_tiles([(LOGIC_X[0], LOGIC_Y[0], LOGIC_X[1], LOGIC_Y[1])])

@@ -28,7 +28,7 @@ python3 flow/route_settings.py build/synth/slice_top.json "$out/netlist.json" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/netlist.json" --lpf constraints/slice.lpf \
   --pre-place flow/floorplan.py \
-  --placer heap --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
+  --placer ${PLACER:-heap} --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
   --no-route --write "$out/placed.json" --placed-svg "$out/placed.svg" \
   -l "$out/place.log" > "$out/place.out" 2>&1
 status=$?

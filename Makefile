@@ -15,7 +15,7 @@ JOBS        ?= 4
 # keep the intermediate unit netlists
 .SECONDARY:
 
-.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs tb synth pack mutants netsim pnr full model ooc clean FORCE
+.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs tb synth pack mutants mutants-top netsim pnr full model ooc clean FORCE
 
 # CI entry point
 test: lint model-test pins benches tb pack mutants
@@ -60,6 +60,10 @@ mutants:
 	python3 scripts/check_flow.py
 	bash scripts/test_mutants.sh
 	python3 scripts/mutants.py run --jobs 3
+
+# PLANTED RTL FAULTS JUDGED BY THE TOP-LEVEL CI SET, OUTSIDE CI
+mutants-top:
+	python3 scripts/mutants.py run --top --jobs 2
 
 # TOP-LEVEL TESTBENCH, SHORT SET
 tb:

@@ -78,8 +78,38 @@ same seed on the same tree gives the same row. The row's id is the area and
 the seed (``rtl-<seed>``), and the draw refuses an id that is already in the
 table or in the log below. We take the next unused seed of the area and keep
 whatever it gives. ``--under FOLDER`` limits a draw to the files under one
-folder, which is how rows are drawn for a unit that has none yet (rows 5
-and 6 were drawn with ``--under rtl/regs/``).
+folder (rows 5 and 6 were drawn with ``--under rtl/regs/``), and ``--unit
+NAME`` to the files of one unit of the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Files
+     - Bench
+   * - ``engine``
+     - ``retx_engine``, ``tx_control``, ``engine_ram``, ``ecc_correct72``, ``ecc_syndrome72``
+     - ``tests/engine``
+   * - ``scheduler``
+     - ``scheduler``, ``qp_bits``
+     - ``tests/engine``
+   * - ``builder``
+     - ``frame_builder``, ``header_templates``, ``fcs_append``, ``resend_buffer``, ``skid_buffer``
+     - ``tests/port``
+   * - ``sdram``
+     - every file under ``rtl/sdram/``
+     - ``tests/sdram``
+   * - ``mac``
+     - ``port_tx_mac``, ``rgmii_rx``, ``rgmii_tx``, ``rx_parser``, ``port_rx``, ``link_monitor``,
+       ``rx_forward_buffer``, ``stream_prefetch``
+     - ``tests/port``
+   * - ``counters``
+     - ``event_counters``, ``event_column``, ``stats``
+     - ``tests/regs``
+
+Every unit has at least two rows that are not equivalent. Rows 7 to 21 were
+drawn two per unit with the next unused seeds, in the order of the table,
+and seeds 19, 20 and 21 replaced the equivalent rows 7, 16 and 20.
 
 The eligible lines are these:
 
@@ -103,10 +133,18 @@ Judging a row
 
 ``python3 scripts/mutants.py run`` copies the tree (every file that git
 lists, untracked ones too unless ignored) to ``build/mutants/<id>/`` for
-each row, verifies that the row's line still reads as the original, writes
-the mutated line and runs the row's check in the copy. RTL rows are first
-compiled with a Verilator lint run, with warnings allowed, so that a fault
-that does not compile is not counted as a catch.
+each row, finds the row's line, writes the mutated line and runs the row's
+check in the copy. RTL rows are first compiled with a Verilator lint run,
+with warnings allowed, so that a fault that does not compile is not counted
+as a catch.
+
+The RTL changes while rows wait in the table, so a row's line is found by
+its text rather than its number. The recorded line is used when it still
+reads as the original. Otherwise the copy of the original text nearest to
+the recorded number is taken, the earlier one on a tie. Failing that, a
+line that differs from the original only in white space is taken, and the
+mutated line is written with that line's indentation. The run names the new
+line number. Only when no line matches in either way is the line gone.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +196,18 @@ reported as not judged and the run fails.
      - the note gives the reason, and the row is not run
      - neither
 
+Outside CI, ``python3 scripts/mutants.py run --top`` judges every RTL row
+by its bench and also by the top-level CI set (``ci_tests`` of
+``tb/run_tests.sh``), built from the mutated copy. A row is caught when at
+least one of the two checks fails. The top-level tests run ``TB_JOBS`` at a
+time in the order of the list, and the run stops after the first group with
+a failed test, so a caught row does not pay for the rest of the set. A test
+stopped by its wall-clock limit (``MUTANT_TEST_SECONDS``, 600 s by default)
+is a time-out and never a catch. Both checks also run once on the unchanged
+copy. CI runs only the bench judgement, because the top-level set takes 10
+to 15 minutes per surviving row on one core and the whole of CI must stay
+well inside 20 minutes.
+
 The run also fails when fewer than three faults were planted (caught,
 survived or timed out), or when none of them is in the constraints or the
 flow settings. It closes with a line such as ``4 passed, 0 failed``, where a
@@ -195,6 +245,181 @@ CABGA554 package:
 ``scripts/test_mutants.sh`` shows each of these failing on a bad copy of the
 settings, and tests the runner's verdicts on small tables of its own.
 
+Results
+-------
+
+The rows were run on commit ``39592e9``, the commit that added rows 7 to
+21, with the runner as this note describes it. The bench judgement is that
+of CI, ``python3 scripts/mutants.py run --jobs 2``, which took 13 minutes on
+a shared machine. The top-level judgement is ``run --top --jobs 2`` with
+``TB_JOBS=1``, which took 70 minutes. A bench column of "caught" or
+"survived" is the row's verdict in CI, and the last column names the first
+top-level test that failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Unit
+     - Line
+     - Operator
+     - Bench
+     - Top-level CI set
+   * - constraints-1
+     - constraints
+     - ``constraints/slice.lpf:317``
+     - ``change_io_type``
+     - caught
+     - not run, not RTL
+   * - flow-1
+     - flow
+     - ``Makefile:10``
+     - ``package``
+     - caught
+     - not run, not RTL
+   * - rtl-3
+     - link
+     - ``rtl/link/link_core_rx.sv:143``
+     - ``off_by_one``
+     - caught
+     - caught (smoke)
+   * - rtl-4
+     - link
+     - ``rtl/link/link_core_rx.sv:204``
+     - ``invert_rhs``
+     - caught
+     - caught (smoke)
+   * - rtl-5
+     - registers (SPI)
+     - ``rtl/regs/spi_slave.sv:51``
+     - ``invert_rhs``
+     - caught
+     - caught (smoke)
+   * - rtl-6
+     - registers (SPI)
+     - ``rtl/regs/spi_slave.sv:39``
+     - ``negate_condition``
+     - caught
+     - caught (smoke)
+   * - rtl-7
+     - engine
+     - ``rtl/engine/engine_ram.sv:26``
+     - ``swap_add_sub``
+     - equivalent
+     - equivalent
+   * - rtl-8
+     - engine
+     - ``rtl/engine/ecc_syndrome72.sv:12``
+     - ``swap_add_sub``
+     - caught
+     - caught (smoke)
+   * - rtl-9
+     - scheduler
+     - ``rtl/engine/scheduler.sv:761``
+     - ``swap_logical``
+     - survived
+     - survived
+   * - rtl-10
+     - scheduler
+     - ``rtl/engine/qp_bits.sv:19``
+     - ``off_by_one``
+     - caught
+     - caught (reset_rx)
+   * - rtl-11
+     - builder
+     - ``rtl/port/resend_buffer.sv:99``
+     - ``invert_rhs``
+     - survived
+     - survived
+   * - rtl-12
+     - builder
+     - ``rtl/port/resend_buffer.sv:54``
+     - ``invert_rhs``
+     - caught
+     - caught (reset_tx)
+   * - rtl-13
+     - SDRAM side
+     - ``rtl/sdram/sdram_ctrl.sv:429``
+     - ``negate_condition``
+     - caught
+     - caught (errors_and_stalls)
+   * - rtl-14
+     - SDRAM side
+     - ``rtl/sdram/retention_pool.sv:251``
+     - ``invert_rhs``
+     - caught
+     - caught (reset_tx)
+   * - rtl-15
+     - MAC
+     - ``rtl/port/rgmii_rx.sv:33``
+     - ``negate_condition``
+     - caught
+     - caught (smoke)
+   * - rtl-16
+     - MAC
+     - ``rtl/port/rx_forward_buffer.sv:101``
+     - ``swap_add_sub``
+     - equivalent
+     - equivalent
+   * - rtl-17
+     - counters
+     - ``rtl/regs/stats.sv:92``
+     - ``invert_rhs``
+     - caught
+     - survived
+   * - rtl-18
+     - counters
+     - ``rtl/regs/event_column.sv:45``
+     - ``invert_rhs``
+     - caught
+     - caught (errors_and_stalls)
+   * - rtl-19
+     - engine
+     - ``rtl/engine/ecc_correct72.sv:23``
+     - ``invert_rhs``
+     - caught
+     - survived
+   * - rtl-20
+     - MAC
+     - ``rtl/port/port_tx_mac.sv:77``
+     - ``off_by_one``
+     - equivalent
+     - equivalent
+   * - rtl-21
+     - MAC
+     - ``rtl/port/port_tx_mac.sv:89``
+     - ``negate_condition``
+     - caught
+     - caught (smoke)
+
+Two rows survived both checks on the first run:
+
+- rtl-9 lets the scheduler leave its offer state once either of its two
+  offers, the frame to the builder or the slot read to the pool, has been
+  taken. The other offer then stands outside that state, where nothing
+  withdraws it. The engine bench tied ``txsel_ready`` and ``rrq_ready``
+  high, and the top-level CI set passes with the fault, so no test offered
+  a resend while exactly one of the two was low. The engine bench now holds
+  each ready low now and then, apart from the other, pairs every slot read
+  with its resend frame in order, and fails on rtl-9 (a PSN sent twice as
+  new).
+- rtl-11 starts ``read_held`` high after a reset. That moves one RAM word
+  into the payload register with ``payload_valid``, but ``payload_start``,
+  which every frame raises in the builder's SUM state before EMIT takes a
+  payload beat, clears both, and so does ``release_slot``. It is marked
+  equivalent, and rtl-22 was drawn in the builder in its place.
+
+Rows 17 and 19 are caught by their benches only. No test of the
+top-level CI set reads the per-QP statistics words or sees the engine's
+corrected-error flag.
+
+With 13 RTL rows to judge, the bench judgement is the longest step of
+``make mutants``. The rows' own times add up to about 21 minutes of bench
+runs, most of it Verilator builds, and the link bench alone takes 403 s on
+rtl-4. With the five baselines and three jobs we expect the step to take
+about 8 minutes on an idle machine, against about 3 before these rows were
+added. That was not measured in a CI run.
+
 Equivalent faults
 -----------------
 
@@ -217,6 +442,14 @@ Known weaknesses
   more often than those of large ones.
 - The RTL operators are textual. A condition that spans lines is not
   negated, and ``invert_rhs`` needs the whole assignment on one line.
+- A declaration that starts with an attribute, such as ``(* no_rw_check *)``,
+  is not seen as a declaration, and an operator can widen it. Row 7 is such
+  a row, and it is equivalent.
+- The unit lists are written in the runner. A file added to a unit later is
+  drawn only once it is added there, and ``--unit`` fails for a unit whose
+  files are all gone.
+- The top-level judgement names only the first failing test, and tests
+  after it are not run.
 
 Log
 ---

@@ -77,16 +77,14 @@ if [ $status -eq 0 ]; then
 fi
 
 # HOLD AND CROSSINGS
-# nextpnr's hold check runs, but it reports a capture clock that comes late
-# and gives every global clock load the same delay, so a canary with a late
-# launch clock shows that the check ran, and scripts/check_hold.py adds the
-# global skew and the transfers between related clocks. Every crossing's
+# nextpnr's hold check runs, but it takes the sign of a clock delay made in
+# logic the wrong way round and gives every global clock load the same
+# delay. A canary that it flags shows that the check ran in this version,
+# and scripts/check_hold.py adds the global skew and the transfers between
+# related clocks. Every crossing's
 # routed bits are bounded by scripts/check_crossings.py.
 report_status=0
-yosys -q -p "read_verilog tests/cases/hold/hold_skew_launch.v; synth_ecp5 -top hold_skew_launch -json $out/hold_canary.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/hold_canary.json" \
-  --lpf tests/cases/hold/hold_skew.lpf --threads 1 --timing-allow-fail \
-  -l "$out/hold_canary.log" > /dev/null 2>&1
+bash scripts/hold_canary.sh "$out" || report_status=1
 python3 scripts/check_hold.py "$out/report.json" "$out/nextpnr.log" "$out/hold_canary.log" > "$out/hold.txt" || report_status=1
 python3 scripts/check_crossings.py "$out/netlist.json" "$out/report.json" > "$out/crossings.txt" || report_status=1
 

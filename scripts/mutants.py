@@ -34,6 +34,26 @@ UNIT_BENCHES = {
 }
 
 
+# Files of each unit, for draws that must land in one unit. The engine bench
+# holds the scheduler and the port bench holds the builder.
+UNITS = {
+    "engine": ["rtl/engine/retx_engine.sv", "rtl/engine/tx_control.sv", "rtl/engine/engine_ram.sv",
+               "rtl/engine/ecc_correct72.sv", "rtl/engine/ecc_syndrome72.sv"],
+    "scheduler": ["rtl/engine/scheduler.sv", "rtl/engine/qp_bits.sv"],
+    "builder": ["rtl/port/frame_builder.sv", "rtl/port/header_templates.sv", "rtl/port/fcs_append.sv",
+                "rtl/port/resend_buffer.sv", "rtl/port/skid_buffer.sv"],
+    "sdram": ["rtl/sdram/"],
+    "mac": ["rtl/port/port_tx_mac.sv", "rtl/port/rgmii_rx.sv", "rtl/port/rgmii_tx.sv", "rtl/port/rx_parser.sv",
+            "rtl/port/port_rx.sv", "rtl/port/link_monitor.sv", "rtl/port/rx_forward_buffer.sv",
+            "rtl/port/stream_prefetch.sv"],
+    "counters": ["rtl/regs/event_counters.sv", "rtl/regs/event_column.sv", "rtl/regs/stats.sv"],
+}
+
+
+def in_unit(path, unit):
+    return any(path == name or (name.endswith("/") and path.startswith(name)) for name in UNITS[unit])
+
+
 def check_for(area, path):
     if area != "rtl":
         return CHECKS[area]
@@ -411,9 +431,12 @@ def draw(arguments):
     if any(row["id"] == identifier for row in rows) or re.search(rf"\b{re.escape(identifier)}\b", log):
         raise SystemExit(f"mutants: {identifier} is already in the table or its log, draw with another seed")
 
+    if arguments.unit and arguments.area != "rtl":
+        raise SystemExit("mutants: --unit applies to the rtl area only")
     files = [name for name in tree_files(ROOT)
              if area_of(name) == arguments.area and check_for(arguments.area, name)
-             and name.startswith(arguments.under or "")]
+             and name.startswith(arguments.under or "")
+             and (not arguments.unit or in_unit(name, arguments.unit))]
     if not files:
         raise SystemExit(f"mutants: no files for area {arguments.area}")
     rng = random.Random(arguments.seed)
@@ -496,13 +519,79 @@ def area_of_row(row):
     return area_of(row["file"]) or "other"
 
 
-def judge(scratch, label, snapshot, row, check, build, timeout, keep):
-    """Plant the row's fault (none for a baseline) in a fresh copy and run its check."""
+def locate(lines, row):
+    """Index of the row's line in the file as it is now, and the line to write there."""
+    index = row["line"] - 1
+    if 0 <= index < len(lines) and lines[index] == row["original"]:
+        return index, row["mutated"]
+
+    # Other edits move lines, so the original text is searched for, and of
+    # several copies the one nearest the recorded number is taken (the
+    # earlier on a tie). Text that differs only in white space still counts,
+    # and the mutated line then takes the new indentation.
+    def nearest(places):
+        return min(places, key=lambda place: (abs(place - index), place)) if places else None
+
+    exact = nearest([place for place, line in enumerate(lines) if line == row["original"]])
+    if exact is not None:
+        return exact, row["mutated"]
+    words = row["original"].split()
+    loose = nearest([place for place, line in enumerate(lines) if line.split() == words])
+    if loose is None:
+        return None
+    indent = lines[loose][:len(lines[loose]) - len(lines[loose].lstrip())]
+    return loose, indent + row["mutated"].lstrip()
+
+
+TOP_LEVEL = "top-level CI set"
+
+
+def top_level(tree, log, timeout):
+    """Build the top-level testbench in the copy and run its CI set, stopping after a failed group."""
+    jobs = os.environ.get("TB_JOBS", "1")
+    script = os.path.join(tree, "tb", "run_tests.sh")
+    found = re.search(r'^ci_tests="([^"]+)"', open(script).read(), re.M) if os.path.isfile(script) else None
+    if not found or not found.group(1).split():
+        with open(log, "a") as handle:
+            handle.write(f"runner error: no ci_tests list in {script}\n")
+        return "error"
+    tests = found.group(1).split()
+
+    # A testbench that does not build after the RTL lint passed, or a run
+    # without a failed test, is a fault of the bench and never a catch.
+    status = shell(f"TB_JOBS={jobs} bash tb/build.sh mutant", tree, log, timeout)
+    if status != 0:
+        return "error" if status is not None else None
+
+    # Tests run a group of TB_JOBS at a time, so a fault that the first
+    # tests catch does not pay for the rest. A test stopped by its wall-clock
+    # limit is a time-out, never a catch.
+    limit = os.environ.get("MUTANT_TEST_SECONDS", "600")
+    size = max(1, int(jobs))
+    for first in range(0, len(tests), size):
+        group = " ".join(tests[first:first + size])
+        offset = os.path.getsize(log)
+        status = shell(f"TB_NO_BUILD=1 TB_VARIANT=mutant TB_JOBS={jobs} TB_TEST_SECONDS={limit} "
+                       f"bash tb/run_tests.sh {group}", tree, log, None)
+        with open(log) as handle:
+            handle.seek(offset)
+            output = handle.read()
+        failures = re.findall(r"^FAIL (\S+?):? (.*)$", output, re.M)
+        if status != 0 and failures and all("wall-clock limit" in reason for _, reason in failures):
+            return None
+        if status != 0:
+            return status if failures else "error"
+    return 0
+
+
+def judge(scratch, label, snapshot, row, checks, build, timeout, keep):
+    """Plant the row's fault (none for a baseline) in a fresh copy and run each of its checks."""
     tree = os.path.join(scratch, label)
     log = tree + ".log"
     if os.path.exists(log):
         os.remove(log)
     start = time.monotonic()
+    verdicts = {}
     try:
         if os.path.exists(tree):
             shutil.rmtree(tree)
@@ -510,36 +599,43 @@ def judge(scratch, label, snapshot, row, check, build, timeout, keep):
         if row:
             path = os.path.join(tree, row["file"])
             lines = open(path).read().split("\n") if os.path.isfile(path) else []
-            index = row["line"] - 1
-            if index >= len(lines) or lines[index] != row["original"]:
-                # A line that moved is still there when its text is found
-                # exactly once in the file.
-                places = [place for place, line in enumerate(lines) if line == row["original"]]
-                if len(places) != 1:
-                    return "line gone", time.monotonic() - start
-                index = places[0]
+            found = locate(lines, row)
+            if found is None:
+                return "line gone", time.monotonic() - start, verdicts
+            index, mutated = found
+            if index != row["line"] - 1:
                 with open(log, "a") as handle:
                     handle.write(f"line {row['line']} has moved to line {index + 1}\n")
-            lines[index] = row["mutated"]
+            lines[index] = mutated
             with open(path, "w") as handle:
                 handle.write("\n".join(lines))
 
         if build:
             status = shell(rtl_build_command(tree), tree, log, timeout)
             if status != 0:
-                return ("did not build" if status is not None else "timed out"), time.monotonic() - start
+                return ("did not build" if status is not None else "timed out"), time.monotonic() - start, verdicts
 
-        status = shell(check, tree, log, timeout)
-        if status is None:
-            return "timed out", time.monotonic() - start
-        return ("caught" if status != 0 else "survived"), time.monotonic() - start
+        for check in checks:
+            if check == TOP_LEVEL:
+                status = top_level(tree, log, timeout)
+            else:
+                status = shell(check, tree, log, timeout)
+            verdicts[check] = ("timed out" if status is None else "not judged" if status == "error"
+                               else "caught" if status != 0 else "survived")
+        return "judged", time.monotonic() - start, verdicts
     except OSError as error:
         with open(log, "a") as handle:
             handle.write(f"runner error: {error}\n")
-        return "runner error", time.monotonic() - start
+        return "runner error", time.monotonic() - start, verdicts
     finally:
         if not keep:
             shutil.rmtree(tree, ignore_errors=True)
+
+
+def checks_of(row, top):
+    if area_of_row(row) == "rtl" and top:
+        return [row["check"], TOP_LEVEL]
+    return [row["check"]]
 
 
 def run(arguments):
@@ -549,6 +645,10 @@ def run(arguments):
         missing = set(arguments.only) - {row["id"] for row in rows}
         if missing:
             raise SystemExit(f"mutants: no row {', '.join(sorted(missing))} in {arguments.table}")
+    if arguments.top:
+        rows = [row for row in rows if area_of_row(row) == "rtl"]
+        if not rows:
+            raise SystemExit("mutants: no RTL rows to judge by the top-level set")
     os.makedirs(arguments.scratch, exist_ok=True)
 
     # Every row starts from one snapshot, so edits made during a long run
@@ -556,21 +656,23 @@ def run(arguments):
     snapshot = os.path.join(arguments.scratch, "snapshot")
     copy_tree(tree_files(ROOT), snapshot)
     active = [row for row in rows if not row["note"]]
-    results = {row["id"]: ("equivalent", 0.0) for row in rows if row["note"]}
+    results = {row["id"]: ("equivalent", 0.0, {}) for row in rows if row["note"]}
 
     # Every check, with its build step, must pass on the unchanged tree, or a
     # check that cannot run would be counted as a catch.
-    setups = sorted({(row["check"], area_of_row(row) == "rtl") for row in active})
+    setups = sorted({(check, area_of_row(row) == "rtl") for row in active for check in checks_of(row, arguments.top)})
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        baselines = {setup: pool.submit(judge, arguments.scratch, f"baseline-{index}", snapshot, None, setup[0], setup[1],
-                                        arguments.timeout, arguments.keep)
+        baselines = {setup: pool.submit(judge, arguments.scratch, f"baseline-{index}", snapshot, None, [setup[0]],
+                                        setup[1], arguments.timeout, arguments.keep)
                      for index, setup in enumerate(setups, 1)}
-        futures = {row["id"]: pool.submit(judge, arguments.scratch, row["id"], snapshot, row, row["check"], area_of_row(row) == "rtl",
+        futures = {row["id"]: pool.submit(judge, arguments.scratch, row["id"], snapshot, row,
+                                          checks_of(row, arguments.top), area_of_row(row) == "rtl",
                                           arguments.timeout, arguments.keep)
                    for row in active}
         broken = set()
         for index, setup in enumerate(setups, 1):
-            verdict, seconds = baselines[setup].result()
+            outcome, seconds, verdicts = baselines[setup].result()
+            verdict = verdicts.get(setup[0], outcome)
             state = "passes" if verdict == "survived" else "FAILS" if verdict == "caught" else f"FAILS, {verdict}"
             print(f"{'baseline-' + str(index):16s} {state:14s} {seconds:5.0f} s  {setup[0]}")
             if verdict != "survived":
@@ -582,11 +684,19 @@ def run(arguments):
     passed = failed = 0
     planted = {"rtl": 0, "constraints": 0, "flow": 0, "other": 0}
     for row in rows:
-        verdict, seconds = results[row["id"]]
-        if verdict in ("caught", "survived", "timed out", "runner error"):
+        outcome, seconds, verdicts = results[row["id"]]
+        rtl = area_of_row(row) == "rtl"
+        # A catch by a check that fails on the unchanged tree is no catch.
+        for check in verdicts:
+            if verdicts[check] == "caught" and (check, rtl) in broken:
+                verdicts[check] = "not judged"
+        if outcome == "judged":
+            values = list(verdicts.values())
+            verdict = next((name for name in ("caught", "not judged", "timed out") if name in values), "survived")
+        else:
+            verdict = outcome
+        if verdict in ("caught", "survived", "timed out", "not judged", "runner error"):
             planted[area_of_row(row)] += 1
-        if verdict == "caught" and (row["check"], area_of_row(row) == "rtl") in broken:
-            verdict = "not judged"
         if verdict == "caught":
             passed += 1
         elif verdict in ("survived", "timed out", "not judged", "runner error"):
@@ -596,25 +706,37 @@ def run(arguments):
         moved = re.search(r"has moved to line (\d+)", open(log).read()) if os.path.exists(log) else None
         if moved:
             where += f", now line {moved.group(1)}"
-        print(f"{row['id']:16s} {verdict:14s} {seconds:5.0f} s  {row['operator']:16s} {where}")
+        detail = ""
+        if arguments.top and verdicts:
+            detail = "  bench " + verdicts.get(row["check"], "not run") + ", top " + verdicts.get(TOP_LEVEL, "not run")
+            tests = failed_tests(log) if verdicts.get(TOP_LEVEL) == "caught" else []
+            if tests:
+                detail += " (" + " ".join(tests) + ")"
+        print(f"{row['id']:16s} {verdict:14s} {seconds:5.0f} s  {row['operator']:16s} {where}{detail}")
         if verdict in ("line gone", "did not build"):
             print(f"{'':16s} remove this row, record it in the log of the mutant notes and draw another")
 
     problems = []
-    for position, row in enumerate([] if arguments.only else rows):
+    for position, row in enumerate([] if arguments.only or arguments.top else rows):
         later = [other for other in rows[position + 1:] if area_of_row(other) == area_of_row(row)]
         if row["note"] and not any(not other["note"] for other in later):
             problems.append(f"{row['id']} is equivalent and no later row of its area was drawn in its place")
     if broken:
         problems.append(f"a check fails on the unchanged tree, see its baseline log in {arguments.scratch}")
-    if not arguments.only and sum(planted.values()) < MINIMUM_PLANTED:
+    if not (arguments.only or arguments.top) and sum(planted.values()) < MINIMUM_PLANTED:
         problems.append(f"only {sum(planted.values())} fault(s) planted, at least {MINIMUM_PLANTED} are needed")
-    if not arguments.only and planted["constraints"] + planted["flow"] == 0:
+    if not (arguments.only or arguments.top) and planted["constraints"] + planted["flow"] == 0:
         problems.append("no fault planted in the constraints or flow settings")
     for text in problems:
         print(f"mutants: {text}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or problems else 0
+
+
+def failed_tests(log):
+    if not os.path.exists(log):
+        return []
+    return sorted(set(re.findall(r"^FAIL (\S+?):", open(log).read(), re.M)))
 
 
 def main():
@@ -625,12 +747,15 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--area", choices=sorted(OPERATORS), required=True)
     draw_parser.add_argument("--under", help="draw only from files under this folder, such as rtl/regs/")
+    draw_parser.add_argument("--unit", choices=sorted(UNITS), help="draw only from the files of one unit")
     run_parser = commands.add_parser("run", help="plant every row in a copy of the tree and run its check")
     run_parser.add_argument("--jobs", type=int, default=int(os.environ.get("MUTANT_JOBS", "2")))
     run_parser.add_argument("--timeout", type=int, default=int(os.environ.get("MUTANT_TIMEOUT", "900")))
     run_parser.add_argument("--keep", action="store_true", help="keep the mutated copies")
     run_parser.add_argument("--scratch", default=SCRATCH, help="folder for the copies and their logs")
     run_parser.add_argument("--only", nargs="+", help="row ids to run")
+    run_parser.add_argument("--top", action="store_true",
+                            help="judge the RTL rows by the top-level CI set as well as by their own check")
     arguments = parser.parse_args()
     arguments.table = os.path.abspath(arguments.table)
     if arguments.command == "run":

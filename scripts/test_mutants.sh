@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-scratch=$root/build/mutants/selftest
+scratch=${MUTANT_SELFTEST_DIR:-$root/build/mutants/selftest}
 mkdir -p "$scratch"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -126,6 +126,50 @@ expect "draw refuses a used id" fail "$output" $? "already in the table"
 output=$(python3 scripts/mutants.py --table "$work/draw_a.tsv" run --scratch "$scratch" --only rtl-77 --timeout 1 2>&1)
 expect "time-out is a failure" fail "$output" $? "^rtl-77 +(timed out|did not build)"
 
+# UNIT DRAWS
+for unit in engine scheduler builder sdram mac counters; do
+  output=$(python3 scripts/mutants.py --table "$work/units.tsv" draw --area rtl --unit $unit --seed 77 2>&1)
+  python3 - "$work/units.tsv" "$unit" <<'PYTHON'
+import sys
+sys.path.insert(0, "scripts")
+import mutants
+row = mutants.read_table(sys.argv[1])[-1]
+sys.exit(0 if mutants.in_unit(row["file"], sys.argv[2]) else 1)
+PYTHON
+  status=$?
+  [ $status -eq 0 ] || echo "      $output"
+  report "draw of unit $unit stays in its files" $status
+  rm -f "$work/units.tsv"
+done
+output=$(python3 scripts/mutants.py --table "$work/units.tsv" draw --area flow --unit engine --seed 77 2>&1)
+expect "unit draw outside rtl refused" fail "$output" $? "rtl area only"
+
+# LINE SEARCH
+# Copies of the original text elsewhere in the file, a moved line and a
+# reindented one.
+python3 - <<'PYTHON'
+import sys
+sys.path.insert(0, "scripts")
+import mutants
+row = {"line": 5, "original": "  a <= b;", "mutated": "  a <= ~(b);"}
+cases = [
+    (["x", "  a <= b;", "y", "z", "w", "v", "  a <= b;"], (6, "  a <= ~(b);")),
+    (["x", "y", "  a <= b;", "z", "w", "v", "  a <= b;"], (2, "  a <= ~(b);")),
+    (["x", "y", "z", "w", "v", "u", "  a <= b;", "  a <= b;"], (6, "  a <= ~(b);")),
+    (["x", "  a <= b;", "y", "z", "  a <= b;", "u"], (4, "  a <= ~(b);")),
+    (["x", "y", "z", "w", "v", "      a  <=  b;"], (5, "      a <= ~(b);")),
+    (["x", "y", "z", "w", "  a <= c;"], None),
+]
+misses = 0
+for lines, want in cases:
+    got = mutants.locate(lines, row)
+    if got != want:
+        print(f"      locate({lines}) gave {got}, expected {want}")
+        misses += 1
+sys.exit(1 if misses else 0)
+PYTHON
+report "line search near the recorded number" $?
+
 # FLOW CHECK ON BAD SETTINGS
 flow_case() {
   local name=$1 pattern=$2 file=$3 script=$4
@@ -153,7 +197,7 @@ flow_case unit_output  "does not write build/synth/.unit.raw.json" flow/synth_un
 flow_case drop_rtl     "clock_reset.sv is in no synthesis file list" Makefile 's|^TOP_FILES *:= \(.*\)$|TOP_FILES := $(filter-out rtl/top/clock_reset.sv,\1)|'
 flow_case drop_unit    "stitches units"                 Makefile            's|^UNITS\( *\):= tx_control |UNITS\1:= |'
 flow_case no_units     "unit.json are not read"         flow/synth_top.tcl  '/read_json/d'
-flow_case allow_fail   "outside the explore mode"       flow/pnr.sh   's|--placer static|--placer static --timing-allow-fail|'
+flow_case allow_fail   "outside the explore mode"       flow/pnr.sh   's|^nextpnr-ecp5 |nextpnr-ecp5 --timing-allow-fail |'
 flow_case pack_lpf     "nextpnr constraints"            Makefile      's|^LPF *:=.*|LPF := runs/probe-link-io/probe.lpf|'
 flow_case unparsed     "cannot split"                   flow/pnr.sh   's|^nextpnr-ecp5 |nextpnr-ecp5 "|'
 

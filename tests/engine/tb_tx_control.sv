@@ -154,8 +154,41 @@ module tb_tx_control;
   int   resend_log [256][$];
 
   assign next_req    = wire_busy == 0 && !hold_wire;
-  assign txsel_ready = 1'b1;
-  assign rrq_ready   = 1'b1;
+
+  // HANDSHAKE STALLS
+  // The builder takes a frame and the retention side its slot read on
+  // readies of their own, so each is held low now and then, apart from the
+  // other, and a resend's two offers can be taken in different cycles.
+  logic [15:0] stall_bits = 16'hACE1;
+
+  always @(posedge clk)
+    stall_bits <= {stall_bits[14:0], stall_bits[15] ^ stall_bits[13] ^ stall_bits[12] ^ stall_bits[10]};
+
+  assign txsel_ready = stall_bits[1:0] != 2'b00;
+  assign rrq_ready   = stall_bits[5:4] != 2'b00;
+
+  int slot_reads [$];
+  int resend_slots [$];
+
+  // each slot read pairs with one resend frame, in order
+  always @(posedge clk) begin
+    if (rrq_valid && rrq_ready) begin
+      if (resend_slots.size() > 0) begin
+        if (resend_slots.pop_front() != int'(rrq_slot)) fail("slot read differs from frame slot");
+      end else begin
+        slot_reads.push_back(int'(rrq_slot));
+      end
+    end
+    if (txsel_valid && txsel_ready && txsel.resend) begin
+      if (slot_reads.size() > 0) begin
+        if (slot_reads.pop_front() != int'(txsel.slot)) fail("slot read differs from frame slot");
+      end else begin
+        resend_slots.push_back(int'(txsel.slot));
+      end
+    end
+    if (slot_reads.size() > 1 || resend_slots.size() > 1)
+      fail("a slot read and its resend frame stand more than one offer apart");
+  end
 
   // ACKNOWLEDGMENTS
   ack_t ack_queue [$];
@@ -179,7 +212,6 @@ module tb_tx_control;
 
   always @(posedge clk) begin
     if (wire_busy > 0) wire_busy <= wire_busy - 1;
-    if (rrq_valid && rrq_ready && !txsel_valid) fail("slot read without its frame");
     if (txsel_valid && txsel_ready) begin
       int q, p;
       q = int'(txsel.qp);
@@ -192,8 +224,6 @@ module tb_tx_control;
         wire_busy <= 60;
         if (txsel.resend) begin
           resend_count++;
-          if (!rrq_valid) fail("resend without its slot read");
-          if (rrq_slot != txsel.slot) fail("slot read differs from frame slot");
           if (!sent[q].exists(p)) fail($sformatf("resend of unsent PSN %0d", p));
           else if (slot_of[q][p] != int'(txsel.slot)) fail($sformatf("resend slot moved for PSN %0d", p));
           if (!txsel.ack_req) fail("resend without ACK_REQ");
@@ -784,6 +814,8 @@ module tb_tx_control;
     if (word[1:0] != QPS_RESET) fail($sformatf("reset: state %0d", word[1:0]));
     $display("link_down done: drained %0d", drained_count);
 
+    if (slot_reads.size() != 0) fail("slot read without its resend frame");
+    if (resend_slots.size() != 0) fail("resend frame without its slot read");
     if (errors == 0) $display("PASS");
     else             $display("FAIL %0d errors", errors);
     $finish;

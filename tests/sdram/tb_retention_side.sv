@@ -235,6 +235,22 @@ module tb_retention_side;
 
   always @(posedge clk) for (int i = 0; i < 4; i++) if (events[i]) event_count[i]++;
 
+  // CONTROLLER EVENTS
+  // A load of a new operation's address in the clock of a burst's last
+  // column pushes that burst's write-back a clock later.
+  int sdram_cycle = 0;
+  int late_writebacks = 0;
+  int clear_rise = -1, clear_fall = -1;
+  logic [1:0] clear_before = '0;
+
+  always @(posedge sdram_clk) begin
+    sdram_cycle++;
+    if (!sdram_rst && dut.u_ctrl.writeback_late) late_writebacks++;
+    if (dut.port_clear[0] && !clear_before[0]) clear_rise = sdram_cycle;
+    if (!dut.port_clear[0] && clear_before[0]) clear_fall = sdram_cycle;
+    clear_before = dut.port_clear;
+  end
+
   // HELPERS
   task automatic drain(int limit_us = 2000);
     int waited = 0;
@@ -273,6 +289,98 @@ module tb_retention_side;
       default: return $urandom_range(1, 1024);
     endcase
   endfunction
+
+  // A LOAD MEETS A WRITE-BACK
+  // Port 0 writes full slots, each in 8 write bursts and a short one, while
+  // port 1 asks for one read at a time from an idle read state, each after
+  // a wait one core clock longer than the last, so that some of its loads
+  // fall in the clock of a write burst's last column. Every slot is then
+  // read back.
+  int case_slots [2][$];
+  int case_read_at;
+
+  task automatic load_meets_writeback();
+    int late_start;
+    late_start = late_writebacks;
+    for (int n = 0; n < 24; n++) begin
+      case_slots[1].push_back(fresh_slot(1));
+      write_slot(1, case_slots[1][n], random_length(), $urandom);
+    end
+    drain();
+    fork
+      for (int n = 0; n < 120; n++) begin
+        case_slots[0].push_back(fresh_slot(0));
+        write_slot(0, case_slots[0][n], 1024, $urandom);
+      end
+      for (int n = 0; n < 200; n++) begin
+        while (expect_slot[1].size() != 0 || g_check[1].beat_index != 0) @(posedge clk);
+        repeat (20 + n % 50) @(posedge clk);
+        request(1, case_slots[1][n % 24]);
+      end
+    join
+    foreach (case_slots[0][i]) request(0, case_slots[0][i]);
+    drain();
+    $display("%0t load and write-back in one clock: %0d times", $realtime, late_writebacks - late_start);
+    if (late_writebacks == late_start) error("no load fell in the clock of a burst's write-back");
+  endtask
+
+  // A PORT CLEARED WITH A READ IN FLIGHT
+  // A core reset of three core clocks, the shortest that its reset
+  // synchronizer gives, is raised just after a READ of port 0 leaves the
+  // controller, so the port is cleared before that word comes back. Nothing
+  // of the cut frame may reach either port afterwards.
+  task automatic clear_with_read_in_flight(int other_slot);
+    int slot, rise, fall, seen_before [2];
+    slot = fresh_slot(0);
+    write_slot(0, slot, 1024, $urandom);
+    drain();
+    clear_rise = -1;
+    clear_fall = -1;
+    fork
+      request(0, slot);
+      begin
+        @(posedge sdram_clk);
+        while (!(dut.u_ctrl.tag_issue.valid && dut.u_ctrl.tag_issue.port == 1'b0 && !dut.u_ctrl.tag_issue.header))
+          @(posedge sdram_clk);
+        case_read_at = sdram_cycle;
+        #1 rst = 1'b1;
+        for (int p = 0; p < 2; p++) begin
+          expect_slot[p].delete(); expect_len[p].delete(); expect_seed[p].delete(); expect_any[p].delete();
+          seen_before[p] = frames_seen[p];
+        end
+        repeat (3) @(negedge clk);
+        rst = 1'b0;
+      end
+    join
+    wait (clear_fall > 0);
+    rise = clear_rise;
+    fall = clear_fall;
+    $display("%0t port cleared with a read in flight: READ in cycle %0d, port_clear from %0d to %0d, read latency %0d, word due in %0d",
+             $realtime, case_read_at, rise, fall, dut.u_ctrl.read_latency, case_read_at + dut.u_ctrl.read_latency + 1);
+    if (rise < 0 || rise > case_read_at + dut.u_ctrl.read_latency)
+      error("the port was not cleared while its READ was in flight");
+    repeat (400) @(posedge clk);
+    if (frames_seen[0] != seen_before[0] || frames_seen[1] != seen_before[1] ||
+        g_check[0].beat_index != 0 || g_check[1].beat_index != 0)
+      error("data of the cleared read came out after the clear");
+    write_slot(0, slot, 200, $urandom);
+    request(0, slot);
+    write_slot(1, other_slot, 300, $urandom);
+    request(1, other_slot);
+    drain();
+  endtask
+
+  // The later cases run in a process of their own, because Verilator
+  // splits a long initial block into functions that lose track of a fork.
+  event later_cases, later_cases_done;
+  int   other_slot;
+
+  initial begin
+    @(later_cases);
+    load_meets_writeback();
+    clear_with_read_in_flight(other_slot);
+    -> later_cases_done;
+  end
 
   // TESTS
   initial begin : main
@@ -446,6 +554,10 @@ module tb_retention_side;
       request(1, written[1][n]);
     end
     drain();
+
+    other_slot = written[1][0];
+    -> later_cases;
+    @(later_cases_done);
 
     $display("%0t events: held %0d %0d, lost %0d, calibration %0d", $realtime,
              event_count[0], event_count[1], event_count[2], event_count[3]);

@@ -113,10 +113,18 @@ RGMII receive
 -------------
 
 Each PHY runs with its receive delay on, so RXC reaches the slice centred
-in the data. RXD and RX_CTL go from the pad straight into IDDRX1F cells,
-with no input delay, and RXC reaches the same cells through its PCLK pin
-and a global clock. The capture clock therefore arrives late by the
-insertion delay of that global clock, which we call Tg.
+in the data. RXC reaches the IDDRX1F cells through its PCLK pin and a
+global clock, so the capture clock arrives late by the insertion delay of
+that global clock, which we call Tg. RXD and RX_CTL pass a DELAYG in the
+I/O cell on their way from the pad to the IDDRX1F. The DELAYG is set to
+DEL_MODE ``SCLK_ZEROHOLD``, the setting meant to match the insertion delay
+of a global clock, and nextpnr packs it as a fixed 59 taps. We call the
+data delay D. At the nominal tap of 25 ps, D is 1.475 ns.
+
+nextpnr takes the tap count from DEL_MODE only while the cell carries no
+integer DEL_VALUE. slang writes every parameter onto the cell, so the
+synthesis declaration of DELAYG gives DEL_VALUE the string default
+``DELAY0``. With an integer default the cells were packed with zero taps.
 
 .. list-table:: RGMII receive, at the IDDRX1F
    :header-rows: 1
@@ -130,6 +138,9 @@ insertion delay of that global clock, which we call Tg.
    * - insertion delay of RXC
      - + Tg
      - - Tg
+   * - DELAYG on RXD and RX_CTL, 59 taps (read) of 25 ps (A)
+     - - D
+     - + D
    * - difference of the two input buffers (read, spread)
      - 0.05 ns
      - 0.05 ns
@@ -143,17 +154,60 @@ insertion delay of that global clock, which we call Tg.
      - 0.305 ns
      - 0.197 ns
    * - margin
-     - 0.645 ns + Tg
-     - 0.753 ns - Tg
+     - 0.645 ns + Tg - D
+     - 0.753 ns + D - Tg
 
-The budget holds only while Tg stays below 0.75 ns. nextpnr counts Tg as
-zero, so its analysis of these inputs always passes, and neither it nor
-the Trellis data gives the real figure. The receive budget is therefore
-open. The usual cure on this family is a delay on the data inputs that
-matches the clock's insertion delay (DELAYF or DELAYG in their zero-hold
-mode), which the design does not use yet. IDDRX1F outputs reach the
-fabric in 1.170 ns or more on seed 2, which leaves 0.64 ns of hold margin
-inside the receive clock.
+The margins depend only on the difference D - Tg, which must lie between
+-0.753 and +0.645 ns. With D at 1.475 ns the budget holds for Tg from
+0.830 to 2.228 ns, and if the zero-hold setting matches the clock as
+intended (Tg equal to D) it leaves 0.645 ns of setup and 0.753 ns of hold.
+Without the delay, hold failed for any Tg above 0.75 ns.
+
+.. list-table:: Receive margin against Tg, D = 1.475 ns
+   :header-rows: 1
+
+   * - Tg
+     - Setup
+     - Hold
+   * - 0.50 ns
+     - -0.33 ns
+     - 1.73 ns
+   * - 0.830 ns
+     - 0.00 ns
+     - 1.398 ns
+   * - 1.475 ns
+     - 0.645 ns
+     - 0.753 ns
+   * - 2.228 ns
+     - 1.398 ns
+     - 0.00 ns
+
+The figures stand as follows:
+
+* Read. The 59 taps are the DEL_VALUE that nextpnr writes into every
+  receive IOLOGIC, beside the IDDRX1F of the same cell, when the 20
+  receive pins are placed on their own sites. The IDDRX1F setup and hold
+  and the input buffer spread come from the Trellis data.
+* Assumed. The tap size of 25 ps and its spread over process, voltage and
+  temperature are not in the data we hold. The PHY window, the duty-cycle
+  error and the board skew are the assumed figures marked A above.
+* Not known. Tg is still not given by nextpnr or by the Trellis data.
+
+The budget therefore no longer needs a small Tg, but it now needs Tg and
+D to agree within the window above. A global clock much faster than the
+zero-hold setting expects (Tg below 0.83 ns) would now fail setup, where
+the design without the delay passed. The receive budget stays open on
+assumed figures until Tg and the tap spread are known.
+
+In simulation the cell models give RXC no insertion delay, and the PHY
+model changes the data 2.0 ns before each RXC edge. The DELAYG model adds
+1.475 ns, which leaves 0.525 ns of setup and 3.475 ns of hold at the
+IDDRX1F. The IDDRX1F model checks neither, so the testbench shows only
+that the delayed data is still taken in the right half cycle.
+
+IDDRX1F outputs reach the fabric in 1.170 ns or more on seed 2, which
+leaves 0.64 ns of hold margin inside the receive clock. The DELAYG sits
+in front of the IDDRX1F and does not change that path.
 
 Host link
 ---------
@@ -376,7 +430,7 @@ What is not covered
 -------------------
 
 * Every A figure stands until a board or a device data sheet replaces it,
-  above all Tg and the skew of the global clocks.
+  above all Tg, the DELAYG tap size and the skew of the global clocks.
 * Only one route of seed 2 was read. The BA1 arrival and the fabric-side
   delays change with every route.
 * No budget was measured on hardware, and the eye of the host link was

@@ -41,10 +41,13 @@ the core clock, and the MAC crosses into ``tx_clk``.
 Receive path
 ------------
 
-RX_CTL and RXD[3:0] are taken by IDDRX1F on RXC. Q0 is the rising-edge
-half and gives RX_DV and the low nibble, Q1 gives RX_DV xor RX_ER and the
-high nibble. A frame starts at an SFD (0xD5) after any number of 0x55
-bytes, and any other byte in the preamble drops the frame unseen.
+RX_CTL and RXD[3:0] are taken by IDDRX1F on RXC, each through a DELAYG
+in its zero-hold setting that delays the data by about the insertion delay
+of the RXC global clock (Interface timing, section RGMII receive). Q0 is
+the rising-edge half and gives RX_DV and the low nibble, Q1 gives RX_DV
+xor RX_ER and the high nibble. A frame starts at an SFD (0xD5) after any
+number of 0x55 bytes, and any other byte in the preamble drops the frame
+unseen.
 
 The last four bytes are held back in a window, so the CRC runs over the
 frame without its FCS and the window holds the FCS when RX_DV falls. A

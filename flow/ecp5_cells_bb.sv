@@ -54,6 +54,16 @@ module DELAYF #(
 ) (input A, input LOADN, input MOVE, input DIRECTION, output Z, output CFLAG);
 endmodule
 
+// DEL_VALUE defaults to the string DELAY0, which nextpnr reads as no tap
+// count. slang writes every parameter onto the cell, and an integer default
+// would override the taps of DEL_MODE.
+(* blackbox *)
+module DELAYG #(
+  parameter string DEL_MODE  = "USER_DEFINED",
+  parameter        DEL_VALUE = "DELAY0"
+) (input A, output Z);
+endmodule
+
 (* blackbox *)
 module IDDRX1F #(parameter string GSR = "ENABLED") (input D, input SCLK, input RST, output Q0, output Q1);
 endmodule

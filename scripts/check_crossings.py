@@ -13,6 +13,7 @@ COMBINATIONAL = {
     "CCU2C": {out: ["A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"] for out in ("S0", "S1", "COUT")},
     "$_TBUF_": {"Y": ["A", "E"]},
     "DELAYF": {"Z": ["A"], "CFLAG": ["LOADN", "MOVE", "DIRECTION"]},
+    "DELAYG": {"Z": ["A"]},
 }
 
 # Clock cells, whose output clock is taken from an input clock.

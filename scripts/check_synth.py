@@ -22,7 +22,7 @@ def main(path):
 
     counts = {}
     for cell in ("LUT4", "TRELLIS_FF", "DP16KD", "MULT18X18D", "CCU2C", "EHXPLLL",
-                 "IDDRX2F", "ODDRX2F", "IDDRX1F", "ODDRX1F", "DELAYF",
+                 "IDDRX2F", "ODDRX2F", "IDDRX1F", "ODDRX1F", "DELAYF", "DELAYG",
                  "ECLKSYNCB", "CLKDIVF"):
         match = re.search(rf"^\s+(\d+)\s+{cell}\s*$", tail, re.M)
         counts[cell] = int(match.group(1)) if match else 0

@@ -16,14 +16,24 @@ module rgmii_rx
   output logic       inband_up
 );
 
+  // INPUT DELAY
+  // The zero-hold setting is meant to match the insertion delay of the RXC
+  // global clock. Without it, hold at the IDDRX1F fails for any insertion
+  // delay above 0.75 ns.
+  logic       ctl_delayed;
+  logic [3:0] rxd_delayed;
+
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay_ctl (.A(rx_ctl), .Z(ctl_delayed));
+
   // DDR CAPTURE
   logic       ctl_rise, ctl_fall;
   logic [3:0] nibble_rise, nibble_fall;
 
-  IDDRX1F u_iddr_ctl (.D(rx_ctl), .SCLK(rxc), .RST(rx_rst), .Q0(ctl_rise), .Q1(ctl_fall));
+  IDDRX1F u_iddr_ctl (.D(ctl_delayed), .SCLK(rxc), .RST(rx_rst), .Q0(ctl_rise), .Q1(ctl_fall));
 
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F u_iddr_rxd (.D(rxd[i]), .SCLK(rxc), .RST(rx_rst), .Q0(nibble_rise[i]), .Q1(nibble_fall[i]));
+    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay_rxd (.A(rxd[i]), .Z(rxd_delayed[i]));
+    IDDRX1F u_iddr_rxd (.D(rxd_delayed[i]), .SCLK(rxc), .RST(rx_rst), .Q0(nibble_rise[i]), .Q1(nibble_fall[i]));
   end
 
   logic       in_dv, in_er;

@@ -1,4 +1,16 @@
-// Fabric stand-ins for the DDR I/O registers, so one port can be placed without pins.
+// Fabric stand-ins for the I/O cell primitives, so one port can be placed without pins.
+module DELAYG #(
+  parameter string DEL_MODE  = "USER_DEFINED",
+  parameter int    DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+
+  assign Z = A;
+
+endmodule
+
 module IDDRX1F (
   input  logic D,
   input  logic SCLK,

@@ -11,7 +11,7 @@ mkdir -p "$out"
 sources=(
   rtl/common/slice_pkg.sv "$port/port_pkg.sv" "$port/crc32_pkg.sv"
   rtl/common/cdc_fifo.sv rtl/common/sync_bit.sv rtl/common/ram_sdp.sv
-  tb/prims/IDDRX1F.sv tb/prims/ODDRX1F.sv
+  tb/prims/DELAYG.sv tb/prims/IDDRX1F.sv tb/prims/ODDRX1F.sv
   "$port/stream_prefetch.sv" "$port/skid_buffer.sv" "$port/rgmii_rx.sv" "$port/rx_parser.sv"
   "$port/rx_forward_buffer.sv" "$port/link_monitor.sv" "$port/port_rx.sv"
   "$port/rgmii_tx.sv" "$port/port_tx_mac.sv" "$port/fcs_append.sv"

@@ -32,7 +32,7 @@ Clocks
      - everything else, SPI and MDIO included
    * - ``sdram_clk``, ``sdram_clk_shift``
      - 133.33 MHz
-     - PLL C, VCO 800 MHz, ``sdram_clk_shift`` 135 degrees later
+     - PLL C, VCO 800 MHz, ``sdram_clk_shift`` 105 degrees later
      - both SDRAM controllers, read capture
    * - ``rx_clk[3:0]``
      - 125 MHz, PHY +-100 ppm
@@ -73,7 +73,7 @@ every VCO lies in the device's range of 400 to 800 MHz.
      - 16
      - 8.33 MHz
      - 6
-     - 133.33 MHz, and 133.33 MHz at 135 degrees
+     - 133.33 MHz, and 133.33 MHz at 105 degrees
 
 The SDRAM clock pin is driven by an ODDRX1F from ``sdram_clk`` with the
 opposite phase, so every command and write word is sampled in the middle
@@ -147,11 +147,11 @@ Clock crossings
    * - ``sdram_clk_shift``
      - ``sdram_clk``
      - DQ capture registers into the first fabric register
-     - none, one route bounded at 4.69 ns
+     - none, one route bounded at 5.31 ns
    * - ``sdram_clk``
      - ``sdram_clk_shift``, falling edge
      - controller into the DQ output registers
-     - none, one route bounded at 6.56 ns
+     - none, one route bounded at 5.94 ns
    * - ``link_l``, ``link_r``
      - core
      - frame columns from the host, per side
@@ -295,7 +295,7 @@ storage therefore needs no bound of its own as long as a write reaches
 the read port within two read cycles. nextpnr does not time a LUT RAM
 write against a read in another clock, so this is argued, not measured.
 
-The two SDRAM clocks are 135 degrees apart at 133.33 MHz, so the paths
+The two SDRAM clocks are 105 degrees apart at 133.33 MHz, so the paths
 between them are ordinary single-cycle paths of fixed length. Each is one
 route without logic:
 
@@ -306,10 +306,10 @@ route without logic:
      - Bound
      - Routed, seed 2
    * - ``sdram_clk_shift`` to ``sdram_clk``, T - phase
-     - 4.69 ns
+     - 5.31 ns
      - 0.98 to 1.85 ns
    * - ``sdram_clk`` to the falling edge of ``sdram_clk_shift``, T/2 + phase
-     - 6.56 ns
+     - 5.94 ns
      - 0.85 to 1.79 ns into the DQ output registers, up to 5.38 ns into
        the two output-enable registers
 
@@ -402,12 +402,12 @@ arrivals, with the time from the launching edge to the capturing edge:
      - inside IDDRX2F and ODDRX2F, in phase from the start-up sequence
    * - ``sdram_clk`` to the falling edge of ``sdram_clk_shift``
      - 0.847 ns
-     - edge 0.94 ns before launch, 0 ns hold, 0.30 ns skew
-     - 1.49 ns
+     - edge 1.56 ns before launch, 0 ns hold, 0.30 ns skew
+     - 2.11 ns
    * - ``sdram_clk_shift`` to ``sdram_clk``
      - 0.980 ns
-     - edge 2.81 ns before launch, 0.232 ns hold, 0.30 ns skew
-     - 3.26 ns
+     - edge 2.19 ns before launch, 0.232 ns hold, 0.30 ns skew
+     - 2.64 ns
 
 The gearing between the edge clock and the link clock happens inside the
 DDR cells. It is correct only when CLKDIVF and the cells leave reset with

@@ -357,12 +357,12 @@ of routing, far more than any route across the die, and it is the one to
 rely on.
 
 DQ is written from I/O cell registers on the falling edge of
-``sdram_clk_shift``, which is 135 degrees (2.81 ns) after ``sdram_clk``,
+``sdram_clk_shift``, which is 105 degrees (2.19 ns) after ``sdram_clk``,
 and read into I/O cell registers on its rising edge. The write words
-change 2.81 ns + 0.28 ns after the SDRAM clock edge that sampled the word
-before, and 4.69 ns - 0.28 ns before the edge that samples them.
+change 2.19 ns + 0.28 ns after the SDRAM clock edge that sampled the word
+before, and 5.31 ns - 0.28 ns before the edge that samples them.
 
-.. list-table:: DQ at 135 degrees
+.. list-table:: DQ at 105 degrees
    :header-rows: 1
 
    * - Item
@@ -371,10 +371,10 @@ before, and 4.69 ns - 0.28 ns before the edge that samples them.
      - Read setup
      - Read hold
    * - time available
-     - 4.41 ns
-     - 3.09 ns
-     - 3.75 ns
-     - 0.62 ns
+     - 5.03 ns
+     - 2.47 ns
+     - 3.13 ns
+     - 1.24 ns
    * - skew between the two PLL outputs at the I/O cells (A)
      - 0.30 ns
      - 0.30 ns
@@ -396,10 +396,10 @@ before, and 4.69 ns - 0.28 ns before the edge that samples them.
      - 0.317 ns
      - 0.258 ns
    * - margin
-     - 2.11 ns
-     - 1.49 ns
-     - 3.13 ns
-     - 0.06 ns
+     - 2.73 ns
+     - 0.87 ns
+     - 2.51 ns
+     - 0.68 ns
 
 For the read, a word is valid at the SDRAM from tAC (5.4 ns, A) after a
 clock edge to tOH (2.7 ns, A) after the next. The clock reaches the SDRAM
@@ -407,14 +407,14 @@ clock edge to tOH (2.7 ns, A) after the next. The clock reaches the SDRAM
 0.5 ns trace (A), and the word comes back over another 0.5 ns trace (A)
 and an input buffer of 0.92 to 0.97 ns (read). Seen from ``sdram_clk`` at
 the capture register the word is then valid from 0.94 ns before an edge
-to 3.43 ns after it, and the capture edge at 2.81 ns leaves the times in
+to 3.43 ns after it, and the capture edge at 2.19 ns leaves the times in
 the table.
 
-Every SDRAM figure holds, but read hold only by 0.06 ns. With the pad
-delays of the cell data the read window opens about 2 ns earlier than the
-retention note's estimate and closes at the same time, so 135 degrees
-sits near its late end. A phase of about 100 degrees (2.08 ns) would leave
-about 0.8 ns on both read hold and write hold, and 2.4 ns on read setup.
+Every SDRAM figure holds. At the 135 degrees used before, read hold held
+by only 0.06 ns, because with the pad delays of the cell data the read
+window opens about 2 ns earlier than the retention note's estimate and
+closes at the same time. 105 degrees is the PLL step nearest the middle
+that also keeps the write hold of the retention note's own budget.
 The read-capture calibration finds the cycle of the read data, not the
 phase, so it does not cover this.
 

@@ -392,19 +392,19 @@ interface note, and the phase is that of ``sdram_clk_shift`` after
    * - hold margin, 3.75 - 1.00 - 0.30 - tIH 0.8
      - 1.65 ns
 
-.. list-table:: Write data at the SDRAM, phase 135 degrees (2.81 ns)
+.. list-table:: Write data at the SDRAM, phase 105 degrees (2.19 ns)
    :header-rows: 1
 
    * - Item
      - Value
    * - setup available, T - phase
-     - 4.69 ns
+     - 5.31 ns
    * - hold available, phase
-     - 2.81 ns
-   * - setup margin, 4.69 - 1.30 - tIS 1.5
-     - 1.89 ns
-   * - hold margin, 2.81 - 1.30 - tIH 0.8
-     - 0.71 ns
+     - 2.19 ns
+   * - setup margin, 5.31 - 1.30 - tIS 1.5
+     - 2.51 ns
+   * - hold margin, 2.19 - 1.30 - tIH 0.8
+     - 0.09 ns
 
 For reads, a word is valid at the SDRAM from tAC (5.4 ns) after one clock
 edge to tOH (2.7 ns) after the next, a 4.8 ns window. It reaches the capture
@@ -416,14 +416,18 @@ clock edge. With 0.5 ns of setup and of hold for the input register (A),
 the capture edge must fall between 1.65 ns and 2.95 ns.
 
 Write hold needs a phase of at least 1.30 + 0.8 = 2.10 ns, so the phase
-must lie between 2.10 ns and 2.95 ns, 101 to 142 degrees. The PLL gives
-135 degrees, which leaves 0.14 ns on the late side of the read window.
-The middle, 2.53 ns or about 120 degrees, would balance the two.
+must lie between 2.10 ns and 2.95 ns, 101 to 142 degrees, on these
+assumed figures. The interface budget of the routed design, with the
+pad delays of the cell data, puts the read window about 2 ns earlier,
+where 135 degrees left 0.06 ns of read hold. The PLL therefore gives 105
+degrees (2.19 ns), which lies inside both windows: 0.09 ns of write hold
+here, and 0.68 ns of read hold and 0.87 ns of write hold in the interface
+budget.
 
 Between the two clocks there is one kind of path in each direction, and
 the phase sets its length. From the capture registers into ``sdram_clk``
-it is T - phase (4.69 ns), and from the controller into the DQ output
-registers T/2 + phase (6.56 ns). Each is one route without logic.
+it is T - phase (5.31 ns), and from the controller into the DQ output
+registers T/2 + phase (5.94 ns). Each is one route without logic.
 
 Bank address
 ~~~~~~~~~~~~
@@ -539,10 +543,10 @@ with the ACTIVE instead of a clock ahead, and passes only if the check
 stops that simulation. It does so at the first calibration ACTIVE, where
 BA goes from 0 to 2.
 
-It does not cover ``sdram_clk_shift`` phases other than 135 degrees, a
-calibration that fails, or a packet without ``eop``. It never has a load
-and a burst's write-back in the same clock, and never clears a port while
-one of its READs is in flight, so the late write-back and the dropping of
-stale tags go unchecked there.
+It does not cover ``sdram_clk_shift`` phases other than 105 degrees, a
+calibration that fails, or a packet without ``eop``. A command load that
+meets a burst's address write-back in one clock, and a port cleared with
+a READ in flight, each have a case of their own, and each case was seen to
+fail on a planted fault.
 The pads were placed in context with a throwaway wrapper, as the run
 record describes, and are otherwise only placed in the full-chip run.

@@ -16,8 +16,8 @@ SKEW_ASSUMED = 0.30
 # edge (ns). The DQ output registers take the falling edge of the shifted
 # clock, although nextpnr reports them on its rising edge.
 RELATED = {
-    ("$glbnet$sdram_clk", "$glbnet$sdram_clk_shift"): (7.5, 3.75 + 2.8125),
-    ("$glbnet$sdram_clk_shift", "$glbnet$sdram_clk"): (7.5, 7.5 - 2.8125),
+    ("$glbnet$sdram_clk", "$glbnet$sdram_clk_shift"): (7.5, 3.75 + 2.1875),
+    ("$glbnet$sdram_clk_shift", "$glbnet$sdram_clk"): (7.5, 7.5 - 2.1875),
 }
 
 # DELAYF takes LOADN and MOVE without a clock of its own, and the Trellis

@@ -1,7 +1,7 @@
 // Clock generation, receive-clock monitors and per-domain resets.
 module clock_reset #(
-  parameter int SDRAM_SHIFT_CPHASE = 7,     // read-capture clock, 135 degrees after sdram_clk
-  parameter int SDRAM_SHIFT_FPHASE = 2
+  parameter int SDRAM_SHIFT_CPHASE = 6,     // read-capture clock, 105 degrees after sdram_clk
+  parameter int SDRAM_SHIFT_FPHASE = 6
 ) (
   input  logic       ref_clk,
   input  logic       rst_n,

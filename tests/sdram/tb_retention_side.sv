@@ -13,7 +13,7 @@ module tb_retention_side;
   always #5.556 clk = ~clk;
   always #3.75  sdram_clk = ~sdram_clk;
   initial begin
-    #2.8125;
+    #2.1875;
     forever #3.75 sdram_clk_shift = ~sdram_clk_shift;
   end
 

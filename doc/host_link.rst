@@ -5,8 +5,10 @@ Host link
 source-synchronous LVDS sides. The left side serves ports 0 and 1 and the
 right side ports 2 and 3. Each side has five data lanes and a clock pair in
 each direction, runs in its own 150 MHz link clock and crosses into the 90
-MHz core through ``cdc_fifo``. The two sides share nothing, so a side that
-is down, retraining or without a clock never stalls the other.
+MHz core through ``cdc_fifo``. The link clock keeps the lanes, training and
+the choice of each column, and the framing, CRC and packing run in the
+core. The two sides share nothing, so a side that is down, retraining or
+without a clock never stalls the other.
 
 The rules seen at the pins, including every rule that the host must
 follow, are in the interface specification, section "Host link". This note
@@ -36,15 +38,24 @@ Structure
    * - ``link_deskew``
      - link
      - four-deep lane FIFOs in LUT RAM, lined up on align columns, popped on high tick
+   * - ``link_rx_filter``
+     - link
+     - column classes, in-frame bit, training columns seen, frame columns into the crossing
+   * - ``link_tx_mux``
+     - link
+     - training, idle and align columns around the frame columns from the crossing
    * - ``link_rx_frame``
-     - link
-     - column classes, frame CRC check, packing into 64-bit words
+     - core
+     - frame state, CRC check, packing into 64-bit words
    * - ``link_tx_frame``
-     - link
-     - training, idle and align columns, frames with CRC
+     - core
+     - headers, body bytes and CRC of frames toward the host, one column per cycle
+   * - ``link_fifo``
+     - core
+     - word buffer, body buffer and length FIFO, on ``ram_sdp``
    * - ``link_side``
      - link, core
-     - one side with its four crossing FIFOs, the CRC network that both framers share, three 8b/10b decoders, three encoders and the column queue
+     - one side with its two crossing FIFOs, three 8b/10b decoders and three encoders
    * - ``link_core_rx``
      - core
      - frame parsing toward the ports, payload match and sum
@@ -80,7 +91,7 @@ start in a fixed phase. The heartbeat is a counter bit in the link clock
 that toggles every eight cycles. The core clock watches it, because a
 stopped forwarded clock has no edge of its own to act on. No edge for 64
 core cycles (0.7 us) puts the side back into Hold, which resets its link
-domain and, through the joint reset of ``cdc_fifo``, clears its four FIFOs.
+domain and, through the joint reset of ``cdc_fifo``, clears its two crossings.
 A core reset is carried into the link clock and restarts training, so the
 host sees train 1 and knows that the slice lost its state.
 
@@ -111,8 +122,9 @@ left and a new one needs six. When both lanes of a pair take a symbol in
 the same cycle, the second is decoded in the next cycle, which is always
 free. Its raw symbol holds for that cycle, and the lane keeps its own
 running disparity. The pair's symbol is chosen from the lanes' cuts in the
-cycle before and registered, so the choice is not in front of the
-decoder. The deskew does not care that a lane's symbol comes a cycle
+cycle before, and the half of the decoder that needs only the code is
+registered with the choice. The half that applies the running disparity
+follows in the next cycle, so each half is about three LUT levels. The deskew does not care that a lane's symbol comes a cycle
 late.
 
 The decoder takes each 6-bit and 4-bit sub-block on its own and checks
@@ -132,10 +144,10 @@ fewer than four bits are left, which happens with zero or two bits left, and
 four bits go to the ODDRX2F every cycle. Loads are therefore two or three
 cycles apart. Three encoders in ``link_side`` prepare the next column
 ahead of its load, lanes 0 to 2 in the cycle of a load and lanes 3 and 4
-in the cycle after, and the column leaves the queue then. The codes wait
-in a register for the next load, so the gearbox never sees an encoder.
-The encoders read a registered copy of the queue's head, which holds
-still during a load, so the LUT RAM's read stays off their path.
+in the cycle after, and ``link_tx_mux`` loads the column after it at the
+end of that cycle. The codes wait in a register for the next load, so the
+gearbox never sees an encoder, and the encoders read only the mux's
+``col_send`` register.
 
 Training
 --------
@@ -157,7 +169,10 @@ checks the eye widths. Each centring step turns the ring once more to
 find the lanes that move, then pulses MOVE. The ring and the per-lane
 observation registers have no reset, because the ring is cleared by a
 full turn in the load state and the counts are cleared before each
-observation.
+observation. Whether the timer is zero or below 8 and whether the tap is
+the last are flags set together with the timer and the tap, and the fault
+inputs are registered, so no wide compare sits in front of the state and
+timer loads.
 
 A lane whose longest run is below 8 taps (200 ps) fails the sweep. After the
 move the lanes are watched once more, then the deskew gets 1,024 cycles to
@@ -197,86 +212,136 @@ own receiver is still good.
 Framing
 -------
 
-Both framers of a side step their CRC through one five-byte network in
-``link_side``. A free-running tick gives the transmit framer the network's
-input registers on low tick and the receive framer on high tick, and each
-framer loads the step into its CRC register in the following cycle. The
-deskew therefore lets a column leave only on high tick, which is one column
-every two cycles and still beats the 0.4 per cycle that the lanes deliver.
-The input registers keep the long wires between the two framers and the
-network out of the CRC loop. Each CRC bit is one reduction XOR over a
-constant mask of the 72 input bits, derived from the bit-serial
-definition, because the bit-serial form itself synthesized to chains ten
-LUTs deep.
+The link clock keeps only what the lanes and training need. Framing, the
+frame CRC and the packing into 64-bit words run in the core clock, and
+each side's two clocks exchange frame columns through two crossing FIFOs
+of 16 entries. An entry is one column, its kind (START, DATA, END or CUT)
+and its five bytes, byte k from lane k. Idle, align and training columns
+never cross.
 
-*Receive.* A column passes three registers. The first is the deskew output.
-The second holds the column's class (idle, align, start, end, train 1, train
-2, data or bad) and, from the frame state that settled after the previous
-column, everything the data step needs: whether this is a data column of the
-frame, whether it completes a word, whether it is the last column, whether
-the length is too long, and the word being filled with the column's bytes
-already turned into place. The third stage steps the frame state, offers the
-CRC input and moves the words on. A frame runs from its start column over
-its data columns, and align columns are skipped wherever they fall. The body
-length in the first data column gives the number of data columns, ceil((20 +
-L) / 5), and a count of bytes still to come marks the last column one column
-ahead. The CRC register runs over every data byte, CRC and pad included, and
-must end at the 802.3 residue 0xDEBB20E3 advanced by the p zero pad bytes.
-Five constants cover p = 0 to 4, so no partial-column CRC step is needed.
-The bytes are turned into place and packed into 64-bit words with the first
-byte in bits 7:0. Whether a column loads the word being filled, clears it
-or completes an output word is also decided at the class stage, and each
-decision is registered in one copy per half word and one for the output
-word. The third stage then drives each group of word registers from one
-register of its own. The last word of a frame, with ``eop`` and a bad
-flag, leaves three cycles after the last column, because the CRC register
-takes the step of that column a cycle after it and the compare with the
-residue is registered in the cycle after that. A frame cut short by a fault is closed by an extra word with
-``eop`` and bad set.
+A side moves 60 M columns/s each way (five lanes of 600 Mb/s, 8 bits in
+10), which is 0.4 columns per link cycle. The deskew lets a column leave
+only on high tick, so a burst is at most 0.5 per link cycle (75 M/s). Each
+core framer takes or gives one column per core cycle (90 M/s), 1.5 times
+the line rate and 1.2 times the burst. A framer on two cycles per column
+would reach only 45 M/s, so every loop of the core framers is one CRC step
+or one small count.
 
-*Transmit.* The framer takes two link cycles per column, which still beats
-the 2.5 cycles that the gearbox needs. To avoid a partial-column CRC step
-the CRC register starts at the 802.3 initial value wound back by z zero
-bytes, with z = (5 - (16 + L) mod 5) mod 5. Each column then feeds five
-bytes, the last z of the previous column and the first 5 - z of this one,
-and the CRC of the header and body is complete exactly on the column that
-holds the last body byte. The core works out z for each received frame and
-sends it with the frame's length, because a mod-5 in the link clock was its
-critical path. A record frame has no body and always has z = 4.
+*Receive, link clock.* ``link_rx_filter`` classes each deskewed column in
+one registered step (idle, align, start, end, train 1, train 2, data or
+bad) and keeps an in-frame bit, set by a start and cleared by an end.
+Inside a frame it writes data and end columns into the crossing and skips
+align columns. Outside a frame it writes only the start, and raises
+``seen_train1``, ``seen_train2`` and ``seen_far_up`` for ``link_train``.
+The in-frame bit keeps a body column of D10.2 or D5.2 bytes from being
+taken as training. A column with a decode error, a mix of K and data
+symbols, K symbols that differ or an unknown K is a column fault. An idle or start inside a frame, or an end or
+data column outside one, is an order fault. Either fault inside a frame
+writes a CUT and clears the bit. Every fall of ``aligned`` writes a CUT as
+well, in a frame or not, because the core framer waits for one after a
+fault of its own.
 
-The framer runs a fixed two-cycle schedule, and a column goes through
-five steps:
+*Receive, core clock.* ``link_rx_frame`` reads the crossing in every cycle
+in which it holds an entry and never stalls it. A column passes these
+registers:
 
-#. On low tick the column is chosen (align, training, idle, start, data
-   or end) from state that settled in the cycle before. The flags on the
-   counts (align due, body words left, CRC bytes left, last data column)
-   are registered when the counts change, from the counts before the
-   change, so no compare sits in front of the choice. The choice is
-   registered as a few action bits, and the byte select, the lane codes
-   and the head of the body FIFO are registered in the same cycle.
-#. On high tick the action bits load the frame state, the byte window and
-   the staged column, and pop the crossing FIFOs.
-#. On the next low tick the CRC input is formed from the staged column and
-   offered to the network.
-#. The CRC register loads the step.
-#. The lanes are filled from the codes and the column is pushed into the
-   column queue in front of the encoders.
+#. The crossing's output. The frame state steps here. The body length in
+   the first data column gives ceil((20 + L) / 5) data columns, a count of
+   the bytes still to come marks the last column one column ahead, and
+   the fill of the word being packed steps by five.
+#. The CRC register takes the column's step, and the five bytes are turned
+   by the fill into their places in a 64-bit word.
+#. The word being filled takes the turned bytes, and a completed word
+   goes to the word buffer. After the last column the compare of the CRC
+   register with the residue is registered here.
+#. The last word leaves with ``eop`` and its bad flag.
 
-Only the action registers see the choice logic, so the wide registers of
-the framer are loaded from registers and never from the decode of the
-training state or the queue count. The action is kept in several copies,
-one per 16 bits of each window word and one for the rest of the framer,
-and synthesis is told to keep them apart. The training state reaches each
-framer through its own registered copy in ``link_side``.
+The CRC register runs over every data byte, CRC and pad included, and must
+end at the 802.3 residue 0xDEBB20E3 advanced by the p zero pad bytes. Five
+constants cover p = 0 to 4, so no partial-column CRC step is needed. Each
+CRC bit is one reduction XOR over a constant mask of the 72 input bits,
+derived from the bit-serial definition. A bit takes up to 39 of the 72,
+which is three to four LUT levels. The words, ``{bad, eop, sop, data}``
+with the first byte in bits 7:0, are the same as before the framer moved,
+so ``link_core_rx`` reads them unchanged from the word buffer.
 
-A column is pushed four cycles after it was chosen, so two more columns can
-be in flight when the framer reads the queue count. It chooses only while
-the queue holds three columns or fewer, so at most seven of its eight
-entries are ever used, the column being encoded included. The queue sits in
-LUT RAM, whose asynchronous read port needs no multiplexer, and a column
-leaves it when its second half is encoded. An align column goes out every
-100 columns, also inside frames, and also whenever the body FIFO is empty
-in the middle of a frame.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Found
+     - Action
+   * - CUT inside a frame
+     - step 1
+     - an extra word closes the frame with ``eop`` and bad set
+   * - body length above 2,047, an end before the last column, a data
+       column after it, a start inside a frame
+     - step 1
+     - fault, the frame is closed, columns are dropped until a CUT
+   * - CRC mismatch
+     - step 3
+     - the last word is bad, fault, columns are dropped until a CUT
+   * - word buffer full
+     - step 3
+     - the word is lost, the frame is closed once there is room, fault,
+       columns are dropped until a CUT
+
+A fault of the core framer toggles a bit that ``sync_bit`` brings into the
+link clock, where it is a frame fault of ``link_train``. The side then goes
+to the start of the sweep, ``aligned`` falls and the filter writes a CUT.
+Until that CUT the framer drops every column, so frames that the host
+sent right behind a bad one are never taken, whatever the phase of the two
+clocks. A bad CRC reaches ``link_train`` 14 to 16 link cycles after the
+filter wrote the frame's END into the crossing (testbench, seven cases):
+about four core cycles through the crossing, three to the registered
+compare and one for the toggle, then two link cycles of synchronizer and
+the registered fault input of ``link_train``. The CUT follows about three
+link cycles later. A frame of the host takes at least six columns (100
+ns), so a frame right behind a bad one is mostly either in the core
+framer when the verdict comes, and is closed then, or still on the lanes
+when the CUT comes. The discard covers the frames that fall between. A CRC
+verdict comes three cycles after the frame's last column. If a CUT has
+already arrived by then, the side went down for a reason of its own and
+no other CUT will follow before it trains again, so the framer does not
+wait for one.
+
+*Transmit, core clock.* ``link_tx_frame`` takes control records through a
+one-entry hold, the port, length and CRC lead of each received frame
+through a 16-entry length FIFO, and body words through a body buffer of
+512 words. It serves control records first at every frame boundary. A
+received frame starts only when its length entry is in, and
+``link_core_tx`` writes that entry after the last body word, so the body is
+always there.
+
+To avoid a partial-column CRC step the CRC register starts at the 802.3
+initial value wound back by z zero bytes, with z = (5 - (16 + L) mod 5)
+mod 5. Each column then feeds five bytes, the last z of the previous column
+and the first 5 - z of this one, and the CRC of the header and body is
+complete exactly on the column that holds the last body byte.
+``link_core_tx`` works out z for each received frame, and a record frame
+always has z = 4. A column passes three registers:
+
+#. The framer chooses START, the next DATA column or END. The five bytes
+   are selected from a 128-bit window by a shifter of four, two and one
+   bytes, the window moves on by a word from the body buffer when the
+   offset passes eight, and each lane is marked data, CRC byte 0 to 3 or
+   pad from the bytes still to go before the CRC. The CRC input is formed
+   from this column and the last four bytes of the previous one.
+#. The CRC register takes the step while the column moves to the output
+   register.
+#. The CRC lanes are filled from the CRC register and the column is
+   written into the crossing.
+
+The writer sees the crossing's level a cycle late, with up to four columns
+on their way, so it stops at a level of 12.
+
+*Transmit, link clock.* ``link_tx_mux`` chooses each column from the
+crossing's head: training while the side is not up, an align column every
+100 columns and whenever the crossing is empty inside a frame, idle when
+it is empty outside one, and otherwise the head. It keeps its own in-frame
+bit and starts a frame only at a START entry. The choice is registered in
+every cycle and used in the cycle after a load, when the encoders have
+finished with ``col_send``.
 
 Crossings
 ---------
@@ -288,51 +353,149 @@ Crossings
      - Cell
      - Width x depth
      - Memory
-   * - received frame words, link to core
+   * - frame columns from the host, link to core
      - ``cdc_fifo``
-     - 67 x 512
-     - 2 EBR
-   * - control records (grants, events), core to link
+     - 42 x 16
+     - LUT RAM (11 DPR16X4)
+   * - frame columns toward the host, core to link
      - ``cdc_fifo``
-     - 79 x 16
-     - LUT RAM
-   * - received-frame port, length and CRC lead, core to link
-     - ``cdc_fifo``
-     - 15 x 16
-     - LUT RAM
-   * - received-frame body words, core to link
-     - ``cdc_fifo``
-     - 64 x 512
-     - 2 EBR
+     - 42 x 16
+     - LUT RAM (11 DPR16X4)
    * - ``up``, three event toggles, heartbeat, core reset
      - ``sync_bit``
      - 1
      - flops
+   * - frame-fault toggle of the receive framer, core to link
+     - ``sync_bit``
+     - 1
+     - flops
 
-The block RAM of the received-word FIFO is slow to its output (4.26 ns), so
-``link_core_rx`` first takes the head into a two-entry buffer that reads
-whenever it has room. Control records have their own FIFO so that a grant
-never waits behind the bytes of a received frame in the crossing. The framer
-starts a received frame only when its length entry has arrived, which the
-core writes a cycle after the last body word, so the body is already in its
-FIFO. A received frame that meets a full receive FIFO in the link clock
-takes the side down, because the core drains that FIFO at 5.76 Gb/s against
-2.4 Gb/s.
+Behind the crossings the core keeps these buffers per side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Width x depth
+     - Memory
+   * - received words toward ``link_core_rx``
+     - 67 x 512
+     - 2 EBR
+   * - body words of received frames toward the host
+     - 64 x 512
+     - 2 EBR
+   * - port, body length and CRC lead of each received frame
+     - 15 x 16
+     - LUT RAM (4 DPR16X4)
+   * - control record toward the host
+     - 79 x 1
+     - flops
+
+The depths follow from the rates under Framing:
+
+* Receive crossing. A write reaches the core's reader after one link
+  register, two synchronizer flops and the binary register, about four
+  core cycles (44 ns). In that time and one more link cycle the filter
+  writes at most 0.5 x 51 / 6.67, about 4 entries, so about 5 are held
+  while the core reads in every cycle. 16 is the native depth of a
+  DPR16X4. A full crossing is still a frame fault, and the testbench
+  asserts that it never happens.
+* Transmit crossing. The writer stops at a level of 12, so the crossing
+  never holds more than 16. A pop reaches the writer after about five core
+  cycles (55 ns, 3.3 columns drained), and the writer refills at one column
+  per core cycle against 0.67 drained, so the crossing stays close to the
+  stop level during a frame. An empty crossing inside a frame sends an align
+  column, which the interface allows. The testbench counts these and
+  sees none at full rate both ways.
+* Length FIFO. ``link_core_tx`` checks ``rxf_ready`` when it picks a frame
+  and pushes the frame's entry two cycles after its last word, and it may
+  pick the next frame in between. Ready is therefore a level of 14 or
+  less, so the entry on its way and the one of the frame just picked both
+  fit. A one-entry hold here would lose or misalign frames, because
+  ``link_queue`` ignores a push when full. The testbench asserts that no
+  push meets a full FIFO.
+* Word buffer. 512 words are 4 KB, 13.6 us of link traffic at 2.4 Gb/s,
+  which covers a work request held back by a busy engine.
+* Body buffer. 512 words hold two bodies of the largest received frame
+  toward the host (2,047 bytes, 256 words).
+
+A grant waits for the columns of the previous received frame that are
+still in the transmit crossing (up to 16, 0.27 us at 60 M columns/s) and
+for one received frame that the framer started just before it (310
+columns, 5.17 us). The specification's staging budget charges only the
+frame, so its first line grows by 0.27 us to 5.44 us and the grant round
+trip to 17.98 us. In that time a port sends 2.03 maximum frames, so 4.03
+packets must be granted ahead against the 7 that staging holds, and the
+port keeps line rate for a host turnaround of up to about 31 us as
+before. We charge the wait in the budget, and the writer's stop at 12
+bounds it at 16 columns. The testbench takes a grant one core cycle after
+a 1,514-byte frame starts behind another and sees its GRANT frame
+complete at the host 5.52 us later, against 5.94 us for the budget's
+wait, the grant frame (0.10 us) and the link latency (0.40 us).
+
+Resets and a side going down
+----------------------------
+
+The crossing FIFOs reset as one unit from either side (``cdc_fifo``). The
+core-side buffers follow them:
+
+* A reset of the link clock alone (``rst_n``, a missing forwarded clock or
+  a core reset carried over) clears both crossings. When the receive
+  crossing leaves reset its ``rd_flushed`` pulse sends the receive framer
+  idle, empties the word buffer and reaches ``link_core_rx`` as
+  ``rx_flushed``, so a partial frame is dropped at both ends. The side is
+  down, so the transmit side empties as below.
+* A reset of the core clock resets the framers and buffers and both
+  crossings, and is carried into the link clock, where it retrains both
+  sides.
+* A side that goes down without a reset (a decode error, a bad frame, or
+  train 1 while up) keeps its crossings. A fault takes the side back to
+  the sweep, ``aligned`` falls and the filter writes a CUT, so the core
+  closes a partial frame with a bad word. Train 1 comes only between
+  frames and leaves ``aligned`` high. While ``side_up`` is low in the core, the transmit framer writes nothing
+  into the crossing, and the record hold, the length FIFO and the body
+  buffer are emptied. The mux drops every entry while the side is not up,
+  one per column load, so the 16 entries are gone within 48 link cycles,
+  before the side can come back up (at least 64 link cycles of train 2).
+  Once up again the mux starts only at a START entry.
+
+``record_ready``, ``rxf_ready`` and ``bulk_ready`` are low while the side
+is down. The side comes up only after training, which needs both ends of
+the crossings out of reset, so no port of ``link_core_tx`` accepts a
+transfer while the logic behind it is in reset. The receive framer's own
+fault toggle is cleared by a core reset and its synchronizer by a link
+reset, which can show the link clock one extra fault right after a reset,
+while training is at its start and ignores it.
 
 Staging
 -------
 
 Each port keeps its payload in a ring of 1,024 words of 64 bits (four
-EBRs) and its grants in a ring of 512 descriptors of 67 bits (two EBRs),
-each a grant and its packet's size in words, worked out once when the
-grant is taken.
+EBRs) and its grants in a ring of 32 descriptors of 59 bits in LUT RAM
+(30 DPR16X4). A descriptor is the grant alone. The packet's size in words
+is worked out from its length again at the open and out heads, which
+costs two small adders and saves eight bits in every entry.
 A packet takes a sum word and ceil(len / 8) payload words of the payload
 ring. ``grant_ready`` is low when the side is down, in the cycle after a
-grant was accepted (its size is added to the used count then), and when
-fewer than 129 words are free. Asking for room for the largest packet
-keeps the grant's length out of the ready path and means that 7 maximum
-packets fit and the grant of an eighth waits. The descriptor ring never
-fills, because at most 448 packets of one byte fit in the payload ring.
+grant was accepted (its size is added to the used count then), when
+fewer than 129 words are free and when 32 descriptors are held. Asking
+for room for the largest packet keeps the grant's length out of the ready
+path and means that 7 maximum packets fit and the grant of an eighth
+waits. The ring count is registered from the pointers, one cycle behind a
+grant, which the two-cycle spacing of grants covers. The pointers carry a
+wrap bit, so a full ring is told apart from an empty one.
+
+The depth of the descriptor ring comes from the grant round trip of the
+specification's staging budget (17.98 us with the wait of Crossings).
+Short packets are limited by descriptors and not by words. A minimum frame
+takes 84 byte times, which is 0.672 us at 1 Gb/s, so a port sends 26.8 of
+them in one round trip.
+With the frame on the wire and the committed frame, 29 grants must be
+outstanding for line rate at minimum frames, and the ring holds 32. The
+other three cover about 2 us more, so at minimum frames the port keeps
+line rate for a host turnaround of up to about 7 us, against about 31 us
+at maximum frames. The budget's line for the own payload frame (3.52 us)
+is far longer than a short payload frame, so the real margin is larger.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +555,9 @@ Toward the host
 Each cycle ``link_core_tx`` writes at most one control record, taken in
 this order: a grant (the two ports in turn), a ``PAYLOAD_ERROR`` of its own,
 then ``hev`` (the two ports in turn). Received frames go through their own
-FIFO and the framer serves control records first at every frame boundary,
-so a grant waits at most for the frame already on the lanes.
+buffers and the framer serves control records first at every frame
+boundary, so a grant waits at most for the rest of one frame in the
+transmit crossing and one whole frame (Crossings).
 
 A received frame is forwarded when the side is up, its port's
 ``link_down`` is low and the port holds credit. It is otherwise taken and
@@ -423,7 +587,7 @@ registers as COUNT 160 + b.
    * - 4, 5
      - decode error or deskew fault on the left, right side
    * - 6, 7
-     - bad frame (CRC, length, column order) or full receive FIFO, left, right
+     - bad frame (CRC, length, column order), full receive crossing or full word buffer, left, right
    * - 8, 9
      - training started over after a failed sweep or deskew, left, right
    * - 10, 11
@@ -434,15 +598,52 @@ registers as COUNT 160 + b.
      - event for the host dropped (side down, or a second ``PAYLOAD_ERROR`` while one waits), left, right
 
 Pulses 4 to 9 come from the link clock through toggle synchronizers, so two
-of the same kind closer than about three core cycles count once.
+of the same kind closer than about three core cycles count once. The
+receive framer's own faults reach bits 6 and 7 directly in the core clock.
+
+Testbenches
+-----------
+
+``tests/link/run.sh`` runs two benches against a behavioural host on both
+sides. ``tb_host_link`` brings the link up and checks the functions seen at
+the ports (42 checks). ``tb_link_traffic`` checks the crossings and the
+framers under load, faults and resets (76 checks):
+
+* a PAYLOAD whose body holds whole columns of D10.2 and of D5.2,
+* seven maximum payloads per port of one side back to back, while port 0
+  sends 1,514-byte and port 1 60-byte frames toward the host at line rate,
+  with every body checked and no frame dropped,
+* a grant taken one core cycle after a 1,514-byte frame starts behind
+  another, timed to the host,
+* a bad CRC followed by RX_CREDIT and WORK_REQUEST, back to back at three
+  clock phases and after one to four idle columns,
+* a bad CRC while a frame toward the host is half in the body buffer and
+  while one is on the lanes, and train 1 at the start of a frame toward
+  the host, with the later frames checked and no RX_FRAME before its
+  credit,
+* the forwarded clock stopped in a PAYLOAD and in an RX_FRAME,
+* a core reset while a frame toward the host is copied, with a grant and
+  a frame offered in the first cycle after it.
+
+Throughout, it asserts that the receive crossing never fills, that no
+length entry meets a full FIFO, that the transmit crossing never refuses
+the framer, that the word buffer loses no word and that no align column
+fills a frame for want of columns at full rate. Copies of the design with
+one fault each failed it: the body buffer left full when the side goes
+down, the writer's stop at 15, a two-entry length FIFO, the filter without
+its in-frame bit for training columns, the mux without both of its drop
+rules, and the receive crossing read in every second cycle only.
 
 Resources and timing
 --------------------
 
-The figures are from the per-unit synthesis of the build flow
-(``make build/synth/host_link.unit.json``, wide LUTs off), counting a CCU2C
-as two LUTs, and from place and route out of context
-(``runs/ooc-link/README.md``).
+The figures are from the per-unit synthesis of the build flow (the
+commands of ``flow/synth_unit.tcl`` on ``host_link``, wide LUTs off),
+counting a CCU2C as two LUTs, and from place and route out of context
+(``runs/ooc-link/README.md``). The columns for the descriptors come from
+one pair of runs on the same sources apart from ``link_staging``. The last
+column is the framing in the core clock, from the same commands on the
+sources as they stand and from run 29 of the out-of-context record.
 
 .. list-table::
    :header-rows: 1
@@ -450,36 +651,130 @@ as two LUTs, and from place and route out of context
    * - Figure
      - Budget
      - Before the area rework
-     - Now
+     - Descriptors in EBR
+     - Descriptors in LUT RAM
+     - Framing in the core
    * - LUT4 plus two per CCU2C
      - about 4,500
      - 14,221 (12,129 LUT4, 1,046 CCU2C)
-     - 11,662 (10,016 LUT4, 823 CCU2C), not met
+     - 11,651 (10,011 LUT4, 820 CCU2C)
+     - 11,426 (9,794 LUT4, 816 CCU2C)
+     - 12,112 (10,476 LUT4, 818 CCU2C), not met
    * - flip-flops
      -
      - 9,038
-     - 8,508
+     - 8,688
+     - 8,084
+     - 8,123
    * - EBR
      - 24
      - 32
      - 32 (24 staging, 8 crossings)
+     - 24 (16 staging, 8 crossings)
+     - 24 (16 staging, 8 core buffers)
    * - LUT RAM (DPR16X4)
      -
      - 46
      - 100
+     - 220
+     - 202
    * - core clock, out of context
      - 120 MHz
      - 123.9 to 135.7 MHz
      - 120.6 to 138.7 MHz on three seeds
+     - 129.0 to 140.5 MHz on three seeds
+     - 138.1 to 141.6 MHz on three seeds
    * - link clocks, out of context
      - 200 MHz
      - 140.1 to 168.1 MHz
      - 154.7 to 169.4 MHz on three seeds (not met)
+     - 153.8 to 177.5 MHz on three seeds (not met)
+     - 173.1 to 184.9 MHz on three seeds (not met)
 
-We take eight EBRs more than the plan, two per port for the grant
-descriptors. They removed the hold register, the output queue and most of
-the pointer arithmetic of an earlier staging, about 300 LUTs per port, and
-took the staging RAM off the core clock's critical path.
+Moving the framing to the core clock shifts logic between the clocks as
+below. Each register is counted in its clock, each LUT and carry in the
+clock of the first register that it feeds, and each RAM in its write
+clock. The figures are for the whole unit from the flow's commands, before
+the move on the sources of run 25 and after it on the sources as they
+stand. About 280 LUT-equivalents feed only the
+DDR cells and are in neither clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - LUT4 plus two per CCU2C, before
+     - after
+     - flip-flops, before
+     - after
+     - DPR16X4, before
+     - after
+     - EBR, before
+     - after
+   * - each link clock
+     - 3,443 to 3,459
+     - 1,532 to 1,540
+     - 2,090
+     - 1,068
+     - 27
+     - 26
+     - 2
+     - 0
+   * - core clock
+     - 4,243
+     - 8,760
+     - 3,904
+     - 5,987
+     - 166
+     - 150
+     - 20
+     - 24
+
+Per side the link clock loses about 1,910 LUT-equivalents and 1,020
+flip-flops, and the core gains about 2,260 and 1,040. The unit grows by 686
+LUT-equivalents, about 343 per side, mostly the second CRC network of each
+side, which the two framers shared in the link clock. LUT RAM falls by 9
+cells per side: the column queue (12) and the record and length crossings
+(24) go, and the two column crossings (22) and the core's 16-entry length
+FIFO (4) come. The EBR count stays at 24, which holds only with the
+descriptors in LUT RAM.
+
+The grant descriptors moved from two EBRs per port into LUT RAM, which
+brings the unit to the 24 EBRs of the plan. The flattened figures above
+fall with the change, flip-flops by 604 where the staging itself loses 24,
+so we take its cost from a run with the hierarchy kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Staging of one port
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - EBR
+   * - descriptors in EBR
+     - 214
+     - 63
+     - 334
+     - 0
+     - 6
+   * - descriptors in LUT RAM
+     - 241
+     - 62
+     - 328
+     - 30
+     - 4
+
+Over the four ports that is 108 LUT4 more, 4 CCU2C and 24 flip-flops
+less, and 120 DPR16X4 cells, which take about 720 LUT sites at six per
+cell, so about 830 LUT sites in all. Out of context,
+on seed 1, the packed unit grows by 508 logic cells and 120 RAM write
+ports (``TRELLIS_COMB`` 12,451 to 12,959, ``TRELLIS_RAMW`` 100 to 220). The
+pointers are six bits wide instead of nine, and the read address
+register replaces the RAM's 59-bit output register. The ring itself
+stays, because it removed the hold register, the output queue and most
+of the pointer arithmetic of an earlier staging, about 300 LUTs per port.
 
 The area rework took out logic that was copied per lane or built from
 wide multiplexers. The largest cuts were:
@@ -536,10 +831,10 @@ The side's own logic now holds its three decoders and three encoders.
      - 2
      - 519
      - 519
-   * - staging
+   * - staging, with its descriptor ring
      - 4
      - 369
-     - 340
+     - 365
    * - crossing FIFOs
      - 8
      - 111 on average
@@ -553,34 +848,59 @@ receive framer's word packing and the shared CRC networks are each a few
 hundred LUTs per side. Sharing one ``link_core_rx`` between the sides would
 save about 550 more, but a work request held back by a busy engine would
 then stall the other side's receive FIFO, which can hold only about 14 us
-of traffic. The next steps we see are to build the frame headers toward
-the host in the core and to use the block RAM's output register in the
-body FIFO.
+of traffic. Building the frame headers toward the host in the core was
+the next step we saw, and it came with the framing (Framing).
 
 Known weaknesses
 ----------------
 
-* The LUT count is about 2.6 times the plan's budget, and the 100 LUT RAM
-  cells take about 600 LUT sites on top.
-* The link clocks reach 154.7 to 169.4 MHz out of context, short of the
-  200 MHz target. The remaining paths are the body FIFO's block RAM
-  output, whose 4.26 ns clock-to-output alone limits the clock to about
-  165 MHz unless the RAM's output register is used, and the receive
-  framer's column class.
-* The core clock reached 120.6 MHz on seed 1, against 127.6 MHz before the
-  area rework, on a path (``side_up`` through the record choice into the
-  record FIFO's write count) that the rework did not change.
+* The LUT count is about 2.7 times the plan's budget, and the 202 LUT RAM
+  cells take about 1,200 LUT sites on top.
+* The link clocks reach 173.1 to 184.9 MHz out of context, short of the
+  200 MHz target on every seed. The remaining paths are a lane's cut
+  through the pair's choice into the decoder's code half, the training
+  state into the ring, the deskew's column into the filter and the write
+  room of the receive crossing inside ``cdc_fifo``, 5.4 to 5.8 ns each
+  with about 70% in routing.
+* The discard of columns after a fault of the core framer is never
+  needed in the testbench, which passes without it as well. Its cases
+  (a frame behind a bad one after zero to four idle columns, at several
+  clock phases) are all caught by the verdict or by the CUT, so no test
+  shows that the discard works.
+* The transmit mux drops entries while the side is not up and also drops
+  any entry but START outside a frame. Either rule alone empties a frame
+  cut by the side going down, so the testbench passes with either one
+  taken out, and also when the core framer keeps writing while the side
+  is down.
+* The traffic bench never holds a work request back while frames arrive,
+  so the word buffer never fills and its lost-word path is not exercised.
+  No check fails when received frames go ahead of control records at a
+  frame boundary.
+* The core clock reached 120.6 MHz on seed 1 after the area rework,
+  against 127.6 MHz before it, on a path (``side_up`` through the record
+  choice into the record FIFO's write count) that the rework did not
+  change. With the descriptors in LUT RAM it reaches 129.0 to 140.5 MHz,
+  and its worst path is the record enables of ``link_core_rx``. With the
+  framing in the core it reaches 138.1 to 141.6 MHz, and its worst paths
+  are ``link_core_rx``, the received-frame handshake of ``link_core_tx``
+  and the block RAM outputs of the word and body buffers (4.62 ns
+  clock-to-output). A first
+  version that kept the RAM's registered output put the descriptor read
+  on the core clock's worst path, at 116.4 MHz on seed 2.
 * Each received symbol reaches the deskew one cycle later than before the
   area rework, for the two-step cut, and one more when the other lane of
   its pair takes a symbol in the same cycle. The added latency is under
   15 ns.
 * Staging holds 7 packets of 1,024 bytes, and a grant asks for room for
   the largest packet whatever its own length.
+* Staging holds 32 grants. Line rate at minimum frames rests on the
+  arithmetic under Staging and needs a host turnaround of about 7 us or
+  less. No bench or top-level test runs minimum frames at line rate.
 * ``new_avail`` falls only when the builder takes the first beat of the last
   staged packet. A scheduler that commits a second new packet before that
   beat is taken can commit one that is not staged.
-* The bring-up testbench wraps the payload ring but not the descriptor
-  ring, and no payload in it commits while a re-sent grant is still
+* The bring-up testbench fills and wraps the descriptor ring on one port
+  only, and no payload in it commits while a re-sent grant is still
   waiting to go out.
 * The RD+ and RD- forms of every symbol were checked exhaustively, but the
   eye sweep, DELAYF timing and DDR gearing were only simulated with the

@@ -18,6 +18,15 @@ package link_code_pkg;
 
   typedef symbol_t [LANES-1:0] column_t;
 
+  // kind of a frame column as it crosses between the link and the core
+  typedef enum logic [1:0] {COL_START, COL_DATA, COL_END, COL_CUT} col_kind_t;
+
+  // {kind, bytes}, byte k from lane k
+  typedef struct packed {
+    col_kind_t   kind;
+    logic [39:0] bytes;
+  } col_entry_t;
+
   // one frame toward the host without a body, as it crosses into the link clock
   typedef struct packed {
     logic [2:0]  kind;       // frame type 0x80 + kind
@@ -183,24 +192,32 @@ package link_code_pkg;
     endcase
   endfunction
 
-  function automatic decoded_t decode(input logic [9:0] s, input logic rd);
-    decoded_t   r;
+  // The decoder is split so that the part that needs only the code can be
+  // registered ahead of the disparity, which keeps each half to about
+  // three LUT levels.
+  typedef struct packed {
+    logic       k;
+    logic [7:0] data;
+    logic       valid;      // both sub-blocks are codes
+    logic       tilt6;
+    logic       need6;
+    logic       need6_rd;
+    logic       tilt4;
+    logic       rd4;        // disparity after an unbalanced 4-bit sub-block
+    logic       need4;
+    logic       need4_rd;
+    logic       k28;
+    logic       primary7;
+    logic       alternate7;
+    logic       low_x;      // x is 17, 18 or 20, which take A7 after RD-
+    logic       high_x;     // x is 11, 13 or 14, which take A7 after RD+
+  } front_t;
+
+  function automatic front_t decode_front(input logic [9:0] s);
+    front_t     f;
     six_t       h = decode6(s[9:4]);
     logic [3:0] four = s[3:0];
-    logic       k28 = s[9:4] == 6'b001111 || s[9:4] == 6'b110000;
-    // a tilted sub-block leaves the disparity opposite to the one it needs
-    logic       rd6 = h.tilt ? !h.need_rd : rd;
     logic [3:0] ones4 = {3'b0, four[0]} + {3'b0, four[1]} + {3'b0, four[2]} + {3'b0, four[3]};
-    logic       tilt4 = ones4 != 4'd2;
-    logic       valid4 = ones4 >= 4'd1 && ones4 <= 4'd3;
-    logic       need4 = tilt4 || four == 4'b1100 || four == 4'b0011;
-    logic       need4_rd = ones4 < 4'd2 || four == 4'b0011;
-    logic       primary7 = four == 4'b1110 || four == 4'b0001;
-    logic       alternate7 = four == 4'b0111 || four == 4'b1000;
-    logic       must_alternate = (!rd6 && (h.x == 5'd17 || h.x == 5'd18 || h.x == 5'd20)) ||
-                                 ( rd6 && (h.x == 5'd11 || h.x == 5'd13 || h.x == 5'd14));
-    logic       k7 = alternate7 && !k28 &&
-                     (h.x == 5'd23 || h.x == 5'd27 || h.x == 5'd29 || h.x == 5'd30);
     logic [3:0] four_k = (s[9:4] == 6'b110000) ? ~four : four;
     logic [2:0] y;
 
@@ -215,16 +232,44 @@ package link_code_pkg;
       default:          y = 3'd7;
     endcase
 
-    r.k     = k28 || k7;
-    r.data  = {y, h.x};
+    f.k28        = s[9:4] == 6'b001111 || s[9:4] == 6'b110000;
+    f.primary7   = four == 4'b1110 || four == 4'b0001;
+    f.alternate7 = four == 4'b0111 || four == 4'b1000;
+    f.k          = f.k28 || (f.alternate7 && (h.x == 5'd23 || h.x == 5'd27 || h.x == 5'd29 || h.x == 5'd30));
+    f.data       = {y, h.x};
+    f.valid      = h.valid && ones4 >= 4'd1 && ones4 <= 4'd3;
+    f.tilt6      = h.tilt;
+    f.need6      = h.need;
+    f.need6_rd   = h.need_rd;
+    f.tilt4      = ones4 != 4'd2;
+    f.rd4        = ones4 > 4'd2;
+    f.need4      = ones4 != 4'd2 || four == 4'b1100 || four == 4'b0011;
+    f.need4_rd   = ones4 < 4'd2 || four == 4'b0011;
+    f.low_x      = h.x == 5'd17 || h.x == 5'd18 || h.x == 5'd20;
+    f.high_x     = h.x == 5'd11 || h.x == 5'd13 || h.x == 5'd14;
+    return f;
+  endfunction
+
+  function automatic decoded_t decode_back(input front_t f, input logic rd);
+    decoded_t r;
+    // a tilted sub-block leaves the disparity opposite to the one it needs
+    logic rd6 = f.tilt6 ? !f.need6_rd : rd;
+    logic must_alternate = (!rd6 && f.low_x) || (rd6 && f.high_x);
+
+    r.k     = f.k;
+    r.data  = f.data;
     // an unbalanced sub-block sets the disparity, so a wrong start heals
-    r.rd    = tilt4 ? ones4 > 4'd2 : rd6;
-    r.error = !h.valid || !valid4 ||
-              (h.need && h.need_rd != rd) || (need4 && need4_rd != rd6) ||
-              (k28 && primary7) ||
-              (!r.k && primary7 && must_alternate) ||
-              (!r.k && alternate7 && !must_alternate);
+    r.rd    = f.tilt4 ? f.rd4 : rd6;
+    r.error = !f.valid ||
+              (f.need6 && f.need6_rd != rd) || (f.need4 && f.need4_rd != rd6) ||
+              (f.k28 && f.primary7) ||
+              (!f.k && f.primary7 && must_alternate) ||
+              (!f.k && f.alternate7 && !must_alternate);
     return r;
+  endfunction
+
+  function automatic decoded_t decode(input logic [9:0] s, input logic rd);
+    return decode_back(decode_front(s), rd);
   endfunction
 
   // comma (abcdeif 0011111 or 1100000) at the symbol boundary

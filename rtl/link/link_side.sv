@@ -1,4 +1,4 @@
-// One side of the host link: five lanes each way, training, framing and the crossings to the core.
+// One side of the host link: five lanes each way, training, the column crossings and the framers in the core clock.
 module link_side
   import link_code_pkg::*;
 #(
@@ -96,14 +96,14 @@ module link_side
   // symbol at most every second cycle, so when both lanes of a pair have
   // one, the second is decoded in the next cycle and never meets another.
   // The pair's symbol is chosen a cycle early, from the lanes' cuts, and
-  // registered, so the choice stays off the decoder's path.
+  // the half of the decoder that needs no disparity is registered with it.
   for (genvar p = 0; p < 2; p++) begin : g_decode_pair
-    logic [9:0] pair_code;
+    front_t     pair_front;
     logic       pair_go, pair_second, waiting;
     decoded_t   result;
 
     always_ff @(posedge clk)
-      pair_code <= cut_valid[2*p] ? cut[2*p] : cut_valid[2*p+1] ? cut[2*p+1] : code[2*p+1];
+      pair_front <= decode_front(cut_valid[2*p] ? cut[2*p] : cut_valid[2*p+1] ? cut[2*p+1] : code[2*p+1]);
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -116,7 +116,7 @@ module link_side
         waiting     <= cut_valid[2*p] && cut_valid[2*p+1];
       end
 
-    assign result = decode(pair_code, pair_second ? code_rd[2*p+1] : code_rd[2*p]);
+    assign result = decode_back(pair_front, pair_second ? code_rd[2*p+1] : code_rd[2*p]);
 
     assign decoded[2*p]         = result;
     assign decoded[2*p+1]       = result;
@@ -124,53 +124,36 @@ module link_side
     assign decoded_valid[2*p+1] = pair_go && pair_second;
   end
 
-  assign decoded[4]       = decode(code[4], code_rd[4]);
+  // lane 4 has its own decoder, split the same way
+  front_t lane4_front;
+
+  always_ff @(posedge clk)
+    if (cut_valid[4]) lane4_front <= decode_front(cut[4]);
+
+  assign decoded[4]       = decode_back(lane4_front, code_rd[4]);
   assign decoded_valid[4] = code_valid[4];
 
   // lane outputs that this arrangement of decoders has no use for
   logic unused_lane_outputs;
-  assign unused_lane_outputs = ^{code[0], code[2], cut[4], cut_valid[4], code_valid[3:0]};
+  assign unused_lane_outputs = ^{code[0], code[2], code[4], code_valid[3:0]};
 
-  // DESKEW AND RECEIVE FRAMING
-  logic        deskew_enable, deskew_locked, deskew_error;
-  logic        col_valid, col_error;
-  column_t     col;
-  logic        aligned, up, retry;
-  logic        out_valid;
-  logic [66:0] out_word;
-  logic        rx_wr_ready;
-  logic        seen_train1, seen_train2, seen_far_up;
-  logic        column_fault, frame_fault, frame_good, overflow;
+  // DESKEW AND RECEIVE FILTER
+  logic       deskew_enable, deskew_locked, deskew_error;
+  logic       col_valid, col_error;
+  column_t    col;
+  logic       aligned, up, retry;
+  logic       seen_train1, seen_train2, seen_far_up;
+  logic       column_fault, order_fault, overflow, core_fault_seen;
+  logic       filter_push;
+  col_entry_t filter_entry;
+  logic       rx_col_ready;
 
-  // SHARED CRC STEP
-  // The transmit framer offers its CRC input on low tick and the receive
-  // framer on high tick, so one five-byte network serves both.
-  logic        tick;
-  logic [31:0] rx_crc_state, tx_crc_state, crc_result;
-  logic [39:0] rx_crc_data, tx_crc_data;
+  // the deskew lets a column leave only in every second cycle
+  logic tick;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) tick <= 1'b0;
     else     tick <= !tick;
-
-  // the network's inputs are registered, so each framer gets its step back
-  // a cycle after it offered the input
-  logic [31:0] crc_state;
-  logic [39:0] crc_data;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      crc_state <= '0;
-      crc_data  <= '0;
-    end else begin
-      crc_state <= tick ? rx_crc_state : tx_crc_state;
-      crc_data  <= tick ? rx_crc_data : tx_crc_data;
-    end
-
-  for (genvar i = 0; i < 32; i++) begin : g_crc
-    localparam logic [71:0] MASK = crc5_mask(5'(i));
-    assign crc_result[i] = ^({crc_data, crc_state} & MASK);
-  end
 
   link_deskew u_deskew (
     .clk       (clk),
@@ -188,8 +171,8 @@ module link_side
   );
 
   // TRAINING STATE COPIES
-  // Each framer gets its own registered copy of the training state, so the
-  // decode of the state register does not fan out into both framers.
+  // The filter and the transmit mux each get their own registered copy of
+  // the training state, so its decode does not fan out into both.
   logic aligned_rx, aligned_tx, up_tx;
 
   (* keep *)
@@ -204,28 +187,24 @@ module link_side
       up_tx      <= up;
     end
 
-  link_rx_frame u_rx_frame (
+  link_rx_filter u_rx_filter (
     .clk          (clk),
     .rst          (rst),
     .enable       (aligned_rx),
     .col_valid    (col_valid),
     .col          (col),
     .col_error    (col_error),
-    .crc_state    (rx_crc_state),
-    .crc_data     (rx_crc_data),
-    .crc_result   (crc_result),
-    .out_valid    (out_valid),
-    .out_word     (out_word),
+    .push         (filter_push),
+    .entry        (filter_entry),
     .seen_train1  (seen_train1),
     .seen_train2  (seen_train2),
     .seen_far_up  (seen_far_up),
     .column_fault (column_fault),
-    .frame_fault  (frame_fault),
-    .frame_good   (frame_good)
+    .order_fault  (order_fault)
   );
 
-  // the core drains far faster than the link fills, so a full FIFO is a fault
-  assign overflow = out_valid && !rx_wr_ready;
+  // the core reads every cycle, so a full crossing is a fault
+  assign overflow = filter_push && !rx_col_ready;
 
   link_train u_train (
     .clk           (clk),
@@ -242,7 +221,7 @@ module link_side
     .deskew_locked (deskew_locked),
     .deskew_error  (deskew_error),
     .column_fault  (column_fault),
-    .frame_fault   (frame_fault || overflow),
+    .frame_fault   (order_fault || overflow || core_fault_seen),
     .seen_train1   (seen_train1),
     .seen_train2   (seen_train2),
     .seen_far_up   (seen_far_up),
@@ -251,133 +230,215 @@ module link_side
     .retry         (retry)
   );
 
-  // levels and flush pulses that this side has no use for
-  logic [9:0] unused_rx_wr_level, unused_rx_rd_level, unused_bulk_wr_level, unused_bulk_rd_level;
-  logic [4:0] unused_record_wr_level, unused_record_rd_level, unused_rxf_wr_level, unused_rxf_rd_level;
-  logic       unused_rx_wr_flushed, unused_record_wr_flushed, unused_record_rd_flushed;
-  logic       unused_rxf_wr_flushed, unused_rxf_rd_flushed, unused_bulk_wr_flushed, unused_bulk_rd_flushed;
+  // RECEIVE CROSSING
+  logic       rx_col_valid, rx_col_flushed;
+  col_entry_t rx_col;
+  logic [4:0] unused_rx_wr_level, unused_rx_rd_level;
+  logic       unused_rx_wr_flushed;
 
-  cdc_fifo #(.WIDTH(67), .DEPTH_LOG2(9)) u_rx_fifo (
+  cdc_fifo #(.WIDTH($bits(col_entry_t)), .DEPTH_LOG2(4)) u_rx_fifo (
     .wr_clk     (clk),
     .wr_rst     (rst),
-    .wr_en      (out_valid && rx_wr_ready),
-    .wr_data    (out_word),
-    .wr_ready   (rx_wr_ready),
+    .wr_en      (filter_push),
+    .wr_data    (filter_entry),
+    .wr_ready   (rx_col_ready),
     .wr_level   (unused_rx_wr_level),
     .wr_flushed (unused_rx_wr_flushed),
     .rd_clk     (core_clk),
     .rd_rst     (core_rst),
-    .rd_en      (rx_take),
-    .rd_data    (rx_word),
-    .rd_valid   (rx_valid),
+    .rd_en      (1'b1),
+    .rd_data    (rx_col),
+    .rd_valid   (rx_col_valid),
     .rd_level   (unused_rx_rd_level),
-    .rd_flushed (rx_flushed)
+    .rd_flushed (rx_col_flushed)
   );
 
-  // FRAMES TOWARD THE HOST
-  logic         record_valid, record_pop;
+  // RECEIVE FRAMER AND WORD BUFFER, CORE CLOCK
+  logic        word_valid, word_full, core_fault;
+  logic [66:0] word;
+  logic [9:0]  unused_word_level;
+
+  link_rx_frame u_rx_frame (
+    .clk       (core_clk),
+    .rst       (core_rst),
+    .flush     (rx_col_flushed),
+    .col_valid (rx_col_valid),
+    .col       (rx_col),
+    .out_valid (word_valid),
+    .out_word  (word),
+    .out_full  (word_full),
+    .fault     (core_fault)
+  );
+
+  link_fifo #(.WIDTH(67), .DEPTH_LOG2(9)) u_word_buffer (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .clear    (rx_col_flushed),
+    .wr_en    (word_valid),
+    .wr_data  (word),
+    .full     (word_full),
+    .level    (unused_word_level),
+    .rd_en    (rx_take),
+    .rd_data  (rx_word),
+    .rd_valid (rx_valid)
+  );
+
+  assign rx_flushed = rx_col_flushed;
+
+  // the core's frame faults go down the side like the link's own
+  logic core_fault_toggle, core_fault_sync, core_fault_last;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) core_fault_toggle <= 1'b0;
+    else          core_fault_toggle <= core_fault_toggle ^ core_fault;
+
+  sync_bit #(.STAGES(2)) u_core_fault (
+    .clk (clk), .rst (rst), .d (core_fault_toggle), .q (core_fault_sync));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) core_fault_last <= 1'b0;
+    else     core_fault_last <= core_fault_sync;
+
+  assign core_fault_seen = core_fault_sync ^ core_fault_last;
+
+  // FRAMES TOWARD THE HOST, CORE CLOCK
+  // While the side is down the framer writes nothing, and the record
+  // hold, the length FIFO and the body buffer are emptied. The side is up
+  // only after training, which needs both ends of the crossing out of
+  // reset, so no ready is high while the logic behind it is in reset.
+  logic         tx_open, tx_flushed;
+  logic         record_valid, record_pop, record_full;
   host_record_t record_head;
-  logic         rxf_valid, rxf_pop;
+  logic         rxf_valid, rxf_pop, rxf_full;
   logic [14:0]  rxf_head;
-  logic         bulk_valid, bulk_pop;
+  logic [4:0]   rxf_level;
+  logic         bulk_valid, bulk_pop, bulk_full;
   logic [63:0]  bulk_head;
+  logic [9:0]   unused_bulk_level;
 
-  cdc_fifo #(.WIDTH($bits(host_record_t)), .DEPTH_LOG2(4)) u_record_fifo (
-    .wr_clk     (core_clk),
-    .wr_rst     (core_rst),
-    .wr_en      (record_push),
-    .wr_data    (record),
-    .wr_ready   (record_ready),
-    .wr_level   (unused_record_wr_level),
-    .wr_flushed (unused_record_wr_flushed),
-    .rd_clk     (clk),
-    .rd_rst     (rst),
-    .rd_en      (record_pop),
-    .rd_data    (record_head),
-    .rd_valid   (record_valid),
-    .rd_level   (unused_record_rd_level),
-    .rd_flushed (unused_record_rd_flushed)
+  assign tx_open = up_core && !tx_flushed;
+
+  link_queue #(.WIDTH($bits(host_record_t))) u_record_hold (
+    .clk       (core_clk),
+    .rst       (core_rst),
+    .push      (record_push && tx_open),
+    .push_data (record),
+    .full      (record_full),
+    .out_valid (record_valid),
+    .out_data  (record_head),
+    .out_ready (record_pop || !tx_open)
   );
 
-  cdc_fifo #(.WIDTH(15), .DEPTH_LOG2(4)) u_rxf_fifo (
-    .wr_clk     (core_clk),
-    .wr_rst     (core_rst),
-    .wr_en      (rxf_push),
-    .wr_data    (rxf),
-    .wr_ready   (rxf_ready),
-    .wr_level   (unused_rxf_wr_level),
-    .wr_flushed (unused_rxf_wr_flushed),
-    .rd_clk     (clk),
-    .rd_rst     (rst),
-    .rd_en      (rxf_pop),
-    .rd_data    (rxf_head),
-    .rd_valid   (rxf_valid),
-    .rd_level   (unused_rxf_rd_level),
-    .rd_flushed (unused_rxf_rd_flushed)
+  // The length entry is pushed two cycles after the frame was chosen
+  // against rxf_ready, so one more entry can be on its way.
+  link_fifo #(.WIDTH(15), .DEPTH_LOG2(4)) u_rxf_fifo (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .clear    (!tx_open),
+    .wr_en    (rxf_push),
+    .wr_data  (rxf),
+    .full     (rxf_full),
+    .level    (rxf_level),
+    .rd_en    (rxf_pop),
+    .rd_data  (rxf_head),
+    .rd_valid (rxf_valid)
   );
 
-  cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) u_bulk_fifo (
-    .wr_clk     (core_clk),
-    .wr_rst     (core_rst),
-    .wr_en      (bulk_push),
-    .wr_data    (bulk),
-    .wr_ready   (bulk_ready),
-    .wr_level   (unused_bulk_wr_level),
-    .wr_flushed (unused_bulk_wr_flushed),
-    .rd_clk     (clk),
-    .rd_rst     (rst),
-    .rd_en      (bulk_pop),
-    .rd_data    (bulk_head),
-    .rd_valid   (bulk_valid),
-    .rd_level   (unused_bulk_rd_level),
-    .rd_flushed (unused_bulk_rd_flushed)
+  link_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) u_bulk_fifo (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .clear    (!tx_open),
+    .wr_en    (bulk_push),
+    .wr_data  (bulk),
+    .full     (bulk_full),
+    .level    (unused_bulk_level),
+    .rd_en    (bulk_pop),
+    .rd_data  (bulk_head),
+    .rd_valid (bulk_valid)
   );
 
-  // COLUMN QUEUE
-  // A column is pushed four cycles after it was chosen, so up to two more
-  // are on their way when the framer looks at the count. The framer
-  // chooses only while three or fewer wait, so with the column being
-  // encoded at most seven of the eight entries are held. The entries sit
-  // in LUT RAM, which saves a shift network of 45-bit multiplexers.
-  column_t    queue [8];
-  logic [2:0] queue_count, queue_write, queue_read, read_next, count_after_pop;
-  logic       col_push, col_space, load, fill_two, queue_pop;
-  column_t    col_next, col_send;
-  logic       head_valid;
-  logic [3:0] fill;
+  assign record_ready = tx_open && !record_full;
+  assign rxf_ready    = tx_open && rxf_level <= 5'd14;
+  assign bulk_ready   = tx_open && !bulk_full;
 
-  assign col_space       = queue_count <= 3'd3;
-  assign load            = fill < 4'd4;
-  assign fill_two        = fill == 4'd2;
-  assign count_after_pop = queue_count - (queue_pop ? 3'd1 : 3'd0);
-  assign read_next       = queue_read + (queue_pop ? 3'd1 : 3'd0);
+  logic       col_push, tx_col_ready;
+  col_entry_t col_out;
+  logic [4:0] tx_wr_level;
+
+  link_tx_frame #(.SIDE(SIDE)) u_tx_frame (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .side_up      (tx_open),
+    .record_valid (record_valid),
+    .record       (record_head),
+    .record_pop   (record_pop),
+    .rxf_valid    (rxf_valid),
+    .rxf          (rxf_head),
+    .rxf_pop      (rxf_pop),
+    .bulk_valid   (bulk_valid),
+    .bulk         (bulk_head),
+    .bulk_pop     (bulk_pop),
+    .queue_level  (tx_wr_level),
+    .col_push     (col_push),
+    .col_out      (col_out)
+  );
+
+  // TRANSMIT CROSSING
+  logic       head_valid, head_pop;
+  col_entry_t head;
+  logic [4:0] queue_count;             // columns waiting, as the link side sees them
+  logic       unused_tx_rd_flushed;
+
+  cdc_fifo #(.WIDTH($bits(col_entry_t)), .DEPTH_LOG2(4)) u_tx_fifo (
+    .wr_clk     (core_clk),
+    .wr_rst     (core_rst),
+    .wr_en      (col_push),
+    .wr_data    (col_out),
+    .wr_ready   (tx_col_ready),
+    .wr_level   (tx_wr_level),
+    .wr_flushed (tx_flushed),
+    .rd_clk     (clk),
+    .rd_rst     (rst),
+    .rd_en      (head_pop),
+    .rd_data    (head),
+    .rd_valid   (head_valid),
+    .rd_level   (queue_count),
+    .rd_flushed (unused_tx_rd_flushed)
+  );
+
+  // Neither full flag can be met, the length FIFO's by its ready rule and
+  // the crossing's by the writer's own stop. The testbench asserts both.
+  logic unused_flags;
+  assign unused_flags = rxf_full ^ tx_col_ready ^ (^queue_count);
 
   // SHARED ENCODERS
   // The next column is encoded ahead of its load by three encoders, lanes
   // 0 to 2 in the cycle of a load and lanes 3 and 4 in the cycle after,
-  // and it leaves the queue then. Loads are at least two cycles apart, so
-  // the codes are always ready. The head of the queue is registered, to
-  // keep the LUT RAM's read off the encoders, and holds still during a
-  // load. A column pushed into an empty queue reaches the head a cycle
-  // late, and an empty head, which only happens after reset, gives an
-  // align column.
+  // and the mux chooses the column after that at the end of that cycle.
+  // Loads are at least two cycles apart, so the codes are always ready
+  // and col_send holds still while it is encoded.
   localparam logic [10:0] ALIGN_CODE = encode(1'b1, K28_3, 1'b0);
-  localparam column_t     ALIGN_COLUMN = {LANES{1'b1, K28_3}};
 
-  logic                  encode_high, from_queue;
+  logic                  load, fill_two, encode_high;
+  logic [3:0]            fill;
+  column_t               col_send;
   logic [LANES-1:0][9:0] code_next;
   logic [LANES-1:0]      tx_rd;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      col_send   <= ALIGN_COLUMN;
-      head_valid <= 1'b0;
-    end else if (!load) begin
-      col_send   <= (count_after_pop != 0) ? queue[read_next] : ALIGN_COLUMN;
-      head_valid <= count_after_pop != 0;
-    end
+  assign load     = fill < 4'd4;
+  assign fill_two = fill == 4'd2;
 
-  assign queue_pop = encode_high && from_queue;
+  link_tx_mux u_tx_mux (
+    .clk        (clk),
+    .rst        (rst),
+    .aligned    (aligned_tx),
+    .up         (up_tx),
+    .advance    (encode_high),
+    .head_valid (head_valid),
+    .head       (head),
+    .pop        (head_pop),
+    .col_send   (col_send)
+  );
 
   logic [2:0][10:0] encoded;
   symbol_t [2:0]    encode_in;
@@ -406,47 +467,13 @@ module link_side
       for (int l = 0; l < 3; l++) {tx_rd[l], code_next[l]} <= encoded[l];
     end
 
-  link_tx_frame #(.SIDE(SIDE)) u_tx_frame (
-    .clk          (clk),
-    .rst          (rst),
-    .aligned      (aligned_tx),
-    .up           (up_tx),
-    .record_valid (record_valid),
-    .record       (record_head),
-    .record_pop   (record_pop),
-    .rxf_valid    (rxf_valid),
-    .rxf          (rxf_head),
-    .rxf_pop      (rxf_pop),
-    .bulk_valid   (bulk_valid),
-    .bulk         (bulk_head),
-    .bulk_pop     (bulk_pop),
-    .col_space    (col_space),
-    .tick         (tick),
-    .crc_state    (tx_crc_state),
-    .crc_data     (tx_crc_data),
-    .crc_result   (crc_result),
-    .col_push     (col_push),
-    .col_out      (col_next)
-  );
-
-  always_ff @(posedge clk)
-    if (col_push) queue[queue_write] <= col_next;
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      queue_count <= '0;
-      queue_write <= '0;
-      queue_read  <= '0;
       fill        <= '0;
       encode_high <= 1'b0;
-      from_queue  <= 1'b0;
     end else begin
-      fill <= fill + (load ? 4'd10 : 4'd0) - 4'd4;
+      fill        <= fill + (load ? 4'd10 : 4'd0) - 4'd4;
       encode_high <= load;
-      if (load) from_queue <= head_valid;
-      if (col_push)  queue_write <= queue_write + 3'd1;
-      if (queue_pop) queue_read  <= queue_read + 3'd1;
-      queue_count <= queue_count + (col_push ? 3'd1 : 3'd0) - (queue_pop ? 3'd1 : 3'd0);
     end
 
   // TRANSMIT LANES AND CLOCK
@@ -480,7 +507,7 @@ module link_side
 
   always_ff @(posedge clk or posedge rst)
     if (rst) toggle <= '0;
-    else     toggle <= toggle ^ {retry, frame_fault || overflow, column_fault || deskew_error};
+    else     toggle <= toggle ^ {retry, order_fault || overflow, column_fault || deskew_error};
 
   sync_bit #(.STAGES(2)) u_up (.clk (core_clk), .rst (core_rst), .d (up), .q (up_seen));
 
@@ -493,10 +520,8 @@ module link_side
     if (core_rst) toggle_last <= '0;
     else          toggle_last <= toggle_seen;
 
-  assign events_core = toggle_seen ^ toggle_last;
+  // the core's own frame faults count without a crossing
+  assign events_core = (toggle_seen ^ toggle_last) | {1'b0, core_fault, 1'b0};
   assign up_core     = up_seen && clock_ok;
-
-  logic unused_good;
-  assign unused_good = frame_good;
 
 endmodule

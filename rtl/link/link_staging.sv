@@ -3,7 +3,7 @@ module link_staging
   import slice_pkg::*;
 #(
   parameter int WORDS_LOG2 = 10,             // 8 KB of 64-bit words
-  parameter int GRANTS_LOG2 = 9
+  parameter int GRANTS_LOG2 = 5              // covers the grant round trip at minimum frames
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -46,7 +46,7 @@ module link_staging
   localparam int MAX_WORDS = 1 + MAX_PAYLOAD / 8;      // sum word and payload
 
   typedef logic [A-1:0] address_t;
-  typedef logic [G-1:0] entry_t;
+  typedef logic [G:0]   entry_t;           // ring index and a wrap bit
 
   function automatic logic [7:0] payload_words(input logic [LEN_W-1:0] len);
     return len[10:3] + 8'(|len[2:0]);
@@ -54,37 +54,36 @@ module link_staging
 
   // DESCRIPTOR RING
   // One read port serves three heads: the oldest open grant, the next
-  // grant toward the host and the tag of the next packet to stream.
+  // grant toward the host and the tag of the next packet to stream. The
+  // ring sits in LUT RAM and a packet's size is worked out again from its
+  // length at each head rather than stored.
   typedef enum logic [1:0] {R_NONE, R_OPEN, R_SEND, R_OUT} reader_t;
 
-  // Each descriptor carries its packet's size in payload words, sum word
-  // included, so the size is worked out once when the grant is taken.
-  typedef struct packed {
-    logic [7:0] size;
-    grant_t     grant;
-  } descriptor_t;
-
-  entry_t      tail, open_ptr, send_ptr, out_ptr, desc_rd_addr;
-  reader_t     reader, reader_last;
-  descriptor_t desc_rd_data;
-  logic [7:0]  grant_size;
+  entry_t       tail, open_ptr, send_ptr, out_ptr;
+  logic [G-1:0] desc_rd_addr, desc_rd_addr_q;
+  reader_t      reader, reader_last;
+  grant_t       desc_rd_data;
+  logic [7:0]   grant_size, desc_size;
   logic     send_cancel, out_valid;
   logic     want_open, want_send, want_out;
-  logic     grant_take;
+  logic     grant_take, descriptors_full;
 
   assign grant_take = grant_valid && grant_ready;
   assign grant_size = payload_words(grant.len) + 8'd1;
+  assign desc_size  = payload_words(desc_rd_data.len) + 8'd1;
 
-  ram_sdp #(.WIDTH($bits(descriptor_t)), .DEPTH(2 ** G)) u_descriptors (
-    .wr_clk  (clk),
-    .wr_en   (grant_take),
-    .wr_addr (tail),
-    .wr_data ({grant_size, grant}),
-    .rd_clk  (clk),
-    .rd_en   (1'b1),
-    .rd_addr (desc_rd_addr),
-    .rd_data (desc_rd_data)
-  );
+  // The read address is registered and the read itself is asynchronous,
+  // so the choice of a head and the RAM's read are in separate cycles. A
+  // head never reads the entry at tail, so a grant written in the same
+  // cycle is never read.
+  grant_t descriptors [2 ** G];
+
+  always_ff @(posedge clk) begin
+    if (grant_take) descriptors[tail[G-1:0]] <= grant;
+    desc_rd_addr_q <= desc_rd_addr;
+  end
+
+  assign desc_rd_data = descriptors[desc_rd_addr_q];
 
   always_comb begin
     want_open = !open_valid && open_ptr != tail && reader_last != R_OPEN;
@@ -92,13 +91,13 @@ module link_staging
     want_out  = !out_valid && out_ptr != tail && reader_last != R_OUT;
 
     reader       = R_NONE;
-    desc_rd_addr = out_ptr;
+    desc_rd_addr = out_ptr[G-1:0];
     if (want_open) begin
       reader       = R_OPEN;
-      desc_rd_addr = open_ptr;
+      desc_rd_addr = open_ptr[G-1:0];
     end else if (want_send) begin
       reader       = R_SEND;
-      desc_rd_addr = send_ptr;
+      desc_rd_addr = send_ptr[G-1:0];
     end else if (want_out) begin
       reader = R_OUT;
     end
@@ -128,13 +127,14 @@ module link_staging
   );
 
   // ROOM
-  // A grant is taken only with room for the largest packet, and its own
-  // size is added one cycle later, so grants are at least two cycles apart.
+  // A grant is taken only with room for the largest packet and a free
+  // descriptor. Its own size is added one cycle later, so grants are at
+  // least two cycles apart, and the ring count is registered behind it.
   logic [A:0] used_words;
   logic [7:0] accept_words, free_words;
   logic       accept_pending;
 
-  assign grant_ready = side_up && !accept_pending &&
+  assign grant_ready = side_up && !accept_pending && !descriptors_full &&
                        used_words <= (A + 1)'(2 ** A - MAX_WORDS);
 
   // STREAM TOWARD THE BUILDER
@@ -180,6 +180,7 @@ module link_staging
       accept_words    <= '0;
       free_words      <= '0;
       accept_pending  <= 1'b0;
+      descriptors_full <= 1'b0;
       stream          <= S_IDLE;
       words_left      <= '0;
       first_beat      <= 1'b0;
@@ -195,12 +196,13 @@ module link_staging
       free_words     <= packet_done ? out_words : 8'd0;
       used_words     <= used_words + (A + 1)'(accept_words) - (A + 1)'(free_words);
       if (grant_take) tail <= tail + entry_t'(1);
+      descriptors_full <= tail - out_ptr == entry_t'(2 ** G);
 
       // open grant, matched by the payload
       if (reader_last == R_OPEN) begin
         open_valid <= 1'b1;
-        open_head  <= desc_rd_data.grant;
-        open_words <= desc_rd_data.size;
+        open_head  <= desc_rd_data;
+        open_words <= desc_size;
       end
       if (commit) begin
         open_valid <= 1'b0;
@@ -212,7 +214,7 @@ module link_staging
       if (reader == R_SEND) send_ptr <= send_ptr + entry_t'(1);
       if (reader_last == R_SEND && !send_cancel) begin
         grant_out_valid <= 1'b1;
-        grant_out       <= desc_rd_data.grant;
+        grant_out       <= desc_rd_data;
       end
       if (grant_out_valid && grant_out_ready) grant_out_valid <= 1'b0;
 
@@ -227,8 +229,8 @@ module link_staging
       // tag of the next packet
       if (reader_last == R_OUT) begin
         out_valid <= 1'b1;
-        new_tag   <= desc_rd_data.grant;
-        out_size  <= desc_rd_data.size;
+        new_tag   <= desc_rd_data;
+        out_size  <= desc_size;
       end
 
       // stream, which starts only once the packet is committed and the

@@ -67,6 +67,7 @@ module link_train
 
   state_t               state;
   logic [TIMER_W-1:0]   timer;
+  logic                 timer_done, timer_small, tap_last;
   logic [6:0]           tap;
   logic                 final_check;
 
@@ -143,13 +144,13 @@ module link_train
       end
       T_RECORD: begin
         ring_op = R_RECORD;
-        rotate  = !final_check && timer < TIMER_W'(LANES);
+        rotate  = !final_check && timer_small && timer[2:0] < 3'(LANES);
       end
       T_CENTRE: begin
         ring_op = R_CENTRE;
         rotate  = 1'b1;
       end
-      T_CENTRE_STEP: rotate = timer > STEP_WAIT;
+      T_CENTRE_STEP: rotate = !(timer_small && timer[2:0] <= 3'(STEP_WAIT));
       default: ;
     endcase
   end
@@ -166,7 +167,7 @@ module link_train
       end
     end
 
-    if (state == T_RECORD && timer == TIMER_W'(LANES))
+    if (state == T_RECORD && timer_small && timer[2:0] == 3'(LANES))
       for (int l = 0; l < LANES; l++)
         verdict[l] <= !bad[l] && commas[l] == COMMA_W'(MIN_COMMAS);
     else if (turn[LANES])
@@ -180,15 +181,25 @@ module link_train
     if (turn[LANES]) moves <= {tap < head.start, moves[LANES-1:1]};
   end
 
+  // The fault inputs are registered, and the timer's zero, whether the
+  // timer is below 8 and whether the tap is the last are kept as flags
+  // beside the timer and the tap, so no wide compare and none of the
+  // faults' wires sit in front of the state and timer loads.
   logic fault;
-  assign fault = column_fault || frame_fault || deskew_error;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) fault <= 1'b0;
+    else     fault <= column_fault || frame_fault || deskew_error;
 
   // SEQUENCE
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= T_LOAD;
       timer       <= RESTART_WAIT;
+      timer_done  <= RESTART_WAIT == 0;
+      timer_small <= RESTART_WAIT < TIMER_W'(8);
       tap         <= '0;
+      tap_last    <= 1'b0;
       final_check <= 1'b0;
       delay_loadn <= '0;
       delay_move  <= '0;
@@ -197,11 +208,17 @@ module link_train
       retry      <= 1'b0;
       delay_move <= '0;
 
-      if (timer != 0) timer <= timer - TIMER_W'(1);
+      if (!timer_done) begin
+        timer      <= timer - TIMER_W'(1);
+        timer_done <= timer == TIMER_W'(1);
+        timer_small <= timer <= TIMER_W'(8);
+      end
 
       if (restart) begin
         state       <= T_LOAD;
         timer       <= RESTART_WAIT;
+        timer_done  <= RESTART_WAIT == 0;
+        timer_small <= RESTART_WAIT < TIMER_W'(8);
         final_check <= 1'b0;
         delay_loadn <= '0;
       end else begin
@@ -210,55 +227,73 @@ module link_train
           T_LOAD: begin
             delay_loadn <= '0;
             tap         <= '0;
-            if (timer == 0) begin
+            tap_last    <= 1'b0;
+            if (timer_done) begin
               delay_loadn <= '1;
               state       <= T_SETTLE;
               timer       <= TIMER_W'(SETTLE_CYCLES);
+              timer_done  <= TIMER_W'(SETTLE_CYCLES) == 0;
+              timer_small <= TIMER_W'(SETTLE_CYCLES) < TIMER_W'(8);
             end
           end
 
           T_SETTLE:
-            if (timer == 0) begin
+            if (timer_done) begin
               state <= T_OBSERVE;
               timer <= TIMER_W'(OBSERVE_CYCLES);
+              timer_done <= TIMER_W'(OBSERVE_CYCLES) == 0;
+              timer_small <= TIMER_W'(OBSERVE_CYCLES) < TIMER_W'(8);
             end
 
           T_OBSERVE:
-            if (timer == 0) begin
+            if (timer_done) begin
               state <= T_RECORD;
               timer <= TIMER_W'(LANES);
+              timer_done <= TIMER_W'(LANES) == 0;
+              timer_small <= TIMER_W'(LANES) < TIMER_W'(8);
             end
 
           // verdicts first, then one lane per cycle
           T_RECORD:
-            if (timer == TIMER_W'(LANES)) begin
+            if (timer_small && timer[2:0] == 3'(LANES)) begin
               // lane verdicts settle
             end else if (final_check) begin
               final_check <= 1'b0;
               if (&verdict) begin
                 state <= T_DESKEW;
                 timer <= TIMER_W'(DESKEW_CYCLES);
+                timer_done <= TIMER_W'(DESKEW_CYCLES) == 0;
+                timer_small <= TIMER_W'(DESKEW_CYCLES) < TIMER_W'(8);
               end else begin
                 retry <= 1'b1;
                 state <= T_LOAD;
                 timer <= RESTART_WAIT;
+                timer_done <= RESTART_WAIT == 0;
+                timer_small <= RESTART_WAIT < TIMER_W'(8);
               end
-            end else if (timer == 0) begin
+            end else if (timer_done) begin
               state <= T_STEP;
               timer <= STEP_WAIT;
+              timer_done <= STEP_WAIT == 0;
+              timer_small <= STEP_WAIT < TIMER_W'(8);
             end
 
           // one tap up, MOVE acts on its falling edge
           T_STEP:
-            if (tap == 7'(TAPS - 1)) begin
+            if (tap_last) begin
               state <= T_CENTRE;
               timer <= TIMER_W'(LANES - 1);
+              timer_done <= TIMER_W'(LANES - 1) == 0;
+              timer_small <= TIMER_W'(LANES - 1) < TIMER_W'(8);
             end else begin
-              if (timer >= TIMER_W'(2)) delay_move <= '1;
-              if (timer == 0) begin
+              if (!(timer_small && timer[2:0] < 3'd2)) delay_move <= '1;
+              if (timer_done) begin
                 tap   <= tap + 7'd1;
+                tap_last <= tap == 7'(TAPS - 2);
                 state <= T_SETTLE;
                 timer <= TIMER_W'(SETTLE_CYCLES);
+                timer_done <= TIMER_W'(SETTLE_CYCLES) == 0;
+                timer_small <= TIMER_W'(SETTLE_CYCLES) < TIMER_W'(8);
               end
             end
 
@@ -266,10 +301,13 @@ module link_train
           T_CENTRE: begin
             delay_loadn <= '0;
             tap         <= '0;
-            if (timer == 0) begin
+            tap_last    <= 1'b0;
+            if (timer_done) begin
               delay_loadn <= '1;
               state       <= T_CENTRE_STEP;
               timer       <= CENTRE_WAIT;
+              timer_done  <= CENTRE_WAIT == 0;
+              timer_small <= CENTRE_WAIT < TIMER_W'(8);
             end
           end
 
@@ -278,16 +316,23 @@ module link_train
               retry       <= 1'b1;
               state       <= T_LOAD;
               timer       <= RESTART_WAIT;
-            end else if (tap == 7'(TAPS - 1)) begin
+              timer_done  <= RESTART_WAIT == 0;
+              timer_small <= RESTART_WAIT < TIMER_W'(8);
+            end else if (tap_last) begin
               final_check <= 1'b1;
               state       <= T_SETTLE;
               timer       <= TIMER_W'(SETTLE_CYCLES);
+              timer_done  <= TIMER_W'(SETTLE_CYCLES) == 0;
+              timer_small <= TIMER_W'(SETTLE_CYCLES) < TIMER_W'(8);
             end else begin
-              if (timer == STEP_WAIT - TIMER_W'(1) || timer == STEP_WAIT - TIMER_W'(2))
+              if (timer_small && (timer[2:0] == 3'(STEP_WAIT - 1) || timer[2:0] == 3'(STEP_WAIT - 2)))
                 delay_move <= moves;
-              if (timer == 0) begin
+              if (timer_done) begin
                 tap   <= tap + 7'd1;
+                tap_last <= tap == 7'(TAPS - 2);
                 timer <= CENTRE_WAIT;
+                timer_done <= CENTRE_WAIT == 0;
+                timer_small <= CENTRE_WAIT < TIMER_W'(8);
               end
             end
 
@@ -295,10 +340,14 @@ module link_train
             if (deskew_locked) begin
               state <= T_ALIGNED;
               timer <= TIMER_W'(ALIGNED_CYCLES);
-            end else if (timer == 0 || deskew_error) begin
+              timer_done <= TIMER_W'(ALIGNED_CYCLES) == 0;
+              timer_small <= TIMER_W'(ALIGNED_CYCLES) < TIMER_W'(8);
+            end else if (timer_done || deskew_error) begin
               retry <= 1'b1;
               state <= T_LOAD;
               timer <= RESTART_WAIT;
+              timer_done <= RESTART_WAIT == 0;
+              timer_small <= RESTART_WAIT < TIMER_W'(8);
             end
 
           // Train 2 is sent for at least ALIGNED_CYCLES, because a far end
@@ -309,7 +358,9 @@ module link_train
               retry <= 1'b1;
               state <= T_LOAD;
               timer <= RESTART_WAIT;
-            end else if ((seen_train2 || seen_far_up) && timer == 0) begin
+              timer_done <= RESTART_WAIT == 0;
+              timer_small <= RESTART_WAIT < TIMER_W'(8);
+            end else if ((seen_train2 || seen_far_up) && timer_done) begin
               state <= T_UP;
             end
 
@@ -317,9 +368,13 @@ module link_train
             if (fault) begin
               state <= T_LOAD;
               timer <= RESTART_WAIT;
+              timer_done <= RESTART_WAIT == 0;
+              timer_small <= RESTART_WAIT < TIMER_W'(8);
             end else if (seen_train1) begin
               state <= T_ALIGNED;
               timer <= TIMER_W'(ALIGNED_CYCLES);
+              timer_done <= TIMER_W'(ALIGNED_CYCLES) == 0;
+              timer_small <= TIMER_W'(ALIGNED_CYCLES) < TIMER_W'(8);
             end
         endcase
       end

@@ -419,7 +419,7 @@ module tb_host_link;
       end
     end
 
-  always @(posedge dut.g_side[0].u_side.clk)
+  always @(posedge clk)
     if ($test$plusargs("trace") && (dut.g_side[0].u_side.bulk_pop || dut.g_side[0].u_side.rxf_pop))
       $display("%0t bulk pop %b valid %b head %h rxf pop %b fstate %0d body_words %0d up %b", $time,
                dut.g_side[0].u_side.bulk_pop, dut.g_side[0].u_side.bulk_valid,
@@ -620,6 +620,54 @@ module tb_host_link;
             "eight packets leave staging in grant order");
       check(staged[0] == expect_bytes, "bytes of the eight packets");
       check(!new_avail[0], "nothing left staged");
+    end
+
+    // thirty-two short grants fill the descriptor ring, which wraps, and a
+    // thirty-third waits until the builder takes a packet
+    begin
+      grant_t g [33];
+      bit     held = 1'b1;
+      int     first;
+      bit     in_order = 1'b1, sums = 1'b1;
+      first = staged_tag[1].size();
+      new_ready[1] = 1'b0;
+      for (int k = 0; k < 33; k++)
+        g[k] = '{qp: 8'd30, msg: 16'(k), offset: 24'(k * 64), len: 11'(1 + k % 9)};
+      for (int k = 0; k < 32; k++) give_grant(1, g[k]);
+      @(negedge clk);
+      grant[1] = g[32];
+      grant_valid[1] = 1'b1;
+      for (int t = 0; t < 400 && held; t++) begin
+        #1;
+        if (grant_ready[1]) held = 1'b0;
+        @(negedge clk);
+      end
+      if (!held) grant_valid[1] = 1'b0;
+      check(held, "thirty-third grant waits while thirty-two descriptors are held");
+      for (int k = 0; k < 32; k++) push_payload(1, g[k], 0);
+      #20000000;
+      check(new_avail[1] && staged_tag[1].size() == first, "thirty-two short packets staged and offered");
+      new_ready[1] = 1'b1;
+      if (held) begin
+        wait_accept(0, 1);
+        grant_valid[1] = 1'b0;
+      end
+      push_payload(1, g[32], 0);
+      #5000000;
+      expect_bytes.delete();
+      for (int k = 0; k < 33; k++)
+        for (int i = 0; i < g[k].len; i++) expect_bytes.push_back(pattern(1, 30, k * 64, i));
+      check(staged_tag[1].size() == first + 33, "thirty-three short packets leave staging");
+      for (int k = 0; k < 33 && k + first < staged_tag[1].size(); k++) begin
+        automatic byte unsigned b [$];
+        for (int i = 0; i < g[k].len; i++) b.push_back(pattern(1, 30, k * 64, i));
+        in_order &= staged_tag[1][first + k] == g[k];
+        sums     &= staged_sum[1][first + k] == ones_sum(b);
+      end
+      check(in_order, "short packets leave staging in grant order");
+      check(sums, "sums of the short packets");
+      check(staged[1][$ - (expect_bytes.size() - 1) : $] == expect_bytes, "bytes of the short packets");
+      check(!new_avail[1], "nothing left staged on port 1");
     end
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -1,0 +1,949 @@
+// Traffic, fault and reset testbench of host_link around the column crossings, against a behavioural host.
+`timescale 1ps / 1ps
+module tb_link_traffic;
+  import slice_pkg::*;
+  import link_code_pkg::*;
+
+  localparam int BIT_PS  = 1667;
+  localparam int CORE_PS = 11111;
+
+  // DEVICE
+  logic             clk = 1'b0, rst = 1'b1, arst_n = 1'b0;
+  logic [1:0]       host_clk = '0, slice_clk;
+  logic [1:0][4:0]  host_lanes = '0, slice_lanes;
+  logic [3:0]       wr_valid, qpcmd_valid, grant_ready, hev_ready, fwd_ready;
+  logic [3:0]       wr_ready = '1, qpcmd_ready = '1, grant_valid = '0, hev_valid = '0;
+  wr_t [3:0]        wr;
+  qpcmd_t [3:0]     qpcmd;
+  grant_t [3:0]     grant = '0;
+  hostev_t [3:0]    hev = '0;
+  logic [3:0][63:0] fwd_data = '0, new_data;
+  logic [3:0][7:0]  fwd_keep = '0, new_keep;
+  logic [3:0]       fwd_sop = '0, fwd_eop = '0, fwd_valid = '0;
+  logic [3:0]       new_sop, new_eop, new_valid, new_avail;
+  logic [3:0]       new_ready = '1, link_down = '0;
+  grant_t [3:0]     new_tag;
+  logic [3:0][15:0] new_sum;
+  logic [1:0]       sublink_up;
+  logic [15:0]      link_events;
+
+  host_link dut (
+    .clk (clk), .rst (rst), .arst_n (arst_n),
+    .l_rx_clk (host_clk[0]), .l_rxd (host_lanes[0]), .l_tx_clk (slice_clk[0]), .l_txd (slice_lanes[0]),
+    .r_rx_clk (host_clk[1]), .r_rxd (host_lanes[1]), .r_tx_clk (slice_clk[1]), .r_txd (slice_lanes[1]),
+    .wr_valid (wr_valid), .wr_ready (wr_ready), .wr (wr),
+    .qpcmd_valid (qpcmd_valid), .qpcmd_ready (qpcmd_ready), .qpcmd (qpcmd),
+    .grant_valid (grant_valid), .grant_ready (grant_ready), .grant (grant),
+    .hev_valid (hev_valid), .hev_ready (hev_ready), .hev (hev),
+    .fwd_data (fwd_data), .fwd_keep (fwd_keep), .fwd_sop (fwd_sop), .fwd_eop (fwd_eop),
+    .fwd_valid (fwd_valid), .fwd_ready (fwd_ready),
+    .new_data (new_data), .new_keep (new_keep), .new_sop (new_sop), .new_eop (new_eop),
+    .new_valid (new_valid), .new_ready (new_ready), .new_tag (new_tag), .new_sum (new_sum),
+    .new_avail (new_avail), .link_down (link_down),
+    .sublink_up (sublink_up), .link_events (link_events)
+  );
+
+  always #(CORE_PS / 2) clk = !clk;
+
+  // CHECKS
+  int passed = 0, failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) passed++;
+    else begin
+      failed++;
+      $display("MISS %s at %0t ps", what, $time);
+    end
+  endtask
+
+  function automatic logic [31:0] crc32(input byte unsigned b[$], input int n);
+    logic [31:0] c = 32'hFFFFFFFF;
+    for (int i = 0; i < n; i++)
+      for (int j = 0; j < 8; j++) begin
+        logic fb = c[0] ^ b[i][j];
+        c = (c >> 1) ^ (fb ? 32'hEDB88320 : 32'h0);
+      end
+    return ~c;
+  endfunction
+
+  // HOST TRANSMITTER
+  // host_stop holds the host's forwarded clock, which stops both
+  // directions of the side. Credit is counted when an RX_CREDIT with a
+  // good CRC is sent and cleared when the slice starts sending training.
+  byte unsigned tx_bytes [2][$];
+  int           tx_lengths [2][$];
+  bit           host_aligned [2], host_up [2], host_stop [2];
+  int           tx_align_count [2];
+  bit           tx_train_data [2];
+  byte unsigned tx_frame [2][$];
+  int           tx_frame_pos [2];
+  bit           tx_in_frame [2], tx_end_due [2];
+  bit           corrupt_next [2];
+  int           host_credit [4];
+
+  task automatic queue_frame(input int s, input byte unsigned hdr[16], input byte unsigned body[$]);
+    for (int i = 0; i < 16; i++) tx_bytes[s].push_back(hdr[i]);
+    foreach (body[i]) tx_bytes[s].push_back(body[i]);
+    tx_lengths[s].push_back(16 + body.size());
+  endtask
+
+  function automatic column_t control(input logic [7:0] k);
+    column_t c;
+    for (int l = 0; l < 5; l++) c[l] = '{k: 1'b1, data: k};
+    return c;
+  endfunction
+
+  function automatic column_t data_column(input logic [7:0] d[5]);
+    column_t c;
+    for (int l = 0; l < 5; l++) c[l] = '{k: 1'b0, data: d[l]};
+    return c;
+  endfunction
+
+  function automatic column_t next_host_column(input int s);
+    logic [7:0] d [5];
+    if (tx_align_count[s] >= 63) begin
+      tx_align_count[s] = 0;
+      return control(K28_3);
+    end
+    tx_align_count[s]++;
+    if (!host_up[s]) begin
+      tx_in_frame[s] = 1'b0;
+      tx_end_due[s] = 1'b0;
+      tx_train_data[s] = !tx_train_data[s];
+      if (!tx_train_data[s]) return control(K28_5);
+      for (int l = 0; l < 5; l++) d[l] = host_aligned[s] ? D5_2 : D10_2;
+      return data_column(d);
+    end
+    if (tx_end_due[s]) begin
+      tx_end_due[s] = 1'b0;
+      return control(K29_7);
+    end
+    if (tx_in_frame[s]) begin
+      for (int l = 0; l < 5; l++) d[l] = tx_frame[s][tx_frame_pos[s] + l];
+      tx_frame_pos[s] += 5;
+      if (tx_frame_pos[s] >= tx_frame[s].size()) begin
+        tx_in_frame[s] = 1'b0;
+        tx_end_due[s]  = 1'b1;
+      end
+      return data_column(d);
+    end
+    if (tx_lengths[s].size() != 0) begin
+      int n = tx_lengths[s].pop_front();
+      logic [31:0] c;
+      tx_frame[s].delete();
+      for (int i = 0; i < n; i++) tx_frame[s].push_back(tx_bytes[s].pop_front());
+      c = crc32(tx_frame[s], n);
+      if (corrupt_next[s]) c ^= 32'h1;
+      else if (tx_frame[s][0] == LT_RX_CREDIT)
+        host_credit[tx_frame[s][1] % 4] += {tx_frame[s][14], tx_frame[s][15]};
+      corrupt_next[s] = 1'b0;
+      for (int i = 0; i < 4; i++) tx_frame[s].push_back(c[8*i +: 8]);
+      while (tx_frame[s].size() % 5 != 0) tx_frame[s].push_back(8'h0);
+      tx_frame_pos[s] = 0;
+      tx_in_frame[s]  = 1'b1;
+      return control(K27_7);
+    end
+    return control(K28_5);
+  endfunction
+
+  for (genvar s = 0; s < 2; s++) begin : g_host_tx
+    initial begin
+      logic [4:0] rd = '0;
+      logic [9:0] code [5];
+      column_t    c;
+      #(BIT_PS * 3 * (s + 1));
+      forever begin
+        c = next_host_column(s);
+        for (int l = 0; l < 5; l++) begin
+          {rd[l], code[l]} = encode(c[l].k, c[l].data, rd[l]);
+        end
+        for (int b = 9; b >= 0; b--) begin
+          while (host_stop[s]) #(BIT_PS);
+          for (int l = 0; l < 5; l++) host_lanes[s][l] = code[l][b];
+          host_clk[s] = !host_clk[s];
+          #(BIT_PS);
+        end
+      end
+    end
+  end
+
+  // HOST RECEIVER
+  // Good frames are kept per side. A data column outside a frame that is
+  // not training is stray, which is what a cut frame finished after a
+  // retrain would look like.
+  byte unsigned rx_bytes [2][$];
+  int           rx_lengths [2][$];
+  int           rx_good_columns [2];
+  bit           rx_in_frame [2];
+  byte unsigned rx_frame [2][$];
+  int           rx_bad [2], rx_stray [2], credit_violations;
+  bit           rx_training [2];
+  int           rx_idles [2];
+  longint       rx_end_time [2][$];
+
+  task automatic host_column(input int s, input column_t c);
+    bit all_k = 1, no_k = 1, same = 1;
+    for (int l = 0; l < 5; l++) begin
+      all_k &= c[l].k;
+      no_k  &= !c[l].k;
+      same  &= c[l].data == c[0].data;
+    end
+    if (!(all_k || no_k) || (all_k && !same)) begin
+      rx_good_columns[s] = 0;
+      host_aligned[s] = 1'b0;
+      host_up[s] = 1'b0;
+      rx_in_frame[s] = 1'b0;
+      return;
+    end
+    if (rx_good_columns[s] < 16) rx_good_columns[s]++;
+    else host_aligned[s] = 1'b1;
+
+    if (all_k && c[0].data == K28_3) return;
+    // training alternates idle and data columns, so two idles in a row or
+    // a start mean the slice is up
+    if (all_k && c[0].data == K28_5) rx_idles[s]++;
+    else rx_idles[s] = 0;
+    if (rx_idles[s] >= 2 || (all_k && c[0].data == K27_7)) rx_training[s] = 1'b0;
+    if (rx_in_frame[s]) begin
+      if (no_k) begin
+        for (int l = 0; l < 5; l++) rx_frame[s].push_back(c[l].data);
+      end else begin
+        int n = rx_frame[s].size();
+        int length = (n >= 4) ? {rx_frame[s][2], rx_frame[s][3]} : 0;
+        logic [31:0] crc = crc32(rx_frame[s], 16 + length);
+        bit ok = c[0].data == K29_7 && n == ((20 + length + 4) / 5) * 5;
+        for (int i = 0; ok && i < 4; i++) ok = rx_frame[s][16 + length + i] == crc[8*i +: 8];
+        for (int i = 20 + length; ok && i < n; i++) ok = rx_frame[s][i] == 8'h0;
+        rx_in_frame[s] = 1'b0;
+        if (ok) begin
+          if (rx_frame[s][0] == LT_RX_FRAME) begin
+            int p = rx_frame[s][1] % 4;
+            if (host_credit[p] <= 0) begin
+              credit_violations++;
+              $display("%0t RX_FRAME for port %0d without credit", $time, p);
+            end
+            else host_credit[p]--;
+          end
+          for (int i = 0; i < 16 + length; i++) rx_bytes[s].push_back(rx_frame[s][i]);
+          rx_lengths[s].push_back(16 + length);
+          rx_end_time[s].push_back($time);
+        end else begin
+          rx_bad[s]++;
+        end
+        if (all_k && c[0].data == K27_7) begin
+          rx_in_frame[s] = 1'b1;
+          rx_frame[s].delete();
+        end
+      end
+      return;
+    end
+    if (all_k && c[0].data == K27_7) begin
+      rx_in_frame[s] = 1'b1;
+      rx_frame[s].delete();
+    end else if (no_k && (c[0].data == D5_2 || c[0].data == D10_2) && same) begin
+      if (!rx_training[s]) begin
+        host_credit[2*s] = 0;
+        host_credit[2*s+1] = 0;
+      end
+      rx_training[s] = 1'b1;
+      if (c[0].data == D5_2 && host_aligned[s]) host_up[s] = 1'b1;
+      if (c[0].data == D10_2) host_up[s] = 1'b0;
+    end else if (no_k) begin
+      rx_stray[s]++;
+    end
+  endtask
+
+  for (genvar s = 0; s < 2; s++) begin : g_host_rx
+    initial begin
+      logic [9:0] shift [5];
+      int         count [5];
+      bit         locked [5];
+      symbol_t    got [5];
+      logic       rd [5];
+      column_t    c;
+      for (int l = 0; l < 5; l++) begin
+        shift[l] = '0; count[l] = 0; locked[l] = 0; rd[l] = 0;
+      end
+      forever begin
+        int ready;
+        ready = 0;
+        @(slice_clk[s]);
+        #(BIT_PS / 2);
+        for (int l = 0; l < 5; l++) begin
+          decoded_t d;
+          shift[l] = {shift[l][8:0], slice_lanes[s][l]};
+          count[l]++;
+          if (!locked[l] && is_comma(shift[l][9:3])) begin
+            locked[l] = 1'b1;
+            count[l]  = 10;
+            rd[l]     = shift[l][9:4] == 6'b110000;
+          end
+          if (locked[l] && count[l] == 10) begin
+            count[l] = 0;
+            d = decode(shift[l], rd[l]);
+            rd[l] = d.rd;
+            got[l] = '{k: d.k, data: d.data};
+            if (d.error) locked[l] = 1'b0;
+            ready++;
+          end
+        end
+        if (ready == 5) begin
+          for (int l = 0; l < 5; l++) c[l] = got[l];
+          host_column(s, c);
+        end
+      end
+    end
+  end
+
+  // CORE-SIDE CAPTURE
+  wr_t    wr_seen [4][$];
+  int     credit_seen [2];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
+      if (wr_valid[p] && wr_ready[p]) wr_seen[p].push_back(wr[p]);
+    if (|dut.g_side[0].credit_add) credit_seen[0]++;
+    if (|dut.g_side[1].credit_add) credit_seen[1]++;
+  end
+
+  byte unsigned staged [4][$];
+  grant_t       staged_tag [4][$];
+  logic [15:0]  staged_sum [4][$];
+
+  always @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      if (new_valid[p] && new_ready[p]) begin
+        if (new_sop[p]) begin
+          staged_tag[p].push_back(new_tag[p]);
+          staged_sum[p].push_back(new_sum[p]);
+        end
+        for (int i = 0; i < 8; i++)
+          if (new_keep[p][i]) staged[p].push_back(new_data[p][8*i +: 8]);
+      end
+
+  int event_count [16];
+  always @(posedge clk)
+    for (int e = 0; e < 16; e++) if (link_events[e]) event_count[e]++;
+
+  // CROSSING ASSERTIONS
+  // The receive crossing never fills, the length FIFO never meets a push
+  // when full, the transmit crossing never refuses the framer and the word
+  // buffer never loses a word. Starved counts align columns sent inside a
+  // frame because the transmit crossing was empty.
+  int rx_crossing_full, rxf_full_push, tx_crossing_refused, words_lost;
+  int starved [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_assert
+    always @(posedge dut.g_side[s].u_side.clk) begin
+      if (dut.g_side[s].u_side.overflow && !dut.g_side[s].u_side.u_rx_fifo.wr_in_rst &&
+          dut.g_side[s].u_side.u_rx_fifo.wr_far_alive) begin
+        rx_crossing_full++;
+        $display("%0t receive crossing of side %0d full", $time, s);
+      end
+      if (dut.g_side[s].u_side.u_tx_mux.advance && dut.g_side[s].u_side.u_tx_mux.in_frame &&
+          dut.g_side[s].u_side.u_tx_mux.act_align && dut.g_side[s].u_side.up_tx &&
+          dut.g_side[s].u_side.u_tx_mux.since_align < 7'd99)
+        starved[s]++;
+    end
+
+    always @(posedge clk) begin
+      if (dut.g_side[s].u_side.u_rxf_fifo.wr_en && dut.g_side[s].u_side.u_rxf_fifo.full) rxf_full_push++;
+      if (dut.g_side[s].u_side.col_push && !dut.g_side[s].u_side.tx_col_ready) tx_crossing_refused++;
+      if (dut.g_side[s].u_side.u_rx_frame.write_lost) words_lost++;
+    end
+  end
+
+  // Link cycles from the END of a frame into the receive crossing to the
+  // core's fault for it in link_train.
+  longint end_pushed_at [2];
+  int     fault_latency [2][$];
+
+  for (genvar s = 0; s < 2; s++) begin : g_latency
+    always @(posedge dut.g_side[s].u_side.clk) begin
+      if (dut.g_side[s].u_side.filter_push && dut.g_side[s].u_side.filter_entry.kind == COL_END)
+        end_pushed_at[s] = $time;
+      if (dut.g_side[s].u_side.core_fault_seen)
+        fault_latency[s].push_back(int'(($time - end_pushed_at[s]) / (4 * BIT_PS)));
+    end
+  end
+
+  task automatic check_crossings(input string when);
+    check(rx_crossing_full == 0, {"receive crossing never full, ", when});
+    check(rxf_full_push == 0, {"no length entry pushed into a full FIFO, ", when});
+    check(tx_crossing_refused == 0, {"transmit crossing never refuses a column, ", when});
+    check(words_lost == 0, {"no received word lost, ", when});
+  endtask
+
+  // STIMULUS HELPERS
+  function automatic void header(output byte unsigned h[16], input byte unsigned frame_type,
+                                 input int port, input int length, input int qp, input int code,
+                                 input int msg, input int offset, input int arg);
+    h[0] = frame_type;        h[1] = 8'(port);
+    h[2] = 8'(length >> 8);   h[3] = 8'(length);
+    h[4] = 8'(qp);            h[5] = 8'(code);
+    h[6] = 8'(msg >> 8);      h[7] = 8'(msg);
+    h[8] = 8'(offset >> 16);  h[9] = 8'(offset >> 8);  h[10] = 8'(offset);
+    h[11] = 0;
+    h[12] = 8'(arg >> 24);    h[13] = 8'(arg >> 16);   h[14] = 8'(arg >> 8); h[15] = 8'(arg);
+  endfunction
+
+  function automatic byte unsigned pattern(input int port, input int qp, input int offset, input int i);
+    return 8'(port * 37 + qp * 11 + offset / 64 + i * 7 + (i >> 8));
+  endfunction
+
+  function automatic logic [15:0] ones_sum(input byte unsigned b[$]);
+    logic [31:0] s = 0;
+    for (int i = 0; i < b.size(); i += 2)
+      s += {b[i], (i + 1 < b.size()) ? b[i+1] : 8'h0};
+    s = s[15:0] + s[31:16];
+    s = s[15:0] + s[31:16];
+    return s[15:0];
+  endfunction
+
+  task automatic wait_accept(input int kind, input int port);
+    bit taken;
+    do begin
+      #1;
+      case (kind)
+        0:       taken = grant_ready[port];
+        1:       taken = fwd_ready[port];
+        default: taken = hev_ready[port];
+      endcase
+      @(negedge clk);
+    end while (!taken);
+  endtask
+
+  task automatic give_grant(input int port, input grant_t g);
+    @(negedge clk);
+    grant[port] = g;
+    grant_valid[port] = 1'b1;
+    wait_accept(0, port);
+    grant_valid[port] = 1'b0;
+  endtask
+
+  task automatic push_body(input int port, input grant_t g, input byte unsigned body[$]);
+    byte unsigned h [16];
+    header(h, LT_PAYLOAD, port, g.len, g.qp, 0, g.msg, g.offset, 0);
+    queue_frame(port / 2, h, body);
+  endtask
+
+  task automatic push_payload(input int port, input grant_t g);
+    byte unsigned body [$];
+    for (int i = 0; i < g.len; i++) body.push_back(pattern(port, g.qp, g.offset, i));
+    push_body(port, g, body);
+  endtask
+
+  task automatic send_credit(input int port, input int amount);
+    byte unsigned h [16];
+    byte unsigned none [$];
+    header(h, LT_RX_CREDIT, port, 0, 0, 0, 0, 0, amount);
+    queue_frame(port / 2, h, none);
+  endtask
+
+  // a frame from a port toward the host, one word per cycle or with gaps
+  task automatic send_fwd(input int port, input byte unsigned f[$], input int gap, input bit now = 1'b0);
+    if (!now) @(negedge clk);
+    for (int i = 0; i < f.size(); i += 8) begin
+      logic [63:0] w = '0;
+      logic [7:0]  k = '0;
+      for (int j = 0; j < 8 && i + j < f.size(); j++) begin
+        w[8*j +: 8] = f[i+j];
+        k[j] = 1'b1;
+      end
+      fwd_data[port]  = w;
+      fwd_keep[port]  = k;
+      fwd_sop[port]   = i == 0;
+      fwd_eop[port]   = i + 8 >= f.size();
+      fwd_valid[port] = 1'b1;
+      wait_accept(1, port);
+      if (gap != 0) begin
+        fwd_valid[port] = 1'b0;
+        repeat (gap) @(negedge clk);
+      end
+    end
+    fwd_valid[port] = 1'b0;
+  endtask
+
+  function automatic void body_of(output byte unsigned f[$], input int port, input int n, input int tag);
+    f.delete();
+    for (int i = 0; i < n; i++) f.push_back(8'(tag * 29 + i * 13 + (i >> 7) + port));
+  endfunction
+
+  // Frames that reached the host, sorted by type: RX_FRAME bodies and
+  // GRANTs per port.
+  typedef byte unsigned bytes_t [$];
+  bytes_t rx_frames [4][$];
+  grant_t grants_seen [4][$];
+  int     other_frames [2];
+
+  function automatic bit same_frames(input bytes_t a[$], input bytes_t b[$]);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[i]) if (a[i] != b[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic sort_rx(input int s);
+    while (rx_lengths[s].size() != 0) begin
+      int n = rx_lengths[s].pop_front();
+      bytes_t f;
+      void'(rx_end_time[s].pop_front());
+      for (int i = 0; i < n; i++) f.push_back(rx_bytes[s].pop_front());
+      if (f[0] == LT_RX_FRAME) begin
+        rx_frames[f[1] % 4].push_back(f[16:n-1]);
+      end else if (f[0] == LT_GRANT) begin
+        grants_seen[f[1] % 4].push_back('{qp: f[4], msg: {f[6], f[7]}, offset: {f[8], f[9], f[10]},
+                                          len: 11'({f[14], f[15]})});
+      end else begin
+        other_frames[s]++;
+      end
+    end
+  endtask
+
+  task automatic wait_up(input int s, input int timeout_us);
+    for (int t = 0; t < timeout_us * 10 && !(sublink_up[s] && host_up[s]); t++) #100000;
+  endtask
+
+  task automatic wait_down(input int s, input int timeout_us);
+    for (int t = 0; t < timeout_us * 100 && sublink_up[s]; t++) #10000;
+  endtask
+
+  task automatic settle(input int s);
+    for (int t = 0; t < 2000 && (tx_lengths[s].size() != 0 || tx_in_frame[s]); t++) #100000;
+    #20000000;
+  endtask
+
+  // SEQUENCE
+  initial begin
+    byte unsigned body [$];
+    byte unsigned f [$];
+    bytes_t       expected [4][$];
+    int           down_before, retry_before, first_rx [4];
+
+    #200000;
+    arst_n = 1'b1;
+    #1000000;
+    @(negedge clk) rst = 1'b0;
+
+    for (int t = 0; t < 30000 && sublink_up != 2'b11; t++) #100000;
+    wait_up(0, 100);
+    wait_up(1, 100);
+    check(sublink_up == 2'b11 && host_up[0] && host_up[1], "both sides up");
+
+    // TRAINING PATTERNS INSIDE A BODY
+    // Whole columns of D10.2 and of D5.2 inside a PAYLOAD must be taken as
+    // body bytes and never as training.
+    begin
+      automatic grant_t g = '{qp: 8'd3, msg: 16'd1, offset: 24'd0, len: 11'd400};
+      down_before  = event_count[2];
+      retry_before = event_count[8];
+      give_grant(0, g);
+      body.delete();
+      for (int i = 0; i < 200; i++) body.push_back(D10_2);
+      for (int i = 0; i < 200; i++) body.push_back(D5_2);
+      push_body(0, g, body);
+      #20000000;
+      check(staged_tag[0].size() == 1 && staged_tag[0][0] == g && staged[0] == body,
+            "PAYLOAD of D10.2 and D5.2 columns staged whole");
+      check(sublink_up[0] && event_count[2] == down_before && event_count[8] == retry_before,
+            "training columns inside a body leave the side up");
+    end
+
+    // FULL RATE BOTH WAYS
+    // Seven maximum payloads per port of the left side arrive back to back
+    // while port 0 sends 1,514-byte frames and port 1 60-byte frames
+    // toward the host at line rate.
+    begin
+      grant_t g [2][7];
+      automatic int     dropped_before = event_count[12];
+      automatic int     starved_before = starved[0];
+      automatic int     big_ok = 0, small_ok = 0;
+      send_credit(0, 65535);
+      send_credit(1, 65535);
+      settle(0);
+      sort_rx(0);
+      for (int p = 0; p < 2; p++) begin
+        staged[p].delete();
+        staged_tag[p].delete();
+        rx_frames[p].delete();
+        grants_seen[p].delete();
+      end
+      for (int k = 0; k < 7; k++)
+        for (int p = 0; p < 2; p++) begin
+          g[p][k] = '{qp: 8'(40 + p), msg: 16'(k), offset: 24'(k * 1024), len: 11'd1024};
+          give_grant(p, g[p][k]);
+        end
+      #10000000;
+      fork
+        for (int k = 0; k < 7; k++)
+          for (int p = 0; p < 2; p++) push_payload(p, g[p][k]);
+        for (int n = 0; n < 12; n++) begin
+          bytes_t b;
+          body_of(b, 0, 1514, n);
+          expected[0].push_back(b);
+          send_fwd(0, b, 0);
+          #10200000;
+        end
+        for (int n = 0; n < 200; n++) begin
+          bytes_t b;
+          body_of(b, 1, 60, n);
+          expected[1].push_back(b);
+          send_fwd(1, b, 0);
+          #590000;
+        end
+      join
+      settle(0);
+      #20000000;
+      sort_rx(0);
+      check(rx_frames[0].size() == 12 && rx_frames[1].size() == 200, "every RX_FRAME of the two ports reaches the host");
+      for (int n = 0; n < rx_frames[0].size() && n < 12; n++) big_ok += rx_frames[0][n] == expected[0][n];
+      for (int n = 0; n < rx_frames[1].size() && n < 200; n++) small_ok += rx_frames[1][n] == expected[1][n];
+      check(big_ok == 12 && small_ok == 200, $sformatf("RX_FRAME bodies match, %0d of 12 and %0d of 200", big_ok, small_ok));
+      check(event_count[12] == dropped_before, "no received frame dropped at line rate");
+      check(grants_seen[0].size() == 7 && grants_seen[1].size() == 7, "fourteen GRANTs reach the host");
+      for (int p = 0; p < 2; p++) begin
+        automatic byte unsigned want [$];
+        for (int k = 0; k < 7; k++)
+          for (int i = 0; i < 1024; i++) want.push_back(pattern(p, 40 + p, k * 1024, i));
+        check(staged_tag[p].size() == 7 && staged[p] == want,
+              $sformatf("seven back-to-back maximum payloads staged on port %0d (%0d packets, %0d bytes)",
+                        p, staged_tag[p].size(), staged[p].size()));
+      end
+      check(starved[0] == starved_before, $sformatf("transmit crossing never empty inside a frame (%0d)", starved[0] - starved_before));
+      check_crossings("full rate");
+      for (int p = 0; p < 2; p++) expected[p].delete();
+    end
+
+    // GRANT BEHIND TWO RECEIVED FRAMES
+    // A grant taken one core cycle after the second of two 1,514-byte
+    // frames starts in the framer waits for the rest of the first in the
+    // crossing and the whole second, 5.44 us in the staging budget, then
+    // its own frame and the link latency: 5.94 us to the host at most.
+    begin
+      bytes_t b;
+      longint taken_at, seen_at;
+      automatic int     starts = 0;
+      send_credit(2, 10);
+      settle(1);
+      sort_rx(1);
+      body_of(b, 2, 1514, 100);
+      fork
+        begin
+          send_fwd(2, b, 0);
+          send_fwd(2, b, 0);
+        end
+        begin
+          while (starts < 2) begin
+            @(negedge clk);
+            if (dut.g_side[1].u_side.rxf_pop) starts++;
+          end
+          @(negedge clk);
+          grant[3] = '{qp: 8'd9, msg: 16'd9, offset: 24'd0, len: 11'd64};
+          grant_valid[3] = 1'b1;
+          wait_accept(0, 3);
+          grant_valid[3] = 1'b0;
+          taken_at = $time;
+        end
+      join
+      for (int t = 0; t < 200 && rx_lengths[1].size() < 3; t++) #100000;
+      seen_at = 0;
+      for (int i = 0; i < rx_lengths[1].size(); i++) begin
+        automatic int at = 0;
+        for (int j = 0; j < i; j++) at += rx_lengths[1][j];
+        if (rx_bytes[1][at] == LT_GRANT) seen_at = rx_end_time[1][i];
+      end
+      $display("grant behind two received frames reached the host %0d ns after it was taken",
+               (seen_at - taken_at) / 1000);
+      check(seen_at != 0 && seen_at - taken_at <= 64'd5940000, "grant behind two received frames within 5.94 us");
+      sort_rx(1);
+      rx_frames[2].delete();
+      grants_seen[3].delete();
+    end
+
+    // BAD CRC FOLLOWED BY GOOD FRAMES
+    // A bad frame is followed by RX_CREDIT and WORK_REQUEST, back to back
+    // at three phases of the core clock and then after one to four idle
+    // columns. Neither may be taken.
+    for (int phase = 0; phase < 7; phase++) begin
+      byte unsigned h [16];
+      byte unsigned none [$];
+      automatic int credits = credit_seen[1], requests = wr_seen[3].size();
+      #(phase * 3571 + 1000);
+      corrupt_next[1] = 1'b1;
+      header(h, LT_RX_CREDIT, 2, 0, 0, 0, 0, 0, 1);
+      queue_frame(1, h, none);
+      if (phase >= 3) begin
+        while (!tx_end_due[1]) #100;
+        while (tx_end_due[1]) #100;
+        #((phase - 2) * 10 * BIT_PS + 2000);
+      end
+      header(h, LT_RX_CREDIT, 2, 0, 0, 0, 0, 0, 7);
+      queue_frame(1, h, none);
+      header(h, LT_WORK_REQUEST, 3, 0, 7, 0, 9, 0, 3000);
+      queue_frame(1, h, none);
+      wait_down(1, 20);
+      check(!sublink_up[1], $sformatf("bad CRC takes the side down, phase %0d", phase));
+      if (fault_latency[1].size() != 0) begin
+        $display("bad CRC reached link_train %0d link cycles after its END, phase %0d",
+                 fault_latency[1][$], phase);
+        check(fault_latency[1][$] <= 20, $sformatf("frame fault within 20 link cycles, phase %0d", phase));
+      end else begin
+        check(0, $sformatf("frame fault seen in the link clock, phase %0d", phase));
+      end
+      check(credit_seen[1] == credits && wr_seen[3].size() == requests,
+            $sformatf("frames behind a bad CRC are not taken, phase %0d", phase));
+      wait_up(1, 1000);
+      check(sublink_up[1] && host_up[1], $sformatf("side back up, phase %0d", phase));
+      tx_lengths[1].delete();
+      tx_bytes[1].delete();
+    end
+    begin
+      byte unsigned h [16];
+      byte unsigned none [$];
+      automatic int requests = wr_seen[3].size();
+      header(h, LT_WORK_REQUEST, 3, 0, 7, 0, 9, 0, 3000);
+      queue_frame(1, h, none);
+      #5000000;
+      check(wr_seen[3].size() == requests + 1, "WORK_REQUEST taken after the retrain");
+    end
+
+    // SIDE DOWN WITH A FRAME TOWARD THE HOST IN THE CORE OR ON THE LANES
+    // A bad CRC comes while a received frame is half written into the
+    // body buffer, and again while a frame is on the lanes. The cut frames
+    // must never reach the host, later frames must be whole, and no
+    // RX_FRAME may reach the host before its credit.
+    for (int where = 0; where < 2; where++) begin
+      bytes_t b;
+      automatic int before_bad = rx_bad[1];
+      send_credit(2, 4);
+      settle(1);
+      sort_rx(1);
+      rx_frames[2].delete();
+      body_of(b, 2, 1514, 200 + where);
+      fork
+        send_fwd(2, b, where == 0 ? 10 : 0);
+        begin
+          if (where == 0) #5000000;
+          else while (!rx_in_frame[1]) #1000;
+          corrupt_next[1] = 1'b1;
+          send_credit(2, 1);
+        end
+      join
+      wait_down(1, 20);
+      wait_up(1, 1000);
+      check(sublink_up[1] && host_up[1], $sformatf("side back up after the cut, case %0d", where));
+      tx_lengths[1].delete();
+      tx_bytes[1].delete();
+      send_credit(2, 3);
+      settle(1);
+      for (int n = 0; n < 3; n++) begin
+        bytes_t c;
+        body_of(c, 2, 100 + 300 * n, 300 + n);
+        expected[2].push_back(c);
+        send_fwd(2, c, 0);
+      end
+      settle(1);
+      sort_rx(1);
+      check(same_frames(rx_frames[2], expected[2]),
+            $sformatf("frames after the cut arrive whole, case %0d", where));
+      check(rx_stray[1] == 0, $sformatf("cut frame not finished after the retrain, case %0d", where));
+      if (where == 1) check(rx_bad[1] == before_bad + 1, "the frame cut on the lanes is seen bad by the host");
+      rx_frames[2].delete();
+      expected[2].delete();
+    end
+
+    // TRAIN 1 WHILE UP AT THE START OF A FRAME TOWARD THE HOST
+    begin
+      bytes_t b;
+      send_credit(1, 4);
+      settle(0);
+      sort_rx(0);
+      rx_frames[1].delete();
+      body_of(b, 1, 1514, 400);
+      fork
+        send_fwd(1, b, 0);
+        begin
+          while (!rx_in_frame[0]) #1000;
+          host_up[0] = 1'b0;
+          host_aligned[0] = 1'b0;
+          rx_good_columns[0] = 0;
+        end
+      join
+      for (int t = 0; t < 100 && sublink_up[0]; t++) #100000;
+      wait_up(0, 1000);
+      check(sublink_up[0] && host_up[0], "side back up after train 1");
+      send_credit(1, 3);
+      settle(0);
+      for (int n = 0; n < 3; n++) begin
+        bytes_t c;
+        body_of(c, 1, 60 + 700 * n, 500 + n);
+        expected[1].push_back(c);
+        send_fwd(1, c, 0);
+      end
+      settle(0);
+      sort_rx(0);
+      check(same_frames(rx_frames[1], expected[1]), "frames after train 1 arrive whole");
+      check(rx_stray[0] == 0, "frame cut by train 1 not finished");
+      rx_frames[1].delete();
+      expected[1].delete();
+    end
+    check(credit_violations == 0, "no RX_FRAME reaches the host before its credit");
+
+    // LINK CLOCK STOPPED IN MID-FRAME
+    // First in a PAYLOAD from the host, then in an RX_FRAME toward the
+    // host. The right side goes down alone and trains again, the left side
+    // keeps working, and nothing partial or stale is seen at either end.
+    for (int where = 0; where < 2; where++) begin
+      automatic grant_t g = '{qp: 8'd12, msg: 16'(where), offset: 24'd0, len: 11'd1024};
+      bytes_t b;
+      automatic int     staged_before = staged_tag[2].size();
+      automatic int     bad_before = rx_bad[1];
+      staged[2].delete();
+      if (where == 0) begin
+        give_grant(2, g);
+        for (int t = 0; t < 200 && grants_seen[2].size() == 0; t++) begin
+          #100000;
+          sort_rx(1);
+        end
+        push_payload(2, g);
+        while (!(tx_in_frame[1] && tx_frame_pos[1] > 300)) #1000;
+      end else begin
+        send_credit(2, 4);
+        settle(1);
+        sort_rx(1);
+        rx_frames[2].delete();
+        body_of(b, 2, 1514, 600);
+        fork
+          send_fwd(2, b, 0);
+          while (!rx_in_frame[1]) #1000;
+        join_any
+        #1000000;
+      end
+      host_stop[1] = 1'b1;
+      #3000000;
+      check(!sublink_up[1], $sformatf("stopped clock takes the side down, case %0d", where));
+      begin
+        bytes_t c;
+        body_of(c, 0, 200, 700 + where);
+        send_credit(0, 1);
+        settle(0);
+        sort_rx(0);
+        rx_frames[0].delete();
+        send_fwd(0, c, 0);
+        settle(0);
+        sort_rx(0);
+        check(sublink_up[0] && rx_frames[0].size() == 1 && rx_frames[0][0] == c,
+              $sformatf("other side keeps running, case %0d", where));
+      end
+      host_stop[1] = 1'b0;
+      wait_up(1, 1000);
+      check(sublink_up[1] && host_up[1], $sformatf("side trains again after its clock stopped, case %0d", where));
+      tx_lengths[1].delete();
+      tx_bytes[1].delete();
+      if (where == 0) begin
+        for (int t = 0; t < 200 && grants_seen[2].size() < 2; t++) begin
+          #100000;
+          sort_rx(1);
+        end
+        check(grants_seen[2].size() == 2 && grants_seen[2][1] == g, "open grant sent again after the clock came back");
+        check(staged_tag[2].size() == staged_before, "no partial payload staged");
+        push_payload(2, g);
+        #20000000;
+        begin
+          automatic byte unsigned want [$];
+          for (int i = 0; i < 1024; i++) want.push_back(pattern(2, 12, 0, i));
+          check(staged_tag[2].size() == staged_before + 1 && staged[2] == want, "payload sent again is staged whole");
+        end
+        grants_seen[2].delete();
+      end else begin
+        settle(1);
+        sort_rx(1);
+        check(rx_frames[2].size() == 0 && rx_stray[1] == 0, "frame cut by the stopped clock never reaches the host");
+        send_credit(2, 1);
+        settle(1);
+        send_fwd(2, b, 0);
+        settle(1);
+        sort_rx(1);
+        check(rx_frames[2].size() == 1 && rx_frames[2][0] == b, "next frame after the clock came back is whole");
+        rx_frames[2].delete();
+      end
+    end
+
+    // CORE RESET IN MID-TRAFFIC
+    // The reset comes while a frame toward the host is being copied. A
+    // grant and a frame toward the host are offered in the first core
+    // cycle after it ends. Both sides are down then, so the grant must be
+    // refused and the frame taken whole and dropped.
+    begin
+      automatic grant_t g = '{qp: 8'd33, msg: 16'd1, offset: 24'd0, len: 11'd1024};
+      automatic int     dropped_before = 0;
+      automatic bit     refused = 1'b1;
+      bytes_t b, c;
+      send_credit(0, 2);
+      settle(0);
+      sort_rx(0);
+      rx_frames[0].delete();
+      rx_frames[1].delete();
+      body_of(b, 0, 1514, 800);
+      body_of(c, 1, 300, 801);
+      fork
+        send_fwd(0, b, 2);
+        begin
+          #1000000;
+          @(negedge clk) rst = 1'b1;
+          repeat (20) @(negedge clk);
+          rst = 1'b0;
+          dropped_before = event_count[12];
+          grant[1] = g;
+          grant_valid[1] = 1'b1;
+          fork
+            send_fwd(1, c, 0, 1'b1);
+            for (int t = 0; t < 100; t++) begin
+              #1;
+              if (grant_ready[1]) refused = 1'b0;
+              @(negedge clk);
+            end
+          join
+          grant_valid[1] = 1'b0;
+        end
+      join
+      check(refused, "grant in the first cycle after a core reset is refused");
+      check(event_count[12] > dropped_before, "frame offered after a core reset is taken whole and dropped");
+      wait_up(0, 1000);
+      wait_up(1, 1000);
+      check(sublink_up == 2'b11 && host_up[0] && host_up[1], "both sides up again after the core reset");
+      tx_lengths[0].delete();
+      tx_bytes[0].delete();
+      sort_rx(0);
+      check(rx_frames[0].size() == 0 && rx_frames[1].size() == 0 && rx_stray[0] == 0,
+            "no frame toward the host from before the core reset");
+      grants_seen[1].delete();
+      staged[1].delete();
+      staged_tag[1].delete();
+      give_grant(1, g);
+      for (int t = 0; t < 200 && grants_seen[1].size() == 0; t++) begin
+        #100000;
+        sort_rx(0);
+      end
+      check(grants_seen[1].size() == 1 && grants_seen[1][0] == g, "grant after the core reset reaches the host");
+      push_payload(1, g);
+      #20000000;
+      begin
+        automatic byte unsigned want [$];
+        for (int i = 0; i < 1024; i++) want.push_back(pattern(1, 33, 0, i));
+        check(staged_tag[1].size() == 1 && staged[1] == want, "payload after the core reset staged whole");
+      end
+    end
+
+    check_crossings("end of run");
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #40000000000;
+    $display("MISS time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule

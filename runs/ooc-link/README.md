@@ -66,6 +66,24 @@ unless the seed is given.
 | 24 | decoder pair's symbol chosen a cycle early and registered | 9,807 | 800 | 11,407 | 8,254 | 32 | 100 | 120.60 | 169.38 | 164.53 |
 | 24, seed 2 | | | | | | | | 136.05 | 165.73 | 164.45 |
 | 24, seed 3 | | | | | | | | 138.73 | 157.93 | 154.68 |
+| 24 again | run 24 on the present shared cells, for comparison with run 25 | 9,645 | 790 | 11,225 | 8,434 | 32 | 100 | 131.42 | 155.88 | 159.74 |
+| 24 again, seed 2 | | | | | | | | 126.14 | 153.52 | 155.81 |
+| 25 (taken out) | grant descriptors in LUT RAM behind the RAM's output register | 9,848 | 796 | 11,440 | 8,046 | 24 | 220 | 129.43 | 155.86 | 170.27 |
+| 25 (taken out), seed 2 | | | | | | | | 116.4 | 164.9 | 169.6 |
+| 25 | grant descriptors in LUT RAM, 32 per port, with a registered read address | 9,377 | 798 | 10,973 | 7,830 | 24 | 220 | 140.49 | 177.46 | 157.01 |
+| 25, seed 2 | | | | | | | | 129.05 | 163.05 | 153.78 |
+| 25, seed 3 | | | | | | | | 137.29 | 167.42 | 163.43 |
+| 26 | framing, CRC and packing in the core clock, link-side column filter and mux | 10,095 | 825 | 11,745 | 7,829 | 24 | 202 | 134.9 | 158.0 | 161.5 |
+| 26, seed 2 | | | | | | | | 139.0 | 156.0 | 176.1 |
+| 27 | training timer's zero kept as a flag, training fault inputs registered | 10,184 | 835 | 11,854 | 7,833 | 24 | 202 | 139.2 | 168.3 | 170.6 |
+| 27, seed 2 | | | | | | | | 141.7 | 163.5 | 175.3 |
+| 27, seed 3 | | | | | | | | 139.6 | 170.7 | 164.8 |
+| 28 | 8b/10b decoder split, its code half registered with the pair's choice | 10,256 | 835 | 11,926 | 7,865 | 24 | 202 | 140.5 | 165.8 | 174.4 |
+| 28, seed 2 | | | | | | | | 139.0 | 167.6 | 168.5 |
+| 28, seed 3 | | | | | | | | 144.8 | 165.3 | 164.7 |
+| 29 | training's timer below 8 and last tap kept as flags, short timer compares on three bits | 10,464 | 808 | 12,080 | 7,869 | 24 | 202 | 138.1 | 173.1 | 174.6 |
+| 29, seed 2 | | | | | | | | 141.5 | 181.9 | 184.9 |
+| 29, seed 3 | | | | | | | | 141.6 | 175.0 | 178.5 |
 Frequencies are nextpnr's figures in MHz. Runs 2 and 3 predate the
 utilization lines in this record.
 
@@ -304,9 +322,146 @@ LUTs of about three slices (two for storage, one for its write port), so
 the 54 added in run 21 hold about 320 LUT sites against the 2,560
 LUT-equivalents saved in the unit synthesis.
 
+**Block RAMs (run 25).** The host link took 32 EBRs against the 24 of the
+specification: per port a payload ring of four and a grant descriptor
+ring of two (512 descriptors of 67 bits), and per side the two 512-word
+crossing FIFOs. The payload ring holds the specification's 8 KB and the
+FIFOs are as narrow as their words, so the descriptors had to give. A
+descriptor stays from the grant until the builder takes the packet's
+last word, so the ring must cover the grant round trip of the
+specification's staging budget (17.71 us) plus the frame on the wire and
+the committed frame. At minimum frames (0.672 us) that is 29 descriptors,
+so the ring now holds 32 in LUT RAM (30 DPR16X4 per port). The size field
+is dropped and worked out from the length at each head, pointers carry a
+wrap bit, and a grant also waits while 32 descriptors are held.
+
+In the first version the LUT RAM kept the registered output of the EBR
+ring, so the choice of a head, the address multiplexer, the RAM's read and
+its 32-entry select formed one path, which missed the core clock on seed 2:
+
+```
+Info:      setup  0.00  8.59 Source g_side[0].g_port[1].u_staging.u_descriptors...
+Info: 1.69 ns logic, 6.90 ns routing
+```
+
+Run 25 registers the read address instead and reads asynchronously, so
+the read still returns in the cycle after the request. The core clock's
+worst path is then back in `link_core_rx` on seeds 1 and 2 (seed 2
+below), and in the event pulses of `host_link` on seed 3:
+
+```
+Info:      setup  0.00  7.75 Source g_side[1].u_core_rx.wr_record_TRELLIS_FF_Q_41.CE
+Info: 1.85 ns logic, 5.90 ns routing
+```
+
+| Seed 1 | run 24 again | run 25 |
+|---|---|---|
+| EBR | 32 | 24 |
+| DPR16X4 | 100 | 220 |
+| logic cells after packing (`TRELLIS_COMB`) | 12,451 | 12,959 |
+| flip-flops after packing | 8,434 | 7,830 |
+| core clock | 131.42 MHz | 140.49 MHz |
+| left link clock | 155.88 MHz | 177.46 MHz |
+| right link clock | 159.74 MHz | 157.01 MHz |
+
+The link clocks do not change in logic, so their spread between the two
+runs is placement alone. With the hierarchy kept, the four stagings take
+108 LUT4 and 120 DPR16X4 more and 24 flip-flops less. The flattened
+synthesis loses about 580 flip-flops more than that (8,434 to 7,830 in the
+flow's own synthesis), spread over the unit, and we have not traced why. The bring-up bench fills and wraps the ring on
+one port (42 checks pass), and with the ring's full term taken out the
+check of the thirty-third grant fails.
+
+**Framing in the core clock (runs 26 to 28).** The worst link paths of
+run 25 were spread over the training sequencer, the decoder pairs, the
+receive framer's residue compare and the body FIFO's block RAM output.
+Two of those belong to framing, so the framers, the CRC networks and the
+packing moved to the core clock, one column per core cycle. The link
+clock keeps the lanes, the decoders and encoders, deskew, training, a
+column filter and a column mux, and exchanges frame columns with the core
+through two crossing FIFOs of 16 entries in LUT RAM. In the flow's unit
+synthesis (wide LUTs off, on the sources of runs 25 and 29), each link
+clock drops from about 3,450 to about 1,540 LUT-equivalents and from
+2,090 to 1,068 flip-flops, and both 512-word memories leave it. The core
+clock grows from 4,243 to 8,760 LUT-equivalents. The host link design notes, section "Resources and
+timing", give the whole table.
+
+Run 26 gave no better link clocks. Its worst paths were the training
+sequencer, from its timer compares and fault inputs through six LUTs into
+the state and timer loads, and the write side of the receive crossing in
+`cdc_fifo`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_side[0].u_side.u_rx_fifo.u_rd_alive.rst_TRELLIS_FF_Q.Q
+Info:    routing  2.07  2.46 Net g_side[0].u_side.u_rx_fifo.wr_in_rst (24,7) -> (13,33)
+Info:      setup  0.00  6.33 Source g_side[0].u_side.u_tx_fifo.u_wr_alive.chain_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.M
+Info: 1.69 ns logic, 4.64 ns routing
+```
+
+Run 27 keeps the training timer's zero as a flag that is set with the
+timer, and registers the fault inputs of the training. Run 28 splits the
+8b/10b decoder into the half that needs only the code, which is now
+registered with the pair's choice of lane, and the half that applies the
+running disparity. The split decoder passes the same 2,584 code-table
+checks. The worst link paths of run 28 are again the training sequencer
+(from `eyes_open` and the tap through the centring step), the receive
+crossing's write room and lane 4's cut into its decoder half, each 5.7 to
+6.1 ns with 1.6 to 2.1 ns of logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_side[1].u_side.u_train.eyes_open_..._TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.07 Source g_side[1].u_side.core_fault_sync_..._CCU2C_S0_CIN_C
+Info: 2.12 ns logic, 3.95 ns routing
+```
+
+The names are those that synthesis gave the nets, so we traced the cells
+back to their sources through the netlist.
+
+Run 29 takes the rest of the training sequencer's compares off its state
+and timer loads. Whether the timer is below 8 and whether the tap is the
+last one are flags set with the timer and the tap, and the short timer
+compares look at three bits behind the first flag. Training takes the
+same 330.2 us in the bench as before. The slower link clock of each seed
+rises to 173.1, 181.9 and 175.0 MHz. The worst link paths are now a
+lane's cut through the pair's choice into the decoder's code half, the
+training state into its reset of the ring, and the deskew's column into
+the filter, 5.4 to 5.8 ns each with 1.5 to 1.7 ns of logic:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_side[0].u_side.g_rx_lane[3].u_lane.part_TRELLIS_FF_Q_8.Q
+Info:      setup  0.00  5.78 Source g_side[0].u_side.g_decode_pair[1].pair_front_TRELLIS_FF_Q_21.M
+Info: 1.74 ns logic, 4.04 ns routing
+```
+
+| Seed | core, run 25 | core, run 29 | left link, run 25 | left link, run 29 | right link, run 25 | right link, run 29 |
+|---|---|---|---|---|---|---|
+| 1 | 140.49 | 138.1 | 177.46 | 173.1 | 157.01 | 174.6 |
+| 2 | 129.05 | 141.5 | 163.05 | 181.9 | 153.78 | 184.9 |
+| 3 | 137.29 | 141.6 | 167.42 | 175.0 | 163.43 | 178.5 |
+
+| Worst path, seed 1 | run 25 | run 29 |
+|---|---|---|
+| left link | 5.64 ns, 1.67 logic, 3.97 routing (training) | 5.78 ns, 1.74 logic, 4.04 routing (lane cut into the decoder's code half) |
+| right link | 6.37 ns, 1.78 logic, 4.59 routing (training ring) | 5.72 ns, 1.60 logic, 4.12 routing (training) |
+| core | 7.12 ns, 1.85 logic, 5.27 routing (`link_core_rx`) | 7.24 ns, 1.50 logic, 5.74 routing (`fwd_sop` through `link_core_tx`) |
+
+The slower link clock of each seed rises from 157.0, 153.8 and 163.4 MHz
+to 173.1, 181.9 and 175.0 MHz, and the core clock stays above 120 MHz on
+every seed, with its worst paths in `link_core_rx`, the received-frame
+handshake into the transmit framer and the block RAM outputs of the new
+word and body buffers (4.62 ns of logic, 2.4 ns of routing). The link
+clocks still miss 200 MHz on every seed, by 8 to 13%. Every remaining
+path is routing for about 70% of its delay, and each is a different small
+block: the lane cut into the decoder, the training sequencer, the deskew
+into the filter and the crossing's write room inside `cdc_fifo`.
+
+Run 25 seed 1 was placed again from a snapshot with the present shared
+cells and gave the same figures. Runs 25 seeds
+2 and 3 are the figures recorded above.
+
 ## Seeds
 
-The design as it stands is run 24. Against run 20 it gives:
+Run 24 against run 20:
 
 | Seed | core, run 20 | core, run 24 | left link, run 20 | left link, run 24 | right link, run 20 | right link, run 24 |
 |---|---|---|---|---|---|---|
@@ -323,6 +478,13 @@ seed 2, by 2.4 MHz. The core path is logic that the rework did not touch,
 and the left link figure of 168 was the best of the nine runs of 18 to
 20.
 
+Run 29 is the design as it stands. It meets the core clock on all three
+seeds (138.1 to 141.6 MHz) and misses 200 MHz on both link clocks (173.1
+to 184.9 MHz). Run 25 met the core clock at 129.05 to 140.49 MHz and
+reached 153.78 to 177.46 MHz on the link clocks. Run 24 placed again on the same shared cells
+gave 126.14 and 131.42 MHz on the core clock and 153.52 to 159.74 MHz on
+the link clocks on seeds 1 and 2; seed 3 of it was not run.
+
 ## Not checked
 
 - The 300 MHz edge clock and the lane capture need the real cells and pins,
@@ -330,8 +492,9 @@ and the left link figure of 168 was the best of the nine runs of 18 to
 - The LUT-equivalent count remains well over the plan's 4,500 for the host
   link. Where it goes is in the host link design notes, section "Resources
   and timing".
-- Runs 15 to 24 were placed from snapshots of the sources, and run 24 is
-  the design as it stands. Runs 21 and 22 were placed on seed 1 only. Run 19 predates a lint change that splits a
+- Runs 15 to 29 were placed from snapshots of the sources, and run 29 is
+  the design as it stands. Runs 24 again and 25 share every source but
+  `link_staging`. Run 26 was placed on seeds 1 and 2 only. Runs 21 and 22 were placed on seed 1 only. Run 19 predates a lint change that splits a
   128-bit header select into the two 16-bit slices that each group uses,
   which leaves the logic as it was.
 - The flow now keeps nextpnr's exit status and still prints every figure

@@ -14,6 +14,16 @@ step, ran some of them in the reference model and recomputed its budgets.
 Row 23 changed nothing, and the specification states its limit. The cases
 that held are listed after the table.
 
+Rows 24 to 28 came from the review of a later change, which moves the
+host link's framing, CRC and packing from the link clocks to the core
+clock. The plan was worked through the same way before it was built:
+rates on both sides of each crossing, FIFO depths and pointer latencies,
+each reset in mid-frame in each direction, and the staging budget. Its
+rates, crossing depths, buffer sizes and reset cases held. Rows 29 to 32
+were found by the interface timing budgets of the routed design and by
+the work on the register unit's storage, and were worked through in the
+same way.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 44 8 28 16
@@ -281,6 +291,108 @@ that held are listed after the table.
        messages, or one QP of 268-byte messages, reach line rate. The
        specification states the limit.
      - ``rate_full`` with one QP and 1-byte messages, recording the figure
+   * - 24
+     - Host link, framing moved to the core clock. A side goes down without
+       a reset (a bad CRC from the host) while 100 of the 190 body words of
+       a 1,514-byte RX_FRAME are in the core's body buffer. Nothing clears
+       them, so after the retrain the next 60-byte frame goes out with its
+       own header, 8 stale words as its body and a good CRC, and every
+       later frame is 100 words out of step. A train 1 while up leaves a
+       frame's columns in the crossing, and the link side drops them for
+       4.7 us while an older frame, whose credit was cleared, goes out.
+     - serious
+     - While the side is down the core framer drops the record, the
+       received-frame entry and the body buffer and writes nothing into the
+       crossing. Outside a frame the link side drops every entry but a
+       START, so the 16-entry crossing is empty within 48 link cycles, less
+       than the 64 that a side stays down.
+     - ``tb_link_traffic``: a bad CRC with an RX_FRAME body half written,
+       and train 1 at the start of a 1,514-byte RX_FRAME, bodies checked
+       and no RX_FRAME before its RX_CREDIT
+   * - 25
+     - Host link, framing moved to the core clock. With a one-entry hold
+       for received-frame lengths, a 1,514-byte frame from port 0 and three
+       60-byte frames from port 1 lose one length entry and drop one
+       credited frame, and every later frame is out of step.
+     - serious
+     - A 16-entry length FIFO in the core, ready while it holds 14 or
+       fewer, and an assertion that a push never meets a full FIFO.
+     - ``tb_link_traffic``: 12 frames of 1,514 bytes from port 0 and 200
+       of 60 bytes from port 1 at line rate, no frame dropped and every
+       body checked
+   * - 26
+     - Host link, framing moved to the core clock. A grant can wait for
+       the queued columns of one frame (0.27 us) and the whole of the next
+       (5.17 us), not only one frame, so the staging budget was 0.27 us
+       short.
+     - minor
+     - The core writer stops at a crossing level of 12, and the staging
+       budget of the specification takes the 16 queued columns (17.98 us,
+       4.03 packets granted ahead against 7 staged).
+     - ``tb_link_traffic``: a grant behind two received frames reaches the
+       host within 5.94 us (5.52 us measured)
+   * - 27
+     - Host link, framing moved to the core clock. A CRC fault reaches the
+       link-side training logic 15 to 17 link cycles after the frame's
+       last column, not 3, so a short frame right behind a bad one is
+       taken or not depending on the clock phase.
+     - minor
+     - The link side writes a cut entry on every loss of alignment, and
+       after a fault of its own the core framer drops columns up to that
+       cut. The host link note gives the latency.
+     - ``tb_link_traffic``: a bad-CRC frame followed at once by RX_CREDIT
+       and a work request, over several clock phases, neither taken; the
+       fault reaches the link side in 14 to 16 link cycles
+   * - 28
+     - Host link, framing moved to the core clock. Figures of the plan were
+       wrong: a CRC bit of the five-byte step is the XOR of up to 39
+       inputs, not 31; the LUT RAM change is 13 per side, not 26; and the
+       unit reaches 24 EBRs only with the grant rings in LUT RAM.
+     - minor
+     - The host link note carries the corrected figures. As built, the
+       LUT RAM falls by 9 per side, because the length FIFO of row 25 adds
+       4.
+     - Synthesis of the host link after the change
+   * - 29
+     - RGMII receive. RXD and RX_CTL went from the pads straight into
+       IDDRX1F, while RXC reaches those cells through a global clock. Hold
+       held only while the clock's insertion delay stayed below 0.75 ns, a
+       figure that neither nextpnr nor the device data give.
+     - serious
+     - A DELAYG in its zero-hold mode (59 taps) on each receive input. The
+       budget holds for an insertion delay of 0.83 to 2.23 ns, which the
+       interface note states as assumed.
+     - Port bench; ``smoke``, ``reset_rx`` and ``drifting_clocks`` with the
+       delay, and failing with a 100-tap one; the packed I/O cells carry
+       59 taps
+   * - 30
+     - SDRAM read capture. With the pad delays of the device data the read
+       window opens about 2 ns earlier than the retention note assumed, so
+       the capture clock at 135 degrees left 0.06 ns of read hold.
+     - serious
+     - The capture clock moves to 105 degrees: 0.68 ns of read hold and
+       0.87 ns of write hold in the interface budget.
+     - SDRAM bench at the new phase; ``smoke``, ``reset_sdram`` and
+       ``errors_and_stalls``
+   * - 31
+     - SDRAM bank bit 1 (pin AD3) leaves a fabric register, whose routed
+       clock-to-pad is bounded by nothing in the flow, and BA changed with
+       the command that samples it, so the path had one cycle.
+     - serious
+     - The controller sets BA a clock ahead of every command that samples
+       it and holds it, so the path has two cycles (8.47 ns of margin on
+       seed 2).
+     - The bank check in ``sdram_io`` and ``tests/sdram/bank_lead.sh``,
+       which fails a controller without the lead
+   * - 32
+     - Statistics records. Both ports of a pair send a record every cycle
+       on five or more QPs each, faster than the unit notes allow; the
+       four waiting slots per port fill and records are lost.
+     - minor
+     - None in hardware. The rule is stated in the interface note, and
+       simulation stops on a lost record.
+     - ``stat_every_cycle_reads`` and the planted ``one_slot`` case of the
+       register bench
 
 Cases that held
 ---------------

@@ -213,8 +213,8 @@ frame.
 
    * - Step of the grant round trip
      - Time
-   * - grant waits behind a received frame of 1,518 bytes toward the host (310 columns)
-     - 5.17 us
+   * - grant waits behind a received frame of 1,518 bytes toward the host (310 columns), and up to 16 queued columns of the frame before it
+     - 5.44 us
    * - grant frame (6 columns)
      - 0.10 us
    * - link latency in the slice, both ways (gearbox, deskew, CDC)
@@ -226,12 +226,12 @@ frame.
    * - payload frame (211 columns), whole in staging before use
      - 3.52 us
    * - total
-     - 17.71 us
+     - 17.98 us
 
 The host turnaround is an assumed figure of the host controller, and the
 full-length rate run (``rate_full``) uses it in the host model. In
-17.71 us a port sends 2.0 maximum frames. With the frame on the wire and
-the committed frame, 4.0 packets must be granted ahead, and staging holds
+17.98 us a port sends 2.03 maximum frames. With the frame on the wire and
+the committed frame, 4.03 packets must be granted ahead, and staging holds
 seven. The other three packets cover 26.5 us more, so the port keeps line
 rate for a host turnaround of up to about 31 us.
 

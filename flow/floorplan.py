@@ -394,7 +394,10 @@ def apply(ctx):
     print("floorplan: %d EBRs fixed, per row %s" % (len(plan), per_row))
 
     # logic regions
-    if os.environ.get("FLOORPLAN_REGIONS", "1") == "0":
+    # FLOORPLAN_REGIONS=0 leaves them all out, and a list of region names
+    # or prefixes (link,txc) keeps only those.
+    chosen = os.environ.get("FLOORPLAN_REGIONS", "all")
+    if chosen == "0":
         print("floorplan: logic regions left out")
         return None
     comb_tiles = {xy for xy, bels in tiles.items()
@@ -417,6 +420,10 @@ def apply(ctx):
                             ctx.addBelToRegion(region, bel)
 
     known = assign_regions(ctx)
+    if chosen != "all":
+        keep = tuple(chosen.split(","))
+        known = {name: region for name, region in known.items() if region.startswith(keep)}
+        print("floorplan: only the regions %s are kept" % chosen)
     use = {}
     for name, region in known.items():
         cell = ctx.cells[name]

@@ -14,7 +14,9 @@ module receive_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entry [2];
+  // Two plain registers, not an array, so that synthesis keeps them out
+  // of LUT RAM, which cost six LUT sites per four bits.
+  logic [WIDTH-1:0] entry_0, entry_1;
   logic             write_slot, read_slot;
   logic [1:0]       count, next_count;
   logic             take, give;
@@ -22,7 +24,7 @@ module receive_stage #(
   assign take      = in_valid && in_ready;
   assign give      = out_valid && out_ready;
   assign out_valid = count != 2'd0;
-  assign out_data  = entry[read_slot];
+  assign out_data  = read_slot ? entry_1 : entry_0;
 
   always_comb next_count = count + 2'(take) - 2'(give);
 
@@ -41,7 +43,9 @@ module receive_stage #(
       if (give) read_slot  <= !read_slot;
     end
 
-  always_ff @(posedge clk)
-    if (take) entry[write_slot] <= in_data;
+  always_ff @(posedge clk) begin
+    if (take && !write_slot) entry_0 <= in_data;
+    if (take && write_slot)  entry_1 <= in_data;
+  end
 
 endmodule

@@ -58,9 +58,9 @@ def mirror(rects):
 # REGIONS
 # Rectangles (x0, y0, x1, y1), inclusive. A region may hold several.
 LEFT = {
-    "link": [(2, 2, 38, 31)],
-    "ports": [(39, 2, 62, 31)],
-    "txc_a": [(2, 32, 62, 49), (2, 50, 31, 50)],
+    "link": [(2, 2, 37, 31)],
+    "ports": [(38, 2, 62, 32)],
+    "txc_a": [(2, 32, 37, 32), (2, 33, 62, 49), (2, 50, 31, 50)],
     "txc_b": [(32, 50, 62, 50), (2, 51, 62, 67)],
     "retention": [(2, 68, 19, 93)],
     "builder_a": [(20, 68, 33, 93)],

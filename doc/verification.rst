@@ -69,6 +69,40 @@ for the k-th of colliding NAKs. The peer of each port is the model's
 of the tests. Besides the scoreboard, every sent frame is rebuilt from its
 own header with ``build_data_frame`` and must match, payload included.
 
+Signals inside the slice
+------------------------
+
+The reset tests watch a few signals inside the slice to find the first
+cycle after a release and what is offered in it: the domain clocks, the
+builders' output stage and the MACs' ready registers, the SDRAM pad
+registers and the pools' ``rwr_space_ok``, and the right link side's
+divided clock, reset synchronizer and lane gearboxes. ``tb/tests/resets.cpp``
+reaches them through the members of Verilator's generated classes. Verilator
+names these after the hierarchy and keeps no class for a unit it inlines,
+and the port copies of a signal (``tx_ready`` in ``frame_builder``, for
+example) are not kept up to date. Each signal is therefore resolved at
+compile time, a test fails with the signal's name when it is missing from
+a build, and each test first checks over some thousands of cycles of
+traffic that its signals move as live ones do.
+
+Every release is printed with the time of the first edge of each clock
+after it, and what each port offered there:
+
+.. code-block:: text
+
+   540.037 us  transmit reset released at 540028 ns, first tx_clk edge after it at +8 ns, first core edge at +9 ns
+   540.037 us  port 0 in the first core cycle: rest of a cut frame offered, held by tx_ready low
+   549.914 us  port 1: next frame, QP 17 PSN 16421, 1086 bytes, second, behind the cut frame sent whole, on the wire at +1130 ns
+   521.700 us  left SDRAM, cycle 1 after the reset released at 521692 ns (+8 ns): CKE 0, CS# RAS# CAS# WE# 1111
+   497.840 us  right link reset released at 497833 ns, first link clock edge after it at +7 ns, DDR reset 0, bits taken by lanes 0 to 4 (q3 to q0): 0101 0101 0101 0101 0101
+
+In each of the seven transmit resets we ran while writing the test, with
+two mixes of frame lengths, every builder had already passed its frame
+start into the MAC's queue before ``tx_ready`` fell, so the beat held in
+the first cycle was the rest of a frame and never a frame start. The test
+follows that frame, which goes out whole or is dropped with the cut frame
+as the port note describes, and then the port's next frame.
+
 Decisions where the interface note is silent
 --------------------------------------------
 
@@ -166,8 +200,11 @@ counter mapping, the interrupt clear and a reset value were each caught.
 Tests
 -----
 
-The CI set (first twelve rows) runs in about five minutes on three cores,
-and the long tests in about twelve on two, ``full_pool`` apart.
+The CI set (first fifteen rows) runs in about five minutes on three cores,
+and the long tests in about twelve on two, ``full_pool``, ``goodput_random``
+and ``goodput_burst`` apart. The three goodput and frame-rate tests of the
+CI set take 52 to 105 s each, depending on the load, and each long goodput
+test 13 to 18 minutes.
 Every test ends with the scoreboards' final checks and a comparison of the
 host's completions against theirs.
 
@@ -206,22 +243,29 @@ host's completions against theirs.
      - the other ports keep sending, the keepalive is counted, all messages done
      - 7
    * - ``reset_tx``
-     - the transmit domain held in reset for 2 us in mid-traffic
-     - cut frames are treated as losses, each later frame matches its own
-       header, all messages done
+     - the transmit domain held in reset for 2 us in mid-traffic of short
+       and long frames, with the beat each builder holds on offer through
+       the reset standing in the first core cycle after the release
+     - no stale word offered to a transmitter in its first cycle, a held
+       beat unchanged until taken, the frame after the cut one the next
+       whole frame on the wire, cut frames treated as losses, each later
+       frame matches its own header, all messages done
      - 7
    * - ``reset_sdram``
      - the SDRAM domain held in reset for 2 us in mid-traffic, then the
        QPs reset, reopened and given new messages
-     - ``QP_ERROR`` for every open QP and one ``RETENTION_LOST`` per port,
-       new messages done
+     - NOP or inhibit on both SDRAMs' pads in the first three SDRAM cycles
+       after the release, ``rwr_space_ok`` low on every port in the first
+       core cycle, ``QP_ERROR`` for every open QP and one
+       ``RETENTION_LOST`` per port, new messages done
      - 7
    * - ``reset_link``
      - the right side's forwarded clock stopped for 2 us, later a frame
        with a bad CRC; after each the side must retrain; the right side's
        QPs are then reset and reopened
-     - the side goes down and up again each time, the left ports keep
-       sending, all messages done
+     - the four bits on each lane in the first link cycle after the link
+       reset taken whole into its gearbox, the side goes down and up again
+       each time, the left ports keep sending, all messages done
      - 7
    * - ``reset_core``
      - board reset in mid-traffic, an SPI read of ID starting in the first
@@ -251,6 +295,21 @@ host's completions against theirs.
        message from PSN 100 that loses PSNs 105 and 107
      - every resend bit for bit against the scoreboard, at least five resends
      - 6
+   * - ``goodput_random_short``
+     - all ports at line rate, two QPs per port of 64 KB messages, timeout
+       100 us, 1% keyed loss of data and of the peer's frames, seed 1,
+       500 us measured
+     - each port's goodput within its tolerance of the model's
+     -
+   * - ``goodput_burst_short``
+     - as above with 64-packet bursts starting at 1 in 1,000 data frames,
+       seed 13, which puts a burst on port 2
+     - each port's goodput within its tolerance of the model's, at least one burst
+     -
+   * - ``frame_rate_64``
+     - four QPs per port of 64-byte messages, no loss, 300 us measured
+     - every port sends the frames the wire allows, no resend
+     -
    * - ``recovery_inflight``
      - six scattered losses in a 30-packet message, the first resend of one
        of them lost too
@@ -294,6 +353,113 @@ host's completions against theirs.
      - all ports at line rate with 1% loss for 5 ms (1 ms with ``+short``)
      - payload rate of each port above 0.85 Gb/s
      - 10
+   * - ``goodput_random``
+     - all ports at line rate, 64 QPs per port of 64 KB messages (``+qps=``
+       up to 256), timeout 500 us, 1% keyed loss of data and of the peer's
+       frames, 1 ms of warm-up and 4 ms measured, seed 1 (``+seed=``)
+     - each port's goodput within its tolerance of the model's
+     -
+   * - ``goodput_burst``
+     - as above with 64-packet bursts starting at 1 in 1,000 data frames
+     - each port's goodput within its tolerance of the model's
+     -
+   * - ``frame_rate_256``
+     - four QPs per port of 256-byte messages, no loss, 300 us measured
+     - every port sends the frames the wire allows, no resend
+     -
+   * - ``frame_rate_1024``
+     - four QPs per port of 1,024-byte messages, no loss, 600 us measured
+     - every port sends the frames the wire allows, no resend
+     -
+
+Goodput and frame rate
+----------------------
+
+The goodput tests load every port at line rate with QPs that always hold
+two messages of whole 1,024-byte packets, and measure each port's payload
+goodput over a window. The reference model alone then runs the same traffic
+with the same losses, and the two figures must agree within a tolerance.
+Goodput is the payload of the PSNs that the peer's cumulative PSN passed
+over in the window, counted the same way on both sides. The window of each
+side starts a warm-up after its own first data frame.
+
+The model alone runs as ``PortLink`` with the testbench's 50 ns cable and
+5 us host turnaround, and otherwise with the latencies that the reference
+model note gives under Timing. The comparison code is shared between the testbench and the
+model's ``goodput_compare`` tool, so both use the same case description
+and the same count.
+
+Loss is not drawn from the peer's loss model here. That model takes one
+random draw after another, so the testbench and the model would lose
+different packets as soon as their frame orders differ by one
+acknowledgment. Instead each loss is a hash of the seed and the frame's
+identity, with the same probabilities as the peer's loss model:
+
+* A data frame is lost with probability 0.01, keyed on its QP, PSN and
+  how often that PSN was sent.
+* A frame from the peer is lost with probability 0.01, keyed on its QP
+  and how many acknowledgments that QP was sent, or on the port's count
+  of other frames.
+* A burst starts at a data frame with probability 0.001, keyed on the
+  port's count of data frames, and takes that frame and the next 63.
+
+The same seed therefore loses the same packets on both sides, and the
+goodput of the two sides can be held to a tolerance far below the spread
+across seeds.
+
+**Tolerance.** The RTL's latencies are not the model's. For each port we
+run the model again with each of its latencies halved and then doubled:
+the commit lead, the acknowledgment and build latencies together, the host
+turnaround and the timer tick. The widest move of the port's delivered
+packets over these eight runs is the latency term. To it we add two
+packets, because each side aligns its window on its own first frame and
+both then send back to back, so one frame can fall on the other side of
+each edge. The tolerance is counted in whole packets and computed afresh
+in every run, for its own seed, and a difference of exactly the tolerance
+passes. One packet is 0.0020 Gb/s of a 4 ms window and 0.0164 Gb/s of a
+500 us window. The start of a QP's timer, which the model takes at the
+grant and the RTL at the commit, is not among these latencies (see
+Weaknesses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Window
+     - Edge term
+     - Latency term, seeds 1 to 50
+   * - short, two QPs per port
+     - 500 us
+     - 2 packets
+     - 0
+   * - long, random loss, 64 QPs per port
+     - 4 ms
+     - 2 packets
+     - 0 to 2 packets
+   * - long, bursts, 64 QPs per port
+     - 4 ms
+     - 2 packets
+     - 0 to 26 packets
+
+The latency term is zero for a port without a loss near an edge of its
+window, and largest for a burst, whose 64 timeouts expire together.
+
+**Spread across seeds.** Over seeds 1 to 50 the model alone gives
+0.9075 Gb/s per port with a standard deviation of 0.0062 under random
+loss, and 0.8643 Gb/s with 0.0824 under bursts, for the long forms' 4 ms
+window. A burst costs a port about 0.13 Gb/s of a 4 ms window, and a port
+sees one in about two runs of five, so the burst figure of a single run
+says little about the mean. Over one second with 256 QPs the model gives
+0.907 and 0.876 Gb/s.
+
+**Frame rate.** A frame of L payload bytes is 62 + L bytes long (the
+headers of the wire data packet and the FCS), and takes 82 + L byte times
+on the wire with preamble and gap. At 8 ns a byte that is one frame every
+1,168 ns for 64 bytes, 2,704 ns for 256 and 8,848 ns for 1,024. A window
+of W must hold at least W divided by that time, rounded down, frames on
+every port: 256, 110 and 67 frames in the tests' windows. The tests use
+four QPs per port, so that the two work-request entries of one QP cannot
+limit the rate.
 
 Results
 -------
@@ -309,6 +475,28 @@ faults found by this testbench were fixed earlier: the engine held grants
 on the ``retention_lost`` level, which fell only at a slot write, and the
 RGMII receiver read its capture registers' reset value as in-band link
 down after a receive-domain reset alone.
+
+The goodput and frame-rate tests ran on commit f5cebbe with the RTL
+edits then in the working tree (``runs/rtl-goodput``). With 64 QPs per
+port, ``goodput_random`` and ``goodput_burst`` passed on seeds 1 to 4, and
+``goodput_random`` passed with 256 QPs on seed 1. The RTL and the model
+delivered the same number of packets on 24 of 32 ports and never more
+than two apart. Under random loss the RTL gave 0.9061 Gb/s per port over
+16 ports (0.8950 to 0.9155), and under bursts 0.8447 (0.6615 to 0.9257).
+The three frame-rate tests sent one frame more than the window must hold
+on every port, every gap 12 bytes. Burst seed 4 first failed at exactly
+its tolerance of two packets, by the rounding of a comparison in Gb/s,
+and passes since the comparison counts packets.
+
+On commit b49c17a the short goodput tests and the frame-rate tests pass
+with the same figures, but ``goodput_random`` and ``goodput_burst`` fail
+and are listed as known misses. Both sides of the host link go down 18 to
+29 us after the host sends 128 ``OPEN`` commands per side followed at once
+by 256 work requests, work requests are lost, and port 1 sends message 2
+of QP 15 first. The same frames with 100 us between the commands and the
+work requests leave the link up. A later working tree still drops both
+sides at the same moment, but loses no work request that the test needs,
+and passes ``goodput_random`` on seed 1.
 
 The table and notes below are the earlier run that found the two faults.
 
@@ -488,3 +676,23 @@ Weaknesses
   acknowledgments must do the same.
 * The Icarus run checks the yosys elaboration of the RTL, not the source,
   and samples 5 us only.
+* The goodput tests lose packets by their keyed hash, not through the
+  peer's own loss model, so the sequence of that model's draws is not
+  what they test. The keyed loss has the same probabilities.
+* The reference model starts a QP's timer when a packet is granted with
+  nothing outstanding, while the interface note (Timeouts) starts it at
+  the first commit, and the RTL follows the interface note. With full
+  staging the RTL's timeout resends leave up to about 60 us later than
+  the model's. The goodput of a 4 ms window does not move with it, and no
+  test asserts the time of a timeout resend.
+* At the start the model grants seven packets of QP 0 before the others
+  have work, where the RTL sends one packet of each QP in turn. A keyed
+  burst, which counts data frames, therefore hits other QPs on the two
+  sides, and the resends inside a window differ by up to ten while the
+  goodput agrees.
+* The long goodput tests measure 4 ms with 64 QPs per port, against one
+  second with 256 in the model's own goodput run, because each QP takes
+  46 us of SPI setup on each port. The 256-QP form (``+qps=256``) takes
+  53.7 ms of simulated time and about 50 minutes.
+* The frame-rate tests run without loss, so no test asserts the frame
+  rate with resends interleaved at small payloads.

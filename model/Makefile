@@ -8,7 +8,7 @@ LIBRARY_OBJECTS := $(patsubst src/%.cpp,$(BUILD)/%.o,$(LIBRARY_SOURCES))
 HEADER := include/rtx/model.hpp
 
 .PHONY: all test bad goodput clean
-all: $(BUILD)/librtx.a $(BUILD)/unit_tests $(BUILD)/goodput
+all: $(BUILD)/librtx.a $(BUILD)/unit_tests $(BUILD)/goodput $(BUILD)/goodput_compare
 
 $(BUILD)/%.o: src/%.cpp $(HEADER)
 	@mkdir -p $(BUILD)
@@ -21,6 +21,9 @@ $(BUILD)/unit_tests: tests/unit_tests.cpp $(BUILD)/librtx.a $(HEADER)
 	$(CXX) $(CXXFLAGS) -Iinclude $< $(BUILD)/librtx.a -o $@
 
 $(BUILD)/goodput: tools/goodput.cpp $(BUILD)/librtx.a $(HEADER)
+	$(CXX) $(CXXFLAGS) -Iinclude $< $(BUILD)/librtx.a -pthread -o $@
+
+$(BUILD)/goodput_compare: tools/goodput_compare.cpp tools/goodput_compare.hpp $(BUILD)/librtx.a $(HEADER)
 	$(CXX) $(CXXFLAGS) -Iinclude $< $(BUILD)/librtx.a -pthread -o $@
 
 # UNIT TESTS AND SCENARIOS

@@ -227,12 +227,14 @@ The host event FIFO (16 x 37) and the scheduler's pick flags (256 x 5)
 are LUT RAM. The event FIFO holds the record type in two bits and the
 event code in three, and ``hev`` is widened again at its output.
 
-The bitmap and context RAM and the queue RAM of the first-resend queues
-and staged descriptors (``engine_ram``) are built without a read-during-write bypass.
+The bitmap and context RAM, the queue RAM of the first-resend queues
+and staged descriptors, and the token buckets (``engine_ram``) are built
+without a read-during-write bypass.
 The lane stream writes a lane only after the last read of its pass, the
 context words are written after every read of their event, a queue head
 is used only while its queue holds an entry (and a push then writes
-another word), and a staged entry is fetched only once it is complete.
+another word), a staged entry is fetched only once it is complete, and a
+bucket slot reads in its step 0 and writes in its step 5.
 The bypass cost 144 flip-flops and about 140 LUTs on the 144-bit RAM
 alone. In simulation, ``engine_ram`` stops the run with an error when a
 word is read in the cycle it is written, and the testbench plants one
@@ -656,6 +658,16 @@ routed paths are the state update into the load enable of context word B
 and the SEC-DED encoder of the write-back, 7.3 to 7.7 ns with 5.5 to
 6.2 ns of it in routing. The engine's arbitration into its ready outputs
 comes next on other placements.
+
+Wide enables and selects are driven by copies of their flip-flop, with
+at most about 64 loads on each copy, because nets of up to 446 loads from
+the four transmit controls crowded the routing around EBR rows 46 and 70
+of the whole design. Each copy is a ``copy_reg`` flip-flop, which
+synthesis keeps apart, and loads the same term as the register it
+mirrors: the idle flag for the source records, the step flags from
+DEC_A to WRITE_A, ``c_valid``, the OPEN decision, the kind and lane index
+of the lane stream, the ready of the acknowledgment stage, ``frame_done``
+and the scheduler's group address.
 
 Decisions
 ---------

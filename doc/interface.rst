@@ -698,7 +698,7 @@ Indirect QP words
      - R
    * - engine
      - 3
-     - highest SACKed PSN
+     - highest SACKed PSN; after a timeout, the end of the round's hole range (next at the expiry) until base passes it
      - R
    * - engine
      - 4

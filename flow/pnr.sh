@@ -21,14 +21,16 @@ python3 flow/route_settings.py build/synth/slice_top.json "$out/netlist.json" \
   router2/bbMargin/x=8 router2/bbMargin/y=8 || exit 1
 
 # PLACEMENT
-# flow/floorplan.py fixes every block RAM to its site and confines each
-# unit's logic to its region. The static placer ignores regions until its
-# last legalisation, which then searched for over 15 minutes without
-# finishing, so the analytic placer that spreads within regions is used.
+# flow/floorplan.py fixes every block RAM to its site, and it can confine
+# each unit's logic to a region. With the regions on, the static placer's
+# last legalisation did not finish in 16 minutes and HeAP's fourth
+# iteration in 20 (runs/pnr-full-4), so the regions stay off unless
+# FLOORPLAN_REGIONS names them, and the static placer is used.
+export FLOORPLAN_REGIONS=${FLOORPLAN_REGIONS:-0}
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/netlist.json" --lpf constraints/slice.lpf \
   --pre-place flow/floorplan.py \
-  --placer ${PLACER:-heap} --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
+  --placer ${PLACER:-static} --router router2 --threads 2 --seed "$seed" "${extra[@]}" \
   --no-route --write "$out/placed.json" --placed-svg "$out/placed.svg" \
   -l "$out/place.log" > "$out/place.out" 2>&1
 status=$?

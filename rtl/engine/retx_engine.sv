@@ -98,8 +98,17 @@ module retx_engine
 
   assign ready = step != S_INIT;
 
-  logic update;
-  assign update = step == S_UPDATE;
+  // Two flip-flops mirror step == S_UPDATE, one for the host event slots
+  // and one for everything else.
+  step_t      step_next;
+  logic [1:0] update_copy;
+  logic       update;
+
+  copy_reg #(.WIDTH(1), .COPIES(2)) u_update (
+    .clk (clk), .rst (rst), .d (step_next == S_UPDATE), .q (update_copy)
+  );
+
+  assign update = update_copy[0];
 
   // CONTEXT AND BITMAP RAM
   // One RAM of 144-bit words, each two SEC-DED lanes. Words 4q to 4q + 3
@@ -214,6 +223,9 @@ module retx_engine
   psn_t         req_psn;
 
   // plan, first step
+  logic [1:0]   at_plan1;      // copies of step == S_PLAN1
+  logic [2:0]   at_plan2;      // copies of step == S_PLAN2
+  logic [5:0]   open_copy;     // copies of opening_plan
   logic         live, state_open, fires, retry_over, need_block;
   logic         cum_after_next, cum_after_base, hsack_before_cum, high_after_hsack;
   logic         high_after_cum, high_before_next, cum_before_mark, base_before_mark;
@@ -410,6 +422,14 @@ module retx_engine
   endfunction
 
   // M: masks and the decoded lane
+  // The acknowledgment's bitmap lane is selected by four copies of the
+  // lane index, one per 16 bits.
+  logic [3:0][1:0] bitmap_lane;
+
+  copy_reg #(.WIDTH(2), .COPIES(4)) u_bitmap_lane (
+    .clk (clk), .rst (rst), .d (pipe_lane[2]), .q (bitmap_lane)
+  );
+
   logic [63:0] acked_m, resent_m, bitmap_m, release_m, merge_m, hole_m, raised_m, prefer_m;
   logic [63:0] from_old_base, from_new_base, from_merge_stop, from_hsack, from_kept_hsack;
 
@@ -424,7 +444,8 @@ module retx_engine
   always_ff @(posedge clk) begin
     acked_m   <= word_lane[0];
     resent_m  <= word_lane[1];
-    bitmap_m  <= ack_bitmap[64*pipe_lane[3] +: 64];
+    for (int g = 0; g < 4; g++)
+      bitmap_m[16*g +: 16] <= ack_bitmap[64*bitmap_lane[g] + 16*g +: 16];
     release_m <= lane_range(from_old_base, from_new_base, release_wraps, release_empty);
     merge_m   <= lane_range(from_new_base, from_merge_stop, merge_wraps, merge_empty);
     hole_m    <= lane_range(from_new_base, from_hsack, hole_wraps, hole_empty);
@@ -438,21 +459,30 @@ module retx_engine
   // resend sets its one bit.
   logic [63:0] acked_c, resent_c, holes_c, raised_c, prefer_c;
   logic [3:0]  release_groups_c;
-  logic        lane_ack, lane_clear_resent;
+  logic [3:0]  lane_ack;       // one copy per 16 bits of the lane
+  logic        lane_clear_resent;
 
-  assign lane_ack          = kind == K_ACK;
+  // The copies lag kind by a cycle, which no lane sees, because a lane
+  // enters M at least six cycles after its event was taken.
+  copy_reg #(.WIDTH(1), .COPIES(4)) u_lane_ack (
+    .clk (clk), .rst (rst), .d (kind == K_ACK), .q (lane_ack)
+  );
+
   assign lane_clear_resent = (kind == K_ACK && round_starts) || kind == K_TIMER || opening_plan;
 
   always_ff @(posedge clk) begin
     logic [63:0] acked_next, resent_next;
     acked_next  = acked_m;
     resent_next = resent_m;
-    if (lane_ack) begin
-      acked_next  = (acked_m | (bitmap_m & merge_m)) & ~release_m;
-      resent_next = resent_m & ~release_m;
-    end
+    for (int g = 0; g < 4; g++)
+      if (lane_ack[g]) begin
+        acked_next[16*g +: 16]  = (acked_m[16*g +: 16] | (bitmap_m[16*g +: 16] & merge_m[16*g +: 16]))
+                                  & ~release_m[16*g +: 16];
+        resent_next[16*g +: 16] = resent_m[16*g +: 16] & ~release_m[16*g +: 16];
+      end
     if (lane_clear_resent) resent_next = '0;
-    if (opening_plan)      acked_next  = '0;
+    for (int h = 0; h < 2; h++)
+      if (open_copy[4+h]) acked_next[32*h +: 32] = '0;
     if (m_mark)            resent_next = resent_m | release_m;
 
     acked_c  <= acked_next;
@@ -487,7 +517,7 @@ module retx_engine
   // base gives the first hole in PSN order, and otherwise the first lane
   // with any hole gives a hole that wrapped below base.
   always_ff @(posedge clk) begin
-    if (step == S_PLAN2) begin
+    if (at_plan2[2]) begin
       has_holes       <= 1'b0;
       raised_hole     <= 1'b0;
       release_groups  <= '0;
@@ -586,15 +616,73 @@ module retx_engine
   assign lane_pass = (kind == K_ACK && live && !cum_after_next) || kind == K_RESEND
                   || (fires && !retry_over) || opening_plan;
 
+  // NEXT STEP
+  // A reset, a sweep of a live QP and a final expiry free the QP's blocks.
+  logic walk_starts;
+
+  assign walk_starts = !fatal_seen
+                    && ((kind == K_CMD && cmd_code == QPC_RESET)
+                        || (kind == K_SWEEP && a.state != QPS_RESET && a.state != QPS_ERROR)
+                        || (kind == K_TIMER && fires && retry_over));
+
+  always_comb begin
+    step_next = step;
+    case (step)
+      S_INIT:    if (init_count == 11'(WORDS - 1)) step_next = S_IDLE;
+      S_IDLE:    if (accept) step_next = S_READ_A;
+      S_READ_A:  step_next = S_READ_B;
+      S_READ_B:  step_next = S_CHECK;
+      S_CHECK:   step_next = S_DEC_A;
+      S_DEC_A:   step_next = S_DEC_B;
+      S_DEC_B:   step_next = S_PLAN1;
+      S_PLAN1:   step_next = S_PLAN2;
+      S_PLAN2:
+        if (lane_pass)            step_next = S_LANES;
+        else if (kind == K_GRANT) step_next = S_GMAP;
+        else if (walk_starts)     step_next = S_WALK;
+        else                      step_next = S_UPDATE;
+      S_LANES:   if (lane_count == 2'd3) step_next = S_DRAIN;
+      S_DRAIN:   if (!stream_busy) step_next = S_BITS;
+      S_BITS:    step_next = kind == K_RESEND ? S_FIND : kind == K_ACK ? S_WALK : S_UPDATE;
+      S_FIND:    step_next = S_SLOT1;
+      S_SLOT1:   step_next = S_SLOT2;
+      S_SLOT2:   step_next = S_MARK;
+      S_MARK:    if (!stream_busy) step_next = S_UPDATE;
+      S_GMAP:    step_next = S_GTABLE;
+      S_GTABLE:  step_next = S_UPDATE;
+      S_WALK:
+        if (walk_left == '0 && !walk1_valid && !walk2_valid && !walk3_valid && !walk4_valid)
+          step_next = S_UPDATE;
+      S_UPDATE:  step_next = S_APPLY;
+      S_APPLY:   step_next = S_WRITE_A;
+      S_WRITE_A: step_next = S_WRITE_B;
+      default:   step_next = S_IDLE;
+    endcase
+  end
+
   // idle mirrors step == S_IDLE in a flip-flop of its own
+  logic idle_next;
+
+  assign idle_next = (step == S_IDLE && !accept) || step == S_WRITE_B
+                  || (step == S_INIT && init_count == 11'(WORDS - 1));
+
   always_ff @(posedge clk or posedge rst)
     if (rst) idle <= 1'b0;
-    else     idle <= (step == S_IDLE && !accept) || step == S_WRITE_B
-                  || (step == S_INIT && init_count == 11'(WORDS - 1));
+    else     idle <= idle_next;
+
+  // Eight more copies load the source records, so that no enable drives
+  // more than about 64 flip-flops across the unit.
+  logic [7:0] record_load;
+
+  copy_reg #(.WIDTH(1), .COPIES(8)) u_record_load (
+    .clk (clk), .rst (rst), .d (idle_next), .q (record_load)
+  );
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && idle != (step == S_IDLE)) $error("retx_engine: idle flag out of step");
+    if (!rst && (idle != (step == S_IDLE) || record_load != {8{idle}}
+                 || update_copy != {2{step == S_UPDATE}}))
+      $error("retx_engine: idle or update flags out of step");
 `endif
 
   always_ff @(posedge clk or posedge rst) begin
@@ -645,77 +733,22 @@ module retx_engine
       walk3_valid <= 1'b0;
       walk4_valid <= 1'b0;
 
+      step <= step_next;
       case (step)
-        S_INIT: begin
-          init_count <= init_count + 1'b1;
-          if (init_count == 11'(WORDS - 1)) step <= S_IDLE;
-        end
-        S_IDLE:   if (accept) step <= S_READ_A;
-        S_READ_A: step <= S_READ_B;
-        S_READ_B: step <= S_CHECK;
-        S_CHECK:  step <= S_DEC_A;
-        S_DEC_A:  step <= S_DEC_B;
-        S_DEC_B:  step <= S_PLAN1;
-        S_PLAN1:  step <= S_PLAN2;
-        S_PLAN2: begin
-          step <= S_UPDATE;
-          if (lane_pass) begin
-            lane_count <= '0;
-            step       <= S_LANES;
-          end else begin
-            case (kind)
-              K_GRANT: step <= S_GMAP;
-              K_CMD:
-                if (cmd_code == QPC_RESET && !fatal_seen) begin
-                  walk_left <= a.group_valid;
-                  step      <= S_WALK;
-                end
-              K_SWEEP:
-                if (a.state != QPS_RESET && a.state != QPS_ERROR && !fatal_seen) begin
-                  walk_left <= a.group_valid;
-                  step      <= S_WALK;
-                end
-              K_TIMER:
-                if (fires && retry_over && !fatal_seen) begin
-                  walk_left <= a.group_valid;
-                  step      <= S_WALK;
-                end
-              default: ;
-            endcase
-          end
-        end
-        S_LANES: begin
-          lane_count <= lane_count + 1'b1;
-          if (lane_count == 2'd3) step <= S_DRAIN;
-        end
-        S_DRAIN: if (!stream_busy) step <= S_BITS;
-        S_BITS: begin
-          step <= S_UPDATE;
-          if (kind == K_RESEND) step <= S_FIND;
-          if (kind == K_ACK) begin
-            walk_left <= a.group_valid & release_groups;
-            step      <= S_WALK;
-          end
-        end
-        S_FIND:   step <= S_SLOT1;
-        S_SLOT1:  step <= S_SLOT2;
-        S_SLOT2:  step <= S_MARK;
-        S_MARK:   if (!stream_busy) step <= S_UPDATE;
-        S_GMAP:   step <= S_GTABLE;
-        S_GTABLE: step <= S_UPDATE;
+        S_INIT:  init_count <= init_count + 1'b1;
+        S_PLAN2:
+          if (lane_pass)        lane_count <= '0;
+          else if (walk_starts) walk_left  <= a.group_valid;
+        S_LANES: lane_count <= lane_count + 1'b1;
+        S_BITS:  if (kind == K_ACK) walk_left <= a.group_valid & release_groups;
         S_WALK: begin
           if (walk_left != '0) walk_left[walk_next] <= 1'b0;
           walk1_valid <= walk_left != '0;
           walk2_valid <= walk1_valid;
           walk3_valid <= walk2_valid;
           walk4_valid <= walk3_valid;
-          if (walk_left == '0 && !walk1_valid && !walk2_valid && !walk3_valid && !walk4_valid)
-            step <= S_UPDATE;
         end
-        S_UPDATE:  step <= S_APPLY;
-        S_APPLY:   step <= S_WRITE_A;
-        S_WRITE_A: step <= S_WRITE_B;
-        default:   step <= S_IDLE;
+        default: ;
       endcase
     end
   end
@@ -758,36 +791,89 @@ module retx_engine
   assign nak_queues = kind == K_ACK && !drop && ack_nak && has_holes
                    && (round_starts || raised_hole);
 
+  // SOURCE RECORDS
+  // Every source's record is copied while idle, so the acceptance
+  // decision only steers the kind and the QP.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++)
+      if (record_load[l]) ack_bitmap[64*l +: 64] <= ack.bitmap[64*l +: 64];
+
+    if (record_load[4]) begin
+      ack_cum     <= ack.cum;
+      ack_high    <= ack.high;
+      ack_nak     <= ack.nak;
+    end
+
+    if (record_load[5]) begin
+      frame_class <= frame_kind;
+      req_psn     <= frame_psn;
+      cmd_code    <= qpcmd.cmd;
+      cmd_start   <= qpcmd.start_psn;
+    end
+
+    if (record_load[6]) begin
+      cmd_window  <= qpcmd.window;
+      qpa_word    <= qpa.word;
+      qpa_write   <= qpa.write;
+      qpa_sched   <= qpa.unit == QPA_SCHEDULER;
+      qpa_engine  <= qpa.unit == QPA_ENGINE;
+      qpa_wdata   <= qpa.wdata[7:0];
+      wr_msg      <= wr.msg;
+      wr_length   <= wr.length;
+    end
+
+    if (record_load[7]) begin
+      event_down  <= sweep_active && sweep_qp == 8'd0 && sweep_down;
+      event_lost  <= sweep_active && sweep_qp == 8'd0 && sweep_lost;
+      qp          <= accept_qp;
+      kind        <= accept_kind;
+    end
+  end
+
   // EVENT DATAPATH
-  // Each case below is one step. Every PSN comparison is made in the first
-  // plan step, so the second only selects among their results.
+  // Each case below is one step, and the walk and the two plan steps follow
+  // the case. Every PSN comparison is made in the first plan step, so the
+  // second only selects among their results. The plan steps load under
+  // copies of flags registered a step ahead, two for PLAN1 and three for
+  // PLAN2, so that no enable spreads over the unit.
+  psn_t       next_less_cum, cum_less_base, next_less_base, gnext_less_base, gnext_less_cum;
+  logic       moved, hsack_moved, later, grant_over;
+
+  copy_reg #(.WIDTH(1), .COPIES(2)) u_at_plan1 (
+    .clk (clk), .rst (rst), .d (step == S_DEC_B), .q (at_plan1)
+  );
+
+  copy_reg #(.WIDTH(1), .COPIES(3)) u_at_plan2 (
+    .clk (clk), .rst (rst), .d (step == S_PLAN1), .q (at_plan2)
+  );
+
+  // OPEN is decided from the kind and word A, and its copies steer the
+  // lanes and the new context words. They load in every cycle, because
+  // word A holds the event's own context from PLAN1 until APPLY, which
+  // covers every use.
+  copy_reg #(.WIDTH(1), .COPIES(6)) u_open (
+    .clk (clk), .rst (rst), .d (kind == K_CMD && cmd_code == QPC_OPEN && a.state == QPS_RESET),
+    .q (open_copy)
+  );
+
+  assign opening_plan = open_copy[0];
+
+  always_comb begin
+    next_less_cum   = a.next - ack_cum;
+    cum_less_base   = ack_cum - a.base;
+    next_less_base  = a.next - a.base;
+    gnext_less_base = a.gnext - a.base;
+    gnext_less_cum  = a.gnext - ack_cum;
+
+    moved       = kind == K_ACK && (a.state == QPS_OPEN || a.state == QPS_DRAIN)
+                  && !cum_after_next && cum_after_base;
+    hsack_moved = moved && hsack_before_cum;
+    later       = hsack_moved ? high_after_cum : high_after_hsack;
+    grant_over  = wr_remaining[23:11] != '0 || (wr_remaining[10] && wr_remaining[9:0] != '0);
+  end
+
   always_ff @(posedge clk) begin
     case (step)
-      // Every source's record is copied while idle, so the acceptance
-      // decision only steers the kind and the QP.
-      S_IDLE: begin
-        ack_cum     <= ack.cum;
-        ack_high    <= ack.high;
-        ack_nak     <= ack.nak;
-        ack_bitmap  <= ack.bitmap;
-        frame_class <= frame_kind;
-        req_psn     <= frame_psn;
-        cmd_code    <= qpcmd.cmd;
-        cmd_start   <= qpcmd.start_psn;
-        cmd_window  <= qpcmd.window;
-        qpa_word    <= qpa.word;
-        qpa_write   <= qpa.write;
-        qpa_sched   <= qpa.unit == QPA_SCHEDULER;
-        qpa_engine  <= qpa.unit == QPA_ENGINE;
-        qpa_wdata   <= qpa.wdata[7:0];
-        wr_msg      <= wr.msg;
-        wr_length   <= wr.length;
-        event_down  <= sweep_active && sweep_qp == 8'd0 && sweep_down;
-        event_lost  <= sweep_active && sweep_qp == 8'd0 && sweep_lost;
-        qp          <= accept_qp;
-        kind        <= accept_kind;
-      end
-
       S_CHECK: counts <= counts_rd_data;
 
       S_DEC_A: begin
@@ -799,105 +885,6 @@ module retx_engine
         fixed_seen <= fixed_seen || (|lane_fixed);
         fatal_seen <= fatal_seen || (|lane_fatal);
       end
-
-      S_PLAN1: begin
-        psn_t next_less_cum, cum_less_base, next_less_base, gnext_less_base, gnext_less_cum;
-
-        // Each difference is taken once and serves every test on its pair.
-        next_less_cum   = a.next - ack_cum;
-        cum_less_base   = ack_cum - a.base;
-        next_less_base  = a.next - a.base;
-        gnext_less_base = a.gnext - a.base;
-        gnext_less_cum  = a.gnext - ack_cum;
-
-        live         <= a.state == QPS_OPEN || a.state == QPS_DRAIN;
-        opening_plan <= kind == K_CMD && cmd_code == QPC_OPEN && a.state == QPS_RESET;
-        state_open   <= a.state == QPS_OPEN;
-        fires        <= kind == K_TIMER && next_less_base != '0
-                        && (a.state == QPS_OPEN || a.state == QPS_DRAIN);
-        retry_over   <= {1'b0, a.retry} + 5'd1 > {1'b0, max_retry};
-        need_block   <= !a.group_valid[a.gnext[7:4]];
-
-        cum_after_next   <= next_less_cum[PSN_W-1] && next_less_cum[PSN_W-2:0] != '0;
-        cum_before_next  <= ahead(next_less_cum);
-        cum_is_next      <= next_less_cum == '0;
-        merge_far        <= next_less_cum[23:9] != '0 || (next_less_cum[8] && next_less_cum[7:0] != '0);
-        cum_after_base   <= ahead(cum_less_base);
-        // base before cum + 256, from cum - base without a second adder
-        base_before_far  <= (cum_less_base[23:8] == 16'hFFFF && cum_less_base[7:0] != '0)
-                            || (!cum_less_base[23] && cum_less_base[22:8] != 15'h7FFF);
-        hsack_before_cum <= ahead(ack_cum - a.hsack);
-        high_after_hsack <= ahead(ack_high - a.hsack);
-        high_after_cum   <= ahead(ack_high - ack_cum);
-        high_before_next <= ahead(a.next - ack_high);
-        cum_before_mark  <= ahead(b.mark - ack_cum);
-        base_before_mark <= ahead(b.mark - a.base);
-        high_before_mark <= ahead(b.mark - ack_high);
-        base_before_next <= ahead(next_less_base);
-        base_is_next     <= next_less_base == '0;
-        base_is_gnext    <= gnext_less_base == '0;
-        cum_is_gnext     <= gnext_less_cum == '0;
-
-        outstanding                <= gnext_less_base[7:0];
-        outstanding_small          <= gnext_less_base[23:8] == '0;
-        outstanding_from_cum       <= gnext_less_cum[7:0];
-        outstanding_from_cum_small <= gnext_less_cum[23:8] == '0;
-        wr_remaining               <= {b.wr0_length[23:10] - b.wr0_packet, b.wr0_length[9:0]};
-        window_written             <= clamp_window(qpa_wdata);
-        window_limit               <= (kind == K_QPA && qpa_write && qpa_engine && qpa_word == 4'd4)
-                                      ? clamp_window(qpa_wdata) : b.window;
-      end
-
-      S_PLAN2: begin
-        logic moved, hsack_moved, later, grant_over;
-        moved       = kind == K_ACK && (a.state == QPS_OPEN || a.state == QPS_DRAIN)
-                      && !cum_after_next && cum_after_base;
-        hsack_moved = moved && hsack_before_cum;
-        later       = hsack_moved ? high_after_cum : high_after_hsack;
-        grant_over  = wr_remaining[23:11] != '0 || (wr_remaining[10] && wr_remaining[9:0] != '0);
-
-        drop      <= !live || cum_after_next;
-        advance   <= moved;
-        new_base  <= moved ? ack_cum : a.base;
-        new_hsack    <= hsack_moved ? ack_cum : a.hsack;
-        kept_hsack   <= hsack_moved ? ack_cum[7:0] : a.hsack[7:0];
-        hsack_raised <= 1'b0;
-        if (kind == K_ACK && live && !cum_after_next && later && high_before_next) begin
-          new_hsack    <= ack_high;
-          hsack_raised <= 1'b1;
-        end
-        if (fires && !retry_over)
-          new_hsack <= a.next;
-
-        merge_stop    <= merge_far ? ack_cum[7:0] : a.next[7:0];
-        merge_empty   <= !live || cum_after_next
-                         || (merge_far ? !base_before_far
-                                       : !(moved ? cum_before_next : base_before_next));
-        base_at_next  <= moved ? cum_is_next : base_is_next;
-        base_at_gnext <= moved ? cum_is_gnext : base_is_gnext;
-        round_ends    <= a.round_open && !(moved ? cum_before_mark : base_before_mark);
-        round_starts  <= kind == K_ACK && live && !cum_after_next && ack_nak
-                         && (!(a.round_open && (moved ? cum_before_mark : base_before_mark))
-                             || !high_before_mark);
-
-        grant_len   <= grant_over ? 11'd1024 : wr_remaining[10:0];
-        grant_first <= b.wr0_packet == '0;
-        grant_last  <= !grant_over;
-        send_ok     <= kind == K_GRANT && state_open && b.wr_count != '0 && window_fits
-                       && (!need_block || free_avail) && !grant_valid && desc_space && !link_down
-                       && !fatal_seen;
-
-        case (kind)
-          K_ACK:   window_open_after <= moved ? window_fits_cum : window_fits;
-          K_GRANT: window_open_after <= window_fits_more;
-          default: window_open_after <= window_fits;
-        endcase
-
-        completed  <= '0;
-        walk_freed <= '0;
-        walk_count <= kind == K_ACK;
-      end
-
 
       S_FIND: begin
         hole_index <= found_preferred ? hit_preferred : hit_any;
@@ -913,21 +900,6 @@ module retx_engine
 
       S_GMAP: block <= need_block ? free_rd_data : map_rd_data;
 
-      S_WALK: begin
-        walk1_group <= walk_next;
-        walk2_group <= walk1_group;
-        walk2_block <= map_rd_data;
-        walk3_group <= walk2_group;
-        walk3_block <= walk2_block;
-        walk3_flags <= table_rd_data;
-        walk3_released <= walk_count ? group_range(walk2_group, a.base[7:0], new_base[7:0], !advance)
-                                     : 16'd0;
-        walk3_whole    <= group_range(walk2_group, a.base[7:0], new_base[7:0], !advance) >= 16'h8000;
-        walk4_count    <= 5'($countones(walk3_flags & walk3_released));
-        if (walk3_valid && walk_frees) walk_freed[walk3_group] <= 1'b1;
-        if (walk4_valid) completed <= completed + 9'(walk4_count);
-      end
-
       default: ;
     endcase
 
@@ -936,6 +908,113 @@ module retx_engine
       fixed_seen <= fixed_seen || (|lane_fixed);
       fatal_seen <= fatal_seen || (|lane_fatal);
     end
+
+    // WALK
+    // The walk's pipeline registers load in every cycle, because each is
+    // read only under its own valid flag.
+    walk1_group    <= walk_next;
+    walk2_group    <= walk1_group;
+    walk2_block    <= map_rd_data;
+    walk3_group    <= walk2_group;
+    walk3_block    <= walk2_block;
+    walk3_flags    <= table_rd_data;
+    walk3_released <= walk_count ? group_range(walk2_group, a.base[7:0], new_base[7:0], !advance)
+                                 : 16'd0;
+    walk3_whole    <= group_range(walk2_group, a.base[7:0], new_base[7:0], !advance) >= 16'h8000;
+    walk4_count    <= 5'($countones(walk3_flags & walk3_released));
+    if (step == S_WALK) begin
+      if (walk3_valid && walk_frees) walk_freed[walk3_group] <= 1'b1;
+      if (walk4_valid) completed <= completed + 9'(walk4_count);
+    end
+
+    // PLAN1
+    // Each difference is taken once and serves every test on its pair.
+    if (at_plan1[0]) begin
+      live         <= a.state == QPS_OPEN || a.state == QPS_DRAIN;
+      state_open   <= a.state == QPS_OPEN;
+      fires        <= kind == K_TIMER && next_less_base != '0
+                      && (a.state == QPS_OPEN || a.state == QPS_DRAIN);
+      retry_over   <= {1'b0, a.retry} + 5'd1 > {1'b0, max_retry};
+      need_block   <= !a.group_valid[a.gnext[7:4]];
+
+      cum_after_next   <= next_less_cum[PSN_W-1] && next_less_cum[PSN_W-2:0] != '0;
+      cum_before_next  <= ahead(next_less_cum);
+      cum_is_next      <= next_less_cum == '0;
+      merge_far        <= next_less_cum[23:9] != '0 || (next_less_cum[8] && next_less_cum[7:0] != '0);
+      cum_after_base   <= ahead(cum_less_base);
+      // base before cum + 256, from cum - base without a second adder
+      base_before_far  <= (cum_less_base[23:8] == 16'hFFFF && cum_less_base[7:0] != '0)
+                          || (!cum_less_base[23] && cum_less_base[22:8] != 15'h7FFF);
+      hsack_before_cum <= ahead(ack_cum - a.hsack);
+      high_after_hsack <= ahead(ack_high - a.hsack);
+      high_after_cum   <= ahead(ack_high - ack_cum);
+      high_before_next <= ahead(a.next - ack_high);
+      cum_before_mark  <= ahead(b.mark - ack_cum);
+      base_before_mark <= ahead(b.mark - a.base);
+      high_before_mark <= ahead(b.mark - ack_high);
+      base_before_next <= ahead(next_less_base);
+      base_is_next     <= next_less_base == '0;
+      base_is_gnext    <= gnext_less_base == '0;
+      cum_is_gnext     <= gnext_less_cum == '0;
+    end
+
+    if (at_plan1[1]) begin
+      outstanding                <= gnext_less_base[7:0];
+      outstanding_small          <= gnext_less_base[23:8] == '0;
+      outstanding_from_cum       <= gnext_less_cum[7:0];
+      outstanding_from_cum_small <= gnext_less_cum[23:8] == '0;
+      wr_remaining               <= {b.wr0_length[23:10] - b.wr0_packet, b.wr0_length[9:0]};
+      window_written             <= clamp_window(qpa_wdata);
+      window_limit               <= (kind == K_QPA && qpa_write && qpa_engine && qpa_word == 4'd4)
+                                    ? clamp_window(qpa_wdata) : b.window;
+    end
+
+    // PLAN2
+    if (at_plan2[0]) begin
+      drop         <= !live || cum_after_next;
+      advance      <= moved;
+      new_base     <= moved ? ack_cum : a.base;
+      new_hsack    <= hsack_moved ? ack_cum : a.hsack;
+      hsack_raised <= 1'b0;
+      if (kind == K_ACK && live && !cum_after_next && later && high_before_next) begin
+        new_hsack    <= ack_high;
+        hsack_raised <= 1'b1;
+      end
+      if (fires && !retry_over)
+        new_hsack <= a.next;
+    end
+
+    if (at_plan2[1]) begin
+      kept_hsack    <= hsack_moved ? ack_cum[7:0] : a.hsack[7:0];
+      merge_stop    <= merge_far ? ack_cum[7:0] : a.next[7:0];
+      merge_empty   <= !live || cum_after_next
+                       || (merge_far ? !base_before_far
+                                     : !(moved ? cum_before_next : base_before_next));
+      base_at_next  <= moved ? cum_is_next : base_is_next;
+      base_at_gnext <= moved ? cum_is_gnext : base_is_gnext;
+      round_ends    <= a.round_open && !(moved ? cum_before_mark : base_before_mark);
+      round_starts  <= kind == K_ACK && live && !cum_after_next && ack_nak
+                       && (!(a.round_open && (moved ? cum_before_mark : base_before_mark))
+                           || !high_before_mark);
+
+      grant_len   <= grant_over ? 11'd1024 : wr_remaining[10:0];
+      grant_first <= b.wr0_packet == '0;
+      grant_last  <= !grant_over;
+      send_ok     <= kind == K_GRANT && state_open && b.wr_count != '0 && window_fits
+                     && (!need_block || free_avail) && !grant_valid && desc_space && !link_down
+                     && !fatal_seen;
+
+      case (kind)
+        K_ACK:   window_open_after <= moved ? window_fits_cum : window_fits;
+        K_GRANT: window_open_after <= window_fits_more;
+        default: window_open_after <= window_fits;
+      endcase
+
+      completed  <= '0;
+      walk_count <= kind == K_ACK;
+    end
+
+    if (at_plan2[2]) walk_freed <= '0;
   end
 
   // GRANT WRITES
@@ -961,7 +1040,6 @@ module retx_engine
     to_error  = 1'b0;
     to_reset  = 1'b0;
     to_closed = 1'b0;
-    opening   = 1'b0;
     wr_done   = 1'b0;
 
     case (kind)
@@ -1017,21 +1095,6 @@ module retx_engine
       end
 
       K_CMD: begin
-        if (cmd_code == QPC_OPEN && a.state == QPS_RESET) begin
-          opening           = 1'b1;
-          a_new.state       = QPS_OPEN;
-          a_new.base        = cmd_start;
-          a_new.next        = cmd_start;
-          a_new.gnext       = cmd_start;
-          a_new.hsack       = cmd_start;
-          a_new.retry       = '0;
-          a_new.round_open  = 1'b0;
-          a_new.group_valid = '0;
-          b_new.mark        = cmd_start;
-          b_new.window      = clamp_window(cmd_window);
-          b_new.wr_count    = '0;
-          b_new.wr0_packet  = '0;
-        end
         if (cmd_code == QPC_CLOSE && state_open) begin
           a_new.state = QPS_DRAIN;
           if (base_is_next && base_is_gnext) begin
@@ -1065,6 +1128,27 @@ module retx_engine
 
       default: ;
     endcase
+
+    // OPEN, which only a command in RESET makes
+    opening = opening_plan;
+    if (open_copy[1]) begin
+      a_new.state       = QPS_OPEN;
+      a_new.base        = cmd_start;
+      a_new.retry       = '0;
+      a_new.round_open  = 1'b0;
+      a_new.group_valid = '0;
+    end
+    if (open_copy[2]) begin
+      a_new.next  = cmd_start;
+      a_new.gnext = cmd_start;
+    end
+    if (open_copy[3]) begin
+      a_new.hsack      = cmd_start;
+      b_new.mark       = cmd_start;
+      b_new.window     = clamp_window(cmd_window);
+      b_new.wr_count   = '0;
+      b_new.wr0_packet = '0;
+    end
 
     // has-holes bit, kept for the events that do not stream the lanes
     if (kind == K_RESEND)                                    a_new.holes = hole_found;
@@ -1108,15 +1192,29 @@ module retx_engine
   // Lanes are written as they leave C, and the context words in WRITE_A
   // and WRITE_B. Every event that reads a word writes it back, which also
   // scrubs a corrected single-bit error.
+  // Copies of c_valid choose the word and copies of the INIT step clear
+  // it, each copy over at most 72 bits.
+  logic [2:0] write_lane;
+  logic [3:0] write_init;
+
+  copy_reg #(.WIDTH(1), .COPIES(3)) u_write_lane (
+    .clk (clk), .rst (rst), .d (m_valid), .q (write_lane)
+  );
+
+  copy_reg #(.WIDTH(1), .COPIES(4), .RESET(1'b1)) u_write_init (
+    .clk (clk), .rst (rst), .d (step == S_INIT && init_count != 11'(WORDS - 1)), .q (write_init)
+  );
+
   always_ff @(posedge clk) begin
     logic [127:0] word;
-    word = c_valid ? {resent_c, acked_c} : 128'(a);
-    ram_wr_addr <= c_valid ? {1'b0, qp, c_lane} : {2'b10, step == S_WRITE_B, qp};
-    ram_wr_data <= {ecc_encode(word[127:64]), ecc_encode(word[63:0])};
-    if (step == S_INIT) begin
-      ram_wr_addr <= init_count;
-      ram_wr_data <= '0;
-    end
+    logic [143:0] coded;
+    word[63:0]   = write_lane[0] ? acked_c  : 64'(a);
+    word[127:64] = write_lane[1] ? resent_c : 64'(128'(a) >> 64);
+    coded        = {ecc_encode(word[127:64]), ecc_encode(word[63:0])};
+    ram_wr_addr <= write_lane[2] ? {1'b0, qp, c_lane} : {2'b10, step == S_WRITE_B, qp};
+    if (write_init[3]) ram_wr_addr <= init_count;
+    for (int k = 0; k < 3; k++)
+      ram_wr_data[48*k +: 48] <= write_init[k] ? 48'd0 : coded[48*k +: 48];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1128,35 +1226,43 @@ module retx_engine
   // Word A passes through the word B registers on its way in, and word B
   // moves into the word A registers in WRITE_A, because only those feed the
   // encoders. Each register then has two sources. The loads take flags
-  // registered a step ahead, so the selects come straight from flip-flops.
-  logic at_dec_a, at_dec_b, at_apply, at_write_a;
+  // registered a step ahead, so the selects come straight from flip-flops,
+  // one copy of each flag per 32 bits of both words. The APPLY flag has a
+  // copy per 32 bits of each word and two for the grant descriptor.
+  logic [3:0] at_dec_a, at_dec_b, at_write_a;
+  logic [9:0] at_apply;
+  logic [127:0] a_bits, b_bits;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      at_dec_a   <= 1'b0;
-      at_dec_b   <= 1'b0;
-      at_apply   <= 1'b0;
-      at_write_a <= 1'b0;
-    end else begin
-      at_dec_a   <= step == S_CHECK;
-      at_dec_b   <= step == S_DEC_A;
-      at_apply   <= update;
-      at_write_a <= step == S_APPLY;
-    end
-  end
+  copy_reg #(.WIDTH(1), .COPIES(4)) u_at_dec_a (
+    .clk (clk), .rst (rst), .d (step == S_CHECK), .q (at_dec_a)
+  );
 
-  always_ff @(posedge clk) begin
-    if (at_dec_a) b <= ctx_b_t'(word_lane);
-    if (at_dec_b) begin
-      a <= ctx_a_t'(b);
-      b <= ctx_b_t'(word_lane);
+  copy_reg #(.WIDTH(1), .COPIES(4)) u_at_dec_b (
+    .clk (clk), .rst (rst), .d (step == S_DEC_A), .q (at_dec_b)
+  );
+
+  copy_reg #(.WIDTH(1), .COPIES(10)) u_at_apply (
+    .clk (clk), .rst (rst), .d (update), .q (at_apply)
+  );
+
+  copy_reg #(.WIDTH(1), .COPIES(4)) u_at_write_a (
+    .clk (clk), .rst (rst), .d (step == S_APPLY), .q (at_write_a)
+  );
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < 4; c++) begin
+      if (at_dec_a[c]) b_bits[32*c +: 32] <= word_lane[c/2][32*(c%2) +: 32];
+      if (at_dec_b[c]) begin
+        a_bits[32*c +: 32] <= b_bits[32*c +: 32];
+        b_bits[32*c +: 32] <= word_lane[c/2][32*(c%2) +: 32];
+      end
+      if (at_apply[c])   a_bits[32*c +: 32] <= a_applied[32*c +: 32];
+      if (at_apply[6+c]) b_bits[32*c +: 32] <= b_applied[32*c +: 32];
+      if (at_write_a[c]) a_bits[32*c +: 32] <= b_bits[32*c +: 32];
     end
-    if (at_apply) begin
-      a <= a_applied;
-      b <= b_applied;
-    end
-    if (at_write_a) a <= ctx_a_t'(b);
-  end
+
+  assign a = ctx_a_t'(a_bits);
+  assign b = ctx_b_t'(b_bits);
 
   // staged and discard counts (D3)
   assign counts_wr_en = step == S_WRITE_A;
@@ -1219,10 +1325,22 @@ module retx_engine
       said_frame    <= kind == K_RESEND || kind == K_COMMIT;
       said_frame_ok <= kind == K_RESEND ? hole_found : commit_ok;
       said_timeout  <= fires;
-      said_desc     <= '{resend: 1'b0, qp: qp, psn: a.gnext, msg: b.wr0_msg,
-                         offset: {b.wr0_packet, 10'd0}, len: grant_len, first: grant_first,
-                         last: grant_last, ack_req: grant_ack_req, slot: {block, a.gnext[3:0]}};
     end
+  end
+
+  // The descriptor is taken in APPLY, from the values that UPDATE saw, so
+  // that it has enables of its own.
+  txdesc_t grant_desc;
+
+  assign grant_desc = '{resend: 1'b0, qp: qp, psn: a.gnext, msg: b.wr0_msg,
+                        offset: {b.wr0_packet, 10'd0}, len: grant_len, first: grant_first,
+                        last: grant_last, ack_req: grant_ack_req, slot: {block, a.gnext[3:0]}};
+
+  localparam int DESC_W = $bits(txdesc_t);
+
+  always_ff @(posedge clk) begin
+    if (at_apply[4]) said_desc[DESC_W-1:DESC_W/2] <= grant_desc[DESC_W-1:DESC_W/2];
+    if (at_apply[5]) said_desc[DESC_W/2-1:0]      <= grant_desc[DESC_W/2-1:0];
   end
 
   always_comb begin
@@ -1316,7 +1434,7 @@ module retx_engine
 
   always_ff @(posedge clk) begin
     if (up_start) hev_slot[0] <= '{kind: HK_EVENT, qp: '0, code: EV_PORT_UP[2:0], count: 24'd0};
-    if (update) begin
+    if (update_copy[1]) begin
       hev_slot[0] <= event_down
                    ? '{kind: HK_EVENT, qp: '0, code: EV_PORT_DOWN[2:0], count: 24'd0}
                    : '{kind: HK_COMPLETION, qp: qp, code: 3'd0, count: 24'(completed)};

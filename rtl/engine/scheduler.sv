@@ -41,7 +41,7 @@ module scheduler
   output frame_req_t   frame_kind,
   output qp_t          frame_qp,
   output psn_t         frame_psn,
-  input  logic         frame_done,
+  input  logic [1:0]   frame_done,     // two copies of one pulse
   input  logic         frame_ok,
   input  txdesc_t      frame_desc,
   output logic         work_valid,
@@ -97,14 +97,14 @@ module scheduler
   // Has holes, new work allowed and needs a block, written by the engine
   // at the end of every event. Cleared while the timers are cleared.
   logic [15:0][2:0] engine_flags;
-  logic [3:0]       read_group;
+  logic [3:0][3:0]  read_group;        // one copy per flag RAM and one for the pick
 
   qp_bits #(.WIDTH(3)) u_engine_flags (
     .clk      (clk),
     .wr_en    (!init_done || vec_write),
     .wr_qp    (init_done ? vec_qp : init_count[7:0]),
     .wr_data  (init_done ? {vec_holes, vec_new_ok, vec_need_block} : 3'd0),
-    .rd_group (read_group),
+    .rd_group (read_group[0]),
     .rd_data  (engine_flags)
   );
 
@@ -153,7 +153,7 @@ module scheduler
     .wr_en    (!init_done || due_write),
     .wr_qp    (init_done ? due_qp : init_count[7:0]),
     .wr_data  (due_value && init_done),
-    .rd_group (read_group),
+    .rd_group (read_group[1]),
     .rd_data  (due_bits)
   );
 
@@ -224,9 +224,26 @@ module scheduler
   logic [18:0] qpa_value;
   logic        qpa_write_op, qpa_word_rate;
 
-  ram_sdp #(.WIDTH(72), .DEPTH(256)) u_buckets (
-    .wr_clk (clk), .wr_en (bucket_wr_en), .wr_addr (bucket_wr_addr), .wr_data (72'(bucket_wr)),
-    .rd_clk (clk), .rd_en (bucket_step == 3'd0), .rd_addr (bucket_rd_addr), .rd_data (bucket_rd)
+  // A slot reads in step 0 and writes in step 5, so the bucket RAM is never
+  // read at a word being written. It is built without the read-during-write
+  // bypass, which would spread a compare over all 72 bits.
+  engine_ram #(.WIDTH(72), .DEPTH(256)) u_buckets (
+    .clk (clk), .wr_en (bucket_wr_en), .wr_addr (bucket_wr_addr), .wr_data (72'(bucket_wr)),
+    .rd_en (init_done && bucket_step == 3'd0), .rd_addr (bucket_rd_addr), .rd_data (bucket_rd)
+  );
+
+  // Two copies of init_done clear the two halves of the written word, and
+  // two copies of bucket_step == 1 load the two halves of the read word.
+  logic [1:0] bucket_init_done;
+
+  copy_reg #(.WIDTH(1), .COPIES(2)) u_bucket_init_done (
+    .clk (clk), .rst (rst), .d (init_done || init_count == 9'd255), .q (bucket_init_done)
+  );
+
+  logic [1:0] bucket_hold;
+
+  copy_reg #(.WIDTH(1), .COPIES(2)) u_bucket_hold (
+    .clk (clk), .rst (rst), .d (init_done && bucket_step == 3'd0), .q (bucket_hold)
   );
 
   logic [LEN_W-1:0] op_len;
@@ -243,7 +260,7 @@ module scheduler
     .wr_en    (!init_done || bucket_step == 3'd5),
     .wr_qp    (init_done ? bucket_qp : init_count[7:0]),
     .wr_data  (!init_done || token_free || !refilled[27]),
-    .rd_group (read_group),
+    .rd_group (read_group[2]),
     .rd_data  (token_bits)
   );
 
@@ -328,7 +345,8 @@ module scheduler
   always_ff @(posedge clk) begin
     logic signed [29:0] debit;
     debit = bucket_op == B_DEBIT ? 30'($signed({1'b0, op_len, 8'd0})) : 30'sd0;
-    if (bucket_step == 3'd1) bucket_held <= bucket_rd;
+    if (bucket_hold[0]) bucket_held[71:36] <= bucket_rd[71:36];
+    if (bucket_hold[1]) bucket_held[35:0]  <= bucket_rd[35:0];
     if (bucket_step == 3'd2) begin
       elapsed     <= now_us[7:0] - bucket_held.stamp;
       tokens_less <= 30'(bucket_held.tokens) - debit;
@@ -361,7 +379,8 @@ module scheduler
     endcase
     bucket_wr_en   = init_done ? (bucket_step == 3'd5 && bucket_op != B_READ) : 1'b1;
     bucket_wr_addr = init_done ? bucket_qp : init_count[7:0];
-    if (!init_done) bucket_wr = '0;
+    if (!bucket_init_done[0]) bucket_wr[71:36] = '0;
+    if (!bucket_init_done[1]) bucket_wr[35:0]  = '0;
   end
 
   always_ff @(posedge clk)
@@ -406,11 +425,15 @@ module scheduler
 
   // The group of the next turn is registered a cycle ahead. A class
   // restarted in that cycle has read a stale group, so it skips its turn.
-  always_ff @(posedge clk) begin
-    logic [1:0] next_turn;
-    next_turn  = turn == 2'd2 ? 2'd0 : turn + 1'b1;
-    read_group <= pick_from[next_turn][7:4] + visit[next_turn][3:0];
-  end
+  // Each flag RAM reads through a copy of its own, because the group
+  // address spreads over 48 distributed-RAM cells.
+  logic [1:0] next_turn;
+
+  assign next_turn = turn == 2'd2 ? 2'd0 : turn + 1'b1;
+
+  copy_reg #(.WIDTH(4), .COPIES(4)) u_read_group (
+    .clk (clk), .rst (rst), .d (pick_from[next_turn][7:4] + visit[next_turn][3:0]), .q (read_group)
+  );
 
   always_ff @(posedge clk) begin
     logic [15:0] ready_bits, mask;
@@ -427,7 +450,7 @@ module scheduler
     look_bits  <= ready_bits;
     look_mask  <= mask;
     look_class <= turn;
-    look_group <= read_group;
+    look_group <= read_group[3];
     look_gen   <= pick_gen[turn];
 
     found_qp    <= {look_group, lowest16(look_bits & look_mask)};
@@ -702,7 +725,7 @@ module scheduler
   assign queue_rd_addr     = frame_kind == FR_RESEND_TIMEOUT ? {1'b1, toq_head} : {1'b0, nakq_head};
   assign queue_pop_nak     = commit == F_QUEUE && frame_kind == FR_RESEND_NAK;
   assign queue_pop_timeout = commit == F_QUEUE && frame_kind == FR_RESEND_TIMEOUT;
-  assign staged_pop        = frame_done && frame_kind == FR_COMMIT;
+  assign staged_pop        = frame_done[0] && frame_kind == FR_COMMIT;
 
   // A background request taken by the engine is consumed a cycle later,
   // to keep the engine's arbitration out of the pick logic. The engine is
@@ -779,15 +802,11 @@ module scheduler
         end
 
         F_WAIT:
-          if (frame_done) begin
+          if (frame_done[0]) begin
             if (frame_kind == FR_COMMIT) begin
-              txsel       <= staged_first;
-              if (!frame_ok) txsel.len <= '0;
               offer_txsel <= 1'b1;
               commit      <= F_OFFER;
             end else if (frame_ok) begin
-              txsel       <= frame_desc;
-              rrq_slot    <= frame_desc.slot;
               offer_txsel <= 1'b1;
               offer_rrq   <= 1'b1;
               commit      <= F_OFFER;
@@ -809,6 +828,29 @@ module scheduler
         default: commit <= F_IDLE;
       endcase
     end
+  end
+
+  // OFFER
+  // The offer takes its two halves under two copies of frame_done, so that
+  // neither enable drives more than about 50 flip-flops.
+  localparam int DESC_W = $bits(txdesc_t);
+
+  txdesc_t offer_desc;
+  logic    offer_load;
+
+  always_comb begin
+    offer_desc = frame_desc;
+    if (frame_kind == FR_COMMIT) begin
+      offer_desc = staged_first;
+      if (!frame_ok) offer_desc.len = '0;
+    end
+    offer_load = commit == F_WAIT && (frame_kind == FR_COMMIT || frame_ok);
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_load && frame_done[0]) txsel[DESC_W-1:DESC_W/2] <= offer_desc[DESC_W-1:DESC_W/2];
+    if (offer_load && frame_done[1]) txsel[DESC_W/2-1:0]      <= offer_desc[DESC_W/2-1:0];
+    if (offer_load && frame_done[1] && frame_kind != FR_COMMIT) rrq_slot <= frame_desc.slot;
   end
 
   assign txsel_valid = offer_txsel;

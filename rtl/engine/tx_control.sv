@@ -55,7 +55,8 @@ module tx_control
 );
 
   // ENGINE TO SCHEDULER
-  logic         frame_valid, frame_ready, frame_done, frame_ok;
+  logic         frame_valid, frame_ready, frame_ok;
+  logic [1:0]   frame_done;                  // two copies, one per half of the offer
   frame_req_t   frame_kind;
   qp_t          frame_qp;
   psn_t         frame_psn;
@@ -99,7 +100,6 @@ module tx_control
       nakq_push   <= 1'b0;
       toq_push    <= 1'b0;
       desc_push   <= 1'b0;
-      frame_done  <= 1'b0;
     end else begin
       vec_write   <= vec_write_e;
       timer_write <= timer_write_e;
@@ -108,7 +108,6 @@ module tx_control
       nakq_push   <= nakq_push_e;
       toq_push    <= toq_push_e;
       desc_push   <= desc_push_e;
-      frame_done  <= frame_done_e;
     end
   end
 
@@ -128,6 +127,10 @@ module tx_control
     frame_desc     <= frame_desc_e;
   end
 
+  copy_reg #(.WIDTH(1), .COPIES(2)) u_frame_done (
+    .clk (clk), .rst (rst), .d (frame_done_e), .q (frame_done)
+  );
+
   // INPUTS FROM DISTANT UNITS
   // The receiver, the host link and the register block sit far from the
   // engine's rows, so each request is held in a register and its ready is
@@ -140,16 +143,36 @@ module tx_control
   qpcmd_t     qpcmd_held;
   qpa_req_t   qpa_held;
 
-  hold_stage #(.WIDTH($bits(ack_t))) u_ack_stage (
+  // The acknowledgment's bitmap is held beside its stage, in four parts
+  // loaded under four copies of the stage's ready, so that no enable drives
+  // more than 64 flip-flops. Each copy follows the stage's own ready rule.
+  localparam int ACK_HEAD_W = $bits(ack_t) - 256;
+
+  logic [3:0] ack_ready_copy;
+
+  hold_stage #(.WIDTH(ACK_HEAD_W)) u_ack_stage (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (ack_valid),
     .in_ready  (ack_ready),
-    .in_data   (ack),
+    .in_data   (ack[$bits(ack_t)-1:256]),
     .out_valid (ack_held_valid),
     .out_ready (ack_held_ready),
-    .out_data  (ack_held)
+    .out_data  (ack_held[$bits(ack_t)-1:256])
   );
+
+  copy_reg #(.WIDTH(1), .COPIES(4)) u_ack_ready (
+    .clk (clk), .rst (rst), .d (ack_held_valid ? ack_held_ready : !ack_valid), .q (ack_ready_copy)
+  );
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (ack_valid && ack_ready_copy[l]) ack_held.bitmap[64*l +: 64] <= ack.bitmap[64*l +: 64];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && ack_ready_copy != {4{ack_ready}}) $error("tx_control: ack ready copies out of step");
+`endif
 
   hold_stage #(.WIDTH($bits(wr_t))) u_wr_stage (
     .clk       (clk),

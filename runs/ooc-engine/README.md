@@ -175,6 +175,69 @@ seeds 1 and 2 its RAM overlap stayed at 18.2 percent for over seven
 minutes while the analytic placer finished placement in under two, so
 both were stopped. The script now uses the analytic placer.
 
+## Run H: copies of wide enables and selects
+
+With run G's engine the whole design stopped routing, and router2 put its
+worst congestion beside EBR rows 46 and 70, where the transmit controls'
+block RAMs sit. Its worst nets there were the scheduler's group address
+and engine enables and selects of 138 to 446 loads. Synthesised alone,
+run G had 23 nets of more than 64 loads.
+
+Every such net now comes from copies of its flip-flop (`copy_reg`, kept
+apart in synthesis), each copy loading the same term and driving at most
+about 64 loads. The walk's pipeline registers load in every cycle, since
+each is read only under its valid flag. The acknowledgment's bitmap is
+held beside its stage under copies of the stage's ready. The bucket RAM
+became an `engine_ram` read only in slot step 0, which drops a 72-bit
+read-during-write bypass and its read-enable hold.
+
+| Net in run G (RTL) | Loads, run G | Loads per copy, run H |
+|---|---|---|
+| source-record load (`step == S_IDLE`) | 446 | 23 to 64, eight copies |
+| acknowledgment stage load | 313 | 64, four copies, and 57 |
+| `kind == K_ACK` in the lane merge | 216 | 48, four copies |
+| INIT clear of the RAM write word | 193 | 48, three copies |
+| `update` | 165 | 52 and 46 |
+| context word loads (APPLY, DEC_B, WRITE_A) | 151, 143 | 50 or fewer |
+| `c_valid` into the write word | 145 | 67, 65, 15 |
+| PLAN2 and PLAN1 loads | 141, 82 | 22 to 58 |
+| kind decode into the new context (OPEN) | 137 | 7 to 54, six copies |
+| `pipe_lane[3]` bitmap select | 129 | 32 and 16 |
+| walk pipeline load (`step == S_WALK`) | 114 | no enable |
+| offer load (`txsel`) | 89 | 53 and 42 |
+| bucket bypass and read enable | 72 to 79 | no bypass, 36 per half |
+| scheduler `read_group` | 49 | 16, four copies |
+
+The largest non-clock, non-reset fanout fell from 446 to 68. Four nets
+stay between 65 and 68 (`init_done`, two `c_valid` copies and `m_mark`).
+The unit takes 79 fewer LUT4s (5,006) and 65 fewer flip-flops (4,574),
+since the bucket bypass alone had cost more than the 88 copies.
+
+| Seed | Run G (MHz) | Run H (MHz) | Run H worst path |
+|---|---|---|---|
+| 1 | 136.37 | 128.82 | walk exit into the step register's enable, 6.11 ns of 7.76 routing |
+| 2 | 129.58 | 127.99 | work-request length into context word B's enable |
+| 3 | not rerun (135.0 in run G) | 134.99 | a step flip-flop into an APPLY copy |
+
+```
+H seed 1: Info: 1.65 ns logic, 6.11 ns routing
+          Info: Max frequency for clock 'clk': 128.82 MHz (PASS at 120.00 MHz)
+```
+
+Seeds 1 and 2 ran side by side with `flow/ooc_engine.sh` and
+`THREADS=1` (build folder `build/engine-e2`), and run G was routed again
+on the same tools from its own synthesis. Seed 3 of run H was placed and
+routed from the seed 1 netlist with the same nextpnr options. Router1
+re-routed 6,919 and 5,171 arcs with rip-up on seeds 1 and 2, against
+8,767 and 8,320 for run G, from about 28,000 arcs each.
+
+The engine testbench passes, and a per-cycle record of every `tx_control`
+output over the whole bench (435,262 cycles) is identical for runs G and
+H. That comparison ran from the build folder and is not kept in the
+repository. It failed as expected on a copy of the RTL whose PLAN2 flags
+came a cycle late. The whole design has not been placed and routed with
+run H, so its effect on router2's overuse is not known yet.
+
 ## Runs that decided the full-width pipeline
 
 The runs below led to run A. Run A itself also carries one later change,

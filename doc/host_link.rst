@@ -391,6 +391,9 @@ Behind the crossings the core keeps these buffers per side:
      - 79 x 1
      - flops
 
+Each port also has a command queue of 49 x 32 in LUT RAM (see Commands
+toward the engine).
+
 The depths follow from the rates under Framing:
 
 * Receive crossing. A write reaches the core's reader after one link
@@ -414,8 +417,9 @@ The depths follow from the rates under Framing:
   fit. A one-entry hold here would lose or misalign frames, because
   ``link_queue`` ignores a push when full. The testbench asserts that no
   push meets a full FIFO.
-* Word buffer. 512 words are 4 KB, 13.6 us of link traffic at 2.4 Gb/s,
-  which covers a work request held back by a busy engine.
+* Word buffer. 512 words are 4 KB, 13.6 us of link traffic at 2.4 Gb/s.
+  A frame without a body takes three words, so the buffer holds 170 QP
+  commands or work requests that wait behind a full command queue.
 * Body buffer. 512 words hold two bodies of the largest received frame
   toward the host (2,047 bytes, 256 words).
 
@@ -432,6 +436,48 @@ bounds it at 16 columns. The testbench takes a grant one core cycle after
 a 1,514-byte frame starts behind another and sees its GRANT frame
 complete at the host 5.52 us later, against 5.94 us for the budget's
 wait, the grant frame (0.10 us) and the link latency (0.40 us).
+
+Commands toward the engine
+--------------------------
+
+``link_core_rx`` hands each QP command and work request to a queue of its
+port in ``host_link``. The queue keeps both kinds in one order, a record
+of 48 bits and a kind bit, and offers its head to the engine as
+``qpcmd`` or ``wr``. The parser stalls only when the queue of the frame's
+port is full, and the word buffer then fills behind it.
+
+The interface gives the host no limit on how fast it sends commands, and
+the link has no credit for them. A command frame takes six columns
+(100 ns), so a side can bring one every 9 core cycles, while the engine
+takes an OPEN in about 24 cycles and a work request in about 13. A burst
+therefore builds a backlog that the link must hold:
+
+* n OPENs to one port leave 0.63 n waiting, at most 161 for 256 QPs.
+* 64 OPENs and their 128 work requests on each port of a side, sent port
+  by port, leave at most about 69 on a port. This is the burst that the
+  top-level goodput tests send.
+* 256 OPENs and their 512 work requests to one port leave about 453.
+
+With 32 entries per port and the 170 frames of the word buffer behind
+them, a side holds a backlog of about 202 records on one port before the
+word buffer fills. A full word buffer loses a word, which is a frame
+fault, so the side goes down and retrains.
+
+The queue is in LUT RAM because the unit has no EBR to spare. A first
+version of 64 entries on ``ram_sdp`` took 8 more EBRs. With the flow's
+synthesis commands on ``host_link`` alone, the four queues of 32 entries
+take the unit from 10,476 to 10,896 LUT4, from 818 to 857 CCU2C, from
+8,123 to 7,979 flip-flops and from 202 to 306 DPR16X4, with 24 EBRs
+before and after.
+
+Before the queues, each port had a one-entry hold per kind. In the
+top-level testbench a burst of 64 OPENs per port and then 128 work
+requests per port filled the word buffer 29.5 us after the burst, with
+the parser held by port 1's QP command. Both sides lost a word and
+retrained for about 330 us. With the queues neither side goes down
+under the same burst (``link_burst``). Against the traffic bench's slow
+engine, the same burst on one side fills the word buffer to 170 words at
+most.
 
 Resets and a side going down
 ----------------------------
@@ -607,7 +653,7 @@ Testbenches
 ``tests/link/run.sh`` runs two benches against a behavioural host on both
 sides. ``tb_host_link`` brings the link up and checks the functions seen at
 the ports (42 checks). ``tb_link_traffic`` checks the crossings and the
-framers under load, faults and resets (76 checks):
+framers under load, faults and resets (78 checks):
 
 * a PAYLOAD whose body holds whole columns of D10.2 and of D5.2,
 * seven maximum payloads per port of one side back to back, while port 0
@@ -623,16 +669,21 @@ framers under load, faults and resets (76 checks):
   credit,
 * the forwarded clock stopped in a PAYLOAD and in an RX_FRAME,
 * a core reset while a frame toward the host is copied, with a grant and
-  a frame offered in the first cycle after it.
+  a frame offered in the first cycle after it,
+* 64 OPENs per port of the left side and then two work requests per QP,
+  back to back, against an engine that takes a QP command every 24 core
+  cycles and a work request every 14, with every record checked in order
+  and the side up throughout.
 
 Throughout, it asserts that the receive crossing never fills, that no
 length entry meets a full FIFO, that the transmit crossing never refuses
 the framer, that the word buffer loses no word and that no align column
 fills a frame for want of columns at full rate. Copies of the design with
-one fault each failed it: the body buffer left full when the side goes
-down, the writer's stop at 15, a two-entry length FIFO, the filter without
-its in-frame bit for training columns, the mux without both of its drop
-rules, and the receive crossing read in every second cycle only.
+one fault each failed it: the one-entry command holds of each port, the
+body buffer left full when the side goes down, the writer's stop at 15, a
+two-entry length FIFO, the filter without its in-frame bit for training
+columns, the mux without both of its drop rules, and the receive crossing
+read in every second cycle only.
 
 Resources and timing
 --------------------
@@ -854,8 +905,8 @@ the next step we saw, and it came with the framing (Framing).
 Known weaknesses
 ----------------
 
-* The LUT count is about 2.7 times the plan's budget, and the 202 LUT RAM
-  cells take about 1,200 LUT sites on top.
+* The LUT count is about 2.8 times the plan's budget with the command
+  queues, and the 306 LUT RAM cells take about 1,800 LUT sites on top.
 * The link clocks reach 173.1 to 184.9 MHz out of context, short of the
   200 MHz target on every seed. The remaining paths are a lane's cut
   through the pair's choice into the decoder's code half, the training
@@ -872,10 +923,18 @@ Known weaknesses
   cut by the side going down, so the testbench passes with either one
   taken out, and also when the core framer keeps writing while the side
   is down.
-* The traffic bench never holds a work request back while frames arrive,
-  so the word buffer never fills and its lost-word path is not exercised.
-  No check fails when received frames go ahead of control records at a
-  frame boundary.
+* The traffic bench holds commands back with a slow engine, but the
+  command queues keep the word buffer from filling there, so its
+  lost-word path is not exercised. No check fails when received frames
+  go ahead of control records at a frame boundary.
+* A host that opens 256 QPs on one port and sends all their work requests
+  at once leaves about 453 records waiting, against about 202 that the
+  command queue and the word buffer hold, so the side goes down. The
+  engine also takes commands only after acknowledgments and frame
+  requests, so under traffic the backlog grows beyond these figures. The
+  interface has no credit for commands, and a queue of 512 records, which
+  would hold the case above, takes two EBRs per port. The 13 cycles of a
+  work request come from the engine's steps and were not measured.
 * The core clock reached 120.6 MHz on seed 1 after the area rework,
   against 127.6 MHz before it, on a path (``side_up`` through the record
   choice into the record FIFO's write count) that the rework did not

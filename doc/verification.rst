@@ -200,7 +200,7 @@ counter mapping, the interrupt clear and a reset value were each caught.
 Tests
 -----
 
-The CI set (first fifteen rows) runs in about five minutes on three cores,
+The CI set (first sixteen rows) runs in about five minutes on three cores,
 and the long tests in about twelve on two, ``full_pool``, ``goodput_random``
 and ``goodput_burst`` apart. The three goodput and frame-rate tests of the
 CI set take 52 to 105 s each, depending on the load, and each long goodput
@@ -309,6 +309,14 @@ host's completions against theirs.
    * - ``frame_rate_64``
      - four QPs per port of 64-byte messages, no loss, 300 us measured
      - every port sends the frames the wire allows, no resend
+     -
+   * - ``link_burst``
+     - 64 QPs per port with their reset templates, an OPEN for each and at
+       once two work requests each, port by port on both sides, payload
+       held back by the host, no scoreboard or peer; then a third work
+       request per QP without credit
+     - neither side goes down or counts a bad frame, exactly one
+       ``WR_OVERFLOW`` per QP, so every work request of the burst is held
      -
    * - ``recovery_inflight``
      - six scattered losses in a 30-packet message, the first resend of one

@@ -62,6 +62,9 @@ module host_link
   assign l_txd      = txd_pins[0];
   assign r_txd      = txd_pins[1];
 
+  localparam int COMMAND_DEPTH_LOG2 = 5;
+  localparam int COMMAND_DEPTH      = 2 ** COMMAND_DEPTH_LOG2;
+
   logic [1:0] side_up, side_up_last;
   logic [1:0][2:0] side_events;
   logic [1:0] refused, frame_dropped, event_dropped;
@@ -155,27 +158,55 @@ module host_link
     assign resend = side_up[s] && !side_up_last[s];
 
     for (genvar i = 0; i < 2; i++) begin : g_port
-      link_queue #(.WIDTH($bits(wr_t))) u_wr_queue (
-        .clk       (clk),
-        .rst       (rst),
-        .push      (wr_push[i]),
-        .push_data (wr_record),
-        .full      (wr_full[i]),
-        .out_valid (wr_valid[P0+i]),
-        .out_data  (wr[P0+i]),
-        .out_ready (wr_ready[P0+i])
-      );
+      // COMMAND QUEUE
+      // The engine takes an OPEN in about 24 core cycles and the side can
+      // bring one every 9, so QP commands and work requests wait here in
+      // arrival order instead of stalling the parser, whose word buffer
+      // would fill and take the side down. The queue is kept in LUT RAM
+      // because the unit has no EBR to spare, and its head is a register.
+      localparam int RECORD_W = $bits(wr_t) > $bits(qpcmd_t) ? $bits(wr_t) : $bits(qpcmd_t);
 
-      link_queue #(.WIDTH($bits(qpcmd_t))) u_qpcmd_queue (
-        .clk       (clk),
-        .rst       (rst),
-        .push      (qpcmd_push[i]),
-        .push_data (qpcmd_record),
-        .full      (qpcmd_full[i]),
-        .out_valid (qpcmd_valid[P0+i]),
-        .out_data  (qpcmd[P0+i]),
-        .out_ready (qpcmd_ready[P0+i])
-      );
+      (* ram_style = "distributed" *)
+      logic [RECORD_W:0]           command_ram [COMMAND_DEPTH];
+      logic [COMMAND_DEPTH_LOG2:0] command_write, command_read;
+      logic [RECORD_W:0]           command_in, command_head;
+      logic                        command_push, command_full, command_valid, command_pop;
+      logic                        command_waiting, command_load, command_is_qpcmd;
+
+      assign command_push    = wr_push[i] || qpcmd_push[i];
+      assign command_in      = qpcmd_push[i] ? {1'b1, RECORD_W'(qpcmd_record)} : {1'b0, RECORD_W'(wr_record)};
+      assign command_full    = command_write - command_read == (COMMAND_DEPTH_LOG2 + 1)'(COMMAND_DEPTH);
+      assign command_waiting = command_write != command_read;
+      assign command_load    = command_waiting && (!command_valid || command_pop);
+
+      always_ff @(posedge clk)
+        if (command_push && !command_full) command_ram[command_write[COMMAND_DEPTH_LOG2-1:0]] <= command_in;
+
+      always_ff @(posedge clk or posedge rst)
+        if (rst) begin
+          command_write <= '0;
+          command_read  <= '0;
+          command_valid <= 1'b0;
+          command_head  <= '0;
+        end else begin
+          if (command_push && !command_full) command_write <= command_write + 1'b1;
+          if (command_load) begin
+            command_head  <= command_ram[command_read[COMMAND_DEPTH_LOG2-1:0]];
+            command_read  <= command_read + 1'b1;
+            command_valid <= 1'b1;
+          end else if (command_pop) begin
+            command_valid <= 1'b0;
+          end
+        end
+
+      assign command_is_qpcmd  = command_head[RECORD_W];
+      assign command_pop       = command_valid && (command_is_qpcmd ? qpcmd_ready[P0+i] : wr_ready[P0+i]);
+      assign wr_full[i]        = command_full;
+      assign qpcmd_full[i]     = command_full;
+      assign wr_valid[P0+i]    = command_valid && !command_is_qpcmd;
+      assign qpcmd_valid[P0+i] = command_valid && command_is_qpcmd;
+      assign wr[P0+i]          = wr_t'(command_head[RECORD_W-1:0]);
+      assign qpcmd[P0+i]       = qpcmd_t'(command_head[RECORD_W-1:0]);
 
       link_staging u_staging (
         .clk             (clk),

@@ -306,6 +306,34 @@ module tb_link_traffic;
     if (|dut.g_side[1].credit_add) credit_seen[1]++;
   end
 
+  // SLOW ENGINE
+  // While slow_engine is set, each port takes a QP command at most every
+  // 24 core cycles and a work request every 14, as the engine does.
+  qpcmd_t qpcmd_seen [4][$];
+  bit     slow_engine = 1'b0;
+  int     engine_wait [4];
+
+  int     word_peak = 0;
+
+  always @(posedge clk) begin
+    if (slow_engine && dut.g_side[0].u_side.u_word_buffer.level > word_peak)
+      word_peak = dut.g_side[0].u_side.u_word_buffer.level;
+    for (int p = 0; p < 4; p++) begin
+      if (qpcmd_valid[p] && qpcmd_ready[p]) qpcmd_seen[p].push_back(qpcmd[p]);
+      if (!slow_engine) begin
+        engine_wait[p] = 0;
+      end else if (qpcmd_valid[p] && qpcmd_ready[p]) begin
+        engine_wait[p] = 23;
+      end else if (wr_valid[p] && wr_ready[p]) begin
+        engine_wait[p] = 13;
+      end else if (engine_wait[p] != 0) begin
+        engine_wait[p]--;
+      end
+      wr_ready[p]    <= engine_wait[p] == 0;
+      qpcmd_ready[p] <= engine_wait[p] == 0;
+    end
+  end
+
   byte unsigned staged [4][$];
   grant_t       staged_tag [4][$];
   logic [15:0]  staged_sum [4][$];
@@ -932,6 +960,49 @@ module tb_link_traffic;
         for (int i = 0; i < 1024; i++) want.push_back(pattern(1, 33, 0, i));
         check(staged_tag[1].size() == 1 && staged[1] == want, "payload after the core reset staged whole");
       end
+    end
+
+    // COMMAND BURST AGAINST A SLOW ENGINE
+    // 64 OPENs per port of the left side and then two work requests per
+    // QP, back to back. Every record must reach its port in order, with
+    // the side up throughout.
+    begin
+      byte unsigned h [16];
+      byte unsigned none [$];
+      automatic int down_count = event_count[2], bad_count = event_count[6];
+      automatic int requests [2] = '{wr_seen[0].size(), wr_seen[1].size()};
+      automatic int commands [2] = '{qpcmd_seen[0].size(), qpcmd_seen[1].size()};
+      automatic bit ordered = 1'b1;
+      slow_engine = 1'b1;
+      for (int p = 0; p < 2; p++)
+        for (int q = 0; q < 64; q++) begin
+          header(h, LT_QP_COMMAND, p, 0, q, 1, 0, 24'h1000 * q, 240);
+          queue_frame(0, h, none);
+        end
+      for (int p = 0; p < 2; p++)
+        for (int q = 0; q < 64; q++)
+          for (int m = 1; m <= 2; m++) begin
+            header(h, LT_WORK_REQUEST, p, 0, q, 0, m, 0, 1000 * m + q);
+            queue_frame(0, h, none);
+          end
+      for (int t = 0; t < 2000 && wr_seen[1].size() < requests[1] + 128; t++) #100000;
+      slow_engine = 1'b0;
+      $display("command burst: word buffer peak %0d words, last work request taken at %0t ps", word_peak, $time);
+      for (int p = 0; p < 2; p++) begin
+        if (qpcmd_seen[p].size() != commands[p] + 64 || wr_seen[p].size() != requests[p] + 128) ordered = 1'b0;
+        for (int i = 0; i < 64 && ordered; i++) begin
+          automatic qpcmd_t c = qpcmd_seen[p][commands[p] + i];
+          if (c.qp != 8'(i) || c.cmd != 8'd1 || c.start_psn != 24'(24'h1000 * i)) ordered = 1'b0;
+        end
+        for (int i = 0; i < 128 && ordered; i++) begin
+          automatic wr_t w = wr_seen[p][requests[p] + i];
+          if (w.qp != 8'(i / 2) || w.msg != 16'(i % 2 + 1) || w.length != 24'(1000 * (i % 2 + 1) + i / 2))
+            ordered = 1'b0;
+        end
+      end
+      check(sublink_up[0] && event_count[2] == down_count && event_count[6] == bad_count,
+            "left side stays up under a command burst against a slow engine");
+      check(ordered, "every OPEN and work request of the burst reaches its port in order");
     end
 
     check_crossings("end of run");

@@ -33,11 +33,11 @@ NO_LOGIC_ROWS = (10, 22, 34, 46, 58, 70, 82)
 SLOTS_PER_TILE = 8
 
 # Fill limit of a region, in LUT and in flip-flop sites. The design takes
-# 77% of the die's LUT sites, so regions at the 80% that would leave the
-# router room everywhere would need 99% of the die, which the row and
-# column grid does not divide that finely. The limit is therefore 85%,
-# and every region's figure is printed.
-FILL_LIMIT = 0.85
+# 80% of the die's LUT sites, so regions at the 80% that would leave the
+# router room everywhere would need the whole die, and the row and column
+# grid does not divide it that finely. The limit is therefore 90%, and
+# every region's figure is printed.
+FILL_LIMIT = 0.90
 
 # Each region reaches this many tiles into its neighbours at placement,
 # so that the legaliser is not boxed in at a boundary. With hard
@@ -58,9 +58,9 @@ def mirror(rects):
 # REGIONS
 # Rectangles (x0, y0, x1, y1), inclusive. A region may hold several.
 LEFT = {
-    "link": [(2, 2, 37, 31)],
-    "ports": [(38, 2, 62, 32)],
-    "txc_a": [(2, 32, 37, 32), (2, 33, 62, 49), (2, 50, 31, 50)],
+    "link": [(2, 2, 38, 31)],
+    "ports": [(39, 2, 62, 32)],
+    "txc_a": [(2, 32, 38, 32), (2, 33, 62, 49), (2, 50, 31, 50)],
     "txc_b": [(32, 50, 62, 50), (2, 51, 62, 67)],
     "retention": [(2, 68, 19, 93)],
     "builder_a": [(20, 68, 33, 93)],

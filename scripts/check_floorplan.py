@@ -68,7 +68,7 @@ def self_test(names, use):
     region = sorted(use)[0]
     sites = len(floorplan.logic_tiles(floorplan.REGIONS[region])) * floorplan.SLOTS_PER_TILE
     full = dict(use)
-    full[region] = (int(sites * 0.95), use[region][1])
+    full[region] = (int(sites * 0.97), use[region][1])
     try:
         floorplan.fill(full)
     except RuntimeError as error:

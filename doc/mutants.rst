@@ -409,6 +409,11 @@ Two rows survived both checks on the first run:
   payload beat, clears both, and so does ``release_slot``. It is marked
   equivalent, and rtl-22 was drawn in the builder in its place.
 
+On the CI run of commit ``42c5a0b`` (``.ci/run`` on a fresh clone), the
+bench judgement caught all 18 rows that are not equivalent, rtl-9 and
+rtl-22 among them. The top-level judgement has not been run again since
+the first run above.
+
 Rows 17 and 19 are caught by their benches only. No test of the
 top-level CI set reads the per-QP statistics words or sees the engine's
 corrected-error flag.

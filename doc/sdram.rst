@@ -354,8 +354,10 @@ so it is ``sdram_clk`` inverted and leaves through the same kind of output
 register as the commands. Its rising edge falls half a cycle after every
 command changes, and the pad delays of clock and commands largely cancel.
 A PLL phase for the SDRAM clock would need its own output and leave the
-command timing to the routing. CKE is low during ``sdram_rst`` and high
-from its release.
+command timing to the routing. CKE is low during ``sdram_rst`` and
+reaches the pad high in the third cycle after its release, behind the
+controller's and the I/O cell's registers (``reset_sdram`` shows two
+cycles of inhibit and then NOP).
 
 An ECP5 I/O cell has one clock for its input and output registers. DQ is
 captured by I/O registers on the rising edge of ``sdram_clk_shift``, so the

@@ -689,7 +689,7 @@ a wider routing margin the whole design routes and a bitstream is written
 were then given register stages, which added 3,702 flip-flops.
 
 The whole design, stitched and packed by ``nextpnr-ecp5`` (commit
-079f96c), gives the figures below.
+27d450e), gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -701,19 +701,19 @@ The whole design, stitched and packed by ``nextpnr-ecp5`` (commit
      - Use as built
    * - LUTs
      - 53,500 (64%), 57,500 (69%) with the decided changes
-     - 60,966 logic cells (``TRELLIS_COMB``)
+     - 67,025 logic cells (``TRELLIS_COMB``)
      - 83,640
-     - 73%
+     - 80%
    * - flip-flops
      -
-     - 48,060
+     - 50,790
      - 83,640
-     - 57%
+     - 61%
    * - EBRs
      - 136 (65%)
-     - 200
+     - 160
      - 208
-     - 96%
+     - 77%
    * - multipliers (one per scheduler)
      - 4
      - 4
@@ -730,9 +730,11 @@ The whole design, stitched and packed by ``nextpnr-ecp5`` (commit
      - 259 pins
      - 87%
 
-The packed count is above the 54,185 LUT-equivalents of the units because
-it also holds the LUTs of the 480 distributed RAMs (six cells each) and
-the clock and reset logic. The 24 LVDS pairs of the host link are one
+The packed count is above the LUT-equivalents of the units because it
+also holds the LUTs of about 845 distributed RAMs (six cells each), the
+top level's register stages and the clock and reset logic. Moving 40
+block RAMs into LUT RAM and logic took the design from 73% of the logic
+cells (200 EBRs, commit 079f96c) to 80%. The 24 LVDS pairs of the host link are one
 port each, which is why 201 ports take 225 pins.
 
 Figures that disagree
@@ -750,15 +752,15 @@ one and record the arithmetic here.
      - Decision
    * - block RAMs
      - about 136
-     - 200 as built, against 148 with the block map and 160 with the
+     - 160 as built, against 148 with the block map and 160 with the
        work-request tables
      - 136 stays the specification's estimate. The design as built fits in
-       208 with 8 to spare.
+       208 with 48 to spare.
    * - LUTs
      - about 53,500
-     - 54,185 LUT-equivalents over the units, 59,982 logic cells packed
+     - 67,025 logic cells packed (commit 27d450e)
      - 53,500 stays the specification's estimate. The design as built fills
-       72% of the device's logic.
+       80% of the device's logic.
    * - pins
      - about 229 of 259
      - the top-level ports need 225

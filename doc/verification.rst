@@ -472,12 +472,12 @@ limit the rate.
 Results
 -------
 
-The RTL of commit 27d450e passes all sixteen tests of the CI set, and
-over that set the testbench covers 94.3% of the lines of ``rtl/`` (4,255
-of 4,513). The RTL of commit 73bb390, which differs from it only in the
-host link's command queues, passes all thirteen long tests, the smoke
-test on its synthesized netlist (813.0 us simulated, the RTL's figure) and
-the four-state check. ``rate_full`` gives 0.922 Gb/s of payload on each
+The RTL of commit 27d450e passes all sixteen tests of the CI set and all
+thirteen long tests, and over the CI set the testbench covers 94.3% of
+the lines of ``rtl/`` (4,255 of 4,513). The RTL of commit 73bb390, which
+differs from it only in the host link's command queues, passes the same
+long tests, the smoke test on its synthesized netlist (813.0 us
+simulated, the RTL's figure) and the four-state check. ``rate_full`` gives 0.922 Gb/s of payload on each
 port over 6.3 ms, ``slow_qp`` 0.923 Gb/s on the port with a 1 Mb/s QP, and
 ``link_down`` reports the port down 860 us after its peer went silent.
 

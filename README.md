@@ -39,8 +39,10 @@ design and packs it for the device, and checks that the planted faults of
 | Target | What it does |
 |---|---|
 | `make model` | Murphi protocol models (Debian's `rumur`) |
-| `make pnr SEED=n` | place and route of the whole design on one seed |
+| `make pnr SEED=n` | place and route of the whole design on one seed, with the hold, crossing and timing reports (`FLOORPLAN_REGIONS=all` confines each unit to its region) |
 | `make full` | four seeds side by side and the long simulations |
+| `make netsim` | the smoke test on the synthesized netlist at gate level |
+| `make mutants-top` | every planted RTL fault judged by the top-level CI set as well |
 
 `build/` holds every generated file. Each stage is redone when the content
 of its inputs changes, and every result can be rebuilt from the committed
@@ -48,125 +50,144 @@ files with `make full`.
 
 ## Status
 
-The figures below come from the RTL of commit `079f96c` and the runs
-named with each, unless a row names another commit. Every target stands as the
-requirements set it.
+The figures below come from the runs named with each, on the commits that
+the runs name. Every target stands as the requirements set it. The
+design as it stands takes 160 of 208 EBRs and 67,025 of 83,640 logic
+cells (80%), and it does not route (Open, item 1).
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Design review | 23 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, and 8 from the review of the changed plan, which ran while the first units were being written | review of the changed plan |
+| Design review | 32 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, and 4 from the interface budgets and the register storage | review of each changed plan |
 | Reference model | bit-exact sender and loss-injecting receiver; 58 unit tests and scenarios pass, 5 wrong scenarios rejected | `make model-test` |
-| Goodput per port at 1 Gb/s, 256 QPs | 0.926 Gb/s without loss (the ceiling), 0.907 at 1% random loss, 0.876 under 64-packet bursts at 1 in 1,000 | `runs/model-goodput` |
+| Goodput per port at 1 Gb/s, 256 QPs, model | 0.926 Gb/s without loss (the ceiling), 0.907 at 1% random loss, 0.876 under 64-packet bursts at 1 in 1,000 | `runs/model-goodput` |
+| Goodput on the RTL against the model | over seeds 1 to 4, 64 QPs per port, 4 ms windows: 0.9061 Gb/s per port at 1% random loss (model 0.9062), 0.8447 under 64-packet bursts; 24 of 32 ports matched the model's packet count, none more than 2 apart; 256 QPs on seed 1 matched exactly | `runs/rtl-goodput` |
+| Frame rate across payload sizes | four ports at once reach the wire's frame rate at 64, 256 and 1,024 bytes, every gap 12 bytes | `frame_rate_64`, `frame_rate_256`, `frame_rate_1024` |
 | Protocol models | message model (969,000 states) and pipeline model (one and two QPs) pass in under 5 minutes each, three planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
-| Whole design synthesizes and packs | 60,966 of 83,640 logic cells (73%), 48,060 flip-flops, 200 of 208 EBRs, 4 multipliers, 3 PLLs | `make pack`, `runs/pnr-full-3` |
-| Whole design places and routes, and a bitstream is written | block RAMs fixed by `flow/floorplan.py`, placement saved and routed by router2 with an 8-tile margin; `make full` routed seeds 1 and 2 of four, and an explore run of seed 2 wrote the bitstream with ecppack; timing is not met (Open, item 1) | `make full`, `bash flow/pnr.sh 2 explore`, `runs/pnr-full-3` |
-| Unit benches | engine (with window fill and holes at bitmap index 255 and 0), host link (35 checks, 2,584 code-table checks), port (91), SDRAM, registers (28 groups, every event line at its least spacing); each seen failing on a planted fault | `make benches` |
-| Netlist smoke test | the smoke test passes on the synthesized netlist of commit `079f96c` at gate level, at the same simulated time as on its RTL (812.9 us); on the netlist of `bb8eed2` the whole CI set passed; a netlist with one LUT inverted fails | `make netsim` |
-| Planted faults | six rows (one constraint, one flow setting, four RTL in the link and register units), all caught | `make mutants` |
+| Whole design synthesizes and packs | 67,025 of 83,640 logic cells (80%), 50,790 flip-flops, 160 of 208 EBRs, 845 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `27d450e` | `make pack` |
+| Block RAMs at most 160 | 160 of 208: engine words in three banks of four (12), one scheduler EBR shared, host link grant rings in LUT RAM (24), register unit in its 4 | `make pack` |
+| Units alone, a third above their clocks | transmit control 128.8, 128.0, 135.0 MHz against 120 (run H); one port 176.3 to 194.3 (tx_clk), 189.3 to 196.5 (receive clock), 138.7 to 146.6 (core) against 167 and 120; SDRAM side 187.3 to 190.8 against 177.8 and 142.4 to 149.9 (core); host link core 138.1 to 141.6 against 120; seeds 1 to 3 | `runs/ooc-engine`, `runs/ooc-port`, `runs/ooc-sdram`, `runs/ooc-link` |
+| Thin link clocks | the link clocks hold only the lane gearboxes, alignment, 8b/10b, training, deskew and the crossings (1,532 to 1,540 LUTs per side, 2,090 to 1,068 flip-flops); framing, CRC and packing run in the core | `runs/ooc-link`, run 29 |
+| Hold | nextpnr's own hold check is shown to run by a canary on every route; `scripts/check_hold.py` adds an assumed 0.30 ns global skew and the related PLL clocks, and on a re-route of seed 2 of commit `079f96c` every one of 122,891 inputs keeps a positive margin, least 0.107 ns | `runs/hold-check` |
+| Crossings bounded in routed delay | every Gray pointer, multi-bit crossing and synchronizer listed; on the seed-2 re-route all 68 multi-bit crossings stay within one period of the faster clock, worst skew 1.10 ns; the check fails on a detoured bit | `scripts/check_crossings.py`, `runs/hold-check` |
+| Interface budgets | RGMII transmit and receive, host link, both SDRAMs, with every assumed figure marked; the RGMII receive data pass a zero-hold DELAYG, the SDRAM capture clock moved to 105 degrees, and bank bit 1 has two cycles to pin AD3 | `doc/io_timing.rst` |
+| Unit benches | engine (stalled offers, word 3 around timeouts, read-during-write check planted), host link (42 and 76 checks, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (30 groups, statistics bench, six planted checks); each seen failing on a planted fault | `make benches` |
+| Planted faults | 22 rows, 18 RTL rows over every unit and 4 of them equivalent; all 18 caught by their unit benches in CI; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`) | `make mutants`, `doc/mutants.rst` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
-| Top-level testbench, CI set | 12 of 12 pass: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic, and review findings 1, 2, 3 and 6 | `make tb` |
-| Top-level testbench, long set | 9 of 9 pass: the tests of review findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`, the pool of port 3 full with every message completed), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), and the five later cases | `tb/run_tests.sh long` |
-| Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration) | `tb/xcheck.sh` |
-| Line coverage | 94.6% of `rtl/` (3,991 of 4,221 lines) over the CI set, target 90% | `tb/coverage.sh` |
-| CI | a fresh clone of commit `cfaae96` with an empty HOME passes `.ci/run` in 8 minutes 53 seconds | `.ci/run` |
+| Top-level testbench, CI set | 16 of 16 pass on commit `27d450e`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate and a burst of host commands | `make tb`, `tb/coverage.sh` |
+| Top-level testbench, long set | 13 of 13 pass on commits `73bb390` and `27d450e`: findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), the long goodput tests, frame rate at 256 and 1,024 bytes, and the five later cases | `tb/run_tests.sh long` |
+| Netlist smoke test | the smoke test passes on the synthesized netlists of commits `73bb390` and `27d450e` at gate level, at the RTL's simulated time (813.0 us) | `make netsim` |
+| Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration), commit `27d450e` | `tb/xcheck.sh` |
+| Line coverage | 94.3% of `rtl/` (4,255 of 4,513 lines) over the CI set of commit `27d450e`, target 90% | `tb/coverage.sh` |
+| CI | a fresh clone of commit `42c5a0b` with an empty HOME passes `.ci/run` in 13 minutes 8 seconds, on a machine busy with other runs | `.ci/run` |
 
 ### Open
 
 Each item below is a missed target, a failing test, a part not yet
 built or a known weakness, with its reason.
 
-1. **Timing closure is not met.** The whole design places and routes
-   (`runs/pnr-full-3`), but `make full` on the final netlist routed seeds
-   1 and 2 of four, and on them core_clk reaches 72.65 and 70.68 MHz
-   against 90 and the link clocks 117.3 to 127.9 MHz against 150. Seed 1
-   misses sdram_clk by 0.14 MHz and one RGMII receive clock by 0.44 MHz;
-   seed 2 meets sdram_clk, tx_clk and all four receive clocks. Seeds 3 and
-   4 did not route in three attempts each (least overuse 196 to 609). The
-   first routes had their worst core paths on handshakes between distant
-   units, which are now registered; the worst paths now sit inside the
-   host link beside EBR row 22, with nets between neighbouring tiles taking
-   up to 6.7 ns of routing. The units alone reach 117 to 152 MHz out of
-   context (item 2). More than three changes (floorplan, registered
-   handshakes, wider routing margin) have not closed the gap, and the next
-   step is more room for the host link at the top of the die.
-2. **Out-of-context targets, a third above each clock.** The host link's
-   link clocks reach 154.7 to 169.4 MHz against 200, after more than three
-   attempts (`runs/ooc-link`); its core clock reaches 120.6 to 138.7 MHz.
-   The engine reaches 128.3, 117.4 and 119.3 MHz on seeds 1 to 3 against
-   120 (`runs/ooc-engine`). One port reaches about 154 MHz on tx_clk and
-   165 MHz on its RGMII receive clock against 167 (`runs/ooc-port`). The
-   SDRAM side misses 177.8 MHz on one seed of three (seed 3, 167.8 MHz, in
-   the controller's sequencer; `runs/ooc-sdram`).
-3. **EBRs.** The design takes 200 of 208 against the specification's 136.
-   The engine's bitmap RAM takes 16 where 12 would hold it, because the
-   depth-banked form did not route, and the register unit takes 16 where
-   4 were given. The later release has 8 EBRs to spare.
-4. **Units over their estimates.** The host link is 2.6 times its 4,500
-   LUTs and the register unit 1.5 times its 1,800; the others are under,
-   and the sum is within 700 of the specification's 53,500.
-5. **Full-length rate runs** in Verilator cover 6.3 ms of simulated time
-   (`rate_full`, 0.922 Gb/s of payload per port); the goodput figures
-   under 1% loss and bursts over a second rest on the reference model.
-6. **Access in the first cycle after a reset** is aimed exactly only for
-   the receive and core domains; for the others the testbench's first
-   access lands some cycles later.
-7. **Not yet run or not checkable.** nextpnr-ecp5 reports no hold
-   analysis, so hold is not checked. The routed bounds of the Gray-coded
-   pointers of every clock crossing are not checked (nextpnr reports only
-   the worst crossing path per pair of clocks, a reset synchronizer's first
-   stage on the core to SDRAM pair at 10.25 ns). router2 settles on some
-   placements and diverges on others (seeds 1, 2 and 4 of five on the
-   netlist of `bb8eed2` with one router seed, seeds 1 and 2 of four on the
-   final netlist), so `flow/pnr.sh` stops a route that has stopped
-   improving and tries twice more with another seed and margin. The
-   bitstream was not loaded into a device. Line coverage of `rtl/` over
-   the CI set (94.6%, `tb/coverage.sh`) comes from the top-level testbench
-   in zero-delay simulation only. The four-state check passes, but on
-   yosys's elaboration of the RTL, because Icarus cannot parse the source.
-8. **Interface timing budgets** exist for the SDRAM (`doc/sdram.rst`, on
-   assumed -7 figures) but not yet for RGMII or the host link.
-9. **Planted RTL faults** are drawn in the link and register units only
-   (rows rtl-3 to rtl-6), and both register rows landed in the SPI slave,
-   so they say nothing about the counters or the statistics.
-10. **Unit bench gaps.** The SDRAM bench never makes a command load meet a
-    burst's address write-back in one clock, nor clears a port with a read
-    in flight. The register bench reads counters and statistics only after
-    its traffic stops. The engine bench checks ACK_REQ exactly only on its
-    window_fill QPs.
-11. **Unchecked arguments.** The engine's and register unit's RAMs are
-    built without read-during-write logic on written arguments that no
-    assertion checks. A statistics read can wait for ever if records come
-    on every cycle, which is faster than the unit notes allow.
-12. **Engine word 3 after a timeout** reads the expiry's next PSN, where the
-    reference model keeps the highest SACKed PSN apart. The holes are the
-    same.
-13. **NAK latency margin.** The streamed engine takes 1.04 us from a NAK to
-    its first resend's commit, 1.18 us behind a 16-group walk, against the
-    0.90 us the specification gives those steps. The SDRAM side now takes
-    up to 692 ns to a slot's first beat against its 0.7 us line, and the
-    builder starts a resend 6 cycles later than before. The register
-    stages between distant units add a cycle on the acknowledgment's way
-    into the engine and one on the frame's way to the MAC. The NAK tests of
-    the CI set still meet 12 us.
-14. **New packets at minimum size.** The builder now takes about 11 more
-    cycles per new packet, one of them in its new input stage; no test
-    asserts line rate at minimum frames.
-15. **Single-QP message rate.** Two work-request entries per QP cap one QP
+1. **Timing closure is not met, and the design as it stands does not
+   route.** The last netlist that routed (commit `079f96c`,
+   `runs/pnr-full-3`) reached 72.65 and 70.68 MHz on core_clk against 90
+   and 117 to 128 MHz on the link clocks against 150. Since then the block
+   RAMs came down from 200 to 160, which moved about 5,000 LUT sites of
+   storage into LUT RAM and logic (72% to 80% of the die), and router2
+   turns back after about ten iterations at 12,000 to 19,700 overused
+   wires on every placement tried (`runs/pnr-full-4`). router2's
+   congestion map puts the worst of it on both sides of EBR rows 46 and
+   70, on engine and scheduler nets with fanouts of 138 to 446, and on the
+   constant-0 net, which LUT RAMs with tied address bits had loaded. The
+   attempts this round: logic regions (item 3), a 12-tile router margin,
+   an estimate weight of 1.0 (which routed the older netlist), receive
+   stages taken out of LUT RAM, and kept register copies that brought the
+   engine's largest fanout from 446 to 68, after which all four seeds of
+   commit `73bb390` turned back at 18,435 to 19,711. As a diagnosis, the
+   same netlist with the engine's word RAM back in 16 unbanked EBRs (176
+   in all) turned back at 8,892 and 9,054, so the banked RAM adds to the
+   congestion but is not its whole cause; the routes of `079f96c` were at
+   3,045 by iteration 10. The next step is to bring the logic back under
+   about 75% of the die (the register unit's LUT RAM counters and
+   statistics slots, and the host link, are the largest growths) or to
+   spread the placement.
+2. **The host link's link clocks miss their out-of-context target.** They
+   reach 173.1 to 184.9 MHz against 200 on seeds 1 to 3 after the framing
+   moved to the core (157.0 to 163.4 before, and 154.7 to 169.4 in the
+   earlier attempts of `runs/ooc-link`); about 70% of each worst path is
+   routing (lane cut into the decoder, training sequencer, deskew into the
+   filter). The register unit was timed alone on seed 1 only (148.85 MHz
+   against 120, with a script that is not in the repository).
+3. **Logic regions are not used by the placement.** `flow/floorplan.py`
+   defines a region for every unit and `make pack` checks that none
+   overlap and none is over 90% full (89% at most), but with the regions
+   on, the static placer's last legalisation did not finish in 16 to 17
+   minutes and HeAP's fourth iteration in 20, so `make pnr` places with the
+   block RAM plan alone (`FLOORPLAN_REGIONS=0`). The 80% aim cannot be met
+   at all while the design fills 80% of the LUT sites.
+4. **Block RAMs and unit sizes against the estimates.** The design takes
+   160 EBRs against the specification's 136. The host link takes about
+   12,600 LUT-equivalents and 306 LUT RAMs (2.8 times its 4,500) and the
+   register unit about 3,660 and 159 LUT RAMs (2.0 times its 1,800).
+5. **Nets between regions that leave after logic.** 88 bits remain
+   (`scripts/check_boundaries.py`, not yet part of `make pack`): the
+   builder's new-payload ready and the host link's payload data and
+   `new_avail`, whose timing the scheduler relies on, the builder's
+   `next_req`, two event bits of the host link, and two bits inside the
+   resend-payload stages. 309 nets have a fanout above 64: the resets
+   have a copy per unit, but the host link still takes `core_rst` (4,582
+   loads), and the largest of the rest are inside the units.
+6. **Host link commands have no flow control.** Each port queues 32 QP
+   commands and work requests in front of the engine, which covers the
+   goodput tests' burst of 64 OPENs and 128 work requests per port
+   (`link_burst`). A host that opens 256 QPs on one port and sends all
+   their work requests at once leaves about 453 records waiting against
+   about 202 held, and the side retrains. A command credit in the
+   interface, or a 512-entry queue (2 EBRs per port), would close it.
+7. **Hold and crossings rest on a re-route of an older placement.** The
+   figures of the Met list come from a re-route of seed 2 of
+   `runs/pnr-full-3`; no placement of the current netlist routed. The
+   global clock skew is assumed (0.30 ns), because nextpnr gives every
+   load of a global the same delay, and nextpnr's hold check takes the
+   sign of a clock delay made in logic the wrong way round. A LUT RAM
+   write read across clocks is not timed. No bitstream of the current
+   netlist exists, and no bitstream was loaded into a device.
+8. **Interface budgets rest on assumed figures.** The RGMII receive
+   budget holds for a clock insertion delay of 0.83 to 2.23 ns, which
+   nothing measures, and the tap spread of DELAYG is assumed. Bank bit 1
+   of the SDRAM has two cycles from its fabric register to pin AD3, with
+   a simulation check of the lead; its routed arrival was read on one
+   seed only.
+9. **Goodput windows are short.** The RTL goodput runs cover 4 ms windows
+   (17.4 ms simulated with set-up), not a second, and the frame-rate tests
+   run without loss. The model starts a QP's timer at the grant and the
+   RTL at the commit, so the RTL's timeout resends leave up to about 62 us
+   later; no test checks that timing.
+10. **Checks that did not see a fault.** Planted faults rtl-17 and rtl-19
+    are caught by their unit benches only. The first-cycle checks of
+    `reset_tx` never failed on an RTL fault, because later stages drop a
+    cut frame anyway. Several planted faults of the host link's new
+    framing logic left the link bench passing (the column drop after a
+    core fault, either mux drop rule alone, the core writing while a side
+    is down, control records losing their place); `doc/host_link.rst`
+    lists them. The SDRAM side let words of a cut read reach port 0 after
+    a reset of one core clock, shorter than its synchronizer allows.
+11. **NAK latency margin.** The engine takes up to 1.11 us from a NAK to
+    its first resend's commit, 1.24 us behind a 16-group walk, against the
+    0.90 us the specification gives those steps; the register stages
+    between distant units add cycles too. The NAK tests of the CI set
+    still meet 12 us.
+12. **Single-QP message rate.** Two work-request entries per QP cap one QP
     at two messages per 5.6 us credit round trip, so one QP alone reaches
     line rate only with messages of 268 bytes or more.
-16. **Host link side down.** Completions, events and credits that fall due
+13. **Host link side down.** Completions, events and credits that fall due
     while a side is down are lost, and the host resets and reopens the QPs
     of that side; a payload arriving as a side comes back can meet a
     duplicate grant.
-17. **Rate reduction on congestion-marked acknowledgments** belongs to the
+14. **Statistics above the unit notes' rate.** Records faster than two in
+    12 cycles per port stay exact only while each port's records fall on
+    at most four QPs; beyond that they are lost, which simulation stops
+    on.
+15. **Rate reduction on congestion-marked acknowledgments** belongs to the
     later release and is not built; ECE is parsed and counted.
-18. **SDRAM bank bit 1 leaves from a fabric register.** Pin AD3
-    (`sdl_ba[1]`) sits in a special bottom I/O tile that has no IOLOGIC
-    fuses in the Trellis database, so ecppack cannot write its pad
-    register. The register is in the fabric on both sides, and its
-    clock-to-pad is outside the command margin of `doc/sdram.rst` until
-    the routed delay of that net is checked.

@@ -62,6 +62,7 @@ the block RAM plan alone, router2 with an 8-tile margin unless noted.
 | 160 EBRs | the same | margin 8, estimate weight 1.0 | 12,253 at 9 | 17,230 at 16, stopped |
 | receive stages as registers | seed 2, 559,047 | margin 8 | 17,270 at 9 | 20,410 at 13, stopped |
 | engine copies, commit `73bb390` | seeds 1 to 4, 565,667 to 573,006 | margin 8 | 18,435 to 19,711 at 8 or 9 | 21,490 to 23,518 at 12 or 13, stopped |
+| the same with the engine's words in 16 unbanked EBRs (176 in all), diagnosis only | seeds 1 and 2, 553,094 and 546,454 | margin 8 | 9,054 at 12 and 8,892 at 11 | 10,232 at 15 and 9,293 at 13, stopped |
 
 router2's congestion map of the 160-EBR placement (setting
 `router2/heatmap`) showed where the overuse sat. By net, the constant-0
@@ -85,6 +86,14 @@ purple, register unit grey) came out at a wirelength of 565,667 to
 back at 18,435 to 19,711 overused wires, so the copies did not help. We
 have not found out whether their extra cells and the longer placement
 cost what the lower fanout saved.
+
+As a diagnosis, the engine's word RAM was put back into 16 unbanked EBRs
+of 2,048 x 9, as in `079f96c`, in a copy of that netlist (176 EBRs, over
+the 160 aimed at). Its routes came down to about 9,000 overused wires,
+half as many as with the banks, and then turned back too, so the OR of
+the three banks at the EBR rows adds to the congestion but is not its
+whole cause. What is left is the logic itself: the die went from 72% to
+80% of its LUT sites, and the LUT RAM write ports from 480 to 845.
 
 From report lines, seed 1 of `73bb390`:
 

@@ -21,8 +21,8 @@ rates on both sides of each crossing, FIFO depths and pointer latencies,
 each reset in mid-frame in each direction, and the staging budget. Its
 rates, crossing depths, buffer sizes and reset cases held. Rows 29 to 32
 were found by the interface timing budgets of the routed design and by
-the work on the register unit's storage, and were worked through in the
-same way.
+the work on the register unit's storage, and row 33 by the long goodput
+tests, and were worked through in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +393,19 @@ same way.
        simulation stops on a lost record.
      - ``stat_every_cycle_reads`` and the planted ``one_slot`` case of the
        register bench
+   * - 33
+     - Host commands. The host sends 64 OPENs per port and at once 128
+       work requests. The host link kept one command and one work request
+       per port and stopped reading its side while either waited; an OPEN
+       arrives every 9 core cycles and the engine takes one every 24, so
+       the 512-word receive buffer overflowed 29.5 us in and both sides
+       retrained, and on an earlier commit work requests were lost.
+     - serious
+     - A 32-entry queue per port for commands and work requests, in
+       arrival order; the parser stalls only on its own port's full queue.
+       A host that opens 256 QPs on one port and sends all their work
+       requests at once still overflows it, which stays open.
+     - ``link_burst``; ``tb_link_traffic`` with a slow engine model
 
 Cases that held
 ---------------

@@ -59,7 +59,7 @@ cells (80%), and it does not route (Open, item 1).
 
 | Item | Result | Run |
 |---|---|---|
-| Design review | 32 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, and 4 from the interface budgets and the register storage | review of each changed plan |
+| Design review | 33 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, 4 from the interface budgets and the register storage, and 1 from the long goodput tests | review of each changed plan |
 | Reference model | bit-exact sender and loss-injecting receiver; 58 unit tests and scenarios pass, 5 wrong scenarios rejected | `make model-test` |
 | Goodput per port at 1 Gb/s, 256 QPs, model | 0.926 Gb/s without loss (the ceiling), 0.907 at 1% random loss, 0.876 under 64-packet bursts at 1 in 1,000 | `runs/model-goodput` |
 | Goodput on the RTL against the model | over seeds 1 to 4, 64 QPs per port, 4 ms windows: 0.9061 Gb/s per port at 1% random loss (model 0.9062), 0.8447 under 64-packet bursts; 24 of 32 ports matched the model's packet count, none more than 2 apart; 256 QPs on seed 1 matched exactly | `runs/rtl-goodput` |
@@ -82,7 +82,7 @@ cells (80%), and it does not route (Open, item 1).
 | Netlist smoke test | the smoke test passes on the synthesized netlists of commits `73bb390` and `27d450e` at gate level, at the RTL's simulated time (813.0 us) | `make netsim` |
 | Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration), commit `27d450e` | `tb/xcheck.sh` |
 | Line coverage | 94.3% of `rtl/` (4,255 of 4,513 lines) over the CI set of commit `27d450e`, target 90% | `tb/coverage.sh` |
-| CI | a fresh clone of commit `42c5a0b` with an empty HOME passes `.ci/run` in 13 minutes 8 seconds, on a machine busy with other runs | `.ci/run` |
+| CI | a fresh clone of commit `2ef16d1` with an empty HOME passes `.ci/run` in 14 minutes 14 seconds: 16 of 16 tests of the CI set, all 18 planted faults that are not equivalent caught | `.ci/run` |
 
 ### Open
 

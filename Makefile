@@ -84,7 +84,7 @@ SYN         := $(BUILD)/synth
 $(SYN)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@if [ "$*" = slice_top ]; then printf '%s\n' $(TOP_FILES); else printf '%s\n' $(call unit_files,$*); fi > $(@D)/$*.f
-	@cat $$(cat $(@D)/$*.f) flow/ecp5_cells_bb.sv flow/synth_unit.tcl flow/synth_top.tcl $(@D)/$*.f | sha256sum > $@.new
+	@cat $$(cat $(@D)/$*.f) flow/ecp5_cells_bb.sv flow/synth_unit.tcl flow/synth_top.tcl $(if $(filter slice_top,$*),flow/local_ties.py) $(@D)/$*.f | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -96,6 +96,7 @@ $(SYN)/%.unit.json: $(SYN)/%.sha
 $(SYN)/slice_top.json: $(SYN)/slice_top.sha $(foreach u,$(UNITS),$(SYN)/$(u).unit.json)
 	yosys -q -l $(SYN)/slice_top.log -c flow/synth_top.tcl
 	python3 scripts/check_synth.py $(SYN)/slice_top.log
+	python3 flow/local_ties.py $(SYN)/slice_top.mapped.json $@
 
 synth: $(SYN)/slice_top.json
 

@@ -15,6 +15,7 @@ SIZE_FLAGS = re.compile(r"^--(12k|25k|45k|85k|um-\w+|um5g-\w+)$")
 
 TOP = "slice_top"
 NETLIST = "build/synth/slice_top.json"
+MAPPED = "build/synth/slice_top.mapped.json"
 
 
 def derived_inputs(text):
@@ -134,6 +135,11 @@ def check_makefile(root, faults):
         if match:
             synthesis.append((match.group(1), match.group(2)))
 
+    # The top-level netlist that nextpnr reads comes from the tie pass.
+    ties = [line.split() for line in lines if re.match(r"^\s*python3\s+flow/local_ties\.py\s", line)]
+    if [words[2:] for words in ties] != [[MAPPED, NETLIST]]:
+        faults.add(f"Makefile: flow/local_ties.py must run once from {MAPPED} to {NETLIST}")
+
     # The file-list lines are only printf, so they are run here with their
     # output sent to a scratch folder instead of build/.
     lists = {}
@@ -239,7 +245,7 @@ def check_synthesis(root, synthesis, lists, faults):
         return
     if "slice_top" not in lists:
         faults.add("Makefile: no file list slice_top.f for the top level")
-    text = check_synth_script(root, tops[0], TOP, "build/synth/slice_top.f", NETLIST, faults)
+    text = check_synth_script(root, tops[0], TOP, "build/synth/slice_top.f", MAPPED, faults)
 
     if not units:
         return

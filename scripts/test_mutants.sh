@@ -200,6 +200,7 @@ flow_case no_units     "unit.json are not read"         flow/synth_top.tcl  '/re
 flow_case allow_fail   "outside the explore mode"       flow/pnr.sh   's|^nextpnr-ecp5 |nextpnr-ecp5 --timing-allow-fail |'
 flow_case pack_lpf     "nextpnr constraints"            Makefile      's|^LPF *:=.*|LPF := runs/probe-link-io/probe.lpf|'
 flow_case unparsed     "cannot split"                   flow/pnr.sh   's|^nextpnr-ecp5 |nextpnr-ecp5 "|'
+flow_case no_ties      "local_ties.py must run once"    Makefile      '/python3 flow\/local_ties.py/d'
 
 if [ $misses -ne 0 ]; then
   echo "test_mutants: $misses miss(es)"

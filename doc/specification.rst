@@ -583,9 +583,35 @@ each count. Simulation stops on a lost record, a slot count that
 overflows, a read that is not done within its bound and a RAM read of
 the word being written.
 
-The 184 event counters keep their seven columns, now in LUT RAM (135
-blocks of 16 words by 4 bits), and the read/write registers are read back
-from a LUT RAM shadow of 48 words (24 blocks).
+The 184 event counters sit in seven columns of LUT RAM (96 blocks of 16
+words by 4 bits). Each column visits one row per cycle, and its one adder
+adds what the row's pending count has gained since the last visit to the
+row's 32-bit total.
+
+* Lines 0 to 159 fill five columns of 32 rows, line k in row k mod 32 of
+  column k / 32. In the 32 cycles between two visits a line sees at most
+  3 events at the 12-cycle spacing of the note "Unit boundaries", 4 at
+  the 8-cycle spacing and 1 at the 60-cycle spacing, so its pending count
+  has 2, 3 or 1 bits.
+* The receive error and overrun lines, the link lines and the SDRAM lines
+  can pulse on every cycle. They fill two columns of 16 rows with 5
+  pending bits, which hold the 16 events of one round.
+* A pending count is never cleared. It equals the low bits of its row's
+  total, so the RAM word holds the total alone, and the gain since the
+  last visit is the pending count less those low bits. Two-bit counts run
+  in Gray code, which takes one LUT per count where binary takes two.
+
+The read/write registers of 16 bits and more are read back from a LUT RAM
+shadow of 32 words (16 blocks), and the narrow ones from their flops.
+
+The SPI port, the interrupt edge registers and the pending counts act on
+their inputs in the first cycle after a reset, so they take the unit's
+reset itself. The other registers take registered copies of it, which are
+released one cycle later: one for the registers of ports 0 and 1, one for
+ports 2 and 3, one for the control registers, the statistics and MDIO,
+and one in each counter column for its sweep. The statistics' entry
+register has no reset, so a record in the first cycle after a reset is
+still counted.
 
 Logic
 -----
@@ -645,33 +671,43 @@ estimates are the specification's.
    * - ``regs``
      - 1
      - 1,800
-     - 3,660 (3,206 LUT4, 227 CCU2C), and 159 LUT RAMs
+     - 3,435 (2,765 LUT4, 335 CCU2C), and 112 LUT RAMs
      - 1,800
-     - 3,660
-     - +1,860 (+103%)
+     - 3,435
+     - +1,635 (+91%)
    * - total
      -
      -
      -
      - 57,500
-     - 55,092
-     - -2,408 (-4%)
+     - 54,867
+     - -2,633 (-5%)
 
 The units together are now under the estimate with the decided changes,
-and about 1,600 above the specification's 53,500. Two units are still over:
+and about 1,400 above the specification's 53,500. Two units are still over:
 
 * ``host_link`` by 7,162 LUTs, about 2.6 times its estimate. Its lanes
   share decoders and encoders in pairs and its queues are in LUT RAM, and
   what is left is mostly the framers' byte selection, the CRC networks and
   the core-side units.
-* ``regs`` by 1,860, about 2.0 times, and its 159 LUT RAMs come on top.
-  Placed alone out of context it takes 4,746 logic cells, against 2,912
-  when it had 16 EBRs. The per-line counts of the 184 event counters and
-  the read multiplexers of their LUT RAM columns take most of it. The
-  statistics' waiting slots take about 720 LUT4 more than the four
-  separate pipelines did, and they are needed only above the rule of two
-  records in 12 cycles, where two slots per port would do. Freeing the
-  12 EBRs cost 907 LUT-equivalents, 334 flip-flops and the 159 LUT RAMs.
+* ``regs`` by 1,635, about 1.9 times, and its 112 LUT RAMs come on top.
+  Placed alone out of context it takes 4,365 logic cells, against 2,912
+  when it had 16 EBRs. The seven counter columns take about 1,900 LUT
+  sites (LUT4, two per CCU2C and six per LUT RAM) of the unit's 4,107,
+  the two statistics pairs about 1,130 and the register file with its
+  shadow about 850. The statistics' waiting slots take about 720 LUT4
+  more than the four separate pipelines did, and they are needed only
+  above the rule of two records in 12 cycles, where two slots per port
+  would do. Freeing the 12 EBRs cost 907 LUT-equivalents, 334 flip-flops
+  and the 159 LUT RAMs of that build.
+* The counter columns were then rebuilt without a change at the unit's
+  ports. Their RAM words hold the totals alone, the columns are 32 or 16
+  rows deep, which leaves one read multiplexer level, and the two-bit
+  pending counts run in Gray code. The statistics' read register and the
+  second shadow stage were dropped, and the shadow shrank to 32 words.
+  The unit went from 4,614 to 4,107 LUT sites (from 3,206 to 2,765 LUT4,
+  227 to 335 CCU2C and 159 to 112 LUT RAMs) and from 3,671 to 3,073
+  flip-flops, still within its 4 EBRs.
 
 The first whole-design placements were made at 90% of the logic, with
 these units 67,722 LUT-equivalents in all, and neither router converged

@@ -2,7 +2,7 @@
 module event_column #(
   parameter int                   ROWS   = 8,
   parameter int                   RW     = $clog2(ROWS),
-  parameter logic [ROWS-1:0][2:0] WIDTHS = '0          // pending bits of each row, 0 for no line
+  parameter logic [ROWS-1:0][2:0] WIDTHS = '0          // pending bits of each row, 0 for no line, at most 5
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -16,32 +16,50 @@ module event_column #(
 );
 
   // PENDING COUNTS
-  // A row counts its events freely and is never cleared. The RAM word keeps
-  // the 32-bit total with the pending count seen at the last visit, and a
-  // visit adds the difference, so a row must see fewer than 2^width events
-  // between two visits.
-  logic [ROWS-1:0][3:0] pending;
+  // A row counts its events freely and is never cleared. Its count is the
+  // low bits of the row's total, so the RAM word alone tells how far the
+  // count has moved since the last visit, and a row must see fewer than
+  // 2^width events between two visits. Two-bit rows count in Gray code,
+  // which needs one LUT where a binary count needs two.
+  logic [ROWS-1:0][4:0] pending;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     localparam int W = int'(WIDTHS[r]);
     if (W == 0) begin : g_none
       assign pending[r] = '0;
+    end else if (W == 2) begin : g_gray
+      logic [1:0] count;
+      always_ff @(posedge clk or posedge rst)
+        if (rst)            count <= '0;
+        else if (events[r]) count <= {count[0], !count[1]};
+      assign pending[r] = {3'd0, count};
     end else begin : g_count
       logic [W-1:0] count;
       always_ff @(posedge clk or posedge rst)
         if (rst)            count <= '0;
         else if (events[r]) count <= count + 1'b1;
-      assign pending[r] = 4'(count);
+      assign pending[r] = 5'(count);
     end
   end
 
   // SWEEP
+  // Only the counts must see an event in the first cycle after a reset.
+  // The sweep runs from a copy of the reset released a cycle later, which
+  // keeps it off the counts' reset net, and its first round still starts
+  // from zero.
   logic [ROWS-1:0] visit;                              // one-hot copy of row
   logic [RW-1:0]   row;
   logic            clearing;                           // first round after reset
+  logic            sweep_rst;
 
+  // keep stops synthesis from merging the copy with other reset copies
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+    if (rst) sweep_rst <= 1'b1;
+    else     sweep_rst <= 1'b0;
+
+  always_ff @(posedge clk or posedge sweep_rst)
+    if (sweep_rst) begin
       visit    <= ROWS'(1);
       row      <= '0;
       clearing <= 1'b1;
@@ -52,64 +70,61 @@ module event_column #(
     end
 
   // READ
-  // A row is read two cycles ahead of its write and never in the same
-  // cycle, so the RAM needs no read-during-write logic.
-  (* ram_style = "distributed", no_rw_check *)
-  logic [35:0] mem [ROWS];
-  logic [35:0] word;
-  logic [3:0]  seen_now, seen, seen_sum;
-  logic [RW-1:0] row_read, row_sum;
-  logic        clear_read, valid_read, valid_sum;
+  // The row is read one cycle ahead of its write and never in the same
+  // cycle, so the RAM needs no read-during-write logic. The first round
+  // after reset takes the RAM as zero.
+  function automatic logic [4:0] width_mask(logic [RW-1:0] index);
+    width_mask = '0;
+    for (int r = 0; r < ROWS; r++)
+      if (index == RW'(r)) width_mask = 5'((6'd1 << WIDTHS[r]) - 6'd1);
+  endfunction
 
-  always_ff @(posedge clk)
-    word <= mem[row];
+  function automatic logic gray_row(logic [RW-1:0] index);
+    gray_row = 1'b0;
+    for (int r = 0; r < ROWS; r++)
+      if (index == RW'(r)) gray_row = WIDTHS[r] == 3'd2;
+  endfunction
+
+  (* ram_style = "distributed", no_rw_check *)
+  logic [31:0]   mem [ROWS];
+  logic [31:0]   word;
+  logic [4:0]    seen_now, seen, mask;
+  logic [RW-1:0] row_read, row_sum;
+  logic          valid_sum;
 
   always_comb begin
     seen_now = '0;
     for (int r = 0; r < ROWS; r++)
-      seen_now |= pending[r] & {4{visit[r]}};
+      seen_now |= pending[r] & {5{visit[r]}};
+    if (gray_row(row)) seen_now[0] = seen_now[1] ^ seen_now[0];
   end
 
-  always_ff @(posedge clk)
-    seen <= seen_now;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      row_read   <= '0;
-      clear_read <= 1'b1;
-      valid_read <= 1'b0;
-    end else begin
-      row_read   <= row;
-      clear_read <= clearing;
-      valid_read <= 1'b1;
-    end
-
-  // ADD AND WRITE BACK
-  // The first round after reset takes the RAM as zero.
-  logic [31:0] total, total_sum;
-  logic [3:0]  last, mask, delta;
+  assign row_read = row;
 
   always_ff @(posedge clk) begin
-    total    <= clear_read ? '0 : word[31:0];
-    last     <= clear_read ? '0 : word[35:32];
-    seen_sum <= seen;
-    mask     <= 4'((5'd1 << WIDTHS[row_read]) - 5'd1);
+    word <= clearing ? '0 : mem[row_read];
+    seen <= seen_now;
+    mask <= width_mask(row_read);
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge sweep_rst)
+    if (sweep_rst) begin
       row_sum   <= '0;
       valid_sum <= 1'b0;
     end else begin
       row_sum   <= row_read;
-      valid_sum <= valid_read;
+      valid_sum <= 1'b1;
     end
 
-  assign delta     = (seen_sum - last) & mask;
-  assign total_sum = total + 32'(delta);
+  // ADD AND WRITE BACK
+  logic [31:0] total_sum;
+  logic [4:0]  delta;
+
+  assign delta     = (seen - word[4:0]) & mask;
+  assign total_sum = word + 32'(delta);
 
   always_ff @(posedge clk)
-    if (valid_sum) mem[row_sum] <= {seen_sum, total_sum};
+    if (valid_sum) mem[row_sum] <= total_sum;
 
   // CAPTURE FOR A REGISTER READ
   // The capture register is cleared at the start of every read, which is
@@ -118,8 +133,8 @@ module event_column #(
 
   assign hit = armed && valid_sum && row_sum == capture_row;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)              armed <= 1'b0;
+  always_ff @(posedge clk or posedge sweep_rst)
+    if (sweep_rst)        armed <= 1'b0;
     else if (capture_arm) armed <= 1'b1;
     else if (hit)         armed <= 1'b0;
 

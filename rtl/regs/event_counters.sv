@@ -5,108 +5,107 @@ module event_counters (
   input  logic [183:0] events,                         // one-cycle pulses
   input  logic         read_start,
   input  logic [7:0]   read_line,                      // below 184, with read_start
-  output logic [31:0]  read_data                       // settled 48 cycles after read_start
+  output logic [31:0]  read_data                       // settled 36 cycles after read_start
 );
 
   // COLUMN LAYOUT
-  // Line 40 n + b of port n sits in row b of column n. The receive side's
-  // error and overrun lines (b = 17 and 25) can pulse on every cycle when
-  // short frames drain from its crossing FIFO, so they move to column 6
-  // with the link and SDRAM lines (columns 4 and 5), whose rows are visited
-  // every 12 or 8 cycles. Minimum spacings on the other lines are 12 cycles
-  // for the transmit control and builder (one engine event takes at least
-  // 12 cycles), 8 for the frame-based receive lines (a good frame is eight
-  // words) and 60 for the MAC and the slow receive lines (one minimum frame
-  // on the wire). A row of 40 is visited every 40 cycles, so 3 pending bits
-  // hold the 4 or 5 events a line can see in that time, and a single bit
-  // the one of a slow line.
-  localparam int PORT_ROWS = 40;
-  localparam int FAST_ROWS = 12;
+  // Lines 0 to 159 sit in five columns of 32 rows, line k in row k mod 32
+  // of column k / 32, so a row is visited every 32 cycles. The receive
+  // side's error and overrun lines (40 n + 17 and 40 n + 25) can pulse on
+  // every cycle when short frames drain from its crossing FIFO, so they
+  // move to column 6 with the SDRAM lines, and the link lines fill column
+  // 5. Both have 16 rows and 5 pending bits. In 32 cycles a line sees at
+  // most 3 events at the 12-cycle spacing of the transmit control and
+  // builder, 4 at the 8-cycle spacing of the frame-based receive lines and
+  // 1 at the 60-cycle spacing of the MAC and the slow receive lines.
+  localparam int SLOW_ROWS = 32;
+  localparam int FAST_ROWS = 16;
 
-  function automatic logic [PORT_ROWS-1:0][2:0] port_widths();
-    for (int b = 0; b < PORT_ROWS; b++) begin
-      if (b == 17 || b == 25)               port_widths[b] = 3'd0;
-      else if (b >= 26 && b < 32 || b >= 36) port_widths[b] = 3'd1;
-      else                                   port_widths[b] = 3'd3;
+  function automatic logic [SLOW_ROWS-1:0][2:0] slow_widths(int column);
+    for (int r = 0; r < SLOW_ROWS; r++) begin
+      int b;
+      b = (SLOW_ROWS * column + r) % 40;
+      if (b == 17 || b == 25)                   slow_widths[r] = 3'd0;
+      else if (b < 16 || b >= 32 && b < 36)     slow_widths[r] = 3'd2;
+      else if (b < 26)                          slow_widths[r] = 3'd3;
+      else                                      slow_widths[r] = 3'd1;
     end
   endfunction
 
-  localparam logic [PORT_ROWS-1:0][2:0] PORT_WIDTHS = port_widths();
-  localparam logic [FAST_ROWS-1:0][2:0] FAST_WIDTHS = {FAST_ROWS{3'd4}};
-  localparam logic [7:0][2:0]           RX_WIDTHS   = {8{3'd4}};
+  localparam logic [FAST_ROWS-1:0][2:0] FAST_WIDTHS = {FAST_ROWS{3'd5}};
 
   // READ DECODE
-  logic [7:0]  line, offset;
-  logic [2:0]  column;
-  logic [5:0]  row;
-  logic [6:0]  arm;
-  logic        started;
+  logic [2:0] column;
+  logic [4:0] offset;
+  logic [4:0] row;
+  logic [6:0] arm;
+  logic       started;
 
   always_comb begin
-    line   = read_line;
-    column = 3'd4;
-    offset = line - 8'd160;
-    if (line < 8'd40)       begin column = 3'd0; offset = line;          end
-    else if (line < 8'd80)  begin column = 3'd1; offset = line - 8'd40;  end
-    else if (line < 8'd120) begin column = 3'd2; offset = line - 8'd80;  end
-    else if (line < 8'd160) begin column = 3'd3; offset = line - 8'd120; end
-    else if (line >= 8'd172) begin column = 3'd5; offset = line - 8'd172; end
+    column = read_line[7:5];
+    offset = read_line[4:0];
+    case (read_line)
+      8'd17:   begin column = 3'd6; offset = 5'd8;  end
+      8'd25:   begin column = 3'd6; offset = 5'd9;  end
+      8'd57:   begin column = 3'd6; offset = 5'd10; end
+      8'd65:   begin column = 3'd6; offset = 5'd11; end
+      8'd97:   begin column = 3'd6; offset = 5'd12; end
+      8'd105:  begin column = 3'd6; offset = 5'd13; end
+      8'd137:  begin column = 3'd6; offset = 5'd14; end
+      8'd145:  begin column = 3'd6; offset = 5'd15; end
+      default: if (read_line >= 8'd160) begin
+                 column = read_line[4] ? 3'd6 : 3'd5;
+                 offset = {1'b0, read_line[3:0]};
+               end
+    endcase
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       arm     <= '0;
-      row     <= '0;
       started <= 1'b0;
     end else begin
       started <= read_start;
       arm     <= '0;
-      if (read_start) begin
-        row <= offset[5:0];
-        if (column < 3'd4 && (offset == 8'd17 || offset == 8'd25)) begin
-          arm[6] <= 1'b1;
-          row    <= {3'd0, column[1:0], offset == 8'd25};
-        end else begin
-          arm[column] <= 1'b1;
-        end
-      end
+      if (read_start) arm[column] <= 1'b1;
     end
+
+  always_ff @(posedge clk)
+    if (read_start) row <= offset;
 
   // COLUMNS
   logic [6:0][31:0] captured;
 
-  for (genvar n = 0; n < 4; n++) begin : g_port
-    event_column #(.ROWS(PORT_ROWS), .WIDTHS(PORT_WIDTHS)) u_column (
+  for (genvar c = 0; c < 5; c++) begin : g_slow
+    event_column #(.ROWS(SLOW_ROWS), .WIDTHS(slow_widths(c))) u_column (
       .clk           (clk),
       .rst           (rst),
-      .events        (events[40*n +: 40]),
+      .events        (events[SLOW_ROWS*c +: SLOW_ROWS]),
       .capture_clear (started),
-      .capture_arm   (arm[n]),
+      .capture_arm   (arm[c]),
       .capture_row   (row),
-      .captured      (captured[n])
+      .captured      (captured[c])
     );
   end
 
-  for (genvar f = 0; f < 2; f++) begin : g_fast
-    event_column #(.ROWS(FAST_ROWS), .WIDTHS(FAST_WIDTHS)) u_column (
-      .clk           (clk),
-      .rst           (rst),
-      .events        (events[160 + FAST_ROWS*f +: FAST_ROWS]),
-      .capture_clear (started),
-      .capture_arm   (arm[4 + f]),
-      .capture_row   (row[3:0]),
-      .captured      (captured[4 + f])
-    );
-  end
+  event_column #(.ROWS(FAST_ROWS), .WIDTHS(FAST_WIDTHS)) u_link (
+    .clk           (clk),
+    .rst           (rst),
+    .events        (events[160 +: 16]),
+    .capture_clear (started),
+    .capture_arm   (arm[5]),
+    .capture_row   (row[3:0]),
+    .captured      (captured[5])
+  );
 
-  event_column #(.ROWS(8), .WIDTHS(RX_WIDTHS)) u_receive (
+  event_column #(.ROWS(FAST_ROWS), .WIDTHS(FAST_WIDTHS)) u_fast (
     .clk           (clk),
     .rst           (rst),
     .events        ({events[145], events[137], events[105], events[97],
-                     events[65], events[57], events[25], events[17]}),
+                     events[65], events[57], events[25], events[17], events[176 +: 8]}),
     .capture_clear (started),
     .capture_arm   (arm[6]),
-    .capture_row   (row[2:0]),
+    .capture_row   (row[3:0]),
     .captured      (captured[6])
   );
 

@@ -58,46 +58,29 @@ module mdio_master (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      drive         <= 1'b0;
-      out_bit       <= 1'b1;
-      frame         <= '0;
-      position      <= '0;
-      busy          <= 1'b0;
-      frame_read    <= 1'b0;
-      frame_poll    <= 1'b0;
-      poll_phy      <= '0;
-      read_data     <= '0;
-      phy_link_up   <= '0;
-      pending       <= 1'b0;
-      pending_read  <= 1'b0;
-      pending_phy   <= '0;
-      pending_reg   <= '0;
-      pending_wdata <= '0;
-      cmd_rdata     <= '0;
+      drive       <= 1'b0;
+      out_bit     <= 1'b1;
+      busy        <= 1'b0;
+      frame_read  <= 1'b0;
+      frame_poll  <= 1'b0;
+      poll_phy    <= '0;
+      phy_link_up <= '0;
+      pending     <= 1'b0;
+      cmd_rdata   <= '0;
     end else begin
-      if (cmd_start && !pending) begin
-        pending       <= 1'b1;
-        pending_read  <= cmd_read;
-        pending_phy   <= cmd_phy;
-        pending_reg   <= cmd_reg;
-        pending_wdata <= cmd_wdata;
-      end
+      if (cmd_start && !pending) pending <= 1'b1;
 
       if (fall_event && !busy) begin
-        busy     <= 1'b1;
-        position <= '0;
-        drive    <= 1'b1;
-        out_bit  <= 1'b1;
+        busy    <= 1'b1;
+        drive   <= 1'b1;
+        out_bit <= 1'b1;
         if (pending) begin
           pending    <= 1'b0;
           frame_poll <= 1'b0;
           frame_read <= pending_read;
-          frame      <= {32'hFFFF_FFFF, 2'b01, pending_read ? 2'b10 : 2'b01,
-                         pending_phy, pending_reg, 2'b10, pending_wdata};
         end else begin
           frame_poll <= 1'b1;
           frame_read <= 1'b1;
-          frame      <= {32'hFFFF_FFFF, 2'b01, 2'b10, 3'b000, poll_phy, 5'd1, 2'b10, 16'h0000};
         end
       end else if (fall_event && busy) begin
         if (position == 6'd63) begin
@@ -110,16 +93,35 @@ module mdio_master (
             cmd_rdata <= read_data;
           end
         end else begin
-          position <= position + 1'b1;
-          out_bit  <= frame[6'd62 - position];
+          out_bit <= frame[6'd62 - position];
           // turnaround and data of a read are left to the PHY
-          drive    <= !(frame_read && position >= 6'd45);
+          drive   <= !(frame_read && position >= 6'd45);
         end
       end
-
-      if (rise_event && busy && frame_read && position >= 6'd48)
-        read_data <= {read_data[14:0], mdio_in};
     end
+  end
+
+  // FRAME DATA
+  // These are loaded before each use, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (cmd_start && !pending) begin
+      pending_read  <= cmd_read;
+      pending_phy   <= cmd_phy;
+      pending_reg   <= cmd_reg;
+      pending_wdata <= cmd_wdata;
+    end
+
+    if (fall_event && !busy) begin
+      position <= '0;
+      if (pending) frame <= {32'hFFFF_FFFF, 2'b01, pending_read ? 2'b10 : 2'b01,
+                             pending_phy, pending_reg, 2'b10, pending_wdata};
+      else         frame <= {32'hFFFF_FFFF, 2'b01, 2'b10, 3'b000, poll_phy, 5'd1, 2'b10, 16'h0000};
+    end else if (fall_event && busy && position != 6'd63) begin
+      position <= position + 1'b1;
+    end
+
+    if (rise_event && busy && frame_read && position >= 6'd48)
+      read_data <= {read_data[14:0], mdio_in};
   end
 
 endmodule

@@ -42,6 +42,19 @@ module regs
   localparam int TX_RETRY_ERROR = 8;
   localparam int TX_ECC_FATAL   = 13;
 
+  // RESET COPIES
+  // The SPI port, the interrupt edges and the event counters act on their
+  // inputs in the first cycle after a reset and take rst itself. Every
+  // other register acts first a cycle or more after the reset ends and
+  // takes one of these copies, released a cycle later, to keep each reset
+  // net near 500 loads.
+  logic [1:0] port_rst;                         // ports 0 and 1, ports 2 and 3
+  logic       control_rst;
+
+  reset_copy u_port_rst_low  (.clk(clk), .arst(rst), .rst(port_rst[0]));
+  reset_copy u_port_rst_high (.clk(clk), .arst(rst), .rst(port_rst[1]));
+  reset_copy u_control_rst   (.clk(clk), .arst(rst), .rst(control_rst));
+
   // SPI
   logic        reg_write, reg_read;
   logic [15:0] reg_addr;
@@ -62,23 +75,22 @@ module regs
   );
 
   // MDIO
+  // The MDIO master keeps the command from the write that starts it, and
+  // MDIO_CMD reads back from the shadow.
   logic        mdio_start, mdio_busy;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] mdio_cmd;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] mdio_rdata;
 
   mdio_master u_mdio (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (control_rst),
     .mdc         (mdc),
     .mdio        (mdio),
     .phy_link_up (phy_link_up),
     .cmd_start   (mdio_start),
-    .cmd_read    (mdio_cmd[10]),
-    .cmd_phy     (mdio_cmd[9:5]),
-    .cmd_reg     (mdio_cmd[4:0]),
-    .cmd_wdata   (mdio_cmd[31:16]),
+    .cmd_read    (reg_wdata[10]),
+    .cmd_phy     (reg_wdata[9:5]),
+    .cmd_reg     (reg_wdata[4:0]),
+    .cmd_wdata   (reg_wdata[31:16]),
     .cmd_busy    (mdio_busy),
     .cmd_rdata   (mdio_rdata)
   );
@@ -94,7 +106,7 @@ module regs
   for (genvar b = 0; b < 2; b++) begin : g_stats
     stats u_stats (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (control_rst),
       .inc_valid  (stat_valid[2*b +: 2]),
       .inc        (stat[2*b +: 2]),
       .read_start (stat_start[b]),
@@ -132,21 +144,44 @@ module regs
     .read_data  (counter_value)
   );
 
-  // CONTROL REGISTERS
-  logic [8:0]  irq_status, irq_enable;
-  logic [4:0]  led_ctrl;
-  logic [3:0]  phy_reset;
-  logic [16:0] qpa_ctrl;
-  logic [31:0] qpa_wdata, qpa_result;
-  logic        qpa_busy, qpa_error, qpa_wait_read;
-  logic [11:0] qpa_timer;
-  logic        stat_busy;
-  logic [3:0]  link_down_last;
-  logic [1:0]  sublink_last, retention_last;
-  logic [1:0]  qpa_port;
-  logic        qp_error;
+  // PORT REGISTERS
+  logic port_write;
 
-  assign qpa_port = qpa_ctrl[9:8];
+  assign port_write = reg_write && reg_addr[15:8] == 8'h01;
+
+  for (genvar n = 0; n < 4; n++) begin : g_port
+    port_cfg_t value;
+
+    always_ff @(posedge clk or posedge port_rst[n / 2])
+      if (port_rst[n / 2]) begin
+        value            <= '0;
+        value.udp_port   <= 16'hB798;
+        value.timeout_us <= 16'd500;
+        value.max_retry  <= 4'd7;
+        value.silence_us <= 16'd850;
+      end else if (port_write && reg_addr[7:6] == 2'(n)) begin
+        case (reg_addr[5:0])
+          6'h00: value.enable     <= reg_wdata[0];
+          6'h04: value.mac[31:0]  <= reg_wdata;
+          6'h08: value.mac[47:32] <= reg_wdata[15:0];
+          6'h0C: value.ip         <= reg_wdata;
+          6'h10: value.udp_port   <= reg_wdata[15:0];
+          6'h14: value.qpn_high   <= reg_wdata[15:0];
+          6'h18: value.timeout_us <= reg_wdata[15:0];
+          6'h1C: value.max_retry  <= reg_wdata[3:0];
+          6'h20: value.silence_us <= reg_wdata[15:0];
+          default: ;
+        endcase
+      end
+
+    assign cfg[n] = value;
+  end
+
+  // INTERRUPTS
+  logic [8:0] irq_status;
+  logic [3:0] link_down_last;
+  logic [1:0] sublink_last, retention_last;
+  logic       qp_error;
 
   always_comb begin
     qp_error = 1'b0;
@@ -154,21 +189,40 @@ module regs
       qp_error |= tx_events[n][TX_RETRY_ERROR] | tx_events[n][TX_ECC_FATAL];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  // an event in the cycle of a clear of its bit wins
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int n = 0; n < 4; n++) begin
-        cfg[n]            <= '0;
-        cfg[n].udp_port   <= 16'hB798;
-        cfg[n].timeout_us <= 16'd500;
-        cfg[n].max_retry  <= 4'd7;
-        cfg[n].silence_us <= 16'd850;
-      end
       irq_status     <= '0;
+      link_down_last <= '1;
+      sublink_last   <= '0;
+      retention_last <= '0;
+    end else begin
+      link_down_last <= link_down;
+      sublink_last   <= sublink_up;
+      retention_last <= retention_lost;
+      irq_status     <= ((reg_write && reg_addr == 16'h0008) ? irq_status & ~reg_wdata[8:0] : irq_status)
+                        | {qp_error, retention_lost & ~retention_last, sublink_up ^ sublink_last, link_down ^ link_down_last};
+    end
+
+  // CONTROL REGISTERS
+  logic [8:0]  irq_enable;
+  logic [4:0]  led_ctrl;
+  logic [3:0]  phy_reset;
+  logic [16:0] qpa_ctrl;
+  logic [31:0] qpa_wdata, qpa_result;
+  logic        qpa_busy, qpa_error, qpa_wait_read;
+  logic [11:0] qpa_timer;
+  logic        stat_busy;
+  logic [1:0]  qpa_port;
+
+  assign qpa_port = qpa_ctrl[9:8];
+
+  always_ff @(posedge clk or posedge control_rst) begin
+    if (control_rst) begin
       irq_enable     <= '0;
       led_ctrl       <= '0;
       phy_reset      <= '0;
       domain_reset   <= '0;
-      mdio_cmd       <= '0;
       mdio_start     <= 1'b0;
       qpa_ctrl       <= '0;
       qpa_wdata      <= '0;
@@ -183,77 +237,43 @@ module regs
       stat_start     <= '0;
       stat_busy      <= 1'b0;
       stat_latched   <= '0;
-      link_down_last <= '1;
-      sublink_last   <= '0;
-      retention_last <= '0;
     end else begin
       mdio_start <= 1'b0;
       stat_start <= '0;
 
-      // interrupt sources
-      link_down_last <= link_down;
-      sublink_last   <= sublink_up;
-      retention_last <= retention_lost;
-
       // register writes
-      if (reg_write) begin
-        if (reg_addr[15:8] == 8'h01) begin
-          for (int n = 0; n < 4; n++) begin
-            if (reg_addr[7:6] == 2'(n)) begin
-              case (reg_addr[5:0])
-                6'h00: cfg[n].enable     <= reg_wdata[0];
-                6'h04: cfg[n].mac[31:0]  <= reg_wdata;
-                6'h08: cfg[n].mac[47:32] <= reg_wdata[15:0];
-                6'h0C: cfg[n].ip         <= reg_wdata;
-                6'h10: cfg[n].udp_port   <= reg_wdata[15:0];
-                6'h14: cfg[n].qpn_high   <= reg_wdata[15:0];
-                6'h18: cfg[n].timeout_us <= reg_wdata[15:0];
-                6'h1C: cfg[n].max_retry  <= reg_wdata[3:0];
-                6'h20: cfg[n].silence_us <= reg_wdata[15:0];
-                default: ;
-              endcase
+      if (reg_write && reg_addr[15:8] == 8'h00) begin
+        case (reg_addr[7:0])
+          8'h0C: irq_enable <= reg_wdata[8:0];
+          8'h10: led_ctrl   <= reg_wdata[4:0];
+          8'h14: mdio_start <= reg_wdata[11];
+          8'h1C: phy_reset  <= reg_wdata[3:0];
+          8'h20: begin
+            if (!qpa_busy) begin
+              qpa_ctrl <= reg_wdata[16:0];
+              if (reg_wdata[31]) begin
+                qpa_busy  <= 1'b1;
+                qpa_error <= 1'b0;
+                qpa_timer <= '0;
+                qpa_valid[reg_wdata[9:8]] <= 1'b1;
+              end
             end
           end
-        end else begin
-          case (reg_addr)
-            16'h000C: irq_enable <= reg_wdata[8:0];
-            16'h0010: led_ctrl   <= reg_wdata[4:0];
-            16'h0014: begin
-              mdio_cmd   <= reg_wdata;
-              mdio_start <= reg_wdata[11];
-            end
-            16'h001C: phy_reset    <= reg_wdata[3:0];
-            16'h0020: begin
-              if (!qpa_busy) begin
-                qpa_ctrl <= reg_wdata[16:0];
-                if (reg_wdata[31]) begin
-                  qpa_busy  <= 1'b1;
-                  qpa_error <= 1'b0;
-                  qpa_timer <= '0;
-                  qpa_valid[reg_wdata[9:8]] <= 1'b1;
-                end
+          8'h24: qpa_wdata    <= reg_wdata;
+          8'h2C: domain_reset <= reg_wdata[7:0];
+          8'h30: begin
+            if (!stat_busy) begin
+              stat_qp   <= reg_wdata[7:0];
+              stat_port <= reg_wdata[8];
+              if (reg_wdata[31]) begin
+                stat_busy                <= 1'b1;
+                stat_start[reg_wdata[9]] <= 1'b1;
               end
             end
-            16'h0024: qpa_wdata    <= reg_wdata;
-            16'h002C: domain_reset <= reg_wdata[7:0];
-            16'h0030: begin
-              if (!stat_busy) begin
-                stat_qp   <= reg_wdata[7:0];
-                stat_port <= reg_wdata[8];
-                if (reg_wdata[31]) begin
-                  stat_busy                <= 1'b1;
-                  stat_start[reg_wdata[9]] <= 1'b1;
-                end
-              end
-            end
-            default: ;
-          endcase
-        end
+          end
+          default: ;
+        endcase
       end
-
-      // an event in the cycle of a clear of its bit wins
-      irq_status <= ((reg_write && reg_addr == 16'h0008) ? irq_status & ~reg_wdata[8:0] : irq_status)
-                    | {qp_error, retention_lost & ~retention_last, sublink_up ^ sublink_last, link_down ^ link_down_last};
 
       // indirect QP access
       // A unit that never answers is abandoned after 4,096 cycles with the
@@ -278,9 +298,9 @@ module regs
         end
       end
 
-      // only the port that was asked answers, and the others show zero
+      // only the pair that was asked answers
       if (stat_busy && stat_done != '0) begin
-        stat_latched <= stat_word[0] | stat_word[1];
+        stat_latched <= stat_done[1] ? stat_word[1] : stat_word[0];
         stat_busy    <= 1'b0;
       end
     end
@@ -297,33 +317,31 @@ module regs
   assign led       = led_ctrl[4] ? led_ctrl[3:0] : ~link_down;
   assign phy_rst_n = ~phy_reset;
 
-  // SHADOW OF THE R/W REGISTERS
-  // Every R/W register is read back from a LUT RAM copy that is written
-  // with it, in place of a read mux of about 650 LUTs over the flops. The
-  // copy is loaded with the reset values in the 48 cycles after a reset,
-  // well ahead of the first SPI write or read (56 or 24 bits at 10 MHz).
-  // The copy is read at the SPI address on every cycle except that of a
-  // write, which holds the last word, and the next cycle reads it again.
+  // SHADOW OF THE WIDE R/W REGISTERS
+  // The wide R/W registers are read back from a LUT RAM copy that is
+  // written with them, in place of a read mux of several hundred LUTs over
+  // the flops. Port word w of port n takes entry 8 n + w (PORT_SILENCE takes
+  // w = 7), and MDIO_CMD, QPA_CTRL, QPA_WDATA and STAT_CTRL take the unused
+  // entry 0 of each port. The copy is loaded with the reset values in the
+  // 32 cycles after a reset, well ahead of the first SPI write or read (56
+  // or 24 bits at 10 MHz). The copy is read at the SPI address on every
+  // cycle except that of a write, which holds the last word, and the next
+  // cycle reads it again. The narrow registers are read from their flops.
   function automatic logic [31:0] shadow_mask(logic [15:0] address);
     shadow_mask = '0;
     if (address[15:9] == '0 && address[1:0] == 2'd0) begin
       if (address[8]) begin
         case (address[5:2])
-          4'h0:                         shadow_mask = 32'h0000_0001;   // PORT_CTRL
-          4'h1, 4'h3:                   shadow_mask = 32'hFFFF_FFFF;   // PORT_MAC_LO, PORT_IP
-          4'h2, 4'h4, 4'h5, 4'h6, 4'h8: shadow_mask = 32'h0000_FFFF;
-          4'h7:                         shadow_mask = 32'h0000_000F;   // PORT_MAX_RETRY
+          4'h1, 4'h3:             shadow_mask = 32'hFFFF_FFFF;   // PORT_MAC_LO, PORT_IP
+          4'h2, 4'h4, 4'h5, 4'h6,
+          4'h8:                   shadow_mask = 32'h0000_FFFF;
           default: ;
         endcase
       end else if (address[7:6] == 2'd0) begin
         case (address[5:2])
-          4'h3:    shadow_mask = 32'h0000_01FF;       // IRQ_ENABLE
-          4'h4:    shadow_mask = 32'h0000_001F;       // LED
           4'h5:    shadow_mask = 32'hFFFF_07FF;       // MDIO_CMD, bit 11 is busy
-          4'h7:    shadow_mask = 32'h0000_000F;       // PHY_RESET
           4'h8:    shadow_mask = 32'h0001_FFFF;       // QPA_CTRL, bits 31:30 are live
           4'h9:    shadow_mask = 32'hFFFF_FFFF;       // QPA_WDATA
-          4'hB:    shadow_mask = 32'h0000_00FF;       // DOMAIN_RESET
           4'hC:    shadow_mask = 32'h0000_03FF;       // STAT_CTRL, bit 31 is busy
           default: ;
         endcase
@@ -331,56 +349,48 @@ module regs
     end
   endfunction
 
-  // Port words 0 to 7 take entries 0 to 31, and the global words and each
-  // port's PORT_SILENCE share entries 32 to 47.
-  function automatic logic [5:0] shadow_entry(logic [8:2] address);
-    if (!address[8])      shadow_entry = {2'b10, address[5:2]};
-    else if (!address[5]) shadow_entry = {1'b0, address[7:6], address[4:2]};
-    else                  shadow_entry = {4'b1000, address[7:6]} + {4'd0, {2{&address[7:6]}}};
+  function automatic logic [4:0] shadow_entry(logic [8:2] address);
+    if (address[8])      shadow_entry = {address[7:6], address[5] ? 3'd7 : address[4:2]};
+    else                 shadow_entry = {address[5] & (address[4] | address[2]), address[5] & !address[2], 3'd0};
   endfunction
 
-  function automatic logic [31:0] reset_value(logic global_word, logic [3:0] entry);
-    reset_value = '0;
-    if (!global_word) begin
-      case (entry[2:0])
-        3'h4:    reset_value = 32'hB798;           // PORT_UDP
-        3'h6:    reset_value = 32'd500;            // PORT_TIMEOUT
-        3'h7:    reset_value = 32'd7;              // PORT_MAX_RETRY
-        default: ;
-      endcase
-    end else if (entry == 4'd0 || entry == 4'd1 || entry == 4'd2 || entry == 4'd6) begin
-      reset_value = 32'd850;                       // PORT_SILENCE
-    end
+  function automatic logic [31:0] reset_value(logic [2:0] word);
+    case (word)
+      3'd4:    reset_value = 32'hB798;             // PORT_UDP
+      3'd6:    reset_value = 32'd500;              // PORT_TIMEOUT
+      3'd7:    reset_value = 32'd850;              // PORT_SILENCE
+      default: reset_value = '0;
+    endcase
   endfunction
 
   (* ram_style = "distributed", no_rw_check *)
-  logic [31:0] shadow [48];
-  logic [5:0]  load_count;
+  logic [31:0] shadow [32];
+  logic [4:0]  load_count;
   logic        loaded;
-  logic [5:0]  shadow_index;
+  logic [4:0]  shadow_index;
+  logic [31:0] shadow_field;
   logic        shadow_write, shadow_read_enable;
-  logic [31:0] shadow_word, shadow_read, shadow_field;
+  logic [31:0] shadow_word;
 
   assign shadow_index       = shadow_entry(reg_addr[8:2]);
-  assign shadow_write       = reg_write && shadow_mask(reg_addr) != '0
+  assign shadow_field       = shadow_mask(reg_addr);
+  assign shadow_write       = reg_write && shadow_field != '0
                               && !(reg_addr == 16'h0020 && qpa_busy) && !(reg_addr == 16'h0030 && stat_busy);
   assign shadow_read_enable = loaded && !shadow_write;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
       load_count <= '0;
       loaded     <= 1'b0;
     end else if (!loaded) begin
       load_count <= load_count + 1'b1;
-      loaded     <= load_count == 6'd47;
+      loaded     <= load_count == 5'd31;
     end
 
   always_ff @(posedge clk) begin
-    if (!loaded)            shadow[load_count]   <= reset_value(load_count[5], load_count[3:0]);
+    if (!loaded)            shadow[load_count]   <= reset_value(load_count[2:0]);
     else if (shadow_write)  shadow[shadow_index] <= reg_wdata;
     if (shadow_read_enable) shadow_word <= shadow[shadow_index];
-    shadow_read  <= shadow_word;
-    shadow_field <= shadow_mask(reg_addr);
   end
 
 `ifndef SYNTHESIS
@@ -392,25 +402,36 @@ module regs
 
   // READ MUX
   // The eight turnaround bits of an SPI read last at least 72 cycles, which
-  // covers the shadow's three cycles and the counter capture.
+  // covers the shadow read and the counter capture.
   logic [31:0] live_word;
+  logic [1:0]  port;
+
+  assign port = reg_addr[7:6];
 
   always_comb begin
     live_word = '0;
     if (counter_address) begin
       live_word = counter_value;
     end else if (reg_addr[15:8] == 8'h01) begin
-      if (reg_addr[5:0] == 6'h24)
-        live_word = {5'd0, free_blocks[reg_addr[7:6]], 15'd0, !link_down[reg_addr[7:6]]};
+      case (reg_addr[5:0])
+        6'h00:   live_word = {31'd0, cfg[port].enable};
+        6'h1C:   live_word = {28'd0, cfg[port].max_retry};
+        6'h24:   live_word = {5'd0, free_blocks[port], 15'd0, !link_down[port]};
+        default: ;
+      endcase
     end else begin
       case (reg_addr)
         16'h0000: live_word = ID_VALUE;
         16'h0004: live_word = {20'd0, rx_clock_present, retention_lost, sublink_up, ~link_down};
         16'h0008: live_word = {23'd0, irq_status};
+        16'h000C: live_word = {23'd0, irq_enable};
+        16'h0010: live_word = {27'd0, led_ctrl};
         16'h0014: live_word = {20'd0, mdio_busy, 11'd0};
         16'h0018: live_word = {mdio_busy, 15'd0, mdio_rdata};
+        16'h001C: live_word = {28'd0, phy_reset};
         16'h0020: live_word = {qpa_busy, qpa_error, 30'd0};
         16'h0028: live_word = qpa_result;
+        16'h002C: live_word = {24'd0, domain_reset};
         16'h0030: live_word = {stat_busy, 31'd0};
         16'h0034: live_word = {8'd0, stat_latched[23:0]};
         16'h0038: live_word = {8'd0, stat_latched[47:24]};
@@ -420,8 +441,8 @@ module regs
     end
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) reg_rdata <= '0;
-    else     reg_rdata <= (shadow_read & shadow_field) | live_word;
+  // Read data need no reset, because the SPI port takes them only for a read.
+  always_ff @(posedge clk)
+    reg_rdata <= (shadow_word & shadow_field) | live_word;
 
 endmodule

@@ -39,13 +39,9 @@ module spi_slave (
     if (rst) begin
       sck_last  <= 1'b0;
       bit_count <= '0;
-      shift_in  <= '0;
-      shift_out <= '0;
       is_read   <= 1'b0;
       reg_write <= 1'b0;
       reg_read  <= 1'b0;
-      reg_addr  <= '0;
-      reg_wdata <= '0;
       spi_miso  <= 1'b0;
     end else begin
       sck_last  <= sck;
@@ -58,33 +54,37 @@ module spi_slave (
         spi_miso  <= 1'b0;
       end else begin
         if (rise) begin
-          shift_in  <= {shift_in[53:0], mosi};
           bit_count <= bit_count + 1'b1;
-
           if (bit_count == 7'd23) begin
-            reg_addr <= {shift_in[14:0], mosi};
-            is_read  <= (shift_in[22:15] == CMD_READ);
+            is_read <= (shift_in[22:15] == CMD_READ);
             if (shift_in[22:15] == CMD_READ) reg_read <= 1'b1;
           end
-
-          if (bit_count == 7'd55 && !is_read && shift_in[54:47] == CMD_WRITE) begin
-            reg_wdata <= {shift_in[30:0], mosi};
+          if (bit_count == 7'd55 && !is_read && shift_in[54:47] == CMD_WRITE)
             reg_write <= 1'b1;
-          end
         end
 
         // data out changes on the falling edge ahead of each data bit
-        if (fall && is_read) begin
-          if (bit_count == 7'd32) begin
-            spi_miso  <= reg_rdata[31];
-            shift_out <= {reg_rdata[30:0], 1'b0};
-          end else if (bit_count > 7'd32) begin
-            spi_miso  <= shift_out[31];
-            shift_out <= {shift_out[30:0], 1'b0};
-          end
-        end
+        if (fall && is_read && bit_count >= 7'd32)
+          spi_miso <= (bit_count == 7'd32) ? reg_rdata[31] : shift_out[31];
       end
     end
   end
+
+  // SHIFT REGISTERS
+  // Every bit is shifted in before it is used, so these need no reset.
+  always_ff @(posedge clk)
+    if (!cs_n) begin
+      if (rise) begin
+        shift_in <= {shift_in[53:0], mosi};
+        if (bit_count == 7'd23) reg_addr <= {shift_in[14:0], mosi};
+        if (bit_count == 7'd55 && !is_read && shift_in[54:47] == CMD_WRITE)
+          reg_wdata <= {shift_in[30:0], mosi};
+      end
+
+      if (fall && is_read) begin
+        if (bit_count == 7'd32)     shift_out <= {reg_rdata[30:0], 1'b0};
+        else if (bit_count > 7'd32) shift_out <= {shift_out[30:0], 1'b0};
+      end
+    end
 
 endmodule

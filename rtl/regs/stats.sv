@@ -10,7 +10,7 @@ module stats
   input  logic            read_port,               // port within the pair, held while the read waits
   input  qp_t             read_qp,                 // held while the read waits
   output logic            read_done,
-  output logic [71:0]     read_data                // timeouts, resent, sent; zero except with read_done
+  output logic [71:0]     read_data                // timeouts, resent, sent; valid with read_done
 );
 
   localparam int SLOTS      = 4;                   // waiting records per port
@@ -18,15 +18,15 @@ module stats
 
   // ENTRY
   // Records are registered on entry, since they come from other units.
+  // The entry has no reset, so a record in the first cycle after the core
+  // reset ends is counted even when rst is a copy released a cycle late.
   logic [1:0]      record_valid;
   stat_inc_t [1:0] record;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) record_valid <= '0;
-    else     record_valid <= inc_valid;
-
-  always_ff @(posedge clk)
-    record <= inc;
+  always_ff @(posedge clk) begin
+    record_valid <= inc_valid;
+    record       <= inc;
+  end
 
   // WAITING SLOTS
   // A record joins the slot that already waits for its QP, or takes a free
@@ -188,13 +188,8 @@ module stats
     if (add_valid && !add_read) mem[add_address] <= sum;
 
   // READ RESULT
-  always_ff @(posedge clk or posedge rst)
-    if (rst) read_done <= 1'b0;
-    else     read_done <= add_valid && add_read;
-
-  always_ff @(posedge clk)
-    if (add_valid && add_read) read_data <= word;
-    else                       read_data <= '0;
+  assign read_done = add_valid && add_read;
+  assign read_data = word;
 
 `ifndef SYNTHESIS
   // RAM, SLOT AND READ CHECKS

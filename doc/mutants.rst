@@ -379,18 +379,18 @@ top-level test that failed.
      - ``invert_rhs``
      - caught
      - survived
-   * - rtl-20
-     - MAC
-     - ``rtl/port/port_tx_mac.sv:77``
-     - ``off_by_one``
-     - equivalent
-     - equivalent
    * - rtl-21
      - MAC
      - ``rtl/port/port_tx_mac.sv:89``
      - ``negate_condition``
      - caught
      - caught (smoke)
+   * - rtl-23
+     - MAC
+     - ``rtl/port/rgmii_tx.sv:62``
+     - ``negate_condition``
+     - caught
+     - not run
 
 Two rows survived both checks on the first run:
 
@@ -467,3 +467,7 @@ the row drawn in its place.
   to 64-bit lanes. Replaced by rtl-3.
 * rtl-2: line gone, ``at_or_after256.sv`` was removed in the same change.
   Replaced by rtl-4.
+* rtl-20: line gone, the reset of the transmit MAC's beat queue was taken
+  off with the other resets of the port's data registers. The row was
+  equivalent and rtl-21 already stood in its place, and rtl-23 was drawn
+  for the MAC so that the unit keeps two rows that are not equivalent.

@@ -483,6 +483,31 @@ Resets
 the MAC's queue in the first cycle of a reset. It is dropped with the rest
 of its frame.
 
+Only control state has a reset: valids, sequencer states, counts, pointers,
+the link and event outputs, TX_CTL and TXD. Data registers have none,
+because every one of them is written before its valid or state lets it be
+read. We do this to keep the reset nets small and the slices of each unit
+full, since every flip-flop pair of an ECP5 slice shares its set/reset.
+Note what this means at the unit ports:
+
+* ``ack``, ``rwr_data``, ``rwr_slot``, ``tx_data``, ``tx_keep``, ``tx_sop``,
+  ``tx_eop`` and every ``fwd_*`` field except ``fwd_valid`` are defined only
+  while their valid is high (``rwr_slot`` with ``rwr_sop``). After a reset
+  they hold stale data, or X in a four-state simulation, until the first
+  transfer.
+* Bytes of a receive word past its last valid byte are those of an earlier
+  frame, or X after an ``rx_rst`` in a four-state simulation.
+* ``qpa_rdata`` is defined only with ``qpa_rvalid``, as before.
+
+The template words, the slot header and the frame fields of the builder,
+the frame fields and CRC of the receiver, and the word queues of the MAC are
+among the registers without a reset. A few small registers keep theirs
+only because synthesis would otherwise turn their constant loads into
+synchronous set/reset nets of one to eight flip-flops each. These are the
+receive packing count, ``sop_pending`` and ``dropping``, the parser's word
+index, the builder's beat counters and ``rwr_*`` flags, and the step state
+of ``fcs_append``.
+
 Memories
 --------
 

@@ -327,6 +327,15 @@ The controller finishes the burst in progress, with stale data if its FIFO
 was cleared, and keeps refreshing. The SDRAM keeps its contents, but no QP
 survives a core reset, and ``retention_lost`` is set as after power-up.
 
+Only control state has a reset: the sequencers and operation states, the
+counts and pointers, the valids, the pad registers and the events. The
+burst registers, the loader's slot, the read beat and its header checks,
+the write word ``dq_out``, the hazard search request and the payload counts
+of the read stream are loaded before the state or valid that reads them,
+so they have none. DQ is driven only with its enable, so ``dq_out`` never
+reaches the pins unless a WRITE loaded it. ``rrd_data`` is defined only
+while ``rrd_valid`` is high, as before.
+
 Events
 ------
 
@@ -488,31 +497,41 @@ BA0 keeps its I/O register and follows the same rule.
 Results
 -------
 
-.. list-table:: One side, out of context at 120 MHz core and 177.78 MHz SDRAM clock, seeds 1, 2 and 3
+.. list-table:: One side, out of context at 120 MHz core and 177.78 MHz SDRAM clock, seeds 1 and 2
    :header-rows: 1
 
    * - Figure
      - Value
      - Plan
    * - LUT4 (logic, carry and distributed RAM)
-     - 2,456
+     - 2,459
      - about 2,000
    * - flip-flops
      - 1,686
+     -
+   * - flip-flops with a reset
+     - 849
      -
    * - EBR
      - 4
      - 4
    * - core clock
-     - 142.4, 149.9 and 144.2 MHz
+     - 141.6 and 147.1 MHz
      - 120 MHz
    * - ``sdram_clk``
-     - 188.5, 190.8 and 187.3 MHz
+     - 191.9 and 184.7 MHz
      - 177.78 MHz
 
-Every seed meets both clocks. The worst ``sdram_clk`` path on each is the
-block RAM's clock-to-output into a write beat register, with no logic
-between them, so about 190 MHz is the ceiling of this structure. The
+The LUT figure is the LUT4 count of ``flow/ooc_sdram.sh`` plus two per
+CCU2C and six per distributed RAM cell. Every seed meets both clocks.
+Taking the resets off the data registers moved the LUT figure by 3 and the
+clocks by less than 6 MHz. Seed 3 was not run again.
+
+The worst ``sdram_clk`` path on both seeds runs from the registered choice
+through the selection of the operation's words left into ``burst_left``,
+with 1.65 ns of logic and 3.6 to 3.8 ns of routing. Before the change it
+was the block RAM's clock-to-output into a write beat register, with no
+logic between them, so about 190 MHz is the ceiling of this structure. The
 burst registers and BA are loaded in every idle clock from the registered
 choice, and only the move out of idle waits for the full test of that
 choice, which keeps that test off their enables. The LUT figure still

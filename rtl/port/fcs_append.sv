@@ -54,14 +54,10 @@ module fcs_append
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      b_valid     <= 1'b0;
-      b_sop       <= 1'b0;
-      b_eop       <= 1'b0;
-      b_upper     <= 1'b0;
-      b_unstep    <= 1'b0;
-      unsteps     <= '0;
-      b_data      <= '0;
-      b_last_byte <= '0;
+      b_valid  <= 1'b0;
+      b_upper  <= 1'b0;
+      b_unstep <= 1'b0;
+      unsteps  <= '0;
     end else begin
       if (b_step && !b_unstep) begin
         b_upper  <= !forward_last;
@@ -74,13 +70,16 @@ module fcs_append
         b_valid  <= in_valid;
         b_upper  <= 1'b0;
         b_unstep <= 1'b0;
-        if (in_valid) begin
-          b_sop       <= in_sop;
-          b_eop       <= in_eop;
-          b_data      <= in_data;
-          b_last_byte <= in_last_byte;
-        end
       end
+    end
+
+  // read only while b_valid
+  always_ff @(posedge clk)
+    if (b_free && in_valid) begin
+      b_sop       <= in_sop;
+      b_eop       <= in_eop;
+      b_data      <= in_data;
+      b_last_byte <= in_last_byte;
     end
 
   logic [31:0] block;
@@ -109,37 +108,31 @@ module fcs_append
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      c_valid     <= 1'b0;
-      c_sop       <= 1'b0;
-      c_eop       <= 1'b0;
-      c_data      <= '0;
-      c_last_byte <= '0;
-      fcs         <= '0;
-      turns       <= '0;
-      spilled     <= 1'b0;
+      c_valid <= 1'b0;
+      turns   <= '0;
+      spilled <= 1'b0;
     end else begin
       if (out_fire && c_eop && needs_spill) spilled <= 1'b1;
-
-      if (turns != 2'd0) begin
-        fcs   <= {fcs[7:0], fcs[31:8]};
-        turns <= turns - 1'b1;
-      end
+      if (turns != 2'd0) turns <= turns - 1'b1;
 
       if (c_free) begin
         c_valid <= b_done;
         spilled <= 1'b0;
-        if (b_done) begin
-          c_sop       <= b_sop;
-          c_eop       <= b_eop;
-          c_data      <= b_data;
-          c_last_byte <= b_last_byte;
-          if (b_eop) begin
-            fcs   <= ~crc_next;
-            turns <= padding;
-          end
-        end
+        if (b_done && b_eop) turns <= padding;
       end
     end
+
+  always_ff @(posedge clk) begin
+    if (turns != 2'd0) fcs <= {fcs[7:0], fcs[31:8]};
+
+    if (c_free && b_done) begin
+      c_sop       <= b_sop;
+      c_eop       <= b_eop;
+      c_data      <= b_data;
+      c_last_byte <= b_last_byte;
+      if (b_eop) fcs <= ~crc_next;
+    end
+  end
 
   // FCS INSERTION
   always_comb begin

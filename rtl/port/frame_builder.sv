@@ -378,10 +378,11 @@ module frame_builder
   assign slot_header = '{sum: staged_sum, rsvd1: '0, first: desc.first, last: desc.last, len: desc.len,
                          offset: desc.offset, msg: desc.msg, psn: desc.psn, qp: desc.qp, magic: SLOT_MAGIC};
 
+  // The flags keep their reset, so their constants stay in the LUTs rather
+  // than adding small synchronous reset nets.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rwr_valid <= 1'b0;
-      rwr_data  <= '0;
       rwr_keep  <= '0;
       rwr_sop   <= 1'b0;
       rwr_eop   <= 1'b0;
@@ -389,18 +390,22 @@ module frame_builder
       if (rwr_ready) rwr_valid <= 1'b0;
       if (rwr_header_push) begin
         rwr_valid <= 1'b1;
-        rwr_data  <= slot_beats_sent == 2'd0 ? 64'(slot_header) : 64'({14'd0, slot_header} >> 64);
         rwr_keep  <= 8'hFF;
         rwr_sop   <= slot_beats_sent == 2'd0;
         rwr_eop   <= 1'b0;
       end else if (payload_take && !desc.resend) begin
         rwr_valid <= 1'b1;
-        rwr_data  <= staged_data;
         rwr_keep  <= staged_keep;
         rwr_sop   <= 1'b0;
         rwr_eop   <= staged_eop;
       end
     end
+
+  always_ff @(posedge clk)
+    if (rwr_header_push)
+      rwr_data <= slot_beats_sent == 2'd0 ? 64'(slot_header) : 64'({14'd0, slot_header} >> 64);
+    else if (payload_take && !desc.resend)
+      rwr_data <= staged_data;
 
   assign rwr_slot = desc.slot;
 
@@ -417,17 +422,8 @@ module frame_builder
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state           <= IDLE;
-      desc            <= '0;
-      local_mac       <= '0;
-      local_ip        <= '0;
-      local_port      <= '0;
       beat_index      <= '0;
       lane            <= '0;
-      last_beat       <= '0;
-      last_byte       <= '0;
-      data_last_byte  <= '0;
-      carry_beat      <= 1'b0;
-      carry           <= '0;
       slot_beats_sent <= '0;
       slot_release    <= 1'b0;
       events          <= '0;
@@ -439,13 +435,7 @@ module frame_builder
         IDLE: begin
           beat_index <= 8'd3;
           lane       <= 2'd1;
-          if (fetch) begin
-            desc       <= txsel;
-            local_mac  <= cfg.mac;
-            local_ip   <= cfg.ip;
-            local_port <= cfg.udp_port;
-            state      <= TEMPLATE;
-          end
+          if (fetch) state <= TEMPLATE;
         end
 
         TEMPLATE: begin
@@ -456,11 +446,6 @@ module frame_builder
         SOURCE: begin
           if (sweep) {beat_index[2:0], lane} <= next_word(word);
           if (desc.resend && slot_header_valid) begin
-            desc.msg    <= slot.msg;
-            desc.offset <= slot.offset;
-            desc.len    <= slot.len;
-            desc.first  <= slot.first;
-            desc.last   <= slot.last;
             if (!slot_match) begin
               events[FBE_SLOT_ERROR] <= 1'b1;
               slot_release           <= 1'b1;
@@ -484,10 +469,6 @@ module frame_builder
 
         SUM: begin
           if (sweep) {beat_index[2:0], lane} <= next_word(word);
-          last_beat       <= 8'(end_offset >> 3);
-          data_last_byte  <= 3'(end_offset);
-          last_byte       <= desc.len == 11'd1 ? 3'd3 : 3'(end_offset);
-          carry_beat      <= desc.len[2:0] == 3'd7 || desc.len[2:0] == 3'd0;
           slot_beats_sent <= '0;
           if (sums_done) begin
             beat_index <= '0;
@@ -497,7 +478,6 @@ module frame_builder
 
         EMIT: begin
           if (rwr_header_push) slot_beats_sent <= slot_beats_sent + 1'b1;
-          if (payload_take) carry <= payload_data[63:48];
           if (emit_fire) beat_index <= beat_index + 1'b1;
           if (last_fire) begin
             events[desc.resend ? FBE_RESENT : FBE_SENT] <= 1'b1;
@@ -511,6 +491,40 @@ module frame_builder
         default: state <= IDLE;
       endcase
     end
+
+  // FRAME FIELDS
+  // No reset. The descriptor and the port fields are taken with txsel, and
+  // the frame end is set in SUM, before EMIT reads any of them.
+  always_ff @(posedge clk)
+    case (state)
+      IDLE:
+        if (fetch) begin
+          desc       <= txsel;
+          local_mac  <= cfg.mac;
+          local_ip   <= cfg.ip;
+          local_port <= cfg.udp_port;
+        end
+
+      SOURCE:
+        if (desc.resend && slot_header_valid) begin
+          desc.msg    <= slot.msg;
+          desc.offset <= slot.offset;
+          desc.len    <= slot.len;
+          desc.first  <= slot.first;
+          desc.last   <= slot.last;
+        end
+
+      SUM: begin
+        last_beat      <= 8'(end_offset >> 3);
+        data_last_byte <= 3'(end_offset);
+        last_byte      <= desc.len == 11'd1 ? 3'd3 : 3'(end_offset);
+        carry_beat     <= desc.len[2:0] == 3'd7 || desc.len[2:0] == 3'd0;
+      end
+
+      EMIT: if (payload_take) carry <= payload_data[63:48];
+
+      default: ;
+    endcase
 
   // A stale tail without its first beat, which SOURCE discards, does not
   // end the packet that the stage was opened for.

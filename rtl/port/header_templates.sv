@@ -63,31 +63,26 @@ module header_templates
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fetch_step    <= '0;
-      fetch_qp_held <= '0;
-      fetch_done    <= 1'b0;
-      dst_mac       <= '0;
-      dst_ip        <= '0;
-      src_port      <= '0;
-      dst_qpn       <= '0;
+      fetch_step <= '0;
+      fetch_done <= 1'b0;
     end else begin
       fetch_done <= 1'b0;
       if (fetch_step != 3'd0) fetch_step <= fetch_step + 1'b1;
-      case (fetch_step)
-        3'd0: if (fetch) begin
-          fetch_step    <= 3'd1;
-          fetch_qp_held <= fetch_qp;
-        end
-        3'd1: dst_mac[31:0] <= read_data;
-        3'd2: {dst_mac[47:32], src_port} <= read_data;
-        3'd3: dst_ip <= read_data;
-        default: begin
-          dst_qpn    <= read_data[23:0];
-          fetch_done <= 1'b1;
-          fetch_step <= 3'd0;
-        end
-      endcase
+      if (fetch_step == 3'd0 && fetch) fetch_step <= 3'd1;
+      if (fetch_step[2]) begin
+        fetch_done <= 1'b1;
+        fetch_step <= 3'd0;
+      end
     end
+
+  always_ff @(posedge clk)
+    case (fetch_step)
+      3'd0: if (fetch) fetch_qp_held <= fetch_qp;
+      3'd1: dst_mac[31:0] <= read_data;
+      3'd2: {dst_mac[47:32], src_port} <= read_data;
+      3'd3: dst_ip <= read_data;
+      default: dst_qpn <= read_data[23:0];
+    endcase
 
   // REGISTER ACCESS
   logic       access_start, answering;
@@ -140,12 +135,9 @@ module header_templates
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      answering   <= 1'b0;
-      answer_word <= '0;
-    end else begin
-      answering   <= access_start;
-      answer_word <= qpa.word;
-    end
+    if (rst) answering <= 1'b0;
+    else     answering <= access_start;
+
+  always_ff @(posedge clk) answer_word <= qpa.word;
 
 endmodule

@@ -72,10 +72,18 @@ module port_tx_mac
   assign incoming = '{sop: tx_sop, eop: tx_eop, drop: dropping && !tx_sop,
                       last_byte: tx_eop ? last_byte_of(tx_keep) : 3'd7, data: tx_data};
 
+  // The entries are read only while queued counts them, so only the count
+  // and the frame flags are reset.
+  always_ff @(posedge clk) begin
+    if (head_done) queue[0] <= queue[1];
+    if (accept) begin
+      if (queued == 2'd0 || (queued == 2'd1 && head_done)) queue[0] <= incoming;
+      else                                                queue[1] <= incoming;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      queue[0]        <= '0;
-      queue[1]        <= '0;
       queued          <= '0;
       upper           <= 1'b0;
       in_frame        <= 1'b0;
@@ -85,13 +93,8 @@ module port_tx_mac
       fifo_ready_seen <= fifo_ready;
       queued          <= queued + 2'(accept) - 2'(head_done);
 
-      if (head_done) queue[0] <= queue[1];
-      if (accept) begin
-        if (queued == 2'd0 || (queued == 2'd1 && head_done)) queue[0] <= incoming;
-        else                                                queue[1] <= incoming;
-        in_frame <= (in_frame || tx_sop) && !tx_eop;
-        dropping <= dropping && !tx_sop && !tx_eop;
-      end
+      if (accept) in_frame <= (in_frame || tx_sop) && !tx_eop;
+      if (accept) dropping <= dropping && !tx_sop && !tx_eop;
 
       if (head_done)  upper <= 1'b0;
       else if (write) upper <= 1'b1;

@@ -37,9 +37,14 @@ module resend_buffer
   assign header_valid = header_count == 2'd2 && !draining;
   assign store        = take && !draining && !rrd_sop && header_count == 2'd2 && !stored[7];
 
+  always_ff @(posedge clk)
+    if (take && !draining) begin
+      if (rrd_sop)                   header_beats[63:0]             <= rrd_data;
+      else if (header_count == 2'd1) header_beats[HEADER_BITS-1:64] <= rrd_data[HEADER_BITS-65:0];
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      header_beats <= '0;
       header_count <= '0;
       stored       <= '0;
       complete     <= 1'b0;
@@ -49,12 +54,10 @@ module resend_buffer
         if (rrd_eop) draining <= 1'b0;
       end else if (take) begin
         if (rrd_sop) begin
-          header_beats[63:0] <= rrd_data;
-          header_count       <= 2'd1;
-          stored             <= '0;
+          header_count <= 2'd1;
+          stored       <= '0;
         end else if (header_count == 2'd1) begin
-          header_beats[HEADER_BITS-1:64] <= rrd_data[HEADER_BITS-65:0];
-          header_count                   <= 2'd2;
+          header_count <= 2'd2;
         end
         if (store) stored <= stored + 1'b1;
         if (rrd_eop) complete <= 1'b1;

@@ -41,14 +41,14 @@ module rgmii_rx
 
   always_ff @(posedge rxc or posedge rx_rst)
     if (rx_rst) begin
-      in_dv   <= 1'b0;
-      in_er   <= 1'b0;
-      in_byte <= '0;
+      in_dv <= 1'b0;
+      in_er <= 1'b0;
     end else begin
-      in_dv   <= ctl_rise;
-      in_er   <= ctl_rise ^ ctl_fall;
-      in_byte <= {nibble_fall, nibble_rise};
+      in_dv <= ctl_rise;
+      in_er <= ctl_rise ^ ctl_fall;
     end
+
+  always_ff @(posedge rxc) in_byte <= {nibble_fall, nibble_rise};
 
   // IN-BAND STATUS
   // Between frames RXD carries link (bit 0) and speed (bits 2:1). Only a
@@ -153,34 +153,23 @@ module rgmii_rx
   always_ff @(posedge rxc or posedge rx_rst)
     if (rx_rst) begin
       word_valid <= 1'b0;
-      word       <= '0;
     end else begin
       if (!marker_waiting || word_ready) word_valid <= 1'b0;
-      if (!marker_waiting) word <= candidate;
       if (load_data || (candidate_valid && candidate.aborted)) word_valid <= 1'b1;
       if (flushed) word_valid <= 1'b0;
     end
 
+  always_ff @(posedge rxc)
+    if (!marker_waiting) word <= candidate;
+
   always_ff @(posedge rxc or posedge rx_rst)
     if (rx_rst) begin
       state         <= IDLE;
-      byte_count    <= '0;
-      fcs_window    <= '0;
-      crc           <= CRC_INIT;
-      line_error    <= 1'b0;
-      dropping      <= 1'b0;
       abort_pending <= 1'b0;
-      past_window   <= 1'b0;
-      long_enough   <= 1'b0;
-      at_max        <= 1'b0;
-      too_long      <= 1'b0;
-      packed_bytes  <= '0;
+      dropping      <= 1'b0;
       packed_count  <= '0;
-      held_word     <= '0;
-      held_valid    <= 1'b0;
       sop_pending   <= 1'b0;
     end else begin
-      // state
       case (state)
         IDLE:     if (in_dv) state <= in_byte == 8'h55 ? PREAMBLE : in_byte == 8'hD5 ? FRAME : DISCARD;
         PREAMBLE: if (!in_dv) state <= IDLE;
@@ -190,61 +179,60 @@ module rgmii_rx
         default:  state <= IDLE;
       endcase
 
-      // frame start
       if (start) begin
-        byte_count   <= '0;
-        past_window  <= 1'b0;
-        long_enough  <= 1'b0;
-        at_max       <= 1'b0;
-        too_long     <= 1'b0;
-        fcs_window   <= '0;
-        crc          <= CRC_INIT;
-        line_error   <= 1'b0;
         dropping     <= abort_pending || marker_waiting || word_lost;
         packed_count <= '0;
-        held_valid   <= 1'b0;
         sop_pending  <= 1'b1;
       end
-
-      // bytes of the frame
-      if (byte_in) begin
-        fcs_window <= {in_byte, fcs_window[31:8]};
-        if (byte_count != '1) byte_count <= byte_count + 1'b1;
-        if (in_er) line_error <= 1'b1;
-        if (byte_count == 12'd3) past_window <= 1'b1;
-        if (byte_count == 12'(RX_MIN_BYTES + 3)) long_enough <= 1'b1;
-        if (byte_count == 12'(RX_MAX_BYTES + 3)) at_max <= 1'b1;
-        if (byte_count == 12'(RX_MAX_BYTES + 4)) too_long <= 1'b1;
-      end
-
-      if (data_in)
-        for (int j = 0; j < 32; j++) crc[j] <= ^({data_byte, crc} & BYTE_MASKS[j]);
-
-      if (pack_byte) begin
-        packed_bytes[8*packed_count +: 8] <= data_byte;
-        packed_count <= packed_count + 1'b1;
-        if (packed_count == 3'd7) begin
-          held_word  <= {data_byte, packed_bytes[55:0]};
-          held_valid <= 1'b1;
-        end else if (packed_count == 3'd0) begin
-          held_valid <= 1'b0;
-        end
-      end
-
+      if (pack_byte) packed_count <= packed_count + 1'b1;
       if (load_data) sop_pending <= 1'b0;
 
       // lost words and flushes
-      if (word_lost) begin
-        dropping      <= 1'b1;
-        abort_pending <= 1'b1;
-      end else if (candidate_valid && candidate.aborted) begin
-        abort_pending <= 1'b0;
-      end
+      if (word_lost)                                 abort_pending <= 1'b1;
+      else if (candidate_valid && candidate.aborted) abort_pending <= 1'b0;
+      if (flushed)                                   abort_pending <= 1'b0;
+      if (word_lost) dropping <= 1'b1;
+      if (flushed && state == FRAME) dropping <= 1'b1;
+    end
 
-      if (flushed) begin
-        abort_pending <= 1'b0;
-        if (state == FRAME) dropping <= 1'b1;
+  // The frame fields have no reset. They are set at the SFD, or filled by
+  // the frame's own bytes, before anything reads them.
+  always_ff @(posedge rxc) begin
+    // frame start
+    if (start) begin
+      byte_count   <= '0;
+      past_window  <= 1'b0;
+      long_enough  <= 1'b0;
+      at_max       <= 1'b0;
+      too_long     <= 1'b0;
+      crc          <= CRC_INIT;
+      line_error   <= 1'b0;
+      held_valid   <= 1'b0;
+    end
+
+    // bytes of the frame
+    if (byte_in) begin
+      fcs_window <= {in_byte, fcs_window[31:8]};
+      if (byte_count != '1) byte_count <= byte_count + 1'b1;
+      if (in_er) line_error <= 1'b1;
+      if (byte_count == 12'd3) past_window <= 1'b1;
+      if (byte_count == 12'(RX_MIN_BYTES + 3)) long_enough <= 1'b1;
+      if (byte_count == 12'(RX_MAX_BYTES + 3)) at_max <= 1'b1;
+      if (byte_count == 12'(RX_MAX_BYTES + 4)) too_long <= 1'b1;
+    end
+
+    if (data_in)
+      for (int j = 0; j < 32; j++) crc[j] <= ^({data_byte, crc} & BYTE_MASKS[j]);
+
+    if (pack_byte) begin
+      packed_bytes[8*packed_count +: 8] <= data_byte;
+      if (packed_count == 3'd7) begin
+        held_word  <= {data_byte, packed_bytes[55:0]};
+        held_valid <= 1'b1;
+      end else if (packed_count == 3'd0) begin
+        held_valid <= 1'b0;
       end
     end
+  end
 
 endmodule

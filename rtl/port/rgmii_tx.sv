@@ -39,6 +39,8 @@ module rgmii_tx
   // registered state only, which keeps its pointer logic off the byte paths.
   // The two entries are addressed by pointers rather than shifted, so the
   // byte sequencer's pop reaches only the pointers and the count.
+  // Two entries of LUT RAM would take more LUT sites than flip-flops.
+  (* ram_style = "registers" *)
   tx_word_t   queue [2];
   logic [1:0] queued;
   logic       queue_in, queue_out;    // entry written next, entry at the head
@@ -48,8 +50,6 @@ module rgmii_tx
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
-      queue[0]  <= '0;
-      queue[1]  <= '0;
       queued    <= '0;
       queue_in  <= 1'b0;
       queue_out <= 1'b0;
@@ -60,11 +60,11 @@ module rgmii_tx
     end else begin
       queued <= queued + 2'(word_take) - 2'(pop);
       if (pop) queue_out <= !queue_out;
-      if (word_take) begin
-        queue[queue_in] <= word;
-        queue_in        <= !queue_in;
-      end
+      if (word_take) queue_in <= !queue_in;
     end
+
+  always_ff @(posedge tx_clk)
+    if (word_take) queue[queue_in] <= word;
 
   // WORD REGISTER
   logic word_done, load;
@@ -76,17 +76,17 @@ module rgmii_tx
   assign pop       = load;
 
   always_ff @(posedge tx_clk or posedge tx_rst)
-    if (tx_rst) begin
-      current       <= '0;
+    if (tx_rst)
       current_valid <= 1'b0;
-    end else if (flushed) begin
+    else if (flushed)
       current_valid <= 1'b0;
-    end else if (load) begin
-      current       <= queue[queue_out];
+    else if (load)
       current_valid <= 1'b1;
-    end else if (word_done || state == DISCARD || (state == IDLE && current_valid && !current.sop)) begin
+    else if (word_done || state == DISCARD || (state == IDLE && current_valid && !current.sop))
       current_valid <= 1'b0;
-    end
+
+  always_ff @(posedge tx_clk)
+    if (load) current <= queue[queue_out];
 
   // START
   // A frame starts once its last word or 1 us of wire is in the FIFO. After
@@ -111,17 +111,18 @@ module rgmii_tx
 
   assign start = state == IDLE && current_valid && current.sop && (enough || whole);
 
+  always_ff @(posedge tx_clk) begin
+    level_seen   <= word_level;
+    enough_words <= 6'(START_WORDS + 1) + 6'(pop) - 6'(queued);
+  end
+
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
-      level_seen     <= '0;
-      enough_words   <= 6'(START_WORDS + 1);
       enough         <= 1'b0;
       whole          <= 1'b0;
       count_trusted  <= 1'b1;
       frames_started <= '0;
     end else begin
-      level_seen   <= word_level;
-      enough_words <= 6'(START_WORDS + 1) + 6'(pop) - 6'(queued);
       enough       <= level_seen >= 10'(enough_words);
       whole        <= count_trusted && frames_written != frames_started && !start;
       if (start) frames_started <= frames_started + 1'b1;

@@ -42,22 +42,21 @@ module rx_forward_buffer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      in_write     <= 1'b0;
-      in_sop       <= 1'b0;
-      in_eop       <= 1'b0;
-      in_end       <= 1'b0;
-      in_keep      <= 1'b0;
-      in_data      <= '0;
-      in_last_byte <= '0;
+      in_write <= 1'b0;
+      in_end   <= 1'b0;
     end else begin
-      in_write     <= write;
-      in_sop       <= write_sop;
-      in_eop       <= write_eop;
-      in_end       <= frame_end;
-      in_keep      <= frame_keep;
-      in_data      <= write_data;
-      in_last_byte <= write_last_byte;
+      in_write <= write;
+      in_end   <= frame_end;
     end
+
+  // read only with in_write or in_end
+  always_ff @(posedge clk) begin
+    in_keep      <= frame_keep;
+    in_sop       <= write_sop;
+    in_eop       <= write_eop;
+    in_data      <= write_data;
+    in_last_byte <= write_last_byte;
+  end
 
   // WRITE SIDE
   // A new frame always starts at the committed boundary, so a frame that

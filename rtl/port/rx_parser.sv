@@ -63,76 +63,65 @@ module rx_parser
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      in_frame      <= 1'b0;
-      word_index    <= '0;
-      match_ether   <= 1'b0;
-      match_proto   <= 1'b0;
-      match_ip_high <= 1'b0;
-      match_ip_low  <= 1'b0;
-      match_port    <= 1'b0;
-      op_ack        <= 1'b0;
-      op_keepalive  <= 1'b0;
-      qpn_ok        <= 1'b0;
-      has_bitmap    <= 1'b0;
-      field_nak     <= 1'b0;
-      field_ece     <= 1'b0;
-      field_qp      <= '0;
-      field_cum     <= '0;
-      field_high    <= '0;
-      field_bitmap  <= '0;
+      in_frame   <= 1'b0;
+      word_index <= '0;
     end else begin
       if (take_data) begin
-        word_index <= (word_index == 4'hF) ? word_index : word_index + 1'b1;
         in_frame   <= !in_word.eop;
-
-        if (in_word.sop) begin
-          word_index    <= 4'd1;
-          match_ether   <= 1'b0;
-          match_proto   <= 1'b0;
-          match_ip_high <= 1'b0;
-          match_ip_low  <= 1'b0;
-          match_port    <= 1'b0;
-          op_ack        <= 1'b0;
-          op_keepalive  <= 1'b0;
-          qpn_ok        <= 1'b0;
-          has_bitmap    <= 1'b0;
-        end else begin
-          case (word_index)
-            4'd1: match_ether <= {b[4], b[5]} == ETHERTYPE_IPV4 && b[6][3:0] == 4'd5;
-            4'd2: match_proto <= b[7] == 8'd17;
-            4'd3: match_ip_high <= {b[6], b[7]} == local_ip[31:16];
-            4'd4: begin
-              match_ip_low <= {b[0], b[1]} == local_ip[15:0];
-              match_port   <= {b[4], b[5]} == local_udp_port;
-            end
-            4'd5: begin
-              op_ack          <= b[2] == OP_ACK;
-              op_keepalive    <= b[2] == OP_KEEPALIVE;
-              field_nak       <= b[3][FLAG_NAK];
-              field_ece       <= b[3][FLAG_ECE];
-              qpn_ok          <= {b[4], b[5]} == qpn_high;
-              field_qp        <= b[6];
-              field_cum[23:16] <= b[7];
-            end
-            4'd6: begin
-              field_cum[15:0] <= {b[0], b[1]};
-              field_high      <= {b[2], b[3], b[4]};
-            end
-            4'd7:  field_bitmap[47:0]    <= in_word.data[63:16];
-            4'd8:  field_bitmap[111:48]  <= in_word.data;
-            4'd9:  field_bitmap[175:112] <= in_word.data;
-            4'd10: field_bitmap[239:176] <= in_word.data;
-            4'd11: begin
-              field_bitmap[255:240] <= in_word.data[15:0];
-              has_bitmap            <= !in_word.eop || in_word.last_byte != 3'd0;
-            end
-            default: ;
-          endcase
-        end
+        word_index <= in_word.sop ? 4'd1 : (word_index == 4'hF) ? word_index : word_index + 1'b1;
       end
-
       if (in_take && in_word.aborted) in_frame <= 1'b0;
       if (in_flushed) in_frame <= 1'b0;
+    end
+
+  // The fields have no reset. A frame is classified only when its sop was
+  // taken, which clears the match flags, and an acknowledgment only when
+  // word 11 has passed.
+  always_ff @(posedge clk)
+    if (take_data) begin
+      if (in_word.sop) begin
+        match_ether   <= 1'b0;
+        match_proto   <= 1'b0;
+        match_ip_high <= 1'b0;
+        match_ip_low  <= 1'b0;
+        match_port    <= 1'b0;
+        op_ack        <= 1'b0;
+        op_keepalive  <= 1'b0;
+        qpn_ok        <= 1'b0;
+        has_bitmap    <= 1'b0;
+      end else begin
+        case (word_index)
+          4'd1: match_ether <= {b[4], b[5]} == ETHERTYPE_IPV4 && b[6][3:0] == 4'd5;
+          4'd2: match_proto <= b[7] == 8'd17;
+          4'd3: match_ip_high <= {b[6], b[7]} == local_ip[31:16];
+          4'd4: begin
+            match_ip_low <= {b[0], b[1]} == local_ip[15:0];
+            match_port   <= {b[4], b[5]} == local_udp_port;
+          end
+          4'd5: begin
+            op_ack          <= b[2] == OP_ACK;
+            op_keepalive    <= b[2] == OP_KEEPALIVE;
+            field_nak       <= b[3][FLAG_NAK];
+            field_ece       <= b[3][FLAG_ECE];
+            qpn_ok          <= {b[4], b[5]} == qpn_high;
+            field_qp        <= b[6];
+            field_cum[23:16] <= b[7];
+          end
+          4'd6: begin
+            field_cum[15:0] <= {b[0], b[1]};
+            field_high      <= {b[2], b[3], b[4]};
+          end
+          4'd7:  field_bitmap[47:0]    <= in_word.data[63:16];
+          4'd8:  field_bitmap[111:48]  <= in_word.data;
+          4'd9:  field_bitmap[175:112] <= in_word.data;
+          4'd10: field_bitmap[239:176] <= in_word.data;
+          4'd11: begin
+            field_bitmap[255:240] <= in_word.data[15:0];
+            has_bitmap            <= !in_word.eop || in_word.last_byte != 3'd0;
+          end
+          default: ;
+        endcase
+      end
     end
 
   // CLASSIFICATION
@@ -172,18 +161,19 @@ module rx_parser
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ack_valid <= 1'b0;
-      ack       <= '0;
     end else begin
       if (ack_ready) ack_valid <= 1'b0;
-      if (finish && ack_accepted) begin
-        ack_valid  <= 1'b1;
-        ack.qp     <= field_qp;
-        ack.cum    <= field_cum;
-        ack.high   <= field_high;
-        ack.nak    <= field_nak;
-        ack.ece    <= field_ece;
-        ack.bitmap <= field_bitmap;
-      end
+      if (finish && ack_accepted) ack_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (finish && ack_accepted) begin
+      ack.qp     <= field_qp;
+      ack.cum    <= field_cum;
+      ack.high   <= field_high;
+      ack.nak    <= field_nak;
+      ack.ece    <= field_ece;
+      ack.bitmap <= field_bitmap;
     end
 
   // EVENTS

@@ -156,26 +156,29 @@ module retention_pool
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      in_packet   <= 1'b0;
-      dropping    <= 1'b0;
-      beat_count  <= '0;
-      packet_slot <= '0;
+      in_packet <= 1'b0;
+      dropping  <= 1'b0;
     end else begin
       if (flush_seen && in_packet) dropping <= 1'b1;
 
       if (write_accept) begin
-        if (rwr_sop) begin
-          packet_slot <= rwr_slot;
-          beat_count  <= 8'd1;
-          dropping    <= 1'b0;
-        end else if (slot_has_room) begin
-          beat_count <= beat_count + 8'd1;
-        end
+        if (rwr_sop) dropping <= 1'b0;
         in_packet <= !rwr_eop;
         if (rwr_eop) dropping <= 1'b0;
       end
     end
   end
+
+  // set with each sop and read only inside its packet
+  always_ff @(posedge clk)
+    if (write_accept) begin
+      if (rwr_sop) begin
+        packet_slot <= rwr_slot;
+        beat_count  <= 8'd1;
+      end else if (slot_has_room) begin
+        beat_count <= beat_count + 8'd1;
+      end
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) rwr_space_ok <= 1'b0;
@@ -191,11 +194,14 @@ module retention_pool
   // outstanding, so a write that is not yet done is always found.
   localparam int INDEX_W = $clog2(HAZARD_SLOTS);
 
+  // The next kept slot is the low bits of the count of started writes.
   logic [HAZARD_SLOTS-1:0] recent_valid;
   logic [SLOT_W-1:0]       recent_slot [HAZARD_SLOTS];
   logic [INDEX_W-1:0]      recent_next;
   logic [SEQ_W-1:0]        writes_started;
   logic                    request_accept;
+
+  assign recent_next = writes_started[INDEX_W-1:0];
 
   always_ff @(posedge clk)
     if (packet_start) recent_slot[recent_next] <= rwr_slot;
@@ -203,15 +209,12 @@ module retention_pool
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       recent_valid   <= '0;
-      recent_next    <= '0;
       writes_started <= '0;
     end else if (flush_seen) begin
       recent_valid   <= '0;
-      recent_next    <= '0;
       writes_started <= '0;
     end else if (packet_start) begin
       recent_valid[recent_next] <= 1'b1;
-      recent_next               <= recent_next + 1'b1;
       writes_started            <= writes_started + 1'b1;
     end
   end
@@ -238,14 +241,19 @@ module retention_pool
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      searching    <= 1'b0;
-      search_index <= '0;
-      search_valid <= '0;
-      search       <= '0;
+      searching <= 1'b0;
     end else if (flush_seen) begin
       searching <= 1'b0;
     end else if (request_accept) begin
-      searching    <= 1'b1;
+      searching <= 1'b1;
+    end else if (searching && search_last) begin
+      searching <= 1'b0;
+    end
+  end
+
+  // The request and its index are read only while searching.
+  always_ff @(posedge clk)
+    if (request_accept) begin
       search_index <= '0;
       search_valid <= recent_valid;
       search.slot  <= rrq_slot;
@@ -254,9 +262,7 @@ module retention_pool
     end else if (searching) begin
       if (search_hit) search.hold <= 1'b1;
       search_index <= search_index + 1'b1;
-      if (search_last) searching <= 1'b0;
     end
-  end
 
   // A flush ends the search, and the request gets a stand-in frame.
   always_comb begin
@@ -333,6 +339,18 @@ module retention_pool
   // An eop on the second header beat marks a slot that failed its check.
   assign header_bad = header_next && rrd_eop;
 
+  // The payload counts are set by every second header beat before a
+  // payload beat or a padded finish reads them.
+  always_ff @(posedge clk)
+    if (beat_taken && in_frame) begin
+      if (header_next) begin
+        fill_beats      <= 8'((header.len + 11'd7) >> 3);
+        fill_last_bytes <= 3'(header.len - 11'd1);
+      end else begin
+        fill_beats <= fill_beats - 8'd1;
+      end
+    end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       mode            <= PASS;
@@ -340,8 +358,6 @@ module retention_pool
       in_frame        <= 1'b0;
       header_next     <= 1'b0;
       stand_in_second <= 1'b0;
-      fill_beats      <= '0;
-      fill_last_bytes <= '0;
       read_lost       <= 1'b0;
     end else begin
       read_lost   <= frame_ended && (mode != PASS || header_bad);
@@ -353,13 +369,10 @@ module retention_pool
           in_frame    <= 1'b1;
           header_next <= 1'b1;
         end else if (header_next) begin
-          header_next     <= 1'b0;
-          in_frame        <= !rrd_eop;
-          fill_beats      <= 8'((header.len + 11'd7) >> 3);
-          fill_last_bytes <= 3'(header.len - 11'd1);
-        end else begin
-          fill_beats <= fill_beats - 8'd1;
-          if (rrd_eop) in_frame <= 1'b0;
+          header_next <= 1'b0;
+          in_frame    <= !rrd_eop;
+        end else if (rrd_eop) begin
+          in_frame <= 1'b0;
         end
       end
 

@@ -145,27 +145,27 @@ module sdram_ctrl
   logic [SLOT_W-1:0] load_slot;
   logic [21:0]       load_addr;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      hazard_clear      <= '0;
       read_request_seen <= '0;
       write_cmd_seen    <= '0;
-      write_data_in     <= '0;
-      write_level       <= '0;
-      write_busy_before <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        logic [SEQ_W-1:0] ahead;
-        ahead = writes_done[p] - read_request[p].after;
-        hazard_clear[p]      <= !read_request[p].hold || !ahead[SEQ_W-1];
         read_request_seen[p] <= read_request_valid[p] && !read_request_pop[p];
         write_cmd_seen[p]    <= write_cmd_valid[p] && !write_cmd_pop[p];
-        write_level[p]       <= write_data_level[p];
-        write_busy_before[p] <= {write_busy_before[p][0], write_busy[p]};
-        write_data_in[p]     <= write_level[p] >= (WDATA_DEPTH_LOG2+1)'(write_cmd[p].beats) && write_busy_before[p] == 2'b00;
       end
     end
-  end
+
+  // Every check is taken again each clock and read only with its head valid.
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++) begin
+      logic [SEQ_W-1:0] ahead;
+      ahead = writes_done[p] - read_request[p].after;
+      hazard_clear[p]      <= !read_request[p].hold || !ahead[SEQ_W-1];
+      write_level[p]       <= write_data_level[p];
+      write_busy_before[p] <= {write_busy_before[p][0], write_busy[p]};
+      write_data_in[p]     <= write_level[p] >= (WDATA_DEPTH_LOG2+1)'(write_cmd[p].beats) && write_busy_before[p] == 2'b00;
+    end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -197,20 +197,16 @@ module sdram_ctrl
   // apart. Operation addresses rely on that below.
   assign loader_free = read_request_pop == '0 && write_cmd_pop == '0;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      load_valid <= 1'b0;
-      load_read  <= 1'b0;
-      load_port  <= 1'b0;
-      load_slot  <= '0;
-    end else begin
-      load_valid <= |{read_request_pop, write_cmd_pop};
-      load_read  <= |read_request_pop;
-      load_port  <= read_request_pop[1] || write_cmd_pop[1];
-      load_slot  <= read_request_pop[1] ? read_request[1].slot :
-                    read_request_pop[0] ? read_request[0].slot :
-                    write_cmd_pop[1] ? write_cmd[1].slot : write_cmd[0].slot;
-    end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) load_valid <= 1'b0;
+    else     load_valid <= |{read_request_pop, write_cmd_pop};
+
+  always_ff @(posedge clk) begin
+    load_read <= |read_request_pop;
+    load_port <= read_request_pop[1] || write_cmd_pop[1];
+    load_slot <= read_request_pop[1] ? read_request[1].slot :
+                 read_request_pop[0] ? read_request[0].slot :
+                 write_cmd_pop[1] ? write_cmd[1].slot : write_cmd[0].slot;
   end
 
   assign load_addr = 22'({load_slot, 8'd0}) + 22'({load_slot, 2'd0});
@@ -316,7 +312,6 @@ module sdram_ctrl
       read_left       <= '0;
       read_promise    <= '0;
       read_pending    <= '0;
-      read_room       <= '0;
       read_loading    <= '0;
       write_busy      <= '0;
       write_loading   <= '0;
@@ -334,8 +329,6 @@ module sdram_ctrl
         // column at the earliest.
         read_promise[p] <= (state == S_COLUMN && since_activate == 4'd1 && mine && !burst_write) ?
                         (RDATA_DEPTH_LOG2+1)'(burst_count >> 1) : '0;
-        read_room[p]    <= (RDATA_DEPTH_LOG2+2)'(read_data_level[p]) + (RDATA_DEPTH_LOG2+2)'(read_pending[p]) <=
-                           (RDATA_DEPTH_LOG2+2)'(ROOM_BEATS);
 
         if (port_clear[p]) begin
           read_state[p]    <= R_IDLE;
@@ -389,6 +382,12 @@ module sdram_ctrl
       end
     end
   end
+
+  // The room is taken again each clock and read only with a read operation.
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      read_room[p] <= (RDATA_DEPTH_LOG2+2)'(read_data_level[p]) + (RDATA_DEPTH_LOG2+2)'(read_pending[p]) <=
+                      (RDATA_DEPTH_LOG2+2)'(ROOM_BEATS);
 
   // REFRESH TIMER
   // The same counter times the power-up wait, and refresh starts to count
@@ -471,30 +470,22 @@ module sdram_ctrl
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state             <= S_POWER_UP;
-      wait_next         <= S_IDLE;
-      wait_count        <= '0;
-      init_second       <= 1'b0;
-      since_activate    <= '0;
-      burst_port        <= 1'b0;
-      burst_write       <= 1'b0;
-      burst_header      <= 1'b0;
-      burst_calibration <= 1'b0;
-      burst_addr        <= '0;
-      burst_left        <= '0;
-      burst_count       <= '0;
-      to_boundary_q     <= '0;
-      after_column      <= 1'b0;
-      after_read        <= 1'b0;
-      read_robin        <= 1'b0;
-      write_robin       <= 1'b0;
-      cke               <= 1'b0;
+      state          <= S_POWER_UP;
+      wait_next      <= S_IDLE;
+      wait_count     <= '0;
+      init_second    <= 1'b0;
+      since_activate <= '0;
+      to_boundary_q  <= '0;
+      after_column   <= 1'b0;
+      after_read     <= 1'b0;
+      read_robin     <= 1'b0;
+      write_robin    <= 1'b0;
+      cke            <= 1'b0;
       {cs_n, ras_n, cas_n, we_n} <= CMD_INHIBIT;
-      ba     <= '0;
-      a      <= '0;
-      dqm    <= 4'hF;
-      dq_out <= '0;
-      dq_oe  <= 1'b0;
+      ba    <= '0;
+      a     <= '0;
+      dqm   <= 4'hF;
+      dq_oe <= 1'b0;
     end else begin
       logic [3:0] command;
 
@@ -510,7 +501,7 @@ module sdram_ctrl
       case (state)
         // power-up and mode register
         S_POWER_UP: begin
-          cke        <= 1'b1;
+          cke <= 1'b1;
           if (refresh_timer == 15'(INIT_CYCLES)) state <= S_INIT_PRECHARGE;
         end
 
@@ -545,25 +536,13 @@ module sdram_ctrl
         end
 
         // choose the next burst, or refresh
-        // The burst registers and BA are loaded in every idle clock from the
-        // registered choice, and only the state waits for pick_taken, which
-        // keeps that test off their enables. Nothing reads them in an idle
-        // clock except a late write-back, which uses the values still held.
-        // Timing exception: BA thus changes only here, a clock ahead of a
-        // burst's ACTIVE at the latest, and holds through its PRECHARGE, so
-        // the fabric register of BA1 gets two clocks to its pad. The mode
+        // Timing exception: BA changes only here, a clock ahead of a burst's
+        // ACTIVE at the latest, and holds through its PRECHARGE, so the
+        // fabric register of BA1 gets two clocks to its pad. The mode
         // register is set before the first idle clock, with BA at its reset
         // zero. sdram_io checks this in simulation.
         S_IDLE: begin
-          burst_calibration <= pick == PICK_CALIBRATION;
-          burst_header      <= pick == PICK_READ && read_state[pick_port] == R_HEADER;
-          burst_write       <= pick == PICK_WRITE ||
-                               (pick == PICK_CALIBRATION && calibration_phase == CALIBRATION_WRITE);
-          burst_port        <= pick_port;
-          burst_addr        <= pick == PICK_CALIBRATION ? CALIBRATION_ADDRESS : {pick_port, pick_addr};
-          burst_left        <= pick == PICK_CALIBRATION ? 9'd2 :
-                               pick == PICK_WRITE ? write_left[pick_port] : read_left[pick_port];
-          ba                <= pick == PICK_CALIBRATION ? CALIBRATION_ADDRESS[10:9] : pick_addr[10:9];
+          ba <= pick == PICK_CALIBRATION ? CALIBRATION_ADDRESS[10:9] : pick_addr[10:9];
 
           if (pick_taken) begin
             state <= pick == PICK_REFRESH ? S_REFRESH : S_ACTIVATE;
@@ -581,21 +560,11 @@ module sdram_ctrl
           state          <= S_RCD;
         end
 
-        S_RCD: begin
-          burst_count <= burst_count_next;
-          state       <= S_COLUMN;
-        end
+        S_RCD: state <= S_COLUMN;
 
         S_COLUMN: begin
           command = burst_write ? CMD_WRITE : CMD_READ;
-          a           <= {3'b000, burst_addr[8:0]};
-          burst_addr  <= burst_addr_next;
-          burst_left  <= burst_left_next;
-          burst_count <= burst_count - 1'b1;
-          if (burst_write) begin
-            dq_out <= burst_calibration ? (burst_addr[0] ? PATTERN_B : PATTERN_A)
-                            : (burst_addr[0] ? beat_q[burst_port][63:32] : beat_q[burst_port][31:0]);
-          end
+          a <= {3'b000, burst_addr[8:0]};
           if (column_last)
             state <= (!burst_write && since_activate >= 4'(T_RAS - 2)) ? S_PRECHARGE : S_RECOVER;
         end
@@ -625,6 +594,39 @@ module sdram_ctrl
     end
   end
 
+  // BURST REGISTERS
+  // No reset, because every field is loaded before the state that reads it.
+  // They are loaded in every idle clock from the registered choice, and only
+  // the state waits for pick_taken, which keeps that test off their
+  // enables. Nothing reads them in an idle clock except a late write-back,
+  // which uses the values still held.
+  always_ff @(posedge clk)
+    case (state)
+      S_IDLE: begin
+        burst_calibration <= pick == PICK_CALIBRATION;
+        burst_header      <= pick == PICK_READ && read_state[pick_port] == R_HEADER;
+        burst_write       <= pick == PICK_WRITE ||
+                             (pick == PICK_CALIBRATION && calibration_phase == CALIBRATION_WRITE);
+        burst_port        <= pick_port;
+        burst_addr        <= pick == PICK_CALIBRATION ? CALIBRATION_ADDRESS : {pick_port, pick_addr};
+        burst_left        <= pick == PICK_CALIBRATION ? 9'd2 :
+                             pick == PICK_WRITE ? write_left[pick_port] : read_left[pick_port];
+      end
+
+      S_RCD: burst_count <= burst_count_next;
+
+      S_COLUMN: begin
+        burst_addr  <= burst_addr_next;
+        burst_left  <= burst_left_next;
+        burst_count <= burst_count - 1'b1;
+        if (burst_write)
+          dq_out <= burst_calibration ? (burst_addr[0] ? PATTERN_B : PATTERN_A)
+                                      : (burst_addr[0] ? beat_q[burst_port][63:32] : beat_q[burst_port][31:0]);
+      end
+
+      default: ;
+    endcase
+
   // CALIBRATION
   // The read latency in clocks, from the READ leaving the controller to its
   // word in rd_word, depends on board and pad delays. We measure it once
@@ -634,36 +636,37 @@ module sdram_ctrl
   logic       calibration_hit, is_pattern_a, is_pattern_b;
   logic [3:0] calibration_found;
 
+  // The compares and the hit are read only in the check phase.
+  always_ff @(posedge clk) begin
+    calibration_hit <= 1'b0;
+    is_pattern_a    <= rd_word == PATTERN_A;
+    is_pattern_b    <= rd_word == PATTERN_B;
+
+    // the compares are a clock late, so the word arrived a count earlier
+    if (calibration_phase == CALIBRATION_CHECK && is_pattern_a) begin
+      calibration_hit   <= 1'b1;
+      calibration_found <= calibration_count - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       calibration_phase  <= CALIBRATION_WRITE;
       calibration_tries  <= '0;
       calibration_count  <= '0;
-      calibration_hit    <= 1'b0;
-      is_pattern_a       <= 1'b0;
-      is_pattern_b       <= 1'b0;
-      calibration_found  <= '0;
       read_latency       <= 4'(READ_LATENCY_DEFAULT);
       calibration_failed <= 1'b0;
     end else begin
       calibration_failed <= 1'b0;
       calibration_count  <= calibration_count + 1'b1;
-      calibration_hit    <= 1'b0;
-      is_pattern_a       <= rd_word == PATTERN_A;
-      is_pattern_b       <= rd_word == PATTERN_B;
-
-      if (state == S_ACTIVATE && burst_calibration)
-        calibration_phase <= burst_write ? CALIBRATION_READ : CALIBRATION_CHECK;
 
       // cleared as the first READ leaves, so it counts that READ's age
       if (state == S_COLUMN && burst_calibration && !burst_write && !burst_addr[0]) calibration_count <= '0;
 
+      if (state == S_ACTIVATE && burst_calibration)
+        calibration_phase <= burst_write ? CALIBRATION_READ : CALIBRATION_CHECK;
+
       if (calibration_phase == CALIBRATION_CHECK) begin
-        // the compares are a clock late, so the word arrived a count earlier
-        if (is_pattern_a) begin
-          calibration_hit   <= 1'b1;
-          calibration_found <= calibration_count - 1'b1;
-        end
         if (calibration_hit && is_pattern_b) begin
           read_latency      <= calibration_found;
           calibration_phase <= CALIBRATION_DONE;
@@ -733,45 +736,42 @@ module sdram_ctrl
 
   always_ff @(posedge clk) word_now <= rd_word;
 
+  // the length field sits in bits 26:16 of header word 2
+  logic [10:0] length;
+  logic        bad, word_taken;
+
+  assign length     = low_word[26:16];
+  assign bad        = !magic_ok || length == 0 || length > 11'(MAX_PAYLOAD);
+  assign word_taken = tag_now.valid && !port_clear[tag_now.port];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      low_word       <= '0;
-      magic_ok       <= 1'b0;
       read_data_push <= '0;
-      read_data_beat <= '0;
       parse_valid    <= 1'b0;
-      parse_port     <= 1'b0;
-      parse_bad      <= 1'b0;
-      parse_words    <= '0;
     end else begin
       read_data_push <= '0;
       parse_valid    <= 1'b0;
-
-      if (tag_now.valid && !port_clear[tag_now.port]) begin
-        if (!tag_now.odd) begin
-          low_word <= word_now;
-          if (tag_now.header && !tag_now.header_second) magic_ok <= word_now[7:0] == SLOT_MAGIC;
-        end else begin
-          logic [10:0] length;
-          logic        bad;
-
-          // the length field sits in bits 26:16 of header word 2
-          length = low_word[26:16];
-          bad    = !magic_ok || length == 0 || length > 11'(MAX_PAYLOAD);
-
-          read_data_push[tag_now.port] <= 1'b1;
-          read_data_beat.data          <= {word_now, low_word};
-          read_data_beat.eop           <= tag_now.header ? (tag_now.header_second && bad) : tag_now.last;
-
-          if (tag_now.header && tag_now.header_second) begin
-            parse_valid <= 1'b1;
-            parse_port  <= tag_now.port;
-            parse_bad   <= bad;
-            parse_words <= 9'((length + 11'd7) >> 3) << 1;
-          end
-        end
+      if (word_taken && tag_now.odd) begin
+        read_data_push[tag_now.port] <= 1'b1;
+        parse_valid                  <= tag_now.header && tag_now.header_second;
       end
     end
   end
+
+  // The beat and the header results are read only with their push or
+  // parse_valid, so they have no reset.
+  always_ff @(posedge clk)
+    if (word_taken) begin
+      if (!tag_now.odd) begin
+        low_word <= word_now;
+        if (tag_now.header && !tag_now.header_second) magic_ok <= word_now[7:0] == SLOT_MAGIC;
+      end else begin
+        read_data_beat.data <= {word_now, low_word};
+        read_data_beat.eop  <= tag_now.header ? (tag_now.header_second && bad) : tag_now.last;
+        parse_port  <= tag_now.port;
+        parse_bad   <= bad;
+        parse_words <= 9'((length + 11'd7) >> 3) << 1;
+      end
+    end
 
 endmodule

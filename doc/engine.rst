@@ -110,30 +110,36 @@ Lanes 0 to 3 are read in consecutive cycles, and each passes these stages:
    * - Stage
      - Work
    * - P1 to P3
-     - RAM read, syndrome, correction; the lane keys of the five range
-       points are registered in P2
+     - RAM read, syndrome, correction; the keys of the four ranges are
+       registered in P2
    * - M
      - the corrected acknowledged and resent lanes, the lane of the
-       received bitmap, and the release, merge, hole, raised and prefer
-       masks
+       received bitmap, and the release, merge, hole and raised masks
    * - C
-     - new acknowledged and resent bits and the hole lane; the write-back
-       is encoded from C
+     - new acknowledged and resent bits and the hole lane, and new base
+       against the lane; the write-back is encoded from C
    * - F
-     - per group of eight: any hole, any hole at or after base, and the
-       lowest of each
+     - per group of eight: any hole and the lowest one, whether a group
+       above the group of base holds a hole, and the lowest hole at or
+       after base in the group of base
    * - G
      - first hole across lanes, has-holes and raised-hole bits
 
 The five points that bound the ranges are old base, new base, merge stop,
-new highest SACKed and kept highest SACKed. Each range mask is two
-thermometers and one LUT per bit, and each thermometer bit is one LUT after
-a registered key of 24 bits, as in the earlier full-width design.
+new highest SACKed and kept highest SACKed. A range key gives each group
+of eight bits one of four modes (out, in, start group, stop group) and two
+8-bit patterns for the partial groups, so each mask bit is one LUT of four
+inputs after the registered key. A range that starts and stops in one
+group takes its bits from the start pattern.
 
 Lanes come in index order. The hole search keeps the first lane with a
 hole at or after the index of base and, apart from it, the first lane with
 any hole. The first gives the first hole in PSN order, and when there is
-none, the second gives a hole that wrapped below the index of base. The
+none, the second gives a hole that wrapped below the index of base. Within
+a lane, a hole at or after base lies in the group of base, at or after its
+low bits, or in a group above it. Only the group of base is masked, so the
+lowest hole of every other group serves both searches and no 64-bit
+preference mask is needed. The
 resend lookup then reads the hole's lane again and sets its bit in the
 resent lane, so no lane has to be held across the search. In that second
 pass the release range is keyed to the hole alone, from its index to the
@@ -223,9 +229,12 @@ Memories
        (bits 7:0); from word 512, 32 staged packets of five words each at
        512 + 8p (QP, PSN, message, packet count, length, flags and block)
 
-The host event FIFO (16 x 37) and the scheduler's pick flags (256 x 5)
-are LUT RAM. The event FIFO holds the record type in two bits and the
-event code in three, and ``hev`` is widened again at its output.
+The host event FIFO (16 x 36) and the scheduler's pick flags (256 x 5)
+are LUT RAM. An event FIFO entry holds a flag for a ``COMPLETION`` or
+``WR_CREDIT`` record, three code bits that tell those two apart and carry
+the code of every other event, the QP and the count. ``hev`` is widened
+again at its output. An entry that was never written reads as an event
+with code 0.
 
 The bitmap and context RAM, the queue RAM of the first-resend queues
 and staged descriptors, and the token buckets (``engine_ram``) are built
@@ -370,6 +379,14 @@ and the last-of-message flag is set in the block table. ACK_REQ is set on
 the last packet of a message, on PSN bits 3:0 equal to 15 and when the
 packet fills the window (D12). A grant that empties work request 0 sends
 ``WR_CREDIT`` from the same event.
+
+Base, next and the grant pointer of a live QP lie in that order within 240
+PSNs, and an acknowledgment that moves base lands between base and next.
+The outstanding counts of the window tests (grant pointer less base, or
+less the cumulative PSN) and the test that base is before next, which
+bounds the merge, are therefore taken from the low bytes alone. The
+equality tests of these pointers stay 24 bits wide, because they also
+decide the events of a QP whose context word has an uncorrectable error.
 
 *Timer expiry.* Valid only while the QP's due bit is set, it is live and
 base differs from next. The retry count goes up, and past
@@ -614,10 +631,11 @@ and wire.
 Resources
 ---------
 
-Out of context, one ``tx_control`` takes the figures below, from
-synthesis and three routed seeds of ``flow/ooc_engine.sh``. We count
-LUT-equivalents as LUT4 plus two per CCU2C. The run record under
-``runs/ooc-engine`` (run G) has the details and the history.
+Out of context, one ``tx_control`` takes the figures below, from the
+synthesis in ``flow/ooc_engine.sh`` and its routed seeds 1 and 2. We count
+LUT-equivalents as LUT4 plus two per CCU2C. Seed 3 was not routed again
+for these figures. The run record under ``runs/ooc-engine`` has the
+history of the earlier netlists.
 
 .. list-table::
    :header-rows: 1
@@ -627,47 +645,45 @@ LUT-equivalents as LUT4 plus two per CCU2C. The run record under
      - Used
    * - LUT-equivalents, engine alone
      - about 3,800
-     - 4,607
+     - 4,468
    * - LUT-equivalents, scheduler alone
      - about 1,500
-     - 1,401
+     - 1,329
    * - LUT-equivalents, whole unit
      - about 5,300
-     - 5,987
+     - 5,757
    * - distributed RAM cells (16 x 4)
      -
-     - 58
+     - 57
    * - flip-flops
      -
-     - 4,639
+     - 4,368
    * - EBR, engine and scheduler
      - about 19
      - 22 (18 and 4)
    * - MULT18X18D
      - 1
      - 1
-   * - routed clock, seeds 1 to 3
+   * - routed clock, seeds 1 and 2
      - 120 MHz goal, 100 MHz floor
-     - 136.4, 129.6, 135.0 MHz
+     - 138.8, 146.8 MHz
 
-Four ports take about 23,900 LUT-equivalents, 88 EBRs and 232
-distributed-RAM cells. The engine misses its share by about 810, mostly in
-the twelve 24-bit PSN differences of PLAN1, the two decoders and the 144
-OR gates that join the banks of the bitmap and context RAM. The worst
-routed paths are the state update into the load enable of context word B
-and the SEC-DED encoder of the write-back, 7.3 to 7.7 ns with 5.5 to
-6.2 ns of it in routing. The engine's arbitration into its ready outputs
-comes next on other placements.
+Four ports take about 23,000 LUT-equivalents, 88 EBRs and 228
+distributed-RAM cells. Counted as LUT sites, with six per distributed RAM
+cell for its write port, one unit takes 6,099. The engine misses its share
+by about 670, mostly in the PSN differences of PLAN1, the two decoders,
+the SEC-DED encoders of the write-back and the 144 OR gates that join the
+banks of the bitmap and context RAM. The worst routed paths are the walk's
+search for the next group into the block-map read address (7.2 ns, 5.6 ns
+of it in routing, seed 1) and the hole PSN of FIND, whose carry chain runs
+from the found index into the upper bits of base (6.8 ns, seed 2).
 
-Wide enables and selects are driven by copies of their flip-flop, with
-at most about 64 loads on each copy, because nets of up to 446 loads from
-the four transmit controls crowded the routing around EBR rows 46 and 70
-of the whole design. Each copy is a ``copy_reg`` flip-flop, which
-synthesis keeps apart, and loads the same term as the register it
-mirrors: the idle flag for the source records, the step flags from
-DEC_A to WRITE_A, ``c_valid``, the OPEN decision, the kind and lane index
-of the lane stream, the ready of the acknowledgment stage, ``frame_done``
-and the scheduler's group address.
+Each enable and select is driven by one flip-flop. Copies of the busiest
+ones once held every net to about 64 loads, but they lengthened the
+placement of the whole design and it still did not route
+(``runs/pnr-full-4``), so they were removed. The largest such net is the
+idle flag, which loads every source record (450 loads), and the load of
+the acknowledgment stage comes next (313).
 
 Decisions
 ---------

@@ -31,17 +31,28 @@ package engine_pkg;
 
   localparam logic [6:0][63:0] CHECK_MASK = make_masks();
 
+  // The overall parity of a fresh code word is the parity of the data bits
+  // that sit in an odd number of checks, so the encoder takes it from 35
+  // data bits rather than from all 71 bits.
+  function automatic logic [63:0] make_parity_mask();
+    logic [63:0] m;
+    for (int d = 0; d < 64; d++) m[d] = !(^DATA_POS[d]);
+    return m;
+  endfunction
+
+  localparam logic [63:0] PARITY_MASK = make_parity_mask();
+
   function automatic logic [71:0] ecc_encode(logic [63:0] data);
     logic [6:0] check;
     for (int j = 0; j < 7; j++) check[j] = ^(data & CHECK_MASK[j]);
-    return {^{check, data}, check, data};
+    return {^(data & PARITY_MASK), check, data};
   endfunction
 
   // LANE KEY
-  // Thermometer decode for one 64-bit lane of a 256-bit bitmap, in groups
-  // of eight bits. It is registered ahead of the expansion, so each bit is
-  // one LUT after a flop. Bit j of lane l is set when 64 l + j is at or
-  // after x.
+  // Index x against one 64-bit lane of a 256-bit bitmap, in groups of eight
+  // bits. Group g of lane l lies above the group of x, or holds it, and bit
+  // j of a group is at or after the low bits of x. Bit j of lane l is at or
+  // after x when above[j / 8] || (equal[j / 8] && low[j % 8]).
   typedef struct packed {
     logic [7:0] above;
     logic [7:0] equal;
@@ -58,9 +69,49 @@ package engine_pkg;
     return key;
   endfunction
 
-  function automatic logic [63:0] lane_at_or_after(lane_key_t key);
+  // RANGE KEY
+  // A range [start, stop) of bitmap indices, cut to one lane. Each group of
+  // eight bits is out, in, the start group or the stop group, and the two
+  // partial groups take their bits from a pattern each, so each mask bit is
+  // one LUT of four inputs after the registered key. The start pattern also
+  // covers a range that starts and stops in one group. A range wraps when
+  // its stop is below its start.
+  typedef struct packed {
+    logic [7:0][1:0] mode;        // 0 out, 1 in, 2 start pattern, 3 stop pattern
+    logic [7:0]      start_bits;
+    logic [7:0]      stop_bits;
+  } range_key_t;
+
+  function automatic range_key_t range_key(logic [7:0] start, logic [7:0] stop, logic wraps,
+                                           logic empty, logic [1:0] lane);
+    range_key_t key;
+    lane_key_t  from_start, from_stop;
+    logic       covered;
+    from_start = lane_key(start, lane);
+    from_stop  = lane_key(stop, lane);
+    for (int g = 0; g < 8; g++) begin
+      covered     = wraps ? (from_start.above[g] || !(from_stop.above[g] || from_stop.equal[g]))
+                          : (from_start.above[g] && !(from_stop.above[g] || from_stop.equal[g]));
+      key.mode[g] = empty               ? 2'd0
+                  : from_start.equal[g] ? 2'd2
+                  : from_stop.equal[g]  ? 2'd3
+                  : covered             ? 2'd1 : 2'd0;
+    end
+    key.stop_bits  = ~from_stop.low;
+    key.start_bits = start[7:3] != stop[7:3] ? from_start.low
+                   : wraps ? (from_start.low | ~from_stop.low) : (from_start.low & ~from_stop.low);
+    return key;
+  endfunction
+
+  function automatic logic [63:0] range_bits(range_key_t key);
     logic [63:0] bits;
-    for (int j = 0; j < 64; j++) bits[j] = key.above[j / 8] || (key.equal[j / 8] && key.low[j % 8]);
+    for (int j = 0; j < 64; j++)
+      case (key.mode[j / 8])
+        2'd0:    bits[j] = 1'b0;
+        2'd1:    bits[j] = 1'b1;
+        2'd2:    bits[j] = key.start_bits[j % 8];
+        default: bits[j] = key.stop_bits[j % 8];
+      endcase
     return bits;
   endfunction
 

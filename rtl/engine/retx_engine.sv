@@ -98,17 +98,13 @@ module retx_engine
 
   assign ready = step != S_INIT;
 
-  // Two flip-flops mirror step == S_UPDATE, one for the host event slots
-  // and one for everything else.
-  step_t      step_next;
-  logic [1:0] update_copy;
-  logic       update;
+  // update mirrors step == S_UPDATE in a flip-flop of its own
+  step_t step_next;
+  logic  update;
 
-  copy_reg #(.WIDTH(1), .COPIES(2)) u_update (
-    .clk (clk), .rst (rst), .d (step_next == S_UPDATE), .q (update_copy)
-  );
-
-  assign update = update_copy[0];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) update <= 1'b0;
+    else     update <= step_next == S_UPDATE;
 
   // CONTEXT AND BITMAP RAM
   // One RAM of 144-bit words, each two SEC-DED lanes. Words 4q to 4q + 3
@@ -223,16 +219,13 @@ module retx_engine
   psn_t         req_psn;
 
   // plan, first step
-  logic [1:0]   at_plan1;      // copies of step == S_PLAN1
-  logic [2:0]   at_plan2;      // copies of step == S_PLAN2
-  logic [5:0]   open_copy;     // copies of opening_plan
+  logic         at_plan1, at_plan2;
   logic         live, state_open, fires, retry_over, need_block;
   logic         cum_after_next, cum_after_base, hsack_before_cum, high_after_hsack;
   logic         high_after_cum, high_before_next, cum_before_mark, base_before_mark;
   logic         high_before_mark, merge_far, cum_before_next, base_before_next;
   logic         base_before_far, base_is_next, base_is_gnext, cum_is_next, cum_is_gnext;
-  logic         outstanding_small, outstanding_from_cum_small;
-  logic [7:0]   outstanding, outstanding_from_cum;      // low bytes, valid when small
+  logic [7:0]   outstanding, outstanding_from_cum;
   logic [23:0]  wr_remaining;
   logic [7:0]   window_written, window_limit;
 
@@ -354,7 +347,7 @@ module retx_engine
   // cycle, lanes 0 to 3 in turn. A lane passes the decoders (P1 to P3),
   // takes its range masks (M), its new bits (C), its hole summaries (F)
   // and the find-first across lanes (G). Its write-back is encoded from C.
-  logic       lane_issue, lane_issue_mark, opening, opening_plan;
+  logic       lane_issue, lane_issue_mark, opening;
   logic [1:0] lane_issue_index, lane_count;
   logic [3:1] pipe_valid, pipe_mark;
   logic [3:1][1:0] pipe_lane;
@@ -395,101 +388,73 @@ module retx_engine
   // RANGE KEYS
   // Five PSN points bound the ranges of an event: release [old base, new
   // base), merge [new base, merge stop), holes [new base, highest SACKed)
-  // and raised [kept highest SACKed, new highest SACKed). Their lane keys
-  // are registered while the lane is in P2. The mark pass of a resend takes
-  // the release range over the hole alone, which sets its resent bit.
-  lane_key_t key_old_base, key_new_base, key_merge_stop, key_hsack, key_kept_hsack;
-  logic      release_wraps, merge_wraps, hole_wraps, raised_wraps;
-  logic      release_empty, hole_empty;
+  // and raised [kept highest SACKed, new highest SACKed). Their keys are
+  // registered while the lane is in P2. The mark pass of a resend takes the
+  // release range over the hole alone, which sets its resent bit, and uses
+  // no other range.
+  range_key_t key_release, key_merge, key_hole, key_raised;
 
   always_ff @(posedge clk) begin
-    key_old_base   <= lane_key(pipe_mark[2] ? hole_index : a.base[7:0], pipe_lane[2]);
-    key_new_base   <= lane_key(pipe_mark[2] ? mark_end : new_base[7:0], pipe_lane[2]);
-    key_merge_stop <= lane_key(merge_stop, pipe_lane[2]);
-    key_hsack      <= lane_key(new_hsack[7:0], pipe_lane[2]);
-    key_kept_hsack <= lane_key(kept_hsack, pipe_lane[2]);
-    release_wraps  <= pipe_mark[2] ? mark_end == 8'd0 : new_base[7:0] < a.base[7:0];
-    merge_wraps    <= merge_stop < new_base[7:0];
-    hole_wraps     <= new_hsack[7:0] < new_base[7:0];
-    raised_wraps   <= new_hsack[7:0] < kept_hsack;
-    release_empty  <= !advance && !pipe_mark[2];
-    hole_empty     <= new_hsack == new_base;
+    logic [7:0] release_start, release_stop;
+    release_start = pipe_mark[2] ? hole_index : a.base[7:0];
+    release_stop  = pipe_mark[2] ? mark_end : new_base[7:0];
+    key_release  <= range_key(release_start, release_stop,
+                              pipe_mark[2] ? mark_end == 8'd0 : new_base[7:0] < a.base[7:0],
+                              !advance && !pipe_mark[2], pipe_lane[2]);
+    key_merge    <= range_key(new_base[7:0], merge_stop, merge_stop < new_base[7:0], merge_empty,
+                              pipe_lane[2]);
+    key_hole     <= range_key(new_base[7:0], new_hsack[7:0], new_hsack[7:0] < new_base[7:0],
+                              new_hsack == new_base, pipe_lane[2]);
+    key_raised   <= range_key(kept_hsack, new_hsack[7:0], new_hsack[7:0] < kept_hsack,
+                              !hsack_raised, pipe_lane[2]);
   end
-
-  function automatic logic [63:0] lane_range(logic [63:0] from_start, logic [63:0] from_stop,
-                                             logic wraps, logic empty);
-    return empty ? '0 : wraps ? (from_start | ~from_stop) : (from_start & ~from_stop);
-  endfunction
 
   // M: masks and the decoded lane
-  // The acknowledgment's bitmap lane is selected by four copies of the
-  // lane index, one per 16 bits.
-  logic [3:0][1:0] bitmap_lane;
 
-  copy_reg #(.WIDTH(2), .COPIES(4)) u_bitmap_lane (
-    .clk (clk), .rst (rst), .d (pipe_lane[2]), .q (bitmap_lane)
-  );
-
-  logic [63:0] acked_m, resent_m, bitmap_m, release_m, merge_m, hole_m, raised_m, prefer_m;
-  logic [63:0] from_old_base, from_new_base, from_merge_stop, from_hsack, from_kept_hsack;
-
-  always_comb begin
-    from_old_base   = lane_at_or_after(key_old_base);
-    from_new_base   = lane_at_or_after(key_new_base);
-    from_merge_stop = lane_at_or_after(key_merge_stop);
-    from_hsack      = lane_at_or_after(key_hsack);
-    from_kept_hsack = lane_at_or_after(key_kept_hsack);
-  end
+  logic [63:0] acked_m, resent_m, bitmap_m, release_m, merge_m, hole_m, raised_m;
 
   always_ff @(posedge clk) begin
     acked_m   <= word_lane[0];
     resent_m  <= word_lane[1];
-    for (int g = 0; g < 4; g++)
-      bitmap_m[16*g +: 16] <= ack_bitmap[64*bitmap_lane[g] + 16*g +: 16];
-    release_m <= lane_range(from_old_base, from_new_base, release_wraps, release_empty);
-    merge_m   <= lane_range(from_new_base, from_merge_stop, merge_wraps, merge_empty);
-    hole_m    <= lane_range(from_new_base, from_hsack, hole_wraps, hole_empty);
-    raised_m  <= lane_range(from_kept_hsack, from_hsack, raised_wraps, !hsack_raised);
-    prefer_m  <= from_new_base;
+    bitmap_m  <= ack_bitmap[64*pipe_lane[3] +: 64];
+    release_m <= range_bits(key_release);
+    merge_m   <= range_bits(key_merge);
+    hole_m    <= range_bits(key_hole);
+    raised_m  <= range_bits(key_raised);
   end
 
   // C: new bits
   // An acknowledgment merges and releases, a round start or an expiry
   // clears the resent lane, OPEN clears both, and the mark pass of a
   // resend sets its one bit.
-  logic [63:0] acked_c, resent_c, holes_c, raised_c, prefer_c;
+  logic [63:0] acked_c, resent_c, holes_c, raised_c;
+  lane_key_t   base_key_c;     // new base against the lane in C
   logic [3:0]  release_groups_c;
-  logic [3:0]  lane_ack;       // one copy per 16 bits of the lane
-  logic        lane_clear_resent;
+  logic        lane_ack, lane_clear_resent;
 
-  // The copies lag kind by a cycle, which no lane sees, because a lane
+  // lane_ack lags kind by a cycle, which no lane sees, because a lane
   // enters M at least six cycles after its event was taken.
-  copy_reg #(.WIDTH(1), .COPIES(4)) u_lane_ack (
-    .clk (clk), .rst (rst), .d (kind == K_ACK), .q (lane_ack)
-  );
+  always_ff @(posedge clk) lane_ack <= kind == K_ACK;
 
-  assign lane_clear_resent = (kind == K_ACK && round_starts) || kind == K_TIMER || opening_plan;
+  assign lane_clear_resent = (kind == K_ACK && round_starts) || kind == K_TIMER || opening;
 
   always_ff @(posedge clk) begin
     logic [63:0] acked_next, resent_next;
     acked_next  = acked_m;
     resent_next = resent_m;
-    for (int g = 0; g < 4; g++)
-      if (lane_ack[g]) begin
-        acked_next[16*g +: 16]  = (acked_m[16*g +: 16] | (bitmap_m[16*g +: 16] & merge_m[16*g +: 16]))
-                                  & ~release_m[16*g +: 16];
-        resent_next[16*g +: 16] = resent_m[16*g +: 16] & ~release_m[16*g +: 16];
-      end
+    if (lane_ack) begin
+      acked_next  = (acked_m | (bitmap_m & merge_m)) & ~release_m;
+      resent_next = resent_m & ~release_m;
+    end
     if (lane_clear_resent) resent_next = '0;
-    for (int h = 0; h < 2; h++)
-      if (open_copy[4+h]) acked_next[32*h +: 32] = '0;
+    if (opening)           acked_next = '0;
     if (m_mark)            resent_next = resent_m | release_m;
 
     acked_c  <= acked_next;
     resent_c <= resent_next;
     holes_c  <= ~acked_next & ~resent_next & hole_m;
     raised_c <= raised_m;
-    prefer_c <= prefer_m;
+    base_key_c <= lane_key(new_base[7:0], m_lane);
     for (int g = 0; g < 4; g++) release_groups_c[g] <= |release_m[16*g +: 16];
   end
 
@@ -500,24 +465,37 @@ module retx_engine
     return 3'd0;
   endfunction
 
-  logic [7:0]      f_preferred, f_any;
-  logic [7:0][2:0] f_preferred_low, f_any_low;
+  // A hole at or after base is preferred. Groups of the lane above the
+  // group of base are preferred whole, so their lowest hole is the one
+  // already found for any hole. Only the group of base is masked, and its
+  // bits are gathered from the one group whose key matches.
+  logic [7:0]      f_any, f_above;
+  logic [7:0][2:0] f_any_low;
+  logic            f_base;
+  logic [2:0]      f_base_low;
 
   always_ff @(posedge clk) begin
+    logic [7:0] base_bits;
     for (int g = 0; g < 8; g++) begin
-      f_preferred[g]     <= |(holes_c[8*g +: 8] & prefer_c[8*g +: 8]);
-      f_preferred_low[g] <= lowest8(holes_c[8*g +: 8] & prefer_c[8*g +: 8]);
-      f_any[g]           <= |holes_c[8*g +: 8];
-      f_any_low[g]       <= lowest8(holes_c[8*g +: 8]);
+      f_any[g]     <= |holes_c[8*g +: 8];
+      f_any_low[g] <= lowest8(holes_c[8*g +: 8]);
+      f_above[g]   <= base_key_c.above[g] && (|holes_c[8*g +: 8]);
     end
+    base_bits = '0;
+    for (int g = 0; g < 8; g++)
+      if (base_key_c.equal[g]) base_bits = holes_c[8*g +: 8];
+    base_bits  = base_bits & base_key_c.low;
+    f_base     <= |base_bits;
+    f_base_low <= lowest8(base_bits);
   end
 
   // G: first hole across lanes
   // Lanes come in index order, so the first lane with a hole at or after
   // base gives the first hole in PSN order, and otherwise the first lane
-  // with any hole gives a hole that wrapped below base.
+  // with any hole gives a hole that wrapped below base. In its lane the
+  // group of base comes ahead of the groups above it.
   always_ff @(posedge clk) begin
-    if (at_plan2[2]) begin
+    if (at_plan2) begin
       has_holes       <= 1'b0;
       raised_hole     <= 1'b0;
       release_groups  <= '0;
@@ -530,9 +508,10 @@ module retx_engine
       release_groups[4*c_lane +: 4] <= release_groups_c;
     end
     if (f_valid && !f_mark) begin
-      if (!found_preferred && f_preferred != '0) begin
+      if (!found_preferred && (f_base || f_above != '0)) begin
         found_preferred <= 1'b1;
-        hit_preferred   <= {f_lane, lowest8(f_preferred), f_preferred_low[lowest8(f_preferred)]};
+        hit_preferred   <= f_base ? {f_lane, new_base[5:3], f_base_low}
+                                  : {f_lane, lowest8(f_above), f_any_low[lowest8(f_above)]};
       end
       if (!found_any && f_any != '0) begin
         found_any <= 1'b1;
@@ -597,15 +576,17 @@ module retx_engine
   endfunction
 
   // WINDOW TESTS
-  // Outstanding counts are compared with the window in their low byte once
-  // their upper bits are known to be zero. The grant pointer is never
-  // behind base, so the count plus one cannot wrap.
+  // Base, next and the grant pointer of a live QP lie in that order within
+  // 240 PSNs, and an acknowledgment that moves base lands between base and
+  // next. Outstanding counts are therefore taken from the low bytes alone.
+  // A context word with an uncorrectable error breaks this order, but such
+  // an event grants nothing and leaves the QP in ERROR.
   always_comb begin
     window_room      = {1'b0, window_limit} - {1'b0, outstanding};
     window_room_cum  = {1'b0, b.window} - {1'b0, outstanding_from_cum};
-    window_fits      = outstanding_small && !window_room[8] && window_room[7:0] != '0;
-    window_fits_more = outstanding_small && !window_room[8] && window_room[7:1] != '0;
-    window_fits_cum  = outstanding_from_cum_small && !window_room_cum[8] && window_room_cum[7:0] != '0;
+    window_fits      = !window_room[8] && window_room[7:0] != '0;
+    window_fits_more = !window_room[8] && window_room[7:1] != '0;
+    window_fits_cum  = !window_room_cum[8] && window_room_cum[7:0] != '0;
   end
 
   // SEQUENCE
@@ -614,7 +595,7 @@ module retx_engine
   // The lanes are streamed for an applied acknowledgment, a resend lookup,
   // an expiry that opens a round and an OPEN.
   assign lane_pass = (kind == K_ACK && live && !cum_after_next) || kind == K_RESEND
-                  || (fires && !retry_over) || opening_plan;
+                  || (fires && !retry_over) || opening;
 
   // NEXT STEP
   // A reset, a sweep of a live QP and a final expiry free the QP's blocks.
@@ -670,18 +651,9 @@ module retx_engine
     if (rst) idle <= 1'b0;
     else     idle <= idle_next;
 
-  // Eight more copies load the source records, so that no enable drives
-  // more than about 64 flip-flops across the unit.
-  logic [7:0] record_load;
-
-  copy_reg #(.WIDTH(1), .COPIES(8)) u_record_load (
-    .clk (clk), .rst (rst), .d (idle_next), .q (record_load)
-  );
-
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && (idle != (step == S_IDLE) || record_load != {8{idle}}
-                 || update_copy != {2{step == S_UPDATE}}))
+    if (!rst && (idle != (step == S_IDLE) || update != (step == S_UPDATE)))
       $error("retx_engine: idle or update flags out of step");
 `endif
 
@@ -795,23 +767,15 @@ module retx_engine
   // Every source's record is copied while idle, so the acceptance
   // decision only steers the kind and the QP.
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++)
-      if (record_load[l]) ack_bitmap[64*l +: 64] <= ack.bitmap[64*l +: 64];
-
-    if (record_load[4]) begin
+    if (idle) begin
+      ack_bitmap  <= ack.bitmap;
       ack_cum     <= ack.cum;
       ack_high    <= ack.high;
       ack_nak     <= ack.nak;
-    end
-
-    if (record_load[5]) begin
       frame_class <= frame_kind;
       req_psn     <= frame_psn;
       cmd_code    <= qpcmd.cmd;
       cmd_start   <= qpcmd.start_psn;
-    end
-
-    if (record_load[6]) begin
       cmd_window  <= qpcmd.window;
       qpa_word    <= qpa.word;
       qpa_write   <= qpa.write;
@@ -820,9 +784,6 @@ module retx_engine
       qpa_wdata   <= qpa.wdata[7:0];
       wr_msg      <= wr.msg;
       wr_length   <= wr.length;
-    end
-
-    if (record_load[7]) begin
       event_down  <= sweep_active && sweep_qp == 8'd0 && sweep_down;
       event_lost  <= sweep_active && sweep_qp == 8'd0 && sweep_lost;
       qp          <= accept_qp;
@@ -834,36 +795,29 @@ module retx_engine
   // Each case below is one step, and the walk and the two plan steps follow
   // the case. Every PSN comparison is made in the first plan step, so the
   // second only selects among their results. The plan steps load under
-  // copies of flags registered a step ahead, two for PLAN1 and three for
-  // PLAN2, so that no enable spreads over the unit.
-  psn_t       next_less_cum, cum_less_base, next_less_base, gnext_less_base, gnext_less_cum;
+  // flags registered a step ahead.
+  psn_t       next_less_cum, cum_less_base;
+  logic [7:0] next_less_base;
   logic       moved, hsack_moved, later, grant_over;
 
-  copy_reg #(.WIDTH(1), .COPIES(2)) u_at_plan1 (
-    .clk (clk), .rst (rst), .d (step == S_DEC_B), .q (at_plan1)
-  );
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      at_plan1 <= 1'b0;
+      at_plan2 <= 1'b0;
+    end else begin
+      at_plan1 <= step == S_DEC_B;
+      at_plan2 <= step == S_PLAN1;
+    end
 
-  copy_reg #(.WIDTH(1), .COPIES(3)) u_at_plan2 (
-    .clk (clk), .rst (rst), .d (step == S_PLAN1), .q (at_plan2)
-  );
-
-  // OPEN is decided from the kind and word A, and its copies steer the
-  // lanes and the new context words. They load in every cycle, because
-  // word A holds the event's own context from PLAN1 until APPLY, which
-  // covers every use.
-  copy_reg #(.WIDTH(1), .COPIES(6)) u_open (
-    .clk (clk), .rst (rst), .d (kind == K_CMD && cmd_code == QPC_OPEN && a.state == QPS_RESET),
-    .q (open_copy)
-  );
-
-  assign opening_plan = open_copy[0];
+  // OPEN is decided from the kind and word A. The flag loads in every
+  // cycle, because word A holds the event's own context from PLAN1 until
+  // APPLY, which covers every use.
+  always_ff @(posedge clk) opening <= kind == K_CMD && cmd_code == QPC_OPEN && a.state == QPS_RESET;
 
   always_comb begin
     next_less_cum   = a.next - ack_cum;
     cum_less_base   = ack_cum - a.base;
-    next_less_base  = a.next - a.base;
-    gnext_less_base = a.gnext - a.base;
-    gnext_less_cum  = a.gnext - ack_cum;
+    next_less_base  = a.next[7:0] - a.base[7:0];
 
     moved       = kind == K_ACK && (a.state == QPS_OPEN || a.state == QPS_DRAIN)
                   && !cum_after_next && cum_after_base;
@@ -904,7 +858,7 @@ module retx_engine
     endcase
 
     // the bitmap lanes of an OPEN are overwritten, so their errors do not count
-    if (pipe_valid[3] && !pipe_mark[3] && !opening_plan) begin
+    if (pipe_valid[3] && !pipe_mark[3] && !opening) begin
       fixed_seen <= fixed_seen || (|lane_fixed);
       fatal_seen <= fatal_seen || (|lane_fatal);
     end
@@ -929,10 +883,10 @@ module retx_engine
 
     // PLAN1
     // Each difference is taken once and serves every test on its pair.
-    if (at_plan1[0]) begin
+    if (at_plan1) begin
       live         <= a.state == QPS_OPEN || a.state == QPS_DRAIN;
       state_open   <= a.state == QPS_OPEN;
-      fires        <= kind == K_TIMER && next_less_base != '0
+      fires        <= kind == K_TIMER && a.next != a.base
                       && (a.state == QPS_OPEN || a.state == QPS_DRAIN);
       retry_over   <= {1'b0, a.retry} + 5'd1 > {1'b0, max_retry};
       need_block   <= !a.group_valid[a.gnext[7:4]];
@@ -952,17 +906,15 @@ module retx_engine
       cum_before_mark  <= ahead(b.mark - ack_cum);
       base_before_mark <= ahead(b.mark - a.base);
       high_before_mark <= ahead(b.mark - ack_high);
-      base_before_next <= ahead(next_less_base);
-      base_is_next     <= next_less_base == '0;
-      base_is_gnext    <= gnext_less_base == '0;
-      cum_is_gnext     <= gnext_less_cum == '0;
+      base_before_next <= next_less_base != '0;
+      base_is_next     <= a.next == a.base;
+      base_is_gnext    <= a.gnext == a.base;
+      cum_is_gnext     <= a.gnext == ack_cum;
     end
 
-    if (at_plan1[1]) begin
-      outstanding                <= gnext_less_base[7:0];
-      outstanding_small          <= gnext_less_base[23:8] == '0;
-      outstanding_from_cum       <= gnext_less_cum[7:0];
-      outstanding_from_cum_small <= gnext_less_cum[23:8] == '0;
+    if (at_plan1) begin
+      outstanding                <= a.gnext[7:0] - a.base[7:0];
+      outstanding_from_cum       <= a.gnext[7:0] - ack_cum[7:0];
       wr_remaining               <= {b.wr0_length[23:10] - b.wr0_packet, b.wr0_length[9:0]};
       window_written             <= clamp_window(qpa_wdata);
       window_limit               <= (kind == K_QPA && qpa_write && qpa_engine && qpa_word == 4'd4)
@@ -970,7 +922,7 @@ module retx_engine
     end
 
     // PLAN2
-    if (at_plan2[0]) begin
+    if (at_plan2) begin
       drop         <= !live || cum_after_next;
       advance      <= moved;
       new_base     <= moved ? ack_cum : a.base;
@@ -984,7 +936,7 @@ module retx_engine
         new_hsack <= a.next;
     end
 
-    if (at_plan2[1]) begin
+    if (at_plan2) begin
       kept_hsack    <= hsack_moved ? ack_cum[7:0] : a.hsack[7:0];
       merge_stop    <= merge_far ? ack_cum[7:0] : a.next[7:0];
       merge_empty   <= !live || cum_after_next
@@ -1014,7 +966,7 @@ module retx_engine
       walk_count <= kind == K_ACK;
     end
 
-    if (at_plan2[2]) walk_freed <= '0;
+    if (at_plan2) walk_freed <= '0;
   end
 
   // GRANT WRITES
@@ -1042,10 +994,13 @@ module retx_engine
     to_closed = 1'b0;
     wr_done   = 1'b0;
 
+    // New base and highest SACKed PSN equal the old ones in every event
+    // that does not move them, so they are taken without a kind test.
+    a_new.base  = new_base;
+    a_new.hsack = new_hsack;
+
     case (kind)
       K_ACK: if (!drop) begin
-        a_new.base  = new_base;
-        a_new.hsack = new_hsack;
         if (advance)    a_new.retry = '0;
         if (round_ends) a_new.round_open = 1'b0;
         if (round_starts) begin
@@ -1087,7 +1042,6 @@ module retx_engine
         if (retry_over) begin
           to_error = 1'b1;
         end else begin
-          a_new.hsack       = new_hsack;
           a_new.round_open  = 1'b1;
           a_new.toq_pending = 1'b1;
           b_new.mark        = a.next;
@@ -1130,24 +1084,19 @@ module retx_engine
     endcase
 
     // OPEN, which only a command in RESET makes
-    opening = opening_plan;
-    if (open_copy[1]) begin
+    if (opening) begin
       a_new.state       = QPS_OPEN;
       a_new.base        = cmd_start;
       a_new.retry       = '0;
       a_new.round_open  = 1'b0;
       a_new.group_valid = '0;
-    end
-    if (open_copy[2]) begin
-      a_new.next  = cmd_start;
-      a_new.gnext = cmd_start;
-    end
-    if (open_copy[3]) begin
-      a_new.hsack      = cmd_start;
-      b_new.mark       = cmd_start;
-      b_new.window     = clamp_window(cmd_window);
-      b_new.wr_count   = '0;
-      b_new.wr0_packet = '0;
+      a_new.next        = cmd_start;
+      a_new.gnext       = cmd_start;
+      a_new.hsack       = cmd_start;
+      b_new.mark        = cmd_start;
+      b_new.window      = clamp_window(cmd_window);
+      b_new.wr_count    = '0;
+      b_new.wr0_packet  = '0;
     end
 
     // has-holes bit, kept for the events that do not stream the lanes
@@ -1191,30 +1140,24 @@ module retx_engine
   // WRITE BACK
   // Lanes are written as they leave C, and the context words in WRITE_A
   // and WRITE_B. Every event that reads a word writes it back, which also
-  // scrubs a corrected single-bit error.
-  // Copies of c_valid choose the word and copies of the INIT step clear
-  // it, each copy over at most 72 bits.
-  logic [2:0] write_lane;
-  logic [3:0] write_init;
+  // scrubs a corrected single-bit error. The word written during INIT is
+  // zero, which is a valid code word.
+  logic write_init;
 
-  copy_reg #(.WIDTH(1), .COPIES(3)) u_write_lane (
-    .clk (clk), .rst (rst), .d (m_valid), .q (write_lane)
-  );
-
-  copy_reg #(.WIDTH(1), .COPIES(4), .RESET(1'b1)) u_write_init (
-    .clk (clk), .rst (rst), .d (step == S_INIT && init_count != 11'(WORDS - 1)), .q (write_init)
-  );
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_init <= 1'b1;
+    else     write_init <= step == S_INIT && init_count != 11'(WORDS - 1);
 
   always_ff @(posedge clk) begin
     logic [127:0] word;
-    logic [143:0] coded;
-    word[63:0]   = write_lane[0] ? acked_c  : 64'(a);
-    word[127:64] = write_lane[1] ? resent_c : 64'(128'(a) >> 64);
-    coded        = {ecc_encode(word[127:64]), ecc_encode(word[63:0])};
-    ram_wr_addr <= write_lane[2] ? {1'b0, qp, c_lane} : {2'b10, step == S_WRITE_B, qp};
-    if (write_init[3]) ram_wr_addr <= init_count;
-    for (int k = 0; k < 3; k++)
-      ram_wr_data[48*k +: 48] <= write_init[k] ? 48'd0 : coded[48*k +: 48];
+    word[63:0]   = c_valid ? acked_c  : 64'(a);
+    word[127:64] = c_valid ? resent_c : 64'(128'(a) >> 64);
+    ram_wr_addr <= c_valid ? {1'b0, qp, c_lane} : {2'b10, step == S_WRITE_B, qp};
+    ram_wr_data <= {ecc_encode(word[127:64]), ecc_encode(word[63:0])};
+    if (write_init) begin
+      ram_wr_addr <= init_count;
+      ram_wr_data <= '0;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1226,40 +1169,33 @@ module retx_engine
   // Word A passes through the word B registers on its way in, and word B
   // moves into the word A registers in WRITE_A, because only those feed the
   // encoders. Each register then has two sources. The loads take flags
-  // registered a step ahead, so the selects come straight from flip-flops,
-  // one copy of each flag per 32 bits of both words. The APPLY flag has a
-  // copy per 32 bits of each word and two for the grant descriptor.
-  logic [3:0] at_dec_a, at_dec_b, at_write_a;
-  logic [9:0] at_apply;
+  // registered a step ahead, so the selects come straight from flip-flops.
+  logic at_dec_a, at_dec_b, at_apply, at_write_a;
   logic [127:0] a_bits, b_bits;
 
-  copy_reg #(.WIDTH(1), .COPIES(4)) u_at_dec_a (
-    .clk (clk), .rst (rst), .d (step == S_CHECK), .q (at_dec_a)
-  );
-
-  copy_reg #(.WIDTH(1), .COPIES(4)) u_at_dec_b (
-    .clk (clk), .rst (rst), .d (step == S_DEC_A), .q (at_dec_b)
-  );
-
-  copy_reg #(.WIDTH(1), .COPIES(10)) u_at_apply (
-    .clk (clk), .rst (rst), .d (update), .q (at_apply)
-  );
-
-  copy_reg #(.WIDTH(1), .COPIES(4)) u_at_write_a (
-    .clk (clk), .rst (rst), .d (step == S_APPLY), .q (at_write_a)
-  );
-
-  always_ff @(posedge clk)
-    for (int c = 0; c < 4; c++) begin
-      if (at_dec_a[c]) b_bits[32*c +: 32] <= word_lane[c/2][32*(c%2) +: 32];
-      if (at_dec_b[c]) begin
-        a_bits[32*c +: 32] <= b_bits[32*c +: 32];
-        b_bits[32*c +: 32] <= word_lane[c/2][32*(c%2) +: 32];
-      end
-      if (at_apply[c])   a_bits[32*c +: 32] <= a_applied[32*c +: 32];
-      if (at_apply[6+c]) b_bits[32*c +: 32] <= b_applied[32*c +: 32];
-      if (at_write_a[c]) a_bits[32*c +: 32] <= b_bits[32*c +: 32];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      at_dec_a   <= 1'b0;
+      at_dec_b   <= 1'b0;
+      at_apply   <= 1'b0;
+      at_write_a <= 1'b0;
+    end else begin
+      at_dec_a   <= step == S_CHECK;
+      at_dec_b   <= step == S_DEC_A;
+      at_apply   <= update;
+      at_write_a <= step == S_APPLY;
     end
+
+  always_ff @(posedge clk) begin
+    if (at_dec_a) b_bits <= {word_lane[1], word_lane[0]};
+    if (at_dec_b) begin
+      a_bits <= b_bits;
+      b_bits <= {word_lane[1], word_lane[0]};
+    end
+    if (at_apply)   a_bits <= a_applied;
+    if (at_apply)   b_bits <= b_applied;
+    if (at_write_a) a_bits <= b_bits;
+  end
 
   assign a = ctx_a_t'(a_bits);
   assign b = ctx_b_t'(b_bits);
@@ -1336,11 +1272,8 @@ module retx_engine
                         offset: {b.wr0_packet, 10'd0}, len: grant_len, first: grant_first,
                         last: grant_last, ack_req: grant_ack_req, slot: {block, a.gnext[3:0]}};
 
-  localparam int DESC_W = $bits(txdesc_t);
-
   always_ff @(posedge clk) begin
-    if (at_apply[4]) said_desc[DESC_W-1:DESC_W/2] <= grant_desc[DESC_W-1:DESC_W/2];
-    if (at_apply[5]) said_desc[DESC_W/2-1:0]      <= grant_desc[DESC_W/2-1:0];
+    if (at_apply) said_desc <= grant_desc;
   end
 
   always_comb begin
@@ -1380,12 +1313,14 @@ module retx_engine
   // An event fills three slots at its update, and they enter the FIFO one
   // per cycle. A new event is taken only while its three slots, and a
   // PORT_UP raised in the same cycle, would fit. Slots and FIFO hold the
-  // record with its type as two bits and its code as three, which is all
-  // that the engine's own events use.
-  typedef enum logic [1:0] {HK_EVENT, HK_COMPLETION, HK_WR_CREDIT} hev_kind_t;
+  // record in 36 bits: a flag for a COMPLETION or WR_CREDIT record, which
+  // the code then tells apart, the three code bits that the engine's own
+  // events use, the QP and the count.
+  localparam logic [2:0] HK_COMPLETION = 3'd0;
+  localparam logic [2:0] HK_WR_CREDIT  = 3'd1;
 
   typedef struct packed {
-    hev_kind_t   kind;
+    logic        credit;        // COMPLETION or WR_CREDIT
     qp_t         qp;
     logic [2:0]  code;
     logic [23:0] count;
@@ -1433,15 +1368,15 @@ module retx_engine
   end
 
   always_ff @(posedge clk) begin
-    if (up_start) hev_slot[0] <= '{kind: HK_EVENT, qp: '0, code: EV_PORT_UP[2:0], count: 24'd0};
-    if (update_copy[1]) begin
+    if (up_start) hev_slot[0] <= '{credit: 1'b0, qp: '0, code: EV_PORT_UP[2:0], count: 24'd0};
+    if (update) begin
       hev_slot[0] <= event_down
-                   ? '{kind: HK_EVENT, qp: '0, code: EV_PORT_DOWN[2:0], count: 24'd0}
-                   : '{kind: HK_COMPLETION, qp: qp, code: 3'd0, count: 24'(completed)};
+                   ? '{credit: 1'b0, qp: '0, code: EV_PORT_DOWN[2:0], count: 24'd0}
+                   : '{credit: 1'b1, qp: qp, code: HK_COMPLETION, count: 24'(completed)};
       hev_slot[1] <= event_lost
-                   ? '{kind: HK_EVENT, qp: '0, code: EV_RETENTION_LOST[2:0], count: 24'd0}
-                   : '{kind: HK_WR_CREDIT, qp: qp, code: 3'd0, count: 24'd1};
-      hev_slot[2] <= '{kind: HK_EVENT, qp: qp, count: to_closed ? a.next : 24'd0,
+                   ? '{credit: 1'b0, qp: '0, code: EV_RETENTION_LOST[2:0], count: 24'd0}
+                   : '{credit: 1'b1, qp: qp, code: HK_WR_CREDIT, count: 24'd1};
+      hev_slot[2] <= '{credit: 1'b0, qp: qp, count: to_closed ? a.next : 24'd0,
                        code: to_closed ? EV_QP_CLOSED[2:0]
                            : (kind == K_WR && !wr_taken) ? EV_WR_OVERFLOW[2:0] : EV_QP_ERROR[2:0]};
     end
@@ -1450,9 +1385,10 @@ module retx_engine
 
   assign hev_valid = hev_wr != hev_rd;
   assign hev_head  = hev_fifo[hev_rd[3:0]];
-  assign hev       = '{ltype: hev_head.kind == HK_COMPLETION ? LT_COMPLETION
-                            : hev_head.kind == HK_WR_CREDIT ? LT_WR_CREDIT : LT_EVENT,
-                       qp: hev_head.qp, code: {5'd0, hev_head.code}, count: hev_head.count};
+  assign hev = '{ltype: !hev_head.credit ? LT_EVENT
+                     : hev_head.code == HK_COMPLETION ? LT_COMPLETION : LT_WR_CREDIT,
+                 qp: hev_head.qp, code: hev_head.credit ? 8'd0 : {5'd0, hev_head.code},
+                 count: hev_head.count};
 
   // INDIRECT READ ANSWER
   always_ff @(posedge clk or posedge rst) begin

@@ -41,7 +41,7 @@ module scheduler
   output frame_req_t   frame_kind,
   output qp_t          frame_qp,
   output psn_t         frame_psn,
-  input  logic [1:0]   frame_done,     // two copies of one pulse
+  input  logic         frame_done,
   input  logic         frame_ok,
   input  txdesc_t      frame_desc,
   output logic         work_valid,
@@ -97,14 +97,14 @@ module scheduler
   // Has holes, new work allowed and needs a block, written by the engine
   // at the end of every event. Cleared while the timers are cleared.
   logic [15:0][2:0] engine_flags;
-  logic [3:0][3:0]  read_group;        // one copy per flag RAM and one for the pick
+  logic [3:0]       read_group;
 
   qp_bits #(.WIDTH(3)) u_engine_flags (
     .clk      (clk),
     .wr_en    (!init_done || vec_write),
     .wr_qp    (init_done ? vec_qp : init_count[7:0]),
     .wr_data  (init_done ? {vec_holes, vec_new_ok, vec_need_block} : 3'd0),
-    .rd_group (read_group[0]),
+    .rd_group (read_group),
     .rd_data  (engine_flags)
   );
 
@@ -153,7 +153,7 @@ module scheduler
     .wr_en    (!init_done || due_write),
     .wr_qp    (init_done ? due_qp : init_count[7:0]),
     .wr_data  (due_value && init_done),
-    .rd_group (read_group[1]),
+    .rd_group (read_group),
     .rd_data  (due_bits)
   );
 
@@ -161,34 +161,29 @@ module scheduler
     if (rst) begin
       scan_qp       <= '0;
       scan1_valid   <= 1'b0;
-      scan1_qp      <= '0;
-      scan1_stale   <= 1'b0;
       scan2_valid   <= 1'b0;
-      scan2_qp      <= '0;
-      scan2_stale   <= 1'b0;
       scan3_valid   <= 1'b0;
-      scan3_qp      <= '0;
-      scan3_value   <= 1'b0;
       clear_pending <= 1'b0;
-      clear_qp      <= '0;
     end else begin
       scan_qp     <= scan_qp + 1'b1;
       scan1_valid <= init_done;
-      scan1_qp    <= scan_qp;
-      scan1_stale <= timer_write && timer_qp == scan_qp;
       scan2_valid <= scan1_valid;
-      scan2_qp    <= scan1_qp;
-      scan2_stale <= scan1_stale || (timer_write && timer_qp == scan1_qp);
       scan3_valid <= scan2_valid && !scan2_stale && !(timer_write && timer_qp == scan2_qp);
-      scan3_qp    <= scan2_qp;
-      scan3_value <= timer_held[17] && 17'(now_us - timer_held[16:0]) < 17'h10000;
 
       if (clear_pending) clear_pending <= 1'b0;
-      if (timer_write) begin
-        clear_pending <= 1'b1;
-        clear_qp      <= timer_qp;
-      end
+      if (timer_write)   clear_pending <= 1'b1;
     end
+  end
+
+  // visit data, read only under the valid flags above
+  always_ff @(posedge clk) begin
+    scan1_qp    <= scan_qp;
+    scan1_stale <= timer_write && timer_qp == scan_qp;
+    scan2_qp    <= scan1_qp;
+    scan2_stale <= scan1_stale || (timer_write && timer_qp == scan1_qp);
+    scan3_qp    <= scan2_qp;
+    scan3_value <= timer_held[17] && 17'(now_us - timer_held[16:0]) < 17'h10000;
+    if (timer_write) clear_qp <= timer_qp;
   end
 
   // TOKEN BUCKETS
@@ -232,19 +227,11 @@ module scheduler
     .rd_en (init_done && bucket_step == 3'd0), .rd_addr (bucket_rd_addr), .rd_data (bucket_rd)
   );
 
-  // Two copies of init_done clear the two halves of the written word, and
-  // two copies of bucket_step == 1 load the two halves of the read word.
-  logic [1:0] bucket_init_done;
+  logic bucket_hold;
 
-  copy_reg #(.WIDTH(1), .COPIES(2)) u_bucket_init_done (
-    .clk (clk), .rst (rst), .d (init_done || init_count == 9'd255), .q (bucket_init_done)
-  );
-
-  logic [1:0] bucket_hold;
-
-  copy_reg #(.WIDTH(1), .COPIES(2)) u_bucket_hold (
-    .clk (clk), .rst (rst), .d (init_done && bucket_step == 3'd0), .q (bucket_hold)
-  );
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bucket_hold <= 1'b0;
+    else     bucket_hold <= init_done && bucket_step == 3'd0;
 
   logic [LEN_W-1:0] op_len;
   logic [18:0]      op_value;
@@ -260,7 +247,7 @@ module scheduler
     .wr_en    (!init_done || bucket_step == 3'd5),
     .wr_qp    (init_done ? bucket_qp : init_count[7:0]),
     .wr_data  (!init_done || token_free || !refilled[27]),
-    .rd_group (read_group[2]),
+    .rd_group (read_group),
     .rd_data  (token_bits)
   );
 
@@ -276,7 +263,6 @@ module scheduler
       bucket_step   <= '0;
       bucket_scan   <= '0;
       bucket_op     <= B_SCAN;
-      bucket_qp     <= '0;
       debit_pending <= 1'b0;
       debit_running <= 1'b0;
       fill_pending  <= 1'b0;
@@ -288,7 +274,6 @@ module scheduler
       if (init_done) begin
         bucket_step <= bucket_step == 3'd5 ? 3'd0 : bucket_step + 1'b1;
         if (bucket_step == 3'd0) begin
-          bucket_qp <= bucket_rd_addr;
           if (debit_pending) begin
             bucket_op     <= B_DEBIT;
             debit_pending <= 1'b0;
@@ -320,6 +305,7 @@ module scheduler
   // behind a running one
   always_ff @(posedge clk) begin
     if (init_done && bucket_step == 3'd0) begin
+      bucket_qp    <= bucket_rd_addr;
       op_len       <= debit_pending_len;
       op_value     <= qpa_value;
       op_word_rate <= qpa_word_rate;
@@ -340,17 +326,17 @@ module scheduler
   // REFILL
   // tokens = min(tokens + rate * elapsed, depth) - debit. The debit is taken
   // from both terms ahead, and the clip compares the refill with the
-  // headroom, so the add and the compare run side by side.
+  // headroom, so the add and the compare run side by side. A debit is whole
+  // bytes, so it is subtracted above the eight fraction bits only.
 
   always_ff @(posedge clk) begin
-    logic signed [29:0] debit;
-    debit = bucket_op == B_DEBIT ? 30'($signed({1'b0, op_len, 8'd0})) : 30'sd0;
-    if (bucket_hold[0]) bucket_held[71:36] <= bucket_rd[71:36];
-    if (bucket_hold[1]) bucket_held[35:0]  <= bucket_rd[35:0];
+    logic [21:0] debit;
+    debit = bucket_op == B_DEBIT ? 22'(op_len) : 22'd0;
+    if (bucket_hold) bucket_held <= bucket_rd;
     if (bucket_step == 3'd2) begin
       elapsed     <= now_us[7:0] - bucket_held.stamp;
-      tokens_less <= 30'(bucket_held.tokens) - debit;
-      cap_less    <= 30'($signed({1'b0, bucket_held.depth, 8'd0})) - debit;
+      tokens_less <= {22'($signed(bucket_held.tokens[27:8])) - debit, bucket_held.tokens[7:0]};
+      cap_less    <= {22'(bucket_held.depth) - debit, 8'd0};
     end
     if (bucket_step == 3'd3) begin
       refill   <= 24'(bucket_held.rate * elapsed);
@@ -379,8 +365,7 @@ module scheduler
     endcase
     bucket_wr_en   = init_done ? (bucket_step == 3'd5 && bucket_op != B_READ) : 1'b1;
     bucket_wr_addr = init_done ? bucket_qp : init_count[7:0];
-    if (!bucket_init_done[0]) bucket_wr[71:36] = '0;
-    if (!bucket_init_done[1]) bucket_wr[35:0]  = '0;
+    if (!init_done) bucket_wr = '0;
   end
 
   always_ff @(posedge clk)
@@ -425,15 +410,13 @@ module scheduler
 
   // The group of the next turn is registered a cycle ahead. A class
   // restarted in that cycle has read a stale group, so it skips its turn.
-  // Each flag RAM reads through a copy of its own, because the group
-  // address spreads over 48 distributed-RAM cells.
   logic [1:0] next_turn;
 
   assign next_turn = turn == 2'd2 ? 2'd0 : turn + 1'b1;
 
-  copy_reg #(.WIDTH(4), .COPIES(4)) u_read_group (
-    .clk (clk), .rst (rst), .d (pick_from[next_turn][7:4] + visit[next_turn][3:0]), .q (read_group)
-  );
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_group <= '0;
+    else     read_group <= pick_from[next_turn][7:4] + visit[next_turn][3:0];
 
   always_ff @(posedge clk) begin
     logic [15:0] ready_bits, mask;
@@ -450,7 +433,7 @@ module scheduler
     look_bits  <= ready_bits;
     look_mask  <= mask;
     look_class <= turn;
-    look_group <= read_group[3];
+    look_group <= read_group;
     look_gen   <= pick_gen[turn];
 
     found_qp    <= {look_group, lowest16(look_bits & look_mask)};
@@ -591,7 +574,7 @@ module scheduler
   logic [5:0]       staged_head, staged_tail, staged_filled;
   logic             staged_pop, head_loaded;
   txdesc_t          staged_first;
-  logic             fill_busy, fetch_busy, fetch_read, fetch_arrive;
+  logic             fill_busy, fetch_busy, fetch_starts, fetch_read, fetch_arrive;
   logic [2:0]       fill_word, fetch_word, arrive_word;
   logic [17:0]      staged_wr_data, staged_rd_data;
 
@@ -625,6 +608,7 @@ module scheduler
     queue_ram_rd_en   = queue_read || fetch_busy;
     queue_ram_rd_addr = queue_read ? {1'b0, queue_rd_addr} : {2'b10, staged_head[4:0], fetch_word};
     fetch_read        = fetch_busy && !queue_read;
+    fetch_starts      = !head_loaded && !fetch_busy && !fetch_arrive && staged_head != staged_filled;
     queue_rd_data     = queue_ram_rd_data[7:0];
     staged_rd_data    = queue_ram_rd_data;
   end
@@ -651,9 +635,7 @@ module scheduler
       staged_tail   <= '0;
       staged_filled <= '0;
       fill_busy     <= 1'b0;
-      fill_word     <= '0;
       fetch_busy    <= 1'b0;
-      fetch_word    <= '0;
       fetch_arrive  <= 1'b0;
       head_loaded   <= 1'b0;
     end else begin
@@ -661,12 +643,8 @@ module scheduler
       if (staged_pop) staged_head <= staged_head + 1'b1;
 
       // fill
-      if (desc_push) begin
-        fill_busy <= 1'b1;
-        fill_word <= '0;
-      end
+      if (desc_push) fill_busy <= 1'b1;
       if (fill_busy) begin
-        fill_word <= fill_word + 1'b1;
         if (fill_word == 3'd4) begin
           fill_busy     <= 1'b0;
           staged_filled <= staged_filled + 1'b1;
@@ -674,18 +652,20 @@ module scheduler
       end
 
       // fetch
-      if (!head_loaded && !fetch_busy && !fetch_arrive && staged_head != staged_filled) begin
-        fetch_busy <= 1'b1;
-        fetch_word <= '0;
-      end
-      if (fetch_read) begin
-        fetch_word <= fetch_word + 1'b1;
-        if (fetch_word == 3'd4) fetch_busy <= 1'b0;
-      end
+      if (fetch_starts) fetch_busy <= 1'b1;
+      if (fetch_read && fetch_word == 3'd4) fetch_busy <= 1'b0;
       fetch_arrive <= fetch_read;
       if (fetch_arrive && arrive_word == 3'd4) head_loaded <= 1'b1;
       if (staged_pop) head_loaded <= 1'b0;
     end
+  end
+
+  // word counters, read only while their fill or fetch runs
+  always_ff @(posedge clk) begin
+    if (fill_busy)      fill_word <= fill_word + 1'b1;
+    else if (desc_push) fill_word <= '0;
+    if (fetch_starts)    fetch_word <= '0;
+    else if (fetch_read) fetch_word <= fetch_word + 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -725,7 +705,7 @@ module scheduler
   assign queue_rd_addr     = frame_kind == FR_RESEND_TIMEOUT ? {1'b1, toq_head} : {1'b0, nakq_head};
   assign queue_pop_nak     = commit == F_QUEUE && frame_kind == FR_RESEND_NAK;
   assign queue_pop_timeout = commit == F_QUEUE && frame_kind == FR_RESEND_TIMEOUT;
-  assign staged_pop        = frame_done[0] && frame_kind == FR_COMMIT;
+  assign staged_pop        = frame_done && frame_kind == FR_COMMIT;
 
   // A background request taken by the engine is consumed a cycle later,
   // to keep the engine's arbitration out of the pick logic. The engine is
@@ -802,7 +782,7 @@ module scheduler
         end
 
         F_WAIT:
-          if (frame_done[0]) begin
+          if (frame_done) begin
             if (frame_kind == FR_COMMIT) begin
               offer_txsel <= 1'b1;
               commit      <= F_OFFER;
@@ -831,10 +811,6 @@ module scheduler
   end
 
   // OFFER
-  // The offer takes its two halves under two copies of frame_done, so that
-  // neither enable drives more than about 50 flip-flops.
-  localparam int DESC_W = $bits(txdesc_t);
-
   txdesc_t offer_desc;
   logic    offer_load;
 
@@ -848,9 +824,8 @@ module scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (offer_load && frame_done[0]) txsel[DESC_W-1:DESC_W/2] <= offer_desc[DESC_W-1:DESC_W/2];
-    if (offer_load && frame_done[1]) txsel[DESC_W/2-1:0]      <= offer_desc[DESC_W/2-1:0];
-    if (offer_load && frame_done[1] && frame_kind != FR_COMMIT) rrq_slot <= frame_desc.slot;
+    if (offer_load && frame_done) txsel <= offer_desc;
+    if (offer_load && frame_done && frame_kind != FR_COMMIT) rrq_slot <= frame_desc.slot;
   end
 
   assign txsel_valid = offer_txsel;

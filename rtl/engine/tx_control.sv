@@ -56,7 +56,7 @@ module tx_control
 
   // ENGINE TO SCHEDULER
   logic         frame_valid, frame_ready, frame_ok;
-  logic [1:0]   frame_done;                  // two copies, one per half of the offer
+  logic         frame_done;
   frame_req_t   frame_kind;
   qp_t          frame_qp;
   psn_t         frame_psn;
@@ -93,6 +93,7 @@ module tx_control
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      frame_done  <= 1'b0;
       vec_write   <= 1'b0;
       timer_write <= 1'b0;
       debit_valid <= 1'b0;
@@ -101,6 +102,7 @@ module tx_control
       toq_push    <= 1'b0;
       desc_push   <= 1'b0;
     end else begin
+      frame_done  <= frame_done_e;
       vec_write   <= vec_write_e;
       timer_write <= timer_write_e;
       debit_valid <= debit_valid_e;
@@ -127,10 +129,6 @@ module tx_control
     frame_desc     <= frame_desc_e;
   end
 
-  copy_reg #(.WIDTH(1), .COPIES(2)) u_frame_done (
-    .clk (clk), .rst (rst), .d (frame_done_e), .q (frame_done)
-  );
-
   // INPUTS FROM DISTANT UNITS
   // The receiver, the host link and the register block sit far from the
   // engine's rows, so each request is held in a register and its ready is
@@ -143,36 +141,16 @@ module tx_control
   qpcmd_t     qpcmd_held;
   qpa_req_t   qpa_held;
 
-  // The acknowledgment's bitmap is held beside its stage, in four parts
-  // loaded under four copies of the stage's ready, so that no enable drives
-  // more than 64 flip-flops. Each copy follows the stage's own ready rule.
-  localparam int ACK_HEAD_W = $bits(ack_t) - 256;
-
-  logic [3:0] ack_ready_copy;
-
-  hold_stage #(.WIDTH(ACK_HEAD_W)) u_ack_stage (
+  hold_stage #(.WIDTH($bits(ack_t))) u_ack_stage (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (ack_valid),
     .in_ready  (ack_ready),
-    .in_data   (ack[$bits(ack_t)-1:256]),
+    .in_data   (ack),
     .out_valid (ack_held_valid),
     .out_ready (ack_held_ready),
-    .out_data  (ack_held[$bits(ack_t)-1:256])
+    .out_data  (ack_held)
   );
-
-  copy_reg #(.WIDTH(1), .COPIES(4)) u_ack_ready (
-    .clk (clk), .rst (rst), .d (ack_held_valid ? ack_held_ready : !ack_valid), .q (ack_ready_copy)
-  );
-
-  always_ff @(posedge clk)
-    for (int l = 0; l < 4; l++)
-      if (ack_valid && ack_ready_copy[l]) ack_held.bitmap[64*l +: 64] <= ack.bitmap[64*l +: 64];
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && ack_ready_copy != {4{ack_ready}}) $error("tx_control: ack ready copies out of step");
-`endif
 
   hold_stage #(.WIDTH($bits(wr_t))) u_wr_stage (
     .clk       (clk),
@@ -353,21 +331,23 @@ module tx_control
       stat_valid   <= 1'b0;
       timeout_held <= 1'b0;
     end else begin
-      stat_valid <= 1'b0;
+      stat_valid <= sent_pulse || resent_pulse || timeout_stat || timeout_held;
       if (sent_pulse || resent_pulse) begin
-        stat_valid <= 1'b1;
-        stat       <= '{qp: frame_stat_qp, sent: sent_pulse, resent: resent_pulse, timeout: 1'b0};
-        if (timeout_stat) begin
-          timeout_held    <= 1'b1;
-          timeout_held_qp <= timeout_stat_qp;
-        end
-      end else if (timeout_stat || timeout_held) begin
-        stat_valid   <= 1'b1;
-        stat         <= '{qp: timeout_held ? timeout_held_qp : timeout_stat_qp,
-                          sent: 1'b0, resent: 1'b0, timeout: 1'b1};
+        if (timeout_stat) timeout_held <= 1'b1;
+      end else begin
         timeout_held <= timeout_held && timeout_stat;
-        if (timeout_held && timeout_stat) timeout_held_qp <= timeout_stat_qp;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent_pulse || resent_pulse) begin
+      stat <= '{qp: frame_stat_qp, sent: sent_pulse, resent: resent_pulse, timeout: 1'b0};
+      if (timeout_stat) timeout_held_qp <= timeout_stat_qp;
+    end else if (timeout_stat || timeout_held) begin
+      stat <= '{qp: timeout_held ? timeout_held_qp : timeout_stat_qp,
+                sent: 1'b0, resent: 1'b0, timeout: 1'b1};
+      if (timeout_held && timeout_stat) timeout_held_qp <= timeout_stat_qp;
     end
   end
 

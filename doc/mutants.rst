@@ -187,8 +187,8 @@ reported as not judged and the run fails.
      - the check fails on the unchanged copy too
      - fails
    * - line gone
-     - the line no longer reads as the original
-     - neither, the row must be removed
+     - the line no longer reads as the original, checked for equivalent rows too
+     - fails until the row is removed
    * - did not build
      - the mutated RTL does not compile
      - neither, the row must be removed
@@ -301,12 +301,6 @@ top-level test that failed.
      - ``negate_condition``
      - caught
      - caught (smoke)
-   * - rtl-7
-     - engine
-     - ``rtl/engine/engine_ram.sv:26``
-     - ``swap_add_sub``
-     - equivalent
-     - equivalent
    * - rtl-8
      - engine
      - ``rtl/engine/ecc_syndrome72.sv:12``
@@ -471,3 +465,6 @@ the row drawn in its place.
   off with the other resets of the port's data registers. The row was
   equivalent and rtl-21 already stood in its place, and rtl-23 was drawn
   for the MAC so that the unit keeps two rows that are not equivalent.
+* rtl-7: line gone, the engine RAM's declaration was rewritten when the
+  word RAM was banked, and the runner did not look at the lines of
+  equivalent rows until later. rtl-19 already stood in its place.

@@ -656,7 +656,14 @@ def run(arguments):
     snapshot = os.path.join(arguments.scratch, "snapshot")
     copy_tree(tree_files(ROOT), snapshot)
     active = [row for row in rows if not row["note"]]
-    results = {row["id"]: ("equivalent", 0.0, {}) for row in rows if row["note"]}
+    results = {}
+    for row in rows:
+        if not row["note"]:
+            continue
+        # An equivalent row is not run, but its line must still be there.
+        path = os.path.join(ROOT, row["file"])
+        lines = open(path).read().split("\n") if os.path.isfile(path) else []
+        results[row["id"]] = ("equivalent" if locate(lines, row) else "line gone", 0.0, {})
 
     # Every check, with its build step, must pass on the unchanged tree, or a
     # check that cannot run would be counted as a catch.
@@ -699,7 +706,7 @@ def run(arguments):
             planted[area_of_row(row)] += 1
         if verdict == "caught":
             passed += 1
-        elif verdict in ("survived", "timed out", "not judged", "runner error"):
+        elif verdict in ("survived", "timed out", "not judged", "runner error", "line gone"):
             failed += 1
         where = f"{row['file']}:{row['line']}"
         log = os.path.join(arguments.scratch, row["id"] + ".log")

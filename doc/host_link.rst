@@ -441,9 +441,11 @@ Commands toward the engine
 --------------------------
 
 ``link_core_rx`` hands each QP command and work request to a queue of its
-port in ``host_link``. The queue keeps both kinds in one order, a record
-of 48 bits and a kind bit, and offers its head to the engine as
-``qpcmd`` or ``wr``. The parser stalls only when the queue of the frame's
+port in ``host_link``. The parser builds the queue's entry itself, a
+record of 48 bits and a kind bit, so the side has one record register
+and no choice between kinds in front of each queue. The queue keeps both
+kinds in one order and offers its head to the engine as ``qpcmd`` or
+``wr``. The parser stalls only when the queue of the frame's
 port is full, and the word buffer then fills behind it.
 
 The interface gives the host no limit on how fast it sends commands, and
@@ -512,6 +514,30 @@ transfer while the logic behind it is in reset. The receive framer's own
 fault toggle is cleared by a core reset and its synchronizer by a link
 reset, which can show the link clock one extra fault right after a reset,
 while training is at its start and ignores it.
+
+The core reset reaches the unit's core-clock logic through eight
+registered copies in ``host_link``, one per load group:
+
+* the receive half of each side: the read side of the receive crossing,
+  the receive framer, the word buffer and ``link_core_rx``,
+* the transmit half of each side: ``link_core_tx``, the event holds, the
+  record hold, the length FIFO, the body buffer, the transmit framer and
+  the write side of the transmit crossing,
+* each port's staging and command queue.
+
+Every copy is asserted with the core reset and released one cycle after
+it, all in the same cycle. The unit therefore behaves as under a core
+reset one cycle longer, and every ready and valid of the unit stays low
+for that cycle. Each side's retraining still takes the core reset itself
+as data.
+
+Registers that hold only data have no reset. A register goes without one
+when it is read only while a reset valid, state or pointer bit says that it
+holds a value. This covers the header fields and records of
+``link_core_rx``, the heads and stream fields of ``link_staging``, the
+column, CRC and word registers of both framers, the record hold's data and
+the deskew's output column. Registers whose value reaches a pin, such as
+the encoders' codes, keep their reset.
 
 Staging
 -------
@@ -902,13 +928,78 @@ then stall the other side's receive FIFO, which can hold only about 14 us
 of traffic. Building the frame headers toward the host in the core was
 the next step we saw, and it came with the framing (Framing).
 
+The latest rework left the function as it was and took three steps: the
+resets of data registers went, the parser builds the command record that
+the queues store, and each queue's full flag is the top bit of a count
+instead of a pointer difference. The figures below come from the flow's
+synthesis commands on ``host_link`` alone and from ``flow/ooc_link.sh`` on
+seeds 1 and 2, on the sources before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - LUT4
+     - 10,896
+     - 10,165
+   * - CCU2C
+     - 857
+     - 858
+   * - DPR16X4
+     - 306
+     - 306
+   * - LUT sites (LUT4, two per CCU2C, six per DPR16X4)
+     - 14,446
+     - 13,717
+   * - flip-flops
+     - 7,979
+     - 7,914
+   * - EBR
+     - 24
+     - 24
+   * - largest core reset load
+     - 4,495
+     - 115
+   * - largest link reset load
+     - 546
+     - 460
+   * - core clock, seeds 1 and 2
+     - 135.9 and 133.1 MHz
+     - 133.3 and 134.6 MHz
+   * - left link clock, seeds 1 and 2
+     - 188.7 and 174.6 MHz
+     - 170.9 and 170.5 MHz
+   * - right link clock, seeds 1 and 2
+     - 180.2 and 163.5 MHz
+     - 178.3 and 175.3 MHz
+
+Most of the saving is in the core receive path. With the hierarchy kept
+``link_core_rx`` loses about 110 LUT4 and 57 flip-flops per side, the
+receive framer about 100 LUT4 per side, and the four command queues about
+170 LUT4 together. The core clock's worst path had been the queue's full
+flag through the parser's stall into its input buffer, and is now the
+flags of the parser's input word (``eop``, ``bad``) into its decisions.
+The link clocks' worst paths after the rework are a lane's cut, the
+deskew's column into the filter, the far-side flag of the receive
+crossing and the core fault's synchronizer into the training state. Of
+these only the deskew's column changed, by losing its reset, so we take
+the link clocks' spread over the two seeds as placement noise, but the
+left side is slower on both seeds.
+
+The gap to the budget stays. The four CRC networks of the framers take
+about 300 LUT4 each, the transmit framer's byte window and CRC lead
+another 300 per side, and the LUT RAM cells of the command queues,
+descriptor rings, deskew and crossings about 1,840 LUT sites.
+
 Known weaknesses
 ----------------
 
-* The LUT count is about 2.8 times the plan's budget with the command
-  queues, and the 306 LUT RAM cells take about 1,800 LUT sites on top.
-* The link clocks reach 173.1 to 184.9 MHz out of context, short of the
-  200 MHz target on every seed. The remaining paths are a lane's cut
+* The LUT count is about 2.6 times the plan's budget with the command
+  queues, and the 306 LUT RAM cells take about 1,840 LUT sites on top.
+* The link clocks reach 170.5 to 178.3 MHz out of context on seeds 1 and
+  2, short of the 200 MHz target on every seed. The remaining paths are a lane's cut
   through the pair's choice into the decoder's code half, the training
   state into the ring, the deskew's column into the filter and the write
   room of the receive crossing inside ``cdc_fifo``, 5.4 to 5.8 ns each

@@ -69,9 +69,25 @@ module host_link
   logic [1:0][2:0] side_events;
   logic [1:0] refused, frame_dropped, event_dropped;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) side_up_last <= '0;
-    else     side_up_last <= side_up;
+  // RESET COPIES
+  // The core reset reaches each load group through a register of its own:
+  // per side one for the receive half and one for the transmit half, and
+  // one per port for its staging and command queue. Every copy is asserted
+  // with rst and released a cycle after it, so the whole unit leaves reset
+  // together and every ready stays low for that extra cycle.
+  logic [7:0] reset_copy;
+  logic [1:0] rx_rst, tx_rst;
+  logic [3:0] port_rst;
+
+  // keep stops synthesis from merging the copies back into one register
+  for (genvar g = 0; g < 8; g++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) reset_copy[g] <= 1'b1;
+      else     reset_copy[g] <= 1'b0;
+  end
+
+  assign {port_rst, tx_rst, rx_rst} = reset_copy;
 
   for (genvar s = 0; s < 2; s++) begin : g_side
     localparam int P0 = 2 * s;
@@ -89,7 +105,9 @@ module host_link
     link_side #(.SIDE(1'(s))) u_side (
       .arst_n       (arst_n),
       .core_clk     (clk),
-      .core_rst     (rst),
+      .core_rst     (rx_rst[s]),
+      .core_tx_rst  (tx_rst[s]),
+      .retrain      (rst),
       .rx_clk_pin   (rx_clk_pin[s]),
       .rxd          (rxd_pins[s]),
       .tx_clk_pin   (tx_clk_pin[s]),
@@ -111,10 +129,17 @@ module host_link
       .events_core  (side_events[s])
     );
 
+    logic up_last;
+
+    always_ff @(posedge clk or posedge tx_rst[s])
+      if (tx_rst[s]) up_last <= 1'b0;
+      else           up_last <= side_up[s];
+
+    assign side_up_last[s] = up_last;
+
     // FRAMES FROM THE HOST
-    logic [1:0]   wr_push, wr_full, qpcmd_push, qpcmd_full, credit_add;
-    wr_t          wr_record;
-    qpcmd_t       qpcmd_record;
+    logic [1:0]   command_push, command_full, credit_add;
+    command_t     command_record;
     logic [15:0]  credit_amount;
     logic [1:0]   open_known, open_valid, payload_write, commit, payload_error;
     grant_t [1:0] open_head;
@@ -125,17 +150,14 @@ module host_link
 
     link_core_rx #(.SIDE(1'(s))) u_core_rx (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (rx_rst[s]),
       .rx_valid         (rx_valid),
       .rx_word          (rx_word),
       .rx_take          (rx_take),
       .rx_flushed       (rx_flushed),
-      .wr_push          (wr_push),
-      .wr_record        (wr_record),
-      .wr_full          (wr_full),
-      .qpcmd_push       (qpcmd_push),
-      .qpcmd_record     (qpcmd_record),
-      .qpcmd_full       (qpcmd_full),
+      .command_push     (command_push),
+      .command_record   (command_record),
+      .command_full     (command_full),
       .credit_add       (credit_add),
       .credit_amount    (credit_amount),
       .open_known       (open_known),
@@ -164,34 +186,36 @@ module host_link
       // arrival order instead of stalling the parser, whose word buffer
       // would fill and take the side down. The queue is kept in LUT RAM
       // because the unit has no EBR to spare, and its head is a register.
-      localparam int RECORD_W = $bits(wr_t) > $bits(qpcmd_t) ? $bits(wr_t) : $bits(qpcmd_t);
-
+      // The count is 0 to 32, so its top bit is the full flag, and no
+      // pointer compare sits in front of the parser's stall.
       (* ram_style = "distributed" *)
-      logic [RECORD_W:0]           command_ram [COMMAND_DEPTH];
-      logic [COMMAND_DEPTH_LOG2:0] command_write, command_read;
-      logic [RECORD_W:0]           command_in, command_head;
-      logic                        command_push, command_full, command_valid, command_pop;
-      logic                        command_waiting, command_load, command_is_qpcmd;
+      command_t                      command_ram [COMMAND_DEPTH];
+      logic [COMMAND_DEPTH_LOG2-1:0] command_write, command_read;
+      logic [COMMAND_DEPTH_LOG2:0]   command_count;
+      command_t                      command_head;
+      logic                          command_valid, command_pop, command_load, command_in;
 
-      assign command_push    = wr_push[i] || qpcmd_push[i];
-      assign command_in      = qpcmd_push[i] ? {1'b1, RECORD_W'(qpcmd_record)} : {1'b0, RECORD_W'(wr_record)};
-      assign command_full    = command_write - command_read == (COMMAND_DEPTH_LOG2 + 1)'(COMMAND_DEPTH);
-      assign command_waiting = command_write != command_read;
-      assign command_load    = command_waiting && (!command_valid || command_pop);
+      assign command_in      = command_push[i] && !command_count[COMMAND_DEPTH_LOG2];
+      assign command_full[i] = command_count[COMMAND_DEPTH_LOG2];
+      assign command_load    = command_count != 0 && (!command_valid || command_pop);
 
       always_ff @(posedge clk)
-        if (command_push && !command_full) command_ram[command_write[COMMAND_DEPTH_LOG2-1:0]] <= command_in;
+        if (command_in) command_ram[command_write] <= command_record;
 
-      always_ff @(posedge clk or posedge rst)
-        if (rst) begin
+      always_ff @(posedge clk)
+        if (command_load) command_head <= command_ram[command_read];
+
+      always_ff @(posedge clk or posedge port_rst[P0+i])
+        if (port_rst[P0+i]) begin
           command_write <= '0;
           command_read  <= '0;
+          command_count <= '0;
           command_valid <= 1'b0;
-          command_head  <= '0;
         end else begin
-          if (command_push && !command_full) command_write <= command_write + 1'b1;
+          if (command_in) command_write <= command_write + 1'b1;
+          command_count <= command_count + (COMMAND_DEPTH_LOG2 + 1)'(command_in)
+                                         - (COMMAND_DEPTH_LOG2 + 1)'(command_load);
           if (command_load) begin
-            command_head  <= command_ram[command_read[COMMAND_DEPTH_LOG2-1:0]];
             command_read  <= command_read + 1'b1;
             command_valid <= 1'b1;
           end else if (command_pop) begin
@@ -199,18 +223,15 @@ module host_link
           end
         end
 
-      assign command_is_qpcmd  = command_head[RECORD_W];
-      assign command_pop       = command_valid && (command_is_qpcmd ? qpcmd_ready[P0+i] : wr_ready[P0+i]);
-      assign wr_full[i]        = command_full;
-      assign qpcmd_full[i]     = command_full;
-      assign wr_valid[P0+i]    = command_valid && !command_is_qpcmd;
-      assign qpcmd_valid[P0+i] = command_valid && command_is_qpcmd;
-      assign wr[P0+i]          = wr_t'(command_head[RECORD_W-1:0]);
-      assign qpcmd[P0+i]       = qpcmd_t'(command_head[RECORD_W-1:0]);
+      assign command_pop       = command_valid && (command_head.is_qpcmd ? qpcmd_ready[P0+i] : wr_ready[P0+i]);
+      assign wr_valid[P0+i]    = command_valid && !command_head.is_qpcmd;
+      assign qpcmd_valid[P0+i] = command_valid && command_head.is_qpcmd;
+      assign wr[P0+i]          = wr_t'(command_head.fields);
+      assign qpcmd[P0+i]       = qpcmd_t'(command_head.fields);
 
       link_staging u_staging (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (port_rst[P0+i]),
         .side_up         (side_up[s]),
         .resend          (resend),
         .grant_valid     (grant_valid[P0+i]),
@@ -247,7 +268,7 @@ module host_link
     for (genvar i = 0; i < 2; i++) begin : g_event
       hold_stage #(.WIDTH($bits(hostev_t))) u_stage (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (tx_rst[s]),
         .in_valid  (hev_valid[P0+i]),
         .in_ready  (hev_ready[P0+i]),
         .in_data   (hev[P0+i]),
@@ -260,7 +281,7 @@ module host_link
     // FRAMES TOWARD THE HOST
     link_core_tx u_core_tx (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (tx_rst[s]),
       .side_up          (side_up[s]),
       .grant_valid      (grant_out_valid),
       .grant_ready      (grant_out_ready),

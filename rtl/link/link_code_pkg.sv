@@ -37,6 +37,12 @@ package link_code_pkg;
     logic [23:0] arg;
   } host_record_t;
 
+  // a work request or a QP command from the host, as it waits for its engine
+  typedef struct packed {
+    logic        is_qpcmd;
+    logic [47:0] fields;       // wr_t or qpcmd_t
+  } command_t;
+
   // 8B/10B TABLES
   // Codes are written abcdei and fghj with a in the most significant bit,
   // in their RD- form. flip marks codes whose RD+ form is the complement.

@@ -1,6 +1,7 @@
 // Core-side parsing of one side's frames from the host: work requests, QP commands, payload and credit.
 module link_core_rx
   import slice_pkg::*;
+  import link_code_pkg::command_t;
 #(
   parameter bit SIDE = 1'b0
 ) (
@@ -13,12 +14,9 @@ module link_core_rx
   input  logic             rx_flushed,
 
   // per port of the side
-  output logic [1:0]       wr_push,
-  output wr_t              wr_record,
-  input  logic [1:0]       wr_full,
-  output logic [1:0]       qpcmd_push,
-  output qpcmd_t           qpcmd_record,
-  input  logic [1:0]       qpcmd_full,
+  output logic [1:0]       command_push,     // work request or QP command
+  output command_t         command_record,
+  input  logic [1:0]       command_full,
   output logic [1:0]       credit_add,
   output logic [15:0]      credit_amount,
 
@@ -48,29 +46,21 @@ module link_core_rx
   assign word_in    = rx_take && rx_valid;
   assign word_valid = held != 0;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      held  <= '0;
-      word  <= '0;
-      spare <= '0;
-    end else if (rx_flushed) begin
-      held <= '0;
-    end else begin
-      case ({word_in, word_take})
-        2'b10: begin
-          if (held == 0) word  <= rx_word;
-          else           spare <= rx_word;
-          held <= held + 2'd1;
-        end
-        2'b01: begin
-          word <= spare;
-          held <= held - 2'd1;
-        end
-        2'b11: word <= rx_word;
-        default: ;
-      endcase
-    end
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             held <= '0;
+    else if (rx_flushed) held <= '0;
+    else                 held <= held + 2'(word_in && !word_take) - 2'(word_take && !word_in);
+
+  always_ff @(posedge clk)
+    case ({word_in, word_take})
+      2'b10: begin
+        if (held == 0) word  <= rx_word;
+        else           spare <= rx_word;
+      end
+      2'b01:   word <= spare;
+      2'b11:   word <= rx_word;
+      default: ;
+    endcase
 
   typedef enum logic [2:0] {P_IDLE, P_HEADER, P_MATCH, P_BODY, P_SUM, P_COMMIT} parse_t;
 
@@ -130,22 +120,20 @@ module link_core_rx
 
   assign fold_once = {1'b0, sum[15:0]} + {1'b0, sum[31:16]};
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      masked       <= '0;
       masked_valid <= 1'b0;
-      pair_low     <= '0;
-      pair_high    <= '0;
       pair_valid   <= 1'b0;
-      folded       <= '0;
     end else begin
       masked_valid <= state == P_BODY && word_take && !sop && body_word;
-      for (int i = 0; i < 8; i++) masked[8*i +: 8] <= keep[i] ? data[8*i +: 8] : 8'h0;
       pair_valid   <= masked_valid && !(word_take && sop);
+    end
+
+  always_ff @(posedge clk) begin
+      for (int i = 0; i < 8; i++) masked[8*i +: 8] <= keep[i] ? data[8*i +: 8] : 8'h0;
       pair_low     <= {1'b0, masked[7:0], masked[15:8]} + {1'b0, masked[23:16], masked[31:24]};
       pair_high    <= {1'b0, masked[39:32], masked[47:40]} + {1'b0, masked[55:48], masked[63:56]};
       folded       <= fold_once[15:0] + {15'b0, fold_once[16]};
-    end
   end
 
   // TAKING WORDS
@@ -154,8 +142,7 @@ module link_core_rx
   always_comb begin
     blocked = 1'b0;
     if (eop && !bad && port_ok)
-      blocked = (frame_type == LT_WORK_REQUEST && wr_full[port]) ||
-                (frame_type == LT_QP_COMMAND && qpcmd_full[port]);
+      blocked = (frame_type == LT_WORK_REQUEST || frame_type == LT_QP_COMMAND) && command_full[port];
     case (state)
       P_IDLE, P_HEADER: word_take = word_valid;
       P_BODY:           word_take = word_valid && (sop || !blocked);
@@ -166,63 +153,26 @@ module link_core_rx
   // SEQUENCE
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state            <= P_IDLE;
-      frame_type       <= '0;
-      port             <= 1'b0;
-      port_ok          <= 1'b0;
-      length           <= '0;
-      qp               <= '0;
-      code             <= '0;
-      msg              <= '0;
-      offset           <= '0;
-      arg              <= '0;
-      matched          <= 1'b0;
-      body_index       <= '0;
-      body_words       <= '0;
-      last_index       <= '0;
-      sum_wait         <= '0;
-      sum              <= '0;
-      wr_push          <= '0;
-      wr_record        <= '0;
-      qpcmd_push       <= '0;
-      qpcmd_record     <= '0;
-      credit_add       <= '0;
-      credit_amount    <= '0;
-      payload_error    <= '0;
-      payload_error_qp <= '0;
-      bad_frame        <= 1'b0;
-    end else begin
-      wr_push       <= '0;
-      qpcmd_push    <= '0;
+      state         <= P_IDLE;
+      command_push  <= '0;
       credit_add    <= '0;
       payload_error <= '0;
       bad_frame     <= 1'b0;
-
-      if (pair_valid) sum <= sum + {15'b0, pair_low} + {15'b0, pair_high};
+    end else begin
+      command_push  <= '0;
+      credit_add    <= '0;
+      payload_error <= '0;
+      bad_frame     <= 1'b0;
 
       if (rx_flushed) begin
         state <= P_IDLE;
       end else if (word_take && sop) begin
         // a start always begins a new frame, whatever came before
-        frame_type <= data[7:0];
-        port       <= data[8];
-        port_ok    <= data[9] == SIDE;
-        length     <= {data[23:16], data[31:24]};
-        qp         <= data[39:32];
-        code       <= data[47:40];
-        msg        <= {data[55:48], data[63:56]};
-        matched    <= 1'b0;
-        body_index <= '0;
-        body_words <= 8'(({data[23:16], data[31:24]} + 16'd7) >> 3);
-        last_index <= 8'(({data[23:16], data[31:24]} - 16'd1) >> 3);
-        sum        <= '0;
-        state      <= eop ? P_IDLE : P_HEADER;
+        state <= eop ? P_IDLE : P_HEADER;
       end else begin
         case (state)
           P_HEADER:
             if (word_take) begin
-              offset <= word_offset;
-              arg    <= word_arg;
               if (eop) begin
                 if (!bad) bad_frame <= 1'b1;
                 state <= P_IDLE;
@@ -234,54 +184,77 @@ module link_core_rx
             end
 
           P_MATCH:
-            if (open_known[port]) begin
-              matched <= open_valid[port] &&
-                         open_head[port].qp == qp &&
-                         open_head[port].msg == msg &&
-                         open_head[port].offset == offset &&
-                         {5'b0, open_head[port].len} == length;
-              state   <= P_BODY;
-            end
+            if (open_known[port]) state <= P_BODY;
 
           P_BODY:
-            if (word_take) begin
-              body_index <= body_index + 8'd1;
-
-              if (eop) begin
-                state <= P_IDLE;
-                if (!bad) begin
-                  if (!known_type || !port_ok || !length_ok) begin
-                    bad_frame <= 1'b1;
-                  end else if (frame_type == LT_WORK_REQUEST) begin
-                    wr_push[port] <= 1'b1;
-                    wr_record     <= '{qp: qp, msg: msg, length: arg[23:0]};
-                  end else if (frame_type == LT_QP_COMMAND) begin
-                    qpcmd_push[port] <= 1'b1;
-                    qpcmd_record     <= '{qp: qp, cmd: code, start_psn: offset, window: arg[7:0]};
-                  end else if (frame_type == LT_RX_CREDIT) begin
-                    credit_add[port] <= 1'b1;
-                    credit_amount    <= (arg[31:16] != 0) ? 16'hFFFF : arg[15:0];
-                  end else if (matched) begin
-                    state    <= P_SUM;
-                    sum_wait <= 2'd2;
-                  end else begin
-                    payload_error[port] <= 1'b1;
-                    payload_error_qp    <= qp;
-                  end
+            if (word_take && eop) begin
+              state <= P_IDLE;
+              if (!bad) begin
+                if (!known_type || !port_ok || !length_ok) begin
+                  bad_frame <= 1'b1;
+                end else if (frame_type == LT_WORK_REQUEST || frame_type == LT_QP_COMMAND) begin
+                  command_push[port] <= 1'b1;
+                end else if (frame_type == LT_RX_CREDIT) begin
+                  credit_add[port] <= 1'b1;
+                end else if (matched) begin
+                  state <= P_SUM;
+                end else begin
+                  payload_error[port] <= 1'b1;
                 end
               end
             end
 
-          P_SUM: begin
-            sum_wait <= sum_wait - 2'd1;
+          P_SUM:
             if (sum_wait == 0) state <= P_COMMIT;
-          end
 
           P_COMMIT: state <= P_IDLE;
 
           default: ;
         endcase
       end
+    end
+  end
+
+  // FIELDS
+  // Each record is taken from the fields in every cycle and is read only
+  // with its push, so none of them needs an enable or a reset.
+  always_ff @(posedge clk) begin
+    if (pair_valid) sum <= sum + {15'b0, pair_low} + {15'b0, pair_high};
+    sum_wait <= (state == P_SUM) ? sum_wait - 2'd1 : 2'd2;
+
+    command_record.is_qpcmd <= frame_type == LT_QP_COMMAND;
+    if (frame_type == LT_QP_COMMAND)
+      command_record.fields <= {qp, code, offset, arg[7:0]};    // qpcmd_t
+    else
+      command_record.fields <= {qp, msg, arg[23:0]};            // wr_t
+    credit_amount    <= (arg[31:16] != 0) ? 16'hFFFF : arg[15:0];
+    payload_error_qp <= qp;
+
+    if (!rx_flushed && word_take && sop) begin
+      frame_type <= data[7:0];
+      port       <= data[8];
+      port_ok    <= data[9] == SIDE;
+      length     <= {data[23:16], data[31:24]};
+      qp         <= data[39:32];
+      code       <= data[47:40];
+      msg        <= {data[55:48], data[63:56]};
+      matched    <= 1'b0;
+      body_index <= '0;
+      body_words <= 8'(({data[23:16], data[31:24]} + 16'd7) >> 3);
+      last_index <= 8'(({data[23:16], data[31:24]} - 16'd1) >> 3);
+      sum        <= '0;
+    end else if (!rx_flushed) begin
+      if (state == P_HEADER && word_take) begin
+        offset <= word_offset;
+        arg    <= word_arg;
+      end
+      if (state == P_MATCH && open_known[port])
+        matched <= open_valid[port] &&
+                   open_head[port].qp == qp &&
+                   open_head[port].msg == msg &&
+                   open_head[port].offset == offset &&
+                   {5'b0, open_head[port].len} == length;
+      if (state == P_BODY && word_take) body_index <= body_index + 8'd1;
     end
   end
 

@@ -107,21 +107,21 @@ module link_core_tx
       grant_turn    <= 1'b0;
       event_turn    <= 1'b0;
       error_pending <= '0;
-      error_qp      <= '0;
       event_dropped <= 1'b0;
     end else begin
       if (|(grant_valid & grant_ready)) grant_turn <= !grant_port;
       if (|(hev_valid & hev_ready))     event_turn <= !event_port;
       for (int p = 0; p < 2; p++) begin
         if (error_taken[p]) error_pending[p] <= 1'b0;
-        if (payload_error[p] && (!error_pending[p] || error_taken[p])) begin
-          error_pending[p] <= 1'b1;
-          error_qp[p]      <= payload_error_qp;
-        end
+        if (payload_error[p] && (!error_pending[p] || error_taken[p])) error_pending[p] <= 1'b1;
       end
       event_dropped <= record_lost;
     end
   end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      if (payload_error[p] && (!error_pending[p] || error_taken[p])) error_qp[p] <= payload_error_qp;
 
   // RECEIVED FRAMES
   typedef enum logic [1:0] {F_IDLE, F_COPY, F_DROP} forward_t;
@@ -185,24 +185,14 @@ module link_core_tx
       fport         <= 1'b0;
       fturn         <= 1'b0;
       credit        <= '0;
-      beats         <= '0;
-      length        <= '0;
       rxf_push      <= 1'b0;
-      rxf           <= '0;
       rxf_due       <= 1'b0;
       frame_dropped <= 1'b0;
       side_was_up   <= 1'b0;
     end else begin
-      rxf_push      <= 1'b0;
       frame_dropped <= 1'b0;
-
-      // The length entry goes out a cycle after the last word, from the
-      // registered length, to keep the byte count off the CRC lead table.
-      rxf_due <= 1'b0;
-      if (rxf_due) begin
-        rxf_push <= 1'b1;
-        rxf      <= {fport, body_length, crc_lead(body_length)};
-      end
+      rxf_due       <= 1'b0;
+      rxf_push      <= rxf_due;
       side_was_up   <= side_up;
 
       for (int p = 0; p < 2; p++)
@@ -215,8 +205,6 @@ module link_core_tx
           if (pick_valid) begin
             fport  <= pick;
             fturn  <= !pick;
-            beats  <= '0;
-            length <= '0;
             if (forward_ok) begin
               fstate        <= F_COPY;
               credit[pick]  <= credit[pick] - 16'd1;
@@ -231,8 +219,6 @@ module link_core_tx
             fstate        <= F_DROP;
             frame_dropped <= 1'b1;
           end else if (bulk_push) begin
-            beats  <= beats + 9'd1;
-            length <= length_next;
             if (last_beat) begin
               rxf_due  <= 1'b1;
               fstate   <= fwd_eop[fport] ? F_IDLE : F_DROP;
@@ -245,6 +231,20 @@ module link_core_tx
 
       // credit does not outlive the side going down
       if (side_was_up && !side_up) credit <= '0;
+    end
+  end
+
+  // The length entry goes out a cycle after the last word, from the
+  // registered length, to keep the byte count off the CRC lead table.
+  always_ff @(posedge clk) begin
+    if (rxf_due) rxf <= {fport, body_length, crc_lead(body_length)};
+
+    if (fstate == F_IDLE) begin
+      beats  <= '0;
+      length <= '0;
+    end else if (fstate == F_COPY && side_up && bulk_push) begin
+      beats  <= beats + 9'd1;
+      length <= length_next;
     end
   end
 

@@ -84,8 +84,6 @@ module link_deskew
       locked      <= 1'b0;
       error       <= 1'b0;
       col_valid   <= 1'b0;
-      col         <= '0;
-      col_error   <= 1'b0;
     end else begin
       error     <= 1'b0;
       col_valid <= 1'b0;
@@ -104,14 +102,18 @@ module link_deskew
         if (&head_align) locked <= 1'b1;
       end else if (&pop) begin
         col_valid <= 1'b1;
-        col       <= head;
-        col_error <= |head_error;
         if (|head_align && !(&head_align)) begin
           error  <= 1'b1;
           locked <= 1'b0;
         end
       end
     end
+  end
+
+  // the column is read only with col_valid
+  always_ff @(posedge clk) begin
+    col       <= head;
+    col_error <= |head_error;
   end
 
 endmodule

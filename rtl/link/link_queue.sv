@@ -14,16 +14,12 @@ module link_queue #(
 
   assign full = out_valid;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-      out_data  <= '0;
-    end else if (push && !full) begin
-      out_valid <= 1'b1;
-      out_data  <= push_data;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
-    end
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                 out_valid <= 1'b0;
+    else if (push && !full)  out_valid <= 1'b1;
+    else if (out_ready)      out_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (push && !full) out_data <= push_data;
 
 endmodule

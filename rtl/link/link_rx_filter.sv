@@ -44,7 +44,6 @@ module link_rx_filter
     if (rst) begin
       class_valid <= 1'b0;
       {is_idle, is_align, is_start, is_end, is_train1, is_train2, is_data, is_bad} <= '0;
-      bytes       <= '0;
     end else begin
       class_valid <= col_valid;
       is_idle     <= all_k && same && first == K28_5;
@@ -55,8 +54,10 @@ module link_rx_filter
       is_train2   <= no_k && same && first == D5_2;
       is_data     <= no_k && !col_error;
       is_bad      <= col_error || !(no_k || (all_k && same && first inside {K28_5, K28_3, K27_7, K29_7}));
-      for (int l = 0; l < LANES; l++) bytes[8*l +: 8] <= col[l].data;
     end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) bytes[8*l +: 8] <= col[l].data;
 
   // FRAME BIT
   // The bit keeps a body column of D10.2 or D5.2 bytes from being taken as

@@ -46,20 +46,12 @@ module link_rx_frame
     if (rst) begin
       in_frame        <= 1'b0;
       await_end       <= 1'b0;
-      first_column    <= 1'b0;
       discard         <= 1'b0;
       cut_since_last  <= 1'b0;
-      remaining       <= '0;
-      remaining_small <= 1'b0;
-      fill            <= '0;
       step_start      <= 1'b0;
       step_data       <= 1'b0;
       step_last       <= 1'b0;
       step_abort      <= 1'b0;
-      step_emit       <= 1'b0;
-      step_fill       <= '0;
-      step_pad        <= '0;
-      step_bytes      <= '0;
       state_fault     <= 1'b0;
     end else begin
       step_start  <= 1'b0;
@@ -67,10 +59,6 @@ module link_rx_frame
       step_last   <= 1'b0;
       step_abort  <= 1'b0;
       state_fault <= 1'b0;
-      step_bytes  <= col.bytes;
-      step_fill   <= fill;
-      step_emit   <= fill >= 3'd4 || (fill == 3'd3 && !last_column);
-      step_pad    <= 3'd5 - 3'(remaining);
 
       if (flush) begin
         in_frame  <= 1'b0;
@@ -103,10 +91,6 @@ module link_rx_frame
             discard     <= 1'b1;
           end else begin
             step_data       <= 1'b1;
-            first_column    <= 1'b0;
-            fill            <= fill + 3'd5;
-            remaining       <= first_column ? 13'sd15 + $signed({2'b0, length}) : remaining - 13'sd5;
-            remaining_small <= !first_column && remaining <= 13'sd10;
             if (last_column) begin
               step_last      <= 1'b1;
               cut_since_last <= 1'b0;
@@ -118,8 +102,6 @@ module link_rx_frame
           await_end <= 1'b0;
         end else if (col.kind == COL_START && !in_frame && !await_end) begin
           in_frame       <= 1'b1;
-          first_column   <= 1'b1;
-          fill           <= '0;
           step_start     <= 1'b1;
           cut_since_last <= 1'b0;
         end else begin
@@ -131,6 +113,31 @@ module link_rx_frame
           discard     <= 1'b1;
         end
       end
+    end
+  end
+
+  // The column counts and the step's data follow the same conditions as
+  // the frame state, but no decision is taken from them outside a frame.
+  logic column_in;                      // a data column of the frame is taken
+
+  assign column_in = !flush && !late_fault && col_valid && !discard && col.kind == COL_DATA &&
+                     in_frame && !(first_column && too_long);
+
+  always_ff @(posedge clk) begin
+    step_bytes <= col.bytes;
+    step_fill  <= fill;
+    step_emit  <= fill >= 3'd4 || (fill == 3'd3 && !last_column);
+    step_pad   <= 3'd5 - 3'(remaining);
+
+    if (column_in) begin
+      first_column    <= 1'b0;
+      fill            <= fill + 3'd5;
+      remaining       <= first_column ? 13'sd15 + $signed({2'b0, length}) : remaining - 13'sd5;
+      remaining_small <= !first_column && remaining <= 13'sd10;
+    end else if (!flush && !late_fault && col_valid && !discard && col.kind == COL_START &&
+                 !in_frame && !await_end) begin
+      first_column <= 1'b1;
+      fill         <= '0;
     end
   end
 
@@ -161,27 +168,25 @@ module link_rx_frame
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      crc        <= CRC_INIT;
       pack_start <= 1'b0;
       pack_data  <= 1'b0;
       pack_last  <= 1'b0;
       pack_abort <= 1'b0;
-      pack_emit  <= 1'b0;
-      pack_pad   <= '0;
-      pack_bytes <= '0;
-      pack_new   <= '0;
     end else begin
-      if (step_start)     crc <= CRC_INIT;
-      else if (step_data) crc <= crc_next;
       pack_start <= step_start && !flush;
       pack_data  <= step_data && !flush;
       pack_last  <= step_last && !flush;
       pack_abort <= step_abort && !flush;
-      pack_emit  <= step_emit;
-      pack_pad   <= step_pad;
-      pack_bytes <= rotated;
-      for (int j = 0; j < 8; j++) pack_new[j] <= 3'(j) >= step_fill;
     end
+
+  always_ff @(posedge clk) begin
+    if (step_start)     crc <= CRC_INIT;
+    else if (step_data) crc <= crc_next;
+    pack_emit  <= step_emit;
+    pack_pad   <= step_pad;
+    pack_bytes <= rotated;
+    for (int j = 0; j < 8; j++) pack_new[j] <= 3'(j) >= step_fill;
+  end
 
   // WORDS
   // The last word leaves a cycle after the last column is packed, once
@@ -231,10 +236,7 @@ module link_rx_frame
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      word          <= '0;
-      first_word    <= 1'b0;
       tail_out      <= 1'b0;
-      crc_good      <= 1'b0;
       close_pending <= 1'b0;
       late_fault    <= 1'b0;
       fault         <= 1'b0;
@@ -245,10 +247,17 @@ module link_rx_frame
       fault         <= 1'b0;
     end else begin
       tail_out   <= pack_last;
-      if (pack_last) crc_good <= crc_ok;
       late_fault <= write_lost || (tail_out && !crc_good && !close_pending);
       fault      <= state_fault || write_lost || (tail_out && !crc_good && !close_pending);
 
+      if (write_lost) close_pending <= 1'b1;
+      else if (!out_full) close_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!flush) begin
+      if (pack_last) crc_good <= crc_ok;
       if (pack_start) begin
         word       <= '0;
         first_word <= 1'b1;
@@ -256,10 +265,6 @@ module link_rx_frame
         word <= pack_emit ? wrapped : merged;
         if (pack_emit) first_word <= 1'b0;
       end
-
-      if (write_lost) close_pending <= 1'b1;
-      else if (!out_full) close_pending <= 1'b0;
     end
-  end
 
 endmodule

@@ -6,7 +6,9 @@ module link_side
 ) (
   input  logic              arst_n,
   input  logic              core_clk,
-  input  logic              core_rst,
+  input  logic              core_rst,        // receive half and status
+  input  logic              core_tx_rst,     // frames toward the host
+  input  logic              retrain,         // the core reset itself, as data
 
   // PINS
   input  logic              rx_clk_pin,
@@ -53,7 +55,7 @@ module link_side
   logic restart;
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_restart (
-    .clk (clk), .rst (rst), .d (core_rst), .q (restart));
+    .clk (clk), .rst (rst), .d (retrain), .q (restart));
 
   // RECEIVE LANES
   logic [LANES-1:0] sym_valid, sym_error, sym_comma, slipped;
@@ -320,7 +322,7 @@ module link_side
 
   link_queue #(.WIDTH($bits(host_record_t))) u_record_hold (
     .clk       (core_clk),
-    .rst       (core_rst),
+    .rst       (core_tx_rst),
     .push      (record_push && tx_open),
     .push_data (record),
     .full      (record_full),
@@ -333,7 +335,7 @@ module link_side
   // against rxf_ready, so one more entry can be on its way.
   link_fifo #(.WIDTH(15), .DEPTH_LOG2(4)) u_rxf_fifo (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (core_tx_rst),
     .clear    (!tx_open),
     .wr_en    (rxf_push),
     .wr_data  (rxf),
@@ -346,7 +348,7 @@ module link_side
 
   link_fifo #(.WIDTH(64), .DEPTH_LOG2(9)) u_bulk_fifo (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (core_tx_rst),
     .clear    (!tx_open),
     .wr_en    (bulk_push),
     .wr_data  (bulk),
@@ -367,7 +369,7 @@ module link_side
 
   link_tx_frame #(.SIDE(SIDE)) u_tx_frame (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_tx_rst),
     .side_up      (tx_open),
     .record_valid (record_valid),
     .record       (record_head),
@@ -391,7 +393,7 @@ module link_side
 
   cdc_fifo #(.WIDTH($bits(col_entry_t)), .DEPTH_LOG2(4)) u_tx_fifo (
     .wr_clk     (core_clk),
-    .wr_rst     (core_rst),
+    .wr_rst     (core_tx_rst),
     .wr_en      (col_push),
     .wr_data    (col_out),
     .wr_ready   (tx_col_ready),

@@ -165,15 +165,8 @@ module link_staging
       reader_last     <= R_NONE;
       send_cancel     <= 1'b0;
       open_valid      <= 1'b0;
-      open_head       <= '0;
-      open_words      <= '0;
-      out_words       <= '0;
-      out_size        <= '0;
       grant_out_valid <= 1'b0;
-      grant_out       <= '0;
       out_valid       <= 1'b0;
-      new_tag         <= '0;
-      new_sum         <= '0;
       write_base      <= '0;
       rd_ptr          <= '0;
       used_words      <= '0;
@@ -182,7 +175,6 @@ module link_staging
       accept_pending  <= 1'b0;
       descriptors_full <= 1'b0;
       stream          <= S_IDLE;
-      words_left      <= '0;
       first_beat      <= 1'b0;
       last_beat       <= 1'b0;
       avail_count     <= '0;
@@ -199,11 +191,7 @@ module link_staging
       descriptors_full <= tail - out_ptr == entry_t'(2 ** G);
 
       // open grant, matched by the payload
-      if (reader_last == R_OPEN) begin
-        open_valid <= 1'b1;
-        open_head  <= desc_rd_data;
-        open_words <= desc_size;
-      end
+      if (reader_last == R_OPEN) open_valid <= 1'b1;
       if (commit) begin
         open_valid <= 1'b0;
         open_ptr   <= open_ptr + entry_t'(1);
@@ -212,10 +200,7 @@ module link_staging
 
       // grants toward the host
       if (reader == R_SEND) send_ptr <= send_ptr + entry_t'(1);
-      if (reader_last == R_SEND && !send_cancel) begin
-        grant_out_valid <= 1'b1;
-        grant_out       <= desc_rd_data;
-      end
+      if (reader_last == R_SEND && !send_cancel) grant_out_valid <= 1'b1;
       if (grant_out_valid && grant_out_ready) grant_out_valid <= 1'b0;
 
       // a packet that arrived for a grant not yet sent again needs no grant
@@ -227,11 +212,7 @@ module link_staging
       end
 
       // tag of the next packet
-      if (reader_last == R_OUT) begin
-        out_valid <= 1'b1;
-        new_tag   <= desc_rd_data;
-        out_size  <= desc_size;
-      end
+      if (reader_last == R_OUT) out_valid <= 1'b1;
 
       // stream, which starts only once the packet is committed and the
       // payload RAM has had a cycle to show its sum word
@@ -239,9 +220,6 @@ module link_staging
         S_IDLE:   if (out_valid && avail_count != 0) stream <= S_SETTLE;
         S_SETTLE: stream <= S_SUM;
         S_SUM: begin
-          new_sum    <= ram_rd_data[15:0];
-          words_left <= out_size;
-          out_words  <= out_size;
           first_beat <= 1'b1;
           last_beat  <= out_size == 8'd2;
           stream     <= S_DATA;
@@ -249,7 +227,6 @@ module link_staging
         default:
           if (new_ready) begin
             first_beat <= 1'b0;
-            words_left <= words_left - 8'd1;
             last_beat  <= words_left == 8'd3;
             if (last_beat) begin
               stream    <= S_IDLE;
@@ -261,6 +238,27 @@ module link_staging
       if (advance) rd_ptr <= rd_next;
 
       avail_count <= avail_count + (A + 1)'(commit) - (A + 1)'(new_valid && new_ready && first_beat);
+    end
+  end
+
+  // HEADS AND STREAM FIELDS
+  always_ff @(posedge clk) begin
+    if (reader_last == R_OPEN) begin
+      open_head  <= desc_rd_data;
+      open_words <= desc_size;
+    end
+    if (reader_last == R_SEND && !send_cancel) grant_out <= desc_rd_data;
+    if (reader_last == R_OUT) begin
+      new_tag  <= desc_rd_data;
+      out_size <= desc_size;
+    end
+
+    if (stream == S_SUM) begin
+      new_sum    <= ram_rd_data[15:0];
+      words_left <= out_size;
+      out_words  <= out_size;
+    end else if (stream == S_DATA && new_ready) begin
+      words_left <= words_left - 8'd1;
     end
   end
 

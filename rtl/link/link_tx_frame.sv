@@ -154,75 +154,65 @@ module link_tx_frame
   logic [4:0][2:0] stage_code;
   logic [2:0]      stage_lead;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fstate        <= F_IDLE;
-      word_a        <= '0;
-      word_b        <= '0;
-      offset        <= '0;
-      body_words    <= '0;
-      lead          <= '0;
-      previous      <= '0;
-      before_crc    <= '0;
-      crc_left      <= '0;
-      stage_valid   <= 1'b0;
-      stage_start   <= 1'b0;
-      stage_step    <= 1'b0;
-      stage_kind    <= COL_START;
-      stage_bytes   <= '0;
-      stage_virtual <= '0;
-      stage_code    <= '0;
-      stage_lead    <= '0;
-    end else begin
-      stage_valid <= issue;
+      fstate      <= F_IDLE;
+      stage_valid <= 1'b0;
       stage_start <= 1'b0;
       stage_step  <= 1'b0;
+    end else begin
+      stage_valid <= issue;
+      stage_start <= issue && fstate == F_IDLE;
+      stage_step  <= issue && fstate == F_DATA && crc_left > 13'sd0;
 
       if (!side_up) fstate <= F_IDLE;
 
-      if (issue) begin
+      if (issue)
         case (fstate)
-          F_IDLE: begin
-            fstate      <= F_DATA;
-            word_a      <= start_header[63:0];
-            word_b      <= start_header[127:64];
-            offset      <= '0;
-            body_words  <= 9'((12'(start_length) + 12'd7) >> 3);
-            lead        <= start_lead;
-            previous    <= '0;
-            before_crc  <= 13'sd16 + 13'(start_length);
-            crc_left    <= 13'sd16 + 13'(start_length) + 13'(start_lead);
-            stage_kind  <= COL_START;
-            stage_start <= 1'b1;
-            stage_lead  <= start_lead;
-          end
-
-          F_DATA: begin
-            stage_kind    <= COL_DATA;
-            stage_bytes   <= pick;
-            stage_code    <= pick_code;
-            stage_virtual <= virtual_column;
-            stage_step    <= crc_left > 13'sd0;
-            previous      <= pick[39:8];
-            offset        <= offset + 3'd5;
-            before_crc    <= before_crc - 13'sd5;
-            crc_left      <= crc_left - 13'sd5;
-            if (shift_words) begin
-              word_a     <= word_b;
-              word_b     <= (body_words != 0) ? bulk : 64'h0;
-              body_words <= (body_words != 0) ? body_words - 9'd1 : 9'd0;
-            end
-            if (last_data) fstate <= F_END;
-          end
-
-          default: begin
-            stage_kind <= COL_END;
-            fstate     <= F_IDLE;
-          end
+          F_IDLE:  fstate <= F_DATA;
+          F_DATA:  if (last_data) fstate <= F_END;
+          default: fstate <= F_IDLE;
         endcase
-      end
     end
+
+  // The staged column is taken in every cycle and read only with
+  // stage_valid, which keeps issue off its enables.
+  always_ff @(posedge clk) begin
+    stage_kind    <= fstate == F_IDLE ? COL_START : fstate == F_DATA ? COL_DATA : COL_END;
+    stage_bytes   <= pick;
+    stage_code    <= pick_code;
+    stage_virtual <= virtual_column;
   end
+
+  always_ff @(posedge clk)
+    if (issue)
+      case (fstate)
+        F_IDLE: begin
+          word_a     <= start_header[63:0];
+          word_b     <= start_header[127:64];
+          offset     <= '0;
+          body_words <= 9'((12'(start_length) + 12'd7) >> 3);
+          lead       <= start_lead;
+          previous   <= '0;
+          before_crc <= 13'sd16 + 13'(start_length);
+          crc_left   <= 13'sd16 + 13'(start_length) + 13'(start_lead);
+          stage_lead <= start_lead;
+        end
+
+        F_DATA: begin
+          previous      <= pick[39:8];
+          offset        <= offset + 3'd5;
+          before_crc    <= before_crc - 13'sd5;
+          crc_left      <= crc_left - 13'sd5;
+          if (shift_words) begin
+            word_a     <= word_b;
+            word_b     <= (body_words != 0) ? bulk : 64'h0;
+            body_words <= (body_words != 0) ? body_words - 9'd1 : 9'd0;
+          end
+        end
+
+        default: ;
+      endcase
 
   // CRC AND OUTPUT
   // The CRC register takes the staged column's step while the column
@@ -240,28 +230,24 @@ module link_tx_frame
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      crc       <= CRC_INIT;
-      out_valid <= 1'b0;
-      out_kind  <= COL_START;
-      out_bytes <= '0;
-      out_code  <= '0;
-    end else begin
-      out_valid <= stage_valid && side_up;
-      out_kind  <= stage_kind;
-      out_bytes <= stage_bytes;
-      out_code  <= stage_code;
-      if (stage_valid && stage_start)
-        case (stage_lead)
-          3'd0:    crc <= CRC_INIT;
-          3'd1:    crc <= crc_unzeros(CRC_INIT, 1);
-          3'd2:    crc <= crc_unzeros(CRC_INIT, 2);
-          3'd3:    crc <= crc_unzeros(CRC_INIT, 3);
-          default: crc <= crc_unzeros(CRC_INIT, 4);
-        endcase
-      else if (stage_valid && stage_step)
-        crc <= crc_next;
-    end
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= stage_valid && side_up;
+
+  always_ff @(posedge clk) begin
+    out_kind  <= stage_kind;
+    out_bytes <= stage_bytes;
+    out_code  <= stage_code;
+    if (stage_valid && stage_start)
+      case (stage_lead)
+        3'd0:    crc <= CRC_INIT;
+        3'd1:    crc <= crc_unzeros(CRC_INIT, 1);
+        3'd2:    crc <= crc_unzeros(CRC_INIT, 2);
+        3'd3:    crc <= crc_unzeros(CRC_INIT, 3);
+        default: crc <= crc_unzeros(CRC_INIT, 4);
+      endcase
+    else if (stage_valid && stage_step)
+      crc <= crc_next;
+  end
 
   assign col_push     = out_valid && side_up;
   assign col_out.kind = out_kind;

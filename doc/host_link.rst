@@ -539,6 +539,45 @@ column, CRC and word registers of both framers, the record hold's data and
 the deskew's output column. Registers whose value reaches a pin, such as
 the encoders' codes, keep their reset.
 
+A register that is written in every cycle, or in a state that every reset
+passes, also goes without a reset when nothing reads it before that write.
+In the link clock these are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Why no reset is needed
+   * - gearbox window of each receive lane
+     - the first cut after a reset comes at a count of 8 and takes only bits
+       written since
+   * - gearbox bits of each transmit lane
+     - the first cycle after a reset loads a code with no bits left over, and
+       the nibble toward the ODDRX2F keeps its reset
+   * - column classes of the receive filter
+     - read only with ``class_valid``
+   * - entry of the receive filter, kind and bytes
+     - written in every cycle and read by the crossing only with ``push``
+   * - lane flags of the deskew
+     - taken on every low tick, and the tick is low in the first cycle
+   * - second-lane select of each shared decoder
+     - read only with the pair's valid
+   * - registered choice of the transmit mux
+     - the first advance comes in the second cycle after a reset
+   * - ring turn, ring operation, registered fault and tap of the training
+     - the load state follows every reset and restart, clears the ring with a
+       full turn and sets the tap to zero, and the fault is read only once up
+       or aligned
+
+In the core clock the read look-ahead of ``link_fifo`` has no reset and no
+clear, because it is used only on a pop, which needs ``rd_valid`` and
+therefore a cycle in which the look-ahead was written.
+
+The running disparities, the gearbox counts, the deskew pointers and
+overflow flag, the training state and timer, the filter's frame bit and
+pulses, the encoders' codes, the toggles of the status crossings and every
+valid, pointer and count keep their reset.
+
 Staging
 -------
 

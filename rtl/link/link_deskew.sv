@@ -51,20 +51,19 @@ module link_deskew
   logic [LANES-1:0] nonempty, head_align;
   logic             overflow;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      nonempty   <= '0;
-      head_align <= '0;
-      overflow   <= 1'b0;
-    end else if (!slot) begin
+  // The flags are taken in every low slot and read only on a high one.
+  // The tick is low in the first cycle after a reset, so they need none.
+  always_ff @(posedge clk)
+    if (!slot)
       for (int l = 0; l < LANES; l++) begin
         nonempty[l]   <= wr_ptr[l] != rd_ptr[l];
         head_align[l] <= wr_ptr[l] != rd_ptr[l] && head[l].k && head[l].data == K28_3;
       end
-      overflow <= overflow || |(sym_valid & full);
-    end else begin
-      overflow <= |(sym_valid & full);
-    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)        overflow <= 1'b0;
+    else if (!slot) overflow <= overflow || |(sym_valid & full);
+    else            overflow <= |(sym_valid & full);
 
   always_comb begin
     if (!slot)

@@ -46,18 +46,20 @@ module link_fifo #(
     if (rst) begin
       wr_ptr   <= '0;
       rd_ptr   <= '0;
-      rd_plus  <= P'(1);
       rd_valid <= 1'b0;
     end else if (clear) begin
       wr_ptr   <= '0;
       rd_ptr   <= '0;
-      rd_plus  <= P'(1);
       rd_valid <= 1'b0;
     end else begin
       if (push) wr_ptr <= wr_ptr + P'(1);
       rd_ptr   <= rd_next;
-      rd_plus  <= rd_next + P'(1);
       rd_valid <= rd_next != wr_ptr;
     end
+
+  // rd_plus is used only on a pop, which needs rd_valid and so a cycle
+  // after every reset or clear in which it was written.
+  always_ff @(posedge clk)
+    rd_plus <= rd_next + P'(1);
 
 endmodule

@@ -96,17 +96,20 @@ module link_lane_rx
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      window    <= '0;
-      avail     <= '0;
+      avail      <= '0;
       raw_valid  <= 1'b0;
       part_valid <= 1'b0;
     end else begin
-      window     <= window_next[8:0];
       avail      <= after;
       part_valid <= take;
       raw_valid  <= part_valid;
     end
   end
+
+  // The first cut after a reset takes window_next[11:2] with avail at 8,
+  // so no bit of the window from before the reset reaches a symbol.
+  always_ff @(posedge clk)
+    window <= window_next[8:0];
 
   // The symbol is cut from the window in two registered steps of two bits
   // and one, which take fewer LUTs than one four-way select.

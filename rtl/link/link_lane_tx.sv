@@ -26,15 +26,14 @@ module link_lane_tx (
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      bits   <= '0;
-      nibble <= '0;
-    end else begin
-      bits   <= {4'b0, merged[13:4]};
-      nibble <= merged[3:0];
-    end
-  end
+  // The side loads in the first cycle after a reset with no bits left
+  // over, so bits is written before merged reads it and needs no reset.
+  always_ff @(posedge clk)
+    bits <= {4'b0, merged[13:4]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) nibble <= '0;
+    else     nibble <= merged[3:0];
 
   // PIN
   ODDRX2F u_oddr (

@@ -41,20 +41,20 @@ module link_rx_filter
   logic [39:0] bytes;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      class_valid <= 1'b0;
-      {is_idle, is_align, is_start, is_end, is_train1, is_train2, is_data, is_bad} <= '0;
-    end else begin
-      class_valid <= col_valid;
-      is_idle     <= all_k && same && first == K28_5;
-      is_align    <= all_k && same && first == K28_3;
-      is_start    <= all_k && same && first == K27_7;
-      is_end      <= all_k && same && first == K29_7;
-      is_train1   <= no_k && same && first == D10_2;
-      is_train2   <= no_k && same && first == D5_2;
-      is_data     <= no_k && !col_error;
-      is_bad      <= col_error || !(no_k || (all_k && same && first inside {K28_5, K28_3, K27_7, K29_7}));
-    end
+    if (rst) class_valid <= 1'b0;
+    else     class_valid <= col_valid;
+
+  // the classes are read only with class_valid
+  always_ff @(posedge clk) begin
+    is_idle   <= all_k && same && first == K28_5;
+    is_align  <= all_k && same && first == K28_3;
+    is_start  <= all_k && same && first == K27_7;
+    is_end    <= all_k && same && first == K29_7;
+    is_train1 <= no_k && same && first == D10_2;
+    is_train2 <= no_k && same && first == D5_2;
+    is_data   <= no_k && !col_error;
+    is_bad    <= col_error || !(no_k || (all_k && same && first inside {K28_5, K28_3, K27_7, K29_7}));
+  end
 
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) bytes[8*l +: 8] <= col[l].data;
@@ -63,7 +63,25 @@ module link_rx_filter
   // The bit keeps a body column of D10.2 or D5.2 bytes from being taken as
   // training. Every fall of enable writes a CUT, in a frame or not, because
   // the core framer waits for one after a fault of its own.
-  logic in_frame, idle_last, enable_last;
+  logic      in_frame, idle_last, enable_last;
+  col_kind_t kind;
+
+  // ENTRY
+  // The entry is written in every cycle and read only with push, so it
+  // has no reset and its kind follows the same branches as push below.
+  always_comb begin
+    kind = COL_CUT;
+    if (enable && class_valid && !is_bad && !is_align)
+      if (in_frame)
+        kind = is_data ? COL_DATA : is_end ? COL_END : COL_CUT;
+      else if (is_start)
+        kind = COL_START;
+  end
+
+  always_ff @(posedge clk) begin
+    entry.kind  <= kind;
+    entry.bytes <= bytes;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -71,7 +89,6 @@ module link_rx_filter
       idle_last    <= 1'b0;
       enable_last  <= 1'b0;
       push         <= 1'b0;
-      entry        <= '{kind: COL_CUT, bytes: '0};
       seen_train1  <= 1'b0;
       seen_train2  <= 1'b0;
       seen_far_up  <= 1'b0;
@@ -85,13 +102,9 @@ module link_rx_filter
       column_fault <= 1'b0;
       order_fault  <= 1'b0;
       enable_last  <= enable;
-      entry.bytes  <= bytes;
 
       if (!enable) begin
-        if (enable_last) begin
-          push       <= 1'b1;
-          entry.kind <= COL_CUT;
-        end
+        if (enable_last) push <= 1'b1;
         in_frame  <= 1'b0;
         idle_last <= 1'b0;
       end else if (class_valid) begin
@@ -99,29 +112,23 @@ module link_rx_filter
 
         if (is_bad) begin
           column_fault <= 1'b1;
-          if (in_frame) begin
-            push       <= 1'b1;
-            entry.kind <= COL_CUT;
-          end
+          if (in_frame) push <= 1'b1;
           in_frame <= 1'b0;
         end else if (is_align) begin
           // skipped anywhere, inside frames too
         end else if (in_frame) begin
           push <= 1'b1;
           if (is_data) begin
-            entry.kind <= COL_DATA;
+            // body column
           end else if (is_end) begin
-            entry.kind <= COL_END;
-            in_frame   <= 1'b0;
+            in_frame <= 1'b0;
           end else begin
             // idle or start inside a frame
-            entry.kind  <= COL_CUT;
             order_fault <= 1'b1;
             in_frame    <= 1'b0;
           end
         end else if (is_start) begin
           push        <= 1'b1;
-          entry.kind  <= COL_START;
           in_frame    <= 1'b1;
           seen_far_up <= 1'b1;
         end else if (is_train1) begin

@@ -109,14 +109,15 @@ module link_side
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        pair_go     <= 1'b0;
-        pair_second <= 1'b0;
-        waiting     <= 1'b0;
+        pair_go <= 1'b0;
+        waiting <= 1'b0;
       end else begin
-        pair_go     <= cut_valid[2*p] || cut_valid[2*p+1] || waiting;
-        pair_second <= !cut_valid[2*p];
-        waiting     <= cut_valid[2*p] && cut_valid[2*p+1];
+        pair_go <= cut_valid[2*p] || cut_valid[2*p+1] || waiting;
+        waiting <= cut_valid[2*p] && cut_valid[2*p+1];
       end
+
+    always_ff @(posedge clk)
+      pair_second <= !cut_valid[2*p];
 
     assign result = decode_back(pair_front, pair_second ? code_rd[2*p+1] : code_rd[2*p]);
 

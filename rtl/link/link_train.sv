@@ -124,15 +124,13 @@ module link_train
       if (turn[l]) ring[l] <= (l == LANES - 1) ? updated : ring[(l + 1) % LANES];
   end
 
+  // Every reset and restart passes T_LOAD, whose full turn clears the
+  // ring, so a turn in the first cycle after a reset does no harm.
   (* keep *)
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      turn    <= '0;
-      turn_op <= R_HOLD;
-    end else begin
-      turn    <= {(LANES + 1){rotate}};
-      turn_op <= ring_op;
-    end
+  always_ff @(posedge clk) begin
+    turn    <= {(LANES + 1){rotate}};
+    turn_op <= ring_op;
+  end
 
   always_comb begin
     ring_op = R_HOLD;
@@ -187,9 +185,8 @@ module link_train
   // faults' wires sit in front of the state and timer loads.
   logic fault;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) fault <= 1'b0;
-    else     fault <= column_fault || frame_fault || deskew_error;
+  always_ff @(posedge clk)
+    fault <= column_fault || frame_fault || deskew_error;
 
   // SEQUENCE
   always_ff @(posedge clk or posedge rst) begin
@@ -198,8 +195,6 @@ module link_train
       timer       <= RESTART_WAIT;
       timer_done  <= RESTART_WAIT == 0;
       timer_small <= RESTART_WAIT < TIMER_W'(8);
-      tap         <= '0;
-      tap_last    <= 1'b0;
       final_check <= 1'b0;
       delay_loadn <= '0;
       delay_move  <= '0;
@@ -226,8 +221,6 @@ module link_train
           // taps back to zero while the ring clears
           T_LOAD: begin
             delay_loadn <= '0;
-            tap         <= '0;
-            tap_last    <= 1'b0;
             if (timer_done) begin
               delay_loadn <= '1;
               state       <= T_SETTLE;
@@ -288,8 +281,6 @@ module link_train
             end else begin
               if (!(timer_small && timer[2:0] < 3'd2)) delay_move <= '1;
               if (timer_done) begin
-                tap   <= tap + 7'd1;
-                tap_last <= tap == 7'(TAPS - 2);
                 state <= T_SETTLE;
                 timer <= TIMER_W'(SETTLE_CYCLES);
                 timer_done <= TIMER_W'(SETTLE_CYCLES) == 0;
@@ -300,8 +291,6 @@ module link_train
           // eye centres into the ring, taps back to zero
           T_CENTRE: begin
             delay_loadn <= '0;
-            tap         <= '0;
-            tap_last    <= 1'b0;
             if (timer_done) begin
               delay_loadn <= '1;
               state       <= T_CENTRE_STEP;
@@ -328,8 +317,6 @@ module link_train
               if (timer_small && (timer[2:0] == 3'(STEP_WAIT - 1) || timer[2:0] == 3'(STEP_WAIT - 2)))
                 delay_move <= moves;
               if (timer_done) begin
-                tap   <= tap + 7'd1;
-                tap_last <= tap == 7'(TAPS - 2);
                 timer <= CENTRE_WAIT;
                 timer_done <= CENTRE_WAIT == 0;
                 timer_small <= CENTRE_WAIT < TIMER_W'(8);
@@ -380,6 +367,24 @@ module link_train
       end
     end
   end
+
+  // TAP
+  // T_LOAD follows every reset and restart and sets the tap to zero, so
+  // the tap needs no reset of its own.
+  always_ff @(posedge clk)
+    if (!restart)
+      case (state)
+        T_LOAD, T_CENTRE: begin
+          tap      <= '0;
+          tap_last <= 1'b0;
+        end
+        T_STEP, T_CENTRE_STEP:
+          if (timer_done && !tap_last && (state == T_STEP || eyes_open)) begin
+            tap      <= tap + 7'd1;
+            tap_last <= tap == 7'(TAPS - 2);
+          end
+        default: ;
+      endcase
 
   assign slip_enable   = state inside {T_LOAD, T_SETTLE, T_OBSERVE, T_RECORD, T_STEP,
                                        T_CENTRE, T_CENTRE_STEP};

@@ -632,9 +632,10 @@ Resources
 ---------
 
 Out of context, one ``tx_control`` takes the figures below, from the
-synthesis in ``flow/ooc_engine.sh`` and its routed seeds 1 and 2. We count
-LUT-equivalents as LUT4 plus two per CCU2C. Seed 3 was not routed again
-for these figures. The run record under ``runs/ooc-engine`` has the
+synthesis in ``flow/ooc_engine.sh`` and its routed seed 1. We count
+LUT-equivalents as LUT4 plus two per CCU2C. Seeds 2 and 3 were not routed
+again for these figures, and seed 2 gave 146.8 MHz on the netlist before
+the resets were trimmed. The run record under ``runs/ooc-engine`` has the
 history of the earlier netlists.
 
 .. list-table::
@@ -645,13 +646,13 @@ history of the earlier netlists.
      - Used
    * - LUT-equivalents, engine alone
      - about 3,800
-     - 4,468
+     - 4,382
    * - LUT-equivalents, scheduler alone
      - about 1,500
-     - 1,329
+     - 1,332
    * - LUT-equivalents, whole unit
      - about 5,300
-     - 5,757
+     - 5,712
    * - distributed RAM cells (16 x 4)
      -
      - 57
@@ -664,19 +665,21 @@ history of the earlier netlists.
    * - MULT18X18D
      - 1
      - 1
-   * - routed clock, seeds 1 and 2
+   * - routed clock, seed 1
      - 120 MHz goal, 100 MHz floor
-     - 138.8, 146.8 MHz
+     - 143.1 MHz
 
 Four ports take about 23,000 LUT-equivalents, 88 EBRs and 228
 distributed-RAM cells. Counted as LUT sites, with six per distributed RAM
-cell for its write port, one unit takes 6,099. The engine misses its share
-by about 670, mostly in the PSN differences of PLAN1, the two decoders,
+cell for its write port, one unit takes 6,054. The engine misses its share
+by about 580, mostly in the PSN differences of PLAN1, the two decoders,
 the SEC-DED encoders of the write-back and the 144 OR gates that join the
-banks of the bitmap and context RAM. The worst routed paths are the walk's
-search for the next group into the block-map read address (7.2 ns, 5.6 ns
-of it in routing, seed 1) and the hole PSN of FIND, whose carry chain runs
-from the found index into the upper bits of base (6.8 ns, seed 2).
+banks of the bitmap and context RAM. The worst routed path of seed 1 runs
+from the work-request length through the new context word B into the
+load enables of the word registers (7.0 ns, 5.3 ns of it in routing).
+Before the resets were trimmed, the worst paths were the walk's search for
+the next group into the block-map read address (7.2 ns, seed 1) and the
+hole PSN of FIND (6.8 ns, seed 2).
 
 Each enable and select is driven by one flip-flop. Copies of the busiest
 ones once held every net to about 64 loads, but they lengthened the
@@ -684,6 +687,97 @@ placement of the whole design and it still did not route
 (``runs/pnr-full-4``), so they were removed. The largest such net is the
 idle flag, which loads every source record (450 loads), and the load of
 the acknowledgment stage comes next (313).
+
+Resets
+------
+
+Every reset load is a sink that the router must reach, so a register of
+the unit keeps its reset only when its value after reset matters. These
+keep it:
+
+* the step, idle and update flags, the sweep and edge flags, the reset
+  sweep and start-up counters, and the microsecond clock,
+* every valid and busy flag (lane pipeline, register stage, timer scan,
+  bucket requests, round-robin look and find, candidates, commit and
+  offer),
+* the pointers and counts of the free list, host-event FIFO, first-resend
+  queues and staged descriptors, the round-robin turn, visit counters,
+  generations and start points, the bucket step and the QP of the bucket
+  refill sweep,
+* the outputs that must be defined after reset (``grant_valid``,
+  ``qpa_rvalid``, ``stat_valid``, ``events`` and the frame pulses).
+
+These have no reset, because each is read only while a flag with a reset
+says that it holds a value, or is loaded in every cycle and read only
+with such a flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read only with
+   * - source choice (``chosen``), FIFO room flag
+     - ``idle``, which stays low through the reset sweep
+   * - sweep QP
+     - ``sweep_active``
+   * - walk pending groups and walk stage valids, lane count
+     - their own steps
+   * - step flags of the decode, plan and apply loads
+     - the event registers they load, which are data
+   * - round-robin candidate QPs
+     - the candidate valid flags
+   * - restart, clear-history and read-group registers of the pick
+     - ``init_done`` and ``found_valid``
+   * - grant room flag
+     - ``engine_ready``
+   * - bucket operation and bucket load flag
+     - the slot step, which runs only after ``init_done``
+
+Some clears that synthesis maps to the flip-flops' set-reset input are
+gone as well. The release groups of an acknowledgment are no longer
+cleared at PLAN2, because all four lanes write their bits before BITS
+reads them. The released flags of the walk are no longer zeroed for walks
+that are not acknowledgments, because the completed count that they feed
+is read only for acknowledgments. The deadline bits of the timer RAM are
+not cleared at start-up, since a deadline is read only while its run bit
+is set. The find-first encoders of the hole search and the round-robin
+pick return the top index for an empty group instead of 0, which no
+caller reads, and they are built from OR terms so that no constant ends
+the chain.
+
+The zero written into the context and bitmap RAM during the reset sweep
+stays, as do the zero fields of a resend descriptor, of host events and of
+indirect read answers, because they are seen at the ports or set a QP to
+RESET with a valid code word.
+
+The unit synthesis (``make build/synth/tx_control.unit.json``) gives these
+counts for one ``tx_control``, where a flip-flop with a reset is one whose
+set-reset input is a net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Before
+     - After
+   * - flip-flops with a reset (asynchronous, synchronous)
+     - 873 (384, 489)
+     - 733 (301, 432)
+   * - distinct set-reset nets
+     - 127
+     - 95
+   * - LUT4
+     - 4,940
+     - 4,890
+   * - CCU2C
+     - 424
+     - 424
+   * - TRELLIS_DPR16X4
+     - 57
+     - 57
+   * - flip-flops
+     - 4,368
+     - 4,368
 
 Decisions
 ---------

@@ -285,20 +285,17 @@ module retx_engine
   // priority chain stays out of the path from the step to the ready
   // outputs. A source that became valid in the meantime waits for the
   // next choice, which costs a request that finds the engine idle one
-  // cycle.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      chosen <= '0;
-    end else begin
-      chosen <= '0;
-      if (sweep_active)              chosen[0] <= 1'b1;
-      else if (ack_valid && ack.nak) chosen[1] <= 1'b1;
-      else if (frame_valid)          chosen[2] <= 1'b1;
-      else if (ack_valid)            chosen[3] <= 1'b1;
-      else if (qpcmd_valid)          chosen[4] <= 1'b1;
-      else if (qpa_valid)            chosen[5] <= 1'b1;
-      else if (wr_valid)             chosen[6] <= 1'b1;
-      else if (work_valid)           chosen[7] <= 1'b1;
+  // cycle. The choice has no reset, because every cycle loads it and idle
+  // stays low until the reset sweep ends.
+  always_ff @(posedge clk) begin
+    logic [7:0] asks;
+    logic       earlier;
+    asks = {work_valid, wr_valid, qpa_valid, qpcmd_valid, ack_valid, frame_valid,
+            ack_valid && ack.nak, sweep_active};
+    earlier = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      chosen[k] <= asks[k] && !earlier;
+      earlier = earlier || asks[k];
     end
   end
 
@@ -459,10 +456,15 @@ module retx_engine
   end
 
   // F: hole summaries per group of eight
+  // An empty group gives 7, which no caller reads. The index is built from
+  // OR terms, because a priority chain that ends in a constant maps to a
+  // clear on the register behind it.
   function automatic logic [2:0] lowest8(logic [7:0] bits);
-    for (int k = 0; k < 8; k++)
-      if (bits[k]) return 3'(k);
-    return 3'd0;
+    logic [2:0] index;
+    index[2] = bits[3:0] == '0;
+    index[1] = index[2] ? bits[5:4] == '0 : bits[1:0] == '0;
+    index[0] = !bits[{index[2:1], 1'b0}];
+    return index;
   endfunction
 
   // A hole at or after base is preferred. Groups of the lane above the
@@ -498,7 +500,6 @@ module retx_engine
     if (at_plan2) begin
       has_holes       <= 1'b0;
       raised_hole     <= 1'b0;
-      release_groups  <= '0;
       found_preferred <= 1'b0;
       found_any       <= 1'b0;
     end
@@ -668,16 +669,7 @@ module retx_engine
       sweep_down    <= 1'b0;
       sweep_lost    <= 1'b0;
       up_pending    <= 1'b0;
-      sweep_qp      <= '0;
-      walk_left     <= '0;
-      walk1_valid   <= 1'b0;
-      walk2_valid   <= 1'b0;
-      walk3_valid   <= 1'b0;
-      walk4_valid   <= 1'b0;
-      hev_room      <= 1'b0;
     end else begin
-      hev_room <= hev_room_now;
-
       // a link-down or retention-lost edge queues one sweep of every QP
       down_seen <= link_down;
       lost_seen <= retention_lost;
@@ -689,10 +681,8 @@ module retx_engine
       if (idle && !accept && sweep_pending && !sweep_active) begin
         sweep_pending <= 1'b0;
         sweep_active  <= 1'b1;
-        sweep_qp      <= '0;
       end
       if (take_sweep) begin
-        sweep_qp <= sweep_qp + 1'b1;
         if (sweep_qp == 8'd255) sweep_active <= 1'b0;
         if (sweep_qp == 8'd0) begin
           sweep_down <= 1'b0;
@@ -700,29 +690,34 @@ module retx_engine
         end
       end
 
-      walk1_valid <= 1'b0;
-      walk2_valid <= 1'b0;
-      walk3_valid <= 1'b0;
-      walk4_valid <= 1'b0;
-
       step <= step_next;
-      case (step)
-        S_INIT:  init_count <= init_count + 1'b1;
-        S_PLAN2:
-          if (lane_pass)        lane_count <= '0;
-          else if (walk_starts) walk_left  <= a.group_valid;
-        S_LANES: lane_count <= lane_count + 1'b1;
-        S_BITS:  if (kind == K_ACK) walk_left <= a.group_valid & release_groups;
-        S_WALK: begin
-          if (walk_left != '0) walk_left[walk_next] <= 1'b0;
-          walk1_valid <= walk_left != '0;
-          walk2_valid <= walk1_valid;
-          walk3_valid <= walk2_valid;
-          walk4_valid <= walk3_valid;
-        end
-        default: ;
-      endcase
+      if (step == S_INIT) init_count <= init_count + 1'b1;
     end
+  end
+
+  // Lane count, sweep QP and walk registers are read only in the steps or
+  // while the sweep flag says that they hold a value. The room flag is read
+  // only with idle.
+  always_ff @(posedge clk) begin
+    hev_room <= hev_room_now;
+
+    if (idle && !accept && sweep_pending && !sweep_active) sweep_qp <= '0;
+    if (take_sweep) sweep_qp <= sweep_qp + 1'b1;
+
+    walk1_valid <= step == S_WALK && walk_left != '0;
+    walk2_valid <= step == S_WALK && walk1_valid;
+    walk3_valid <= step == S_WALK && walk2_valid;
+    walk4_valid <= step == S_WALK && walk3_valid;
+
+    case (step)
+      S_PLAN2:
+        if (lane_pass)        lane_count <= '0;
+        else if (walk_starts) walk_left  <= a.group_valid;
+      S_LANES: lane_count <= lane_count + 1'b1;
+      S_BITS:  if (kind == K_ACK) walk_left <= a.group_valid & release_groups;
+      S_WALK:  if (walk_left != '0) walk_left[walk_next] <= 1'b0;
+      default: ;
+    endcase
   end
 
   // FREE LIST
@@ -800,14 +795,10 @@ module retx_engine
   logic [7:0] next_less_base;
   logic       moved, hsack_moved, later, grant_over;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      at_plan1 <= 1'b0;
-      at_plan2 <= 1'b0;
-    end else begin
-      at_plan1 <= step == S_DEC_B;
-      at_plan2 <= step == S_PLAN1;
-    end
+  always_ff @(posedge clk) begin
+    at_plan1 <= step == S_DEC_B;
+    at_plan2 <= step == S_PLAN1;
+  end
 
   // OPEN is decided from the kind and word A. The flag loads in every
   // cycle, because word A holds the event's own context from PLAN1 until
@@ -872,8 +863,7 @@ module retx_engine
     walk3_group    <= walk2_group;
     walk3_block    <= walk2_block;
     walk3_flags    <= table_rd_data;
-    walk3_released <= walk_count ? group_range(walk2_group, a.base[7:0], new_base[7:0], !advance)
-                                 : 16'd0;
+    walk3_released <= group_range(walk2_group, a.base[7:0], new_base[7:0], !advance);
     walk3_whole    <= group_range(walk2_group, a.base[7:0], new_base[7:0], !advance) >= 16'h8000;
     walk4_count    <= 5'($countones(walk3_flags & walk3_released));
     if (step == S_WALK) begin
@@ -1173,18 +1163,12 @@ module retx_engine
   logic at_dec_a, at_dec_b, at_apply, at_write_a;
   logic [127:0] a_bits, b_bits;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      at_dec_a   <= 1'b0;
-      at_dec_b   <= 1'b0;
-      at_apply   <= 1'b0;
-      at_write_a <= 1'b0;
-    end else begin
-      at_dec_a   <= step == S_CHECK;
-      at_dec_b   <= step == S_DEC_A;
-      at_apply   <= update;
-      at_write_a <= step == S_APPLY;
-    end
+  always_ff @(posedge clk) begin
+    at_dec_a   <= step == S_CHECK;
+    at_dec_b   <= step == S_DEC_A;
+    at_apply   <= update;
+    at_write_a <= step == S_APPLY;
+  end
 
   always_ff @(posedge clk) begin
     if (at_dec_a) b_bits <= {word_lane[1], word_lane[0]};

@@ -121,7 +121,9 @@ module scheduler
 
   assign timer_wr_en   = !init_done || timer_write;
   assign timer_wr_addr = init_done ? timer_qp : init_count[7:0];
-  assign timer_wr_data = init_done ? {timer_run, now_us + {1'b0, timeout_us}} : '0;
+  // The clear at start-up covers the run bit alone, because a deadline is
+  // read only while its run bit is set.
+  assign timer_wr_data = {timer_run && init_done, now_us + {1'b0, timeout_us}};
 
   always_ff @(posedge clk) timer_held <= timer_rd_data;
 
@@ -229,9 +231,7 @@ module scheduler
 
   logic bucket_hold;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) bucket_hold <= 1'b0;
-    else     bucket_hold <= init_done && bucket_step == 3'd0;
+  always_ff @(posedge clk) bucket_hold <= init_done && bucket_step == 3'd0;
 
   logic [LEN_W-1:0] op_len;
   logic [18:0]      op_value;
@@ -262,7 +262,6 @@ module scheduler
     if (rst) begin
       bucket_step   <= '0;
       bucket_scan   <= '0;
-      bucket_op     <= B_SCAN;
       debit_pending <= 1'b0;
       debit_running <= 1'b0;
       fill_pending  <= 1'b0;
@@ -274,19 +273,10 @@ module scheduler
       if (init_done) begin
         bucket_step <= bucket_step == 3'd5 ? 3'd0 : bucket_step + 1'b1;
         if (bucket_step == 3'd0) begin
-          if (debit_pending) begin
-            bucket_op     <= B_DEBIT;
-            debit_pending <= 1'b0;
-          end else if (fill_pending) begin
-            bucket_op    <= B_FILL;
-            fill_pending <= 1'b0;
-          end else if (qpa_pending) begin
-            bucket_op   <= qpa_write_op ? B_WRITE : B_READ;
-            qpa_pending <= 1'b0;
-          end else begin
-            bucket_op   <= B_SCAN;
-            bucket_scan <= bucket_scan + 1'b1;
-          end
+          if (debit_pending)     debit_pending <= 1'b0;
+          else if (fill_pending) fill_pending  <= 1'b0;
+          else if (qpa_pending)  qpa_pending   <= 1'b0;
+          else                   bucket_scan   <= bucket_scan + 1'b1;
         end
         if (bucket_step == 3'd0) debit_running <= debit_pending;
         if (bucket_step == 3'd5) begin
@@ -305,6 +295,8 @@ module scheduler
   // behind a running one
   always_ff @(posedge clk) begin
     if (init_done && bucket_step == 3'd0) begin
+      bucket_op    <= debit_pending ? B_DEBIT : fill_pending ? B_FILL
+                    : qpa_pending ? (qpa_write_op ? B_WRITE : B_READ) : B_SCAN;
       bucket_qp    <= bucket_rd_addr;
       op_len       <= debit_pending_len;
       op_value     <= qpa_value;
@@ -378,10 +370,22 @@ module scheduler
   // gave out and visits that QP's group from there, the other 15 groups,
   // and then the rest of the first group. A visit reads the flags in one
   // cycle, finds the first QP in the next and checks it in the third.
+
+  // An empty group gives 15, which is never used. The index is built from
+  // OR terms, because a priority chain that ends in a constant maps to a
+  // clear on the register behind it.
+  function automatic logic [2:0] lowest8(logic [7:0] bits);
+    logic [2:0] index;
+    index[2] = bits[3:0] == '0;
+    index[1] = index[2] ? bits[5:4] == '0 : bits[1:0] == '0;
+    index[0] = !bits[{index[2:1], 1'b0}];
+    return index;
+  endfunction
+
   function automatic logic [3:0] lowest16(logic [15:0] bits);
-    for (int k = 0; k < 16; k++)
-      if (bits[k]) return 4'(k);
-    return 4'd0;
+    logic upper;
+    upper = bits[7:0] == '0;
+    return {upper, lowest8(upper ? bits[15:8] : bits[7:0])};
   endfunction
 
   logic [1:0]      turn;
@@ -414,9 +418,7 @@ module scheduler
 
   assign next_turn = turn == 2'd2 ? 2'd0 : turn + 1'b1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) read_group <= '0;
-    else     read_group <= pick_from[next_turn][7:4] + visit[next_turn][3:0];
+  always_ff @(posedge clk) read_group <= pick_from[next_turn][7:4] + visit[next_turn][3:0];
 
   always_ff @(posedge clk) begin
     logic [15:0] ready_bits, mask;
@@ -444,6 +446,28 @@ module scheduler
     clear_held_qp[1] <= clear_held_qp[0];
   end
 
+  // An expiry candidate whose deadline was written from the cycle before
+  // its flags were read until now is dropped, because its due bit is about
+  // to clear.
+  logic stale, found_take;
+
+  always_comb begin
+    stale = found_class == 2'd2
+            && ((timer_write && timer_qp == found_qp)
+                || (clear_pending && clear_qp == found_qp)
+                || (clear_held[0] && clear_held_qp[0] == found_qp)
+                || (clear_held[1] && clear_held_qp[1] == found_qp));
+    found_take = found_valid && found_gen == pick_gen[found_class] && !restart[found_class] && !stale;
+  end
+
+  // The candidate QP is read only under its valid flag, and the restart
+  // and clear flags are read only with init_done or found_valid.
+  always_ff @(posedge clk) begin
+    restarted  <= restart;
+    clear_held <= {clear_held[0], clear_pending};
+    if (found_take) cand_qp[found_class] <= found_qp;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       turn        <= '0;
@@ -451,34 +475,16 @@ module scheduler
       pick_gen    <= '0;
       pick_from   <= '{default: '0};
       cand_valid  <= '0;
-      cand_qp     <= '{default: '0};
       look_valid  <= 1'b0;
       found_valid <= 1'b0;
-      restarted   <= '0;
-      clear_held  <= '0;
     end else begin
-      logic stale;
-
       turn        <= turn == 2'd2 ? 2'd0 : turn + 1'b1;
-      restarted   <= restart;
       look_valid  <= init_done && !cand_valid[turn] && !restart[turn] && !restarted[turn];
       found_valid <= look_valid && (look_bits & look_mask) != '0;
-      clear_held  <= {clear_held[0], clear_pending};
       if (init_done && !cand_valid[turn] && !restart[turn] && !restarted[turn])
         visit[turn] <= visit[turn] == 5'd16 ? 5'd0 : visit[turn] + 1'b1;
 
-      // An expiry candidate whose deadline was written from the cycle
-      // before its flags were read until now is dropped, because its due
-      // bit is about to clear.
-      stale = found_class == 2'd2
-              && ((timer_write && timer_qp == found_qp)
-                  || (clear_pending && clear_qp == found_qp)
-                  || (clear_held[0] && clear_held_qp[0] == found_qp)
-                  || (clear_held[1] && clear_held_qp[1] == found_qp));
-      if (found_valid && found_gen == pick_gen[found_class] && !restart[found_class] && !stale) begin
-        cand_valid[found_class] <= 1'b1;
-        cand_qp[found_class]    <= found_qp;
-      end
+      if (found_take) cand_valid[found_class] <= 1'b1;
 
       for (int c = 0; c < 3; c++) begin
         if (restart[c]) begin
@@ -502,11 +508,10 @@ module scheduler
   // request, and the engine checks the descriptor space itself.
   logic grant_room;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) grant_room <= 1'b0;
-    else     grant_room <= desc_space && !grant_busy && !link_down
-                           && !debit_valid && !debit_pending && !debit_running;
-  end
+  // read only with engine_ready, so it needs no reset
+  always_ff @(posedge clk)
+    grant_room <= desc_space && !grant_busy && !link_down
+                  && !debit_valid && !debit_pending && !debit_running;
 
   always_comb begin
     work_is_timer = cand_valid[2];

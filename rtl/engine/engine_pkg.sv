@@ -190,4 +190,16 @@ package engine_pkg;
   localparam int EVB_COMPLETION   = 14;
   localparam int EVB_SWEEP        = 15;
 
+  // FIRST SET BIT
+  // An empty group gives 7. The index is built from OR terms, because a
+  // priority chain that ends in a constant maps to a clear on the register
+  // behind it.
+  function automatic logic [2:0] lowest8(logic [7:0] bits);
+    logic [2:0] index;
+    index[2] = bits[3:0] == '0;
+    index[1] = index[2] ? bits[5:4] == '0 : bits[1:0] == '0;
+    index[0] = !bits[{index[2:1], 1'b0}];
+    return index;
+  endfunction
+
 endpackage

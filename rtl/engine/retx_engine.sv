@@ -456,16 +456,7 @@ module retx_engine
   end
 
   // F: hole summaries per group of eight
-  // An empty group gives 7, which no caller reads. The index is built from
-  // OR terms, because a priority chain that ends in a constant maps to a
-  // clear on the register behind it.
-  function automatic logic [2:0] lowest8(logic [7:0] bits);
-    logic [2:0] index;
-    index[2] = bits[3:0] == '0;
-    index[1] = index[2] ? bits[5:4] == '0 : bits[1:0] == '0;
-    index[0] = !bits[{index[2:1], 1'b0}];
-    return index;
-  endfunction
+  // An empty group gives 7, which no caller reads.
 
   // A hole at or after base is preferred. Groups of the lane above the
   // group of base are preferred whole, so their lowest hole is the one

@@ -371,17 +371,7 @@ module scheduler
   // and then the rest of the first group. A visit reads the flags in one
   // cycle, finds the first QP in the next and checks it in the third.
 
-  // An empty group gives 15, which is never used. The index is built from
-  // OR terms, because a priority chain that ends in a constant maps to a
-  // clear on the register behind it.
-  function automatic logic [2:0] lowest8(logic [7:0] bits);
-    logic [2:0] index;
-    index[2] = bits[3:0] == '0;
-    index[1] = index[2] ? bits[5:4] == '0 : bits[1:0] == '0;
-    index[0] = !bits[{index[2:1], 1'b0}];
-    return index;
-  endfunction
-
+  // An empty group gives 15, which is never used.
   function automatic logic [3:0] lowest16(logic [15:0] bits);
     logic upper;
     upper = bits[7:0] == '0;

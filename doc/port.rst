@@ -490,23 +490,49 @@ read. We do this to keep the reset nets small and the slices of each unit
 full, since every flip-flop pair of an ECP5 slice shares its set/reset.
 Note what this means at the unit ports:
 
-* ``ack``, ``rwr_data``, ``rwr_slot``, ``tx_data``, ``tx_keep``, ``tx_sop``,
-  ``tx_eop`` and every ``fwd_*`` field except ``fwd_valid`` are defined only
-  while their valid is high (``rwr_slot`` with ``rwr_sop``). After a reset
-  they hold stale data, or X in a four-state simulation, until the first
-  transfer.
+* ``ack``, ``rwr_data``, ``rwr_keep``, ``rwr_slot``, ``tx_data``,
+  ``tx_keep``, ``tx_sop``, ``tx_eop`` and every ``fwd_*`` field except
+  ``fwd_valid`` are defined only while their valid is high (``rwr_slot``
+  with ``rwr_sop``). After a reset they hold stale data, or X in a
+  four-state simulation, until the first transfer.
 * Bytes of a receive word past its last valid byte are those of an earlier
   frame, or X after an ``rx_rst`` in a four-state simulation.
 * ``qpa_rdata`` is defined only with ``qpa_rvalid``, as before.
 
 The template words, the slot header and the frame fields of the builder,
 the frame fields and CRC of the receiver, and the word queues of the MAC are
-among the registers without a reset. A few small registers keep theirs
-only because synthesis would otherwise turn their constant loads into
-synchronous set/reset nets of one to eight flip-flops each. These are the
-receive packing count, ``sop_pending`` and ``dropping``, the parser's word
-index, the builder's beat counters and ``rwr_*`` flags, and the step state
-of ``fcs_append``.
+among the registers without a reset. So are ``rwr_keep``, the backward step
+count of ``fcs_append``, the receiver's match flags and the end flags of
+the receive word.
+
+Synthesis turns a constant load under a condition into a synchronous
+set/reset of the flip-flop, which is a reset net like any other. We avoid
+those where the constant is not needed:
+
+* The parser no longer clears its match flags at the sop. A frame is taken
+  as ours only when its word index has passed word 5, and an
+  acknowledgment is accepted only when it has passed word 11, so flags left
+  over from an earlier frame are never used.
+* The receive word takes its end flags, FCS result and last byte whatever
+  its kind. A word without eop and an abort marker carry values there that
+  nobody reads.
+* The header keep of ``rwr_keep`` and the last byte of a one-byte payload
+  are ORed in.
+
+A few small registers keep their reset only because their constant loads
+would otherwise become synchronous set/reset nets of one to eight
+flip-flops each. These are the receive packing count, ``sop_pending`` and
+``dropping``, the parser's word index, the builder's beat counters and
+``rwr_*`` flags, and the step state of ``fcs_append``. The CRC presets of
+the receiver and of ``fcs_append`` and the checksum start values of the
+builder remain synchronous sets, because they are the algorithms' start
+values.
+
+In the flat unit netlists (``make build/synth/<unit>.unit.json``) the
+flip-flops on a reset net fall from 267 to 252 in ``port_rx`` and from 145
+to 132 in the builder, and their reset nets from 10 to 6 and from 4 to 3.
+``port_tx_mac`` is unchanged at 190 on 5 nets, all of them crossings,
+synchronizers, pin registers and control state.
 
 Memories
 --------

@@ -329,12 +329,34 @@ survives a core reset, and ``retention_lost`` is set as after power-up.
 
 Only control state has a reset: the sequencers and operation states, the
 counts and pointers, the valids, the pad registers and the events. The
-burst registers, the loader's slot, the read beat and its header checks,
-the write word ``dq_out``, the hazard search request and the payload counts
-of the read stream are loaded before the state or valid that reads them,
-so they have none. DQ is driven only with its enable, so ``dq_out`` never
-reaches the pins unless a WRITE loaded it. ``rrd_data`` is defined only
-while ``rrd_valid`` is high, as before.
+following registers are loaded before the state or valid that reads them,
+so they have none:
+
+* the burst registers, the loader's slot and its two seen flags
+* the remaining length and the loading flag of each port's operation
+* the wait count, the distance to the burst boundary and the clocks since
+  the last ACTIVE
+* the calibration count
+* the read beat, its header checks and the fields of the arriving word's
+  tag (its valid bit has the reset)
+* the write word ``dq_out``
+* the hazard search request, its index and its hold flag
+* the payload counts of the read stream
+
+DQ is driven only with its enable, so ``dq_out`` never reaches the pins
+unless a WRITE loaded it. ``rrd_data`` is defined only while ``rrd_valid``
+is high, as before.
+
+Synthesis turns a constant load under a condition into a synchronous reset
+of the flip-flop, which is a reset net like any other. Where such a
+register needs no reset, its constant loads are written as logic (an AND
+with the inverted condition or an OR of the condition), which costs no
+LUTs here. ``wait_next`` and ``pick_port`` keep their reset, because
+without it their constant loads became synchronous reset nets. Across the
+retention side, the flip-flops on a reset net fall from 849 to 768 and the
+reset nets from 9 to 5, counted in the flat unit netlist of
+``make build/synth/retention_side.unit.json``. What remains is mostly the
+crossings, the pad registers and the controller's control state.
 
 Events
 ------

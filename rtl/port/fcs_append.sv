@@ -57,14 +57,11 @@ module fcs_append
       b_valid  <= 1'b0;
       b_upper  <= 1'b0;
       b_unstep <= 1'b0;
-      unsteps  <= '0;
     end else begin
       if (b_step && !b_unstep) begin
         b_upper  <= !forward_last;
         b_unstep <= forward_last;
-        unsteps  <= padding;
       end
-      if (b_step && b_unstep) unsteps <= unsteps - 1'b1;
 
       if (b_free) begin
         b_valid  <= in_valid;
@@ -72,6 +69,11 @@ module fcs_append
         b_unstep <= 1'b0;
       end
     end
+
+  // read only while b_unstep
+  always_ff @(posedge clk)
+    if (b_step && !b_unstep)    unsteps <= padding;
+    else if (b_step && b_unstep) unsteps <= unsteps - 1'b1;
 
   // read only while b_valid
   always_ff @(posedge clk)

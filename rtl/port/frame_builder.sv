@@ -383,23 +383,26 @@ module frame_builder
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rwr_valid <= 1'b0;
-      rwr_keep  <= '0;
       rwr_sop   <= 1'b0;
       rwr_eop   <= 1'b0;
     end else begin
       if (rwr_ready) rwr_valid <= 1'b0;
       if (rwr_header_push) begin
         rwr_valid <= 1'b1;
-        rwr_keep  <= 8'hFF;
         rwr_sop   <= slot_beats_sent == 2'd0;
         rwr_eop   <= 1'b0;
       end else if (payload_take && !desc.resend) begin
         rwr_valid <= 1'b1;
-        rwr_keep  <= staged_keep;
         rwr_sop   <= 1'b0;
         rwr_eop   <= staged_eop;
       end
     end
+
+  // The keep of a header beat is ORed in rather than loaded as a constant,
+  // which would become a synchronous set net.
+  always_ff @(posedge clk)
+    if (rwr_header_push || (payload_take && !desc.resend))
+      rwr_keep <= staged_keep | {8{rwr_header_push}};
 
   always_ff @(posedge clk)
     if (rwr_header_push)
@@ -517,7 +520,10 @@ module frame_builder
       SUM: begin
         last_beat      <= 8'(end_offset >> 3);
         data_last_byte <= 3'(end_offset);
-        last_byte      <= desc.len == 11'd1 ? 3'd3 : 3'(end_offset);
+        // A one-byte payload is padded to a 60-byte frame, so its last byte
+        // is 3 rather than the 2 of end_offset. The OR keeps the constant
+        // out of a synchronous set net.
+        last_byte      <= 3'(end_offset) | {2'b00, desc.len == 11'd1};
         carry_beat     <= desc.len[2:0] == 3'd7 || desc.len[2:0] == 3'd0;
       end
 

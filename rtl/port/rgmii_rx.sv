@@ -118,30 +118,23 @@ module rgmii_rx
   assign marker_waiting = word_valid && word.aborted;
   assign word_lost      = word_valid && !word_ready && !word.aborted;
 
-  always_comb begin
-    candidate_valid     = 1'b0;
-    candidate           = '0;
-    candidate.sop       = sop_pending;
-    candidate.last_byte = 3'd7;
-    candidate.data      = held_word;
+  // Only the fields that a word's kind needs are set. The sop of a marker,
+  // and the end flags and last byte of a word without eop, are never read.
+  // Constants left in the fields would become synchronous reset nets on the
+  // word register.
+  logic finish_word;
 
-    if (flush_held) begin
-      candidate_valid = !dropping;
-    end else if (finish && (held_valid || packed_count != 3'd0)) begin
-      candidate_valid = !dropping;
-      candidate.eop   = 1'b1;
-      candidate.good  = frame_good;
-      candidate.too_long = too_long;
-      if (!held_valid) begin
-        candidate.data      = packed_bytes;
-        candidate.last_byte = packed_count - 3'd1;
-      end
-    end else if (abort_pending && !marker_waiting) begin
-      candidate_valid   = 1'b1;
-      candidate.sop     = 1'b0;
-      candidate.eop     = 1'b1;
-      candidate.aborted = 1'b1;
-    end
+  assign finish_word = finish && (held_valid || packed_count != 3'd0);
+
+  always_comb begin
+    candidate_valid    = (flush_held || finish_word) ? !dropping : abort_pending && !marker_waiting;
+    candidate.sop      = sop_pending;
+    candidate.eop      = !flush_held;
+    candidate.aborted  = !flush_held && !finish_word;
+    candidate.good     = frame_good;
+    candidate.too_long = too_long;
+    candidate.last_byte = (packed_count - 3'd1) | {3{held_valid}};
+    candidate.data      = held_valid ? held_word : packed_bytes;
   end
 
   assign load_data = candidate_valid && !candidate.aborted && !word_lost;

@@ -74,22 +74,14 @@ module rx_parser
       if (in_flushed) in_frame <= 1'b0;
     end
 
-  // The fields have no reset. A frame is classified only when its sop was
-  // taken, which clears the match flags, and an acknowledgment only when
-  // word 11 has passed.
+  // The fields and match flags have no reset and are not cleared at the
+  // sop. A frame is classified only when its sop was taken, its flags only
+  // once word 5 has passed and an acknowledgment only once word 11 has
+  // passed, which the word index tells. A clear at the sop would become a
+  // synchronous reset net.
   always_ff @(posedge clk)
     if (take_data) begin
-      if (in_word.sop) begin
-        match_ether   <= 1'b0;
-        match_proto   <= 1'b0;
-        match_ip_high <= 1'b0;
-        match_ip_low  <= 1'b0;
-        match_port    <= 1'b0;
-        op_ack        <= 1'b0;
-        op_keepalive  <= 1'b0;
-        qpn_ok        <= 1'b0;
-        has_bitmap    <= 1'b0;
-      end else begin
+      if (!in_word.sop) begin
         case (word_index)
           4'd1: match_ether <= {b[4], b[5]} == ETHERTYPE_IPV4 && b[6][3:0] == 4'd5;
           4'd2: match_proto <= b[7] == 8'd17;
@@ -126,12 +118,14 @@ module rx_parser
 
   // CLASSIFICATION
   logic ours, is_ack, ack_accepted, is_keepalive, to_host;
-  logic finish;
+  logic finish, flags_seen, bitmap_seen;
 
-  assign ours         = match_ether && match_proto && match_ip_high && match_ip_low && match_port &&
+  assign flags_seen   = word_index >= 4'd6;
+  assign bitmap_seen  = word_index >= 4'd12;
+  assign ours         = flags_seen && match_ether && match_proto && match_ip_high && match_ip_low && match_port &&
                         (op_ack || op_keepalive);
   assign is_ack       = finish_good && enable && ours && op_ack;
-  assign ack_accepted = is_ack && qpn_ok && has_bitmap;
+  assign ack_accepted = is_ack && qpn_ok && has_bitmap && bitmap_seen;
   assign is_keepalive = finish_good && enable && ours && op_keepalive;
   assign to_host      = finish_good && enable && !ours;
 

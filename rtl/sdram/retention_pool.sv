@@ -251,18 +251,21 @@ module retention_pool
     end
   end
 
-  // The request and its index are read only while searching.
+  // The request and its index are read only while searching. The index
+  // and the hold flag are written as logic rather than loaded with
+  // constants, which synthesis would turn into synchronous reset nets.
   always_ff @(posedge clk)
     if (request_accept) begin
-      search_index <= '0;
       search_valid <= recent_valid;
       search.slot  <= rrq_slot;
       search.hold  <= sop_offered && rwr_slot == rrq_slot;
       search.after <= writes_started + SEQ_W'(sop_offered);
     end else if (searching) begin
-      if (search_hit) search.hold <= 1'b1;
-      search_index <= search_index + 1'b1;
+      search.hold <= search.hold || search_hit;
     end
+
+  always_ff @(posedge clk)
+    if (request_accept || searching) search_index <= {INDEX_W{!request_accept}} & (search_index + 1'b1);
 
   // A flush ends the search, and the request gets a stand-in frame.
   always_comb begin

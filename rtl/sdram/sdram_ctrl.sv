@@ -145,22 +145,13 @@ module sdram_ctrl
   logic [SLOT_W-1:0] load_slot;
   logic [21:0]       load_addr;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      read_request_seen <= '0;
-      write_cmd_seen    <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        read_request_seen[p] <= read_request_valid[p] && !read_request_pop[p];
-        write_cmd_seen[p]    <= write_cmd_valid[p] && !write_cmd_pop[p];
-      end
-    end
-
   // Every check is taken again each clock and read only with its head valid.
   always_ff @(posedge clk)
     for (int p = 0; p < 2; p++) begin
       logic [SEQ_W-1:0] ahead;
       ahead = writes_done[p] - read_request[p].after;
+      read_request_seen[p] <= read_request_valid[p] && !read_request_pop[p];
+      write_cmd_seen[p]    <= write_cmd_valid[p] && !write_cmd_pop[p];
       hazard_clear[p]      <= !read_request[p].hold || !ahead[SEQ_W-1];
       write_level[p]       <= write_data_level[p];
       write_busy_before[p] <= {write_busy_before[p][0], write_busy[p]};
@@ -309,13 +300,9 @@ module sdram_ctrl
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int p = 0; p < 2; p++) read_state[p] <= R_IDLE;
-      read_left       <= '0;
       read_promise    <= '0;
       read_pending    <= '0;
-      read_loading    <= '0;
       write_busy      <= '0;
-      write_loading   <= '0;
-      write_left      <= '0;
       writes_done     <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -333,46 +320,27 @@ module sdram_ctrl
         if (port_clear[p]) begin
           read_state[p]    <= R_IDLE;
           read_pending[p]  <= '0;
-          read_loading[p]  <= 1'b0;
           write_busy[p]    <= 1'b0;
-          write_loading[p] <= 1'b0;
           writes_done[p]   <= '0;
         end else begin
           read_pending[p] <= read_pending[p] + read_promise[p] - (RDATA_DEPTH_LOG2+1)'(read_data_push[p]);
 
           // read operation: header, then payload
-          if (read_request_pop[p]) begin
-            read_left[p]    <= 9'd4;
-            read_state[p]   <= R_HEADER;
-            read_loading[p] <= 1'b1;
-          end
-
-          if (load_valid && load_read && load_port == 1'(p)) read_loading[p] <= 1'b0;
+          if (read_request_pop[p]) read_state[p] <= R_HEADER;
 
           if (state == S_ACTIVATE && mine && burst_header)
             read_state[p] <= R_HEADER_WAIT;
 
-          if (parse_valid && parse_port == 1'(p) && read_state[p] == R_HEADER_WAIT) begin
+          if (parse_valid && parse_port == 1'(p) && read_state[p] == R_HEADER_WAIT)
             read_state[p] <= parse_bad ? R_IDLE : R_PAYLOAD;
-            read_left[p]  <= parse_words;
-          end
 
-          if (burst_end && mine && !burst_write && !burst_header) begin
-            read_left[p] <= burst_left_next;
-            if (op_ends) read_state[p] <= R_IDLE;
-          end
+          if (burst_end && mine && !burst_write && !burst_header && op_ends)
+            read_state[p] <= R_IDLE;
 
           // write operation
-          if (write_cmd_pop[p]) begin
-            write_left[p]    <= {write_cmd[p].beats, 1'b0};     // never above SLOT_BEATS
-            write_busy[p]    <= 1'b1;
-            write_loading[p] <= 1'b1;
-          end
-
-          if (load_valid && !load_read && load_port == 1'(p)) write_loading[p] <= 1'b0;
+          if (write_cmd_pop[p]) write_busy[p] <= 1'b1;
 
           if (burst_end && mine && burst_write) begin
-            write_left[p] <= burst_left_next;
             if (op_ends) begin
               write_busy[p]  <= 1'b0;
               writes_done[p] <= writes_done[p] + 1'b1;
@@ -382,6 +350,37 @@ module sdram_ctrl
       end
     end
   end
+
+  // The lengths and loading flags are set by the pop that starts their
+  // operation and read only while it runs, so they have no reset and a
+  // clear leaves them as they are. The loads are written as logic rather
+  // than as constants, which synthesis would turn into a synchronous reset
+  // net per register.
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++) begin
+      logic mine;
+
+      mine = burst_port == 1'(p) && !burst_calibration;
+
+      if (burst_end && mine && !burst_write && !burst_header)
+        read_left[p] <= burst_left_next;
+      else if (parse_valid && parse_port == 1'(p) && read_state[p] == R_HEADER_WAIT)
+        read_left[p] <= parse_words;
+      else
+        read_left[p] <= (read_left[p] & ~{9{read_request_pop[p]}}) | {6'd0, read_request_pop[p], 2'd0};
+
+      if (burst_end && mine && burst_write) begin
+        write_left[p] <= burst_left_next;
+      end else begin
+        if (write_cmd_pop[p]) write_left[p][8:1] <= write_cmd[p].beats;     // never above SLOT_BEATS
+        write_left[p][0] <= write_left[p][0] && !write_cmd_pop[p];
+      end
+
+      read_loading[p]  <= read_request_pop[p] ||
+                          (read_loading[p] && !(load_valid && load_read && load_port == 1'(p)));
+      write_loading[p] <= write_cmd_pop[p] ||
+                          (write_loading[p] && !(load_valid && !load_read && load_port == 1'(p)));
+    end
 
   // The room is taken again each clock and read only with a read operation.
   always_ff @(posedge clk)
@@ -445,8 +444,8 @@ module sdram_ctrl
   // when the next burst or a refresh is chosen.
   // The burst length is found over two clocks, the distance to the boundary
   // during the ACTIVE and the smaller of it and what is left during tRCD.
-  assign to_boundary  = burst_write ? 6'(WRITE_BURST) - {1'b0, burst_addr[4:0]}
-                               : 6'(READ_BURST) - {2'b00, burst_addr[3:0]};
+  assign to_boundary  = (burst_write ? 6'(WRITE_BURST) : 6'(READ_BURST)) -
+                        {1'b0, burst_addr[4] && burst_write, burst_addr[3:0]};
   assign burst_count_next = ({3'b0, to_boundary_q} < burst_left) ? to_boundary_q : 6'(burst_left);
   assign burst_addr_next  = burst_addr + 1'b1;
   assign burst_left_next  = burst_left - 1'b1;
@@ -458,13 +457,12 @@ module sdram_ctrl
   // start on 4-word boundaries and every length and boundary is even, so
   // the first column is never the last.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      column_last <= 1'b0;
-      op_ends     <= 1'b0;
-    end else begin
-      column_last <= state == S_COLUMN && burst_count == 6'd2;
-      if (state == S_RCD) op_ends <= burst_left == {3'b000, burst_count_next};
-    end
+    if (rst) column_last <= 1'b0;
+    else     column_last <= state == S_COLUMN && burst_count == 6'd2;
+
+  // read only from the first column on
+  always_ff @(posedge clk)
+    if (state == S_RCD) op_ends <= burst_left == {3'b000, burst_count_next};
 
   assign burst_end = column_last;
 
@@ -472,10 +470,7 @@ module sdram_ctrl
     if (rst) begin
       state          <= S_POWER_UP;
       wait_next      <= S_IDLE;
-      wait_count     <= '0;
       init_second    <= 1'b0;
-      since_activate <= '0;
-      to_boundary_q  <= '0;
       after_column   <= 1'b0;
       after_read     <= 1'b0;
       read_robin     <= 1'b0;
@@ -490,7 +485,6 @@ module sdram_ctrl
       logic [3:0] command;
 
       command = CMD_NOP;
-      if (since_activate != 4'hF) since_activate <= since_activate + 1'b1;
 
       // DQ enable, a clock wider than the WRITE commands on each side
       after_column <= state == S_COLUMN;
@@ -507,33 +501,27 @@ module sdram_ctrl
 
         S_INIT_PRECHARGE: begin
           command = CMD_PRECHARGE;
-          a          <= 12'h400;
-          wait_count <= 3'(T_RP - 2);
-          wait_next  <= S_INIT_REFRESH;
-          state      <= S_WAIT;
+          a         <= 12'h400;
+          wait_next <= S_INIT_REFRESH;
+          state     <= S_WAIT;
         end
 
         S_INIT_REFRESH: begin
           command = CMD_REFRESH;
           init_second <= 1'b1;
-          wait_count  <= 3'(T_RFC - 2);
           wait_next   <= init_second ? S_INIT_MODE : S_INIT_REFRESH;
           state       <= S_WAIT;
         end
 
         S_INIT_MODE: begin
           command = CMD_MODE;
-          a          <= MODE_WORD;
-          dqm        <= 4'h0;
-          wait_count <= 3'(T_MRD - 2);
-          wait_next  <= S_IDLE;
-          state      <= S_WAIT;
+          a         <= MODE_WORD;
+          dqm       <= 4'h0;
+          wait_next <= S_IDLE;
+          state     <= S_WAIT;
         end
 
-        S_WAIT: begin
-          wait_count <= wait_count - 1'b1;
-          if (wait_count == 0) state <= wait_next;
-        end
+        S_WAIT: if (wait_count == 0) state <= wait_next;
 
         // choose the next burst, or refresh
         // Timing exception: BA changes only here, a clock ahead of a burst's
@@ -555,8 +543,6 @@ module sdram_ctrl
         S_ACTIVATE: begin
           command = CMD_ACTIVE;
           a              <= burst_addr[22:11];
-          to_boundary_q  <= to_boundary;
-          since_activate <= '0;
           state          <= S_RCD;
         end
 
@@ -582,9 +568,8 @@ module sdram_ctrl
 
         S_REFRESH: begin
           command = CMD_REFRESH;
-          wait_count <= 3'(T_RFC - 3);
-          wait_next  <= S_IDLE;
-          state      <= S_WAIT;
+          wait_next <= S_IDLE;
+          state     <= S_WAIT;
         end
 
         default: state <= S_IDLE;
@@ -593,6 +578,26 @@ module sdram_ctrl
       {cs_n, ras_n, cas_n, we_n} <= command;
     end
   end
+
+  // Read only from the first column of a burst on. Written as logic, because
+  // a constant load would become a synchronous reset net.
+  always_ff @(posedge clk)
+    since_activate <= {4{state != S_ACTIVATE}} & (since_activate + 4'(since_activate != 4'hF));
+
+  always_ff @(posedge clk)
+    if (state == S_ACTIVATE) to_boundary_q <= to_boundary;
+
+  // WAIT COUNT
+  // Set by the state before S_WAIT, the only state that reads it.
+  always_ff @(posedge clk)
+    case (state)
+      S_INIT_PRECHARGE: wait_count <= 3'(T_RP - 2);
+      S_INIT_REFRESH:   wait_count <= 3'(T_RFC - 2);
+      S_INIT_MODE:      wait_count <= 3'(T_MRD - 2);
+      S_REFRESH:        wait_count <= 3'(T_RFC - 3);
+      S_WAIT:           wait_count <= wait_count - 1'b1;
+      default: ;
+    endcase
 
   // BURST REGISTERS
   // No reset, because every field is loaded before the state that reads it.
@@ -649,19 +654,20 @@ module sdram_ctrl
     end
   end
 
+  // The count is cleared as the first READ leaves, so it counts that READ's
+  // age, and it is read only in the check phase that follows.
+  always_ff @(posedge clk)
+    calibration_count <= {4{!(state == S_COLUMN && burst_calibration && !burst_write && !burst_addr[0])}} &
+                         (calibration_count + 1'b1);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       calibration_phase  <= CALIBRATION_WRITE;
       calibration_tries  <= '0;
-      calibration_count  <= '0;
       read_latency       <= 4'(READ_LATENCY_DEFAULT);
       calibration_failed <= 1'b0;
     end else begin
       calibration_failed <= 1'b0;
-      calibration_count  <= calibration_count + 1'b1;
-
-      // cleared as the first READ leaves, so it counts that READ's age
-      if (state == S_COLUMN && burst_calibration && !burst_write && !burst_addr[0]) calibration_count <= '0;
 
       if (state == S_ACTIVATE && burst_calibration)
         calibration_phase <= burst_write ? CALIBRATION_READ : CALIBRATION_CHECK;
@@ -684,7 +690,11 @@ module sdram_ctrl
     else     ready <= calibration_phase == CALIBRATION_DONE;
 
   // READ PATH
-  tag_t        tag_issue, tag_out, tag_now;
+  tag_t        tag_issue, tag_out;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t        tag_now;                     // its valid bit is word_valid
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        word_valid;
   tag_t        tag_line [16];
   logic [3:0]  tag_write, tag_read;
   logic [1:0][4:0] clear_age;               // clocks since the port was last cleared
@@ -720,7 +730,7 @@ module sdram_ctrl
       tag_read         <= '0;
       clear_age        <= '0;
       cleared_recently <= '1;
-      tag_now          <= '0;
+      word_valid       <= 1'b0;
     end else begin
       tag_write <= tag_write + 1'b1;
       tag_read  <= tag_write - read_latency;
@@ -729,10 +739,12 @@ module sdram_ctrl
         else if (clear_age[p] != '1) clear_age[p] <= clear_age[p] + 1'b1;
         cleared_recently[p] <= port_clear[p] || clear_age[p] < {1'b0, read_latency};
       end
-      tag_now       <= tag_out;
-      tag_now.valid <= tag_out.valid && !port_clear[tag_out.port] && !cleared_recently[tag_out.port];
+      word_valid <= tag_out.valid && !port_clear[tag_out.port] && !cleared_recently[tag_out.port];
     end
   end
+
+  // read only with word_valid
+  always_ff @(posedge clk) tag_now <= tag_out;
 
   always_ff @(posedge clk) word_now <= rd_word;
 
@@ -742,7 +754,7 @@ module sdram_ctrl
 
   assign length     = low_word[26:16];
   assign bad        = !magic_ok || length == 0 || length > 11'(MAX_PAYLOAD);
-  assign word_taken = tag_now.valid && !port_clear[tag_now.port];
+  assign word_taken = word_valid && !port_clear[tag_now.port];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -613,6 +613,23 @@ and one in each counter column for its sweep. The statistics' entry
 register has no reset, so a record in the first cycle after a reset is
 still counted.
 
+A register keeps a reset only where its value after the reset is read,
+is seen at a port or is given in the note "Interface of the transmit
+slice". Registers that are loaded before every use have none:
+
+* the QP and port fields of ``QPA_CTRL`` and ``STAT_CTRL`` and the access
+  timer, which the starting write loads and which are read only while the
+  access is busy (their read-back comes from the shadow)
+* the counter read strobes and each column's write row, which take their
+  first value while the sweep reset still holds the capture flag and the
+  write enable low
+* the SPI data and MDIO read data synchronizers, which are sampled only
+  inside a frame
+* the shift, frame, read data and statistics pipeline registers
+
+``QPA_WDATA`` keeps its reset because a write access can start before it
+has been written, and that access must carry 0.
+
 Logic
 -----
 

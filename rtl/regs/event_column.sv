@@ -101,20 +101,18 @@ module event_column #(
 
   assign row_read = row;
 
+  // The write row is used only while valid_sum is set, a cycle after it is
+  // first loaded, so only valid_sum takes the reset.
   always_ff @(posedge clk) begin
-    word <= clearing ? '0 : mem[row_read];
-    seen <= seen_now;
-    mask <= width_mask(row_read);
+    word      <= clearing ? '0 : mem[row_read];
+    seen      <= seen_now;
+    mask      <= width_mask(row_read);
+    row_sum   <= row_read;
   end
 
   always_ff @(posedge clk or posedge sweep_rst)
-    if (sweep_rst) begin
-      row_sum   <= '0;
-      valid_sum <= 1'b0;
-    end else begin
-      row_sum   <= row_read;
-      valid_sum <= 1'b1;
-    end
+    if (sweep_rst) valid_sum <= 1'b0;
+    else           valid_sum <= 1'b1;
 
   // ADD AND WRITE BACK
   logic [31:0] total_sum;

@@ -60,18 +60,15 @@ module event_counters (
     endcase
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      arm     <= '0;
-      started <= 1'b0;
-    end else begin
-      started <= read_start;
-      arm     <= '0;
-      if (read_start) arm[column] <= 1'b1;
-    end
-
-  always_ff @(posedge clk)
+  // The strobes need no reset. They take their first value at the first
+  // edge after a reset, which every column's armed flag still spends in its
+  // sweep reset, and the capture registers they clear have no reset.
+  always_ff @(posedge clk) begin
+    started <= read_start;
+    arm     <= '0;
+    if (read_start) arm[column] <= 1'b1;
     if (read_start) row <= offset;
+  end
 
   // COLUMNS
   logic [6:0][31:0] captured;

@@ -52,7 +52,8 @@ module mdio_master (
 
   assign mdio = drive ? out_bit : 1'bz;
 
-  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_mdio_in (.clk(clk), .rst(rst), .d(mdio), .q(mdio_in));
+  // read data are sampled only within a read frame, so the input needs no reset
+  sync_bit #(.STAGES(2)) u_mdio_in (.clk(clk), .rst(1'b0), .d(mdio), .q(mdio_in));
 
   assign cmd_busy = pending || (busy && !frame_poll);
 

@@ -224,16 +224,12 @@ module regs
       phy_reset      <= '0;
       domain_reset   <= '0;
       mdio_start     <= 1'b0;
-      qpa_ctrl       <= '0;
       qpa_wdata      <= '0;
       qpa_result     <= '0;
       qpa_busy       <= 1'b0;
       qpa_error      <= 1'b0;
       qpa_wait_read  <= 1'b0;
-      qpa_timer      <= '0;
       qpa_valid      <= '0;
-      stat_qp        <= '0;
-      stat_port      <= 1'b0;
       stat_start     <= '0;
       stat_busy      <= 1'b0;
       stat_latched   <= '0;
@@ -249,22 +245,16 @@ module regs
           8'h14: mdio_start <= reg_wdata[11];
           8'h1C: phy_reset  <= reg_wdata[3:0];
           8'h20: begin
-            if (!qpa_busy) begin
-              qpa_ctrl <= reg_wdata[16:0];
-              if (reg_wdata[31]) begin
-                qpa_busy  <= 1'b1;
-                qpa_error <= 1'b0;
-                qpa_timer <= '0;
-                qpa_valid[reg_wdata[9:8]] <= 1'b1;
-              end
+            if (!qpa_busy && reg_wdata[31]) begin
+              qpa_busy  <= 1'b1;
+              qpa_error <= 1'b0;
+              qpa_valid[reg_wdata[9:8]] <= 1'b1;
             end
           end
           8'h24: qpa_wdata    <= reg_wdata;
           8'h2C: domain_reset <= reg_wdata[7:0];
           8'h30: begin
             if (!stat_busy) begin
-              stat_qp   <= reg_wdata[7:0];
-              stat_port <= reg_wdata[8];
               if (reg_wdata[31]) begin
                 stat_busy                <= 1'b1;
                 stat_start[reg_wdata[9]] <= 1'b1;
@@ -279,7 +269,6 @@ module regs
       // A unit that never answers is abandoned after 4,096 cycles with the
       // error bit set, so software can see a hung request.
       if (qpa_busy) begin
-        qpa_timer <= qpa_timer + 1'b1;
         if (qpa_valid[qpa_port] && qpa_ready[qpa_port]) begin
           qpa_valid[qpa_port] <= 1'b0;
           if (qpa_ctrl[16]) qpa_busy      <= 1'b0;
@@ -303,6 +292,20 @@ module regs
         stat_latched <= stat_done[1] ? stat_word[1] : stat_word[0];
         stat_busy    <= 1'b0;
       end
+    end
+  end
+
+  // ACCESS FIELDS
+  // These are read only while QPA_CTRL or STAT_CTRL is busy, and the write
+  // that starts an access loads them, so they need no reset. Their
+  // read-back comes from the shadow.
+  always_ff @(posedge clk) begin
+    if (reg_write && reg_addr == 16'h0020 && !qpa_busy) qpa_ctrl <= reg_wdata[16:0];
+    qpa_timer <= qpa_busy ? qpa_timer + 1'b1 : '0;
+
+    if (reg_write && reg_addr == 16'h0030 && !stat_busy) begin
+      stat_qp   <= reg_wdata[7:0];
+      stat_port <= reg_wdata[8];
     end
   end
 

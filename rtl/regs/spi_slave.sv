@@ -18,7 +18,7 @@ module spi_slave (
 
   sync_bit #(.STAGES(2))                     u_sck  (.clk(clk), .rst(rst), .d(spi_sck),  .q(sck));
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_cs   (.clk(clk), .rst(rst), .d(spi_cs_n), .q(cs_n));
-  sync_bit #(.STAGES(2))                     u_mosi (.clk(clk), .rst(rst), .d(spi_mosi), .q(mosi));
+  sync_bit #(.STAGES(2))                     u_mosi (.clk(clk), .rst(1'b0), .d(spi_mosi), .q(mosi));
 
   logic rise, fall;
 

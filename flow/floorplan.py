@@ -92,7 +92,6 @@ UNITS = [
     ("u_retention_rst_r.", "retention_r"),
     ("u_sdram_rst_r.", "retention_r"),
     ("u_regs.", "regs"),
-    ("u_regs_rst.", "regs"),
 ]
 for port, unit in sorted(PORT_REGIONS.items()):
     where = "g_port[%d]." % port

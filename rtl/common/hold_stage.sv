@@ -20,9 +20,10 @@ module hold_stage #(
   // reset.
   logic next_valid;
 
+  // The first cycle out of reset has ready still low, so nothing is taken.
   always_comb
     if (out_valid) next_valid = !out_ready;
-    else           next_valid = in_valid;
+    else           next_valid = in_valid && in_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -528,9 +528,12 @@ module sdram_ctrl
         // ACTIVE at the latest, and holds through its PRECHARGE, so the
         // fabric register of BA1 gets two clocks to its pad. The mode
         // register is set before the first idle clock, with BA at its reset
-        // zero. sdram_io checks this in simulation.
+        // zero. sdram_io checks this in simulation. BA follows only a burst's
+        // pick, because the operation address of a port that has had no
+        // operation yet is unwritten LUT RAM.
         S_IDLE: begin
-          ba <= pick == PICK_CALIBRATION ? CALIBRATION_ADDRESS[10:9] : pick_addr[10:9];
+          if (pick == PICK_CALIBRATION)                      ba <= CALIBRATION_ADDRESS[10:9];
+          else if (pick == PICK_READ || pick == PICK_WRITE) ba <= pick_addr[10:9];
 
           if (pick_taken) begin
             state <= pick == PICK_REFRESH ? S_REFRESH : S_ACTIVATE;

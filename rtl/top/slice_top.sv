@@ -104,10 +104,11 @@ module slice_top
 
   // RESET COPIES
   // Each unit takes a copy of its domain's reset, made next to it, so that
-  // no reset net spans the die. Every copy releases in the same cycle.
-  logic regs_rst, retention_rst_l, retention_rst_r, sdram_rst_l, sdram_rst_r;
+  // no reset net spans the die. Every copy releases in the same cycle. The
+  // host link and the register unit take the reset itself and make their
+  // own copies, one per load group.
+  logic retention_rst_l, retention_rst_r, sdram_rst_l, sdram_rst_r;
 
-  reset_copy u_regs_rst (.clk(core_clk), .arst(core_rst), .rst(regs_rst));
   reset_copy u_retention_rst_l (.clk(core_clk), .arst(core_rst), .rst(retention_rst_l));
   reset_copy u_retention_rst_r (.clk(core_clk), .arst(core_rst), .rst(retention_rst_r));
   reset_copy u_sdram_rst_l (.clk(sdram_clk), .arst(sdram_rst), .rst(sdram_rst_l));
@@ -115,7 +116,7 @@ module slice_top
 
   regs u_regs (
     .clk          (core_clk),
-    .rst          (regs_rst),
+    .rst          (core_rst),
     .spi_sck      (spi_sck),
     .spi_cs_n     (spi_cs_n),
     .spi_mosi     (spi_mosi),
@@ -368,7 +369,7 @@ module slice_top
 
     receive_stage #(.WIDTH($bits(grant_t))) u_grant_stage (
       .clk       (core_clk),
-      .rst       (core_rst),
+      .rst       (control_rst),
       .in_valid  (grant_valid[n]),
       .in_ready  (grant_ready[n]),
       .in_data   (grant[n]),

@@ -445,6 +445,18 @@ sides stay not ready until both are out of reset. So no port accepts a
 transfer while the logic behind it is in reset, and no stale entry is
 replayed after it.
 
+Inside a domain, each unit takes its reset through registered copies
+(``reset_copy`` at the top level, and copies of the same form inside the
+host link and the register unit, which take the domain's reset itself),
+one per group of at most about 500 flip-flops. A copy is asserted with the
+domain's reset and released one cycle after it, every copy of one reset in
+the same cycle, and the unit's readies stay low for that cycle too.
+Registers that hold data and are read only while a valid, state or
+pointer bit says they hold a value take no reset, so such data at a
+unit's outputs is defined only while its valid is high. The reset nets
+then reach 11,836 of the 49,467 flip-flops, 499 at most from one net
+(synthesis of commit ``184125a``).
+
 A reset of one domain
 ---------------------
 

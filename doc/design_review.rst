@@ -24,6 +24,14 @@ were found by the interface timing budgets of the routed design and by
 the work on the register unit's storage, and row 33 by the long goodput
 tests, and were worked through in the same way.
 
+Rows 34 to 37 came from the review of the reset change, in which data
+registers lost their resets and the host link and register unit took
+copies of their domain resets per load group. That review was made after
+the change was built, by a reviewer who had no part in it, on the
+requirements, the changed plan and the commits. It found no transfer
+accepted in reset and no wrong data. The parser's match flags, the host
+command queue's full flag and the SDRAM side's counts held.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 44 8 28 16
@@ -406,6 +414,43 @@ tests, and were worked through in the same way.
        A host that opens 256 QPs on one port and sends all their work
        requests at once still overflows it, which stays open.
      - ``link_burst``; ``tb_link_traffic`` with a slow engine model
+   * - 34
+     - Four-state check. The run ends at 11 us, with no SPI, frame or link
+       traffic and both SDRAM controllers still in their 200 us power-up
+       wait, so a planted fault (the power-up precharge wait deleted)
+       passed it. With the power-up shortened, BA of both SDRAMs was
+       unknown on every sample, because each idle clock loaded it from the
+       operation address of a port that had had no operation yet.
+     - medium
+     - BA follows only a burst's pick. The check shortens the power-up
+       through a top-level parameter and runs with traffic.
+     - ``tb/xcheck.sh``
+   * - 35
+     - Reset copies. The register unit made its copies from a copy, so its
+       groups left reset two core cycles after ``core_rst`` and one after
+       every other unit, and the grant stage took ``core_rst`` itself, so
+       its ready rose a cycle before its engine left reset. No transfer
+       was lost, because every sender was still in reset.
+     - low
+     - The register unit takes ``core_rst`` and the grant stage its
+       engine's copy, so every copy of the core reset is released in the
+       same cycle.
+     - ``reset_core``; no test checks the release cycle of each copy
+   * - 36
+     - Hold stage. A sender already valid in the stage's first cycle out of
+       reset raised ``out_valid`` while ``in_ready`` was still low, so a
+       record that was never taken (unknown data) went out and the real
+       one followed. No sender of the six stages can be valid then.
+     - low
+     - An empty stage takes a record only with ``in_valid`` and
+       ``in_ready``.
+     - ``tests/common``
+   * - 37
+     - Reset figures. The clock and reset plan quoted the reset loads of a
+       netlist that five later commits had changed.
+     - low
+     - The figures come from the unit synthesis of the commit they name.
+     - review of ``doc/clocks_resets.rst``
 
 Cases that held
 ---------------

@@ -653,61 +653,62 @@ estimates are the specification's.
    * - ``tx_control``
      - 4
      - 6,300 (5,300 + 1,000)
-     - 5,745 (4,843 LUT4, 451 CCU2C)
+     - 5,716 (4,868 LUT4, 424 CCU2C)
      - 25,200
-     - 22,980
-     - -2,220 (-9%)
+     - 22,864
+     - -2,336 (-9%)
    * - ``port_rx`` and ``port_tx_mac``
      - 4
      - 3,300
-     - 1,539 (991 + 548)
+     - 1,354 (914 + 440)
      - 13,200
-     - 6,156
-     - -7,044 (-53%)
+     - 5,416
+     - -7,784 (-59%)
    * - ``frame_builder``
      - 4
      - 2,200
-     - 1,674 (1,562 LUT4, 56 CCU2C)
+     - 1,921 (1,809 LUT4, 56 CCU2C)
      - 8,800
-     - 6,696
-     - -2,104 (-24%)
+     - 7,684
+     - -1,116 (-13%)
    * - ``retention_side``
      - 2
      - 2,000
-     - 1,969 (1,475 LUT4, 247 CCU2C)
+     - 1,968 (1,480 LUT4, 244 CCU2C)
      - 4,000
-     - 3,938
-     - -62 (-2%)
+     - 3,936
+     - -64 (-2%)
    * - ``host_link``
      - 1
      - 4,500
-     - 11,662 (10,016 LUT4, 823 CCU2C)
+     - 11,803 (10,095 LUT4, 854 CCU2C)
      - 4,500
-     - 11,662
-     - +7,162 (+159%)
+     - 11,803
+     - +7,303 (+162%)
    * - ``regs``
      - 1
      - 1,800
-     - 3,435 (2,765 LUT4, 335 CCU2C), and 112 LUT RAMs
+     - 3,438 (2,768 LUT4, 335 CCU2C), and 112 LUT RAMs
      - 1,800
-     - 3,435
-     - +1,635 (+91%)
+     - 3,438
+     - +1,638 (+91%)
    * - total
      -
      -
      -
      - 57,500
-     - 54,867
-     - -2,633 (-5%)
+     - 55,141
+     - -2,359 (-4%)
 
 The units together are now under the estimate with the decided changes,
-and about 1,400 above the specification's 53,500. Two units are still over:
+and about 1,600 above the specification's 53,500 (unit synthesis of commit
+``184125a``, LUT RAMs not counted). Two units are still over:
 
-* ``host_link`` by 7,162 LUTs, about 2.6 times its estimate. Its lanes
+* ``host_link`` by 7,303 LUTs, about 2.6 times its estimate. Its lanes
   share decoders and encoders in pairs and its queues are in LUT RAM, and
   what is left is mostly the framers' byte selection, the CRC networks and
   the core-side units.
-* ``regs`` by 1,635, about 1.9 times, and its 112 LUT RAMs come on top.
+* ``regs`` by 1,638, about 1.9 times, and its 112 LUT RAMs come on top.
   Placed alone out of context it takes 4,365 logic cells, against 2,912
   when it had 16 EBRs. The seven counter columns take about 1,900 LUT
   sites (LUT4, two per CCU2C and six per LUT RAM) of the unit's 4,107,
@@ -742,7 +743,7 @@ a wider routing margin the whole design routes and a bitstream is written
 were then given register stages, which added 3,702 flip-flops.
 
 The whole design, stitched and packed by ``nextpnr-ecp5`` (commit
-27d450e), gives the figures below.
+184125a), gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -754,14 +755,14 @@ The whole design, stitched and packed by ``nextpnr-ecp5`` (commit
      - Use as built
    * - LUTs
      - 53,500 (64%), 57,500 (69%) with the decided changes
-     - 67,025 logic cells (``TRELLIS_COMB``)
+     - 64,806 logic cells (``TRELLIS_COMB``)
      - 83,640
-     - 80%
+     - 77%
    * - flip-flops
      -
-     - 50,790
+     - 49,295
      - 83,640
-     - 61%
+     - 59%
    * - EBRs
      - 136 (65%)
      - 160
@@ -784,10 +785,11 @@ The whole design, stitched and packed by ``nextpnr-ecp5`` (commit
      - 87%
 
 The packed count is above the LUT-equivalents of the units because it
-also holds the LUTs of about 845 distributed RAMs (six cells each), the
-top level's register stages and the clock and reset logic. Moving 40
-block RAMs into LUT RAM and logic took the design from 73% of the logic
-cells (200 EBRs, commit 079f96c) to 80%. The 24 LVDS pairs of the host link are one
+also holds the LUTs of 794 distributed RAMs (six cells each), the feed
+cells of the carry chains, the top level's register stages and the clock
+and reset logic. Moving 40 block RAMs into LUT RAM and logic took the
+design from 73% of the logic cells (200 EBRs, commit 079f96c) to 80%, and
+the cuts of ``runs/pnr-full-5`` brought it back to 77%. The 24 LVDS pairs of the host link are one
 port each, which is why 201 ports take 225 pins.
 
 Figures that disagree
@@ -811,9 +813,9 @@ one and record the arithmetic here.
        208 with 48 to spare.
    * - LUTs
      - about 53,500
-     - 67,025 logic cells packed (commit 27d450e)
+     - 64,806 logic cells packed (commit 184125a)
      - 53,500 stays the specification's estimate. The design as built fills
-       80% of the device's logic.
+       77% of the device's logic.
    * - pins
      - about 229 of 259
      - the top-level ports need 225

@@ -52,14 +52,14 @@ files with `make full`.
 
 The figures below come from the runs named with each, on the commits that
 the runs name. Every target stands as the requirements set it. The
-design as it stands takes 160 of 208 EBRs and 67,025 of 83,640 logic
-cells (80%), and it does not route (Open, item 1).
+design as it stands takes 160 of 208 EBRs and 64,806 of 83,640 logic
+cells (77%, commit `184125a`), and it does not route (Open, item 1).
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Design review | 33 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, 4 from the interface budgets and the register storage, and 1 from the long goodput tests | review of each changed plan |
+| Design review | 37 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, 4 from the interface budgets and the register storage, 1 from the long goodput tests, and 4 from the review of the reset change (made after it was built) | review of each changed plan |
 | Reference model | bit-exact sender and loss-injecting receiver; 58 unit tests and scenarios pass, 5 wrong scenarios rejected | `make model-test` |
 | Goodput per port at 1 Gb/s, 256 QPs, model | 0.926 Gb/s without loss (the ceiling), 0.907 at 1% random loss, 0.876 under 64-packet bursts at 1 in 1,000 | `runs/model-goodput` |
 | Goodput on the RTL against the model | over seeds 1 to 4, 64 QPs per port, 4 ms windows: 0.9061 Gb/s per port at 1% random loss (model 0.9062), 0.8447 under 64-packet bursts; 24 of 32 ports matched the model's packet count, none more than 2 apart; 256 QPs on seed 1 matched exactly | `runs/rtl-goodput` |
@@ -67,9 +67,9 @@ cells (80%), and it does not route (Open, item 1).
 | Protocol models | message model (969,000 states) and pipeline model (one and two QPs) pass in under 5 minutes each, three planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
-| Whole design synthesizes and packs | 67,025 of 83,640 logic cells (80%), 50,790 flip-flops, 160 of 208 EBRs, 845 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `27d450e` | `make pack` |
+| Whole design synthesizes and packs | 64,806 of 83,640 logic cells (77%), 49,295 flip-flops (11,836 on reset nets, 499 at most per net), 160 of 208 EBRs, 794 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `184125a` | `make pack`, `runs/pnr-full-5` |
 | Block RAMs at most 160 | 160 of 208: engine words in three banks of four (12), one scheduler EBR shared, host link grant rings in LUT RAM (24), register unit in its 4 | `make pack` |
-| Units alone, a third above their clocks | transmit control 128.8, 128.0, 135.0 MHz against 120 (run H); one port 176.3 to 194.3 (tx_clk), 189.3 to 196.5 (receive clock), 138.7 to 146.6 (core) against 167 and 120; SDRAM side 187.3 to 190.8 against 177.8 and 142.4 to 149.9 (core); host link core 138.1 to 141.6 against 120; seeds 1 to 3 | `runs/ooc-engine`, `runs/ooc-port`, `runs/ooc-sdram`, `runs/ooc-link` |
+| Units alone, a third above their clocks | on seeds 1 and 2 after the first cuts and on seed 1 after the last change of each unit: transmit control 138.8, 146.8 and 143.1 MHz against 120; one port 125.0 to 126.6 (core, 120), 168.5 to 176.7 (tx_clk, 167), 191.2 to 209.2 (receive clock, 167); SDRAM side 141.6 to 147.1 (core) and 184.7 to 191.9 (sdram_clk, 177.8); host link core 133.3 to 136.1; register unit 151.2 to 154.0 (a script not in the repository). Seed 3 was not run again | `runs/pnr-full-5`, and `runs/ooc-*` for the earlier figures |
 | Thin link clocks | the link clocks hold only the lane gearboxes, alignment, 8b/10b, training, deskew and the crossings (1,532 to 1,540 LUTs per side, 2,090 to 1,068 flip-flops); framing, CRC and packing run in the core | `runs/ooc-link`, run 29 |
 | Hold | nextpnr's own hold check is shown to run by a canary on every route; `scripts/check_hold.py` adds an assumed 0.30 ns global skew and the related PLL clocks, and on a re-route of seed 2 of commit `079f96c` every one of 122,891 inputs keeps a positive margin, least 0.107 ns | `runs/hold-check` |
 | Crossings bounded in routed delay | every Gray pointer, multi-bit crossing and synchronizer listed; on the seed-2 re-route all 68 multi-bit crossings stay within one period of the faster clock, worst skew 1.10 ns; the check fails on a detoured bit | `scripts/check_crossings.py`, `runs/hold-check` |
@@ -94,50 +94,49 @@ built or a known weakness, with its reason.
    `runs/pnr-full-3`) reached 72.65 and 70.68 MHz on core_clk against 90
    and 117 to 128 MHz on the link clocks against 150. Since then the block
    RAMs came down from 200 to 160, which moved about 5,000 LUT sites of
-   storage into LUT RAM and logic (72% to 80% of the die), and router2
-   turns back after about ten iterations at 12,000 to 19,700 overused
-   wires on every placement tried (`runs/pnr-full-4`). router2's
-   congestion map puts the worst of it on both sides of EBR rows 46 and
-   70, on engine and scheduler nets with fanouts of 138 to 446, and on the
-   constant-0 net, which LUT RAMs with tied address bits had loaded. The
-   attempts this round: logic regions (item 3), a 12-tile router margin,
-   an estimate weight of 1.0 (which routed the older netlist), receive
-   stages taken out of LUT RAM, and kept register copies that brought the
-   engine's largest fanout from 446 to 68, after which all four seeds of
-   commit `73bb390` turned back at 18,435 to 19,711. As a diagnosis, the
-   same netlist with the engine's word RAM back in 16 unbanked EBRs (176
-   in all) turned back at 8,892 and 9,054, so the banked RAM adds to the
-   congestion but is not its whole cause; the routes of `079f96c` were at
-   3,045 by iteration 10. The next step is to bring the logic back under
-   about 75% of the die (the register unit's LUT RAM counters and
-   statistics slots, and the host link, are the largest growths) or to
-   spread the placement.
+   storage into LUT RAM and logic, and router2 turned back after about ten
+   iterations at 12,000 to 19,700 overused wires (`runs/pnr-full-4`). Three
+   further attempts are recorded in `runs/pnr-full-5`: constant inputs on
+   local ties (no gain), a density cap in HeAP (worse), and data registers
+   without reset with reset copies per load group and smaller units, which
+   cut the wirelength by 13% and brought the least overuse to 6,713 to
+   7,448 on four seeds of commit `184125a` before the routes turned back.
+   A plan with each builder beside its engine, routing without timing
+   weights and router1 did not help either. router2's congestion map puts
+   54% of what is left in the four retransmission engines, around the EBR
+   rows of their bitmap and context words, on a die that is 77% full. The
+   next steps are fewer wires between each engine and its word RAM (the
+   unbanked form of `runs/pnr-full-4` halved the overuse but needs 16 EBRs
+   more than the 160 allowed), and the host link's 2.6-fold size. With no
+   routed netlist there are no fmax, hold or crossing figures for the
+   current design and no bitstream, and release 1.0 is not cut.
 2. **The host link's link clocks miss their out-of-context target.** They
-   reach 173.1 to 184.9 MHz against 200 on seeds 1 to 3 after the framing
-   moved to the core (157.0 to 163.4 before, and 154.7 to 169.4 in the
-   earlier attempts of `runs/ooc-link`); about 70% of each worst path is
-   routing (lane cut into the decoder, training sequencer, deskew into the
-   filter). The register unit was timed alone on seed 1 only (148.85 MHz
-   against 120, with a script that is not in the repository).
+   reach 169.9 to 183.5 MHz against 200 on seeds 1 and 2 of this round
+   (`runs/pnr-full-5`), and 173.1 to 184.9 on seeds 1 to 3 before it
+   (`runs/ooc-link`); about 70% of each worst path is routing (lane cut
+   into the decoder, training sequencer, deskew into the filter, the core
+   fault synchronizer into training). The register unit is timed alone
+   with a script that is not in the repository.
 3. **Logic regions are not used by the placement.** `flow/floorplan.py`
    defines a region for every unit and `make pack` checks that none
    overlap and none is over 90% full (89% at most), but with the regions
    on, the static placer's last legalisation did not finish in 16 to 17
    minutes and HeAP's fourth iteration in 20, so `make pnr` places with the
    block RAM plan alone (`FLOORPLAN_REGIONS=0`). The 80% aim cannot be met
-   at all while the design fills 80% of the LUT sites.
+   at all while the design fills 77% of the LUT sites.
 4. **Block RAMs and unit sizes against the estimates.** The design takes
-   160 EBRs against the specification's 136. The host link takes about
-   12,600 LUT-equivalents and 306 LUT RAMs (2.8 times its 4,500) and the
-   register unit about 3,660 and 159 LUT RAMs (2.0 times its 1,800).
+   160 EBRs against the specification's 136. The host link takes 11,803
+   LUT-equivalents and 306 LUT RAMs (2.6 times its 4,500) and the register
+   unit 3,438 and 112 LUT RAMs (1.9 times its 1,800), unit synthesis of
+   commit `184125a`.
 5. **Nets between regions that leave after logic.** 88 bits remain
    (`scripts/check_boundaries.py`, not yet part of `make pack`): the
    builder's new-payload ready and the host link's payload data and
    `new_avail`, whose timing the scheduler relies on, the builder's
    `next_req`, two event bits of the host link, and two bits inside the
-   resend-payload stages. 309 nets have a fanout above 64: the resets
-   have a copy per unit, but the host link still takes `core_rst` (4,582
-   loads), and the largest of the rest are inside the units.
+   resend-payload stages. The resets have a copy per load group, 499
+   loads at most; the largest enables are inside the engines (436 loads
+   on each engine's idle flag).
 6. **Host link commands have no flow control.** Each port queues 32 QP
    commands and work requests in front of the engine, which covers the
    goodput tests' burst of 64 OPENs and 128 work requests per port
@@ -191,3 +190,8 @@ built or a known weakness, with its reason.
     on.
 15. **Rate reduction on congestion-marked acknowledgments** belongs to the
     later release and is not built; ECE is parsed and counted.
+16. **The reset change was reviewed after it was built.** Data registers
+    lost their resets unit by unit, each checked by its unit bench, the CI
+    set, the four-state check and the planted faults, and the independent
+    review of the changed plan came afterwards (design review rows 34 to
+    37). No formal check shows that the ports behave as before.

@@ -21,9 +21,12 @@ past its least.
 | the same, HeAP at density 0.7 | | | seed 1, 618,059 | 21,306 (8) | stopped while still falling |
 | `76e2a4c`, register unit, ports, SDRAM and engine trimmed | 65,993 (79%) | 16,061 | seed 1, 512,566 | 9,696 (12) | 10,797 at 16, stopped |
 | the same | | | seed 2, 505,853 | 9,169 (13) | 10,376 at 17, stopped |
+| the same, seed 1 placement routed with router1 | | | | after 48 minutes 115,886 of about 310,000 arcs still queued, 3 arcs a second | stopped |
 | `91c6b39`, host link trimmed too | 65,274 (78%) | 12,998 | seed 1, 505,122 | 8,887 (14) | 10,770 at 18, stopped |
 | the same | | | seed 2, 502,431 | 8,431 (13) | 10,690 at 18, stopped |
+| the same, routed by router2 without timing (`--no-tmdriv`, seed 2 placement) | | | | 9,233 (10) | 14,934 at 17, stopped |
 | the same, each builder's EBRs beside its engine's on rows 46 and 70 (not kept) | | | seeds 1 and 2, 510,877 and 510,403 | 9,080 (13) and 9,248 (14) | stopped |
+| `184125a`, a second round of resets in every unit | 64,806 (77%) | 11,836 | seeds 1 to 4, 497,357, 498,366, 495,408 and 500,414 | 6,825 (14), 7,448 (12), 6,713 (15), 7,253 (14) | seeds 1, 3 and 4 grew for 3 to 5 iterations and were stopped |
 
 ## Constant ties
 
@@ -43,6 +46,14 @@ HeAP with its density cap at 0.7 spread the same netlist to a wirelength
 of 618,059, 9% above the static placer, and its route stood at 21,306
 overused wires at the iteration where the static placements had reached
 their least. It was stopped there.
+
+## Router settings
+
+router2 without timing weights (the netlist's `timing_driven` setting
+off, `--no-tmdriv`) came down only to 9,233 on the placement where the
+timed route reached 8,431, and router1 on another placement still had
+115,886 of about 310,000 arcs queued after 48 minutes, so neither the
+timing weights nor router2 itself is what keeps the routes apart.
 
 ## Data registers without reset, reset copies, smaller units
 
@@ -66,7 +77,9 @@ went in the same change. Wirelength fell by 10% (572,052 to 505,122 on
 seed 1) and the least overuse roughly halved, but the routes still turned
 back. `73bb390` filled the die to the same 78% and turned back at 18,435
 or more, so most of the gain came from the resets and the removed copies,
-not from the area.
+not from the area. A second round in every unit (11,836 flip-flops on
+reset nets, 499 loads at most) brought the least overuse to 6,713 to
+7,448 over four seeds, still turning back after it.
 
 ## Where the overuse is
 
@@ -91,7 +104,7 @@ to Y 77 around EBR row 70, where the engines of ports 1 and 3 keep their
 RAMs. The placement itself is even: the seed-1 placement of `91c6b39`
 fills the top band (Y 2 to 33) to 78%, the middle band (Y 34 to 57) to 76%
 and the bottom band (Y 58 to 93) to 80%, and every engine's logic runs
-across two or three of them (`units_seed2.png`: port 0's transmit control
+across two or three of them (`units_seed3.png`, seed 3 of `184125a`: port 0's transmit control
 red, port 1's orange, ports 2 and 3 blue, builders darker, MACs pale, host
 link sides green, retention purple, register unit grey). The register unit
 lies in a stripe down the centre of the die, between all four ports.
@@ -106,16 +119,41 @@ and back through the encoders, so thousands of nets run between each
 engine's EBRs and its logic. The diagnosis of `runs/pnr-full-4` (the same
 word in 16 unbanked EBRs halved the overuse) points the same way.
 
-From report lines, seed 2 of `91c6b39`:
+From report lines, seed 3 of `184125a`:
 
 ```
 Info: 	              DP16KD:     160/    208    76%
-Info: 	          TRELLIS_FF:   49305/  83640    58%
-Info: 	        TRELLIS_COMB:   65274/  83640    78%
-Info:   at iteration #27: temp = 0.000000, timing cost = 2965, wirelen = 502431
-Info:     iter=13 wires=1292952 overused=8431 overuse=8472 archfail=NA
-Info:     iter=18 wires=1313425 overused=10690 overuse=10788 archfail=NA
+Info: 	          TRELLIS_FF:   49295/  83640    58%
+Info: 	        TRELLIS_COMB:   64806/  83640    77%
+Info:   at iteration #25: temp = 0.000000, timing cost = 2586, wirelen = 495408
+Info:     iter=15 wires=1285544 overused=6713 overuse=6749 archfail=NA
+Info:     iter=18 wires=1295694 overused=7739 overuse=7785 archfail=NA
 ```
+
+## Units alone
+
+Each unit was timed alone again out of context with its script in
+`flow/` (the register unit with a scratch script of the same form that is
+not in the repository). Figures in MHz, seeds as given.
+
+| Unit | Clock, target | Before, commit `4716384` | After the first cuts | After the second round of resets (seed 1) |
+|---|---|---|---|---|
+| transmit control | core, 120 | 128.8, 128.0 | 138.8, 146.8 (`4e36ac6`) | 143.1 (`a06a3b2`) |
+| port | core, 120 | 142.6, 145.6 | 126.6, 125.0 (`8b7103e`) | 126.2 (`9216daf`) |
+| port | tx_clk, 167 | 188.6, 184.1 | 173.4, 168.5 | 176.7 |
+| port | receive clock, 167 | 183.8, 189.3 | 209.2, 194.6 | 191.2 |
+| SDRAM side | core, 120 | 142.4, 149.9 | 141.6, 147.1 (`8b7103e`) | 143.7 (`9216daf`) |
+| SDRAM side | sdram_clk, 177.8 | 188.5, 190.8 | 191.9, 184.7 | 190.3 |
+| host link | core, 120 | 135.9, 133.1 | 133.3, 134.6 (`91c6b39`) | 136.1 (`fd4753b`) |
+| host link | left link clock, 200 | 188.7, 174.6 | 170.9, 170.5 | 169.9 |
+| host link | right link clock, 200 | 180.2, 163.5 | 178.3, 175.3 | 183.5 |
+| register unit | core, 120 | 153.7, 160.3 | 151.2, 153.3 (`6cedd39`) | 154.0 (`184125a`) |
+
+The port's core clock lost about 17 MHz with the first cuts. Its worst
+path is the FCS stage's ready through the staging ready into the enables
+of the builder's 170 input-stage registers, with about 6.2 ns of routing,
+and it still meets 120. The host link's link clocks missed 200 before and
+still do.
 
 ## Not run
 

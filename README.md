@@ -100,7 +100,7 @@ built or a known weakness, with its reason.
    local ties (no gain), a density cap in HeAP (worse), and data registers
    without reset with reset copies per load group and smaller units, which
    cut the wirelength by 13% and brought the least overuse to 6,713 to
-   7,448 on four seeds of commit `184125a` before the routes turned back.
+   7,253 on four seeds of commit `184125a` before the routes turned back.
    A plan with each builder beside its engine, routing without timing
    weights and router1 did not help either. router2's congestion map puts
    54% of what is left in the four retransmission engines, around the EBR

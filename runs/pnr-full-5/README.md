@@ -26,7 +26,7 @@ past its least.
 | the same | | | seed 2, 502,431 | 8,431 (13) | 10,690 at 18, stopped |
 | the same, routed by router2 without timing (`--no-tmdriv`, seed 2 placement) | | | | 9,233 (10) | 14,934 at 17, stopped |
 | the same, each builder's EBRs beside its engine's on rows 46 and 70 (not kept) | | | seeds 1 and 2, 510,877 and 510,403 | 9,080 (13) and 9,248 (14) | stopped |
-| `184125a`, a second round of resets in every unit | 64,806 (77%) | 11,836 | seeds 1 to 4, 497,357, 498,366, 495,408 and 500,414 | 6,825 (14), 7,448 (12), 6,713 (15), 7,253 (14) | seeds 1, 3 and 4 grew for 3 to 5 iterations and were stopped |
+| `184125a`, a second round of resets in every unit | 64,806 (77%) | 11,836 | seeds 1 to 4, 497,357, 498,366, 495,408 and 500,414 | 6,825 (14), 7,228 (13), 6,713 (15), 7,253 (14) | grew for 3 to 5 iterations and were stopped |
 
 ## Constant ties
 
@@ -79,7 +79,7 @@ back. `73bb390` filled the die to the same 78% and turned back at 18,435
 or more, so most of the gain came from the resets and the removed copies,
 not from the area. A second round in every unit (11,836 flip-flops on
 reset nets, 499 loads at most) brought the least overuse to 6,713 to
-7,448 over four seeds, still turning back after it.
+7,253 over four seeds, still turning back after it.
 
 ## Where the overuse is
 

@@ -15,7 +15,7 @@ JOBS        ?= 4
 # keep the intermediate unit netlists
 .SECONDARY:
 
-.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs tb synth pack mutants mutants-top netsim pnr full model ooc clean FORCE
+.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs bench-common tb synth pack mutants mutants-top netsim pnr full model ooc clean FORCE
 
 # CI entry point
 test: lint model-test pins benches tb pack mutants
@@ -37,7 +37,7 @@ pins:
 	bash scripts/test_check_hold.sh
 
 # UNIT BENCHES
-benches: bench-engine bench-link bench-port bench-sdram bench-regs
+benches: bench-engine bench-link bench-port bench-sdram bench-regs bench-common
 
 bench-engine:
 	bash tests/engine/run_tb.sh
@@ -54,6 +54,9 @@ bench-sdram:
 
 bench-regs:
 	bash tests/regs/run.sh
+
+bench-common:
+	bash tests/common/run.sh
 
 # PLANTED FAULTS
 mutants:

@@ -12,7 +12,7 @@ mkdir -p "$out"
 python3 - rtl/sdram/sdram_ctrl.sv "$out/sdram_ctrl.sv" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-text, lead = re.subn(r"\n[ \t]*ba\s*<= pick == PICK_CALIBRATION[^;]*;", "", text)
+text, lead = re.subn(r"\n[ \t]*if \(pick == PICK_CALIBRATION\)\s+ba\s*<=[^;]*;\n[ \t]*else if [^\n]*ba\s*<=[^;]*;", "", text)
 text, active = re.subn(r"(command = CMD_ACTIVE;)", r"\1\n          ba <= burst_addr[10:9];", text)
 if lead != 1 or active != 1:
     sys.exit(f"bank lead: expected 1 early bank load and 1 ACTIVE, found {lead} and {active}")

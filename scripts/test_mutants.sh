@@ -54,13 +54,14 @@ clock_text=$(sed -n "${clock_line}p" constraints/slice.lpf)
   row selftest-gone constraints/slice.lpf 1 "$lpf_text and more" "changed" "true"
   row selftest-equivalent constraints/slice.lpf 1 "$lpf_text" "$lpf_text # same" "true" "equivalent: only a comment changes"
   row selftest-moved flow/pnr.sh $((pnr_line + 3)) "$pnr_text" "${pnr_text/--85k/--45k}" "python3 scripts/check_flow.py"
+  row selftest-eqgone constraints/slice.lpf 1 "$lpf_text and more" "changed" "true" "equivalent: its line is gone"
 } > "$work/verdicts.tsv"
 output=$(python3 scripts/mutants.py --table "$work/verdicts.tsv" run --scratch "$scratch" 2>&1)
 status=$?
 expect "runner verdicts" fail "$output" $status \
   "^selftest-caught +caught" "^selftest-survived +survived" "^selftest-gone +line gone" \
   "^selftest-equivalent +equivalent" "^selftest-moved +caught .*now line $pnr_line$" \
-  "selftest-equivalent is equivalent and no later row" "^2 passed, 1 failed$"
+  "selftest-equivalent is equivalent and no later row" "^selftest-eqgone +line gone" "^2 passed, 3 failed$"
 
 # Only caught faults: the run passes.
 {

@@ -79,7 +79,7 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
 | Top-level testbench, CI set | 16 of 16 pass on commit `27d450e`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate and a burst of host commands | `make tb`, `tb/coverage.sh` |
 | Top-level testbench, long set | 13 of 13 pass on commits `27d450e` and `184125a`: findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), the long goodput tests, frame rate at 256 and 1,024 bytes, and the five later cases | `tb/run_tests.sh long` |
-| Netlist smoke test | the smoke test passes on the synthesized netlists of commits `73bb390` and `27d450e` at gate level, at the RTL's simulated time (813.0 us) | `make netsim` |
+| Netlist smoke test | the smoke test passes on the synthesized netlists of commits `27d450e` and `4135374` at gate level, at the RTL's simulated time (813.0 us) | `make netsim` |
 | Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration), commit `27d450e` | `tb/xcheck.sh` |
 | Line coverage | 94.3% of `rtl/` (4,255 of 4,513 lines) over the CI set of commit `27d450e`, target 90% | `tb/coverage.sh` |
 | CI | a fresh clone of commit `2ef16d1` with an empty HOME passes `.ci/run` in 14 minutes 14 seconds: 16 of 16 tests of the CI set, all 18 planted faults that are not equivalent caught | `.ci/run` |

@@ -154,11 +154,35 @@ default).
 
 Icarus cannot parse the RTL, so ``tb/xcheck.sh`` first has yosys elaborate
 it into plain Verilog (``proc`` and ``memory -nomap``, no optimization),
-then runs that with the primitive models and ``tb/top/xcheck_tb.sv``. The
-bench holds reset for 1 us, runs every clock, and from 3 us after PLL lock
-samples all control outputs on every edge of the 300 MHz link clock for
-5 us. Any X or Z fails the run. The elaboration takes about 40 s, the
-Icarus compile about 5 minutes and the run 30 s.
+then runs that with the primitive models, a small SDRAM responder
+(``tb/top/xcheck_sdram.sv``) and ``tb/top/xcheck_tb.sv``. A second top,
+``tb/top/xcheck_params.sv``, shortens the SDRAM power-up wait to 400 clocks
+by ``defparam`` in this elaboration only, so both controllers initialize
+and calibrate within the first microseconds. The RTL keeps its 27,000
+clocks. A parameter on ``slice_top`` would not do, because the top-level
+synthesis stitches unit netlists that carry no parameters, and slang
+rejects an override of a parameter that the unit does not declare.
+
+The bench holds reset for 1 us and runs every clock. From 3 us after PLL
+lock it samples all control outputs on every edge of the 300 MHz link
+clock until the run ends, and any X or Z fails the run. Meanwhile it
+drives this traffic:
+
+* SPI at 10 MHz: reads of ``ID``, ``PORT_IP``, ``PORT_UDP``,
+  ``STATUS``, ``DOMAIN_RESET``, ``IRQ_STATUS`` and a counter, writes of
+  ``PORT_IP`` and of ``PORT_CTRL`` on every port, and an indirect read of
+  an engine word through ``QPA_CTRL`` and ``QPA_RDATA``.
+* RGMII on every port, twice: an acknowledgment (a NAK on ports 1 and 3),
+  a keepalive and a frame for the host, each with a good FCS.
+* ``DOMAIN_RESET`` on receive domain 1 under a stream of frames, then on
+  the SDRAM domain and the transmit domain, each alone, then the release.
+
+The run also fails when a read-back differs from its expected value or
+when either SDRAM controller is not ready again after its reset. The host
+link never trains, because its inputs only toggle, so no packet is granted
+and no payload reaches SDRAM. The run simulates 123.5 us. The elaboration
+takes about a minute, the Icarus compile about 3 minutes and the run about
+4 minutes, 8 minutes in all on one core.
 
 Unit testbenches
 ----------------
@@ -643,8 +667,11 @@ gives 94.5% (3,970 of 4,201 lines). The lowest files are ``regs.sv``
 what the top-level CI set leaves in ``regs.sv``, but its coverage is not
 merged here.
 
-``tb/xcheck.sh`` passes: 3,000 samples from 6 us to 11 us with no unknown
-control output, and no unknown data output either.
+``tb/xcheck.sh`` passes: 70,477 samples from 6 us to 123.5 us with no
+unknown control output and no unknown data output. Both SDRAM controllers
+calibrate at the first try (read latency 5) and are ready at 5.4 us, and
+again at 94.4 us after their reset. All 36 frames are driven and every
+checked read-back matches.
 
 Each check was seen to fail once on a bad input:
 
@@ -654,6 +681,12 @@ Each check was seen to fail once on a bad input:
   when a small bench activated a bank 0.1 us after the clock started.
 * ``xcheck_tb`` reported every sample and failed with a stand-in top level
   that drives ``irq_n`` unknown.
+* ``tb/xcheck.sh`` failed on a copy of the RTL whose ``sdram_ctrl`` no
+  longer loads ``wait_count`` in ``S_INIT_PRECHARGE``. BA and DQM of both
+  SDRAMs were unknown from 6.0 us, in 65,137 samples.
+* It failed on a copy whose register unit no longer resets ``qpa_busy``.
+  ``spi_miso`` was unknown from 63.8 us, during the read of ``QPA_RDATA``,
+  in 1,919 samples.
 * While we wrote the testbench its own checks caught three of its faults
   (a training column of D0.0 instead of D5.2, an inter-frame gap measured
   4 ns short, and deadlines checked before the frame that met them had
@@ -691,8 +724,10 @@ Weaknesses
   holds acknowledgments, because the peer model owes an acknowledgment at
   every moment and so never sends one. Any other test that holds
   acknowledgments must do the same.
-* The Icarus run checks the yosys elaboration of the RTL, not the source,
-  and samples 5 us only.
+* The Icarus run checks the yosys elaboration of the RTL, not the source.
+  Its host link never trains, so the grant, payload and resend paths and
+  every SDRAM burst other than calibration stay idle, and its SDRAM
+  responder tells words apart by bank and column only.
 * The goodput tests lose packets by their keyed hash, not through the
   peer's own loss model, so the sequence of that model's draws is not
   what they test. The keyed loss has the same probabilities.

@@ -11,8 +11,9 @@ while IFS= read -r f; do rtl+=("$f"); done < <(find rtl -name '*.sv' ! -name '*_
 
 # Icarus cannot parse the RTL itself, so yosys elaborates it into plain
 # Verilog first, keeping every register, memory and four-state mux and
-# leaving the device primitives to the behavioural models.
-if ! yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_cells_bb.sv ${rtl[*]} --top slice_top;
+# leaving the device primitives to the behavioural models. The second top
+# only shortens the SDRAM power-up wait.
+if ! yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_cells_bb.sv ${rtl[*]} tb/top/xcheck_params.sv --top slice_top --top xcheck_params;
     hierarchy -top slice_top; proc; opt_clean; memory -nomap; bmuxmap; demuxmap; bwmuxmap; opt_clean;
     write_verilog -noattr $out/slice_top_elab.v" > /dev/null 2>&1; then
   grep -i error "$out/yosys.log" | head -20
@@ -21,7 +22,7 @@ if ! yosys -q -l "$out/yosys.log" -p "read_slang flow/ecp5_cells_bb.sv ${rtl[*]}
 fi
 
 # the testbench file comes first so that its timescale covers the design
-if ! iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb tb/top/xcheck_tb.sv tb/prims/*.sv "$out/slice_top_elab.v" \
+if ! iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb tb/top/xcheck_tb.sv tb/top/xcheck_sdram.sv tb/prims/*.sv "$out/slice_top_elab.v" \
     > "$out/compile.log" 2>&1; then
   tail -30 "$out/compile.log"
   echo "FAIL xcheck: Icarus could not compile the design"

@@ -75,14 +75,14 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Crossings bounded in routed delay | every Gray pointer, multi-bit crossing and synchronizer listed; on the seed-2 re-route all 68 multi-bit crossings stay within one period of the faster clock, worst skew 1.10 ns; the check fails on a detoured bit | `scripts/check_crossings.py`, `runs/hold-check` |
 | Interface budgets | RGMII transmit and receive, host link, both SDRAMs, with every assumed figure marked; the RGMII receive data pass a zero-hold DELAYG, the SDRAM capture clock moved to 105 degrees, and bank bit 1 has two cycles to pin AD3 | `doc/io_timing.rst` |
 | Unit benches | engine (stalled offers, word 3 around timeouts, read-during-write check planted), host link (42 and 76 checks, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (30 groups, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |
-| Planted faults | 22 rows, 18 RTL rows over every unit and 4 of them equivalent; all 18 caught by their unit benches in CI; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`) | `make mutants`, `doc/mutants.rst` |
+| Planted faults | 21 rows, 19 RTL rows over every unit and 2 of them equivalent; all 19 rows that are not equivalent caught by their checks in CI, commit `8da8e49`; a row whose line is gone fails the run; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`, not run again since) | `make mutants`, `doc/mutants.rst` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
-| Top-level testbench, CI set | 16 of 16 pass on commit `27d450e`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate and a burst of host commands | `make tb`, `tb/coverage.sh` |
+| Top-level testbench, CI set | 16 of 16 pass on commit `8da8e49`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate and a burst of host commands | `make tb`, `tb/coverage.sh` |
 | Top-level testbench, long set | 13 of 13 pass on commits `27d450e` and `184125a`: findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), the long goodput tests, frame rate at 256 and 1,024 bytes, and the five later cases | `tb/run_tests.sh long` |
 | Netlist smoke test | the smoke test passes on the synthesized netlists of commits `27d450e` and `4135374` at gate level, at the RTL's simulated time (813.0 us) | `make netsim` |
-| Four-state check | no unknown control or data output after reset (Icarus, on yosys's elaboration), commit `27d450e` | `tb/xcheck.sh` |
+| Four-state check | no unknown control or data output over 123.5 us after reset (70,477 samples) with both SDRAMs calibrated on a shortened power-up, SPI reads and writes, an indirect QP read, 36 frames over the four ports and resets of the receive, SDRAM and transmit domains alone (Icarus, on yosys's elaboration), commit `8da8e49`; two planted faults fail it. The host link does not train in this run | `tb/xcheck.sh` |
 | Line coverage | 94.3% of `rtl/` (4,255 of 4,513 lines) over the CI set of commit `27d450e`, target 90% | `tb/coverage.sh` |
-| CI | a fresh clone of commit `2ef16d1` with an empty HOME passes `.ci/run` in 14 minutes 14 seconds: 16 of 16 tests of the CI set, all 18 planted faults that are not equivalent caught | `.ci/run` |
+| CI | a fresh clone of commit `8da8e49` with an empty HOME passes `.ci/run` in 13 minutes 27 seconds: 16 of 16 tests of the CI set, all 19 planted faults that are not equivalent caught | `.ci/run` |
 
 ### Open
 

@@ -195,3 +195,7 @@ built or a known weakness, with its reason.
     set, the four-state check and the planted faults, and the independent
     review of the changed plan came afterwards (design review rows 34 to
     37). No formal check shows that the ports behave as before.
+17. **The four-state check leaves the host link idle.** Its link inputs only
+    toggle, so no side trains, nothing is granted and the payload and
+    resend paths stay idle in that run, and it does not check that the
+    frames it sends were taken. A core or link reset is not part of it.

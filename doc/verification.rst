@@ -498,7 +498,7 @@ Results
 
 The RTL of commit 8da8e49 passes all sixteen tests of the CI set, and over
 that set the testbench covers 94.2% of the lines of ``rtl/`` (3,996 of
-4,241). The RTL of commit 184125a, which differs from it only in the reset
+4,241, measured on commit e3cd543, which has the same RTL). The RTL of commit 184125a, which differs from it only in the reset
 copies and the SDRAM bank bits of design review rows 34 to 36, passes all
 thirteen long tests with the same figures as below (``rate_full`` 0.922
 Gb/s on each port, ``slow_qp`` 0.923 Gb/s, ``link_down`` 860 us), and the

@@ -158,4 +158,5 @@ still do.
 ## Not run
 
 No timing, hold or crossing figures exist for these netlists, because
-none routed. Seeds 3 and 4 were not placed.
+none routed. Seeds 3 and 4 were placed for commit `184125a` only. The
+router settings were not varied beyond the runs in the table.

@@ -82,7 +82,7 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Netlist smoke test | the smoke test passes on the synthesized netlists of commits `27d450e` and `4135374` at gate level, at the RTL's simulated time (813.0 us) | `make netsim` |
 | Four-state check | no unknown control or data output over 123.5 us after reset (70,477 samples) with both SDRAMs calibrated on a shortened power-up, SPI reads and writes, an indirect QP read, 36 frames over the four ports and resets of the receive, SDRAM and transmit domains alone (Icarus, on yosys's elaboration), commit `8da8e49`; two planted faults fail it. The host link does not train in this run | `tb/xcheck.sh` |
 | Line coverage | 94.2% of `rtl/` (3,996 of 4,241 lines) over the CI set of commit `e3cd543`, target 90% | `tb/coverage.sh` |
-| CI | a fresh clone of commit `8da8e49` with an empty HOME passes `.ci/run` in 13 minutes 27 seconds: 16 of 16 tests of the CI set, all 19 planted faults that are not equivalent caught | `.ci/run` |
+| CI | a fresh clone of commit `2fd9859` with an empty HOME passes `.ci/run` in 12 minutes 6 seconds: 16 of 16 tests of the CI set, all 19 planted faults that are not equivalent caught | `.ci/run` |
 
 ### Open
 

@@ -13,10 +13,12 @@ module link_monitor (
   output logic        went_down
 );
 
-  logic [15:0] quiet_us;
+  logic [16:0] quiet_us;
   logic        silent, cause;
 
-  assign silent = !good_frame && quiet_us >= silence_us;
+  // The first tick can follow a good frame at once, so the limit is passed
+  // only when the count is over it.
+  assign silent = !good_frame && quiet_us > {1'b0, silence_us};
   assign cause  = silent || !enable || !phy_link_up || !clock_present || !inband_up;
 
   always_ff @(posedge clk or posedge rst)

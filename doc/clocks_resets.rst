@@ -480,19 +480,22 @@ after the reset ends is either taken whole or refused by ``ready`` low.
        acknowledgments are covered by later ones or by the timeout.
      - ``reset_rx``
    * - ``tx_clk``
-     - TX_CTL is low on all four ports. A frame cut on the wire reaches the
-       peer with a bad FCS and is lost. The builders see ``tx_ready`` low
-       and hold their next frame.
+     - TX_CTL is low on all four ports. The frame on the wire is cut and
+       reaches the peer with a bad FCS, and a frame already queued behind it
+       in the transmit crossing is dropped with it. The builders see
+       ``tx_ready`` low and hold their next frame.
      - Sending resumes with the next whole frame. The QPs count the cut
-       frame as sent and recover it by NAK or timeout.
+       and the dropped frame as sent and recover both by NAK or timeout.
      - ``reset_tx``
    * - ``sdram_clk``
      - Both SDRAMs lose refresh, so retention is lost on both sides. Every
        QP of the four ports that is not in RESET goes to ERROR, its blocks
        are freed, and the host gets ``RETENTION_LOST`` and ``QP_ERROR``
        events. CS# is held high.
-     - The controllers run the SDRAM start-up sequence again. Until it
-       ends, ``rwr_space_ok`` is low and no new packet starts. The host
+     - The controllers run the SDRAM start-up sequence again, and no new
+       packet is committed until it ends. A packet committed just before
+       the reset is sent once the SDRAM side leaves reset, without a
+       retention write. The host
        resets each QP in ERROR, gets ``QP_CLOSED`` with its next PSN and
        opens it again with a start PSN at least 256 after that. QPs opened
        again then run normally.
@@ -519,7 +522,8 @@ after the reset ends is either taken whole or refused by ``ready`` low.
        PSN, so the host counts it as its start PSN plus the grants it has
        received for the QP. That is never below the old next PSN, because
        no packet is sent before its grant reaches the host. The host opens
-       the QP at least 256 PSNs after it.
+       the QP at least 256 PSNs after it. A core reset leaves the per-QP
+       statistics, the scheduler words and the templates as they were.
      - ``reset_core``
 
 Outputs during a reset hold a safe level. TX_CTL is low, SDRAM CS# is

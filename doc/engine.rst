@@ -563,7 +563,7 @@ goes out in the next cycle.
    * - 14
      - an acknowledgment that completed one or more messages
    * - 15
-     - the start of a sweep
+     - the start of a sweep (a core reset starts one per port, because the link-down and retention-lost levels are high after it)
 
 Bring-up testbench
 ------------------

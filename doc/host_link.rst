@@ -696,7 +696,7 @@ registers as COUNT 160 + b.
    * - 2, 3
      - left, right side went down
    * - 4, 5
-     - decode error or deskew fault on the left, right side
+     - decode error, column fault or deskew fault on the left, right side
    * - 6, 7
      - bad frame (CRC, length, column order), full receive crossing or full word buffer, left, right
    * - 8, 9

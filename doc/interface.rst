@@ -307,7 +307,10 @@ clears. The QP goes to ERROR when the count passes ``PORT_MAX_RETRY``.
 order: the head of the NAK first-resend queue; the head of the timeout
 first-resend queue; a resend of a QP with holes, by round-robin over QPs,
 except that after four such resends in a row one staged new packet goes
-first; a staged new packet in grant order. The next frame is committed when
+first; a staged new packet in grant order. The round-robin pointer moves to
+the QP after the one picked for a round-robin resend, whether its lookup
+finds a hole or not. First resends and new packets leave it where it is,
+and it starts at QP 0 after a core reset. The next frame is committed when
 the frame on the wire has at most 2 us left.
 
 *Link down.* A port declares its link down after ``PORT_SILENCE`` (850 us
@@ -315,8 +318,10 @@ by default) without a good frame, when MDIO reports the PHY's link down,
 when RGMII in-band status shows link down, or when its receive clock stops.
 Every QP of the port that is not in RESET then goes to ERROR, its blocks
 are freed and the host gets one ``PORT_DOWN`` event and one ``QP_ERROR``
-event per QP. Both SDRAMs run in the one sdram_clk domain, so its reset
-does the same for all four ports with the ``RETENTION_LOST`` event.
+event per QP. Frames of QPs that this sweep has not yet reached can still
+be sent after the link goes down or the port is disabled. Both SDRAMs run
+in the one sdram_clk domain, so its reset does the same for all four ports
+with the ``RETENTION_LOST`` event.
 
 Host link
 ---------
@@ -326,7 +331,8 @@ pairs and one clock pair in each direction. The host forwards a 300 MHz
 clock, and data are double data rate, so each lane runs at 600 Mb/s. The
 slice's transmit side is clocked from the host's forwarded clock and
 forwards it back edge-aligned with its data, and each receiver centres its
-own sampling.
+own sampling. The lanes of one side may arrive up to one symbol (16.7 ns)
+apart at the slice's pins.
 
 *Lane coding.* Each lane carries IEEE 802.3 clause 36 8b/10b, bit a first.
 A column is one symbol on each of the five lanes at the same symbol time.
@@ -375,7 +381,9 @@ granting until it is up again. The rules below fix what each end does.
 * Once its own receiver is aligned, the slice sends train 2 for at least 64
   link cycles (about 25 columns) and then goes up on the next train 2
   column, pair of idle columns or start column from the host. The host
-  keeps sending train 2 until it has seen train 2 from the slice.
+  keeps sending train 2 until it has seen train 2 from the slice, and may
+  start a frame as soon as it does. The slice takes a frame that starts
+  while it still sends its 64 link cycles of train 2.
 * Train 1 from the far end while up means that the far end lost
   alignment. The slice then sends train 2 again and waits for train 2, and
   the host must do the same.
@@ -543,7 +551,8 @@ SPI
 The SPI port is mode 0, SCK at most 10 MHz, most significant bit first. A
 write is one command byte (0x02), a 16-bit byte address and 32 data bits.
 A read is one command byte (0x03), the address, eight turnaround bits and
-32 data bits on MISO. No register has a side effect on read. Registers are
+32 data bits on MISO. A transfer that CS# ends early has no effect. No
+register has a side effect on read. Registers are
 32 bits wide at addresses divisible by 4. Unused addresses and bits
 outside the listed fields read 0, and a register without a stated reset
 value resets to 0.
@@ -569,7 +578,7 @@ Registers
    * - 0x0008
      - IRQ_STATUS
      - R/W1C
-     - bits 3:0 port link change, 5:4 side change, 7:6 retention lost, 8 QP error (a QP of any port went to ERROR on its retry limit or an uncorrectable context word)
+     - bits 3:0 port link change, 5:4 side change, 7:6 retention lost (also set by a core reset, which loses retention), 8 QP error (a QP of any port went to ERROR on its retry limit or an uncorrectable context word)
    * - 0x000C
      - IRQ_ENABLE
      - R/W
@@ -649,15 +658,15 @@ Registers
    * - 0x0118 + 0x40 n
      - PORT_TIMEOUT
      - R/W
-     - retransmission timeout in microseconds, reset value 500
+     - bits 15:0 retransmission timeout in microseconds, reset value 500
    * - 0x011C + 0x40 n
      - PORT_MAX_RETRY
      - R/W
-     - reset value 7
+     - bits 3:0 retry limit, reset value 7
    * - 0x0120 + 0x40 n
      - PORT_SILENCE
      - R/W
-     - receive silence in microseconds that declares the link down, reset value 850
+     - bits 15:0 receive silence in microseconds that declares the link down, reset value 850
    * - 0x0124 + 0x40 n
      - PORT_STATUS
      - R
@@ -686,7 +695,7 @@ Indirect QP words
      - Access
    * - engine
      - 0
-     - bits 1:0 state, bits 11:8 retry count
+     - bits 1:0 state (0 RESET, 1 OPEN, 2 ERROR, 3 DRAIN), bits 11:8 retry count
      - R
    * - engine
      - 1
@@ -791,8 +800,9 @@ MDIO
 ----
 
 The slice drives MDC at 2.5 MHz from the core clock and polls the basic
-status register (register 1) of PHY addresses 0 to 3 in turn. A frame with
-its preamble takes 25.6 us, so each PHY is read every 102.4 us. Its link
+status register (register 1) of PHY addresses 0 to 3 in turn. PHY address
+n is the PHY of port n. A frame with its preamble takes 25.6 us and one
+idle MDC cycle follows, so each PHY is read every 104 us. Its link
 bit latches low, so a drop between two polls is still seen. The PHY's fast
 link-down mode is specific to the PHY, and software enables it at start-up
 through ``MDIO_CMD``, which is taken between two polls.

@@ -248,11 +248,11 @@ moves after training.
 
 The part of the eye that the sampler sees as good, 0.735 ns or 29 taps,
 is well above the sweep's floor of 8 taps. The budget holds on assumed
-figures. The specification gives no
-lane-to-lane skew for the host. Each lane finds its own symbol boundary on
-the comma, and the deskew holds four symbols per lane in LUT RAM, so the
-design takes lane-to-lane skew of about two symbols (33 ns), leaving room
-for the uneven symbol timing of the gearboxes. This is read from the RTL,
+figures. The interface note lets the lanes of one side arrive up to one
+symbol (16.7 ns) apart at the slice's pins. Each lane finds its own symbol
+boundary on the comma, and the deskew holds four symbols per lane in LUT
+RAM, so the design takes lane-to-lane skew of about two symbols (33 ns),
+leaving room for the uneven symbol timing of the gearboxes. This is read from the RTL,
 and the testbench tries only the small unequal skews of
 ``drifting_clocks``.
 

@@ -824,8 +824,9 @@ one and record the arithmetic here.
      - 12 us, one maximum frame of about 8.9 us plus 3 us of our own
      - 8.85 us plus at most 2.1 us of our own (10.95 us), but colliding
        NAKs need 12 + (k - 1) x 8.85 us
-     - 12 us holds for a NAK with no other first resend due on its port,
-       and the bound for colliding NAKs is recorded above
+     - 12 us holds for a NAK with no other first resend due on its port.
+       For colliding NAKs the requirement is not met, and their bound is
+       recorded above
    * - SDRAM demand
      - up to the ports' 2 Gb/s of wire
      - 1.88 Gb/s, because a slot is 1,040 bytes per 1,106 byte times

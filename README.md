@@ -51,7 +51,8 @@ files with `make full`.
 ## Status
 
 The figures below come from the runs named with each, on the commits that
-the runs name. Every target stands as the requirements set it. The
+the runs name. Every target stands as the requirements set it, and the
+NAK deadline is missed for NAKs that collide on one port (Open, item 18). The
 design as it stands takes 160 of 208 EBRs and 64,806 of 83,640 logic
 cells (77%, commit `184125a`), and it does not route (Open, item 1).
 
@@ -199,3 +200,11 @@ built or a known weakness, with its reason.
     toggle, so no side trains, nothing is granted and the payload and
     resend paths stay idle in that run, and it does not check that the
     frames it sends were taken. A core or link reset is not part of it.
+18. **The 12 us NAK deadline is not met for colliding NAKs.** When k NAKs
+    on one port start recovery rounds within one frame time, their first
+    resends leave one after another, and the k-th is bounded by
+    12 + (k - 1) x 8.85 us, not 12 us. One wire cannot carry two maximum
+    frames within 12 us, so no design of one port meets the requirement
+    for the second of two such NAKs. A NAK that finds no other first
+    resend due on its port meets 12 us. `colliding_naks` checks the
+    bound with two and with three colliding NAKs.

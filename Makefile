@@ -15,10 +15,10 @@ JOBS        ?= 4
 # keep the intermediate unit netlists
 .SECONDARY:
 
-.PHONY: test lint model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs bench-common tb synth pack mutants mutants-top netsim pnr full model ooc clean FORCE
+.PHONY: test lint crossings model-test pins benches bench-engine bench-link bench-port bench-sdram bench-regs bench-common tb synth pack mutants mutants-top netsim pnr full model ooc clean FORCE
 
 # CI entry point
-test: lint model-test pins benches tb pack mutants
+test: lint crossings model-test pins benches tb pack mutants
 	@echo "all checks passed"
 
 # LINT
@@ -86,8 +86,8 @@ SYN         := $(BUILD)/synth
 
 $(SYN)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@if [ "$*" = slice_top ]; then printf '%s\n' $(TOP_FILES); else printf '%s\n' $(call unit_files,$*); fi > $(@D)/$*.f
-	@cat $$(cat $(@D)/$*.f) flow/ecp5_cells_bb.sv flow/synth_unit.tcl flow/synth_top.tcl $(if $(filter slice_top,$*),flow/local_ties.py) $(@D)/$*.f | sha256sum > $@.new
+	@if [ "$*" = slice_top ]; then printf '%s\n' $(TOP_FILES); elif [ "$*" = elaborated ]; then printf '%s\n' $(RTL); else printf '%s\n' $(call unit_files,$*); fi > $(@D)/$*.f
+	@cat $$(cat $(@D)/$*.f) flow/ecp5_cells_bb.sv flow/synth_unit.tcl flow/synth_top.tcl $(if $(filter slice_top,$*),flow/local_ties.py) $(if $(filter elaborated,$*),flow/elaborate.tcl) $(@D)/$*.f | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -102,6 +102,16 @@ $(SYN)/slice_top.json: $(SYN)/slice_top.sha $(foreach u,$(UNITS),$(SYN)/$(u).uni
 	python3 flow/local_ties.py $(SYN)/slice_top.mapped.json $@
 
 synth: $(SYN)/slice_top.json
+
+# SYNCHRONIZER INPUTS
+# The whole design is elaborated without optimization or mapping, so a
+# decode in front of a synchronizer stays visible where synthesis would
+# recode a state machine one-hot.
+$(SYN)/elaborated.json: $(SYN)/elaborated.sha
+	FILES=$(SYN)/elaborated.f TOP=slice_top NETLIST=$@ yosys -q -l $(SYN)/elaborated.log -c flow/elaborate.tcl
+
+crossings: $(SYN)/elaborated.json
+	python3 scripts/check_crossings.py --elaborated $<
 
 # PACKING FOR THE DEVICE
 pack: $(SYN)/slice_top.json

@@ -194,6 +194,74 @@ Clock crossings
 A toggle synchronized by ``sync_bit`` changes at most once per two cycles
 of the slower of its two clocks, so no change is lost.
 
+The first flop of every synchronizer takes its input straight from one
+register of the source clock, or from its pin, with no logic between. A
+decode of several bits, such as a compare of a state, can pulse for a
+moment when more than one bit changes, and a receiving edge that catches
+the pulse passes it on as a real event. An inverter counts as logic as
+well. Where the far side needs a state, that state gets a register of its
+own, set and cleared together with it (side up in ``link_train``,
+``clock_ok`` in ``link_clocking``), and a ``cdc_fifo`` passes each side's
+own reset to the far side and inverts it there. The input of a reset
+synchronizer may join several resets, registers, pins and PLL lock, by OR
+and inversion only. Such an input rises only when one of its sources
+rises, and a short drop while one source falls as another rises is
+absorbed by the chain. A transfer between the two SDRAM clocks also leaves
+one register and enters the next without logic.
+
+``make test`` checks these rules on every run with
+``scripts/check_crossings.py --elaborated`` on the design as yosys
+elaborates it with ``flow/elaborate.tcl``, with processes, flattening and
+constant folding only. At that level a state machine keeps its own
+encoding, so a decode stays a cell of its own even where synthesis would
+recode the machine one-hot and hide it in a single flop. The check finds
+each ``sync_bit``, ``reset_sync`` and ``cdc_fifo`` by the source file of
+its registers. It then traces every register, RAM and DDR-cell input back
+through logic to the clocks that launch it, and it fails on:
+
+- a synchronizer whose first flop is fed through logic, by more than one
+  register or by a register of its own clock
+- a Gray pointer synchronizer that is not fed by its pointer register
+- a reset synchronizer whose input passes through anything but OR and
+  inversion
+- any other crossing, a RAM read in another clock outside a ``cdc_fifo``,
+  or an asynchronous input from another clock outside a reset synchronizer
+- logic between two clocks of one source, such as the two SDRAM clocks
+- a netlist that it cannot read, or a cell type that it cannot trace
+
+On the design the check reads the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Count
+   * - synchronizers fed by one register of another clock
+     - 102
+   * - synchronizers of input pins (SPI, MDIO)
+     - 4
+   * - reset synchronizers and FIFO reset chains, inputs
+     - 71
+   * - Gray pointer bits, in 28 FIFOs
+     - 384
+   * - ``sdram_clk`` to ``sdram_clk_shift``, and back
+     - 68 and 64
+   * - input pins into registers without a synchronizer (SDRAM DQ capture)
+     - 64
+   * - reset of the DDR cells, the only exception
+     - 28
+
+``scripts/test_check_crossings.sh`` passes the small design of its routed
+test at this level, and fails it with a decoded count in front of a
+synchronizer, with a level taken into the other clock directly, and with a
+pointer synchronizer fed through logic. It also fails each top of
+``tests/cases/crossings/planted_inputs.sv``: a 4-bit state decoded in
+front of a synchronizer, two registers joined by OR, a register of the
+synchronizer's own clock, a decoded reset, a reset of another clock into
+a plain register, a RAM shared between clocks and logic between two
+outputs of one PLL. A missing, truncated or unparsable netlist and a
+mapped one fail as well.
+
 The Gray-coded pointers of every ``cdc_fifo`` must change one bit at a
 time at the receiving flop. Two bits launched one source cycle apart
 arrive in order when the skew between them is below the source period,
@@ -229,7 +297,8 @@ nextpnr ignores false-path and maximum-delay constraints, so
 It finds every crossing in the synthesized netlist by tracing each flop,
 block RAM and LUT RAM input back through logic to the clocks that launch
 it, sorts each into a pointer, a synchronizer, a reset synchronizer or
-FIFO storage, and fails on any other crossing. It then reads each pointer
+FIFO storage, and fails on any other crossing and on a first flop that is
+not fed by a flip-flop directly. It then reads each pointer
 bit's routed arrival at its first synchronizer flop from the report that
 nextpnr writes with ``--detailed-timing-report``, which counts from the
 launching clock edge and includes clock-to-Q. It fails on a crossing
@@ -239,8 +308,9 @@ it accepts is the reset of the DDR cells, named in the script.
 ``scripts/test_check_crossings.sh`` routes a small design with one FIFO and
 a Gray count, passes it, and fails it with one pointer bit detoured by
 12 ns (skew), by 7.5 ns (delay), with a bit dropped from the report, with
-the section missing, with an unparsed delay and with a level taken into
-the other clock without a synchronizer.
+the section missing, with an unparsed delay, with a level taken into
+the other clock without a synchronizer and with a decoded count in front
+of a synchronizer.
 
 On the route of seed 2 in ``runs/hold-check`` the check lists 32 FIFOs
 with 64 pointers, the four Gray counts of written frames, 56 single-bit

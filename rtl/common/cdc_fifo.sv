@@ -38,7 +38,10 @@ module cdc_fifo #(
   // reset on its own clock only after both inputs have dropped.
   logic       any_rst;
   logic [2:0] wr_rst_chain, rd_rst_chain;
+  // Each side's reset is also data to the far side's synchronizer.
+  /* verilator lint_off SYNCASYNCNET */
   logic       wr_in_rst, rd_in_rst;
+  /* verilator lint_on SYNCASYNCNET */
 
   assign any_rst = wr_rst | rd_rst;
 
@@ -53,11 +56,17 @@ module cdc_fifo #(
   assign wr_in_rst = wr_rst_chain[2];
   assign rd_in_rst = rd_rst_chain[2];
 
-  // far side seen out of reset
+  // far side's reset, seen on this side's clock
+  logic wr_far_rst, rd_far_rst;
   logic wr_far_alive, rd_far_alive;
 
-  sync_bit #(.STAGES(2)) u_rd_alive (.clk(wr_clk), .rst(wr_in_rst), .d(~rd_in_rst), .q(wr_far_alive));
-  sync_bit #(.STAGES(2)) u_wr_alive (.clk(rd_clk), .rst(rd_in_rst), .d(~wr_in_rst), .q(rd_far_alive));
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_rd_reset (
+    .clk(wr_clk), .rst(wr_in_rst), .d(rd_in_rst), .q(wr_far_rst));
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_wr_reset (
+    .clk(rd_clk), .rst(rd_in_rst), .d(wr_in_rst), .q(rd_far_rst));
+
+  assign wr_far_alive = !wr_far_rst;
+  assign rd_far_alive = !rd_far_rst;
 
   // STORAGE
   logic [WIDTH-1:0] mem [2**DEPTH_LOG2];

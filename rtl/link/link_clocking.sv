@@ -67,11 +67,12 @@ module link_clocking #(
 
   always_ff @(posedge core_clk or posedge core_arst) begin
     if (core_arst) begin
-      seq     <= S_HOLD;
-      timer   <= 10'(HOLD_CYCLES);
-      beats   <= '0;
-      stop    <= 1'b1;
-      ddr_rst <= 1'b1;
+      seq      <= S_HOLD;
+      timer    <= 10'(HOLD_CYCLES);
+      beats    <= '0;
+      stop     <= 1'b1;
+      ddr_rst  <= 1'b1;
+      clock_ok <= 1'b0;
     end else begin
       if (timer != 0) timer <= timer - 10'd1;
 
@@ -99,8 +100,9 @@ module link_clocking #(
           if (beat_edge && beats != 3'd4) begin
             beats <= beats + 3'd1;
           end else if (beats == 3'd4) begin
-            seq   <= S_RUN;
-            timer <= 10'(MISSING_CYCLES);
+            seq      <= S_RUN;
+            clock_ok <= 1'b1;
+            timer    <= 10'(MISSING_CYCLES);
           end else if (timer == 0) begin
             seq   <= S_HOLD;
             timer <= 10'(HOLD_CYCLES);
@@ -110,16 +112,17 @@ module link_clocking #(
           if (beat_edge) begin
             timer <= 10'(MISSING_CYCLES);
           end else if (timer == 0) begin
-            seq   <= S_HOLD;
-            timer <= 10'(HOLD_CYCLES);
+            seq      <= S_HOLD;
+            clock_ok <= 1'b0;
+            timer    <= 10'(HOLD_CYCLES);
           end
       endcase
     end
   end
 
-  assign clock_ok = seq == S_RUN;
-
   // LINK-DOMAIN RESET
+  // clock_ok is a register of its own, not a decode of seq, because it
+  // resets the link domain asynchronously.
   sync_bit #(.STAGES(3), .RESET_VALUE(1'b1)) u_link_rst (
     .clk (clk), .rst (!clock_ok), .d (1'b0), .q (rst));
 

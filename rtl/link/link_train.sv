@@ -33,7 +33,7 @@ module link_train
   input  logic             seen_far_up,      // idle pair or start column
 
   output logic             aligned,
-  output logic             up,
+  output logic             up,               // a register, because the core clock samples it
   output logic             retry             // pulse, training started over after a failure
 );
 
@@ -199,6 +199,7 @@ module link_train
       delay_loadn <= '0;
       delay_move  <= '0;
       retry       <= 1'b0;
+      up          <= 1'b0;
     end else begin
       retry      <= 1'b0;
       delay_move <= '0;
@@ -216,6 +217,7 @@ module link_train
         timer_small <= RESTART_WAIT < TIMER_W'(8);
         final_check <= 1'b0;
         delay_loadn <= '0;
+        up          <= 1'b0;
       end else begin
         case (state)
           // taps back to zero while the ring clears
@@ -349,16 +351,19 @@ module link_train
               timer_small <= RESTART_WAIT < TIMER_W'(8);
             end else if ((seen_train2 || seen_far_up) && timer_done) begin
               state <= T_UP;
+              up    <= 1'b1;
             end
 
           default:
             if (fault) begin
               state <= T_LOAD;
+              up    <= 1'b0;
               timer <= RESTART_WAIT;
               timer_done <= RESTART_WAIT == 0;
               timer_small <= RESTART_WAIT < TIMER_W'(8);
             end else if (seen_train1) begin
               state <= T_ALIGNED;
+              up    <= 1'b0;
               timer <= TIMER_W'(ALIGNED_CYCLES);
               timer_done <= TIMER_W'(ALIGNED_CYCLES) == 0;
               timer_small <= TIMER_W'(ALIGNED_CYCLES) < TIMER_W'(8);
@@ -390,6 +395,5 @@ module link_train
                                        T_CENTRE, T_CENTRE_STEP};
   assign deskew_enable = state inside {T_DESKEW, T_ALIGNED, T_UP};
   assign aligned       = state inside {T_ALIGNED, T_UP};
-  assign up            = state == T_UP;
 
 endmodule

@@ -1,4 +1,4 @@
-// Two clock domains joined by one asynchronous FIFO and a Gray count synchronized bit by bit.
+// Two clock domains joined by one asynchronous FIFO, a Gray count synchronized bit by bit and a flag.
 module crossing_top (
   input  logic       clk_a,
   input  logic       clk_b,
@@ -12,6 +12,7 @@ module crossing_top (
   output logic [3:0] rd_data,
   output logic       rd_valid,
   output logic [2:0] count_seen,
+  output logic       match_seen,
   output logic       level_seen
 );
 
@@ -43,8 +44,23 @@ module crossing_top (
     sync_bit #(.STAGES(2)) u_sync (.clk(clk_b), .rst(rst_b), .d(count_gray[i]), .q(count_seen[i]));
   end
 
-  // BROKEN VARIANT
-  // With UNSYNCHRONIZED defined a level of clk_a is taken straight into clk_b.
+  // MATCH FLAG
+  logic match;
+
+  always_ff @(posedge clk_a or posedge rst_a)
+    if (rst_a) match <= 1'b0;
+    else       match <= count == 3'd5;
+
+  // BROKEN VARIANTS
+  // With DECODED defined the synchronizer takes the decode of the count
+  // instead of its register. With UNSYNCHRONIZED defined a level of clk_a
+  // is taken straight into clk_b.
+`ifdef DECODED
+  sync_bit u_match (.clk(clk_b), .rst(rst_b), .d(count == 3'd5), .q(match_seen));
+`else
+  sync_bit u_match (.clk(clk_b), .rst(rst_b), .d(match), .q(match_seen));
+`endif
+
 `ifdef UNSYNCHRONIZED
   always_ff @(posedge clk_b) level_seen <= wr_ready;
 `else

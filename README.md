@@ -31,8 +31,9 @@ make test
 
 This is what CI runs (`.ci/run`). It lints the whole top level, runs the
 reference model's unit tests and scenarios, checks the pin plan against the
-device database, runs every unit's own testbench and the short top-level
-testbench, synthesizes the whole
+device database, checks that every synchronizer of the elaborated design
+is fed by one register of its source clock, runs every unit's own
+testbench and the short top-level testbench, synthesizes the whole
 design and packs it for the device, and checks that the planted faults of
 `tests/cases/mutants.tsv` are caught. Outside CI:
 
@@ -73,6 +74,7 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Units alone, a third above their clocks | on seeds 1 and 2 after the first cuts and on seed 1 after the last change of each unit: transmit control 138.8, 146.8 and 143.1 MHz against 120; one port 125.0 to 126.6 (core, 120), 168.5 to 176.7 (tx_clk, 167), 191.2 to 209.2 (receive clock, 167); SDRAM side 141.6 to 147.1 (core) and 184.7 to 191.9 (sdram_clk, 177.8); host link core 133.3 to 136.1; register unit 151.2 to 154.0 (a script not in the repository). Seed 3 was not run again | `runs/pnr-full-5`, and `runs/ooc-*` for the earlier figures |
 | Thin link clocks | the link clocks hold only the lane gearboxes, alignment, 8b/10b, training, deskew and the crossings (1,532 to 1,540 LUTs per side, 2,090 to 1,068 flip-flops); framing, CRC and packing run in the core | `runs/ooc-link`, run 29 |
 | Hold | nextpnr's own hold check is shown to run by a canary on every route; `scripts/check_hold.py` adds an assumed 0.30 ns global skew and the related PLL clocks, and on a re-route of seed 2 of commit `079f96c` every one of 122,891 inputs keeps a positive margin, least 0.107 ns | `runs/hold-check` |
+| Synchronizer inputs | on the elaborated design of every CI run, each of 177 synchronizers and 384 Gray pointer bits is fed by one register of its source clock, a pin, or resets joined by OR; seven planted tops, among them a decoded state, fail | `make crossings` |
 | Crossings bounded in routed delay | every Gray pointer, multi-bit crossing and synchronizer listed; on the seed-2 re-route all 68 multi-bit crossings stay within one period of the faster clock, worst skew 1.10 ns; the check fails on a detoured bit | `scripts/check_crossings.py`, `runs/hold-check` |
 | Interface budgets | RGMII transmit and receive, host link, both SDRAMs, with every assumed figure marked; the RGMII receive data pass a zero-hold DELAYG, the SDRAM capture clock moved to 105 degrees, and bank bit 1 has two cycles to pin AD3 | `doc/io_timing.rst` |
 | Unit benches | engine (stalled offers, word 3 around timeouts, read-during-write check planted), host link (42 and 76 checks, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (30 groups, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |

@@ -557,6 +557,26 @@ register has a side effect on read. Registers are
 outside the listed fields read 0, and a register without a stated reset
 value resets to 0.
 
+The port samples its inputs in the core clock. MISO moves two to three
+core cycles after the SCK rise at which the controller takes the bit
+before it, plus the pad and route delays of the interface timing note,
+and not on the SCK fall. The first data bit follows the rise of the last
+turnaround bit. The controller takes each bit at the next rise, so it
+sees it for most of an SCK period. At the slice's pins the controller
+must keep to these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - SCK high, SCK low
+     - at least 30 ns each
+   * - CS_n low before the first SCK rise and after the last SCK rise of a frame
+     - at least 20 ns each
+   * - MOSI stable around each SCK rise
+     - from 5 ns before to 20 ns after
+
 Registers
 ---------
 
@@ -799,13 +819,20 @@ duplex), which the slice reads as one of the link-down causes.
 MDIO
 ----
 
-The slice drives MDC at 2.5 MHz from the core clock and polls the basic
-status register (register 1) of PHY addresses 0 to 3 in turn. PHY address
-n is the PHY of port n. A frame with its preamble takes 25.6 us and one
-idle MDC cycle follows, so each PHY is read every 104 us. Its link
-bit latches low, so a drop between two polls is still seen. The PHY's fast
+The slice drives MDC at 2.37 MHz (38 core cycles, 422 ns) from the core
+clock and polls the basic status register (register 1) of PHY addresses 0
+to 3 in turn. PHY address n is the PHY of port n. A frame with its
+preamble takes 64 MDC periods (27.0 us) and one idle MDC cycle follows, so
+each PHY is read every 109.8 us. Its link bit
+latches low, so a drop between two polls is still seen. The PHY's fast
 link-down mode is specific to the PHY, and software enables it at start-up
 through ``MDIO_CMD``, which is taken between two polls.
+
+MDIO changes as MDC falls. The slice takes read data two core cycles
+before MDC rises, so the PHY may drive each bit up to the 300 ns after the
+previous rise that clause 22 of IEEE 802.3 allows. The slice leaves MDIO
+undriven from the fall before the first turnaround bit of a read until the
+fall that starts the next frame.
 
 Where requests meet
 -------------------
@@ -936,8 +963,8 @@ this latency and no more.
        are counted.
    * - A ``COUNT`` read and events on its line
      - The read returns the count as it stood at one core cycle between the
-       SCK rise of the last address bit and the SCK fall ahead of the first
-       data bit. An event in that window may or may not be counted.
+       SCK rise of the last address bit and the SCK rise of the last
+       turnaround bit. An event in that window may or may not be counted.
    * - An ``RX_CREDIT`` and a received frame
      - A frame is forwarded when the port holds a credit at the moment the
        whole frame is offered to the host link, and that credit is spent.

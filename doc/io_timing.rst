@@ -1,15 +1,19 @@
 Interface timing
 ================
 
-Every external interface of the slice leaves or enters through an I/O
-cell register, so the timing at the pins rests on the fixed delays of the
-I/O cells and pads and on the phase of the clocks that drive them. The
-budgets below take those delays from the speed-8 timing data of the
+The RGMII, host link and SDRAM pins leave or enter through I/O cell
+registers, so their timing at the pins rests on the fixed delays of the
+I/O cells and pads and on the phase of the clocks that drive them. The SPI
+port and MDIO are slow and run from fabric registers in the core clock.
+The budgets below take the cell delays from the speed-8 timing data of the
 Trellis database, which is also what nextpnr uses, and the routed delays
-from the route of seed 2 recorded in ``runs/hold-check``. Every other
-figure is assumed and marked A. The SDRAM figures are the assumed -7
+from the route of seed 2 recorded in ``runs/hold-check``. The SPI and MDIO
+routes come from a routed probe of the register unit alone, recorded in
+``runs/probe-spi-mdio``, because the whole design does not route. Every
+other figure is assumed and marked A. The SDRAM figures are the assumed -7
 figures of the interface note, the PHY figures are the usual RGMII setup
-and hold, to be replaced by the PHY's own, and the board figures are
+and hold, to be replaced by the PHY's own, the MDIO figures are those of
+IEEE 802.3 clause 22, and the board and board controller figures are
 ours.
 
 Device figures
@@ -45,6 +49,18 @@ Device figures
    * - LVCMOS33 input buffer
      - 0.921 to 0.970 ns
      - read
+   * - LVCMOS33 output enable to pad
+     - 2.113 to 2.542 ns
+     - read
+   * - LVCMOS33 output at the default slow slew into the board's load, added to the buffer
+     - 0 to 5.0 ns
+     - A
+   * - fabric flip-flop, clock to Q
+     - 0.329 to 0.395 ns
+     - read
+   * - fabric flip-flop at its M input, setup and hold
+     - 0 ns, 0.231 ns
+     - read
    * - LVDS output and input buffers
      - 0.957 to 0.959 ns, 0.437 ns
      - read
@@ -53,6 +69,12 @@ Device figures
      - A
    * - difference of two output buffers of one bank
      - 0.20 ns
+     - A
+   * - jitter of the core clock over a few cycles
+     - 0.30 ns
+     - A
+   * - tolerance of the 25 MHz reference
+     - 100 ppm
      - A
    * - insertion delay of a global clock from its pin or PLL to an I/O cell
      - not known
@@ -426,6 +448,221 @@ the DQ pads' tristate controls within 5.08 ns of the falling edge, which
 is inside the clock that the controller leaves between opening the enable
 and the first WRITE.
 
+SPI
+---
+
+SCK, CS_n and MOSI each pass a two-flop synchronizer in the core clock,
+and the port acts on an SCK rise in the core cycle after the second flop
+sees it. MISO leaves a fabric register. It moves after the SCK rise at
+which the controller takes the bit before it, and it must be valid at the
+next rise, one SCK period later. The budget therefore counts from an SCK
+rise at the controller, and it holds for any duty cycle.
+
+The routed figures are the widest of six routes of the probe. Its block
+RAMs are fixed at the centre of the bottom row as in the full design, and
+three seeds place its logic freely, as the full design is placed, and
+three hold it in the register unit's floorplan region there, 65 rows or
+more below the pins.
+
+.. list-table:: MISO at 10 MHz, from an SCK rise at the controller
+   :header-rows: 1
+
+   * - Item
+     - Latest
+     - Earliest
+   * - SCK on the board (A)
+     - 2.00 ns
+     - 0
+   * - SCK pad to the first synchronizer flop (read, probe)
+     - 5.983 ns
+     - 3.772 ns
+   * - core edge that takes the rise, one cycle at most, or inside the hold time (read)
+     - 11.111 ns
+     - -0.231 ns
+   * - second synchronizer flop and MISO register, two core cycles
+     - 22.222 ns
+     - 22.222 ns
+   * - skew and jitter of the core clock (A)
+     - 0.60 ns
+     - -0.60 ns
+   * - MISO register to pad (read, probe)
+     - 7.889 ns
+     - 6.437 ns
+   * - slow slew and load (A)
+     - 5.00 ns
+     - 0
+   * - MISO on the board (A)
+     - 2.00 ns
+     - 0
+   * - MISO changes at the controller
+     - 56.81 ns
+     - 31.60 ns
+   * - next SCK rise, less 1.0 ns of SCK jitter (A)
+     - 99.00 ns
+     -
+   * - controller setup, hold (A)
+     - 10.00 ns
+     - 5.00 ns
+   * - margin
+     - 32.19 ns
+     - 26.60 ns
+
+The budget holds by 32.19 ns of setup and 26.60 ns of hold. A launch on
+the SCK fall, as mode 0 slaves usually make it, would leave 50 ns at a
+50% duty cycle for the same 56.81 ns and miss by 17.81 ns, so MISO moves
+on the rise.
+
+MOSI is taken on the core edge at which the first SCK flop takes the rise,
+by a flop of the same kind, so the slice samples MOSI within a window
+fixed by the SCK and MOSI routes.
+
+.. list-table:: MOSI at the slice's pins, around an SCK rise
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - core edge that takes the rise, after the rise at the pin (read, probe)
+     - 3.541 ns
+     - 17.094 ns
+   * - MOSI pad to its first flop (read, probe)
+     - -5.904 ns
+     - -3.766 ns
+   * - flop setup, hold (read)
+     - 0
+     - 0.231 ns
+   * - skew of the core clock (A)
+     - 0.30 ns
+     - 0.30 ns
+   * - MOSI must be stable from, until
+     - 2.66 ns before the rise
+     - 13.86 ns after the rise
+
+The interface note asks for MOSI stable from 5 ns before to 20 ns after
+each SCK rise at the pins, which leaves 2.34 ns and 6.14 ns for routes of
+the full design that differ from the probe's. A controller that moves MOSI
+0 to 10 ns (A) after the SCK fall, with SCK high and low for at least
+40 ns each (A) and 2 ns on each trace (A), gives 28 ns before and 38 ns
+after the rise at the pins.
+
+CS_n passes the same synchronizer. A frame needs CS_n low at the core edge
+that takes its first SCK rise and still low at the edge that takes its
+last, which on the probe's figures needs CS_n to fall 14.05 ns before the
+first rise and rise 13.69 ns after the last. SCK must stay at each level
+for one core cycle and the flop's setup and hold (11.34 ns) to be seen.
+The interface note asks for 20 ns of CS_n on each side of a frame and
+30 ns of SCK high and low.
+
+MDIO
+----
+
+MDC is the core clock divided by 38 (422.22 ns, 2.37 MHz), high and low
+for 19 cycles each. MDC and MDIO leave fabric registers, and MDIO changes
+on the core edge on which MDC falls. Read data pass a two-flop
+synchronizer and are shifted in on the core edge that raises MDC, so the
+first flop samples MDIO two core cycles before that edge. The routed
+figures are the widest of the same six routes.
+
+.. list-table:: MDC against clause 22
+   :header-rows: 1
+
+   * - Item
+     - Period
+     - High, low
+   * - 38 and 19 core cycles
+     - 422.22 ns
+     - 211.11 ns
+   * - jitter of the core clock (A)
+     - -0.30 ns
+     - -0.30 ns
+   * - reference 100 ppm fast (A)
+     - -0.04 ns
+     - -0.02 ns
+   * - difference of rise and fall through the pad (A)
+     -
+     - -1.00 ns
+   * - least in clause 22
+     - 400.00 ns
+     - 160.00 ns
+   * - margin
+     - 21.88 ns
+     - 49.79 ns
+
+A divider of 36 would give exactly the 400 ns least period, with nothing
+for jitter or a fast reference, so the divider is 38.
+
+.. list-table:: MDIO from the slice, at the PHY
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - MDIO changes as MDC falls, half a period from each rise
+     - 211.11 ns
+     - 211.11 ns
+   * - MDIO later than MDC at the pads, or MDC later than MDIO, with slow slew (read, probe, and A)
+     - -7.34 ns
+     - -7.01 ns
+   * - skew and jitter of the core clock (A)
+     - -0.60 ns
+     - -0.60 ns
+   * - board skew between MDC and MDIO (A)
+     - -1.00 ns
+     - -1.00 ns
+   * - PHY setup, hold in clause 22
+     - -10.00 ns
+     - -10.00 ns
+   * - margin
+     - 192.17 ns
+     - 192.50 ns
+
+The MDC-to-MDIO figures are 7.807 + 5.0 - 5.464 ns for setup and
+7.744 + 5.0 - 5.732 ns for hold, the latest of one pin with slow slew
+against the earliest of the other.
+
+.. list-table:: MDIO read data at the slice
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - one MDC period from the rise that launches the bit
+     - 422.22 ns
+     -
+   * - PHY clock to MDIO in clause 22, 0 to 300 ns
+     - -300.00 ns
+     - 0
+   * - MDC and MDIO on the board, 0 to 2 ns each (A)
+     - -4.00 ns
+     - 0
+   * - MDC register to pad, with slow slew on the setup side (read, probe, and A)
+     - -12.74 ns
+     - 5.464 ns
+   * - sampled two core cycles before the MDC edge
+     - -22.22 ns
+     - 22.222 ns
+   * - MDIO pad to the first flop (read, probe)
+     - -6.132 ns
+     - 3.521 ns
+   * - flop setup, hold (read)
+     - 0
+     - -0.231 ns
+   * - skew and jitter of the core clock (A)
+     - -0.60 ns
+     - -0.60 ns
+   * - margin
+     - 76.52 ns
+     - 30.38 ns
+
+A PHY may therefore take up to 376 ns from its MDC rise to drive MDIO on
+these figures, against the 300 ns that clause 22 allows. The slice
+releases MDIO on the MDC fall before the first turnaround bit of a read,
+within 8.70 ns of the core edge plus the slow slew (read, probe, and A),
+about 200 ns before the PHY may drive at the next rise. After a read, the
+idle bit that ends every frame keeps the slice off MDIO for 633 ns after
+the MDC rise that takes the last data bit, and the PHY must release it
+within that time (A).
+
 What is not covered
 -------------------
 
@@ -435,3 +672,15 @@ What is not covered
   delays change with every route.
 * No budget was measured on hardware, and the eye of the host link was
   only simulated with behavioural cell models.
+* The SPI and MDIO figures come from a probe of the register unit alone
+  with the core PLL, not from the whole design, which does not route. Its
+  routes are uncongested, and a route of the full design can be longer.
+  Longer SCK, MISO, MDC and MDIO input routes can take 32 ns of the MISO
+  budget and 76 ns of the MDIO read before either fails, and they only
+  add to the hold margins. The MOSI and CS_n figures rest on the
+  difference of two input routes, for which the interface note's figures
+  leave at least 2.34 ns.
+* The budgets take the first flop of each synchronizer to settle within a
+  core cycle. Its failure rate is not computed.
+* The slow-slew figure, the board and board controller figures and the
+  PHY's release of MDIO after a read are assumed.

@@ -14,8 +14,10 @@ module mdio_master (
   output logic [15:0] cmd_rdata
 );
 
-  // MDC AT CORE / 36, 2.5 MHz
-  localparam int HALF = 18;
+  // MDC AT CORE / 38, 2.37 MHz
+  // A divider of 36 would give exactly the 400 ns least period of clause 22,
+  // so any jitter or a fast reference would break it. 38 leaves 22 ns.
+  localparam int HALF = 19;
 
   logic [4:0] divide;
   logic       fall_event, rise_event;

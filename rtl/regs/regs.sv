@@ -404,7 +404,7 @@ module regs
 `endif
 
   // READ MUX
-  // The eight turnaround bits of an SPI read last at least 72 cycles, which
+  // The eight turnaround bits of an SPI read last at least 71 cycles, which
   // covers the shadow read and the counter capture.
   logic [31:0] live_word;
   logic [1:0]  port;

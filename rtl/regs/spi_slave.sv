@@ -10,7 +10,7 @@ module spi_slave (
   output logic        reg_read,
   output logic [15:0] reg_addr,
   output logic [31:0] reg_wdata,
-  input  logic [31:0] reg_rdata              // valid by the first data bit of a read
+  input  logic [31:0] reg_rdata              // valid by the last turnaround bit of a read
 );
 
   // INPUT SYNCHRONIZERS
@@ -20,10 +20,9 @@ module spi_slave (
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_cs   (.clk(clk), .rst(rst), .d(spi_cs_n), .q(cs_n));
   sync_bit #(.STAGES(2))                     u_mosi (.clk(clk), .rst(1'b0), .d(spi_mosi), .q(mosi));
 
-  logic rise, fall;
+  logic rise;
 
   assign rise = sck && !sck_last;
-  assign fall = !sck && sck_last;
 
   // SHIFT AND DECODE
   // A read is command, address, eight turnaround bits, then 32 data bits.
@@ -63,9 +62,11 @@ module spi_slave (
             reg_write <= 1'b1;
         end
 
-        // data out changes on the falling edge ahead of each data bit
-        if (fall && is_read && bit_count >= 7'd32)
-          spi_miso <= (bit_count == 7'd32) ? reg_rdata[31] : shift_out[31];
+        // MISO moves after the rise at which the master takes the bit before,
+        // not after the fall. The synchronizer and this register take up to
+        // three core cycles, too much of a 50 ns half period at 10 MHz.
+        if (rise && is_read && bit_count >= 7'd31)
+          spi_miso <= (bit_count == 7'd31) ? reg_rdata[31] : shift_out[31];
       end
     end
   end
@@ -81,9 +82,9 @@ module spi_slave (
           reg_wdata <= {shift_in[30:0], mosi};
       end
 
-      if (fall && is_read) begin
-        if (bit_count == 7'd32)     shift_out <= {reg_rdata[30:0], 1'b0};
-        else if (bit_count > 7'd32) shift_out <= {shift_out[30:0], 1'b0};
+      if (rise && is_read) begin
+        if (bit_count == 7'd31)     shift_out <= {reg_rdata[30:0], 1'b0};
+        else if (bit_count > 7'd31) shift_out <= {shift_out[30:0], 1'b0};
       end
     end
 

@@ -242,7 +242,10 @@ module regs_tb;
   // falling edge and MISO is taken at the rising edge with no setup margin.
   // Every frame starts 1 ns after a core clock edge, so a frame lands on
   // the same core cycle each time it is repeated from an aligned start.
+  // spi_miso_timing moves that start and the duty cycle.
   realtime sck_half = 50ns;
+  realtime sck_high_extra = 0ns;             // high phase longer, low phase shorter by this
+  realtime frame_offset = 1ns;
 
   task automatic spi_frame(input logic [7:0] command, input logic [15:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata, input int stop_after = 0);
@@ -254,17 +257,17 @@ module regs_tb;
     rdata = '0;
 
     @(posedge clk);
-    #1ns;
+    #(frame_offset);
     spi_cs_n = 1'b0;
     spi_mosi = bits_out[63];
     #(sck_half);
     for (int i = 0; i < length; i++) begin
       spi_sck = 1'b1;
       rdata = {rdata[30:0], spi_miso};
-      #(sck_half);
+      #(sck_half + sck_high_extra);
       spi_sck = 1'b0;
       if (i < 63) spi_mosi = bits_out[62 - i];
-      #(sck_half);
+      #(sck_half - sck_high_extra);
     end
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
@@ -275,6 +278,30 @@ module regs_tb;
     logic [31:0] unused;
     spi_frame(8'h02, addr, data, unused);
   endtask
+
+  // MISO TIMING
+  // The SPI budget of the interface timing note takes MISO to move between
+  // two and three core cycles after the SCK rise before it, with no pad or
+  // route delay. Any change inside a frame outside that window is counted.
+  localparam realtime CORE_PERIOD = 11.112ns;
+
+  bit      miso_watch = 1'b0;
+  realtime sck_rise_time = 0ns;
+  realtime miso_least = 1s;
+  realtime miso_most = 0ns;
+  int      miso_changes = 0;
+  int      miso_outside = 0;
+
+  always @(posedge spi_sck) sck_rise_time = $realtime;
+
+  always @(spi_miso)
+    if (miso_watch && !spi_cs_n) begin
+      automatic realtime delay = $realtime - sck_rise_time;
+      miso_changes++;
+      if (delay < miso_least) miso_least = delay;
+      if (delay > miso_most) miso_most = delay;
+      if (delay < 2 * CORE_PERIOD || delay > 3 * CORE_PERIOD) miso_outside++;
+    end
 
   task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
     spi_frame(8'h03, addr, 32'h0, data);
@@ -292,6 +319,12 @@ module regs_tb;
   // drive read data 289 ns after the rising edge, near the 300 ns that a
   // PHY may take, so a master that samples early is caught.
   localparam int PHY_DELAY = 25;             // negedges after the one that sees MDC rise
+
+  // Clause 22 sets 400 ns as the least MDC period. The least accepted here,
+  // 37 cycles (411 ns), leaves room for clock jitter, and a frame with the
+  // idle bit after it takes 65 periods of 38 cycles.
+  localparam int MDC_LEAST = 37;
+  localparam int POLL_CYCLES = 65 * 38;
 
   logic        phy_drive = 1'b0;
   logic        phy_bit = 1'b1;
@@ -380,7 +413,7 @@ module regs_tb;
         // a master bit that changes on the clock edge of MDC rising has no setup
         if (!phy_drive && state != M_DATA && !(state == M_TA && frame.op == 2) && mdio !== mdio_last)
           mdio_setup_errors++;
-        if (state != M_PREAMBLE && (cycle - last_rise < 35 || cycle - last_rise > 37))
+        if (state != M_PREAMBLE && (cycle - last_rise < MDC_LEAST || cycle - last_rise > MDC_LEAST + 2))
           mdc_period_errors++;
         last_rise = cycle;
 
@@ -840,8 +873,8 @@ module regs_tb;
       for (int k = 0; k < LINES; k++)
         if (busy_lines[k]) busy_count[k]++;
 
-  // The pulse counts as they stand at the SCK rise of the last address bit
-  // and at the SCK fall ahead of the first data bit of a frame.
+  // The pulse counts as they stand at the SCK rises of the last address bit
+  // and of the last turnaround bit of a frame.
   int busy_count_address[LINES];
   int busy_count_data[LINES];
   int spi_bits;
@@ -852,10 +885,8 @@ module regs_tb;
     if (!spi_cs_n) begin
       spi_bits++;
       if (spi_bits == 24) busy_count_address = busy_count;
+      if (spi_bits == 32) busy_count_data = busy_count;
     end
-
-  always @(negedge spi_sck)
-    if (!spi_cs_n && spi_bits == 32) busy_count_data = busy_count;
 
   // Every port carries records at the most the rule allows, on four QPs
   // each, while each QP is read twice. A quiet read finds its QP without
@@ -930,7 +961,7 @@ module regs_tb;
   // twice. A quiet read holds its own line for 100 cycles before and
   // during the read and must return the exact count. A live read must
   // return the count at one cycle between the last address bit and the
-  // first data bit.
+  // last turnaround bit.
   task automatic count_read_during_traffic();
     logic [31:0] value;
     int          reads = 0;
@@ -1043,6 +1074,29 @@ module regs_tb;
     end
     sck_half = 50ns;
     write_rw(port_reg(2, PORT_IP), 0);
+    end_group();
+
+    // Reads at 10 MHz with SCK high for 40, 50 and 60 ns, each started at
+    // twelve phases of the core clock.
+    begin_group("spi_miso_timing");
+    begin
+      write_rw(QPA_WDATA, 32'hAAAA_AAAA);
+      miso_watch = 1'b1;
+      for (int duty = -1; duty <= 1; duty++)
+        for (int step = 0; step < 12; step++) begin
+          sck_high_extra = duty * 10ns;
+          frame_offset = 0.5ns + step * 0.9ns;
+          expect_reg(QPA_WDATA, 32'hAAAA_AAAA, '1, $sformatf("QPA_WDATA, SCK high %0t, start %0t", sck_half + sck_high_extra, frame_offset));
+          expect_reg(ID, ID_VALUE, '1, $sformatf("ID, SCK high %0t, start %0t", sck_half + sck_high_extra, frame_offset));
+        end
+      miso_watch = 1'b0;
+      sck_high_extra = 0ns;
+      frame_offset = 1ns;
+      check(miso_changes >= 36 * 32, $sformatf("MISO changed %0d times in 72 reads", miso_changes));
+      check(miso_outside == 0, $sformatf("%0d MISO changes outside 2 to 3 core cycles after an SCK rise, %0.1f to %0.1f ns seen",
+                                          miso_outside, miso_least, miso_most));
+      write_rw(QPA_WDATA, 0);
+    end
     end_group();
 
     begin_group("spi_frame_errors");
@@ -1620,12 +1674,12 @@ module regs_tb;
         check(mdio_log[i].phy == (mdio_log[i - 1].phy + 1) % 4,
               $sformatf("PHY %0d polled after PHY %0d", mdio_log[i].phy, mdio_log[i - 1].phy));
         check(mdio_log[i].preamble >= 32, $sformatf("preamble of %0d bits", mdio_log[i].preamble));
-        check(mdio_log[i].start - mdio_log[i - 1].start >= 2302 && mdio_log[i].start - mdio_log[i - 1].start <= 2340,
-              $sformatf("polls %0d cycles apart, 2,304 expected", mdio_log[i].start - mdio_log[i - 1].start));
+        check(mdio_log[i].start - mdio_log[i - 1].start >= POLL_CYCLES - 2 && mdio_log[i].start - mdio_log[i - 1].start <= POLL_CYCLES + 2,
+              $sformatf("polls %0d cycles apart, %0d expected", mdio_log[i].start - mdio_log[i - 1].start, POLL_CYCLES));
       end
       check(mdio_format_errors == format_errors, "badly formed MDIO frames");
       check(mdio_setup_errors == setup_errors, "MDIO changed on the clock edge that raised MDC");
-      check(mdc_period_errors == period_errors, "MDC period outside 35 to 37 cycles in a frame");
+      check(mdc_period_errors == period_errors, $sformatf("MDC period outside %0d to %0d cycles in a frame", MDC_LEAST, MDC_LEAST + 2));
       check(mdc_phase_errors == phase_errors, "MDC high or low for less than 160 ns");
     end
     end_group();

@@ -76,7 +76,7 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Hold | nextpnr's own hold check is shown to run by a canary on every route; `scripts/check_hold.py` adds an assumed 0.30 ns global skew and the related PLL clocks, and on a re-route of seed 2 of commit `079f96c` every one of 122,891 inputs keeps a positive margin, least 0.107 ns | `runs/hold-check` |
 | Synchronizer inputs | on the elaborated design of every CI run, each of 177 synchronizers and 384 Gray pointer bits is fed by one register of its source clock, a pin, or resets joined by OR; seven planted tops, among them a decoded state, fail | `make crossings` |
 | Crossings bounded in routed delay | every Gray pointer, multi-bit crossing and synchronizer listed; on the seed-2 re-route all 68 multi-bit crossings stay within one period of the faster clock, worst skew 1.10 ns; the check fails on a detoured bit | `scripts/check_crossings.py`, `runs/hold-check` |
-| Interface budgets | RGMII transmit and receive, host link, both SDRAMs, with every assumed figure marked; the RGMII receive data pass a zero-hold DELAYG, the SDRAM capture clock moved to 105 degrees, and bank bit 1 has two cycles to pin AD3 | `doc/io_timing.rst` |
+| Interface budgets | RGMII transmit and receive, host link, both SDRAMs, SPI and MDIO, with every assumed figure marked; the RGMII receive data pass a zero-hold DELAYG, the SDRAM capture clock moved to 105 degrees, bank bit 1 has two cycles to pin AD3, MISO moves after the SCK rise (32.19 ns of setup and 26.60 ns of hold at 10 MHz) and MDC is the core clock over 38 (21.88 ns above the 400 ns least period); the SPI and MDIO pin delays come from a routed probe of the register unit on three seeds, not from the whole design | `doc/io_timing.rst`, `runs/probe-spi-mdio` |
 | Unit benches | engine (stalled offers, word 3 around timeouts, read-during-write check planted), host link (42 and 76 checks, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (30 groups, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |
 | Planted faults | 21 rows, 19 RTL rows over every unit and 2 of them equivalent; all 19 rows that are not equivalent caught by their checks in CI, commit `8da8e49`; a row whose line is gone fails the run; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`, not run again since) | `make mutants`, `doc/mutants.rst` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
@@ -160,7 +160,9 @@ built or a known weakness, with its reason.
    nothing measures, and the tap spread of DELAYG is assumed. Bank bit 1
    of the SDRAM has two cycles from its fabric register to pin AD3, with
    a simulation check of the lead; its routed arrival was read on one
-   seed only.
+   seed only. The SPI and MDIO budgets take their pin delays from a routed
+   probe of the register unit alone, whose routes are uncongested, and
+   the slow-slew allowance of the LVCMOS33 outputs (5 ns) is assumed.
 9. **Goodput windows are short.** The RTL goodput runs cover 4 ms windows
    (17.4 ms simulated with set-up), not a second, and the frame-rate tests
    run without loss. The model starts a QP's timer at the grant and the

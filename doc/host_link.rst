@@ -50,9 +50,12 @@ Structure
    * - ``link_tx_frame``
      - core
      - headers, body bytes and CRC of frames toward the host, one column per cycle
+   * - ``link_rx_buffer``
+     - core
+     - word buffer and the two ports' command queues in one block RAM
    * - ``link_fifo``
      - core
-     - word buffer, body buffer and length FIFO, on ``ram_sdp``
+     - body buffer and length FIFO, on ``ram_sdp``
    * - ``link_side``
      - link, core
      - one side with its two crossing FIFOs, three 8b/10b decoders and three encoders
@@ -64,7 +67,7 @@ Structure
      - 8 KB payload ring, grant descriptor ring, stream toward the frame builder
    * - ``link_core_tx``
      - core
-     - grants, events and received frames toward the host, received-frame credit
+     - grants, command credit, events and received frames toward the host, received-frame credit
 
 Clocking and resets
 -------------------
@@ -378,9 +381,10 @@ Behind the crossings the core keeps these buffers per side:
    * - Buffer
      - Width x depth
      - Memory
-   * - received words toward ``link_core_rx``
-     - 67 x 512
-     - 2 EBR
+   * - received words toward ``link_core_rx``, and the command queue of
+       each port
+     - 67 x 256, and 49 x 128 per port
+     - 2 EBR, shared
    * - body words of received frames toward the host
      - 64 x 512
      - 2 EBR
@@ -390,9 +394,6 @@ Behind the crossings the core keeps these buffers per side:
    * - control record toward the host
      - 79 x 1
      - flops
-
-Each port also has a command queue of 49 x 32 in LUT RAM (see Commands
-toward the engine).
 
 The depths follow from the rates under Framing:
 
@@ -417,9 +418,15 @@ The depths follow from the rates under Framing:
   fit. A one-entry hold here would lose or misalign frames, because
   ``link_queue`` ignores a push when full. The testbench asserts that no
   push meets a full FIFO.
-* Word buffer. 512 words are 4 KB, 13.6 us of link traffic at 2.4 Gb/s.
-  A frame without a body takes three words, so the buffer holds 170 QP
-  commands or work requests that wait behind a full command queue.
+* Word buffer. 256 words are 2 KB, 6.8 us of link traffic at 2.4 Gb/s.
+  The parser never waits for the engine (Commands toward the engine). It
+  takes a word in every cycle except while it matches a payload to its
+  grant and adds up its sum, while the command hold is taken, and in the
+  cycle after a command queue borrows the read port. A minimum PAYLOAD
+  (three words) costs it about eight cycles and arrives at most every 8.4
+  cycles in a burst of the deskew and every 10.5 cycles at line rate, so
+  the buffer holds a few words. The traffic bench records a peak of two
+  words in its command cases.
 * Body buffer. 512 words hold two bodies of the largest received frame
   toward the host (2,047 bytes, 256 words).
 
@@ -440,46 +447,106 @@ wait, the grant frame (0.10 us) and the link latency (0.40 us).
 Commands toward the engine
 --------------------------
 
-``link_core_rx`` hands each QP command and work request to a queue of its
-port in ``host_link``. The parser builds the queue's entry itself, a
-record of 48 bits and a kind bit, so the side has one record register
-and no choice between kinds in front of each queue. The queue keeps both
-kinds in one order and offers its head to the engine as ``qpcmd`` or
-``wr``. The parser stalls only when the queue of the frame's
-port is full, and the word buffer then fills behind it.
+``link_core_rx`` builds a record of 48 bits and a kind bit for each QP
+command and work request and hands it to the queue of its port. The queue
+keeps both kinds in one order and offers its head to the engine as
+``qpcmd`` or ``wr``. It has 128 places, for which the host holds a credit
+(interface, section "Host link"), and the specification's section "Host
+commands" shows that the credit does not slow a port at line rate.
 
-The interface gives the host no limit on how fast it sends commands, and
-the link has no credit for them. A command frame takes six columns
-(100 ns), so a side can bring one every 9 core cycles, while the engine
-takes an OPEN in about 24 cycles and a work request in about 13. A burst
-therefore builds a backlog that the link must hold:
+The two queues of a side live in the word buffer's block RAM
+(``link_rx_buffer``), which has room to spare because the parser never
+waits for the engine:
 
-* n OPENs to one port leave 0.63 n waiting, at most 161 for 256 QPs.
-* 64 OPENs and their 128 work requests on each port of a side, sent port
-  by port, leave at most about 69 on a port. This is the burst that the
-  top-level goodput tests send.
-* 256 OPENs and their 512 work requests to one port leave about 453.
+.. list-table::
+   :header-rows: 1
 
-With 32 entries per port and the 170 frames of the word buffer behind
-them, a side holds a backlog of about 202 records on one port before the
-word buffer fills. A full word buffer loses a word, which is a frame
-fault, so the side goes down and retrains.
+   * - Words
+     - Contents
+   * - 0 to 255
+     - received words toward ``link_core_rx``
+   * - 256 to 383
+     - command queue of the side's first port (0 or 2)
+   * - 384 to 511
+     - command queue of its second port (1 or 3)
 
-The queue is in LUT RAM because the unit has no EBR to spare. A first
-version of 64 entries on ``ram_sdp`` took 8 more EBRs. With the flow's
-synthesis commands on ``host_link`` alone, the four queues of 32 entries
-take the unit from 10,476 to 10,896 LUT4, from 818 to 857 CCU2C, from
-8,123 to 7,979 flip-flops and from 202 to 306 DPR16X4, with 24 EBRs
-before and after.
+The RAM has one write port and one read port, and the word buffer and the
+queues share them:
 
-Before the queues, each port had a one-entry hold per kind. In the
-top-level testbench a burst of 64 OPENs per port and then 128 work
-requests per port filled the word buffer 29.5 us after the burst, with
-the parser held by port 1's QP command. Both sides lost a word and
-retrained for about 330 us. With the queues neither side goes down
-under the same burst (``link_burst``). Against the traffic bench's slow
-engine, the same burst on one side fills the word buffer to 170 words at
-most.
+* Write. The receive framer never stalls the crossing, so its words
+  cannot wait and go first. A record waits in a hold register for a cycle
+  without a word. The framer writes at most five words in eight cycles and
+  at most three in a row, and records come at least seven cycles apart, so
+  the hold is always free in time. The parser still waits at the end of a
+  command frame while the hold is taken.
+* Read. The word buffer reads ahead in every cycle, so that its output
+  register always holds its head. When a port's head register is empty and
+  its queue holds a record, the RAM reads that record instead. The word
+  buffer then shows no word in the next cycle and reads its head again,
+  which costs the parser two cycles at most. A port loads a record at most
+  once per engine event.
+
+Each queue counts the records in the hold and the RAM from 0 to 128, and
+the count's top bit is the full flag that the parser reads at the end of a
+frame. The count rises on the parser's push and falls when a record moves
+to the head, so a record in the hold always has its place. A load reads
+only records already written, whose write pointer is a register, so the
+RAM is never read where it is written. The head loads from the RAM's
+output one cycle after the read, and the read is decided from registered
+flags only, so no ready of the engine reaches the RAM's address.
+
+A record whose queue is full came without credit. It is dropped, and the
+parser pulses its refused flag (Events) and goes on with the next frame.
+So one port's commands never hold up the other port's frames, and the
+word buffer never fills behind a busy engine. Its own fault for a lost
+word stays as it was.
+
+*Credit.* Each port counts the places owed to the host. A record moving
+to the head adds one. While the side is down the count is set to the free
+places, 128 less the records waiting, so the first ``COMMAND_CREDIT``
+after the side comes up returns every free place. Once 16 or more are owed
+and the side is up, ``link_core_tx`` takes a ``COMMAND_CREDIT`` record
+with the whole count, after grants and payload errors and ahead of the
+engines' events, and the count drops by the amount taken. With the host's
+credit, the owed places and the records on their way the sum is always
+128, so a host that keeps its credit never meets a full queue.
+
+A link reset or a side going down empties the word buffer but not the
+queues, because every record in them is a whole frame with a good CRC.
+A core reset empties both and clears the owed counts.
+
+Moving the queues out of LUT RAM frees the 104 DPR16X4 cells of four
+queues of 32 records. With the flow's synthesis commands on ``host_link``
+alone, on the sources before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Queues in LUT RAM
+     - Queues in the word buffer RAM, with the credit
+   * - LUT4
+     - 10,120
+     - 10,222
+   * - CCU2C
+     - 858
+     - 886
+   * - DPR16X4
+     - 306
+     - 202
+   * - LUT sites (LUT4, two per CCU2C, six per DPR16X4)
+     - 13,672
+     - 13,206
+   * - flip-flops
+     - 7,912
+     - 8,078
+   * - EBR
+     - 24
+     - 24
+
+The hold, the pointers and counts, the owed places, the head registers
+and the selects on the RAM's address and write data add about 100 LUT4,
+28 CCU2C and 166 flip-flops, and the unit takes 466 LUT sites fewer.
 
 Resets and a side going down
 ----------------------------
@@ -519,11 +586,12 @@ The core reset reaches the unit's core-clock logic through eight
 registered copies in ``host_link``, one per load group:
 
 * the receive half of each side: the read side of the receive crossing,
-  the receive framer, the word buffer and ``link_core_rx``,
+  the receive framer, the word buffer with both command queues and
+  ``link_core_rx``,
 * the transmit half of each side: ``link_core_tx``, the event holds, the
   record hold, the length FIFO, the body buffer, the transmit framer and
   the write side of the transmit crossing,
-* each port's staging and command queue.
+* each port's staging.
 
 Every copy is asserted with the core reset and released one cycle after
 it, all in the same cycle. The unit therefore behaves as under a core
@@ -665,9 +733,9 @@ Toward the host
 
 Each cycle ``link_core_tx`` writes at most one control record, taken in
 this order: a grant (the two ports in turn), a ``PAYLOAD_ERROR`` of its own,
-then ``hev`` (the two ports in turn). Received frames go through their own
-buffers and the framer serves control records first at every frame
-boundary, so a grant waits at most for the rest of one frame in the
+a ``COMMAND_CREDIT`` (Commands toward the engine), then ``hev`` (the two
+ports in turn). Received frames go through their own buffers and the
+framer serves control records first at every frame boundary, so a grant waits at most for the rest of one frame in the
 transmit crossing and one whole frame (Crossings).
 
 A received frame is forwarded when the side is up, its port's
@@ -702,7 +770,7 @@ registers as COUNT 160 + b.
    * - 8, 9
      - training started over after a failed sweep or deskew, left, right
    * - 10, 11
-     - frame from the host refused (unknown type, other side's port, bad payload length or no matching grant), left, right
+     - frame from the host refused (unknown type, other side's port, bad payload length, no matching grant or a full command queue), left, right
    * - 12, 13
      - received frame dropped (no credit, port link down or side down), left, right
    * - 14, 15
@@ -717,8 +785,9 @@ Testbenches
 
 ``tests/link/run.sh`` runs two benches against a behavioural host on both
 sides. ``tb_host_link`` brings the link up and checks the functions seen at
-the ports (42 checks). ``tb_link_traffic`` checks the crossings and the
-framers under load, faults and resets (78 checks):
+the ports, the first ``COMMAND_CREDIT`` of each port among them (46
+checks). ``tb_link_traffic`` checks the crossings and the framers under
+load, faults and resets (91 checks):
 
 * a PAYLOAD whose body holds whole columns of D10.2 and of D5.2,
 * seven maximum payloads per port of one side back to back, while port 0
@@ -738,7 +807,19 @@ framers under load, faults and resets (78 checks):
 * 64 OPENs per port of the left side and then two work requests per QP,
   back to back, against an engine that takes a QP command every 24 core
   cycles and a work request every 14, with every record checked in order
-  and the side up throughout.
+  and the side up throughout,
+* one ``COMMAND_CREDIT`` of 128 places per port after the side comes up,
+  and every place back, less those still gathering, once the engine has
+  taken the commands,
+* a host that spends its command credit as soon as it has any on port 0,
+  while port 0's engine takes nothing for 80 us, as in a sweep, and
+  RX_CREDIT frames with 100-byte bodies fill the rest of the side for
+  port 1, with no frame refused, every record in order, every RX_CREDIT
+  taken and the side up,
+* 200 work requests at once to port 0 without credit against an engine
+  that takes nothing, of which the queue keeps 128 and the head one, with
+  the rest counted as refused, the side up and the kept records in order
+  once the engine runs again.
 
 Throughout, it asserts that the receive crossing never fills, that no
 length entry meets a full FIFO, that the transmit crossing never refuses
@@ -747,8 +828,10 @@ fills a frame for want of columns at full rate. Copies of the design with
 one fault each failed it: the one-entry command holds of each port, the
 body buffer left full when the side goes down, the writer's stop at 15, a
 two-entry length FIFO, the filter without its in-frame bit for training
-columns, the mux without both of its drop rules, and the receive crossing
-read in every second cycle only.
+columns, the mux without both of its drop rules, the receive crossing
+read in every second cycle only, command queues of 64 places, the word
+buffer showing a borrowed record as a word, the owed places not set while
+the side is down, and the hold written over a word of the framer.
 
 Resources and timing
 --------------------
@@ -1029,14 +1112,14 @@ left side is slower on both seeds.
 
 The gap to the budget stays. The four CRC networks of the framers take
 about 300 LUT4 each, the transmit framer's byte window and CRC lead
-another 300 per side, and the LUT RAM cells of the command queues,
-descriptor rings, deskew and crossings about 1,840 LUT sites.
+another 300 per side, and the LUT RAM cells of the descriptor rings,
+deskew and crossings about 1,210 LUT sites.
 
 Known weaknesses
 ----------------
 
-* The LUT count is about 2.6 times the plan's budget with the command
-  queues, and the 306 LUT RAM cells take about 1,840 LUT sites on top.
+* The LUT count is about 2.6 times the plan's budget, and the 202 LUT RAM
+  cells take about 1,210 LUT sites on top.
 * The link clocks reach 170.5 to 178.3 MHz out of context on seeds 1 and
   2, short of the 200 MHz target on every seed. The remaining paths are a lane's cut
   through the pair's choice into the decoder's code half, the training
@@ -1053,18 +1136,10 @@ Known weaknesses
   cut by the side going down, so the testbench passes with either one
   taken out, and also when the core framer keeps writing while the side
   is down.
-* The traffic bench holds commands back with a slow engine, but the
-  command queues keep the word buffer from filling there, so its
-  lost-word path is not exercised. No check fails when received frames
-  go ahead of control records at a frame boundary.
-* A host that opens 256 QPs on one port and sends all their work requests
-  at once leaves about 453 records waiting, against about 202 that the
-  command queue and the word buffer hold, so the side goes down. The
-  engine also takes commands only after acknowledgments and frame
-  requests, so under traffic the backlog grows beyond these figures. The
-  interface has no credit for commands, and a queue of 512 records, which
-  would hold the case above, takes two EBRs per port. The 13 cycles of a
-  work request come from the engine's steps and were not measured.
+* A full command queue drops the record, so no load of the benches fills
+  the word buffer, and its lost-word path is not exercised. No check
+  fails when received frames go ahead of control records at a frame
+  boundary.
 * The core clock reached 120.6 MHz on seed 1 after the area rework,
   against 127.6 MHz before it, on a path (``side_up`` through the record
   choice into the record FIFO's write count) that the rework did not

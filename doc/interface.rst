@@ -479,12 +479,34 @@ first), padded with zero bytes to a whole column.
      - to host
      - WR_CREDIT
      - QP, argument = work-request entries freed
+   * - 0x86
+     - to host
+     - COMMAND_CREDIT
+     - argument = command places returned (16 to 128)
 
 *Work requests.* Each QP has two work-request entries. After ``OPEN`` the
 host holds two credits for the QP, spends one on each ``WORK_REQUEST`` and
 gets one back by ``WR_CREDIT`` when the last packet of that message has
 been granted. A work request for a QP without a free entry is dropped with
 a ``WR_OVERFLOW`` event.
+
+*Command credit.* Each port takes ``WORK_REQUEST`` and ``QP_COMMAND``
+frames into a queue of 128 places, and the host holds a credit for them.
+It spends one for each such frame and sends none without credit. The slice
+returns places in ``COMMAND_CREDIT`` frames of at least 16 places each, so
+the host's credit, the places on their way back and the frames in the queue
+or on their way to it always add up to 128. After a side comes up the
+host's command credit for its ports is zero, and the slice returns every
+free place in the same way, 128 when the queue is empty. The queue keeps
+its frames while a side is down.
+
+A frame that a host sends without credit is taken if its queue has room,
+and is otherwise dropped and counted in host-link event 10 or 11, with no
+other effect. Beyond the 128 places a port holds one more frame at the
+head of its queue and one in the engine's input register. The host treats
+every frame that it sent without credit as possibly lost, and resets
+their QPs. A host that keeps the credit never loses a command, whatever
+its ports carry, and the side stays up.
 
 *Grants.* The slice grants each packet before the host may push it. The host
 pushes payload in the order of the grants of each port, each ``PAYLOAD``
@@ -511,7 +533,8 @@ holds an ``RX_CREDIT``, and otherwise drops and counts it. Credit adds up to
 bytes would be cut there, which a gigabit port never delivers.
 
 *Side down.* Received-frame credit is zero after a side comes up, and the
-host sends ``RX_CREDIT`` again. ``COMPLETION``, ``EVENT`` and ``WR_CREDIT``
+host sends ``RX_CREDIT`` again. Command credit is zero too, and the slice
+returns it (Command credit). ``COMPLETION``, ``EVENT`` and ``WR_CREDIT``
 frames that fall due while a side is down are lost, so the host resets and
 reopens the QPs of that side after it comes back.
 

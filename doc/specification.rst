@@ -186,9 +186,9 @@ column. An align column at least every 128 columns adds 1/127.
    * - to the host, received frames of 60 bytes on both ports at line rate
      - 18 columns per 0.67 us per port
      - 90%
-   * - to the host, grant, completion and credit for one-packet messages of 1 byte
-     - 18 columns per 0.67 us per port
-     - 90%
+   * - to the host, grant, completion and credits for one-packet messages of 1 byte
+     - 18.4 columns per 0.67 us per port
+     - 92%
 
 Each load alone fits, but the last two together do not. Received frames
 for the host are rare in our racks, because acknowledgments and keepalives
@@ -266,6 +266,85 @@ are needed for line rate. One QP alone reaches line rate only with
 messages of 268 bytes or more, whose frames take 268 + 82 = 350 byte
 times (2.8 us). The full-length rate run records the figure for one QP
 with 1-byte messages.
+
+Host commands
+-------------
+
+The engine takes a host command as one event, ahead of grants and timer
+expiries but behind sweep steps, acknowledgments and frame requests
+(engine note, section "Event pipeline"). How fast it takes commands
+therefore depends on the rest of its port's load, and during a sweep it
+takes none. Without flow control the work-request credits alone allow a
+backlog far beyond any queue we can afford. A host can open 256 QPs on a
+port and at once send the 512 work requests of their credits. At the
+side's rate of 9.9 M command frames per second these 768 frames arrive in
+77.6 us, and the engine takes an ``OPEN`` in 24 cycles and a work request
+in 12, so 442 still wait when the last one arrives. Holding that on every
+port would take two more EBRs per port, against the 160 that the design
+keeps to, and ``RESET`` frames are not bounded at all.
+
+Each port therefore queues 128 commands in the host link, and the host
+holds a credit for them (interface, section "Host link"). The slice
+returns places in ``COMMAND_CREDIT`` frames of at least 16 places, so a
+host that keeps the credit never finds the queue full, whatever the engine
+does. While the engine is busy with a sweep or with resends, the host's
+commands wait at the host instead.
+
+The credit must not hold back a port that runs one-packet messages at one
+work request per minimum frame (1.488 per us). Its round trip is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the command credit round trip
+     - Time
+   * - ``WORK_REQUEST`` frame (6 columns)
+     - 0.10 us
+   * - link latency in the slice, both ways
+     - 0.40 us
+   * - record moved to the queue's head, which frees its place
+     - 0.05 us
+   * - 16 places gathered for one ``COMMAND_CREDIT``, at 1.488 per us
+     - 10.75 us
+   * - ``COMMAND_CREDIT`` waits behind a received frame of 1,518 bytes toward the host
+     - 5.44 us
+   * - ``COMMAND_CREDIT`` frame (6 columns)
+     - 0.10 us
+   * - host turnaround (assumed)
+     - 5.00 us
+   * - total
+     - 21.84 us
+
+At 1.488 per us that is 33 places in flight against 128, so the credit
+never holds such a host back while the queue stays short. A record moves
+to the head as soon as the engine has taken the one before it, and the
+engine takes commands faster than they come at this rate, even with the
+port at full load. The event lengths are those of the engine note, and
+shorter events only add to the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine work per minimum frame (60.5 cycles)
+     - Cycles
+   * - acknowledgments, one per 82 cycles at 30 cycles each
+     - 22.1
+   * - one commit
+     - 12
+   * - indirect accesses, 12 cycles per 5.6 us of SPI
+     - 1.4
+   * - one work request
+     - 12
+   * - total
+     - 47.5
+
+When most frames of the port are resends, a lookup takes 33 cycles instead
+of a commit's 12, and grants and commands fall behind the wire. The credit
+then runs out and the host waits, which costs new messages only while the
+port is busy resending.
+
+Each ``COMMAND_CREDIT`` is one 6-column frame toward the host per 16
+commands, which adds 0.4 columns per one-byte message to the side's load.
 
 Acknowledgments
 ---------------
@@ -888,3 +967,9 @@ the design review table gives the failing case behind each.
        least 256 after it.
      - A delayed acknowledgment of the old QP moved the base of the new
        one when the start PSN was reused.
+   * - The host holds a command credit of 128 places per port, returned in
+       ``COMMAND_CREDIT`` frames of at least 16, and a command that finds its
+       port's queue full is dropped and counted.
+     - 256 ``OPEN`` frames and their 512 work requests sent back to back
+       left 442 records waiting, and the full word buffer lost a word and
+       took the side down.

@@ -62,9 +62,6 @@ module host_link
   assign l_txd      = txd_pins[0];
   assign r_txd      = txd_pins[1];
 
-  localparam int COMMAND_DEPTH_LOG2 = 5;
-  localparam int COMMAND_DEPTH      = 2 ** COMMAND_DEPTH_LOG2;
-
   logic [1:0] side_up, side_up_last;
   logic [1:0][2:0] side_events;
   logic [1:0] refused, frame_dropped, event_dropped;
@@ -72,9 +69,9 @@ module host_link
   // RESET COPIES
   // The core reset reaches each load group through a register of its own:
   // per side one for the receive half and one for the transmit half, and
-  // one per port for its staging and command queue. Every copy is asserted
-  // with rst and released a cycle after it, so the whole unit leaves reset
-  // together and every ready stays low for that extra cycle.
+  // one per port for its staging. Every copy is asserted with rst and
+  // released a cycle after it, so the whole unit leaves reset together and
+  // every ready stays low for that extra cycle.
   logic [7:0] reset_copy;
   logic [1:0] rx_rst, tx_rst;
   logic [3:0] port_rst;
@@ -101,32 +98,48 @@ module host_link
     logic [14:0]  rxf;
     logic         bulk_push, bulk_ready;
     logic [63:0]  bulk;
+    logic [1:0]      command_push, command_full, command_valid, command_pop;
+    logic            command_busy;
+    command_t        command_record;
+    command_t [1:0]  command_head;
+    logic [1:0]      command_credit_valid, command_credit_taken;
+    logic [1:0][7:0] command_credit_count;
 
     link_side #(.SIDE(1'(s))) u_side (
-      .arst_n       (arst_n),
-      .core_clk     (clk),
-      .core_rst     (rx_rst[s]),
-      .core_tx_rst  (tx_rst[s]),
-      .retrain      (rst),
-      .rx_clk_pin   (rx_clk_pin[s]),
-      .rxd          (rxd_pins[s]),
-      .tx_clk_pin   (tx_clk_pin[s]),
-      .txd          (txd_pins[s]),
-      .rx_valid     (rx_valid),
-      .rx_word      (rx_word),
-      .rx_take      (rx_take),
-      .rx_flushed   (rx_flushed),
-      .record_push  (record_push),
-      .record       (record),
-      .record_ready (record_ready),
-      .rxf_push     (rxf_push),
-      .rxf          (rxf),
-      .rxf_ready    (rxf_ready),
-      .bulk_push    (bulk_push),
-      .bulk         (bulk),
-      .bulk_ready   (bulk_ready),
-      .up_core      (side_up[s]),
-      .events_core  (side_events[s])
+      .arst_n               (arst_n),
+      .core_clk             (clk),
+      .core_rst             (rx_rst[s]),
+      .core_tx_rst          (tx_rst[s]),
+      .retrain              (rst),
+      .rx_clk_pin           (rx_clk_pin[s]),
+      .rxd                  (rxd_pins[s]),
+      .tx_clk_pin           (tx_clk_pin[s]),
+      .txd                  (txd_pins[s]),
+      .rx_valid             (rx_valid),
+      .rx_word              (rx_word),
+      .rx_take              (rx_take),
+      .rx_flushed           (rx_flushed),
+      .command_push         (command_push),
+      .command_record       (command_record),
+      .command_full         (command_full),
+      .command_busy         (command_busy),
+      .command_valid        (command_valid),
+      .command_head         (command_head),
+      .command_pop          (command_pop),
+      .command_credit_valid (command_credit_valid),
+      .command_credit_count (command_credit_count),
+      .command_credit_taken (command_credit_taken),
+      .record_push          (record_push),
+      .record               (record),
+      .record_ready         (record_ready),
+      .rxf_push             (rxf_push),
+      .rxf                  (rxf),
+      .rxf_ready            (rxf_ready),
+      .bulk_push            (bulk_push),
+      .bulk                 (bulk),
+      .bulk_ready           (bulk_ready),
+      .up_core              (side_up[s]),
+      .events_core          (side_events[s])
     );
 
     logic up_last;
@@ -138,8 +151,7 @@ module host_link
     assign side_up_last[s] = up_last;
 
     // FRAMES FROM THE HOST
-    logic [1:0]   command_push, command_full, credit_add;
-    command_t     command_record;
+    logic [1:0]   credit_add;
     logic [15:0]  credit_amount;
     logic [1:0]   open_known, open_valid, payload_write, commit, payload_error;
     grant_t [1:0] open_head;
@@ -158,6 +170,7 @@ module host_link
       .command_push     (command_push),
       .command_record   (command_record),
       .command_full     (command_full),
+      .command_busy     (command_busy),
       .credit_add       (credit_add),
       .credit_amount    (credit_amount),
       .open_known       (open_known),
@@ -181,53 +194,13 @@ module host_link
 
     for (genvar i = 0; i < 2; i++) begin : g_port
       // COMMAND QUEUE
-      // The engine takes an OPEN in about 24 core cycles and the side can
-      // bring one every 9, so QP commands and work requests wait here in
-      // arrival order instead of stalling the parser, whose word buffer
-      // would fill and take the side down. The queue is kept in LUT RAM
-      // because the unit has no EBR to spare, and its head is a register.
-      // The count is 0 to 32, so its top bit is the full flag, and no
-      // pointer compare sits in front of the parser's stall.
-      (* ram_style = "distributed" *)
-      command_t                      command_ram [COMMAND_DEPTH];
-      logic [COMMAND_DEPTH_LOG2-1:0] command_write, command_read;
-      logic [COMMAND_DEPTH_LOG2:0]   command_count;
-      command_t                      command_head;
-      logic                          command_valid, command_pop, command_load, command_in;
-
-      assign command_in      = command_push[i] && !command_count[COMMAND_DEPTH_LOG2];
-      assign command_full[i] = command_count[COMMAND_DEPTH_LOG2];
-      assign command_load    = command_count != 0 && (!command_valid || command_pop);
-
-      always_ff @(posedge clk)
-        if (command_in) command_ram[command_write] <= command_record;
-
-      always_ff @(posedge clk)
-        if (command_load) command_head <= command_ram[command_read];
-
-      always_ff @(posedge clk or posedge port_rst[P0+i])
-        if (port_rst[P0+i]) begin
-          command_write <= '0;
-          command_read  <= '0;
-          command_count <= '0;
-          command_valid <= 1'b0;
-        end else begin
-          if (command_in) command_write <= command_write + 1'b1;
-          command_count <= command_count + (COMMAND_DEPTH_LOG2 + 1)'(command_in)
-                                         - (COMMAND_DEPTH_LOG2 + 1)'(command_load);
-          if (command_load) begin
-            command_read  <= command_read + 1'b1;
-            command_valid <= 1'b1;
-          end else if (command_pop) begin
-            command_valid <= 1'b0;
-          end
-        end
-
-      assign command_pop       = command_valid && (command_head.is_qpcmd ? qpcmd_ready[P0+i] : wr_ready[P0+i]);
-      assign wr_valid[P0+i]    = command_valid && !command_head.is_qpcmd;
-      assign qpcmd_valid[P0+i] = command_valid && command_head.is_qpcmd;
-      assign wr[P0+i]          = wr_t'(command_head.fields);
-      assign qpcmd[P0+i]       = qpcmd_t'(command_head.fields);
+      // The queue sits in the side's word buffer RAM, and its head goes to
+      // the engine as a QP command or a work request.
+      assign command_pop[i]    = command_valid[i] && (command_head[i].is_qpcmd ? qpcmd_ready[P0+i] : wr_ready[P0+i]);
+      assign wr_valid[P0+i]    = command_valid[i] && !command_head[i].is_qpcmd;
+      assign qpcmd_valid[P0+i] = command_valid[i] && command_head[i].is_qpcmd;
+      assign wr[P0+i]          = wr_t'(command_head[i].fields);
+      assign qpcmd[P0+i]       = qpcmd_t'(command_head[i].fields);
 
       link_staging u_staging (
         .clk             (clk),
@@ -291,6 +264,9 @@ module host_link
       .hev              (hev_held),
       .payload_error    (payload_error),
       .payload_error_qp (payload_error_qp),
+      .command_credit_valid (command_credit_valid),
+      .command_credit_count (command_credit_count),
+      .command_credit_taken (command_credit_taken),
       .fwd_data         (fwd_data[P0 +: 2]),
       .fwd_keep         (fwd_keep[P0 +: 2]),
       .fwd_sop          (fwd_sop[P0 +: 2]),

@@ -11,6 +11,9 @@ package link_code_pkg;
 
   localparam int LANES = 5;
 
+  // frame type toward the host that returns command places
+  localparam logic [7:0] LT_COMMAND_CREDIT = 8'h86;
+
   typedef struct packed {
     logic       k;
     logic [7:0] data;

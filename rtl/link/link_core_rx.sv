@@ -16,7 +16,8 @@ module link_core_rx
   // per port of the side
   output logic [1:0]       command_push,     // work request or QP command
   output command_t         command_record,
-  input  logic [1:0]       command_full,
+  input  logic [1:0]       command_full,     // such a record is refused
+  input  logic             command_busy,     // the last record still waits to be stored
   output logic [1:0]       credit_add,
   output logic [15:0]      credit_amount,
 
@@ -142,7 +143,7 @@ module link_core_rx
   always_comb begin
     blocked = 1'b0;
     if (eop && !bad && port_ok)
-      blocked = (frame_type == LT_WORK_REQUEST || frame_type == LT_QP_COMMAND) && command_full[port];
+      blocked = (frame_type == LT_WORK_REQUEST || frame_type == LT_QP_COMMAND) && command_busy;
     case (state)
       P_IDLE, P_HEADER: word_take = word_valid;
       P_BODY:           word_take = word_valid && (sop || !blocked);
@@ -193,7 +194,9 @@ module link_core_rx
                 if (!known_type || !port_ok || !length_ok) begin
                   bad_frame <= 1'b1;
                 end else if (frame_type == LT_WORK_REQUEST || frame_type == LT_QP_COMMAND) begin
-                  command_push[port] <= 1'b1;
+                  // a full queue means that the host sent without credit
+                  if (command_full[port]) bad_frame <= 1'b1;
+                  else                    command_push[port] <= 1'b1;
                 end else if (frame_type == LT_RX_CREDIT) begin
                   credit_add[port] <= 1'b1;
                 end else if (matched) begin

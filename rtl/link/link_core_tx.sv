@@ -1,4 +1,4 @@
-// Core-side merge of one side's traffic toward the host: grants, then events, then received frames.
+// Core-side merge of one side's traffic toward the host: grants, then credits and events, then received frames.
 module link_core_tx
   import slice_pkg::*;
   import link_code_pkg::*;
@@ -16,6 +16,9 @@ module link_core_tx
   input  hostev_t [1:0]    hev,
   input  logic [1:0]       payload_error,
   input  qp_t              payload_error_qp,
+  input  logic [1:0]       command_credit_valid,
+  input  logic [1:0][7:0]  command_credit_count,
+  output logic [1:0]       command_credit_taken,
   input  logic [1:0][63:0] fwd_data,
   input  logic [1:0][7:0]  fwd_keep,
   input  logic [1:0]       fwd_sop,
@@ -51,18 +54,20 @@ module link_core_tx
   logic            grant_turn, event_turn;
   logic [1:0]      error_taken;
   logic            record_lost;
-  logic            grant_any, event_any, grant_port, error_port, event_port;
+  logic            grant_any, event_any, grant_port, error_port, event_port, credit_port;
 
   always_comb begin
-    grant_any  = |grant_valid;
-    event_any  = |hev_valid;
-    grant_port = grant_valid[grant_turn] ? grant_turn : !grant_turn;
-    event_port = hev_valid[event_turn] ? event_turn : !event_turn;
-    error_port = !error_pending[0];
+    grant_any   = |grant_valid;
+    event_any   = |hev_valid;
+    grant_port  = grant_valid[grant_turn] ? grant_turn : !grant_turn;
+    event_port  = hev_valid[event_turn] ? event_turn : !event_turn;
+    error_port  = !error_pending[0];
+    credit_port = !command_credit_valid[0];
 
     grant_ready = '0;
     hev_ready   = '0;
     error_taken = '0;
+    command_credit_taken = '0;
     record_push = 1'b0;
     record      = '0;
 
@@ -85,6 +90,11 @@ module link_core_tx
         record.port  = error_port;
         record.qp    = error_qp[error_port];
         record.field = {16'h0, EV_PAYLOAD_ERROR};
+      end else if (|command_credit_valid) begin
+        command_credit_taken[credit_port] = 1'b1;
+        record.kind  = LT_COMMAND_CREDIT[2:0];
+        record.port  = credit_port;
+        record.arg   = {16'h0, command_credit_count[credit_port]};
       end else if (event_any) begin
         hev_ready[event_port] = 1'b1;
         record.kind  = hev[event_port].ltype[2:0];

@@ -22,6 +22,18 @@ module link_side
   input  logic              rx_take,
   output logic              rx_flushed,
 
+  // CORE SIDE, command queues of the side's two ports
+  input  logic [1:0]        command_push,
+  input  command_t          command_record,
+  output logic [1:0]        command_full,
+  output logic              command_busy,
+  output logic [1:0]        command_valid,
+  output command_t [1:0]    command_head,
+  input  logic [1:0]        command_pop,
+  output logic [1:0]        command_credit_valid,
+  output logic [1:0][7:0]   command_credit_count,
+  input  logic [1:0]        command_credit_taken,
+
   // CORE SIDE, frames toward the host
   input  logic              record_push,
   input  host_record_t      record,
@@ -256,10 +268,10 @@ module link_side
     .rd_flushed (rx_col_flushed)
   );
 
-  // RECEIVE FRAMER AND WORD BUFFER, CORE CLOCK
+  // RECEIVE FRAMER, WORD BUFFER AND COMMAND QUEUES, CORE CLOCK
   logic        word_valid, word_full, core_fault;
   logic [66:0] word;
-  logic [9:0]  unused_word_level;
+  logic [8:0]  unused_word_level;
 
   link_rx_frame u_rx_frame (
     .clk       (core_clk),
@@ -273,17 +285,28 @@ module link_side
     .fault     (core_fault)
   );
 
-  link_fifo #(.WIDTH(67), .DEPTH_LOG2(9)) u_word_buffer (
-    .clk      (core_clk),
-    .rst      (core_rst),
-    .clear    (rx_col_flushed),
-    .wr_en    (word_valid),
-    .wr_data  (word),
-    .full     (word_full),
-    .level    (unused_word_level),
-    .rd_en    (rx_take),
-    .rd_data  (rx_word),
-    .rd_valid (rx_valid)
+  link_rx_buffer u_rx_buffer (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .clear          (rx_col_flushed),
+    .side_up        (up_core),
+    .word_write     (word_valid),
+    .word_in        (word),
+    .word_full      (word_full),
+    .word_level     (unused_word_level),
+    .word_take      (rx_take),
+    .word_out       (rx_word),
+    .word_valid     (rx_valid),
+    .command_push   (command_push),
+    .command_record (command_record),
+    .command_full   (command_full),
+    .command_busy   (command_busy),
+    .command_valid  (command_valid),
+    .command_head   (command_head),
+    .command_pop    (command_pop),
+    .credit_valid   (command_credit_valid),
+    .credit_count   (command_credit_count),
+    .credit_taken   (command_credit_taken)
   );
 
   assign rx_flushed = rx_col_flushed;

@@ -78,6 +78,9 @@ struct HostPort {
   uint64_t rx_credit_returned = 0;
   bool return_rx_credit = true;
   uint32_t initial_rx_credit = 8;
+  int command_credit = 0;                    // command places returned and not yet spent
+  uint64_t command_credit_frames = 0;
+  std::deque<std::vector<uint8_t>> commands; // command frames waiting for credit
 };
 
 class HostSide {
@@ -92,8 +95,11 @@ class HostSide {
   void send(const LinkFrame& frame);
   void service(uint64_t now_ns);
   bool up() const { return rx_up_ && tx_state_ == Tx::Up; }
-  void drop_queued() { queue_.clear(); pending_payload_.clear(); }
-  bool idle() const { return queue_.empty() && current_.empty() && pending_payload_.empty(); }
+  void drop_queued();
+  bool idle() const {
+    return queue_.empty() && current_.empty() && pending_payload_.empty() && ports[0].commands.empty() &&
+           ports[1].commands.empty();
+  }
 
   // TEST CONTROLS
   double period_ns = 10.0 / 3.0;
@@ -119,6 +125,8 @@ class HostSide {
   void frame_in(const std::vector<uint8_t>& bytes);
   void lose_alignment(const std::string& why);
   void came_up();
+  void side_lost();
+  bool start_frame();
   uint16_t encode(int lane, uint8_t value, bool control) { return encoders_[lane].encode(value, control); }
 
   int side_;
@@ -131,6 +139,7 @@ class HostSide {
   bool train_phase_ = false;
   bool in_frame_ = false;
   bool frame_ended_ = false;
+  int command_turn_ = 0;
   std::deque<std::vector<uint8_t>> queue_;
   std::deque<uint8_t> current_;
   std::deque<Pending> pending_payload_;

@@ -10,7 +10,41 @@ void HostSide::send(const LinkFrame& frame) {
     bytes[16 + frame.body.size()] ^= 0x01;
     corrupt_next_frame_crc--;
   }
-  queue_.push_back(std::move(bytes));
+  // WORK_REQUEST and QP_COMMAND frames wait for command credit
+  if (frame.type == 0x01 || frame.type == 0x02)
+    ports[frame.port & 1].commands.push_back(std::move(bytes));
+  else
+    queue_.push_back(std::move(bytes));
+}
+
+void HostSide::drop_queued() {
+  queue_.clear();
+  pending_payload_.clear();
+  for (auto& p : ports) p.commands.clear();
+}
+
+// A command frame goes first when its port holds credit, and the ports
+// take turns.
+bool HostSide::start_frame() {
+  for (int k = 0; k < 2; k++) {
+    HostPort& p = ports[command_turn_ ^ k];
+    if (p.commands.empty() || p.command_credit <= 0) continue;
+    current_.assign(p.commands.front().begin(), p.commands.front().end());
+    p.commands.pop_front();
+    p.command_credit--;
+    command_turn_ ^= k ^ 1;
+    return true;
+  }
+  if (queue_.empty()) return false;
+  current_.assign(queue_.front().begin(), queue_.front().end());
+  queue_.pop_front();
+  return true;
+}
+
+// Command credit is zero from the moment a side leaves up until the slice
+// returns it.
+void HostSide::side_lost() {
+  for (auto& p : ports) p.command_credit = 0;
 }
 
 // TRANSMIT
@@ -43,10 +77,8 @@ uint64_t HostSide::next_column() {
         current_.pop_front();
       }
     }
-  } else if (!queue_.empty() && now_ns_ >= hold_until_ns) {
+  } else if (now_ns_ >= hold_until_ns && start_frame()) {
     k = K27_7;
-    current_.assign(queue_.front().begin(), queue_.front().end());
-    queue_.pop_front();
     in_frame_ = true;
   }
 
@@ -105,6 +137,7 @@ void HostSide::lose_alignment(const std::string& why) {
   rx_in_frame_ = false;
   far_train2_ = false;
   if (tx_state_ == Tx::Up) retrains++;
+  side_lost();
   tx_state_ = Tx::Train1;
   train2_columns_ = 0;
   in_frame_ = false;
@@ -195,6 +228,7 @@ void HostSide::column_in(const std::array<Symbol, 5>& column) {
     if (v == D10_2 && tx_state_ == Tx::Up) {
       if (bench->verbose) bench->note("link side " + std::to_string(side_) + ": far end sends train 1 again");
       retrains++;
+      side_lost();
       tx_state_ = Tx::Train2;
       train2_columns_ = 0;
       in_frame_ = false;
@@ -327,6 +361,13 @@ void HostSide::frame_in(const std::vector<uint8_t>& b) {
       p.wr_credit[f.qp] += static_cast<int>(f.argument);
       if (p.wr_credit[f.qp] > rtx::kWorkRequestsPerQp)
         bench->fail(where + "work-request credit above two for QP " + std::to_string(f.qp));
+      break;
+    case 0x86:
+      p.command_credit += static_cast<int>(f.argument);
+      p.command_credit_frames++;
+      if (f.argument < 16 || p.command_credit > 128)
+        bench->fail(where + "COMMAND_CREDIT of " + std::to_string(f.argument) + " places leaves port " +
+                    std::to_string(f.port) + " a credit of " + std::to_string(p.command_credit));
       break;
     default:
       bench->fail(where + "unknown frame type " + std::to_string(f.type));

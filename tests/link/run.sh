@@ -12,7 +12,7 @@ sources=(
   rtl/common/sync_bit.sv rtl/common/cdc_fifo.sv rtl/common/ram_sdp.sv rtl/common/hold_stage.sv
   rtl/link/link_queue.sv rtl/link/link_lane_rx.sv rtl/link/link_lane_tx.sv rtl/link/link_train.sv
   rtl/link/link_deskew.sv rtl/link/link_rx_filter.sv rtl/link/link_tx_mux.sv rtl/link/link_fifo.sv
-  rtl/link/link_rx_frame.sv rtl/link/link_tx_frame.sv rtl/link/link_clocking.sv
+  rtl/link/link_rx_frame.sv rtl/link/link_rx_buffer.sv rtl/link/link_tx_frame.sv rtl/link/link_clocking.sv
   rtl/link/link_side.sv rtl/link/link_core_rx.sv rtl/link/link_staging.sv rtl/link/link_core_tx.sv
   rtl/link/host_link.sv
 )

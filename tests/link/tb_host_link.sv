@@ -167,6 +167,7 @@ module tb_host_link;
   bit           rx_in_frame [2];
   byte unsigned rx_frame [2][$];
   int           rx_bad [2];
+  int           command_credit [4], command_credit_frames [4];
 
   task automatic host_column(input int s, input column_t c);
     bit all_k = 1, no_k = 1, same = 1;
@@ -196,7 +197,11 @@ module tb_host_link;
         for (int i = 0; ok && i < 4; i++) ok = rx_frame[s][16 + length + i] == crc[8*i +: 8];
         for (int i = 20 + length; ok && i < n; i++) ok = rx_frame[s][i] == 8'h0;
         rx_in_frame[s] = 1'b0;
-        if (ok) begin
+        if (ok && rx_frame[s][0] == LT_COMMAND_CREDIT) begin
+          // command places returned are counted, not queued with the other frames
+          command_credit[rx_frame[s][1] % 4] += {rx_frame[s][13], rx_frame[s][14], rx_frame[s][15]};
+          command_credit_frames[rx_frame[s][1] % 4]++;
+        end else if (ok) begin
           for (int i = 0; i < 16 + length; i++) rx_bytes[s].push_back(rx_frame[s][i]);
           rx_lengths[s].push_back(16 + length);
         end else begin
@@ -463,6 +468,10 @@ module tb_host_link;
     for (int t = 0; t < 100 && !(host_up[0] && host_up[1]); t++) #100000;
     check(host_up[0] && host_up[1], "host sees both sides up");
     $display("sides up at %0t ps", $time);
+    #2000000;
+    for (int p = 0; p < 4; p++)
+      check(command_credit[p] == 128 && command_credit_frames[p] == 1,
+            $sformatf("one COMMAND_CREDIT of 128 places for port %0d", p));
 
     // work request and QP command
     header(h, LT_QP_COMMAND, 0, 0, 5, QPC_OPEN, 0, 24'h123456, 64);

@@ -81,10 +81,15 @@ module tb_link_traffic;
   bit           corrupt_next [2];
   int           host_credit [4];
 
+  // Every command frame queued spends command credit, whether the host
+  // had any or not.
+  int command_spent [4];
+
   task automatic queue_frame(input int s, input byte unsigned hdr[16], input byte unsigned body[$]);
     for (int i = 0; i < 16; i++) tx_bytes[s].push_back(hdr[i]);
     foreach (body[i]) tx_bytes[s].push_back(body[i]);
     tx_lengths[s].push_back(16 + body.size());
+    if (hdr[0] == LT_WORK_REQUEST || hdr[0] == LT_QP_COMMAND) command_spent[hdr[1] % 4]++;
   endtask
 
   function automatic column_t control(input logic [7:0] k);
@@ -177,6 +182,7 @@ module tb_link_traffic;
   bit           rx_in_frame [2];
   byte unsigned rx_frame [2][$];
   int           rx_bad [2], rx_stray [2], credit_violations;
+  int           command_credit [4], command_credit_frames [4];
   bit           rx_training [2];
   int           rx_idles [2];
   longint       rx_end_time [2][$];
@@ -215,7 +221,11 @@ module tb_link_traffic;
         for (int i = 0; ok && i < 4; i++) ok = rx_frame[s][16 + length + i] == crc[8*i +: 8];
         for (int i = 20 + length; ok && i < n; i++) ok = rx_frame[s][i] == 8'h0;
         rx_in_frame[s] = 1'b0;
-        if (ok) begin
+        if (ok && rx_frame[s][0] == LT_COMMAND_CREDIT) begin
+          // command places returned are counted, not queued with the other frames
+          command_credit[rx_frame[s][1] % 4] += {rx_frame[s][13], rx_frame[s][14], rx_frame[s][15]};
+          command_credit_frames[rx_frame[s][1] % 4]++;
+        end else if (ok) begin
           if (rx_frame[s][0] == LT_RX_FRAME) begin
             int p = rx_frame[s][1] % 4;
             if (host_credit[p] <= 0) begin
@@ -244,6 +254,10 @@ module tb_link_traffic;
       if (!rx_training[s]) begin
         host_credit[2*s] = 0;
         host_credit[2*s+1] = 0;
+        for (int p = 2 * s; p < 2 * s + 2; p++) begin
+          command_credit[p] = 0;
+          command_spent[p] = 0;
+        end
       end
       rx_training[s] = 1'b1;
       if (c[0].data == D5_2 && host_aligned[s]) host_up[s] = 1'b1;
@@ -308,16 +322,20 @@ module tb_link_traffic;
 
   // SLOW ENGINE
   // While slow_engine is set, each port takes a QP command at most every
-  // 24 core cycles and a work request every 14, as the engine does.
+  // 24 core cycles and a work request every 14, as the engine does. A
+  // stopped port takes nothing, as during a sweep.
   qpcmd_t qpcmd_seen [4][$];
   bit     slow_engine = 1'b0;
+  bit     engine_stopped [4];
   int     engine_wait [4];
 
-  int     word_peak = 0;
+  int     word_peak = 0, queue_peak = 0;
 
   always @(posedge clk) begin
-    if (slow_engine && dut.g_side[0].u_side.u_word_buffer.level > word_peak)
-      word_peak = dut.g_side[0].u_side.u_word_buffer.level;
+    if (slow_engine && dut.g_side[0].u_side.u_rx_buffer.word_level > word_peak)
+      word_peak = dut.g_side[0].u_side.u_rx_buffer.word_level;
+    if (slow_engine && dut.g_side[0].u_side.u_rx_buffer.count[0] > queue_peak)
+      queue_peak = dut.g_side[0].u_side.u_rx_buffer.count[0];
     for (int p = 0; p < 4; p++) begin
       if (qpcmd_valid[p] && qpcmd_ready[p]) qpcmd_seen[p].push_back(qpcmd[p]);
       if (!slow_engine) begin
@@ -329,8 +347,8 @@ module tb_link_traffic;
       end else if (engine_wait[p] != 0) begin
         engine_wait[p]--;
       end
-      wr_ready[p]    <= engine_wait[p] == 0;
-      qpcmd_ready[p] <= engine_wait[p] == 0;
+      wr_ready[p]    <= engine_wait[p] == 0 && !engine_stopped[p];
+      qpcmd_ready[p] <= engine_wait[p] == 0 && !engine_stopped[p];
     end
   end
 
@@ -400,6 +418,33 @@ module tb_link_traffic;
     check(rxf_full_push == 0, {"no length entry pushed into a full FIFO, ", when});
     check(tx_crossing_refused == 0, {"transmit crossing never refuses a column, ", when});
     check(words_lost == 0, {"no received word lost, ", when});
+  endtask
+
+  // RX_CREDIT frames with 100-byte bodies for port 1 while filling is set,
+  // one whenever the left side's host has nothing else to send
+  bit filling = 1'b0;
+  int fillers = 0, credit_wait_ns = 0;
+
+  always begin
+    #10000;
+    if (filling) begin
+      if (tx_lengths[0].size() == 0 && !tx_in_frame[0]) begin
+        automatic byte unsigned fh [16];
+        automatic byte unsigned filler_body [$];
+        for (int i = 0; i < 100; i++) filler_body.push_back(8'(i));
+        header(fh, LT_RX_CREDIT, 1, 100, 0, 0, 0, 0, 1);
+        queue_frame(0, fh, filler_body);
+        fillers++;
+      end
+      if (command_credit[0] - command_spent[0] <= 0) credit_wait_ns += 10;
+    end
+  end
+
+  // a command frame sent only with command credit
+  task automatic send_command(input int port, input byte unsigned h[16]);
+    byte unsigned none [$];
+    while (command_credit[port] - command_spent[port] <= 0) #10000;
+    queue_frame(port / 2, h, none);
   endtask
 
   // STIMULUS HELPERS
@@ -556,6 +601,10 @@ module tb_link_traffic;
     wait_up(0, 100);
     wait_up(1, 100);
     check(sublink_up == 2'b11 && host_up[0] && host_up[1], "both sides up");
+    #2000000;
+    for (int p = 0; p < 4; p++)
+      check(command_credit[p] == 128 && command_credit_frames[p] == 1,
+            $sformatf("one COMMAND_CREDIT of 128 places for port %0d after the side comes up", p));
 
     // TRAINING PATTERNS INSIDE A BODY
     // Whole columns of D10.2 and of D5.2 inside a PAYLOAD must be taken as
@@ -977,13 +1026,13 @@ module tb_link_traffic;
       for (int p = 0; p < 2; p++)
         for (int q = 0; q < 64; q++) begin
           header(h, LT_QP_COMMAND, p, 0, q, 1, 0, 24'h1000 * q, 240);
-          queue_frame(0, h, none);
+          send_command(p, h);
         end
       for (int p = 0; p < 2; p++)
         for (int q = 0; q < 64; q++)
           for (int m = 1; m <= 2; m++) begin
             header(h, LT_WORK_REQUEST, p, 0, q, 0, m, 0, 1000 * m + q);
-            queue_frame(0, h, none);
+            send_command(p, h);
           end
       for (int t = 0; t < 2000 && wr_seen[1].size() < requests[1] + 128; t++) #100000;
       slow_engine = 1'b0;
@@ -1003,6 +1052,92 @@ module tb_link_traffic;
       check(sublink_up[0] && event_count[2] == down_count && event_count[6] == bad_count,
             "left side stays up under a command burst against a slow engine");
       check(ordered, "every OPEN and work request of the burst reaches its port in order");
+    end
+
+    // COMMAND CREDIT THROUGH A SWEEP
+    // Port 0's host sends 200 work requests, each as soon as it has command
+    // credit, while port 0's engine takes nothing for 80 us, as in a sweep.
+    // RX_CREDIT frames for port 1 fill the side meanwhile. The host must run
+    // out of credit and wait, no frame may be refused, every record and
+    // every RX_CREDIT must be taken with the side up, and the places must
+    // come back.
+    begin
+      localparam int REQUESTS = 200;
+      automatic int down_count = event_count[2], bad_count = event_count[6];
+      automatic int refused_count = event_count[10];
+      automatic int requests = wr_seen[0].size(), credits = credit_seen[0];
+      automatic bit ordered = 1'b1;
+      word_peak = 0;
+      queue_peak = 0;
+      fillers = 0;
+      credit_wait_ns = 0;
+      slow_engine = 1'b1;
+      engine_stopped[0] = 1'b1;
+      filling = 1'b1;
+      fork
+        #80000000 engine_stopped[0] = 1'b0;
+      join_none
+      for (int i = 0; i < REQUESTS; i++) begin
+        byte unsigned w [16];
+        header(w, LT_WORK_REQUEST, 0, 0, i % 256, 0, 16'(i), 0, 100 + i);
+        send_command(0, w);
+      end
+      for (int t = 0; t < 2000 && wr_seen[0].size() < requests + REQUESTS; t++) #100000;
+      filling = 1'b0;
+      settle(0);
+      $display("command credit through a sweep: word buffer peak %0d words, queue peak %0d records, %0d fillers, host out of credit for %0d ns",
+               word_peak, queue_peak, fillers, credit_wait_ns);
+      if (wr_seen[0].size() != requests + REQUESTS) ordered = 1'b0;
+      for (int i = 0; i < REQUESTS && ordered; i++) begin
+        automatic wr_t w = wr_seen[0][requests + i];
+        if (w.qp != 8'(i % 256) || w.msg != 16'(i) || w.length != 24'(100 + i)) ordered = 1'b0;
+      end
+      check(sublink_up[0] && event_count[2] == down_count && event_count[6] == bad_count,
+            "left side stays up while port 0's host waits for command credit");
+      check(event_count[10] == refused_count, "no command refused from a host that keeps its credit");
+      check(queue_peak > 112 && queue_peak <= 128 && credit_wait_ns > 0,
+            $sformatf("the host fills the queue to %0d of 128, less the places still gathering, and waits", queue_peak));
+      check(ordered, "every work request sent with credit reaches port 0 in order");
+      check(credit_seen[0] == credits + fillers, "every RX_CREDIT for port 1 taken while port 0 waits");
+      check(command_credit[0] - command_spent[0] > 112 && command_credit[0] - command_spent[0] <= 128,
+            $sformatf("command places come back, %0d of 128 held by the host",
+                      command_credit[0] - command_spent[0]));
+    end
+
+    // COMMANDS BEYOND THE QUEUE
+    // 200 work requests at once to port 0 without credit, while its engine
+    // takes nothing. The head and the queue's 128 places keep the first 129,
+    // the other 71 are refused and counted, the side stays up, and the kept
+    // ones reach the engine in order once it runs again.
+    begin
+      localparam int BURST = 200, KEPT = 129;
+      byte unsigned h [16];
+      byte unsigned none [$];
+      automatic int down_count = event_count[2], bad_count = event_count[6];
+      automatic int refused_count = event_count[10];
+      automatic int requests = wr_seen[0].size();
+      automatic bit ordered = 1'b1;
+      engine_stopped[0] = 1'b1;
+      for (int i = 0; i < BURST; i++) begin
+        header(h, LT_WORK_REQUEST, 0, 0, i % 256, 0, 16'(i), 0, 5000 + i);
+        queue_frame(0, h, none);
+      end
+      settle(0);
+      check(event_count[10] == refused_count + BURST - KEPT,
+            $sformatf("%0d of %0d work requests beyond the queue refused and counted",
+                      event_count[10] - refused_count, BURST - KEPT));
+      check(sublink_up[0] && event_count[2] == down_count && event_count[6] == bad_count,
+            "left side stays up when commands overflow the queue");
+      engine_stopped[0] = 1'b0;
+      for (int t = 0; t < 200 && wr_seen[0].size() < requests + KEPT; t++) #100000;
+      #5000000;
+      if (wr_seen[0].size() != requests + KEPT) ordered = 1'b0;
+      for (int i = 0; i < KEPT && ordered; i++) begin
+        automatic wr_t w = wr_seen[0][requests + i];
+        if (w.qp != 8'(i % 256) || w.msg != 16'(i) || w.length != 24'(5000 + i)) ordered = 1'b0;
+      end
+      check(ordered, "the first 129 work requests of an overflowing burst reach port 0 in order");
+      slow_engine = 1'b0;
     end
 
     check_crossings("end of run");

@@ -140,13 +140,14 @@ built or a known weakness, with its reason.
    resend-payload stages. The resets have a copy per load group, 499
    loads at most; the largest enables are inside the engines (436 loads
    on each engine's idle flag).
-6. **Host link commands have no flow control.** Each port queues 32 QP
-   commands and work requests in front of the engine, which covers the
-   goodput tests' burst of 64 OPENs and 128 work requests per port
-   (`link_burst`). A host that opens 256 QPs on one port and sends all
-   their work requests at once leaves about 453 records waiting against
-   about 202 held, and the side retrains. A command credit in the
-   interface, or a 512-entry queue (2 EBRs per port), would close it.
+6. **Frames sent without command credit are refused silently to the
+   host.** Each port queues 128 QP commands and work requests in the
+   side's word-buffer RAM and returns the places by `COMMAND_CREDIT`, so a
+   host that keeps the credit never loses a command (`command_rule`,
+   `command_burst`). A frame sent without credit to a full queue is
+   dropped and counted only in host-link event 10 or 11, per side and over
+   SPI, so the host cannot tell which QP lost a command and resets the
+   QPs it sent such frames for.
 7. **Hold and crossings rest on a re-route of an older placement.** The
    figures of the Met list come from a re-route of seed 2 of
    `runs/pnr-full-3`; no placement of the current netlist routed. The

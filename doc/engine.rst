@@ -373,7 +373,8 @@ reset, however often the QP was reopened since.
 
 *Grant.* The QP must be OPEN with a work request, the grant pointer less
 than a window ahead of base, a non-negative token bucket and, when the
-packet opens a new group, a free block. The packet takes the grant
+packet opens a new group, a free block. The port must hold staging credit
+(Staging credit and host-event order). The packet takes the grant
 pointer as its PSN, the block-map entry is written when a block is taken,
 and the last-of-message flag is set in the block table. ACK_REQ is set on
 the last packet of a message, on PSN bits 3:0 equal to 15 and when the
@@ -515,6 +516,47 @@ row, or no round-robin resend), so the order of frames is that of a queue
 read at once and only its timing moves. Drained packets given back to back
 leave about six cycles further apart for this reason.
 
+Staging credit and host-event order
+-----------------------------------
+
+``tx_control`` keeps the port's staging credit in two counts, words (0 to
+1,024) and descriptors (0 to 32), which start full. A grant that leaves the
+engine takes ceil(len / 8) + 1 words and one descriptor, and each return
+from the host link gives back the words of a packet that the frame builder
+has taken, and its descriptor. The return is registered once on arrival,
+because the host link sits far away. The room flag is set while 129 words
+and a descriptor are left and the port's side is up. It is registered from
+the counts as they stand after the cycle's grant and return, so it falls
+in the cycle after the grant leaves the engine. The engine reads it in
+PLAN2, and the scheduler registers it again into its grant room, which
+falls a cycle before the engine goes idle after the grant. The scheduler
+therefore offers no grant that the engine would refuse for room, and the
+engine's own test catches a grant offered before a side went down.
+
+The unit also counts the grants that leave the engine, in 8 bits that
+wrap. Each host-event record leaves the engine's FIFO with that count, plus
+one while a grant waits in the engine's register, as its tag. A record and
+the grant of its event are both made at UPDATE and the record cannot leave
+before the cycle after, so its tag covers that grant and every earlier
+one. The host link holds the record until staging has handed as many
+grants toward the host (note "Host link", Toward the host).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port of ``tx_control``
+     - Direction
+     - Use
+   * - ``side_up``
+     - in
+     - the port's side of the host link is up
+   * - ``stage_free``, ``stage_free_words``
+     - in
+     - one pulse per packet that the builder took, with its words
+   * - ``hev_tag``
+     - out
+     - grant count of the ``hev`` record, 8 bits
+
 Host events and statistics
 --------------------------
 
@@ -616,17 +658,30 @@ once and answers every ACK_REQ 200 cycles later.
      - with ``+plant_collision``, one read forced onto the word that the
        reset sweep is writing must stop the run at the ``engine_ram``
        check; ``run_tb.sh`` runs this after the bench and fails otherwise
+   * - staging
+     - with the builder held, exactly 7 maximum packets of one QP and
+       exactly 32 one-packet messages of 17 QPs are granted, none while the
+       side is down, and the credit is whole again at rest
    * - link_down
      - the sweep, ``PORT_DOWN``, ``QP_ERROR`` and ``PORT_UP``, and the
        return of every block
+
+Throughout, the bench gives back staging credit for each packet that its
+builder takes, fails a grant that the room does not allow or that leaves
+more than 24 cycles after the side went down, stalls the grant stage now
+and then, and releases each host event once as many grants have left as
+its tag says, failing a ``WR_CREDIT`` that is released ahead of the grant
+of its message's last packet.
 
 Planted faults were seen to fail the bench. Queueing every NAK that
 leaves a hole fails nak_rule, and a commit that ignores the discard count
 fails reopen. A window test that never flags the packet filling the
 window, or flags the one before it, fails window_fill, and a mark pass
-that never marks the hole at index 255 fails holes. ACK_REQ is checked
-exactly only on the window_fill QPs, where base cannot move between grant
-and wire.
+that never marks the hole at index 255 fails holes. A room flag without
+the credit counts or without the side fails the room checks, and a tag
+without the grant in the engine's register fails the credit check.
+ACK_REQ is checked exactly only on the window_fill QPs, where base cannot
+move between grant and wire.
 
 Resources
 ---------
@@ -688,6 +743,11 @@ placement of the whole design and it still did not route
 idle flag, which loads every source record (450 loads), and the load of
 the acknowledgment stage comes next (313).
 
+The staging credit, its room flag and the grant count take 40 LUT4, 26
+CCU2C and 36 flip-flops of one ``tx_control`` in the unit synthesis
+(4,869 to 4,909 LUT4, 424 to 450 CCU2C and 4,368 to 4,404 flip-flops),
+about 92 LUT-equivalents per port.
+
 Resets
 ------
 
@@ -705,7 +765,9 @@ keep it:
   generations and start points, the bucket step and the QP of the bucket
   refill sweep,
 * the outputs that must be defined after reset (``grant_valid``,
-  ``qpa_rvalid``, ``stat_valid``, ``events`` and the frame pulses).
+  ``qpa_rvalid``, ``stat_valid``, ``events`` and the frame pulses),
+* the staging credit counts, the room flag, the returned-credit pulse and
+  the grant count.
 
 These have no reset, because each is read only while a flag with a reset
 says that it holds a value, or is loaded in every cycle and read only
@@ -730,6 +792,8 @@ with such a flag:
      - ``init_done`` and ``found_valid``
    * - grant room flag
      - ``engine_ready``
+   * - returned words of the staging credit
+     - the returned-credit pulse
    * - bucket operation and bucket load flag
      - the slot step, which runs only after ``init_done``
 
@@ -798,8 +862,9 @@ These points are not fixed by the specification.
 * A staged packet that must be drained is offered on ``txsel`` as a new
   packet with ``len`` 0. No real packet has length 0, and the builder
   discards the staged payload without a frame or a retention write.
-* The staged-descriptor queue holds 32 packets. The host link's own
-  staging credit limits grants first in normal traffic. The staged and
+* The staged-descriptor queue holds 32 packets, as many as staging. The
+  staging credit limits grants first, because staging frees a descriptor
+  only after the commit has taken it from this queue. The staged and
   discard counts are 6 bits wide, which covers the queue.
 * Deadlines are kept to 17 bits of microseconds, so a ``PORT_TIMEOUT`` up
   to 65,535 us works.

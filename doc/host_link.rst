@@ -64,10 +64,10 @@ Structure
      - frame parsing toward the ports, payload match and sum
    * - ``link_staging`` (one per port)
      - core
-     - 8 KB payload ring, grant descriptor ring, stream toward the frame builder
+     - 8 KB payload ring, grant descriptor ring, stream toward the frame builder, staging credit return
    * - ``link_core_tx``
      - core
-     - grants, command credit, events and received frames toward the host, received-frame credit
+     - grants, command credit, events in grant order and received frames toward the host, received-frame credit
 
 Clocking and resets
 -------------------
@@ -434,11 +434,8 @@ A grant waits for the columns of the previous received frame that are
 still in the transmit crossing (up to 16, 0.27 us at 60 M columns/s) and
 for one received frame that the framer started just before it (310
 columns, 5.17 us). The specification's staging budget charges only the
-frame, so its first line grows by 0.27 us to 5.44 us and the grant round
-trip to 17.98 us. In that time a port sends 2.03 maximum frames, so 4.03
-packets must be granted ahead against the 7 that staging holds, and the
-port keeps line rate for a host turnaround of up to about 31 us as
-before. We charge the wait in the budget, and the writer's stop at 12
+frame, so its first line grows by 0.27 us to 5.44 us. We charge the wait
+in the budget, and the writer's stop at 12
 bounds it at 16 columns. The testbench takes a grant one core cycle after
 a 1,514-byte frame starts behind another and sees its GRANT frame
 complete at the host 5.52 us later, against 5.94 us for the budget's
@@ -655,26 +652,33 @@ EBRs) and its grants in a ring of 32 descriptors of 59 bits in LUT RAM
 is worked out from its length again at the open and out heads, which
 costs two small adders and saves eight bits in every entry.
 A packet takes a sum word and ceil(len / 8) payload words of the payload
-ring. ``grant_ready`` is low when the side is down, in the cycle after a
-grant was accepted (its size is added to the used count then), when
-fewer than 129 words are free and when 32 descriptors are held. Asking
-for room for the largest packet keeps the grant's length out of the ready
-path and means that 7 maximum packets fit and the grant of an eighth
-waits. The ring count is registered from the pointers, one cycle behind a
-grant, which the two-cycle spacing of grants covers. The pointers carry a
-wrap bit, so a full ring is told apart from an empty one.
+ring. Staging does not count its room. The port's engine holds the
+staging credit (note "Transmit control", Staging credit and host-event
+order) and decides a grant only with room for a packet of 1,024 bytes and
+a free descriptor, so 7 maximum packets fit and the grant of an eighth is
+not made. Staging takes every grant that comes, and ``grant_ready`` is low
+only while the side is down or the port is in reset. When the builder
+takes the last word of a packet, staging returns the packet's words and
+its descriptor on ``stage_free`` and ``stage_free_words`` in the next
+cycle. In simulation a grant that would overfill the payload ring or the
+descriptor ring stops the run with an error.
+
+The pointers count grants in 8 bits, and bits 4:0 address the ring. They
+are wider than the ring needs because the send pointer also orders the
+events toward the host (Toward the host).
 
 The depth of the descriptor ring comes from the grant round trip of the
-specification's staging budget (17.98 us with the wait of Crossings).
-Short packets are limited by descriptors and not by words. A minimum frame
-takes 84 byte times, which is 0.672 us at 1 Gb/s, so a port sends 26.8 of
-them in one round trip.
-With the frame on the wire and the committed frame, 29 grants must be
+specification's staging budget (18.65 us, with the wait of Crossings and
+the time from freed room to the next grant). Short packets are limited by
+descriptors and not by words. A minimum frame takes 84 byte times, which
+is 0.672 us at 1 Gb/s, so a port sends 27.8 of them in one round trip.
+With the frame on the wire and the committed frame, 29.8 grants must be
 outstanding for line rate at minimum frames, and the ring holds 32. The
-other three cover about 2 us more, so at minimum frames the port keeps
-line rate for a host turnaround of up to about 7 us, against about 31 us
-at maximum frames. The budget's line for the own payload frame (3.52 us)
-is far longer than a short payload frame, so the real margin is larger.
+other 2.2 cover about 1.5 us more, so at minimum frames the port keeps
+line rate for a host turnaround of up to about 6.5 us, against about
+30 us at maximum frames. The budget's line for the own payload frame
+(3.52 us) is far longer than a short payload frame, so the real margin is
+larger.
 
 .. list-table::
    :header-rows: 1
@@ -691,6 +695,9 @@ is far longer than a short payload frame, so the real margin is larger.
    * - send
      - descriptors
      - a grant is read for a GRANT frame
+   * - sent
+     - descriptors
+     - follows send while no grant is read or waiting for ``link_core_tx``
    * - out
      - descriptors
      - the builder takes the last word of a packet
@@ -738,6 +745,41 @@ ports in turn). Received frames go through their own buffers and the
 framer serves control records first at every frame boundary, so a grant waits at most for the rest of one frame in the
 transmit crossing and one whole frame (Crossings).
 
+A ``hev`` record comes with the tag that ``tx_control`` gave it, the
+count of its port's grants that the engine had decided when the record
+left it. Staging keeps ``sent``, which follows the send pointer whenever
+no grant is being read or waits for ``link_core_tx``, so every grant before
+sent has been handed toward the host. The send pointer also moves past a
+grant whose payload commits before it is sent again, which the host had
+received before its side went down. The record is reached once sent has
+reached its tag, that is while (sent - tag) mod 256 is below 128.
+
+``link_core_tx`` tests each record from the cycle it arrives from the
+engine's region, and a flag keeps the verdict until the record is taken.
+Its one-record hold raises its registered ready only for a reached record,
+or for any record while the side is down. A record taken while the side
+is down, or readied then and taken as the side comes back up, is dropped.
+The hold therefore passes only records whose grants have gone, and the
+merge chooses among them and the grants as before, so a record that waits
+for its grants never holds back the other port. A record follows its grant
+by about four cycles. After a side comes up, sent steps back with the
+open grants as they go out again, which only delays records.
+
+The window of 128 covers the distance between a tag and sent:
+
+* A tag is at most 32 ahead of the oldest grant that staging still holds,
+  because the engine's descriptor credit counts every grant decided and not
+  yet freed.
+* Sent is at or after that oldest grant, except after a side comes up,
+  when it steps back to the open grants while payloads that the host
+  pushes from its old list can still commit and free up to 32 grants. A
+  tag is therefore at most 64 ahead of sent.
+* Sent never passes a tag unseen, because every record is tested in every
+  cycle from its arrival and a verdict once given stays.
+
+In simulation the hold stops the run when a record that is not reached has
+its tag more than 64 ahead of sent.
+
 A received frame is forwarded when the side is up, its port's
 ``link_down`` is low and the port holds credit. It is otherwise taken and
 dropped, which also empties a dead port's queue. Credit adds up to 65,535
@@ -784,10 +826,20 @@ Testbenches
 -----------
 
 ``tests/link/run.sh`` runs two benches against a behavioural host on both
-sides. ``tb_host_link`` brings the link up and checks the functions seen at
-the ports, the first ``COMMAND_CREDIT`` of each port among them (46
-checks). ``tb_link_traffic`` checks the crossings and the framers under
-load, faults and resets (91 checks):
+sides, and each bench plays the engines, so it counts their grants and
+tags their host events. ``tb_host_link`` brings the link up and checks the
+functions seen at the ports (58 checks), among them:
+
+* the first ``COMMAND_CREDIT`` of each port,
+* the 129 words of each maximum packet and the 2 or 3 of each short one
+  coming back as staging credit, and none before the builder takes them,
+* a ``WR_CREDIT`` offered 0 to 8 cycles ahead of its grant reaching the
+  host after the ``GRANT``, a record of one port that waits for its grant
+  while the other port's record passes, and records dropped when the side
+  goes down, with a record offered as it comes back waiting for its grant.
+
+``tb_link_traffic`` checks the crossings and the framers under load, faults
+and resets (96 checks):
 
 * a PAYLOAD whose body holds whole columns of D10.2 and of D5.2,
 * seven maximum payloads per port of one side back to back, while port 0
@@ -795,6 +847,17 @@ load, faults and resets (91 checks):
   with every body checked and no frame dropped,
 * a grant taken one core cycle after a 1,514-byte frame starts behind
   another, timed to the host,
+* a grant reaching the host link 12 cycles before to 12 cycles after a
+  1,514-byte frame of the other port is ready, so that the framer starts
+  that frame just before or just after the grant. The ``GRANT`` starts at
+  most 185 ns after the grant left the engine unless the framer started
+  the received frame first, within 6 cycles of it,
+* a push without a grant around a grant and its ``WR_CREDIT``, with the
+  credit always after the ``GRANT`` and the ``PAYLOAD_ERROR`` on either side,
+* the grant-order model's case (``murphi_grant_window``): 24 open grants on
+  each port of a side that goes down, the host pushing one port's payloads
+  from its old list as the side comes back, and new grants with credits
+  on the credit that those packets free,
 * a bad CRC followed by RX_CREDIT and WORK_REQUEST, back to back at three
   clock phases and after one to four idle columns,
 * a bad CRC while a frame toward the host is half in the body buffer and
@@ -803,7 +866,8 @@ load, faults and resets (91 checks):
   credit,
 * the forwarded clock stopped in a PAYLOAD and in an RX_FRAME,
 * a core reset while a frame toward the host is copied, with a grant and
-  a frame offered in the first cycle after it,
+  a frame offered in the first cycle after it and no staging credit coming
+  back after it,
 * 64 OPENs per port of the left side and then two work requests per QP,
   back to back, against an engine that takes a QP command every 24 core
   cycles and a work request every 14, with every record checked in order
@@ -831,7 +895,12 @@ two-entry length FIFO, the filter without its in-frame bit for training
 columns, the mux without both of its drop rules, the receive crossing
 read in every second cycle only, command queues of 64 places, the word
 buffer showing a borrowed record as a word, the owed places not set while
-the side is down, and the hold written over a word of the framer.
+the side is down, the hold written over a word of the framer, host events
+taken without their grant count, and staging without its credit return.
+``run.sh`` also runs ``tb_host_link`` with an eighth maximum grant into
+held staging and with a tag 100 grants ahead, and fails unless the
+overfill check of staging and the window check of ``link_core_tx`` stop
+each run.
 
 Resources and timing
 --------------------
@@ -1115,6 +1184,19 @@ about 300 LUT4 each, the transmit framer's byte window and CRC lead
 another 300 per side, and the LUT RAM cells of the descriptor rings,
 deskew and crossings about 1,210 LUT sites.
 
+With the room counted in the engine, each staging loses its used-word
+count, its pending flag and its full flag, its four pointers grow to 8
+bits and it gains ``sent``, and the event holds move into ``link_core_tx``
+with their tag test. With the flow's synthesis commands on ``host_link``
+alone the unit goes from 10,120 to 10,038 LUT4, from 858 to 814 CCU2C and
+from 7,912 to 7,868 flip-flops, with 306 DPR16X4 and 24 EBRs before and
+after. At the top level each port's grant stage holds one grant instead of
+two, 59 flip-flops less, and its event stage carries the 8-bit tag. With
+the staging credit of ``tx_control`` (note "Transmit control", Resources)
+the packed design goes from 64,945 to 64,960 logic cells and from 49,298 to
+49,222 flip-flops, with 794 LUT RAM write ports and 160 EBRs before and
+after (``make pack`` on the sources before and after).
+
 Known weaknesses
 ----------------
 
@@ -1136,6 +1218,10 @@ Known weaknesses
   cut by the side going down, so the testbench passes with either one
   taken out, and also when the core framer keeps writing while the side
   is down.
+* Sent that follows the send pointer while a grant still waits for
+  ``link_core_tx`` passes both benches, because the grant reaches the
+  merge before the record it would release. Only the grant-order model
+  catches it.
 * A full command queue drops the record, so no load of the benches fills
   the word buffer, and its lost-word path is not exercised. No check
   fails when received frames go ahead of control records at a frame
@@ -1158,7 +1244,7 @@ Known weaknesses
 * Staging holds 7 packets of 1,024 bytes, and a grant asks for room for
   the largest packet whatever its own length.
 * Staging holds 32 grants. Line rate at minimum frames rests on the
-  arithmetic under Staging and needs a host turnaround of about 7 us or
+  arithmetic under Staging and needs a host turnaround of about 6.5 us or
   less. No bench or top-level test runs minimum frames at line rate.
 * ``new_avail`` falls only when the builder takes the first beat of the last
   staged packet. A scheduler that commits a second new packet before that

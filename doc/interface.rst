@@ -513,19 +513,41 @@ pushes payload in the order of the grants of each port, each ``PAYLOAD``
 exactly as granted. A push that does not match the oldest open grant of its
 port on QP, message number, offset and length is dropped with a
 ``PAYLOAD_ERROR`` event. Each port has 8 KB of staging and never has more
-granted payload outstanding than fits in it. The slice grants a packet only
-while staging has room for one of 1,024 bytes, so staging holds 7 maximum
-packets and the grant of an eighth waits until the frame builder has taken
-the first. Smaller packets take their length rounded up to 8 bytes, plus 8
-bytes for their sum. Toward the host, grants go ahead of events and events
-ahead of received frames, so a grant waits at most for the frame already on
-the lanes.
+granted payload outstanding than fits in it. The slice decides a grant only
+while staging has room for a packet of 1,024 bytes and for one more of its
+32 grants, counting every grant already decided whose packet the frame
+builder has not yet taken. Staging therefore holds 7 maximum packets, and
+the grant of an eighth is decided only once the frame builder has taken the
+first. Smaller packets take their length rounded up to 8 bytes, plus 8
+bytes for their sum. No grant is decided while the port's side is down.
+
+A decided grant never waits for staging room. Its ``GRANT`` frame starts on
+the lanes at most 0.3 us after the grant leaves the engine, which the
+testbench sees as the grant handshake of ``tx_control``. It also waits for
+the rest of every frame toward the host that the framer started up to
+0.07 us after that instant (the frame then on the lanes, or a received
+frame that starts as the grant arrives), for one control frame already
+handed to the framer and for the ``GRANT`` frames of the side that wait
+ahead of it. A grant that leaves the engine as its side goes down goes out
+once the side is up again, behind the grants that the side sends again.
+
+Every ``COMPLETION`` and ``WR_CREDIT`` of a port, and every ``EVENT`` that
+the port's engine makes, reaches the host after each ``GRANT`` of that
+port that the slice decided in the same event or before it. So the
+``WR_CREDIT`` of a message follows the ``GRANT`` of its last packet, and a
+``QP_CLOSED`` or ``QP_ERROR`` follows every ``GRANT`` of its QP. A
+``PAYLOAD_ERROR`` is made by the host link from a push, and its order
+against ``GRANT`` frames is free. Toward the host, grants go ahead of
+events and events ahead of received frames.
 
 Every time a side comes up, the slice sends ``GRANT`` again for every grant
 of its ports whose payload has not arrived, oldest first. The host drops
 the grants that it held before and serves these. A payload that arrives in
 the same window can leave a duplicate grant, whose push then gives
-``PAYLOAD_ERROR``.
+``PAYLOAD_ERROR``. The grants sent again can name a QP that was reset or
+went to ERROR since, and then follow its ``QP_CLOSED`` or ``QP_ERROR``.
+The host pushes them like any other, and the slice drains their payload.
+The order of events behind grants holds for each grant as first sent.
 
 *Received frames.* The slice forwards a received frame only while the port
 holds an ``RX_CREDIT``, and otherwise drops and counts it. Credit adds up to
@@ -933,20 +955,23 @@ this latency and no more.
    * - ``OPEN`` against a QP that is not in RESET
      - The command has no effect.
    * - ``CLOSE`` against traffic in flight
-     - No new packet is granted. Packets already granted are sent,
-       resends and acknowledgments go on, and ``QP_CLOSED`` follows when
-       every PSN is acknowledged.
+     - No new packet is granted once the slice has taken the ``CLOSE``.
+       A ``GRANT`` decided before that can reach the host after the host
+       sent the ``CLOSE``, within the bound given under Grants. Packets
+       already granted are sent, resends and acknowledgments go on, and
+       ``QP_CLOSED`` follows when every PSN is acknowledged.
    * - ``RESET`` against traffic in flight
      - The frame on the wire and a frame already committed go out
        unchanged. Packets of the QP that were granted but not committed
        are discarded in grant order without reaching the wire or the
        SDRAM, and the host still pushes their payload. Acknowledgments for
        the QP taken after the reset are dropped and counted.
-   * - ``RESET`` and credits or completions already sent
-     - ``WR_CREDIT`` and ``COMPLETION`` frames sent before the slice took
-       the reset can reach the host after the host sent it, but always
-       ahead of the ``QP_CLOSED`` event that answers the reset. The slice
-       sends none for the QP after that event.
+   * - ``RESET`` and grants, credits or completions already sent
+     - ``GRANT``, ``WR_CREDIT`` and ``COMPLETION`` frames sent before the
+       slice took the reset can reach the host after the host sent it, but
+       always ahead of the ``QP_CLOSED`` event that answers the reset. The
+       slice sends none for the QP after that event, apart from the grants
+       still open when a side comes up, which it sends again (Grants).
    * - A work request and a grant of the same QP
      - They are taken one after the other, work requests first. A grant
        sees every work request taken before it. ``WR_CREDIT`` is sent by
@@ -996,9 +1021,12 @@ this latency and no more.
        within 0.5 us of each other is free.
    * - Grants, events and received frames toward the host
      - Within a port, grants keep PSN order and events keep the order of
-       the events that made them. Grants go first, then completions,
-       credits and events, then received frames. Between the two ports of
-       a side the order is free.
+       the events that made them. A completion, credit or engine event
+       follows every grant of its port decided in the same event or before
+       it, and a grant may overtake events made before it. Where records wait
+       together, grants go first, then completions, credits and events,
+       then received frames. Between the two ports of a side the order is
+       free.
    * - A write of ``IRQ_STATUS`` and an interrupt event on the same bit
      - The event wins, and the bit stays set.
    * - A start in ``QPA_CTRL`` or ``STAT_CTRL`` while the previous one is

@@ -158,6 +158,19 @@ D15. Reopening a QP
   the old QP is in flight either way when it reopens, because a PSN space
   of 8 cannot hold that gap.
 
+D16. Grants ahead of host events
+  The engine decides a grant only with staging credit, which it takes when
+  the grant leaves it and gets back when the builder has taken the packet.
+  Each host-event record carries the port's count of grants decided when
+  it leaves the engine, a grant still in the engine's register included.
+  Staging keeps ``sent``, which follows the send pointer whenever no grant
+  is being read or waits to be handed over. The host link tests a record
+  in every cycle from its arrival and passes it on only once sent has
+  reached its tag, or drops it while the side is down. A record made ready
+  while the side was down and taken as it comes back up is dropped too.
+  Grants sent again after a side comes up may follow a record that named
+  their QP, because the order holds for each grant as first sent.
+
 Message model
 -------------
 
@@ -314,6 +327,40 @@ The pipeline model leaves out the link-down sweep, ``CLOSE`` and DRAIN,
 the retry count, work-request credits, rates and tokens, completions, ECC
 and the indirect QP access.
 
+Grant-order model
+-----------------
+
+``grant_order.m`` is the grant path of one port: the engine's staging
+credit and grant count, its grant register and host-event FIFO, the two
+region stages, staging with its tail, open, send, sent and out pointers,
+the merge toward the host, a side that goes down and comes up, and a host
+that pushes the grants it holds and drops them when it sees the side come
+back, late or not. Every step is a rule of its own, so the stages take any
+latency against each other, and the order rests on the counts alone. The
+sizes keep the product's ratios: 2 descriptors against 32, counts of 16
+against 256 and a window of 8 against 128. The engine decides a grant and
+takes its credit in one step, which the RTL does over two cycles with one
+event in flight.
+
+It checks these properties:
+
+* No host-event record reaches the host ahead of a ``GRANT`` that was
+  decided with or before it and that the host has not yet received once.
+* No record is released while its tag is more than twice the descriptor
+  count ahead of sent, so the window of the counts is never misread.
+* Every descriptor is in the engine, on its way back, in a stage or in
+  staging, and staging never overfills.
+* From every state the side can come up and every decided grant and every
+  record can be delivered (a rumur liveness property).
+
+Covers ask for a record waiting for the grant of its own event, a grant
+sent again, a record made ready while the side was down and taken as it
+came up, a payload that commits before its grant is sent again, a full
+staging and a count that wraps with a grant in the register. The model
+leaves out the word count of staging, which follows the descriptors, the
+sibling port, whose records and grants meet only at the merge, the
+scheduler, and ``PAYLOAD_ERROR``, whose order against grants is free.
+
 Results
 -------
 
@@ -339,9 +386,13 @@ found no error, every cover was hit and every known fault was caught.
      - 1,125,214
      - 5.9 million
      - 156 s
+   * - ``grant_order``
+     - 11,183,152
+     - 56.6 million
+     - 149 s
 
 Times include the liveness pass and were taken on a shared machine, so
-they vary. The three runs take about six minutes together.
+they vary. The four runs take about eight minutes together.
 
 Each run also has cover properties for the collisions it exists to reach,
 such as a frame request for a QP whose holes an acknowledgment has just
@@ -392,11 +443,18 @@ counterexample is a scenario in ``tests/cases/``.
 * **Stale frame requests** (D10). The pick regularly asks for a resend of a
   QP whose holes were filled by the acknowledgment just before. The engine
   must check again, as D10 says.
+* **Sent behind the oldest staged grant** (D16). The first window of the
+  grant-order model allowed a tag one descriptor count ahead of sent. After
+  a side came up, sent stepped back to the open grant while the host still
+  pushed payloads from its old list, and the builder freed those packets,
+  so the engine granted again and a tag reached twice the count ahead. The
+  window now allows twice the count, 64 of 128 at full size. Case
+  ``murphi_grant_window`` in the host link's traffic bench.
 
 Known faults
 ------------
 
-``run.sh`` also runs three faulty copies of the models, made by text edits
+``run.sh`` also runs seven faulty copies of the models, made by text edits
 of the sources, and fails unless each is caught:
 
 .. list-table::
@@ -415,6 +473,20 @@ of the sources, and fails unless each is caught:
      - the one-bit epoch test instead of the discard counts (D3)
      - invariant "pointers in order", or the assertion that a staged
        packet comes in PSN order, whichever the search meets first
+   * - ``grant_order_tag_late``
+     - the tag leaves out a grant still in the engine's register (D16)
+     - assertion "record released ahead of its GRANT"
+   * - ``grant_order_sent_early``
+     - sent follows send while a grant waits to be handed over (D16)
+     - assertion "record released ahead of its GRANT"
+   * - ``grant_order_side_edge``
+     - a record readied while the side was down is kept when taken as the
+       side comes up (D16)
+     - assertion "event record ahead of a GRANT decided before it"
+   * - ``grant_order_no_credit``
+     - the engine grants without staging credit (D16)
+     - invariant "every descriptor is in the engine, on its way or in
+       staging"
 
 Running
 -------

@@ -225,15 +225,97 @@ frame.
      - 3.52 us
    * - payload frame (211 columns), whole in staging before use
      - 3.52 us
+   * - the next grant, from the builder freeing room to the framer (60 core cycles, below)
+     - 0.67 us
    * - total
-     - 17.98 us
+     - 18.65 us
 
 The host turnaround is an assumed figure of the host controller, and the
 full-length rate run (``rate_full``) uses it in the host model. In
-17.98 us a port sends 2.03 maximum frames. With the frame on the wire and
-the committed frame, 4.03 packets must be granted ahead, and staging holds
-seven. The other three packets cover 26.5 us more, so the port keeps line
-rate for a host turnaround of up to about 31 us.
+18.65 us a port sends 2.11 maximum frames. With the frame on the wire and
+the committed frame, 4.11 packets must be granted ahead, and staging holds
+seven. The other 2.89 packets cover 25.6 us more, so the port keeps line
+rate for a host turnaround of up to about 30 us.
+
+Staging credit and grant order
+------------------------------
+
+Each engine keeps its port's staging credit, 1,024 words and 32
+descriptors, in ``tx_control``. It decides a grant only while it holds 129
+words (a sum word and 1,024 bytes) and a descriptor, and only while the
+port's side is up. When the grant leaves the engine it takes the packet's
+own words and a descriptor, and staging gives them back when the frame
+builder takes the packet's last word. The engine thus counts every grant
+that it has decided and staging has not yet freed, and staging takes each
+grant as it comes.
+
+The room that the builder frees turns into the next grant in these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - return through staging and ``tx_control`` into the room flag
+     - 3
+   * - the scheduler's grant room and the engine's registered choice
+     - 2
+   * - the event in progress and the sources ahead of a grant
+     - up to about 40
+   * - the grant event up to the framer (below)
+     - about 15
+   * - total
+     - about 60 (0.67 us)
+
+The staging budget above charges the 0.67 us. At minimum frames (0.672 us)
+a port sends 27.8 frames in the 18.65 us round trip, so with the frame on
+the wire and the committed frame 29.8 grants must be outstanding against
+the 32 descriptors. The other 2.2 cover 1.5 us, so the port keeps line rate
+at minimum frames for a host turnaround of up to about 6.5 us.
+
+A decided grant reaches the host without waiting for room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, from the cycle in which the grant leaves the engine
+     - Core cycles
+     - Time
+   * - region stage, descriptor ring write and send-head read
+     - 4
+     - 0.04 us
+   * - record choice and the framer's record hold
+     - 2
+     - 0.02 us
+   * - framer, transmit crossing and lanes up to the start column
+     -
+     - 0.12 us
+   * - total, 185 ns at most in the host link's traffic bench
+     -
+     - 0.19 us
+
+Besides, it waits only for the rest of the frames toward the host that the
+framer started before the grant reached it, 6 cycles (0.07 us) after the
+grant left the engine, for one control frame already handed to the framer
+and for the ``GRANT`` frames of the side ahead of it. A received frame
+that starts just as the grant arrives therefore delays it by up to
+5.44 us, which the staging budget charges. The interface gives 0.3 us for
+the fixed part. The engine decides the grant 1 cycle before it leaves, 8
+to 10 cycles after it takes the grant event.
+
+The host-event records of an event (``COMPLETION``, ``WR_CREDIT``,
+``EVENT``) leave the engine one cycle after the decision at the earliest
+and pass two one-record stages, so without a rule they would reach the
+merge in ``link_core_tx`` two cycles ahead of their grant, and much
+further ahead whenever a grant waited. Each record therefore carries the
+port's count of decided grants from the cycle in which it leaves the
+engine, including a grant still in the engine's register. The host link
+tests the record from the cycle it arrives and takes it toward the merge
+only once staging has handed that many grants toward the host. The order
+rests on counts and not on the latencies of the two paths, and a record
+follows its grant by about four cycles. ``PAYLOAD_ERROR`` is raised in
+the host link and carries no count. The rule was checked in a Murphi model
+before the RTL was written (note "Protocol models", Grant-order model).
 
 Message rate of one QP
 ----------------------
@@ -248,6 +330,8 @@ back.
 
    * - Step of the credit round trip
      - Time
+   * - ``GRANT`` frame of the message's last packet, which goes first (6 columns)
+     - 0.10 us
    * - ``WR_CREDIT`` frame (6 columns)
      - 0.10 us
    * - link latency in the slice, both ways
@@ -257,14 +341,14 @@ back.
    * - ``WORK_REQUEST`` frame (6 columns)
      - 0.10 us
    * - total
-     - 5.60 us
+     - 5.70 us
 
 This is a limit of the slice. One QP starts at most two messages per
-5.6 us, about 357,000 messages per second. With 1-byte messages (0.67 us
-per frame) one QP fills at most 24% of its port's frames, and five QPs
+5.7 us, about 351,000 messages per second. With 1-byte messages (0.67 us
+per frame) one QP fills at most 23.6% of its port's frames, and five QPs
 are needed for line rate. One QP alone reaches line rate only with
-messages of 268 bytes or more, whose frames take 268 + 82 = 350 byte
-times (2.8 us). The full-length rate run records the figure for one QP
+messages of 274 bytes or more, whose frames take 274 + 82 = 356 byte
+times (2.85 us). The full-length rate run records the figure for one QP
 with 1-byte messages.
 
 Host commands
@@ -973,3 +1057,10 @@ the design review table gives the failing case behind each.
      - 256 ``OPEN`` frames and their 512 work requests sent back to back
        left 442 records waiting, and the full word buffer lost a word and
        took the side down.
+   * - The engine keeps its port's staging credit and decides a grant
+       only with room, and each host-event record carries the port's
+       grant count, which the host link matches against the grants it has
+       sent.
+     - With room tested only in staging, three grants could be decided
+       and wait while staging was full, and a ``WR_CREDIT`` or
+       ``QP_CLOSED`` then reached the host ahead of its ``GRANT``.

@@ -97,6 +97,7 @@ run pipeline_two_qps pipeline clean \
   "  DELAYED  : true;=>  DELAYED  : false;" \
   "  EARLY    : true;=>  EARLY    : false;" \
   "  STAGING  : 2;=>  STAGING  : 1;"
+run grant_order      grant_order clean
 
 # KNOWN FAULTS, each must be caught
 run messages_stale_highest messages caught \
@@ -106,6 +107,15 @@ run messages_released_bits messages caught \
 run pipeline_epoch_bit pipeline caught "$one_qp" \
   "  if ctx[s.qp].discard > 0 then=>  if !live(s.qp) | s.epoch != ctx[s.qp].epoch then" \
   "    ctx[s.qp].discard := ctx[s.qp].discard - 1;=>    ctx[s.qp].discard := 0;"
+run grant_order_tag_late grant_order caught \
+  "  event_hold.tag := (count + (decided ? 1 : 0)) % MOD;=>  event_hold.tag := count;"
+run grant_order_sent_early grant_order caught \
+  "  !grant_out & sent != send=>  sent != send"
+run grant_order_side_edge grant_order caught \
+  "  if side_up & event_hold.ok then=>  if side_up then"
+run grant_order_no_credit grant_order caught \
+  "  credit > 0 & engine_up & !decided & fifo_len < FIFO=>  engine_up & !decided & fifo_len < FIFO" \
+  "  credit := credit - 1;=>  if credit > 0 then credit := credit - 1; end;"
 
 echo
 printf '%s' "$summary"

@@ -18,6 +18,11 @@ package slice_pkg;
   localparam int BLOCK_BYTES = 16640;
   localparam int WR_PER_QP  = 2;           // work-request entries per QP
 
+  // HOST LINK STAGING, per port
+  localparam int STAGE_WORDS   = 1024;     // 8 KB of 64-bit words
+  localparam int STAGE_GRANTS  = 32;       // grant descriptors
+  localparam int GRANT_COUNT_W = 8;        // grant counts and positions toward the host
+
   // WIRE CONSTANTS
   localparam logic [15:0] ETHERTYPE_IPV4 = 16'h0800;
   localparam logic [7:0]  OP_DATA      = 8'h01;
@@ -97,6 +102,13 @@ package slice_pkg;
     logic [OFF_W-1:0] offset;
     logic [LEN_W-1:0] len;
   } grant_t;
+
+  typedef logic [GRANT_COUNT_W-1:0] grant_count_t;
+
+  // staging words of a packet, its sum word and the payload
+  function automatic logic [7:0] staged_words(input logic [LEN_W-1:0] len);
+    return len[10:3] + 8'(|len[2:0]) + 8'd1;
+  endfunction
 
   // ENGINE TO HOST (completions, credits, events)
   typedef struct packed {

@@ -71,6 +71,7 @@ module retx_engine
   output logic         desc_push,
   output txdesc_t      desc,
   input  logic         desc_space,
+  input  logic         stage_room,
 
   output logic         timeout_stat,
   output qp_t          timeout_stat_qp,
@@ -934,8 +935,8 @@ module retx_engine
       grant_first <= b.wr0_packet == '0;
       grant_last  <= !grant_over;
       send_ok     <= kind == K_GRANT && state_open && b.wr_count != '0 && window_fits
-                     && (!need_block || free_avail) && !grant_valid && desc_space && !link_down
-                     && !fatal_seen;
+                     && (!need_block || free_avail) && !grant_valid && stage_room && desc_space
+                     && !link_down && !fatal_seen;
 
       case (kind)
         K_ACK:   window_open_after <= moved ? window_fits_cum : window_fits;

@@ -33,7 +33,7 @@ module scheduler
   input  txdesc_t      desc,           // a staged packet is never a resend
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         desc_space,
-  input  logic         grant_busy,
+  input  logic         stage_room,
 
   // requests to the engine
   output logic         frame_valid,
@@ -492,7 +492,7 @@ module scheduler
 
   // BACKGROUND WORK
   // Timer expiries go ahead of grants. A grant is offered only while its
-  // descriptor and grant record have room.
+  // descriptor and staging have room.
   // The room test is registered, so it lags a cycle. Each of its inputs
   // turns it off at least a cycle before the engine can take the next
   // request, and the engine checks the descriptor space itself.
@@ -500,7 +500,7 @@ module scheduler
 
   // read only with engine_ready, so it needs no reset
   always_ff @(posedge clk)
-    grant_room <= desc_space && !grant_busy && !link_down
+    grant_room <= desc_space && stage_room && !link_down
                   && !debit_valid && !debit_pending && !debit_running;
 
   always_comb begin

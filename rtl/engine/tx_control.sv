@@ -32,6 +32,10 @@ module tx_control
   output logic        hev_valid,
   input  logic        hev_ready,
   output hostev_t     hev,
+  output grant_count_t hev_tag,          // grants decided before the record
+  input  logic        side_up,           // the port's side of the host link
+  input  logic        stage_free,        // staging credit back, one packet
+  input  logic [7:0]  stage_free_words,
 
   input  logic        new_avail,
   input  logic        next_req,
@@ -185,6 +189,53 @@ module tx_control
     .out_data  (qpa_held)
   );
 
+  // STAGING CREDIT
+  // Words and descriptors of the port's staging that no decided grant
+  // holds. A grant takes its share as it leaves the engine and staging gives
+  // it back once the builder has taken the packet. The room flag is
+  // registered from the counts after this cycle's changes, so it falls in
+  // the cycle after a grant leaves, ahead of the next plan step and of the
+  // scheduler's next offer.
+  logic         free_held, side_up_held, stage_room, grant_leaves;
+  logic [7:0]   free_words_held;
+  logic [10:0]  room_words, room_words_next;
+  logic [5:0]   room_grants, room_grants_next;
+  grant_count_t grant_count;
+
+  assign grant_leaves = grant_valid && grant_ready;
+
+  always_comb begin
+    room_words_next  = room_words - (grant_leaves ? 11'(staged_words(grant.len)) : 11'd0)
+                                  + (free_held ? 11'(free_words_held) : 11'd0);
+    room_grants_next = room_grants - 6'(grant_leaves) + 6'(free_held);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      free_held    <= 1'b0;
+      side_up_held <= 1'b0;
+      room_words   <= 11'(STAGE_WORDS);
+      room_grants  <= 6'(STAGE_GRANTS);
+      stage_room   <= 1'b0;
+      grant_count  <= '0;
+    end else begin
+      free_held    <= stage_free;
+      side_up_held <= side_up;
+      room_words   <= room_words_next;
+      room_grants  <= room_grants_next;
+      stage_room   <= side_up_held && room_words_next >= 11'(1 + MAX_PAYLOAD / 8)
+                      && room_grants_next != '0;
+      if (grant_leaves) grant_count <= grant_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) free_words_held <= stage_free_words;
+
+  // A host event leaves with the count of grants decided so far, a grant
+  // still in the engine's register included, and the host link holds it
+  // until staging has handed that many grants toward the host.
+  assign hev_tag = grant_count + grant_count_t'(grant_valid);
+
   // INDIRECT ACCESS SPLIT
   // Rate and depth live in the scheduler, every other word in the engine.
   logic        qpa_to_scheduler;
@@ -253,6 +304,7 @@ module tx_control
     .desc_push       (desc_push_e),
     .desc            (desc_e),
     .desc_space      (desc_space),
+    .stage_room      (stage_room),
     .timeout_stat    (timeout_stat),
     .timeout_stat_qp (timeout_stat_qp),
     .ready           (engine_ready),
@@ -288,7 +340,7 @@ module tx_control
     .desc_push       (desc_push),
     .desc            (desc),
     .desc_space      (desc_space),
-    .grant_busy      (grant_valid),
+    .stage_room      (stage_room),
     .frame_valid     (frame_valid),
     .frame_ready     (frame_ready),
     .frame_kind      (frame_kind),

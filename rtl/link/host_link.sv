@@ -30,6 +30,9 @@ module host_link
   input  logic [3:0]       hev_valid,
   output logic [3:0]       hev_ready,
   input  hostev_t [3:0]    hev,
+  input  grant_count_t [3:0] hev_tag,       // grants decided before the record
+  output logic [3:0]       stage_free,      // staging credit back to the engine
+  output logic [3:0][7:0]  stage_free_words,
   input  logic [3:0][63:0] fwd_data,
   input  logic [3:0][7:0]  fwd_keep,
   input  logic [3:0]       fwd_sop,
@@ -188,6 +191,7 @@ module host_link
     // PER PORT
     logic [1:0]   grant_out_valid, grant_out_ready;
     grant_t [1:0] grant_out;
+    grant_count_t [1:0] grant_sent;
     logic         resend;
 
     assign resend = side_up[s] && !side_up_last[s];
@@ -213,6 +217,7 @@ module host_link
         .grant_out_valid (grant_out_valid[i]),
         .grant_out_ready (grant_out_ready[i]),
         .grant_out       (grant_out[i]),
+        .sent            (grant_sent[i]),
         .open_known      (open_known[i]),
         .open_valid      (open_valid[i]),
         .open_head       (open_head[i]),
@@ -228,26 +233,9 @@ module host_link
         .new_ready       (new_ready[P0+i]),
         .new_tag         (new_tag[P0+i]),
         .new_sum         (new_sum[P0+i]),
-        .new_avail       (new_avail[P0+i])
-      );
-    end
-
-    // EVENTS FROM THE ENGINES
-    // The engines sit on EBR rows far below, so each port's record is held
-    // in a register whose ready is registered too.
-    logic [1:0]    hev_held_valid, hev_held_ready;
-    hostev_t [1:0] hev_held;
-
-    for (genvar i = 0; i < 2; i++) begin : g_event
-      hold_stage #(.WIDTH($bits(hostev_t))) u_stage (
-        .clk       (clk),
-        .rst       (tx_rst[s]),
-        .in_valid  (hev_valid[P0+i]),
-        .in_ready  (hev_ready[P0+i]),
-        .in_data   (hev[P0+i]),
-        .out_valid (hev_held_valid[i]),
-        .out_ready (hev_held_ready[i]),
-        .out_data  (hev_held[i])
+        .new_avail       (new_avail[P0+i]),
+        .free_valid      (stage_free[P0+i]),
+        .free_words      (stage_free_words[P0+i])
       );
     end
 
@@ -259,9 +247,11 @@ module host_link
       .grant_valid      (grant_out_valid),
       .grant_ready      (grant_out_ready),
       .grant            (grant_out),
-      .hev_valid        (hev_held_valid),
-      .hev_ready        (hev_held_ready),
-      .hev              (hev_held),
+      .grant_sent       (grant_sent),
+      .hev_valid        (hev_valid[P0 +: 2]),
+      .hev_ready        (hev_ready[P0 +: 2]),
+      .hev              (hev[P0 +: 2]),
+      .hev_tag          (hev_tag[P0 +: 2]),
       .payload_error    (payload_error),
       .payload_error_qp (payload_error_qp),
       .command_credit_valid (command_credit_valid),

@@ -11,9 +11,11 @@ module link_core_tx
   input  logic [1:0]       grant_valid,
   output logic [1:0]       grant_ready,
   input  grant_t [1:0]     grant,
+  input  grant_count_t [1:0] grant_sent,
   input  logic [1:0]       hev_valid,
   output logic [1:0]       hev_ready,
   input  hostev_t [1:0]    hev,
+  input  grant_count_t [1:0] hev_tag,
   input  logic [1:0]       payload_error,
   input  qp_t              payload_error_qp,
   input  logic [1:0]       command_credit_valid,
@@ -44,6 +46,53 @@ module link_core_tx
   output logic             event_dropped
 );
 
+  // EVENTS FROM THE ENGINES
+  // The engines sit on EBR rows far below, so each port's record goes into
+  // a one-record hold whose ready is a register. The ready rises only once
+  // staging has handed over every grant that the engine decided before the
+  // record left it, and the record is tested from the cycle it arrives, so
+  // the count never runs far past its tag unseen. While the side is down,
+  // records are taken and dropped, and so is one that was readied then and
+  // is taken as the side comes back up.
+  logic [1:0]    event_valid, event_ready, event_take, event_keep;
+  logic [1:0]    reached, verdict, verdict_kept, event_next;
+  grant_count_t [1:0] passed;            // how far sent is past the tag
+  hostev_t [1:0] event_record;
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      passed[p]     = grant_sent[p] - hev_tag[p];
+      reached[p]    = !passed[p][GRANT_COUNT_W-1];
+      verdict[p]    = verdict_kept[p] || reached[p];
+      event_take[p] = hev_valid[p] && hev_ready[p];
+      event_keep[p] = event_take[p] && side_up && verdict[p];
+      event_next[p] = event_valid[p] ? !event_ready[p] : event_keep[p];
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      event_valid  <= '0;
+      hev_ready    <= '0;
+      verdict_kept <= '0;
+    end else begin
+      event_valid  <= event_next;
+      hev_ready    <= ~event_next & hev_valid & ~event_take & (verdict | {2{!side_up}});
+      verdict_kept <= hev_valid & ~event_take & verdict;
+    end
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      if (event_keep[p]) event_record[p] <= hev[p];
+
+`ifndef SYNTHESIS
+  // A tag runs at most 64 ahead of sent, the descriptors of the ring twice.
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      if (hev_valid[p] && side_up && !verdict[p]
+          && hev_tag[p] - grant_sent[p] > grant_count_t'(2 * STAGE_GRANTS))
+        $error("link_core_tx: event tag of port %0d outside its window", p);
+`endif
+
   // PAYLOAD ERRORS RAISED HERE
   // One per port waits for the link, and a second one while it waits is
   // only counted.
@@ -58,21 +107,21 @@ module link_core_tx
 
   always_comb begin
     grant_any   = |grant_valid;
-    event_any   = |hev_valid;
+    event_any   = |event_valid;
     grant_port  = grant_valid[grant_turn] ? grant_turn : !grant_turn;
-    event_port  = hev_valid[event_turn] ? event_turn : !event_turn;
+    event_port  = event_valid[event_turn] ? event_turn : !event_turn;
     error_port  = !error_pending[0];
     credit_port = !command_credit_valid[0];
 
     grant_ready = '0;
-    hev_ready   = '0;
+    event_ready = '0;
     error_taken = '0;
     command_credit_taken = '0;
     record_push = 1'b0;
     record      = '0;
 
     if (!side_up) begin
-      hev_ready   = '1;
+      event_ready = '1;
       error_taken = error_pending;
     end else if (record_ready) begin
       record_push = 1'b1;
@@ -96,19 +145,19 @@ module link_core_tx
         record.port  = credit_port;
         record.arg   = {16'h0, command_credit_count[credit_port]};
       end else if (event_any) begin
-        hev_ready[event_port] = 1'b1;
-        record.kind  = hev[event_port].ltype[2:0];
+        event_ready[event_port] = 1'b1;
+        record.kind  = event_record[event_port].ltype[2:0];
         record.port  = event_port;
-        record.qp    = hev[event_port].qp;
-        record.field = {16'h0, hev[event_port].code};
-        record.arg   = hev[event_port].count;
+        record.qp    = event_record[event_port].qp;
+        record.field = {16'h0, event_record[event_port].code};
+        record.arg   = event_record[event_port].count;
       end else begin
         record_push = 1'b0;
       end
     end
   end
 
-  assign record_lost = (|(hev_valid & hev_ready) && !side_up) ||
+  assign record_lost = (|(event_valid & event_ready) && !side_up) || |(event_take & ~event_keep) ||
                        (|(error_pending & error_taken) && !side_up) ||
                        |(payload_error & error_pending & ~error_taken);
 
@@ -120,7 +169,7 @@ module link_core_tx
       event_dropped <= 1'b0;
     end else begin
       if (|(grant_valid & grant_ready)) grant_turn <= !grant_port;
-      if (|(hev_valid & hev_ready))     event_turn <= !event_port;
+      if (|(event_valid & event_ready)) event_turn <= !event_port;
       for (int p = 0; p < 2; p++) begin
         if (error_taken[p]) error_pending[p] <= 1'b0;
         if (payload_error[p] && (!error_pending[p] || error_taken[p])) error_pending[p] <= 1'b1;

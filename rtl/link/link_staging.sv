@@ -2,8 +2,8 @@
 module link_staging
   import slice_pkg::*;
 #(
-  parameter int WORDS_LOG2 = 10,             // 8 KB of 64-bit words
-  parameter int GRANTS_LOG2 = 5              // covers the grant round trip at minimum frames
+  parameter int WORDS_LOG2 = $clog2(STAGE_WORDS),
+  parameter int GRANTS_LOG2 = $clog2(STAGE_GRANTS)  // covers the grant round trip at minimum frames
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -19,6 +19,7 @@ module link_staging
   output logic        grant_out_valid,
   input  logic        grant_out_ready,
   output grant_t      grant_out,
+  output grant_count_t sent,                 // every grant before it was handed over
 
   // payload from the link
   output logic        open_known,            // open_head is loaded or no grant is open
@@ -38,19 +39,17 @@ module link_staging
   input  logic        new_ready,
   output grant_t      new_tag,
   output logic [15:0] new_sum,
-  output logic        new_avail
+  output logic        new_avail,
+
+  // staging credit back to the engine, one packet the builder took
+  output logic        free_valid,
+  output logic [7:0]  free_words
 );
 
   localparam int A = WORDS_LOG2;
   localparam int G = GRANTS_LOG2;
-  localparam int MAX_WORDS = 1 + MAX_PAYLOAD / 8;      // sum word and payload
 
   typedef logic [A-1:0] address_t;
-  typedef logic [G:0]   entry_t;           // ring index and a wrap bit
-
-  function automatic logic [7:0] payload_words(input logic [LEN_W-1:0] len);
-    return len[10:3] + 8'(|len[2:0]);
-  endfunction
 
   // DESCRIPTOR RING
   // One read port serves three heads: the oldest open grant, the next
@@ -59,18 +58,19 @@ module link_staging
   // length at each head rather than stored.
   typedef enum logic [1:0] {R_NONE, R_OPEN, R_SEND, R_OUT} reader_t;
 
-  entry_t       tail, open_ptr, send_ptr, out_ptr;
+  // The pointers count grants past the ring size, because the send
+  // pointer also orders the host events behind the grants.
+  grant_count_t tail, open_ptr, send_ptr, out_ptr;
   logic [G-1:0] desc_rd_addr, desc_rd_addr_q;
   reader_t      reader, reader_last;
   grant_t       desc_rd_data;
-  logic [7:0]   grant_size, desc_size;
+  logic [7:0]   desc_size;
   logic     send_cancel, out_valid;
   logic     want_open, want_send, want_out;
-  logic     grant_take, descriptors_full;
+  logic     grant_take;
 
   assign grant_take = grant_valid && grant_ready;
-  assign grant_size = payload_words(grant.len) + 8'd1;
-  assign desc_size  = payload_words(desc_rd_data.len) + 8'd1;
+  assign desc_size  = staged_words(desc_rd_data.len);
 
   // The read address is registered and the read itself is asynchronous,
   // so the choice of a head and the RAM's read are in separate cycles. A
@@ -127,15 +127,9 @@ module link_staging
   );
 
   // ROOM
-  // A grant is taken only with room for the largest packet and a free
-  // descriptor. Its own size is added one cycle later, so grants are at
-  // least two cycles apart, and the ring count is registered behind it.
-  logic [A:0] used_words;
-  logic [7:0] accept_words, free_words;
-  logic       accept_pending;
-
-  assign grant_ready = side_up && !accept_pending && !descriptors_full &&
-                       used_words <= (A + 1)'(2 ** A - MAX_WORDS);
+  // The engine counts the room and decides a grant only when it fits, so
+  // every grant is taken while the side is up.
+  assign grant_ready = side_up;
 
   // STREAM TOWARD THE BUILDER
   typedef enum logic [1:0] {S_IDLE, S_SETTLE, S_SUM, S_DATA} stream_t;
@@ -162,6 +156,7 @@ module link_staging
       open_ptr        <= '0;
       send_ptr        <= '0;
       out_ptr         <= '0;
+      sent            <= '0;
       reader_last     <= R_NONE;
       send_cancel     <= 1'b0;
       open_valid      <= 1'b0;
@@ -169,11 +164,7 @@ module link_staging
       out_valid       <= 1'b0;
       write_base      <= '0;
       rd_ptr          <= '0;
-      used_words      <= '0;
-      accept_words    <= '0;
-      free_words      <= '0;
-      accept_pending  <= 1'b0;
-      descriptors_full <= 1'b0;
+      free_valid      <= 1'b0;
       stream          <= S_IDLE;
       first_beat      <= 1'b0;
       last_beat       <= 1'b0;
@@ -182,32 +173,29 @@ module link_staging
       reader_last <= reader;
       send_cancel <= resend;
 
-      // grants in
-      accept_pending <= grant_take;
-      accept_words   <= grant_take ? grant_size : 8'd0;
-      free_words     <= packet_done ? out_words : 8'd0;
-      used_words     <= used_words + (A + 1)'(accept_words) - (A + 1)'(free_words);
-      if (grant_take) tail <= tail + entry_t'(1);
-      descriptors_full <= tail - out_ptr == entry_t'(2 ** G);
+      // grants in, and the room of a packet back once the builder took it
+      if (grant_take) tail <= tail + 1'b1;
+      free_valid <= packet_done;
 
       // open grant, matched by the payload
       if (reader_last == R_OPEN) open_valid <= 1'b1;
       if (commit) begin
         open_valid <= 1'b0;
-        open_ptr   <= open_ptr + entry_t'(1);
+        open_ptr   <= open_ptr + 1'b1;
         write_base <= write_base + address_t'(open_words);
       end
 
       // grants toward the host
-      if (reader == R_SEND) send_ptr <= send_ptr + entry_t'(1);
+      if (reader == R_SEND) send_ptr <= send_ptr + 1'b1;
+      if (!grant_out_valid && reader_last != R_SEND) sent <= send_ptr;
       if (reader_last == R_SEND && !send_cancel) grant_out_valid <= 1'b1;
       if (grant_out_valid && grant_out_ready) grant_out_valid <= 1'b0;
 
       // a packet that arrived for a grant not yet sent again needs no grant
-      if (commit && send_ptr == open_ptr) send_ptr <= open_ptr + entry_t'(1);
+      if (commit && send_ptr == open_ptr) send_ptr <= open_ptr + 1'b1;
 
       if (resend) begin
-        send_ptr        <= commit ? open_ptr + entry_t'(1) : open_ptr;
+        send_ptr        <= commit ? open_ptr + 1'b1 : open_ptr;
         grant_out_valid <= 1'b0;
       end
 
@@ -231,7 +219,7 @@ module link_staging
             if (last_beat) begin
               stream    <= S_IDLE;
               out_valid <= 1'b0;
-              out_ptr   <= out_ptr + entry_t'(1);
+              out_ptr   <= out_ptr + 1'b1;
             end
           end
       endcase
@@ -264,5 +252,22 @@ module link_staging
 
   assign open_known = open_valid || open_ptr == tail;
   assign new_avail  = avail_count != 0;
+  assign free_words = out_words;
+
+  // OVERFILL CHECK
+`ifndef SYNTHESIS
+  logic [A:0] used_words;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      used_words <= '0;
+    end else begin
+      used_words <= used_words + (A + 1)'(grant_take ? staged_words(grant.len) : 8'd0)
+                               - (A + 1)'(packet_done ? out_words : 8'd0);
+      if (grant_take && (used_words + (A + 1)'(staged_words(grant.len)) > (A + 1)'(2 ** A)
+                         || tail - out_ptr == grant_count_t'(2 ** G)))
+        $error("link_staging: grant overfills staging");
+    end
+`endif
 
 endmodule

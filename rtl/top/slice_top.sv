@@ -158,6 +158,9 @@ module slice_top
   grant_t [3:0]     grant;
   logic [3:0]       hev_valid, hev_ready;
   hostev_t [3:0]    hev;
+  grant_count_t [3:0] hev_tag, link_hev_tag;
+  logic [3:0]       stage_free;
+  logic [3:0][7:0]  stage_free_words;
   logic [3:0][63:0] fwd_data;
   logic [3:0][7:0]  fwd_keep;
   logic [3:0]       fwd_sop, fwd_eop, fwd_valid, fwd_ready;
@@ -198,6 +201,9 @@ module slice_top
     .hev_valid    (link_hev_valid),
     .hev_ready    (link_hev_ready),
     .hev          (link_hev),
+    .hev_tag      (link_hev_tag),
+    .stage_free   (stage_free),
+    .stage_free_words (stage_free_words),
     .fwd_data     (link_fwd_data),
     .fwd_keep     (link_fwd_keep),
     .fwd_sop      (link_fwd_sop),
@@ -356,18 +362,20 @@ module slice_top
     // side whose outputs or ready come from logic. A stage at the sending
     // side registers its outputs, one at the receiving side its inputs, and
     // both register their ready.
-    hold_stage #(.WIDTH($bits(hostev_t))) u_hev_stage (
+    hold_stage #(.WIDTH($bits(hostev_t) + GRANT_COUNT_W)) u_hev_stage (
       .clk       (core_clk),
       .rst       (control_rst),
       .in_valid  (hev_valid[n]),
       .in_ready  (hev_ready[n]),
-      .in_data   (hev[n]),
+      .in_data   ({hev_tag[n], hev[n]}),
       .out_valid (link_hev_valid[n]),
       .out_ready (link_hev_ready[n]),
-      .out_data  (link_hev[n])
+      .out_data  ({link_hev_tag[n], link_hev[n]})
     );
 
-    receive_stage #(.WIDTH($bits(grant_t))) u_grant_stage (
+    // Grants come at least 12 cycles apart and staging takes each one
+    // while its side is up, so one entry is enough.
+    hold_stage #(.WIDTH($bits(grant_t))) u_grant_stage (
       .clk       (core_clk),
       .rst       (control_rst),
       .in_valid  (grant_valid[n]),
@@ -474,6 +482,10 @@ module slice_top
       .hev_valid    (hev_valid[n]),
       .hev_ready    (hev_ready[n]),
       .hev          (hev[n]),
+      .hev_tag      (hev_tag[n]),
+      .side_up      (sublink_up[n / 2]),
+      .stage_free   (stage_free[n]),
+      .stage_free_words (stage_free_words[n]),
       .new_avail    (new_avail[n]),
       .next_req     (next_req),
       .txsel_valid  (txsel_valid),

@@ -30,6 +30,10 @@ module tb_tx_control;
   grant_t    grant;
   logic      hev_valid, hev_ready;
   hostev_t   hev;
+  grant_count_t hev_tag;
+  logic      side_up = 1'b1;
+  logic      stage_free = 1'b0;
+  logic [7:0] stage_free_words = '0;
   logic      new_avail, next_req;
   logic      txsel_valid, txsel_ready;
   txdesc_t   txsel;
@@ -96,7 +100,6 @@ module tb_tx_control;
   int closed_psn [256];
   int overflows [256];
 
-  assign grant_ready = 1'b1;
   assign hev_ready   = 1'b1;
   assign new_avail   = staged > 0;
 
@@ -129,6 +132,89 @@ module tb_tx_control;
     end
   end
 
+  // STAGING CREDIT AND GRANT ORDER
+  // Staging gives back the words of each packet that the builder takes, in
+  // grant order. The bench keeps its own count of the room and fails a
+  // grant that does not fit or that leaves long after the side went down.
+  // Host events are released as the host link releases them, once as many
+  // grants have left as their tag says, and a WR_CREDIT must then follow
+  // the grant of its message's last packet. The grant stage stalls now and
+  // then, so records can leave the engine ahead of their grant.
+  int   staged_sizes [$];
+  int   free_queue [$];
+  int   room_words = STAGE_WORDS, room_grants = STAGE_GRANTS;
+  int   least_words = STAGE_WORDS, least_grants = STAGE_GRANTS;
+  int   side_down_for = 0;
+  int   message_length [256][int];
+  int   messages_granted [256], credits_released [256];
+  grant_count_t grants_out = '0;
+  grant_count_t record_tag [$];
+  hostev_t      record_held [$];
+
+  function automatic bit released(grant_count_t tag);
+    grant_count_t passed;
+    passed = grants_out - tag;
+    return !passed[GRANT_COUNT_W-1];
+  endfunction
+
+
+  always @(posedge clk) begin
+    side_down_for <= side_up ? 0 : side_down_for + 1;
+    if (grant_valid && grant_ready) begin
+      int words;
+      words = int'(staged_words(grant.len));
+      if (room_words < 1 + MAX_PAYLOAD / 8 || room_grants < 1)
+        fail($sformatf("grant of %0d bytes with %0d words and %0d descriptors of room",
+                       grant.len, room_words, room_grants));
+      if (side_down_for > 24) fail("grant while the side is down");
+      room_words  -= words;
+      room_grants -= 1;
+      if (room_words < least_words) least_words = room_words;
+      if (room_grants < least_grants) least_grants = room_grants;
+      staged_sizes.push_back(words);
+      grants_out <= grants_out + 1'b1;
+      if (message_length[grant.qp].exists(grant.msg)
+          && int'(grant.offset) + int'(grant.len) == message_length[grant.qp][grant.msg])
+        messages_granted[grant.qp]++;
+    end
+    if (hev_valid && hev_ready) begin
+      record_tag.push_back(hev_tag);
+      record_held.push_back(hev);
+    end
+    while (record_held.size() > 0 && released(record_tag[0])) begin
+      hostev_t r;
+      r = record_held.pop_front();
+      void'(record_tag.pop_front());
+      if (r.ltype == LT_WR_CREDIT) begin
+        credits_released[r.qp] += int'(r.count);
+        if (credits_released[r.qp] > messages_granted[r.qp])
+          fail($sformatf("WR_CREDIT of QP %0d released ahead of its last grant", r.qp));
+      end
+    end
+  end
+
+  // one packet back per cycle at most, the cycle after the builder took it
+  always @(negedge clk) begin
+    stage_free       = 1'b0;
+    stage_free_words = '0;
+    if (free_queue.size() > 0) begin
+      stage_free       = 1'b1;
+      stage_free_words = 8'(free_queue[0]);
+    end
+  end
+
+  always @(posedge clk)
+    if (stage_free) begin
+      void'(free_queue.pop_front());
+      room_words  += int'(stage_free_words);
+      room_grants += 1;
+    end
+
+  task automatic builder_took();
+    if (staged_sizes.size() == 0) fail("builder took a packet that was never granted");
+    else free_queue.push_back(staged_sizes.pop_front());
+  endtask
+
   // BUILDER AND RETENTION
   // Every committed frame holds the wire for a while before the next one.
   int   wire_busy = 0;
@@ -158,7 +244,8 @@ module tb_tx_control;
   // HANDSHAKE STALLS
   // The builder takes a frame and the retention side its slot read on
   // readies of their own, so each is held low now and then, apart from the
-  // other, and a resend's two offers can be taken in different cycles.
+  // other, and a resend's two offers can be taken in different cycles. The
+  // grant stage stalls the same way.
   logic [15:0] stall_bits = 16'hACE1;
 
   always @(posedge clk)
@@ -166,6 +253,7 @@ module tb_tx_control;
 
   assign txsel_ready = stall_bits[1:0] != 2'b00;
   assign rrq_ready   = stall_bits[5:4] != 2'b00;
+  assign grant_ready = stall_bits[9:8] != 2'b00;
 
   int slot_reads [$];
   int resend_slots [$];
@@ -220,6 +308,7 @@ module tb_tx_control;
       if (!txsel.resend && txsel.len == '0) begin
         drained_count++;
         staged--;
+        builder_took();
       end else begin
         wire_busy <= 60;
         if (txsel.resend) begin
@@ -233,6 +322,7 @@ module tb_tx_control;
         end else begin
           new_count++;
           staged--;
+          builder_took();
           if (sent[q].exists(p)) fail($sformatf("PSN %0d sent twice as new", p));
           sent[q][p]    = 1'b1;
           slot_of[q][p] = int'(txsel.slot);
@@ -301,6 +391,7 @@ module tb_tx_control;
   endtask
 
   task automatic post(int q, int msg, int length);
+    message_length[q][msg] = length;
     @(negedge clk);
     wr_valid = 1'b1;
     wr       = '{qp: 8'(q), msg: 16'(msg), length: 24'(length)};
@@ -792,6 +883,47 @@ module tb_tx_control;
     holes_by_timer(85, 24'hFFFFFC, 6, '{'hFFFFFC, 'hFFFFFD, 'hFFFFFE, 'hFFFFFF, 'h1000000, 'h1000001});
     if (free_blocks != 11'd1008) fail($sformatf("holes: free blocks %0d", free_blocks));
     $display("holes done: resent %0d", resend_count);
+
+    // STAGING ROOM
+    // With the builder held, a QP of long messages is granted the seven
+    // maximum packets that fit and no more, seventeen QPs of one-packet
+    // messages the 32 descriptors and no more, and nothing is granted while
+    // the side is down.
+    hold_wire = 1'b1;
+    settle(500);
+    command(90, QPC_OPEN, 0, 240);
+    start_cycle = granted_count;
+    post(90, 1, 20 * 1024);
+    settle(3000);
+    if (granted_count - start_cycle != 7)
+      fail($sformatf("staging: %0d maximum packets granted with the builder held", granted_count - start_cycle));
+    hold_wire = 1'b0;
+    start_cycle = cycle;
+    while (completions[90] == 0 && cycle - start_cycle < 40000) settle(100);
+    if (completions[90] != 1) fail($sformatf("staging: %0d completions on QP 90", completions[90]));
+    hold_wire = 1'b1;
+    settle(500);
+    for (int q = 100; q < 117; q++) command(q, QPC_OPEN, 0, 240);
+    start_cycle = granted_count;
+    for (int q = 100; q < 117; q++) begin
+      post(q, 1, 64);
+      post(q, 2, 64);
+    end
+    settle(3000);
+    if (granted_count - start_cycle != 32)
+      fail($sformatf("staging: %0d short packets granted with the builder held", granted_count - start_cycle));
+    side_up = 1'b0;
+    hold_wire = 1'b0;
+    settle(3000);
+    if (granted_count - start_cycle != 32)
+      fail($sformatf("staging: %0d short packets granted with the side down", granted_count - start_cycle));
+    side_up = 1'b1;
+    settle(6000);
+    for (int q = 100; q < 117; q++)
+      if (completions[q] != 2) fail($sformatf("staging: QP %0d has %0d completions", q, completions[q]));
+    if (room_words != STAGE_WORDS || room_grants != STAGE_GRANTS)
+      fail($sformatf("staging: %0d words and %0d descriptors of room at rest", room_words, room_grants));
+    $display("staging done: least room %0d words, %0d descriptors", least_words, least_grants);
 
     // LINK DOWN
     command(30, QPC_OPEN, 0, 8);

@@ -27,3 +27,18 @@ for bench in tb_host_link tb_link_traffic; do
   "$out/$bench/$bench" | tee "$out/$bench.log"
   grep -q "^[0-9]* passed, 0 failed$" "$out/$bench.log"
 done
+
+# Planted faults: an eighth maximum grant into held staging, and a host
+# event whose tag runs far ahead of the grants sent, must stop the run at
+# their checks, which otherwise guard every run silently.
+for plant in "overfill:link_staging: grant overfills staging" \
+             "tag_window:link_core_tx: event tag of port 0 outside its window"; do
+  name=${plant%%:*}
+  message=${plant#*:}
+  "$out/tb_host_link/tb_host_link" "+plant_$name" > "$out/plant_$name.log" 2>&1 || true
+  if ! grep -qF "$message" "$out/plant_$name.log" || grep -q "^MISS planted" "$out/plant_$name.log"; then
+    echo "FAIL the planted $name was not caught"
+    exit 1
+  fi
+  echo "planted $name caught"
+done

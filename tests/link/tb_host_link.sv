@@ -17,6 +17,9 @@ module tb_host_link;
   qpcmd_t [3:0]     qpcmd;
   grant_t [3:0]     grant = '0;
   hostev_t [3:0]    hev = '0;
+  grant_count_t [3:0] hev_tag = '0;
+  logic [3:0]       stage_free;
+  logic [3:0][7:0]  stage_free_words;
   logic [3:0][63:0] fwd_data = '0, new_data;
   logic [3:0][7:0]  fwd_keep = '0, new_keep;
   logic [3:0]       fwd_sop = '0, fwd_eop = '0, fwd_valid = '0;
@@ -34,7 +37,8 @@ module tb_host_link;
     .wr_valid (wr_valid), .wr_ready (wr_ready), .wr (wr),
     .qpcmd_valid (qpcmd_valid), .qpcmd_ready (qpcmd_ready), .qpcmd (qpcmd),
     .grant_valid (grant_valid), .grant_ready (grant_ready), .grant (grant),
-    .hev_valid (hev_valid), .hev_ready (hev_ready), .hev (hev),
+    .hev_valid (hev_valid), .hev_ready (hev_ready), .hev (hev), .hev_tag (hev_tag),
+    .stage_free (stage_free), .stage_free_words (stage_free_words),
     .fwd_data (fwd_data), .fwd_keep (fwd_keep), .fwd_sop (fwd_sop), .fwd_eop (fwd_eop),
     .fwd_valid (fwd_valid), .fwd_ready (fwd_ready),
     .new_data (new_data), .new_keep (new_keep), .new_sop (new_sop), .new_eop (new_eop),
@@ -302,6 +306,19 @@ module tb_host_link;
   always @(posedge clk)
     for (int e = 0; e < 16; e++) if (link_events[e]) event_count[e]++;
 
+  // STAGING CREDIT AND GRANT COUNT
+  // The bench plays the engine, so it counts the grants of each port that
+  // staging took, and each host event it offers carries that count unless
+  // a case says otherwise.
+  int           free_seen [4][$];
+  grant_count_t grants_given [4];
+
+  always @(posedge clk)
+    for (int p = 0; p < 4; p++) begin
+      if (stage_free[p]) free_seen[p].push_back(int'(stage_free_words[p]));
+      if (grant_valid[p] && grant_ready[p]) grants_given[p] <= grants_given[p] + 1'b1;
+    end
+
   // STIMULUS HELPERS
   function automatic void header(output byte unsigned h[16], input byte unsigned frame_type,
                                  input int port, input int length, input int qp, input int code,
@@ -349,6 +366,16 @@ module tb_host_link;
     grant_valid[port] = 1'b1;
     wait_accept(0, port);
     grant_valid[port] = 1'b0;
+  endtask
+
+  // a host event with the grant count of its port, plus ahead more grants
+  task automatic give_event(input int port, input hostev_t e, input int ahead = 0);
+    @(negedge clk);
+    hev[port] = e;
+    hev_tag[port] = grants_given[port] + grant_count_t'(ahead);
+    hev_valid[port] = 1'b1;
+    wait_accept(2, port);
+    hev_valid[port] = 1'b0;
   endtask
 
   task automatic push_payload(input int port, input grant_t g, input bit spoil);
@@ -473,6 +500,27 @@ module tb_host_link;
       check(command_credit[p] == 128 && command_credit_frames[p] == 1,
             $sformatf("one COMMAND_CREDIT of 128 places for port %0d", p));
 
+    // PLANTED FAULTS
+    // An eighth maximum grant with the builder held, and a record whose tag
+    // runs 100 grants ahead, must each stop the run at their checks.
+    if ($test$plusargs("plant_overfill")) begin
+      new_ready[0] = 1'b0;
+      for (int k = 0; k < 8; k++)
+        give_grant(0, '{qp: 8'd50, msg: 16'd1, offset: 24'(k * 1024), len: 11'd1024});
+      #1000000;
+      $display("MISS planted overfill not caught");
+      $finish;
+    end
+    if ($test$plusargs("plant_tag_window")) begin
+      @(negedge clk);
+      hev[0] = '{ltype: LT_COMPLETION, qp: 8'd1, code: 8'd0, count: 24'd1};
+      hev_tag[0] = grants_given[0] + 8'd100;
+      hev_valid[0] = 1'b1;
+      #1000000;
+      $display("MISS planted tag window not caught");
+      $finish;
+    end
+
     // work request and QP command
     header(h, LT_QP_COMMAND, 0, 0, 5, QPC_OPEN, 0, 24'h123456, 64);
     queue_frame(0, h, none);
@@ -563,11 +611,7 @@ module tb_host_link;
     end
 
     // host events
-    @(negedge clk);
-    hev[2] = '{ltype: LT_COMPLETION, qp: 8'd3, code: 8'd0, count: 24'h010002};
-    hev_valid[2] = 1'b1;
-    wait_accept(2, 2);
-    hev_valid[2] = 1'b0;
+    give_event(2, '{ltype: LT_COMPLETION, qp: 8'd3, code: 8'd0, count: 24'h010002});
     wait_rx(1, 1, 30);
     check(rx_lengths[1].size() == 1, "COMPLETION reaches the host");
     if (rx_lengths[1].size() != 0) begin
@@ -595,72 +639,54 @@ module tb_host_link;
     end
     check(rx_bad[0] == 0 && rx_bad[1] == 0, "host saw no bad frame");
 
-    // seven maximum packets fill a port's staging and an eighth grant waits
+    // Seven maximum packets fill a port's staging. Staging gives back 129
+    // words and a descriptor for each, only once the builder has taken it.
     begin
-      grant_t g [8];
-      bit     held = 1'b1;
+      grant_t g [7];
+      bit     sizes = 1'b1;
       new_ready[0] = 1'b0;
-      for (int k = 0; k < 8; k++) g[k] = '{qp: 8'd20, msg: 16'd3, offset: 24'(k * 1024), len: 11'd1024};
+      free_seen[0].delete();
+      for (int k = 0; k < 7; k++) g[k] = '{qp: 8'd20, msg: 16'd3, offset: 24'(k * 1024), len: 11'd1024};
       for (int k = 0; k < 7; k++) give_grant(0, g[k]);
-      @(negedge clk);
-      grant[0] = g[7];
-      grant_valid[0] = 1'b1;
-      for (int t = 0; t < 400 && held; t++) begin
-        #1;
-        if (grant_ready[0]) held = 1'b0;
-        @(negedge clk);
-      end
-      if (!held) grant_valid[0] = 1'b0;
-      check(held, "eighth maximum grant waits while seven are held");
       for (int k = 0; k < 7; k++) push_payload(0, g[k], 0);
       #60000000;
       check(new_avail[0] && staged_tag[0].size() == 0, "seven packets staged and offered");
+      check(free_seen[0].size() == 0, "no staging credit back before the builder takes a packet");
       new_ready[0] = 1'b1;
-      if (held) begin
-        wait_accept(0, 0);
-        grant_valid[0] = 1'b0;
-      end
-      push_payload(0, g[7], 0);
       #20000000;
       expect_bytes.delete();
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 7; k++)
         for (int i = 0; i < 1024; i++) expect_bytes.push_back(pattern(0, 20, k * 1024, i));
-      check(staged_tag[0].size() == 8 && staged_tag[0][0] == g[0] && staged_tag[0][7] == g[7],
-            "eight packets leave staging in grant order");
-      check(staged[0] == expect_bytes, "bytes of the eight packets");
+      check(staged_tag[0].size() == 7 && staged_tag[0][0] == g[0] && staged_tag[0][6] == g[6],
+            "seven packets leave staging in grant order");
+      check(staged[0] == expect_bytes, "bytes of the seven packets");
+      foreach (free_seen[0][k]) sizes &= free_seen[0][k] == 129;
+      check(free_seen[0].size() == 7 && sizes, "each maximum packet gives back 129 words");
       check(!new_avail[0], "nothing left staged");
     end
 
-    // thirty-two short grants fill the descriptor ring, which wraps, and a
-    // thirty-third waits until the builder takes a packet
+    // Thirty-two short grants fill the descriptor ring, which wraps. Each
+    // packet gives back its sum word and payload words, and a thirty-third
+    // grant goes in once the first has come back.
     begin
       grant_t g [33];
-      bit     held = 1'b1;
       int     first;
-      bit     in_order = 1'b1, sums = 1'b1;
+      bit     in_order = 1'b1, sums = 1'b1, sizes = 1'b1;
       first = staged_tag[1].size();
       new_ready[1] = 1'b0;
+      free_seen[1].delete();
       for (int k = 0; k < 33; k++)
         g[k] = '{qp: 8'd30, msg: 16'(k), offset: 24'(k * 64), len: 11'(1 + k % 9)};
       for (int k = 0; k < 32; k++) give_grant(1, g[k]);
-      @(negedge clk);
-      grant[1] = g[32];
-      grant_valid[1] = 1'b1;
-      for (int t = 0; t < 400 && held; t++) begin
-        #1;
-        if (grant_ready[1]) held = 1'b0;
-        @(negedge clk);
-      end
-      if (!held) grant_valid[1] = 1'b0;
-      check(held, "thirty-third grant waits while thirty-two descriptors are held");
       for (int k = 0; k < 32; k++) push_payload(1, g[k], 0);
       #20000000;
-      check(new_avail[1] && staged_tag[1].size() == first, "thirty-two short packets staged and offered");
+      check(new_avail[1] && staged_tag[1].size() == first && free_seen[1].size() == 0,
+            "thirty-two short packets staged and offered, no credit back");
       new_ready[1] = 1'b1;
-      if (held) begin
-        wait_accept(0, 1);
-        grant_valid[1] = 1'b0;
-      end
+      #5000000;
+      foreach (free_seen[1][k]) sizes &= free_seen[1][k] == (k % 9 == 8 ? 3 : 2);
+      check(free_seen[1].size() == 32 && sizes, "each short packet gives back its sum and payload words");
+      give_grant(1, g[32]);
       push_payload(1, g[32], 0);
       #5000000;
       expect_bytes.delete();
@@ -679,6 +705,116 @@ module tb_host_link;
       check(!new_avail[1], "nothing left staged on port 1");
     end
 
+    // GRANTS AHEAD OF HOST EVENTS
+    // A record that carries the count of a grant offered with it, or up to
+    // eight cycles after it, reaches the host after that GRANT.
+    begin
+      bit in_order = 1'b1;
+      for (int k = 0; k <= 8; k++) begin
+        grant_t g;
+        g = '{qp: 8'd40, msg: 16'(k), offset: 24'd0, len: 11'd8};
+        fork
+          give_event(2, '{ltype: LT_WR_CREDIT, qp: 8'd40, code: 8'd0, count: 24'(k + 1)}, 1);
+          begin
+            repeat (k) @(negedge clk);
+            give_grant(2, g);
+          end
+        join
+        wait_rx(1, 2, 30);
+        if (rx_lengths[1].size() != 2) begin
+          in_order = 1'b0;
+          $display("MISS %0d frames with the record %0d cycles ahead", rx_lengths[1].size(), k);
+        end
+        while (rx_lengths[1].size() != 0) begin
+          pop_rx(1, f);
+          if (f[0] == LT_GRANT && {f[6], f[7]} != k) in_order = 1'b0;
+          if (f[0] == LT_WR_CREDIT && rx_lengths[1].size() != 0) in_order = 1'b0;
+        end
+        push_payload(2, g, 0);
+      end
+      check(in_order, "WR_CREDIT after its GRANT, the record offered 0 to 8 cycles ahead");
+    end
+
+    // A record of port 2 that waits for its grant does not hold back one of
+    // port 3.
+    begin
+      grant_t g;
+      g = '{qp: 8'd41, msg: 16'd1, offset: 24'd0, len: 11'd8};
+      fork
+        give_event(2, '{ltype: LT_EVENT, qp: 8'd41, code: EV_QP_CLOSED, count: 24'd77}, 1);
+        begin
+          #3000000;
+          give_event(3, '{ltype: LT_COMPLETION, qp: 8'd42, code: 8'd0, count: 24'd1});
+          wait_rx(1, 1, 30);
+          check(rx_lengths[1].size() == 1, "port 3's record passes port 2's waiting one");
+          if (rx_lengths[1].size() != 0) begin
+            pop_rx(1, f);
+            check(f[0] == LT_COMPLETION && f[1] == 3, "the record that passes is port 3's");
+          end
+          give_grant(2, g);
+        end
+      join
+      wait_rx(1, 2, 30);
+      check(rx_lengths[1].size() == 2, "GRANT and QP_CLOSED of port 2 reach the host");
+      if (rx_lengths[1].size() == 2) begin
+        pop_rx(1, f);
+        check(f[0] == LT_GRANT && f[1] == 2, "the GRANT goes first");
+        pop_rx(1, f);
+        check(f[0] == LT_EVENT && f[5] == EV_QP_CLOSED, "QP_CLOSED after its QP's GRANT");
+      end
+      push_payload(2, g, 0);
+      #5000000;
+    end
+
+    // Records readied or held while the side goes down are dropped, and a
+    // record offered as it comes back waits for its grant.
+    begin
+      grant_t g;
+      int     dropped;
+      g = '{qp: 8'd43, msg: 16'd1, offset: 24'd0, len: 11'd8};
+      push_payload(3, '{qp: 8'd4, msg: 16'd6, offset: 24'd0, len: 11'd512}, 0);
+      #5000000;
+      dropped = event_count[15];
+      header(h, LT_RX_CREDIT, 2, 0, 0, 0, 0, 0, 1);
+      queue_frame(1, h, none);
+      #5000000;
+      expect_bytes.delete();
+      for (int i = 0; i < 1514; i++) expect_bytes.push_back(8'(i * 7));
+      fork
+        send_fwd(2, expect_bytes);
+        begin
+          #3000000;
+          give_event(3, '{ltype: LT_COMPLETION, qp: 8'd44, code: 8'd0, count: 24'd2});
+          give_event(3, '{ltype: LT_COMPLETION, qp: 8'd44, code: 8'd0, count: 24'd3});
+          corrupt_next[1] = 1'b1;
+          header(h, LT_RX_CREDIT, 2, 0, 0, 0, 0, 0, 1);
+          queue_frame(1, h, none);
+        end
+      join
+      for (int t = 0; t < 200 && sublink_up[1]; t++) #100000;
+      check(!sublink_up[1], "side down in the middle of a received frame");
+      rx_lengths[1].delete();
+      rx_bytes[1].delete();
+      for (int t = 0; t < 30000 && !sublink_up[1]; t++) #100000;
+      fork
+        give_event(3, '{ltype: LT_EVENT, qp: 8'd43, code: EV_QP_CLOSED, count: 24'd9}, 1);
+        begin
+          #2000000;
+          give_grant(3, g);
+        end
+      join
+      wait_rx(1, 2, 50);
+      check(event_count[15] > dropped, "records of a side that went down are dropped and counted");
+      check(rx_lengths[1].size() == 2, "two frames after the side came back");
+      if (rx_lengths[1].size() == 2) begin
+        pop_rx(1, f);
+        check(f[0] == LT_GRANT && f[1] == 3 && f[4] == 43, "GRANT first after the side came back");
+        pop_rx(1, f);
+        check(f[0] == LT_EVENT && f[4] == 43, "then the record that waited for it");
+      end
+      push_payload(3, g, 0);
+      #5000000;
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

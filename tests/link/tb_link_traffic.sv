@@ -17,6 +17,9 @@ module tb_link_traffic;
   qpcmd_t [3:0]     qpcmd;
   grant_t [3:0]     grant = '0;
   hostev_t [3:0]    hev = '0;
+  grant_count_t [3:0] hev_tag = '0;
+  logic [3:0]       stage_free;
+  logic [3:0][7:0]  stage_free_words;
   logic [3:0][63:0] fwd_data = '0, new_data;
   logic [3:0][7:0]  fwd_keep = '0, new_keep;
   logic [3:0]       fwd_sop = '0, fwd_eop = '0, fwd_valid = '0;
@@ -34,7 +37,8 @@ module tb_link_traffic;
     .wr_valid (wr_valid), .wr_ready (wr_ready), .wr (wr),
     .qpcmd_valid (qpcmd_valid), .qpcmd_ready (qpcmd_ready), .qpcmd (qpcmd),
     .grant_valid (grant_valid), .grant_ready (grant_ready), .grant (grant),
-    .hev_valid (hev_valid), .hev_ready (hev_ready), .hev (hev),
+    .hev_valid (hev_valid), .hev_ready (hev_ready), .hev (hev), .hev_tag (hev_tag),
+    .stage_free (stage_free), .stage_free_words (stage_free_words),
     .fwd_data (fwd_data), .fwd_keep (fwd_keep), .fwd_sop (fwd_sop), .fwd_eop (fwd_eop),
     .fwd_valid (fwd_valid), .fwd_ready (fwd_ready),
     .new_data (new_data), .new_keep (new_keep), .new_sop (new_sop), .new_eop (new_eop),
@@ -186,6 +190,8 @@ module tb_link_traffic;
   bit           rx_training [2];
   int           rx_idles [2];
   longint       rx_end_time [2][$];
+  longint       rx_start_time [2][$];
+  longint       rx_started [2];
 
   task automatic host_column(input int s, input column_t c);
     bit all_k = 1, no_k = 1, same = 1;
@@ -237,11 +243,13 @@ module tb_link_traffic;
           for (int i = 0; i < 16 + length; i++) rx_bytes[s].push_back(rx_frame[s][i]);
           rx_lengths[s].push_back(16 + length);
           rx_end_time[s].push_back($time);
+          rx_start_time[s].push_back(rx_started[s]);
         end else begin
           rx_bad[s]++;
         end
         if (all_k && c[0].data == K27_7) begin
           rx_in_frame[s] = 1'b1;
+          rx_started[s]  = $time;
           rx_frame[s].delete();
         end
       end
@@ -249,6 +257,7 @@ module tb_link_traffic;
     end
     if (all_k && c[0].data == K27_7) begin
       rx_in_frame[s] = 1'b1;
+      rx_started[s]  = $time;
       rx_frame[s].delete();
     end else if (no_k && (c[0].data == D5_2 || c[0].data == D10_2) && same) begin
       if (!rx_training[s]) begin
@@ -370,6 +379,24 @@ module tb_link_traffic;
   int event_count [16];
   always @(posedge clk)
     for (int e = 0; e < 16; e++) if (link_events[e]) event_count[e]++;
+
+  // GRANT COUNT, CREDIT AND FRAMER STARTS
+  // The bench plays the engine, so it counts the grants of each port that
+  // staging took since the core reset, the credit that staging gives back
+  // and the cycles in which the right side's framer starts a received frame.
+  grant_count_t grants_given [4];
+  int           free_pulses [4];
+  longint       rx_pop_times [$];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rst) grants_given[p] <= '0;
+      else if (grant_valid[p] && grant_ready[p]) grants_given[p] <= grants_given[p] + 1'b1;
+      if (stage_free[p]) free_pulses[p]++;
+    end
+    if (dut.g_side[1].u_side.rxf_pop) rx_pop_times.push_back($time);
+  end
+
 
   // CROSSING ASSERTIONS
   // The receive crossing never fills, the length FIFO never meets a push
@@ -494,6 +521,16 @@ module tb_link_traffic;
     grant_valid[port] = 1'b0;
   endtask
 
+  // a host event with the grant count of its port, plus ahead more grants
+  task automatic give_event(input int port, input hostev_t e, input int ahead = 0);
+    @(negedge clk);
+    hev[port] = e;
+    hev_tag[port] = grants_given[port] + grant_count_t'(ahead);
+    hev_valid[port] = 1'b1;
+    wait_accept(2, port);
+    hev_valid[port] = 1'b0;
+  endtask
+
   task automatic push_body(input int port, input grant_t g, input byte unsigned body[$]);
     byte unsigned h [16];
     header(h, LT_PAYLOAD, port, g.len, g.qp, 0, g.msg, g.offset, 0);
@@ -560,6 +597,7 @@ module tb_link_traffic;
       int n = rx_lengths[s].pop_front();
       bytes_t f;
       void'(rx_end_time[s].pop_front());
+      void'(rx_start_time[s].pop_front());
       for (int i = 0; i < n; i++) f.push_back(rx_bytes[s].pop_front());
       if (f[0] == LT_RX_FRAME) begin
         rx_frames[f[1] % 4].push_back(f[16:n-1]);
@@ -571,6 +609,47 @@ module tb_link_traffic;
       end
     end
   endtask
+
+  // Frames that reached the host on one side, in order, with their start
+  // and end times.
+  typedef struct {
+    byte unsigned kind;
+    int           port;
+    int           qp;
+    int           msg;
+    int           code;
+    int           count;
+    longint       start;
+    longint       stop;
+  } host_frame_t;
+
+  task automatic take_frames(input int s, output host_frame_t list [$]);
+    list.delete();
+    while (rx_lengths[s].size() != 0) begin
+      int n = rx_lengths[s].pop_front();
+      bytes_t      b;
+      host_frame_t h;
+      h.stop  = rx_end_time[s].pop_front();
+      h.start = rx_start_time[s].pop_front();
+      for (int i = 0; i < n; i++) b.push_back(rx_bytes[s].pop_front());
+      h.kind  = b[0];
+      h.port  = b[1];
+      h.qp    = b[4];
+      h.code  = b[5];
+      h.msg   = {b[6], b[7]};
+      h.count = {b[12], b[13], b[14], b[15]};
+      list.push_back(h);
+    end
+  endtask
+
+  function automatic int find_frame(input host_frame_t list [$], input byte unsigned kind,
+                                    input int port, input int key);
+    foreach (list[i])
+      if (list[i].kind == kind && list[i].port == port
+          && (kind == LT_GRANT ? list[i].msg : list[i].count) == key)
+        return i;
+    return -1;
+  endfunction
 
   task automatic wait_up(input int s, input int timeout_us);
     for (int t = 0; t < timeout_us * 10 && !(sublink_up[s] && host_up[s]); t++) #100000;
@@ -953,6 +1032,7 @@ module tb_link_traffic;
     begin
       automatic grant_t g = '{qp: 8'd33, msg: 16'd1, offset: 24'd0, len: 11'd1024};
       automatic int     dropped_before = 0;
+      automatic int     frees_before = 0;
       automatic bit     refused = 1'b1;
       bytes_t b, c;
       send_credit(0, 2);
@@ -968,6 +1048,7 @@ module tb_link_traffic;
           #1000000;
           @(negedge clk) rst = 1'b1;
           repeat (20) @(negedge clk);
+          frees_before = free_pulses[1];
           rst = 1'b0;
           dropped_before = event_count[12];
           grant[1] = g;
@@ -984,6 +1065,7 @@ module tb_link_traffic;
         end
       join
       check(refused, "grant in the first cycle after a core reset is refused");
+      check(free_pulses[1] == frees_before, "no staging credit comes back after a core reset");
       check(event_count[12] > dropped_before, "frame offered after a core reset is taken whole and dropped");
       wait_up(0, 1000);
       wait_up(1, 1000);
@@ -1009,6 +1091,186 @@ module tb_link_traffic;
         for (int i = 0; i < 1024; i++) want.push_back(pattern(1, 33, 0, i));
         check(staged_tag[1].size() == 1 && staged[1] == want, "payload after the core reset staged whole");
       end
+    end
+
+    // GRANT AGAINST A RECEIVED FRAME THAT STARTS AROUND IT
+    // Port 3's grant reaches the host link at d cycles around the end of a
+    // 1,514-byte frame of port 2 into the body buffer, so the framer starts
+    // that frame just before or just after the grant. The GRANT must start
+    // at the host within 0.5 us of the grant leaving the engine, a cycle
+    // before it reaches the host link, plus the received frame only when
+    // the framer started it within 6 cycles of that instant.
+    begin
+      bytes_t b;
+      longint worst = 0;
+      int     waited = 0, ahead = 0;
+      bit     in_bound = 1'b1;
+      send_credit(2, 40);
+      settle(1);
+      sort_rx(1);
+      body_of(b, 2, 1514, 300);
+      for (int d = -12; d <= 12; d++) begin
+        automatic grant_t g = '{qp: 8'd50, msg: 16'(d + 100), offset: 24'd0, len: 11'd8};
+        host_frame_t list [$];
+        longint      left_at, pop_at, allowed;
+        int          gi, ri;
+        rx_pop_times.delete();
+        fork
+          send_fwd(2, b, 0);
+          begin
+            repeat (190 + d) @(negedge clk);
+            give_grant(3, g);
+            left_at = $time - CORE_PS;
+          end
+        join
+        for (int t = 0; t < 200 && rx_lengths[1].size() < 2; t++) #100000;
+        take_frames(1, list);
+        pop_at = rx_pop_times.size() != 0 ? rx_pop_times[0] : 0;
+        gi = find_frame(list, LT_GRANT, 3, d + 100);
+        ri = -1;
+        foreach (list[i]) if (list[i].kind == LT_RX_FRAME) ri = i;
+        if (gi < 0 || ri < 0) begin
+          in_bound = 1'b0;
+          $display("MISS frames missing at d = %0d", d);
+        end else begin
+          allowed = 500000;
+          if (pop_at <= left_at + 6 * CORE_PS) begin
+            allowed += list[ri].stop - list[ri].start;
+            waited += gi > ri;
+          end else begin
+            ahead++;
+            if (gi > ri) in_bound = 1'b0;
+          end
+          if (list[gi].start - left_at > allowed) in_bound = 1'b0;
+          if (gi < ri && list[gi].start - left_at > worst) worst = list[gi].start - left_at;
+          if (list[gi].start - left_at > allowed || (pop_at > left_at + 6 * CORE_PS && gi > ri))
+            $display("MISS d = %0d: GRANT %0d ns after it left, framer start %0d ns after",
+                     d, (list[gi].start - left_at) / 1000, (pop_at - left_at) / 1000);
+        end
+        push_payload(3, g);
+        #3000000;
+      end
+      $display("grant around a starting received frame: %0d waited for it, %0d went ahead, worst %0d ns from the engine to the start column",
+               waited, ahead, worst / 1000);
+      check(in_bound && waited > 0 && ahead > 0, "GRANT within 0.5 us, behind a received frame only when the framer started it first");
+      sort_rx(1);
+      rx_frames[2].delete();
+      grants_seen[3].delete();
+    end
+
+    // PAYLOAD_ERROR AROUND A GRANT AND ITS CREDIT
+    // A push without a grant arrives on port 3 at times around a grant of
+    // port 3 and its WR_CREDIT. The credit follows the GRANT every time,
+    // and the order of the PAYLOAD_ERROR against both is free.
+    begin
+      int  first = 0, later = 0;
+      bit  ordered = 1'b1;
+      for (int d = 0; d < 16; d++) begin
+        automatic grant_t g = '{qp: 8'd51, msg: 16'(d), offset: 24'd0, len: 11'd8};
+        host_frame_t list [$];
+        int          gi, ci, ei;
+        push_payload(3, '{qp: 8'd99, msg: 16'(d), offset: 24'd0, len: 11'd8});
+        fork
+          begin
+            #(d * 100000);
+            give_grant(3, g);
+          end
+          begin
+            #(d * 100000);
+            give_event(3, '{ltype: LT_WR_CREDIT, qp: 8'd51, code: 8'd0, count: 24'(d + 500)}, 1);
+          end
+        join
+        for (int t = 0; t < 200 && rx_lengths[1].size() < 3; t++) #100000;
+        take_frames(1, list);
+        gi = find_frame(list, LT_GRANT, 3, d);
+        ci = find_frame(list, LT_WR_CREDIT, 3, d + 500);
+        ei = -1;
+        foreach (list[i]) if (list[i].kind == LT_EVENT && list[i].code == EV_PAYLOAD_ERROR) ei = i;
+        if (gi < 0 || ci < 0 || ei < 0 || ci < gi) begin
+          ordered = 1'b0;
+          $display("MISS d = %0d: GRANT at %0d, WR_CREDIT at %0d, PAYLOAD_ERROR at %0d", d, gi, ci, ei);
+        end else begin
+          first += ei < gi;
+          later += ei > gi;
+        end
+        push_payload(3, g);
+        #3000000;
+      end
+      $display("PAYLOAD_ERROR ahead of the GRANT %0d times, after it %0d times", first, later);
+      check(ordered, "WR_CREDIT after its GRANT around a PAYLOAD_ERROR, which may go either way");
+      sort_rx(1);
+      grants_seen[3].delete();
+    end
+
+    // MURPHI_GRANT_WINDOW
+    // The grant-order model's case. Both ports of the right side hold 24
+    // open grants when the side goes down. As it comes back, the host
+    // pushes port 2's payloads from its old list while both ports' open
+    // grants go out again, so port 2's builder frees packets whose grants
+    // were not yet sent again, and their credit brings new grants. Every
+    // new grant's WR_CREDIT must still follow its GRANT, and no tag may run
+    // further ahead of sent than the window check allows.
+    begin
+      grant_t old [2][24];
+      int     fresh = 0, lead = 0, stage_count;
+      bit     ordered = 1'b1;
+      host_frame_t list [$];
+      settle(1);
+      sort_rx(1);
+      for (int k = 0; k < 24; k++)
+        for (int p = 0; p < 2; p++) begin
+          old[p][k] = '{qp: 8'(60 + p), msg: 16'(k), offset: 24'd0, len: 11'd8};
+          give_grant(2 + p, old[p][k]);
+        end
+      #8000000;
+      sort_rx(1);
+      stage_count = staged_tag[2].size();
+      corrupt_next[1] = 1'b1;
+      send_credit(2, 1);
+      wait_down(1, 100);
+      wait_up(1, 1000);
+      for (int k = 0; k < 24; k++) push_payload(2, old[0][k]);
+      fork
+        begin
+          automatic int frees = free_pulses[2];
+          for (int t = 0; t < 400000 && fresh < 24; t++) begin
+            @(negedge clk);
+            if (free_pulses[2] != frees) begin
+              automatic grant_t g = '{qp: 8'd62, msg: 16'(100 + fresh), offset: 24'd0, len: 11'd8};
+              frees++;
+              fork
+                give_event(2, '{ltype: LT_WR_CREDIT, qp: 8'd62, code: 8'd0, count: 24'(100 + fresh)}, 1);
+                give_grant(2, g);
+              join
+              fresh++;
+            end
+          end
+        end
+        for (int t = 0; t < 400000 && fresh < 24; t++) begin
+          @(posedge clk);
+          if (hev_valid[2] && int'(grant_count_t'(hev_tag[2] - dut.g_side[1].grant_sent[0])) > lead
+              && int'(grant_count_t'(hev_tag[2] - dut.g_side[1].grant_sent[0])) < 128)
+            lead = int'(grant_count_t'(hev_tag[2] - dut.g_side[1].grant_sent[0]));
+        end
+      join
+      #10000000;
+      take_frames(1, list);
+      for (int k = 0; k < fresh; k++) begin
+        automatic int gi = find_frame(list, LT_GRANT, 2, 100 + k);
+        automatic int ci = find_frame(list, LT_WR_CREDIT, 2, 100 + k);
+        if (gi < 0 || ci < 0 || ci < gi) ordered = 1'b0;
+      end
+      $display("grant window: %0d new grants, tags up to %0d ahead of sent", fresh, lead);
+      check(fresh == 24 && ordered, "each new grant's WR_CREDIT after its GRANT while old payloads commit");
+      for (int k = 0; k < 24; k++) push_payload(3, old[1][k]);
+      for (int k = 0; k < 24; k++) push_payload(2, '{qp: 8'd62, msg: 16'(100 + k), offset: 24'd0, len: 11'd8});
+      settle(1);
+      #10000000;
+      check(staged_tag[2].size() == stage_count + 48 && staged_tag[3].size() >= 24,
+            "every old and new packet of the right side staged once");
+      sort_rx(1);
+      grants_seen[2].delete();
+      grants_seen[3].delete();
     end
 
     // COMMAND BURST AGAINST A SLOW ENGINE

@@ -66,7 +66,7 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Goodput per port at 1 Gb/s, 256 QPs, model | 0.926 Gb/s without loss (the ceiling), 0.907 at 1% random loss, 0.876 under 64-packet bursts at 1 in 1,000 | `runs/model-goodput` |
 | Goodput on the RTL against the model | over seeds 1 to 4, 64 QPs per port, 4 ms windows: 0.9061 Gb/s per port at 1% random loss (model 0.9062), 0.8447 under 64-packet bursts; 24 of 32 ports matched the model's packet count, none more than 2 apart; 256 QPs on seed 1 matched exactly | `runs/rtl-goodput` |
 | Frame rate across payload sizes | four ports at once reach the wire's frame rate at 64, 256 and 1,024 bytes, every gap 12 bytes | `frame_rate_64`, `frame_rate_256`, `frame_rate_1024` |
-| Protocol models | message model (969,000 states) and pipeline model (one and two QPs) pass in under 5 minutes each, three planted faults caught | `make model` |
+| Protocol models | message model (968,840 states), pipeline model (one and two QPs) and grant-order model (one port, 11,183,152 states, written before its RTL) pass in under 3 minutes each, seven planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
 | Whole design synthesizes and packs | 64,806 of 83,640 logic cells (77%), 49,295 flip-flops (11,836 on reset nets, 499 at most per net), 160 of 208 EBRs, 794 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `184125a` | `make pack`, `runs/pnr-full-5` |
@@ -77,7 +77,7 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Synchronizer inputs | on the elaborated design of every CI run, each of 177 synchronizers and 384 Gray pointer bits is fed by one register of its source clock, a pin, or resets joined by OR; seven planted tops, among them a decoded state, fail | `make crossings` |
 | Crossings bounded in routed delay | every Gray pointer, multi-bit crossing and synchronizer listed; on the seed-2 re-route all 68 multi-bit crossings stay within one period of the faster clock, worst skew 1.10 ns; the check fails on a detoured bit | `scripts/check_crossings.py`, `runs/hold-check` |
 | Interface budgets | RGMII transmit and receive, host link, both SDRAMs, SPI and MDIO, with every assumed figure marked; the RGMII receive data pass a zero-hold DELAYG, the SDRAM capture clock moved to 105 degrees, bank bit 1 has two cycles to pin AD3, MISO moves after the SCK rise (32.19 ns of setup and 26.60 ns of hold at 10 MHz) and MDC is the core clock over 38 (21.88 ns above the 400 ns least period); the SPI and MDIO pin delays come from a routed probe of the register unit on three seeds, not from the whole design | `doc/io_timing.rst`, `runs/probe-spi-mdio` |
-| Unit benches | engine (stalled offers, word 3 around timeouts, read-during-write check planted), host link (42 and 76 checks, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (30 groups, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |
+| Unit benches | engine (stalled offers, word 3 around timeouts, read-during-write check planted), host link (58 and 96 checks with staging credit, grant order and command credit, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (31 groups with MISO timing, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |
 | Planted faults | 21 rows, 19 RTL rows over every unit and 2 of them equivalent; all 19 rows that are not equivalent caught by their checks in CI, commit `8da8e49`; a row whose line is gone fails the run; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`, not run again since) | `make mutants`, `doc/mutants.rst` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
 | Top-level testbench, CI set | 16 of 16 pass on commit `8da8e49`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate and a burst of host commands | `make tb`, `tb/coverage.sh` |
@@ -184,8 +184,8 @@ built or a known weakness, with its reason.
     between distant units add cycles too. The NAK tests of the CI set
     still meet 12 us.
 12. **Single-QP message rate.** Two work-request entries per QP cap one QP
-    at two messages per 5.6 us credit round trip, so one QP alone reaches
-    line rate only with messages of 268 bytes or more.
+    at two messages per 5.70 us credit round trip, so one QP alone reaches
+    line rate only with messages of 274 bytes or more.
 13. **Host link side down.** Completions, events and credits that fall due
     while a side is down are lost, and the host resets and reopens the QPs
     of that side; a payload arriving as a side comes back can meet a

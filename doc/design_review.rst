@@ -32,6 +32,15 @@ requirements, the changed plan and the commits. It found no transfer
 accepted in reset and no wrong data. The parser's match flags, the host
 command queue's full flag and the SDRAM side's counts held.
 
+Rows 38 to 59 came from the reviews of three changed plans, each made
+before its change was built by a reviewer who had no part in it, on the
+requirements and the changed plan, working the report's inputs and the
+extreme cases of the interface through it cycle by cycle: the grant path
+with a staging credit at the engine and grant-ordered host events (38 to
+45), a rate rule for host commands, which a command credit replaced after
+its review (46 to 51), and the engine's shorter events (52 to 59). Row 60
+was found by the SPI and MDIO budgets of a routed probe.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 44 8 28 16
@@ -409,10 +418,8 @@ command queue's full flag and the SDRAM side's counts held.
        the 512-word receive buffer overflowed 29.5 us in and both sides
        retrained, and on an earlier commit work requests were lost.
      - serious
-     - A 32-entry queue per port for commands and work requests, in
-       arrival order; the parser stalls only on its own port's full queue.
-       A host that opens 256 QPs on one port and sends all their work
-       requests at once still overflows it, which stays open.
+     - A queue per port for commands and work requests, in arrival
+       order, now of 128 places under a command credit (row 46).
      - ``link_burst``; ``tb_link_traffic`` with a slow engine model
    * - 34
      - Four-state check. The run ends at 11 us, with no SPI, frame or link
@@ -451,6 +458,213 @@ command queue's full flag and the SDRAM side's counts held.
      - low
      - The figures come from the unit synthesis of the commit they name.
      - review of ``doc/clocks_resets.rst``
+   * - 38
+     - Grant bound and received frames. The lanes toward the host are
+       idle when port 0's engine decides a grant, and port 1's 1,514-byte
+       received frame is ready five cycles later, before the grant reaches
+       the merge. The framer starts the 310-column frame, so the
+       ``GRANT`` leaves about 5.5 us after the decision, although no frame
+       was on the lanes when it was made.
+     - serious
+     - The interface times the bound from the grant leaving the engine:
+       0.3 us, plus a frame that the framer started up to 0.07 us later
+       and the frame already on the lanes. The side-down case is stated.
+       The largest figure measured is 185 ns.
+     - ``tb_link_traffic`` (received frame 12 cycles either side of a
+       grant), ``grant_order``
+   * - 39
+     - Grants sent again after a side comes up. Seven grants of QP 13
+       are open, ``RESET`` is answered by ``QP_CLOSED``, and the side then
+       goes down before any payload. At side-up staging sends the seven
+       grants again, after ``QP_CLOSED``.
+     - serious
+     - The interface says that grants sent again after a side comes up
+       can follow ``QP_CLOSED`` or ``QP_ERROR`` of their QP and must still
+       be pushed. The order holds for each grant as first sent.
+     - ``tb_host_link`` (side down with records waiting)
+   * - 40
+     - ``PAYLOAD_ERROR``. The link makes it from a push, with no engine
+       event, so it can reach the host ahead of a grant decided a few
+       cycles earlier, which the ordering sentence did not allow.
+     - low
+     - The order covers events of the engine. The order of
+       ``PAYLOAD_ERROR`` against grants is free and stated.
+     - ``tb_link_traffic`` (bad push around a grant)
+   * - 41
+     - Staging round trip. A freed descriptor now reaches the next grant
+       through the credit return, the room flag, the scheduler and a wait
+       behind the engine's other events, about 0.5 to 0.65 us, which the
+       staging budget left out.
+     - low
+     - Charged at 0.67 us: round trip 18.65 us, host turnaround up to
+       about 30 us at maximum frames and about 6.5 us at minimum frames.
+     - ``frame_rate_one_byte``, ``frame_rate_64``
+   * - 42
+     - One-QP message rate. The ``WR_CREDIT`` now follows its ``GRANT``
+       frame, so the credit round trip grows from 5.6 to 5.70 us.
+     - low
+     - The specification gives 5.70 us, 351,000 messages per second per
+       QP and line rate from 274 bytes.
+     - ``rate_full``
+   * - 43
+     - Tag window. A record waiting behind another while both ports burst
+       grants and a reset QP drains could let ``sent`` pass its tag by up
+       to about 75, and a misread tag would stall the port's events.
+     - medium
+     - Every record is tested from the cycle it arrives and keeps its
+       verdict, so ``sent`` cannot pass a tag unseen. The grant-order model
+       shows at most 64 grants between a tag and ``sent``, and a simulation
+       check stops a run beyond that.
+     - ``tb_link_traffic`` (the model's window case, a planted tag 100
+       ahead), grant-order model
+   * - 44
+     - Verdict flag, sibling port and credit reset. A flag kept across a
+       record dropped at side-down would release the next record
+       untested; a record waiting for its tag could hold back the other
+       port's; a credit return in the first cycle after a core reset would
+       raise the credit above 1,024 words.
+     - medium
+     - The flag clears on every take, drops included. Only released
+       records enter the hold. The return pulse keeps its reset.
+     - ``tb_host_link``, ``tb_link_traffic``, engine bench (credit whole
+       at rest)
+   * - 45
+     - No model of the new ordering rule. Rows 39, 43 and 44 are the kind
+       of case that a small model finds.
+     - medium
+     - The grant-order Murphi model (one port, small ring and counts, side
+       down and up with the grants sent again, a host that pushes) was
+       written before the RTL. Its four planted faults are caught.
+     - ``make model``
+   * - 46
+     - Command rate rule and sweeps. The plan paced commands by a bucket of
+       24 tokens at one per 0.64 us into a queue of 128. A link-down sweep
+       of 256 live QPs with the host-event FIFO held by received frames
+       stops commands for about 78 us, and a host that keeps the rule then
+       loses 15 to 20 work requests.
+     - serious
+     - A command credit of 128 places per port replaces the rate rule. The
+       slice returns places in ``COMMAND_CREDIT`` frames, so the host waits
+       for as long as the engine does not take commands.
+     - ``command_rule`` (link-down and SDRAM-reset sweeps with received
+       frames at line rate), ``tb_link_traffic`` (engine stopped 80 us)
+   * - 47
+     - Resends in a row. With one-byte messages at line rate, a loss
+       burst of about 170 minimum frames leaves commands 5.4 engine cycles
+       per frame, so a host that keeps the rate rule loses commands.
+     - serious
+     - The credit removes the case, and the interface has no exception.
+     - ``tb_link_traffic`` (engine stopped)
+   * - 48
+     - A refused command is silent to the host. The count is per side and
+       read over SPI, and a dropped ``RESET`` is never answered.
+     - medium
+     - With the credit only frames sent without credit can be refused,
+       and the interface tells the host to reset their QPs. No event per
+       refused frame reaches the host, which stays open.
+     - ``tb_link_traffic`` (200 work requests without credit, 71
+       refused and counted)
+   * - 49
+     - The rate rule had no reference point at the pins, and the bench's
+       pacer was stricter than the rule.
+     - low
+     - The credit counts frames, not time, and the host model keeps it
+       exactly.
+     - ``command_rule``
+   * - 50
+     - The top-level host sent every ``OPEN`` and work request at once,
+       breaking the rule that the tests should keep.
+     - low
+     - The host model keeps the command credit in every test.
+     - every top-level test
+   * - 51
+     - Figures of the plan. A second sweep does not wait for the link to
+       come back, acknowledgments continue after a retention-lost sweep,
+       the indirect-access share is 1.4 cycles per minimum frame, and the
+       queue holds one record at its head beyond the 128 places.
+     - low
+     - The rate figures went with the rule. The interface states the
+       frames held beyond the 128 places.
+     - ``tb_link_traffic`` (129 kept, 71 refused)
+   * - 52
+     - Round-robin count and new packets. With one-byte messages and no
+       loss, every engine event writes its QP's pick flags, has-holes
+       included, every 11 to 16 cycles. A count of empty visits restarted
+       by any such write would never reach a whole pass, so no staged
+       packet would be committed.
+     - serious
+     - The count restarts only on a write that sets a has-holes flag, and
+       on a restart of the search.
+     - engine bench ``min_frames_8``, ``min_frames_5``;
+       ``frame_rate_one_byte``
+   * - 53
+     - Scrubbing. An acknowledgment now streams only the lanes that hold
+       a PSN of [base, next), so a single-bit upset in a lane outside the
+       window stays until the window reaches it, and a second upset in the
+       same lane meanwhile sends the QP to ERROR.
+     - low
+     - Kept, because a scrub pass would cost about half a cycle per
+       packet. The engine note states when each lane is scrubbed, and the
+       README lists the weakness.
+     - engine bench ``ecc`` (one upset inside the window, one outside)
+   * - 54
+     - Scheduler words after a core reset. The scheduler's start-up wrote
+       the whole bucket word to zero, rate and depth included, which
+       "Clocks and resets" says a core reset keeps.
+     - medium
+     - The start-up leaves the bucket RAM as it is; its power-up value is
+       zero.
+     - engine bench ``core_reset``
+   * - 55
+     - Commit loop. The minimum-frame budget counted engine events only.
+       A frame also waits for the builder (35 cycles measured) and for the
+       event in progress, up to 31 cycles.
+     - low
+     - The engine note derives the loop: 49 cycles plus the wait, which
+       averages 3 and reaches 15 in the one-byte test.
+     - ``frame_rate_one_byte``, engine bench ``min_frames_8``
+   * - 56
+     - NAK to first resend. The plan dropped the derivation of the NAK's
+       path through the engine.
+     - low
+     - Restored with the new steps: at most 94 cycles, 76 measured behind
+       an acknowledgment over 16 groups.
+     - engine bench ``nak_latency``
+   * - 57
+     - Release walk. An ordinary NAK carries cum = base, and a range from
+       base to base - 1 would walk every held group.
+     - low
+     - The walk runs only for acknowledgments that move base, over the
+       groups between old and new base with the bitmap's wrap.
+     - engine bench cycle checker (an acknowledgment that walks without
+       moving base fails it)
+   * - 58
+     - Event spacing. Engine events can now be 11 cycles apart, and the
+       unit interfaces still gave 12.
+     - low
+     - The specification and the unit interface note give 11. The event
+       counters still see at most three events in a 32-cycle visit.
+     - register bench event-counter groups
+   * - 59
+     - Expiry after the write step. A NAK that moves base writes a new
+       deadline, and the scheduler drops the due candidate one cycle
+       later, so an expiry taken in the NAK's last write step would fire.
+     - medium
+     - A timer expiry is not taken in the last write step of an event
+       that wrote a deadline, nor a grant in that of a grant.
+     - engine bench ``expiry_behind_ack``
+   * - 60
+     - SPI read timing. MISO moved on the SCK fall passed the input
+       buffer, the two-flop synchronizer and the MISO register, and in the
+       routed probe reached the controller up to 57.5 ns after the fall,
+       18.45 ns after the rise 50 ns later at 10 MHz. MDC at 36 core cycles
+       was exactly the 400 ns least period of clause 22.
+     - serious
+     - MISO moves on the synchronized rise at which the controller takes
+       the bit before (32.19 ns of setup, 26.60 ns of hold). MDC is 38
+       core cycles (21.88 ns of margin).
+     - register bench ``spi_miso_timing`` and ``mdio_poll``,
+       ``runs/probe-spi-mdio``
 
 Cases that held
 ---------------

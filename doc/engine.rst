@@ -21,16 +21,18 @@ writes the words back. The bitmaps are not held whole. They are streamed
 through the event one 64-bit lane per cycle, read, changed and written
 back as they pass, so one pair of SEC-DED decoders and one pair of encoders
 serve every word and the range masks, merge, release and hole search are
-64 bits wide. No second event starts before the last write is issued, so
-two events of one QP never overlap and no bypass is needed.
+64 bits wide. The next event is taken in the last write step and reads
+its first word in the cycle after it, so every read of an event follows
+the writes of the event before it. Two events of one QP never overlap and
+no bypass is needed.
 
 Acknowledgments, work requests, QP commands and indirect accesses come
 from units that the floorplan places far from the engine's EBR row, so
 ``tx_control`` takes each into a one-record register (``hold_stage``)
 whose ready is itself a register. A record then reaches the engine one
 cycle later, and a source can hand over a record at most every second
-cycle, which is well above the engine's own rate of one event in about
-ten cycles. The record stays in the register after the transfer until the
+cycle, which is well above the engine's own rate of one event in 11
+cycles or more. The record stays in the register after the transfer until the
 next one is taken.
 
 The sources are taken in this order when several wait:
@@ -47,11 +49,19 @@ The sources are taken in this order when several wait:
 
 The choice is made a cycle ahead from the valids alone and registered. In
 the next cycle the chosen source is taken if it is still valid and the
-engine is idle with room for its host events, so the step, the event FIFO
-room and the priority chain never meet in one path to the ready outputs.
-A request that finds the engine idle therefore waits one cycle, and a
-source that becomes valid after the choice waits for the next one even
-when it ranks higher.
+engine is idle or in WRITE_B with room for its host events, so the step,
+the event FIFO room and the priority chain never meet in one path to the
+ready outputs. A request that finds the engine idle therefore waits one
+cycle, and a source that becomes valid after the choice waits for the
+next one even when it ranks higher. A request that waits behind an event
+costs no cycle, because it is taken in that event's WRITE_B.
+
+A background request is not taken in WRITE_B of a grant, nor a timer
+expiry in WRITE_B of an event that wrote a deadline. The scheduler learns
+of the grant's debit and of the deadline one cycle after WRITE_A, so its
+request in WRITE_B can still rest on tokens that the grant has spent or on
+a due bit that is about to clear. Such a request waits for the idle cycle,
+by which time the scheduler has withdrawn it.
 
 An indirect access is an event like any other, so an SPI write lands
 between two events of the QP and a read returns the words as the previous
@@ -72,36 +82,54 @@ event.
    * - CHECK, DEC_A, DEC_B
      - SEC-DED syndromes, then the corrected word A and word B
    * - PLAN1
-     - every PSN comparison of the event, in parallel
+     - every PSN comparison of the event, in parallel, the lanes to stream,
+       and a grant's block-map read
    * - PLAN2
      - new base and highest SACKed PSN, round start and end, grant length
-       and flags, window test, all as selections among PLAN1 results
+       and flags, window test, all as selections among PLAN1 results; the
+       groups that the release range touches, which start the walk of an
+       acknowledgment; the first lane; a grant's block, from the map or the
+       free list, and its block-table read
    * - LANES, DRAIN
-     - the lane stream, for an applied acknowledgment, a resend lookup, an
-       expiry that opens a round and an OPEN
-   * - BITS
-     - has-holes bit and the groups that the release range touches
+     - the other lanes, then the wait for the stream and the walk, for an
+       applied acknowledgment, a resend lookup, an expiry that opens a
+       round and an OPEN
    * - FIND, SLOT1, SLOT2, MARK
      - resend only: first hole from base, block-map read for the slot and
        a second pass over the hole's lane that sets its resent bit
-   * - GMAP, GTABLE
-     - grant only: block-map read or a block from the free list, block
-       table update with the last-of-message flag
    * - WALK
-     - one block-map and block-table read per 16-PSN group, to count
-       completed messages and free blocks
+     - the wait for the walk of a RESET, a sweep step or a final expiry
    * - UPDATE
-     - decisions, host event records, results for the scheduler
+     - decisions, host event records, results for the scheduler, and a
+       grant's block-map, block-table and free-list writes
    * - APPLY
      - the decisions applied to the context registers
    * - WRITE_A, WRITE_B
      - SEC-DED encode and write of both context words and the counts, and
-       the outputs to the scheduler from the new context
+       the outputs to the scheduler from the new context; WRITE_B also
+       takes the next event
+
+The walk reads the block map and the block table for each 16-PSN group
+with a released PSN, or for every held group when the QP's blocks are
+freed, and counts completed messages and frees blocks as it goes. It uses
+neither the word RAM nor the lane registers, so an acknowledgment's walk
+runs beside its lanes from the cycle after PLAN2.
 
 Lane stream
 ~~~~~~~~~~~
 
-Lanes 0 to 3 are read in consecutive cycles, and each passes these stages:
+The lanes that hold a PSN of [base, next) are read in consecutive cycles
+in index order, and all four for an OPEN. Both bitmaps are zero outside
+[base, next), because the merge and the resend mark set bits only inside
+it and the release clears them as base passes, so the other lanes need no
+pass. An acknowledgment or a resend lookup of a QP with a few packets out
+streams one lane, and one with nothing out streams none.
+
+A lane is therefore scrubbed only while the window covers it. A
+single-bit error in a lane outside the window stays until the window
+reaches that lane, or until the QP's next OPEN, and is corrected then. A
+second error in the same 64-bit lane before that time sends the QP to
+ERROR. Each lane passes these stages:
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +149,17 @@ Lanes 0 to 3 are read in consecutive cycles, and each passes these stages:
    * - F
      - per group of eight: any hole and the lowest one, whether a group
        above the group of base holds a hole, and the lowest hole at or
-       after base in the group of base
+       after base in the group of base; has-holes and raised-hole bits
    * - G
-     - first hole across lanes, has-holes and raised-hole bits
+     - first hole across lanes
+
+An event leaves DRAIN as soon as its last lane has what the event needs.
+An acknowledgment, an expiry and an OPEN need the write-back and the
+has-holes and raised-hole bits, which are registered as the lane leaves
+C, so UPDATE comes six cycles after the lane's read. A resend lookup needs
+the first hole, so FIND comes seven cycles after it. The mark pass of a
+resend likewise goes to UPDATE six cycles after its read. The last lane
+is written in the cycle of UPDATE, well before the context words.
 
 The five points that bound the ranges are old base, new base, merge stop,
 new highest SACKed and kept highest SACKed. A range key gives each group
@@ -149,38 +185,115 @@ We use two decoders rather than one, so a lane of both bitmaps arrives in
 one cycle. One decoder would add four cycles to every pass and about
 0.1 us to the NAK-to-resend path, for about 300 LUTs saved.
 
-.. list-table:: Cycles an event holds the engine, as measured in the testbench
+.. list-table:: Cycles an event holds the engine, from READ_A to WRITE_B
    :header-rows: 1
 
    * - Event
      - Cycles
-   * - acknowledgment that moves base within one group
-     - 30, plus 1 per extra group walked
+   * - commit, grant, work request, indirect access, dropped
+       acknowledgment, QP command other than OPEN and RESET
+     - 11
+   * - acknowledgment that moves base, with l lanes and g held groups in
+       its release range
+     - 15 + max(l, g), 16 for a few PSNs in one group
    * - acknowledgment that leaves base alone
-     - 25
-   * - dropped acknowledgment
-     - 12
+     - 15 + l, or 12 with nothing outstanding
    * - resend lookup
-     - 33, or 28 when it finds no hole
-   * - grant
-     - 14
-   * - OPEN, or an expiry that opens a round
-     - 24
-   * - commit, work request, indirect access, QP command other than OPEN
-       and RESET
-     - 12
-   * - RESET, or a sweep step of a QP that is not in RESET or ERROR
-     - 17 plus one per held group
+     - 23 + l, or 20 + l when it finds no hole, and 16 with nothing
+       outstanding
+   * - OPEN
+     - 19
+   * - expiry that opens a round
+     - 15 + l
+   * - RESET, final expiry, or a sweep step of a QP that is not in RESET
+       or ERROR, with g held groups
+     - 15 + g, or 12 with none
 
-A NAK waits at most for the event in progress, which is 33 cycles in
-normal traffic and 45 when an acknowledgment moves base over 16 groups at
-once. From its acceptance, the smoke case measures 67 cycles to the first
-resend on ``txsel`` (its own event, the NAK queue pop and the resend
-lookup), one of them for the registered choice of the lookup. A NAK's
-first resend therefore leaves at most 100 cycles (1.11 us) after the NAK
-reaches the engine, and 112 cycles (1.24 us) behind a 16-group walk. That
-is 0.21 us to 0.34 us over the 0.90 us that the specification gives these
-steps, and it comes out of its 1.05 us margin.
+A request that waits behind an event is taken in its WRITE_B, so these
+are also the distances between events back to back. A grant after a grant
+and an expiry after an event that wrote a deadline wait one cycle more,
+and so does any request that finds the engine idle. The testbench checks
+every event against this table.
+
+Engine budget
+~~~~~~~~~~~~~
+
+The heaviest load is one-packet messages of one byte at the frame rate,
+1.488 frames per microsecond or one per 60.5 core cycles. Every packet
+then takes a work request, a grant and a commit. Each packet asks for an
+acknowledgment, but the receiver keeps one owed acknowledgment per QP and
+its wire carries one per 114 byte times against one data frame per 84, so
+at most 84 / 114 = 0.74 acknowledgments per packet reach the engine.
+
+.. list-table:: Engine cycles per packet at minimum frames
+   :header-rows: 1
+
+   * - Event
+     - Per packet
+     - Cycles
+   * - work request
+     - 1
+     - 11
+   * - grant
+     - 1
+     - 11
+   * - commit
+     - 1
+     - 11
+   * - acknowledgment, moving base by a few PSNs
+     - 0.74
+     - 0.74 x 16 = 11.8
+   * - total
+     -
+     - 44.8, 74% of 60.5
+
+A grant after a grant adds a cycle, and an acknowledgment whose PSNs cross
+a lane or a group adds one. Timer expiries, commands, indirect accesses
+and grants that the engine refuses come on top. We keep the engine below
+48 cycles per packet, which leaves a fifth of each frame time for them and
+for the cycles of the registered choice.
+
+The commit is the other loop, because the builder asks for the next frame
+only once it is idle again. From ``next_req`` to the handshake on
+``txsel`` takes 14 cycles when the engine is idle (the request register,
+the registered choice, the 11-cycle commit, the register stage and the
+offer), and the builder then needs 35 cycles for a minimum frame. That is
+49 cycles per frame plus the rest of the event in progress, which the
+frame request waits for, since it ranks behind sweep steps and NAKs only.
+In the top-level test of one-byte messages that wait averages 3 cycles
+and reaches 15, and the MAC's 30-word queue, 3.7 minimum frames, absorbs
+the odd longer wait of up to 31 cycles. The minimum-frame cases of the
+testbench check both loops together.
+
+NAK to first resend
+~~~~~~~~~~~~~~~~~~~
+
+A NAK waits at most for the event in progress, which is 27 cycles for a
+resend lookup over four lanes and 31 for an acknowledgment or a RESET over
+16 groups. The worst path from the NAK's arrival at ``tx_control`` to its
+first resend on ``txsel`` is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - event in progress
+     - 31
+   * - the NAK's own event, moving base over 16 groups
+     - 31
+   * - queue push, commit logic and the registered choice of the lookup
+     - 5
+   * - resend lookup over four lanes
+     - 27
+   * - total, with the frame on ``txsel`` in the next cycle
+     - 94 (1.04 us)
+
+That is 0.14 us over the 0.90 us that the specification gives these
+steps, and it comes out of its 1.05 us margin. In the testbench a NAK that
+leaves base alone, with one lane out, arrives as an acknowledgment over 16
+groups starts and reaches ``txsel`` 76 cycles later, and the bench fails
+above 94.
 
 Memories
 --------
@@ -236,14 +349,17 @@ the code of every other event, the QP and the count. ``hev`` is widened
 again at its output. An entry that was never written reads as an event
 with code 0.
 
-The bitmap and context RAM, the queue RAM of the first-resend queues
-and staged descriptors, and the token buckets (``engine_ram``) are built
-without a read-during-write bypass.
+The bitmap and context RAM, the block map and block table, the queue RAM
+of the first-resend queues and staged descriptors, and the token buckets
+(``engine_ram``) are built without a read-during-write bypass.
 The lane stream writes a lane only after the last read of its pass, the
-context words are written after every read of their event, a queue head
-is used only while its queue holds an entry (and a push then writes
-another word), a staged entry is fetched only once it is complete, and a
-bucket slot reads in its step 0 and writes in its step 5.
+context words are written after every read of their event, the map and
+the table are written only in UPDATE of a grant and read in other steps,
+a queue head is used only while its queue holds an entry (and a push then
+writes another word), a staged entry is fetched only once it is complete,
+and a bucket slot reads in its step 0 and writes in its step 5. Without
+the bypass the block map's output drives the table's read address
+directly, with no address compare of four LUTs between them.
 The bypass cost 144 flip-flops and about 140 LUTs on the 144-bit RAM
 alone. In simulation, ``engine_ram`` stops the run with an error when a
 word is read in the cycle it is written, and the testbench plants one
@@ -263,7 +379,7 @@ yet been routed with this form.
 The queues and the staged descriptors share one EBR in its 1,024 x 18
 mode. Queue pushes and descriptor fills never fall in one cycle, because
 a fill takes the five cycles after a grant's push and the engine hands
-over its next event at least twelve cycles later. A simulation check in
+over its next event at least eleven cycles later. A simulation check in
 the scheduler stops the run if they ever do. On the read side a queue
 head read goes first, and a descriptor fetch waits a cycle for it. The
 timers and the token buckets keep their own EBRs. The timer scan reads
@@ -272,7 +388,16 @@ two reads, a cycle after the refill needs it.
 
 The counts carry no SEC-DED. A flipped count drains a packet too many or
 too few, which the PSN check of the commit still catches for the new
-life of a QP, and the RAM holds only 3,072 bits.
+life of a QP, and the RAM holds only 3,072 bits. The reset sweep writes
+zero counts for every QP along with the words, because a block RAM keeps
+its contents through a core reset, and a discard count left from before
+it would drain the first packets of the QP's next life.
+
+The token buckets are not written at start-up, because a core reset
+keeps each QP's rate and depth. Their tokens and time stamps are stale
+after it, which is harmless, because a refill clips at the depth and OPEN
+fills the bucket. Every ``engine_ram`` starts at zero, as the
+configuration loads it, so the buckets start without a rate limit.
 
 The valid bit of each block-map entry is kept in context A rather than in
 the map, so the map needs no clearing after reset. The owning QP and group
@@ -507,6 +632,19 @@ event. The result is held on ``txsel`` (and ``rrq_slot`` for a resend)
 until both are taken. A lookup that finds no hole or a drained packet
 sends the logic back to choose again in the same ``next_req`` window.
 
+A round-robin search without a candidate has not always looked at every
+QP. Each round-robin lookup, hit or miss, restarts it from the next QP,
+and a has-holes flag can be set behind a running search. The commit logic
+therefore takes a staged packet ahead of round-robin resends only after
+four in a row, or once the resend search has made 17 visits in a row that
+found nothing, which covers every QP once. The count starts again at a
+restart and at every write that sets a has-holes flag, and the visit that
+read the flags in the cycle of that write is not counted. Until the count
+is full a staged packet waits, about 51 cycles after a restart. Writes
+that clear the flag, which every event without holes makes, leave the
+count alone, so without holes it stays full and costs new packets
+nothing.
+
 A staged descriptor is written in the five cycles after its push, while
 the engine holds it for at least ten, and the head descriptor is read back
 into registers within seven cycles of the previous pop once it is
@@ -613,7 +751,9 @@ Bring-up testbench
 ``tests/engine/run_tb.sh`` builds ``tests/engine/tb_tx_control.sv`` in
 Verilator and passes only when the bench prints ``PASS`` and no error. The
 bench plays the host, the builder and a receiver that loses chosen PSNs
-once and answers every ACK_REQ 200 cycles later.
+once and answers every ACK_REQ 200 cycles later. The staged and discard
+counts start with random contents, as a core reset leaves them, and every
+event is checked against the cycle table above.
 
 .. list-table::
    :header-rows: 1
@@ -640,8 +780,10 @@ once and answers every ACK_REQ 200 cycles later.
        ``OPEN`` at the same start PSN with three packets staged drains
        exactly those three
    * - ecc
-     - single-bit errors in a context word and a bitmap lane are corrected
-       and scrubbed, and a double-bit error sends the QP to ERROR
+     - single-bit errors in a context word and in a bitmap lane inside the
+       window are corrected and scrubbed, one in a lane outside the window
+       is corrected once the window reaches it, and a double-bit error
+       sends the QP to ERROR
    * - window_fill
      - ACK_REQ on every new packet is set exactly when it is the last of
        its message, has PSN[3:0] = 15, or fills the window (PSN + 1 - base
@@ -662,9 +804,31 @@ once and answers every ACK_REQ 200 cycles later.
      - with the builder held, exactly 7 maximum packets of one QP and
        exactly 32 one-packet messages of 17 QPs are granted, none while the
        side is down, and the credit is whole again at rest
+   * - rr_miss, rr_hit
+     - a round-robin lookup that finds no hole, and one that finds one,
+       followed by short frames: every hole of another QP goes out ahead
+       of a staged new packet
+   * - grants_in_turn, and on every grant
+     - two QPs granted in turn; no grant is taken while a debit is on its
+       way to the token bucket
+   * - nak_latency
+     - a NAK right behind an acknowledgment over 16 groups reaches
+       ``txsel`` within 94 cycles
+   * - expiry_behind_ack
+     - an expiry that waits while an acknowledgment moves base and
+       restarts the deadline does not fire
+   * - min_frames_8, min_frames_5
+     - one-byte one-packet messages on eight and on five QPs, posted a
+       5.6 us credit round trip after each ``WR_CREDIT``, with the peer's
+       acknowledgments merged and limited to its wire: at least 147 frames
+       in 100 us and no idle wire while a packet is staged
    * - link_down
      - the sweep, ``PORT_DOWN``, ``QP_ERROR`` and ``PORT_UP``, and the
        return of every block
+   * - core_reset
+     - a core reset with three packets of a reset QP staged: every QP is
+       in RESET, every block is free, the QP's next life sends its first
+       packet, and the scheduler words of another QP are kept
 
 Throughout, the bench gives back staging credit for each packet that its
 builder takes, fails a grant that the room does not allow or that leaves
@@ -675,7 +839,17 @@ of its message's last packet.
 
 Planted faults were seen to fail the bench. Queueing every NAK that
 leaves a hole fails nak_rule, and a commit that ignores the discard count
-fails reopen. A window test that never flags the packet filling the
+fails reopen. Counts left out of the reset sweep fail most cases with the
+random start and core_reset with a zero start, and buckets cleared at
+start-up fail core_reset. A staged packet taken whenever no round-robin
+candidate is held fails rr_miss and rr_hit. An acknowledgment that walks
+its span without moving base, or a DRAIN that waits for F on an
+acknowledgment, fails the cycle check, and an expiry taken in WRITE_B of
+any event fails expiry_behind_ack. A grant taken in WRITE_B of a grant
+fails the debit check once the scheduler's grant test no longer looks at
+the grant register. An engine that takes events only when idle, streams all
+four lanes and walks after them fails min_frames_8 (120 frames in 100 us),
+min_frames_5 and nak_latency (106 cycles). A window test that never flags the packet filling the
 window, or flags the one before it, fails window_fill, and a mark pass
 that never marks the hole at index 255 fails holes. A room flag without
 the credit counts or without the side fails the room checks, and a tag
@@ -701,19 +875,19 @@ history of the earlier netlists.
      - Used
    * - LUT-equivalents, engine alone
      - about 3,800
-     - 4,382
+     - 4,471
    * - LUT-equivalents, scheduler alone
      - about 1,500
-     - 1,332
+     - 1,341
    * - LUT-equivalents, whole unit
      - about 5,300
-     - 5,712
+     - 5,809
    * - distributed RAM cells (16 x 4)
      -
      - 57
    * - flip-flops
      -
-     - 4,368
+     - 4,411
    * - EBR, engine and scheduler
      - about 19
      - 22 (18 and 4)
@@ -722,16 +896,16 @@ history of the earlier netlists.
      - 1
    * - routed clock, seed 1
      - 120 MHz goal, 100 MHz floor
-     - 143.1 MHz
+     - 136.3 MHz
 
-Four ports take about 23,000 LUT-equivalents, 88 EBRs and 228
+Four ports take about 23,200 LUT-equivalents, 88 EBRs and 228
 distributed-RAM cells. Counted as LUT sites, with six per distributed RAM
-cell for its write port, one unit takes 6,054. The engine misses its share
-by about 580, mostly in the PSN differences of PLAN1, the two decoders,
+cell for its write port, one unit takes 6,151. The engine misses its share
+by about 670, mostly in the PSN differences of PLAN1, the two decoders,
 the SEC-DED encoders of the write-back and the 144 OR gates that join the
 banks of the bitmap and context RAM. The worst routed path of seed 1 runs
-from the work-request length through the new context word B into the
-load enables of the word registers (7.0 ns, 5.3 ns of it in routing).
+from the step register into the count of free blocks (7.3 ns, 5.7 ns of
+it in routing).
 Before the resets were trimmed, the worst paths were the walk's search for
 the next group into the block-map read address (7.2 ns, seed 1) and the
 hole PSN of FIND (6.8 ns, seed 2).
@@ -778,11 +952,13 @@ with such a flag:
 
    * - Register
      - Read only with
-   * - source choice (``chosen``), FIFO room flag
+   * - source choice (``chosen``), FIFO room flag, the flags that keep a
+       grant or an expiry out of WRITE_B
      - ``idle``, which stays low through the reset sweep
    * - sweep QP
      - ``sweep_active``
-   * - walk pending groups and walk stage valids, lane count
+   * - walk pending groups and walk stage valids, lanes left, lane flags
+       and release groups
      - their own steps
    * - step flags of the decode, plan and apply loads
      - the event registers they load, which are data
@@ -798,9 +974,7 @@ with such a flag:
      - the slot step, which runs only after ``init_done``
 
 Some clears that synthesis maps to the flip-flops' set-reset input are
-gone as well. The release groups of an acknowledgment are no longer
-cleared at PLAN2, because all four lanes write their bits before BITS
-reads them. The released flags of the walk are no longer zeroed for walks
+gone as well. The released flags of the walk are no longer zeroed for walks
 that are not acknowledgments, because the completed count that they feed
 is read only for acknowledgments. The deadline bits of the timer RAM are
 not cleared at start-up, since a deadline is read only while its run bit

@@ -108,10 +108,18 @@ bytes. A maximum frame is 136 beats (1.51 us of core time) against 8.85 us
 on the wire, so a port's stream is busy at most 17% of the time.
 
 The engine serves one event at a time, each a read-check-modify-write of
-one QP's words taking about ten cycles. A port sees at most one
-acknowledgment per 0.91 us (82 core cycles) and one transmitted frame per
-0.67 us (60 cycles). Together with timer and host events this keeps each
-engine about 30% busy.
+one QP's words taking 11 to 31 cycles. Its heaviest load is one-packet
+messages of one byte at the frame rate, one frame per 0.67 us (60.5 core
+cycles). Every packet then takes three events of 11 cycles, a work
+request, a grant and a commit. The peer owes each packet an
+acknowledgment but sends at most one per 0.91 us, which is 0.74 per
+packet, and one that moves base by a few PSNs takes 16 cycles. That is
+44.8 cycles per packet, and we keep the engine below 48 so that expiries,
+commands and the longer events fit in the rest. The commit of each frame
+also waits for the event in progress and for the builder, 49 cycles plus
+that wait per frame, and the MAC's queue of 3.7 minimum frames rides out
+a long wait. The note "Transmit control" gives the cycles of every event
+and both loops.
 
 Retention pool
 --------------
@@ -500,10 +508,10 @@ lead.
 
    * - Step from the frame request
      - Time
-   * - frame request waits behind one engine event
-     - 0.25 us
-   * - first-resend pick, hole search and block-map read
-     - 0.25 us
+   * - frame request waits behind one engine event (31 cycles)
+     - 0.34 us
+   * - first-resend pick, hole search and block-map read (32 cycles)
+     - 0.36 us
    * - SDRAM first word, behind the sibling port's 64-word burst, a
        refresh, activate, CAS and CDC
      - 0.70 us
@@ -513,9 +521,9 @@ lead.
    * - builder start and transmit CDC
      - 0.25 us
    * - total
-     - 1.62 us
+     - 1.82 us
 
-This leaves 0.38 us of the 2 us lead, so a resend leaves no gap on the
+This leaves 0.18 us of the 2 us lead, so a resend leaves no gap on the
 wire. Once started, the frame must not run dry. The longest break in a
 port's read is the sibling port's 64-word burst with its 8 clocks of
 overhead and a refresh of 11 clocks, 83 clocks or 0.65 us with the CDC,
@@ -528,8 +536,8 @@ frame requests in the engine, so a NAK misses a commit only when the pick
 for that commit is already in the pipeline. The worst case is a NAK that
 arrives just after the pick of a maximum frame. That frame starts at most
 2.00 us later and takes 8.85 us, and the resend is picked at the next
-commit and starts as the wire frees. The NAK's own event (0.40 us) ends
-long before that commit. The resend then starts after
+commit and starts as the wire frees. The NAK's own event (at most 0.34
+us) ends long before that commit. The resend then starts after
 0.10 + 2.00 + 8.85 = 10.95 us, a margin of 1.05 us.
 
 A QP in recovery draws a NAK for almost every resend while holes remain.
@@ -583,8 +591,8 @@ And the whole chain must fit in 1 ms:
      - Time
    * - silence count, with the 1 us tick
      - 851 us
-   * - engine sweep of 256 QPs to ERROR, one event each
-     - 28 us
+   * - engine sweep of 256 QPs to ERROR, one event of 15 cycles each
+     - 43 us
    * - freeing up to 1,008 blocks, one per cycle
      - 11 us
    * - ``PORT_DOWN`` and 256 ``QP_ERROR`` events of 6 columns, sharing the side with the sibling port
@@ -592,7 +600,7 @@ And the whole chain must fit in 1 ms:
    * - behind one received frame of 1,518 bytes toward the host
      - 5 us
    * - total, without any overlap
-     - 947 us
+     - 962 us
 
 The other three ports keep running, because every shared FIFO drops the
 dead port's entries.
@@ -753,7 +761,7 @@ row's 32-bit total.
 
 * Lines 0 to 159 fill five columns of 32 rows, line k in row k mod 32 of
   column k / 32. In the 32 cycles between two visits a line sees at most
-  3 events at the 12-cycle spacing of the note "Unit boundaries", 4 at
+  3 events at the 11-cycle spacing of the note "Unit boundaries", 4 at
   the 8-cycle spacing and 1 at the 60-cycle spacing, so its pending count
   has 2, 3 or 1 bits.
 * The receive error and overrun lines, the link lines and the SDRAM lines

@@ -90,8 +90,9 @@ Shared
 A port's ``qpa_valid`` rises with the record and stays high until
 ``qpa_ready``; a read then answers with one ``qpa_rvalid`` pulse. Only the
 addressed unit answers. ``stat`` carries at most one increment record per
-cycle per port, and never more than two in any 12 cycles, because frames
-are hundreds of cycles apart and a timeout is an engine event. ``us_tick`` is a one-cycle pulse every microsecond of core clock.
+cycle per port, and never more than two in any 12 cycles, because two
+frames are at least 16 cycles apart (the builder's request, the registered
+choice and an 11-cycle commit) and a timeout is an engine event. ``us_tick`` is a one-cycle pulse every microsecond of core clock.
 ``events`` buses carry one-cycle pulses that the registers count. The
 counters rely on the least spacing of the pulses on one line, which the
 driving units give as follows:
@@ -103,8 +104,8 @@ driving units give as follows:
      - Least spacing
      - Because
    * - transmit control, builder
-     - 12 cycles
-     - one engine event takes at least 12 cycles
+     - 11 cycles
+     - one engine event takes at least 11 cycles
    * - receive side, bits 0 and 2 to 8
      - 8 cycles
      - a good frame is at least eight words

@@ -128,6 +128,31 @@ package engine_pkg;
     return bits;
   endfunction
 
+  // lanes of 64 indices that hold an index of [start, stop)
+  function automatic logic [3:0] range_lanes(logic [7:0] start, logic [7:0] stop);
+    logic [7:0] span;
+    logic [1:0] first, last;
+    logic [3:0] lanes;
+    span  = stop - start;
+    first = start[7:6];
+    last  = stop[7:6] - 2'(stop[5:0] == '0);
+    for (int l = 0; l < 4; l++)
+      lanes[l] = first <= last ? (2'(l) >= first && 2'(l) <= last)
+                               : (2'(l) >= first || 2'(l) <= last);
+    if (first == last && span > 8'd64) lanes = 4'hF;
+    if (span == '0) lanes = '0;
+    return lanes;
+  endfunction
+
+  // groups of 16 indices from group first to group last, round the bitmap
+  function automatic logic [15:0] group_span(logic [3:0] first, logic [3:0] last);
+    logic [15:0] groups;
+    for (int g = 0; g < 16; g++)
+      groups[g] = first <= last ? (4'(g) >= first && 4'(g) <= last)
+                                : (4'(g) >= first || 4'(g) <= last);
+    return groups;
+  endfunction
+
   // PSN ORDER
   function automatic logic psn_before(psn_t a, psn_t b);
     psn_t diff;

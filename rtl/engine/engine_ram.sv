@@ -1,7 +1,9 @@
 // Simple dual-port block RAM whose reads never need a word written in the same cycle.
 module engine_ram #(
   parameter int WIDTH = 36,
-  parameter int DEPTH = 512
+  parameter int DEPTH = 512,
+  parameter int BANK  = DEPTH,        // words per bank
+  parameter bit ZERO  = 1'b0          // every word zero at power-up
 ) (
   input  logic                     clk,
   input  logic                     wr_en,
@@ -13,17 +15,22 @@ module engine_ram #(
 );
 
   // BANKS
-  // A RAM deeper than 1,024 words is built of 512-word banks in the
-  // 512 x 36 mode. A read clears the output register of every bank that
-  // does not hold the word, with the block RAM's own synchronous reset, so
-  // the banks are joined by one OR gate per bit and no bank select follows
-  // the RAM.
+  // A wide RAM is built of 512-word banks in the 512 x 36 mode. A read
+  // clears the output register of every bank that does not hold the word,
+  // with the block RAM's own synchronous reset, so the banks are joined by
+  // one OR gate per bit and no bank select follows the RAM.
   localparam int ADDR_W = $clog2(DEPTH);
-  localparam int BANK   = (DEPTH > 1024) ? 512 : DEPTH;
   localparam int BANKS  = (DEPTH + BANK - 1) / BANK;
 
+  // ZERO gives the block RAM an initial value of zero, which is also what
+  // the configuration loads without one, so that simulation starts from
+  // the same words.
   if (BANKS == 1) begin : g_single
     (* no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
+
+    if (ZERO) begin : g_zero
+      initial for (int i = 0; i < DEPTH; i++) mem[i] = '0;
+    end
 
     always_ff @(posedge clk)
       if (wr_en) mem[wr_addr] <= wr_data;

@@ -88,8 +88,8 @@ module retx_engine
 
   typedef enum logic [4:0] {
     S_INIT, S_IDLE, S_READ_A, S_READ_B, S_CHECK, S_DEC_A, S_DEC_B, S_PLAN1, S_PLAN2,
-    S_LANES, S_DRAIN, S_BITS, S_FIND, S_SLOT1, S_SLOT2, S_MARK,
-    S_GMAP, S_GTABLE, S_WALK, S_UPDATE, S_APPLY, S_WRITE_A, S_WRITE_B
+    S_LANES, S_DRAIN, S_FIND, S_SLOT1, S_SLOT2, S_MARK, S_WALK, S_UPDATE, S_APPLY,
+    S_WRITE_A, S_WRITE_B
   } step_t;
 
   step_t       step;
@@ -118,7 +118,7 @@ module retx_engine
   logic [10:0]  ram_rd_addr, ram_wr_addr;
   logic [143:0] ram_rd_data, ram_wr_data;
 
-  engine_ram #(.WIDTH(144), .DEPTH(WORDS)) u_words (
+  engine_ram #(.WIDTH(144), .DEPTH(WORDS), .BANK(512)) u_words (
     .clk (clk), .wr_en (ram_wr_en), .wr_addr (ram_wr_addr), .wr_data (ram_wr_data),
     .rd_en (ram_rd_en), .rd_addr (ram_rd_addr), .rd_data (ram_rd_data)
   );
@@ -131,31 +131,37 @@ module retx_engine
     logic [5:0] discard;
   } counts_t;
 
-  logic    counts_rd_en, counts_wr_en;
+  logic    counts_rd_en, counts_wr_en, counts_init;
+  qp_t     counts_wr_addr;
   counts_t counts_rd_data, counts, counts_new;
 
   ram_sdp #(.WIDTH(12), .DEPTH(256)) u_counts (
-    .wr_clk (clk), .wr_en (counts_wr_en), .wr_addr (qp), .wr_data (counts_new),
+    .wr_clk (clk), .wr_en (counts_wr_en), .wr_addr (counts_wr_addr),
+    .wr_data (counts_init ? '0 : counts_new),
     .rd_clk (clk), .rd_en (counts_rd_en), .rd_addr (qp), .rd_data (counts_rd_data)
   );
 
   // BLOCK MAP, BLOCK TABLE, FREE LIST
+  // The map and the table are written only in UPDATE of a grant and read
+  // in other steps, so they need no read-during-write bypass, which would
+  // put an address compare between the map's output and the table's
+  // address.
   logic        map_rd_en, map_wr_en;
   logic [11:0] map_rd_addr, map_wr_addr;
   logic [9:0]  map_rd_data, map_wr_data;
 
-  ram_sdp #(.WIDTH(10), .DEPTH(4096)) u_block_map (
-    .wr_clk (clk), .wr_en (map_wr_en), .wr_addr (map_wr_addr), .wr_data (map_wr_data),
-    .rd_clk (clk), .rd_en (map_rd_en), .rd_addr (map_rd_addr), .rd_data (map_rd_data)
+  engine_ram #(.WIDTH(10), .DEPTH(4096)) u_block_map (
+    .clk (clk), .wr_en (map_wr_en), .wr_addr (map_wr_addr), .wr_data (map_wr_data),
+    .rd_en (map_rd_en), .rd_addr (map_rd_addr), .rd_data (map_rd_data)
   );
 
   logic        table_rd_en, table_wr_en;
   logic [9:0]  table_rd_addr, table_wr_addr;
   logic [15:0] table_rd_data, table_wr_data;
 
-  ram_sdp #(.WIDTH(16), .DEPTH(1024)) u_block_table (
-    .wr_clk (clk), .wr_en (table_wr_en), .wr_addr (table_wr_addr), .wr_data (table_wr_data),
-    .rd_clk (clk), .rd_en (table_rd_en), .rd_addr (table_rd_addr), .rd_data (table_rd_data)
+  engine_ram #(.WIDTH(16), .DEPTH(1024)) u_block_table (
+    .clk (clk), .wr_en (table_wr_en), .wr_addr (table_wr_addr), .wr_data (table_wr_data),
+    .rd_en (table_rd_en), .rd_addr (table_rd_addr), .rd_data (table_rd_data)
   );
 
   logic        free_rd_en, free_wr_en;
@@ -221,6 +227,11 @@ module retx_engine
 
   // plan, first step
   logic         at_plan1, at_plan2;
+  logic         live_now, cum_after_next_now, fires_now, retry_over_now, opening_now;
+  logic         streams_now;
+  logic [3:0]   lanes_now;
+  logic [15:0]  release_span;  // groups from base to the cumulative PSN
+  logic         moved, hsack_moved, later, grant_over;
   logic         live, state_open, fires, retry_over, need_block;
   logic         cum_after_next, cum_after_base, hsack_before_cum, high_after_hsack;
   logic         high_after_cum, high_before_next, cum_before_mark, base_before_mark;
@@ -245,7 +256,6 @@ module retx_engine
 
   // lane results
   logic         has_holes, raised_hole;
-  logic [15:0]  release_groups;
   logic         found_preferred, found_any;
   logic [7:0]   hit_preferred, hit_any;
 
@@ -277,17 +287,18 @@ module retx_engine
   logic       hev_room, idle;
   logic       take_sweep, take_nak, take_frame, take_ack, take_cmd, take_qpa;
   logic       take_wr, take_work, accept;
+  logic       hold_grant, hold_expiry;  // background requests kept out of WRITE_B
   logic [7:0] chosen;          // one-hot, in the order above
   qp_t        accept_qp;
   kind_t      accept_kind;
 
   // The source is chosen a cycle ahead from the valids alone and taken in
-  // the next cycle if it is still valid and the engine is idle, so the
-  // priority chain stays out of the path from the step to the ready
-  // outputs. A source that became valid in the meantime waits for the
-  // next choice, which costs a request that finds the engine idle one
-  // cycle. The choice has no reset, because every cycle loads it and idle
-  // stays low until the reset sweep ends.
+  // the next cycle if it is still valid and the engine is idle or in
+  // WRITE_B, so the priority chain stays out of the path from the step to
+  // the ready outputs. A source that became valid in the meantime waits
+  // for the next choice, which costs a request that finds the engine idle
+  // one cycle. The choice has no reset, because every cycle loads it and
+  // idle stays low until the reset sweep ends.
   always_ff @(posedge clk) begin
     logic [7:0] asks;
     logic       earlier;
@@ -310,7 +321,7 @@ module retx_engine
     take_cmd   = open_now && chosen[4] && qpcmd_valid;
     take_qpa   = open_now && chosen[5] && qpa_valid;
     take_wr    = open_now && chosen[6] && wr_valid;
-    take_work  = open_now && chosen[7] && work_valid;
+    take_work  = open_now && chosen[7] && work_valid && !(work_is_timer ? hold_expiry : hold_grant);
     accept = take_sweep || take_nak || take_frame || take_ack || take_cmd
           || take_qpa || take_wr || take_work;
 
@@ -342,21 +353,42 @@ module retx_engine
 
   // LANE STREAM
   // The bitmaps are read, changed and written back one 64-bit lane per
-  // cycle, lanes 0 to 3 in turn. A lane passes the decoders (P1 to P3),
-  // takes its range masks (M), its new bits (C), its hole summaries (F)
-  // and the find-first across lanes (G). Its write-back is encoded from C.
-  logic       lane_issue, lane_issue_mark, opening;
-  logic [1:0] lane_issue_index, lane_count;
+  // cycle, in index order, over the lanes that hold a PSN of [base, next).
+  // Both bitmaps are zero outside that range, so the other lanes need no
+  // pass, except at OPEN, which clears all four. A lane passes the
+  // decoders (P1 to P3), takes its range masks (M), its new bits (C), its
+  // hole summaries (F) and the find-first across lanes (G). Its write-back
+  // is encoded from C.
+  logic       lane_issue, lane_issue_mark, opening, lane_pass, lane_first, ack_dropped;
+  logic [1:0] lane_issue_index;
+  logic [3:0] lanes_left;
+  logic       lanes_more;
   logic [3:1] pipe_valid, pipe_mark;
   logic [3:1][1:0] pipe_lane;
   logic       m_valid, c_valid, f_valid, m_mark, c_mark, f_mark;
   logic [1:0] m_lane, c_lane, f_lane;
-  logic       stream_busy;
+  logic       past_m, past_c;
 
-  assign lane_issue       = step == S_LANES || (step == S_SLOT1 && hole_found);
+  function automatic logic [1:0] lowest4(logic [3:0] bits);
+    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : bits[3] ? 2'd3 : 2'd0;
+  endfunction
+
+  // The first lane is read in PLAN2, whose results its range keys take
+  // two cycles later. The lane flags leave out the test of the cumulative
+  // PSN against next, which is applied here from its PLAN1 register, to
+  // keep the 24-bit difference and its zero test off their inputs.
+  assign ack_dropped      = kind == K_ACK && cum_after_next;
+  assign lane_issue       = (step == S_PLAN2 && lane_first && !ack_dropped) || step == S_LANES
+                         || (step == S_SLOT1 && hole_found);
   assign lane_issue_mark  = step == S_SLOT1;
-  assign lane_issue_index = step == S_LANES ? lane_count : hole_index[7:6];
-  assign stream_busy      = |pipe_valid || m_valid || c_valid || f_valid;
+  assign lane_issue_index = step == S_SLOT1 ? hole_index[7:6] : lowest4(lanes_left);
+  assign lanes_more       = (lanes_left & (lanes_left - 4'd1)) != '0;
+
+  // An acknowledgment needs its lanes to have passed C, whose write-back
+  // and has-holes bit are registered at the end of it, and the hole
+  // search needs them to have passed F.
+  assign past_m = pipe_valid == '0 && !m_valid;
+  assign past_c = past_m && !c_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -427,11 +459,10 @@ module retx_engine
   // resend sets its one bit.
   logic [63:0] acked_c, resent_c, holes_c, raised_c;
   lane_key_t   base_key_c;     // new base against the lane in C
-  logic [3:0]  release_groups_c;
   logic        lane_ack, lane_clear_resent;
 
   // lane_ack lags kind by a cycle, which no lane sees, because a lane
-  // enters M at least six cycles after its event was taken.
+  // enters M at least ten cycles after its event was taken.
   always_ff @(posedge clk) lane_ack <= kind == K_ACK;
 
   assign lane_clear_resent = (kind == K_ACK && round_starts) || kind == K_TIMER || opening;
@@ -453,7 +484,6 @@ module retx_engine
     holes_c  <= ~acked_next & ~resent_next & hole_m;
     raised_c <= raised_m;
     base_key_c <= lane_key(new_base[7:0], m_lane);
-    for (int g = 0; g < 4; g++) release_groups_c[g] <= |release_m[16*g +: 16];
   end
 
   // F: hole summaries per group of eight
@@ -498,7 +528,6 @@ module retx_engine
     if (c_valid && !c_mark) begin
       has_holes   <= has_holes || (|holes_c);
       raised_hole <= raised_hole || (|(holes_c & raised_c));
-      release_groups[4*c_lane +: 4] <= release_groups_c;
     end
     if (f_valid && !f_mark) begin
       if (!found_preferred && (f_base || f_above != '0)) begin
@@ -514,12 +543,18 @@ module retx_engine
   end
 
   // RAM READ PORTS
+  // The walk reads the block map and the block table group by group. It
+  // uses neither the word RAM nor the lane registers, so an
+  // acknowledgment's walk runs beside its lanes, from the cycle after
+  // PLAN2 until the event leaves DRAIN.
   logic [3:0] walk_next;
-  logic       walk_frees;
+  logic       walk_frees, walk_step, walk_done;
 
-  function automatic logic [1:0] lowest4(logic [3:0] bits);
-    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : bits[3] ? 2'd3 : 2'd0;
-  endfunction
+  assign walk_step = step == S_LANES || step == S_DRAIN || step == S_WALK;
+
+  // Its last group may still be in its count stage, whose sum UPDATE reads
+  // in the next cycle.
+  assign walk_done = walk_left == '0 && !walk1_valid && !walk2_valid && !walk3_valid;
 
   // The first group left is found as the first nibble and the first bit
   // within it, because a 16-deep priority chain here fed the block-map
@@ -544,17 +579,17 @@ module retx_engine
 
     map_rd_en   = 1'b0;
     map_rd_addr = {qp, a.gnext[7:4]};
-    if (step == S_PLAN2) map_rd_en = kind == K_GRANT;
+    if (step == S_PLAN1) map_rd_en = kind == K_GRANT;
     if (step == S_SLOT1) begin
       map_rd_en   = 1'b1;
       map_rd_addr = {qp, hole_index[7:4]};
     end
-    if (step == S_WALK) begin
-      map_rd_en   = walk_left != '0;
+    if (walk_step && walk_left != '0) begin
+      map_rd_en   = 1'b1;
       map_rd_addr = {qp, walk_next};
     end
 
-    table_rd_en   = (step == S_GMAP && !need_block) || (step == S_WALK && walk1_valid);
+    table_rd_en   = (step == S_PLAN2 && kind == K_GRANT && !need_block) || walk1_valid;
     table_rd_addr = map_rd_data;
   end
 
@@ -583,12 +618,7 @@ module retx_engine
   end
 
   // SEQUENCE
-  logic hev_room_now, up_start, lane_pass;
-
-  // The lanes are streamed for an applied acknowledgment, a resend lookup,
-  // an expiry that opens a round and an OPEN.
-  assign lane_pass = (kind == K_ACK && live && !cum_after_next) || kind == K_RESEND
-                  || (fires && !retry_over) || opening;
+  logic hev_room_now, up_start;
 
   // NEXT STEP
   // A reset, a sweep of a live QP and a final expiry free the QP's blocks.
@@ -611,33 +641,31 @@ module retx_engine
       S_DEC_B:   step_next = S_PLAN1;
       S_PLAN1:   step_next = S_PLAN2;
       S_PLAN2:
-        if (lane_pass)            step_next = S_LANES;
-        else if (kind == K_GRANT) step_next = S_GMAP;
-        else if (walk_starts)     step_next = S_WALK;
-        else                      step_next = S_UPDATE;
-      S_LANES:   if (lane_count == 2'd3) step_next = S_DRAIN;
-      S_DRAIN:   if (!stream_busy) step_next = S_BITS;
-      S_BITS:    step_next = kind == K_RESEND ? S_FIND : kind == K_ACK ? S_WALK : S_UPDATE;
+        if (lane_pass && !ack_dropped) step_next = lane_first && lanes_more ? S_LANES : S_DRAIN;
+        else if (walk_starts)          step_next = S_WALK;
+        else                           step_next = S_UPDATE;
+      S_LANES:   if (!lanes_more) step_next = S_DRAIN;
+      S_DRAIN:
+        if (walk_done && (kind == K_RESEND ? past_c : past_m))
+          step_next = kind == K_RESEND ? S_FIND : S_UPDATE;
       S_FIND:    step_next = S_SLOT1;
       S_SLOT1:   step_next = S_SLOT2;
       S_SLOT2:   step_next = S_MARK;
-      S_MARK:    if (!stream_busy) step_next = S_UPDATE;
-      S_GMAP:    step_next = S_GTABLE;
-      S_GTABLE:  step_next = S_UPDATE;
-      S_WALK:
-        if (walk_left == '0 && !walk1_valid && !walk2_valid && !walk3_valid && !walk4_valid)
-          step_next = S_UPDATE;
+      S_MARK:    if (past_m) step_next = S_UPDATE;
+      S_WALK:    if (walk_done) step_next = S_UPDATE;
       S_UPDATE:  step_next = S_APPLY;
       S_APPLY:   step_next = S_WRITE_A;
       S_WRITE_A: step_next = S_WRITE_B;
+      S_WRITE_B: step_next = accept ? S_READ_A : S_IDLE;
       default:   step_next = S_IDLE;
     endcase
   end
 
-  // idle mirrors step == S_IDLE in a flip-flop of its own
+  // idle mirrors step == S_IDLE || step == S_WRITE_B in a flip-flop of its
+  // own
   logic idle_next;
 
-  assign idle_next = (step == S_IDLE && !accept) || step == S_WRITE_B
+  assign idle_next = ((step == S_IDLE || step == S_WRITE_B) && !accept) || step == S_WRITE_A
                   || (step == S_INIT && init_count == 11'(WORDS - 1));
 
   always_ff @(posedge clk or posedge rst)
@@ -646,7 +674,7 @@ module retx_engine
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && (idle != (step == S_IDLE) || update != (step == S_UPDATE)))
+    if (!rst && (idle != (step == S_IDLE || step == S_WRITE_B) || update != (step == S_UPDATE)))
       $error("retx_engine: idle or update flags out of step");
 `endif
 
@@ -687,34 +715,34 @@ module retx_engine
     end
   end
 
-  // Lane count, sweep QP and walk registers are read only in the steps or
-  // while the sweep flag says that they hold a value. The room flag is read
-  // only with idle.
+  // Lane, sweep QP and walk registers are read only in the steps or while
+  // the sweep flag says that they hold a value. The room flag is read only
+  // with idle. An acknowledgment walks the held groups that its release
+  // range touches.
   always_ff @(posedge clk) begin
     hev_room <= hev_room_now;
 
     if (idle && !accept && sweep_pending && !sweep_active) sweep_qp <= '0;
     if (take_sweep) sweep_qp <= sweep_qp + 1'b1;
 
-    walk1_valid <= step == S_WALK && walk_left != '0;
-    walk2_valid <= step == S_WALK && walk1_valid;
-    walk3_valid <= step == S_WALK && walk2_valid;
-    walk4_valid <= step == S_WALK && walk3_valid;
+    walk1_valid <= walk_step && walk_left != '0;
+    walk2_valid <= walk_step && walk1_valid;
+    walk3_valid <= walk_step && walk2_valid;
+    walk4_valid <= walk_step && walk3_valid;
 
-    case (step)
-      S_PLAN2:
-        if (lane_pass)        lane_count <= '0;
-        else if (walk_starts) walk_left  <= a.group_valid;
-      S_LANES: lane_count <= lane_count + 1'b1;
-      S_BITS:  if (kind == K_ACK) walk_left <= a.group_valid & release_groups;
-      S_WALK:  if (walk_left != '0) walk_left[walk_next] <= 1'b0;
-      default: ;
-    endcase
+    if (step == S_PLAN2)
+      walk_left <= walk_starts ? a.group_valid
+                 : (kind == K_ACK && moved) ? a.group_valid & release_span : '0;
+    else if (walk_step && walk_left != '0)
+      walk_left[walk_next] <= 1'b0;
+
+    if (at_plan1)                           lanes_left <= lanes_now;
+    else if (lane_issue && !lane_issue_mark) lanes_left[lane_issue_index] <= 1'b0;
   end
 
   // FREE LIST
   assign free_wr_en   = (step == S_INIT && init_count < 11'(BLOCKS))
-                     || (step == S_WALK && walk3_valid && walk_frees);
+                     || (walk_step && walk3_valid && walk_frees);
   assign free_wr_addr = step == S_INIT ? init_count[9:0] : free_tail;
   assign free_wr_data = step == S_INIT ? init_count[9:0] : walk3_block;
 
@@ -725,11 +753,11 @@ module retx_engine
       free_count <= '0;
     end else begin
       if (step == S_INIT && init_count == 11'(WORDS - 1)) free_count <= 11'(BLOCKS);
-      if (step == S_WALK && walk3_valid && walk_frees) begin
+      if (walk_step && walk3_valid && walk_frees) begin
         free_tail  <= free_tail + 1'b1;
         free_count <= free_count + 1'b1;
       end
-      if (step == S_GTABLE && send_ok && need_block) begin
+      if (update && kind == K_GRANT && send_ok && need_block) begin
         free_head  <= free_head + 1'b1;
         free_count <= free_count - 1'b1;
       end
@@ -785,7 +813,6 @@ module retx_engine
   // flags registered a step ahead.
   psn_t       next_less_cum, cum_less_base;
   logic [7:0] next_less_base;
-  logic       moved, hsack_moved, later, grant_over;
 
   always_ff @(posedge clk) begin
     at_plan1 <= step == S_DEC_B;
@@ -795,12 +822,24 @@ module retx_engine
   // OPEN is decided from the kind and word A. The flag loads in every
   // cycle, because word A holds the event's own context from PLAN1 until
   // APPLY, which covers every use.
-  always_ff @(posedge clk) opening <= kind == K_CMD && cmd_code == QPC_OPEN && a.state == QPS_RESET;
+  always_ff @(posedge clk) opening <= opening_now;
 
   always_comb begin
     next_less_cum   = a.next - ack_cum;
     cum_less_base   = ack_cum - a.base;
     next_less_base  = a.next[7:0] - a.base[7:0];
+
+    live_now           = a.state == QPS_OPEN || a.state == QPS_DRAIN;
+    cum_after_next_now = next_less_cum[PSN_W-1] && next_less_cum[PSN_W-2:0] != '0;
+    fires_now          = kind == K_TIMER && a.next != a.base && live_now;
+    retry_over_now     = {1'b0, a.retry} + 5'd1 > {1'b0, max_retry};
+    opening_now        = kind == K_CMD && cmd_code == QPC_OPEN && a.state == QPS_RESET;
+    lanes_now          = opening_now ? 4'hF : range_lanes(a.base[7:0], a.next[7:0]);
+
+    // the lanes are streamed for an applied acknowledgment, a resend
+    // lookup, an expiry that opens a round and an OPEN
+    streams_now = (kind == K_ACK && live_now) || kind == K_RESEND
+               || (fires_now && !retry_over_now) || opening_now;
 
     moved       = kind == K_ACK && (a.state == QPS_OPEN || a.state == QPS_DRAIN)
                   && !cum_after_next && cum_after_base;
@@ -835,7 +874,8 @@ module retx_engine
 
       S_SLOT2: block <= map_rd_data;
 
-      S_GMAP: block <= need_block ? free_rd_data : map_rd_data;
+      // a grant's block, from the map read in PLAN1 or the free list
+      S_PLAN2: if (kind == K_GRANT) block <= need_block ? free_rd_data : map_rd_data;
 
       default: ;
     endcase
@@ -858,7 +898,7 @@ module retx_engine
     walk3_released <= group_range(walk2_group, a.base[7:0], new_base[7:0], !advance);
     walk3_whole    <= group_range(walk2_group, a.base[7:0], new_base[7:0], !advance) >= 16'h8000;
     walk4_count    <= 5'($countones(walk3_flags & walk3_released));
-    if (step == S_WALK) begin
+    if (walk_step) begin
       if (walk3_valid && walk_frees) walk_freed[walk3_group] <= 1'b1;
       if (walk4_valid) completed <= completed + 9'(walk4_count);
     end
@@ -866,14 +906,16 @@ module retx_engine
     // PLAN1
     // Each difference is taken once and serves every test on its pair.
     if (at_plan1) begin
-      live         <= a.state == QPS_OPEN || a.state == QPS_DRAIN;
+      live         <= live_now;
       state_open   <= a.state == QPS_OPEN;
-      fires        <= kind == K_TIMER && a.next != a.base
-                      && (a.state == QPS_OPEN || a.state == QPS_DRAIN);
-      retry_over   <= {1'b0, a.retry} + 5'd1 > {1'b0, max_retry};
+      fires        <= fires_now;
+      retry_over   <= retry_over_now;
       need_block   <= !a.group_valid[a.gnext[7:4]];
+      lane_pass    <= streams_now;
+      lane_first   <= streams_now && lanes_now != '0;
+      release_span <= group_span(a.base[7:4], 4'((ack_cum[7:0] - 8'd1) >> 4));
 
-      cum_after_next   <= next_less_cum[PSN_W-1] && next_less_cum[PSN_W-2:0] != '0;
+      cum_after_next   <= cum_after_next_now;
       cum_before_next  <= ahead(next_less_cum);
       cum_is_next      <= next_less_cum == '0;
       merge_far        <= next_less_cum[23:9] != '0 || (next_less_cum[8] && next_less_cum[7:0] != '0);
@@ -953,10 +995,10 @@ module retx_engine
 
   // GRANT WRITES
   always_comb begin
-    map_wr_en     = step == S_GTABLE && send_ok && need_block;
+    map_wr_en     = update && kind == K_GRANT && send_ok && need_block;
     map_wr_addr   = {qp, a.gnext[7:4]};
     map_wr_data   = block;
-    table_wr_en   = step == S_GTABLE && send_ok;
+    table_wr_en   = update && kind == K_GRANT && send_ok;
     table_wr_addr = block;
     table_wr_data = (need_block ? 16'd0 : table_rd_data)
                   | (16'(grant_last) << a.gnext[3:0]);
@@ -1177,7 +1219,14 @@ module retx_engine
   assign b = ctx_b_t'(b_bits);
 
   // staged and discard counts (D3)
-  assign counts_wr_en = step == S_WRITE_A;
+  // The block RAM keeps its words through a core reset, so the reset sweep
+  // clears the counts of every QP in its first 256 cycles.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) counts_init <= 1'b1;
+    else     counts_init <= step == S_INIT && init_count < 11'(QPS - 1);
+
+  assign counts_wr_en   = step == S_WRITE_A || counts_init;
+  assign counts_wr_addr = counts_init ? init_count[7:0] : qp;
 
   always_ff @(posedge clk) begin
     if (update) begin
@@ -1238,6 +1287,15 @@ module retx_engine
       said_frame_ok <= kind == K_RESEND ? hole_found : commit_ok;
       said_timeout  <= fires;
     end
+  end
+
+  // A grant's debit and a new deadline reach the scheduler one cycle after
+  // WRITE_A, so a background request in WRITE_B can still rest on tokens
+  // that the grant has spent or on a due bit that is about to clear. Such a
+  // request waits for the idle cycle, when the scheduler has withdrawn it.
+  always_ff @(posedge clk) begin
+    hold_grant  <= step == S_WRITE_A && kind == K_GRANT;
+    hold_expiry <= step == S_WRITE_A && said_timer_write;
   end
 
   // The descriptor is taken in APPLY, from the values that UPDATE saw, so

@@ -193,6 +193,10 @@ module scheduler
   // One operation runs per six-cycle slot, and the sweep refills one QP
   // in every slot that no debit, fill or register access takes, so a
   // bucket is never left longer than the 255 us its time stamp spans.
+  // The words start at zero at power-up and are not cleared at start-up,
+  // because a core reset keeps the rates and depths. Tokens and time stamps
+  // left from before it are harmless, because a refill clips at the depth
+  // and OPEN fills the bucket.
   typedef struct packed {
     logic               spare;
     logic [15:0]        rate;     // 1/256 byte per microsecond, 0 for no limit
@@ -224,7 +228,7 @@ module scheduler
   // A slot reads in step 0 and writes in step 5, so the bucket RAM is never
   // read at a word being written. It is built without the read-during-write
   // bypass, which would spread a compare over all 72 bits.
-  engine_ram #(.WIDTH(72), .DEPTH(256)) u_buckets (
+  engine_ram #(.WIDTH(72), .DEPTH(256), .ZERO(1'b1)) u_buckets (
     .clk (clk), .wr_en (bucket_wr_en), .wr_addr (bucket_wr_addr), .wr_data (72'(bucket_wr)),
     .rd_en (init_done && bucket_step == 3'd0), .rd_addr (bucket_rd_addr), .rd_data (bucket_rd)
   );
@@ -355,9 +359,8 @@ module scheduler
                else              bucket_wr.depth = op_value;
       default: ;
     endcase
-    bucket_wr_en   = init_done ? (bucket_step == 3'd5 && bucket_op != B_READ) : 1'b1;
-    bucket_wr_addr = init_done ? bucket_qp : init_count[7:0];
-    if (!init_done) bucket_wr = '0;
+    bucket_wr_en   = init_done && bucket_step == 3'd5 && bucket_op != B_READ;
+    bucket_wr_addr = bucket_qp;
   end
 
   always_ff @(posedge clk)
@@ -449,6 +452,32 @@ module scheduler
                 || (clear_held[1] && clear_held_qp[1] == found_qp));
     found_take = found_valid && found_gen == pick_gen[found_class] && !restart[found_class] && !stale;
   end
+
+  // RESEND SEARCH COVERED
+  // No resend candidate does not mean no QP with holes, because a lookup
+  // restarts the search and a flag can be set behind it. A staged packet
+  // may therefore go ahead of round-robin resends only after 17 empty
+  // visits in a row, which cover every QP once. A write that sets a
+  // has-holes flag clears the count in its own cycle and in the next,
+  // because the visit that read the flags in the cycle of the write saw
+  // the old value.
+  logic [4:0] empty_visits;
+  logic       holes_written, resends_none;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      empty_visits  <= '0;
+      holes_written <= 1'b0;
+    end else begin
+      holes_written <= vec_write && vec_holes;
+      if (restart[0] || holes_written || (vec_write && vec_holes))
+        empty_visits <= '0;
+      else if (look_valid && look_class == 2'd0 && (look_bits & look_mask) == '0 && !resends_none)
+        empty_visits <= empty_visits + 1'b1;
+    end
+  end
+
+  assign resends_none = empty_visits == 5'd17;
 
   // The candidate QP is read only under its valid flag, and the restart
   // and clear flags are read only with init_done or found_valid.
@@ -589,7 +618,7 @@ module scheduler
   // QUEUE RAM
   // The queues and the staged descriptors share one block RAM of 1,024 x 18.
   // Their writes never meet, because a fill takes the five cycles after a
-  // grant's push and the engine hands over its next event at least twelve
+  // grant's push and the engine hands over its next event at least eleven
   // cycles later. A queue head read goes first, and a descriptor fetch
   // waits a cycle for it.
   logic        queue_ram_wr_en, queue_ram_rd_en;
@@ -694,7 +723,7 @@ module scheduler
   // kept exactly and only the choice comes a few cycles later.
   assign new_ready = staged_head != staged_tail && new_avail && head_loaded;
   assign new_hold  = staged_head != staged_tail && new_avail && !head_loaded
-                     && (run >= 3'd4 || !cand_valid[0]);
+                     && (run >= 3'd4 || (!cand_valid[0] && resends_none));
 
   assign queue_read        = commit == F_QUEUE;
   assign queue_rd_addr     = frame_kind == FR_RESEND_TIMEOUT ? {1'b1, toq_head} : {1'b0, nakq_head};
@@ -704,7 +733,7 @@ module scheduler
 
   // A background request taken by the engine is consumed a cycle later,
   // to keep the engine's arbitration out of the pick logic. The engine is
-  // busy for at least 12 cycles after it takes one, so the same candidate
+  // busy for at least 11 cycles after it takes one, so the same candidate
   // cannot be taken twice.
   logic grant_taken, expiry_taken;
 
@@ -758,7 +787,7 @@ module scheduler
               frame_qp    <= cand_qp[0];
               frame_valid <= 1'b1;
               commit      <= F_WAIT;
-            end else if (new_ready) begin
+            end else if (new_ready && resends_none) begin
               frame_kind  <= FR_COMMIT;
               frame_qp    <= staged_first.qp;
               frame_psn   <= staged_first.psn;

@@ -374,7 +374,7 @@ module tx_control
 
   // STATISTICS
   // A timeout that meets a frame count in the same cycle waits one cycle,
-  // because frames are hundreds of cycles apart.
+  // because two frames are at least 16 cycles apart.
   logic timeout_held;
   qp_t  timeout_held_qp;
 

@@ -87,8 +87,64 @@ module tb_tx_control;
   always @(posedge clk)
     if (stat_valid && stat.timeout) expiries[stat.qp]++;
 
+  // EVENT CYCLES
+  // Every event holds the engine from READ_A to WRITE_B for the cycles
+  // that the engine note gives, from the lanes it streams and the groups
+  // it walks. An acknowledgment that leaves base walks no group.
+  int  event_cycles, event_lanes, event_groups;
+  bit  event_running = 1'b0, event_waited;
+  int  longest [string];
+
+  always @(posedge clk) begin
+    if (dut.u_engine.step == dut.u_engine.S_READ_A) begin
+      event_running = 1'b1;
+      event_cycles  = 0;
+      event_lanes   = 0;
+      event_groups  = 0;
+      event_waited  = 1'b0;
+    end
+    if (event_running) begin
+      event_cycles++;
+      if (dut.u_engine.lane_issue && !dut.u_engine.lane_issue_mark) event_lanes++;
+      if (dut.u_engine.walk_step && dut.u_engine.walk_left != '0) event_groups++;
+      if (dut.u_engine.step == dut.u_engine.S_DRAIN || dut.u_engine.step == dut.u_engine.S_WALK)
+        event_waited = 1'b1;
+      if (dut.u_engine.step == dut.u_engine.S_WRITE_B) begin
+        int    expected;
+        string name;
+        name = dut.u_engine.kind.name();
+        if (dut.u_engine.kind == dut.u_engine.K_RESEND)
+          expected = dut.u_engine.hole_found ? 23 + event_lanes : event_lanes == 0 ? 16 : 20 + event_lanes;
+        else if (event_lanes != 0 || event_groups != 0)
+          expected = 15 + (event_lanes > event_groups ? event_lanes : event_groups);
+        else
+          expected = event_waited ? 12 : 11;
+        if (event_cycles != expected)
+          fail($sformatf("%s event of QP %0d took %0d cycles with %0d lanes and %0d groups, expected %0d",
+                         name, dut.u_engine.qp, event_cycles, event_lanes, event_groups, expected));
+        if (dut.u_engine.kind == dut.u_engine.K_ACK && !dut.u_engine.advance && event_groups != 0)
+          fail($sformatf("acknowledgment of QP %0d walked %0d groups without moving base",
+                         dut.u_engine.qp, event_groups));
+        if (!longest.exists(name) || longest[name] < event_cycles) longest[name] = event_cycles;
+        event_running = 1'b0;
+      end
+    end
+  end
+
+  // GRANTS AND DEBITS
+  // No grant is taken while a debit is on its way to the token bucket.
+  always @(posedge clk)
+    if (dut.work_valid && dut.work_ready && !dut.work_is_timer
+        && (dut.u_scheduler.debit_valid || dut.u_scheduler.debit_pending || dut.u_scheduler.debit_running))
+      fail($sformatf("grant of QP %0d taken while a debit is pending", dut.work_qp));
+
   // HOST SIDE
-  // Every grant is staged a little later, in grant order.
+  // Every grant is staged a little later, in grant order. A QP marked for
+  // it posts a one-byte message again a credit round trip after each
+  // WR_CREDIT.
+  bit   repost [256];
+  int   repost_delay = 504;
+  int   wr_due [$], wr_qp [$];
   int staged = 0;
   int granted_count = 0;
   int completions [256];
@@ -116,7 +172,13 @@ module tb_tx_control;
     if (hev_valid && hev_ready) begin
       case (hev.ltype)
         LT_COMPLETION: completions[hev.qp] += int'(hev.count);
-        LT_WR_CREDIT:  credits[hev.qp] += int'(hev.count);
+        LT_WR_CREDIT: begin
+          credits[hev.qp] += int'(hev.count);
+          if (repost[hev.qp]) begin
+            wr_due.push_back(cycle + repost_delay);
+            wr_qp.push_back(int'(hev.qp));
+          end
+        end
         LT_EVENT: begin
           if (hev.code == EV_QP_ERROR) qp_errors[hev.qp]++;
           if (hev.code == EV_PORT_DOWN) port_down_events++;
@@ -238,8 +300,22 @@ module tb_tx_control;
   int   window_of [256];
   int   plain_fills = 0;
   int   resend_log [256][$];
+  int   frame_order [$];         // QP, resend flag and PSN of every frame
+  int   frame_gap = 60;
 
-  assign next_req    = wire_busy == 0 && !hold_wire;
+  // In the minimum-frame case one committed frame may wait behind the one
+  // on the wire, as in the builder and the MAC.
+  bit   overlap = 1'b0;
+  bit   frame_waiting = 1'b0;
+  int   frames_started = 0, staged_gaps = 0;
+
+  assign next_req = (overlap ? !frame_waiting : wire_busy == 0) && !hold_wire;
+
+  // The peer of a merged QP keeps one owed acknowledgment per QP and
+  // builds it when its wire takes it.
+  bit   merged [256];
+  bit   owed [256];
+  int   owed_fifo [$];
 
   // HANDSHAKE STALLS
   // The builder takes a frame and the retention side its slot read on
@@ -299,7 +375,16 @@ module tb_tx_control;
   endfunction
 
   always @(posedge clk) begin
-    if (wire_busy > 0) wire_busy <= wire_busy - 1;
+    bit started;
+    started = 1'b0;
+    if (wire_busy > 0) begin
+      wire_busy <= wire_busy - 1;
+    end else if (frame_waiting) begin
+      frame_waiting = 1'b0;
+      started = 1'b1;
+      wire_busy <= frame_gap - 1 + frames_started % 2;
+      frames_started++;
+    end
     if (txsel_valid && txsel_ready) begin
       int q, p;
       q = int'(txsel.qp);
@@ -310,7 +395,9 @@ module tb_tx_control;
         staged--;
         builder_took();
       end else begin
-        wire_busy <= 60;
+        if (overlap) frame_waiting = 1'b1;
+        else         wire_busy <= frame_gap;
+        frame_order.push_back((q << 25) | (int'(txsel.resend) << 24) | int'(txsel.psn));
         if (txsel.resend) begin
           resend_count++;
           if (!sent[q].exists(p)) fail($sformatf("resend of unsent PSN %0d", p));
@@ -341,13 +428,17 @@ module tb_tx_control;
         end else begin
           got[q][p] = 1'b1;
           if (p > high_of[q]) high_of[q] = p;
-          if (txsel.ack_req && !quiet[q]) begin
+          if (txsel.ack_req && !quiet[q] && merged[q]) begin
+            if (!owed[q]) owed_fifo.push_back(q);
+            owed[q] = 1'b1;
+          end else if (txsel.ack_req && !quiet[q]) begin
             ack_queue.push_back(make_ack(q));
             ack_due.push_back(cycle + 200);
           end
         end
       end
     end
+    if (overlap && wire_busy == 0 && !started && staged > 0) staged_gaps++;
   end
 
   // The taken acknowledgment leaves the queue at the next falling edge, so
@@ -605,6 +696,149 @@ module tb_tx_control;
     if (completions[q] != 1) fail($sformatf("%s: %0d completions", name, completions[q]));
   endtask
 
+  // A QP with holes at start + 2, 4 and 6 and, with a miss, its
+  // neighbour with one hole at start + 2 queue their NAKs while the wire is
+  // held. The neighbour is already the round-robin candidate, so once the
+  // NAK queue has taken its hole, its round-robin lookup finds none. The
+  // search then starts again after it, 16 groups ahead of the first QP,
+  // and it does the same after each round-robin hit. Every hole must go
+  // out ahead of the new packets staged for a third QP, also when the
+  // frames on the wire are short.
+  task automatic rr_order(int q, int fresh, bit with_miss, int gap, string name);
+    int expected [$], neighbour;
+    neighbour = q + 1;
+    for (int k = q; k <= fresh; k++) begin
+      quiet[k] = 1'b1;
+      command(k, QPC_OPEN, 16 * k, 64);
+    end
+    post(q, 1, 8 * 1024);
+    if (with_miss) post(neighbour, 1, 8 * 1024);
+    wait_sent(q, 8, name);
+    if (with_miss) wait_sent(neighbour, 8, name);
+    settle(300);
+    hold_wire = 1'b1;
+    settle(100);
+    if (with_miss) begin
+      inject(neighbour, 16 * neighbour + 2, 16 * neighbour + 7, 1'b1, '{});
+      settle(300);
+      if (!dut.u_scheduler.cand_valid[0] || dut.u_scheduler.cand_qp[0] != 8'(neighbour))
+        fail($sformatf("%s: QP %0d is not the round-robin candidate", name, neighbour));
+      expected.push_back((neighbour << 25) | (1 << 24) | (16 * neighbour + 2));
+    end
+    inject(q, 16 * q + 2, 16 * q + 7, 1'b1, '{16 * q + 4, 16 * q + 6});
+    for (int k = 2; k < 7; k += 2) expected.push_back((q << 25) | (1 << 24) | (16 * q + k));
+    for (int k = 0; k < 3; k++) expected.push_back((fresh << 25) | (16 * fresh + k));
+    post(fresh, 1, 3 * 1024);
+    settle(400);
+    frame_order.delete();
+    frame_gap = gap;
+    hold_wire = 1'b0;
+    wait_sent(fresh, 3, name);
+    settle(300);
+    frame_gap = 60;
+    if (frame_order != expected) begin
+      string text;
+      text = "";
+      foreach (frame_order[i]) text = {text, $sformatf(" %0d%s%h", frame_order[i] >> 25,
+                                       frame_order[i][24] ? ":R" : ":N", 24'(frame_order[i]))};
+      fail($sformatf("%s: frames%s", name, text));
+    end
+    inject(q, 16 * q + 8, 16 * q + 7, 1'b0, '{});
+    if (with_miss) inject(neighbour, 16 * neighbour + 8, 16 * neighbour + 7, 1'b0, '{});
+    inject(fresh, 16 * fresh + 3, 16 * fresh + 2, 1'b0, '{});
+    settle(500);
+    for (int k = q; k <= fresh; k++)
+      if ((with_miss || k != neighbour) && completions[k] != 1)
+        fail($sformatf("%s: QP %0d has %0d completions", name, k, completions[k]));
+  endtask
+
+  // One-byte one-packet messages on count QPs, each posted again a credit
+  // round trip after its WR_CREDIT. Frames take 60 and 61 cycles in turn
+  // (84 byte times), and the peer acknowledges by the receiver rules, one
+  // acknowledgment per 82 cycles (114 byte times) at most. Over 100 us the
+  // port must send at least 1.47 frames per microsecond, and the wire
+  // must never be idle while a packet is staged.
+  bit running_min = 1'b0;
+
+  task automatic min_frames(int first, int count, int round_trip, string name);
+    int msg [256];
+    int frames_before, gaps_before, since;
+    repost_delay = round_trip;
+    for (int q = first; q < first + count; q++) begin
+      command(q, QPC_OPEN, 16 * q, 240);
+      merged[q] = 1'b1;
+      repost[q] = 1'b1;
+      msg[q] = 0;
+      for (int k = 0; k < 2; k++) begin
+        wr_due.push_back(cycle);
+        wr_qp.push_back(q);
+      end
+    end
+    overlap = 1'b1;
+    running_min = 1'b1;
+    fork
+      // host
+      while (running_min || wr_due.size() > 0) begin
+        if (wr_due.size() > 0 && wr_due[0] <= cycle) begin
+          int q;
+          q = wr_qp.pop_front();
+          void'(wr_due.pop_front());
+          post(q, msg[q], 1);
+          msg[q]++;
+        end else begin
+          settle(1);
+        end
+      end
+      // peer
+      while (running_min || owed_fifo.size() > 0) begin
+        if (owed_fifo.size() > 0) begin
+          int q;
+          q = owed_fifo.pop_front();
+          owed[q] = 1'b0;
+          ack_queue.push_back(make_ack(q));
+          ack_due.push_back(cycle + 91);
+          settle(82);
+        end else begin
+          settle(1);
+        end
+      end
+    join_none
+    settle(90 * 30);
+    frames_before = frames_started;
+    gaps_before = staged_gaps;
+    settle(90 * 100);
+    if (frames_started - frames_before < 147)
+      fail($sformatf("%s: %0d frames in 100 us", name, frames_started - frames_before));
+    if (staged_gaps != gaps_before)
+      fail($sformatf("%s: wire idle for %0d cycles with a packet staged", name, staged_gaps - gaps_before));
+    $display("%s: %0d frames in 100 us, %0d idle cycles with a packet staged", name,
+             frames_started - frames_before, staged_gaps - gaps_before);
+
+    for (int q = first; q < first + count; q++) repost[q] = 1'b0;
+    running_min = 1'b0;
+    since = cycle;
+    for (int q = first; q < first + count; q++)
+      while (completions[q] < msg[q] && cycle - since < 20000) settle(10);
+    settle(200);
+    for (int q = first; q < first + count; q++) begin
+      if (completions[q] != msg[q])
+        fail($sformatf("%s: QP %0d has %0d completions of %0d", name, q, completions[q], msg[q]));
+      merged[q] = 1'b0;
+    end
+    overlap = 1'b0;
+  endtask
+
+  // A QP is opened, given one message and reset once that many of its
+  // packets are granted.
+  task automatic reset_after_grants(int q, int start, int window, int length, int grants);
+    int earlier;
+    command(q, QPC_OPEN, start, window);
+    post(q, 1, length);
+    earlier = granted_count;
+    while (granted_count < earlier + grants) settle(1);
+    command(q, QPC_RESET, 0, 0);
+  endtask
+
   // TESTS
   logic [31:0] word;
   int          start_cycle;
@@ -635,6 +869,9 @@ module tb_tx_control;
       closed[q] = 0; closed_psn[q] = 0; overflows[q] = 0; nak_pushes[q] = 0; quiet[q] = 1'b0;
       check_flags[q] = 1'b0; model_base[q] = 0; window_of[q] = 0; expiries[q] = 0;
     end
+    // A block RAM can hold anything after configuration, and the reset
+    // sweep must clear whatever the engine reads before writing.
+    for (int q = 0; q < 256; q++) dut.u_engine.u_counts.mem[q] = 12'($urandom);
     settle(5);
     rst <= 1'b0;
     settle(1700);
@@ -736,11 +973,7 @@ module tb_tx_control;
     // Packets granted before the reset are drained, its blocks come back,
     // and the reset is answered with the next PSN.
     command(41, QPC_RESET, 0, 0);
-    command(42, QPC_OPEN, 0, 64);
-    post(42, 1, 60000);
-    start_cycle = granted_count;
-    while (granted_count < start_cycle + 6) settle(1);
-    command(42, QPC_RESET, 0, 0);
+    reset_after_grants(42, 0, 64, 60000, 6);
     settle(3000);
     if (closed[41] != 1) fail($sformatf("reset: %0d closed events", closed[41]));
     if (closed[42] != 1) fail($sformatf("reset: %0d closed events on QP 42", closed[42]));
@@ -836,20 +1069,28 @@ module tb_tx_control;
     $display("reopen done");
 
     // SEC-DED
-    // One flipped bit in QP 3's context, and then one in its resent
-    // bitmap, is corrected and scrubbed, and two flipped bits send QP 13
-    // to ERROR.
+    // One flipped bit in QP 3's context is corrected and scrubbed. So is
+    // one in the resent bitmap's lane 1, which the next packet, PSN 108,
+    // brings into [base, next). One in lane 2 stays until the window
+    // reaches index 128, and is then corrected once. Two flipped bits send
+    // QP 13 to ERROR.
     dut.u_engine.u_words.g_banked.g_bank[2].mem[3][5] = !dut.u_engine.u_words.g_banked.g_bank[2].mem[3][5];
     read_word(0, 3, 1, word);
     if (word != 32'd108) fail($sformatf("ecc: base %0d after one flipped bit", word));
     read_word(0, 3, 1, word);
     if (ecc_fixed != 1) fail($sformatf("ecc: %0d corrections", ecc_fixed));
+    dut.u_engine.u_words.g_banked.g_bank[0].mem[4 * 3 + 1][100] = !dut.u_engine.u_words.g_banked.g_bank[0].mem[4 * 3 + 1][100];
     dut.u_engine.u_words.g_banked.g_bank[0].mem[4 * 3 + 2][100] = !dut.u_engine.u_words.g_banked.g_bank[0].mem[4 * 3 + 2][100];
-    inject(3, 108, 107, 1'b0, '{});
-    settle(100);
-    inject(3, 108, 107, 1'b0, '{});
-    settle(100);
+    post(3, 9, 1000);
+    settle(1500);
     if (ecc_fixed != 2) fail($sformatf("ecc: %0d corrections after a flipped bitmap bit", ecc_fixed));
+    post(3, 10, 21 * 1024);
+    start_cycle = cycle;
+    while (completions[3] < 4 && cycle - start_cycle < 20000) settle(10);
+    settle(300);
+    if (ecc_fixed != 3) fail($sformatf("ecc: %0d corrections once the window reached lane 2", ecc_fixed));
+    read_word(0, 3, 1, word);
+    if (word != 32'd130 || completions[3] != 4) fail($sformatf("ecc: base %0d, %0d completions", word, completions[3]));
     dut.u_engine.u_words.g_banked.g_bank[2].mem[13][7] = !dut.u_engine.u_words.g_banked.g_bank[2].mem[13][7];
     dut.u_engine.u_words.g_banked.g_bank[2].mem[13][30] = !dut.u_engine.u_words.g_banked.g_bank[2].mem[13][30];
     read_word(0, 13, 0, word);
@@ -884,6 +1125,93 @@ module tb_tx_control;
     if (free_blocks != 11'd1008) fail($sformatf("holes: free blocks %0d", free_blocks));
     $display("holes done: resent %0d", resend_count);
 
+    // ROUND-ROBIN ORDER
+    rr_order(90, 92, 1'b1, 60, "rr_miss");
+    rr_order(93, 95, 1'b0, 10, "rr_hit");
+    $display("rr_order done");
+
+    // GRANTS IN TURN
+    // Two QPs with long messages and the wire held are granted in turn, so
+    // each grant's candidate is ready while the grant before it ends.
+    hold_wire = 1'b1;
+    for (int q = 140; q < 142; q++) begin
+      command(q, QPC_OPEN, 16 * q, 240);
+      post(q, 1, 12 * 1024);
+    end
+    settle(600);
+    hold_wire = 1'b0;
+    for (int q = 140; q < 142; q++) wait_sent(q, 12, "grants_in_turn");
+    settle(300);
+    for (int q = 140; q < 142; q++)
+      if (completions[q] != 1) fail($sformatf("grants_in_turn: QP %0d has %0d completions", q, completions[q]));
+    $display("grants_in_turn done");
+
+    // NAK BEHIND A LONG WALK
+    // QP 150 has 240 packets out over 16 groups, and an acknowledgment of
+    // all of them frees every group. A NAK of QP 151 comes right behind it,
+    // and its first resend must reach txsel within the engine note's bound
+    // of 94 cycles for the worst path.
+    cfg.timeout_us = 16'd2000;
+    quiet[150] = 1'b1;
+    quiet[151] = 1'b1;
+    command(150, QPC_OPEN, 2408, 240);
+    command(151, QPC_OPEN, 2416, 16);
+    post(150, 1, 240 * 1024);
+    post(151, 1, 4 * 1024);
+    wait_sent(150, 240, "nak_latency");
+    wait_sent(151, 4, "nak_latency");
+    settle(300);
+    inject(150, 2408 + 240, 2408 + 239, 1'b0, '{});
+    inject(151, 2416, 2419, 1'b1, '{});
+    while (!(ack_valid && ack_ready && ack.qp == 8'd151)) settle(1);
+    start_cycle = cycle;
+    while (!(txsel_valid && txsel.resend && txsel.qp == 8'd151) && cycle - start_cycle < 500) begin
+      @(posedge clk);
+      #1;
+    end
+    $display("nak_latency: %0d cycles from the NAK to its first resend on txsel", cycle - start_cycle);
+    if (cycle - start_cycle > 94) fail($sformatf("nak_latency: %0d cycles", cycle - start_cycle));
+    inject(151, 2420, 2419, 1'b0, '{});
+    settle(300);
+    for (int q = 150; q < 152; q++)
+      if (completions[q] != 1) fail($sformatf("nak_latency: QP %0d has %0d completions", q, completions[q]));
+    cfg.timeout_us = 16'd40;
+
+    // EXPIRY BEHIND AN ACKNOWLEDGMENT
+    // QP 110's deadline passes while acknowledgments of QP 111, which is
+    // in RESET, keep the engine busy, so its expiry waits as a candidate.
+    // An acknowledgment that moves its base comes last and restarts the
+    // deadline, so the expiry must not fire after it.
+    quiet[110] = 1'b1;
+    command(110, QPC_OPEN, 1760, 64);
+    post(110, 1, 2 * 1024);
+    wait_sent(110, 2, "expiry_behind_ack");
+    expiries[110] = 0;
+    settle(90 * 30);
+    start_cycle = cycle;
+    while (!(dut.u_scheduler.cand_valid[2] && dut.u_scheduler.cand_qp[2] == 8'd110)
+           && cycle - start_cycle < 90 * 30) begin
+      if (ack_queue.size() < 2) inject(111, 0, 0, 1'b0, '{});
+      settle(1);
+    end
+    if (cycle - start_cycle >= 90 * 30) fail("expiry_behind_ack: no expiry candidate");
+    if (expiries[110] != 0) fail("expiry_behind_ack: expiry taken before the acknowledgment");
+    inject(110, 1761, 1760, 1'b0, '{});
+    settle(300);
+    if (expiries[110] != 0) fail($sformatf("expiry_behind_ack: %0d expiries", expiries[110]));
+    read_word(0, 110, 0, word);
+    if (word[11:8] != 4'd0) fail($sformatf("expiry_behind_ack: retry count %0d", word[11:8]));
+    inject(110, 1762, 1761, 1'b0, '{});
+    settle(300);
+    if (completions[110] != 1) fail($sformatf("expiry_behind_ack: %0d completions", completions[110]));
+    $display("expiry_behind_ack done");
+
+    // MINIMUM FRAMES
+    // Eight QPs with a 5.6 us credit round trip, and five, the fewest that
+    // the specification gives for line rate with one-byte messages.
+    min_frames(120, 8, 504, "min_frames_8");
+    min_frames(130, 5, 504, "min_frames_5");
+
     // STAGING ROOM
     // With the builder held, a QP of long messages is granted the seven
     // maximum packets that fit and no more, seventeen QPs of one-packet
@@ -891,21 +1219,21 @@ module tb_tx_control;
     // the side is down.
     hold_wire = 1'b1;
     settle(500);
-    command(90, QPC_OPEN, 0, 240);
+    command(170, QPC_OPEN, 0, 240);
     start_cycle = granted_count;
-    post(90, 1, 20 * 1024);
+    post(170, 1, 20 * 1024);
     settle(3000);
     if (granted_count - start_cycle != 7)
       fail($sformatf("staging: %0d maximum packets granted with the builder held", granted_count - start_cycle));
     hold_wire = 1'b0;
     start_cycle = cycle;
-    while (completions[90] == 0 && cycle - start_cycle < 40000) settle(100);
-    if (completions[90] != 1) fail($sformatf("staging: %0d completions on QP 90", completions[90]));
+    while (completions[170] == 0 && cycle - start_cycle < 40000) settle(100);
+    if (completions[170] != 1) fail($sformatf("staging: %0d completions on QP 170", completions[170]));
     hold_wire = 1'b1;
     settle(500);
-    for (int q = 100; q < 117; q++) command(q, QPC_OPEN, 0, 240);
+    for (int q = 200; q < 217; q++) command(q, QPC_OPEN, 0, 240);
     start_cycle = granted_count;
-    for (int q = 100; q < 117; q++) begin
+    for (int q = 200; q < 217; q++) begin
       post(q, 1, 64);
       post(q, 2, 64);
     end
@@ -919,7 +1247,7 @@ module tb_tx_control;
       fail($sformatf("staging: %0d short packets granted with the side down", granted_count - start_cycle));
     side_up = 1'b1;
     settle(6000);
-    for (int q = 100; q < 117; q++)
+    for (int q = 200; q < 217; q++)
       if (completions[q] != 2) fail($sformatf("staging: QP %0d has %0d completions", q, completions[q]));
     if (room_words != STAGE_WORDS || room_grants != STAGE_GRANTS)
       fail($sformatf("staging: %0d words and %0d descriptors of room at rest", room_words, room_grants));
@@ -946,6 +1274,44 @@ module tb_tx_control;
     if (word[1:0] != QPS_RESET) fail($sformatf("reset: state %0d", word[1:0]));
     $display("link_down done: drained %0d", drained_count);
 
+    // CORE RESET WITH PACKETS STAGED
+    // QP 1 is reset with three packets staged, and the core is reset
+    // before they are pushed. Staging is then empty, and the QP's next
+    // life must send its first packet rather than drain it. The scheduler
+    // words of QP 7 stay as they were.
+    write_word(1, 7, 0, 32'd12800);
+    write_word(1, 7, 1, 32'd4096);
+    hold_wire = 1'b1;
+    reset_after_grants(1, 300, 16, 3000, 3);
+    settle(100);
+    if (closed[1] != 1) fail($sformatf("core_reset: %0d closed events", closed[1]));
+    rst <= 1'b1;
+    settle(20);
+    staged = 0;
+    hold_wire = 1'b0;
+    ack_queue.delete();
+    ack_due.delete();
+    start_cycle = drained_count;
+    rst <= 1'b0;
+    settle(1700);
+    if (free_blocks != 11'd1008) fail($sformatf("core_reset: free blocks %0d after reset", free_blocks));
+    read_word(0, 3, 0, word);
+    if (word[1:0] != QPS_RESET) fail($sformatf("core_reset: QP 3 in state %0d", word[1:0]));
+    read_word(1, 7, 0, word);
+    if (word != 32'd12800) fail($sformatf("core_reset: rate %0d", word));
+    read_word(1, 7, 1, word);
+    if (word != 32'd4096) fail($sformatf("core_reset: depth %0d", word));
+    command(1, QPC_OPEN, 5000, 16);
+    post(1, 2, 100);
+    settle(3000);
+    if (drained_count != start_cycle) fail($sformatf("core_reset: %0d drained", drained_count - start_cycle));
+    if (sent[1].num() != 1 || !sent[1].exists(5000)) fail($sformatf("core_reset: %0d packets sent", sent[1].num()));
+    if (completions[1] != 1) fail($sformatf("core_reset: %0d completions", completions[1]));
+    read_word(0, 1, 2, word);
+    if (word != 32'd5001) fail($sformatf("core_reset: next %0d", word));
+    $display("core_reset done");
+
+    foreach (longest[name]) $display("longest %s event: %0d cycles", name, longest[name]);
     if (slot_reads.size() != 0) fail("slot read without its resend frame");
     if (resend_slots.size() != 0) fail("resend frame without its slot read");
     if (errors == 0) $display("PASS");

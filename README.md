@@ -178,11 +178,12 @@ built or a known weakness, with its reason.
     is down, control records losing their place); `doc/host_link.rst`
     lists them. The SDRAM side let words of a cut read reach port 0 after
     a reset of one core clock, shorter than its synchronizer allows.
-11. **NAK latency margin.** The engine takes up to 1.11 us from a NAK to
-    its first resend's commit, 1.24 us behind a 16-group walk, against the
-    0.90 us the specification gives those steps; the register stages
-    between distant units add cycles too. The NAK tests of the CI set
-    still meet 12 us.
+11. **NAK latency margin.** The engine takes up to 94 cycles (1.04 us)
+    from a NAK to its first resend on `txsel` behind a 16-group walk (76
+    measured in the engine bench), against the 0.90 us the specification
+    gives those steps, which comes out of the 1.05 us margin; the register
+    stages between distant units add cycles too. The NAK tests of the CI
+    set still meet 12 us.
 12. **Single-QP message rate.** Two work-request entries per QP cap one QP
     at two messages per 5.70 us credit round trip, so one QP alone reaches
     line rate only with messages of 274 bytes or more.
@@ -213,3 +214,9 @@ built or a known weakness, with its reason.
     for the second of two such NAKs. A NAK that finds no other first
     resend due on its port meets 12 us. `colliding_naks` checks the
     bound with two and with three colliding NAKs.
+19. **Bitmap lanes outside the window are not scrubbed.** An acknowledgment
+    streams only the lanes of the context words that hold a PSN between
+    base and next, so a single-bit upset in another lane is corrected only
+    when the window reaches it or at the QP's next `OPEN`, and a second
+    upset in the same 64-bit lane before then sends a live QP to ERROR. A
+    scrub pass would cost about half an engine cycle per packet.

@@ -93,6 +93,9 @@ Bench::Bench(int argc, char** argv) {
   top->eval();
   verbose = context->commandArgsPlusMatch("verbose")[0] != 0;
 
+  const char* fill = context->commandArgsPlusMatch("ram_fill=");
+  if (fill[0]) fill_block_rams(strtoull(strchr(fill, '=') + 1, nullptr, 10));
+
   // a looser deadline lets a failing run show how late the resend was
   const char* deadline = context->commandArgsPlusMatch("nak_deadline_us=");
   if (deadline[0]) checker_options.nak_deadline_ns = 1000 * strtoull(strchr(deadline, '=') + 1, nullptr, 10);
@@ -320,6 +323,14 @@ bool Bench::post(int port, int qp, uint16_t msg, uint32_t length) {
   return true;
 }
 
+void Bench::give_rx_credit(int port, uint32_t frames) {
+  LinkFrame credit;
+  credit.type = 0x04;
+  credit.port = port;
+  credit.argument = frames;
+  hosts[port / 2]->send(credit);
+}
+
 void Bench::reset_qp(int port, int qp) {
   HostSide& h = *hosts[port / 2];
   LinkFrame f;
@@ -453,13 +464,8 @@ void Bench::boot(const std::function<void()>& configure) {
   run_until([&] { return sdram_ready_ns[0] && sdram_ready_ns[1]; }, 400000, "SDRAM initialization");
   if (verbose) note("SDRAM ready");
   for (int n = 0; n < 4; n++) {
-    HostPort& p = hosts[n / 2]->ports[n & 1];
-    if (!p.initial_rx_credit) continue;
-    LinkFrame credit;
-    credit.type = 0x04;
-    credit.port = n;
-    credit.argument = p.initial_rx_credit;
-    hosts[n / 2]->send(credit);
+    uint32_t credit = hosts[n / 2]->ports[n & 1].initial_rx_credit;
+    if (credit) give_rx_credit(n, credit);
   }
   run_until([&] { return !spi.busy(); }, 12000000, "end of configuration");
   if (verbose) note("configuration written");
@@ -497,6 +503,8 @@ using tb::bench;
 // DPI EXPORTS
 void tb_fail(const char* message) { bench->fail(message); }
 double tb_ref_period() { return bench->ref_period_ns; }
+long long tb_ram_fill_seed() { return static_cast<long long>(bench->ram_fill_seed); }
+int tb_ram_random() { return static_cast<int>(bench->ram_random()); }
 void tb_domain_reset(int domain, int value) { bench->domain_reset(domain, value); }
 
 void tb_phy_tx_byte(int port, int value, int error) { bench->phys[port]->tx_byte(value, error != 0); }

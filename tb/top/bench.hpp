@@ -8,6 +8,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <random>
 #include <string>
 #include <vector>
 
@@ -113,6 +114,8 @@ class HostSide {
 
   std::array<HostPort, 2> ports;
   std::vector<HostEventRecord> events;
+  std::function<void(const LinkFrame&)> on_frame;                  // every good frame from the slice, once taken
+  std::function<void(const std::vector<uint8_t>&)> on_frame_out;  // header of each frame whose end column left
   uint64_t frames_in = 0, frames_out = 0, retrains = 0, rx_errors = 0, ups = 0, regrants = 0;
   uint64_t up_since_ns = 0;
 
@@ -140,6 +143,7 @@ class HostSide {
   bool in_frame_ = false;
   bool frame_ended_ = false;
   int command_turn_ = 0;
+  std::vector<uint8_t> current_header_;
   std::deque<std::vector<uint8_t>> queue_;
   std::deque<uint8_t> current_;
   std::deque<Pending> pending_payload_;
@@ -192,6 +196,7 @@ class PhyPort {
   bool link_status = true;
   bool phy_link = true;
   bool peer_silent = false;                  // peer sends nothing at all
+  bool identify_frames = true;               // false when QPs share a template, so a frame names no QP
   uint64_t cable_ns = 50;
   uint64_t keepalive_every_ns = 0;           // keepalives from the bench itself, 0 for none
   uint64_t next_keepalive_ns = 0;
@@ -201,6 +206,7 @@ class PhyPort {
   uint64_t tolerate_until_ns = 0;            // a reset may cut frames short until then
   uint64_t cut_frames = 0;
   uint64_t last_frame_end_ns = 0;
+  uint64_t last_good_nibble_ns = 0;          // last RXD nibble of the last good frame toward the slice
   std::function<void(const SentRecord&)> on_sent;
 
  private:
@@ -267,6 +273,7 @@ class Bench {
   void configure_qp(int port, int qp, uint32_t rate = 0, uint32_t depth = 0);
   void open_qp(int port, int qp, uint32_t start_psn, int window = rtx::kWindowMax);
   bool post(int port, int qp, uint16_t msg, uint32_t length);
+  void give_rx_credit(int port, uint32_t frames);
   void reset_qp(int port, int qp);
   uint32_t close_qp(int port, int qp);
   uint32_t psn_after_core_reset(int port, int qp) const;
@@ -313,6 +320,9 @@ class Bench {
   uint64_t mdio_writes = 0;
   uint64_t mdio_check_from_ns = 0;
   uint64_t timeout_ns = 0;
+  uint64_t ram_fill_seed = 0;                // block RAMs start with arbitrary words, 0 for zeros
+  std::mt19937_64 ram_random;
+  void fill_block_rams(uint64_t seed) { ram_fill_seed = seed; ram_random.seed(seed); }
   std::string test_name;
   bool verbose = false;
 

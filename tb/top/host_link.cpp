@@ -70,6 +70,7 @@ uint64_t HostSide::next_column() {
       k = K29_7;
       in_frame_ = false;
       frames_out++;
+      if (on_frame_out) on_frame_out(current_header_);
     } else {
       control = false;
       for (int l = 0; l < 5; l++) {
@@ -79,6 +80,7 @@ uint64_t HostSide::next_column() {
     }
   } else if (now_ns_ >= hold_until_ns && start_frame()) {
     k = K27_7;
+    current_header_.assign(current_.begin(), current_.begin() + 16);
     in_frame_ = true;
   }
 
@@ -371,7 +373,9 @@ void HostSide::frame_in(const std::vector<uint8_t>& b) {
       break;
     default:
       bench->fail(where + "unknown frame type " + std::to_string(f.type));
+      return;
   }
+  if (on_frame) on_frame(f);
 }
 
 void HostSide::service(uint64_t now_ns) {

@@ -69,6 +69,7 @@ void PhyPort::tx_end() {
   }
   last_frame_end_ns = now - 4;
   frames_out++;
+  if (!identify_frames) return;
 
   rtx::DataHeader header;
   std::string error;
@@ -145,6 +146,13 @@ void PhyPort::rx_end() {
   rx_busy_ = false;
   frames_in++;
   bool clean = rx_frame_.error_at < 0 && !rx_frame_.bad_preamble;
+  // the high nibble of the last byte was driven one half RXC period ago
+  const std::vector<uint8_t>& f = rx_frame_.bytes;
+  if (clean && f.size() >= rtx::kMinFrameBytes && f.size() <= rtx::kMaxRxFrameBytes) {
+    uint32_t fcs = 0;
+    for (int i = 0; i < 4; i++) fcs |= static_cast<uint32_t>(f[f.size() - 4 + i]) << (8 * i);
+    if (fcs == rtx::crc32(f.data(), f.size() - 4)) last_good_nibble_ns = bench->now_ns() - 4;
+  }
   if (clean && checker) {
     std::string violation = checker->ack_received(bench->now_ns(), rx_frame_.bytes);
     if (!violation.empty()) bench->fail(port_text(port_) + violation);

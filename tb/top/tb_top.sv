@@ -133,3 +133,59 @@ module tb_top (
   always @(dut.sublink_up) tb_domain_reset(4, int'(dut.sublink_up));
 
 endmodule
+
+// Fills a block RAM with arbitrary words at the start when the test asks.
+// Block RAM keeps its contents through a reset, so a design that reads a
+// word it never wrote since the reset sees whatever was there before.
+module ram_fill #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 512
+) ();
+
+  import "DPI-C" function longint tb_ram_fill_seed();
+  import "DPI-C" function int tb_ram_random();
+
+  logic [WIDTH+31:0] word;
+
+  // The test sets its seed once the simulation exists, so the fill waits
+  // for the first nanosecond, before any PLL output runs.
+  initial begin
+    #1;
+    if (tb_ram_fill_seed() != 0)
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int b = 0; b < WIDTH; b += 32) word[b +: 32] = tb_ram_random();
+        ram_sdp.mem[i] = word[WIDTH-1:0];
+      end
+  end
+
+endmodule
+
+// The same for a single-bank engine RAM. The banked form, which holds the
+// context and bitmap words, keeps its zeros, because Verilator 5.046 stops
+// with an internal fault on a reference into its generated banks.
+module engine_ram_fill #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 512,
+  parameter int BANKS = 1
+) ();
+
+  import "DPI-C" function longint tb_ram_fill_seed();
+  import "DPI-C" function int tb_ram_random();
+
+  logic [WIDTH+31:0] word;
+
+  if (BANKS == 1) begin : g_single
+    initial begin
+      #1;
+      if (tb_ram_fill_seed() != 0)
+        for (int i = 0; i < DEPTH; i++) begin
+          for (int b = 0; b < WIDTH; b += 32) word[b +: 32] = tb_ram_random();
+          engine_ram.g_single.mem[i] = word[WIDTH-1:0];
+        end
+    end
+  end
+
+endmodule
+
+bind ram_sdp ram_fill #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_fill ();
+bind engine_ram engine_ram_fill #(.WIDTH(WIDTH), .DEPTH(DEPTH), .BANKS(BANKS)) u_fill ();

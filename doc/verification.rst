@@ -142,7 +142,10 @@ the tests ``TB_JOBS`` at a time (two by default), each with a wall-clock
 limit. It prints one PASS or FAIL line per test with the first failure and
 its simulated time, and closes with ``N passed, N failed``. Logs go to
 ``build/tb/logs/normal``, and ``+verbose`` in ``TB_PLUSARGS`` lists every frame
-and event. The build takes about a minute on two cores. The simulation
+and event. ``+ram_fill=N`` fills every ``ram_sdp`` and every single-bank
+``engine_ram`` with random words from seed N at 1 ns, as block RAM can
+start after configuration; the banked context RAM is not filled, because
+Verilator fails on a reference into its generated banks. The build takes about a minute on two cores. The simulation
 runs at about 20 us of simulated time per second, and each test spends
 about 20 s in the SDRAM power-up and the host link's training, which
 takes the RTL 320 us.
@@ -224,7 +227,7 @@ counter mapping, the interrupt clear and a reset value were each caught.
 Tests
 -----
 
-The CI set (first sixteen rows) runs in about five minutes on three cores,
+The CI set (first twenty-four rows) runs in about five minutes on three cores,
 and the long tests in about twelve on two, ``full_pool``, ``goodput_random``
 and ``goodput_burst`` apart. The three goodput and frame-rate tests of the
 CI set take 52 to 105 s each, depending on the load, and each long goodput
@@ -342,6 +345,58 @@ host's completions against theirs.
      - neither side goes down or counts a bad frame, exactly one
        ``WR_OVERFLOW`` per QP, so every work request of the burst is held
      -
+   * - ``command_rule``
+     - 256 OPENs and 300 one-byte messages on port 0 under the command
+       credit, port 1 at line rate with 1,518-byte frames for the host;
+       port 0's link drops with 255 work requests behind the sweep, then
+       32 RESETs, an SDRAM-domain reset and 224 RESETs during its sweep
+     - host-link event 10 unchanged, the side up, every message done, one
+       ``WR_OVERFLOW`` per QP and one ``QP_CLOSED`` per RESET
+     - 46
+   * - ``core_reset_staged``
+     - every port: three grants with the payload held, RESET, ``rst_n``
+       low for 2 us with every block RAM filled at random, then the QP
+       reopened 256 PSNs on with a 100-byte message
+     - 1,008 free blocks and the QP in RESET after the reset; the packet
+       on the wire within 100 us, COUNT 4 unchanged, engine word 2 at the
+       start PSN + 1, the message done and its block freed
+     -
+   * - ``grant_order``
+     - on four ports at once: a RESET 3 us after the seventh grant with
+       staging full, a CLOSE after five grants with 10% loss, a rate-limited
+       QP beside an unlimited one, and a one-packet message on an idle port
+     - no ``WR_CREDIT`` ahead of the ``GRANT`` of its message's last packet,
+       no ``GRANT``, ``WR_CREDIT`` or ``COMPLETION`` of a QP after its
+       ``QP_CLOSED``, every ``GRANT`` of the closed QP within 8.04 us of the
+       ``CLOSE``
+     - 38
+   * - ``round_robin_order``
+     - QPs 25 to 27, timeout 30 us, no acknowledgment for 300 us, so
+       timeout first resends and round-robin resends meet
+     - no new packet while a QP surely has a hole and fewer than four
+       round-robin resends ran in a row
+     - 52
+   * - ``silence_limit``
+     - the peer stops after a good frame, ``PORT_SILENCE`` 30 and 120, three
+       times each
+     - the LED off no earlier than ``PORT_SILENCE`` and no later than
+       ``PORT_SILENCE`` + 1.5 us after the last nibble on RXD
+     -
+   * - ``command_burst``
+     - 256 OPENs, then 512 one-byte work requests on port 0, sent as fast
+       as the command credit allows
+     - the side stays up, every work request granted and credited, no
+       ``WR_OVERFLOW`` or ``PAYLOAD_ERROR``
+     - 46
+   * - ``command_burst_paced``
+     - as above, one command frame per 0.5 us
+     - as above
+     -
+   * - ``frame_rate_one_byte``
+     - four ports, eight QPs each, one-byte messages posted at each
+       ``WR_CREDIT``, payload 0.5 us after each ``GRANT``, no loss
+     - at least 297 frames per port in 200 us after 100 us of warm-up
+     - 55
    * - ``recovery_inflight``
      - six scattered losses in a 30-packet message, the first resend of one
        of them lost too

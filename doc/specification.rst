@@ -984,7 +984,7 @@ one and record the arithmetic here.
        208 with 48 to spare.
    * - LUTs
      - about 53,500
-     - 64,806 logic cells packed (commit 184125a)
+     - 64,922 logic cells packed (commit f37564d)
      - 53,500 stays the specification's estimate. The design as built fills
        77% of the device's logic.
    * - pins

@@ -54,14 +54,14 @@ files with `make full`.
 The figures below come from the runs named with each, on the commits that
 the runs name. Every target stands as the requirements set it, and the
 NAK deadline is missed for NAKs that collide on one port (Open, item 18). The
-design as it stands takes 160 of 208 EBRs and 64,806 of 83,640 logic
-cells (77%, commit `184125a`), and it does not route (Open, item 1).
+design as it stands takes 160 of 208 EBRs and 64,922 of 83,640 logic
+cells (77%, commit `f37564d`), and it does not route (Open, item 1).
 
 ### Met
 
 | Item | Result | Run |
 |---|---|---|
-| Design review | 37 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, 4 from the interface budgets and the register storage, 1 from the long goodput tests, and 4 from the review of the reset change (made after it was built) | review of each changed plan |
+| Design review | 60 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, 4 from the interface budgets and the register storage, 1 from the long goodput tests, 4 from the review of the reset change (made after it was built), 22 from the reviews of the grant path, host command and engine changes (each made before its change was built), and 1 from the SPI and MDIO budgets | review of each changed plan |
 | Reference model | bit-exact sender and loss-injecting receiver; 58 unit tests and scenarios pass, 5 wrong scenarios rejected | `make model-test` |
 | Goodput per port at 1 Gb/s, 256 QPs, model | 0.926 Gb/s without loss (the ceiling), 0.907 at 1% random loss, 0.876 under 64-packet bursts at 1 in 1,000 | `runs/model-goodput` |
 | Goodput on the RTL against the model | over seeds 1 to 4, 64 QPs per port, 4 ms windows: 0.9061 Gb/s per port at 1% random loss (model 0.9062), 0.8447 under 64-packet bursts; 24 of 32 ports matched the model's packet count, none more than 2 apart; 256 QPs on seed 1 matched exactly | `runs/rtl-goodput` |
@@ -69,9 +69,9 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Protocol models | message model (968,840 states), pipeline model (one and two QPs) and grant-order model (one port, 11,183,152 states, written before its RTL) pass in under 3 minutes each, seven planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
-| Whole design synthesizes and packs | 64,806 of 83,640 logic cells (77%), 49,295 flip-flops (11,836 on reset nets, 499 at most per net), 160 of 208 EBRs, 794 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `184125a` | `make pack`, `runs/pnr-full-5` |
+| Whole design synthesizes and packs | 64,922 of 83,640 logic cells (77%), 49,564 flip-flops, 160 of 208 EBRs, 690 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `f37564d`; 11,836 flip-flops on reset nets and 499 at most per net on commit `184125a` | `make pack`, `runs/pnr-full-6` |
 | Block RAMs at most 160 | 160 of 208: engine words in three banks of four (12), one scheduler EBR shared, host link grant rings in LUT RAM (24), register unit in its 4 | `make pack` |
-| Units alone, a third above their clocks | on seeds 1 and 2 after the first cuts and on seed 1 after the last change of each unit: transmit control 138.8, 146.8 and 143.1 MHz against 120; one port 125.0 to 126.6 (core, 120), 168.5 to 176.7 (tx_clk, 167), 191.2 to 209.2 (receive clock, 167); SDRAM side 141.6 to 147.1 (core) and 184.7 to 191.9 (sdram_clk, 177.8); host link core 133.3 to 136.1; register unit 151.2 to 154.0 (a script not in the repository). Seed 3 was not run again | `runs/pnr-full-5`, and `runs/ooc-*` for the earlier figures |
+| Units alone, a third above their clocks | on seeds 1 and 2 after the first cuts and on seed 1 after the last change of each unit: transmit control 138.8, 146.8 and 143.1 MHz against 120, and 136.6 and 132.2 on seeds 1 and 2 of commit `f37564d` after the engine's events were shortened; one port 125.0 to 126.6 (core, 120), 168.5 to 176.7 (tx_clk, 167), 191.2 to 209.2 (receive clock, 167); SDRAM side 141.6 to 147.1 (core) and 184.7 to 191.9 (sdram_clk, 177.8); host link core 133.3 to 136.1; register unit 151.2 to 154.0 (a script not in the repository). Seed 3 was not run again | `runs/pnr-full-5`, and `runs/ooc-*` for the earlier figures |
 | Thin link clocks | the link clocks hold only the lane gearboxes, alignment, 8b/10b, training, deskew and the crossings (1,532 to 1,540 LUTs per side, 2,090 to 1,068 flip-flops); framing, CRC and packing run in the core | `runs/ooc-link`, run 29 |
 | Hold | nextpnr's own hold check is shown to run by a canary on every route; `scripts/check_hold.py` adds an assumed 0.30 ns global skew and the related PLL clocks, and on a re-route of seed 2 of commit `079f96c` every one of 122,891 inputs keeps a positive margin, least 0.107 ns | `runs/hold-check` |
 | Synchronizer inputs | on the elaborated design of every CI run, each of 177 synchronizers and 384 Gray pointer bits is fed by one register of its source clock, a pin, or resets joined by OR; seven planted tops, among them a decoded state, fail | `make crossings` |
@@ -80,10 +80,10 @@ cells (77%, commit `184125a`), and it does not route (Open, item 1).
 | Unit benches | engine (stalled offers, word 3 around timeouts, read-during-write check planted), host link (58 and 96 checks with staging credit, grant order and command credit, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (31 groups with MISO timing, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |
 | Planted faults | 21 rows, 19 RTL rows over every unit and 2 of them equivalent; all 19 rows that are not equivalent caught by their checks in CI, commit `8da8e49`; a row whose line is gone fails the run; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`, not run again since) | `make mutants`, `doc/mutants.rst` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
-| Top-level testbench, CI set | 16 of 16 pass on commit `8da8e49`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate and a burst of host commands | `make tb`, `tb/coverage.sh` |
-| Top-level testbench, long set | 13 of 13 pass on commits `27d450e` and `184125a`: findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`), 8 (link down reported 860 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), the long goodput tests, frame rate at 256 and 1,024 bytes, and the five later cases | `tb/run_tests.sh long` |
+| Top-level testbench, CI set | 24 of 24 pass on commit `643e3f3`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate, host command bursts under the command credit, stale counts after a core reset, grant and event order, round-robin after a lookup miss, the silence limit, and one-byte messages at the minimum-frame rate (at least 297 frames per port in 200 us) | `make tb`, `tb/coverage.sh` |
+| Top-level testbench, long set | 13 of 13 pass on commit `643e3f3`: findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`), 8 (link down reported 861 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), the long goodput tests, frame rate at 256 and 1,024 bytes, and the five later cases | `tb/run_tests.sh long` |
 | Netlist smoke test | the smoke test passes on the synthesized netlists of commits `27d450e` and `4135374` at gate level, at the RTL's simulated time (813.0 us) | `make netsim` |
-| Four-state check | no unknown control or data output over 123.5 us after reset (70,477 samples) with both SDRAMs calibrated on a shortened power-up, SPI reads and writes, an indirect QP read, 36 frames over the four ports and resets of the receive, SDRAM and transmit domains alone (Icarus, on yosys's elaboration), commit `8da8e49`; two planted faults fail it. The host link does not train in this run | `tb/xcheck.sh` |
+| Four-state check | no unknown control or data output over 123.5 us after reset (70,477 samples) with both SDRAMs calibrated on a shortened power-up, SPI reads and writes, an indirect QP read, 36 frames over the four ports and resets of the receive, SDRAM and transmit domains alone (Icarus, on yosys's elaboration), commit `f37564d`; two planted faults fail it. The host link does not train in this run | `tb/xcheck.sh` |
 | Line coverage | 94.2% of `rtl/` (3,996 of 4,241 lines) over the CI set of commit `e3cd543`, target 90% | `tb/coverage.sh` |
 | CI | a fresh clone of commit `2fd9859` with an empty HOME passes `.ci/run` in 12 minutes 6 seconds: 16 of 16 tests of the CI set, all 19 planted faults that are not equivalent caught | `.ci/run` |
 
@@ -128,10 +128,10 @@ built or a known weakness, with its reason.
    block RAM plan alone (`FLOORPLAN_REGIONS=0`). The 80% aim cannot be met
    at all while the design fills 77% of the LUT sites.
 4. **Block RAMs and unit sizes against the estimates.** The design takes
-   160 EBRs against the specification's 136. The host link takes 11,803
-   LUT-equivalents and 306 LUT RAMs (2.6 times its 4,500) and the register
-   unit 3,438 and 112 LUT RAMs (1.9 times its 1,800), unit synthesis of
-   commit `184125a`.
+   160 EBRs against the specification's 136. The host link takes 11,774
+   LUT-equivalents and 202 LUT RAMs (2.6 times its 4,500) and the register
+   unit 3,429 and 112 LUT RAMs (1.9 times its 1,800), unit synthesis of
+   commit `f37564d`.
 5. **Nets between regions that leave after logic.** 88 bits remain
    (`scripts/check_boundaries.py`, not yet part of `make pack`): the
    builder's new-payload ready and the host link's payload data and

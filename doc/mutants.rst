@@ -227,7 +227,8 @@ CABGA554 package:
 - Every ``nextpnr-ecp5`` call in the Makefile's ``pack`` recipe, as ``make
   -n`` expands it, and in ``flow/*.sh`` must name ``--85k``, ``--package
   CABGA554`` and ``--speed 8``.
-- The sign-off calls (the Makefile and every script but ``ooc_*.sh``) must
+- The sign-off calls (the Makefile and every script but ``ooc_*.sh`` and
+  ``probe_*.sh``, which place units or probes alone) must
   read ``build/synth/slice_top.json`` and ``constraints/slice.lpf``, and may
   use ``--timing-allow-fail``, ``--allow-unconstrained`` or
   ``--ignore-loops`` only inside an ``if`` block for the explore mode.

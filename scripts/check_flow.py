@@ -289,7 +289,7 @@ def check_scripts(root, faults):
             continue
         where = f"flow/{name}"
         text = open(os.path.join(folder, name)).read()
-        signoff = not name.startswith("ooc_")
+        signoff = not name.startswith(("ooc_", "probe_"))
         for number, arguments in nextpnr_calls(text, where, faults):
             check_nextpnr(arguments, f"{where}:{number}", signoff, faults, text)
             signoff_calls += signoff

@@ -52,13 +52,28 @@ D3. Staged packets of a QP that was reset
   owns.
 
 D4. Hole range after a timeout
-  The hole range of a timeout round is [base, ``next`` at the expiry), or
-  up to the highest SACKed PSN when that is later. Packets first sent after
-  the expiry are not holes. Read with a live ``next``, the rule would resend
-  every new packet of the QP at once until the round ended. The RTL may
-  hold the expiry's ``next`` in the highest SACKed PSN, which gives the same
-  holes, but engine word 3 then differs from the reference model, which
-  keeps the two apart.
+  An expiry sets a timeout-round bit and records ``next`` as the end of the
+  timeout round. The highest SACKed PSN stays where acknowledgments left
+  it. The hole range of a timeout round is [base, end), or [base, highest
+  SACKed) when that is later. Packets first sent after the expiry are not
+  holes. Read with a live ``next``, the rule would resend every new packet
+  of the QP at once until the round ended.
+
+  The timeout round ends when base reaches its end or a NAK starts a new
+  round (D7), and ``RESET`` and ``OPEN`` clear it. While it holds, its end
+  lies in (base, ``next``] and a recovery round is open.
+
+  The end and the highest SACKed PSN are kept apart, as in the reference
+  model, because the NAK queue rule (D8) needs the true highest SACKed PSN.
+  Take PSNs 0 to 4 lost and 5 received, with the timer expiring at
+  ``next`` 6 before the peer's NAK arrives. The timeout's first resend takes
+  PSN 0. The NAK (cumulative 0, highest 5) starts no round, because 5 was
+  first sent before the round's last resend, but it raises the highest
+  SACKed PSN from 0 to 5 over 1 to 4. The QP therefore enters the NAK
+  queue, and PSN 1 goes ahead of other QPs' timeout first resends. With
+  ``next`` at the expiry held in the highest SACKed PSN, the holes are the
+  same but the NAK raises nothing, and PSN 1 waits for a round-robin turn.
+  Engine word 3 returns the highest SACKed PSN in every state.
 
 D5. Highest SACKed stays in [base, next]
   When base passes the highest SACKed PSN, it is set to base. This keeps a
@@ -75,6 +90,7 @@ D6. Order of work in an acknowledgment event
   * Merge the received bitmap into the acknowledged bitmap for PSNs in
     [new base, ``next``) that are also in [cumulative, cumulative + 256).
   * Raise the highest SACKed PSN (D5, and only to a PSN before ``next``).
+  * End the timeout round when base has reached its end (D4).
   * When the NAK flag is set, apply the round rule (D7) and queue the QP
     (D8).
   * Free blocks (D2), and report every message whose last PSN base passed,
@@ -238,6 +254,8 @@ checks these properties:
 * The sender never receives an acknowledgment whose cumulative or highest
   PSN lies beyond next, and the peer never receives a packet beyond its
   window. Such a message would be one that no state expects.
+* A timeout round holds only inside an open recovery round, with its end
+  in (base, next].
 * From every state, the QP can reach a state with nothing outstanding,
   nothing in flight and every block free (a rumur liveness property).
 
@@ -254,10 +272,10 @@ and the pick raises at most one frame request. Everything outside the core
 clock is asynchronous to it: the peer, the wire, the builder taking the
 committed frame, the host's commands and the deadlines passing. The state
 holds the context of each QP (state, base, next, grant pointer, highest
-SACKed, mark, round bit, queue bits, staged and discard counts), both
-bitmaps, the block map, the block table with the contents of every slot,
-the free list in order, staging, both first-resend queues, the pick's frame
-request and ``txsel``.
+SACKed, mark, round bit, timeout-round bit and end, queue bits, staged and
+discard counts), both bitmaps, the block map, the block table with the
+contents of every slot, the free list in order, staging, both first-resend
+queues, the pick's frame request and ``txsel``.
 
 The engine takes events in the order of the interface note (NAKs, frame
 requests, other acknowledgments, QP commands, then grants and timers), with
@@ -281,6 +299,12 @@ The pipeline model checks the invariants of the message model, and also:
   of an old incarnation reaches the peer.
 * The port can always drain to no event, no staged packet, nothing in
   flight and every block free.
+* A NAK that starts no round but raises the highest SACKed PSN over a PSN
+  that is neither acknowledged nor marked leaves its QP in the NAK queue,
+  when the QP then has a hole (D8). For this check the model keeps its own
+  copy of the highest SACKed PSN, moved by acknowledgments alone, so a
+  context that holds anything else in that field fails it. A cover asks
+  for such a NAK inside a timeout round.
 
 The host reopens a QP only under D15, and the peer reopens with it. OPEN
 starts at PSN 0 or 4, so that a shift of all PSNs of a QP by 4, which the
@@ -375,24 +399,26 @@ found no error, every cover was hit and every known fault was caught.
      - Rules fired
      - Time
    * - ``messages``
-     - 968,840
-     - 7.9 million
-     - 153 s
+     - 1,070,736
+     - 8.7 million
+     - 123 s
    * - ``pipeline_one_qp``
-     - 924,986
-     - 3.7 million
-     - 43 s
+     - 976,526
+     - 4.0 million
+     - 32 s
    * - ``pipeline_two_qps``
-     - 1,125,214
-     - 5.9 million
-     - 156 s
+     - 1,150,386
+     - 6.1 million
+     - 114 s
    * - ``grant_order``
      - 11,183,152
      - 56.6 million
-     - 149 s
+     - 109 s
 
 Times include the liveness pass and were taken on a shared machine, so
-they vary. The four runs take about eight minutes together.
+they vary. The four runs take about seven minutes together. Keeping the
+timeout end apart from the highest SACKed PSN (D4) added about 10% to the
+message model's states and 6% and 2% to the two pipeline runs.
 
 Each run also has cover properties for the collisions it exists to reach,
 such as a frame request for a QP whose holes an acknowledgment has just
@@ -454,7 +480,7 @@ counterexample is a scenario in ``tests/cases/``.
 Known faults
 ------------
 
-``run.sh`` also runs seven faulty copies of the models, made by text edits
+``run.sh`` also runs eight faulty copies of the models, made by text edits
 of the sources, and fails unless each is caught:
 
 .. list-table::
@@ -473,6 +499,11 @@ of the sources, and fails unless each is caught:
      - the one-bit epoch test instead of the discard counts (D3)
      - invariant "pointers in order", or the assertion that a staged
        packet comes in PSN order, whichever the search meets first
+   * - ``pipeline_next_in_high``
+     - an expiry stores ``next`` in the highest SACKed PSN instead of a
+       timeout end (D4)
+     - assertion "NAK that raises the highest SACKed PSN over a hole left
+       out of the NAK queue"
    * - ``grant_order_tag_late``
      - the tag leaves out a grant still in the engine's register (D16)
      - assertion "record released ahead of its GRANT"

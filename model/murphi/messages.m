@@ -51,6 +51,8 @@ type
     high      : psn_t;     -- highest SACKed, limit of the hole range
     mark      : psn_t;
     mark_on   : boolean;   -- recovery round open
+    timeout_round : boolean;
+    timeout_end   : psn_t; -- next at the last expiry, undefined outside a timeout round
     acked     : array[bit_t] of boolean;
     resent    : array[bit_t] of boolean;
     block_map : array[map_t] of block_t;
@@ -113,10 +115,20 @@ begin
   end;
 end;
 
+function hole_end(q: qp_t): psn_t;
+begin
+  if sender[q].timeout_round then
+    if before(sender[q].high, sender[q].timeout_end) then
+      return sender[q].timeout_end;
+    end;
+  end;
+  return sender[q].high;
+end;
+
 function has_hole(q: qp_t): boolean;
 begin
   for i: bit_t do
-    if within(add(sender[q].base, i), sender[q].base, sender[q].high)
+    if within(add(sender[q].base, i), sender[q].base, hole_end(q))
        & !sender[q].acked[add(sender[q].base, i) % BITMAP]
        & !sender[q].resent[add(sender[q].base, i) % BITMAP] then
       return true;
@@ -128,7 +140,7 @@ end;
 function first_hole(q: qp_t): psn_t;
 begin
   for i: bit_t do
-    if within(add(sender[q].base, i), sender[q].base, sender[q].high)
+    if within(add(sender[q].base, i), sender[q].base, hole_end(q))
        & !sender[q].acked[add(sender[q].base, i) % BITMAP]
        & !sender[q].resent[add(sender[q].base, i) % BITMAP] then
       return add(sender[q].base, i);
@@ -303,6 +315,8 @@ startstate "open"
     sender[q].high := 0;
     undefine sender[q].mark;
     sender[q].mark_on := false;
+    sender[q].timeout_round := false;
+    undefine sender[q].timeout_end;
     for i: bit_t do
       sender[q].acked[i] := false;
       sender[q].resent[i] := false;
@@ -390,7 +404,8 @@ ruleset q: qp_t do
     sender[q].base != sender[q].next
   ==>
   begin
-    sender[q].high := sender[q].next;
+    sender[q].timeout_round := true;
+    sender[q].timeout_end := sender[q].next;
     for i: bit_t do
       sender[q].resent[i] := false;
     end;
@@ -450,6 +465,10 @@ ruleset i: ack_i do
       sender[q].mark_on := false;
       undefine sender[q].mark;
     end;
+    if sender[q].timeout_round & !before(new_base, sender[q].timeout_end) then
+      sender[q].timeout_round := false;
+      undefine sender[q].timeout_end;
+    end;
     cover "NAK that keeps the resent marks" a.nak & sender[q].mark_on & before(a.high, sender[q].mark);
     cover "stale acknowledgment" before(a.cum, sender[q].base);
     if a.nak & (!sender[q].mark_on | !before(a.high, sender[q].mark)) then
@@ -458,6 +477,8 @@ ruleset i: ack_i do
       end;
       sender[q].mark := sender[q].next;
       sender[q].mark_on := true;
+      sender[q].timeout_round := false;
+      undefine sender[q].timeout_end;
     end;
 
     free_blocks(q);
@@ -650,6 +671,14 @@ invariant "window and ranges"
     dist(sender[q].base, sender[q].next) <= WINDOW
     & dist(sender[q].base, sender[q].high) <= dist(sender[q].base, sender[q].next)
     & dist(sender[q].base, receiver[q].cum) <= dist(sender[q].base, sender[q].next)
+  end;
+
+invariant "timeout round inside the recovery round"
+  forall q: qp_t do
+    sender[q].timeout_round
+    -> sender[q].mark_on
+       & dist(sender[q].base, sender[q].timeout_end) >= 1
+       & dist(sender[q].base, sender[q].timeout_end) <= dist(sender[q].base, sender[q].next)
   end;
 
 invariant "no block owned twice or lost from its map"

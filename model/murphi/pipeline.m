@@ -67,7 +67,10 @@ type
     high       : psn_t;
     mark       : psn_t;
     round_open : boolean;
+    timeout_round : boolean;
+    timeout_end : psn_t;   -- next at the expiry, undefined outside a timeout round
     epoch      : incarnation_t;  -- for the checks only
+    sacked     : psn_t;    -- highest SACKed as acknowledgments alone move it, for the checks only
     staged     : staged_t; -- granted and not yet committed
     discard    : staged_t; -- of those, granted before the last RESET
     nak_queued : boolean;
@@ -191,13 +194,23 @@ begin
 end;
 
 -- HOLE SEARCH
+function hole_end(q: qp_t): psn_t;
+begin
+  if ctx[q].timeout_round then
+    if before(ctx[q].high, ctx[q].timeout_end) then
+      return ctx[q].timeout_end;
+    end;
+  end;
+  return ctx[q].high;
+end;
+
 function has_hole(q: qp_t): boolean;
 var
   p : psn_t;
 begin
   for i: bit_t do
     p := add(ctx[q].base, i);
-    if within(p, ctx[q].base, ctx[q].high) & !ctx[q].acked[p % BITMAP] & !ctx[q].resent[p % BITMAP] then
+    if within(p, ctx[q].base, hole_end(q)) & !ctx[q].acked[p % BITMAP] & !ctx[q].resent[p % BITMAP] then
       return true;
     end;
   end;
@@ -210,7 +223,7 @@ var
 begin
   for i: bit_t do
     p := add(ctx[q].base, i);
-    if within(p, ctx[q].base, ctx[q].high) & !ctx[q].acked[p % BITMAP] & !ctx[q].resent[p % BITMAP] then
+    if within(p, ctx[q].base, hole_end(q)) & !ctx[q].acked[p % BITMAP] & !ctx[q].resent[p % BITMAP] then
       return p;
     end;
   end;
@@ -416,8 +429,12 @@ begin
   ctx[q].next := shift(ctx[q].next);
   ctx[q].grant := shift(ctx[q].grant);
   ctx[q].high := shift(ctx[q].high);
+  ctx[q].sacked := shift(ctx[q].sacked);
   if !isundefined(ctx[q].mark) then
     ctx[q].mark := shift(ctx[q].mark);
+  end;
+  if !isundefined(ctx[q].timeout_end) then
+    ctx[q].timeout_end := shift(ctx[q].timeout_end);
   end;
   receiver[q].cum := shift(receiver[q].cum);
   receiver[q].high := shift(receiver[q].high);
@@ -480,13 +497,17 @@ var
   new_base : psn_t;
   p : psn_t;
   old_high : psn_t;
+  old_sacked : psn_t;
   starts : boolean;
   raised : boolean;
+  over_hole : boolean;
+  timeout_case : boolean;
 begin
   q := a.qp;
   if !live(q) then
     return;
   end;
+  timeout_case := false;
   assert !before(ctx[q].next, a.cum) "acknowledgment beyond next";
 
   new_base := ctx[q].base;
@@ -514,6 +535,14 @@ begin
     ctx[q].high := a.high;
   end;
 
+  if before(ctx[q].sacked, new_base) then
+    ctx[q].sacked := new_base;
+  end;
+  old_sacked := ctx[q].sacked;
+  if before(ctx[q].sacked, a.high) & before(a.high, ctx[q].next) then
+    ctx[q].sacked := a.high;
+  end;
+
   -- raised over a PSN that is neither acknowledged nor marked
   raised := false;
   for j: bit_t do
@@ -527,6 +556,10 @@ begin
     ctx[q].round_open := false;
     undefine ctx[q].mark;
   end;
+  if ctx[q].timeout_round & !before(new_base, ctx[q].timeout_end) then
+    ctx[q].timeout_round := false;
+    undefine ctx[q].timeout_end;
+  end;
   if a.nak then
     starts := !ctx[q].round_open;
     if !starts then
@@ -538,11 +571,30 @@ begin
       end;
       ctx[q].round_open := true;
       ctx[q].mark := ctx[q].next;
+      ctx[q].timeout_round := false;
+      undefine ctx[q].timeout_end;
     end;
     if (starts | raised) & has_hole(q) then
       enqueue_nak(q);
     end;
+
+    -- NAK queue rule of the interface
+    -- The check moves its own copy of the highest SACKed PSN with
+    -- acknowledgments alone, to catch a context that stores anything else there.
+    over_hole := false;
+    for j: bit_t do
+      p := add(old_sacked, j);
+      if within(p, old_sacked, ctx[q].sacked) & !ctx[q].acked[p % BITMAP] & !ctx[q].resent[p % BITMAP] then
+        over_hole := true;
+      end;
+    end;
+    if !starts & over_hole & has_hole(q) then
+      assert ctx[q].nak_queued "NAK that raises the highest SACKed PSN over a hole left out of the NAK queue";
+      timeout_case := ctx[q].timeout_round;
+    end;
   end;
+  cover "NAK inside a timeout round raises the highest SACKed PSN over a hole"
+    !LOSS | timeout_case;
 
   release_blocks(q, false);
   ctx[q].has_holes := has_hole(q);
@@ -656,7 +708,8 @@ begin
   if !live(q) | ctx[q].base = ctx[q].next then
     return;
   end;
-  ctx[q].high := ctx[q].next;
+  ctx[q].timeout_round := true;
+  ctx[q].timeout_end := ctx[q].next;
   for j: bit_t do
     ctx[q].resent[j] := false;
   end;
@@ -675,8 +728,11 @@ begin
   undefine ctx[q].next;
   undefine ctx[q].grant;
   undefine ctx[q].high;
+  undefine ctx[q].sacked;
   undefine ctx[q].mark;
   ctx[q].round_open := false;
+  ctx[q].timeout_round := false;
+  undefine ctx[q].timeout_end;
   ctx[q].has_holes := false;
   for i: bit_t do
     ctx[q].acked[i] := false;
@@ -709,6 +765,7 @@ begin
   ctx[q].next := start;
   ctx[q].grant := start;
   ctx[q].high := start;
+  ctx[q].sacked := start;
 
   receiver[q].cum := start;
   receiver[q].high := add(start, PSN_MOD - 1);
@@ -1152,6 +1209,14 @@ invariant "pointers in order"
     -> dist(ctx[q].base, ctx[q].grant) <= WINDOW
        & dist(ctx[q].base, ctx[q].next) <= dist(ctx[q].base, ctx[q].grant)
        & dist(ctx[q].base, ctx[q].high) <= dist(ctx[q].base, ctx[q].next)
+  end;
+
+invariant "timeout round inside the recovery round"
+  forall q: qp_t do
+    live(q) & ctx[q].timeout_round
+    -> ctx[q].round_open
+       & dist(ctx[q].base, ctx[q].timeout_end) >= 1
+       & dist(ctx[q].base, ctx[q].timeout_end) <= dist(ctx[q].base, ctx[q].next)
   end;
 
 liveness "port drains"

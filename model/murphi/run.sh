@@ -107,6 +107,9 @@ run messages_released_bits messages caught \
 run pipeline_epoch_bit pipeline caught "$one_qp" \
   "  if ctx[s.qp].discard > 0 then=>  if !live(s.qp) | s.epoch != ctx[s.qp].epoch then" \
   "    ctx[s.qp].discard := ctx[s.qp].discard - 1;=>    ctx[s.qp].discard := 0;"
+run pipeline_next_in_high pipeline caught "$one_qp" \
+  "  ctx[q].timeout_round := true;=>  ctx[q].high := ctx[q].next;" \
+  "  ctx[q].timeout_end := ctx[q].next;=>"
 run grant_order_tag_late grant_order caught \
   "  event_hold.tag := (count + (decided ? 1 : 0)) % MOD;=>  event_hold.tag := count;"
 run grant_order_sent_early grant_order caught \

@@ -66,7 +66,7 @@ cells (77%, commit `f37564d`), and it does not route (Open, item 1).
 | Goodput per port at 1 Gb/s, 256 QPs, model | 0.926 Gb/s without loss (the ceiling), 0.907 at 1% random loss, 0.876 under 64-packet bursts at 1 in 1,000 | `runs/model-goodput` |
 | Goodput on the RTL against the model | over seeds 1 to 4, 64 QPs per port, 4 ms windows: 0.9061 Gb/s per port at 1% random loss (model 0.9062), 0.8447 under 64-packet bursts; 24 of 32 ports matched the model's packet count, none more than 2 apart; 256 QPs on seed 1 matched exactly | `runs/rtl-goodput` |
 | Frame rate across payload sizes | four ports at once reach the wire's frame rate at 64, 256 and 1,024 bytes, every gap 12 bytes | `frame_rate_64`, `frame_rate_256`, `frame_rate_1024` |
-| Protocol models | message model (968,840 states), pipeline model (one and two QPs) and grant-order model (one port, 11,183,152 states, written before its RTL) pass in under 3 minutes each, seven planted faults caught | `make model` |
+| Protocol models | message model (1,070,736 states), pipeline model (one and two QPs, 976,526 and 1,150,386 states) and grant-order model (one port, 11,183,152 states, written before its RTL) pass in under 3 minutes each, eight planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
 | Whole design synthesizes and packs | 64,922 of 83,640 logic cells (77%), 49,564 flip-flops, 160 of 208 EBRs, 690 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `f37564d`; 11,836 flip-flops on reset nets and 499 at most per net on commit `184125a` | `make pack`, `runs/pnr-full-6` |

@@ -85,11 +85,12 @@ event.
      - every PSN comparison of the event, in parallel, the lanes to stream,
        and a grant's block-map read
    * - PLAN2
-     - new base and highest SACKed PSN, round start and end, grant length
-       and flags, window test, all as selections among PLAN1 results; the
-       groups that the release range touches, which start the walk of an
-       acknowledgment; the first lane; a grant's block, from the map or the
-       free list, and its block-table read
+     - new base, highest SACKed PSN and hole range end, round start and
+       end, timeout round end, grant length and flags, window test,
+       all as selections among PLAN1 results; the groups that the
+       release range touches, which start the walk of an
+       acknowledgment; the first lane; a grant's block, from the
+       map or the free list, and its block-table read
    * - LANES, DRAIN
      - the other lanes, then the wait for the stream and the walk, for an
        applied acknowledgment, a resend lookup, an expiry that opens a
@@ -161,12 +162,12 @@ the first hole, so FIND comes seven cycles after it. The mark pass of a
 resend likewise goes to UPDATE six cycles after its read. The last lane
 is written in the cycle of UPDATE, well before the context words.
 
-The five points that bound the ranges are old base, new base, merge stop,
-new highest SACKed and kept highest SACKed. A range key gives each group
-of eight bits one of four modes (out, in, start group, stop group) and two
-8-bit patterns for the partial groups, so each mask bit is one LUT of four
-inputs after the registered key. A range that starts and stops in one
-group takes its bits from the start pattern.
+The six points that bound the ranges are old base, new base, merge stop,
+hole range end, new highest SACKed and kept highest SACKed. A range key
+gives each group of eight bits one of four modes (out, in, start group,
+stop group) and two 8-bit patterns for the partial groups, so each mask
+bit is one LUT of four inputs after the registered key. A range that
+starts and stops in one group takes its bits from the start pattern.
 
 Lanes come in index order. The hole search keeps the first lane with a
 hole at or after the index of base and, apart from it, the first lane with
@@ -418,22 +419,26 @@ Context words
      - next, after the last committed new packet (D1)
    * - 71:48
      - grant pointer (D1)
-   * - 95:72
-     - highest SACKed PSN
-   * - 97:96
+   * - 73:72
      - state
-   * - 101:98
+   * - 77:74
      - retry count
-   * - 117:102
+   * - 93:78
      - block-map valid bits, by PSN bits 7:4
-   * - 118
+   * - 94
      - pending in the NAK queue
-   * - 119
+   * - 95
      - pending in the timeout queue
-   * - 120
+   * - 96
      - round open
-   * - 121
+   * - 97
      - has holes, as the last event left it
+   * - 105:98
+     - highest SACKed PSN, bits 7:0
+   * - 113:106
+     - timeout end, bits 7:0 of next at the last expiry
+   * - 114
+     - timeout round
 
 .. list-table:: Context B
    :header-rows: 1
@@ -457,6 +462,13 @@ Context words
    * - 127:104
      - work request 1, length
 
+The highest SACKed PSN of a live QP lies in [base, next], and the timeout
+end in (base, next] while its round is open. That span is at most 240
+PSNs, so word A keeps only their low bytes. The full value is bits 23:8 of
+base, plus one when the low byte is below that of base, followed by the
+low byte. PLAN1 compares the two as offsets from base. Engine word 3 reads
+the highest SACKed PSN rebuilt this way, in every state.
+
 The queue pending bits survive RESET and OPEN, so a QP stands at most once
 in each queue even when a stale entry of an earlier life is still queued.
 The offset of a grant is the packet count times 1,024, because every packet
@@ -473,18 +485,30 @@ when next lies further than 256 beyond the cumulative PSN. The walk then
 visits every group with a released PSN, counts the last-of-message flags of
 the released PSNs and frees a group once its last PSN is released, or its
 partly used block when base reaches the grant pointer (D2). One
-``COMPLETION`` record carries the count. A NAK puts the QP in the NAK
-queue only when it starts a round, or when the range from the kept to the
-new highest SACKed PSN holds a PSN that is neither acknowledged nor
-marked, and then only when the QP has a hole. Any other NAK only merges
-its bitmap.
+``COMPLETION`` record carries the count.
 
-*Resend lookup.* A hole lane is ``~acked & ~resent & [base, highest
-SACKed)``, and the search prefers indices at or after base, so the first
-hole in PSN order wins. The PSN is base with its low byte replaced by
-the index, plus 256 when the index is below the low byte of base. The hit
-is marked resent, the mark is set to next, the timer restarts and
-``txsel`` is offered with ``rrq_slot``. A miss commits no frame.
+The highest SACKed PSN is set to the new base when base passes it (D5),
+and moves to the acknowledgment's highest PSN when that lies in [base,
+next) and after it. PLAN1 tests the highest PSN against base and next in
+24 bits before its offset is trusted, because a reordered NAK or one of an
+earlier life of the QP can carry a highest PSN before base whose low byte
+looks later. Such a NAK leaves the highest SACKed PSN alone. A timeout
+round ends when base reaches its end or a NAK starts a new round.
+
+A NAK puts the QP in the NAK queue only when it starts a round, or when
+the range from the kept to the new highest SACKed PSN holds a PSN that is
+neither acknowledged nor marked, and then only when the QP has a hole.
+Any other NAK only merges its bitmap.
+
+*Resend lookup.* A hole lane is ``~acked & ~resent & [base, hole end)``.
+The hole end is the highest SACKed PSN, or the timeout end while a timeout
+round is open and that is later. An acknowledgment takes the hole end from
+the values it writes, so its has-holes and raised-hole bits describe the
+new state. The search prefers indices at or after base, so the first hole
+in PSN order wins. The PSN is base with its low byte replaced by the
+index, plus 256 when the index is below the low byte of base. The hit is
+marked resent, the mark is set to next, the timer restarts and ``txsel``
+is offered with ``rrq_slot``. A miss commits no frame.
 
 *Commit.* Every grant adds one to the QP's staged count, and every commit
 or drain takes one off. ``RESET``, the retry limit, the sweep and an
@@ -516,34 +540,17 @@ decide the events of a QP whose context word has an uncorrectable error.
 
 *Timer expiry.* Valid only while the QP's due bit is set, it is live and
 base differs from next. The retry count goes up, and past
-``PORT_MAX_RETRY`` the QP goes to ERROR. Otherwise the highest SACKed PSN
-is set to next, the resent bitmap is cleared, a round opens with next as
-its mark and the QP enters the timeout queue (D4, D7, D11). Holding next
-in the highest SACKed PSN gives the hole range [base, next at the expiry),
-extended to the highest SACKed PSN when that is later, that the interface
-asks for, because the highest SACKed PSN is never after next.
+``PORT_MAX_RETRY`` the QP goes to ERROR. Otherwise the timeout round is
+set with next as its end, the resent bitmap is cleared, a round opens with
+next as its mark and the QP enters the timeout queue (D4, D7, D11). The
+expiry's own lane pass takes its holes from [base, next), the range of
+the round it opens, so a lost last packet is found even when nothing
+after it was SACKed.
 
-Engine word 3 therefore reads the end of the round's hole range from an
-expiry until base passes it or a later PSN is SACKed, where the interface
-names the highest SACKed PSN and the reference model keeps the two apart.
-We leave them different, because the context words have no room for a
-separate end. Context A has six spare bits and context B none, and the end
-needs 24 bits, or 9 as a flag and a low byte beside base. The holes are
-the same for every acknowledgment that a receiver can send:
-
-* A timeout round ends when base reaches its end, and both then hold base
-  or a later SACKed PSN.
-* A NAK that starts a new round has its highest PSN at or after the
-  round's mark, which is at or after the expiry's next, so both take that
-  PSN as the end.
-* A NAK whose highest PSN is at or after next ends the timeout round in
-  the model and not in the engine. A receiver never reports a PSN that
-  was not sent, and the reopening rule (D15) keeps out acknowledgments of
-  an earlier life of the QP.
-
-After an expiry, therefore, only the holes and the resend order are
-compared with the reference model, and word 3 is compared with the value
-given here.
+The highest SACKed PSN is left alone at an expiry. A NAK in the timeout
+round whose highest PSN lies before the timeout end can still raise it
+over PSNs that are neither acknowledged nor resent, and that NAK must
+queue the QP although the hole range does not grow.
 
 *QP_CLOSED.* ``RESET`` in any state, and a ``CLOSE`` once base, next and
 the grant pointer meet, send ``QP_CLOSED`` with the QP's next PSN in the

@@ -772,7 +772,7 @@ Indirect QP words
      - R
    * - engine
      - 3
-     - highest SACKed PSN; after a timeout, the end of the round's hole range (next at the expiry) until base passes it
+     - highest SACKed PSN
      - R
    * - engine
      - 4

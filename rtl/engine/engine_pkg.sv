@@ -162,8 +162,14 @@ package engine_pkg;
 
   // QP CONTEXT
   // Word q of the context RAM holds ctx_a_t and word 256 + q holds ctx_b_t.
+  // The highest SACKed PSN and the end of a timeout round lie at most 240
+  // PSNs after base, so only their low bytes are kept and base gives the
+  // rest.
   typedef struct packed {
-    logic [5:0]  spare;
+    logic [12:0] spare;
+    logic        timeout_round; // an expiry's round, until base reaches its end
+    logic [7:0]  timeout_end;   // low byte of next at that expiry
+    logic [7:0]  hsack;         // low byte of the highest SACKed PSN
     logic        holes;         // has-holes bit of the last event
     logic        round_open;
     logic        toq_pending;   // QP stands in the timeout first-resend queue
@@ -171,7 +177,6 @@ package engine_pkg;
     logic [15:0] group_valid;   // block-map entry valid, by PSN bits 7:4
     logic [3:0]  retry;
     logic [1:0]  state;
-    psn_t        hsack;         // highest SACKed PSN
     psn_t        gnext;         // grant pointer
     psn_t        next;          // after the last committed new packet
     psn_t        base;

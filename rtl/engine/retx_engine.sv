@@ -231,10 +231,11 @@ module retx_engine
   logic         streams_now;
   logic [3:0]   lanes_now;
   logic [15:0]  release_span;  // groups from base to the cumulative PSN
-  logic         moved, hsack_moved, later, grant_over;
+  logic         moved, hsack_moved, later, raises, starts, end_kept, end_later, grant_over;
   logic         live, state_open, fires, retry_over, need_block;
   logic         cum_after_next, cum_after_base, hsack_before_cum, high_after_hsack;
   logic         high_after_cum, high_before_next, cum_before_mark, base_before_mark;
+  logic         high_from_base, hsack_before_end, cum_before_end, high_before_end, hsack_wraps;
   logic         high_before_mark, merge_far, cum_before_next, base_before_next;
   logic         base_before_far, base_is_next, base_is_gnext, cum_is_next, cum_is_gnext;
   logic [7:0]   outstanding, outstanding_from_cum;
@@ -245,12 +246,12 @@ module retx_engine
   logic         drop, advance, send_ok, window_open_after;
   logic         window_fits, window_fits_more, window_fits_cum;
   logic [8:0]   window_room, window_room_cum;
-  psn_t         new_base, new_hsack;
-  logic [7:0]   kept_hsack;
+  psn_t         new_base;
+  logic [7:0]   new_hsack, kept_hsack, hole_end;
   logic         hsack_raised;
   logic [7:0]   merge_stop;
   logic         merge_empty, base_at_next, base_at_gnext;
-  logic         round_starts, round_ends;
+  logic         round_starts, round_ends, timeout_ends;
   logic         grant_first, grant_last;
   logic [LEN_W-1:0] grant_len;
 
@@ -416,9 +417,9 @@ module retx_engine
   end
 
   // RANGE KEYS
-  // Five PSN points bound the ranges of an event: release [old base, new
-  // base), merge [new base, merge stop), holes [new base, highest SACKed)
-  // and raised [kept highest SACKed, new highest SACKed). Their keys are
+  // Six PSN points bound the ranges of an event: release [old base, new
+  // base), merge [new base, merge stop), holes [new base, hole end) and
+  // raised [kept highest SACKed, new highest SACKed). Their keys are
   // registered while the lane is in P2. The mark pass of a resend takes the
   // release range over the hole alone, which sets its resent bit, and uses
   // no other range.
@@ -433,9 +434,9 @@ module retx_engine
                               !advance && !pipe_mark[2], pipe_lane[2]);
     key_merge    <= range_key(new_base[7:0], merge_stop, merge_stop < new_base[7:0], merge_empty,
                               pipe_lane[2]);
-    key_hole     <= range_key(new_base[7:0], new_hsack[7:0], new_hsack[7:0] < new_base[7:0],
-                              new_hsack == new_base, pipe_lane[2]);
-    key_raised   <= range_key(kept_hsack, new_hsack[7:0], new_hsack[7:0] < kept_hsack,
+    key_hole     <= range_key(new_base[7:0], hole_end, hole_end < new_base[7:0],
+                              hole_end == new_base[7:0], pipe_lane[2]);
+    key_raised   <= range_key(kept_hsack, new_hsack, new_hsack < kept_hsack,
                               !hsack_raised, pipe_lane[2]);
   end
 
@@ -812,7 +813,7 @@ module retx_engine
   // second only selects among their results. The plan steps load under
   // flags registered a step ahead.
   psn_t       next_less_cum, cum_less_base;
-  logic [7:0] next_less_base;
+  logic [7:0] next_less_base, hsack_offset, high_offset, end_offset;
 
   always_ff @(posedge clk) begin
     at_plan1 <= step == S_DEC_B;
@@ -828,6 +829,9 @@ module retx_engine
     next_less_cum   = a.next - ack_cum;
     cum_less_base   = ack_cum - a.base;
     next_less_base  = a.next[7:0] - a.base[7:0];
+    hsack_offset    = a.hsack - a.base[7:0];
+    high_offset     = ack_high[7:0] - a.base[7:0];
+    end_offset      = a.timeout_end - a.base[7:0];
 
     live_now           = a.state == QPS_OPEN || a.state == QPS_DRAIN;
     cum_after_next_now = next_less_cum[PSN_W-1] && next_less_cum[PSN_W-2:0] != '0;
@@ -844,8 +848,18 @@ module retx_engine
     moved       = kind == K_ACK && (a.state == QPS_OPEN || a.state == QPS_DRAIN)
                   && !cum_after_next && cum_after_base;
     hsack_moved = moved && hsack_before_cum;
-    later       = hsack_moved ? high_after_cum : high_after_hsack;
-    grant_over  = wr_remaining[23:11] != '0 || (wr_remaining[10] && wr_remaining[9:0] != '0);
+    later       = hsack_moved ? high_after_cum : high_from_base && high_after_hsack;
+    raises      = kind == K_ACK && live && !cum_after_next && later && high_before_next;
+    starts      = kind == K_ACK && live && !cum_after_next && ack_nak
+                  && (!(a.round_open && (moved ? cum_before_mark : base_before_mark))
+                      || !high_before_mark);
+
+    // the hole range ends at the timeout end while that is after the new
+    // highest SACKed PSN
+    end_kept  = a.timeout_round && !(moved && !cum_before_end) && !starts;
+    end_later = raises ? high_before_end : hsack_moved ? cum_before_end : hsack_before_end;
+
+    grant_over = wr_remaining[23:11] != '0 || (wr_remaining[10] && wr_remaining[9:0] != '0);
   end
 
   always_ff @(posedge clk) begin
@@ -923,8 +937,7 @@ module retx_engine
       // base before cum + 256, from cum - base without a second adder
       base_before_far  <= (cum_less_base[23:8] == 16'hFFFF && cum_less_base[7:0] != '0)
                           || (!cum_less_base[23] && cum_less_base[22:8] != 15'h7FFF);
-      hsack_before_cum <= ahead(ack_cum - a.hsack);
-      high_after_hsack <= ahead(ack_high - a.hsack);
+      high_from_base   <= !ahead(a.base - ack_high);
       high_after_cum   <= ahead(ack_high - ack_cum);
       high_before_next <= ahead(a.next - ack_high);
       cum_before_mark  <= ahead(b.mark - ack_cum);
@@ -934,6 +947,18 @@ module retx_engine
       base_is_next     <= a.next == a.base;
       base_is_gnext    <= a.gnext == a.base;
       cum_is_gnext     <= a.gnext == ack_cum;
+    end
+
+    // The highest SACKed PSN and the timeout end are compared as offsets
+    // from base. So are the cumulative and highest PSNs, whose offsets are
+    // read only where the 24-bit tests put them in [base, next].
+    if (at_plan1) begin
+      hsack_before_cum <= hsack_offset < cum_less_base[7:0];
+      high_after_hsack <= high_offset > hsack_offset;
+      hsack_before_end <= hsack_offset < end_offset;
+      cum_before_end   <= cum_less_base[7:0] < end_offset;
+      high_before_end  <= high_offset < end_offset;
+      hsack_wraps      <= a.hsack < a.base[7:0];
     end
 
     if (at_plan1) begin
@@ -950,14 +975,13 @@ module retx_engine
       drop         <= !live || cum_after_next;
       advance      <= moved;
       new_base     <= moved ? ack_cum : a.base;
-      new_hsack    <= hsack_moved ? ack_cum : a.hsack;
-      hsack_raised <= 1'b0;
-      if (kind == K_ACK && live && !cum_after_next && later && high_before_next) begin
-        new_hsack    <= ack_high;
-        hsack_raised <= 1'b1;
-      end
+      new_hsack    <= raises ? ack_high[7:0] : hsack_moved ? ack_cum[7:0] : a.hsack;
+      hsack_raised <= raises;
+      hole_end     <= end_kept && end_later ? a.timeout_end
+                    : raises ? ack_high[7:0] : hsack_moved ? ack_cum[7:0] : a.hsack;
+      // an expiry's own pass takes [base, next), the end it writes
       if (fires && !retry_over)
-        new_hsack <= a.next;
+        hole_end <= a.next[7:0];
     end
 
     if (at_plan2) begin
@@ -969,9 +993,8 @@ module retx_engine
       base_at_next  <= moved ? cum_is_next : base_is_next;
       base_at_gnext <= moved ? cum_is_gnext : base_is_gnext;
       round_ends    <= a.round_open && !(moved ? cum_before_mark : base_before_mark);
-      round_starts  <= kind == K_ACK && live && !cum_after_next && ack_nak
-                       && (!(a.round_open && (moved ? cum_before_mark : base_before_mark))
-                           || !high_before_mark);
+      round_starts  <= starts;
+      timeout_ends  <= (moved && !cum_before_end) || starts;
 
       grant_len   <= grant_over ? 11'd1024 : wr_remaining[10:0];
       grant_first <= b.wr0_packet == '0;
@@ -1025,8 +1048,9 @@ module retx_engine
 
     case (kind)
       K_ACK: if (!drop) begin
-        if (advance)    a_new.retry = '0;
-        if (round_ends) a_new.round_open = 1'b0;
+        if (advance)      a_new.retry = '0;
+        if (round_ends)   a_new.round_open = 1'b0;
+        if (timeout_ends) a_new.timeout_round = 1'b0;
         if (round_starts) begin
           a_new.round_open = 1'b1;
           b_new.mark       = a.next;
@@ -1066,9 +1090,11 @@ module retx_engine
         if (retry_over) begin
           to_error = 1'b1;
         end else begin
-          a_new.round_open  = 1'b1;
-          a_new.toq_pending = 1'b1;
-          b_new.mark        = a.next;
+          a_new.round_open    = 1'b1;
+          a_new.timeout_round = 1'b1;
+          a_new.timeout_end   = a.next[7:0];
+          a_new.toq_pending   = 1'b1;
+          b_new.mark          = a.next;
         end
       end
 
@@ -1109,18 +1135,19 @@ module retx_engine
 
     // OPEN, which only a command in RESET makes
     if (opening) begin
-      a_new.state       = QPS_OPEN;
-      a_new.base        = cmd_start;
-      a_new.retry       = '0;
-      a_new.round_open  = 1'b0;
-      a_new.group_valid = '0;
-      a_new.next        = cmd_start;
-      a_new.gnext       = cmd_start;
-      a_new.hsack       = cmd_start;
-      b_new.mark        = cmd_start;
-      b_new.window      = clamp_window(cmd_window);
-      b_new.wr_count    = '0;
-      b_new.wr0_packet  = '0;
+      a_new.state         = QPS_OPEN;
+      a_new.base          = cmd_start;
+      a_new.retry         = '0;
+      a_new.round_open    = 1'b0;
+      a_new.timeout_round = 1'b0;
+      a_new.group_valid   = '0;
+      a_new.next          = cmd_start;
+      a_new.gnext         = cmd_start;
+      a_new.hsack         = cmd_start[7:0];
+      b_new.mark          = cmd_start;
+      b_new.window        = clamp_window(cmd_window);
+      b_new.wr_count      = '0;
+      b_new.wr0_packet    = '0;
     end
 
     // has-holes bit, kept for the events that do not stream the lanes
@@ -1440,7 +1467,7 @@ module retx_engine
           4'd0: qpa_rdata <= {20'd0, a.retry, 6'd0, a.state};
           4'd1: qpa_rdata <= {8'd0, a.base};
           4'd2: qpa_rdata <= {8'd0, a.next};
-          4'd3: qpa_rdata <= {8'd0, a.hsack};
+          4'd3: qpa_rdata <= {8'd0, a.base[23:8] + 16'(hsack_wraps), a.hsack};
           4'd4: qpa_rdata <= {24'd0, b.window};
           default: ;
         endcase

@@ -581,7 +581,9 @@ finds the first QP in round-robin order within 17 visits (51 cycles). A
 visit reads the flags in one cycle, finds the first QP of the group in the
 next and checks it in the third. The group of each turn is registered a
 cycle ahead, so a class whose search restarts in that cycle skips its
-turn. The class keeps its candidate until it is taken.
+turn. A grant or expiry candidate is kept until it is taken or dropped as
+described below, and a resend candidate only while the has-holes flags
+leave it first.
 
 The engine checks a resend or grant request against the QP's state as it
 reads it, except for the token and due bits, which it takes from the
@@ -590,6 +592,44 @@ grant candidate and restarts the grant search. A timer write drops a due
 candidate of the same QP, and a visit whose first due QP had its deadline
 written from the cycle before its flags were read until its check is
 discarded, because that due flag is about to clear.
+
+*Resend search.* A resend candidate is the first QP from the pointer
+whose has-holes flag is set when the commit logic takes it. The search
+rests on the has-holes flags that it has read: clear before its result
+and set at the result, or clear in every visit so far while it has none.
+Each has-holes write is compared with these in the cycle after it, when
+every later read sees it, and restarts the search when it changes one of
+them:
+
+* a write that sets the flag of a QP before the result, or of a QP in a
+  visit already read while there is no result
+* a write that clears the flag of the result, whether that is the
+  candidate or a QP found and still in the pipeline
+
+A QP found in the cycle after its read is not yet registered, so the
+written QP is placed against the looked bits of its group. A write that
+leaves a flag as it was restarts nothing, so the grants and commits of a
+QP with holes, which write its flag again, do not hold the search back.
+
+The commit logic takes a round-robin resend only in a cycle without such
+a restart, and while the restarted search runs it waits, as it does with
+no candidate and fewer than 17 empty visits. The two queues and the
+staged packet after four resends in a row keep their place ahead of it.
+
+Restarts cannot go on without end. Each needs a write that changes a
+flag, and an engine event writes one flag once. A restart asks nothing
+of the engine, and no round-robin lookup is asked for while the search
+runs, so restarts do not feed each other. A search finds its candidate
+within 54 cycles of its last restart (17 visits and the three-cycle
+pipeline).
+
+A round-robin lookup still misses in two cases. A frame can be chosen
+while an engine event is running, and an event taken between the choice
+and the lookup can remove the QP's last hole. A resend lookup that finds
+a hole also writes the flag as set, because it does not look for a
+second hole, so a QP whose last hole has just been resent is picked once
+more and its lookup clears the flag. In simulation the scheduler checks
+every round-robin pick against its own copy of the has-holes flags.
 
 *Token buckets.* One bucket operation runs in each six-cycle slot:
 a debit, a fill at OPEN, an indirect access, or else a refill of the next
@@ -620,10 +660,32 @@ is granted on tokens that its previous grant has not yet paid for.
      - microseconds
 
 *Timers.* The deadline RAM is written only by the engine (start, restart,
-stop) and read by a scan that visits one QP per cycle. A visit whose QP was
-written while it was in flight is dropped, and every engine write clears
-the QP's due bit in the following cycle. An expiry is therefore seen
-within about 260 cycles (2.9 us) of its deadline.
+stop) and read by a scan that visits one QP per cycle. A deadline is
+written as ``now_us`` + ``PORT_TIMEOUT`` + 1, and a QP is due once
+``now_us`` has reached it. The microsecond count can tick just after the
+write, so one microsecond less would let an expiry come up to 1 us early.
+A visit whose QP was written while it was in flight is dropped, and every
+engine write clears the QP's due bit in the following cycle. In simulation
+the scheduler fails an expiry that the engine takes before the tick count
+since its deadline write has passed the timeout.
+
+The expiry bound of the interface note follows from these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - the restarting event (longest 31 cycles), register stage and write
+     - 33 cycles
+   * - write to the tick that reaches the deadline
+     - at most ``PORT_TIMEOUT`` + 1 us
+   * - scan reaches the QP and sets its due bit
+     - 260 cycles
+   * - expiry search finds it and registers the candidate
+     - 54 cycles
+   * - total
+     - ``PORT_TIMEOUT`` + 1 us + 347 cycles = ``PORT_TIMEOUT`` + 4.86 us
 
 Everything the engine hands to the scheduler (pick flags, timer writes,
 debits, queue pushes, descriptors and frame results) passes one register
@@ -641,7 +703,7 @@ sends the logic back to choose again in the same ``next_req`` window.
 
 A round-robin search without a candidate has not always looked at every
 QP. Each round-robin lookup, hit or miss, restarts it from the next QP,
-and a has-holes flag can be set behind a running search. The commit logic
+and so does a has-holes flag set behind it. The commit logic
 therefore takes a staged packet ahead of round-robin resends only after
 four in a row, or once the resend search has made 17 visits in a row that
 found nothing, which covers every QP once. The count starts again at a

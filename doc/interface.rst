@@ -300,18 +300,33 @@ resent and records next as the round's mark.
 of the last base advance, the last resend, the last expiry and the first
 commit after the QP had nothing outstanding, and runs while any PSN is
 outstanding. Staging can hold hundreds of granted one-byte packets, so the
-timer starts at the commit and not at the grant. Every expiry adds one to the retry count, which a base advance
-clears. The QP goes to ERROR when the count passes ``PORT_MAX_RETRY``.
+timer starts at the commit and not at the grant. An expiry comes only
+after more than ``PORT_TIMEOUT`` us have passed since the event that
+restarted the timer. It is due within ``PORT_TIMEOUT`` + 5 us of that
+event, and is then taken behind any acknowledgments, frame requests,
+commands and other expiries already waiting on the port. Every expiry adds
+one to the retry count, which a base advance clears. The QP goes to ERROR
+when the count passes ``PORT_MAX_RETRY``.
 
 *Frame order.* When the wire needs its next frame, the port takes, in this
 order: the head of the NAK first-resend queue; the head of the timeout
-first-resend queue; a resend of a QP with holes, by round-robin over QPs,
-except that after four such resends in a row one staged new packet goes
-first; a staged new packet in grant order. The round-robin pointer moves to
-the QP after the one picked for a round-robin resend, whether its lookup
-finds a hole or not. First resends and new packets leave it where it is,
-and it starts at QP 0 after a core reset. The next frame is committed when
-the frame on the wire has at most 2 us left.
+first-resend queue; a round-robin resend, except that after four such
+resends in a row one staged new packet goes first; a staged new packet in
+grant order. A round-robin resend is taken from the first QP with holes
+at or after the round-robin pointer, as the holes stand when the frame is
+committed. A QP whose last hole has gone out as a resend still counts as
+having holes until its next acknowledgment, expiry or round-robin lookup.
+The pointer then moves to the QP after the one picked. First resends and
+new packets leave it where it is, and it starts at QP 0 after a core
+reset. The next frame is committed when the frame on the wire has at most
+2 us left.
+
+A frame can be committed while an engine event is running, and its resend
+is looked up after the events taken ahead of it. The lookup finds no hole
+when one of those events removed the QP's last hole (an acknowledgment or
+a ``RESET``, for example), or when that hole had already gone out as a
+resend. The port then commits another frame, and the pointer has moved
+all the same.
 
 *Link down.* A port declares its link down after ``PORT_SILENCE`` (850 us
 by default) without a good frame, when MDIO reports the PHY's link down,

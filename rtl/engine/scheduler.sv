@@ -122,8 +122,10 @@ module scheduler
   assign timer_wr_en   = !init_done || timer_write;
   assign timer_wr_addr = init_done ? timer_qp : init_count[7:0];
   // The clear at start-up covers the run bit alone, because a deadline is
-  // read only while its run bit is set.
-  assign timer_wr_data = {timer_run && init_done, now_us + {1'b0, timeout_us}};
+  // read only while its run bit is set. The deadline is one microsecond
+  // past the timeout, because now_us may tick just after the write, and a
+  // QP is due only once now_us has reached it.
+  assign timer_wr_data = {timer_run && init_done, now_us + {1'b0, timeout_us} + 17'd1};
 
   always_ff @(posedge clk) timer_held <= timer_rd_data;
 
@@ -388,10 +390,12 @@ module scheduler
   logic [2:0]      cand_valid;
   qp_t             cand_qp [3];
   logic [2:0]      consume, restart, restarted;
+  logic            holes_restart;
 
   logic            look_valid, look_gen;
   logic [1:0]      look_class;
   logic [3:0]      look_group;
+  logic [4:0]      look_visit;
   logic [15:0]     look_mask, look_bits;
   logic            found_valid, found_gen;
   logic [1:0]      found_class;
@@ -402,6 +406,7 @@ module scheduler
   // a search is dropped and started again when its class's state changes
   always_comb begin
     restart    = consume;
+    restart[0] = restart[0] || holes_restart;
     restart[1] = restart[1] || (debit_running && bucket_step == 3'd5);
   end
 
@@ -429,6 +434,7 @@ module scheduler
     look_mask  <= mask;
     look_class <= turn;
     look_group <= read_group;
+    look_visit <= visit[turn];
     look_gen   <= pick_gen[turn];
 
     found_qp    <= {look_group, lowest16(look_bits & look_mask)};
@@ -451,6 +457,62 @@ module scheduler
                 || (clear_held[0] && clear_held_qp[0] == found_qp)
                 || (clear_held[1] && clear_held_qp[1] == found_qp));
     found_take = found_valid && found_gen == pick_gen[found_class] && !restart[found_class] && !stale;
+  end
+
+  // RESEND SEARCH RESTARTS
+  // The resend search rests on the has-holes flags it has read: clear
+  // before its result and set at the result, or clear in every visit so
+  // far while it has none. A write that changes one of those flags restarts
+  // it, so a candidate is the first QP with holes from the pointer as the
+  // flags stand. A write that leaves a flag as it was, such as a grant to
+  // a QP with holes, does not. The write is checked in the cycle after it,
+  // when every read sees it, and a found QP still in flight is compared
+  // within its group from the looked bits.
+  logic        written_valid, written_holes;
+  qp_t         written_qp;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) written_valid <= 1'b0;
+    else     written_valid <= vec_write && init_done;
+
+  always_ff @(posedge clk) begin
+    written_qp    <= vec_qp;
+    written_holes <= vec_holes;
+  end
+
+  // visit of the search from the pointer that reads a QP
+  function automatic logic [4:0] visit_of(qp_t target, qp_t from);
+    logic [3:0] groups;
+    groups = target[7:4] - from[7:4];
+    return (groups == '0 && target[3:0] < from[3:0]) ? 5'd16 : {1'b0, groups};
+  endfunction
+
+  logic        result_valid, look_live, look_hit;
+  qp_t         result_qp;
+  logic [7:0]  written_offset, result_offset;
+  logic [3:0]  written_bit;
+  logic [15:0] look_found;
+
+  always_comb begin
+    result_valid   = cand_valid[0] || (found_valid && found_class == 2'd0 && found_gen == pick_gen[0]);
+    result_qp      = cand_valid[0] ? cand_qp[0] : found_qp;
+    written_offset = written_qp - pick_from[0];
+    result_offset  = result_qp - pick_from[0];
+
+    // group looked at in this cycle, up to its first set flag
+    look_live   = look_valid && look_class == 2'd0;
+    written_bit = written_qp[3:0];
+    look_found  = look_bits & look_mask;
+    look_hit    = look_live && written_qp[7:4] == look_group && look_mask[written_bit]
+                  && (look_found & ((16'd1 << written_bit) - 1'b1)) == '0
+                  && written_holes != look_found[written_bit];
+
+    if (result_valid)
+      holes_restart = written_holes ? written_offset < result_offset : written_qp == result_qp;
+    else
+      holes_restart = written_holes
+                      && visit_of(written_qp, pick_from[0]) < (look_live ? look_visit : visit[0]);
+    holes_restart = written_valid && (holes_restart || look_hit);
   end
 
   // RESEND SEARCH COVERED
@@ -518,6 +580,25 @@ module scheduler
         cand_valid[2] <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // expiry against the ticks counted since its deadline was written
+  int unsigned ticks_since [256];
+  int unsigned timeout_written [256];
+
+  always_ff @(posedge clk) begin
+    if (us_tick)
+      foreach (ticks_since[q]) ticks_since[q] <= ticks_since[q] + 1;
+    if (timer_write) begin
+      ticks_since[timer_qp]     <= us_tick ? 1 : 0;
+      timeout_written[timer_qp] <= 32'(timeout_us);
+    end
+    if (!rst && init_done && work_valid && work_ready && work_is_timer
+        && ticks_since[work_qp] <= timeout_written[work_qp])
+      $error("scheduler: expiry of QP %0d after %0d ticks with a timeout of %0d us",
+             work_qp, ticks_since[work_qp], timeout_written[work_qp]);
+  end
+`endif
 
   // BACKGROUND WORK
   // Timer expiries go ahead of grants. A grant is offered only while its
@@ -750,10 +831,36 @@ module scheduler
   always_comb begin
     consume    = '0;
     consume[0] = commit == F_IDLE && next_req && engine_ready && nakq_count == '0
-                 && toq_count == '0 && !new_hold && !(run >= 3'd4 && new_ready) && cand_valid[0];
+                 && toq_count == '0 && !new_hold && !(run >= 3'd4 && new_ready)
+                 && !holes_restart && cand_valid[0];
     consume[1] = grant_taken;
     consume[2] = expiry_taken;
   end
+
+`ifndef SYNTHESIS
+  // round-robin pick against a copy of the has-holes flags
+  logic [255:0] holes_copy;
+
+  always_ff @(posedge clk)
+    if (!init_done)     holes_copy <= '0;
+    else if (vec_write) holes_copy[vec_qp] <= vec_holes;
+
+  always_ff @(posedge clk)
+    if (!rst && consume[0]) begin : check_pick
+      logic seen;
+      qp_t  first;
+      seen  = 1'b0;
+      first = '0;
+      for (int k = 0; k < 256; k++)
+        if (!seen && holes_copy[8'(pick_from[0] + 8'(k))]) begin
+          seen  = 1'b1;
+          first = 8'(pick_from[0] + 8'(k));
+        end
+      if (!seen || first != cand_qp[0])
+        $error("scheduler: round-robin pick of QP %0d from pointer %0d, first QP with holes %0s",
+               cand_qp[0], pick_from[0], seen ? $sformatf("%0d", first) : "none");
+    end
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -782,6 +889,8 @@ module scheduler
               frame_psn   <= staged_first.psn;
               frame_valid <= 1'b1;
               commit      <= F_WAIT;
+            end else if (holes_restart) begin
+              commit <= F_IDLE;
             end else if (cand_valid[0]) begin
               frame_kind  <= FR_RESEND_RR;
               frame_qp    <= cand_qp[0];

@@ -863,8 +863,8 @@ event is checked against the cycle table above.
        once each in PSN order after a NAK and after each expiry; a repeated
        NAK resends nothing, and a NAK over packets sent after the round's
        resends starts the whole list again; engine word 3 is the highest
-       SACKed PSN before the first expiry, next at the expiry after each
-       one, and base once everything is acknowledged
+       SACKed PSN before and after each expiry, and base once everything
+       is acknowledged
    * - planted read-during-write
      - with ``+plant_collision``, one read forced onto the word that the
        reset sweep is writing must stop the run at the ``engine_ram``
@@ -886,6 +886,17 @@ event is checked against the cycle table above.
    * - expiry_behind_ack
      - an expiry that waits while an acknowledgment moves base and
        restarts the deadline does not fire
+   * - timer_phases
+     - with ``PORT_TIMEOUT`` 30, eight QPs spread over the timer scan each
+       get 90 acknowledgments that move base, the first of each round at
+       the next phase of the microsecond tick: no expiry comes less than
+       2,700 cycles after the acknowledgment that restarted its deadline
+   * - stale_nak_below_base
+     - a NAK reordered behind an acknowledgment that moved base across
+       2^24, and after ``RESET`` and ``OPEN`` 256 PSNs on, a NAK of the old
+       life and one just before the new start, each with its highest PSN
+       after its cumulative PSN and both before base: word 3 stays at base,
+       the QP is neither queued nor asked for a resend, and it stays OPEN
    * - min_frames_8, min_frames_5
      - one-byte one-packet messages on eight and on five QPs, posted a
        5.6 us credit round trip after each ``WR_CREDIT``, with the peer's
@@ -920,9 +931,15 @@ the grant register. An engine that takes events only when idle, streams all
 four lanes and walks after them fails min_frames_8 (120 frames in 100 us),
 min_frames_5 and nak_latency (106 cycles). A window test that never flags the packet filling the
 window, or flags the one before it, fails window_fill, and a mark pass
-that never marks the hole at index 255 fails holes. A room flag without
-the credit counts or without the side fails the room checks, and a tag
-without the grant in the engine's register fails the credit check.
+that never marks the hole at index 255 fails holes. A highest SACKed PSN
+raised by its offset from base alone, as a field of its low byte would be,
+fails stale_nak_below_base when the cumulative PSN is before base. Without
+that limit it already fails tail_loss, window and ecc, because a repeated
+acknowledgment with cumulative PSN equal to base and highest PSN one
+before it raises the field too, and its resends reach PSNs never sent.
+A room flag without the credit counts or without the side fails the room
+checks, and a tag without the grant in the engine's register fails the
+credit check.
 ACK_REQ is checked exactly only on the window_fill QPs, where base cannot
 move between grant and wire.
 

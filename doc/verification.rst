@@ -227,7 +227,7 @@ counter mapping, the interrupt clear and a reset value were each caught.
 Tests
 -----
 
-The CI set (first twenty-four rows) runs in about five minutes on three cores,
+The CI set (first twenty-six rows) runs in about five minutes on three cores,
 and the long tests in about twelve on two, ``full_pool``, ``goodput_random``
 and ``goodput_burst`` apart. The three goodput and frame-rate tests of the
 CI set take 52 to 105 s each, depending on the load, and each long goodput
@@ -397,6 +397,21 @@ host's completions against theirs.
        ``WR_CREDIT``, payload 0.5 us after each ``GRANT``, no loss
      - at least 297 frames per port in 200 us after 100 us of warm-up
      - 55
+   * - ``nak_in_timeout_round``
+     - timeout 60 us on ports 0 and 2; QP 1 loses its first five packets
+       and its sixth is on the wire when its timer runs out, so the sixth's
+       NAK (cumulative 0x0139e5, highest 0x0139ea) comes after the round's
+       first resend; QP 2 loses its one packet (1 byte on port 0, 1,024 on
+       port 2) and is in the timeout queue by then
+     - the frame after QP 1's timeout first resend is its 0x0139e6, ahead of
+       QP 2's timeout first resend, within 12 us of the NAK's last byte
+     - 20
+   * - ``round_robin_pick``
+     - timeout 60 us; QPs 1 and 2 lose every frame while QP 3 streams, and
+       QP 2's timer runs out 3 to 6 us before QP 1's, with no round-robin
+       resend since the core reset
+     - the first round-robin resend is QP 1's, the next QP 2's
+     - 21
    * - ``recovery_inflight``
      - six scattered losses in a 30-packet message, the first resend of one
        of them lost too

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 ci_tests="smoke errors_and_stalls drifting_clocks reset_rx reset_tx reset_sdram reset_link reset_core
 tail_loss nak_during_recovery colliding_naks resend_bitexact goodput_random_short goodput_burst_short frame_rate_64
 link_burst command_rule core_reset_staged grant_order round_robin_order silence_limit command_burst
-command_burst_paced frame_rate_one_byte"
+command_burst_paced frame_rate_one_byte nak_in_timeout_round round_robin_pick"
 long_tests="recovery_inflight nak_vs_timeouts long_message_window link_down keepalive_burst_loss slow_qp
 wr_slow_qp full_pool rate_full goodput_random goodput_burst frame_rate_256 frame_rate_1024"
 

@@ -342,5 +342,83 @@ RegisterTest round_robin_order("round_robin_order", 4000, [](Bench& b) {
   phy.peer->drop_ack = nullptr;
 });
 
+// ROUND-ROBIN PICK FROM THE POINTER
+// Every frame of QPs 1 and 2 is lost, while QP 3 keeps the wire busy. QP 2
+// commits its first packet about 4.5 us before QP 1, so its timer runs out
+// first and its holes are set while QP 1 has none. The timer scan visits
+// the two QPs a cycle apart every 2.84 us, so QP 1's expiry follows 2.84 or
+// 5.69 us later. QP 2's first resend takes 6.26 us on the wire, so the
+// frame after it is chosen after QP 1's expiry, and both timeout first
+// resends leave before any round-robin resend. No round-robin resend has
+// been sent since the core reset, so the pointer is at QP 0, and the first
+// round-robin resend must be QP 1's second PSN and the next QP 2's.
+constexpr uint32_t kPickQp1Start = 0x0117D3, kPickQp2Start = 0x021219, kPickQp3Start = 0x03008C;
+
+RegisterTest round_robin_pick("round_robin_pick", 2000, [](Bench& b) {
+  b.config[0].timeout_us = 60;
+  b.config[0].max_retry = 15;
+  b.boot([&] {
+    for (int q = 1; q <= 3; q++) b.configure_qp(0, q);
+  });
+  b.run_until([&] { return !b.spi.busy(); }, 12000000, "end of QP configuration");
+
+  PhyPort& phy = *b.phys[0];
+  HostPort& host = b.hosts[0]->ports[0];
+  bool losing = true;
+  phy.peer->drop_data = [&](const rtx::DataHeader& h) { return losing && (h.qp == 1 || h.qp == 2); };
+  std::vector<SentRecord> frames;
+  phy.on_sent = [&](const SentRecord& r) { frames.push_back(r); };
+  auto find = [&](int qp, uint32_t psn, bool resend) {
+    for (size_t i = 0; i < frames.size(); i++)
+      if (frames[i].header.qp == qp && frames[i].header.psn == psn && frames[i].header.resend == resend) return i;
+    return frames.size();
+  };
+
+  // QP 1's first packet is committed 2 us before QP 2's ends
+  b.open_qp(0, 1, kPickQp1Start);
+  b.open_qp(0, 2, kPickQp2Start);
+  b.open_qp(0, 3, kPickQp3Start);
+  b.post(0, 2, 1, 700);
+  b.run_until([&] { return !host.grants.empty(); }, 100000, "grant of QP 2's first packet");
+  b.post(0, 1, 1, 1);
+  b.post(0, 1, 2, 1024);
+  b.post(0, 2, 2, 1024);
+
+  // QP 3 streams from QP 1's first packet on
+  uint16_t qp3_posted = 0;
+  bool streaming = false;
+  b.run_until([&] {
+    if (!streaming && find(1, kPickQp1Start, false) < frames.size()) streaming = true;
+    while (streaming && b.post(0, 3, static_cast<uint16_t>(qp3_posted + 1), 1024)) qp3_posted++;
+    return find(1, kPickQp1Start + 1, true) < frames.size() && find(2, kPickQp2Start + 1, true) < frames.size();
+  }, 400000, "round-robin resends of QP 1 and QP 2");
+  losing = false;
+  b.run_until([&] { return host.completed[1] >= 2 && host.completed[2] >= 2; }, 400000,
+              "recovery of QP 1 and QP 2");
+  b.run_until([&] { return host.completed[3] >= qp3_posted; }, 200000, "completion of QP 3's messages");
+  phy.peer->drop_data = nullptr;
+  phy.on_sent = nullptr;
+
+  size_t qp2_first = find(2, kPickQp2Start, true), qp1_first = find(1, kPickQp1Start, true);
+  size_t qp1_pick = find(1, kPickQp1Start + 1, true), qp2_pick = find(2, kPickQp2Start + 1, true);
+  std::string order;
+  for (size_t i = 0; i < frames.size() && i <= std::max(qp1_pick, qp2_pick); i++) {
+    char text[80];
+    snprintf(text, sizeof text, "%s%.3f us QP %d 0x%06x%s", order.empty() ? "" : ", ", frames[i].start_ns / 1000.0,
+             frames[i].header.qp, frames[i].header.psn, frames[i].header.resend ? " resend" : "");
+    order += text;
+  }
+  b.note("frames: " + order);
+
+  if (b.failed()) return;
+  if (!(qp2_first < qp1_first && std::max(qp1_first, qp2_first) < std::min(qp1_pick, qp2_pick))) {
+    b.fail("situation not built, the timeout first resends of QP 2 and then QP 1 did not both come before the "
+           "round-robin resends");
+    return;
+  }
+  b.expect(qp1_pick < qp2_pick, "the first round-robin resend was QP 2's 0x02121a, expected QP 1's 0x0117d4 "
+                                "because QP 1 is the first QP with holes from the pointer at QP 0");
+});
+
 }  // namespace
 }  // namespace tb

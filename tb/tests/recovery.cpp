@@ -1,5 +1,6 @@
 #include "traffic.hpp"
 
+#include <cstdio>
 #include <set>
 
 namespace tb {
@@ -228,6 +229,161 @@ RegisterTest long_message_window("long_message_window", 5000, [](Bench& b) {
   b.run_for(2000);
   b.expect((b.reg_read(reg::kStatTimeouts) & 0xFFFFFF) == 0, "the QP timed out");
   b.expect((b.reg_read(reg::kStatSent) & 0xFFFFFF) == 96, "statistics count other than 96 packets sent");
+});
+
+// NAK INSIDE A TIMEOUT ROUND
+// QP 1 loses its first five packets and the sixth gets through. Its timer
+// runs out while the sixth is on the wire, so the round's first resend
+// follows it and the sixth's NAK arrives after that resend. The NAK starts
+// no round, but it raises the highest SACKed PSN over four PSNs that were
+// never resent, so QP 1 goes into the NAK queue. Its next hole must then be
+// the next frame, ahead of QP 2's timeout first resend, and leave within
+// 12 us of the NAK. Port 0 gives QP 2 a one-byte packet and port 2 a
+// 1,024-byte one, whose resend would push QP 1's past the 12 us.
+constexpr uint32_t kRoundQp1Start = 0x0139E5, kRoundQp2Start = 0x021512;
+
+// The sixth packet is posted this long after the first starts, and it goes
+// on the wire 10.9 us after its post, 58.9 us after the first. A timer runs
+// out 59 to 64 us after its start, so QP 1's expiry falls after the sixth's
+// commit and before the next commit, 2 us before the sixth ends. QP 2's
+// expiry is due at most 64.4 us after its packet's commit, with one timer
+// scan and the engine's queue, and must come before the frame after QP 1's
+// timeout first resend is chosen.
+constexpr uint64_t kSixthPostNs = 48000;
+constexpr uint64_t kLatestExpiryNs = 64350;
+
+struct TimeoutRoundNak {
+  int port;
+  uint32_t qp2_length;
+  std::vector<SentRecord> frames;
+  uint64_t first_ns = 0;
+  bool sixth_posted = false;
+  uint64_t nak_ns = 0;
+};
+
+std::string frame_text(const SentRecord& r) {
+  char text[96];
+  snprintf(text, sizeof text, "%.3f us QP %d 0x%06x%s", r.start_ns / 1000.0, r.header.qp, r.header.psn,
+           r.header.resend ? " resend" : "");
+  return text;
+}
+
+// Returns "" when the frames show the situation and the NAK's resend in
+// time, or what went wrong.
+std::string check_timeout_round_nak(const TimeoutRoundNak& c, uint64_t* after_nak_ns) {
+  const auto& frames = c.frames;
+  size_t sixth = frames.size(), resend = frames.size();
+  for (size_t i = 0; i < frames.size(); i++) {
+    const rtx::DataHeader& h = frames[i].header;
+    if (h.qp != 1) continue;
+    if (!h.resend && h.psn == rtx::psn_add(kRoundQp1Start, 5) && sixth == frames.size()) sixth = i;
+    if (h.resend && h.psn == kRoundQp1Start && resend == frames.size()) resend = i;
+  }
+
+  // the situation itself
+  if (sixth == frames.size() || resend == frames.size() || resend != sixth + 1)
+    return "situation not built, the timeout first resend of 0x0139e5 did not directly follow 0x0139ea";
+  if (resend + 2 >= frames.size()) return "the run ended before two frames followed QP 1's timeout first resend";
+  if (!c.nak_ns || c.nak_ns <= frames[resend].start_ns)
+    return "situation not built, the NAK for 0x0139ea did not arrive after the timeout first resend started";
+  const SentRecord& qp2_first = frames[1];
+  uint64_t next_choice_ns = frames[resend].start_ns + rtx::last_byte_ns(frames[resend].bytes) - 2000;
+  if (qp2_first.header.qp != 2 || qp2_first.start_ns + kLatestExpiryNs > next_choice_ns)
+    return "situation not built, QP 2's expiry was not surely due before the frame after QP 1's first resend was chosen";
+
+  // the NAK's first resend
+  auto second_hole = [](const SentRecord& r) {
+    return r.header.qp == 1 && r.header.resend && r.header.psn == rtx::psn_add(kRoundQp1Start, 1);
+  };
+  for (size_t i = resend + 1; i < frames.size() && !*after_nak_ns; i++)
+    if (second_hole(frames[i])) *after_nak_ns = frames[i].start_ns - c.nak_ns;
+  if (!second_hole(frames[resend + 1]))
+    return "the frame after QP 1's timeout first resend was " + frame_text(frames[resend + 1]) +
+           ", expected QP 1's resend of 0x0139e6 from the NAK queue";
+  if (*after_nak_ns > 12000) return "QP 1's 0x0139e6 started beyond 12 us after the NAK";
+  return "";
+}
+
+RegisterTest nak_in_timeout_round("nak_in_timeout_round", 2000, [](Bench& b) {
+  std::array<TimeoutRoundNak, 2> cases{};
+  cases[0].port = 0;
+  cases[0].qp2_length = 1;
+  cases[1].port = 2;
+  cases[1].qp2_length = 1024;
+  for (auto& c : cases) {
+    b.config[c.port].timeout_us = 60;
+    b.config[c.port].max_retry = 15;
+  }
+  b.boot([&] {
+    for (auto& c : cases) {
+      b.configure_qp(c.port, 1);
+      b.configure_qp(c.port, 2);
+    }
+  });
+  b.run_until([&] { return !b.spi.busy(); }, 12000000, "end of QP configuration");
+
+  for (auto& c : cases) {
+    PhyPort& phy = *b.phys[c.port];
+    phy.peer->drop_data = [&c](const rtx::DataHeader& h) {
+      if (h.resend) return false;
+      return (h.qp == 1 && rtx::psn_diff(h.psn, kRoundQp1Start) < 5) || (h.qp == 2 && h.psn == kRoundQp2Start);
+    };
+    phy.on_sent = [&c](const SentRecord& r) {
+      if (r.header.qp != 1 && r.header.qp != 2) return;
+      c.frames.push_back(r);
+      if (r.header.qp == 1 && !r.header.resend && r.header.psn == kRoundQp1Start) c.first_ns = r.start_ns;
+    };
+    phy.on_received = [&b, &c](const std::vector<uint8_t>& frame) {
+      rtx::AckInfo a;
+      if (rtx::parse_ack_frame(b.config[c.port], frame, &a) != rtx::AckParse::Ack) return;
+      if (!c.nak_ns && a.qp == 1 && a.nak && a.cum == kRoundQp1Start && a.high == rtx::psn_add(kRoundQp1Start, 5))
+        c.nak_ns = b.now_ns();
+    };
+    b.open_qp(c.port, 1, kRoundQp1Start);
+    b.open_qp(c.port, 2, kRoundQp2Start);
+    b.post(c.port, 1, 1, 1024);
+    b.post(c.port, 2, 1, c.qp2_length);
+    b.post(c.port, 1, 2, 4096);
+  }
+
+  b.run_until([&] {
+    bool done = true;
+    for (auto& c : cases) {
+      if (c.first_ns && !c.sixth_posted && b.now_ns() >= c.first_ns + kSixthPostNs)
+        c.sixth_posted = b.post(c.port, 1, 3, 1024);
+      const HostPort& p = b.hosts[c.port / 2]->ports[c.port & 1];
+      done = done && p.completed[1] >= 3 && p.completed[2] >= 1;
+    }
+    return done;
+  }, 1000000, "completion of QP 1 and QP 2 on ports 0 and 2");
+
+  for (auto& c : cases) {
+    b.phys[c.port]->peer->drop_data = nullptr;
+    b.phys[c.port]->on_sent = nullptr;
+    b.phys[c.port]->on_received = nullptr;
+  }
+
+  std::string first_failure;
+  for (auto& c : cases) {
+    std::string where = "port " + std::to_string(c.port) + ": ";
+    std::string order;
+    for (auto& r : c.frames) order += (order.empty() ? "" : ", ") + frame_text(r);
+    b.note(where + "frames of QPs 1 and 2: " + order);
+    char text[64];
+    snprintf(text, sizeof text, "%.3f us", c.nak_ns / 1000.0);
+    b.note(where + "NAK of QP 1 (cumulative 0x0139e5, highest 0x0139ea) ended at the pins at " + text);
+    uint64_t after_nak_ns = 0;
+    std::string verdict = check_timeout_round_nak(c, &after_nak_ns);
+    if (after_nak_ns) {
+      snprintf(text, sizeof text, "%.3f us", after_nak_ns / 1000.0);
+      b.note(where + "QP 1's 0x0139e6 started " + text + " after the NAK");
+    }
+    if (!verdict.empty()) {
+      b.note(where + verdict);
+      if (first_failure.empty()) first_failure = where + verdict;
+    }
+  }
+  b.expect(first_failure.empty(), first_failure);
 });
 
 }  // namespace

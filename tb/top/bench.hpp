@@ -208,6 +208,7 @@ class PhyPort {
   uint64_t last_frame_end_ns = 0;
   uint64_t last_good_nibble_ns = 0;          // last RXD nibble of the last good frame toward the slice
   std::function<void(const SentRecord&)> on_sent;
+  std::function<void(const std::vector<uint8_t>&)> on_received;   // every clean frame, at its last byte
 
  private:
   void deliver(std::vector<rtx::PeerFrame> frames);

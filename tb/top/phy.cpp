@@ -157,6 +157,7 @@ void PhyPort::rx_end() {
     std::string violation = checker->ack_received(bench->now_ns(), rx_frame_.bytes);
     if (!violation.empty()) bench->fail(port_text(port_) + violation);
   }
+  if (clean && on_received) on_received(rx_frame_.bytes);
 }
 
 void PhyPort::service(uint64_t now_ns) {

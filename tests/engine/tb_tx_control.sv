@@ -81,11 +81,22 @@ module tb_tx_control;
     if (events[10]) rounds_by_nak++;
   end
 
-  // EXPIRIES BY QP
-  int expiries [256];
+  // RESEND REQUESTS BY QP
+  int resend_requests [256];
 
   always @(posedge clk)
-    if (stat_valid && stat.timeout) expiries[stat.qp]++;
+    if (dut.frame_valid && dut.frame_ready && dut.frame_kind != engine_pkg::FR_COMMIT)
+      resend_requests[dut.frame_qp]++;
+
+  // EXPIRIES BY QP
+  int expiries [256];
+  int expiry_cycle [256];
+
+  always @(posedge clk)
+    if (stat_valid && stat.timeout) begin
+      expiries[stat.qp]++;
+      expiry_cycle[stat.qp] = cycle;
+    end
 
   // EVENT CYCLES
   // Every event holds the engine from READ_A to WRITE_B for the cycles
@@ -445,8 +456,16 @@ module tb_tx_control;
   // that the inputs never change in the same step as the clock edge that
   // samples them.
   logic ack_taken = 1'b0;
+  int   acks_taken [256];
+  int   ack_cycle [256];
 
-  always @(posedge clk) ack_taken <= ack_valid && ack_ready;
+  always @(posedge clk) begin
+    ack_taken <= ack_valid && ack_ready;
+    if (ack_valid && ack_ready) begin
+      acks_taken[ack.qp]++;
+      ack_cycle[ack.qp] = cycle;
+    end
+  end
 
   always @(negedge clk) begin
     if (ack_taken) begin
@@ -640,8 +659,7 @@ module tb_tx_control;
     if (completions[q] != 2) fail($sformatf("%s: %0d completions", name, completions[q]));
   endtask
 
-  // Engine word 3 is the highest SACKed PSN, and from an expiry until base
-  // passes it, the end of the round's hole range.
+  // Engine word 3 is the highest SACKed PSN, which an expiry leaves as it is.
   task automatic check_word3(int q, int expected, string name);
     logic [31:0] value;
     read_word(0, q, 3, value);
@@ -655,9 +673,10 @@ module tb_tx_control;
   // given, and only the expiries resend.
   task automatic holes_by_timer(int q, int start, int count, int holes [$]);
     string name;
-    int    last, since, missing [$], early [$], once [$], twice [$];
+    int    last, since, high, missing [$], early [$], once [$], twice [$];
     name = $sformatf("holes_by_timer QP %0d", q);
     last = start + count - 1;
+    high = holes.size() < count ? last : start;
     missing = holes[1:$];
     if (holes.size() < count) early = holes;
     once = {early, holes};
@@ -671,7 +690,7 @@ module tb_tx_control;
     expiries[q] = 0;
     if (holes.size() < count) inject(q, holes[0], last, 1'b0, missing);
     settle(300);
-    check_word3(q, holes.size() < count ? last : start, {name, ", before the first expiry"});
+    check_word3(q, high, {name, ", before the first expiry"});
 
     since = cycle;
     while (expiries[q] < 1 && cycle - since < 10000) settle(1);
@@ -680,7 +699,7 @@ module tb_tx_control;
     wait_resends(q, once.size());
     settle(1000);
     check_log(q, once, {name, ", first expiry"});
-    check_word3(q, last + 1, {name, ", first expiry"});
+    check_word3(q, high, {name, ", first expiry"});
 
     while (expiries[q] < 2 && cycle - since < 20000) settle(1);
     if (expiries[q] != 2) fail($sformatf("%s: %0d expiries", name, expiries[q]));
@@ -688,7 +707,7 @@ module tb_tx_control;
     wait_resends(q, twice.size());
     settle(1000);
     check_log(q, twice, {name, ", second expiry"});
-    check_word3(q, last + 1, {name, ", second expiry"});
+    check_word3(q, high, {name, ", second expiry"});
 
     inject(q, last + 1, last, 1'b0, '{});
     settle(500);
@@ -839,6 +858,136 @@ module tb_tx_control;
     command(q, QPC_RESET, 0, 0);
   endtask
 
+  // One message on each of several quiet QPs with window 2, so that one PSN
+  // stays out after each acknowledgment. In every round each QP gets an
+  // acknowledgment that moves base by one and restarts its deadline, the
+  // first at a chosen phase of the microsecond tick and the others a few
+  // cycles apart, and each expiry that follows must come no earlier than
+  // timeout_us after the cycle in which the engine took the QP's
+  // acknowledgment. The QPs are spread over the timer scan, so that some
+  // deadline is visited soon after it falls due. The expiries' resends end
+  // before the next round.
+  task automatic timer_phases(int qps [$], int phases, string name);
+    int base [$], taken [$], acks [$];
+    int least, early, since;
+    least = 1 << 30;
+    early = 0;
+    foreach (qps[i]) begin
+      quiet[qps[i]] = 1'b1;
+      base.push_back(16 * qps[i]);
+      command(qps[i], QPC_OPEN, base[i], 2);
+      post(qps[i], 1, (phases + 2) * 1024);
+    end
+    foreach (qps[i]) wait_sent(qps[i], 2, name);
+
+    for (int phase = 0; phase < phases; phase++) begin
+      while (cycle % 90 != phase) settle(1);
+      acks.delete();
+      foreach (qps[i]) begin
+        expiries[qps[i]] = 0;
+        acks.push_back(acks_taken[qps[i]]);
+        base[i]++;
+        inject(qps[i], base[i], base[i] - 1, 1'b0, '{});
+      end
+      taken.delete();
+      foreach (qps[i]) begin
+        while (acks_taken[qps[i]] == acks[i]) settle(1);
+        taken.push_back(ack_cycle[qps[i]]);
+      end
+
+      since = cycle;
+      foreach (qps[i]) begin
+        int q;
+        q = qps[i];
+        while (expiries[q] == 0 && cycle - since < 90 * (cfg.timeout_us + 10)) settle(1);
+        if (expiries[q] == 0) begin
+          fail($sformatf("%s: no expiry of QP %0d within %0d us of its acknowledgment", name, q,
+                         cfg.timeout_us + 10));
+          continue;
+        end
+        if (expiry_cycle[q] - taken[i] < least) least = expiry_cycle[q] - taken[i];
+        if (expiry_cycle[q] - taken[i] < 90 * cfg.timeout_us) begin
+          early++;
+          if (early <= 3)
+            fail($sformatf("%s: QP %0d expired %0d cycles after its acknowledgment at tick phase %0d, less than %0d us",
+                           name, q, expiry_cycle[q] - taken[i], taken[i] % 90, cfg.timeout_us));
+        end
+      end
+      settle(1500);
+    end
+
+    $display("%s: %0d of %0d expiries early, the earliest %0d cycles after its acknowledgment", name, early,
+             phases * qps.size(), least);
+    foreach (qps[i]) inject(qps[i], 16 * qps[i] + phases + 2, 16 * qps[i] + phases + 1, 1'b0, '{});
+    settle(1000);
+    foreach (qps[i])
+      if (completions[qps[i]] != 1) fail($sformatf("%s: QP %0d has %0d completions", name, qps[i], completions[qps[i]]));
+  endtask
+
+  // A NAK whose cumulative and highest PSNs both lie before base merges
+  // nothing and leaves base and the highest SACKed PSN where they are. The
+  // QP is neither queued nor resent, and stays OPEN.
+  task automatic stale_nak(int q, int cum, int high, int base, string name);
+    logic [31:0] value;
+    int          pushes, requests;
+    pushes   = nak_pushes[q];
+    requests = resend_requests[q];
+    resend_log[q].delete();
+
+    inject(q, cum, high, 1'b1, '{});
+    settle(3000);
+
+    read_word(0, q, 0, value);
+    if (value[1:0] != QPS_OPEN) fail($sformatf("%s: state %0d", name, value[1:0]));
+    read_word(0, q, 1, value);
+    if (value != 32'(base & 'hFFFFFF)) fail($sformatf("%s: base %h, expected %h", name, value[23:0], 24'(base)));
+    check_word3(q, base, name);
+    if (nak_pushes[q] != pushes) fail($sformatf("%s: %0d NAK queue pushes", name, nak_pushes[q] - pushes));
+    if (resend_requests[q] != requests)
+      fail($sformatf("%s: %0d resend requests", name, resend_requests[q] - requests));
+    check_log(q, '{}, name);
+  endtask
+
+  // A quiet QP has base 16 past its start with eight PSNs still out and no
+  // round open, and gets a NAK reordered behind that acknowledgment. It is
+  // then reset and opened again 256 PSNs after its old next PSN, and gets
+  // a NAK of its old life and one just before the new start.
+  task automatic stale_nak_below_base(int q, int start, string name);
+    int base, old_next, since, closed_before;
+    quiet[q] = 1'b1;
+    command(q, QPC_OPEN, start, 64);
+    post(q, 1, 24 * 1024);
+    wait_sent(q, 24, name);
+    settle(300);
+    base = start + 16;
+    inject(q, base, base - 1, 1'b0, '{});
+    settle(300);
+    check_word3(q, base, {name, ", before the NAK"});
+    stale_nak(q, base - 8, base - 4, base, {name, ", reordered NAK"});
+
+    // next life
+    closed_before = closed[q];
+    command(q, QPC_RESET, 0, 0);
+    since = cycle;
+    while (closed[q] == closed_before && cycle - since < 2000) settle(1);
+    old_next = start + 24;
+    if (closed[q] != closed_before + 1 || closed_psn[q] != (old_next & 'hFFFFFF))
+      fail($sformatf("%s: %0d closed events, next PSN %h", name, closed[q] - closed_before, closed_psn[q]));
+
+    start = old_next + 256;
+    command(q, QPC_OPEN, start, 64);
+    post(q, 2, 8 * 1024);
+    wait_sent(q, 8, name);
+    settle(300);
+    check_word3(q, start, {name, ", new life"});
+    stale_nak(q, old_next - 16, old_next - 6, start, {name, ", NAK of the old life"});
+    stale_nak(q, start - 8, start - 4, start, {name, ", NAK just before the new start"});
+
+    inject(q, start + 8, start + 7, 1'b0, '{});
+    settle(500);
+    if (completions[q] != 1) fail($sformatf("%s: %0d completions", name, completions[q]));
+  endtask
+
   // TESTS
   logic [31:0] word;
   int          start_cycle;
@@ -868,6 +1017,7 @@ module tb_tx_control;
       completions[q] = 0; credits[q] = 0; qp_errors[q] = 0; high_of[q] = -1; start_of[q] = 0;
       closed[q] = 0; closed_psn[q] = 0; overflows[q] = 0; nak_pushes[q] = 0; quiet[q] = 1'b0;
       check_flags[q] = 1'b0; model_base[q] = 0; window_of[q] = 0; expiries[q] = 0;
+      acks_taken[q] = 0;
     end
     // A block RAM can hold anything after configuration, and the reset
     // sweep must clear whatever the engine reads before writing.
@@ -1205,6 +1355,18 @@ module tb_tx_control;
     settle(300);
     if (completions[110] != 1) fail($sformatf("expiry_behind_ack: %0d completions", completions[110]));
     $display("expiry_behind_ack done");
+
+    // DEADLINE AT EVERY TICK PHASE
+    cfg.timeout_us = 16'd30;
+    timer_phases('{2, 28, 50, 98, 145, 160, 185, 240}, 90, "timer_phases");
+
+    // STALE NAK BEHIND BASE
+    // The timer is pushed far out, so that only a queued NAK or a
+    // round-robin pick can resend. Base crosses 2^24 in the first life.
+    cfg.timeout_us = 16'd2000;
+    stale_nak_below_base(230, 24'hFFFFF0, "stale_nak_below_base");
+    $display("stale_nak_below_base done");
+    cfg.timeout_us = 16'd40;
 
     // MINIMUM FRAMES
     // Eight QPs with a 5.6 us credit round trip, and five, the fewest that

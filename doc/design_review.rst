@@ -41,6 +41,16 @@ with a staging credit at the engine and grant-ordered host events (38 to
 its review (46 to 51), and the engine's shorter events (52 to 59). Row 60
 was found by the SPI and MDIO budgets of a routed probe.
 
+Rows 61 to 66 came from the review of the changed plan that keeps the
+timeout round's end apart from the highest SACKed PSN in engine context
+A, restarts the round-robin search when a has-holes flag it rests on
+changes, and writes each deadline one microsecond past the timeout. It was
+made before the change was built, by a reviewer who had no part in it, on
+the requirements and the changed plan, working PSN offsets across both
+wraps, stale and reordered NAKs, reopened QPs, the timer compare at its
+limits and flag writes at each cycle of the search pipeline. Row 66 lies
+outside the plan and is not mended by it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 44 8 28 16
@@ -665,6 +675,63 @@ was found by the SPI and MDIO budgets of a routed probe.
        core cycles (21.88 ns of margin).
      - register bench ``spi_miso_timing`` and ``mdio_poll``,
        ``runs/probe-spi-mdio``
+   * - 61
+     - Highest SACKed PSN behind base. With only its low byte kept and
+       tested by offset from base, a NAK whose cumulative and highest PSNs
+       lie before base (reordered behind a later acknowledgment, or of the
+       QP's life before a reopen 256 PSNs on) raised it past next. The QP
+       was queued and resent PSNs that were never sent, and word 3 read
+       0x0011FA for a QP with base 0x001100.
+     - serious
+     - PLAN1 tests the highest PSN against base in 24 bits, and the field
+       moves only to a PSN in [base, next) after it.
+     - engine bench ``stale_nak_below_base``
+   * - 62
+     - Expiry hole range from the stored fields. For a QP's first expiry
+       the stored timeout-round bit is clear, so the range would end at the
+       highest SACKed PSN and a lost last packet (row 1) would never be
+       resent.
+     - minor
+     - An expiry's own lane pass takes [base, next), the end it writes.
+       Only a resend lookup takes the end from the stored fields.
+     - ``tail_loss``, engine bench ``holes_by_timer``
+   * - 63
+     - Restarts on writes that change nothing. Every engine event rewrites
+       the has-holes flag, so a grant of the QP that the search had just
+       found, arriving within the three cycles of its pipeline, restarted
+       the search and cost up to 54 cycles of the 180-cycle commit lead.
+     - minor
+     - A write restarts the search only when it changes a flag that the
+       search rests on, compared against the found QP in flight and, in
+       the cycle after a read, against the bits just read.
+     - ``round_robin_pick``, ``frame_rate_64``, the scheduler's pick check
+   * - 64
+     - Choice during an event. The engine is ready for a frame request in
+       every step after INIT, so a choice can be made while any event is in
+       flight, and a RESET, a sweep step, an expiry past the retry limit or
+       an uncorrectable word can remove the candidate's last hole before
+       its lookup, not only an acknowledgment.
+     - minor
+     - The interface's frame order and the engine note state it so. The
+       pointer still moves on a miss.
+     - ``round_robin_order``
+   * - 65
+     - Protocol models on the old context. Both Murphi models held next in
+       the highest SACKed PSN at an expiry, the practice the plan removes,
+       and no property checked the NAK queue rule inside a timeout round.
+     - minor
+     - Both models keep the timeout end apart, and the pipeline model
+       asserts that a NAK raising the highest SACKed PSN over an unmarked
+       hole queues its QP.
+     - ``make model``, planted ``pipeline_next_in_high``
+   * - 66
+     - Resend lookup on an uncorrectable word. The lookup still offers its
+       frame, with the PSN and slot of the damaged word, in the event that
+       sends the QP to ERROR, while a grant is held back.
+     - minor
+     - None in this change, which mends only the three sender faults. It
+       is listed among the open items.
+     - none yet
 
 Cases that held
 ---------------
@@ -692,3 +759,27 @@ held:
   traffic, and only by the 500 us timeout when it has none.
 * A stale NAK keeps the resent marks.
 * A full pool cannot deadlock.
+
+The review of the changed sender rules (rows 61 to 66) worked these cases
+through as well, and each held:
+
+* The NAK of the faulty case (cumulative 0139e5, highest 0139ea, expiry at
+  next 0139eb) starts no round, raises the highest SACKed PSN over
+  0139e6 to 0139e9 and queues the QP.
+* A NAK in a timeout round with its highest PSN at or after the mark
+  starts a round and ends the timeout round, and one with its highest PSN
+  between the timeout end and the mark moves the hole end past it.
+* Base reaching or passing the timeout end ends the round, also across the
+  24-bit wrap (base 0xFFFFF0, end 0x000005, cumulative 0x000010).
+* The highest SACKed PSN is rebuilt exactly at base, at base + 240, across
+  a low-byte wrap and across the 24-bit wrap.
+* A second expiry moves the timeout end to the current next, and OPEN
+  clears the timeout round.
+* With ``PORT_TIMEOUT`` 1 a deadline written at count 0x1FFFF runs out
+  after more than 1 us, and with 65,535 the compare stays false until the
+  deadline.
+* A flag set or cleared at each cycle of the search pipeline is seen by
+  the read or restarts the search, and a restart in the take cycle blocks
+  the take.
+* No restart can repeat without end, because each needs an engine event
+  that changes a flag.

@@ -148,11 +148,12 @@ ERROR. Each lane passes these stages:
      - new acknowledged and resent bits and the hole lane, and new base
        against the lane; the write-back is encoded from C
    * - F
-     - per group of eight: any hole and the lowest one, whether a group
-       above the group of base holds a hole, and the lowest hole at or
-       after base in the group of base; has-holes and raised-hole bits
+     - per group of eight: any hole and the lowest one, two or more holes,
+       whether a group above the group of base holds a hole, and the lowest
+       hole at or after base in the group of base; has-holes and
+       raised-hole bits
    * - G
-     - first hole across lanes
+     - first hole across lanes, and whether a second hole was seen
 
 An event leaves DRAIN as soon as its last lane has what the event needs.
 An acknowledgment, an expiry and an OPEN need the write-back and the
@@ -180,7 +181,10 @@ preference mask is needed. The
 resend lookup then reads the hole's lane again and sets its bit in the
 resent lane, so no lane has to be held across the search. In that second
 pass the release range is keyed to the hole alone, from its index to the
-next, and the resent lane takes it as a set mask.
+next, and the resent lane takes it as a set mask. A hole remains after the
+mark when the first pass saw a second hole, which shows as two holes in one
+group, holes in two groups of a lane, or holes in two lanes. G keeps that
+flag beside the first hole, ready at FIND.
 
 We use two decoders rather than one, so a lane of both bitmaps arrives in
 one cycle. One decoder would add four cycles to every pass and about
@@ -508,7 +512,9 @@ new state. The search prefers indices at or after base, so the first hole
 in PSN order wins. The PSN is base with its low byte replaced by the
 index, plus 256 when the index is below the low byte of base. The hit is
 marked resent, the mark is set to next, the timer restarts and ``txsel``
-is offered with ``rrq_slot``. A miss commits no frame.
+is offered with ``rrq_slot``. The has-holes bit written by a hit stays set
+only when a hole remains after the one marked. A miss commits no frame and
+clears the bit.
 
 *Commit.* Every grant adds one to the QP's staged count, and every commit
 or drain takes one off. ``RESET``, the retry limit, the sweep and an
@@ -623,13 +629,13 @@ runs, so restarts do not feed each other. A search finds its candidate
 within 54 cycles of its last restart (17 visits and the three-cycle
 pipeline).
 
-A round-robin lookup still misses in two cases. A frame can be chosen
-while an engine event is running, and an event taken between the choice
-and the lookup can remove the QP's last hole. A resend lookup that finds
-a hole also writes the flag as set, because it does not look for a
-second hole, so a QP whose last hole has just been resent is picked once
-more and its lookup clears the flag. In simulation the scheduler checks
-every round-robin pick against its own copy of the has-holes flags.
+A round-robin lookup can still miss. A frame can be chosen while an
+engine event is running, and an event taken between the choice and the
+lookup can remove the QP's last hole. A lookup that takes a QP's last hole
+clears its flag in the same write, so the next pick passes over it. In
+simulation the scheduler checks every round-robin pick against its own
+copy of the has-holes flags, and the engine checks the bit written by
+every resend lookup against the lanes as they leave C after the mark.
 
 *Token buckets.* One bucket operation runs in each six-cycle slot:
 a debit, a fill at OPEN, an indirect access, or else a refill of the next

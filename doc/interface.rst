@@ -314,12 +314,10 @@ first-resend queue; a round-robin resend, except that after four such
 resends in a row one staged new packet goes first; a staged new packet in
 grant order. A round-robin resend is taken from the first QP with holes
 at or after the round-robin pointer, as the holes stand when the frame is
-committed. A QP whose last hole has gone out as a resend still counts as
-having holes until its next acknowledgment, expiry or round-robin lookup.
-The pointer then moves to the QP after the one picked. First resends and
-new packets leave it where it is, and it starts at QP 0 after a core
-reset. The next frame is committed when the frame on the wire has at most
-2 us left.
+committed. The pointer then moves to the QP after the one picked. First
+resends and new packets leave it where it is, and it starts at QP 0 after
+a core reset. The next frame is committed when the frame on the wire has
+at most 2 us left.
 
 A frame can be committed while an engine event is running, and its resend
 is looked up after the events taken ahead of it. The lookup finds no hole

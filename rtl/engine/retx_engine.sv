@@ -257,7 +257,7 @@ module retx_engine
 
   // lane results
   logic         has_holes, raised_hole;
-  logic         found_preferred, found_any;
+  logic         found_preferred, found_any, found_second;
   logic [7:0]   hit_preferred, hit_any;
 
   // resend and grant
@@ -372,6 +372,17 @@ module retx_engine
 
   function automatic logic [1:0] lowest4(logic [3:0] bits);
     return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : bits[3] ? 2'd3 : 2'd0;
+  endfunction
+
+  function automatic logic two_or_more(logic [7:0] bits);
+    logic seen, two;
+    seen = 1'b0;
+    two  = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      two  = two || (seen && bits[i]);
+      seen = seen || bits[i];
+    end
+    return two;
   endfunction
 
   // The first lane is read in PLAN2, whose results its range keys take
@@ -494,7 +505,7 @@ module retx_engine
   // group of base are preferred whole, so their lowest hole is the one
   // already found for any hole. Only the group of base is masked, and its
   // bits are gathered from the one group whose key matches.
-  logic [7:0]      f_any, f_above;
+  logic [7:0]      f_any, f_above, f_two;
   logic [7:0][2:0] f_any_low;
   logic            f_base;
   logic [2:0]      f_base_low;
@@ -503,6 +514,7 @@ module retx_engine
     logic [7:0] base_bits;
     for (int g = 0; g < 8; g++) begin
       f_any[g]     <= |holes_c[8*g +: 8];
+      f_two[g]     <= two_or_more(holes_c[8*g +: 8]);
       f_any_low[g] <= lowest8(holes_c[8*g +: 8]);
       f_above[g]   <= base_key_c.above[g] && (|holes_c[8*g +: 8]);
     end
@@ -518,13 +530,16 @@ module retx_engine
   // Lanes come in index order, so the first lane with a hole at or after
   // base gives the first hole in PSN order, and otherwise the first lane
   // with any hole gives a hole that wrapped below base. In its lane the
-  // group of base comes ahead of the groups above it.
+  // group of base comes ahead of the groups above it. A second hole, in
+  // the same group, another group or an earlier lane, tells a resend
+  // that a hole remains after the one it marks.
   always_ff @(posedge clk) begin
     if (at_plan2) begin
       has_holes       <= 1'b0;
       raised_hole     <= 1'b0;
       found_preferred <= 1'b0;
       found_any       <= 1'b0;
+      found_second    <= 1'b0;
     end
     if (c_valid && !c_mark) begin
       has_holes   <= has_holes || (|holes_c);
@@ -540,6 +555,8 @@ module retx_engine
         found_any <= 1'b1;
         hit_any   <= {f_lane, lowest8(f_any), f_any_low[lowest8(f_any)]};
       end
+      if (f_two != '0 || two_or_more(f_any) || (found_any && f_any != '0))
+        found_second <= 1'b1;
     end
   end
 
@@ -1151,7 +1168,7 @@ module retx_engine
     end
 
     // has-holes bit, kept for the events that do not stream the lanes
-    if (kind == K_RESEND)                                    a_new.holes = hole_found;
+    if (kind == K_RESEND)                                    a_new.holes = hole_found && found_second;
     if ((kind == K_ACK && !drop) || (fires && !retry_over)) a_new.holes = has_holes;
     if (opening)                                             a_new.holes = 1'b0;
 
@@ -1164,6 +1181,21 @@ module retx_engine
     timer_stop_only = kind == K_TIMER && !fires;
     stays_live      = !to_reset && !to_error && (a_new.state == QPS_OPEN || a_new.state == QPS_DRAIN);
   end
+
+`ifndef SYNTHESIS
+  // resend has-holes bit against the lanes after the mark
+  // The mark pass rewrites the entry of its own lane, so at UPDATE the
+  // entries say which lanes still hold a hole.
+  logic [3:0] lanes_with_holes;
+
+  always_ff @(posedge clk) begin
+    if (at_plan2) lanes_with_holes <= '0;
+    if (c_valid)  lanes_with_holes[c_lane] <= |holes_c;
+    if (!rst && update && kind == K_RESEND && a_new.holes != (hole_found && lanes_with_holes != '0))
+      $error("retx_engine: resend lookup of QP %0d writes has-holes %0b, lanes with holes after the mark %b",
+             qp, a_new.holes, lanes_with_holes);
+  end
+`endif
 
   // The decisions are registered at UPDATE and applied to the context in
   // APPLY, so the decision logic and the 256 bits it steers are not in one

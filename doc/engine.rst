@@ -880,9 +880,15 @@ event is checked against the cycle table above.
        exactly 32 one-packet messages of 17 QPs are granted, none while the
        side is down, and the credit is whole again at rest
    * - rr_miss, rr_hit
-     - a round-robin lookup that finds no hole, and one that finds one,
-       followed by short frames: every hole of another QP goes out ahead
-       of a staged new packet
+     - a round-robin candidate whose only hole its NAK first resend takes,
+       and a candidate that keeps its holes, followed by short frames:
+       every hole of another QP goes out ahead of a staged new packet
+   * - rr_no_stale_pick
+     - four quiet QPs expire with the wire held, and the timeout first
+       resends take the only hole of two of them: every round-robin pick
+       is the first QP with holes from the pointer, no lookup misses, and
+       the frames come in the order of that rule; the whole run counts
+       its missed lookups, none today
    * - grants_in_turn, and on every grant
      - two QPs granted in turn; no grant is taken while a debit is on its
        way to the token bucket

@@ -98,6 +98,41 @@ module tb_tx_control;
       expiry_cycle[stat.qp] = cycle;
     end
 
+  // ROUND-ROBIN LOOKUPS
+  // The pointer follows every round-robin request, hit or miss, and is
+  // back at QP 0 after a core reset. While a case watches, each request
+  // must name the first QP from the pointer that the case counts as having
+  // holes, and no lookup may miss.
+  int rr_pointer = 0;
+  int rr_misses = 0;
+  bit rr_watch = 1'b0;
+  int rr_holes [256];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rr_pointer = 0;
+    end else if (dut.frame_valid && dut.frame_ready && dut.frame_kind == engine_pkg::FR_RESEND_RR) begin
+      if (rr_watch) begin
+        int first_with_holes;
+        first_with_holes = -1;
+        for (int k = 0; k < 256 && first_with_holes < 0; k++)
+          if (rr_holes[(rr_pointer + k) % 256] > 0) first_with_holes = (rr_pointer + k) % 256;
+        if (int'(dut.frame_qp) != first_with_holes)
+          fail($sformatf("round-robin pick of QP %0d from pointer %0d, %0s", dut.frame_qp, rr_pointer,
+                         first_with_holes < 0 ? "no QP has holes"
+                                              : $sformatf("first QP with holes %0d", first_with_holes)));
+      end
+      rr_pointer = (int'(dut.frame_qp) + 1) % 256;
+    end
+
+    if (dut.frame_done && dut.frame_kind == engine_pkg::FR_RESEND_RR && !dut.frame_ok) begin
+      rr_misses++;
+      if (rr_watch) fail($sformatf("round-robin lookup of QP %0d found no hole", dut.frame_qp));
+    end
+
+    if (rr_watch && txsel_valid && txsel_ready && txsel.resend) rr_holes[txsel.qp]--;
+  end
+
   // EVENT CYCLES
   // Every event holds the engine from READ_A to WRITE_B for the cycles
   // that the engine note gives, from the lanes it streams and the groups
@@ -575,6 +610,13 @@ module tb_tx_control;
     return text;
   endfunction
 
+  function automatic string frame_list(int list [$]);
+    string text;
+    text = "";
+    foreach (list[i]) text = {text, $sformatf(" %0d%s%h", list[i] >> 25, list[i][24] ? ":R" : ":N", 24'(list[i]))};
+    return text;
+  endfunction
+
   task automatic check_log(int q, int expected [$], string name);
     bit same;
     same = resend_log[q].size() == expected.size();
@@ -717,12 +759,11 @@ module tb_tx_control;
 
   // A QP with holes at start + 2, 4 and 6 and, with a miss, its
   // neighbour with one hole at start + 2 queue their NAKs while the wire is
-  // held. The neighbour is already the round-robin candidate, so once the
-  // NAK queue has taken its hole, its round-robin lookup finds none. The
-  // search then starts again after it, 16 groups ahead of the first QP,
-  // and it does the same after each round-robin hit. Every hole must go
-  // out ahead of the new packets staged for a third QP, also when the
-  // frames on the wire are short.
+  // held. The neighbour is already the round-robin candidate when the NAK
+  // queue takes its only hole, so its has-holes flag clears and the search
+  // drops it and starts again from the pointer. Every hole must go out
+  // ahead of the new packets staged for a third QP, also when the frames
+  // on the wire are short.
   task automatic rr_order(int q, int fresh, bit with_miss, int gap, string name);
     int expected [$], neighbour;
     neighbour = q + 1;
@@ -769,6 +810,79 @@ module tb_tx_control;
     for (int k = q; k <= fresh; k++)
       if ((with_miss || k != neighbour) && completions[k] != 1)
         fail($sformatf("%s: QP %0d has %0d completions", name, k, completions[k]));
+  endtask
+
+  // Four quiet QPs from first send one, three, one and three packets, get
+  // no acknowledgment and all expire while the wire is held. The timeout
+  // queue resends the first PSN of each, which takes the last hole of the
+  // first and third QPs. The other two then share the round-robin resends
+  // from the pointer, and no lookup may miss. No acknowledgment or other
+  // event comes meanwhile, so no pick races an event.
+  task automatic rr_no_stale_pick(int first, string name);
+    int counts [4] = '{1, 3, 1, 3};
+    int by_expiry [$], expected [$], holes [256];
+    int pointer, since, misses_before;
+
+    for (int k = 0; k < 4; k++) begin
+      quiet[first + k] = 1'b1;
+      command(first + k, QPC_OPEN, 16 * (first + k), 64);
+    end
+    for (int k = 0; k < 4; k++) post(first + k, 1, counts[k] * 1024);
+    for (int k = 0; k < 4; k++) wait_sent(first + k, counts[k], name);
+
+    // all four rounds open before the first resend
+    hold_wire = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      expiries[first + k] = 0;
+      resend_log[first + k].delete();
+    end
+    since = cycle;
+    for (int k = 0; k < 4; k++)
+      while (expiries[first + k] == 0 && cycle - since < 90 * (cfg.timeout_us + 10)) settle(1);
+    settle(300);
+    for (int k = 0; k < 4; k++)
+      if (expiries[first + k] != 1)
+        fail($sformatf("%s: QP %0d has %0d expiries", name, first + k, expiries[first + k]));
+
+    // expected frames
+    for (int k = 0; k < 4; k++) by_expiry.push_back(first + k);
+    by_expiry.sort() with (expiry_cycle[item]);
+    foreach (by_expiry[i]) expected.push_back((by_expiry[i] << 25) | (1 << 24) | (16 * by_expiry[i]));
+    foreach (holes[q]) holes[q] = 0;
+    for (int k = 0; k < 4; k++) holes[first + k] = counts[k] - 1;
+    pointer = rr_pointer;
+    for (int n = 0; n < 4; n++) begin
+      int q;
+      q = pointer;
+      while (holes[q] == 0) q = (q + 1) % 256;
+      expected.push_back((q << 25) | (1 << 24) | (16 * q + counts[q - first] - holes[q]));
+      holes[q]--;
+      pointer = (q + 1) % 256;
+    end
+
+    // resends
+    foreach (rr_holes[q]) rr_holes[q] = 0;
+    for (int k = 0; k < 4; k++) rr_holes[first + k] = counts[k];
+    misses_before = rr_misses;
+    frame_order.delete();
+    rr_watch  = 1'b1;
+    hold_wire = 1'b0;
+    for (int k = 0; k < 4; k++) wait_resends(first + k, counts[k]);
+    settle(1000);
+    rr_watch = 1'b0;
+    if (frame_order != expected)
+      fail($sformatf("%s: frames%s, expected%s", name, frame_list(frame_order), frame_list(expected)));
+    $display("%s: %0d round-robin lookups missed", name, rr_misses - misses_before);
+
+    for (int k = 0; k < 4; k++) begin
+      int next;
+      next = 16 * (first + k) + counts[k];
+      inject(first + k, next, next - 1, 1'b0, '{});
+    end
+    settle(500);
+    for (int k = 0; k < 4; k++)
+      if (completions[first + k] != 1)
+        fail($sformatf("%s: QP %0d has %0d completions", name, first + k, completions[first + k]));
   endtask
 
   // One-byte one-packet messages on count QPs, each posted again a credit
@@ -1280,6 +1394,10 @@ module tb_tx_control;
     rr_order(93, 95, 1'b0, 10, "rr_hit");
     $display("rr_order done");
 
+    // ROUND-ROBIN PICK AFTER A LAST HOLE
+    rr_no_stale_pick(176, "rr_no_stale_pick");
+    $display("rr_no_stale_pick done");
+
     // GRANTS IN TURN
     // Two QPs with long messages and the wire held are granted in turn, so
     // each grant's candidate is ready while the grant before it ends.
@@ -1474,6 +1592,7 @@ module tb_tx_control;
     $display("core_reset done");
 
     foreach (longest[name]) $display("longest %s event: %0d cycles", name, longest[name]);
+    $display("round-robin lookups that missed: %0d", rr_misses);
     if (slot_reads.size() != 0) fail("slot read without its resend frame");
     if (resend_slots.size() != 0) fail("resend frame without its slot read");
     if (errors == 0) $display("PASS");

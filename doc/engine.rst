@@ -617,9 +617,13 @@ written QP is placed against the looked bits of its group. A write that
 leaves a flag as it was restarts nothing, so the grants and commits of a
 QP with holes, which write its flag again, do not hold the search back.
 
-The commit logic takes a round-robin resend only in a cycle without such
-a restart, and while the restarted search runs it waits, as it does with
-no candidate and fewer than 17 empty visits. The two queues and the
+The restart is registered and takes effect two cycles after the write,
+which keeps the offset compares out of the take and the choice (the
+transmit control alone went from 110 to 123 MHz with it). The commit logic
+takes no round-robin resend in those two cycles, and a QP found and taken
+between them is dropped by the restart. While the restarted search runs
+the commit logic waits, as it does with no candidate and fewer than 17
+empty visits. The two queues and the
 staged packet after four resends in a row keep their place ahead of it.
 
 Restarts cannot go on without end. Each needs a write that changes a

@@ -390,7 +390,7 @@ module scheduler
   logic [2:0]      cand_valid;
   qp_t             cand_qp [3];
   logic [2:0]      consume, restart, restarted;
-  logic            holes_restart;
+  logic            holes_restart, restart_due;
 
   logic            look_valid, look_gen;
   logic [1:0]      look_class;
@@ -467,7 +467,10 @@ module scheduler
   // flags stand. A write that leaves a flag as it was, such as a grant to
   // a QP with holes, does not. The write is checked in the cycle after it,
   // when every read sees it, and a found QP still in flight is compared
-  // within its group from the looked bits.
+  // within its group from the looked bits. The restart itself is registered
+  // and lands a cycle later, to keep the offset compares out of the take
+  // and the choice. No round-robin resend is chosen in the cycle between,
+  // and a QP taken then is dropped by the restart.
   logic        written_valid, written_holes;
   qp_t         written_qp;
 
@@ -508,12 +511,16 @@ module scheduler
                   && written_holes != look_found[written_bit];
 
     if (result_valid)
-      holes_restart = written_holes ? written_offset < result_offset : written_qp == result_qp;
+      restart_due = written_holes ? written_offset < result_offset : written_qp == result_qp;
     else
-      holes_restart = written_holes
-                      && visit_of(written_qp, pick_from[0]) < (look_live ? look_visit : visit[0]);
-    holes_restart = written_valid && (holes_restart || look_hit);
+      restart_due = written_holes
+                    && visit_of(written_qp, pick_from[0]) < (look_live ? look_visit : visit[0]);
+    restart_due = written_valid && (restart_due || look_hit);
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) holes_restart <= 1'b0;
+    else     holes_restart <= restart_due;
 
   // RESEND SEARCH COVERED
   // No resend candidate does not mean no QP with holes, because a lookup
@@ -832,7 +839,7 @@ module scheduler
     consume    = '0;
     consume[0] = commit == F_IDLE && next_req && engine_ready && nakq_count == '0
                  && toq_count == '0 && !new_hold && !(run >= 3'd4 && new_ready)
-                 && !holes_restart && cand_valid[0];
+                 && !written_valid && !holes_restart && cand_valid[0];
     consume[1] = grant_taken;
     consume[2] = expiry_taken;
   end
@@ -889,7 +896,7 @@ module scheduler
               frame_psn   <= staged_first.psn;
               frame_valid <= 1'b1;
               commit      <= F_WAIT;
-            end else if (holes_restart) begin
+            end else if (written_valid || holes_restart) begin
               commit <= F_IDLE;
             end else if (cand_valid[0]) begin
               frame_kind  <= FR_RESEND_RR;

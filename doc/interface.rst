@@ -322,9 +322,8 @@ at most 2 us left.
 A frame can be committed while an engine event is running, and its resend
 is looked up after the events taken ahead of it. The lookup finds no hole
 when one of those events removed the QP's last hole (an acknowledgment or
-a ``RESET``, for example), or when that hole had already gone out as a
-resend. The port then commits another frame, and the pointer has moved
-all the same.
+a ``RESET``, for example). The port then commits another frame, and the
+pointer has moved all the same.
 
 *Link down.* A port declares its link down after ``PORT_SILENCE`` (850 us
 by default) without a good frame, when MDIO reports the PHY's link down,

@@ -893,9 +893,13 @@ module retx_engine
         fatal_seen <= fatal_seen || (|lane_fatal);
       end
 
+      // Every context and lane word of the lookup has been decoded by
+      // FIND. A lookup that saw an uncorrectable one finds no hole, so no
+      // frame leaves with the PSN or slot of a damaged word, and the
+      // event sends the QP to ERROR.
       S_FIND: begin
         hole_index <= found_preferred ? hit_preferred : hit_any;
-        hole_found <= (found_preferred || found_any) && live;
+        hole_found <= (found_preferred || found_any) && live && !fatal_seen;
         hole_psn   <= {a.base[23:8] + 16'((found_preferred ? hit_preferred : hit_any) < a.base[7:0]),
                        found_preferred ? hit_preferred : hit_any};
       end
@@ -1047,7 +1051,9 @@ module retx_engine
   // STATE UPDATE
   assign granted    = kind == K_GRANT && send_ok;
   assign resend_hit = kind == K_RESEND && hole_found;
-  assign commit_ok  = kind == K_COMMIT && live && counts.discard == '0 && req_psn == a.next;
+  // a commit whose context word is uncorrectable drains its packet
+  assign commit_ok  = kind == K_COMMIT && live && counts.discard == '0 && req_psn == a.next
+                      && !fatal_seen;
   assign wr_taken   = kind == K_WR && state_open && b.wr_count != 2'd2 && wr_length != '0;
 
   always_comb begin

@@ -514,7 +514,9 @@ index, plus 256 when the index is below the low byte of base. The hit is
 marked resent, the mark is set to next, the timer restarts and ``txsel``
 is offered with ``rrq_slot``. The has-holes bit written by a hit stays set
 only when a hole remains after the one marked. A miss commits no frame and
-clears the bit.
+clears the bit. A lookup whose event decoded an uncorrectable context or
+lane word is answered as a miss, and the event sends the QP to ERROR, so
+no frame leaves with the PSN or slot of a damaged word.
 
 *Commit.* Every grant adds one to the QP's staged count, and every commit
 or drain takes one off. ``RESET``, the retry limit, the sweep and an
@@ -522,7 +524,8 @@ uncorrectable word copy the staged count into the discard count (D3). At
 the head of staging, a packet of a QP with a nonzero discard count is
 drained and the count goes down by one. Otherwise a live QP whose next PSN
 equals the packet's PSN moves next by one and starts the timer when
-nothing was outstanding, and any other packet is drained. Staging keeps
+nothing was outstanding, and any other packet is drained. So is a packet
+whose commit reads an uncorrectable context word. Staging keeps
 grant order, so the packets drained are exactly those granted before the
 reset, however often the QP was reopened since.
 
@@ -892,7 +895,8 @@ event is checked against the cycle table above.
        resends take the only hole of two of them: every round-robin pick
        is the first QP with holes from the pointer, no lookup misses, and
        the frames come in the order of that rule; the whole run counts
-       its missed lookups, none today
+       its missed lookups, which are the three round-robin cases of
+       fatal_lookup today
    * - grants_in_turn, and on every grant
      - two QPs granted in turn; no grant is taken while a debit is on its
        way to the token bucket
@@ -925,6 +929,19 @@ event is checked against the cycle table above.
      - a core reset with three packets of a reset QP staged: every QP is
        in RESET, every block is free, the QP's next life sends its first
        packet, and the scheduler words of another QP are kept
+   * - fatal_lookup
+     - a NAK first resend, a timeout first resend and a round-robin
+       resend, each once with two flipped bits in context word A, context
+       word B and the bitmap lane of the hole, planted with the wire held
+       after the lookup was set up: the lookup is the only event that sees
+       the damaged word, it is answered as a miss, no frame of the QP
+       leaves, the QP reports one ``QP_ERROR`` and reads ERROR, and
+       another QP's staged packets are the next frames on the wire
+   * - fatal_commit
+     - two packets of a QP staged behind a held wire, with two flipped
+       bits in context word A or B: the first commit sees the damaged
+       word, both packets are drained without a frame, and the QP ends in
+       ERROR keeping its block
 
 Throughout, the bench gives back staging credit for each packet that its
 builder takes, fails a grant that the room does not allow or that leaves
@@ -953,6 +970,11 @@ fails stale_nak_below_base when the cumulative PSN is before base. Without
 that limit it already fails tail_loss, window and ecc, because a repeated
 acknowledgment with cumulative PSN equal to base and highest PSN one
 before it raises the field too, and its resends reach PSNs never sent.
+A lookup or a commit that ignores an uncorrectable word fails all eleven
+cases of fatal_lookup and fatal_commit, with the damaged resend or new
+packet on the wire. An event that leaves the damaged QP out of ERROR
+fails their state checks, and one that frees its blocks fails their
+free-block count.
 A room flag without the credit counts or without the side fails the room
 checks, and a tag without the grant in the engine's register fails the
 credit check.
@@ -1130,7 +1152,8 @@ These points are not fixed by the specification.
 * ``RESET`` answers with ``QP_CLOSED`` in every state, RESET included.
 * An uncorrectable context or bitmap word sends the QP to ERROR with
   ``QP_ERROR`` and leaves its blocks allocated, because a damaged map could
-  free a block twice. A later ``RESET`` reopens the QP, and the blocks stay
+  free a block twice. Its event grants nothing, finds no hole and commits
+  no packet. A later ``RESET`` reopens the QP, and the blocks stay
   lost until the core is reset. Bit 13 of the event bus counts it.
 * While ``link_down`` is high, no new packet is granted. QPs opened during
   that time stay OPEN and wait. ``retention_lost`` acts only on its rising

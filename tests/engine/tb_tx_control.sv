@@ -1102,6 +1102,230 @@ module tb_tx_control;
     if (completions[q] != 1) fail($sformatf("%s: %0d completions", name, completions[q]));
   endtask
 
+  // UNCORRECTABLE WORDS IN LOOKUPS AND COMMITS
+  // Every event that saw an uncorrectable word is logged by kind, lookup
+  // class and QP at its update, and every answer to a frame request by
+  // QP, so a case can tell which event read the planted error.
+  string fatal_log [$];
+  string wire_log [$];
+  int    lookup_hits [256], lookup_misses [256], commits_answered [256];
+
+  always @(posedge clk) begin
+    if (txsel_valid && txsel_ready && (txsel.resend || txsel.len != '0))
+      wire_log.push_back($sformatf("%0d:%s%h", txsel.qp, txsel.resend ? "R" : "N", txsel.psn));
+    if (dut.u_engine.update && dut.u_engine.fatal_seen) begin
+      string text;
+      text = dut.u_engine.kind.name();
+      if (dut.u_engine.kind == dut.u_engine.K_RESEND)
+        text = {text, " ", dut.u_engine.frame_class.name()};
+      fatal_log.push_back($sformatf("%s of QP %0d", text, dut.u_engine.qp));
+    end
+    if (dut.frame_done) begin
+      if (dut.frame_kind == engine_pkg::FR_COMMIT) commits_answered[dut.frame_qp]++;
+      else if (dut.frame_ok)                       lookup_hits[dut.frame_qp]++;
+      else                                         lookup_misses[dut.frame_qp]++;
+    end
+  end
+
+  // The word RAM keeps 512 words per bank, so a word address gives the
+  // bank and its index. Lane l of QP q is word 4q + l, context A of QP q
+  // word 1024 + q and context B word 1280 + q.
+  task automatic flip_bit(int address, int position);
+    int index;
+    index = address % 512;
+    case (address / 512)
+      0: dut.u_engine.u_words.g_banked.g_bank[0].mem[index][position]
+           = !dut.u_engine.u_words.g_banked.g_bank[0].mem[index][position];
+      1: dut.u_engine.u_words.g_banked.g_bank[1].mem[index][position]
+           = !dut.u_engine.u_words.g_banked.g_bank[1].mem[index][position];
+      default: dut.u_engine.u_words.g_banked.g_bank[2].mem[index][position]
+                 = !dut.u_engine.u_words.g_banked.g_bank[2].mem[index][position];
+    endcase
+  endtask
+
+  // Two flipped bits in the low code of one word. In context A they are
+  // base bit 20 and a check bit, which leaves every low byte and the state
+  // as they were. In context B they are a mark bit and a bit of the
+  // granted packet count. In a lane they are the acknowledged bit of the
+  // given bitmap index and a check bit.
+  localparam int WORD_A = 0, WORD_B = 1, WORD_LANE = 2;
+
+  task automatic plant_fatal(int q, int word, int index);
+    @(negedge clk);
+    case (word)
+      WORD_A: begin
+        flip_bit(1024 + q, 20);
+        flip_bit(1024 + q, 64);
+      end
+      WORD_B: begin
+        flip_bit(1280 + q, 3);
+        flip_bit(1280 + q, 40);
+      end
+      default: begin
+        flip_bit(4 * q + index / 64, index % 64);
+        flip_bit(4 * q + index / 64, 67);
+      end
+    endcase
+  endtask
+
+  function automatic string word_name(int word);
+    return word == WORD_A ? "context A" : word == WORD_B ? "context B" : "bitmap lane";
+  endfunction
+
+  // Checks common to both cases. The planted word must be read by exactly
+  // one event, the expected one, and the QP must end in ERROR with one
+  // QP_ERROR. Another QP's packets, staged behind the damaged event, must
+  // be the only frames on the wire afterwards.
+  task automatic check_fatal(int q, int other, string expected, int fatal_before, int log_before,
+                             string name);
+    string frames [$];
+    logic [31:0] value;
+    string seen;
+    seen = "";
+    for (int i = log_before; i < fatal_log.size(); i++) begin
+      if (i > log_before) seen = {seen, ", "};
+      seen = {seen, fatal_log[i]};
+    end
+    if (fatal_log.size() != log_before + 1 || fatal_log[log_before] != expected)
+      fail($sformatf("%s: uncorrectable word seen by %0s, expected by the %s",
+                     name, seen == "" ? "no event" : seen, expected));
+    if (ecc_fatal != fatal_before + 1)
+      fail($sformatf("%s: %0d uncorrectable-word pulses", name, ecc_fatal - fatal_before));
+    if (qp_errors[q] != 1) fail($sformatf("%s: %0d QP errors on QP %0d", name, qp_errors[q], q));
+    read_word(0, q, 0, value);
+    settle(2);
+    if (value[1:0] != QPS_ERROR) fail($sformatf("%s: QP %0d in state %0d", name, q, value[1:0]));
+
+    for (int k = 0; k < 3; k++) frames.push_back($sformatf("%0d:N%h", other, 24'(16 * other + k)));
+    if (wire_log != frames) begin
+      string text, wanted;
+      text   = "";
+      wanted = "";
+      foreach (wire_log[i]) text = {text, " ", wire_log[i]};
+      foreach (frames[i]) wanted = {wanted, " ", frames[i]};
+      fail($sformatf("%s: frames%s, expected%s", name, text, wanted));
+    end
+    if (completions[other] != 1)
+      fail($sformatf("%s: QP %0d has %0d completions", name, other, completions[other]));
+  endtask
+
+  // A quiet QP with eight packets out has a hole at start + 2, found by a
+  // NAK first resend, a timeout first resend (which finds start) or a
+  // round-robin resend after a plain acknowledgment. The wire is held
+  // while the lookup is set up and another QP stages three packets. Two
+  // bits of the given word are then flipped, and the lookup that the held
+  // wire let through must find no hole, send nothing and leave the QP in
+  // ERROR, with the other QP's packets next on the wire.
+  task automatic fatal_lookup(int q, int other, engine_pkg::frame_req_t lookup, int word, string name);
+    int start, hole, since, earlier, fatal_before, log_before, requests_before;
+    start = 16 * q;
+    hole  = lookup == engine_pkg::FR_RESEND_TIMEOUT ? start : start + 2;
+    name  = $sformatf("%s (%s lookup, %s)", name, lookup.name(), word_name(word));
+    cfg.timeout_us = lookup == engine_pkg::FR_RESEND_TIMEOUT ? 16'd40 : 16'd2000;
+    fatal_before   = ecc_fatal;
+    log_before     = fatal_log.size();
+
+    quiet[q] = 1'b1;
+    command(q, QPC_OPEN, start, 64);
+    post(q, 1, 8 * 1024);
+    wait_sent(q, 8, name);
+    hold_wire = 1'b1;
+    if (expiries[q] != 0) fail($sformatf("%s: QP %0d expired before the wire was held", name, q));
+    settle(100);
+
+    command(other, QPC_OPEN, 16 * other, 64);
+    earlier = granted_count;
+    post(other, 1, 3 * 1024);
+    since = cycle;
+    while (granted_count < earlier + 3 && cycle - since < 3000) settle(1);
+    if (granted_count != earlier + 3) fail($sformatf("%s: %0d packets of QP %0d granted", name, granted_count - earlier, other));
+
+    // lookup set-up
+    since = cycle;
+    case (lookup)
+      engine_pkg::FR_RESEND_NAK: begin
+        inject(q, start + 2, start + 7, 1'b1, '{start + 4});
+        while (nak_pushes[q] == 0 && cycle - since < 2000) settle(1);
+        if (nak_pushes[q] != 1) fail($sformatf("%s: %0d NAK queue pushes", name, nak_pushes[q]));
+      end
+      engine_pkg::FR_RESEND_TIMEOUT: begin
+        while (expiries[q] == 0 && cycle - since < 90 * 50) settle(1);
+        if (expiries[q] != 1) fail($sformatf("%s: %0d expiries", name, expiries[q]));
+      end
+      default: begin
+        inject(q, start + 2, start + 7, 1'b0, '{start + 4});
+        while (!(dut.u_scheduler.cand_valid[0] && dut.u_scheduler.cand_qp[0] == 8'(q)) && cycle - since < 2000)
+          settle(1);
+      end
+    endcase
+    settle(50);
+    if (dut.u_scheduler.nakq_count != 9'(lookup == engine_pkg::FR_RESEND_NAK)
+        || dut.u_scheduler.toq_count != 9'(lookup == engine_pkg::FR_RESEND_TIMEOUT))
+      fail($sformatf("%s: %0d NAK and %0d timeout queue entries", name, dut.u_scheduler.nakq_count,
+                     dut.u_scheduler.toq_count));
+    if (lookup == engine_pkg::FR_RESEND_RR
+        && !(dut.u_scheduler.cand_valid[0] && dut.u_scheduler.cand_qp[0] == 8'(q)))
+      fail($sformatf("%s: QP %0d is not the round-robin candidate", name, q));
+
+    // damaged word, then the lookup
+    requests_before = resend_requests[q];
+    plant_fatal(q, word, hole % 256);
+    resend_log[q].delete();
+    wire_log.delete();
+    hold_wire = 1'b0;
+    wait_sent(other, 3, name);
+    settle(1000);
+
+    check_fatal(q, other, $sformatf("K_RESEND %s of QP %0d", lookup.name(), q), fatal_before, log_before, name);
+    if (resend_requests[q] != requests_before + 1)
+      fail($sformatf("%s: %0d lookups of QP %0d", name, resend_requests[q] - requests_before, q));
+    if (lookup_hits[q] != 0 || lookup_misses[q] != 1)
+      fail($sformatf("%s: lookups of QP %0d answered with %0d hits and %0d misses", name, q,
+                     lookup_hits[q], lookup_misses[q]));
+    if (resend_log[q].size() != 0)
+      fail($sformatf("%s: QP %0d resent%s after an uncorrectable word", name, q, psn_list(resend_log[q])));
+  endtask
+
+  // A quiet QP has two packets staged behind a held wire and another QP
+  // three. The first commit of the QP reads a context word with two
+  // flipped bits, so both its packets must be drained and the other QP's
+  // packets sent.
+  task automatic fatal_commit(int q, int other, int word, string name);
+    int since, earlier, drained_before, fatal_before, log_before;
+    name = $sformatf("%s (%s)", name, word_name(word));
+    cfg.timeout_us = 16'd2000;
+    fatal_before   = ecc_fatal;
+    log_before     = fatal_log.size();
+    hold_wire = 1'b1;
+    settle(100);
+
+    quiet[q] = 1'b1;
+    command(q, QPC_OPEN, 16 * q, 64);
+    command(other, QPC_OPEN, 16 * other, 64);
+    earlier = granted_count;
+    post(q, 1, 2 * 1024);
+    since = cycle;
+    while (granted_count < earlier + 2 && cycle - since < 3000) settle(1);
+    post(other, 1, 3 * 1024);
+    while (granted_count < earlier + 5 && cycle - since < 3000) settle(1);
+    if (granted_count != earlier + 5) fail($sformatf("%s: %0d packets granted", name, granted_count - earlier));
+    settle(200);
+
+    drained_before = drained_count;
+    plant_fatal(q, word, 0);
+    wire_log.delete();
+    hold_wire = 1'b0;
+    wait_sent(other, 3, name);
+    settle(1000);
+
+    check_fatal(q, other, $sformatf("K_COMMIT of QP %0d", q), fatal_before, log_before, name);
+    if (sent[q].num() != 0) fail($sformatf("%s: %0d packets of QP %0d on the wire", name, sent[q].num(), q));
+    if (drained_count != drained_before + 2 || commits_answered[q] != 2)
+      fail($sformatf("%s: %0d drained, %0d commits of QP %0d answered", name, drained_count - drained_before,
+                     commits_answered[q], q));
+    if (staged != 0) fail($sformatf("%s: %0d packets left in staging", name, staged));
+  endtask
+
   // TESTS
   logic [31:0] word;
   int          start_cycle;
@@ -1568,6 +1792,11 @@ module tb_tx_control;
     rst <= 1'b1;
     settle(20);
     staged = 0;
+    // the staging model empties with the core, as staging does
+    staged_sizes.delete();
+    free_queue.delete();
+    room_words  = STAGE_WORDS;
+    room_grants = STAGE_GRANTS;
     hold_wire = 1'b0;
     ack_queue.delete();
     ack_due.delete();
@@ -1590,6 +1819,24 @@ module tb_tx_control;
     read_word(0, 1, 2, word);
     if (word != 32'd5001) fail($sformatf("core_reset: next %0d", word));
     $display("core_reset done");
+
+    // UNCORRECTABLE WORD IN A LOOKUP OR A COMMIT
+    // Each damaged QP keeps its one block, so the pool ends that many short.
+    fatal_lookup(100, 101, engine_pkg::FR_RESEND_NAK, WORD_A, "fatal_lookup");
+    fatal_lookup(102, 103, engine_pkg::FR_RESEND_NAK, WORD_B, "fatal_lookup");
+    fatal_lookup(104, 105, engine_pkg::FR_RESEND_NAK, WORD_LANE, "fatal_lookup");
+    fatal_lookup(106, 107, engine_pkg::FR_RESEND_TIMEOUT, WORD_A, "fatal_lookup");
+    fatal_lookup(108, 109, engine_pkg::FR_RESEND_TIMEOUT, WORD_B, "fatal_lookup");
+    fatal_lookup(252, 253, engine_pkg::FR_RESEND_TIMEOUT, WORD_LANE, "fatal_lookup");
+    fatal_lookup(114, 115, engine_pkg::FR_RESEND_RR, WORD_A, "fatal_lookup");
+    fatal_lookup(116, 117, engine_pkg::FR_RESEND_RR, WORD_B, "fatal_lookup");
+    fatal_lookup(250, 251, engine_pkg::FR_RESEND_RR, WORD_LANE, "fatal_lookup");
+    fatal_commit(118, 119, WORD_A, "fatal_commit");
+    fatal_commit(152, 153, WORD_B, "fatal_commit");
+    if (free_blocks != 11'd1008 - 11'd11)
+      fail($sformatf("fatal: %0d free blocks with eleven QPs in ERROR", free_blocks));
+    cfg.timeout_us = 16'd40;
+    $display("fatal done");
 
     foreach (longest[name]) $display("longest %s event: %0d cycles", name, longest[name]);
     $display("round-robin lookups that missed: %0d", rr_misses);

@@ -748,9 +748,12 @@ module retx_engine
     walk3_valid <= walk_step && walk2_valid;
     walk4_valid <= walk_step && walk3_valid;
 
+    // An acknowledgment with an uncorrectable context word walks nothing,
+    // because its base and group flags could free a block twice. Its lanes
+    // are decoded beside the walk, so a damaged lane alone does not stop it.
     if (step == S_PLAN2)
       walk_left <= walk_starts ? a.group_valid
-                 : (kind == K_ACK && moved) ? a.group_valid & release_span : '0;
+                 : (kind == K_ACK && moved && !fatal_seen) ? a.group_valid & release_span : '0;
     else if (walk_step && walk_left != '0)
       walk_left[walk_next] <= 1'b0;
 

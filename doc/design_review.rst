@@ -49,7 +49,8 @@ made before the change was built, by a reviewer who had no part in it, on
 the requirements and the changed plan, working PSN offsets across both
 wraps, stale and reordered NAKs, reopened QPs, the timer compare at its
 limits and flag writes at each cycle of the search pipeline. Row 66 lies
-outside the plan and is not mended by it.
+outside that plan and was mended on its own afterwards. Row 67 was found
+by the engine bench's cases for row 66.
 
 .. list-table::
    :header-rows: 1
@@ -729,9 +730,19 @@ outside the plan and is not mended by it.
        frame, with the PSN and slot of the damaged word, in the event that
        sends the QP to ERROR, while a grant is held back.
      - minor
-     - None in this change, which mends only the three sender faults. It
-       is listed among the open items.
-     - none yet
+     - A lookup whose event decoded an uncorrectable context or lane word
+       finds no hole and is answered as a miss, and a commit in such an
+       event drains its packet, as a grant is held back.
+     - engine bench ``fatal_lookup``, ``fatal_commit``
+   * - 67
+     - Acknowledgment on an uncorrectable context word. The walk of its
+       release range still freed blocks and reported completions from the
+       damaged base and group flags, which could free a block twice.
+     - minor
+     - Such an acknowledgment walks nothing, and its QP keeps its blocks.
+       A damaged lane alone still lets the walk run, because the lanes
+       are decoded beside it and the walk reads none of them.
+     - engine bench ``fatal_ack``
 
 Cases that held
 ---------------

@@ -114,7 +114,9 @@ The walk reads the block map and the block table for each 16-PSN group
 with a released PSN, or for every held group when the QP's blocks are
 freed, and counts completed messages and frees blocks as it goes. It uses
 neither the word RAM nor the lane registers, so an acknowledgment's walk
-runs beside its lanes from the cycle after PLAN2.
+runs beside its lanes from the cycle after PLAN2. An acknowledgment whose
+context word is uncorrectable walks nothing, which PLAN2 knows from the
+two decode steps.
 
 Lane stream
 ~~~~~~~~~~~
@@ -942,6 +944,19 @@ event is checked against the cycle table above.
        bits in context word A or B: the first commit sees the damaged
        word, both packets are drained without a frame, and the QP ends in
        ERROR keeping its block
+   * - fatal_ack
+     - a quiet QP with 36 packets out from a start PSN with bit 20 set, so
+       that the base of a damaged word A still lies before the cumulative
+       PSN, and two flipped bits in context word A or B: a plain
+       acknowledgment of 32 PSNs, which would release two whole groups and
+       two messages, is the only event that sees the damaged word, frees no
+       block, reports no ``COMPLETION``, and leaves the QP in ERROR with one
+       ``QP_ERROR``
+   * - fatal_ack, bitmap lane
+     - the same acknowledgment with two flipped bits in a lane that it
+       streams and both context words intact: it frees the two blocks and
+       reports the two messages that an undamaged one would, and the QP
+       still ends in ERROR with one ``QP_ERROR``
 
 Throughout, the bench gives back staging credit for each packet that its
 builder takes, fails a grant that the room does not allow or that leaves
@@ -975,6 +990,10 @@ cases of fatal_lookup and fatal_commit, with the damaged resend or new
 packet on the wire. An event that leaves the damaged QP out of ERROR
 fails their state checks, and one that frees its blocks fails their
 free-block count.
+An acknowledgment that walks its release range after decoding an
+uncorrectable context word fails the context A and B cases of fatal_ack,
+with two blocks freed and two messages completed, although its QP already
+goes to ERROR with one ``QP_ERROR``.
 A room flag without the credit counts or without the side fails the room
 checks, and a tag without the grant in the engine's register fails the
 credit check.
@@ -1152,8 +1171,11 @@ These points are not fixed by the specification.
 * ``RESET`` answers with ``QP_CLOSED`` in every state, RESET included.
 * An uncorrectable context or bitmap word sends the QP to ERROR with
   ``QP_ERROR`` and leaves its blocks allocated, because a damaged map could
-  free a block twice. Its event grants nothing, finds no hole and commits
-  no packet. A later ``RESET`` reopens the QP, and the blocks stay
+  free a block twice. Its event grants nothing, finds no hole, commits no
+  packet and frees no block. An acknowledgment whose only damaged word is
+  a bitmap lane is the exception, because its lanes are decoded beside
+  the walk, which reads none of them. It still frees the groups that its
+  intact context words release. A later ``RESET`` reopens the QP, and the blocks stay
   lost until the core is reset. Bit 13 of the event bus counts it.
 * While ``link_down`` is high, no new packet is granted. QPs opened during
   that time stay OPEN and wait. ``retention_lost`` acts only on its rising

@@ -1209,6 +1209,22 @@ module tb_tx_control;
       fail($sformatf("%s: QP %0d has %0d completions", name, other, completions[other]));
   endtask
 
+  // The wire is held once the quiet QP has sent, and another QP stages
+  // three packets behind it.
+  task automatic hold_and_stage(int q, int other, string name);
+    int since, earlier;
+    hold_wire = 1'b1;
+    if (expiries[q] != 0) fail($sformatf("%s: QP %0d expired before the wire was held", name, q));
+    settle(100);
+
+    command(other, QPC_OPEN, 16 * other, 64);
+    earlier = granted_count;
+    post(other, 1, 3 * 1024);
+    since = cycle;
+    while (granted_count < earlier + 3 && cycle - since < 3000) settle(1);
+    if (granted_count != earlier + 3) fail($sformatf("%s: %0d packets of QP %0d granted", name, granted_count - earlier, other));
+  endtask
+
   // A quiet QP with eight packets out has a hole at start + 2, found by a
   // NAK first resend, a timeout first resend (which finds start) or a
   // round-robin resend after a plain acknowledgment. The wire is held
@@ -1217,7 +1233,7 @@ module tb_tx_control;
   // wire let through must find no hole, send nothing and leave the QP in
   // ERROR, with the other QP's packets next on the wire.
   task automatic fatal_lookup(int q, int other, engine_pkg::frame_req_t lookup, int word, string name);
-    int start, hole, since, earlier, fatal_before, log_before, requests_before;
+    int start, hole, since, fatal_before, log_before, requests_before;
     start = 16 * q;
     hole  = lookup == engine_pkg::FR_RESEND_TIMEOUT ? start : start + 2;
     name  = $sformatf("%s (%s lookup, %s)", name, lookup.name(), word_name(word));
@@ -1229,16 +1245,7 @@ module tb_tx_control;
     command(q, QPC_OPEN, start, 64);
     post(q, 1, 8 * 1024);
     wait_sent(q, 8, name);
-    hold_wire = 1'b1;
-    if (expiries[q] != 0) fail($sformatf("%s: QP %0d expired before the wire was held", name, q));
-    settle(100);
-
-    command(other, QPC_OPEN, 16 * other, 64);
-    earlier = granted_count;
-    post(other, 1, 3 * 1024);
-    since = cycle;
-    while (granted_count < earlier + 3 && cycle - since < 3000) settle(1);
-    if (granted_count != earlier + 3) fail($sformatf("%s: %0d packets of QP %0d granted", name, granted_count - earlier, other));
+    hold_and_stage(q, other, name);
 
     // lookup set-up
     since = cycle;
@@ -1324,6 +1331,70 @@ module tb_tx_control;
       fail($sformatf("%s: %0d drained, %0d commits of QP %0d answered", name, drained_count - drained_before,
                      commits_answered[q], q));
     if (staged != 0) fail($sformatf("%s: %0d packets left in staging", name, staged));
+  endtask
+
+  // A quiet QP sends messages of 16, 16 and 4 packets from the head of a
+  // group, the third posted once the first has left its work-request
+  // entry, and another QP stages three packets behind the held wire. Two
+  // bits of the given word are then flipped, and a plain acknowledgment of
+  // the first 32 PSNs, which releases two whole groups and both their
+  // messages, is the only event to read them. With a damaged context word
+  // it must free no block and report no completion. A damaged lane alone
+  // is decoded beside the walk, so that acknowledgment frees and completes
+  // what an undamaged one would. The QP ends in ERROR either way and keeps
+  // the blocks it still holds.
+  task automatic fatal_ack(int q, int other, int word, string name);
+    int start, since, fatal_before, log_before, free_before, acks_before, freed, messages;
+    int freed_seen;
+    name = $sformatf("%s (%s)", name, word_name(word));
+    cfg.timeout_us = 16'd2000;
+    fatal_before   = ecc_fatal;
+    log_before     = fatal_log.size();
+    freed          = word == WORD_LANE ? 2 : 0;
+    messages       = word == WORD_LANE ? 2 : 0;
+
+    // The start has PSN bit 20 set, so the base of a damaged context A,
+    // which has that bit flipped, still lies before the cumulative PSN and
+    // the acknowledgment moves base as an undamaged one would.
+    start = 'h100000 + 16 * q;
+    quiet[q] = 1'b1;
+    command(q, QPC_OPEN, start, 64);
+    post(q, 1, 16 * 1024);
+    post(q, 2, 16 * 1024);
+    since = cycle;
+    while (credits[q] == 0 && cycle - since < 3000) settle(1);
+    post(q, 3, 4 * 1024);
+    wait_sent(q, 36, name);
+    hold_and_stage(q, other, name);
+    settle(200);
+
+    // damaged word, then the acknowledgment
+    free_before = int'(free_blocks);
+    acks_before = acks_taken[q];
+    plant_fatal(q, word, (start + 33) % 256);
+    wire_log.delete();
+    inject(q, start + 32, start + 31, 1'b0, '{});
+    since = cycle;
+    while (acks_taken[q] == acks_before && cycle - since < 2000) settle(1);
+    settle(100);
+    if (acks_taken[q] != acks_before + 1)
+      fail($sformatf("%s: %0d acknowledgments of QP %0d taken", name, acks_taken[q] - acks_before, q));
+    freed_seen = int'(free_blocks) - free_before;
+    if (freed_seen != freed)
+      fail($sformatf("%s: %0d blocks freed by the acknowledgment, expected %0d", name, freed_seen, freed));
+    if (completions[q] != messages)
+      fail($sformatf("%s: QP %0d has %0d completions, expected %0d", name, q, completions[q], messages));
+
+    // the other QP's block comes back with its own acknowledgment
+    hold_wire = 1'b0;
+    wait_sent(other, 3, name);
+    settle(1000);
+    check_fatal(q, other, $sformatf("K_ACK of QP %0d", q), fatal_before, log_before, name);
+    if (completions[q] != messages)
+      fail($sformatf("%s: QP %0d has %0d completions at the end, expected %0d", name, q, completions[q], messages));
+    if (int'(free_blocks) != free_before + freed + 1)
+      fail($sformatf("%s: %0d free blocks, expected %0d", name, free_blocks, free_before + freed + 1));
+    $display("%s: %0d blocks freed by the acknowledgment, %0d completions", name, freed_seen, completions[q]);
   endtask
 
   // TESTS
@@ -1837,6 +1908,13 @@ module tb_tx_control;
       fail($sformatf("fatal: %0d free blocks with eleven QPs in ERROR", free_blocks));
     cfg.timeout_us = 16'd40;
     $display("fatal done");
+
+    // UNCORRECTABLE WORD IN AN ACKNOWLEDGMENT
+    fatal_ack(154, 155, WORD_A, "fatal_ack");
+    fatal_ack(156, 157, WORD_B, "fatal_ack");
+    fatal_ack(158, 159, WORD_LANE, "fatal_ack");
+    cfg.timeout_us = 16'd40;
+    $display("fatal_ack done");
 
     foreach (longest[name]) $display("longest %s event: %0d cycles", name, longest[name]);
     $display("round-robin lookups that missed: %0d", rr_misses);

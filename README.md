@@ -61,7 +61,7 @@ cells (78%, commit `89d7bd2`), and it does not route (Open, item 1).
 
 | Item | Result | Run |
 |---|---|---|
-| Design review | 66 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, 4 from the interface budgets and the register storage, 1 from the long goodput tests, 4 from the review of the reset change (made after it was built), 22 from the reviews of the grant path, host command and engine changes (each made before its change was built), 1 from the SPI and MDIO budgets, and 6 from the review of the changed sender rules (made before they were built) | review of each changed plan |
+| Design review | 67 findings, each with its fix and named test, in `doc/design_review.rst`: 10 from the plan's review, 5 later cases, 8 from the review of the changed plan, 5 from the review of the host link's move to the core clock, 4 from the interface budgets and the register storage, 1 from the long goodput tests, 4 from the review of the reset change (made after it was built), 22 from the reviews of the grant path, host command and engine changes (each made before its change was built), 1 from the SPI and MDIO budgets, 6 from the review of the changed sender rules (made before they were built), and 1 found by the engine bench's cases for an uncorrectable word | review of each changed plan, engine bench |
 | Reference model | bit-exact sender and loss-injecting receiver; 58 unit tests and scenarios pass, 5 wrong scenarios rejected | `make model-test` |
 | Goodput per port at 1 Gb/s, 256 QPs, model | 0.926 Gb/s without loss (the ceiling), 0.907 at 1% random loss, 0.876 under 64-packet bursts at 1 in 1,000 | `runs/model-goodput` |
 | Goodput on the RTL against the model | over seeds 1 to 4, 64 QPs per port, 4 ms windows: 0.9061 Gb/s per port at 1% random loss (model 0.9062), 0.8447 under 64-packet bursts; 24 of 32 ports matched the model's packet count, none more than 2 apart; 256 QPs on seed 1 matched exactly | `runs/rtl-goodput` |
@@ -77,7 +77,7 @@ cells (78%, commit `89d7bd2`), and it does not route (Open, item 1).
 | Synchronizer inputs | on the elaborated design of every CI run, each of 177 synchronizers and 384 Gray pointer bits is fed by one register of its source clock, a pin, or resets joined by OR; seven planted tops, among them a decoded state, fail | `make crossings` |
 | Crossings bounded in routed delay | every Gray pointer, multi-bit crossing and synchronizer listed; on the seed-2 re-route all 68 multi-bit crossings stay within one period of the faster clock, worst skew 1.10 ns; the check fails on a detoured bit | `scripts/check_crossings.py`, `runs/hold-check` |
 | Interface budgets | RGMII transmit and receive, host link, both SDRAMs, SPI and MDIO, with every assumed figure marked; the RGMII receive data pass a zero-hold DELAYG, the SDRAM capture clock moved to 105 degrees, bank bit 1 has two cycles to pin AD3, MISO moves after the SCK rise (32.19 ns of setup and 26.60 ns of hold at 10 MHz) and MDC is the core clock over 38 (21.88 ns above the 400 ns least period); the SPI and MDIO pin delays come from a routed probe of the register unit on three seeds, not from the whole design | `doc/io_timing.rst`, `runs/probe-spi-mdio` |
-| Unit benches | engine (stalled offers, word 3 around timeouts, expiries at every phase of the microsecond tick, stale NAKs below base, no round-robin pick of a QP without holes, read-during-write check planted), host link (58 and 96 checks with staging credit, grant order and command credit, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (31 groups with MISO timing, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |
+| Unit benches | engine (stalled offers, word 3 around timeouts, expiries at every phase of the microsecond tick, stale NAKs below base, no round-robin pick of a QP without holes, resend lookups, commits and acknowledgments that read an uncorrectable word, read-during-write check planted), host link (58 and 96 checks with staging credit, grant order and command credit, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (31 groups with MISO timing, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |
 | Planted faults | 21 rows, 19 RTL rows over every unit and 2 of them equivalent; all 19 rows that are not equivalent caught by their checks in CI, commit `739c623`; a row whose line is gone fails the run; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`, not run again since) | `make mutants`, `doc/mutants.rst` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
 | Top-level testbench, CI set | 26 of 26 pass on commit `89d7bd2`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate, host command bursts under the command credit, stale counts after a core reset, grant and event order, round-robin after a lookup miss, the silence limit, one-byte messages at the minimum-frame rate (at least 297 frames per port in 200 us), a NAK inside a timeout round that raises the highest SACKed PSN over holes, and the round-robin pick from the pointer | `make tb`, `tb/coverage.sh` |
@@ -230,9 +230,18 @@ built or a known weakness, with its reason.
     when the window reaches it or at the QP's next `OPEN`, and a second
     upset in the same 64-bit lane before then sends a live QP to ERROR. A
     scrub pass would cost about half an engine cycle per packet.
-20. **A resend lookup on an uncorrectable context word still offers its
-    frame.** The event that reads the damaged word sends the QP to ERROR,
-    but its lookup result is not held back as a grant's is, so one resend
-    can leave with the PSN and slot of the damaged word (design review row
-    66). It was found by the review of the changed sender rules and is not
-    mended yet; no test covers it.
+20. **Uncorrectable words left partly open.** An acknowledgment whose
+    only uncorrectable word is a bitmap lane still frees the groups that
+    its intact context words release, and reports their completions,
+    before the QP goes to ERROR, because the lanes are decoded beside the
+    walk. Every other event with an uncorrectable word keeps the QP's
+    blocks. An expiry
+    that reads an uncorrectable word still puts the QP in the timeout
+    queue, which costs one lookup that misses. The write-back of the event
+    that sends the QP to ERROR encodes the damaged word afresh, so a later
+    `RESET` can report a damaged next PSN in `QP_CLOSED` with nothing to
+    show it. None of these puts a frame on the wire.
+21. **Engine bench weaknesses.** The bench's frame-order record keeps
+    seven bits of the QP number, so QPs 128 apart compare equal there,
+    and its count of grants that have left is not cleared at a core reset,
+    which weakens the check of `WR_CREDIT` release order after one.

@@ -54,8 +54,8 @@ files with `make full`.
 The figures below come from the runs named with each, on the commits that
 the runs name. Every target stands as the requirements set it, and the
 NAK deadline is missed for NAKs that collide on one port (Open, item 18). The
-design as it stands takes 160 of 208 EBRs and 65,794 of 83,640 logic
-cells (78%, commit `89d7bd2`), and it does not route (Open, item 1).
+design as it stands takes 160 of 208 EBRs and 65,890 of 83,640 logic
+cells (78%, commit `0ade091`), and it does not route (Open, item 1).
 
 ### Met
 
@@ -69,23 +69,23 @@ cells (78%, commit `89d7bd2`), and it does not route (Open, item 1).
 | Protocol models | message model (1,070,736 states), pipeline model (one and two QPs, 976,526 and 1,150,386 states) and grant-order model (one port, 11,183,152 states, written before its RTL) pass in under 3 minutes each, eight planted faults caught | `make model` |
 | Pin and bank plan | 201 ports on 225 of 259 pins, checked against the Trellis database, 12 bad files rejected | `make pins` |
 | Link I/O structure | pin-sourced edge clock, ECLKSYNCB, CLKDIVF, DELAYF with IDDRX2F, ODDRX2F and LVDS inputs on C/D pairs all place and route | `runs/probe-link-io` |
-| Whole design synthesizes and packs | 65,794 of 83,640 logic cells (78%), 49,684 flip-flops, 160 of 208 EBRs, 690 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `89d7bd2`; 11,836 flip-flops on reset nets and 499 at most per net on commit `184125a` | `make pack`, `runs/pnr-full-7` |
+| Whole design synthesizes and packs | 65,890 of 83,640 logic cells (78%), 49,684 flip-flops, 160 of 208 EBRs, 690 LUT RAM write ports, 4 multipliers, 3 PLLs, commit `0ade091`; 11,836 flip-flops on reset nets and 499 at most per net on commit `184125a` | `make pack`, `runs/pnr-full-8` |
 | Block RAMs at most 160 | 160 of 208: engine words in three banks of four (12), one scheduler EBR shared, host link grant rings in LUT RAM (24), register unit in its 4 | `make pack` |
-| Units alone, a third above their clocks | on seeds 1 and 2 after the first cuts and on seed 1 after the last change of each unit: transmit control 138.8, 146.8 and 143.1 MHz against 120, 136.6 and 132.2 on seeds 1 and 2 of commit `f37564d` after the engine's events were shortened, and 123.1 and 122.1 on seeds 1 and 2 of commit `89d7bd2` with the mended sender rules; one port 125.0 to 126.6 (core, 120), 168.5 to 176.7 (tx_clk, 167), 191.2 to 209.2 (receive clock, 167); SDRAM side 141.6 to 147.1 (core) and 184.7 to 191.9 (sdram_clk, 177.8); host link core 133.3 to 136.1; register unit 151.2 to 154.0 (a script not in the repository), and 155.8 to 163.6 on seeds 1 to 3 with the core PLL at its real pins (`flow/probe_spi_mdio.sh`). Seed 3 was not run again | `runs/pnr-full-5`, `runs/pnr-full-6`, `runs/pnr-full-7`, `runs/probe-spi-mdio`, and `runs/ooc-*` for the earlier figures |
+| Units alone, a third above their clocks | on seeds 1 and 2 after the first cuts and on seed 1 after the last change of each unit: transmit control 138.8, 146.8 and 143.1 MHz against 120, 136.6 and 132.2 on seeds 1 and 2 of commit `f37564d` after the engine's events were shortened, 123.1 and 122.1 on seeds 1 and 2 of commit `89d7bd2` with the mended sender rules, and 126.4 and 124.9 on seeds 1 and 2 of commit `0ade091` with the uncorrectable-word mends; one port 125.0 to 126.6 (core, 120), 168.5 to 176.7 (tx_clk, 167), 191.2 to 209.2 (receive clock, 167); SDRAM side 141.6 to 147.1 (core) and 184.7 to 191.9 (sdram_clk, 177.8); host link core 133.3 to 136.1; register unit 151.2 to 154.0 (a script not in the repository), and 155.8 to 163.6 on seeds 1 to 3 with the core PLL at its real pins (`flow/probe_spi_mdio.sh`). Seed 3 was not run again | `runs/pnr-full-5` to `runs/pnr-full-8`, `runs/probe-spi-mdio`, and `runs/ooc-*` for the earlier figures |
 | Thin link clocks | the link clocks hold only the lane gearboxes, alignment, 8b/10b, training, deskew and the crossings (1,532 to 1,540 LUTs per side, 2,090 to 1,068 flip-flops); framing, CRC and packing run in the core | `runs/ooc-link`, run 29 |
 | Hold | nextpnr's own hold check is shown to run by a canary on every route; `scripts/check_hold.py` adds an assumed 0.30 ns global skew and the related PLL clocks, and on a re-route of seed 2 of commit `079f96c` every one of 122,891 inputs keeps a positive margin, least 0.107 ns | `runs/hold-check` |
 | Synchronizer inputs | on the elaborated design of every CI run, each of 177 synchronizers and 384 Gray pointer bits is fed by one register of its source clock, a pin, or resets joined by OR; seven planted tops, among them a decoded state, fail | `make crossings` |
 | Crossings bounded in routed delay | every Gray pointer, multi-bit crossing and synchronizer listed; on the seed-2 re-route all 68 multi-bit crossings stay within one period of the faster clock, worst skew 1.10 ns; the check fails on a detoured bit | `scripts/check_crossings.py`, `runs/hold-check` |
 | Interface budgets | RGMII transmit and receive, host link, both SDRAMs, SPI and MDIO, with every assumed figure marked; the RGMII receive data pass a zero-hold DELAYG, the SDRAM capture clock moved to 105 degrees, bank bit 1 has two cycles to pin AD3, MISO moves after the SCK rise (32.19 ns of setup and 26.60 ns of hold at 10 MHz) and MDC is the core clock over 38 (21.88 ns above the 400 ns least period); the SPI and MDIO pin delays come from a routed probe of the register unit on three seeds, not from the whole design | `doc/io_timing.rst`, `runs/probe-spi-mdio` |
 | Unit benches | engine (stalled offers, word 3 around timeouts, expiries at every phase of the microsecond tick, stale NAKs below base, no round-robin pick of a QP without holes, resend lookups, commits and acknowledgments that read an uncorrectable word, read-during-write check planted), host link (58 and 96 checks with staging credit, grant order and command credit, 2,584 code-table checks), port (91), SDRAM (load meeting a write-back, port cleared with a read in flight, bank lead), registers (31 groups with MISO timing, statistics bench, six planted checks), the two stream register stages (random traffic with resets in mid-traffic, three planted faults); each seen failing on a planted fault | `make benches` |
-| Planted faults | 21 rows, 19 RTL rows over every unit and 2 of them equivalent; all 19 rows that are not equivalent caught by their checks in CI, commit `739c623`; a row whose line is gone fails the run; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`, not run again since) | `make mutants`, `doc/mutants.rst` |
+| Planted faults | 21 rows, 19 RTL rows over every unit and 2 of them equivalent; all 19 rows that are not equivalent caught by their checks in CI, commit `ab8d5e0`; a row whose line is gone fails the run; judged by the top-level CI set as well, 14 of 16 were caught by at least one check on the first run (`make mutants-top`, not run again since) | `make mutants`, `doc/mutants.rst` |
 | Lint of the whole top level | clean with `-Wall` and the listed waivers | `make lint` |
-| Top-level testbench, CI set | 26 of 26 pass on commit `89d7bd2`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate, host command bursts under the command credit, stale counts after a core reset, grant and event order, round-robin after a lookup miss, the silence limit, one-byte messages at the minimum-frame rate (at least 297 frames per port in 200 us), a NAK inside a timeout round that raises the highest SACKed PSN over holes, and the round-robin pick from the pointer | `make tb`, `tb/coverage.sh` |
-| Top-level testbench, long set | 13 of 13 pass on commit `89d7bd2`: findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`), 8 (link down reported 861 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), the long goodput tests, frame rate at 256 and 1,024 bytes, and the five later cases | `tb/run_tests.sh long` |
-| Netlist smoke test | the smoke test passes on the synthesized netlist of commit `89d7bd2` at gate level, at the RTL's simulated time (812.5 us) | `make netsim` |
-| Four-state check | no unknown control or data output over 123.5 us after reset (70,477 samples) with both SDRAMs calibrated on a shortened power-up, SPI reads and writes, an indirect QP read, 36 frames over the four ports and resets of the receive, SDRAM and transmit domains alone (Icarus, on yosys's elaboration), commit `89d7bd2`; two planted faults fail it. The host link does not train in this run | `tb/xcheck.sh` |
-| Line coverage | 94.8% of `rtl/` (4,222 of 4,455 lines) over the CI set of commit `89d7bd2`, target 90% | `tb/coverage.sh` |
-| CI | a fresh clone of commit `739c623` with an empty HOME passes `.ci/run` in 6 minutes 19 seconds on 15 cores, beside four layout seeds: 26 of 26 tests of the CI set, all 19 planted faults that are not equivalent caught | `.ci/run` |
+| Top-level testbench, CI set | 26 of 26 pass on commit `0ade091`: smoke, errors and stalls, drifting clocks, each domain's reset alone in mid-traffic with an access in the first cycle after it, review findings 1, 2, 3 and 6, the short goodput forms, 64-byte frame rate, host command bursts under the command credit, stale counts after a core reset, grant and event order, round-robin after a lookup miss, the silence limit, one-byte messages at the minimum-frame rate (at least 297 frames per port in 200 us), a NAK inside a timeout round that raises the highest SACKed PSN over holes, and the round-robin pick from the pointer | `make tb`, `tb/coverage.sh` |
+| Top-level testbench, long set | 13 of 13 pass on commit `0ade091`: findings 4 (0.923 Gb/s on the port with a 1 Mb/s QP), 5 (`full_pool`), 8 (link down reported 861 us after the peer went silent) and 10 (`rate_full`, 0.922 Gb/s payload on each port over 6.3 ms), the long goodput tests, frame rate at 256 and 1,024 bytes, and the five later cases | `tb/run_tests.sh long` |
+| Netlist smoke test | the smoke test passes on the synthesized netlist of commit `0ade091` at gate level, at the RTL's simulated time (812.5 us) | `make netsim` |
+| Four-state check | no unknown control or data output over 123.5 us after reset (70,477 samples) with both SDRAMs calibrated on a shortened power-up, SPI reads and writes, an indirect QP read, 36 frames over the four ports and resets of the receive, SDRAM and transmit domains alone (Icarus, on yosys's elaboration), commit `0ade091`; two planted faults fail it. The host link does not train in this run | `tb/xcheck.sh` |
+| Line coverage | 94.8% of `rtl/` (4,222 of 4,455 lines) over the CI set of commit `0ade091`, target 90% | `tb/coverage.sh` |
+| CI | a fresh clone of commit `ab8d5e0` with an empty HOME passes `.ci/run` in 7 minutes 29 seconds on 15 cores, beside four layout seeds and the long set: 26 of 26 tests of the CI set, all 19 planted faults that are not equivalent caught | `.ci/run` |
 
 ### Open
 
@@ -112,6 +112,10 @@ built or a known weakness, with its reason.
    logic cells more, did the same (`runs/pnr-full-7`): least overuse
    7,856 to 8,591 at iteration 12 or 13, then 59,210 to 59,425 overused
    wires at iteration 44 or 45, when the routes were stopped.
+   The netlist of commit `0ade091`, with the uncorrectable-word mends and
+   96 logic cells more, did the same (`runs/pnr-full-8`): least overuse
+   7,578 to 8,176 at iterations 12 to 14, then 57,136 to 58,800 overused
+   wires at iteration 44, when the routes were stopped.
    A plan with each builder beside its engine, routing without timing
    weights and router1 did not help either. router2's congestion map puts
    54% of what is left in the four retransmission engines, around the EBR

@@ -1175,8 +1175,9 @@ These points are not fixed by the specification.
   packet and frees no block. An acknowledgment whose only damaged word is
   a bitmap lane is the exception, because its lanes are decoded beside
   the walk, which reads none of them. It still frees the groups that its
-  intact context words release. A later ``RESET`` reopens the QP, and the blocks stay
-  lost until the core is reset. Bit 13 of the event bus counts it.
+  intact context words release. A later ``RESET`` reopens the QP, and the
+  blocks stay lost until the core is reset. Bit 13 of the event bus counts
+  it.
 * While ``link_down`` is high, no new packet is granted. QPs opened during
   that time stay OPEN and wait. ``retention_lost`` acts only on its rising
   edge, through the sweep.
